@@ -1,0 +1,434 @@
+Reorder engine interface
+========================
+
+This document gives what is seen at the ports and registers of ``reorder_engine``: the port list, the descriptor
+and record formats, the register map, and the order of events wherever two requests can meet on one address or
+resource. The behaviour behind it (window classification, drains, flushes, eviction) is in the specification, in the
+section on window rules.
+
+Ports
+-----
+
+All ports of the core domain are sampled and driven on the rising edge of ``core_clk``. The AHB-Lite port, ``irq`` and
+``fabric_rst_n`` belong to ``fabric_clk``. Every ready and valid output is driven by a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz, asynchronous to the core
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     - synchronous reset, active low, held for at least 8 cycles
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric
+     - synchronous reset, active low, held for at least 8 cycles
+   * - ``link<k>_valid``, ``link<k>_ready``, ``link<k>_desc``
+     - in, out, in
+     - 1, 1, 96
+     - core
+     - link k = 0, 1, 2 from the RX MACs, valid/ready
+   * - ``rel_valid``, ``rel_ready``, ``rel_desc``
+     - out, in, out
+     - 1, 1, 128
+     - core
+     - in-order descriptors to the host DMA, valid/ready
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awid``, ``axi_awaddr``
+     - out, in, out, out
+     - 1, 1, 5, 40
+     - core
+     - AXI4 write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``
+     - out, in, out
+     - 1, 1, 128
+     - core
+     - AXI4 write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bid``, ``axi_bresp``
+     - in, out, in, in
+     - 1, 1, 5, 2
+     - core
+     - AXI4 write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_arid``, ``axi_araddr``
+     - out, in, out, out
+     - 1, 1, 5, 40
+     - core
+     - AXI4 read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rid``, ``axi_rdata``, ``axi_rresp``
+     - in, out, in, in, in
+     - 1, 1, 5, 128, 2
+     - core
+     - AXI4 read data
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - 1, 32, 1
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - fabric
+     - interrupt, level, high while any enabled status bit is set
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - holds the SRAM chip enables low during test
+   * - ``scan_enable``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - scan chains 0 to 6 in the core domain, chain 7 in the fabric domain
+
+AXI4 transfers are single beats of the full 128-bit bus. The signals ``AxLEN``, ``AxSIZE``, ``AxBURST``, ``WSTRB``,
+``WLAST`` and ``RLAST`` are not present and take their AXI defaults (one beat, 16 bytes, incrementing, all strobes).
+``axi_rready`` and ``axi_bready`` are high whenever the core domain is out of reset.
+
+Link descriptor
+---------------
+
+Bit 0 is the least significant bit of ``link<k>_desc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 10:0
+     - station
+     - station index
+   * - 14:11
+     - tid
+     - traffic identifier
+   * - 26:15
+     - sn
+     - sequence number; for a BAR, the starting sequence number
+   * - 30:27
+     - fragment
+     - fragment number, carried through
+   * - 32:31
+     - type
+     - 0 data, 1 BAR, 2 no reorder, 3 is taken as no reorder
+   * - 64:33
+     - handle
+     - buffer handle, carried through
+   * - 78:65
+     - length
+     - length in bytes, carried through
+   * - 86:79
+     - flags
+     - carried through
+   * - 95:87
+     - reserved
+     - ignored, released as zero
+
+The key of a flow is ``{tid, station}``, 15 bits, bits 14:0 of the descriptor.
+
+Release descriptor
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 86:0
+     - descriptor
+     - the link descriptor's station, tid, sn, fragment, type, handle, length and flags, as they arrived
+   * - 95:87
+     - reserved
+     - zero
+   * - 97:96
+     - link
+     - link on which the descriptor arrived
+   * - 101:98
+     - status
+     - release status, below
+   * - 109:102
+     - context
+     - context index ``{set, way}`` that held the window; zero for no reorder, late after a fill error, and fill error
+   * - 127:110
+     - reserved
+     - zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Released when
+   * - 0
+     - in order
+     - the descriptor was at the window start on arrival, or of type no reorder
+   * - 1
+     - after gap
+     - it was held and is released because the frames before it arrived or were flushed
+   * - 2
+     - window moved
+     - it was held and fell out of the window when a later sequence number moved it
+   * - 3
+     - BAR flush
+     - it was held before the starting sequence number of a BAR
+   * - 4
+     - timeout flush
+     - it was held when the window's reorder timeout expired
+   * - 5
+     - eviction flush
+     - it was held when its context was evicted; it goes to the spill ring, not to the release port
+   * - 6
+     - late
+     - its sequence number lay behind the window (d of 2048 or more)
+   * - 7
+     - duplicate
+     - a frame with its sequence number was already held
+   * - 8
+     - no agreement
+     - the flow's host record has no block-ack agreement
+   * - 9
+     - no buffer
+     - it had to be held but no frame group was free
+   * - 10
+     - fill error
+     - the host record read for its key returned an error response
+
+A BAR descriptor is consumed and never released.
+
+Host record
+-----------
+
+Each key has a 16-byte record at ``context_base + 16 * key``. Software writes it to set up a block-ack agreement, the
+engine reads it on a miss (``ARID`` is the miss entry, at most ``MISS_ENTRIES - 1``) and writes it back when a dirty
+context is evicted (``AWID`` 30). Bits 127:32 are reserved: the engine writes them as zero and ignores them on a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - start
+     - window start sequence number
+   * - 14:12
+     - size
+     - window size code, W = 64 << size, 0 to 4 (64 to 1,024); codes 5 to 7 are taken as 4
+   * - 15
+     - spare
+     - written as zero
+   * - 16
+     - agreement
+     - a block-ack agreement is in place
+   * - 31:17
+     - key
+     - written by the engine; ignored on a read
+
+A record written back has the start past the last frame that the eviction flushed, and no frames are held in it.
+
+Spill ring
+----------
+
+When a context with held frames is evicted, each held frame is written, in sequence order and with status eviction
+flush, as one 16-byte release descriptor to ``spill_base + 16 * (head mod 2^SPILL_SIZE)`` with ``AWID`` 31. ``head``
+advances by one for each write response. The engine writes no entry while ``head - tail`` equals ``2^SPILL_SIZE``, so
+software frees entries by advancing ``SPILL_TAIL``. The record write-back of the evicted context follows its last
+spill entry.
+
+Registers
+---------
+
+Registers are 32 bits wide and word aligned, at byte addresses within the 4 KB AHB window. Only word accesses
+(``ahb_hsize`` = 2) are supported. An access to an unmapped address, or any access while the core domain is in reset,
+ends with an ERROR response. Fields not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x52450001
+     - block identifier and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 idle eviction enable, bit 1 reorder timeout enable
+   * - 0x008
+     - CONTEXT_BASE_LO
+     - RW
+     - 0
+     - bits 31:4 of ``context_base``; bits 3:0 read as zero
+   * - 0x00C
+     - CONTEXT_BASE_HI
+     - RW
+     - 0
+     - bits 7:0 are ``context_base`` bits 39:32
+   * - 0x010
+     - SPILL_BASE_LO
+     - RW
+     - 0
+     - bits 31:4 of ``spill_base``; bits 3:0 read as zero
+   * - 0x014
+     - SPILL_BASE_HI
+     - RW
+     - 0
+     - bits 7:0 are ``spill_base`` bits 39:32
+   * - 0x018
+     - SPILL_SIZE
+     - RW
+     - 4
+     - bits 3:0, the ring has ``2^SPILL_SIZE`` entries, 1 to 15
+   * - 0x01C
+     - SPILL_HEAD
+     - RO
+     - 0
+     - bits 15:0, count of spill entries written
+   * - 0x020
+     - SPILL_TAIL
+     - RW
+     - 0
+     - bits 15:0, count of spill entries that software has consumed
+   * - 0x024
+     - TICK_PRESCALE
+     - RW
+     - 899
+     - bits 15:0, a timer tick every ``TICK_PRESCALE + 1`` core cycles
+   * - 0x028
+     - REORDER_TIMEOUT
+     - RW
+     - 100
+     - bits 11:0, ticks
+   * - 0x02C
+     - IDLE_TIMEOUT
+     - RW
+     - 1000
+     - bits 11:0, ticks
+   * - 0x030
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 spill ring not empty (level, not cleared by a write), bit 1 AXI write error, bit 2 fill error, bit 3 no buffer
+   * - 0x034
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - one enable bit for each status bit
+   * - 0x040 to 0x07C
+     - COUNT0 to COUNT15
+     - RO
+     - 0
+     - event counters, below, 32 bits, wrapping
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Address
+     - Counts
+   * - 0
+     - 0x040
+     - descriptors accepted from the links
+   * - 1
+     - 0x044
+     - frames held in a slot
+   * - 2
+     - 0x048
+     - duplicates
+   * - 3
+     - 0x04C
+     - late frames
+   * - 4
+     - 0x050
+     - BARs behind the window, ignored
+   * - 5
+     - 0x054
+     - no-buffer releases
+   * - 6
+     - 0x058
+     - context misses
+   * - 7
+     - 0x05C
+     - evictions
+   * - 8
+     - 0x060
+     - reorder timeouts
+   * - 9
+     - 0x064
+     - fill errors
+   * - 10
+     - 0x068
+     - no-agreement releases
+   * - 11
+     - 0x06C
+     - BARs that moved a window
+   * - 12
+     - 0x070
+     - descriptors released on the release port
+   * - 13
+     - 0x074
+     - spill entries written
+   * - 14
+     - 0x078
+     - AXI write error responses
+   * - 15
+     - 0x07C
+     - record write-backs
+
+Ordering where requests meet
+----------------------------
+
+Descriptors of one key are released in the order that the window rules give, whatever link they arrived on. Between
+keys the release order is free. Descriptors of one link are accepted in their arrival order. When links compete, the
+arbiter takes them in round robin, so no link waits more than two grants of the others.
+
+A register write is complete when its AHB transfer ends, and a later read returns the new value. A write to
+``SPILL_TAIL`` and a spill write in the same cycle are both taken: the engine compares against the new tail from the
+next cycle. Counter reads return the count at the cycle that the core takes the request.
+
+A host record that software changes while its key is cached is not seen by the engine, and the engine's write-back on
+eviction replaces it. Software must therefore change a record only for a key that is not cached.
+
+Reset
+-----
+
+A core reset alone empties the context cache without write-back, drops held frames, abandons outstanding AXI
+transfers (the NoC side shares that reset), and clears the counters and registers. The link readies stay low until the
+engine has cleared its 64 bitmap rows, about 70 cycles after ``core_rst_n`` rises. An AHB access while the core is in
+reset ends with an ERROR response.
+
+A fabric reset alone restarts the AHB bridge and leaves the core running and its registers unchanged.
+``ahb_hreadyout`` is high during a fabric reset. A transfer whose address phase falls in the first cycle after
+``fabric_rst_n`` rises is taken and completed normally.

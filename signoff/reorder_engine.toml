@@ -1,0 +1,33 @@
+include = "signoff/reorder_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/reorder_engine/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/reorder_engine/base/6_final.odb"
+gds = "build/flow/results/asap7/reorder_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/reorder_engine.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/reorder_engine.sdc"]
+vars = { MODE = "shift" }
+
+# the kit's fakeram model ORs each write into the old word and the register file model has other pins
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and the chains stitched in the flow after synthesis"
