@@ -120,7 +120,7 @@ package reorder_pkg;
     logic [2:0] kind;
     logic [FLUSH_BITS-1:0] entry;
     logic [7:0] context_index;
-    context_t context;
+    context_t context_entry;
     logic [11:0] first_sn;
     logic [11:0] flush_end;
   } walk_job_t;
