@@ -416,7 +416,7 @@ arbiter takes them in round robin, so no link waits more than two grants of the 
 
 A register write is complete when its AHB transfer ends, and a later read returns the new value. A write to
 ``SPILL_TAIL`` and a spill write in the same cycle are both taken: the engine compares against the new tail from the
-next cycle. Counter reads return the count at the cycle that the core takes the request.
+second cycle after the core takes the write. Counter reads return the count at the cycle that the core takes the request.
 
 A host record that software changes while its key is cached is not seen by the engine, and the engine's write-back on
 eviction replaces it. Software must therefore change a record only for a key that is not cached.

@@ -18,8 +18,9 @@ Data descriptors (type 0) are classified in this order.
 3. With 0 < d < W, the descriptor is held in its slot. If a frame is already held at that position, the arriving
    descriptor is released at once with status duplicate and the held one stays.
 4. With W <= d < 2048, the window moves so that SN is its last position: the new start is SN - W + 1. Every frame held
-   before the new start is released in sequence order with status window moved. The descriptor is then held, and the
-   held run from the new start is released with status after gap, as in rule 2.
+   before the new start is released in sequence order with status window moved, and then the held run from the new
+   start is released with status after gap, as in rule 2. The descriptor is then classified again against the start
+   that results, so it is either released in order (rule 2) or held (rule 3).
 5. With d >= 2048, the descriptor is late and is released at once with status late. The window is unchanged.
 6. When a descriptor must be held and its window has no frame group and none is free, it is released at once with
    status no buffer, and ``start`` becomes SN + 1. Such a window holds no frames, so nothing else moves.
@@ -37,8 +38,8 @@ flush, and ``start`` moves past the last one.
 
 The release order within one key follows these rules exactly. For example, with W = 64 and start 0, the arrivals 2,
 1, 0 release 0 (in order), 1 and 2 (after gap), and the window ends at start 3. With frames 1 to 63 held, an arrival
-of 64 moves the start to 1, nothing falls out, 64 is held, and 1 to 64 are released at once with status after gap,
-leaving start 65.
+of 64 moves the start to 1, nothing falls out, 1 to 63 are released at once with status after gap, and 64 is then
+released in order, leaving start 65.
 
 Timers
 ------

@@ -1,0 +1,858 @@
+// Release engine with the release FIFO, the direct path and the drain and flush walker
+//
+// Direct releases from L5 and the walker's releases enter one ordered FIFO whose head register drives the release
+// port. The walker runs one job at a time: it takes bitmap bits through engine operations, reads each taken slot
+// through the crossbar and rebuilds the release descriptor from the key, the sequence number and the slot word.
+// An eviction job sends its descriptors and a closing marker to the spill engine instead of the FIFO.
+module release_engine
+  import reorder_pkg::*;
+#(
+  parameter int SPILL_DEPTH = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
+
+  // direct releases from L5
+  input  logic direct_valid,
+  input  release_desc_t direct_desc,
+  output logic [4:0] release_credit,
+
+  // walker jobs and engine operations
+  input  logic walk_valid,
+  input  walk_job_t walk_job,
+  output logic engine_valid,
+  output engine_op_t engine_op,
+  input  logic engine_grant,
+  input  logic bitmap_valid,
+  input  bitmap_result_t bitmap_result,
+
+  // release port
+  output logic rel_valid,
+  input  logic rel_ready,
+  output logic [127:0] rel_desc,
+
+  // slot reads through the crossbar
+  output logic read_valid,
+  output logic [3:0] read_bank,
+  output logic [7:0] read_row,
+  input  logic read_granted,
+  input  slot_t read_data,
+
+  // eviction traffic to the spill engine
+  output logic spill_push,
+  output logic spill_marker,
+  output release_desc_t spill_desc,
+  output engine_op_t spill_close,
+  output host_record_t spill_record,
+  output logic spill_record_write,
+  input  logic spill_pop,
+  input  logic done_request,
+  input  engine_op_t done_op,
+  output logic done_taken,
+
+  // event
+  output logic released
+);
+
+  localparam int DIRECT_DEPTH = 16;
+  localparam int WALKER_DEPTH = 8;
+  localparam int ORDER_DEPTH = 32;
+  localparam int JOB_DEPTH = FLUSH_ENTRIES;
+  localparam int TAKE_DEPTH = 4;
+  localparam int TAG_STAGES = 5;
+
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_SETUP,
+    WALK_RANGE,
+    WALK_RUN,
+    WALK_FINISH,
+    WALK_CLOSE
+  } walk_state_t;
+
+  // reset copy
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // release FIFO state
+  logic [100:0] direct_memory [DIRECT_DEPTH];
+  logic [100:0] walker_memory [WALKER_DEPTH];
+  logic [ORDER_DEPTH-1:0] order_walker;
+  logic [3:0] direct_write;
+  logic [DIRECT_DEPTH-1:0] direct_read;
+  logic [2:0] walker_write;
+  logic [WALKER_DEPTH-1:0] walker_read;
+  logic [4:0] order_write;
+  logic [4:0] order_read;
+  logic [4:0] order_count;
+  logic head_valid;
+  logic head_direct;
+  logic head_from_walker;
+  logic [100:0] head_entry;
+  logic [3:0] walker_reserved;
+  logic [3:0] spill_reserved;
+
+  // job queue
+  walk_job_t job_queue [JOB_DEPTH];
+  logic [1:0] job_write;
+  logic [1:0] job_read;
+  logic [2:0] job_count;
+
+  // walker job and position
+  walk_state_t walk_state;
+  walk_job_t job;
+  logic [10:0] window;
+  logic [9:0] window_mask;
+  logic [3:0] range_status;
+  logic has_run;
+  logic eviction;
+  logic [11:0] position;
+  logic [10:0] remaining;
+  logic run_waiting;
+  logic run_stopped;
+  logic [10:0] taken;
+  logic [10:0] run_count;
+  logic [11:0] last_sn;
+
+  // take queue, one entry for each bitmap operation from issue until its mask is scanned
+  logic [5:0] meta_base [TAKE_DEPTH];
+  logic [5:0] meta_row [TAKE_DEPTH];
+  logic meta_run [TAKE_DEPTH];
+  logic [5:0] meta_last [TAKE_DEPTH];
+  logic [63:0] take_mask [TAKE_DEPTH];
+  logic take_empty [TAKE_DEPTH];
+  logic [1:0] alloc_pointer;
+  logic [1:0] fill_pointer;
+  logic [1:0] consume_pointer;
+  logic [2:0] take_count;
+  logic [2:0] filled_count;
+
+  // scan register and slot read request
+  logic [63:0] scan_mask;
+  logic scan_busy;
+  logic [5:0] scan_base;
+  logic [5:0] scan_row;
+  logic scan_run;
+  logic [11:0] request_sn;
+  logic request_run;
+
+  // read tags, aligned with the crossbar latency
+  logic [TAG_STAGES-1:0] tag_valid;
+  logic [11:0] tag_sn [TAG_STAGES];
+  logic [TAG_STAGES-1:0] tag_run;
+  slot_t return_slot;
+
+  // clock gate
+  logic engine_enable;
+  logic engine_clk;
+
+  assign engine_enable = !reset_n
+                      || direct_valid
+                      || walk_valid
+                      || bitmap_valid
+                      || done_request
+                      || spill_pop
+                      || head_valid
+                      || released
+                      || engine_valid
+                      || walk_state != WALK_IDLE
+                      || job_count != 3'd0;
+
+  clock_gate engine_gate (
+    .clk(clk),
+    .enable(engine_enable),
+    .test_enable(test_enable),
+    .gated_clk(engine_clk)
+  );
+
+  // descriptor rebuilt from the returned slot
+  logic walker_push;
+  logic [3:0] walker_status;
+  link_desc_t rebuilt;
+  logic [100:0] walker_entry;
+  logic [100:0] direct_entry;
+
+  assign walker_status = tag_run[TAG_STAGES-1] ? STATUS_AFTER_GAP : range_status;
+
+  always_comb begin
+    rebuilt = '0;
+    rebuilt.station = job.context_entry.key[10:0];
+    rebuilt.tid = job.context_entry.key[14:11];
+    rebuilt.sn = tag_sn[TAG_STAGES-1];
+    rebuilt.fragment = return_slot.fragment;
+    rebuilt.kind = TYPE_DATA;
+    rebuilt.handle = return_slot.handle;
+    rebuilt.length = return_slot.length;
+    rebuilt.flags = return_slot.flags;
+  end
+
+  assign walker_push = tag_valid[TAG_STAGES-1] && !eviction;
+  assign walker_entry = {job.context_index, walker_status, return_slot.link, rebuilt[86:0]};
+  assign direct_entry = {direct_desc.context_index, direct_desc.status, direct_desc.link, direct_desc.desc[86:0]};
+
+  // FIFO control
+  // The order queue records which memory each stored entry went to, so the head is refilled in push order.
+  logic pop;
+  logic head_free;
+  logic order_empty;
+  logic bypass;
+  logic direct_to_memory;
+  logic walker_to_memory;
+  logic memory_to_head;
+  logic [100:0] head_candidate;
+  logic [100:0] direct_head;
+  logic [100:0] walker_head;
+  logic next_written_now;
+  logic next_from_walker;
+
+  assign pop = head_valid && rel_ready;
+  assign head_free = !head_valid || rel_ready;
+  assign order_empty = order_count == 5'd0;
+  assign bypass = head_free && order_empty;
+  assign direct_to_memory = direct_valid && !bypass;
+  assign walker_to_memory = walker_push && !(bypass && !direct_valid);
+  assign memory_to_head = head_free && !order_empty;
+
+  // head_from_walker always equals the order queue entry at order_read; it is kept a cycle ahead because the
+  // source choice steers the wide memory read.
+  assign next_written_now = memory_to_head ? order_count == 5'd1 : order_empty;
+
+  always_comb begin
+    if (next_written_now) begin
+      next_from_walker = !direct_to_memory;
+    end else if (memory_to_head) begin
+      next_from_walker = order_walker[order_read + 5'd1];
+    end else begin
+      next_from_walker = order_walker[order_read];
+    end
+  end
+
+  // memory reads with one-hot read pointers
+  always_comb begin
+    direct_head = '0;
+    for (int e = 0; e < DIRECT_DEPTH; e++) begin
+      direct_head = direct_head | (direct_memory[e] & {101{direct_read[e]}});
+    end
+  end
+
+  always_comb begin
+    walker_head = '0;
+    for (int e = 0; e < WALKER_DEPTH; e++) begin
+      walker_head = walker_head | (walker_memory[e] & {101{walker_read[e]}});
+    end
+  end
+
+  always_comb begin
+    if (!order_empty) begin
+      head_candidate = head_from_walker ? walker_head : direct_head;
+    end else if (direct_valid) begin
+      head_candidate = direct_entry;
+    end else begin
+      head_candidate = walker_entry;
+    end
+  end
+
+  // head register
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= !order_empty || direct_valid || walker_push;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (head_free) begin
+      head_direct <= order_empty ? direct_valid : !head_from_walker;
+      head_entry <= head_candidate;
+    end
+  end
+
+  assign rel_valid = head_valid;
+  assign rel_desc = {18'd0, head_entry[100:87], 9'd0, head_entry[86:0]};
+
+  // FIFO pointers and credit
+  // rel_ready arrives late, so each count steps between values prepared from registers alone.
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      direct_write <= '0;
+      direct_read <= DIRECT_DEPTH'(1);
+      walker_write <= '0;
+      walker_read <= WALKER_DEPTH'(1);
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+      release_credit <= 5'd16;
+      released <= 1'b0;
+    end else begin
+      if (direct_to_memory) begin
+        direct_write <= direct_write + 4'd1;
+      end
+      if (memory_to_head && !head_from_walker) begin
+        direct_read <= {direct_read[DIRECT_DEPTH-2:0], direct_read[DIRECT_DEPTH-1]};
+      end
+      if (walker_to_memory) begin
+        walker_write <= walker_write + 3'd1;
+      end
+      if (memory_to_head && head_from_walker) begin
+        walker_read <= {walker_read[WALKER_DEPTH-2:0], walker_read[WALKER_DEPTH-1]};
+      end
+      if (direct_to_memory && walker_to_memory) begin
+        order_write <= order_write + 5'd2;
+      end else if (direct_to_memory || walker_to_memory) begin
+        order_write <= order_write + 5'd1;
+      end
+      if (memory_to_head) begin
+        order_read <= order_read + 5'd1;
+      end
+      case ({direct_to_memory, walker_to_memory, memory_to_head})
+        3'b001: order_count <= order_count - 5'd1;
+        3'b010: order_count <= order_count + 5'd1;
+        3'b100: order_count <= order_count + 5'd1;
+        3'b110: order_count <= order_count + 5'd2;
+        3'b111: order_count <= order_count + 5'd1;
+        default: order_count <= order_count;
+      endcase
+      if (direct_valid && !(pop && head_direct)) begin
+        release_credit <= release_credit - 5'd1;
+      end else if (!direct_valid && pop && head_direct) begin
+        release_credit <= release_credit + 5'd1;
+      end
+      released <= pop;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    head_from_walker <= next_from_walker;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (direct_to_memory) begin
+      order_walker[order_write] <= 1'b0;
+    end
+    if (walker_to_memory) begin
+      order_walker[order_write + 5'(direct_to_memory)] <= 1'b1;
+    end
+  end
+
+  // FIFO memories, one clock gate per entry
+  for (genvar e = 0; e < DIRECT_DEPTH; e++) begin : direct_entry_slot
+    logic entry_clk;
+    logic [100:0] stored;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(!reset_n || (direct_to_memory && direct_write == 4'(e))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= direct_entry;
+    end
+
+    assign direct_memory[e] = stored;
+  end
+
+  for (genvar e = 0; e < WALKER_DEPTH; e++) begin : walker_entry_slot
+    logic entry_clk;
+    logic [100:0] stored;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(!reset_n || (walker_to_memory && walker_write == 3'(e))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= walker_entry;
+    end
+
+    assign walker_memory[e] = stored;
+  end
+
+  // job queue
+  logic job_load;
+
+  assign job_load = walk_state == WALK_IDLE && job_count != 3'd0;
+
+  for (genvar e = 0; e < JOB_DEPTH; e++) begin : job_slot
+    logic entry_clk;
+    walk_job_t stored;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(!reset_n || (walk_valid && job_write == 2'(e))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= walk_job;
+    end
+
+    assign job_queue[e] = stored;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      job_write <= '0;
+      job_read <= '0;
+      job_count <= '0;
+    end else begin
+      job_write <= job_write + 2'(walk_valid);
+      job_read <= job_read + 2'(job_load);
+      job_count <= job_count + 3'(walk_valid) - 3'(job_load);
+    end
+  end
+
+  // job setup
+  // Every held frame lies within one window of first_sn, so a longer range is cut to one window.
+  logic [2:0] size_code;
+  logic [10:0] job_window;
+  logic [9:0] job_window_mask;
+  logic [11:0] range_length;
+  logic [10:0] range_clamped;
+
+  assign size_code = job.context_entry.size_code > SIZE_1024 ? SIZE_1024 : job.context_entry.size_code;
+  assign job_window = window_size(size_code);
+  assign job_window_mask = job_window[9:0] - 10'd1;
+  assign range_length = job.flush_end - job.first_sn;
+  assign range_clamped = range_length >= {1'b0, job_window} ? job_window : range_length[10:0];
+
+  // chunk of positions up to the end of the current bitmap row
+  logic [9:0] slot;
+  logic [3:0] frame;
+  logic [5:0] bitmap_row;
+  logic [10:0] chunk_sum;
+  logic reaches_row_end;
+  logic [5:0] last_bit;
+
+  assign slot = position[9:0] & window_mask;
+  assign frame = job.context_entry.group + {2'b00, slot[9:8]};
+  assign bitmap_row = {frame, slot[7:6]};
+  assign chunk_sum = {5'd0, position[5:0]} + remaining;
+  assign reaches_row_end = chunk_sum[10:6] != 5'd0;
+  assign last_bit = reaches_row_end ? 6'd63 : chunk_sum[5:0] - 6'd1;
+
+  // engine operation issue
+  // An operation is loaded only while the register is empty, so engine_grant drives nothing but the valid flop.
+  logic op_free;
+  logic walker_op_free;
+  logic range_issue;
+  logic run_issue;
+  logic take_issue;
+  logic close_issue;
+  logic marker_push;
+  logic [11:0] new_start;
+  engine_op_t take_op;
+  engine_op_t close_op;
+
+  assign op_free = !engine_valid;
+  assign done_taken = op_free && done_request;
+  assign walker_op_free = op_free && !done_request && take_count < 3'(TAKE_DEPTH);
+  assign range_issue = walk_state == WALK_RANGE && remaining != 11'd0 && walker_op_free;
+  assign run_issue = walk_state == WALK_RUN && remaining != 11'd0 && !run_stopped && !run_waiting && walker_op_free;
+  assign take_issue = range_issue || run_issue;
+  assign close_issue = walk_state == WALK_CLOSE && !eviction && op_free && !done_request;
+  assign marker_push = walk_state == WALK_CLOSE && eviction && spill_reserved < 4'(SPILL_DEPTH);
+
+  always_comb begin
+    if (has_run) begin
+      new_start = job.flush_end + {1'b0, run_count};
+    end else if (taken != 11'd0) begin
+      new_start = last_sn + 12'd1;
+    end else begin
+      new_start = job.first_sn;
+    end
+  end
+
+  always_comb begin
+    take_op = '0;
+    take_op.opcode = OP_BITMAP_TAKE;
+    take_op.entry = job.entry;
+    take_op.context_index = job.context_index;
+    take_op.bitmap_row = bitmap_row;
+    take_op.first_bit = slot[5:0];
+    take_op.last_bit = last_bit;
+    take_op.take_run = walk_state == WALK_RUN;
+  end
+
+  always_comb begin
+    close_op = '0;
+    close_op.opcode = OP_WALK_DONE;
+    close_op.entry = job.entry;
+    close_op.context_index = job.context_index;
+    close_op.new_start = new_start;
+    close_op.taken = taken;
+    close_op.evicted = eviction;
+    close_op.group = job.context_entry.group;
+    close_op.size_code = job.context_entry.size_code;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      engine_valid <= 1'b0;
+    end else if (done_taken || take_issue || close_issue) begin
+      engine_valid <= 1'b1;
+    end else if (engine_grant) begin
+      engine_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      engine_op <= '0;
+    end else if (done_taken) begin
+      engine_op <= done_op;
+    end else if (take_issue) begin
+      engine_op <= take_op;
+    end else if (close_issue) begin
+      engine_op <= close_op;
+    end
+  end
+
+  // walker state
+  logic result_accept;
+  logic run_result;
+  logic run_reached_end;
+  logic [63:0] result_mask;
+  logic [5:0] result_last;
+  logic range_part_end;
+  logic walker_drained;
+  logic scan_load;
+  logic request_load;
+
+  assign range_part_end = walk_state == WALK_RANGE && remaining == 11'd0;
+  assign walker_drained = take_count == 3'd0 && !scan_busy && !read_valid && tag_valid == '0;
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      walk_state <= WALK_IDLE;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (job_load) begin
+            walk_state <= WALK_SETUP;
+          end
+        end
+        WALK_SETUP: begin
+          walk_state <= WALK_RANGE;
+        end
+        WALK_RANGE: begin
+          if (range_part_end && has_run) begin
+            walk_state <= WALK_RUN;
+          end else if (range_part_end) begin
+            walk_state <= WALK_FINISH;
+          end
+        end
+        WALK_RUN: begin
+          if (remaining == 11'd0 || run_stopped) begin
+            walk_state <= WALK_FINISH;
+          end
+        end
+        WALK_FINISH: begin
+          if (walker_drained) begin
+            walk_state <= WALK_CLOSE;
+          end
+        end
+        WALK_CLOSE: begin
+          if (close_issue || marker_push) begin
+            walk_state <= WALK_IDLE;
+          end
+        end
+        default: begin
+          walk_state <= WALK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (job_load) begin
+      job <= job_queue[job_read];
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (walk_state == WALK_SETUP) begin
+      window <= job_window;
+      window_mask <= job_window_mask;
+      has_run <= job.kind == WALK_DRAIN || job.kind == WALK_WINDOW_MOVE || job.kind == WALK_BAR;
+      eviction <= job.kind == WALK_EVICTION;
+      case (job.kind)
+        WALK_WINDOW_MOVE: range_status <= STATUS_WINDOW_MOVED;
+        WALK_BAR: range_status <= STATUS_BAR_FLUSH;
+        WALK_TIMEOUT: range_status <= STATUS_TIMEOUT_FLUSH;
+        WALK_EVICTION: range_status <= STATUS_EVICTION_FLUSH;
+        default: range_status <= STATUS_AFTER_GAP;
+      endcase
+    end
+  end
+
+  // positions still to take, the range part first and then the run part from flush_end
+  always_ff @(posedge engine_clk) begin
+    if (walk_state == WALK_SETUP) begin
+      position <= job.first_sn;
+      remaining <= range_clamped;
+    end else if (take_issue) begin
+      position <= {position[11:6] + 6'd1, 6'd0};
+      remaining <= reaches_row_end ? chunk_sum - 11'd64 : 11'd0;
+    end else if (range_part_end) begin
+      position <= job.flush_end;
+      remaining <= window;
+    end
+  end
+
+  // run part
+  // The run part keeps one operation in flight and goes on while the run fills its row to the end.
+  assign result_accept = bitmap_valid && bitmap_result.entry == job.entry;
+  assign run_result = result_accept && meta_run[fill_pointer];
+  assign result_mask = bitmap_result.mask;
+  assign result_last = meta_last[fill_pointer];
+  assign run_reached_end = result_mask[result_last];
+
+  always_ff @(posedge engine_clk) begin
+    if (walk_state == WALK_SETUP) begin
+      run_waiting <= 1'b0;
+      run_stopped <= 1'b0;
+    end else begin
+      if (run_issue) begin
+        run_waiting <= 1'b1;
+      end else if (run_result) begin
+        run_waiting <= 1'b0;
+      end
+      if (run_result && !run_reached_end) begin
+        run_stopped <= 1'b1;
+      end
+    end
+  end
+
+  // take queue
+  for (genvar e = 0; e < TAKE_DEPTH; e++) begin : take_slot
+    logic meta_clk;
+    logic mask_clk;
+    logic [5:0] base;
+    logic [5:0] row;
+    logic run;
+    logic [5:0] last;
+    logic [63:0] mask;
+    logic empty;
+
+    clock_gate meta_gate (
+      .clk(clk),
+      .enable(!reset_n || (take_issue && alloc_pointer == 2'(e))),
+      .test_enable(test_enable),
+      .gated_clk(meta_clk)
+    );
+
+    clock_gate mask_gate (
+      .clk(clk),
+      .enable(!reset_n || (result_accept && fill_pointer == 2'(e))),
+      .test_enable(test_enable),
+      .gated_clk(mask_clk)
+    );
+
+    always_ff @(posedge meta_clk) begin
+      base <= position[11:6];
+      row <= bitmap_row;
+      run <= walk_state == WALK_RUN;
+      last <= last_bit;
+    end
+
+    always_ff @(posedge mask_clk) begin
+      mask <= bitmap_result.mask;
+      empty <= bitmap_result.mask == 64'd0;
+    end
+
+    assign meta_base[e] = base;
+    assign meta_row[e] = row;
+    assign meta_run[e] = run;
+    assign meta_last[e] = last;
+    assign take_mask[e] = mask;
+    assign take_empty[e] = empty;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      alloc_pointer <= '0;
+      fill_pointer <= '0;
+      consume_pointer <= '0;
+      take_count <= '0;
+      filled_count <= '0;
+    end else begin
+      alloc_pointer <= alloc_pointer + 2'(take_issue);
+      fill_pointer <= fill_pointer + 2'(result_accept);
+      consume_pointer <= consume_pointer + 2'(scan_load);
+      take_count <= take_count + 3'(take_issue) - 3'(scan_load);
+      filled_count <= filled_count + 3'(result_accept) - 3'(scan_load);
+    end
+  end
+
+  // mask scan, one slot read a cycle
+  // The lowest set bit is found as a one-hot group of eight and a one-hot bit within every group, side by side, so
+  // the loop from the mask back to itself stays a few gates deep.
+  logic [7:0] group_any;
+  logic [7:0] group_first;
+  logic [63:0] first_in_group;
+  logic [63:0] lowest_bit;
+  logic [7:0] selected_group_bits;
+  logic [5:0] lowest;
+  logic budget_ok;
+  logic request_free;
+
+  function automatic logic [7:0] first_of_eight(logic [7:0] bits);
+    logic [7:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      below[i] = below[i - 1] | bits[i - 1];
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [2:0] encode_eight(logic [7:0] one_hot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) begin
+      index = index | (3'(i) & {3{one_hot[i]}});
+    end
+    return index;
+  endfunction
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |scan_mask[g * 8 +: 8];
+      first_in_group[g * 8 +: 8] = first_of_eight(scan_mask[g * 8 +: 8]);
+    end
+  end
+
+  assign group_first = first_of_eight(group_any);
+
+  always_comb begin
+    selected_group_bits = '0;
+    for (int g = 0; g < 8; g++) begin
+      lowest_bit[g * 8 +: 8] = first_in_group[g * 8 +: 8] & {8{group_first[g]}};
+      selected_group_bits = selected_group_bits | lowest_bit[g * 8 +: 8];
+    end
+  end
+
+  assign lowest = {encode_eight(group_first), encode_eight(selected_group_bits)};
+  assign scan_busy = |group_any;
+
+  assign scan_load = !scan_busy && filled_count != 3'd0;
+  assign budget_ok = eviction ? spill_reserved < 4'(SPILL_DEPTH) : walker_reserved < 4'(WALKER_DEPTH);
+  assign request_free = !read_valid || read_granted;
+  assign request_load = scan_busy && request_free && budget_ok;
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      scan_mask <= '0;
+    end else if (scan_load) begin
+      scan_mask <= take_empty[consume_pointer] ? 64'd0 : take_mask[consume_pointer];
+    end else if (request_load) begin
+      scan_mask <= scan_mask & ~lowest_bit;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (scan_load) begin
+      scan_base <= meta_base[consume_pointer];
+      scan_row <= meta_row[consume_pointer];
+      scan_run <= meta_run[consume_pointer];
+    end
+  end
+
+  // slot read request, held until its bank grants it
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+    end else if (request_load) begin
+      read_valid <= 1'b1;
+    end else if (read_granted) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (request_load) begin
+      read_bank <= lowest[3:0];
+      read_row <= {scan_row, lowest[5:4]};
+      request_sn <= {scan_base, lowest};
+      request_run <= scan_run;
+    end
+  end
+
+  // tags follow the granted read to its data
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[TAG_STAGES-2:0], read_granted};
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    tag_sn[0] <= request_sn;
+    tag_run[0] <= request_run;
+    for (int s = 1; s < TAG_STAGES; s++) begin
+      tag_sn[s] <= tag_sn[s - 1];
+      tag_run[s] <= tag_run[s - 1];
+    end
+    return_slot <= read_data;
+  end
+
+  // job counts for the closing operation
+  always_ff @(posedge engine_clk) begin
+    if (walk_state == WALK_SETUP) begin
+      taken <= '0;
+      run_count <= '0;
+    end else if (read_granted) begin
+      taken <= taken + 11'd1;
+      run_count <= run_count + 11'(request_run);
+      last_sn <= request_sn;
+    end
+  end
+
+  // FIFO and spill budgets count every read from its request to the release of its entry
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      walker_reserved <= '0;
+      spill_reserved <= '0;
+    end else begin
+      if (request_load && !eviction && !(pop && !head_direct)) begin
+        walker_reserved <= walker_reserved + 4'd1;
+      end else if (!(request_load && !eviction) && pop && !head_direct) begin
+        walker_reserved <= walker_reserved - 4'd1;
+      end
+      spill_reserved <= spill_reserved + 4'(request_load && eviction) + 4'(marker_push) - 4'(spill_pop);
+    end
+  end
+
+  // eviction traffic
+  assign spill_push = (tag_valid[TAG_STAGES-1] && eviction) || marker_push;
+  assign spill_marker = marker_push;
+  assign spill_close = close_op;
+  assign spill_record_write = job.context_entry.dirty || job.context_entry.held != 11'd0;
+
+  always_comb begin
+    spill_desc = '0;
+    spill_desc.context_index = job.context_index;
+    spill_desc.status = walker_status;
+    spill_desc.link = return_slot.link;
+    spill_desc.desc = rebuilt;
+  end
+
+  always_comb begin
+    spill_record = '0;
+    spill_record.key = job.context_entry.key;
+    spill_record.agreement = job.context_entry.agreement;
+    spill_record.size_code = job.context_entry.size_code;
+    spill_record.start = new_start;
+  end
+
+endmodule
