@@ -25,24 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "reorder_engine_tb",
-    "files": ["tb/ref_model.sv", "tb/reorder_engine_tb.sv"],
+    "files": [
+      "tb/ref_model.sv",
+      "tb/reorder_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=bank_latency",
+      "+test=miss",
+      "+test=reorder",
+      "+test=flush",
+      "+test=evict",
+      "+test=axi_error",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=review",
+      "+test=soak"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/reorder_engine.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/reorder_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -174,7 +174,8 @@ Release descriptor
      - release status, below
    * - 109:102
      - context
-     - context index ``{set, way}`` that held the window; zero for no reorder, late after a fill error, and fill error
+     - context index ``{set, way}`` that held the window, with set = ``key[5:0] ^ key[11:6] ^ key[14:12]``; zero for
+       no reorder, no agreement and fill error
    * - 127:110
      - reserved
      - zero

@@ -11,7 +11,9 @@ arithmetic is modulo 4096. For a descriptor with sequence number SN we write ``d
 
 Data descriptors (type 0) are classified in this order.
 
-1. Without an agreement, the descriptor is released at once with status no agreement, and the window is unchanged.
+1. Without an agreement, the descriptor is released at once with status no agreement and context index zero, and the
+   window is unchanged. Such a window is never cached: each of its descriptors reads the host record again, so an
+   agreement that software writes takes effect with the key's next descriptor.
 2. With d = 0, the descriptor is released with status in order and ``start`` becomes SN + 1. If frames are held, the
    held run that now begins at ``start`` is released in order with status after gap, and ``start`` moves past it.
    This run may cross row and frame boundaries.
