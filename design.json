@@ -12,6 +12,7 @@
     "rtl/miss_table.sv",
     "rtl/park_queue.sv",
     "rtl/frame_table.sv",
+    "rtl/flush_table.sv",
     "rtl/engine_core.sv",
     "rtl/bank_crossbar.sv",
     "rtl/release_engine.sv",

@@ -1,0 +1,73 @@
+# OpenROAD-flow-scripts settings for reorder_engine, by stage
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = reorder_engine
+export DESIGN_NICKNAME = reorder_engine
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE = $(PROJECT_DIR)/constraints/reorder_engine.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+
+# macros: slot banks and two-port RAMs, typical views only
+MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries: synthesis at the slow corner, repair at slow and fast
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# Adders come from the Kogge-Stone map rather than the stock full-adder cells, which are slow at the slow
+# corner, and ABC maps once, with its speed script, after the clock gates are inferred. DFFHQx4 has no scan
+# twin and is kept out by DONT_USE_CELLS on make's command line (flow/flow.mk), because the platform
+# overwrites it here.
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CLOCK_GATE_MIN_FLOPS = 4
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+
+# floorplan: a 4 by 5 die, core 2.16 um inside it
+export DIE_AREA = 0 0 184.32 230.4
+export CORE_AREA = 2.16 2.16 182.16 228.24
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 0.384
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
+
+# floorplan targets held by scripts/check_floorplan.tcl on the placed database: utilization in percent
+# of the core (cells, taps and macros), the width of each bank channel in um, the most that cells may
+# cover of a soft blockage in percent, the SLVT share of cells
+export UTILIZATION_RANGE = 40 52
+export BANK_CHANNEL = 14.0
+export SOFT_BLOCKAGE_COVER = 25
+export SLVT_LIMIT = 35
+
+# routing layers: signals on M1 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

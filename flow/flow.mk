@@ -1,0 +1,67 @@
+# Flow targets of reorder_engine: synthesis to placement, the early sign-off run and the floorplan check
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/reorder_engine/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/reorder_engine/base
+FLOW_THREADS ?= 8
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design's settings, so the list
+# goes on make's command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# A constraint whose name or pattern matches nothing is only a warning in OpenSTA; here it stops the flow.
+FLOW_UNMATCHED = STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)
+define check_logs
+	@if grep -E -H "$(FLOW_UNMATCHED)" $(FLOW_LOGS)/*.log; then \
+	  echo "flow: a constraint matches nothing (lines above)"; exit 1; fi
+endef
+
+.PHONY: synth floorplan place place-full early check-floorplan check-floorplan-selftest layout-image
+
+synth:
+	$(ORFS) synth
+	$(check_logs)
+
+floorplan: synth
+	$(ORFS) floorplan
+	$(check_logs)
+
+place: floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(check_logs)
+
+place-full: place
+	$(ORFS) place
+	$(check_logs)
+
+early: place
+	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+layout-image: place-full
+	IMAGE_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_PNG=$(FLOW_WORK)/3_5_place_dp.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/image.tcl
+
+check-floorplan: place-full
+	CHECK_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a bank turned R90 and on a link pin moved to the east edge.
+SELFTEST = $(FLOW_WORK)/selftest
+check-floorplan-selftest: place-full
+	mkdir -p $(SELFTEST)
+	@set -e; for case in rotated:orientation moved_pin:pin-sides; do \
+	  fault=$${case%%:*}; item=$${case##*:}; \
+	  FAULT=$$fault FAULT_IN=$(FLOW_RESULTS)/3_5_place_dp.odb FAULT_OUT=$(SELFTEST)/$$fault.odb \
+	    openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/floorplan_fault.tcl > $(SELFTEST)/$$fault.fault.log 2>&1; \
+	  if CHECK_ODB=$(SELFTEST)/$$fault.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	    openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(SELFTEST)/$$fault.log 2>&1; then \
+	    echo "selftest: the check passed a database with the fault $$fault"; exit 1; fi; \
+	  if ! grep -q "^FAIL $$item " $(SELFTEST)/$$fault.log; then \
+	    echo "selftest: the check failed the fault $$fault, but not on $$item"; cat $(SELFTEST)/$$fault.log; exit 1; fi; \
+	  grep "^FAIL $$item " $(SELFTEST)/$$fault.log; \
+	done
+	@echo "selftest: the floorplan check caught both planted faults"

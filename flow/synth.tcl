@@ -1,0 +1,40 @@
+# Synthesis of reorder_engine for 900 MHz, with inferred clock gates
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# coarse and fine generic synthesis, flat
+set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+
+# registers named after the signals they drive
+renames -wire
+opt -purge
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Enables become clock gates ahead of flop mapping. The scan flow ties each SE to scan_enable later.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# Flops come from the first threshold voltage only, so the others stay free for logic.
+set primary_vt [lindex $::env(ASAP7_USE_VT) 0]
+set flop_library [lsearch -inline -glob $::env(LIB_FILES) *_SEQ_${primary_vt}_*]
+dfflibmap -liberty $flop_library {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# logic mapping at the slow corner
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
