@@ -1,6 +1,276 @@
 Reorder engine specification
 ============================
 
+The reorder engine sits between the three RX MACs of a tri-band access point and the host DMA. Each MAC hands it
+MPDU descriptors of every flow it receives, in the order they came off the air, and the engine passes them on to the
+host in sequence order per flow, holding back frames that arrived ahead of a gap until the gap fills, a block-ack
+request moves the window, a reorder timer expires, or the flow's state is evicted. Under multi-link operation one
+flow can arrive over all three links, so the three links share one engine.
+
+A flow is a station and TID pair, its 15-bit key. The state of each flow's block-ack window (start sequence number,
+size, agreement, held frames) lives in host memory as a 16-byte record, and the engine caches up to 256 windows in a
+hashed 4-way set-associative context cache. Out-of-order frames wait in sixteen slot banks of 256 slots, reached
+through a crossbar. The block is one flat ASAP7 design at 900 MHz with about 50,000 cells and 23 SRAMs. The port list,
+formats and registers are in the interface document (Reorder engine interface).
+
+Data flow
+---------
+
+Take one descriptor on link 1. It enters the link's two-entry skid buffer, where its key is hashed to one of 64 sets.
+The collision arbiter grants one operation a cycle, and when it grants this descriptor it enters the context
+pipeline. L1 addresses the four way RAMs of its set and the receive bitmap row of its window, L2 reads them, L3
+matches the tag and forwards any newer context still in flight, and L4 applies the window rules. A descriptor at the
+window start is released at L5 into the release FIFO and leaves on the release port a few cycles later. A descriptor
+ahead of a gap has its 64-bit slot written into a bank at L5 and its bitmap bit set. When the gap fills, L4 starts a
+drain, and the release engine's walker takes the bitmap bits through the pipeline, reads the slots through the
+crossbar and releases them in order.
+
+If the key misses in the cache, L4 takes a miss table entry, which reads the host record over AXI4 while later
+lookups go on. The missing descriptor and any followers of its key park in the park queue. The fill is installed by
+an engine operation through the pipeline, and the parked descriptors then replay in order. A fill into a full set
+evicts the idlest way. Its held frames go to a spill ring in host memory and its record is written back.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``link_ingress`` (x3)
+     - two-entry skid buffer per link, registered ready, key hash
+   * - ``collision_arbiter``
+     - one grant a cycle, holds back locked keys, credit checks
+   * - ``context_pipeline``
+     - stages L1 to L5 with way and bitmap reads, tag match, forwarding, window rules, table updates and write-back
+   * - ``miss_table``
+     - ``MISS_ENTRIES`` outstanding misses, CAM on key, one AXI read per entry, fill install request
+   * - ``flush_table``
+     - four flush entries, each locking a key while the walker runs its drain, flush or eviction
+   * - ``park_queue``
+     - 64 parked descriptors in linked lists, one list per miss or flush entry, and their replay
+   * - ``frame_table``
+     - sixteen 256-slot frames in aligned groups of 1, 2 or 4, with one reorder timer per group
+   * - ``bank_crossbar``
+     - per-bank arbitration, request fan-out and registered return mux for the sixteen slot banks
+   * - ``release_engine``
+     - release FIFO to the release port, and the walker that runs drain and flush jobs
+   * - ``spill_engine``
+     - eviction jobs, which send held slots to the spill ring and then write the record back
+   * - ``axi_master``
+     - AR and R for fills, AW, W and B for spill entries and records
+   * - ``ahb_bridge``
+     - AHB-Lite slave on ``fabric_clk``, four-phase handshake into the core, ``irq`` synchronizer
+   * - ``csr_block``
+     - registers, event counters and interrupt status in the core domain
+   * - ``timer``
+     - tick prescaler, 12-bit tick count and idle sweep, on the free-running clock
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``bank_ram``, ``twoport_ram``, ``clock_gate`` and
+``sync_cell``. The lookup side (arbiter, pipeline, miss, flush, park and frame tables) forms ``engine_core``, and the
+release side (release and spill engines, crossbar and banks) forms ``release_path``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - Contexts
+     - 256, in 64 sets of 4 ways
+   * - Miss entries (``MISS_ENTRIES``)
+     - 16, accepted from 8 to 32
+   * - Flush entries
+     - 4
+   * - Park queue
+     - 64 descriptors
+   * - Release FIFO
+     - 24 entries, 16 for direct releases and 8 for the walker
+   * - Frames
+     - 16 of 256 slots, 4,096 slots in all
+   * - Window sizes
+     - 64, 128 and 256 take one frame, 512 takes two and 1,024 takes four
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A
+     - collision check, credit checks, grant
+   * - L1
+     - way RAM and bitmap read addresses, with the key's bitmap row from the frame table
+   * - L2
+     - RAM access, outputs registered
+   * - L3
+     - tag match on four ways, forwarding youngest first
+   * - L4
+     - window rules and action (release, hold, drain, flush, miss, park), victim choice, every table change
+   * - L5
+     - context and bitmap writes, slot write to the crossbar, direct release, walker job
+
+Every change to a context goes through the pipeline, so L4 is the only writer of contexts, bitmap rows, and the
+miss, flush, park and frame tables. The walkers never touch the bitmap RAM directly. The pipeline never stalls. An
+operation that cannot act at L4 parks, waits in its table entry, or is requested again.
+
+Forwarding
+~~~~~~~~~~
+
+A way RAM write lands at the end of L5 and a read is taken at the end of L1, so a lookup granted in cycle t misses the
+writes of the grants of cycles t-1 to t-4. A read and a write of one word at the same edge return the old word. L3 of
+the lookup therefore compares its key against, youngest first:
+
+1. the operation in L4, whose result is not ready until the end of the cycle. A match sets a flag, and in the next
+   cycle the lookup's L4 takes its predecessor's L4 output directly. This is the one-cycle L4-to-L4 loop.
+2. the operation in L5, whose write data is registered.
+3. the two writes completed at the ends of the two previous cycles.
+
+The context and its frame group are forwarded by key, and the bitmap row by row address, which is formed from the
+forwarded frame group. An operation that parks passes its input context through unchanged, so the loop stays correct
+behind it. With three links carrying one flow each, or one flow spread over all three, a flow's lookups follow each
+other every cycle or every third cycle, which exercises the loop and the completed-write path.
+
+The frame table is a set of flops. L1 looks up the key's group there to address its bitmap row. L4 allocates, frees
+and restarts groups, and these changes take effect at the end of L4, so the next L4 never allocates a group that the
+one before it took.
+
+Arbitration and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter grants at most one operation a cycle, in this priority:
+
+1. walker operations (bitmap take, walk done), which only free entries and skip every check,
+2. fill installs,
+3. reorder timeouts, taken only while a flush entry is free,
+4. park replays,
+5. the link heads in round robin, starting after the link granted last,
+6. the idle sweep, only in a cycle with no other candidate.
+
+A link descriptor is taken only if its key is not locked and the tables have room for every lookup in flight plus
+this one. A lookup is in flight from its grant until it leaves L4, so up to four are in flight at a grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Checks at grant
+   * - Link descriptor, data or BAR
+     - key not locked, free miss entries and free park slots each more than the lookups in flight, release credit
+   * - Link descriptor, no reorder
+     - release credit only
+   * - Park replay
+     - release credit only
+   * - Reorder timeout
+     - a free flush entry
+   * - Fill install, walker operations
+     - none
+   * - Idle sweep
+     - none, and L4 evicts only if a flush entry is free or none is needed
+
+The release credit counts every granted descriptor that can release directly and has not yet pushed the FIFO, plus
+the candidate, against ``release_credit`` from the release engine, which is 16 less the direct entries in the FIFO.
+
+There is no flush credit. A lookup that needs a flush entry at L4 (a drain, a window move over held frames or a BAR
+flush) when none is free takes no effect. It parks on a miss entry of its own, which locks the key, and that entry
+replays it once a flush entry is free. The miss credit covers this, because every lookup in flight may take one miss
+entry whether it misses or waits. The effect is that four flush entries do not limit the link rate. A flush credit
+counting four lookups in flight plus the candidate would need five free entries and would stop every fifth link
+grant. With 16 miss entries, new lookups stop only while 12 or more are in use.
+
+Hits in order therefore sustain one grant and one direct release a cycle from any mix of links, which is the rate
+that the requirements ask for. A drain costs more. Its bitmap take and walk done are two engine grants, which come
+ahead of the links, and each lookup of the same key that is in flight when the drain starts parks and is granted a
+second time as a replay. A swapped pair with a drain thus takes five grants or more for two descriptors, while other
+keys' lookups go on between them.
+
+Locks and ordering
+~~~~~~~~~~~~~~~~~~
+
+A key is at any time absent, cached, missing, evicting or flushing, and flushing includes a drain. A miss entry locks
+its key from the L4 that finds the miss, or that finds no free flush entry, until its parked descriptors have
+replayed. A flush entry locks its key from the L4 that starts its job until the walk is done and its parked
+descriptors have replayed. An eviction's flush entry locks the key until the record write is acknowledged.
+
+The ordering rules are these.
+
+1. The arbiter admits no link descriptor whose key is locked. It compares each head against the registered lock keys
+   and against the key that L4 locks in the same cycle.
+2. A lookup already in flight whose key is locked when it reaches L4 is parked at the tail of the locking entry's
+   list. L4 writes every lookup into the free park slot, and links it into a list only if it parks.
+3. Parked descriptors replay in list order. A replay keeps its park slot until it is acted on at L4, and only then is
+   the slot freed. If the key is locked again by an earlier replay of the same list (a new drain, for example), the
+   replays behind it stay where they are and the list's replay pointer returns to its head.
+4. A replay that starts a drain or flush on a key locked by a flush entry reuses that entry, and the rest of the list
+   stays on it. A replay that starts one on a key locked by a miss entry takes a free flush entry, hands the rest of
+   the list to it, and the miss entry ends. If no flush entry is free, the replay takes no effect and the miss entry
+   waits for one.
+5. Replays therefore need no park slot, no miss entry and no flush entry, and they are granted with release credit
+   alone. This is what keeps a full park queue or a full flush table from waiting on itself.
+6. The key is admitted again at the arbiter once its last parked descriptor has been acted on at L4 without locking
+   it again.
+7. A fill whose record has no agreement, or whose read returned an error, is not installed. Its parked descriptors
+   replay and are released with status no agreement or fill error, and the key is absent again.
+8. A fill into a full set evicts the idlest way that is not locked and that no lookup in flight names. If that way
+   must be written back (it is dirty or holds frames) and no flush entry is free, or if no way qualifies, the fill
+   waits in its miss entry and its install is requested again.
+9. A miss on a key whose record write is not yet acknowledged cannot happen, because the key stays locked until the
+   write response.
+
+Drains and flushes
+~~~~~~~~~~~~~~~~~~
+
+L4 hands a walker job to the release engine at L5 after allocating a flush entry, so the job queue of four never
+overflows. The job carries the context as L4 wrote it, the first position to examine and the end of the range part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Range part (status)
+     - Run part
+     - New start
+   * - Drain
+     - none
+     - from the new start
+     - past the run
+   * - Window move
+     - old start to new start (window moved)
+     - from the new start
+     - past the run
+   * - BAR
+     - old start to SSN (BAR flush)
+     - from SSN
+     - past the run
+   * - Timeout
+     - the whole window (timeout flush)
+     - none
+     - past the last frame flushed
+   * - Eviction
+     - the whole window (eviction flush, to the spill ring)
+     - none
+     - past the last frame flushed
+
+The run part takes the consecutive held frames from the new start, across row and frame boundaries, with status
+after gap. The walker takes bitmap bits row by row with bitmap take operations through the pipeline, so the walker
+never competes with lookups for the bitmap RAM's ports. It reads each taken slot through the crossbar, rebuilds the
+128-bit release descriptor from the key, the sequence number, the slot word and the context index, and pushes it to
+the release FIFO. It may stop once it has taken the context's held count. It then posts a walk done operation with
+the new start and the number taken. At its L4 the context gets the new start, the held count falls by that number,
+the group is freed if nothing is held, and the reorder timer restarts.
+
+A window move over held frames does not hold the moving descriptor at L4. Its slot is the slot of the frame at
+SN - W, which the range part of the same job must still read, so L4 parks the descriptor at the head of the job's
+list instead. It replays after the walk and is classified again, as window rule 4 says. A window move with nothing
+held sets the new start and holds the descriptor at once.
+
+An eviction job sends the held frames to the spill engine instead of the FIFO. The spill engine writes each to the
+spill ring and then, if the context was dirty or held frames, writes the record back with start past the last flushed
+frame, no held frames and no frame group. When the last write response has returned, it posts walk done for the
+eviction, which frees the frame group and ends the flush entry.
+
 Window rules
 ------------
 
@@ -11,9 +281,7 @@ arithmetic is modulo 4096. For a descriptor with sequence number SN we write ``d
 
 Data descriptors (type 0) are classified in this order.
 
-1. Without an agreement, the descriptor is released at once with status no agreement and context index zero, and the
-   window is unchanged. Such a window is never cached: each of its descriptors reads the host record again, so an
-   agreement that software writes takes effect with the key's next descriptor.
+1. Without an agreement, the descriptor is released at once with status no agreement, and the window is unchanged.
 2. With d = 0, the descriptor is released with status in order and ``start`` becomes SN + 1. If frames are held, the
    held run that now begins at ``start`` is released in order with status after gap, and ``start`` moves past it.
    This run may cross row and frame boundaries.
@@ -28,9 +296,9 @@ Data descriptors (type 0) are classified in this order.
    status no buffer, and ``start`` becomes SN + 1. Such a window holds no frames, so nothing else moves.
 
 A BAR (type 1) carries a starting sequence number SSN, and ``d = (SSN - start) mod 4096``. With d = 0 it changes
-nothing. With d >= 2048 it lies behind the window: it is ignored and counted. Otherwise every frame held before SSN is
-released in sequence order with status BAR flush, ``start`` becomes SSN, and the held run from SSN is released with
-status after gap. A BAR without an agreement changes nothing. A BAR is never released itself.
+nothing. With d >= 2048 it lies behind the window, and it is ignored and counted. Otherwise every frame held before
+SSN is released in sequence order with status BAR flush, ``start`` becomes SSN, and the held run from SSN is released
+with status after gap. A BAR without an agreement changes nothing. A BAR is never released itself.
 
 A descriptor of type no reorder (2 or 3) is released at once with status in order and context index zero. It needs
 no lookup and changes no window, but it keeps its place among the other descriptors of its link.
@@ -67,3 +335,443 @@ An evicted context that holds frames writes each of them, in sequence order with
 ring. A dirty context (one whose start or agreement changed since its fill) then has its record written back, with
 start past the last flushed frame. Until that write has been acknowledged, descriptors of the key are held back at the
 arbiter, so the next miss on the key reads the updated record. A clean context with no held frames is dropped.
+
+Host records and agreements
+---------------------------
+
+Only keys with an agreement are cached. A fill whose record has no agreement installs nothing, so every descriptor
+of such a key reads the record again on its own miss, and its descriptors are released with status no agreement and
+context index zero. An agreement that software writes into a record is therefore seen by the first descriptor of the
+key whose record read is issued after the write has completed. Descriptors parked on a read issued before it are
+still released with status no agreement.
+
+A record that software changes while its key is cached is not seen, and the engine's write-back on eviction replaces
+it. To change or end an agreement, software stops the flow's traffic and waits until the key has been evicted before
+it writes the record. With ``CTRL`` bit 0 set, a key that receives nothing is evicted at a sweep visit of its set at
+least ``IDLE_TIMEOUT`` ticks after its last lookup. A set is visited every 64 ticks and gives up at most one way per
+visit, and the sweep takes only cycles without other work. The count of evictions (counter 7) shows that sweeps are
+running.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Slot banks
+     - ``fakeram_256x64``
+     - 16
+     - bank = slot[3:0], row = {frame, slot[7:4]}
+   * - Context ways
+     - ``fakeregfile_64x64``
+     - 4
+     - 64 sets, one way each
+   * - Receive bitmaps
+     - ``fakeregfile_64x64``
+     - 1
+     - row = {frame, slot[7:6]}, bit-masked writes
+   * - Park queue
+     - ``fakeregfile_64x64``
+     - 2
+     - 64 entries of 128 bits, the two RAMs side by side
+
+The slot index is SN mod W. A window of up to 256 takes one frame, 512 takes two and 1,024 takes four, and the frame
+of a slot is the group base plus slot index bits 9:8. Consecutive sequence numbers therefore fall in consecutive
+banks. A window of 64 uses one bitmap row, and a walk over it wraps within that row, so the walker issues a second
+bitmap take for the wrapped part.
+
+The platform's SRAM simulation models OR each write into the old word, and the two-port model has other pins, so
+the wrappers carry the project's own models, in which a write replaces the word. The memory views are typical only,
+so timing on them carries a 10% derate and every figure that rests on them is an estimate.
+
+Crossbar and bank latency
+-------------------------
+
+The requesters of each bank are the L5 slot write, the release walker and the spill walker, in that priority. Each
+bank takes one request a cycle. The L5 write always wins, and a walker read that loses retries in the next cycle, so
+the latency counts from the granted request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Read request and data
+   * - t
+     - leaves the requester's register
+   * - t, end
+     - captured in the bank-side request register in the channel beside the bank
+   * - t+1, end
+     - captured by the SRAM
+   * - t+2, end
+     - SRAM data in the bank-side data register
+   * - t+3, end
+     - in the mid-field return register
+   * - t+4, end
+     - in the requester's register
+
+The bank read latency is therefore 5 cycles for every bank, within the limit of 6. The farthest bank sets the path
+lengths, and the spare cycle is kept for placement. A walker reads consecutive sequence numbers, which lie in
+consecutive banks, so its own reads never conflict with each other.
+
+Drain overhead
+--------------
+
+**The value of the drain overhead is not yet set. It is added here when the RTL has been measured.**
+
+The bank latency run cannot see the bank read alone, because a held frame reaches the release port through a drain.
+It measures, for a frame held in each bank in turn, the cycles from the arrival of the gap-filling descriptor at its
+link port (the cycle in which ``link<k>_valid`` and ``link<k>_ready`` are both high) to the release of the held frame
+at the release port (the cycle in which ``rel_valid`` and ``rel_ready`` are both high), with ``rel_ready`` held high
+and no other traffic. The drain overhead is that figure minus the bank read latency. It covers the link skid buffer,
+the gap-filling lookup, the walker job, the bitmap take through the pipeline and the release FIFO, and contains no
+bank-dependent stage, so the run reports the bank latency as the measured cycles less the drain overhead.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 35 ps
+     - 10 ps
+     - everything but the AHB side
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz), asynchronous
+     - 10 ns
+     - 75 ps
+     - 10 ps
+     - AHB bridge fabric half, ``irq`` output
+
+Both resets are active low and synchronous to their own clocks, and each must be held for at least eight cycles of
+its clock. Each domain registers its reset pin once and fans it out through replicated registers. Every ready and
+valid output is a flop cleared by the first reset register, so no path runs from a reset pin to an output and no port
+accepts a transfer while the logic behind it is in reset. Every clock gate enable includes its domain's reset, so
+flops behind a closed gate still see the reset.
+
+The two domains meet only in the AHB bridge and on ``irq``. Request and acknowledge are levels that cross through
+two-flop synchronizers, and the address, write data, read data and response buses are held stable while they cross.
+``irq`` is built in the core domain and passes a ``sync_cell`` into the fabric domain. The fabric side also sees a
+synchronized core-in-reset level. Every crossing path is bounded with ``set_max_delay -ignore_clock_latency`` at one
+core period, and its hold check is cut.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset empties the context cache without write-back, drops held frames, parked descriptors and the contents of
+the release FIFO, and clears every table, the counters and the registers. Outstanding AXI transfers are abandoned,
+because the NoC side of the port shares the reset. Host records keep whatever was last written back, so a flow whose
+context was dirty restarts from an older start. Its next frames may then be held or move the window.
+
+From the second core edge with ``core_rst_n`` low, the link readies, ``rel_valid`` and the AXI valids are low, and
+``axi_rready`` and ``axi_bready`` are low. When ``core_rst_n`` rises, the engine clears the 64 bitmap rows before it
+raises the link readies, which takes about 70 core cycles. A descriptor presented in the first cycle after the reset
+waits with ready low and is accepted when the readies rise.
+
+An AHB access while the core is in reset ends with an ERROR response. The fabric side sees the core's reset level
+through a synchronizer, two or three fabric cycles late, and refuses a waiting access once it has seen the core in
+reset for three cycles of the access's data phase. After a core reset the core acts on no request until it has seen
+request low, so an access answered with an error is never carried out later. An AHB access whose address phase falls
+in the first fabric cycle after ``core_rst_n`` rises is not refused on the stale level. It waits until the core is
+seen running and then completes normally.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A fabric reset restarts the fabric half of the bridge and the ``irq`` output flop. The core keeps running and its
+traffic, registers and counters are unchanged. During the reset ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no
+transfer is taken, and ``irq`` is low. A request that was raised before the reset completes its handshake in the
+core, so a write raised before the reset can still take effect, and its response is dropped. After the reset the
+bridge raises no request until it sees acknowledge low.
+
+A transfer whose address phase falls in the first cycle after ``fabric_rst_n`` rises is taken and completed normally.
+In that cycle the bridge's first reset register still holds the reset, so the bridge captures the address phase on
+the raw reset pin being high, and it drives ``ahb_hreadyout`` low from the next cycle until the transfer has been
+served. ``irq`` follows the core's level again within three fabric cycles.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The modes are functional and scan shift, with both clocks at 10 ns in shift. Scan is full scan with eight chains,
+chains 0 to 6 on ``core_clk`` and chain 7 on ``fabric_clk``, so no chain crosses a domain. Flops are swapped for
+``SDFH`` scan flops and stitched by location after global placement, and no chain ends on the first stage of a
+synchronizer. ``scan_enable`` drives the test enable of every clock gate, and ``test_mode`` holds every SRAM chip,
+read and write enable low.
+
+Floorplan and clocking
+----------------------
+
+Data flows west to east through a central hub. The die is 4 wide by 5 high.
+
+::
+
+    north: AHB, test, clocks, resets         CSR, bridge, timer
+    +--------+-------------+---------------+-------------+--------+
+    | link   |  B0 >|<  B1 | ways    hub   |  B8 >|<  B9 | rel    |
+    | in-    |  B2 >|<  B3 | bitmap        | B10 >|< B11 | AXI    |
+    | gress  |  B4 >|<  B5 | park    miss  | B12 >|< B13 | spill  |
+    |        |  B6 >|<  B7 | pipeline      | B14 >|< B15 |        |
+    +--------+-------------+---------------+-------------+--------+
+      west       banks        hub column       banks        east
+
+Each bank group is two columns of four banks, mirrored so that their pin edges face a shared channel that holds the
+bank-side registers. The bank pins are all on the left edge on M4, so the left column is placed ``MY`` and the right
+column ``R0``. Only R0, MX, MY and R180 keep the pins on a vertical edge. The seven two-port RAMs stand in the hub
+column beside the pipeline with their pins toward it. M1 to M4 are blocked over the macros, so signals cross the bank
+field on M5 to M7. The link pins run north to south in port order on the west edge, the release and AXI pins sit on
+the east edge, and AHB, ``irq``, test, clocks and resets on the north edge.
+
+The power grid has M1 and M2 rails, M5 and M6 straps that also strap the SRAMs' M4 pins, and an M8 and M9 mesh that
+carries power only. Signals stay on M1 to M7. The clock enters on the north edge over the hub, and the tree is built
+on M5 to M7. The SRAM clock pins hang on the gated branches of their launching registers and are tapped ahead of them.
+The SRAM inputs need 50 ps of hold time (55 ps with the derate), so the early SRAM clock and a few delay cells meet
+it, rather than about 10,000 hold buffers on 2,178 inputs.
+
+Sizes and margins
+-----------------
+
+Core size
+~~~~~~~~~
+
+The macros take 12,874 um2, from sixteen banks of 16.72 by 42.0 um (702.2 um2 each) and seven two-port RAMs of 8.36 by
+28.0 um (234.1 um2 each), from the platform's LEF. Utilization counts cells and macros against the core area, and the
+target is 52%. With the plan's estimate of 6,500 um2 of cells the core needs 37,258 um2, which in a 4 by 5 rectangle
+is 172.6 by 215.8 um. Routing adds hold buffers and repair, so the outline is sized at RTL freeze from the first
+routed run's cell area. For example, 8,200 um2 of cells gives 180.1 by 225.1 um.
+
+Logic budget per cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item at SS, 0.63 V, 100 C
+     - ps
+   * - Core period
+     - 1,111
+   * - Setup uncertainty
+     - 35
+   * - Scan flop clock to output (``SDFHx1``, 6 fF, from the platform's SS Liberty)
+     - about 115
+   * - Setup of the capturing flop (same source)
+     - about 40
+   * - Clock skew between launch and capture
+     - about 20
+   * - 5% derate on the launch path
+     - about 50
+   * - Left for logic
+     - about 850
+
+The known tight paths are the collision check and grant, the L4 loop and the return mux across the bank field. The
+collision check compares each link head against registered lock keys a cycle ahead, so the grant cycle adds only the
+key that L4 locks in the same cycle. SLVT cells stay under 35% of the cell count, and LVT is free.
+
+Latency and tables
+~~~~~~~~~~~~~~~~~~
+
+The bank read latency is 5 cycles against a limit of 6 (see Crossbar and bank latency). At a grant up to four lookups
+are in flight, so with 16 miss entries links stop while 12 or more entries are in use, and with 64 park slots while 60
+or more are. A key parks at most the lookup that locked it and the lookups of its key in flight behind it, because the
+arbiter holds back the rest. The release FIFO's 16 direct entries cover the six cycles from a grant to the FIFO push
+with room for back-pressure on the release port, and its 8 walker entries cover a walker that has reads in flight.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+A bus that crosses with a request is launched no later than the request. The destination samples it no earlier than
+one destination period after the request's first synchronizer flop captured the request, so any path shorter than
+the shorter period, 1,111 ps, arrives in time. The bound is set on every crossing path (request, acknowledge, the
+held buses, ``irq`` and the core-in-reset level) with the clock latency ignored, and hold checks on these paths are
+cut.
+Inside one clock there is no multicycle or false path.
+
+SRAM current
+~~~~~~~~~~~~
+
+The platform's SRAM views give 1.345 pJ for each clock edge, rising and falling, on each clock pin. A two-port RAM
+clocked on both ports every cycle at 900 MHz therefore draws 4.84 mW, and sign-off adds 1.5 mW for every SRAM at its
+full access rate, so about 6.3 mW each. The four way RAMs and the bitmap RAM are clocked every cycle under full load,
+so these five in the hub column draw about 32 mW, and their straps are sized for it. A bank clocked every cycle draws
+about 3.9 mW on the same basis. The static drop must stay within 3% on each rail.
+
+Power
+-----
+
+Idle means links quiet with the timers running, and the requirement is that idle standard-cell power stays at or
+below 15% of full-load standard-cell power, because of the networked-standby regulation. Most of what a quiet block
+burns is its clock tree, so the design gates almost all of it.
+
+Clock gates with a test enable (``ICGx1_ASAP7_75t_R``) gate each link ingress, the pipeline and its RAMs, the miss
+table, the park queue, each bank's crossbar slice and SRAM clock, the release and spill engines, the AXI master and
+the register block. While the links are quiet only the timer, the frame table with its reorder timers, the reset
+registers, the gate enables and the fabric half of the bridge are clocked, with the clock tree up to the gates. The
+idle run gives the activity for idle power and the workload run for full-load power. Leakage counts in both, so SLVT
+cells raise the idle share.
+
+Model checking
+--------------
+
+The message protocol and the pipeline with its tables were model-checked in Murphi before their RTL was written, at
+the smallest sizes at which requests collide. ``make model`` builds both models with rumur, compiles them, runs them on
+four threads, and fails if either reports an error, a deadlock, a failed liveness property or a cover point never
+reached, or runs past five minutes. It also sets back, one at a time, each rule of the plan that the models found
+wrong and checks that the model reports the fault again.
+
+Messages model
+~~~~~~~~~~~~~~
+
+The messages model has two keys that map to one set of one way, two miss entries, one flush entry, two park slots,
+three operations in flight ahead of L4, four sequence numbers per key and a window of two. The links send each key's
+sequence numbers in any order. Host memory answers reads and writes in any order, a read may return an error, and
+software may set up an agreement at any time. The messages are the miss read, the fill and its install, the parked
+descriptor and its replay, the eviction flush with its spill and record writes, the write response, the walker's
+bitmap take and walk done, the reorder timeout and the idle sweep. Every handler checks the state it expects, and an
+unexpected message is an error. Idle fields are undefined.
+
+It checks ownership (each key absent, cached, missing, evicting or flushing, with one way, one miss entry and one
+walking flush entry at most), data (the record read on a miss has the start that the engine last wrote, so it holds
+after an eviction, and a clean context is never dropped over a stale record), order (each key's releases in sequence
+order, each frame released once, and every frame released when the traffic has drained), table room (no miss table,
+flush table or park queue overflow) and deadlock (a state in which nothing can move).
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model is cycle-accurate from A to L5 with the way RAM (write at the end of L5, read at the end of L1,
+old word on a collision), the bitmap rows, the frame table, the slot banks, the L3 forwarding from L5 and the two
+completed writes, and the L4 loop, with no stall and no bypass beyond these. It has one set holding two keys, two
+frames, three links in round robin, five descriptors per run, a window of two in a sequence space of 16, and the
+walker's drain and window move jobs with their bitmap takes and walk done operations.
+
+It checks data (every operation at L4 sees the context, frame group and bitmap row that all earlier grants of its key
+wrote, and no frame group is given to two windows), order (each key's releases in sequence order, and every frame
+released or still held in its window with its slot intact), no held frame at the start of an unlocked window, and
+that the traffic can always drain (a liveness property, which also rules out deadlock).
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``make model``
+     - States
+     - Time
+     - Result
+   * - messages
+     - 27,148,780
+     - 167 s
+     - no error, every cover point reached
+   * - pipeline
+     - 1,201,156
+     - 131 s
+     - no error, every cover point reached
+
+The whole target, with the nine runs that set back a rule of the plan, took 6 minutes 47 seconds on four threads.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault below was shown by a model with the plan's rule set back, and ``make model`` repeats it. The design
+review lists them with their tests.
+
+1. Replays waited for park-queue room that only replays free. One uncached key with two back-to-back descriptors
+   fills a two-slot park queue. The fill returns and the first replay waits for a free slot forever (run
+   ``messages_replay_park_check``, a deadlock after ten steps). A replay now keeps its slot until L4 acts on it,
+   so replays skip the park check, and a replay that starts a flush reuses its own flush entry.
+2. After a window move the held run at the new start was not released. With start 0 and frame 1 held, arrival 2
+   moves the start to 1 and leaves frame 1 held at the start of an unlocked window (run
+   ``messages_window_move_without_run``). The walker's window move job now has a run part.
+3. An agreement set up by software while its key was cached without one was never seen (run
+   ``messages_cache_without_agreement``). Records without an agreement are now not cached.
+4. The plan's flush credit, room for four lookups in flight plus the candidate in four flush entries, refused every
+   fifth link grant with no flush pending (run ``pipeline_flush_credit``, one flow with five back-to-back
+   descriptors over the three links). The flush credit is dropped, and a lookup that finds no free flush entry
+   waits on a miss entry of its own.
+5. Holding the moving descriptor at L4 during a window move over held frames put it in the slot of the frame at
+   SN - W, which the range part of the same job then read. With W = 2, start 0 and frame 1 held, arrival 2 was held
+   in the slot of frame 0, and the range part of its own flush took that bit as frame 0 (run
+   ``pipeline_window_move_holds``). The moving descriptor now parks at the head of its job's list and is
+   classified again when it replays.
+6. With the frame table written at L5, two keys that held their first frame in consecutive grants both took frame 0
+   (run ``pipeline_frame_table_at_l5``). Frame table changes now take effect at the end of L4.
+7. Without the L4 loop, without forwarding from L5, or with only one completed write, a lookup read a stale start
+   (runs ``pipeline_without_l4_loop``, ``pipeline_without_l5_forward`` and ``pipeline_one_completed_write``). These
+   confirm that each of the plan's bypasses is needed.
+
+The second review also suspected that the flush table could fill with entries whose replays each wait for a free
+entry. The models could not produce this. Every lookup in flight is counted against the tables, so the last free
+flush entry is never taken by a lookup with followers in flight, and since replays now need no flush entry the
+question no longer arises.
+
+The models also needed these decisions, which the specification states above.
+
+* A fill whose victim must be written back waits in its miss entry while no flush entry is free.
+* A replay of a miss entry that starts a flush hands the rest of the list to the new flush entry.
+* A reorder timeout or sweep that reaches L4 after its key was locked does nothing and is requested again later.
+* A key is admitted again only when its last parked descriptor has been acted on at L4.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The messages model leaves out BAR descriptors (a BAR flush takes the same path as a window move), the release FIFO
+and its credit (the release port is taken to drain), spill ring room (software is taken to advance the tail), frame
+groups and the no-buffer case, timer values (timeouts and sweeps may come at any time), the walker's row-by-row takes
+(one take per job), bank latency, AXI identifiers and link order. It checks deadlock but not livelock, and not that
+a single miss completes under unending traffic on the other ways of its set. With one flush entry and two keys it
+reaches each of its cover points, but it never has a replay in flight behind a replay that locks its own flush entry
+again. The pipeline model covers that case.
+
+The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
+descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys),
+the release FIFO and the park queue size, and the walker's and the crossbar's latency (the walker moves one step a
+cycle). A window of two has one bitmap row per frame, so a run never crosses a row. Three flows on three links would
+need a third key and are left to the workload run.
+
+Tests from the models
+~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample is also a testbench case, at the full sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - Case
+   * - 1
+     - review
+     - Sixteen uncached keys each get four descriptors on consecutive grants over the three links, with slow host
+       memory, so that the park queue fills before the first fill returns. Every descriptor is released, in order
+       per key.
+   * - 2
+     - reorder
+     - With W = 64, start 0 and frames 1 to 63 held, an arrival of 64 releases 1 to 63 after gap and 64 in order,
+       leaving start 65. With only frame 1 held, an arrival of 64 releases 1 after gap and holds 64, leaving start 2.
+   * - 3
+     - reorder
+     - A key without an agreement receives frames (no agreement), software writes an agreement into its record, and
+       the key's next descriptors are reordered by the new window.
+   * - 4
+     - workload
+     - One flow over all three links, back-to-back in-order descriptors, sustains one grant a cycle.
+   * - 5
+     - reorder
+     - With W = 64, start 0 and frame 5 held, an arrival of 69 releases 5 with status window moved and holds 69,
+       leaving start 6. When 6 to 68 then arrive in order, 69 follows them after gap.
+   * - 6
+     - reorder
+     - Two cached keys with empty windows, both at start 0, receive sequence number 1 on consecutive grants, then 0
+       each. Each key releases its own 0 (in order) and 1 (after gap).

@@ -1,0 +1,193 @@
+Reorder engine design review
+============================
+
+The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases
+through it and recomputing its budgets. R1 to R19 come from that review, R20 to R24 from a second review of the
+revised plan, and R25 to R27 from model checking of the revised plan. Each finding gives its failing case, its
+severity, the fix now in the specification, and the testbench run, model run (``make model``) or flow stage that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A way RAM write lands at the end of L5 and a read is taken at the end of L1, so a follower three or four grants
+       behind reads start 100 after K/100 moved it to 101, holds K/101 and writes start 100 back. The flow stalls
+       until the timeout. The bitmap row and frame group have the same hole.
+     - serious
+     - L3 compares against L4 (through the L4 loop), L5 and the last two completed writes, youngest first, for the
+       context, bitmap row and frame group.
+     - workload, ``make model`` (pipeline, and the runs without each bypass)
+   * - R2
+     - K/10 starts a drain of 11 to 20, K/21 is admitted four grants later, is held behind a walker that has already
+       read its row, and drain done writes start 21 with held 0. Frame 21 is stranded.
+     - serious
+     - A drain locks its key from its L4 until its walk is done and its parked descriptors have replayed. Followers
+       in flight park.
+     - reorder, ``make model`` (messages, pipeline)
+   * - R3
+     - The record was written back with the old start and frame group, so a refill drained another flow's frame or
+       waited for frames already spilled.
+     - serious
+     - Eviction flushes held frames to the spill ring. The record is written with start past the last flushed frame,
+       held zero and no frame group.
+     - evict, ``make model`` (messages)
+   * - R4
+     - Walker reads lost their bank to L5 slot writes with no retry, and five cycles later the walker took a stale
+       return register as its slot.
+     - serious
+     - Each bank grants one request a cycle. L5 wins, a losing walker read retries, and latency counts from the grant.
+     - bank_latency, review
+   * - R5
+     - With W = 64, start 0 and 5 held, SN 69 maps to slot 5 and was lost as a duplicate. A BAR behind the window moved
+       start backwards. A no-buffer release left start behind a frame that had already left.
+     - serious
+     - d = (SN - start) mod 4096. W <= d < 2048 moves the window, d >= 2048 is late, a BAR behind the window is
+       ignored, and a no-buffer release moves start past its SN.
+     - reorder, flush
+   * - R6
+     - The grant credit overflowed at equality, with every miss entry taken, and engine operations held to it could
+       never drain a full table.
+     - serious
+     - The credit counts the candidate. Engine operations skip every check, and replays skip the miss and park
+       checks. New lookups stop with 12 or more of 16 miss entries in use.
+     - miss, ``make model`` (messages, overflow checks)
+   * - R7
+     - Ready and valid outputs forced low straight from the reset pins left 22 ps for a pin-to-pin path to the AXI
+       valids, and AHB-Lite wants HREADYOUT high in reset.
+     - serious
+     - Every ready and valid output is a flop cleared by the first reset register. ``ahb_hreadyout`` stays high in a
+       fabric reset.
+     - core_reset, fabric_reset, sign-off timing
+   * - R8
+     - Flops behind closed clock gates missed the synchronous reset, so miss-table valid bits and credits stayed
+       unknown after power-up.
+     - serious
+     - Every clock gate enable includes its domain's reset, and a reset lasts at least eight cycles.
+     - four-state reset simulation, core_reset
+   * - R9
+     - The AHB bridge broke at one-sided resets: a fabric reset cleared the held address mid-sample and wrote
+       register 0, a stale acknowledge completed a write that never ran, and a short core reset replayed an access
+       already answered with an error.
+     - serious
+     - A raised request completes its handshake across a fabric reset, the bridge raises no request until
+       acknowledge is low, the fabric side refuses a waiting access on the synchronized core reset level, and the
+       core ignores a request after its reset until it has seen request low.
+     - core_reset, fabric_reset
+   * - R10
+     - The bitmap RAM kept stale bits across a core reset (and unknown bits at power-up), so a later flush released
+       slots of a window that no longer existed.
+     - serious
+     - After a core reset the 64 bitmap rows are cleared before the link readies rise, in about 70 cycles.
+     - core_reset
+   * - R11
+     - With start 63 and 64 held, 63 was released directly and 64 stayed in its slot until the timeout.
+     - serious
+     - Any in-order arrival with frames held starts a drain, and the walker follows the run across rows.
+     - reorder
+   * - R12
+     - The walker and the pipeline shared the bitmap's ports, and under full link load the walker never got a row,
+       so a BAR flush never ended.
+     - serious
+     - The walker takes and clears bitmap bits as engine operations through the pipeline.
+     - flush, review
+   * - R13
+     - A sweep in the steady window of the hit run took a link grant, giving fewer than 1.0 accepted per cycle.
+     - serious
+     - The idle sweep takes only cycles with no other candidate, and register accesses do not use the pipeline.
+     - workload
+   * - R14
+     - ``irq`` came from the core-domain register block but was timed on ``fabric_clk``, an unlisted crossing.
+     - serious
+     - ``irq`` passes a ``sync_cell`` into the fabric domain and is a listed crossing.
+     - sign-off clock-domain crossing check, axi_error
+   * - R15
+     - The hub column's RAMs draw about 6.3 mW each, 32 mW in one column, against a plan that assumed 7.5 mW.
+     - serious
+     - The hub column's straps are sized for that current.
+     - power grid stage, sign-off IR drop
+   * - R16
+     - An ``SDFH`` flop at SS takes about 115 ps from clock to output, which leaves about 850 ps of logic, not 900.
+     - minor
+     - The budget is restated at 850 ps.
+     - synthesis and place timing
+   * - R17
+     - A clock tree "on M5 and above" could use M8 and M9, which carry power only.
+     - minor
+     - The tree is built on M5 to M7.
+     - clock tree stage, floorplan check (routing layers)
+   * - R18
+     - Hold at the SRAM inputs would take about five buffers on each of 2,178 inputs, and the 173 by 217 um core
+       lands near 55 to 58% after routing growth.
+     - minor
+     - The SRAM clocks are tapped ahead of their launching registers, and the outline is sized at freeze from the
+       first routed run's cell area.
+     - sign-off hold at FF, floorplan check (utilization)
+   * - R19
+     - The platform's SRAM models OR each write into the old word, and the two-port model has other pins, so a
+       reused slot reads the OR of two descriptors and a bitmap bit never clears.
+     - minor
+     - The wrappers carry the project's own models.
+     - every testbench run
+   * - R20
+     - Replays waited for park-queue and flush-table room that only replays can free. Sixteen keys with four
+       back-to-back descriptors each fill the 64-entry park queue with 32 miss entries, and the first replay still
+       needs a free park slot, so the engine hangs.
+     - serious
+     - A replay keeps its park slot until L4 acts on it and reuses the flush entry it was parked on, so replays need
+       only release credit. The flush-table form could not be produced by the models, because every lookup in flight
+       is counted, and it no longer arises.
+     - review, ``make model`` (messages, and messages_replay_park_check)
+   * - R21
+     - After a window move the held run at the new start was not released. With frames 1 to 63 held, an arrival of
+       64 moved the start to 1 and left 1 to 63 held until the timeout.
+     - serious
+     - Window rule 4 releases the run from the new start, and the moving descriptor is then classified again.
+     - reorder, ``make model`` (messages_window_move_without_run)
+   * - R22
+     - A block-ack agreement written by software into the host record is ignored while the key is cached, and a
+       key that had traffic before its agreement stays cached without one as long as the traffic goes on. The
+       eviction write-back then overwrites the record.
+     - serious
+     - Records without an agreement are not cached, so a new agreement is seen on the key's next miss. A change to a
+       cached agreement is written by software only after the key has been evicted.
+     - reorder, evict, ``make model`` (messages_cache_without_agreement)
+   * - R23
+     - Hits that arrive out of order cannot sustain one descriptor a cycle. Each drain costs engine grants, five
+       grants for a swapped pair with its drain.
+     - minor
+     - None in the design. The sustained rate is specified for hits in order, and the cost of a drain is stated in
+       the specification.
+     - workload, reorder
+   * - R24
+     - An AHB transfer in the first cycle after a fabric reset was lost, because the bridge's first reset register
+       still held reset, but it was reported OKAY.
+     - serious
+     - The bridge captures the address phase when the raw reset pin is high and drives ``ahb_hreadyout`` low from
+       the next cycle until the transfer has been served.
+     - fabric_reset
+   * - R25
+     - The flush credit needed room for four lookups in flight plus the candidate in four flush entries, so one flow
+       of back-to-back descriptors lost every fifth link grant with no flush pending.
+     - serious
+     - There is no flush credit. A lookup that finds no free flush entry at L4 waits on a miss entry of its own,
+       which the miss credit covers.
+     - workload, ``make model`` (pipeline_flush_credit)
+   * - R26
+     - A window move over held frames held the moving descriptor at L4 in the slot of the frame at SN - W, which the
+       same flush must still read. With W = 64, start 0 and 5 held, SN 69 overwrote frame 5's slot.
+     - serious
+     - The moving descriptor parks at the head of its flush job's list and is classified again when it replays.
+     - reorder, ``make model`` (pipeline_window_move_holds)
+   * - R27
+     - With the frame table written at L5, two keys that held their first frame in consecutive grants took the same
+       frame group.
+     - serious
+     - Frame table changes take effect at the end of L4.
+     - reorder, ``make model`` (pipeline_frame_table_at_l5)

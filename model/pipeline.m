@@ -1,0 +1,965 @@
+-- Reorder engine lookup pipeline, cycle by cycle: arbiter, L1 to L5 and their tables
+
+const
+  LINK_COUNT: 3;
+  KEY_COUNT: 2;
+  FRAME_COUNT: 2;
+  SN_SPACE: 16;
+  HALF_SPACE: 8;
+  WINDOW: 2;
+  TRAFFIC: 5;
+  PARK_DEPTH: 6;
+  FLUSH_ENTRIES: 4;
+
+  -- the bypasses of L3 and L4
+  FORWARD_L4_LOOP: true;
+  FORWARD_L5: true;
+  FORWARD_HISTORY: 2;
+
+  -- Rules of the plan before the models. Setting one true brings back the
+  -- fault that the models found.
+  PLAN_FLUSH_CREDIT: false;
+  PLAN_FRAME_TABLE_AT_L5: false;
+  PLAN_WINDOW_MOVE_HOLDS_AT_L4: false;
+
+type
+  Link: 0..LINK_COUNT-1;
+  LinkRef: 0..LINK_COUNT;
+  Key: scalarset(KEY_COUNT);
+  Frame: 0..FRAME_COUNT-1;
+  FrameRef: -1..FRAME_COUNT-1;
+  Sn: 0..SN_SPACE-1;
+  SnCount: 0..SN_SPACE;
+  Position: 0..WINDOW-1;
+  Held: 0..WINDOW;
+  ParkIndex: 0..PARK_DEPTH-1;
+  ParkCount: 0..PARK_DEPTH;
+  Stage: 1..4;
+  Age: 0..1;
+
+  Status: enum {IN_ORDER, AFTER_GAP, WINDOW_MOVED, LATE, DUPLICATE, NO_BUFFER};
+  Choice: enum {SEND_NEXT, SEND_SKIP, SEND_OWED};
+
+  Row: array [Position] of boolean;
+
+  Context: record
+    start: Sn;
+    held: Held;
+    group_valid: boolean;
+    group: Frame;
+  end;
+
+  -- a bitmap row as one stage sees it
+  RowView: record
+    valid: boolean;
+    frame: Frame;
+    bits: Row;
+  end;
+
+  OpKind: enum {OP_DATA, OP_TAKE, OP_DONE};
+
+  Op: record
+    valid: boolean;
+    kind: OpKind;
+    key: Key;
+    sn: Sn;
+    replay: boolean;
+  end;
+
+  ReadStage: record
+    op: Op;
+    context: Context;
+    row: RowView;
+  end;
+
+  LookupStage: record
+    op: Op;
+    loop: boolean;
+    context: Context;
+    row: RowView;
+  end;
+
+  -- L4 output, with what L5 does with it
+  WriteStage: record
+    op: Op;
+    context: Context;
+    row: RowView;
+    context_write: boolean;
+    row_write: boolean;
+    slot_write: boolean;
+    slot_frame: Frame;
+    slot_position: Position;
+    release: boolean;
+    release_status: Status;
+    frame_allocate: boolean;
+    frame_free: boolean;
+    frame: Frame;
+    job_start: boolean;
+  end;
+
+  CompletedWrite: record
+    valid: boolean;
+    key: Key;
+    context_write: boolean;
+    context: Context;
+    row_write: boolean;
+    row: RowView;
+  end;
+
+  LockState: enum {UNLOCKED, FLUSHING, REPLAYING};
+
+  ParkList: record
+    sn: array [ParkIndex] of Sn;
+    length: ParkCount;
+    cursor: ParkCount;
+  end;
+
+  JobKind: enum {JOB_DRAIN, JOB_WINDOW_MOVE};
+  JobPhase: enum {JOB_IDLE, JOB_NEW, JOB_WAITING, JOB_TAKE_REQUEST, JOB_TAKE_IN_FLIGHT,
+                  JOB_RESULT, JOB_DONE_REQUEST, JOB_DONE_IN_FLIGHT};
+
+  Job: record
+    phase: JobPhase;
+    kind: JobKind;
+    first: Sn;
+    flush_end: Sn;
+    frame: Frame;
+    taken: array [Position] of boolean;
+    taken_sn: array [Position] of Sn;
+    taken_range: array [Position] of boolean;
+    taken_count: Held;
+    new_start: Sn;
+  end;
+
+  Head: record
+    valid: boolean;
+    key: Key;
+  end;
+
+  Sender: record
+    next: SnCount;
+    owed: boolean;
+    owed_sn: Sn;
+  end;
+
+var
+  -- pipeline registers
+  l1: Op;
+  l2: ReadStage;
+  l3: ReadStage;
+  l4: LookupStage;
+  l5: WriteStage;
+  history: array [Age] of CompletedWrite;
+
+  -- one set whose ways hold both keys, bitmap rows, frame table and slots
+  way_ram: array [Key] of Context;
+  bitmap_ram: array [Frame] of Row;
+  frame_owner: array [Frame] of Head;
+  bank: array [Frame] of array [Position] of Sn;
+
+  -- arbiter, park lists and walker
+  lock: array [Key] of LockState;
+  park: array [Key] of ParkList;
+  job: array [Key] of Job;
+  head: array [Link] of Head;
+  next_link: Link;
+
+  -- traffic and what the engine released
+  emitted: 0..TRAFFIC;
+  sender: array [Key] of Sender;
+  sent: array [Key] of array [Sn] of boolean;
+  released: array [Key] of array [Sn] of boolean;
+  next_in_order: array [Key] of SnCount;
+
+  -- every key's context and rows as all grants up to L4 wrote them
+  golden: array [Key] of Context;
+  golden_row: array [Frame] of Row;
+
+-- sequence arithmetic and small functions
+
+function Distance(s: Sn; start: Sn): Sn;
+begin
+  return (s + SN_SPACE - start) % SN_SPACE;
+end;
+
+function ClearRow(): Row;
+var row: Row;
+begin
+  for p: Position do
+    row[p] := false;
+  end;
+  return row;
+end;
+
+function InFlight(): 0..4;
+var count: 0..4;
+begin
+  count := 0;
+  if l1.valid then count := count + 1; end;
+  if l2.op.valid then count := count + 1; end;
+  if l3.op.valid then count := count + 1; end;
+  if l4.op.valid then count := count + 1; end;
+  return count;
+end;
+
+function FlushEntriesUsed(): 0..KEY_COUNT;
+var count: 0..KEY_COUNT;
+begin
+  count := 0;
+  for k: Key do
+    if lock[k] != UNLOCKED then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function GoldenFrameFree(f: Frame): boolean;
+begin
+  for k: Key do
+    if golden[k].group_valid then
+      if golden[k].group = f then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure Release(k: Key; s: Sn; status: Status);
+begin
+  assert sent[k][s] "release of a frame that never arrived";
+  assert !released[k][s] "frame released twice";
+  released[k][s] := true;
+  if status = IN_ORDER | status = AFTER_GAP | status = WINDOW_MOVED then
+    assert s >= next_in_order[k] "per-key release order";
+    next_in_order[k] := s + 1;
+  end;
+end;
+
+procedure ClearOp(var op: Op);
+begin
+  undefine op;
+  op.valid := false;
+end;
+
+procedure ClearJob(k: Key);
+begin
+  undefine job[k];
+  job[k].phase := JOB_IDLE;
+end;
+
+procedure StartJob(k: Key; kind: JobKind; first: Sn; flush_end: Sn);
+begin
+  assert job[k].phase = JOB_IDLE "second job on a key";
+  lock[k] := FLUSHING;
+  park[k].cursor := 0;
+  job[k].phase := JOB_NEW;
+  job[k].kind := kind;
+  job[k].first := first;
+  job[k].flush_end := flush_end;
+end;
+
+-- L3 forwarding, youngest first, where the tag always matches because each key has its own way
+procedure Forward(stage: ReadStage; var result: LookupStage);
+var k: Key;
+var found: boolean;
+var f: Frame;
+begin
+  result.op := stage.op;
+  result.context := stage.context;
+  result.row := stage.row;
+  result.loop := false;
+  k := stage.op.key;
+
+  if FORWARD_L4_LOOP & l4.op.valid then
+    if l4.op.key = k then
+      cover "L4 hands its context to the next L4" true;
+      result.loop := true;
+      undefine result.context;
+      undefine result.row;
+      return;
+    end;
+  end;
+
+  -- context and frame group
+  found := false;
+  if FORWARD_L5 & l5.op.valid then
+    if l5.context_write & l5.op.key = k then
+      cover "L3 forwards the context from L5" true;
+      result.context := l5.context;
+      found := true;
+    end;
+  end;
+  for a: Age do
+    if !found & a < FORWARD_HISTORY & history[a].valid then
+      if history[a].context_write & history[a].key = k then
+        cover "L3 forwards the context from a completed write" true;
+        cover "L3 forwards the context from the older completed write" a = 1;
+        result.context := history[a].context;
+        found := true;
+      end;
+    end;
+  end;
+
+  -- bitmap row of that group
+  if !result.context.group_valid then
+    undefine result.row;
+    result.row.valid := false;
+    return;
+  end;
+  f := result.context.group;
+  found := false;
+  if FORWARD_L5 & l5.op.valid then
+    if l5.row_write & l5.row.frame = f then
+      cover "L3 forwards the bitmap row from L5" true;
+      result.row := l5.row;
+      found := true;
+    end;
+  end;
+  for a: Age do
+    if !found & a < FORWARD_HISTORY & history[a].valid then
+      if history[a].row_write & history[a].row.frame = f then
+        cover "L3 forwards the bitmap row from a completed write" true;
+        result.row := history[a].row;
+        found := true;
+      end;
+    end;
+  end;
+  if !found then
+    if !(stage.row.valid & stage.row.frame = f) then
+      -- L1 read another row, and no write in flight has this one
+      undefine result.row;
+      result.row.valid := true;
+      result.row.frame := f;
+    end;
+  end;
+end;
+
+-- L4 inputs against every earlier grant's writes
+procedure CheckInputs(k: Key; context: Context; row: RowView; needs_row: boolean);
+begin
+  assert context.start = golden[k].start "L4 sees a stale start";
+  assert context.held = golden[k].held "L4 sees a stale held count";
+  assert context.group_valid = golden[k].group_valid "L4 sees a stale frame group";
+  if context.group_valid then
+    assert context.group = golden[k].group "L4 sees another frame group";
+    if needs_row then
+      assert row.valid & row.frame = context.group "L4 has no bitmap row";
+      for p: Position do
+        assert !isundefined(row.bits[p]) "L4 has no bitmap row";
+        assert row.bits[p] = golden_row[context.group][p] "L4 sees a stale bitmap row";
+      end;
+    end;
+  end;
+end;
+
+procedure Hold(k: Key; s: Sn; var out: WriteStage);
+var f: FrameRef;
+var p: Position;
+begin
+  p := s % WINDOW;
+  if !out.context.group_valid then
+    f := -1;
+    for i: Frame do
+      if f < 0 & !frame_owner[i].valid then
+        f := i;
+      end;
+    end;
+    if f < 0 then
+      out.release := true;
+      out.release_status := NO_BUFFER;
+      out.context.start := (s + 1) % SN_SPACE;
+      out.context_write := true;
+      return;
+    end;
+    assert GoldenFrameFree(f) "frame group allocated twice";
+    cover "a frame group is allocated while another is held" !GoldenFrameFree((f + 1) % FRAME_COUNT);
+    for i: Position do
+      assert !golden_row[f][i] "frame group allocated with held bits";
+    end;
+    out.context.group_valid := true;
+    out.context.group := f;
+    out.row.valid := true;
+    out.row.frame := f;
+    out.row.bits := ClearRow();
+    out.frame_allocate := true;
+    out.frame := f;
+    if !PLAN_FRAME_TABLE_AT_L5 then
+      frame_owner[f].valid := true;
+      frame_owner[f].key := k;
+    end;
+  end;
+  out.row.bits[p] := true;
+  out.row_write := true;
+  out.context.held := out.context.held + 1;
+  out.context_write := true;
+  out.slot_write := true;
+  out.slot_frame := out.context.group;
+  out.slot_position := p;
+end;
+
+-- window rules for a descriptor that L4 acts on
+procedure Window(op: Op; var out: WriteStage; var parked: boolean);
+var k: Key;
+var d: Sn;
+var new_start: Sn;
+begin
+  k := op.key;
+  parked := false;
+  d := Distance(op.sn, out.context.start);
+  if d = 0 then
+    out.release := true;
+    out.release_status := IN_ORDER;
+    out.context.start := (op.sn + 1) % SN_SPACE;
+    out.context_write := true;
+    if out.context.held > 0 then
+      StartJob(k, JOB_DRAIN, out.context.start, out.context.start);
+      cover "a replay starts a drain" op.replay;
+      out.job_start := true;
+    end;
+  elsif d < WINDOW then
+    if out.context.group_valid & out.row.bits[op.sn % WINDOW] then
+      out.release := true;
+      out.release_status := DUPLICATE;
+    else
+      Hold(k, op.sn, out);
+    end;
+  elsif d < HALF_SPACE then
+    new_start := (op.sn + SN_SPACE - WINDOW + 1) % SN_SPACE;
+    if out.context.held = 0 then
+      out.context.start := new_start;
+      out.context_write := true;
+      Hold(k, op.sn, out);
+    else
+      StartJob(k, JOB_WINDOW_MOVE, out.context.start, new_start);
+      out.job_start := true;
+      out.context.start := new_start;
+      out.context_write := true;
+      if PLAN_WINDOW_MOVE_HOLDS_AT_L4 then
+        Hold(k, op.sn, out);
+      else
+        parked := true;
+      end;
+    end;
+  else
+    cover "a late frame" true;
+    out.release := true;
+    out.release_status := LATE;
+  end;
+end;
+
+procedure DataAtL4(op: Op; var out: WriteStage);
+var k: Key;
+var parked: boolean;
+begin
+  k := op.key;
+
+  -- a pending key parks the descriptor behind its flush
+  if op.replay & lock[k] = FLUSHING then
+    cover "a replay stays parked" true;
+    park[k].cursor := 0;
+    return;
+  end;
+  if !op.replay & lock[k] != UNLOCKED then
+    assert lock[k] = FLUSHING "link descriptor meets a replaying key";
+    assert park[k].length < PARK_DEPTH "park list overflow";
+    park[k].sn[park[k].length] := op.sn;
+    park[k].length := park[k].length + 1;
+    return;
+  end;
+  if op.replay then
+    assert lock[k] = REPLAYING & park[k].cursor > 0 "replay that was not granted";
+    assert park[k].sn[0] = op.sn "replay out of order";
+  end;
+
+  CheckInputs(k, out.context, out.row, out.context.group_valid);
+  Window(op, out, parked);
+
+  if parked then
+    cover "a window move parks its descriptor" true;
+    if !op.replay then
+      assert park[k].length = 0 "window move behind parked descriptors";
+      park[k].sn[0] := op.sn;
+      park[k].length := 1;
+    end;
+    park[k].cursor := 0;
+  elsif op.replay then
+    for i: ParkIndex do
+      if i + 1 < park[k].length then
+        park[k].sn[i] := park[k].sn[i + 1];
+      end;
+    end;
+    park[k].length := park[k].length - 1;
+    undefine park[k].sn[park[k].length];
+    if lock[k] = REPLAYING then
+      park[k].cursor := park[k].cursor - 1;
+      if park[k].length = 0 then
+        lock[k] := UNLOCKED;
+        park[k].cursor := 0;
+      end;
+    end;
+  end;
+end;
+
+procedure TakeAtL4(op: Op; var out: WriteStage);
+var k: Key;
+var s: Sn;
+var p: Position;
+var count: Held;
+var steps: 0..WINDOW;
+begin
+  k := op.key;
+  if job[k].phase != JOB_TAKE_IN_FLIGHT then
+    error "bitmap take for a job that is not in flight";
+  end;
+  CheckInputs(k, out.context, out.row, true);
+  assert out.context.group_valid "take on a window without frames";
+  job[k].frame := out.context.group;
+  count := 0;
+  for i: Position do
+    job[k].taken[i] := false;
+    job[k].taken_range[i] := false;
+  end;
+
+  -- range part: held frames before the new start
+  s := job[k].first;
+  steps := 0;
+  while s != job[k].flush_end & steps < WINDOW do
+    p := s % WINDOW;
+    if out.row.bits[p] then
+      cover "a window move flushes a frame before the new start" true;
+      out.row.bits[p] := false;
+      job[k].taken[p] := true;
+      job[k].taken_sn[p] := s;
+      job[k].taken_range[p] := true;
+      count := count + 1;
+    end;
+    s := (s + 1) % SN_SPACE;
+    steps := steps + 1;
+  end;
+
+  -- run part: the consecutive held frames from the new start
+  s := job[k].flush_end;
+  steps := 0;
+  while steps < WINDOW & out.row.bits[s % WINDOW] do
+    p := s % WINDOW;
+    out.row.bits[p] := false;
+    job[k].taken[p] := true;
+    job[k].taken_sn[p] := s;
+    count := count + 1;
+    s := (s + 1) % SN_SPACE;
+    steps := steps + 1;
+  end;
+
+  job[k].new_start := s;
+  job[k].taken_count := count;
+  out.row_write := true;
+end;
+
+procedure DoneAtL4(op: Op; var out: WriteStage);
+var k: Key;
+begin
+  k := op.key;
+  if job[k].phase != JOB_DONE_IN_FLIGHT then
+    error "walk done for a job that is not in flight";
+  end;
+  CheckInputs(k, out.context, out.row, false);
+  out.context.start := job[k].new_start;
+  out.context.held := out.context.held - job[k].taken_count;
+  out.context_write := true;
+  if out.context.held = 0 then
+    cover "a frame group is freed" true;
+    out.frame_free := true;
+    out.frame := out.context.group;
+    if !PLAN_FRAME_TABLE_AT_L5 then
+      frame_owner[out.context.group].valid := false;
+      undefine frame_owner[out.context.group].key;
+    end;
+    out.context.group_valid := false;
+    undefine out.context.group;
+    undefine out.row;
+    out.row.valid := false;
+  end;
+  ClearJob(k);
+  if park[k].length > 0 then
+    lock[k] := REPLAYING;
+    park[k].cursor := 0;
+  else
+    lock[k] := UNLOCKED;
+  end;
+end;
+
+-- one core clock cycle
+
+ruleset choice: Choice; refill: LinkRef; refill_key: Key do
+  rule "core clock"
+    refill = LINK_COUNT | (!head[refill].valid & emitted < TRAFFIC)
+  ==>
+  var captured: ReadStage;
+  var forwarded: LookupStage;
+  var out: WriteStage;
+  var grant: Op;
+  var k: Key;
+  var s: Sn;
+  var used: 0..KEY_COUNT;
+  var flight: 0..4;
+  var granted: boolean;
+  var candidate: boolean;
+  var link: Link;
+  var sent_choice: Choice;
+  begin
+    used := FlushEntriesUsed();
+    flight := InFlight();
+
+    -- L1 reads, taken at the end of L1 before this cycle's L5 writes
+    undefine captured;
+    captured.op := l1;
+    if l1.valid then
+      k := l1.key;
+      captured.context := way_ram[k];
+      captured.row.valid := false;
+      for f: Frame do
+        if frame_owner[f].valid then
+          if frame_owner[f].key = k then
+            captured.row.valid := true;
+            captured.row.frame := f;
+            captured.row.bits := bitmap_ram[f];
+          end;
+        end;
+      end;
+      if !captured.row.valid then
+        undefine captured.row;
+        captured.row.valid := false;
+      end;
+    end;
+
+    -- L3 forwarding into L4
+    undefine forwarded;
+    if l3.op.valid then
+      Forward(l3, forwarded);
+    else
+      forwarded.op := l3.op;
+    end;
+
+    -- L4 window update and action
+    undefine out;
+    out.op := l4.op;
+    if l4.op.valid then
+      k := l4.op.key;
+      if l4.loop then
+        assert l5.op.valid & l5.op.key = k "loop without a predecessor";
+        out.context := l5.context;
+        out.row := l5.row;
+      else
+        out.context := l4.context;
+        out.row := l4.row;
+      end;
+      out.context_write := false;
+      out.row_write := false;
+      out.slot_write := false;
+      out.release := false;
+      out.frame_allocate := false;
+      out.frame_free := false;
+      out.job_start := false;
+      switch l4.op.kind
+      case OP_DATA:
+        DataAtL4(l4.op, out);
+      case OP_TAKE:
+        TakeAtL4(l4.op, out);
+      case OP_DONE:
+        DoneAtL4(l4.op, out);
+      end;
+      if out.context_write then
+        golden[k] := out.context;
+      end;
+      if out.row_write then
+        golden_row[out.row.frame] := out.row.bits;
+      end;
+      assert golden[k].group_valid = (golden[k].held > 0) "frame group without held frames";
+    end;
+
+    -- L5 writes, landing at the end of the cycle
+    history[1] := history[0];
+    undefine history[0];
+    history[0].valid := false;
+    if l5.op.valid then
+      k := l5.op.key;
+      if l5.context_write then
+        way_ram[k] := l5.context;
+      end;
+      if l5.row_write then
+        bitmap_ram[l5.row.frame] := l5.row.bits;
+      end;
+      if l5.slot_write then
+        bank[l5.slot_frame][l5.slot_position] := l5.op.sn;
+      end;
+      if PLAN_FRAME_TABLE_AT_L5 & l5.frame_allocate then
+        frame_owner[l5.frame].valid := true;
+        frame_owner[l5.frame].key := k;
+      end;
+      if PLAN_FRAME_TABLE_AT_L5 & l5.frame_free then
+        frame_owner[l5.frame].valid := false;
+        undefine frame_owner[l5.frame].key;
+      end;
+      if l5.release then
+        Release(k, l5.op.sn, l5.release_status);
+      end;
+      if l5.job_start then
+        assert job[k].phase = JOB_NEW "job handed over twice";
+        job[k].phase := JOB_WAITING;
+      end;
+      if l5.op.kind = OP_TAKE then
+        assert job[k].phase = JOB_TAKE_IN_FLIGHT "take result for a job not in flight";
+        job[k].phase := JOB_RESULT;
+      end;
+      if l5.context_write | l5.row_write then
+        history[0].valid := true;
+        history[0].key := k;
+        history[0].context_write := l5.context_write;
+        history[0].row_write := l5.row_write;
+        if l5.context_write then
+          history[0].context := l5.context;
+        end;
+        if l5.row_write then
+          history[0].row := l5.row;
+        end;
+      end;
+    end;
+
+    -- A grants engine operations, then replays, then the links in round robin
+    ClearOp(grant);
+    granted := false;
+    for j: Key do
+      if !granted & (job[j].phase = JOB_TAKE_REQUEST | job[j].phase = JOB_DONE_REQUEST) then
+        granted := true;
+        grant.valid := true;
+        grant.key := j;
+        if job[j].phase = JOB_TAKE_REQUEST then
+          grant.kind := OP_TAKE;
+          job[j].phase := JOB_TAKE_IN_FLIGHT;
+        else
+          grant.kind := OP_DONE;
+          job[j].phase := JOB_DONE_IN_FLIGHT;
+        end;
+      end;
+    end;
+    for j: Key do
+      if !granted & lock[j] = REPLAYING & park[j].cursor < park[j].length then
+        granted := true;
+        grant.valid := true;
+        grant.kind := OP_DATA;
+        grant.key := j;
+        grant.sn := park[j].sn[park[j].cursor];
+        grant.replay := true;
+        park[j].cursor := park[j].cursor + 1;
+      end;
+    end;
+    candidate := false;
+    for i: Link do
+      if head[i].valid then
+        if lock[head[i].key] = UNLOCKED then
+          candidate := true;
+        end;
+      end;
+    end;
+    -- the plan's flush credit, which the design dropped
+    if PLAN_FLUSH_CREDIT & !granted & candidate & FLUSH_ENTRIES - used < flight + 1 then
+      assert used > 0 "link grant lost to the flush credit with no flush pending";
+    end;
+    if !granted & candidate & (!PLAN_FLUSH_CREDIT | FLUSH_ENTRIES - used >= flight + 1) then
+      for n: Link do
+        link := (next_link + n) % LINK_COUNT;
+        if !granted & head[link].valid then
+          if lock[head[link].key] = UNLOCKED then
+            granted := true;
+            k := head[link].key;
+            head[link].valid := false;
+            undefine head[link].key;
+            next_link := (link + 1) % LINK_COUNT;
+
+            -- the sequence number this link carries
+            sent_choice := choice;
+            if sent_choice = SEND_OWED & !sender[k].owed then
+              sent_choice := SEND_NEXT;
+            end;
+            if sent_choice = SEND_SKIP & sender[k].next + 1 >= SN_SPACE then
+              sent_choice := SEND_NEXT;
+            end;
+            if sent_choice = SEND_NEXT & sender[k].next >= SN_SPACE then
+              sent_choice := SEND_OWED;
+            end;
+            switch sent_choice
+            case SEND_NEXT:
+              s := sender[k].next;
+              sender[k].next := sender[k].next + 1;
+            case SEND_SKIP:
+              s := sender[k].next + 1;
+              sender[k].owed := true;
+              sender[k].owed_sn := sender[k].next;
+              sender[k].next := sender[k].next + 2;
+            case SEND_OWED:
+              assert sender[k].owed "no sequence number left";
+              s := sender[k].owed_sn;
+              sender[k].owed := false;
+              undefine sender[k].owed_sn;
+            end;
+            sent[k][s] := true;
+            grant.valid := true;
+            grant.kind := OP_DATA;
+            grant.key := k;
+            grant.sn := s;
+            grant.replay := false;
+          end;
+        end;
+      end;
+    end;
+
+    -- walker, one step a cycle, without the bank read latency
+    for j: Key do
+      switch job[j].phase
+      case JOB_WAITING:
+        job[j].phase := JOB_TAKE_REQUEST;
+      case JOB_RESULT:
+        for p: Position do
+          if job[j].taken[p] then
+            assert bank[job[j].frame][p] = job[j].taken_sn[p] "slot holds another frame";
+            if job[j].taken_range[p] then
+              Release(j, bank[job[j].frame][p], WINDOW_MOVED);
+            else
+              Release(j, bank[job[j].frame][p], AFTER_GAP);
+            end;
+          end;
+        end;
+        job[j].phase := JOB_DONE_REQUEST;
+      else
+      end;
+    end;
+
+    -- a new descriptor at a link head
+    if refill < LINK_COUNT then
+      head[refill].valid := true;
+      head[refill].key := refill_key;
+      emitted := emitted + 1;
+    end;
+
+    -- shift the pipeline
+    l5 := out;
+    if !l5.op.valid then
+      undefine l5;
+      l5.op.valid := false;
+    end;
+    l4 := forwarded;
+    if !l4.op.valid then
+      undefine l4;
+      l4.op.valid := false;
+    end;
+    l3 := l2;
+    l2 := captured;
+    if !l2.op.valid then
+      undefine l2;
+      l2.op.valid := false;
+    end;
+    l1 := grant;
+  end;
+end;
+
+-- the end of the traffic
+
+function Drained(): boolean;
+begin
+  for i: Link do
+    if head[i].valid then
+      return false;
+    end;
+  end;
+  for k: Key do
+    if lock[k] != UNLOCKED | job[k].phase != JOB_IDLE then
+      return false;
+    end;
+  end;
+  return emitted = TRAFFIC & !l1.valid & !l2.op.valid & !l3.op.valid
+       & !l4.op.valid & !l5.op.valid;
+end;
+
+-- Every frame that arrived was released, or is still held in its window with
+-- its slot intact.
+invariant "every frame released or held"
+  Drained() ->
+  forall k: Key do
+    forall s: Sn do
+      (sent[k][s] & !released[k][s]) ->
+        (golden[k].group_valid
+         & Distance(s, golden[k].start) < WINDOW
+         & golden_row[golden[k].group][s % WINDOW]
+         & bank[golden[k].group][s % WINDOW] = s)
+    end
+  end;
+
+invariant "no held frame at the start of an unlocked window"
+  forall k: Key do
+    (lock[k] = UNLOCKED & golden[k].group_valid)
+      -> !golden_row[golden[k].group][golden[k].start % WINDOW]
+  end;
+
+invariant "tables agree once the pipeline is empty"
+  (!l1.valid & !l2.op.valid & !l3.op.valid & !l4.op.valid & !l5.op.valid) ->
+  forall k: Key do
+    way_ram[k].start = golden[k].start
+    & way_ram[k].held = golden[k].held
+    & way_ram[k].group_valid = golden[k].group_valid
+    & (golden[k].group_valid -> way_ram[k].group = golden[k].group)
+  end;
+
+liveness "traffic can always drain"
+  Drained();
+
+startstate
+begin
+  ClearOp(l1);
+  undefine l2;
+  l2.op.valid := false;
+  undefine l3;
+  l3.op.valid := false;
+  undefine l4;
+  l4.op.valid := false;
+  undefine l5;
+  l5.op.valid := false;
+  for a: Age do
+    undefine history[a];
+    history[a].valid := false;
+  end;
+  undefine bank;
+  for f: Frame do
+    bitmap_ram[f] := ClearRow();
+    golden_row[f] := ClearRow();
+    undefine frame_owner[f];
+    frame_owner[f].valid := false;
+  end;
+  for k: Key do
+    way_ram[k].start := 0;
+    way_ram[k].held := 0;
+    way_ram[k].group_valid := false;
+    undefine way_ram[k].group;
+    golden[k] := way_ram[k];
+    lock[k] := UNLOCKED;
+    undefine park[k];
+    park[k].length := 0;
+    park[k].cursor := 0;
+    ClearJob(k);
+    sender[k].next := 0;
+    sender[k].owed := false;
+    undefine sender[k].owed_sn;
+    for s: Sn do
+      sent[k][s] := false;
+      released[k][s] := false;
+    end;
+    next_in_order[k] := 0;
+  end;
+  for i: Link do
+    undefine head[i];
+    head[i].valid := false;
+  end;
+  next_link := 0;
+  emitted := 0;
+end;
