@@ -425,6 +425,12 @@ module release_engine
   assign range_length = job.flush_end - job.first_sn;
   assign range_clamped = range_length >= {1'b0, job_window} ? job_window : range_length[10:0];
 
+  // A context that holds nothing may still name the frame group it had, which by now can belong to another window,
+  // so such a job takes no bitmap rows at all.
+  logic job_holds;
+
+  assign job_holds = job.context_entry.group_valid && job.context_entry.held != 11'd0;
+
   // chunk of positions up to the end of the current bitmap row
   logic [9:0] slot;
   logic [3:0] frame;
@@ -599,13 +605,13 @@ module release_engine
   always_ff @(posedge engine_clk) begin
     if (walk_state == WALK_SETUP) begin
       position <= job.first_sn;
-      remaining <= range_clamped;
+      remaining <= job_holds ? range_clamped : 11'd0;
     end else if (take_issue) begin
       position <= {position[11:6] + 6'd1, 6'd0};
       remaining <= reaches_row_end ? chunk_sum - 11'd64 : 11'd0;
     end else if (range_part_end) begin
       position <= job.flush_end;
-      remaining <= window;
+      remaining <= job_holds ? window : 11'd0;
     end
   end
 

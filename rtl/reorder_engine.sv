@@ -2,7 +2,7 @@
 module reorder_engine
   import reorder_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 18
 ) (
   input  logic core_clk,
   input  logic fabric_clk,

@@ -1,0 +1,182 @@
+// Frame table: sixteen 256-slot frames shared out in aligned groups, with one reorder timer per group
+//
+// A window that holds frames owns an aligned group of 1, 2 or 4 frames, recorded at its base frame with the owner's
+// key, context index and size. L1 finds a key's group here to address its bitmap row, and L4 allocates, frees and
+// restarts groups. Each owned group keeps the tick of its last start movement and raises a timeout request once the
+// reorder timeout has passed; the table runs on the free clock because the timers must run while the links are quiet.
+module frame_table
+  import reorder_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // group lookup at L1
+  input  logic [14:0] lookup_key,
+  output logic lookup_found,
+  output logic [3:0] lookup_base,
+  output logic [2:0] lookup_size,
+
+  // free groups of 1, 2 and 4 frames
+  output logic [2:0] free_valid,
+  output logic [3:0] free_base [3],
+
+  // L4 changes
+  input  logic allocate,
+  input  logic [1:0] allocate_class,
+  input  logic [14:0] allocate_key,
+  input  logic [7:0] allocate_context,
+  input  logic [2:0] allocate_size,
+  input  logic release_group,
+  input  logic [3:0] release_base,
+  input  logic [1:0] release_class,
+  input  logic restart,
+  input  logic [3:0] restart_base,
+  input  logic disown,
+  input  logic [3:0] disown_base,
+
+  // reorder timers
+  input  logic tick,
+  input  logic [11:0] now,
+  input  logic [11:0] reorder_timeout,
+  input  logic timeout_enable,
+  output logic timeout_valid,
+  output logic [3:0] timeout_group,
+  output logic [7:0] timeout_context,
+  output logic [14:0] timeout_key,
+  input  logic timeout_grant
+);
+
+  // frames and owners, kept at each group's base frame
+  logic [FRAMES-1:0] allocated;
+  logic [FRAMES-1:0] owned;
+  logic [FRAMES-1:0] expired;
+  logic [14:0] owner_key [FRAMES];
+  logic [7:0] owner_context [FRAMES];
+  logic [2:0] owner_size [FRAMES];
+  logic [11:0] stamp [FRAMES];
+
+  function automatic logic [FRAMES-1:0] group_mask(logic [3:0] base, logic [1:0] group_class);
+    logic [FRAMES-1:0] span;
+    case (group_class)
+      2'd0: span = 16'h0001;
+      2'd1: span = 16'h0003;
+      default: span = 16'h000f;
+    endcase
+    return span << base;
+  endfunction
+
+  // key lookup
+  logic [FRAMES-1:0] key_match;
+
+  always_comb begin
+    lookup_found = 1'b0;
+    lookup_base = '0;
+    for (int f = 0; f < FRAMES; f++) begin
+      key_match[f] = owned[f] && owner_key[f] == lookup_key;
+    end
+    for (int f = FRAMES - 1; f >= 0; f--) begin
+      if (key_match[f]) begin
+        lookup_found = 1'b1;
+        lookup_base = 4'(f);
+      end
+    end
+  end
+
+  assign lookup_size = owner_size[lookup_base];
+
+  // free groups: single frames from the top, pairs and quads from the bottom
+  always_comb begin
+    free_valid = '0;
+    free_base[0] = '0;
+    free_base[1] = '0;
+    free_base[2] = '0;
+    for (int f = 0; f < FRAMES; f++) begin
+      if (!allocated[f]) begin
+        free_valid[0] = 1'b1;
+        free_base[0] = 4'(f);
+      end
+    end
+    for (int p = FRAMES / 2 - 1; p >= 0; p--) begin
+      if (allocated[2*p +: 2] == 2'b00) begin
+        free_valid[1] = 1'b1;
+        free_base[1] = 4'(2 * p);
+      end
+    end
+    for (int q = FRAMES / 4 - 1; q >= 0; q--) begin
+      if (allocated[4*q +: 4] == 4'b0000) begin
+        free_valid[2] = 1'b1;
+        free_base[2] = 4'(4 * q);
+      end
+    end
+  end
+
+  // timeout request, lowest expired group first
+  always_comb begin
+    timeout_valid = 1'b0;
+    timeout_group = '0;
+    for (int f = FRAMES - 1; f >= 0; f--) begin
+      if (expired[f]) begin
+        timeout_valid = 1'b1;
+        timeout_group = 4'(f);
+      end
+    end
+  end
+
+  assign timeout_context = owner_context[timeout_group];
+  assign timeout_key = owner_key[timeout_group];
+
+  // allocation and release
+  logic [3:0] allocate_base;
+  logic [FRAMES-1:0] allocate_frames;
+  logic [FRAMES-1:0] release_frames;
+
+  assign allocate_base = free_base[allocate_class];
+  assign allocate_frames = allocate ? group_mask(allocate_base, allocate_class) : '0;
+  assign release_frames = release_group ? group_mask(release_base, release_class) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= '0;
+    end else begin
+      allocated <= (allocated & ~release_frames) | allocate_frames;
+    end
+  end
+
+  // owners and timers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owned <= '0;
+      expired <= '0;
+    end else begin
+      for (int f = 0; f < FRAMES; f++) begin
+        if (allocate && allocate_base == 4'(f)) begin
+          owned[f] <= 1'b1;
+          expired[f] <= 1'b0;
+        end else if ((release_group && release_base == 4'(f)) || (disown && disown_base == 4'(f))) begin
+          owned[f] <= 1'b0;
+          expired[f] <= 1'b0;
+        end else if (restart && restart_base == 4'(f)) begin
+          expired[f] <= 1'b0;
+        end else if (timeout_grant && timeout_group == 4'(f)) begin
+          expired[f] <= 1'b0;
+        end else if (tick && timeout_enable && owned[f] && 12'(now - stamp[f]) >= reorder_timeout) begin
+          expired[f] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FRAMES; f++) begin
+      if (allocate && allocate_base == 4'(f)) begin
+        owner_key[f] <= allocate_key;
+        owner_context[f] <= allocate_context;
+        owner_size[f] <= allocate_size;
+        stamp[f] <= now;
+      end else if (restart && restart_base == 4'(f)) begin
+        stamp[f] <= now;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// Simulation model of the 64x64 two-port register file, with the pins of its Liberty view
+module fakeregfile_64x64 (
+  input  logic rclk,
+  input  logic ren_in,
+  input  logic [5:0] raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic wclk,
+  input  logic wen_in,
+  input  logic [5:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] words [64];
+
+  // registered read; a word written in the same cycle reads as its old value
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= words[raddr_in];
+    end
+  end
+
+  // masked write replaces only the bits whose mask is set
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
