@@ -420,8 +420,6 @@ consecutive banks, so its own reads never conflict with each other.
 Drain overhead
 --------------
 
-**The value of the drain overhead is not yet set. It is added here when the RTL has been measured.**
-
 The bank latency run cannot see the bank read alone, because a held frame reaches the release port through a drain.
 It measures, for a frame held in each bank in turn, the cycles from the arrival of the gap-filling descriptor at its
 link port (the cycle in which ``link<k>_valid`` and ``link<k>_ready`` are both high) to the release of the held frame
@@ -429,6 +427,31 @@ at the release port (the cycle in which ``rel_valid`` and ``rel_ready`` are both
 and no other traffic. The drain overhead is that figure minus the bank read latency. It covers the link skid buffer,
 the gap-filling lookup, the walker job, the bitmap take through the pipeline and the release FIFO, and contains no
 bank-dependent stage, so the run reports the bank latency as the measured cycles less the drain overhead.
+
+The drain overhead is 20 cycles, made up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - link handshake to the walker job at L5 (skid buffer, grant, L1 to L5)
+     - 6
+   * - walker job to its bitmap take operation at the arbiter
+     - 5
+   * - bitmap take through the pipeline to its result
+     - 5
+   * - result to the granted slot read request
+     - 3
+   * - slot data in the walker's register to ``rel_valid``
+     - 1
+   * - total
+     - 20
+
+The bank read itself, from the granted request to the data in the walker's register, is five cycles by the crossbar
+schedule above. Note that the run measures only the sum, so it shows that every bank gives the same figure, while the
+split between the overhead and the bank read rests on this table. With the RTL of this release the run measured 25
+cycles for every bank.
 
 Clocks, resets and modes
 ------------------------
