@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in ``func``, from the flow's own report of
+the last stage reached, with ideal clocks before the clock tree. A dash means the stage that gives the figure was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first trial, MISS_ENTRIES 16
+     - before 0a8e5d8
+     - detailed placement
+     - -47.6
+     - -4,901
+     - -
+     - -
+     - -
+     - not recorded
+     - place_trial.rst
+   * - second trial, MISS_ENTRIES 16
+     - before 0a8e5d8
+     - detailed placement
+     - +21.4
+     - 0
+     - -
+     - -
+     - -
+     - about 6,490 at synthesis
+     - place_trial.rst
+   * - sizing, MISS_ENTRIES 8 to 32
+     - before 0a8e5d8
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - miss_entries_sizing.rst
+   * - clean-checkout CI, MISS_ENTRIES 18
+     - 0fded03
+     - detailed placement
+     - +18.3
+     - 0
+     - -
+     - -
+     - -
+     - about 21,124 with macros
+     - place_miss18.rst
