@@ -160,11 +160,13 @@ covers it.
      - reorder, evict, ``make model`` (messages_cache_without_agreement)
    * - R23
      - Hits that arrive out of order cannot sustain one descriptor a cycle. Each drain costs engine grants, five
-       grants for a swapped pair with its drain.
-     - minor
-     - None in the design. The sustained rate is specified for hits in order, and the cost of a drain is stated in
-       the specification.
-     - workload, reorder
+       grants for a swapped pair with its drain, and it locks its key for the walker's whole round trip. The
+       workload run measures 0.10 accepted and released per cycle on three cached flows whose sequence numbers
+       arrive in swapped pairs.
+     - serious
+     - Open. The fix moves the consecutive run out of the walker and into L4, which takes it from the bitmap row it
+       already holds, with each active window's next row kept in flops, so that most drains need no walker job.
+     - workload (figure swapped_hit_accepted_per_cycle), listed in signoff/pending
    * - R24
      - An AHB transfer in the first cycle after a fabric reset was lost, because the bridge's first reset register
        still held reset, but it was reported OKAY.
