@@ -58,3 +58,13 @@ reached.
      - -
      - about 21,124 with macros
      - place_miss18.rst
+   * - stock clock tree, stopped
+     - 0fded03
+     - clock tree, during repair
+     - -545.9 (ports)
+     - -249,053
+     - -
+     - -
+     - -
+     - -
+     - cts_stock_trial.rst
