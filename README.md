@@ -22,6 +22,7 @@ flow through detailed placement (slow corner, `func`, ideal clocks, 5% derates, 
 |---|---|---|---|---|
 | Hits accepted per cycle | at least 1.0 | 1.00 | bench, workload | met |
 | Hits released per cycle | at least 1.0 | 1.00 | bench, workload | met |
+| Hits in swapped pairs (SN 1, 0, 3, 2 ...) | 1.0 a cycle on hits | 0.10 accepted and released a cycle | bench, workload, commit 9a8f3e1 | open, listed (R23) |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank | bench, bank_latency | met, resting on the specification's drain overhead of 20 cycles |
 | Cells | planned 50,000 | 49,800 at synthesis, 50,848 placed | place | met |
 | Setup slack after placement | no worse than -56 ps | +18.3 ps, TNS 0 | place | met before the clock tree |
@@ -54,8 +55,9 @@ Verilator, Icarus Verilog, KLayout, and rumur for `make model`.
 - Idle and full-load power, the static IR drop, coverage, the scan shift simulation and the four-state simulation
   after reset have not been run.
 - The mutant bar misses by one mutant (25 of 30, bar 26). The row in `signoff/pending` names the survivors.
-- Review finding R23 (hits that arrive out of order cost pipeline grants for their drains) has no design fix. The
-  one-per-cycle rate holds for hits in order.
+- Review finding R23: hits that arrive out of order reach only 0.10 a cycle, because each drain locks its key for the
+  walker's round trip. The one-per-cycle rate holds for hits in order. The fix (the run taken at L4 from the row it
+  already holds) is described in the review table and not built.
 - Software may change a host record only for a key that is not cached (review finding R22). A command that evicts
   and holds a key for software does not exist yet.
 - The placed utilization (51.9%) sits at the top of the floorplan check's range. The outline is sized again at RTL
