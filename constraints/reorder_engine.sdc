@@ -1,15 +1,16 @@
-# Timing constraints of reorder_engine in ps and fF, for the modes func and shift
+# Timing constraints of reorder_engine in ps and fF, for the modes func and shift and the flow's own mode
 
-# mode, from a Tcl or environment variable MODE
+# mode, from a Tcl or environment variable MODE. The flow runs in its own mode "flow": the functional clocks with
+# the test pins left free, so that repair also sees the shift paths.
 if {[info exists ::MODE]} {
   set mode $::MODE
 } elseif {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 } else {
-  set mode func
+  set mode flow
 }
-if {$mode ni {func shift}} {
-  error "reorder_engine.sdc: MODE is $mode, not func or shift"
+if {$mode ni {func shift flow}} {
+  error "reorder_engine.sdc: MODE is $mode, not func, shift or flow"
 }
 set shift [expr {$mode eq "shift"}]
 
@@ -43,14 +44,19 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
-# Shift mode opens every clock gate through its test enable, so every flop shifts.
-if {$shift} {
+# Shift mode opens every clock gate through its test enable, so every flop shifts. Functional mode holds
+# the enable low, as the chip's test controller does outside test.
+if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_enable]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_enable]
 }
 
 # Shift mode holds the SRAM chip enables low, so shifted data never writes a bank or a two-port RAM.
-if {$shift} {
+if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # port environment
@@ -135,8 +141,9 @@ crossing core_clk [get_pins bridge.core_reset_sync.first_stage*/D]
 # interrupt level into the fabric side
 crossing core_clk [get_pins bridge.irq_sync.first_stage*/D]
 
-# scan_enable is timed against core_clk and also reaches the scan flops and clock gates of fabric_clk,
-# which it meets asynchronously, so that leg is bounded to one core period like the crossings.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_enable] -to [get_clocks fabric_clk]
-# no hold check on that leg, because scan_enable has no phase relation to fabric_clk
-set_false_path -hold -from [get_ports scan_enable] -to [get_clocks fabric_clk]
+# In the flow's mode the test pins are free, so that hold is repaired on the shift paths. Both sign-off
+# modes hold them constant, so their setup at the functional clock is never a real path.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_enable test_mode}]
+  set_false_path -hold -from [get_ports scan_enable] -to [get_clocks fabric_clk]
+}

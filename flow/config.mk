@@ -60,6 +60,24 @@ export PLACE_PINS_ARGS = -min_distance 0.384
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
 
+# clock tree: own hooks around the builder, which sees neither the SRAM clock pins nor the SDC's port
+# budgets until the tree is built
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export PROJECT_SDC = $(SDC_FILE)
+export FLOW_SCRIPTS
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing: the clock on M5 to M7
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
+
 # floorplan targets held by scripts/check_floorplan.tcl on the placed database: utilization in percent
 # of the core (cells, taps and macros), the width of each bank channel in um, the most that cells may
 # cover of a soft blockage in percent, the SLVT share of cells

@@ -20,7 +20,7 @@ define check_logs
 	  echo "flow: a constraint matches nothing (lines above)"; exit 1; fi
 endef
 
-.PHONY: synth floorplan place place-full early check-floorplan check-floorplan-selftest layout-image
+.PHONY: synth floorplan place place-full cts route eco layout handoff early check-floorplan check-floorplan-selftest layout-image
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,41 @@ place: floorplan
 place-full: place
 	$(ORFS) place
 	$(check_logs)
+
+cts: place-full
+	$(ORFS) cts
+	$(check_logs)
+
+route: cts
+	$(ORFS) route
+	$(check_logs)
+
+# ECO stage: a variant of its own that starts from the routed database and goes on to the GDS
+FLOW_ECO = $(FLOW_WORK)/results/asap7/reorder_engine/eco
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+
+eco: route
+	mkdir -p $(FLOW_ECO)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
+	rm -f $(FLOW_ECO)/5_route.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_ECO)/5_route.odb
+
+layout: eco
+	$(ORFS_ECO) do-finish do-gds
+	test -f $(FLOW_ECO)/6_final.gds
+
+# Hand-off views, one session for each corner
+HANDOFF_DIR = $(PROJECT_ROOT)/build/handoff
+handoff: layout
+	rm -rf $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
+	    CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	  test -f $(HANDOFF_DIR)/reorder_engine_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_ECO)/6_final.gds $(HANDOFF_DIR)/reorder_engine.gds
 
 early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -107,9 +107,7 @@ proc units_of {flops} {
   return $units
 }
 
-# Cuts units into count chains of equal length, in stripes from west to east. Each chain runs south
-# along the west half of its stripe and back north along the east half, so both ends are near the
-# north edge, where its scan pins are.
+# Cuts units into count chains of equal length, in stripes from west to east
 proc chains_of {units count} {
   set total 0
   set placed {}
@@ -137,23 +135,50 @@ proc chains_of {units count} {
 
   set ordered {}
   foreach stripe $chains {
-    set middle [lindex [lindex $stripe [expr {[llength $stripe] / 2}]] 0]
-    set west {}
-    set east {}
-    foreach entry $stripe {
-      if {[lindex $entry 0] < $middle} {
-        lappend west $entry
-      } else {
-        lappend east $entry
-      }
-    }
-    set chain {}
-    foreach entry [concat [lsort -integer -decreasing -index 1 $west] [lsort -integer -index 1 $east]] {
-      lappend chain {*}[lindex $entry 2]
-    }
-    lappend ordered $chain
+    lappend ordered [stripe_order $stripe]
   }
   return $ordered
+}
+
+# Orders one stripe by clock branch, so that neighbours in a chain mostly share a gated clock net and see
+# little skew on their shift path. Branches whose centre lies in the west half run south, the others
+# north, so that both ends of the chain are near the north edge, where its scan pins are.
+proc stripe_order {stripe} {
+  set middle [lindex [lindex $stripe [expr {[llength $stripe] / 2}]] 0]
+  set branches [dict create]
+  foreach entry $stripe {
+    set clock_net [[[lindex [lindex $entry 2] 0] findITerm CLK] getNet]
+    dict lappend branches [$clock_net getName] $entry
+  }
+  set west {}
+  set east {}
+  dict for {name entries} $branches {
+    set x_sum 0
+    set y_sum 0
+    foreach entry $entries {
+      incr x_sum [lindex $entry 0]
+      incr y_sum [lindex $entry 1]
+    }
+    set count [llength $entries]
+    set branch [list [expr {$x_sum / $count}] [expr {$y_sum / $count}] $entries]
+    if {[lindex $branch 0] < $middle} {
+      lappend west $branch
+    } else {
+      lappend east $branch
+    }
+  }
+  set chain {}
+  foreach branch [lsort -integer -decreasing -index 1 $west] {
+    foreach entry [lsort -integer -decreasing -index 1 [lindex $branch 2]] {
+      lappend chain {*}[lindex $entry 2]
+    }
+  }
+  foreach branch [lsort -integer -index 1 $east] {
+    foreach entry [lsort -integer -index 1 [lindex $branch 2]] {
+      lappend chain {*}[lindex $entry 2]
+    }
+  }
+  return $chain
 }
 
 # Removes a cell that drives nothing, and then the cells that drove only it

@@ -16,7 +16,11 @@ renames -wire
 opt -purge
 techmap -map $::env(LATCH_MAP_FILE)
 
-# Enables become clock gates ahead of flop mapping. The scan flow ties each SE to scan_enable later.
+# Enables become clock gates ahead of flop mapping, on the free-running clocks only. Registers behind a
+# clock gate of the RTL stop with their unit already, and a second gate in series would put a second
+# tree under the first, which lengthens their insertion delay and leaves their gate enables short of time.
+# Their enables stay as multiplexers. The scan flow ties each SE to scan_enable later.
+dffunmap -ce-only t:*DFF* w:core_clk w:fabric_clk %u %co1 t:*DFF* %i %d
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Flops come from the first threshold voltage only, so the others stay free for logic.

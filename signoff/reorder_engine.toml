@@ -2,10 +2,14 @@ include = "signoff/reorder_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's work folder; the final views come from the ECO stage
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/reorder_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/reorder_engine/base/6_final.odb"
-gds = "build/flow/results/asap7/reorder_engine/base/6_final.gds"
+synth = "$flow/results/asap7/reorder_engine/base/1_2_yosys.v"
+odb = "$flow/results/asap7/reorder_engine/eco/6_final.odb"
+gds = "$flow/results/asap7/reorder_engine/eco/6_final.gds"
 
 [[mode]]
 name = "func"

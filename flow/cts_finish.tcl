@@ -1,0 +1,143 @@
+# After the tree: SRAM clock pins back on their gated nets, the SDC read again, repair and legalisation
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Location of an instance's pin or a port, in database units
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Whether a buffer drives anything. The builder's dummy loads are buffers with an open output.
+proc drives_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets of a gated branch that drive other clock buffers, with the branch root first. A tap there clocks
+# an SRAM one buffer level or more ahead of the registers at the leaves of the same branch.
+proc branch_trunk_nets {root} {
+  set trunk [list $root]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set child [$output getNet]
+          set drives_buffer 0
+          foreach load [$child getITerms] {
+            if {[$load isInputSignal] && [regexp {^(BUF|CKINV|INV)} [[[$load getInst] getMaster] getName]]} {
+              set drives_buffer [expr {$drives_buffer || [drives_loads [$load getInst]]}]
+            }
+          }
+          if {$drives_buffer} {
+            lappend trunk $child
+          }
+          lappend queue $child
+        }
+      }
+    }
+  }
+  return $trunk
+}
+
+# Driver of a net, as its output pin
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts_finish: net [$net getName] has no driver"
+}
+
+# SRAM clock pins
+# Each pin goes on the trunk net of its own gated branch whose driver is nearest. A long connection gets
+# a buffer every 50 um, since an ICGx1 or a tree buffer cannot drive 150 um of wire with a sharp edge.
+set chain_spacing [expr {50.0 * $dbu}]
+set chain_buffer [lindex [get_lib_cells BUFx12f_ASAP7_75t_L] 0]
+set chains {}
+if {![info exists ::sram_clock_pins]} {
+  set record [open [file join $::env(RESULTS_DIR) 4_sram_clock_pins.txt]]
+  set ::sram_clock_pins [split [string trim [read $record]] \n]
+  close $record
+}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set root [$block findNet $net_name]
+  lassign [pin_point $iterm] pin_x pin_y
+
+  set best_net $root
+  set best_distance -1
+  foreach net [branch_trunk_nets $root] {
+    lassign [pin_point [net_driver $net]] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_net $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best_net
+  lappend chains [list $inst_name $pin_name $best_net $best_distance]
+}
+
+# The resizer inserts the chain buffers, so the parasitics must first see the new connections.
+estimate_parasitics -placement
+set chain_count 0
+foreach chain $chains {
+  lassign $chain inst_name pin_name best_net best_distance
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [pin_point $iterm] pin_x pin_y
+  lassign [pin_point [net_driver $best_net]] driver_x driver_y
+  set stages [expr {int(ceil($best_distance / $chain_spacing))}]
+  set load $iterm
+  for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+    set x [expr {($driver_x + ($pin_x - $driver_x) * $stage / double($stages)) / $dbu}]
+    set y [expr {($driver_y + ($pin_y - $driver_y) * $stage / double($stages)) / $dbu}]
+    set name "sram_clock_[incr chain_count]"
+    set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set load_pins [get_pins -quiet $load_name]
+    if {[llength $load_pins] != 1} {
+      error "cts_finish: no pin $load_name for the SRAM clock chain"
+    }
+    insert_buffer -buffer_cell $chain_buffer -net [$best_net getName] -load_pins $load_pins \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+
+    # the resizer may number the new buffer's name, so the next load is found through the net
+    set load [[[net_driver [$load getNet]] getInst] findITerm A]
+  }
+  puts "cts_finish: $inst_name/$pin_name on [$best_net getName], [expr {$best_distance / $dbu}] um, [expr {max($stages - 1, 0)}] buffers"
+}
+detailed_placement
+
+# Port budgets now count from the built tree's mean arrival.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+
+# Repair at both corners, then legalise what repair moved
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,0 +1,91 @@
+# ECO on the routed database: timing repair on extracted parasitics, then incremental routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_eco_input.odb 5_3_eco_input.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Parasitics from the routed wires. ASAP7 has one set of extraction rules, so both corners share them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco_input.spef
+read_spef $::env(RESULTS_DIR)/5_3_eco_input.spef
+
+# Starting point
+set report [file join $::env(REPORTS_DIR) eco.rpt]
+tee -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_worst_slack -min -digits 1}
+tee -append -file $report {report_tns -digits 1}
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+# Nothing to repair: the routed database passes unchanged.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: no setup or hold violation on extracted parasitics; the database is unchanged"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+# Repair
+# Cells that are already placed stay locked, so that only new and resized cells move when legalised.
+remove_fillers
+set existing {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend existing $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
+foreach inst $existing {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $existing {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets of new, moved or resized cells lose their old wires, and the router routes only those.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $changed_nets] nets rerouted"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+repair_antennas
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill the gaps again
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Result
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+tee -append -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_worst_slack -min -digits 1}
+tee -append -file $report {report_tns -digits 1}
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

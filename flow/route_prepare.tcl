@@ -1,0 +1,21 @@
+# Global route preparation: a double-width, double-spacing rule on the clock trunks
+
+# Trunk nets drive only clock buffers, inverters and clock gates. Leaf nets keep the default rule,
+# because doubled M5 stubs above every flop would crowd pin access.
+create_ndr -name clock_trunk -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+set trunks 0
+foreach net [sta::find_all_clk_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|CKINV|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+  }
+}
+puts "route_prepare: clock_trunk rule on $trunks clock nets"
