@@ -529,9 +529,15 @@ Modes and scan
 
 The modes are functional and scan shift, with both clocks at 10 ns in shift. Scan is full scan with eight chains,
 chains 0 to 6 on ``core_clk`` and chain 7 on ``fabric_clk``, so no chain crosses a domain. Flops are swapped for
-``SDFH`` scan flops and stitched by location after global placement, and no chain ends on the first stage of a
-synchronizer. ``scan_enable`` drives the test enable of every clock gate, and ``test_mode`` holds every SRAM chip,
+``SDFH`` scan flops and stitched after global placement, by location in stripes from west to east and by clock
+branch inside each stripe, so that neighbours in a chain mostly share a gated clock. No chain ends on the first stage
+of a synchronizer. ``scan_enable`` drives the test enable of every clock gate, and ``test_mode`` holds every SRAM chip,
 read and write enable low.
+
+The SDC holds ``scan_enable`` and ``test_mode`` by case analysis in both modes, at 0 in functional mode and at 1 in
+shift. The flow runs the SDC in a third mode of its own, ``flow``, with the functional clocks and both pins free, so
+that hold is repaired on the shift paths as well. Their setup at the functional clock is not timed there, since no
+sign-off mode lets them toggle.
 
 Floorplan and clocking
 ----------------------
@@ -557,10 +563,22 @@ field on M5 to M7. The link pins run north to south in port order on the west ed
 the east edge, and AHB, ``irq``, test, clocks and resets on the north edge.
 
 The power grid has M1 and M2 rails, M5 and M6 straps that also strap the SRAMs' M4 pins, and an M8 and M9 mesh that
-carries power only. Signals stay on M1 to M7. The clock enters on the north edge over the hub, and the tree is built
-on M5 to M7. The SRAM clock pins hang on the gated branches of their launching registers and are tapped ahead of them.
-The SRAM inputs need 50 ps of hold time (55 ps with the derate), so the early SRAM clock and a few delay cells meet
-it, rather than about 10,000 hold buffers on 2,178 inputs.
+carries power only. Signals stay on M1 to M7.
+
+The clock enters on the north edge over the hub, and the tree is built on M5 to M7, with double width and spacing on
+its trunk nets. Each clock gate stands beside the registers it clocks, and the ungated tree reaches the gates and the
+few free-running registers. Gates placed at the clock entry would keep the ungated tree smaller, but the pipeline's
+gate then drives a tree down the whole hub column, and in the flow's trials that cost far more setup slack than the
+ungated tree is worth. Synthesis adds clock gates from register enables only on the free-running clocks. Behind a gate
+of the RTL a second gate would add a second tree under the first, whose depth its enable path would lose, so those
+registers keep their enables as multiplexers. The builder does not balance latency between gated branches, because
+its balancing clocks each bank SRAM after the registers that feed it.
+
+The SRAM clock pins are taken off the tree while it is built and then hung on their own gated branch, on the trunk net
+nearest to each SRAM, so they are clocked at least one buffer level ahead of the registers that launch their inputs.
+A connection longer than 50 um gets a buffer every 50 um. Each bank's gate clocks only its SRAM, so its SRAM hangs on
+the gate's output. The SRAM inputs need 50 ps of hold time (55 ps with the derate), so the early SRAM clock and a few delay cells
+meet it, rather than about 10,000 hold buffers on 2,178 inputs. The flow's clock tree trials are in runs/.
 
 Sizes and margins
 -----------------

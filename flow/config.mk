@@ -63,7 +63,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
 # clock tree: own hooks around the builder, which sees neither the SRAM clock pins nor the SDC's port
 # budgets until the tree is built
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl

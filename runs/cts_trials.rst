@@ -1,8 +1,8 @@
 Clock tree trials on one placed database
 ========================================
 
-To choose the clock tree's recipe we built the tree again and again on one placed database (the detailed placement of
-the clean-checkout run of 0fded03), each time with the project's hooks ``cts_prepare.tcl`` and ``cts_finish.tcl`` up
+To choose the clock tree's recipe we built the tree again and again on one placed database (first the detailed
+placement of the clean-checkout run of 0fded03, then that of the new netlist below), each time with the project's hooks ``cts_prepare.tcl`` and ``cts_finish.tcl`` up
 to the point where the SDC is read again, and stopped before timing repair. Each trial ran on 3 to 6 threads and took
 about four minutes. The figures are the flow's own, at the slow corner for setup and the fast one for hold, with
 placement parasitics.
@@ -105,10 +105,66 @@ Fixes
 
 - Synthesis infers clock gates only on the free-running clocks. Registers behind a gate of the RTL keep their enable as
   a multiplexer.
-- The tree is built with latency balancing on, with the gates of register branches at the clock entry and the bank
-  gates beside their banks.
 - The scan chains are ordered by clock branch inside each stripe.
 - ``scan_enable`` and ``test_mode`` are held by case analysis in both sign-off modes, as above.
 
-What these trials do not show: no repair, routing or extraction, and the placed database came from the older RTL and
-synthesis, so the next full run gives the figures that count.
+Second round, on the new netlist
+--------------------------------
+
+With these fixes the flow was run again from synthesis (54,947 cells, 106 clock gates against 336 before), and placed
+with +2.6 ps of setup slack and no violation on ideal clocks. The first tree on it, with the root-level gates at the
+clock entry and balancing on, went into repair with 2,386 failing endpoints::
+
+    0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -407.427 | -222986.5 | -652836.6 | 2386 | engine.parking.pointer\[6\]\[2\]$_DFFE_PP_/D
+
+Now that the pipeline's registers all hang on one gate of the RTL, that gate's tree runs from the north edge down the
+whole hub column, and the latency reached 843 ps at ``engine.pipeline.valid_bits``. That run was stopped, and three
+more trials were made on its placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate placement
+     - Latency balancing
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Clock buffers
+     - Latency (ps)
+   * - as placed
+     - on
+     - -196.9
+     - -23,303
+     - -171.0
+     - 2,490
+     - 163 to 647
+   * - as placed
+     - off
+     - -247.3
+     - -19,712
+     - -131.8
+     - 2,414
+     - 114 to 525
+   * - root, banks stay
+     - off
+     - -564.2
+     - -751,767
+     - -509.0
+     - 2,374
+     - not read
+   * - root, banks stay
+     - on
+     - -407.4
+     - -222,987
+     - not read
+     - not read
+     - 181 to 843
+
+Moving the gates to the clock entry costs far more timing than it saves in the ungated tree, so the gates stay where
+placement puts them, beside their registers. With balancing on, the builder gives each bank's gate, which has no sink
+while the tree is built, the largest latency of all (647 ps at ``channel[0].bank[2]``), so the bank SRAMs are clocked
+after the registers that feed them. The tree is therefore built without balancing (``-no_insertion_delay``), which also
+gives the lower TNS and hold miss, and the remaining setup misses are mainly the enables of the release engine's
+entry gates, which repair has to speed up.
+
+What these trials do not show: no repair, routing or extraction. The next full run gives the figures that count.
