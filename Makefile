@@ -9,7 +9,7 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module reorder_engine rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv)) rtl/models/*.sv
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 include flow/flow.mk
 -include model/model.mk
