@@ -39,9 +39,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CLOCK_GATE_MIN_FLOPS = 4
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
 
-# floorplan: a 4 by 5 die, core 2.16 um inside it
-export DIE_AREA = 0 0 184.32 230.4
-export CORE_AREA = 2.16 2.16 182.16 228.24
+# floorplan: a 4 by 5 die, fixed at RTL freeze, with the core 2.16 um inside it. The die is 190.08 by
+# 237.6 um (45,163 um2), sized by scripts/size_outline.tcl so that the cells and macros of the first full
+# run after the tree, hold buffers and repair, 22,516 um2, fill 52% of the core.
+export DIE_AREA = 0 0 190.08 237.6
+export CORE_AREA = 2.16 2.16 187.92 235.44
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl

@@ -1,8 +1,9 @@
-# Global route preparation: a double-width, double-spacing rule on the clock trunks
+# Global route preparation: a double-spacing rule on the clock trunks
 
 # Trunk nets drive only clock buffers, inverters and clock gates. Leaf nets keep the default rule,
-# because doubled M5 stubs above every flop would crowd pin access.
-create_ndr -name clock_trunk -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
+# because the extra space above every flop would crowd pin access. The width stays the default: doubled
+# M5 to M7 wires left 7,110 rect-only faults after the router's first pass.
+create_ndr -name clock_trunk -spacing {M5 *2 M6 *2 M7 *2}
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
