@@ -590,7 +590,13 @@ The macros take 12,874 um2, from sixteen banks of 16.72 by 42.0 um (702.2 um2 ea
 28.0 um (234.1 um2 each), from the platform's LEF. Utilization counts cells and macros against the core area, and the
 target is 52%. With the plan's estimate of 6,500 um2 of cells the core needs 37,258 um2, which in a 4 by 5 rectangle
 is 172.6 by 215.8 um. Routing adds hold buffers and repair, so the outline is sized at RTL freeze from the first
-routed run's cell area. For example, 8,200 um2 of cells gives 180.1 by 225.1 um.
+routed run's cell area.
+
+The RTL is frozen at commit 0a8e5d8, its last change. The first full run on it had 9,641 um2 of cells after the clock
+tree, global routing and their repair (runs/first_full_run.rst). With the macros that is 22,516 um2, which needs a core
+of 43,300 um2 at 52%. The die steps in multiples of 0.288 um, 4 by 5, so the frozen die is 190.08 by 237.6 um (45,163
+um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the cells and macros of that run fill to
+51.96%. Later RTL changes need a reason from a report, a review or a failing test.
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -75,8 +75,8 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 10
 
-# routing: the clock on M5 to M7
-export MIN_CLK_ROUTING_LAYER = M5
+# routing: the clock on M4 to M7
+export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
 

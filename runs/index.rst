@@ -68,3 +68,23 @@ reached.
      - -
      - -
      - cts_stock_trial.rst
+   * - clock tree trials, one placed database
+     - eb07ceb, e81f13e
+     - clock tree, before repair
+     - -196.9 to -611.1
+     - -19,712 to -751,767
+     - -131.8 to -635.9
+     - -
+     - -
+     - -
+     - cts_trials.rst
+   * - first full run, new netlist
+     - e81f13e
+     - detailed routing, second pass, stopped
+     - +0.4 (global route)
+     - 0
+     - -4.8 (global route)
+     - 0
+     - 9,887 after the second pass
+     - 9,641 cells
+     - first_full_run.rst
