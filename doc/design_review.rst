@@ -120,7 +120,7 @@ covers it.
    * - R17
      - A clock tree "on M5 and above" could use M8 and M9, which carry power only.
      - minor
-     - The tree is built on M5 to M7.
+     - The tree is routed on M4 to M7, below M8 and M9. M5 as its lowest layer left thousands of rect-only faults.
      - clock tree stage, floorplan check (routing layers)
    * - R18
      - Hold at the SRAM inputs would take about five buffers on each of 2,178 inputs, and the 173 by 217 um core

@@ -565,8 +565,9 @@ the east edge, and AHB, ``irq``, test, clocks and resets on the north edge.
 The power grid has M1 and M2 rails, M5 and M6 straps that also strap the SRAMs' M4 pins, and an M8 and M9 mesh that
 carries power only. Signals stay on M1 to M7.
 
-The clock enters on the north edge over the hub, and the tree is built on M5 to M7, with double width and spacing on
-its trunk nets. Each clock gate stands beside the registers it clocks, and the ungated tree reaches the gates and the
+The clock enters on the north edge over the hub, and the tree is routed on M4 to M7, with double spacing on its trunk
+nets. With M5 as its lowest layer, detailed routing began with 6,741 rect-only faults on M5 and was still left with
+hundreds after seven passes, and with M4 it began with none, so the leaves may use M4. Each clock gate stands beside the registers it clocks, and the ungated tree reaches the gates and the
 few free-running registers. Gates placed at the clock entry would keep the ungated tree smaller, but the pipeline's
 gate then drives a tree down the whole hub column, and in the flow's trials that cost far more setup slack than the
 ungated tree is worth. Synthesis adds clock gates from register enables only on the free-running clocks. Behind a gate
