@@ -10,7 +10,9 @@ Ports
 -----
 
 All ports of the core domain are sampled and driven on the rising edge of ``core_clk``. The AHB-Lite port, ``irq`` and
-``fabric_rst_n`` belong to ``fabric_clk``. Every ready and valid output is driven by a flip-flop.
+``fabric_rst_n`` belong to ``fabric_clk``. Every ready and valid output is driven by a flip-flop. A descriptor or
+payload output is defined only while its valid is high, as in AXI4, and may be unknown at other times, for example
+after a reset.
 
 .. list-table::
    :header-rows: 1

@@ -75,6 +75,10 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 10
 
+# ECO stage: repair on extracted parasitics is switched off. Its incremental detailed routing in a session
+# of its own reported 1,013,067 faults on the first full run at the frozen outline, which is not understood yet.
+export ECO_REPAIR = 0
+
 # routing: the clock on M4 to M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl

@@ -16,19 +16,23 @@ set report [file join $::env(REPORTS_DIR) eco.rpt]
 tee -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}
 tee -append -file $report {report_tns -digits 1}
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 
-# Nothing to repair: the routed database passes unchanged.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: no setup or hold violation on extracted parasitics; the database is unchanged"
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# Nothing to repair, or repair switched off: the routed database passes unchanged. It is copied rather than
+# written, because extraction has dropped the router's patches from this session's wires.
+if {($setup_slack >= 0 && $hold_slack >= 0) || !$::env(ECO_REPAIR)} {
+  puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps on extracted parasitics;\
+    repair [expr {$::env(ECO_REPAIR) ? "not needed" : "switched off"}]; the database is unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_eco_input.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
 # Repair
 # Cells that are already placed stay locked, so that only new and resized cells move when legalised.
+# Global routing needs the flow's layer range and adjustments, or new guides may use M1, M8 and M9.
+source $::env(FASTROUTE_TCL)
 remove_fillers
 set existing {}
 set before [dict create]
@@ -73,19 +77,19 @@ dict for {name net} $changed_nets {
   }
 }
 puts "eco: [dict size $changed_nets] nets rerouted"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-repair_antennas
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The router stops after ten passes: the faults left beside the stacked banks' bottom pins do not go away
+# with more passes, and each pass over the whole block takes minutes.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 10 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill the gaps again
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Result
+# Result. The database is written before extraction, which drops the router's patches from the wires.
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 tee -append -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}
 tee -append -file $report {report_tns -digits 1}
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

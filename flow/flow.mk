@@ -76,8 +76,9 @@ handoff: layout
 early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-layout-image: place-full
-	IMAGE_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_PNG=$(FLOW_WORK)/3_5_place_dp.png QT_QPA_PLATFORM=offscreen \
+# picture of the final layout, committed as runs/images/final.png
+layout-image: layout
+	IMAGE_ODB=$(FLOW_ECO)/6_final.odb IMAGE_PNG=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/image.tcl
 
 check-floorplan: place-full

@@ -2,7 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
+
+# The views are for functional mode, so the SDC is read again in it.
+set ::MODE func
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
 set corner $::env(CORNERS)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
@@ -16,7 +20,7 @@ read_spef $handoff/reorder_engine.spef
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff/reorder_engine.lef
   write_verilog -remove_cells [find_physical_only_masters] $handoff/reorder_engine.v
-  write_sdc -no_timestamp $handoff/reorder_engine.sdc
+  file copy -force $::env(PROJECT_SDC) $handoff/reorder_engine.sdc
 
   # pin order and SRAM placement, in um
   set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Idle against full-load standard-cell power from two sign-off reports: power_ratio.py IDLE_JSON FULL_LOAD_JSON"""
 import json
+import re
 import sys
 
 # the specification's limit on idle standard-cell power, in percent of full load
@@ -14,7 +15,7 @@ def fail(message):
 
 # Standard-cell power is the total less the macros (and pads, where a kit has them), from a report whose
 # power check ran and passed.
-def standard_cell_power(path, label):
+def standard_cell_power(path, label, run):
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -25,6 +26,10 @@ def standard_cell_power(path, label):
         fail(f'{label}: {path} has no power check')
     if check.get('status') != 'pass':
         fail(f'{label}: the power check in {path} is {check.get("status")}')
+    texts = [item.get('text', '') for item in check.get('items', [])]
+    runs = {match for text in texts for match in re.findall(r'on the run (\S+?),', text)}
+    if runs != {run}:
+        fail(f'{label}: {path} gives power of the runs {sorted(runs)}, not {run}')
     figures = report.get('figures', {})
     for name in ('power_mw', 'macro_power_mw'):
         if not isinstance(figures.get(name), (int, float)):
@@ -41,8 +46,8 @@ def standard_cell_power(path, label):
 
 if len(sys.argv) != 3:
     fail('usage: power_ratio.py IDLE_JSON FULL_LOAD_JSON')
-idle = standard_cell_power(sys.argv[1], 'idle')
-full_load = standard_cell_power(sys.argv[2], 'full load')
+idle = standard_cell_power(sys.argv[1], 'idle', 'test=idle')
+full_load = standard_cell_power(sys.argv[2], 'full load', 'test=workload')
 percent = 100.0 * idle / full_load
 verdict = 'PASS' if percent <= LIMIT_PERCENT else 'FAIL'
 print(f'{verdict} power-ratio idle {idle:.3f} mW is {percent:.1f}% of full load {full_load:.3f} mW '

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a sign-off report as a made-up idle run: power_ratio_fault.py IN OUT quiet|busy|missing|failed"""
+"""Copy of a full-load sign-off report as a made-up idle run: power_ratio_fault.py IN OUT FAULT"""
 import json
 import sys
 
@@ -8,7 +8,11 @@ with open(source) as handle:
     report = json.load(handle)
 figures = report['figures']
 
-# quiet and busy: standard-cell power at 10% and 20% of the original, macros unchanged
+# Every copy names the idle run but workload, which keeps the run's name; quiet and busy have standard-cell
+# power at 10% and 20% of the original, macros unchanged.
+if fault != 'workload':
+    for item in report['checks']['power']['items']:
+        item['text'] = item.get('text', '').replace('test=workload', 'test=idle')
 cells = figures['power_mw'] - figures['macro_power_mw'] - figures.get('pad_power_mw', 0.0)
 if fault in ('quiet', 'busy'):
     share = 0.10 if fault == 'quiet' else 0.20
@@ -17,6 +21,8 @@ elif fault == 'missing':
     del figures['macro_power_mw']
 elif fault == 'failed':
     report['checks']['power']['status'] = 'fail'
+elif fault == 'workload':
+    figures['power_mw'] -= 0.9 * cells
 else:
     sys.exit(f'power_ratio_fault: unknown fault {fault}')
 

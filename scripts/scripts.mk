@@ -101,12 +101,12 @@ power-idle:
 power-ratio:
 	python3 $(CHECKS_ROOT)/scripts/power_ratio.py $(POWER_IDLE)/report.json $(POWER_WORKLOAD)/report.json
 
-# Made-up idle reports from the full-load one: 10% must pass; 20%, a missing figure and a failed power check
-# must fail.
+# Made-up idle reports from the full-load one: 10% must pass; 20%, a missing figure, a failed power check and
+# a report of the workload run must fail.
 power-ratio-selftest:
 	@mkdir -p $(CHECKS_WORK)/power_selftest
 	@set -e; cd $(CHECKS_WORK)/power_selftest; \
-	for fault in quiet busy missing failed; do \
+	for fault in quiet busy missing failed workload; do \
 	  python3 $(CHECKS_ROOT)/scripts/power_ratio_fault.py $(POWER_WORKLOAD)/report.json $$fault.json $$fault; \
 	  if python3 $(CHECKS_ROOT)/scripts/power_ratio.py $$fault.json $(POWER_WORKLOAD)/report.json \
 	    > $$fault.log 2>&1; then verdict=pass; else verdict=fail; fi; \
@@ -116,4 +116,4 @@ power-ratio-selftest:
 	  if [ $$fault != quiet ] && [ $$verdict = pass ]; then \
 	    echo "selftest: the ratio passed the fault $$fault"; exit 1; fi; \
 	done
-	@echo "selftest: the power ratio passed the good input and caught all three planted faults"
+	@echo "selftest: the power ratio passed the good input and caught all four planted faults"
