@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner in ``func``, from the flow's own report of
-the last stage reached, with ideal clocks before the clock tree. A dash means the stage that gives the figure was not
-reached.
+One row for each run that decided something. Slack is at the slow corner in ``func`` and hold at the fast one, from
+the flow's own report of the last stage reached (with ideal clocks before the clock tree), or from the signoff run
+where there was one. A dash means the stage that gives the figure was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +88,13 @@ reached.
      - 9,887 after the second pass
      - 9,641 cells
      - first_full_run.rst
+   * - frozen outline, clock on M4 to M7, sign-off
+     - e5e3ad4
+     - GDS and signoff run
+     - +7.5
+     - 0
+     - -13.3
+     - 0
+     - 12 (router), 0 (deck)
+     - 9,320 cells
+     - frozen_outline_run.rst
