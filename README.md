@@ -62,8 +62,9 @@ SRAM views and 1.5 mW per SRAM, so power and IR drop are estimates.
     make model            # the two Murphi protocol models (outside CI)
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. `make
-signoff` takes about three hours on 8 threads from a clean checkout and runs outside CI. It keeps going after a
-failed step and fails at the end if any step failed.
+signoff` takes several hours on 8 threads and runs outside CI; it has not yet been run as one command from a clean
+checkout (its steps were run one by one for the figures above). It keeps going after a failed step and fails at the
+end if any step failed.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off, which the
 project neither wraps nor tests), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD,
