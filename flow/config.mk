@@ -73,7 +73,12 @@ export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold margin: the frozen-outline run met hold in the flow at a margin of 10 ps and missed it at sign-off
+# by 13.3 ps on five endpoints, where the extracted wires differ from the placement estimate.
+export HOLD_SLACK_MARGIN = 20
+# Early port registers are brought within this many ps of the mean clock arrival at SS (flow/port_skew.tcl);
+# the specification's limit is 5% of the period, 55.6 ps, at every corner.
+export PORT_SKEW_TARGET = 30
 
 # ECO stage: repair on extracted parasitics is switched off. Its incremental detailed routing in a session
 # of its own reported 1,013,067 faults on the first full run at the frozen outline, which is not understood yet.
@@ -81,6 +86,9 @@ export ECO_REPAIR = 0
 
 # routing: the clock on M4 to M7
 export MIN_CLK_ROUTING_LAYER = M4
+# Detailed routing stops after 20 passes. The frozen-outline run reached its last 12 faults at the 7th
+# pass and spent 35 minutes on 57 more that changed nothing; faults that remain fail sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
 

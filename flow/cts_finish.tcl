@@ -67,7 +67,8 @@ proc net_driver {net} {
 
 # SRAM clock pins
 # Each pin goes on the trunk net of its own gated branch whose driver is nearest. A long connection gets
-# a buffer every 50 um, since an ICGx1 or a tree buffer cannot drive 150 um of wire with a sharp edge.
+# a buffer every 50 um, since an ICGx1 or a tree buffer cannot drive 150 um of wire with a sharp edge,
+# and a pin on a clock gate's own output gets one beside the gate.
 set chain_spacing [expr {50.0 * $dbu}]
 set chain_buffer [lindex [get_lib_cells BUFx12f_ASAP7_75t_L] 0]
 set chains {}
@@ -105,9 +106,16 @@ foreach chain $chains {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [pin_point $iterm] pin_x pin_y
   lassign [pin_point [net_driver $best_net]] driver_x driver_y
+  # A clock gate's output gets a buffer beside it as well: an ICGx1 drove a bank's clock pin over 37 um
+  # of wire at 0.434 ns of slew at SS (limit 0.32) on the frozen-outline run.
   set stages [expr {int(ceil($best_distance / $chain_spacing))}]
+  set last_stage 1
+  if {[regexp {^ICG} [[[[net_driver $best_net] getInst] getMaster] getName]]} {
+    set stages [expr {max($stages, 1)}]
+    set last_stage 0
+  }
   set load $iterm
-  for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+  for {set stage [expr {$stages - 1}]} {$stage >= $last_stage} {incr stage -1} {
     set x [expr {($driver_x + ($pin_x - $driver_x) * $stage / double($stages)) / $dbu}]
     set y [expr {($driver_y + ($pin_y - $driver_y) * $stage / double($stages)) / $dbu}]
     set name "sram_clock_[incr chain_count]"
@@ -122,12 +130,17 @@ foreach chain $chains {
     # the resizer may number the new buffer's name, so the next load is found through the net
     set load [[[net_driver [$load getNet]] getInst] findITerm A]
   }
-  puts "cts_finish: $inst_name/$pin_name on [$best_net getName], [expr {$best_distance / $dbu}] um, [expr {max($stages - 1, 0)}] buffers"
+  puts "cts_finish: $inst_name/$pin_name on [$best_net getName], [expr {$best_distance / $dbu}] um, [expr {max($stages - $last_stage, 0)}] buffers"
 }
 detailed_placement
 
-# Port budgets now count from the built tree's mean arrival.
+# Early port registers get their clock delayed (flow/port_skew.tcl); port budgets then count from the
+# built tree's mean arrival.
 set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/port_skew.tcl
+detailed_placement
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_report.tcl

@@ -21,8 +21,11 @@ proc find_macros_by {master pattern count} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-# A column of macros, top down from y_top, fixed in place. place_macro puts the M4 pins on track, so
-# each macro stands on the 48 nm track grid and never shifts up into the one above.
+# A column of macros, top down from y_top, fixed in place and macro_gap apart. place_macro puts the M4
+# pins on track, so each macro stands on the 48 nm track grid and never shifts up into the one above.
+# Abutting banks left the bottom data pin of each bank 48 nm from the M4 obstruction of the bank below,
+# and the router could not reach it within the spacing rule (runs/frozen_outline_run.rst).
+set ::macro_gap 0.96
 proc place_column {instances x y_top orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set track 0.048
@@ -32,7 +35,7 @@ proc place_column {instances x y_top orientation} {
     set y [expr {floor(($y - $height) / $track + 1e-6) * $track}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    set y [expr {[[$inst getBBox] yMin] / double($dbu) - $::macro_gap}]
   }
 }
 
@@ -51,7 +54,7 @@ set ingress_width 14.0
 set channel_width $::env(BANK_CHANNEL)
 set back_gap 2.0
 set pipeline_width 30.4
-set field_top [expr {$core_bottom + 4 * $bank_height}]
+set field_top [expr {$core_bottom + 4 * $bank_height + 3 * $::macro_gap}]
 
 set x_a0 [expr {$core_left + $ingress_width}]
 set x_a1 [expr {$x_a0 + $bank_width + $channel_width}]

@@ -1,0 +1,117 @@
+# Early port registers clocked later, after the tree and before the SDC is read again
+
+# Registers on the ungated tree arrive ahead of the mean, since most registers sit behind a clock gate. On the
+# frozen-outline run the core's first reset register was 143 ps early at SS, against 55.6 ps allowed. Each early
+# port register gets buffers on its own clock pin until it is within PORT_SKEW_TARGET ps of the mean at SS. Late
+# ones are only reported: moving them up their branch to a buffer's input net made others on that net later,
+# and 44 registers ended over 55.6 ps instead of 19 in a trial on the frozen-outline placement. The
+# clock_arrival procedures come from /opt/signoff/sdc.tcl.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set target [expr {$::env(PORT_SKEW_TARGET) * 1e-12}]
+set delay_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+set most_buffers 8
+
+# Corner names as the flow defines them; the first is the slow one (CORNERS = slow fast)
+set ::slow_corner [lindex $::env(CORNERS) 0]
+
+# Registers on port paths: endpoints reached from data inputs and startpoints that reach outputs. The scan
+# enable and test mode ports are left out, since in the sign-off modes they are held by case analysis and
+# would otherwise reach every register.
+set clock_ports [get_ports -quiet {core_clk fabric_clk}]
+set held_ports [get_ports -quiet {scan_enable test_mode}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact [concat $clock_ports $held_ports] $port] < 0} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach path_end [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100] {
+  set pin [get_property $path_end startpoint]
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+# Arrival of a register's clock pin at the slow corner for one clock, in seconds; empty if not clocked by it
+proc slow_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  sta::worst_slack_cmd max
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    return ""
+  }
+  set found [::clock_arrival::at_vertex $vertex $edge]
+  if {![dict exists $found $clock $::slow_corner]} {
+    return ""
+  }
+  return [dict get $found $clock $::slow_corner]
+}
+
+# One buffer adds about 19 ps at SS (six took the first reset register from 223.8 to 338.3 ps). Each early
+# register gets the count that brings it to 10 ps before the mean, then one more in each later round while it
+# is still early; the parasitics are estimated once a round.
+set buffer_delay 19e-12
+set added 0
+foreach clock {core_clk fabric_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $::slow_corner]} {
+    error "port_skew: no mean arrival for $clock at corner $::slow_corner"
+  }
+  set mean [dict get $means $::slow_corner]
+  set early {}
+  set late {}
+  dict for {pin corners} $pins {
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $port_registers $inst_name] || ![dict exists $corners $::slow_corner]} {
+      continue
+    }
+    set arrival [dict get $corners $::slow_corner]
+    if {$arrival > $mean + $target} {
+      dict set late $pin [list $arrival $arrival 0]
+    } elseif {$arrival < $mean - $target} {
+      dict set early $pin [list $arrival $arrival 0]
+    }
+  }
+
+  for {set round 0} {$round < 3 && [dict size $early] > 0} {incr round} {
+    dict for {pin entry} $early {
+      lassign $entry before arrival count
+      if {$arrival >= $mean - $target || $count >= $most_buffers} {
+        continue
+      }
+      set wanted [expr {$round == 0 ? max(1, int(round(($mean - 10e-12 - $arrival) / $buffer_delay))) : 1}]
+      set wanted [expr {min($wanted, $most_buffers - $count)}]
+      for {set i 0} {$i < $wanted} {incr i} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [[$iterm getInst] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        set name "port_skew_[incr added]"
+        insert_buffer -buffer_cell $delay_cell -net [[$iterm getNet] getName] -load_pins $pin \
+          -location $location -buffer_name $name -net_name ${name}_net
+      }
+      dict set early $pin [list $before $arrival [expr {$count + $wanted}]]
+    }
+    estimate_parasitics -placement
+    dict for {pin entry} $early {
+      lassign $entry before arrival count
+      dict set early $pin [list $before [slow_arrival $pin $clock] $count]
+    }
+  }
+
+  dict for {pin entry} [dict merge $early $late] {
+    lassign $entry before arrival count
+    puts [format "port_skew: %s %s from %.1f to %.1f ps against a mean of %.1f ps, %d steps" $clock \
+      [get_full_name $pin] [expr {$before * 1e12}] [expr {$arrival * 1e12}] [expr {$mean * 1e12}] $count]
+  }
+  puts "port_skew: $clock, [dict size $early] early and [dict size $late] late port registers"
+}
+puts "port_skew: [dict size $port_registers] port registers in all, $added buffers added"
