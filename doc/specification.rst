@@ -578,8 +578,20 @@ its balancing clocks each bank SRAM after the registers that feed it.
 The SRAM clock pins are taken off the tree while it is built and then hung on their own gated branch, on the trunk net
 nearest to each SRAM, so they are clocked at least one buffer level ahead of the registers that launch their inputs.
 A connection longer than 50 um gets a buffer every 50 um. Each bank's gate clocks only its SRAM, so its SRAM hangs on
-the gate's output. The SRAM inputs need 50 ps of hold time (55 ps with the derate), so the early SRAM clock and a few delay cells
+the gate's output through a buffer beside the gate, since an ``ICGx1`` that drove the SRAM over up to 37 um of wire
+gave 0.434 ns of slew at SS against 0.32 ns. The SRAM inputs need 50 ps of hold time (55 ps with the derate), so the early SRAM clock and a few delay cells
 meet it, rather than about 10,000 hold buffers on 2,178 inputs. The flow's clock tree trials are in runs/.
+
+Port budgets count from the mean clock arrival at the registers, and every register on a port path must lie within 5%
+of the period, 55.6 ps, of that mean at each corner. Most registers sit behind a clock gate, so the few on the ungated
+tree arrive early: the core's first reset register came 143 ps ahead of the mean. After the tree is built, each port
+register more than 40 ps early at SS gets buffers on its own clock pin until it lies within 40 ps, before the
+constraints are read again and timing is repaired. Port registers that arrive late are reported and left alone.
+Moving them up their branch made the others on the same net later, and in a trial more registers ended over the
+limit than before.
+
+Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of each bank lay 48 nm from the M4
+obstruction of the bank below, and the router left a spacing fault at each of them.
 
 Sizes and margins
 -----------------
@@ -593,11 +605,26 @@ target is 52%. With the plan's estimate of 6,500 um2 of cells the core needs 37,
 is 172.6 by 215.8 um. Routing adds hold buffers and repair, so the outline is sized at RTL freeze from the first
 routed run's cell area.
 
-The RTL is frozen at commit 0a8e5d8, its last change. The first full run on it had 9,641 um2 of cells after the clock
+The RTL was frozen at commit 0a8e5d8. The first full run on it had 9,641 um2 of cells after the clock
 tree, global routing and their repair (runs/first_full_run.rst). With the macros that is 22,516 um2, which needs a core
 of 43,300 um2 at 52%. The die steps in multiples of 0.288 um, 4 by 5, so the frozen die is 190.08 by 237.6 um (45,163
 um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the cells and macros of that run fill to
-51.96%. Later RTL changes need a reason from a report, a review or a failing test.
+51.96%. Later RTL changes need a reason from a report, a review or a failing test. These came after the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``axi_master`` stores only bit 0 of the write ID and drives bits 4:1 from the record ID, and one register
+       drives both ``axi_rready`` and ``axi_bready``
+     - the signoff command's netlist comparison found no partner for a register whose input is constant, or for one of
+       two equal registers that synthesis merges, and failed on ``axi_awid[4:1]`` and ``axi_rready``
+   * - the release engine stores only bits 9:6 of the walker's window mask, since bits 5:0 are always set
+     - the same comparison, on ``window_mask``
+   * - the miss table and park queue gates ignore pipeline stages that hold an idle sweep
+     - the idle power run: both gates were open 40% of the idle window for sweeps that change neither table, which
+       clocked their 1,732 flops
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -664,9 +691,14 @@ burns is its clock tree, so the design gates almost all of it.
 Clock gates with a test enable (``ICGx1_ASAP7_75t_R``) gate each link ingress, the pipeline and its RAMs, the miss
 table, the park queue, each bank's crossbar slice and SRAM clock, the release and spill engines, the AXI master and
 the register block. While the links are quiet only the timer, the frame table with its reorder timers, the reset
-registers, the gate enables and the fabric half of the bridge are clocked, with the clock tree up to the gates. The
-idle run gives the activity for idle power and the workload run for full-load power. Leakage counts in both, so SLVT
-cells raise the idle share.
+registers, the gate enables and the fabric half of the bridge are clocked, with the clock tree up to the gates. Each
+timer tick also sends one idle sweep through the pipeline, which opens the pipeline's gate for five cycles. The miss
+table and park queue gates ignore the stages that hold a sweep, because a sweep changes neither table. Two assertions
+in the engine core check that every change to those tables comes with its gate open.
+
+The idle run gives the activity for idle power and the workload run for full-load power. The idle run keeps the tick
+at its reset value of 900 cycles, 1 us. With a tick of 10 cycles, as that run first had, the sweeps alone held the
+pipeline's gate open half of the time. Leakage counts in both runs, so SLVT cells raise the idle share.
 
 Model checking
 --------------

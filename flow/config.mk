@@ -73,16 +73,20 @@ export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
-# Hold margin: the frozen-outline run met hold in the flow at a margin of 10 ps and missed it at sign-off
-# by 13.3 ps on five endpoints, where the extracted wires differ from the placement estimate.
-export HOLD_SLACK_MARGIN = 20
+# Hold margin 10 ps. At 20, 9,893 endpoints fell short after the tree instead of 2,636, and hold repair
+# grew the area by 3.7% before it was stopped; the ECO stage repairs what extraction finds.
+export HOLD_SLACK_MARGIN = 10
 # Early port registers are brought within this many ps of the mean clock arrival at SS (flow/port_skew.tcl);
-# the specification's limit is 5% of the period, 55.6 ps, at every corner.
-export PORT_SKEW_TARGET = 30
+# the specification's limit is 5% of the period, 55.6 ps, at every corner. At 30, 182 registers took a
+# buffer each on the frozen-outline placement; at 40, five do. The first reset register's lead on the mean
+# was 143.4 ps after the tree there and 142.6 ps at sign-off.
+export PORT_SKEW_TARGET = 40
 
-# ECO stage: repair on extracted parasitics is switched off. Its incremental detailed routing in a session
-# of its own reported 1,013,067 faults on the first full run at the frozen outline, which is not understood yet.
-export ECO_REPAIR = 0
+# ECO stage: repair on extracted parasitics, then incremental routing. The parasitics come from a session of
+# their own. Extracting in the routing session rewrote every wire without the router's patches, and its
+# detailed routing then reported 1,013,067 faults on the frozen-outline run; read from a file, the same repair
+# routed with 12, all at the abutting banks of that floorplan.
+export ECO_REPAIR = 1
 
 # routing: the clock on M4 to M7
 export MIN_CLK_ROUTING_LAYER = M4

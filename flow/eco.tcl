@@ -5,10 +5,7 @@ load_design 5_3_eco_input.odb 5_3_eco_input.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Parasitics from the routed wires. ASAP7 has one set of extraction rules, so both corners share them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_input.spef
+# Parasitics from the routed wires, extracted in a session of their own (flow/eco_extract.tcl)
 read_spef $::env(RESULTS_DIR)/5_3_eco_input.spef
 
 # Starting point
@@ -16,14 +13,15 @@ set report [file join $::env(REPORTS_DIR) eco.rpt]
 tee -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}
 tee -append -file $report {report_tns -digits 1}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -violators}
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+set slew_faults [sta::max_slew_violation_count]
 
-# Nothing to repair, or repair switched off: the routed database passes unchanged. It is copied rather than
-# written, because extraction has dropped the router's patches from this session's wires.
-if {($setup_slack >= 0 && $hold_slack >= 0) || !$::env(ECO_REPAIR)} {
-  puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps on extracted parasitics;\
-    repair [expr {$::env(ECO_REPAIR) ? "not needed" : "switched off"}]; the database is unchanged"
+# Nothing to repair, or repair switched off: the routed database passes unchanged
+if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_faults == 0) || !$::env(ECO_REPAIR)} {
+  puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_faults slew faults on\
+    extracted parasitics; repair [expr {$::env(ECO_REPAIR) ? "not needed" : "switched off"}]; the database is unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_eco_input.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_3_eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -43,6 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
 foreach inst $existing {
   $inst setPlacementStatus LOCKED
@@ -69,16 +68,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -end_incremental
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+global_route -end_incremental
 puts "eco: [dict size $changed_nets] nets rerouted"
-# The router stops after ten passes: the faults left beside the stacked banks' bottom pins do not go away
-# with more passes, and each pass over the whole block takes minutes.
+# The router stops after ten passes, since each pass goes over the whole block and takes minutes
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 10 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -89,6 +87,7 @@ global_connect
 # Result. The database is written before extraction, which drops the router's patches from the wires.
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 tee -append -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}

@@ -54,7 +54,8 @@ eco: route
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
-	rm -f $(FLOW_ECO)/5_route.odb
+	rm -f $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_3_eco_input.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(FLOW_ECO)/5_route.odb
 

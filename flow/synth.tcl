@@ -4,9 +4,26 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays become flops before the coarse pass, whose memory passes would merge small arrays into
+# wide words and name their flops after word and bit positions that no longer match the RTL's.
+yosys proc
+flatten
+memory_collect
+memory_map
+
+# Reads past the end of an array that is not a power of two are left undriven by memory_map. They read
+# zero, which is also how the netlist comparison reads an undriven signal of the RTL.
+setundef -undriven -zero
+
+# Each unit keeps its own reset register. They all copy the reset input, so synthesis would merge them into
+# one register that drives every synchronous reset of the block, and the units' copies would lose their names.
+setattr -set keep 1 w:*reset_n %ci1 t:\$dff %i
+
 # coarse and fine generic synthesis, flat
+# State machines keep the RTL's encoding. Recoded state registers take new bit names, which leaves them and
+# the logic they steer without a partner in the netlist comparison.
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -nofsm -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print

@@ -2,7 +2,9 @@
 // Reads pass through a two-entry buffer whose head drives the AR channel, so the miss table sees a registered ready
 // and can issue one read a cycle. A write raises AW and W together from one register set, each drops on its own
 // handshake, and the next write is taken once both have gone. R and B are registered before they reach the engine.
-module axi_master (
+module axi_master
+  import reorder_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
   input  logic test_enable,
@@ -146,24 +148,36 @@ module axi_master (
     end
   end
 
+  // write ID
+  // Record and spill IDs differ only in bit 0, so only that bit is stored. A register for the upper bits
+  // would hold a constant that synthesis removes, which leaves the netlist comparison without a partner for it.
+  logic write_id_low;
+
+  assign axi_awid = {AXI_ID_RECORD[4:1], write_id_low};
+
   always_ff @(posedge gated_clk) begin
     if (write_take) begin
-      axi_awid <= write_id;
+      write_id_low <= write_id[0];
       axi_awaddr <= write_addr;
       axi_wdata <= write_data;
     end
   end
 
   // read data and write responses
+  // One register drives both readies. Synthesis merges two equal registers, which leaves the netlist
+  // comparison without a partner for the ready whose register went.
+  logic channel_ready;
+
+  assign axi_rready = channel_ready;
+  assign axi_bready = channel_ready;
+
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
-      axi_rready <= 1'b0;
-      axi_bready <= 1'b0;
+      channel_ready <= 1'b0;
       fill_valid <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      axi_rready <= 1'b1;
-      axi_bready <= 1'b1;
+      channel_ready <= 1'b1;
       fill_valid <= axi_rvalid && axi_rready;
       response_valid <= axi_bvalid && axi_bready;
     end

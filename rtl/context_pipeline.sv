@@ -17,6 +17,7 @@ module context_pipeline
   input  logic rst_n,
   output logic links_open,
   output logic busy,
+  output logic work_busy,
 
   // granted candidates
   input  logic [2:0] head_valid,
@@ -1543,5 +1544,13 @@ module context_pipeline
                 || context_h1.valid || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid
                 || lock5_set || direct_valid || slot_write_valid || walk_valid || bitmap_valid || accepted
                 || events != '0;
+
+  // An idle sweep changes neither the miss table nor the park queue, so their clock gates take this copy of busy
+  // without the stages that hold a sweep, and stay shut while the sweeps run through idle.
+  assign work_busy = clearing || !links_open || (s1_valid && s1_op.source != SOURCE_SWEEP)
+                     || (s2_valid && s2_op.source != SOURCE_SWEEP) || (s3_valid && s3_op.source != SOURCE_SWEEP)
+                     || (s4_valid && s4_op.source != SOURCE_SWEEP) || release5 || context5.valid || context_h1.valid
+                     || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid || lock5_set
+                     || direct_valid || slot_write_valid || walk_valid || bitmap_valid || accepted || events != '0;
 
 endmodule

@@ -78,6 +78,7 @@ module engine_core
 
   // clock gates, each enable including its reset
   logic pipe_busy;
+  logic pipe_work_busy;
   logic miss_busy_any;
   logic park_busy;
   logic pipe_enable;
@@ -93,8 +94,8 @@ module engine_core
 
   assign pipe_enable = !pipe_reset_n || pipe_busy || head_valid != 3'b000 || engine_valid || install_valid
                        || timeout_valid || replay_valid || sweep_valid;
-  assign miss_enable = !miss_reset_n || miss_busy_any || pipe_busy || fill_valid || fill_error_event;
-  assign park_enable = !park_reset_n || park_busy || pipe_busy;
+  assign miss_enable = !miss_reset_n || miss_busy_any || pipe_work_busy || fill_valid || fill_error_event;
+  assign park_enable = !park_reset_n || park_busy || pipe_work_busy;
 
   clock_gate pipe_gate (
     .clk(clk),
@@ -469,6 +470,7 @@ module engine_core
     .rst_n(pipe_reset_n),
     .links_open(links_open),
     .busy(pipe_busy),
+    .work_busy(pipe_work_busy),
     .head_valid(head_valid),
     .head_desc(head_desc),
     .head_take(head_take),
@@ -621,5 +623,14 @@ module engine_core
   );
 
   assign events = pipe_events | {2'b00, fill_error_event, 9'd0};
+
+  // gated tables change only on an open gate
+  miss_change_clocked: assert property (@(posedge clk) disable iff (!rst_n)
+    (miss_allocate || miss_install_done || miss_install_fail || miss_retry || miss_release || install_grant
+     || fill_valid) |-> miss_enable);
+
+  park_change_clocked: assert property (@(posedge clk) disable iff (!rst_n)
+    (park_write || park_append || park_pop || park_mark_moved || park_rewind || park_transfer || replay_grant)
+     |-> park_enable);
 
 endmodule

@@ -107,6 +107,7 @@ module release_engine
   walk_job_t job;
   logic [10:0] window;
   logic [9:0] window_mask;
+  logic [3:0] window_mask_high;
   logic [3:0] range_status;
   logic has_run;
   logic eviction;
@@ -439,6 +440,10 @@ module release_engine
   logic reaches_row_end;
   logic [5:0] last_bit;
 
+  // Windows are multiples of 64, so the low six mask bits are always set and only the upper four are stored.
+  // A register for the low bits would hold a constant that synthesis removes, which leaves the netlist
+  // comparison without a partner for it.
+  assign window_mask = {window_mask_high, 6'b111111};
   assign slot = position[9:0] & window_mask;
   assign frame = job.context_entry.group + {2'b00, slot[9:8]};
   assign bitmap_row = {frame, slot[7:6]};
@@ -588,7 +593,7 @@ module release_engine
   always_ff @(posedge engine_clk) begin
     if (walk_state == WALK_SETUP) begin
       window <= job_window;
-      window_mask <= job_window_mask;
+      window_mask_high <= job_window_mask[9:6];
       has_run <= job.kind == WALK_DRAIN || job.kind == WALK_WINDOW_MOVE || job.kind == WALK_BAR;
       eviction <= job.kind == WALK_EVICTION;
       case (job.kind)
