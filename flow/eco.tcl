@@ -18,10 +18,26 @@ set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set slew_faults [sta::max_slew_violation_count]
 
+# Register clock pins with a slow edge. A leaf clock net is routed on M2 and M3 like a signal, and one that
+# reaches a register across a macro detours around it: a flop on the frozen-outline run saw 151 ps at TT
+# (limit 60). The threshold is at SS, whose edges are slower than those at TT.
+set slow_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    lappend slow_clock_pins $pin
+    puts [format "eco: clock pin %s at %.1f ps" [get_full_name $pin] $slew]
+  }
+}
+
 # Nothing to repair, or repair switched off: the routed database passes unchanged
-if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_faults == 0) || !$::env(ECO_REPAIR)} {
-  puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_faults slew faults on\
-    extracted parasitics; repair [expr {$::env(ECO_REPAIR) ? "not needed" : "switched off"}]; the database is unchanged"
+if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_faults == 0 && [llength $slow_clock_pins] == 0) || !$::env(ECO_REPAIR)} {
+  puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_faults slew faults and\
+    [llength $slow_clock_pins] slow clock pins on extracted parasitics; repair [expr {$::env(ECO_REPAIR) ? "not needed" :\
+    "switched off"}]; the database is unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_eco_input.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_3_eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -41,8 +57,25 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Each slow clock pin gets a buffer of its own beside the register
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+set count 0
+foreach pin $slow_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  set name "eco_clock_[incr count]"
+  insert_buffer -buffer_cell $clock_buffer -net [[$iterm getNet] getName] -load_pins $pin \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  [$iterm getNet] setSigType CLOCK
+}
+puts "eco: $count clock buffers"
+
 repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
+source $::env(FLOW_SCRIPTS)/hold_mend.tcl
 foreach inst $existing {
   $inst setPlacementStatus LOCKED
 }

@@ -1,0 +1,82 @@
+Closure trials on the frozen-outline layout
+===========================================
+
+Four trials on the databases of the frozen-outline run (``build/flow3``, runs/frozen_outline_run.rst), each on 4
+threads in a work folder of its own, to settle the fixes for the misses of that run's sign-off before a new run from a
+clean checkout. The clock tree trials start from that run's placed database (``3_place.odb``) and the ECO trials from
+its routed one (``5_3_eco_input.odb``).
+
+Port registers after the tree (``build/t1``)
+--------------------------------------------
+
+Sign-off found the core's first reset register 143 ps ahead of the mean clock arrival at SS, against 55.6 ps. The new
+step ``flow/port_skew.tcl`` runs after the tree, before the SDC is read again, and buffers the clock pin of each port
+register more than a set amount ahead of the mean. With 30 ps, 182 registers took 211 buffers, and the reset register
+went from 223.8 to 355.7 ps against a mean of 367.2 ps::
+
+    port_skew: core_clk core_reset_first_n$_DFF_P_/CLK from 223.8 to 355.7 ps against a mean of 367.2 ps, 7 steps
+    port_skew: 1101 port registers in all, 211 buffers added
+
+A second version also moved late port registers up their branch, to the input net of the buffer that drove them. Of
+117 registers more than 45 ps late, it brought the two latest from 85 and 87 ps to 26 and 40 ps, but others on the
+nets that gained loads grew later, and 44 registers ended more than 55.6 ps late against 19 before. That part was dropped.
+
+Only five core registers and five fabric registers are more than 40 ps early, and the flow now moves only those
+(``PORT_SKEW_TARGET = 40``). The reset register's lead on the mean was 143.4 ps after the tree and 142.6 ps at sign-off
+in the frozen-outline run, so the figure after the tree holds through routing.
+
+The same trial also raised the hold margin from 10 to 20 ps, after the 13.3 ps hold miss at sign-off. Hold repair after
+the tree then found 9,893 endpoints short, against 2,636 at 10 ps, and had grown the area by 3.7% with 3,859 buffers
+when it was stopped. The margin is back at 10 ps, and the ECO stage repairs hold on extracted parasitics instead.
+
+Tighter clusters for the clock leaves (``build/t3``)
+----------------------------------------------------
+
+Sign-off found 20 register clock pins slower than 60 ps at TT, the worst at 151 ps. Global routing treats a leaf
+clock net as a signal, so the leaves route on M2 and M3 (every one of the run's 1,529 clock nets had M2 or M3
+guides). The worst pin's leaf net carried 99 um of M3 and 60 um of M2 to reach one register 28 um from its buffer,
+on the far side of a bank column. The tree was built again with ``-obstruction_aware -sink_clustering_size 15
+-sink_clustering_max_diameter 30``, and both trees were routed globally and timed on those routes at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Register clock pins
+     - Median slew (ps)
+     - 99th percentile (ps)
+     - Worst (ps)
+     - Over 80 ps
+   * - the flow's settings
+     - 11,033
+     - 20.5
+     - 47.6
+     - 81.5
+     - 3
+   * - tighter clusters
+     - 11,033
+     - 25.8
+     - 47.4
+     - 99.0
+     - 17
+
+The smaller clusters came with smaller leaf buffers and slower edges, so the flow keeps its settings. Global routes
+do not show the detours that detailed routing makes, which is why the worst pin reads 81.5 ps here and 151 ps at
+sign-off.
+
+ECO stage on extracted parasitics (``build/t2``)
+------------------------------------------------
+
+In the frozen-outline run, repair in the ECO stage was switched off because its detailed routing reported 1,013,067
+faults. That session had extracted the parasitics itself before routing, and extraction rewrites the session's wires
+without the router's patches, so the router found faults on nearly every net. The stage now extracts in a session of
+its own (``flow/eco_extract.tcl``) and the ECO session reads the SPEF. It also destroys the wires of changed nets
+before it ends incremental global routing, not after.
+
+The first trial repaired hold from -13.1 to -5.1 ps with two hold buffers (``RSZ-0064``, the bitmap RAM's read
+address left short) and rerouted 118 nets. Detailed routing went from 111 faults after its first pass to 12 after
+ten, each of them a bank's lowest data pin beside the bank below, as in the routing stage of that floorplan::
+
+    violation type: Metal Spacing
+        srcs: inst:releases.crossbar.channel\[0\].bank\[7\].ram.sram net:releases.crossbar.channel\[0\].bank\[5\].ram.read_data\[0\]
+        bbox = (46.8800, 44.1600) - (46.9040, 44.2080) on Layer M4
