@@ -1,42 +1,84 @@
-# Hold endpoints that repair_timing leaves short get delay buffers on their own pin
+# Hold endpoints that repair_timing leaves short get delay buffers on a data pin of their path
 
 # repair_timing gives up on some scan inputs (RSZ-0064) whose flop sits on a deep gated branch while its chain
 # neighbour sits on a shallow one: on the run at commit 3758650 engine.pipeline.events[7]/SI stayed at -72 ps with
-# a setup slack of 1,006 ps. Each endpoint with less than HOLD_MEND_MARGIN ps of hold slack gets as many buffers
-# as it needs at the fast corner, as long as its setup slack covers twice their delay there, which is about their
-# delay at the slow corner.
+# a setup slack of 1,006 ps. It also gives up where the short path ends on a pin that long paths reach as well,
+# such as the bitmap RAM's read address. Each endpoint with less than HOLD_MEND_MARGIN ps of hold slack gets as
+# many buffers as it needs at the fast corner, on the last data pin of its shortest path whose setup slack covers
+# twice their delay there, which is about their delay at the slow corner: the endpoint itself where it can, or
+# else a pin further up where the short path does not share the long ones.
 set hold_margin $::env(HOLD_MEND_MARGIN)
+# Where several short branches meet, as on the bitmap RAM's read address, each round takes up to 16 short paths
+# of an endpoint, and the next round finds those that are still short
+set rounds 8
 set hold_buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
 set buffer_delay 12.0
 set mended 0
 set refused 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-for {set round 0} {$round < 3} {incr round} {
-  set path_ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
+for {set round 0} {$round < $rounds} {incr round} {
+  set path_ends [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 16 \
+    -unique_paths_to_endpoint -slack_max $hold_margin]
   if {[llength $path_ends] == 0} {
     break
   }
-  # The path ends go stale once a buffer goes in, so their pins and slacks are read first
+  # Each short path takes its buffers at the last input pin along it whose setup slack covers them, so that a
+  # short branch is delayed where it does not share a long one. The path ends go stale once a buffer goes in,
+  # so all choices are made first.
   set shortfalls {}
   foreach path_end $path_ends {
-    set pin [get_property $path_end endpoint]
-    if {![$pin is_top_level_port]} {
-      lappend shortfalls [list $pin [expr {$hold_margin - [get_property $path_end slack]}]]
+    set endpoint [get_property $path_end endpoint]
+    if {![$endpoint is_top_level_port]} {
+      set slack [get_property $path_end slack]
+      # A path's pins run from its endpoint back to its startpoint and on up the launching clock's tree:
+      # only those ahead of the startpoint are data pins
+      set pins [[$path_end path] pins]
+      set start [lsearch -exact $pins [get_property $path_end startpoint]]
+      if {$start < 0} {
+        error "hold_mend: the startpoint of [get_full_name $endpoint] is not on its path"
+      }
+      lappend shortfalls [list $endpoint $slack [lrange $pins 0 [expr {$start - 1}]]]
     }
   }
+
+  set choices {}
   foreach entry $shortfalls {
-    lassign $entry pin short
+    lassign $entry endpoint slack pins
+    set short [expr {$hold_margin - $slack}]
     set count [expr {int(ceil($short / $buffer_delay))}]
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack < 2.0 * $count * $buffer_delay} {
+    set chosen ""
+    foreach pin $pins {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      # A pin whose setup slack cannot be read takes no buffer
+      if {[catch {expr {[get_property $pin slack_max] >= 2.0 * $count * $buffer_delay}} enough]} {
+        set enough 0
+      }
+      if {$enough} {
+        set chosen $pin
+        break
+      }
+    }
+    if {$chosen eq ""} {
       if {$short > $hold_margin && $round == 0} {
         incr refused
-        puts [format "hold_mend: %s short by %.1f ps, setup slack %.1f ps too small" [get_full_name $pin] $short $setup_slack]
+        puts [format "hold_mend: %s short by %.1f ps, no pin on its path with the setup slack for %d buffers" \
+          [get_full_name $endpoint] $short $count]
       }
       continue
     }
+    # Endpoints that share a pin share its buffers: the pin takes the largest count asked of it
+    set key [get_full_name $chosen]
+    if {![dict exists $choices $key] || [lindex [dict get $choices $key] 1] < $count} {
+      dict set choices $key [list $chosen $count]
+    }
+  }
+
+  foreach entry [dict values $choices] {
+    lassign $entry pin count
+    puts [format "hold_mend: round %d, %d buffers at %s" $round $count [get_full_name $pin]]
     set iterm [sta::sta_to_db_pin $pin]
     set box [[$iterm getInst] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
@@ -47,4 +89,4 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 }
-puts "hold_mend: $mended buffers, $refused violating endpoints left for lack of setup slack"
+puts "hold_mend: $mended buffers; $refused short paths found no pin with the setup slack for their buffers"

@@ -1,10 +1,12 @@
 Closure trials on the frozen-outline layout
 ===========================================
 
-Four trials on the databases of the frozen-outline run (``build/flow3``, runs/frozen_outline_run.rst), each on 4
-threads in a work folder of its own, to settle the fixes for the misses of that run's sign-off before a new run from a
-clean checkout. The clock tree trials start from that run's placed database (``3_place.odb``) and the ECO trials from
-its routed one (``5_3_eco_input.odb``).
+Trials to settle the fixes for the misses of the frozen-outline run's sign-off (runs/frozen_outline_run.rst) before
+a new run from a clean checkout, each on 4 threads or fewer in a work folder of its own. The clock tree trials start
+from that run's placed database (``3_place.odb``, work folder ``build/flow3``) and the ECO trials from its routed one
+(``5_3_eco_input.odb``); the last trial starts from the clock-tree database of a later run at commit 3758650. The
+machine that ran them was replaced before the second ECO trial and the last one ended, and their work folders went
+with it; the figures below are those read off their logs before then.
 
 Port registers after the tree (``build/t1``)
 --------------------------------------------
@@ -80,3 +82,19 @@ ten, each of them a bank's lowest data pin beside the bank below, as in the rout
     violation type: Metal Spacing
         srcs: inst:releases.crossbar.channel\[0\].bank\[7\].ram.sram net:releases.crossbar.channel\[0\].bank\[5\].ram.read_data\[0\]
         bbox = (46.8800, 44.1600) - (46.9040, 44.2080) on Layer M4
+
+The second trial also gave each register clock pin slower than 65 ps at SS a buffer of its own beside the register
+(21 pins), and repair then took hold to +5.3 ps with 96 hold buffers. Its detailed routing had not ended when the
+machine was replaced. The flow gives the buffer to pins slower than 55 ps at SS (``ECO_CLOCK_SLEW``), leaving room
+under the 60 ps limit at TT for the detours of detailed routing.
+
+Delay buffers on short hold endpoints (``build/t4``)
+----------------------------------------------------
+
+After the tree of the run at commit 3758650, hold repair left scan inputs short (``RSZ-0064``), the worst
+``engine.pipeline.events[7]/SI`` at -72 ps, whose flop sits on a deep gated branch while its chain neighbour sits on a
+shallow one. ``flow/hold_mend.tcl`` gives each endpoint with less than ``HOLD_MEND_MARGIN`` of hold slack at FF as many
+buffers at its pin as it needs, where its setup slack covers twice their delay. On that clock-tree database it took the
+worst hold slack from -87.1 to -41.7 ps with 2,126 buffers and left 29 endpoints for lack of setup slack: the bitmap
+RAM's read address, whose short path from ``frames.owner_size`` meets a late SRAM clock tap, and the release engine's
+``head_entry`` registers. The step runs in the ECO stage after repair, where it meets only what repair left.
