@@ -593,6 +593,14 @@ limit than before.
 Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of each bank lay 48 nm from the M4
 obstruction of the bank below, and the router left a spacing fault at each of them.
 
+After routing, the ECO stage times the routed block on parasitics extracted in a session of their own. Leaf clock
+nets are routed like signals, and a leaf that reaches a register across a macro can detour, so each register clock pin
+slower than 55 ps at SS gets a buffer of its own beside the register. The stage then repairs slew, setup and hold (5 ps
+of hold margin), and gives each hold endpoint still short delay buffers on the last data pin of its short path whose
+setup slack covers twice their delay, up to 16 such paths an endpoint. The bitmap RAM's read address needs this: each
+bit is reached from many frame-table registers through one OR tree, launched well before the RAM's read clock, and
+the pins near the RAM carry the long paths as well. Only the nets of new, moved or resized cells are routed again.
+
 Sizes and margins
 -----------------
 

@@ -98,3 +98,73 @@ buffers at its pin as it needs, where its setup slack covers twice their delay. 
 worst hold slack from -87.1 to -41.7 ps with 2,126 buffers and left 29 endpoints for lack of setup slack: the bitmap
 RAM's read address, whose short path from ``frames.owner_size`` meets a late SRAM clock tap, and the release engine's
 ``head_entry`` registers. The step runs in the ECO stage after repair, where it meets only what repair left.
+
+Hold mend on a data pin up the short path (``build/t5a`` to ``build/t5i``)
+--------------------------------------------------------------------------
+
+These trials ran ``flow/hold_mend.tcl`` alone, 2 threads each, on the clock-tree database of the clean-checkout run
+at commit c5d6744 (runs/clean_checkout_run.rst), whose stages up to the tree read the same files as at commit
+3758650, timed at FF on placement parasitics. The worst hold slack before the step was -87.1 ps there, and setup at
+SS was -26.0 ps on the same estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Version
+     - Margin (ps)
+     - Buffers
+     - Hold after (ps)
+     - Left short
+   * - t5a
+     - the committed step: buffers at the endpoint only, 3 rounds
+     - 5
+     - 2,126
+     - -41.7
+     - 29 endpoints, no setup slack at the pin
+   * - t5b, t5d, t5e
+     - buffers at the last pin of the path with the setup slack for them
+     - 5, -40, -40
+     - stopped
+     - -
+     - buffers went into the clock tree
+   * - t5f
+     - the same, data pins only
+     - -40
+     - 121
+     - -39.9
+     - none
+   * - t5g
+     - the same
+     - 5
+     - 2,210
+     - -36.6
+     - four bitmap RAM read address pins
+   * - t5h
+     - the same, 8 rounds
+     - 5
+     - 2,250
+     - -31.8
+     - the same four pins
+   * - t5i
+     - the same, up to 16 short paths an endpoint in each round
+     - 5
+     - 2,368
+     - +2.2
+     - none; setup on the same estimate -28.6 ps
+
+t5a gave the same figures as t4, so the step repeats. In t5b the step put its buffers on clock buffer inputs, such as
+``clkbuf_3_5_0_core_clk/A``: a path's pin list runs from its endpoint back to its startpoint and on up the launching
+clock's tree, and the step had read it the other way. It now takes only the pins ahead of the startpoint and stops
+with an error if the startpoint is not on the path. In t5g and t5h the bitmap RAM's read address stayed short: each
+of its bits is reached from many ``frames.owner_size`` registers through one OR tree, launched about 136 ps before the
+RAM's read clock, and each round mended only the shortest branch of each endpoint::
+
+    engine.bitmaps.memory/raddr_in[2] (fakeregfile_64x64)  396.38  364.61  -31.77 (VIOLATED)
+
+    hold_mend: round 5, 4 buffers at _71195_/A
+    hold_mend: round 6, 4 buffers at _71202_/A
+    hold_mend: round 7, 4 buffers at _71209_/A
+
+Taking up to 16 paths with distinct pins to each endpoint in a round mended every branch (t5i). The step runs in
+the ECO stage after repair, on extracted parasitics, where it meets only what repair left.
