@@ -4,15 +4,18 @@
 # neighbour sits on a shallow one: on the run at commit 3758650 engine.pipeline.events[7]/SI stayed at -72 ps with
 # a setup slack of 1,006 ps. It also gives up where the short path ends on a pin that long paths reach as well,
 # such as the bitmap RAM's read address. Each endpoint with less than HOLD_MEND_MARGIN ps of hold slack gets as
-# many buffers as it needs at the fast corner, on the last data pin of its shortest path whose setup slack covers
-# twice their delay there, which is about their delay at the slow corner: the endpoint itself where it can, or
-# else a pin further up where the short path does not share the long ones.
+# many buffers as it needs at the fast corner, on the last data pin of its short path whose setup slack covers
+# 2.5 times their delay there: the endpoint itself where it can, or else a pin further up where the short path
+# does not share the long ones. On the run at commit c5d6744 the pins were chosen before any buffer went in, and
+# paths through several mended pins lost up to 100 ps of setup slack (runs/clean_checkout_run.rst).
 set hold_margin $::env(HOLD_MEND_MARGIN)
 # Where several short branches meet, as on the bitmap RAM's read address, each round takes up to 16 short paths
 # of an endpoint, and the next round finds those that are still short
 set rounds 8
 set hold_buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
 set buffer_delay 12.0
+# A buffer's delay at SS is about twice that at FF; the rest is margin for the routes still to come
+set setup_factor 2.5
 set mended 0
 set refused 0
 set block [ord::get_db_block]
@@ -25,7 +28,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
   # Each short path takes its buffers at the last input pin along it whose setup slack covers them, so that a
   # short branch is delayed where it does not share a long one. The path ends go stale once a buffer goes in,
-  # so all choices are made first.
+  # so their pins and slacks are read first.
   set shortfalls {}
   foreach path_end $path_ends {
     set endpoint [get_property $path_end endpoint]
@@ -42,18 +45,32 @@ for {set round 0} {$round < $rounds} {incr round} {
     }
   }
 
-  set choices {}
+  # Paths are mended one at a time, and each pin's setup slack is read after the buffers already placed, so
+  # that a long path through several mended pins keeps its slack. A pin mended earlier in the round counts the
+  # buffers it already has.
+  set placed [dict create]
   foreach entry $shortfalls {
     lassign $entry endpoint slack pins
+    if {[get_property $endpoint slack_min] >= $hold_margin} {
+      continue
+    }
     set short [expr {$hold_margin - $slack}]
     set count [expr {int(ceil($short / $buffer_delay))}]
     set chosen ""
+    set added 0
     foreach pin $pins {
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
         continue
       }
+      set key [get_full_name $pin]
+      set have [expr {[dict exists $placed $key] ? [dict get $placed $key] : 0}]
+      set added [expr {$count - $have}]
+      if {$added <= 0} {
+        set chosen $pin
+        break
+      }
       # A pin whose setup slack cannot be read takes no buffer
-      if {[catch {expr {[get_property $pin slack_max] >= 2.0 * $count * $buffer_delay}} enough]} {
+      if {[catch {expr {[get_property $pin slack_max] >= $setup_factor * $added * $buffer_delay}} enough]} {
         set enough 0
       }
       if {$enough} {
@@ -69,22 +86,17 @@ for {set round 0} {$round < $rounds} {incr round} {
       }
       continue
     }
-    # Endpoints that share a pin share its buffers: the pin takes the largest count asked of it
-    set key [get_full_name $chosen]
-    if {![dict exists $choices $key] || [lindex [dict get $choices $key] 1] < $count} {
-      dict set choices $key [list $chosen $count]
+    if {$added <= 0} {
+      continue
     }
-  }
-
-  foreach entry [dict values $choices] {
-    lassign $entry pin count
-    puts [format "hold_mend: round %d, %d buffers at %s" $round $count [get_full_name $pin]]
-    set iterm [sta::sta_to_db_pin $pin]
+    dict set placed [get_full_name $chosen] $count
+    puts [format "hold_mend: round %d, %d buffers at %s" $round $added [get_full_name $chosen]]
+    set iterm [sta::sta_to_db_pin $chosen]
     set box [[$iterm getInst] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    for {set i 0} {$i < $count} {incr i} {
+    for {set i 0} {$i < $added} {incr i} {
       set name "hold_mend_[incr mended]"
-      insert_buffer -buffer_cell $hold_buffer -net [[$iterm getNet] getName] -load_pins $pin \
+      insert_buffer -buffer_cell $hold_buffer -net [[$iterm getNet] getName] -load_pins $chosen \
         -location $location -buffer_name $name -net_name ${name}_net
     }
   }
