@@ -98,3 +98,23 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 12 (router), 0 (deck)
      - 9,320 cells
      - frozen_outline_run.rst
+   * - closure trials: port registers, clock leaves, ECO repair, hold mend
+     - 3758650 to b25fdc7
+     - clock tree or ECO stage, alone
+     - -
+     - -
+     - -87.1 to +2.2 (hold mend, placement estimate)
+     - -
+     - -
+     - -
+     - closure_trials.rst
+   * - clean checkout, run A, sign-off
+     - c5d6744, ECO stage at 0c75469
+     - GDS and signoff run
+     - -99.9
+     - -421.5
+     - -16.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,289 cells
+     - clean_checkout_run.rst

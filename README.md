@@ -9,17 +9,18 @@ about 55,000 cells and 23 SRAMs. The specification is in `doc/specification.rst`
 
 ![routed layout](runs/images/final.png)
 
-The RTL is frozen (commit 0a8e5d8) and the die is fixed at 190.08 by 237.6 um. The layout is routed to GDS, but the
-design is **not signed off**: the sign-off run below ended in SIGNOFF FAIL on five checks, and each miss is listed in
+The RTL is frozen (commit 0a8e5d8; later changes and their reasons are in the specification's RTL-freeze table) and
+the die is fixed at 190.08 by 237.6 um (45,163 um2). `make signoff` has run as one command from a clean checkout to
+GDS and a verdict, but the design is **not signed off**: that run ended in SIGNOFF FAIL, and each miss is listed in
 `signoff/pending`.
 
 ## Targets and results
 
-All figures come from one run unless the table says otherwise: the flow at the frozen outline (runs/frozen_outline_run.rst)
-and `signoff run signoff/reorder_engine.toml` on its final database, at commit e5e3ad4, with the project's own checks
-on the same views. Timing is from the signoff command, with extracted parasitics, 5% OCV and the specification's
-uncertainty; setup is at SS and hold at FF. Power is at TT, the command's default, with the platform's typical-only
-SRAM views and 1.5 mW per SRAM, so power and IR drop are estimates.
+All figures come from run A of runs/clean_checkout_run.rst unless the table says otherwise: `make signoff` in a fresh
+clone of commit c5d6744, moved on to commit 0c75469 before its ECO stage (only the ECO stage's hold mend changed), on
+8 threads. Timing is from the signoff command, with extracted parasitics, 5% OCV and the specification's uncertainty;
+setup is at SS and hold at FF. Power is at TT, the command's default, with the platform's typical-only SRAM views and
+1.5 mW per SRAM, so power and IR drop are estimates.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -27,30 +28,30 @@ SRAM views and 1.5 mW per SRAM, so power and IR drop are estimates.
 | Hits released per cycle | at least 1.0 | 1.00 | bench, workload | met |
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...) | 1.0 a cycle on hits | 0.10 accepted and released a cycle | bench, workload | open, listed (R23) |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank | bench, bank_latency | met, resting on the specification's drain overhead of 20 cycles |
-| Setup, func, SS | no negative slack | +7.5 ps | signoff slack | met |
-| Setup, shift, SS | no negative slack | +853.7 ps | signoff slack | met |
-| Hold, func and shift, FF | no negative slack | -13.3 ps on 5 endpoints | signoff slack | open, listed |
-| Port budgets and skew at port registers | 5% of the period | 143 ps at SS (limit 55.6 ps) on `core_reset_first_n` | signoff clocks | open, listed |
-| Clock slew | 60 ps at TT | 151 ps on 20 pins | signoff clocks | open, listed |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 0.434 ns at the bank SRAM clock gates (limit 0.32 ns) | signoff electrical | open, listed |
-| Utilization | 52% on the routed database | 51.7% (cells 21.5%, taps 0.5%, macros 29.7%) | make check-layout | met |
+| Setup, func, SS | no negative slack | -99.9 ps on 6 endpoints, the bitmap RAM's read address and `engine.pipeline.s2_row` | signoff slack | open, listed |
+| Setup, shift, SS | no negative slack | +846.0 ps | signoff slack | met |
+| Hold, func and shift, FF | no negative slack | -16.0 ps on 6 scan inputs of `walker_entry_slot[1]` | signoff slack | open, listed |
+| Port budgets and skew at port registers | 5% of the period | 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late | signoff clocks | open, listed |
+| Clock slew | 60 ps at TT | 64.0 ps on 3 of 11,044 pins | signoff clocks | open, listed |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no miss | signoff electrical | met |
+| Utilization | 52% on the routed database | 51.7% (cells 21.4%, taps 0.5%, macros 29.7%) | make check-layout | met |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2 | make check-layout | met |
-| SLVT share | at most 35% of cells | 9.5% (6,051 of 63,806) | make check-layout | met |
+| SLVT share | at most 35% of cells | 9.3% (5,885 of 63,008) | make check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | make check-layout | met |
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | make check-layout | met |
-| Idle over full-load cell power | at most 15% | 28.1% (5.435 of 19.345 mW) | make power-ratio | open, listed |
-| Static IR drop per rail | at most 3% | 2.81% (19.6 mV) | signoff ir | met |
-| Cells | planned 50,000 | 54,924 synthesized, 63,806 placed with taps, tree and hold buffers | signoff size | met (ceiling 100,000) |
-| Routing and DRC | no fault | deck: 0; router's rules: 12 M4 spacing faults beside stacked banks | signoff routing, drc | open, listed |
+| Idle over full-load cell power | at most 15% | 5.0% (0.991 of 19.945 mW) | make power-ratio | met |
+| Static IR drop per rail | at most 3% | VDD 2.73% (19.1 mV), VSS 2.36% | signoff ir | met |
+| Cells | planned 50,000 | 54,977 synthesized; 50,261 logic cells, buffers and ties aside | signoff size | met (ceiling 150,000) |
+| Routing and DRC | no fault | router 0, deck 0 | signoff routing, drc | met |
 | LVS | pins and ports on their nets | passes | signoff lvs | met |
-| Netlist against RTL | proved or simulated equal | 3 of 6 items fail on register names | signoff rtl | open, listed |
+| Netlist against RTL | proved or simulated equal | passes | signoff rtl | met |
 | Netlist against synthesis, gate simulation | equal, bench passes | both pass | signoff equiv, gatesim | met |
 | Crossings | every crossing has its scheme | 81 crossings, all listed | signoff crossings | met |
-| Scan shift through all chains | every chain returns the pattern | 7 x 1,562 and 99 flops | make scan-shift | met |
+| Scan shift through all chains | every chain returns the pattern | 7 chains of 1,563 or 1,564 flops and one of 99 | make scan-shift | met |
 | No control output unknown after reset | none | none | make reset-xcheck | met |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7% and 85% | signoff mutants | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: rtl, routing, slack, clocks, electrical | signoff | open |
+| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack, record; clocks open; rtl, routing and electrical on stale pending rows | signoff | open |
 
 ## Use
 
@@ -62,9 +63,9 @@ SRAM views and 1.5 mW per SRAM, so power and IR drop are estimates.
     make model            # the two Murphi protocol models (outside CI)
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. `make
-signoff` takes several hours on 8 threads and runs outside CI; it has not yet been run as one command from a clean
-checkout (its steps were run one by one for the figures above). It keeps going after a failed step and fails at the
-end if any step failed.
+signoff` takes about four and a half hours on 8 threads (run A: 3 h 30 min to GDS, then 1 h for the hand-off views,
+the signoff command, idle power and the project's checks) and runs outside CI. It keeps going after a failed step and fails at the end if
+any step failed.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off, which the
 project neither wraps nor tests), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD,
@@ -78,20 +79,25 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
-- The design is not signed off. The signoff run at commit e5e3ad4 failed five checks, and each miss stands in
-  `signoff/pending` with its figure: hold at FF (-13.3 ps), skew at port registers (the core's first reset register
-  143 ps early), clock slew at TT, slew at the bank SRAM clock gates, 12 M4 spacing faults where stacked banks abut,
-  and the RTL comparison, whose register names do not pair because synthesis merged small arrays into wide memories.
-- Idle standard-cell power is 28.1% of full load against 15%. Leakage alone is 16% of full load, so the next pass
-  needs fewer LVT cells as well as a smaller ungated tree.
-- Repair in the ECO stage is switched off: its incremental detailed routing reported a million faults and the cause is
-  not found. The stage reports timing on extracted parasitics and passes the routed database on.
+- The design is not signed off. In run A, setup at SS misses by 99.9 ps on six endpoints, the bitmap RAM's read
+  address and `engine.pipeline.s2_row`: the ECO stage's hold mend chose its pins before placing any buffer, and paths
+  from the pipeline's lookup key crossed several mended pins. The hold mend now reads each pin's setup slack after
+  the buffers already placed (commit b25fdc7); no sign-off run has been made with it.
+- Hold at FF misses by 16.0 ps on six scan inputs of `walker_entry_slot[1]`. Their clock pins took a buffer each in
+  the ECO stage, which timed the new clock nets before they had wires, so after routing those registers were clocked
+  later than repair assumed.
+- One core port register, `engine.pipeline.valid_bits[134]`, is 75.7 ps later than the mean clock arrival at SS
+  (limit 55.6 ps); the port skew step moves only early registers. Three register clock pins reach 64 ps of slew at
+  TT (limit 60 ps), on leaf nets that the ECO stage left unbuffered because they were under its 55 ps threshold at SS.
+- `runs/signoff.csv`, against which the signoff command's record check compares the run's main figures, still holds
+  the frozen-outline run's figures, and the record check fails on the setup slack.
+- The bitmap RAM's read address has a hold and a setup constraint that pull apart: each bit is reached from many
+  frame-table registers through one OR tree, launched about 136 ps before the RAM's read clock at FF.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
-- Hold repair after the tree took 4,253 buffers in this run against 534 in the first full run, most on scan inputs.
-  The routed utilization is 51.7%, inside the target, but with little room.
 - Review finding R23: hits that arrive out of order reach only 0.10 a cycle. Review finding R22: software may change
   a host record only for a key that is not cached. Both are listed.
-- The next pass: a gap between stacked banks, synthesis that maps arrays to flops before memories merge and resets
-  the AXI write ID, a buffer on every bank SRAM clock, delay on the early port registers' clock, fewer LVT cells, and a
-  working ECO route.
+- Mutants that survive in run A's signoff run, each without a better test yet: a clock gate's test enable inverted
+  (rtl/clock_gate.sv), a way RAM's read enable stuck at 1 (rtl/twoport_ram.sv), a park queue write address bit
+  inverted, the pipeline's L4 range compare stuck at 1 (rtl/context_pipeline.sv), and, in the control set, the miss
+  table's reset stuck inactive (rtl/miss_table.sv).
