@@ -102,13 +102,15 @@ power-ratio:
 	python3 $(CHECKS_ROOT)/scripts/power_ratio.py $(POWER_IDLE)/report.json $(POWER_WORKLOAD)/report.json
 
 # Made-up idle reports from the full-load one: 10% must pass; 20%, a missing figure, a failed power check and
-# a report of the workload run must fail.
+# a report of the workload run must fail. The recipe works in a folder of its own, so the report's path is made
+# absolute first.
+POWER_WORKLOAD_REPORT = $(abspath $(POWER_WORKLOAD))/report.json
 power-ratio-selftest:
 	@mkdir -p $(CHECKS_WORK)/power_selftest
 	@set -e; cd $(CHECKS_WORK)/power_selftest; \
 	for fault in quiet busy missing failed workload; do \
-	  python3 $(CHECKS_ROOT)/scripts/power_ratio_fault.py $(POWER_WORKLOAD)/report.json $$fault.json $$fault; \
-	  if python3 $(CHECKS_ROOT)/scripts/power_ratio.py $$fault.json $(POWER_WORKLOAD)/report.json \
+	  python3 $(CHECKS_ROOT)/scripts/power_ratio_fault.py $(POWER_WORKLOAD_REPORT) $$fault.json $$fault; \
+	  if python3 $(CHECKS_ROOT)/scripts/power_ratio.py $$fault.json $(POWER_WORKLOAD_REPORT) \
 	    > $$fault.log 2>&1; then verdict=pass; else verdict=fail; fi; \
 	  tail -n 1 $$fault.log; \
 	  if [ $$fault = quiet ] && [ $$verdict = fail ]; then \
