@@ -67,6 +67,14 @@ configuration gives them.
 ``runs/signoff.csv`` then took run A's slack figures from ``signoff run signoff/reorder_engine.toml --only slack
 --record`` on run A's flow folder; its other figures are the frozen-outline run's, which run A's lie within 2% of.
 
-The project's own checks in the same ``make signoff`` all passed on run A's final views: the scan shift through all
+The project's own checks in the same ``make signoff`` passed on run A's final views: the scan shift through all
 eight chains (``SCAN PASS: 11044 scan flops on 8 chains``), the four-state reset simulation (``XCHECK PASS``), the
-layout check (utilization 51.7%, SLVT 9.3%, no pin off its edge, no signal above M7) and the power ratio.
+layout check (utilization 51.7%, SLVT 9.3%, no pin off its edge, no signal above M7) and the power ratio. The
+self-tests of the scan shift, the reset check and the layout check each caught their planted faults. The power
+ratio's self-test failed, so ``make signoff`` ended with exit status 1::
+
+    FileNotFoundError: [Errno 2] No such file or directory: 'build/signoff/reorder_engine/report.json'
+
+``make signoff`` hands it the workload report's path relative to the checkout, and the recipe reads it after
+changing to a folder of its own. The recipe now makes the path absolute first (commit 9359c9a); run by hand from the
+checkout on run A's reports, it then passed the 10% idle report and caught the four planted faults.
