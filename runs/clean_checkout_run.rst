@@ -78,3 +78,23 @@ ratio's self-test failed, so ``make signoff`` ended with exit status 1::
 ``make signoff`` hands it the workload report's path relative to the checkout, and the recipe reads it after
 changing to a folder of its own. The recipe now makes the path absolute first (commit 9359c9a); run by hand from the
 checkout on run A's reports, it then passed the 10% idle report and caught the four planted faults.
+
+ECO stage and sign-off (run B, ``flow/hold_mend.tcl`` of commit b25fdc7)
+------------------------------------------------------------------------
+
+Run B's ECO stage began from the same figures as run A's and made the same repairs up to the hold mend: 42 clock
+buffers, setup to +2.9 ps, 4 hold buffers and the read address left at -33.8 ps. The hold mend, now mending one path
+at a time and reading each pin's setup slack after the buffers already placed, put 125 buffers on 64 pins::
+
+    hold_mend: 125 buffers; 0 short paths found no pin with the setup slack for their buffers
+    eco: 328 nets rerouted
+
+Detailed routing ended with no fault after four passes, and the stage's own report after routing read +1.6 ps of
+setup and +5.0 ps of hold, against -87.6 and +3.6 ps in run A. In the signoff run, setup at SS went from -99.9 ps on
+6 endpoints to -7.0 ps on 2, the bitmap RAM's read address::
+
+    fail setup/func/SS: -0.007 ns (at least 0), engine.pipeline.frame_lookup_key[7]$_SDFF_PP0_/QN to
+      engine.bitmaps.memory/raddr_in[2]; 2 of 23883 endpoints miss, by 0.01021 ns in all
+
+Hold at FF stayed at -16.0 ps on the same six scan inputs of ``walker_entry_slot[1]``: the ECO stage's timing saw them
+inside the margin, so neither repair nor the hold mend touched them.

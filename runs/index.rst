@@ -118,3 +118,13 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0 (router), 0 (deck)
      - 9,289 cells
      - clean_checkout_run.rst
+   * - clean checkout, run B, ECO stage on run A's routed database
+     - b25fdc7
+     - GDS and signoff run
+     - -7.0
+     - -10.2
+     - -16.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,289 cells
+     - clean_checkout_run.rst

@@ -16,11 +16,12 @@ GDS and a verdict, but the design is **not signed off**: that run ended in SIGNO
 
 ## Targets and results
 
-All figures come from run A of runs/clean_checkout_run.rst unless the table says otherwise: `make signoff` in a fresh
-clone of commit c5d6744, moved on to commit 0c75469 before its ECO stage (only the ECO stage's hold mend changed), on
-8 threads. Timing is from the signoff command, with extracted parasitics, 5% OCV and the specification's uncertainty;
-setup is at SS and hold at FF. Power is at TT, the command's default, with the platform's typical-only SRAM views and
-1.5 mW per SRAM, so power and IR drop are estimates.
+All figures come from run B of runs/clean_checkout_run.rst unless the table says otherwise. Run A was `make signoff`
+in a fresh clone of commit c5d6744, moved on to commit 0c75469 before its ECO stage (only the ECO stage's hold mend
+changed), on 8 threads; run B took run A's routed database and ran `make signoff` from the ECO stage on at commit
+b25fdc7, whose hold mend no longer costs setup slack. Timing is from the signoff command, with extracted parasitics, 5%
+OCV and the specification's uncertainty; setup is at SS and hold at FF. Power is at TT, the command's default, with
+the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop are estimates.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -28,7 +29,7 @@ setup is at SS and hold at FF. Power is at TT, the command's default, with the p
 | Hits released per cycle | at least 1.0 | 1.00 | bench, workload | met |
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...) | 1.0 a cycle on hits | 0.10 accepted and released a cycle | bench, workload | open, listed (R23) |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank | bench, bank_latency | met, resting on the specification's drain overhead of 20 cycles |
-| Setup, func, SS | no negative slack | -99.9 ps on 6 endpoints, the bitmap RAM's read address and `engine.pipeline.s2_row` | signoff slack | open, listed |
+| Setup, func, SS | no negative slack | -7.0 ps on 2 endpoints, the bitmap RAM's read address (run A: -99.9 ps on 6) | signoff slack | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | signoff slack | met |
 | Hold, func and shift, FF | no negative slack | -16.0 ps on 6 scan inputs of `walker_entry_slot[1]` | signoff slack | open, listed |
 | Port budgets and skew at port registers | 5% of the period | 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late | signoff clocks | open, listed |
@@ -41,7 +42,7 @@ setup is at SS and hold at FF. Power is at TT, the command's default, with the p
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | make check-layout | met |
 | Idle over full-load cell power | at most 15% | 5.0% (0.991 of 19.945 mW) | make power-ratio | met |
 | Static IR drop per rail | at most 3% | VDD 2.73% (19.1 mV), VSS 2.36% | signoff ir | met |
-| Cells | planned 50,000 | 54,977 synthesized; 50,261 logic cells, buffers and ties aside | signoff size | met (ceiling 150,000) |
+| Cells | planned 50,000 | 54,977 synthesized; 50,261 logic cells, buffers and ties aside; 63,011 placed | signoff size | met (ceiling 150,000) |
 | Routing and DRC | no fault | router 0, deck 0 | signoff routing, drc | met |
 | LVS | pins and ports on their nets | passes | signoff lvs | met |
 | Netlist against RTL | proved or simulated equal | passes | signoff rtl | met |
@@ -51,7 +52,7 @@ setup is at SS and hold at FF. Power is at TT, the command's default, with the p
 | No control output unknown after reset | none | none | make reset-xcheck | met |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7% and 85% | signoff mutants | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack, record; clocks open; rtl, routing and electrical on stale pending rows | signoff | open |
+| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open, each miss listed; record failed on the setup slack, recorded from run A | signoff | open |
 
 ## Use
 
@@ -64,7 +65,7 @@ setup is at SS and hold at FF. Power is at TT, the command's default, with the p
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. `make
 signoff` takes about four and a half hours on 8 threads (run A: 3 h 30 min to GDS, then 1 h for the hand-off views,
-the signoff command, idle power and the project's checks) and runs outside CI. It keeps going after a failed step and fails at the end if
+the signoff command, idle power and the project's checks, beside other runs) and runs outside CI. It keeps going after a failed step and fails at the end if
 any step failed.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off, which the
@@ -79,25 +80,24 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
-- The design is not signed off. In run A, setup at SS misses by 99.9 ps on six endpoints, the bitmap RAM's read
-  address and `engine.pipeline.s2_row`: the ECO stage's hold mend chose its pins before placing any buffer, and paths
-  from the pipeline's lookup key crossed several mended pins. The hold mend now reads each pin's setup slack after
-  the buffers already placed (commit b25fdc7); no sign-off run has been made with it.
+- The design is not signed off. In run B, setup at SS misses by 7.0 ps on two bits of the bitmap RAM's read address,
+  whose hold and setup constraints pull apart (below). In run A it missed by 99.9 ps on six endpoints, because the ECO
+  stage's hold mend then chose its pins before placing any buffer.
 - Hold at FF misses by 16.0 ps on six scan inputs of `walker_entry_slot[1]`. Their clock pins took a buffer each in
   the ECO stage, which timed the new clock nets before they had wires, so after routing those registers were clocked
   later than repair assumed.
 - One core port register, `engine.pipeline.valid_bits[134]`, is 75.7 ps later than the mean clock arrival at SS
   (limit 55.6 ps); the port skew step moves only early registers. Three register clock pins reach 64 ps of slew at
   TT (limit 60 ps), on leaf nets that the ECO stage left unbuffered because they were under its 55 ps threshold at SS.
-- `runs/signoff.csv`, against which the signoff command's record check compares the run's main figures, still holds
-  the frozen-outline run's figures, and the record check fails on the setup slack.
+- Run B's record check failed on the setup slack, which `runs/signoff.csv` then held from run A; the slack figures
+  were then renewed from run B with `signoff run --only slack --record`, and no run has compared them since.
 - The bitmap RAM's read address has a hold and a setup constraint that pull apart: each bit is reached from many
   frame-table registers through one OR tree, launched about 136 ps before the RAM's read clock at FF.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
 - Review finding R23: hits that arrive out of order reach only 0.10 a cycle. Review finding R22: software may change
   a host record only for a key that is not cached. Both are listed.
-- Mutants that survive in run A's signoff run, each without a better test yet: a clock gate's test enable inverted
+- Mutants that survive in the signoff runs A and B, each without a better test yet: a clock gate's test enable inverted
   (rtl/clock_gate.sv), a way RAM's read enable stuck at 1 (rtl/twoport_ram.sv), a park queue write address bit
   inverted, the pipeline's L4 range compare stuck at 1 (rtl/context_pipeline.sv), and, in the control set, the miss
   table's reset stuck inactive (rtl/miss_table.sv).
