@@ -64,8 +64,6 @@ Idle power at the reset tick was 0.991 mW of standard-cell power against 19.945 
 (``PASS power-ratio``), with 38.577 mW and 91.309 mW in all; the SRAMs' power is the estimate that the signoff
 configuration gives them.
 
-``runs/signoff.csv`` then took run A's slack figures from ``signoff run signoff/reorder_engine.toml --only slack
---record`` on run A's flow folder; its other figures are the frozen-outline run's, which run A's lie within 2% of.
 
 The project's own checks in the same ``make signoff`` passed on run A's final views: the scan shift through all
 eight chains (``SCAN PASS: 11044 scan flops on 8 chains``), the four-state reset simulation (``XCHECK PASS``), the
@@ -98,3 +96,11 @@ setup and +5.0 ps of hold, against -87.6 and +3.6 ps in run A. In the signoff ru
 
 Hold at FF stayed at -16.0 ps on the same six scan inputs of ``walker_entry_slot[1]``: the ECO stage's timing saw them
 inside the margin, so neither repair nor the hold mend touched them.
+
+Run B's signoff run failed its record check on the setup slack, which ``runs/signoff.csv`` held from run A at the
+time. The slack figures were then renewed from run B with ``signoff run signoff/reorder_engine.toml --only slack
+--record`` on run B's flow folder, which reported the slack check open, every miss under its pending row::
+
+    figures: period_ns=1.111 setup_slack_ns=-0.007 hold_slack_ns=-0.016004
+
+The file's other figures are the frozen-outline run's; run B's signoff run found them within 2%.

@@ -21,7 +21,7 @@ reorder_engine,hold_slack_ns,-0.016004
 reorder_engine,max_delays_ns,1.111
 reorder_engine,period_ns,1.111
 reorder_engine,power_mw,90.706
-reorder_engine,setup_slack_ns,-0.09989
+reorder_engine,setup_slack_ns,-0.007
 reorder_engine,synth_cells,54924
 reorder_engine,timed_endpoints,48338
 reorder_engine,wire_length_um,608600
