@@ -37,7 +37,7 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss | signoff electrical | met |
 | Utilization | 52% on the routed database | 51.7% (cells 21.4%, taps 0.5%, macros 29.7%) | make check-layout | met |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2 | make check-layout | met |
-| SLVT share | at most 35% of cells | 9.3% (5,885 of 63,008) | make check-layout | met |
+| SLVT share | at most 35% of cells | 9.3% (5,885 of 63,011) | make check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | make check-layout | met |
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | make check-layout | met |
 | Idle over full-load cell power | at most 15% | 5.0% (0.991 of 19.945 mW) | make power-ratio | met |
