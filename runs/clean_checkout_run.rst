@@ -104,3 +104,7 @@ time. The slack figures were then renewed from run B with ``signoff run signoff/
     figures: period_ns=1.111 setup_slack_ns=-0.007 hold_slack_ns=-0.016004
 
 The file's other figures are the frozen-outline run's; run B's signoff run found them within 2%.
+
+In run B the project's own checks all passed on the final views, each self-test caught its planted faults, the power
+ratio's among them (``selftest: the power ratio passed the good input and caught all four planted faults``), and idle
+power was again 5.0% of full load. ``make signoff`` ended with exit status 1, from the signoff run's verdict.
