@@ -42,7 +42,7 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | make check-layout | met |
 | Idle over full-load cell power | at most 15% | 5.0% (0.991 of 19.945 mW) | make power-ratio | met |
 | Static IR drop per rail | at most 3% | VDD 2.73% (19.1 mV), VSS 2.36% | signoff ir | met |
-| Cells | planned 50,000 | 54,977 synthesized; 50,261 logic cells, buffers and ties aside; 63,011 placed | signoff size | met (ceiling 150,000) |
+| Cells | planned 50,000 | 54,977 synthesized; 50,261 logic cells, buffers and ties aside; 63,011 placed | signoff size | met (ceiling 100,000) |
 | Routing and DRC | no fault | router 0, deck 0 | signoff routing, drc | met |
 | LVS | pins and ports on their nets | passes | signoff lvs | met |
 | Netlist against RTL | proved or simulated equal | passes | signoff rtl | met |
