@@ -63,16 +63,55 @@ layout: eco
 	$(ORFS_ECO) do-finish do-gds
 	test -f $(FLOW_ECO)/6_final.gds
 
-# Hand-off views, one session for each corner
+# Hand-off views: a session for each corner, one for the shift mode's SDC, then the checks of the views. The
+# pin order and SRAM placement tables must equal their committed copies in doc/.
 HANDOFF_DIR = $(PROJECT_ROOT)/build/handoff
+HANDOFF_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+.PHONY: handoff-views interface-slack interface-slack-selftest port-slack-fast
 handoff: layout
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	rm -rf $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
-	    CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
-	  test -f $(HANDOFF_DIR)/reorder_engine_$$corner.lib || exit 1; \
+	for session in slow:func typical:func fast:func slow:shift; do \
+	  corner=$${session%%:*}; mode=$${session##*:}; \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$${corner}_$$mode \
+	    CORNERS=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_LIBS) || exit 1; \
 	done
 	cp $(FLOW_ECO)/6_final.gds $(HANDOFF_DIR)/reorder_engine.gds
+	python3 $(PROJECT_ROOT)/scripts/check_handoff.py $(HANDOFF_DIR) $(PROJECT_ROOT)/signoff/reorder_engine.toml
+	diff -u $(PROJECT_ROOT)/doc/pins.rst $(HANDOFF_DIR)/pins.rst
+	diff -u $(PROJECT_ROOT)/doc/srams.rst $(HANDOFF_DIR)/srams.rst
+	$(MAKE) --no-print-directory interface-slack
+
+# Interface slack of the SS model in a wrapper against the flat block's, held to the agreement that the
+# specification expects
+SLACK_FLAT = $(HANDOFF_DIR)/interface_slack_flat.txt
+SLACK_STA = SLACK_SDC=$(HANDOFF_DIR)/reorder_engine_func.sdc SLACK_FLAT=$(SLACK_FLAT) \
+  sta -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/interface_slack.tcl
+interface-slack:
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/flat_port_slack.tcl RUN_LOG_NAME_STEM=7_handoff_flat_slack \
+	  CORNERS=slow SLACK_SPEF=$(HANDOFF_DIR)/reorder_engine_SS.spef SLACK_FLAT=$(SLACK_FLAT)
+	HANDOFF_DIR=$(HANDOFF_DIR) SLACK_MODEL=$(HANDOFF_DIR)/reorder_engine_SS.lib $(SLACK_STA)
+
+# Port slack of the flat block at FF, for the integration notes
+port-slack-fast:
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/flat_port_slack.tcl RUN_LOG_NAME_STEM=7_handoff_flat_slack_fast \
+	  CORNERS=fast SLACK_SPEF=$(HANDOFF_DIR)/reorder_engine_FF.spef SLACK_FLAT=$(HANDOFF_DIR)/interface_slack_flat_FF.txt
+
+# The comparison must fail on a copy of the model whose setup arc at the worst link input is 50 ps later.
+SLACK_FAULT = $(HANDOFF_DIR)/selftest
+interface-slack-selftest:
+	mkdir -p $(SLACK_FAULT)
+	python3 $(PROJECT_ROOT)/scripts/model_fault.py $(HANDOFF_DIR)/reorder_engine_SS.lib \
+	  $(SLACK_FAULT)/reorder_engine_SS.lib \
+	  $$(awk '$$1 == "links" && $$2 == "input" && $$3 == "setup" {print $$5}' $(SLACK_FLAT)) 50
+	cp $(HANDOFF_DIR)/reorder_engine_SS.arrival $(SLACK_FAULT)/
+	@if HANDOFF_DIR=$(SLACK_FAULT) SLACK_MODEL=$(SLACK_FAULT)/reorder_engine_SS.lib \
+	  $(SLACK_STA) > $(SLACK_FAULT)/interface_slack.log 2>&1; then \
+	  echo "selftest: the interface slack passed a model with a moved arc"; exit 1; fi
+	@grep "OUTSIDE\|FAIL" $(SLACK_FAULT)/interface_slack.log
+	@echo "selftest: the interface slack failed the model with a moved arc"
 
 early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
