@@ -680,6 +680,30 @@ held buses, ``irq`` and the core-in-reset level) with the clock latency ignored,
 cut.
 Inside one clock there is no multicycle or false path.
 
+Timing model of the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times the block from its Liberty models, one for each of SS, TT and FF, written by OpenROAD's
+``write_timing_model`` from the routed block in a session with only that corner loaded. The arcs run from the clock
+pins and include the clock tree, whose insertion delay the clock pins also carry as minimum and maximum clock tree
+paths, so the chip must propagate its clocks into the block. The models are written without the SDC's driving cell on
+the clock ports and without its output load. The first would add about 30 ps to every arc at SS, and the second would
+count the 5 fF a second time on top of each table's own load index.
+
+``write_timing_model`` writes nominal arcs. Models written at SS with the 5% derates, without them, and with the clock
+path's early and late derates swapped came out identical. A chip that applies its own derate to the block's instance
+gets the right clock-to-output for setup, but the setup and hold arcs at the inputs carry no OCV, so the model is
+optimistic there by 5% of the input path and of the capturing register's insertion delay, about 30 ps at SS. Each
+output also has one table, for its longest path, which makes the model optimistic for output hold as well.
+
+We hold the SS model to this. ``make interface-slack`` places the model's cell alone in a wrapper with the functional
+SDC's clocks, uncertainty, loads, derates and port budgets, and sets the worst slack of each interface beside that of
+the flat routed block, timed as the sign-off times it. The budgets count from the clock arrival at a register near the
+mean, which the model cannot show, so the wrapper moves each budget by that register's arrival, late for setup and
+early for hold, as the flat timing does. The expected agreement, model less flat, is within 10 ps for output setup,
+and between -10 and +40 ps for input setup, input hold and output hold, for the reasons above. The script fails
+outside these bounds.
+
 SRAM current
 ~~~~~~~~~~~~
 
