@@ -128,3 +128,13 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0 (router), 0 (deck)
      - 9,289 cells
      - clean_checkout_run.rst
+   * - hand-off views of run B, model against the flat block
+     - e739ccb
+     - hand-off views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - handoff_views.rst

@@ -59,7 +59,7 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
     make bench            # signoff run --only lock,design,bench,mutants,coverage
     make ci               # what CI runs: bench, flow through placement, early sign-off, floorplan check
     make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
-    make handoff          # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pins and SRAM places (build/handoff)
+    make handoff          # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, checked (build/handoff)
     make signoff          # layout, hand-off, the signoff command, idle power and the project's own checks
     make model            # the two Murphi protocol models (outside CI)
 
@@ -95,6 +95,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   frame-table registers through one OR tree, launched about 136 ps before the RAM's read clock at FF.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
+- The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
+  longest path. Against the flat block at SS they are optimistic by up to 32.2 ps at the inputs and 26.1 ps for output
+  hold (run record "Hand-off views of run B"), so the integration notes ask the chip for 40 ps of margin there.
 - Review finding R23: hits that arrive out of order reach only 0.10 a cycle. Review finding R22: software may change
   a host record only for a key that is not cached. Both are listed.
 - Mutants that survive in the signoff runs A and B, each without a better test yet: a clock gate's test enable inverted
