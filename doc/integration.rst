@@ -145,7 +145,8 @@ Port timing
 
 Each interface has a budget for the chip outside the block, counted from the mean clock arrival at the block's
 registers. The slack below is the worst over the interface's ports in the flat routed block with extracted
-parasitics and 5% OCV, as the sign-off times it, setup at SS and hold at FF (``scripts/flat_port_slack.tcl``).
+parasitics and 5% OCV, as the sign-off times it, setup at SS and hold at FF (``make interface-slack`` and ``make
+interface-slack-fast``).
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +195,7 @@ The models are nominal, as the specification explains (Timing model of the block
 hold they are optimistic. ``make interface-slack`` reads the SS model alone in a wrapper with the SDC's budgets and
 derates and sets its worst slack beside the flat block's. On run B the outputs' setup agreed within 2.2 ps, and the
 model was optimistic by 9.6 to 32.2 ps on input setup, 13.7 to 27.0 ps on input hold and 12.5 to 26.1 ps on output
-hold.
+hold. At FF (``make interface-slack-fast``) it was optimistic by up to 18.8, 15.6 and 12.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +239,8 @@ hold.
 
 When the chip times the block with its models, it must therefore keep 40 ps of setup and hold margin at the block's
 inputs and 40 ps of hold margin at its outputs, or time the block flat from the netlist and SPEF. This matters most
-for hold at FF, where the flat block has only 3.5 ps at the AXI4 inputs and 4.1 ps at the link inputs.
+for hold at FF, where the flat block has only 3.5 ps at the AXI4 inputs and 4.1 ps at the link inputs, and the FF model
+shows 19.1 and 18.4 ps.
 
 Power
 -----

@@ -702,7 +702,7 @@ the flat routed block, timed as the sign-off times it. The budgets count from th
 mean, which the model cannot show, so the wrapper moves each budget by that register's arrival, late for setup and
 early for hold, as the flat timing does. The expected agreement, model less flat, is within 10 ps for output setup,
 and between -10 and +40 ps for input setup, input hold and output hold, for the reasons above. The script fails
-outside these bounds.
+outside these bounds. ``make interface-slack-fast`` holds the FF model to the same bounds, outside ``make handoff``.
 
 SRAM current
 ~~~~~~~~~~~~

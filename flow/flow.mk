@@ -67,7 +67,7 @@ layout: eco
 # pin order and SRAM placement tables must equal their committed copies in doc/.
 HANDOFF_DIR = $(PROJECT_ROOT)/build/handoff
 HANDOFF_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-.PHONY: handoff-views interface-slack interface-slack-selftest port-slack-fast
+.PHONY: handoff-views interface-slack interface-slack-fast interface-slack-selftest
 handoff: layout
 	$(MAKE) --no-print-directory handoff-views
 
@@ -87,17 +87,22 @@ handoff-views:
 # Interface slack of the SS model in a wrapper against the flat block's, held to the agreement that the
 # specification expects
 SLACK_FLAT = $(HANDOFF_DIR)/interface_slack_flat.txt
-SLACK_STA = SLACK_SDC=$(HANDOFF_DIR)/reorder_engine_func.sdc SLACK_FLAT=$(SLACK_FLAT) \
-  sta -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/interface_slack.tcl
+SLACK_STA = SLACK_SDC=$(HANDOFF_DIR)/reorder_engine_func.sdc sta -no_init -no_splash -exit \
+  $(PROJECT_ROOT)/scripts/interface_slack.tcl
 interface-slack:
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/flat_port_slack.tcl RUN_LOG_NAME_STEM=7_handoff_flat_slack \
 	  CORNERS=slow SLACK_SPEF=$(HANDOFF_DIR)/reorder_engine_SS.spef SLACK_FLAT=$(SLACK_FLAT)
-	HANDOFF_DIR=$(HANDOFF_DIR) SLACK_MODEL=$(HANDOFF_DIR)/reorder_engine_SS.lib $(SLACK_STA)
+	HANDOFF_DIR=$(HANDOFF_DIR) SLACK_MODEL=$(HANDOFF_DIR)/reorder_engine_SS.lib SLACK_FLAT=$(SLACK_FLAT) $(SLACK_STA)
 
-# Port slack of the flat block at FF, for the integration notes
-port-slack-fast:
+# The same comparison at FF, outside make handoff, with its report in build/handoff/fast
+SLACK_FAST = $(HANDOFF_DIR)/fast
+interface-slack-fast:
+	mkdir -p $(SLACK_FAST)
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/flat_port_slack.tcl RUN_LOG_NAME_STEM=7_handoff_flat_slack_fast \
-	  CORNERS=fast SLACK_SPEF=$(HANDOFF_DIR)/reorder_engine_FF.spef SLACK_FLAT=$(HANDOFF_DIR)/interface_slack_flat_FF.txt
+	  CORNERS=fast SLACK_SPEF=$(HANDOFF_DIR)/reorder_engine_FF.spef SLACK_FLAT=$(SLACK_FAST)/interface_slack_flat.txt
+	cp $(HANDOFF_DIR)/reorder_engine_FF.lib $(HANDOFF_DIR)/reorder_engine_FF.arrival $(SLACK_FAST)/
+	HANDOFF_DIR=$(SLACK_FAST) SLACK_MODEL=$(SLACK_FAST)/reorder_engine_FF.lib \
+	  SLACK_FLAT=$(SLACK_FAST)/interface_slack_flat.txt $(SLACK_STA)
 
 # The comparison must fail on a copy of the model whose setup arc at the worst link input is 50 ps later.
 SLACK_FAULT = $(HANDOFF_DIR)/selftest
@@ -107,7 +112,7 @@ interface-slack-selftest:
 	  $(SLACK_FAULT)/reorder_engine_SS.lib \
 	  $$(awk '$$1 == "links" && $$2 == "input" && $$3 == "setup" {print $$5}' $(SLACK_FLAT)) 50
 	cp $(HANDOFF_DIR)/reorder_engine_SS.arrival $(SLACK_FAULT)/
-	@if HANDOFF_DIR=$(SLACK_FAULT) SLACK_MODEL=$(SLACK_FAULT)/reorder_engine_SS.lib \
+	@if HANDOFF_DIR=$(SLACK_FAULT) SLACK_MODEL=$(SLACK_FAULT)/reorder_engine_SS.lib SLACK_FLAT=$(SLACK_FLAT) \
 	  $(SLACK_STA) > $(SLACK_FAULT)/interface_slack.log 2>&1; then \
 	  echo "selftest: the interface slack passed a model with a moved arc"; exit 1; fi
 	@grep "OUTSIDE\|FAIL" $(SLACK_FAULT)/interface_slack.log

@@ -9,8 +9,9 @@ The view check then passed::
     check_handoff: PASS, 16 views; LEF 190.08 by 237.6 um with 903 signal pins on their edges, supply pins on M9,
     M1 to M7 blocked; every port of the SS, TT, FF models has its arcs but 211 constant, unread or held ones
 
-The first run had no committed pin order and SRAM tables to compare with, so its tables were committed, and a second
-run of the whole target compared them (below).
+The first run had no committed pin order and SRAM tables to compare with, so its tables were committed. A second run
+of the whole target at commit 77693c9 took 15 min 47 s, found both tables equal to the committed copies, and passed
+the view check and the interface slack again with the same figures.
 
 What the first views got wrong
 ------------------------------
@@ -84,10 +85,12 @@ of the model, and the comparison failed on that figure alone::
     links     input   setup     228.04    246.50   -18.46  -10 to 40  link2_valid  OUTSIDE
     interface_slack: FAIL, 1 of 16 figures lie outside the expected agreement with the flat block
 
-The flat block at FF (``make port-slack-fast``) gave the hold slack of the integration notes: 4.10 ps at the link
-inputs, 12.16 at ``rel_ready``, 3.52 at the AXI4 inputs and 9.67 at the AHB-Lite inputs, and 40.57 to 64.65 ps at the
-outputs. Its output setup of 325.80 ps on ``axi_awaddr[12]`` and input setup of 242.48 ps on ``axi_bvalid`` equal the
-signoff command's figures at FF.
+The same comparison at FF (``make interface-slack-fast``) also lay within the bounds. The model was optimistic by
+4.8 to 18.8 ps on input setup, 6.7 to 15.6 ps on input hold and 5.6 to 12.6 ps on output hold, and output setup
+agreed within 0.8 ps. The flat block at FF gave the hold slack of the integration notes: 4.10 ps at the link inputs,
+12.16 at ``rel_ready``, 3.52 at the AXI4 inputs and 9.67 at the AHB-Lite inputs, and 40.57 to 64.65 ps at the
+outputs, where the model reads 18.37, 26.72, 19.11 and 16.39 ps at the inputs. The flat output setup of 325.80 ps on
+``axi_awaddr[12]`` and input setup of 242.48 ps on ``axi_bvalid`` equal the signoff command's figures at FF.
 
 The view check, on faults
 -------------------------
@@ -104,7 +107,7 @@ On a copy of the FF model whose hold arc of ``link0_valid`` was renamed, it fail
 What was not checked
 --------------------
 
-The TT and FF models were not compared with the flat block, and no model was read in a chip-level session. The GDS is
+The TT model was not compared with the flat block, and no model was read in a chip-level session. The GDS is
 the flow's merged file, copied and not read back. The written SDCs were not read by the signoff command, and the LEF
 was not read by a router. The views came from ``make handoff-views`` on a copy of run B's flow folder, not from ``make
 handoff``, which builds the layout first.

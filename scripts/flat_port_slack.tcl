@@ -1,5 +1,4 @@
-# Port slack of each interface in the flat routed block at one corner, timed as the sign-off times it: the
-# functional SDC, extracted parasitics and the clock ports' driving cell
+# Port slack of each interface in the flat routed block at one corner, timed as the sign-off times it
 
 foreach lib $::env([string toupper $::env(CORNERS)]_LIB_FILES) {
   read_liberty $lib

@@ -1,5 +1,4 @@
-# Pin order and SRAM placement tables of the final routed database, written to HANDOFF_DIR as doc/pins.rst
-# and doc/srams.rst
+# Pin order and SRAM placement tables of the final routed database, for doc/pins.rst and doc/srams.rst
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

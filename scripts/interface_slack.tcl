@@ -1,5 +1,4 @@
-# Port slack of each interface from the block's Liberty model at SS, in a wrapper that holds the model's
-# cell alone, set beside the flat block's and held to the specification's agreement
+# Interface slack of the SS model in a one-instance wrapper, held to its agreement with the flat block
 
 set handoff $::env(HANDOFF_DIR)
 set model $::env(SLACK_MODEL)
