@@ -1,8 +1,8 @@
 Hand-off views of run B
 =======================
 
-The hand-off views were written with ``make handoff-views FLOW_WORK=<copy of run B's flow folder>`` at commit
-e739ccb, on 4 threads, from run B's final database of the ECO stage (run B of the run record "First ``make signoff``
+The hand-off views were written with ``make handoff-views FLOW_WORK=<copy of run B's flow folder>`` with the scripts
+of commit e739ccb (comments aside), on 4 threads, from run B's final database of the ECO stage (run B of the run record "First ``make signoff``
 from a clean checkout"). The four sessions, SS, TT and FF in functional mode and SS in shift mode, took 14 min 39 s.
 The view check then passed::
 
@@ -10,7 +10,7 @@ The view check then passed::
     M1 to M7 blocked; every port of the SS, TT, FF models has its arcs but 211 constant, unread or held ones
 
 The first run had no committed pin order and SRAM tables to compare with, so its tables were committed. A second run
-of the whole target at commit 77693c9 took 15 min 47 s, found both tables equal to the committed copies, and passed
+of the whole target took 15 min 47 s, found both tables equal to the committed copies, and passed
 the view check and the interface slack again with the same figures.
 
 What the first views got wrong
