@@ -67,7 +67,7 @@ layout: eco
 # pin order and SRAM placement tables must equal their committed copies in doc/.
 HANDOFF_DIR = $(PROJECT_ROOT)/build/handoff
 HANDOFF_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-.PHONY: handoff-views interface-slack interface-slack-fast interface-slack-selftest
+.PHONY: handoff-views interface-slack interface-slack-fast interface-slack-selftest check-handoff-selftest
 handoff: layout
 	$(MAKE) --no-print-directory handoff-views
 
@@ -117,6 +117,24 @@ interface-slack-selftest:
 	  echo "selftest: the interface slack passed a model with a moved arc"; exit 1; fi
 	@grep "OUTSIDE\|FAIL" $(SLACK_FAULT)/interface_slack.log
 	@echo "selftest: the interface slack failed the model with a moved arc"
+
+# The view check must fail on the stock abstract's M5 obstruction, which stops 0.715 um short of the south edge,
+# and on an FF model whose hold arc of link0_valid is gone.
+CHECK_FAULT = $(HANDOFF_DIR)/check_selftest
+check-handoff-selftest:
+	rm -rf $(CHECK_FAULT) && mkdir -p $(CHECK_FAULT)
+	for view in $(HANDOFF_DIR)/*.*; do ln -s $$view $(CHECK_FAULT)/; done
+	rm $(CHECK_FAULT)/reorder_engine.lef $(CHECK_FAULT)/reorder_engine_FF.lib
+	sed '/^    LAYER M5 ;$$/{n;s/RECT 0.000 0.000 /RECT 0.000 0.715 /}' $(HANDOFF_DIR)/reorder_engine.lef \
+	  > $(CHECK_FAULT)/reorder_engine.lef
+	sed '/pin("link0_valid")/,/^    }/s/hold_rising/removal_rising/' $(HANDOFF_DIR)/reorder_engine_FF.lib \
+	  > $(CHECK_FAULT)/reorder_engine_FF.lib
+	@if python3 $(PROJECT_ROOT)/scripts/check_handoff.py $(CHECK_FAULT) $(PROJECT_ROOT)/signoff/reorder_engine.toml \
+	  > $(CHECK_FAULT)/check.log; then echo "selftest: the view check passed both faults"; exit 1; fi
+	@cat $(CHECK_FAULT)/check.log
+	@grep -q "FAIL lef: M5 is not blocked" $(CHECK_FAULT)/check.log
+	@grep -q "FAIL FF: input link0_valid lacks \['hold_rising'\]" $(CHECK_FAULT)/check.log
+	@echo "selftest: the view check caught both planted faults"
 
 early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
