@@ -375,7 +375,7 @@ Run B ended in SIGNOFF FAIL, and each miss is listed in the project's pending li
 * Setup at SS misses by 7.0 ps on two bits of the bitmap RAM's read address, inside the block.
 * Hold at FF misses by 16.0 ps on six scan inputs of ``walker_entry_slot[1]``, inside the block.
 * One core port register, ``engine.pipeline.valid_bits[134]``, is 75.7 ps after the mean clock arrival at SS, against a
-  limit of 55.6 ps, which takes that much from the link budget of its port path.
+  limit of 55.6 ps, so its port path has 20.1 ps less than the budget assumes.
 * Three register clock pins reach 64 ps of slew at TT, against 60 ps.
 * Hits whose sequence numbers arrive in swapped pairs reach only 0.10 descriptors a cycle, against one.
 * Software may change a cached key's agreement only after the key has been evicted.
