@@ -74,25 +74,28 @@ handoff: layout
 	done
 	cp $(FLOW_ECO)/6_final.gds $(HANDOFF_DIR)/reorder_engine.gds
 
+# CI stops at global placement: the early sign-off and the floorplan check read its database.
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 early: place
-	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(PLACED_ODB)
 
 # picture of the final layout, committed as runs/images/final.png
 layout-image: layout
 	IMAGE_ODB=$(FLOW_ECO)/6_final.odb IMAGE_PNG=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/image.tcl
 
-check-floorplan: place-full
-	CHECK_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+check-floorplan: place
+	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a bank turned R90 and on a link pin moved to the east edge.
+# The floorplan check must fail on a bank turned R90, on a link pin moved to the east edge and on a bank
+# whose halo has lost its blockage.
 SELFTEST = $(FLOW_WORK)/selftest
-check-floorplan-selftest: place-full
+check-floorplan-selftest: place
 	mkdir -p $(SELFTEST)
-	@set -e; for case in rotated:orientation moved_pin:pin-sides; do \
+	@set -e; for case in rotated:orientation moved_pin:pin-sides open_halo:halos; do \
 	  fault=$${case%%:*}; item=$${case##*:}; \
-	  FAULT=$$fault FAULT_IN=$(FLOW_RESULTS)/3_5_place_dp.odb FAULT_OUT=$(SELFTEST)/$$fault.odb \
+	  FAULT=$$fault FAULT_IN=$(PLACED_ODB) FAULT_OUT=$(SELFTEST)/$$fault.odb \
 	    openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/floorplan_fault.tcl > $(SELFTEST)/$$fault.fault.log 2>&1; \
 	  if CHECK_ODB=$(SELFTEST)/$$fault.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	    openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(SELFTEST)/$$fault.log 2>&1; then \
@@ -101,4 +104,4 @@ check-floorplan-selftest: place-full
 	    echo "selftest: the check failed the fault $$fault, but not on $$item"; cat $(SELFTEST)/$$fault.log; exit 1; fi; \
 	  grep "^FAIL $$item " $(SELFTEST)/$$fault.log; \
 	done
-	@echo "selftest: the floorplan check caught both planted faults"
+	@echo "selftest: the floorplan check caught all three planted faults"

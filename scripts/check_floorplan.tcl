@@ -1,4 +1,4 @@
-# Floorplan and scan targets on the placed database CHECK_ODB and the settings CHECK_CONFIG; exit 1 on a miss
+# Floorplan and scan targets on the globally placed database CHECK_ODB and the settings CHECK_CONFIG; exit 1 on a miss
 
 set failures 0
 proc verdict {item passed detail} {
@@ -84,8 +84,8 @@ check utilization {
     [format "%.1f%% of the core in cells, taps and macros (range %s to %s%%)" $percent $low $high]
 }
 
-# keep-outs: macro halos hold no cell at all; a soft blockage keeps the global placer's logic out but
-# admits repair buffers, ties and the legalizer's overflow, so only its coverage is capped
+# keep-outs: a soft blockage keeps the global placer's logic out but admits repair buffers, ties and the
+# legalizer's overflow, so only its coverage is capped
 proc covered {x0 y0 x1 y1} {
   set area 0.0
   foreach cell $::cells {
@@ -99,28 +99,50 @@ proc covered {x0 y0 x1 y1} {
   return [expr {100.0 * $area / ((double($x1) - $x0) * ($y1 - $y0))}]
 }
 
+# The check runs on the global placement, where cells are not yet on rows and may lean into a halo. The
+# halo is held by its hard blockage and by the rows cut around it, which legalization honours, so those are
+# checked here. Cell legality is checked by the flow after detailed placement (flow/check_legal.tcl).
 check keep-outs {
   set halo_x [expr {[dict get $settings MACRO_ROWS_HALO_X] * $dbu}]
   set halo_y [expr {[dict get $settings MACRO_ROWS_HALO_Y] * $dbu}]
-  set in_halo {}
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend hard [$blockage getBBox]
+    }
+  }
+  set open {}
+  set crossed {}
   foreach macro $macros {
     set box [$macro getBBox]
-    set x0 [expr {[$box xMin] - $halo_x}]
-    set y0 [expr {[$box yMin] - $halo_y}]
-    set x1 [expr {[$box xMax] + $halo_x}]
-    set y1 [expr {[$box yMax] + $halo_y}]
-    foreach cell $cells {
-      if {[$cell isPlaced] && [overlap [$cell getBBox] $x0 $y0 $x1 $y1]} {
-        lappend in_halo [$cell getName]
+    set x0 [expr {max([$box xMin] - $halo_x, [$core xMin])}]
+    set y0 [expr {max([$box yMin] - $halo_y, [$core yMin])}]
+    set x1 [expr {min([$box xMax] + $halo_x, [$core xMax])}]
+    set y1 [expr {min([$box yMax] + $halo_y, [$core yMax])}]
+    set held 0
+    foreach region $hard {
+      if {[$region xMin] <= $x0 && [$region yMin] <= $y0 && [$region xMax] >= $x1 && [$region yMax] >= $y1} {
+        set held 1
+      }
+    }
+    if {!$held} {
+      lappend open [$macro getName]
+    }
+    foreach row [$block getRows] {
+      if {[overlap [$row getBBox] $x0 $y0 $x1 $y1]} {
+        lappend crossed "[$row getName] at [$macro getName]"
       }
     }
   }
-  verdict halos [expr {![llength $in_halo]}] "cells inside a macro halo: [llength $in_halo] [lrange $in_halo 0 4]"
+  verdict halos [expr {![llength $open] && ![llength $crossed]}] \
+    "halos without a hard blockage: [llength $open] [lrange $open 0 4]; rows into a halo: [llength $crossed] [lrange $crossed 0 2]"
 
+  # Hard blockages are only reported: globally placed cells overlap their edges until legalization.
   set limit [dict get $settings SOFT_BLOCKAGE_COVER]
   set crowded {}
   set soft 0
   set worst 0.0
+  set hard_worst 0.0
   foreach blockage [$block getBlockages] {
     set region [$blockage getBBox]
     set cover [covered [$region xMin] [$region yMin] [$region xMax] [$region yMax]]
@@ -130,13 +152,13 @@ check keep-outs {
       if {$cover > $limit} {
         lappend crowded [format "%.0f%% at (%.1f %.1f)" $cover [microns [$region xMin]] [microns [$region yMin]]]
       }
-    } elseif {$cover > 0} {
-      lappend crowded [format "hard blockage %.0f%% at (%.1f %.1f)" $cover [microns [$region xMin]] [microns [$region yMin]]]
+    } else {
+      set hard_worst [expr {max($hard_worst, $cover)}]
     }
   }
   verdict blockages [expr {![llength $crowded] && $soft > 0}] \
-    [format "%d soft blockages, most covered %.1f%% (at most %s%%); crowded: %d %s" $soft $worst $limit \
-      [llength $crowded] [lrange $crowded 0 3]]
+    [format "%d soft blockages, most covered %.1f%% (at most %s%%); crowded: %d %s; hard blockages %d, most overlapped %.1f%% before legalization" \
+      $soft $worst $limit [llength $crowded] [lrange $crowded 0 3] [llength $hard] $hard_worst]
 }
 
 # pins by interface and edge

@@ -57,7 +57,7 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 ## Use
 
     make bench            # signoff run --only lock,design,bench,mutants,coverage
-    make ci               # what CI runs: bench, flow through placement, early sign-off, floorplan check
+    make ci               # what CI runs: bench, flow through global placement, early sign-off, floorplan check
     make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
     make handoff          # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pins and SRAM places (build/handoff)
     make signoff          # layout, hand-off, the signoff command, idle power and the project's own checks
