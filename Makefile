@@ -21,15 +21,16 @@ include scripts/scripts.mk
 
 # Sign-off from this checkout: the layout through the ECO stage to GDS, the hand-off views, the signoff
 # command in both modes at every corner (full-load power from the workload run), idle power from the idle
-# run, and the project's own checks. Every step runs; the target fails when any of them failed.
+# run, the project's own checks and the clock tree figures. Every step runs; the target fails when any of
+# them failed.
 SIGNOFF_OUT = build/signoff/reorder_engine
 signoff: layout handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory power-idle POWER_FLAGS="-D flow=$(FLOW_WORK)" || status=1; \
 	$(MAKE) --no-print-directory power-ratio POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
-	for check in scan-shift reset-xcheck check-layout scan-shift-selftest reset-xcheck-selftest \
-	  check-layout-selftest power-ratio-selftest; do \
+	for check in scan-shift reset-xcheck check-layout clock-figures scan-shift-selftest reset-xcheck-selftest \
+	  check-layout-selftest power-ratio-selftest clock-figures-selftest; do \
 	  $(MAKE) --no-print-directory $$check POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	echo "make signoff: exit status $$status"; exit $$status

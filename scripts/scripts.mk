@@ -14,7 +14,8 @@ POWER_WORKLOAD = $(CHECKS_ROOT)/build/signoff/power-workload
 POWER_IDLE = $(CHECKS_ROOT)/build/signoff/power-idle
 
 .PHONY: checks checks-selftest scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest \
-  check-layout check-layout-selftest power-workload power-idle power-ratio power-ratio-selftest
+  check-layout check-layout-selftest power-workload power-idle power-ratio power-ratio-selftest \
+  clock-figures clock-figures-selftest
 
 checks: scan-shift reset-xcheck check-layout power-ratio
 
@@ -119,3 +120,42 @@ power-ratio-selftest:
 	    echo "selftest: the ratio passed the fault $$fault"; exit 1; fi; \
 	done
 	@echo "selftest: the power ratio passed the good input and caught all four planted faults"
+
+# Clock tree figures of the routed database, one openroad session for each corner, and the clock's share of
+# power from the two power runs
+CLOCK_SPEF ?= $(dir $(FINAL_ODB))6_final.spef
+CLOCK_WORK ?= $(CHECKS_WORK)/clock_figures
+clock-figures:
+	@mkdir -p $(CLOCK_WORK)
+	@for corner in slow fast; do \
+	  rm -f $(CLOCK_WORK)/$$corner.txt; \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CHECKS_ROOT)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=7_clock_$$corner \
+	    CORNERS=$$corner CLOCK_ODB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) \
+	    CLOCK_OUT=$(abspath $(CLOCK_WORK))/$$corner.txt > $(CLOCK_WORK)/$$corner.log 2>&1; \
+	done
+	python3 $(CHECKS_ROOT)/scripts/clock_table.py $(CLOCK_WORK)/slow.txt $(CLOCK_WORK)/fast.txt \
+	  $(POWER_WORKLOAD)/report.json $(POWER_IDLE)/report.json $(CLOCK_WORK)/clock_figures.rpt
+
+# A placed database without a clock tree must fail, as must an unparsed line, a missing section and the two
+# power reports given the wrong way round.
+CLOCK_UNBUILT_ODB ?= $(dir $(FINAL_ODB))../base/3_place.odb
+clock-figures-selftest:
+	@mkdir -p $(CLOCK_WORK)/selftest
+	@set -e; cd $(CLOCK_WORK)/selftest; \
+	$(ORFS_ECO) run RUN_SCRIPT=$(CHECKS_ROOT)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=7_clock_selftest \
+	  CORNERS=slow CLOCK_ODB=$(abspath $(CLOCK_UNBUILT_ODB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) \
+	  CLOCK_OUT=$(abspath $(CLOCK_WORK))/selftest/no_tree.txt > no_tree.log 2>&1; \
+	cp ../fast.txt fast.txt; \
+	sed '$$i clock core_clk latency 336.2' ../slow.txt > unparsed.txt; \
+	grep -v 'clock core_clk port_registers' ../slow.txt > missing.txt; \
+	for case in no_tree:"no clock tree" unparsed:"unparsed line" missing:"lacks" swapped:"not test=workload"; do \
+	  fault=$${case%%:*}; says=$${case#*:}; \
+	  slow=$$fault.txt; full=$(abspath $(POWER_WORKLOAD))/report.json; idle=$(abspath $(POWER_IDLE))/report.json; \
+	  if [ $$fault = swapped ]; then slow=../slow.txt; full=$$idle; fi; \
+	  if python3 $(CHECKS_ROOT)/scripts/clock_table.py $$slow fast.txt $$full $$idle $$fault.rpt > $$fault.out 2>&1; then \
+	    echo "selftest: the clock figures passed the fault $$fault"; exit 1; fi; \
+	  if ! grep -q "$$says" $$fault.out; then \
+	    echo "selftest: the clock figures failed the fault $$fault, but not with '$$says'"; cat $$fault.out; exit 1; fi; \
+	  tail -n 1 $$fault.out; \
+	done
+	@echo "selftest: the clock figures caught all four planted faults"
