@@ -20,7 +20,7 @@ define check_logs
 	  echo "flow: a constraint matches nothing (lines above)"; exit 1; fi
 endef
 
-.PHONY: synth floorplan place place-full cts route eco layout handoff early check-floorplan check-floorplan-selftest layout-image
+.PHONY: synth floorplan place place-full cts route eco layout handoff early check-floorplan check-floorplan-selftest layout-image place-image
 
 synth:
 	$(ORFS) synth
@@ -83,6 +83,11 @@ early: place
 layout-image: layout
 	IMAGE_ODB=$(FLOW_ECO)/6_final.odb IMAGE_PNG=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/image.tcl
+
+# picture of the placed cells by unit, committed as runs/images/place.png
+place-image: place-full
+	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/place_image.tcl
 
 check-floorplan: place
 	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
