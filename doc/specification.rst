@@ -601,6 +601,87 @@ setup slack covers twice their delay, up to 16 such paths an endpoint. The bitma
 bit is reached from many frame-table registers through one OR tree, launched well before the RAM's read clock, and
 the pins near the RAM carry the long paths as well. Only the nets of new, moved or resized cells are routed again.
 
+Clock tree figures
+~~~~~~~~~~~~~~~~~~
+
+The table gives the tree of run B, the ECO stage at commit b25fdc7 on run A's routed database (First ``make
+signoff`` from a clean checkout, in runs/), as ``make clock-figures`` measures it. Each corner is timed in an
+openroad session of its own in ``func`` mode, on the routed SPEF with propagated clocks and the project SDC. An
+arrival is the clock latency at a pin from the clock port, midway between early and late, as the port budgets count
+it. Skew is the latest arrival less the earliest. Port registers are the registers on port paths, found as the port
+skew step after the tree finds them, and the last row gives the one farthest from the mean arrival of all the
+clock's registers, against the limit of 5% of the period (55.6 ps for ``core_clk`` and 125 ps for ``fabric_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``fabric_clk`` SS
+     - ``fabric_clk`` FF
+   * - Tree: buffers and inverters, clock gates, levels
+     - 1,865, 103, 11
+     - 1,865, 103, 11
+     - 28, 3, 5
+     - 28, 3, 5
+   * - Insertion delay at registers, min, mean, max
+     - 178.5, 336.2, 492.8
+     - 113.8, 203.1, 296.2
+     - 58.6, 129.4, 139.1
+     - 33.4, 72.6, 78.3
+   * - Insertion delay at the 30 SRAM clock pins, min, mean, max
+     - 246.8, 321.0, 427.2
+     - 148.7, 196.0, 265.1
+     - none
+     - none
+   * - Skew over all registers (10,945 and 99)
+     - 314.3
+     - 182.4
+     - 80.5
+     - 44.9
+   * - Skew over port registers (992 and 79)
+     - 97.5
+     - 59.5
+     - 26.6
+     - 14.8
+   * - Port register farthest from the mean
+     - 75.7
+     - 47.3
+     - 17.0
+     - 9.1
+
+The skew over all registers is large because the builder does not balance the gated branches against each other,
+and only the port registers are held to the mean. The SRAM clock pins arrive 15 ps ahead of the registers on
+average at SS, and the earliest 90 ps ahead.
+
+The clock network is the clock group of the signoff command's power report, the cells whose outputs carry a clock
+(tree buffers, inverters and clock gates). The registers themselves count as sequential power. The share of power
+comes from the signoff command's power runs at TT, with the activity of the sustained workload and of the idle run.
+Standard-cell power is the total less the SRAMs, whose power is an estimate from their typical views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Clock network (mW)
+     - Total (mW)
+     - Clock share of total
+     - Standard cells (mW)
+     - Clock share of standard cells
+   * - Full load (workload run)
+     - 8.436
+     - 91.309
+     - 9.2%
+     - 19.945
+     - 42.3%
+   * - Idle
+     - 0.715
+     - 38.577
+     - 1.9%
+     - 0.991
+     - 72.1%
+
 Sizes and margins
 -----------------
 

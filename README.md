@@ -9,6 +9,12 @@ about 55,000 cells and 23 SRAMs. The specification is in `doc/specification.rst`
 
 ![routed layout](runs/images/final.png)
 
+The picture is run B's routed layout (`make layout-image`). Its placed cells by unit are in
+[runs/images/place.png](runs/images/place.png), made from run B's placed database by `make place-image`
+(`flow/place_image.tcl`): pipeline green, miss, park, flush and frame tables yellow, links cyan, release engine
+magenta, crossbar red, spill dark green, AXI purple, and the AHB bridge, CSR and timer blue, with the SRAMs hatched.
+Synthesis keeps only register names, so each gate is shown in the unit of most of its neighbours.
+
 The RTL is frozen (commit 0a8e5d8; later changes and their reasons are in the specification's RTL-freeze table) and
 the die is fixed at 190.08 by 237.6 um (45,163 um2). `make signoff` has run as one command from a clean checkout to
 GDS and a verdict, but the design is **not signed off**: that run ended in SIGNOFF FAIL, and each miss is listed in
@@ -54,6 +60,31 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff coverage | met |
 | Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open, each miss listed; record failed on the setup slack, recorded from run A | signoff | open |
 
+## Clock tree
+
+`make clock-figures` measures the tree of the routed database at SS and FF, one openroad session a corner on the
+routed SPEF in `func` mode, and takes the clock network's share of power from the signoff power runs at TT (workload
+and idle activity). `make signoff` runs it after the layout. Run B gave these figures (the specification's clock
+tree figures have both corners and the fabric clock):
+
+| Figure, `core_clk` | SS | FF |
+|---|---|---|
+| Insertion delay at registers, min, mean, max | 178.5, 336.2, 492.8 ps | 113.8, 203.1, 296.2 ps |
+| Insertion delay at the 30 SRAM clock pins, min, mean, max | 246.8, 321.0, 427.2 ps | 148.7, 196.0, 265.1 ps |
+| Skew over all 10,945 registers | 314.3 ps | 182.4 ps |
+| Skew over the 992 port registers | 97.5 ps | 59.5 ps |
+| Port register farthest from the mean (limit 55.6 ps) | 75.7 ps | 47.3 ps |
+
+| Activity | Clock network | Share of total | Share of standard-cell power |
+|---|---|---|---|
+| Full load | 8.436 mW | 9.2% of 91.309 mW | 42.3% of 19.945 mW |
+| Idle | 0.715 mW | 1.9% of 38.577 mW | 72.1% of 0.991 mW |
+
+The script fails on a report section that is missing or a line it cannot parse. Its self-test (`make
+clock-figures-selftest`) gave it run B's placed database, which has no clock tree, and it failed with `FAIL
+clock-figures slow: core_clk reaches its registers through no buffer, so the database has no clock tree`. It also
+failed an unparsed line, a missing section and the two power reports given the wrong way round.
+
 ## Use
 
     make bench            # signoff run --only lock,design,bench,mutants,coverage
@@ -61,6 +92,8 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
     make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
     make handoff          # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pins and SRAM places (build/handoff)
     make signoff          # layout, hand-off, the signoff command, idle power and the project's own checks
+    make clock-figures    # clock tree figures at SS and FF and the clock's share of power (after make signoff)
+    make place-image      # placement picture by unit (runs/images/place.png)
     make model            # the two Murphi protocol models (outside CI)
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. `make
