@@ -1,7 +1,7 @@
 # Reorder engine: bench, flow and sign-off entry points
 SIGNOFF_CONFIG := signoff/reorder_engine.toml
 
-.PHONY: all bench ci signoff signoff-record lint
+.PHONY: all bench ci ci-steps signoff signoff-record lint
 
 all: bench
 
@@ -35,4 +35,9 @@ signoff: layout handoff
 	done; \
 	echo "make signoff: exit status $$status"; exit $$status
 
-ci: bench place early check-floorplan check-floorplan-selftest
+# CI runs the bench beside the flow, and the three checks of the placed database side by side. Each job's
+# output is printed when it ends.
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-steps
+
+ci-steps: bench place early check-floorplan check-floorplan-selftest

@@ -10,7 +10,8 @@ FLOW_THREADS ?= 8
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design's settings, so the list
 # goes on make's command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+# The flow's steps run one at a time, also under make ci's parallel jobs.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # A constraint whose name or pattern matches nothing is only a warning in OpenSTA; here it stops the flow.

@@ -86,14 +86,21 @@ check utilization {
 
 # keep-outs: a soft blockage keeps the global placer's logic out but admits repair buffers, ties and the
 # legalizer's overflow, so only its coverage is capped
+# The boxes of the placed cells, taps aside, are read once, since each blockage goes through all of them.
+set cell_boxes {}
+foreach cell $cells {
+  if {[$cell isPlaced] && ![string match TAPCELL* [[$cell getMaster] getName]]} {
+    set box [$cell getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 proc covered {x0 y0 x1 y1} {
   set area 0.0
-  foreach cell $::cells {
-    set box [$cell getBBox]
-    if {[$cell isPlaced] && ![string match TAPCELL* [[$cell getMaster] getName]] && [overlap $box $x0 $y0 $x1 $y1]} {
-      set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
-      set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
-      set area [expr {$area + double($dx) * $dy}]
+  foreach box $::cell_boxes {
+    lassign $box left bottom right top
+    if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
+      set area [expr {$area + (double(min($right, $x1)) - max($left, $x0)) * (min($top, $y1) - max($bottom, $y0))}]
     }
   }
   return [expr {100.0 * $area / ((double($x1) - $x0) * ($y1 - $y0))}]
