@@ -128,3 +128,13 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0 (router), 0 (deck)
      - 9,289 cells
      - clean_checkout_run.rst
+   * - CI at global placement, 4 cores, serial and parallel steps
+     - 348550d, af2fbca
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_global_placement.rst

@@ -96,10 +96,17 @@ failed an unparsed line, a missing section and the two power reports given the w
     make place-image      # placement picture by unit (runs/images/place.png)
     make model            # the two Murphi protocol models (outside CI)
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. `make
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
+stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off
+does. The bench runs beside the flow, and the three checks of the placed database run side by side. In a fresh clone
+on 4 cores of a loaded machine, `make ci` took 28 min 38 s (45 min 28 s with its steps one after the other), so it
+still misses the 20 minutes that CI aims at. The flow's path sets that time, because the bench (mostly its mutants)
+ends first. The bench's CI set is the full one: no run repeats another in full, and mutants and coverage stay.
+Legal placement and the supply of every cell are checked after detailed placement, in `make layout`, and no longer
+in CI. The times per step and what the floorplan check no longer sees are in runs/ci_global_placement.rst. `make
 signoff` takes about four and a half hours on 8 threads (run A: 3 h 30 min to GDS, then 1 h for the hand-off views,
-the signoff command, idle power and the project's checks, beside other runs) and runs outside CI. It keeps going after a failed step and fails at the end if
-any step failed.
+the signoff command, idle power and the project's checks, beside other runs) and runs outside CI. It keeps going
+after a failed step and fails at the end if any step failed.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off, which the
 project neither wraps nor tests), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD,
