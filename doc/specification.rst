@@ -590,6 +590,11 @@ constraints are read again and timing is repaired. Port registers that arrive la
 Moving them up their branch made the others on the same net later, and in a trial more registers ended over the
 limit than before.
 
+In run B's placement (runs/images/place.png, cells coloured by unit) the links fill the west strip, the pipeline
+the hub column, and the AHB bridge, CSR and timer the north edge. The miss, park, flush and frame tables sit north of
+the two bank groups rather than in the hub column, the release engine south of the hub and in the east group's
+channel, and spill and AXI along the east edge, with the crossbar's registers in the bank channels.
+
 Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of each bank lay 48 nm from the M4
 obstruction of the bank below, and the router left a spacing fault at each of them.
 

@@ -120,6 +120,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
+- CI misses its aim of 20 minutes: `make ci` took 28 min 38 s in a fresh clone on 4 cores of a loaded machine,
+  with synthesis, the floorplan and global placement as its longest path. It has not been timed on the whole, idle
+  machine that CI gets.
 - The design is not signed off. In run B, setup at SS misses by 7.0 ps on two bits of the bitmap RAM's read address,
   whose hold and setup constraints pull apart (below). In run A it missed by 99.9 ps on six endpoints, because the ECO
   stage's hold mend then chose its pins before placing any buffer.
