@@ -10,10 +10,11 @@ about 55,000 cells and 23 SRAMs. The specification is in `doc/specification.rst`
 ![routed layout](runs/images/final.png)
 
 The picture is run B's routed layout (`make layout-image`). Its placed cells by unit are in
-[runs/images/place.png](runs/images/place.png), made from run B's placed database by `make place-image`
-(`flow/place_image.tcl`): pipeline green, miss, park, flush and frame tables yellow, links cyan, release engine
-magenta, crossbar red, spill dark green, AXI purple, and the AHB bridge, CSR and timer blue, with the SRAMs hatched.
-Synthesis keeps only register names, so each gate is shown in the unit of most of its neighbours.
+[runs/images/place.png](runs/images/place.png), made from run B's placed database (`3_place.odb`) by
+`flow/place_image.tcl`, which `make place-image` runs on a built tree: pipeline green, miss, park, flush and frame
+tables yellow, links cyan, release engine magenta, crossbar red, spill dark green, AXI purple, and the AHB bridge,
+CSR and timer blue, with the SRAMs hatched. Synthesis keeps only register names, so each gate is shown in the unit of
+most of its neighbours.
 
 The RTL is frozen (commit 0a8e5d8; later changes and their reasons are in the specification's RTL-freeze table) and
 the die is fixed at 190.08 by 237.6 um (45,163 um2). `make signoff` has run as one command from a clean checkout to
