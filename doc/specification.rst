@@ -590,6 +590,11 @@ constraints are read again and timing is repaired. Port registers that arrive la
 Moving them up their branch made the others on the same net later, and in a trial more registers ended over the
 limit than before.
 
+In run B's placement (runs/images/place.png, cells coloured by unit) the links fill the west strip, the pipeline
+the hub column, and the AHB bridge, CSR and timer the north edge. The miss, park, flush and frame tables sit north of
+the two bank groups rather than in the hub column, the release engine south of the hub and in the east group's
+channel, and spill and AXI along the east edge, with the crossbar's registers in the bank channels.
+
 Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of each bank lay 48 nm from the M4
 obstruction of the bank below, and the router left a spacing fault at each of them.
 
@@ -600,6 +605,87 @@ of hold margin), and gives each hold endpoint still short delay buffers on the l
 setup slack covers twice their delay, up to 16 such paths an endpoint. The bitmap RAM's read address needs this: each
 bit is reached from many frame-table registers through one OR tree, launched well before the RAM's read clock, and
 the pins near the RAM carry the long paths as well. Only the nets of new, moved or resized cells are routed again.
+
+Clock tree figures
+~~~~~~~~~~~~~~~~~~
+
+The table gives the tree of run B, the ECO stage at commit b25fdc7 on run A's routed database (First ``make
+signoff`` from a clean checkout, in runs/), as ``make clock-figures`` measures it. Each corner is timed in an
+openroad session of its own in ``func`` mode, on the routed SPEF with propagated clocks and the project SDC. An
+arrival is the clock latency at a pin from the clock port, midway between early and late, as the port budgets count
+it. Skew is the latest arrival less the earliest. Port registers are the registers on port paths, found as the port
+skew step after the tree finds them, and the last row gives the one farthest from the mean arrival of all the
+clock's registers, against the limit of 5% of the period (55.6 ps for ``core_clk`` and 125 ps for ``fabric_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``fabric_clk`` SS
+     - ``fabric_clk`` FF
+   * - Tree: buffers and inverters, clock gates, levels
+     - 1,865, 103, 11
+     - 1,865, 103, 11
+     - 28, 3, 5
+     - 28, 3, 5
+   * - Insertion delay at registers, min, mean, max
+     - 178.5, 336.2, 492.8
+     - 113.8, 203.1, 296.2
+     - 58.6, 129.4, 139.1
+     - 33.4, 72.6, 78.3
+   * - Insertion delay at the 30 SRAM clock pins, min, mean, max
+     - 246.8, 321.0, 427.2
+     - 148.7, 196.0, 265.1
+     - none
+     - none
+   * - Skew over all registers (10,945 and 99)
+     - 314.3
+     - 182.4
+     - 80.5
+     - 44.9
+   * - Skew over port registers (992 and 79)
+     - 97.5
+     - 59.5
+     - 26.6
+     - 14.8
+   * - Port register farthest from the mean
+     - 75.7
+     - 47.3
+     - 17.0
+     - 9.1
+
+The skew over all registers is large because the builder does not balance the gated branches against each other,
+and only the port registers are held to the mean. The SRAM clock pins arrive 15 ps ahead of the registers on
+average at SS, and the earliest 90 ps ahead.
+
+The clock network is the clock group of the signoff command's power report, the cells whose outputs carry a clock
+(tree buffers, inverters and clock gates). The registers themselves count as sequential power. The share of power
+comes from the signoff command's power runs at TT, with the activity of the sustained workload and of the idle run.
+Standard-cell power is the total less the SRAMs, whose power is an estimate from their typical views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Clock network (mW)
+     - Total (mW)
+     - Clock share of total
+     - Standard cells (mW)
+     - Clock share of standard cells
+   * - Full load (workload run)
+     - 8.436
+     - 91.309
+     - 9.2%
+     - 19.945
+     - 42.3%
+   * - Idle
+     - 0.715
+     - 38.577
+     - 1.9%
+     - 0.991
+     - 72.1%
 
 Sizes and margins
 -----------------

@@ -10,7 +10,8 @@ FLOW_THREADS ?= 8
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design's settings, so the list
 # goes on make's command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+# The flow's steps run one at a time, also under make ci's parallel jobs.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # A constraint whose name or pattern matches nothing is only a warning in OpenSTA; here it stops the flow.
@@ -20,7 +21,7 @@ define check_logs
 	  echo "flow: a constraint matches nothing (lines above)"; exit 1; fi
 endef
 
-.PHONY: synth floorplan place place-full cts route eco layout handoff early check-floorplan check-floorplan-selftest layout-image
+.PHONY: synth floorplan place place-full cts route eco layout handoff early check-floorplan check-floorplan-selftest layout-image place-image
 
 synth:
 	$(ORFS) synth
@@ -136,25 +137,33 @@ check-handoff-selftest:
 	@grep -q "FAIL FF: input link0_valid lacks \['hold_rising'\]" $(CHECK_FAULT)/check.log
 	@echo "selftest: the view check caught both planted faults"
 
+# CI stops at global placement: the early sign-off and the floorplan check read its database.
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 early: place
-	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(PLACED_ODB)
 
 # picture of the final layout, committed as runs/images/final.png
 layout-image: layout
 	IMAGE_ODB=$(FLOW_ECO)/6_final.odb IMAGE_PNG=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/image.tcl
 
-check-floorplan: place-full
-	CHECK_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+# picture of the placed cells by unit, committed as runs/images/place.png
+place-image: place-full
+	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/place_image.tcl
+
+check-floorplan: place
+	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a bank turned R90 and on a link pin moved to the east edge.
+# The floorplan check must fail on a bank turned R90, on a link pin moved to the east edge and on a bank
+# whose halo has lost its blockage.
 SELFTEST = $(FLOW_WORK)/selftest
-check-floorplan-selftest: place-full
+check-floorplan-selftest: place
 	mkdir -p $(SELFTEST)
-	@set -e; for case in rotated:orientation moved_pin:pin-sides; do \
+	@set -e; for case in rotated:orientation moved_pin:pin-sides open_halo:halos; do \
 	  fault=$${case%%:*}; item=$${case##*:}; \
-	  FAULT=$$fault FAULT_IN=$(FLOW_RESULTS)/3_5_place_dp.odb FAULT_OUT=$(SELFTEST)/$$fault.odb \
+	  FAULT=$$fault FAULT_IN=$(PLACED_ODB) FAULT_OUT=$(SELFTEST)/$$fault.odb \
 	    openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/floorplan_fault.tcl > $(SELFTEST)/$$fault.fault.log 2>&1; \
 	  if CHECK_ODB=$(SELFTEST)/$$fault.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	    openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(SELFTEST)/$$fault.log 2>&1; then \
@@ -163,4 +172,4 @@ check-floorplan-selftest: place-full
 	    echo "selftest: the check failed the fault $$fault, but not on $$item"; cat $(SELFTEST)/$$fault.log; exit 1; fi; \
 	  grep "^FAIL $$item " $(SELFTEST)/$$fault.log; \
 	done
-	@echo "selftest: the floorplan check caught both planted faults"
+	@echo "selftest: the floorplan check caught all three planted faults"

@@ -9,6 +9,13 @@ about 55,000 cells and 23 SRAMs. The specification is in `doc/specification.rst`
 
 ![routed layout](runs/images/final.png)
 
+The picture is run B's routed layout (`make layout-image`). Its placed cells by unit are in
+[runs/images/place.png](runs/images/place.png), made from run B's placed database (`3_place.odb`) by
+`flow/place_image.tcl`, which `make place-image` runs on a built tree: pipeline green, miss, park, flush and frame
+tables yellow, links cyan, release engine magenta, crossbar red, spill dark green, AXI purple, and the AHB bridge,
+CSR and timer blue, with the SRAMs hatched. Synthesis keeps only register names, so each gate is shown in the unit of
+most of its neighbours.
+
 The RTL is frozen (commit 0a8e5d8; later changes and their reasons are in the specification's RTL-freeze table) and
 the die is fixed at 190.08 by 237.6 um (45,163 um2). `make signoff` has run as one command from a clean checkout to
 GDS and a verdict, but the design is **not signed off**: that run ended in SIGNOFF FAIL, and each miss is listed in
@@ -54,19 +61,53 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff coverage | met |
 | Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open, each miss listed; record failed on the setup slack, recorded from run A | signoff | open |
 
+## Clock tree
+
+`make clock-figures` measures the tree of the routed database at SS and FF, one openroad session a corner on the
+routed SPEF in `func` mode, and takes the clock network's share of power from the signoff power runs at TT (workload
+and idle activity). `make signoff` runs it after the layout. Run B gave these figures (the specification's clock
+tree figures have both corners and the fabric clock):
+
+| Figure, `core_clk` | SS | FF |
+|---|---|---|
+| Insertion delay at registers, min, mean, max | 178.5, 336.2, 492.8 ps | 113.8, 203.1, 296.2 ps |
+| Insertion delay at the 30 SRAM clock pins, min, mean, max | 246.8, 321.0, 427.2 ps | 148.7, 196.0, 265.1 ps |
+| Skew over all 10,945 registers | 314.3 ps | 182.4 ps |
+| Skew over the 992 port registers | 97.5 ps | 59.5 ps |
+| Port register farthest from the mean (limit 55.6 ps) | 75.7 ps | 47.3 ps |
+
+| Activity | Clock network | Share of total | Share of standard-cell power |
+|---|---|---|---|
+| Full load | 8.436 mW | 9.2% of 91.309 mW | 42.3% of 19.945 mW |
+| Idle | 0.715 mW | 1.9% of 38.577 mW | 72.1% of 0.991 mW |
+
+The script fails on a report section that is missing or a line it cannot parse. Its self-test (`make
+clock-figures-selftest`) gave it run B's placed database, which has no clock tree, and it failed with `FAIL
+clock-figures slow: core_clk reaches its registers through no buffer, so the database has no clock tree`. It also
+failed an unparsed line, a missing section and the two power reports given the wrong way round.
+
 ## Use
 
     make bench            # signoff run --only lock,design,bench,mutants,coverage
-    make ci               # what CI runs: bench, flow through placement, early sign-off, floorplan check
+    make ci               # what CI runs: bench, flow through global placement, early sign-off, floorplan check
     make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
     make handoff          # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, checked (build/handoff)
     make signoff          # layout, hand-off, the signoff command, idle power and the project's own checks
+    make clock-figures    # clock tree figures at SS and FF and the clock's share of power (after make signoff)
+    make place-image      # placement picture by unit (runs/images/place.png)
     make model            # the two Murphi protocol models (outside CI)
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. `make
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
+stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off
+does. The bench runs beside the flow, and the three checks of the placed database run side by side. In a fresh clone
+on 4 cores of a loaded machine, `make ci` took 28 min 38 s (45 min 28 s with its steps one after the other), so it
+still misses the 20 minutes that CI aims at. The flow's path sets that time, because the bench (mostly its mutants)
+ends first. The bench's CI set is the full one: no run repeats another in full, and mutants and coverage stay.
+Legal placement and the supply of every cell are checked after detailed placement, in `make layout`, and no longer
+in CI. The times per step and what the floorplan check no longer sees are in runs/ci_global_placement.rst. `make
 signoff` takes about four and a half hours on 8 threads (run A: 3 h 30 min to GDS, then 1 h for the hand-off views,
-the signoff command, idle power and the project's checks, beside other runs) and runs outside CI. It keeps going after a failed step and fails at the end if
-any step failed.
+the signoff command, idle power and the project's checks, beside other runs) and runs outside CI. It keeps going
+after a failed step and fails at the end if any step failed.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off, which the
 project neither wraps nor tests), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD,
@@ -80,6 +121,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
+- CI misses its aim of 20 minutes: `make ci` took 28 min 38 s in a fresh clone on 4 cores of a loaded machine,
+  with synthesis, the floorplan and global placement as its longest path. It has not been timed on the whole, idle
+  machine that CI gets.
 - The design is not signed off. In run B, setup at SS misses by 7.0 ps on two bits of the bitmap RAM's read address,
   whose hold and setup constraints pull apart (below). In run A it missed by 99.9 ps on six endpoints, because the ECO
   stage's hold mend then chose its pins before placing any buffer.
