@@ -414,7 +414,10 @@ the latency counts from the granted request.
      - in the requester's register
 
 The bank read latency is therefore 5 cycles for every bank, within the limit of 6. The farthest bank sets the path
-lengths, and the spare cycle is kept for placement. A walker reads consecutive sequence numbers, which lie in
+lengths, and the spare cycle is kept for placement. Two assertions in the crossbar hold every read of every run to
+this schedule: the granted read reaches its bank's SRAM with its row one cycle later, and the word that the SRAM
+returns is on the crossbar's read data four cycles after the grant, so the requester's register holds it five cycles
+after the grant. A walker reads consecutive sequence numbers, which lie in
 consecutive banks, so its own reads never conflict with each other.
 
 Drain overhead

@@ -27,6 +27,7 @@ module bank_crossbar
 );
 
   localparam int HALF_BANKS = BANKS / 2;
+  localparam int READ_LATENCY = 5;
 
   // reset copy
   logic reset_n;
@@ -37,6 +38,9 @@ module bank_crossbar
 
   // arbitration
   assign read_granted = read_valid && !(write_valid && write_bank == read_bank);
+
+  // SRAM outputs by bank, for the latency check
+  slot_t bank_word [BANKS];
 
   // channels
   logic [1:0] channel_valid;
@@ -130,6 +134,13 @@ module bank_crossbar
         .write_data(write_data_held),
         .read_data(ram_data[i])
       );
+
+      // a granted read reaches this SRAM with its row one cycle later
+      read_at_bank: assert property (@(negedge clk) disable iff (!reset_n)
+        $past(read_granted) && $past(read_bank) == 4'(HALF_BANKS * h + i)
+        |-> request_valid[i] && !request_write[i] && address == $past(read_row));
+
+      assign bank_word[HALF_BANKS * h + i] = ram_data[i];
     end
 
     // bank-side data register
@@ -168,5 +179,16 @@ module bank_crossbar
   end
 
   assign read_data = return_data;
+
+  // read latency
+  // A read granted in cycle t has its SRAM word on read_data in t+4, so the requester's register holds it from t+5,
+  // for every bank. The checks sample on the falling edge, because every register here is on a gated clock that a
+  // simulator may update after the rising edge of clk. They take $past only of signals at this level, because the
+  // simulator in use (Verilator 5.046) shares one $past register between generate scopes that name one local signal.
+  for (genvar b = 0; b < BANKS; b++) begin : latency
+    read_latency: assert property (@(negedge clk) disable iff (!reset_n)
+      $past(read_granted, READ_LATENCY - 1) && $past(read_bank, READ_LATENCY - 1) == 4'(b)
+      |-> read_data == $past(bank_word[b], READ_LATENCY - 3));
+  end
 
 endmodule
