@@ -5,13 +5,16 @@ SIGNOFF_CONFIG := signoff/reorder_engine.toml
 
 all: bench
 
+# The clock gate wrapper instantiates the kit's ICG cell, whose model is in the platform's sequential cells.
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module reorder_engine rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv)) rtl/models/*.sv
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module reorder_engine rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv)) rtl/models/*.sv \
+	  -v $(ASAP7_SEQ_CELLS)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 include flow/flow.mk
+ASAP7_SEQ_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 -include model/model.mk
 
 # The project's own checks run on the final views of the ECO stage.
