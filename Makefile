@@ -1,7 +1,7 @@
 # Reorder engine: bench, flow and sign-off entry points
 SIGNOFF_CONFIG := signoff/reorder_engine.toml
 
-.PHONY: all bench ci signoff signoff-record lint
+.PHONY: all bench bench-miss-range ci signoff signoff-record lint
 
 all: bench
 
@@ -12,6 +12,38 @@ lint:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	$(MAKE) --no-print-directory bench-miss-range
+
+# The bench with the top's MISS_ENTRIES at the ends of its specified range, 8 and 32. The signoff command's bench
+# may not set a parameter, so this build defines BENCH_MISS_ENTRIES and the bench passes it to the top. A run passes
+# when it prints BENCH PASS and no error. MISS_RANGE_RUNS="workload idle ..." runs more of the bench's runs.
+MISS_RANGE = 8 32
+MISS_RANGE_RUNS ?= miss
+MISS_RANGE_WORK = build/miss_range
+MISS_RANGE_JOBS ?= 3
+BENCH_SOURCES = rtl/models/*.sv tb/icg_cell.sv rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv)) \
+  tb/ref_model.sv tb/reorder_engine_tb.sv
+
+bench-miss-range:
+	@status=0; \
+	for entries in $(MISS_RANGE); do \
+	  work=$(MISS_RANGE_WORK)/$$entries; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(MISS_RANGE_JOBS) \
+	      --top-module reorder_engine_tb -DBENCH_MISS_ENTRIES=$$entries --Mdir $$work/obj -o bench \
+	      $(BENCH_SOURCES) > $$work/build.log 2>&1; then \
+	    echo "MISS_ENTRIES=$$entries: bench build failed ($$work/build.log)"; status=1; continue; \
+	  fi; \
+	  for run in $(MISS_RANGE_RUNS); do \
+	    timeout 120 $$work/obj/bench +test=$$run > $$work/$$run.log 2>&1; \
+	    if grep -q '^BENCH PASS' $$work/$$run.log && ! grep -q 'BENCH FAIL\|%Error' $$work/$$run.log; then \
+	      echo "MISS_ENTRIES=$$entries $$run: pass"; \
+	    else \
+	      echo "MISS_ENTRIES=$$entries $$run: FAIL ($$work/$$run.log)"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 include flow/flow.mk
 ASAP7_SEQ_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

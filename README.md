@@ -56,7 +56,8 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 
 ## Use
 
-    make bench            # signoff run --only lock,design,bench,mutants,coverage
+    make bench            # signoff run --only lock,design,bench,mutants,coverage, then make bench-miss-range
+    make bench-miss-range # the bench's miss run with MISS_ENTRIES at 8 and at 32 (build/miss_range)
     make ci               # what CI runs: bench, flow through placement, early sign-off, floorplan check
     make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
     make handoff          # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pins and SRAM places (build/handoff)
