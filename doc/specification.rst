@@ -711,6 +711,11 @@ The idle run gives the activity for idle power and the workload run for full-loa
 at its reset value of 900 cycles, 1 us. With a tick of 10 cycles, as that run first had, the sweeps alone held the
 pipeline's gate open half of the time. Leakage counts in both runs, so SLVT cells raise the idle share.
 
+A sweep reads the four way RAMs once, at its L1, and reads no other SRAM. The idle run holds its window to this: no
+bank SRAM is clocked, and each two-port RAM is clocked on at most five edges and read at most once for each sweep.
+It counts clock edges and reads in the project's SRAM simulation models, which the gate-level simulations use as
+well, because a clock that runs for nothing or a read that nothing uses changes no port.
+
 Model checking
 --------------
 
