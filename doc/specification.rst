@@ -453,8 +453,11 @@ The drain overhead is 20 cycles, made up as follows.
 
 The bank read itself, from the granted request to the data in the walker's register, is five cycles by the crossbar
 schedule above. Note that the run measures only the sum, so it shows that every bank gives the same figure, while the
-split between the overhead and the bank read rests on this table. With the RTL of this release the run measured 25
-cycles for every bank.
+split between the overhead and the bank read rests on this table and on the crossbar's assertions, which hold every
+read of every run to the five cycles. With the RTL of this release the run measured 25 cycles for every bank. The
+run then holds a frame in every bank and lets an idle sweep evict the window, so that the walker reads every bank
+for a spill as well, and it checks through the SRAM models that the drains and the spill each read every bank
+exactly once.
 
 Clocks, resets and modes
 ------------------------

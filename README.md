@@ -28,7 +28,7 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 | Hits accepted per cycle | at least 1.0 | 1.00 | bench, workload | met |
 | Hits released per cycle | at least 1.0 | 1.00 | bench, workload | met |
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...) | 1.0 a cycle on hits | 0.10 accepted and released a cycle | bench, workload | open, listed (R23) |
-| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank | bench, bank_latency | met, resting on the specification's drain overhead of 20 cycles |
+| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank | bench, bank_latency | met, resting on the specification's drain overhead of 20 cycles; every read is asserted at 5 cycles in the crossbar |
 | Setup, func, SS | no negative slack | -7.0 ps on 2 endpoints, the bitmap RAM's read address (run A: -99.9 ps on 6) | signoff slack | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | signoff slack | met |
 | Hold, func and shift, FF | no negative slack | -16.0 ps on 6 scan inputs of `walker_entry_slot[1]` | signoff slack | open, listed |
@@ -50,7 +50,7 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 | Crossings | every crossing has its scheme | 81 crossings, all listed | signoff crossings | met |
 | Scan shift through all chains | every chain returns the pattern | 7 chains of 1,563 or 1,564 flops and one of 99 | make scan-shift | met |
 | No control output unknown after reset | none | none | make reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 85% | signoff mutants | met |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (28 of 30, 17 of 20; runs A and B: 86.7% and 85%) | signoff mutants at commit ca50fd3 | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff coverage | met |
 | Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open, each miss listed; record failed on the setup slack, recorded from run A | signoff | open |
 
@@ -98,7 +98,23 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
 - Review finding R23: hits that arrive out of order reach only 0.10 a cycle. Review finding R22: software may change
   a host record only for a key that is not cached. Both are listed.
-- Mutants that survive in the signoff runs A and B, each without a better test yet: a clock gate's test enable inverted
-  (rtl/clock_gate.sv), a way RAM's read enable stuck at 1 (rtl/twoport_ram.sv), a park queue write address bit
-  inverted, the pipeline's L4 range compare stuck at 1 (rtl/context_pipeline.sv), and, in the control set, the miss
-  table's reset stuck inactive (rtl/miss_table.sv).
+- Five mutants of the signoff draw survive, and we found no test that can tell them from the design. The idle run
+  now catches the two others that survived runs A and B (a bank clock gate's test enable inverted and a way RAM's
+  read enable stuck at 1), through the clock and read counts of the SRAM models.
+  - A park queue pointer written with bit 1 inverted when a lookup joins miss entry 2's list after all its replays
+    have been issued (rtl/park_queue.sv). A miss entry starts replaying at least five cycles after it locks its key,
+    and every lookup that can still join its list was granted before the lock and leaves L4 within three cycles of
+    it, so that write never happens for a miss entry. Flush entries take the same write on every drain.
+  - The upper bound of L4's run range stuck at 1 for bit 19 (rtl/context_pipeline.sv). A run take ends below bit 63
+    only in the wrapped part of the row where its run began, and the same job's first take has already cleared the
+    bits above that end, so the wider range adds only clear bits after the run's end.
+  - The reset of one miss table transition (entry 4 back to waiting for a flush entry) stuck inactive
+    (rtl/miss_table.sv). It acts only in the first cycle of a core reset, when an operation still at L4 asks that of
+    entry 4. From the second cycle no operation is left and the reset clears the entry, and the specification holds
+    a reset for at least eight cycles.
+  - Bit 15 of the spill ring's write count inverted at every update (rtl/spill_engine.sv). The ring address uses at
+    most bits 14:0, so the ring only looks full in every other cycle, which delays some spill writes by a cycle. The
+    interface sets no spill write rate.
+  - The key compare of a reorder timeout at L4 stuck at 1 (rtl/context_pipeline.sv). The timeout also needs the
+    context's frame group to be the group that expired, a group has one owner at a time, and its owner cannot change
+    in the four cycles that the timeout spends in the pipeline.
