@@ -414,7 +414,10 @@ the latency counts from the granted request.
      - in the requester's register
 
 The bank read latency is therefore 5 cycles for every bank, within the limit of 6. The farthest bank sets the path
-lengths, and the spare cycle is kept for placement. A walker reads consecutive sequence numbers, which lie in
+lengths, and the spare cycle is kept for placement. Two assertions in the crossbar hold every read of every run to
+this schedule: the granted read reaches its bank's SRAM with its row one cycle later, and the word that the SRAM
+returns is on the crossbar's read data four cycles after the grant, so the requester's register holds it five cycles
+after the grant. A walker reads consecutive sequence numbers, which lie in
 consecutive banks, so its own reads never conflict with each other.
 
 Drain overhead
@@ -450,8 +453,11 @@ The drain overhead is 20 cycles, made up as follows.
 
 The bank read itself, from the granted request to the data in the walker's register, is five cycles by the crossbar
 schedule above. Note that the run measures only the sum, so it shows that every bank gives the same figure, while the
-split between the overhead and the bank read rests on this table. With the RTL of this release the run measured 25
-cycles for every bank.
+split between the overhead and the bank read rests on this table and on the crossbar's assertions, which hold every
+read of every run to the five cycles. With the RTL of this release the run measured 25 cycles for every bank. The
+run then holds a frame in every bank and lets an idle sweep evict the window, so that the walker reads every bank
+for a spill as well, and it checks through the SRAM models that the drains and the spill each read every bank
+exactly once.
 
 Clocks, resets and modes
 ------------------------
@@ -817,6 +823,11 @@ in the engine core check that every change to those tables comes with its gate o
 The idle run gives the activity for idle power and the workload run for full-load power. The idle run keeps the tick
 at its reset value of 900 cycles, 1 us. With a tick of 10 cycles, as that run first had, the sweeps alone held the
 pipeline's gate open half of the time. Leakage counts in both runs, so SLVT cells raise the idle share.
+
+A sweep reads the four way RAMs once, at its L1, and reads no other SRAM. The idle run holds its window to this: no
+bank SRAM is clocked, and each two-port RAM is clocked on at most five edges and read at most once for each sweep.
+It counts clock edges and reads in the project's SRAM simulation models, which the gate-level simulations use as
+well, because a clock that runs for nothing or a read that nothing uses changes no port.
 
 Model checking
 --------------
