@@ -155,9 +155,12 @@ covers it.
        key that had traffic before its agreement stays cached without one as long as the traffic goes on. The
        eviction write-back then overwrites the record.
      - serious
-     - Records without an agreement are not cached, so a new agreement is seen on the key's next miss. A change to a
-       cached agreement is written by software only after the key has been evicted.
-     - reorder, evict, ``make model`` (messages_cache_without_agreement)
+     - Records without an agreement are not cached, so a new agreement is seen on the key's next miss. To change or
+       end a cached agreement, software holds the key with the hold command, which evicts it, waits for the
+       eviction's write responses and releases its descriptors with status held, rewrites the record, and releases
+       the key, whose next descriptor reads the new record.
+     - reorder, evict, ``make model`` (messages_cache_without_agreement); testbench runs that set up, change and end
+       an agreement with traffic on the key are not yet written
    * - R23
      - Hits that arrive out of order cannot sustain one descriptor a cycle. Each drain costs engine grants, five
        grants for a swapped pair with its drain, and it locks its key for the walker's whole round trip. The

@@ -177,7 +177,7 @@ Release descriptor
    * - 109:102
      - context
      - context index ``{set, way}`` that held the window, with set = ``key[5:0] ^ key[11:6] ^ key[14:12]``; zero for
-       no reorder, no agreement and fill error
+       no reorder, no agreement, fill error and held
    * - 127:110
      - reserved
      - zero
@@ -221,6 +221,9 @@ Release descriptor
    * - 10
      - fill error
      - the host record read for its key returned an error response
+   * - 11
+     - held
+     - its key was held by a hold command (see Holding a key) when it reached the lookup
 
 A BAR descriptor is consumed and never released.
 
@@ -354,6 +357,17 @@ ends with an ERROR response. Fields not listed read as zero.
      - RO
      - 0
      - event counters, below, 32 bits, wrapping
+   * - 0x090
+     - HOLD
+     - RW
+     - 0
+     - a write of bits 14:0 starts the hold command for that key; a read gives bits 14:0 the key of the last command
+       taken, bit 16 evicting and bit 17 held
+   * - 0x094
+     - HOLD_RELEASE
+     - WO
+     - 0
+     - any write ends the hold; reads as zero
 
 .. list-table::
    :header-rows: 1
@@ -422,15 +436,90 @@ A register write is complete when its AHB transfer ends, and a later read return
 second cycle after the core takes the write. Counter reads return the count at the cycle that the core takes the request.
 
 A host record that software changes while its key is cached is not seen by the engine, and the engine's write-back on
-eviction replaces it. Software must therefore change a record only for a key that is not cached.
+eviction replaces it. Software must therefore change a record only while its key is held (see Holding a key), or for a
+key whose record has no agreement, which is never cached.
+
+Holding a key
+-------------
+
+To set up, change or end the block-ack agreement of a flow whose key may be cached, software holds the key, rewrites
+its host record and releases it. Writing a key to ``HOLD`` evicts that key's context the way the idle sweep does:
+held frames go to the spill ring with status eviction flush, and the record is written back if the context is dirty
+or holds frames. ``HOLD`` reads as evicting (bit 16) until every write of that eviction has its response, and then as
+held (bit 17). While the key is held, the engine never looks it up, caches it or touches its record. Each data
+descriptor of the key is released at once with status held and context index zero, in its link's arrival order, and
+a BAR of the key is consumed and changes nothing. Descriptors of type no reorder are released as always.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Software
+     - Engine
+   * - 1
+     - writes the key to ``HOLD``
+     - holds the key's link descriptors back, waits for any miss, drain or flush of the key to end, and evicts its
+       context; ``HOLD`` reads evicting
+   * - 2
+     - reads ``HOLD`` until bit 17 is set
+     - once the spill and record writes are answered, ``HOLD`` reads held and the key's descriptors are released
+       with status held
+   * - 3
+     - writes the new record (agreement, start and size, or agreement cleared) and waits until the write has
+       completed
+     -
+   * - 4
+     - writes ``HOLD_RELEASE``
+     - ``HOLD`` reads idle; the key's next descriptor misses and reads the new record
+
+Each descriptor of the key is either looked up or released with status held, and on each link the boundaries follow
+arrival order. A descriptor of the key accepted on a link after the ``HOLD`` write has completed is never looked up
+with the old context, and one accepted after the ``HOLD_RELEASE`` write has completed is looked up with the new
+record. Descriptors accepted earlier, but still waiting in their link's skid buffer when the register block takes
+the write, may fall on either side of the boundary. While the key is evicting, its link descriptors wait at the head
+of their link, so that link stalls for every flow behind them until the eviction's writes are answered, as it does
+behind any eviction of a key with traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - key neither cached nor missing
+     - nothing is written, and ``HOLD`` reads held a few cycles after the write
+   * - key cached with a clean context and no held frames
+     - the context is dropped without a write, and ``HOLD`` reads held a few cycles after the write
+   * - miss on the key in flight (fill not yet returned)
+     - the eviction waits until the fill has been installed and every parked descriptor has replayed; if the record
+       had no agreement or the read failed, the parked descriptors are released with status no agreement or fill error
+       as usual, nothing is cached, and the key is held without a write
+   * - drain or flush of the key running
+     - the eviction waits until the walk is done and the parked descriptors have replayed
+   * - eviction of the key already running (idle sweep or fill victim)
+     - the command waits until that eviction's writes are answered, and the key is then held without a second write
+   * - reorder timeout of the key
+     - a timeout that comes before the eviction flushes the window as usual (status timeout flush), and the eviction
+       waits for it; the eviction frees the window's frames, so no timeout follows
+   * - no free flush entry, or the spill ring full
+     - the eviction waits for a flush entry or for ring room, and ``HOLD`` stays evicting; software must go on
+       advancing ``SPILL_TAIL`` while it polls
+   * - AXI error response to a spill or record write
+     - the key is held once every response has returned, and ``IRQ_STATUS`` bit 1 is set as for any write error
+   * - ``HOLD`` written while a key is evicting or held, the same key included
+     - ERROR response, and nothing changes; one key is held at a time
+   * - ``HOLD_RELEASE`` written while no key is held (idle or evicting)
+     - ERROR response, and nothing changes
+
+Counter 7 counts the hold's eviction when the key was cached, and counter 15 its record write-back. Descriptors
+released with status held are counted only as accepted (counter 0) and released (counter 12).
 
 Reset
 -----
 
 A core reset alone empties the context cache without write-back, drops held frames, abandons outstanding AXI
-transfers (the NoC side shares that reset), and clears the counters and registers. The link readies stay low until the
-engine has cleared its 64 bitmap rows, about 70 cycles after ``core_rst_n`` rises. An AHB access while the core is in
-reset ends with an ERROR response.
+transfers (the NoC side shares that reset), and clears the counters and registers, which ends any hold command. The
+link readies stay low until the engine has cleared its 64 bitmap rows, about 70 cycles after ``core_rst_n`` rises. An
+AHB access while the core is in reset ends with an ERROR response.
 
 A fabric reset alone restarts the AHB bridge and leaves the core running and its registers unchanged.
 ``ahb_hreadyout`` is high during a fabric reset. A transfer whose address phase falls in the first cycle after
