@@ -156,9 +156,9 @@ covers it.
        eviction write-back then overwrites the record.
      - serious
      - Records without an agreement are not cached, so a new agreement is seen on the key's next miss. To change or
-       end a cached agreement, software holds the key with the hold command, which evicts it, waits for the
-       eviction's write responses and releases its descriptors with status held, rewrites the record, and releases
-       the key, whose next descriptor reads the new record.
+       end a cached agreement, software puts the key on hold with the hold command, which evicts it, waits for
+       the eviction's write responses and releases its descriptors with status on hold, rewrites the record, and
+       releases the key, whose next descriptor reads the new record.
      - reorder, evict, ``make model`` (messages_cache_without_agreement); testbench runs that set up, change and end
        an agreement with traffic on the key are not yet written
    * - R23

@@ -177,7 +177,7 @@ Release descriptor
    * - 109:102
      - context
      - context index ``{set, way}`` that held the window, with set = ``key[5:0] ^ key[11:6] ^ key[14:12]``; zero for
-       no reorder, no agreement, fill error and held
+       no reorder, no agreement, fill error and on hold
    * - 127:110
      - reserved
      - zero
@@ -222,8 +222,8 @@ Release descriptor
      - fill error
      - the host record read for its key returned an error response
    * - 11
-     - held
-     - its key was held by a hold command (see Holding a key) when it reached the lookup
+     - on hold
+     - its key was on hold (see Putting a key on hold) when it reached the lookup
 
 A BAR descriptor is consumed and never released.
 
@@ -361,13 +361,13 @@ ends with an ERROR response. Fields not listed read as zero.
      - HOLD
      - RW
      - 0
-     - a write of bits 14:0 starts the hold command for that key; a read gives bits 14:0 the key of the last command
-       taken, bit 16 evicting and bit 17 held
+     - a write of bits 14:0 puts that key on hold; a read gives bits 14:0 the key of the last command taken, bit 16
+       evicting and bit 17 on hold
    * - 0x094
      - HOLD_RELEASE
      - WO
      - 0
-     - any write ends the hold; reads as zero
+     - any write releases the key on hold; reads as zero
 
 .. list-table::
    :header-rows: 1
@@ -436,19 +436,19 @@ A register write is complete when its AHB transfer ends, and a later read return
 second cycle after the core takes the write. Counter reads return the count at the cycle that the core takes the request.
 
 A host record that software changes while its key is cached is not seen by the engine, and the engine's write-back on
-eviction replaces it. Software must therefore change a record only while its key is held (see Holding a key), or for a
-key whose record has no agreement, which is never cached.
+eviction replaces it. Software must therefore change a record only while its key is on hold (see Putting a key on
+hold), or for a key whose record has no agreement, which is never cached.
 
-Holding a key
--------------
+Putting a key on hold
+---------------------
 
-To set up, change or end the block-ack agreement of a flow whose key may be cached, software holds the key, rewrites
-its host record and releases it. Writing a key to ``HOLD`` evicts that key's context the way the idle sweep does:
-held frames go to the spill ring with status eviction flush, and the record is written back if the context is dirty
-or holds frames. ``HOLD`` reads as evicting (bit 16) until every write of that eviction has its response, and then as
-held (bit 17). While the key is held, the engine never looks it up, caches it or touches its record. Each data
-descriptor of the key is released at once with status held and context index zero, in its link's arrival order, and
-a BAR of the key is consumed and changes nothing. Descriptors of type no reorder are released as always.
+To set up, change or end the block-ack agreement of a flow whose key may be cached, software puts the key on hold,
+rewrites its host record and releases it. Writing a key to ``HOLD`` evicts that key's context the way the idle sweep
+does: held frames go to the spill ring with status eviction flush, and the record is written back if the context is
+dirty or holds frames. ``HOLD`` reads as evicting (bit 16) until every write of that eviction has its response, and
+then as on hold (bit 17). While the key is on hold, the engine never looks it up, caches it or touches its record.
+Each data descriptor of the key is released at once with status on hold and context index zero, in its link's arrival
+order, and a BAR of the key is consumed and changes nothing. Descriptors of type no reorder are released as always.
 
 .. list-table::
    :header-rows: 1
@@ -458,12 +458,12 @@ a BAR of the key is consumed and changes nothing. Descriptors of type no reorder
      - Engine
    * - 1
      - writes the key to ``HOLD``
-     - holds the key's link descriptors back, waits for any miss, drain or flush of the key to end, and evicts its
+     - keeps the key's link descriptors back, waits for any miss, drain or flush of the key to end, and evicts its
        context; ``HOLD`` reads evicting
    * - 2
      - reads ``HOLD`` until bit 17 is set
-     - once the spill and record writes are answered, ``HOLD`` reads held and the key's descriptors are released
-       with status held
+     - once the spill and record writes are answered, ``HOLD`` reads on hold and the key's descriptors are released
+       with status on hold
    * - 3
      - writes the new record (agreement, start and size, or agreement cleared) and waits until the write has
        completed
@@ -472,9 +472,9 @@ a BAR of the key is consumed and changes nothing. Descriptors of type no reorder
      - writes ``HOLD_RELEASE``
      - ``HOLD`` reads idle; the key's next descriptor misses and reads the new record
 
-Each descriptor of the key is either looked up or released with status held, and on each link the boundaries follow
-arrival order. A descriptor of the key accepted on a link after the ``HOLD`` write has completed is never looked up
-with the old context, and one accepted after the ``HOLD_RELEASE`` write has completed is looked up with the new
+Each descriptor of the key is either looked up or released with status on hold, and on each link the boundaries
+follow arrival order. A descriptor of the key accepted on a link after the ``HOLD`` write has completed is never looked
+up with the old context, and one accepted after the ``HOLD_RELEASE`` write has completed is looked up with the new
 record. Descriptors accepted earlier, but still waiting in their link's skid buffer when the register block takes
 the write, may fall on either side of the boundary. While the key is evicting, its link descriptors wait at the head
 of their link, so that link stalls for every flow behind them until the eviction's writes are answered, as it does
@@ -486,17 +486,18 @@ behind any eviction of a key with traffic.
    * - Case
      - Outcome
    * - key neither cached nor missing
-     - nothing is written, and ``HOLD`` reads held a few cycles after the write
+     - nothing is written, and ``HOLD`` reads on hold a few cycles after the write
    * - key cached with a clean context and no held frames
-     - the context is dropped without a write, and ``HOLD`` reads held a few cycles after the write
+     - the context is dropped without a write, and ``HOLD`` reads on hold a few cycles after the write
    * - miss on the key in flight (fill not yet returned)
      - the eviction waits until the fill has been installed and every parked descriptor has replayed; if the record
        had no agreement or the read failed, the parked descriptors are released with status no agreement or fill error
-       as usual, nothing is cached, and the key is held without a write
+       as usual, nothing is cached, and the key goes on hold without a write
    * - drain or flush of the key running
      - the eviction waits until the walk is done and the parked descriptors have replayed
    * - eviction of the key already running (idle sweep or fill victim)
-     - the command waits until that eviction's writes are answered, and the key is then held without a second write
+     - the command waits until that eviction's writes are answered, and the key then goes on hold without a second
+       write
    * - reorder timeout of the key
      - a timeout that comes before the eviction flushes the window as usual (status timeout flush), and the eviction
        waits for it; the eviction frees the window's frames, so no timeout follows
@@ -504,14 +505,14 @@ behind any eviction of a key with traffic.
      - the eviction waits for a flush entry or for ring room, and ``HOLD`` stays evicting; software must go on
        advancing ``SPILL_TAIL`` while it polls
    * - AXI error response to a spill or record write
-     - the key is held once every response has returned, and ``IRQ_STATUS`` bit 1 is set as for any write error
-   * - ``HOLD`` written while a key is evicting or held, the same key included
-     - ERROR response, and nothing changes; one key is held at a time
-   * - ``HOLD_RELEASE`` written while no key is held (idle or evicting)
+     - the key goes on hold once every response has returned, and ``IRQ_STATUS`` bit 1 is set as for any write error
+   * - ``HOLD`` written while a key is evicting or on hold, the same key included
+     - ERROR response, and nothing changes; one key is on hold at a time
+   * - ``HOLD_RELEASE`` written while no key is on hold (idle or evicting)
      - ERROR response, and nothing changes
 
 Counter 7 counts the hold's eviction when the key was cached, and counter 15 its record write-back. Descriptors
-released with status held are counted only as accepted (counter 0) and released (counter 12).
+released with status on hold are counted only as accepted (counter 0) and released (counter 12).
 
 Reset
 -----

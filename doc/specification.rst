@@ -222,7 +222,7 @@ The ordering rules are these.
 9. A miss on a key whose record write is not yet acknowledged cannot happen, because the key stays locked until the
    write response.
 10. A hold command locks its key at the arbiter from the cycle that the register block takes it until its eviction's
-    writes are answered, and while the key is held no lookup of it misses, parks or locks it (see Hold command).
+    writes are answered, and while the key is on hold no lookup of it misses, parks or locks it (see Hold command).
 
 Drains and flushes
 ~~~~~~~~~~~~~~~~~~
@@ -351,43 +351,43 @@ key whose record read is issued after the write has completed. Descriptors parke
 still released with status no agreement.
 
 A record that software changes while its key is cached is not seen, and the engine's write-back on eviction replaces
-it. To change or end an agreement, software therefore holds the key with the hold command, rewrites the record while
-the key is held and then releases it, with the flow's traffic running or not.
+it. To change or end an agreement, software therefore puts the key on hold with the hold command, rewrites the record
+and then releases the key, with the flow's traffic running or not.
 
 Hold command
 ~~~~~~~~~~~~
 
-The command registers and the sequence that software follows are in the interface document (Holding a key). The
-command has four states: idle, evicting, waiting and held, and the register block keeps them with the key. Waiting is
-read by software as evicting.
+The command registers and the sequence that software follows are in the interface document (Putting a key on hold).
+The register block keeps the command's key and one of four states: idle, evicting, waiting and on hold. Software reads
+waiting as evicting.
 
-A write to ``HOLD`` in the idle state moves to evicting. From the next cycle the arbiter holds back the key's link
-heads, as if the key were locked, and requests a hold eviction, an operation of its own that carries the key. L4
-acts on it only if the key has no miss or flush entry, looked up at L3 and forwarded from the operation one grant
-ahead like any lock. A fill or sweep one grant ahead that evicts the key with a job counts as such a lock too, because
-its flush entry is allocated in the same cycle. The way comes from the tag match and the context from forwarding, so
-the changes of lookups of the key just ahead of it are included. Then:
+A write to ``HOLD`` in the idle state moves to evicting. From the next cycle the arbiter keeps the key's link heads
+back, as if the key were locked, and requests a hold eviction, an operation of its own that carries the key. L4 acts
+on it only if the key has no miss or flush entry, looked up at L3 and forwarded from the operation one grant ahead
+like any lock. A fill or sweep one grant ahead that evicts the key with a job counts as such a lock too, because its
+flush entry is taken in the same cycle. The way comes from the tag match and the context from forwarding, so the
+changes of lookups of the key just ahead of it are included. Then:
 
-1. If the key is cached and its context is dirty or holds frames, L4 evicts it as the sweep evicts a victim, taking
-   a flush entry whose eviction job spills the held frames and writes the record. The command waits for that job's
-   walk done, which comes after every write response, and then the key is held.
-2. If the key is cached with a clean context and no frames, the way is dropped and the key is held at once.
-3. If the key is not cached, it is held at once.
-4. If the key is locked, or a job is needed and no flush entry is free, the operation takes no effect and is
-   requested again when it has left the pipeline.
+1. If the key is cached and its context is dirty or holds frames, L4 evicts it as the sweep evicts a victim, taking a
+   flush entry whose eviction job spills the held frames and writes the record. The command waits for that job's walk
+   done, which comes after every write response, and the key then goes on hold.
+2. If the key is cached with a clean context and no frames, the way is dropped and the key goes on hold at once.
+3. If the key is not cached, it goes on hold at once.
+4. If the key is locked, or a job is needed and no flush entry is free, the operation takes no effect and is requested
+   again once it has left the pipeline.
 
-While the key is held, L3 marks every link lookup of the key, and L4 releases a marked data descriptor directly with
-status held and consumes a marked BAR, with no miss, no park and no lock. The key has no context, no miss entry and no
-frames, so nothing else can touch it. A write to ``HOLD_RELEASE`` in the held state returns to idle. The mark is taken
-at L3, so lookups granted before the release are still released as held, and those granted after it miss and read
-the record. Both boundaries therefore fall in grant order, which keeps each link's arrival order.
+While the key is on hold, L3 marks every link lookup of the key, and L4 releases a marked data descriptor directly with
+status on hold and consumes a marked BAR, with no miss, no park and no lock. The key has no context, no miss entry and
+no frames, so nothing else can touch it. A write to ``HOLD_RELEASE`` in the on-hold state returns to idle. The mark is
+taken at L3, so lookups granted before the release are still released with status on hold, and those granted after it
+miss and read the record. Both boundaries therefore fall in grant order, which keeps each link's arrival order.
 
-A hold eviction needs no credit, because it releases nothing, and the retries take at most one grant each time the
-operation leaves the pipeline. The command waits as long as the key stays locked, which ends because its link heads
-are held back. The link holding such a head stalls while the key is evicting, as it would behind any eviction of a key
-with traffic.
+A hold eviction needs no credit, because it releases nothing, and while it waits it takes one grant each time it has
+left the pipeline. The command waits as long as the key stays locked, which ends because the key's link heads are kept
+back. The link behind such a head stalls while the key is evicting, as it would behind any eviction of a key with
+traffic.
 
-Only one key is held at a time. A ``HOLD`` write outside the idle state and a ``HOLD_RELEASE`` write outside the held
+One key is on hold at a time. A ``HOLD`` write outside the idle state and a ``HOLD_RELEASE`` write outside the on-hold
 state end with an ERROR response and change nothing. A core reset returns the command to idle, and a fabric reset
 leaves it as it is.
 
@@ -672,7 +672,7 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
    * - the miss table and park queue gates ignore pipeline stages that hold an idle sweep
      - the idle power run: both gates were open 40% of the idle window for sweeps that change neither table, which
        clocked their 1,732 flops
-   * - the hold command (``HOLD`` and ``HOLD_RELEASE``, release status held), with its eviction through the
+   * - the hold command (``HOLD`` and ``HOLD_RELEASE``, release status on hold), with its eviction through the
        arbiter and L4
      - design review finding R22: software could not change the agreement of a cached key safely, because the
        record is ignored while the key is cached and the eviction's write-back replaces it
