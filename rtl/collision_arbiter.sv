@@ -1,9 +1,9 @@
 // Collision arbiter: one grant a cycle over engine operations, replays and the three links
 //
-// Engine operations come first (walker operations, then fill installs and timeouts), then park replays, then the
-// links in round robin, and a sweep only takes a cycle that nothing else uses. A link head whose key is missing,
-// evicting or flushing is held back by comparing it against the registered miss and flush keys and the key that L4
-// may lock in this cycle. A lookup is granted only with room for every lookup in flight plus itself, and anything
+// Engine operations come first (walker operations, then fill installs and timeouts), then park replays and the hold
+// eviction, then the links in round robin, and a sweep only takes a cycle that nothing else uses. A link head whose
+// key is missing, evicting, flushing or being evicted for a hold is held back by comparing it against the registered
+// miss, flush and hold keys and the key that L4 may lock in this cycle. A lookup is granted only with room for every lookup in flight plus itself, and anything
 // that can release directly only with release credit for every such descriptor in flight plus itself.
 module collision_arbiter
   import reorder_pkg::*;
@@ -21,6 +21,7 @@ module collision_arbiter
   input  logic install_valid,
   input  logic timeout_valid,
   input  logic replay_valid,
+  input  logic hold_valid,
   input  logic sweep_valid,
 
   // keys held back
@@ -28,6 +29,8 @@ module collision_arbiter
   input  logic [14:0] lock_key [LISTS],
   input  logic pending_valid,
   input  logic [14:0] pending_key,
+  input  logic hold_block,
+  input  logic [14:0] hold_key,
 
   // room
   input  logic [4:0] release_credit,
@@ -43,6 +46,7 @@ module collision_arbiter
   output logic install_grant,
   output logic timeout_grant,
   output logic replay_grant,
+  output logic hold_grant,
   output logic sweep_grant
 );
 
@@ -59,7 +63,8 @@ module collision_arbiter
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      collide[k] = pending_valid && pending_key == key_of(head_desc[k]);
+      collide[k] = (pending_valid && pending_key == key_of(head_desc[k]))
+                   || (hold_block && hold_key == key_of(head_desc[k]));
       for (int e = 0; e < LISTS; e++) begin
         if (lock_valid[e] && lock_key[e] == key_of(head_desc[k])) begin
           collide[k] = 1'b1;
@@ -85,7 +90,8 @@ module collision_arbiter
   assign install_grant = open && !engine_valid && install_valid;
   assign timeout_grant = open && !engine_valid && !install_valid && timeout_ready;
   assign replay_grant = open && !engine_valid && !install_valid && !timeout_ready && replay_ready;
-  assign links_turn = open && !engine_valid && !install_valid && !timeout_ready && !replay_ready;
+  assign hold_grant = open && !engine_valid && !install_valid && !timeout_ready && !replay_ready && hold_valid;
+  assign links_turn = open && !engine_valid && !install_valid && !timeout_ready && !replay_ready && !hold_valid;
   assign sweep_grant = links_turn && eligible == 3'b000 && sweep_valid;
 
   // round robin over the links, starting after the last one granted

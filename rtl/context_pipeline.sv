@@ -40,6 +40,16 @@ module context_pipeline
   input  logic replay_grant,
   input  logic [5:0] sweep_set,
   input  logic sweep_grant,
+  input  logic hold_grant,
+
+  // hold command
+  input  logic [14:0] hold_key,
+  input  logic hold_waiting,
+  input  logic key_on_hold,
+  output logic hold_busy,
+  output logic hold_evicted,
+  output logic hold_write_pending,
+  output logic hold_written,
 
   // state for the arbiter
   output logic [2:0] release_in_flight,
@@ -172,6 +182,7 @@ module context_pipeline
   localparam logic [2:0] SOURCE_INSTALL = 3'd4;
   localparam logic [2:0] SOURCE_TIMEOUT = 3'd5;
   localparam logic [2:0] SOURCE_SWEEP = 3'd6;
+  localparam logic [2:0] SOURCE_HOLD = 3'd7;
 
   localparam logic [1:0] START_KEPT = 2'd0;
   localparam logic [1:0] START_NEXT = 2'd1;
@@ -369,6 +380,9 @@ module context_pipeline
       granted.link = replay_link;
       granted.moved = replay_moved;
       granted.key = key_of(replay_desc);
+    end else if (hold_grant) begin
+      granted.source = SOURCE_HOLD;
+      granted.key = hold_key;
     end else if (head_take != 3'b000) begin
       granted.source = SOURCE_LINK;
       for (int k = 0; k < 3; k++) begin
@@ -712,6 +726,10 @@ module context_pipeline
         l3_target_way = '0;
         l3_target_valid = 1'b0;
       end
+      SOURCE_HOLD: begin
+        l3_target_way = l3_way;
+        l3_target_valid = l3_tag_hit != '0;
+      end
       default: begin
         l3_target_way = l3_way;
         l3_target_valid = l3_hit;
@@ -803,7 +821,7 @@ module context_pipeline
   logic l3_lock_no_agreement;
   logic l3_k1_lock;
 
-  assign l3_lock_key_valid = s3_lookup || s3_op.source == SOURCE_TIMEOUT;
+  assign l3_lock_key_valid = s3_lookup || s3_op.source == SOURCE_TIMEOUT || s3_op.source == SOURCE_HOLD;
 
   always_comb begin
     l3_lock_id = '0;
@@ -823,6 +841,11 @@ module context_pipeline
   assign l3_lock_replaying = (l3_lock_match & lock_replaying) != '0;
   assign l3_k1_lock = s4_valid && s4_lock_key_valid && l3_lock_key_valid && s4_op.key == s3_op.key;
 
+  // lookup of the held key
+  logic l3_on_hold;
+
+  assign l3_on_hold = key_on_hold && s3_op.key == hold_key;
+
   // key that L4 may lock in the next cycle, held back at the arbiter
   logic l3_pending;
   logic [14:0] l3_pending_key;
@@ -832,7 +855,7 @@ module context_pipeline
     l3_pending_key = s3_op.key;
     case (s3_op.source)
       SOURCE_LINK: begin
-        l3_pending = s3_lookup && !l3_lock_found && (!l3_hit || s3_op.body.desc.kind == TYPE_BAR);
+        l3_pending = s3_lookup && !l3_lock_found && !l3_on_hold && (!l3_hit || s3_op.body.desc.kind == TYPE_BAR);
       end
       SOURCE_TIMEOUT: begin
         l3_pending = l3_context_valid;
@@ -884,6 +907,16 @@ module context_pipeline
   logic [9:0] s4_slot;
   logic [2:0] s4_size;
   logic [1:0] s4_class;
+  logic s4_on_hold;
+  logic s4_k1_victim;
+
+  // A fill or sweep one grant ahead of a hold eviction may evict the hold's key with a job. Its flush entry is taken
+  // in the same cycle and is not among the locks that L3 reads, so the hold eviction counts it as a lock of its own.
+  logic l3_k1_victim;
+
+  assign l3_k1_victim = s3_op.source == SOURCE_HOLD && s4_valid && s4_target_valid
+                        && (s4_op.source == SOURCE_INSTALL || s4_op.source == SOURCE_SWEEP)
+                        && s4_context.key == s3_op.key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -933,6 +966,8 @@ module context_pipeline
     s4_slot <= l3_slot;
     s4_size <= l3_size;
     s4_class <= class_of(l3_size);
+    s4_on_hold <= l3_on_hold;
+    s4_k1_victim <= l3_k1_victim;
   end
 
   assign pending_valid = s4_valid && s4_pending;
@@ -985,19 +1020,21 @@ module context_pipeline
   logic l4_uncached;
   logic l4_cached;
   logic l4_miss;
+  logic l4_on_hold;
 
   assign l4_lookup = s4_valid && s4_lookup;
   assign l4_replay = s4_op.source == SOURCE_REPLAY;
   assign l4_data = s4_op.body.desc.kind == TYPE_DATA;
   assign l4_bar = s4_op.body.desc.kind == TYPE_BAR;
   assign l4_no_reorder = s4_valid && s4_op.source == SOURCE_LINK && s4_op.body.desc.kind[1];
-  assign l4_park = l4_lookup && !l4_replay && l4_lock_found;
+  assign l4_on_hold = l4_lookup && !l4_replay && s4_on_hold;
+  assign l4_park = l4_lookup && !l4_replay && l4_lock_found && !s4_on_hold;
   assign l4_uncached = l4_lookup && l4_replay && l4_lock_found && l4_lock_replaying
                        && (s4_lock_error || s4_lock_no_agreement);
   assign l4_cached = l4_lookup && s4_hit
                      && (l4_replay ? (l4_lock_found && l4_lock_replaying && !s4_lock_error && !s4_lock_no_agreement)
                                    : !l4_lock_found);
-  assign l4_miss = l4_lookup && !l4_replay && !l4_lock_found && !s4_hit;
+  assign l4_miss = l4_lookup && !l4_replay && !l4_lock_found && !s4_hit && !s4_on_hold;
 
   // window rules
   logic l4_zero;
@@ -1153,6 +1190,12 @@ module context_pipeline
     l4_done_context.group_valid = l4_context.group_valid && l4_done_held != '0;
   end
 
+  // Context that an eviction writes back. A hold eviction takes it after forwarding, because lookups of its key may
+  // be just ahead of it; the victim of a fill or sweep is never named by a write in flight.
+  context_t l4_evicted;
+
+  assign l4_evicted = s4_op.source == SOURCE_HOLD ? l4_context : s4_context;
+
   // fill install, victim evicted if needed
   logic l4_install;
   logic l4_victim;
@@ -1162,7 +1205,7 @@ module context_pipeline
 
   assign l4_install = s4_valid && s4_op.source == SOURCE_INSTALL;
   assign l4_victim = !s4_free_found;
-  assign l4_victim_job = s4_context.dirty || s4_context.held != '0;
+  assign l4_victim_job = l4_evicted.dirty || l4_evicted.held != '0;
   assign l4_install_go = s4_target_valid && (!l4_victim || !l4_victim_job || flush_free_valid);
 
   always_comb begin
@@ -1181,12 +1224,26 @@ module context_pipeline
   assign l4_sweep = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid;
   assign l4_sweep_go = l4_sweep && (!l4_victim_job || flush_free_valid);
 
+  // hold eviction, only on a key with no lock
+  logic l4_hold_op;
+  logic l4_hold_locked;
+  logic l4_hold_found;
+  logic l4_hold_go;
+  logic l4_hold_evict;
+  logic evict5_job;
+
+  assign l4_hold_op = s4_valid && s4_op.source == SOURCE_HOLD;
+  assign l4_hold_locked = l4_lock_found || (s4_k1_victim && evict5_job);
+  assign l4_hold_found = s4_target_valid && l4_context_valid && l4_context.key == s4_op.key;
+  assign l4_hold_go = l4_hold_op && !l4_hold_locked && (!l4_hold_found || !l4_victim_job || flush_free_valid);
+  assign l4_hold_evict = l4_hold_go && l4_hold_found;
+
   // evictions and timeouts
   logic l4_evict;
   logic l4_evict_job;
   logic l4_timeout_go;
 
-  assign l4_evict = (l4_install && l4_install_go && l4_victim) || l4_sweep_go;
+  assign l4_evict = (l4_install && l4_install_go && l4_victim) || l4_sweep_go || l4_hold_evict;
   assign l4_evict_job = l4_evict && l4_victim_job;
   assign l4_timeout_go = s4_valid && s4_op.source == SOURCE_TIMEOUT && l4_context_valid && l4_context.key == s4_op.key
                          && l4_context.group_valid && l4_context.group == s4_op.body.control.group && l4_held_any
@@ -1233,11 +1290,11 @@ module context_pipeline
 
   // flush table
   assign flush_allocate = l4_new_flush || l4_timeout_go || l4_evict_job;
-  assign flush_allocate_key = l4_evict_job ? s4_context.key : s4_op.key;
+  assign flush_allocate_key = l4_evict_job ? l4_evicted.key : s4_op.key;
   assign flush_allocate_context = s4_target;
   assign flush_allocate_eviction = l4_evict_job;
-  assign flush_allocate_group_valid = s4_context.group_valid;
-  assign flush_allocate_group = s4_context.group;
+  assign flush_allocate_group_valid = l4_evicted.group_valid;
+  assign flush_allocate_group = l4_evicted.group;
   assign flush_allocate_class = s4_class;
   assign flush_rearm = l4_rearm;
   assign flush_rearm_entry = FLUSH_BITS'(l4_lock_id - LIST_BITS'(MISS_ENTRIES));
@@ -1272,8 +1329,8 @@ module context_pipeline
     end
   end
 
-  assign frame_disown = l4_evict && s4_context.group_valid;
-  assign frame_disown_base = s4_context.group;
+  assign frame_disown = l4_evict && l4_evicted.group_valid;
+  assign frame_disown_base = l4_evicted.group;
 
   //--------------------------------------------------------------------------------------------------------------------
   // L4 results into L5
@@ -1294,8 +1351,8 @@ module context_pipeline
       l4_context_write.valid = 1'b1;
       l4_context_write.value = l4_install_context;
     end else begin
-      l4_context_write.valid = l4_sweep_go;
-      l4_context_write.value = s4_context;
+      l4_context_write.valid = l4_sweep_go || l4_hold_evict;
+      l4_context_write.value = l4_evicted;
       l4_context_write.valid_after = 1'b0;
     end
   end
@@ -1349,6 +1406,9 @@ module context_pipeline
     if (l4_no_reorder) begin
       l4_status = STATUS_IN_ORDER;
       l4_release_context = 1'b0;
+    end else if (l4_on_hold) begin
+      l4_status = STATUS_ON_HOLD;
+      l4_release_context = 1'b0;
     end else if (l4_uncached) begin
       l4_status = s4_lock_error ? STATUS_FILL_ERROR : STATUS_NO_AGREEMENT;
       l4_release_context = 1'b0;
@@ -1365,7 +1425,7 @@ module context_pipeline
     end
   end
 
-  assign l4_release = l4_no_reorder || (l4_uncached && l4_data)
+  assign l4_release = l4_no_reorder || (l4_uncached && l4_data) || (l4_on_hold && l4_data)
                       || (l4_act && (l4_no_agreement || l4_in_order || l4_duplicate || l4_late_frame || l4_no_buffer));
 
   // walker job
@@ -1382,7 +1442,7 @@ module context_pipeline
     l4_walk_job.flush_end = l4_context.start + 12'(s4_window);
     if (l4_evict_job) begin
       l4_walk_job.kind = WALK_EVICTION;
-      l4_walk_job.context_entry = s4_context;
+      l4_walk_job.context_entry = l4_evicted;
     end else if (l4_timeout_go) begin
       l4_walk_job.kind = WALK_TIMEOUT;
       l4_walk_job.context_entry = l4_context;
@@ -1420,6 +1480,11 @@ module context_pipeline
   // L5: RAM writes and outputs to the release side
 
   logic accepted;
+  logic [FLUSH_BITS-1:0] hold_entry;
+  logic l4_hold_written;
+
+  assign l4_hold_written = l4_done && l4_done_evicted && hold_waiting
+                           && s4_op.body.control.engine.entry == hold_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1437,6 +1502,9 @@ module context_pipeline
       bitmap_valid <= 1'b0;
       accepted <= 1'b0;
       events <= '0;
+      evict5_job <= 1'b0;
+      hold_evicted <= 1'b0;
+      hold_written <= 1'b0;
     end else begin
       context5 <= l4_context_write;
       context_h1 <= context5;
@@ -1452,6 +1520,17 @@ module context_pipeline
       bitmap_valid <= l4_take;
       accepted <= head_take != 3'b000;
       events <= l4_events | {11'd0, accepted};
+      evict5_job <= l4_evict_job;
+      hold_evicted <= l4_hold_go;
+      hold_written <= l4_hold_written;
+    end
+  end
+
+  // flush entry of the hold's eviction, whose walk done comes after its write responses
+  always_ff @(posedge clk) begin
+    hold_write_pending <= l4_hold_evict && l4_victim_job;
+    if (l4_hold_evict && l4_victim_job) begin
+      hold_entry <= flush_free_entry;
     end
   end
 
@@ -1543,7 +1622,12 @@ module context_pipeline
   assign busy = clearing || !links_open || s1_valid || s2_valid || s3_valid || s4_valid || release5 || context5.valid
                 || context_h1.valid || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid
                 || lock5_set || direct_valid || slot_write_valid || walk_valid || bitmap_valid || accepted
-                || events != '0;
+                || events != '0 || hold_evicted || hold_written;
+
+  // hold eviction in flight, so that it is requested again only after it has left L4
+  assign hold_busy = (s1_valid && s1_op.source == SOURCE_HOLD) || (s2_valid && s2_op.source == SOURCE_HOLD)
+                     || (s3_valid && s3_op.source == SOURCE_HOLD) || (s4_valid && s4_op.source == SOURCE_HOLD)
+                     || hold_evicted;
 
   // An idle sweep changes neither the miss table nor the park queue, so their clock gates take this copy of busy
   // without the stages that hold a sweep, and stay shut while the sweeps run through idle.

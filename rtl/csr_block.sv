@@ -1,6 +1,7 @@
-// Configuration registers, event counters and interrupt status.
+// Configuration registers, event counters, interrupt status and the hold command.
 // The bridge presents one access at a time and gets register_done with the read data, or an error for
-// an unmapped address in the next cycle. Events arrive as one-cycle pulses and are registered before they count.
+// an unmapped address or a refused command in the next cycle. Events arrive as one-cycle pulses and are registered
+// before they count.
 module csr_block (
   input  logic clk,
   input  logic rst_n,
@@ -27,6 +28,15 @@ module csr_block (
   output logic sweep_enable,
   output logic timeout_enable,
 
+  // hold command
+  output logic [14:0] hold_key,
+  output logic hold_evicting,
+  output logic hold_waiting,
+  output logic key_on_hold,
+  input  logic hold_evicted,
+  input  logic hold_write_pending,
+  input  logic hold_written,
+
   // events and interrupt
   input  logic [15:0] events,
   output logic irq
@@ -47,6 +57,8 @@ module csr_block (
   localparam logic [9:0] ADDR_IDLE_TIMEOUT = 10'h00B;
   localparam logic [9:0] ADDR_IRQ_STATUS = 10'h00C;
   localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h00D;
+  localparam logic [9:0] ADDR_HOLD = 10'h024;
+  localparam logic [9:0] ADDR_HOLD_RELEASE = 10'h025;
   localparam logic [5:0] COUNTER_WINDOW = 6'h01;
   localparam logic [31:0] BLOCK_ID = 32'h5245_0001;
 
@@ -67,7 +79,8 @@ module csr_block (
   logic clock_enable;
   logic gated_clk;
 
-  assign clock_enable = !reset_n || register_valid || register_done || (|events) || (|events_seen);
+  assign clock_enable = !reset_n || register_valid || register_done || (|events) || (|events_seen) || hold_evicted
+                        || hold_written;
 
   clock_gate gate (
     .clk(clk),
@@ -131,6 +144,59 @@ module csr_block (
   assign context_base = {context_base_held, 4'd0};
   assign spill_base = {spill_base_held, 4'd0};
 
+  // hold command
+  typedef enum logic [1:0] {
+    HOLD_IDLE,
+    HOLD_EVICTING,
+    HOLD_WAITING,
+    HOLD_ON
+  } hold_state_t;
+
+  hold_state_t hold_state;
+  logic hold_start;
+  logic hold_release;
+  logic refused;
+
+  assign hold_start = write_access && register_addr == ADDR_HOLD && hold_state == HOLD_IDLE;
+  assign hold_release = write_access && register_addr == ADDR_HOLD_RELEASE && hold_state == HOLD_ON;
+  assign refused = write_access && ((register_addr == ADDR_HOLD && hold_state != HOLD_IDLE)
+                                    || (register_addr == ADDR_HOLD_RELEASE && hold_state != HOLD_ON));
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      hold_state <= HOLD_IDLE;
+      hold_key <= '0;
+    end else begin
+      case (hold_state)
+        HOLD_IDLE: begin
+          if (hold_start) begin
+            hold_state <= HOLD_EVICTING;
+            hold_key <= register_wdata[14:0];
+          end
+        end
+        HOLD_EVICTING: begin
+          if (hold_evicted) begin
+            hold_state <= hold_write_pending ? HOLD_WAITING : HOLD_ON;
+          end
+        end
+        HOLD_WAITING: begin
+          if (hold_written) begin
+            hold_state <= HOLD_ON;
+          end
+        end
+        default: begin
+          if (hold_release) begin
+            hold_state <= HOLD_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign hold_evicting = hold_state == HOLD_EVICTING;
+  assign hold_waiting = hold_state == HOLD_WAITING;
+  assign key_on_hold = hold_state == HOLD_ON;
+
   // interrupt status, set wins over clear
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
@@ -181,6 +247,8 @@ module csr_block (
       ADDR_IDLE_TIMEOUT: read_data = {20'd0, idle_timeout};
       ADDR_IRQ_STATUS: read_data = {28'd0, status};
       ADDR_IRQ_ENABLE: read_data = {28'd0, irq_enable};
+      ADDR_HOLD: read_data = {14'd0, key_on_hold, hold_evicting || hold_waiting, 1'b0, hold_key};
+      ADDR_HOLD_RELEASE: read_data = '0;
       default: begin
         if (register_addr[9:4] == COUNTER_WINDOW) begin
           read_data = counter[register_addr[3:0]];
@@ -202,7 +270,7 @@ module csr_block (
   always_ff @(posedge gated_clk) begin
     if (register_valid) begin
       register_rdata <= read_data;
-      register_error <= unmapped;
+      register_error <= unmapped || refused;
     end
   end
 

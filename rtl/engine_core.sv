@@ -56,7 +56,16 @@ module engine_core
   input  logic sweep_valid,
   input  logic [5:0] sweep_set,
   output logic sweep_grant,
-  output logic [11:0] events
+  output logic [11:0] events,
+
+  // hold command
+  input  logic [14:0] hold_key,
+  input  logic hold_evicting,
+  input  logic hold_waiting,
+  input  logic key_on_hold,
+  output logic hold_evicted,
+  output logic hold_write_pending,
+  output logic hold_written
 );
 
   localparam int MISS_BITS = $clog2(MISS_ENTRIES);
@@ -93,7 +102,7 @@ module engine_core
   logic fill_error_event;
 
   assign pipe_enable = !pipe_reset_n || pipe_busy || head_valid != 3'b000 || engine_valid || install_valid
-                       || timeout_valid || replay_valid || sweep_valid;
+                       || timeout_valid || replay_valid || sweep_valid || hold_evicting;
   assign miss_enable = !miss_reset_n || miss_busy_any || pipe_work_busy || fill_valid || fill_error_event;
   assign park_enable = !park_reset_n || park_busy || pipe_work_busy;
 
@@ -414,6 +423,13 @@ module engine_core
     .timeout_grant(timeout_grant)
   );
 
+  // hold eviction, requested again whenever it has left the pipeline without acting
+  logic hold_busy;
+  logic hold_valid;
+  logic hold_grant;
+
+  assign hold_valid = hold_evicting && !hold_busy;
+
   // arbiter
   logic [2:0] release_in_flight;
   logic [2:0] lookup_in_flight;
@@ -430,11 +446,14 @@ module engine_core
     .install_valid(install_valid),
     .timeout_valid(timeout_valid),
     .replay_valid(replay_valid),
+    .hold_valid(hold_valid),
     .sweep_valid(sweep_valid),
     .lock_valid(lock_busy),
     .lock_key(lock_key),
     .pending_valid(pending_valid),
     .pending_key(pending_key),
+    .hold_block(hold_evicting || hold_waiting),
+    .hold_key(hold_key),
     .release_credit(release_credit),
     .release_in_flight(release_in_flight),
     .lookup_in_flight(lookup_in_flight),
@@ -446,6 +465,7 @@ module engine_core
     .install_grant(install_grant),
     .timeout_grant(timeout_grant),
     .replay_grant(replay_grant),
+    .hold_grant(hold_grant),
     .sweep_grant(sweep_grant)
   );
 
@@ -491,6 +511,14 @@ module engine_core
     .replay_grant(replay_grant),
     .sweep_set(sweep_set),
     .sweep_grant(sweep_grant),
+    .hold_grant(hold_grant),
+    .hold_key(hold_key),
+    .hold_waiting(hold_waiting),
+    .key_on_hold(key_on_hold),
+    .hold_busy(hold_busy),
+    .hold_evicted(hold_evicted),
+    .hold_write_pending(hold_write_pending),
+    .hold_written(hold_written),
     .release_in_flight(release_in_flight),
     .lookup_in_flight(lookup_in_flight),
     .replays_in_flight(replays_in_flight),

@@ -137,6 +137,15 @@ module reorder_engine
   logic timeout_enable;
   logic [15:0] events;
 
+  // hold command
+  logic [14:0] hold_key;
+  logic hold_evicting;
+  logic hold_waiting;
+  logic key_on_hold;
+  logic hold_evicted;
+  logic hold_write_pending;
+  logic hold_written;
+
   // timer
   logic tick;
   logic [11:0] now;
@@ -220,7 +229,14 @@ module reorder_engine
     .sweep_valid(sweep_valid),
     .sweep_set(sweep_set),
     .sweep_grant(sweep_grant),
-    .events(events[11:0])
+    .events(events[11:0]),
+    .hold_key(hold_key),
+    .hold_evicting(hold_evicting),
+    .hold_waiting(hold_waiting),
+    .key_on_hold(key_on_hold),
+    .hold_evicted(hold_evicted),
+    .hold_write_pending(hold_write_pending),
+    .hold_written(hold_written)
   );
 
   // release side: release and spill engines, crossbar and slot banks
@@ -345,6 +361,13 @@ module reorder_engine
     .idle_timeout(idle_timeout),
     .sweep_enable(sweep_enable),
     .timeout_enable(timeout_enable),
+    .hold_key(hold_key),
+    .hold_evicting(hold_evicting),
+    .hold_waiting(hold_waiting),
+    .key_on_hold(key_on_hold),
+    .hold_evicted(hold_evicted),
+    .hold_write_pending(hold_write_pending),
+    .hold_written(hold_written),
     .events(events),
     .irq(irq_core)
   );

@@ -44,6 +44,7 @@ package reorder_pkg;
   localparam logic [3:0] STATUS_NO_AGREEMENT = 4'd8;
   localparam logic [3:0] STATUS_NO_BUFFER = 4'd9;
   localparam logic [3:0] STATUS_FILL_ERROR = 4'd10;
+  localparam logic [3:0] STATUS_ON_HOLD = 4'd11;
 
   // window size codes: W = 64 << code
   localparam logic [2:0] SIZE_64 = 3'd0;

@@ -95,8 +95,10 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   frame-table registers through one OR tree, launched about 136 ps before the RAM's read clock at FF.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
-- Review finding R23: hits that arrive out of order reach only 0.10 a cycle. Review finding R22: software may change
-  a host record only for a key that is not cached. Both are listed.
+- Review finding R23: hits that arrive out of order reach only 0.10 a cycle, and is listed.
+- Review finding R22: the hold command (registers `HOLD` and `HOLD_RELEASE`) now lets software change or end the
+  agreement of a cached key, but no testbench run yet sets up, changes or ends an agreement with traffic on the key,
+  so it stays listed.
 - Mutants that survive in the signoff runs A and B, each without a better test yet: a clock gate's test enable inverted
   (rtl/clock_gate.sv), a way RAM's read enable stuck at 1 (rtl/twoport_ram.sv), a park queue write address bit
   inverted, the pipeline's L4 range compare stuck at 1 (rtl/context_pipeline.sv), and, in the control set, the miss
