@@ -159,8 +159,9 @@ covers it.
        end a cached agreement, software puts the key on hold with the hold command, which evicts it, waits for
        the eviction's write responses and releases its descriptors with status on hold, rewrites the record, and
        releases the key, whose next descriptor reads the new record.
-     - reorder, evict, ``make model`` (messages_cache_without_agreement); testbench runs that set up, change and end
-       an agreement with traffic on the key are not yet written
+     - reorder, evict, ``make model`` (messages_cache_without_agreement, messages_hold,
+       messages_hold_without_write_wait); testbench runs that set up, change and end an agreement with traffic on the
+       key are not yet written
    * - R23
      - Hits that arrive out of order cannot sustain one descriptor a cycle. Each drain costs engine grants, five
        grants for a swapped pair with its drain, and it locks its key for the walker's whole round trip. The

@@ -777,6 +777,17 @@ after an eviction, and a clean context is never dropped over a stale record), or
 order, each frame released once, and every frame released when the traffic has drained), table room (no miss table,
 flush table or park queue overflow) and deadlock (a state in which nothing can move).
 
+A second run of the same model, the hold run, adds software's hold command, once a run and on either key. The
+arbiter keeps the key's link descriptors back while the command is evicting, its hold eviction waits at L4 for the
+key's locks and a free flush entry, and the key goes on hold at the eviction's walk done, or at once if nothing had to
+be written. While the key is on hold its link descriptors are released with status on hold, and software then writes
+the record with the agreement set or cleared and the start the engine wrote or the next one, and releases the key in
+the same step. The run adds two checks: a key on hold is neither cached nor locked and holds no frames, and host
+memory takes no record write of a key on hold. To stay within its time, the hold run has three sequence numbers, no
+fill errors and every record with an agreement from the start, so its agreements change only through the command. At
+that size no replay can start a second flush and no fill fails, so those two cover points are left to the messages
+run.
+
 Pipeline model
 ~~~~~~~~~~~~~~
 
@@ -799,18 +810,28 @@ Runs
 
    * - Run of ``make model``
      - States
-     - Time
+     - Time on four threads
+     - Time on two threads
      - Result
    * - messages
      - 27,148,780
      - 167 s
-     - no error, every cover point reached
+     - 586 s
+     - no error; every cover point reached but the hold command's seven
+   * - messages_hold
+     - 2,267,592
+     - not run
+     - 46 s
+     - no error; every cover point reached but the two that the messages run reaches
    * - pipeline
      - 1,201,156
      - 131 s
+     - 273 s
      - no error, every cover point reached
 
-The whole target, with the nine runs that set back a rule of the plan, took 6 minutes 47 seconds on four threads.
+The times on four threads are from the release before the hold command, whose messages run had the same states. With
+the hold command the target was run on two threads, and the messages run then needs the time limit raised from 300 s
+(``MODEL_SECONDS=1200``). Each of the ten runs that set back a rule of the plan or of the hold command gave its error.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -847,12 +868,19 @@ entry. The models could not produce this. Every lookup in flight is counted agai
 flush entry is never taken by a lookup with followers in flight, and since replays now need no flush entry the
 question no longer arises.
 
+8. A hold command that put its key on hold at the eviction's L4, before the write responses, let software rewrite
+   the record while the eviction job still held the key and its record write was still to come (run
+   ``messages_hold_without_write_wait``). The command now waits for the eviction's walk done, which follows every
+   write response.
+
 The models also needed these decisions, which the specification states above.
 
 * A fill whose victim must be written back waits in its miss entry while no flush entry is free.
 * A replay of a miss entry that starts a flush hands the rest of the list to the new flush entry.
 * A reorder timeout or sweep that reaches L4 after its key was locked does nothing and is requested again later.
 * A key is admitted again only when its last parked descriptor has been acted on at L4.
+* A hold eviction that finds its key locked, or needs a flush entry when none is free, does nothing and is requested
+  again, and the arbiter keeps the key's link descriptors back meanwhile, so that the key's locks come to an end.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -865,16 +893,24 @@ a single miss completes under unending traffic on the other ways of its set. Wit
 reaches each of its cover points, but it never has a replay in flight behind a replay that locks its own flush entry
 again. The pipeline model covers that case.
 
+The hold run takes software's record write and its release of the key as one step, which loses nothing because the
+engine neither reads nor writes the record of a key on hold. Its new start is never behind the one that the engine
+wrote, because a start moved back would release sequence numbers that the model's order check has already seen. The
+command is given once a run, so neither a second ``HOLD`` nor a ``HOLD_RELEASE`` outside the on-hold state is
+modelled, and both end with an ERROR response in the register block without reaching the engine.
+
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
 descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys),
 the release FIFO and the park queue size, and the walker's and the crossbar's latency (the walker moves one step a
 cycle). A window of two has one bitmap row per frame, so a run never crosses a row. Three flows on three links would
-need a third key and are left to the workload run.
+need a third key and are left to the workload run. Without evictions it has no hold eviction either, so the
+cycle-level cases of the hold command are checked by neither model: a fill or sweep one grant ahead that evicts the
+same key, and the lookups of the key just ahead of the hold eviction, whose context it takes by forwarding.
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample is also a testbench case, at the full sizes.
+Each counterexample is also a testbench case, at the full sizes. The case of finding 8 is not yet in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -906,3 +942,8 @@ Each counterexample is also a testbench case, at the full sizes.
      - reorder
      - Two cached keys with empty windows, both at start 0, receive sequence number 1 on consecutive grants, then 0
        each. Each key releases its own 0 (in order) and 1 (after gap).
+   * - 8
+     - not yet written
+     - A cached key holds frames and host memory delays its write responses. After a ``HOLD`` write, ``HOLD`` reads
+       evicting until the record write has its response, and the record that software writes once it reads on hold
+       is the one read on the key's next miss after ``HOLD_RELEASE``.

@@ -11,11 +11,21 @@ const
   WINDOW: 2;
   FILL_ERRORS: true;
 
+  -- Software's hold command, once a run. The run that sets it has three
+  -- sequence numbers, no fill errors and every record with an agreement
+  -- from the start, which the hold can then end or keep.
+  HOLD_COMMAND: false;
+  AGREEMENT_SETUP: true;
+
   -- Rules of the plan before its second review. Setting one of them true
   -- brings back the fault that the review found.
   PLAN_REPLAY_PARK_CHECK: false;
   PLAN_CACHE_WITHOUT_AGREEMENT: false;
   PLAN_WINDOW_MOVE_WITHOUT_RUN: false;
+
+  -- A hold command that puts the key on hold at its eviction, before the
+  -- write responses, lets software's new record be overwritten.
+  HOLD_WITHOUT_WRITE_WAIT: false;
 
 type
   Key: scalarset(KEY_COUNT);
@@ -34,7 +44,7 @@ type
   Depth: 0..FLIGHT_DEPTH;
 
   Status: enum {IN_ORDER, AFTER_GAP, WINDOW_MOVED, TIMEOUT_FLUSH, EVICTION_FLUSH,
-                LATE, DUPLICATE, NO_AGREEMENT, FILL_ERROR};
+                LATE, DUPLICATE, NO_AGREEMENT, FILL_ERROR, ON_HOLD};
 
   ParkList: record
     sn: array [Slot] of Sn;
@@ -87,7 +97,9 @@ type
   end;
 
   OpKind: enum {OP_LINK, OP_REPLAY_MISS, OP_REPLAY_FLUSH, OP_FILL, OP_TAKE, OP_DONE,
-                OP_TIMEOUT, OP_SWEEP};
+                OP_TIMEOUT, OP_SWEEP, OP_HOLD};
+
+  HoldState: enum {HOLD_IDLE, HOLD_EVICTING, HOLD_WAITING, HOLD_ON};
 
   Op: record
     kind: OpKind;
@@ -144,6 +156,12 @@ var
   read_data: array [MissId] of ReadData;
   write_request: WriteRequest;
   write_response: WriteResponse;
+
+  -- hold command, once a run
+  hold_state: HoldState;
+  hold_key: Key;
+  hold_in_flight: boolean;
+  hold_taken: boolean;
 
   -- host memory
   host: array [Key] of HostRecord;
@@ -269,6 +287,17 @@ begin
     end;
   end;
   return false;
+end;
+
+-- the link descriptors of the hold's key wait at the arbiter while it is evicted
+function HoldBlocks(k: Key): boolean;
+begin
+  return (hold_state = HOLD_EVICTING | hold_state = HOLD_WAITING) & hold_key = k;
+end;
+
+function OnHold(k: Key): boolean;
+begin
+  return hold_state = HOLD_ON & hold_key = k;
 end;
 
 function NamedInFlight(k: Key): boolean;
@@ -560,6 +589,11 @@ var f: FlushRef;
 var w: WayRef;
 begin
   k := op.key;
+  if OnHold(k) then
+    cover "a key on hold releases a descriptor" true;
+    Release(k, op.sn, ON_HOLD);
+    return;
+  end;
   assert !Evicting(k) "descriptor in flight meets an evicting key";
   f := WalkingFlushOf(k);
   m := MissOf(k);
@@ -807,6 +841,10 @@ begin
     assert WayOf(k) < 0 "evicted key still cached";
     assert host[k].start = truth[k] "record written back with a stale start";
     FreeFlush(f);
+    if hold_state = HOLD_WAITING & hold_key = k then
+      cover "a hold waits for its write responses" true;
+      hold_state := HOLD_ON;
+    end;
   else
     w := WayOf(k);
     assert w >= 0 "flushed key is not in its way";
@@ -856,11 +894,46 @@ begin
   end;
 end;
 
+-- The hold eviction acts only on a key with no miss or flush entry. It
+-- evicts a cached key as the sweep does and waits for the write responses,
+-- or puts an absent key on hold at once.
+procedure HoldAtL4(op: Op);
+var k: Key;
+var w: WayRef;
+begin
+  k := op.key;
+  hold_in_flight := false;
+  assert hold_state = HOLD_EVICTING & hold_key = k "hold eviction outside its command";
+  if Locked(k) then
+    cover "a hold eviction waits for a lock" true;
+    return;
+  end;
+  w := WayOf(k);
+  if w < 0 then
+    cover "a hold finds its key absent" true;
+    hold_state := HOLD_ON;
+  elsif !NeedsWriteBack(w) then
+    cover "a hold drops a clean context" true;
+    Evict(w);
+    hold_state := HOLD_ON;
+  elsif FreeFlushEntries() > 0 then
+    cover "a hold evicts with a write-back" true;
+    Evict(w);
+    if HOLD_WITHOUT_WRITE_WAIT then
+      hold_state := HOLD_ON;
+    else
+      hold_state := HOLD_WAITING;
+    end;
+  else
+    cover "a hold eviction waits for a flush entry" true;
+  end;
+end;
+
 -- the arbiter
 
 ruleset k: Key; s: Sn do
   rule "link descriptor granted"
-    !sent[k][s] & flight_count < FLIGHT_DEPTH & !Locked(k) & Room()
+    !sent[k][s] & flight_count < FLIGHT_DEPTH & !Locked(k) & !HoldBlocks(k) & Room()
   ==>
   var op: Op;
   begin
@@ -972,6 +1045,18 @@ ruleset k: Key do
   end;
 end;
 
+rule "hold eviction granted"
+  hold_state = HOLD_EVICTING & !hold_in_flight & flight_count < FLIGHT_DEPTH
+==>
+var op: Op;
+begin
+  undefine op;
+  op.kind := OP_HOLD;
+  op.key := hold_key;
+  hold_in_flight := true;
+  Push(op);
+end;
+
 ruleset w: Way do
   rule "sweep granted"
     way[w].valid & !Locked(way[w].key) & flight_count < FLIGHT_DEPTH
@@ -1019,6 +1104,8 @@ begin
     TimeoutAtL4(op);
   case OP_SWEEP:
     SweepAtL4(op);
+  case OP_HOLD:
+    HoldAtL4(op);
   end;
 end;
 
@@ -1154,6 +1241,7 @@ rule "host memory takes a write"
   write_request.valid & !write_response.valid
 ==>
 begin
+  assert !(write_request.record_write & OnHold(write_request.key)) "record written while its key is on hold";
   if write_request.record_write then
     host[write_request.key].start := write_request.start;
     host[write_request.key].agreement := write_request.agreement;
@@ -1167,10 +1255,37 @@ end;
 
 ruleset k: Key do
   rule "software sets up an agreement"
-    !host[k].agreement
+    AGREEMENT_SETUP & !host[k].agreement
   ==>
   begin
     host[k].agreement := true;
+  end;
+end;
+
+ruleset k: Key do
+  rule "software puts a key on hold"
+    hold_state = HOLD_IDLE & !hold_taken
+  ==>
+  begin
+    hold_state := HOLD_EVICTING;
+    hold_key := k;
+    hold_taken := true;
+  end;
+end;
+
+-- Software writes the new record of the key on hold and releases it. The
+-- engine neither reads nor writes that record meanwhile, so the two steps
+-- are one rule. The new start is the one the engine wrote or the next.
+ruleset agreement: boolean; step: 0..1 do
+  rule "software rewrites the record on hold and releases the key"
+    hold_state = HOLD_ON & truth[hold_key] + step <= SN_COUNT
+  ==>
+  begin
+    host[hold_key].agreement := agreement;
+    host[hold_key].start := truth[hold_key] + step;
+    truth[hold_key] := truth[hold_key] + step;
+    hold_state := HOLD_IDLE;
+    undefine hold_key;
   end;
 end;
 
@@ -1217,7 +1332,7 @@ begin
     next_in_order[k] := 0;
     truth[k] := 0;
     host[k].start := 0;
-    host[k].agreement := false;
+    host[k].agreement := !AGREEMENT_SETUP;
   end;
   undefine miss;
   for m: MissId do
@@ -1237,6 +1352,10 @@ begin
   write_request.valid := false;
   undefine write_response;
   write_response.valid := false;
+  hold_state := HOLD_IDLE;
+  undefine hold_key;
+  hold_in_flight := false;
+  hold_taken := !HOLD_COMMAND;
 end;
 
 -- ownership of each key: absent, cached, missing, evicting or flushing
@@ -1288,6 +1407,11 @@ invariant "no held frame at the start of an unlocked window"
   forall w: Way do
     (way[w].valid & !Locked(way[w].key) & way[w].start < SN_COUNT)
       -> !bitmap[way[w].key][way[w].start]
+  end;
+
+invariant "a key on hold is neither cached nor locked"
+  forall k: Key do
+    OnHold(k) -> (WayOf(k) < 0 & !Locked(k) & HeldFrames(k) = 0)
   end;
 
 invariant "park queue within its slots"
