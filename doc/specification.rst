@@ -379,8 +379,8 @@ changes of lookups of the key just ahead of it are included. Then:
 While the key is on hold, L3 marks every link lookup of the key, and L4 releases a marked data descriptor directly with
 status on hold and consumes a marked BAR, with no miss, no park and no lock. The key has no context, no miss entry and
 no frames, so nothing else can touch it. A write to ``HOLD_RELEASE`` in the on-hold state returns to idle. The mark is
-taken at L3, so lookups granted before the release are still released with status on hold, and those granted after it
-miss and read the record. Both boundaries therefore fall in grant order, which keeps each link's arrival order.
+taken at L3, so lookups that passed L3 before the release are still released with status on hold, and later ones miss
+and read the record. Both boundaries therefore fall in grant order, which keeps each link's arrival order.
 
 A hold eviction needs no credit, because it releases nothing, and while it waits it takes one grant each time it has
 left the pipeline. The command waits as long as the key stays locked, which ends because the key's link heads are kept
@@ -816,22 +816,23 @@ Runs
    * - messages
      - 27,148,780
      - 167 s
-     - 586 s
+     - 555 s
      - no error; every cover point reached but the hold command's seven
    * - messages_hold
      - 2,267,592
      - not run
-     - 46 s
+     - 38 s
      - no error; every cover point reached but the two that the messages run reaches
    * - pipeline
      - 1,201,156
      - 131 s
-     - 273 s
+     - 255 s
      - no error, every cover point reached
 
 The times on four threads are from the release before the hold command, whose messages run had the same states. With
-the hold command the target was run on two threads, and the messages run then needs the time limit raised from 300 s
-(``MODEL_SECONDS=1200``). Each of the ten runs that set back a rule of the plan or of the hold command gave its error.
+the hold command the whole target was run on two threads (``make model MODEL_THREADS=2 MODEL_SECONDS=1200``), which
+took 19 minutes, because on two threads the messages run needs more than the default limit of 300 s. Each of the ten
+runs that set back a rule of the plan or of the hold command gave its error.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
