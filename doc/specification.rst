@@ -676,6 +676,10 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
        arbiter and L4
      - design review finding R22: software could not change the agreement of a cached key safely, because the
        record is ignored while the key is cached and the eviction's write-back replaces it
+   * - an eviction's walker range and frame class come from the evicted context's own window size
+     - a probe outside the testbench: in a set whose way 0 had a window of 64, the idle sweep evicted a window of
+       512 holding sequence numbers 5 and 300, spilled only 5 and wrote the record with start 6, because L3 had taken
+       the size from way 0; sequence number 300 was never released and half of its frame group stayed allocated
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~

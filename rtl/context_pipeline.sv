@@ -1193,8 +1193,13 @@ module context_pipeline
   // Context that an eviction writes back. A hold eviction takes it after forwarding, because lookups of its key may
   // be just ahead of it; the victim of a fill or sweep is never named by a write in flight.
   context_t l4_evicted;
+  logic [2:0] l4_evicted_size;
 
   assign l4_evicted = s4_op.source == SOURCE_HOLD ? l4_context : s4_context;
+
+  // L3 took the window size of a fill or sweep from the way of its tag match, not from the victim, so an eviction
+  // takes its range and frame class from the evicted context itself.
+  assign l4_evicted_size = l4_evicted.size_code > SIZE_1024 ? SIZE_1024 : l4_evicted.size_code;
 
   // fill install, victim evicted if needed
   logic l4_install;
@@ -1295,7 +1300,7 @@ module context_pipeline
   assign flush_allocate_eviction = l4_evict_job;
   assign flush_allocate_group_valid = l4_evicted.group_valid;
   assign flush_allocate_group = l4_evicted.group;
-  assign flush_allocate_class = s4_class;
+  assign flush_allocate_class = l4_evict_job ? class_of(l4_evicted_size) : s4_class;
   assign flush_rearm = l4_rearm;
   assign flush_rearm_entry = FLUSH_BITS'(l4_lock_id - LIST_BITS'(MISS_ENTRIES));
   assign flush_done = l4_done;
@@ -1443,6 +1448,8 @@ module context_pipeline
     if (l4_evict_job) begin
       l4_walk_job.kind = WALK_EVICTION;
       l4_walk_job.context_entry = l4_evicted;
+      l4_walk_job.first_sn = l4_evicted.start;
+      l4_walk_job.flush_end = l4_evicted.start + 12'(window_size(l4_evicted_size));
     end else if (l4_timeout_go) begin
       l4_walk_job.kind = WALK_TIMEOUT;
       l4_walk_job.context_entry = l4_context;
