@@ -679,7 +679,8 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
    * - an eviction's walker range and frame class come from the evicted context's own window size
      - a probe outside the testbench: in a set whose way 0 had a window of 64, the idle sweep evicted a window of
        512 holding sequence numbers 5 and 300, spilled only 5 and wrote the record with start 6, because L3 had taken
-       the size from way 0; sequence number 300 was never released and half of its frame group stayed allocated
+       the size from way 0; sequence number 300 was never released, and the frame class taken from way 0 frees only one
+       of the group's two frames (found by reading, not seen in the probe)
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
