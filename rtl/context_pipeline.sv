@@ -1448,8 +1448,7 @@ module context_pipeline
     if (l4_evict_job) begin
       l4_walk_job.kind = WALK_EVICTION;
       l4_walk_job.context_entry = l4_evicted;
-      l4_walk_job.first_sn = l4_evicted.start;
-      l4_walk_job.flush_end = l4_evicted.start + 12'(window_size(l4_evicted_size));
+      l4_walk_job.flush_end = {l4_evicted.start[11:6] + (6'd1 << l4_evicted_size), l4_evicted.start[5:0]};
     end else if (l4_timeout_go) begin
       l4_walk_job.kind = WALK_TIMEOUT;
       l4_walk_job.context_entry = l4_context;
