@@ -146,8 +146,9 @@ The arbiter grants at most one operation a cycle, in this priority:
 2. fill installs,
 3. reorder timeouts, taken only while a flush entry is free,
 4. park replays,
-5. the link heads in round robin, starting after the link granted last,
-6. the idle sweep, only in a cycle with no other candidate.
+5. the eviction of a hold command (see Hold command),
+6. the link heads in round robin, starting after the link granted last,
+7. the idle sweep, only in a cycle with no other candidate.
 
 A link descriptor is taken only if its key is not locked and the tables have room for every lookup in flight plus
 this one. A lookup is in flight from its grant until it leaves L4, so up to four are in flight at a grant.
@@ -167,6 +168,8 @@ this one. A lookup is in flight from its grant until it leaves L4, so up to four
      - a free flush entry
    * - Fill install, walker operations
      - none
+   * - Hold eviction
+     - none, and L4 evicts only if a flush entry is free or none is needed
    * - Idle sweep
      - none, and L4 evicts only if a flush entry is free or none is needed
 
@@ -218,6 +221,8 @@ The ordering rules are these.
    waits in its miss entry and its install is requested again.
 9. A miss on a key whose record write is not yet acknowledged cannot happen, because the key stays locked until the
    write response.
+10. A hold command locks its key at the arbiter from the cycle that the register block takes it until its eviction's
+    writes are answered, and while the key is on hold no lookup of it misses, parks or locks it (see Hold command).
 
 Drains and flushes
 ~~~~~~~~~~~~~~~~~~
@@ -327,9 +332,9 @@ descriptor in flight names.
 Eviction
 --------
 
-A context is evicted by the idle sweep, or when a fill needs a way in a full set. In the second case the victim is the
-way idlest by its last lookup among those that are not locked by a drain, a flush or an eviction and that no
-descriptor in flight names. If none qualifies, the fill waits in its miss entry.
+A context is evicted by the idle sweep, when a fill needs a way in a full set, or by a hold command. When a fill
+needs a way, the victim is the way idlest by its last lookup among those that are not locked by a drain, a flush or an
+eviction and that no descriptor in flight names. If none qualifies, the fill waits in its miss entry.
 
 An evicted context that holds frames writes each of them, in sequence order with status eviction flush, to the spill
 ring. A dirty context (one whose start or agreement changed since its fill) then has its record written back, with
@@ -346,11 +351,45 @@ key whose record read is issued after the write has completed. Descriptors parke
 still released with status no agreement.
 
 A record that software changes while its key is cached is not seen, and the engine's write-back on eviction replaces
-it. To change or end an agreement, software stops the flow's traffic and waits until the key has been evicted before
-it writes the record. With ``CTRL`` bit 0 set, a key that receives nothing is evicted at a sweep visit of its set at
-least ``IDLE_TIMEOUT`` ticks after its last lookup. A set is visited every 64 ticks and gives up at most one way per
-visit, and the sweep takes only cycles without other work. The count of evictions (counter 7) shows that sweeps are
-running.
+it. To change or end an agreement, software therefore puts the key on hold with the hold command, rewrites the record
+and then releases the key, with the flow's traffic running or not.
+
+Hold command
+~~~~~~~~~~~~
+
+The command registers and the sequence that software follows are in the interface document (Putting a key on hold).
+The register block keeps the command's key and one of four states: idle, evicting, waiting and on hold. Software reads
+waiting as evicting.
+
+A write to ``HOLD`` in the idle state moves to evicting. From the next cycle the arbiter keeps the key's link heads
+back, as if the key were locked, and requests a hold eviction, an operation of its own that carries the key. L4 acts
+on it only if the key has no miss or flush entry, looked up at L3 and forwarded from the operation one grant ahead
+like any lock. A fill or sweep one grant ahead that evicts the key with a job counts as such a lock too, because its
+flush entry is taken in the same cycle. The way comes from the tag match and the context from forwarding, so the
+changes of lookups of the key just ahead of it are included. Then:
+
+1. If the key is cached and its context is dirty or holds frames, L4 evicts it as the sweep evicts a victim, taking a
+   flush entry whose eviction job spills the held frames and writes the record. The command waits for that job's walk
+   done, which comes after every write response, and the key then goes on hold.
+2. If the key is cached with a clean context and no frames, the way is dropped and the key goes on hold at once.
+3. If the key is not cached, it goes on hold at once.
+4. If the key is locked, or a job is needed and no flush entry is free, the operation takes no effect and is requested
+   again once it has left the pipeline.
+
+While the key is on hold, L3 marks every link lookup of the key, and L4 releases a marked data descriptor directly with
+status on hold and consumes a marked BAR, with no miss, no park and no lock. The key has no context, no miss entry and
+no frames, so nothing else can touch it. A write to ``HOLD_RELEASE`` in the on-hold state returns to idle. The mark is
+taken at L3, so lookups that passed L3 before the release are still released with status on hold, and later ones miss
+and read the record. Both boundaries therefore fall in grant order, which keeps each link's arrival order.
+
+A hold eviction needs no credit, because it releases nothing, and while it waits it takes one grant each time it has
+left the pipeline. The command waits as long as the key stays locked, which ends because the key's link heads are kept
+back. The link behind such a head stalls while the key is evicting, as it would behind any eviction of a key with
+traffic.
+
+One key is on hold at a time. A ``HOLD`` write outside the idle state and a ``HOLD_RELEASE`` write outside the on-hold
+state end with an ERROR response and change nothing. A core reset returns the command to idle, and a fabric reset
+leaves it as it is.
 
 Memories
 --------
@@ -725,6 +764,15 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
    * - the miss table and park queue gates ignore pipeline stages that hold an idle sweep
      - the idle power run: both gates were open 40% of the idle window for sweeps that change neither table, which
        clocked their 1,732 flops
+   * - the hold command (``HOLD`` and ``HOLD_RELEASE``, release status on hold), with its eviction through the
+       arbiter and L4
+     - design review finding R22: software could not change the agreement of a cached key safely, because the
+       record is ignored while the key is cached and the eviction's write-back replaces it
+   * - an eviction's walker range and frame class come from the evicted context's own window size
+     - a probe outside the testbench: in a set whose way 0 had a window of 64, the idle sweep evicted a window of
+       512 holding sequence numbers 5 and 300, spilled only 5 and wrote the record with start 6, because L3 had taken
+       the size from way 0; sequence number 300 was never released, and the frame class taken from way 0 frees only one
+       of the group's two frames (found by reading, not seen in the probe)
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -855,6 +903,17 @@ after an eviction, and a clean context is never dropped over a stale record), or
 order, each frame released once, and every frame released when the traffic has drained), table room (no miss table,
 flush table or park queue overflow) and deadlock (a state in which nothing can move).
 
+A second run of the same model, the hold run, adds software's hold command, once a run and on either key. The
+arbiter keeps the key's link descriptors back while the command is evicting, its hold eviction waits at L4 for the
+key's locks and a free flush entry, and the key goes on hold at the eviction's walk done, or at once if nothing had to
+be written. While the key is on hold its link descriptors are released with status on hold, and software then writes
+the record with the agreement set or cleared and the start the engine wrote or the next one, and releases the key in
+the same step. The run adds two checks: a key on hold is neither cached nor locked and holds no frames, and host
+memory takes no record write of a key on hold. To stay within its time, the hold run has three sequence numbers, no
+fill errors and every record with an agreement from the start, so its agreements change only through the command. At
+that size no replay can start a second flush and no fill fails, so those two cover points are left to the messages
+run.
+
 Pipeline model
 ~~~~~~~~~~~~~~
 
@@ -877,18 +936,29 @@ Runs
 
    * - Run of ``make model``
      - States
-     - Time
+     - Time on four threads
+     - Time on two threads
      - Result
    * - messages
      - 27,148,780
      - 167 s
-     - no error, every cover point reached
+     - 555 s
+     - no error; every cover point reached but the hold command's seven
+   * - messages_hold
+     - 2,267,592
+     - not run
+     - 38 s
+     - no error; every cover point reached but the two that the messages run reaches
    * - pipeline
      - 1,201,156
      - 131 s
+     - 255 s
      - no error, every cover point reached
 
-The whole target, with the nine runs that set back a rule of the plan, took 6 minutes 47 seconds on four threads.
+The times on four threads are from the release before the hold command, whose messages run had the same states. With
+the hold command the whole target was run on two threads (``make model MODEL_THREADS=2 MODEL_SECONDS=1200``), which
+took 19 minutes, because on two threads the messages run needs more than the default limit of 300 s. Each of the ten
+runs that set back a rule of the plan or of the hold command gave its error.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -925,12 +995,19 @@ entry. The models could not produce this. Every lookup in flight is counted agai
 flush entry is never taken by a lookup with followers in flight, and since replays now need no flush entry the
 question no longer arises.
 
+8. A hold command that put its key on hold at the eviction's L4, before the write responses, let software rewrite
+   the record while the eviction job still held the key and its record write was still to come (run
+   ``messages_hold_without_write_wait``). The command now waits for the eviction's walk done, which follows every
+   write response.
+
 The models also needed these decisions, which the specification states above.
 
 * A fill whose victim must be written back waits in its miss entry while no flush entry is free.
 * A replay of a miss entry that starts a flush hands the rest of the list to the new flush entry.
 * A reorder timeout or sweep that reaches L4 after its key was locked does nothing and is requested again later.
 * A key is admitted again only when its last parked descriptor has been acted on at L4.
+* A hold eviction that finds its key locked, or needs a flush entry when none is free, does nothing and is requested
+  again, and the arbiter keeps the key's link descriptors back meanwhile, so that the key's locks come to an end.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -943,16 +1020,24 @@ a single miss completes under unending traffic on the other ways of its set. Wit
 reaches each of its cover points, but it never has a replay in flight behind a replay that locks its own flush entry
 again. The pipeline model covers that case.
 
+The hold run takes software's record write and its release of the key as one step, which loses nothing because the
+engine neither reads nor writes the record of a key on hold. Its new start is never behind the one that the engine
+wrote, because a start moved back would release sequence numbers that the model's order check has already seen. The
+command is given once a run, so neither a second ``HOLD`` nor a ``HOLD_RELEASE`` outside the on-hold state is
+modelled, and both end with an ERROR response in the register block without reaching the engine.
+
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
 descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys),
 the release FIFO and the park queue size, and the walker's and the crossbar's latency (the walker moves one step a
 cycle). A window of two has one bitmap row per frame, so a run never crosses a row. Three flows on three links would
-need a third key and are left to the workload run.
+need a third key and are left to the workload run. Without evictions it has no hold eviction either, so the
+cycle-level cases of the hold command are checked by neither model: a fill or sweep one grant ahead that evicts the
+same key, and the lookups of the key just ahead of the hold eviction, whose context it takes by forwarding.
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample is also a testbench case, at the full sizes.
+Each counterexample is also a testbench case, at the full sizes. The case of finding 8 is not yet in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -984,3 +1069,8 @@ Each counterexample is also a testbench case, at the full sizes.
      - reorder
      - Two cached keys with empty windows, both at start 0, receive sequence number 1 on consecutive grants, then 0
        each. Each key releases its own 0 (in order) and 1 (after gap).
+   * - 8
+     - not yet written
+     - A cached key holds frames and host memory delays its write responses. After a ``HOLD`` write, ``HOLD`` reads
+       evicting until the record write has its response, and the record that software writes once it reads on hold
+       is the one read on the key's next miss after ``HOLD_RELEASE``.
