@@ -164,9 +164,12 @@ covers it.
        workload run measures 0.10 accepted and released per cycle on three cached flows whose sequence numbers
        arrive in swapped pairs.
      - serious
-     - Open. The fix moves the consecutive run out of the walker and into L4, which takes it from the bitmap row it
-       already holds, with each active window's next row kept in flops, so that most drains need no walker job.
-     - workload (figure swapped_hit_accepted_per_cycle), listed in signoff/pending
+     - L4 drains the run within the bitmap row that the lookup read (row drain), with no flush entry, lock or engine
+       grant, and the release engine reads the run's slots from a drain read queue in the release FIFO's order. A run
+       that goes on into the next row, seen in a copy of each row's first bit, is left to the walker. A hold into a
+       slot whose drain read is pending waits on a miss entry, and a group with pending reads is not allocated.
+     - workload (figures swapped_hit_accepted_per_cycle and swapped_hit_released_per_cycle), bank_latency, reorder,
+       ``make model`` (pipeline)
    * - R24
      - An AHB transfer in the first cycle after a fabric reset was lost, because the bridge's first reset register
        still held reset, but it was reported OKAY.

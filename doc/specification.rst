@@ -21,9 +21,11 @@ The collision arbiter grants one operation a cycle, and when it grants this desc
 pipeline. L1 addresses the four way RAMs of its set and the receive bitmap row of its window, L2 reads them, L3
 matches the tag and forwards any newer context still in flight, and L4 applies the window rules. A descriptor at the
 window start is released at L5 into the release FIFO and leaves on the release port a few cycles later. A descriptor
-ahead of a gap has its 64-bit slot written into a bank at L5 and its bitmap bit set. When the gap fills, L4 starts a
-drain, and the release engine's walker takes the bitmap bits through the pipeline, reads the slots through the
-crossbar and releases them in order.
+ahead of a gap has its 64-bit slot written into a bank at L5 and its bitmap bit set. When the gap fills, L4 takes the
+run of held frames that follows it from the bitmap row that the lookup has just read, clears their bits and moves the
+window start past them in its own writes. This is a row drain. The release engine then reads the run's slots through
+the crossbar and releases them right behind the gap-filling descriptor. Only a run that goes on into the next bitmap
+row is left to the release engine's walker, which takes the bitmap bits through the pipeline.
 
 If the key misses in the cache, L4 takes a miss table entry, which reads the host record over AXI4 while later
 lookups go on. The missing descriptor and any followers of its key park in the park queue. The fill is installed by
@@ -47,7 +49,7 @@ Units
    * - ``miss_table``
      - ``MISS_ENTRIES`` outstanding misses, CAM on key, one AXI read per entry, fill install request
    * - ``flush_table``
-     - four flush entries, each locking a key while the walker runs its drain, flush or eviction
+     - four flush entries, each locking a key while the walker runs its drain, flush or eviction job
    * - ``park_queue``
      - 64 parked descriptors in linked lists, one list per miss or flush entry, and their replay
    * - ``frame_table``
@@ -55,7 +57,7 @@ Units
    * - ``bank_crossbar``
      - per-bank arbitration, request fan-out and registered return mux for the sixteen slot banks
    * - ``release_engine``
-     - release FIFO to the release port, and the walker that runs drain and flush jobs
+     - release FIFO to the release port, drain read queue, and the walker that runs drain and flush jobs
    * - ``spill_engine``
      - eviction jobs, which send held slots to the spill ring and then write the record back
    * - ``axi_master``
@@ -85,7 +87,9 @@ release side (release and spill engines, crossbar and banks) forms ``release_pat
    * - Park queue
      - 64 descriptors
    * - Release FIFO
-     - 24 entries, 16 for direct releases and 8 for the walker
+     - 24 entries, 16 for direct releases and 8 for slot reads (row drains and the walker)
+   * - Drain read queue
+     - 4 runs
    * - Frames
      - 16 of 256 slots, 4,096 slots in all
    * - Window sizes
@@ -110,7 +114,7 @@ Pipeline
    * - L4
      - window rules and action (release, hold, drain, flush, miss, park), victim choice, every table change
    * - L5
-     - context and bitmap writes, slot write to the crossbar, direct release, walker job
+     - context and bitmap writes, slot write to the crossbar, direct release, drain run or walker job
 
 Every change to a context goes through the pipeline, so L4 is the only writer of contexts, bitmap rows, and the
 miss, flush, park and frame tables. The walkers never touch the bitmap RAM directly. The pipeline never stalls. An
@@ -129,7 +133,14 @@ the lookup therefore compares its key against, youngest first:
 3. the two writes completed at the ends of the two previous cycles.
 
 The context and its frame group are forwarded by key, and the bitmap row by row address, which is formed from the
-forwarded frame group. An operation that parks passes its input context through unchanged, so the loop stays correct
+forwarded frame group. A lookup whose L1 found no frame group for its key takes its row from the holds and row drains
+of its key in flight, because any group it has now was allocated since L1. Each such bitmap write therefore carries
+its key and the row bits of its sequence number.
+
+The L4-to-L4 loop selects rather than computes. L3 classifies its sequence number against every start that the
+operation in L4 can leave: the start kept, SN + 1, the start of a window move, a BAR's SSN, and the start past a row
+drain's run. The last of these comes from the run that L4 finds in the same cycle, so it is the longest path into
+L3's registers. An operation that parks passes its input context through unchanged, so the loop stays correct
 behind it. With three links carrying one flow each, or one flow spread over all three, a flow's lookups follow each
 other every cycle or every third cycle, which exercises the loop and the completed-write path.
 
@@ -173,26 +184,29 @@ this one. A lookup is in flight from its grant until it leaves L4, so up to four
 The release credit counts every granted descriptor that can release directly and has not yet pushed the FIFO, plus
 the candidate, against ``release_credit`` from the release engine, which is 16 less the direct entries in the FIFO.
 
-There is no flush credit. A lookup that needs a flush entry at L4 (a drain, a window move over held frames or a BAR
-flush) when none is free takes no effect. It parks on a miss entry of its own, which locks the key, and that entry
-replays it once a flush entry is free. The miss credit covers this, because every lookup in flight may take one miss
-entry whether it misses or waits. The effect is that four flush entries do not limit the link rate. A flush credit
-counting four lookups in flight plus the candidate would need five free entries and would stop every fifth link
-grant. With 16 miss entries, new lookups stop only while 12 or more are in use.
+There is no flush credit. A lookup that needs a flush entry at L4 (a walker drain, a window move over held frames or
+a BAR flush) when none is free takes no effect. It parks on a miss entry of its own, which locks the key, and that
+entry replays it once a flush entry is free and no drain read is pending. The miss credit covers this, because every
+lookup in flight may take one miss entry whether it misses or waits. The effect is that four flush entries do not
+limit the link rate. A flush credit counting four lookups in flight plus the candidate would need five free entries
+and would stop every fifth link grant. With 16 miss entries, new lookups stop only while 12 or more are in use.
 
-Hits in order therefore sustain one grant and one direct release a cycle from any mix of links, which is the rate
-that the requirements ask for. A drain costs more. Its bitmap take and walk done are two engine grants, which come
-ahead of the links, and each lookup of the same key that is in flight when the drain starts parks and is granted a
-second time as a replay. A swapped pair with a drain thus takes five grants or more for two descriptors, while other
-keys' lookups go on between them.
+Hits therefore sustain one grant and one release a cycle from any mix of links, which is the rate that the
+requirements ask for. This holds for hits out of order as well, as long as each gap is filled by a frame whose run of
+held frames ends within its bitmap row. A row drain takes no grant and locks nothing, and its frames leave on the
+release port in the cycles that the in-order hits of other flows leave free. For example, three flows whose sequence
+numbers arrive in swapped pairs (1, 0, 3, 2 ...) take one grant a cycle, and each second frame releases two. A walker
+drain costs more. Its bitmap takes and walk done are engine grants, which come ahead of the links, and each lookup of
+the same key that is in flight when it starts parks and is granted a second time as a replay.
 
 Locks and ordering
 ~~~~~~~~~~~~~~~~~~
 
-A key is at any time absent, cached, missing, evicting or flushing, and flushing includes a drain. A miss entry locks
-its key from the L4 that finds the miss, or that finds no free flush entry, until its parked descriptors have
-replayed. A flush entry locks its key from the L4 that starts its job until the walk is done and its parked
-descriptors have replayed. An eviction's flush entry locks the key until the record write is acknowledged.
+A key is at any time absent, cached, missing, evicting or flushing, and flushing includes a walker drain. A row
+drain locks nothing. A miss entry locks its key from the L4 that finds the miss, or that finds no free flush entry,
+until its parked descriptors have replayed. A flush entry locks its key from the L4 that starts its job until the walk
+is done and its parked descriptors have replayed. An eviction's flush entry locks the key until the record write is
+acknowledged.
 
 The ordering rules are these.
 
@@ -218,9 +232,66 @@ The ordering rules are these.
    waits in its miss entry and its install is requested again.
 9. A miss on a key whose record write is not yet acknowledged cannot happen, because the key stays locked until the
    write response.
+10. A row drain's slot reads are pending from its L4 until each read has been granted by its bank, and a slot must not
+    be written before its pending read. A lookup that would hold a frame in a slot with a pending read therefore
+    takes no effect and waits on a miss entry of its own, like a lookup that finds no free flush entry. This can only
+    be a frame of the same key at SN + W of a drained frame, at one of the last positions of the moved window.
+11. A frame group freed by a row drain is not allocated again while any of its frames has a pending read, so another
+    window never writes a slot before its read.
+12. A walker job posts its walk done, and a miss entry that waits replays, only while no drain read is pending. The
+    key is locked meanwhile, so no new row drain of it starts, and its replays never meet a pending read of its own
+    slots.
 
 Drains and flushes
 ~~~~~~~~~~~~~~~~~~
+
+An in-order data descriptor (d = 0) whose window holds frames looks at the bitmap row that its own lookup read, which
+contains its position p (sequence number bits 5:0) and is current once the writes in flight are forwarded. The run
+is the held positions p + 1, p + 2 and so on, up to the first clear bit or the end of the row at bit 63. L4 then acts
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Action at L4
+   * - n of 1 or more frames, ending inside the row
+     - row drain, if the drain read queue has room
+   * - reaching the end of the row, with the first position of the next row held
+     - walker drain
+   * - reaching the end of the row, with the first position of the next row clear
+     - row drain of the n frames up to the row end, or a plain in-order release if n = 0
+   * - empty, ending inside the row
+     - plain in-order release, and ``start`` becomes SN + 1
+
+A row drain releases the descriptor directly with status in order, clears the run's n bits in its bitmap write, sets
+``start`` to SN + 1 + n and lowers the held count by n. The frame group is freed if nothing is left held, and
+otherwise the reorder timer restarts. At L5 the run (key, context index, first sequence number, bitmap row, first
+and last bit) goes to the release engine's drain read queue. The queue holds four runs, and when it has no room for
+this one beside a run that may be at L5, L4 starts a walker drain instead. A row drain takes no flush entry and
+locks nothing, so the next descriptor of the key may follow it through the L4 loop in the next cycle.
+
+The next row in window order is the row of slot index bits 9:6 plus one, within the window. For W = 64 it is the same
+row, whose bit 0 is then the position after bit 63. For 128 and 256 it is the next row of the frame, for 512 and
+1,024 it may be the first row of the group's next frame, and after the last row of the window it is the group's first
+row. L4 cannot read a second row, so the pipeline keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Every
+bitmap write updates it, and it is cleared with the rows after reset. A run that reaches a row end with the next
+row's first position clear ends there, so a frame held far ahead never turns the in-order hits at row ends into walker
+drains. Only a held frame that is next in sequence across the row boundary sends the run to the walker.
+
+For example, with W = 256, start 0 and frame 1 held, an arrival of 0 is released in order and 1 after gap by a row
+drain, which leaves start 2, nothing held and the group free. With start 62 and frames 63, 64 and 65 held, an arrival
+of 62 finds the run 63 at the row end and frame 64 held at the first position of the next row, so a walker drain
+releases 63 to 65 after gap and leaves start 66.
+
+The release FIFO keeps the order of direct releases and slot reads in one order queue. At L5 a row drain's direct
+release and then its run enter the order queue, the run as one entry with its frame count, so every later direct
+release, of any key, leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle in
+queue order, ahead of any walker read. Each read reserves a read entry of the FIFO at its request, which takes the
+descriptor fields at once and the slot word when the data returns. The bank latency is the same for every bank and
+reads are granted in order, so read entries fill in the order of their requests, and the FIFO head, which waits at a
+read entry until its data is there, never waits for a later read. A walker read enters the order queue at its request,
+and the walker requests only while no drain read is queued, so the two kinds of read keep one order.
 
 L4 hands a walker job to the release engine at L5 after allocating a flush entry, so the job queue of four never
 overflows. The job carries the context as L4 wrote it, the first position to examine and the end of the range part.
@@ -232,7 +303,7 @@ overflows. The job carries the context as L4 wrote it, the first position to exa
      - Range part (status)
      - Run part
      - New start
-   * - Drain
+   * - Drain (a run into the next row, or no room in the drain read queue)
      - none
      - from the new start
      - past the run
@@ -391,9 +462,10 @@ so timing on them carries a 10% derate and every figure that rests on them is an
 Crossbar and bank latency
 -------------------------
 
-The requesters of each bank are the L5 slot write, the release walker and the spill walker, in that priority. Each
-bank takes one request a cycle. The L5 write always wins, and a walker read that loses retries in the next cycle, so
-the latency counts from the granted request.
+The requesters of each bank are the L5 slot write and the release engine's read request, in that priority. The
+release engine sends the drain read queue's reads ahead of the walker's, and the walker's reads go to the release FIFO
+or, for an eviction, to the spill engine. Each bank takes one request a cycle. The L5 write always wins, and a read
+that loses retries in the next cycle, so the latency counts from the granted request.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +486,8 @@ the latency counts from the granted request.
      - in the requester's register
 
 The bank read latency is therefore 5 cycles for every bank, within the limit of 6. The farthest bank sets the path
-lengths, and the spare cycle is kept for placement. A walker reads consecutive sequence numbers, which lie in
-consecutive banks, so its own reads never conflict with each other.
+lengths, and the spare cycle is kept for placement. A row drain or a walker reads consecutive sequence numbers, which
+lie in consecutive banks, so its own reads never conflict with each other.
 
 Drain overhead
 --------------
@@ -425,33 +497,30 @@ It measures, for a frame held in each bank in turn, the cycles from the arrival 
 link port (the cycle in which ``link<k>_valid`` and ``link<k>_ready`` are both high) to the release of the held frame
 at the release port (the cycle in which ``rel_valid`` and ``rel_ready`` are both high), with ``rel_ready`` held high
 and no other traffic. The drain overhead is that figure minus the bank read latency. It covers the link skid buffer,
-the gap-filling lookup, the walker job, the bitmap take through the pipeline and the release FIFO, and contains no
-bank-dependent stage, so the run reports the bank latency as the measured cycles less the drain overhead.
+the gap-filling lookup, the drain read queue and the release FIFO, and contains no bank-dependent stage, so the run
+reports the bank latency as the measured cycles less the drain overhead. The run's held frames and fillers lie inside
+their bitmap rows, so each is a row drain of one frame.
 
-The drain overhead is 20 cycles, made up as follows.
+The drain overhead is 8 cycles, made up as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - link handshake to the walker job at L5 (skid buffer, grant, L1 to L5)
+   * - link handshake to the row drain at L5 (skid buffer, grant, L1 to L5)
      - 6
-   * - walker job to its bitmap take operation at the arbiter
-     - 5
-   * - bitmap take through the pipeline to its result
-     - 5
-   * - result to the granted slot read request
-     - 3
-   * - slot data in the walker's register to ``rel_valid``
+   * - run at L5 to its granted slot read request
+     - 1
+   * - slot data in the release engine's register to ``rel_valid``
      - 1
    * - total
-     - 20
+     - 8
 
-The bank read itself, from the granted request to the data in the walker's register, is five cycles by the crossbar
-schedule above. Note that the run measures only the sum, so it shows that every bank gives the same figure, while the
-split between the overhead and the bank read rests on this table. With the RTL of this release the run measured 25
-cycles for every bank.
+The bank read itself, from the granted request to the data in the release engine's register, is five cycles by the
+crossbar schedule above. Note that the run measures only the sum, so it shows that every bank gives the same figure,
+while the split between the overhead and the bank read rests on this table. The sum is 13 cycles for every bank. With
+the walker drain that the RTL had at freeze it was 25, of which 20 were overhead.
 
 Clocks, resets and modes
 ------------------------
@@ -633,6 +702,13 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
    * - the miss table and park queue gates ignore pipeline stages that hold an idle sweep
      - the idle power run: both gates were open 40% of the idle window for sweeps that change neither table, which
        clocked their 1,732 flops
+   * - L4 drains the run of held frames within its bitmap row itself (row drain), with a copy of each row's first
+       bit for the next row. The release engine reads the run's slots from a drain read queue into a release FIFO
+       that keeps the order of direct releases and reads. A hold into a slot with a pending drain read waits on a
+       miss entry, and a group with pending reads is not allocated.
+     - review finding R23: in the workload run three cached flows whose sequence numbers arrive in swapped pairs
+       reached 0.10 descriptors accepted and released per cycle against one a cycle on hits, because every drain took
+       engine grants from the links and locked its key for the walker's round trip
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -668,7 +744,8 @@ The bank read latency is 5 cycles against a limit of 6 (see Crossbar and bank la
 are in flight, so with 16 miss entries links stop while 12 or more entries are in use, and with 64 park slots while 60
 or more are. A key parks at most the lookup that locked it and the lookups of its key in flight behind it, because the
 arbiter holds back the rest. The release FIFO's 16 direct entries cover the six cycles from a grant to the FIFO push
-with room for back-pressure on the release port, and its 8 walker entries cover a walker that has reads in flight.
+with room for back-pressure on the release port, and its 8 read entries cover the slot reads in flight from the
+drain read queue and the walker.
 
 Crossing bounds
 ~~~~~~~~~~~~~~~
