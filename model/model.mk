@@ -54,6 +54,7 @@ model-faults:
 	$(call model_fault,pipeline_flush_credit,model/pipeline.m,PLAN_FLUSH_CREDIT,true,link grant lost to the flush credit)
 	$(call model_fault,pipeline_frame_table_at_l5,model/pipeline.m,PLAN_FRAME_TABLE_AT_L5,true,frame group allocated twice)
 	$(call model_fault,pipeline_window_move_holds,model/pipeline.m,PLAN_WINDOW_MOVE_HOLDS_AT_L4,true,slot holds another frame)
+	$(call model_fault,pipeline_without_frame_quarantine,model/pipeline.m,DRAIN_FRAME_QUARANTINE,false,slot holds another frame)
 	$(call model_fault,pipeline_without_l4_loop,model/pipeline.m,FORWARD_L4_LOOP,false,L4 sees a stale)
 	$(call model_fault,pipeline_without_l5_forward,model/pipeline.m,FORWARD_L5,false,L4 sees a stale)
 	$(call model_fault,pipeline_one_completed_write,model/pipeline.m,FORWARD_HISTORY,1,L4 sees a stale)

@@ -22,6 +22,13 @@ const
   PLAN_FRAME_TABLE_AT_L5: false;
   PLAN_WINDOW_MOVE_HOLDS_AT_L4: false;
 
+  -- runs that the drain read queue holds, counting one at L5
+  DRAIN_RUNS: 1;
+
+  -- A frame group freed by a row drain is not allocated while a drain read of
+  -- it is pending. Setting this false brings back the fault that it closes.
+  DRAIN_FRAME_QUARANTINE: true;
+
 type
   Link: 0..LINK_COUNT-1;
   LinkRef: 0..LINK_COUNT;
@@ -36,6 +43,8 @@ type
   ParkCount: 0..PARK_DEPTH;
   Stage: 1..4;
   Age: 0..1;
+  QueueIndex: 0..TRAFFIC-1;
+  QueueCount: 0..TRAFFIC;
 
   Status: enum {IN_ORDER, AFTER_GAP, WINDOW_MOVED, LATE, DUPLICATE, NO_BUFFER};
   Choice: enum {SEND_NEXT, SEND_SKIP, SEND_OWED};
@@ -95,6 +104,10 @@ type
     frame_free: boolean;
     frame: Frame;
     job_start: boolean;
+    drain: boolean;
+    drain_first: Sn;
+    drain_count: Held;
+    drain_frame: Frame;
   end;
 
   CompletedWrite: record
@@ -106,7 +119,7 @@ type
     row: RowView;
   end;
 
-  LockState: enum {UNLOCKED, FLUSHING, REPLAYING};
+  LockState: enum {UNLOCKED, FLUSHING, WAITING, REPLAYING};
 
   ParkList: record
     sn: array [ParkIndex] of Sn;
@@ -142,6 +155,22 @@ type
     owed_sn: Sn;
   end;
 
+  -- release FIFO entry; a row drain's frame waits for its slot read
+  FifoEntry: record
+    key: Key;
+    sn: Sn;
+    status: Status;
+    waiting: boolean;
+  end;
+
+  -- slot read of a row drain, not yet granted
+  DrainRead: record
+    key: Key;
+    sn: Sn;
+    frame: Frame;
+    position: Position;
+  end;
+
 var
   -- pipeline registers
   l1: Op;
@@ -156,6 +185,7 @@ var
   bitmap_ram: array [Frame] of Row;
   frame_owner: array [Frame] of Head;
   bank: array [Frame] of array [Position] of Sn;
+  bank_key: array [Frame] of array [Position] of Key;
 
   -- arbiter, park lists and walker
   lock: array [Key] of LockState;
@@ -163,6 +193,12 @@ var
   job: array [Key] of Job;
   head: array [Link] of Head;
   next_link: Link;
+
+  -- release FIFO in release order, and the drain read queue in read order
+  fifo: array [QueueIndex] of FifoEntry;
+  fifo_length: QueueCount;
+  reads: array [QueueIndex] of DrainRead;
+  reads_length: QueueCount;
 
   -- traffic and what the engine released
   emitted: 0..TRAFFIC;
@@ -207,7 +243,7 @@ var count: 0..KEY_COUNT;
 begin
   count := 0;
   for k: Key do
-    if lock[k] != UNLOCKED then
+    if lock[k] = FLUSHING | (lock[k] = REPLAYING & job[k].phase != JOB_IDLE) then
       count := count + 1;
     end;
   end;
@@ -235,6 +271,58 @@ begin
     assert s >= next_in_order[k] "per-key release order";
     next_in_order[k] := s + 1;
   end;
+end;
+
+procedure Push(k: Key; s: Sn; status: Status; waiting: boolean);
+begin
+  assert fifo_length < TRAFFIC "release FIFO overflow";
+  fifo[fifo_length].key := k;
+  fifo[fifo_length].sn := s;
+  fifo[fifo_length].status := status;
+  fifo[fifo_length].waiting := waiting;
+  fifo_length := fifo_length + 1;
+end;
+
+-- a slot with a drain read not yet granted: the reads queued, and the run at L5
+function ReadPending(f: Frame; p: Position): boolean;
+begin
+  for i: QueueIndex do
+    if i < reads_length then
+      if reads[i].frame = f & reads[i].position = p then
+        return true;
+      end;
+    end;
+  end;
+  if l5.op.valid then
+    if l5.drain & l5.drain_frame = f then
+      for i: Position do
+        if i < l5.drain_count & (l5.drain_first + i) % WINDOW = p then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function FramePending(f: Frame): boolean;
+begin
+  for p: Position do
+    if ReadPending(f, p) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function DrainIdle(): boolean;
+begin
+  if l5.op.valid then
+    if l5.drain then
+      return false;
+    end;
+  end;
+  return reads_length = 0;
 end;
 
 procedure ClearOp(var op: Op);
@@ -354,15 +442,25 @@ begin
   end;
 end;
 
-procedure Hold(k: Key; s: Sn; var out: WriteStage);
+procedure Hold(k: Key; s: Sn; var out: WriteStage; var blocked: boolean);
 var f: FrameRef;
 var p: Position;
 begin
   p := s % WINDOW;
+  blocked := false;
+
+  -- a slot whose drain read is still pending must not be written yet
+  if out.context.group_valid then
+    if ReadPending(out.context.group, p) then
+      blocked := true;
+      return;
+    end;
+  end;
+
   if !out.context.group_valid then
     f := -1;
     for i: Frame do
-      if f < 0 & !frame_owner[i].valid then
+      if f < 0 & !frame_owner[i].valid & !(DRAIN_FRAME_QUARANTINE & FramePending(i)) then
         f := i;
       end;
     end;
@@ -400,13 +498,76 @@ begin
 end;
 
 -- window rules for a descriptor that L4 acts on
-procedure Window(op: Op; var out: WriteStage; var parked: boolean);
+-- An in-order descriptor takes the run that follows it in its bitmap row. A
+-- window of two has one row, as a window of 64 has in the design, so the run
+-- goes on past the row's last position to its first. With the drain read
+-- queue full, the run is left to the walker.
+function RunsPending(): QueueCount;
+begin
+  if l5.op.valid then
+    if l5.drain then
+      return reads_length + 1;
+    end;
+  end;
+  return reads_length;
+end;
+
+procedure RowDrain(k: Key; s: Sn; op: Op; var out: WriteStage);
+var p: Position;
+var n: Held;
+begin
+  p := s % WINDOW;
+  n := 0;
+  while n < WINDOW - 1 & out.row.bits[(p + 1 + n) % WINDOW] do
+    n := n + 1;
+  end;
+  if n = 0 then
+    return;
+  end;
+  if RunsPending() >= DRAIN_RUNS then
+    StartJob(k, JOB_DRAIN, out.context.start, out.context.start);
+    cover "a replay starts a walker drain" op.replay;
+    cover "a row drain finds the drain read queue full" true;
+    out.job_start := true;
+    return;
+  end;
+
+  cover "a row drain" true;
+  cover "a replay starts a row drain" op.replay;
+  cover "a row drain wraps to the first position of its row" (p + n) >= WINDOW;
+  for i: Position do
+    if (i + WINDOW - p - 1) % WINDOW < n then
+      out.row.bits[i] := false;
+    end;
+  end;
+  out.row_write := true;
+  out.drain := true;
+  out.drain_first := (s + 1) % SN_SPACE;
+  out.drain_count := n;
+  out.drain_frame := out.context.group;
+  out.context.start := (s + 1 + n) % SN_SPACE;
+  out.context.held := out.context.held - n;
+  if out.context.held = 0 then
+    cover "a row drain frees its frame group" true;
+    out.frame_free := true;
+    out.frame := out.context.group;
+    if !PLAN_FRAME_TABLE_AT_L5 then
+      frame_owner[out.context.group].valid := false;
+      undefine frame_owner[out.context.group].key;
+    end;
+    out.context.group_valid := false;
+    undefine out.context.group;
+  end;
+end;
+
+procedure Window(op: Op; var out: WriteStage; var parked: boolean; var blocked: boolean);
 var k: Key;
 var d: Sn;
 var new_start: Sn;
 begin
   k := op.key;
   parked := false;
+  blocked := false;
   d := Distance(op.sn, out.context.start);
   if d = 0 then
     out.release := true;
@@ -414,30 +575,29 @@ begin
     out.context.start := (op.sn + 1) % SN_SPACE;
     out.context_write := true;
     if out.context.held > 0 then
-      StartJob(k, JOB_DRAIN, out.context.start, out.context.start);
-      cover "a replay starts a drain" op.replay;
-      out.job_start := true;
+      RowDrain(k, op.sn, op, out);
     end;
   elsif d < WINDOW then
     if out.context.group_valid & out.row.bits[op.sn % WINDOW] then
       out.release := true;
       out.release_status := DUPLICATE;
     else
-      Hold(k, op.sn, out);
+      Hold(k, op.sn, out, blocked);
     end;
   elsif d < HALF_SPACE then
     new_start := (op.sn + SN_SPACE - WINDOW + 1) % SN_SPACE;
     if out.context.held = 0 then
       out.context.start := new_start;
       out.context_write := true;
-      Hold(k, op.sn, out);
+      Hold(k, op.sn, out, blocked);
     else
       StartJob(k, JOB_WINDOW_MOVE, out.context.start, new_start);
       out.job_start := true;
       out.context.start := new_start;
       out.context_write := true;
       if PLAN_WINDOW_MOVE_HOLDS_AT_L4 then
-        Hold(k, op.sn, out);
+        Hold(k, op.sn, out, blocked);
+        assert !blocked "window move over held frames waits for a drain read";
       else
         parked := true;
       end;
@@ -452,6 +612,8 @@ end;
 procedure DataAtL4(op: Op; var out: WriteStage);
 var k: Key;
 var parked: boolean;
+var blocked: boolean;
+var entry: Context;
 begin
   k := op.key;
 
@@ -462,7 +624,7 @@ begin
     return;
   end;
   if !op.replay & lock[k] != UNLOCKED then
-    assert lock[k] = FLUSHING "link descriptor meets a replaying key";
+    assert lock[k] = FLUSHING | lock[k] = WAITING "link descriptor meets a replaying key";
     assert park[k].length < PARK_DEPTH "park list overflow";
     park[k].sn[park[k].length] := op.sn;
     park[k].length := park[k].length + 1;
@@ -474,7 +636,23 @@ begin
   end;
 
   CheckInputs(k, out.context, out.row, out.context.group_valid);
-  Window(op, out, parked);
+  entry := out.context;
+  Window(op, out, parked, blocked);
+
+  -- A hold into a slot with a pending drain read takes no effect. The
+  -- descriptor waits on a lock of its own until no drain read is pending.
+  if blocked then
+    assert !op.replay "a replay meets a pending drain read";
+    assert park[k].length = 0 "blocked hold behind parked descriptors";
+    out.context := entry;
+    out.context_write := false;
+    out.row_write := false;
+    lock[k] := WAITING;
+    park[k].sn[0] := op.sn;
+    park[k].length := 1;
+    park[k].cursor := 0;
+    return;
+  end;
 
   if parked then
     cover "a window move parks its descriptor" true;
@@ -608,8 +786,12 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
   var candidate: boolean;
   var link: Link;
   var sent_choice: Choice;
+  var waiting_index: QueueCount;
+  var queued_reads: QueueCount;
+  var read_go: boolean;
   begin
     used := FlushEntriesUsed();
+    queued_reads := reads_length;
     flight := InFlight();
 
     -- L1 reads, taken at the end of L1 before this cycle's L5 writes
@@ -662,6 +844,7 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
       out.frame_allocate := false;
       out.frame_free := false;
       out.job_start := false;
+      out.drain := false;
       switch l4.op.kind
       case OP_DATA:
         DataAtL4(l4.op, out);
@@ -693,6 +876,7 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
       end;
       if l5.slot_write then
         bank[l5.slot_frame][l5.slot_position] := l5.op.sn;
+        bank_key[l5.slot_frame][l5.slot_position] := k;
       end;
       if PLAN_FRAME_TABLE_AT_L5 & l5.frame_allocate then
         frame_owner[l5.frame].valid := true;
@@ -703,7 +887,20 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
         undefine frame_owner[l5.frame].key;
       end;
       if l5.release then
-        Release(k, l5.op.sn, l5.release_status);
+        Push(k, l5.op.sn, l5.release_status, false);
+      end;
+      if l5.drain then
+        for i: Position do
+          if i < l5.drain_count then
+            Push(k, (l5.drain_first + i) % SN_SPACE, AFTER_GAP, true);
+            assert reads_length < TRAFFIC "drain read queue overflow";
+            reads[reads_length].key := k;
+            reads[reads_length].sn := (l5.drain_first + i) % SN_SPACE;
+            reads[reads_length].frame := l5.drain_frame;
+            reads[reads_length].position := (l5.drain_first + i) % WINDOW;
+            reads_length := reads_length + 1;
+          end;
+        end;
       end;
       if l5.job_start then
         assert job[k].phase = JOB_NEW "job handed over twice";
@@ -815,25 +1012,83 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
       end;
     end;
 
-    -- walker, one step a cycle, without the bank read latency
+    -- The first drain read queued before this cycle is granted, unless this
+    -- cycle's L5 slot write takes its bank. Slot position stands for the bank.
+    read_go := queued_reads > 0;
+    if read_go & l5.op.valid then
+      if l5.slot_write & l5.slot_position = reads[0].position then
+        cover "a drain read loses its bank to a slot write" true;
+        read_go := false;
+      end;
+    end;
+    if read_go then
+      cover "a drain read is granted" true;
+      assert bank[reads[0].frame][reads[0].position] = reads[0].sn
+             & bank_key[reads[0].frame][reads[0].position] = reads[0].key "slot holds another frame";
+      waiting_index := TRAFFIC;
+      for i: QueueIndex do
+        if waiting_index = TRAFFIC & i < fifo_length then
+          if fifo[i].waiting then
+            waiting_index := i;
+          end;
+        end;
+      end;
+      assert waiting_index < TRAFFIC "drain read without a FIFO entry";
+      assert fifo[waiting_index].key = reads[0].key & fifo[waiting_index].sn = reads[0].sn
+        "drain reads out of FIFO order";
+      fifo[waiting_index].waiting := false;
+      for i: QueueIndex do
+        if i + 1 < reads_length then
+          reads[i] := reads[i + 1];
+        end;
+      end;
+      reads_length := reads_length - 1;
+      undefine reads[reads_length];
+    end;
+
+    -- a key that waited for drain reads replays
+    for j: Key do
+      if lock[j] = WAITING & DrainIdle() then
+        lock[j] := REPLAYING;
+        park[j].cursor := 0;
+      end;
+    end;
+
+    -- Walker, one step a cycle, without the bank read latency. It reads only
+    -- while no drain read is pending, and then walk done follows.
     for j: Key do
       switch job[j].phase
       case JOB_WAITING:
         job[j].phase := JOB_TAKE_REQUEST;
       case JOB_RESULT:
-        for p: Position do
-          if job[j].taken[p] then
-            assert bank[job[j].frame][p] = job[j].taken_sn[p] "slot holds another frame";
-            if job[j].taken_range[p] then
-              Release(j, bank[job[j].frame][p], WINDOW_MOVED);
-            else
-              Release(j, bank[job[j].frame][p], AFTER_GAP);
+        if DrainIdle() then
+          for p: Position do
+            if job[j].taken[p] then
+              assert bank[job[j].frame][p] = job[j].taken_sn[p] & bank_key[job[j].frame][p] = j
+                     "slot holds another frame";
+              if job[j].taken_range[p] then
+                Push(j, bank[job[j].frame][p], WINDOW_MOVED, false);
+              else
+                Push(j, bank[job[j].frame][p], AFTER_GAP, false);
+              end;
             end;
           end;
+          job[j].phase := JOB_DONE_REQUEST;
         end;
-        job[j].phase := JOB_DONE_REQUEST;
       else
       end;
+    end;
+
+    -- the release port takes every entry at the FIFO head whose data is there
+    while fifo_length > 0 & !fifo[0].waiting do
+      Release(fifo[0].key, fifo[0].sn, fifo[0].status);
+      for i: QueueIndex do
+        if i + 1 < fifo_length then
+          fifo[i] := fifo[i + 1];
+        end;
+      end;
+      fifo_length := fifo_length - 1;
+      undefine fifo[fifo_length];
     end;
 
     -- a new descriptor at a link head
@@ -879,7 +1134,7 @@ begin
     end;
   end;
   return emitted = TRAFFIC & !l1.valid & !l2.op.valid & !l3.op.valid
-       & !l4.op.valid & !l5.op.valid;
+       & !l4.op.valid & !l5.op.valid & fifo_length = 0 & reads_length = 0;
 end;
 
 -- Every frame that arrived was released, or is still held in its window with
@@ -892,7 +1147,8 @@ invariant "every frame released or held"
         (golden[k].group_valid
          & Distance(s, golden[k].start) < WINDOW
          & golden_row[golden[k].group][s % WINDOW]
-         & bank[golden[k].group][s % WINDOW] = s)
+         & bank[golden[k].group][s % WINDOW] = s
+         & bank_key[golden[k].group][s % WINDOW] = k)
     end
   end;
 
@@ -930,6 +1186,7 @@ begin
     history[a].valid := false;
   end;
   undefine bank;
+  undefine bank_key;
   for f: Frame do
     bitmap_ram[f] := ClearRow();
     golden_row[f] := ClearRow();
@@ -962,4 +1219,8 @@ begin
   end;
   next_link := 0;
   emitted := 0;
+  undefine fifo;
+  fifo_length := 0;
+  undefine reads;
+  reads_length := 0;
 end;
