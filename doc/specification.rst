@@ -135,7 +135,9 @@ the lookup therefore compares its key against, youngest first:
 The context and its frame group are forwarded by key, and the bitmap row by row address, which is formed from the
 forwarded frame group. A lookup whose L1 found no frame group for its key takes its row from the holds and row drains
 of its key in flight, because any group it has now was allocated since L1. Each such bitmap write therefore carries
-its key and the row bits of its sequence number.
+its key and the row bits of its sequence number. The same holds when the group that L1 found is no longer the one that
+the forwarded context names at L3. A row drain can free a group without a lock, and a hold of the same key can
+allocate another before the lookup reaches L3, so the row read at L1 belongs to neither.
 
 The L4-to-L4 loop selects rather than computes. L3 classifies its sequence number against every start that the
 operation in L4 can leave: the start kept, SN + 1, the start of a window move, a BAR's SSN, and the start past a row
@@ -501,7 +503,7 @@ the gap-filling lookup, the drain read queue and the release FIFO, and contains 
 reports the bank latency as the measured cycles less the drain overhead. The run's held frames and fillers lie inside
 their bitmap rows, so each is a row drain of one frame.
 
-The drain overhead is 8 cycles, made up as follows.
+The drain overhead is 9 cycles, made up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -510,16 +512,16 @@ The drain overhead is 8 cycles, made up as follows.
      - Cycles
    * - link handshake to the row drain at L5 (skid buffer, grant, L1 to L5)
      - 6
-   * - run at L5 to its granted slot read request
-     - 1
+   * - run at L5 into the drain read queue, and its first read into the read request register
+     - 2
    * - slot data in the release engine's register to ``rel_valid``
      - 1
    * - total
-     - 8
+     - 9
 
 The bank read itself, from the granted request to the data in the release engine's register, is five cycles by the
 crossbar schedule above. Note that the run measures only the sum, so it shows that every bank gives the same figure,
-while the split between the overhead and the bank read rests on this table. The sum is 13 cycles for every bank. With
+while the split between the overhead and the bank read rests on this table. The sum is 14 cycles for every bank. With
 the walker drain that the RTL had at freeze it was 25, of which 20 were overhead.
 
 Clocks, resets and modes
@@ -818,12 +820,19 @@ The pipeline model is cycle-accurate from A to L5 with the way RAM (write at the
 old word on a collision), the bitmap rows, the frame table, the slot banks, the L3 forwarding from L5 and the two
 completed writes, and the L4 loop, with no stall and no bypass beyond these. It has one set holding two keys, two
 frames, three links in round robin, five descriptors per run, a window of two in a sequence space of 16, and the
-walker's drain and window move jobs with their bitmap takes and walk done operations.
+walker's drain and window move jobs with their bitmap takes and walk done operations. An in-order descriptor drains
+its run at L4 as the row drain does. The window of two is one bitmap row, as a window of 64 is in the design, so a
+run goes on from the last position to the first. The drain read queue holds one run, counting a run at L5, and a run
+that finds it full goes to the walker. A queued drain read is granted in the cycle after it is queued unless that
+cycle's slot write takes its bank, and the release FIFO keeps the order in which L5 and the walker hand over
+releases, so a drained frame leaves only after its read. A hold into a slot with a pending read waits on a lock of
+its own, which replays once no drain read is pending, and a walker job closes only then.
 
 It checks data (every operation at L4 sees the context, frame group and bitmap row that all earlier grants of its key
-wrote, and no frame group is given to two windows), order (each key's releases in sequence order, and every frame
-released or still held in its window with its slot intact), no held frame at the start of an unlocked window, and
-that the traffic can always drain (a liveness property, which also rules out deadlock).
+wrote, no frame group is given to two windows, and every slot read finds the frame it was issued for), order (each
+key's releases in sequence order, and every frame released or still held in its window with its slot intact), no held
+frame at the start of an unlocked window, and that the traffic can always drain (a liveness property, which also rules
+out deadlock).
 
 Runs
 ~~~~
@@ -875,6 +884,10 @@ review lists them with their tests.
 7. Without the L4 loop, without forwarding from L5, or with only one completed write, a lookup read a stale start
    (runs ``pipeline_without_l4_loop``, ``pipeline_without_l5_forward`` and ``pipeline_one_completed_write``). These
    confirm that each of the plan's bypasses is needed.
+8. A frame group freed by a row drain was given to the next window that needed one while the drain's read of its
+   slot was still pending. Key A holds frame 1 and an arrival of 0 drains it, key B's frame 1 is held on the next
+   grant in the group that A freed, and A's read then finds B's frame (run ``pipeline_without_frame_quarantine``).
+   The frame table now keeps a group with pending drain reads out of the free groups.
 
 The second review also suspected that the flush table could fill with entries whose replays each wait for a free
 entry. The models could not produce this. Every lookup in flight is counted against the tables, so the last free
@@ -887,6 +900,10 @@ The models also needed these decisions, which the specification states above.
 * A replay of a miss entry that starts a flush hands the rest of the list to the new flush entry.
 * A reorder timeout or sweep that reaches L4 after its key was locked does nothing and is requested again later.
 * A key is admitted again only when its last parked descriptor has been acted on at L4.
+* A row drain's bitmap clear is forwarded like a hold, by row or by key, and the row that L1 read is used only while
+  the context still names the group that L1 found. The model's forwarding had this rule from the start. The RTL at
+  first kept the L1 row when a row drain freed the group and a hold allocated another, and random seeds of the
+  reorder and soak runs showed it (a frame left held behind its gap-filling descriptor).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -902,8 +919,12 @@ again. The pipeline model covers that case.
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
 descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys),
 the release FIFO and the park queue size, and the walker's and the crossbar's latency (the walker moves one step a
-cycle). A window of two has one bitmap row per frame, so a run never crosses a row. Three flows on three links would
-need a third key and are left to the workload run.
+cycle). A window of two has one bitmap row per frame, so a run never crosses a row, and the copies of each row's first
+bit that the design keeps for that are not modeled. Drain reads wait only for a slot write to their bank, not for
+room in the release FIFO, which in the design can hold them back as long as the release port is stopped. A hold into
+a slot with a pending drain read needs a window of four or more with two gaps (frames 1 and 3 held, an arrival of 0
+drains 1, and an arrival of 1 + W is held in its slot), so the model never reaches it, and the design's check for it
+is left to the testbench. Three flows on three links would need a third key and are left to the workload run.
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
@@ -940,3 +961,8 @@ Each counterexample is also a testbench case, at the full sizes.
      - reorder
      - Two cached keys with empty windows, both at start 0, receive sequence number 1 on consecutive grants, then 0
        each. Each key releases its own 0 (in order) and 1 (after gap).
+   * - 8
+     - none yet
+     - With W = 64 and two cached keys at start 0 whose windows are empty, key A receives 1 and then 0, and key B
+       receives 1 on the grant right after A's 0. A releases 0 in order and its own 1 after gap, and B's 1 stays held
+       until B's 0 arrives.

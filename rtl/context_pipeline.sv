@@ -2,9 +2,10 @@
 //
 // L1 addresses the way RAMs and the bitmap RAM, L2 reads them, L3 matches the tag and forwards the context and bitmap
 // row written by the four grants ahead (L5 and the last two completed writes here, L4 through a flag), and L4 applies
-// the window rules and every change to the miss, flush, park and frame tables. L5 writes the RAMs and drives the
-// release side. The pipeline never stalls: a lookup whose key is locked parks, and a replay whose key was locked again
-// stays parked and is issued again.
+// the window rules and every change to the miss, flush, park and frame tables. An in-order descriptor drains the run
+// of held frames that follows it within its bitmap row itself, and L5 hands that run to the release engine's drain
+// read queue. L5 writes the RAMs and drives the release side. The pipeline never stalls: a lookup whose key is locked
+// parks, and a replay whose key was locked again stays parked and is issued again.
 module context_pipeline
   import reorder_pkg::*;
 #(
@@ -159,6 +160,13 @@ module context_pipeline
   output logic bitmap_valid,
   output bitmap_result_t bitmap_result,
 
+  // row drains and the drain reads not yet granted
+  output logic drain_valid,
+  output drain_run_t drain_run,
+  input  logic [2:0] drain_count,
+  input  drain_span_t drain_spans [DRAIN_SPANS],
+  output logic [FRAMES-1:0] drain_frames,
+
   // configuration and events
   input  logic [11:0] now,
   input  logic [11:0] idle_timeout,
@@ -173,10 +181,11 @@ module context_pipeline
   localparam logic [2:0] SOURCE_TIMEOUT = 3'd5;
   localparam logic [2:0] SOURCE_SWEEP = 3'd6;
 
-  localparam logic [1:0] START_KEPT = 2'd0;
-  localparam logic [1:0] START_NEXT = 2'd1;
-  localparam logic [1:0] START_MOVED = 2'd2;
-  localparam logic [1:0] START_BAR = 2'd3;
+  localparam logic [2:0] START_KEPT = 3'd0;
+  localparam logic [2:0] START_NEXT = 3'd1;
+  localparam logic [2:0] START_MOVED = 3'd2;
+  localparam logic [2:0] START_BAR = 3'd3;
+  localparam logic [2:0] START_DRAIN = 3'd4;
 
   // engine operation, fill install, timeout and sweep fields, in place of the descriptor
   localparam int CONTROL_BITS = $bits(engine_op_t) + 27 + MISS_BITS;
@@ -212,13 +221,15 @@ module context_pipeline
     logic valid_after;
   } context_write_t;
 
-  // Bitmap row write, bit-masked: set for a hold, clear for a take. A hold also records its key and the row bits
-  // of its sequence number, so a later lookup can find it before it knows the row of a newly allocated group.
+  // Bitmap row write, bit-masked: set for a hold, clear for a take or a row drain. A hold or a row drain also records
+  // its key and the row bits of its sequence number, so a later lookup can find it before it knows the row of a newly
+  // allocated group.
   typedef struct packed {
     logic valid;
     logic [5:0] row;
     logic [63:0] mask;
     logic set;
+    logic keyed;
     logic [14:0] key;
     logic [3:0] sn_row;
     logic [3:0] row_mask;
@@ -285,6 +296,53 @@ module context_pipeline
     return result;
   endfunction
 
+  // position within first to last of a row, which wraps past bit 63 when last is below first
+  function automatic logic in_span(logic [5:0] position, logic [5:0] first, logic [5:0] last);
+    if (first <= last) begin
+      return position >= first && position <= last;
+    end
+    return position >= first || position <= last;
+  endfunction
+
+  // lowest set bit, by group of eight and then within the group
+  function automatic logic [5:0] lowest_of(logic [63:0] bits);
+    logic [2:0] group_index;
+    logic [7:0] members;
+    logic [2:0] position;
+    group_index = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (bits[8*g +: 8] != 8'd0) begin
+        group_index = 3'(g);
+      end
+    end
+    members = bits[8*group_index +: 8];
+    position = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (members[i]) begin
+        position = 3'(i);
+      end
+    end
+    return {group_index, position};
+  endfunction
+
+  // positions below the lowest set bit, with the prefix in two parts as above
+  function automatic logic [63:0] before_first(logic [63:0] bits);
+    logic [63:0] prefix;
+    logic [7:0] groups;
+    logic [7:0] below;
+    logic [63:0] result;
+    prefix = group_prefix(bits);
+    groups = groups_of(bits);
+    below[0] = 1'b0;
+    for (int g = 1; g < 8; g++) begin
+      below[g] = below[g-1] | groups[g-1];
+    end
+    for (int i = 0; i < 64; i++) begin
+      result[i] = !below[i/8] && !prefix[i];
+    end
+    return result;
+  endfunction
+
   function automatic logic [63:0] range_of(logic [5:0] first, logic [5:0] last);
     logic [63:0] result;
     for (int i = 0; i < 64; i++) begin
@@ -327,12 +385,13 @@ module context_pipeline
   logic lock5_set;
   logic [LIST_BITS-1:0] lock5_id;
   logic lock5_flush;
-  logic [1:0] start5_choice;
+  logic [2:0] start5_choice;
   logic held5_any;
 
   // L4 context after forwarding, also read by L3 for the next operation
   logic l4_forward;
   context_t l4_context;
+  logic [11:0] l4_drain_start;
 
   // target context of the operation in L4, which L2 and L3 compare against
   logic [7:0] s4_target;
@@ -429,6 +488,7 @@ module context_pipeline
 
   logic [5:0] s2_set;
   logic s2_row_known;
+  logic [3:0] s2_group_base;
   logic [5:0] s2_row;
   logic [3:0] s2_valid_bits;
 
@@ -444,6 +504,7 @@ module context_pipeline
     s2_op <= s1_op;
     s2_set <= l1_set;
     s2_row_known <= s1_op.source == SOURCE_TAKE || frame_lookup_found;
+    s2_group_base <= frame_lookup_base;
     s2_row <= bitmap_read_addr;
     s2_valid_bits <= l1_valid_bits;
   end
@@ -495,6 +556,7 @@ module context_pipeline
 
   logic [5:0] s3_set;
   logic s3_row_known;
+  logic [3:0] s3_group_base;
   logic [5:0] s3_row_index;
   logic [3:0] s3_valid_bits;
   context_t s3_way [WAYS];
@@ -520,6 +582,7 @@ module context_pipeline
     s3_op <= s2_op;
     s3_set <= s2_set;
     s3_row_known <= s2_row_known;
+    s3_group_base <= s2_group_base;
     s3_row_index <= s2_row;
     s3_valid_bits <= s2_valid_bits;
     s3_way <= l2_way;
@@ -749,7 +812,7 @@ module context_pipeline
 
   // Bitmap row forwarding. When L1 found the key's group, the row it read is the lookup's row and writes in flight
   // match by row index. Otherwise any group the context names now was allocated since L1, so the row starts from
-  // zero and only holds of the same key can have written it.
+  // zero and only holds and row drains of the same key can have written it.
   logic [3:0] l3_sn_row;
   logic [63:0] l3_row;
   logic l3_k1_row;
@@ -764,14 +827,21 @@ module context_pipeline
   assign l3_writes[1] = bitmap_h1;
   assign l3_writes[2] = bitmap5;
 
+  // The row that L1 read stays the lookup's only while the context names the group that L1 found. A row drain may
+  // free that group and a hold allocate another before L3, and the row then comes from the key's writes alone.
+  logic l3_row_usable;
+
+  assign l3_row_usable = s3_row_known && (s3_op.source == SOURCE_TAKE
+                                          || (l3_context.group_valid && l3_context.group == s3_group_base));
+
   // oldest write first
   always_comb begin
-    l3_row = s3_row_known ? s3_row : '0;
+    l3_row = l3_row_usable ? s3_row : '0;
     for (int i = 0; i < 3; i++) begin
-      if (s3_row_known) begin
+      if (l3_row_usable) begin
         l3_write_hit[i] = l3_writes[i].valid && l3_writes[i].row == s3_row_index;
       end else begin
-        l3_write_hit[i] = l3_writes[i].valid && s3_lookup && l3_writes[i].set && l3_writes[i].key == s3_op.key
+        l3_write_hit[i] = l3_writes[i].valid && s3_lookup && l3_writes[i].keyed && l3_writes[i].key == s3_op.key
                           && ((l3_writes[i].sn_row ^ l3_sn_row) & l3_writes[i].row_mask) == 4'd0;
       end
       l3_row = overlay(l3_row, l3_writes[i].mask, l3_writes[i].set, l3_write_hit[i]);
@@ -782,7 +852,7 @@ module context_pipeline
   assign l3_k1_row = s4_valid && (s4_lookup || s4_op.source == SOURCE_TAKE)
                      && ((s3_lookup && s4_lookup && s4_op.key == s3_op.key
                           && l3_same_rows)
-                         || (s3_row_known && s4_row_known && s4_row_index == s3_row_index));
+                         || (l3_row_usable && s4_row_known && s4_row_index == s3_row_index));
 
   // Walker take from the forwarded row: the set bits of the range, and the clear bits of the range as group
   // prefixes for a run. L4 adds the bits that a take one grant ahead cleared; a hold never sets a bit in a row
@@ -875,6 +945,8 @@ module context_pipeline
   logic [2:0] s4_class_next;
   logic [2:0] s4_class_moved;
   logic [2:0] s4_class_bar;
+  logic [2:0] s4_class_drain;
+  logic [3:0] s4_next_slot;
   logic s4_held_any;
   logic s4_lock_flush;
   logic [11:0] s4_high_mask;
@@ -900,10 +972,10 @@ module context_pipeline
     s4_context <= l3_chosen ? s3_way[l3_target_way] : l3_context;
     s4_context_valid <= l3_context_valid;
     s4_k1_context <= l3_k1_context;
-    s4_take <= l3_row & l3_range;
+    s4_take <= s3_op.source == SOURCE_TAKE ? l3_row & l3_range : l3_row;
     s4_cleared_prefix <= group_prefix(l3_cleared);
     s4_cleared_groups <= groups_of(l3_cleared);
-    s4_row_known <= s3_row_known;
+    s4_row_known <= l3_row_usable;
     s4_row_index <= s3_row_index;
     s4_row_mask <= l3_mask[9:6];
     s4_k1_row <= l3_k1_row;
@@ -924,6 +996,8 @@ module context_pipeline
     s4_class_next <= classify(s3_op.body.desc.sn - s4_next_sn, s4_high_mask);
     s4_class_moved <= classify(s3_op.body.desc.sn - s4_move_start, s4_high_mask);
     s4_class_bar <= classify(s3_op.body.desc.sn - s4_op.body.desc.sn, s4_high_mask);
+    s4_class_drain <= classify(s3_op.body.desc.sn - l4_drain_start, s4_high_mask);
+    s4_next_slot <= (s3_op.body.desc.sn[9:6] + 4'd1) & l3_mask[9:6];
     s4_held_any <= l3_way_held[l3_way];
     s4_high_mask <= l3_high_mask;
     s4_lock_flush <= 32'(l3_lock_id) >= MISS_ENTRIES;
@@ -964,6 +1038,7 @@ module context_pipeline
         START_NEXT: l4_class = s4_class_next;
         START_MOVED: l4_class = s4_class_moved;
         START_BAR: l4_class = s4_class_bar;
+        START_DRAIN: l4_class = s4_class_drain;
         default: l4_class = s4_class_kept;
       endcase
     end
@@ -1015,7 +1090,6 @@ module context_pipeline
   logic l4_need_group;
   logic l4_no_buffer;
   logic l4_hold;
-  logic l4_drain;
   logic l4_move_flush;
   logic l4_bar_move;
   logic l4_bar_ignored;
@@ -1040,18 +1114,120 @@ module context_pipeline
   assign l4_need_group = l4_hold_request && !l4_context.group_valid;
   assign l4_no_buffer = l4_need_group && !frame_free_valid[s4_class];
   assign l4_hold = l4_hold_request && !l4_no_buffer;
-  assign l4_drain = l4_in_order && l4_held_any;
   assign l4_move_flush = l4_move && l4_held_any;
   assign l4_bar_move = l4_cached && l4_bar && l4_agreement && !l4_zero && !l4_late;
   assign l4_bar_ignored = l4_cached && l4_bar && l4_agreement && l4_late;
   assign l4_bar_flush = l4_bar_move && l4_held_any;
-  assign l4_need_flush = l4_drain || l4_move_flush || l4_bar_flush;
 
-  // Without a free flush entry the descriptor takes no effect and waits parked on a miss entry of its own (its own
-  // entry for a replay) until one is free, so lookups never need flush credit at grant.
+  // Row drain: the held frames after an in-order descriptor, up to the first clear bit of the row it read or the
+  // row's end. A window of 64 is one row, so its run goes on from bit 0 up to the descriptor's own position. Only
+  // the row's own bits and the write one grant ahead feed the run, so it is ready early in L4.
+  logic [63:0] l4_row;
+  logic [63:0] l4_above;
+  logic [63:0] l4_gaps;
+  logic [63:0] l4_wrap_gaps;
+  logic [63:0] l4_run_bits;
+  logic l4_gap_found;
+  logic [5:0] l4_gap;
+  logic [5:0] l4_wrap_gap;
+  logic l4_wrap;
+  logic [6:0] l4_run_length;
+  logic l4_run_found;
+  logic [10:0] l4_drain_held;
+  logic [5:0] l4_drain_last;
+
+  assign l4_row = bitmap5.set ? s4_take | l4_overlay : s4_take & ~l4_overlay;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      l4_above[i] = 6'(i) > s4_op.body.desc.sn[5:0];
+    end
+  end
+
+  assign l4_gaps = l4_above & ~l4_row;
+  assign l4_wrap_gaps = ~l4_above & (~l4_row | (64'd1 << s4_op.body.desc.sn[5:0]));
+  assign l4_gap_found = l4_gaps != '0;
+  assign l4_gap = lowest_of(l4_gaps);
+  assign l4_wrap_gap = lowest_of(l4_wrap_gaps);
+  assign l4_wrap = !l4_gap_found && s4_size == SIZE_64;
+  assign l4_run_bits = (l4_above & before_first(l4_gaps)) | (l4_wrap ? before_first(l4_wrap_gaps) : '0);
+
+  always_comb begin
+    if (l4_gap_found) begin
+      l4_run_length = {1'b0, l4_gap} - {1'b0, s4_op.body.desc.sn[5:0]} - 7'd1;
+      l4_drain_start = {s4_op.body.desc.sn[11:6], l4_gap};
+      l4_drain_last = l4_gap - 6'd1;
+    end else if (l4_wrap) begin
+      l4_run_length = 7'd63 - {1'b0, s4_op.body.desc.sn[5:0]} + {1'b0, l4_wrap_gap};
+      l4_drain_start = {s4_op.body.desc.sn[11:6] + 6'd1, l4_wrap_gap};
+      l4_drain_last = l4_wrap_gap - 6'd1;
+    end else begin
+      l4_run_length = 7'd63 - {1'b0, s4_op.body.desc.sn[5:0]};
+      l4_drain_start = {s4_op.body.desc.sn[11:6] + 6'd1, 6'd0};
+      l4_drain_last = 6'd63;
+    end
+  end
+
+  assign l4_run_found = l4_run_length != 7'd0;
+  assign l4_drain_held = l4_context.held - {4'd0, l4_run_length};
+
+  // First bit of every bitmap row, so that a run reaching its row's end can see whether it goes on into the next
+  // row in window order, which L4 cannot read. Written with the bitmap at L5, and L4 adds the write in L5.
+  logic [63:0] row_first;
+  logic [5:0] l4_next_row;
+  logic l4_next_first;
+  logic l4_crossing;
+
+  assign l4_next_row = {l4_context.group | {2'b00, s4_next_slot[3:2]}, s4_next_slot[1:0]};
+  assign l4_next_first = (bitmap5.valid && bitmap5.row == l4_next_row && bitmap5.mask[0]) ? bitmap5.set
+                                                                                        : row_first[l4_next_row];
+  assign l4_crossing = !l4_gap_found && !l4_wrap && l4_next_first;
+
+  // A run that goes on into the next row, or that finds the drain read queue full, is left to the walker.
+  logic l4_drain_room;
+  logic l4_in_order_held;
+  logic l4_row_drain;
+  logic l4_walk_drain;
+
+  assign l4_drain_room = {1'b0, drain_count} + 4'(drain_valid) < 4'(DRAIN_DEPTH);
+  assign l4_in_order_held = l4_in_order && l4_held_any;
+  assign l4_row_drain = l4_in_order_held && l4_run_found && !l4_crossing && l4_drain_room;
+  assign l4_walk_drain = l4_in_order_held && (l4_crossing || (l4_run_found && !l4_drain_room));
+  assign l4_need_flush = l4_walk_drain || l4_move_flush || l4_bar_flush;
+
+  // A slot whose drain read is pending must not be written first. Only a frame of the same key at SN + W of a
+  // drained frame can hit one, because a group with pending reads is not allocated again.
+  drain_span_t l4_own_span;
+  logic [DRAIN_SPANS:0] l4_span_hit;
+  logic [5:0] l4_hold_row;
+  logic l4_slot_busy;
+  logic l4_slot_wait;
+
+  assign l4_own_span = '{valid: drain_valid, row: drain_run.row, first: drain_run.sn[5:0], last: drain_run.last};
+  assign l4_hold_row = {l4_context.group | {2'b00, s4_slot[9:8]}, s4_slot[7:6]};
+
+  always_comb begin
+    for (int i = 0; i <= DRAIN_SPANS; i++) begin
+      drain_span_t span;
+      span = i == DRAIN_SPANS ? l4_own_span : drain_spans[i];
+      l4_span_hit[i] = span.valid && span.row == l4_hold_row
+                       && in_span(s4_op.body.desc.sn[5:0], span.first, span.last);
+    end
+  end
+
+  assign l4_slot_busy = l4_context.group_valid && l4_span_hit != '0;
+  assign l4_slot_wait = l4_hold_request && l4_slot_busy && !l4_replay;
+
+  // Without a free flush entry, or with its slot still to be read, the descriptor takes no effect and waits parked
+  // on a miss entry of its own (its own entry for a replay) until one is free and no drain read is pending, so
+  // lookups never need flush credit at grant.
   assign l4_own_flush = l4_replay && (l4_lock_new ? lock5_flush : s4_lock_flush);
-  assign l4_retry = l4_need_flush && !l4_own_flush && !flush_free_valid;
+  assign l4_retry = (l4_need_flush && !l4_own_flush && !flush_free_valid) || l4_slot_wait;
   assign l4_act = l4_cached && !l4_retry;
+
+  // Replays start only with no drain read pending, and their key is locked since.
+  replay_meets_drain_read: assert property (@(posedge clk) disable iff (!rst_n)
+    !(l4_hold_request && l4_slot_busy && l4_replay));
 
   // new context of a processed lookup
   logic l4_start_moved;
@@ -1064,10 +1240,13 @@ module context_pipeline
   assign l4_group = l4_need_group ? frame_free_base[s4_class] : l4_context.group;
   assign l4_frame = l4_group | {2'b00, s4_slot[9:8]};
 
-  logic [1:0] l4_start_choice;
+  logic [2:0] l4_start_choice;
 
   always_comb begin
-    if (l4_in_order || l4_no_buffer) begin
+    if (l4_row_drain) begin
+      l4_start_choice = START_DRAIN;
+      l4_start = l4_drain_start;
+    end else if (l4_in_order || l4_no_buffer) begin
       l4_start_choice = START_NEXT;
       l4_start = s4_next_sn;
     end else if (l4_move) begin
@@ -1091,6 +1270,10 @@ module context_pipeline
       l4_lookup_context.held = l4_context.held + 11'd1;
       l4_lookup_context.group = l4_group;
       l4_lookup_context.group_valid = 1'b1;
+    end
+    if (l4_row_drain) begin
+      l4_lookup_context.held = l4_drain_held;
+      l4_lookup_context.group_valid = l4_drain_held != '0;
     end
   end
 
@@ -1267,6 +1450,8 @@ module context_pipeline
     end else if (l4_done) begin
       frame_release = l4_context.group_valid && l4_done_held == '0;
       frame_restart = l4_context.group_valid && l4_done_held != '0;
+    end else if (l4_row_drain && l4_drain_held == '0) begin
+      frame_release = l4_act;
     end else begin
       frame_restart = l4_act && l4_start_moved && l4_context.group_valid;
     end
@@ -1310,16 +1495,23 @@ module context_pipeline
     l4_bitmap_write.key = s4_op.key;
     l4_bitmap_write.sn_row = s4_op.body.desc.sn[9:6];
     l4_bitmap_write.row_mask = s4_row_mask;
+    l4_bitmap_write.row = {l4_frame, s4_slot[7:6]};
     if (l4_take) begin
       l4_bitmap_write.valid = 1'b1;
       l4_bitmap_write.row = s4_op.body.control.engine.bitmap_row;
       l4_bitmap_write.mask = l4_taken;
       l4_bitmap_write.set = 1'b0;
+      l4_bitmap_write.keyed = 1'b0;
+    end else if (l4_row_drain) begin
+      l4_bitmap_write.valid = l4_act;
+      l4_bitmap_write.mask = l4_run_bits;
+      l4_bitmap_write.set = 1'b0;
+      l4_bitmap_write.keyed = 1'b1;
     end else begin
       l4_bitmap_write.valid = l4_act && l4_hold;
-      l4_bitmap_write.row = {l4_frame, s4_slot[7:6]};
       l4_bitmap_write.mask = l4_position;
       l4_bitmap_write.set = 1'b1;
+      l4_bitmap_write.keyed = 1'b1;
     end
   end
 
@@ -1386,7 +1578,7 @@ module context_pipeline
     end else if (l4_timeout_go) begin
       l4_walk_job.kind = WALK_TIMEOUT;
       l4_walk_job.context_entry = l4_context;
-    end else if (l4_drain) begin
+    end else if (l4_walk_drain) begin
       l4_walk_job.kind = WALK_DRAIN;
       l4_walk_job.first_sn = s4_next_sn;
       l4_walk_job.flush_end = s4_next_sn;
@@ -1435,6 +1627,7 @@ module context_pipeline
       slot_write_valid <= 1'b0;
       walk_valid <= 1'b0;
       bitmap_valid <= 1'b0;
+      drain_valid <= 1'b0;
       accepted <= 1'b0;
       events <= '0;
     end else begin
@@ -1450,6 +1643,7 @@ module context_pipeline
       slot_write_valid <= l4_act && l4_hold;
       walk_valid <= l4_job;
       bitmap_valid <= l4_take;
+      drain_valid <= l4_act && l4_row_drain;
       accepted <= head_take != 3'b000;
       events <= l4_events | {11'd0, accepted};
     end
@@ -1461,6 +1655,8 @@ module context_pipeline
     start5_choice <= l4_act ? l4_start_choice : START_KEPT;
     if (l4_done) begin
       held5_any <= l4_done_held != '0;
+    end else if (l4_row_drain) begin
+      held5_any <= l4_drain_held != '0;
     end else if (l4_install) begin
       held5_any <= 1'b0;
     end else begin
@@ -1482,6 +1678,33 @@ module context_pipeline
     walk_job <= l4_walk_job;
     bitmap_result.entry <= s4_op.body.control.engine.entry;
     bitmap_result.mask <= l4_taken;
+    drain_run.context_index <= s4_target;
+    drain_run.key <= s4_op.key;
+    drain_run.sn <= s4_next_sn;
+    drain_run.row <= {l4_frame, s4_slot[7:6]};
+    drain_run.last <= l4_drain_last;
+  end
+
+  // the first bits of the rows follow the bitmap writes, and start clear like the rows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_first <= '0;
+    end else if (bitmap5.valid && bitmap5.mask[0]) begin
+      row_first[bitmap5.row] <= bitmap5.set;
+    end
+  end
+
+  // Frames with drain reads pending, which the frame table does not give out again
+  always_comb begin
+    drain_frames = '0;
+    if (drain_valid) begin
+      drain_frames[drain_run.row[5:2]] = 1'b1;
+    end
+    for (int i = 0; i < DRAIN_SPANS; i++) begin
+      if (drain_spans[i].valid) begin
+        drain_frames[drain_spans[i].row[5:2]] = 1'b1;
+      end
+    end
   end
 
   // valid bits change with the way RAM write
@@ -1542,8 +1765,8 @@ module context_pipeline
 
   assign busy = clearing || !links_open || s1_valid || s2_valid || s3_valid || s4_valid || release5 || context5.valid
                 || context_h1.valid || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid
-                || lock5_set || direct_valid || slot_write_valid || walk_valid || bitmap_valid || accepted
-                || events != '0;
+                || lock5_set || direct_valid || slot_write_valid || walk_valid || bitmap_valid || drain_valid
+                || accepted || events != '0;
 
   // An idle sweep changes neither the miss table nor the park queue, so their clock gates take this copy of busy
   // without the stages that hold a sweep, and stay shut while the sweeps run through idle.
@@ -1551,6 +1774,7 @@ module context_pipeline
                      || (s2_valid && s2_op.source != SOURCE_SWEEP) || (s3_valid && s3_op.source != SOURCE_SWEEP)
                      || (s4_valid && s4_op.source != SOURCE_SWEEP) || release5 || context5.valid || context_h1.valid
                      || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid || lock5_set
-                     || direct_valid || slot_write_valid || walk_valid || bitmap_valid || accepted || events != '0;
+                     || direct_valid || slot_write_valid || walk_valid || bitmap_valid || drain_valid || accepted
+                     || events != '0;
 
 endmodule

@@ -35,6 +35,11 @@ module engine_core
   output logic engine_grant,
   output logic bitmap_valid,
   output bitmap_result_t bitmap_result,
+  output logic drain_valid,
+  output drain_run_t drain_run,
+  input  logic [2:0] drain_count,
+  input  drain_span_t drain_spans [DRAIN_SPANS],
+  input  logic drain_busy,
 
   // host record reads
   output logic read_valid,
@@ -147,6 +152,9 @@ module engine_core
   logic install_grant;
   logic flush_free_valid;
   logic replays_in_flight;
+  logic drain_idle;
+
+  assign drain_idle = !drain_busy && !drain_valid;
 
   miss_table #(.MISS_ENTRIES(MISS_ENTRIES)) misses (
     .clk(miss_clk),
@@ -165,6 +173,7 @@ module engine_core
     .release_id(miss_release_entry),
     .flush_free_valid(flush_free_valid),
     .replays_in_flight(replays_in_flight),
+    .drain_idle(drain_idle),
     .free_entry(miss_free_entry),
     .free_count(miss_free_count),
     .busy(miss_busy),
@@ -377,6 +386,7 @@ module engine_core
   logic [3:0] frame_restart_base;
   logic frame_disown;
   logic [3:0] frame_disown_base;
+  logic [FRAMES-1:0] drain_frames;
   logic [3:0] timeout_group;
   logic [7:0] timeout_context;
   logic [14:0] timeout_key;
@@ -399,6 +409,7 @@ module engine_core
     .release_group(frame_release),
     .release_base(frame_release_base),
     .release_class(frame_release_class),
+    .reserved(drain_frames),
     .restart(frame_restart),
     .restart_base(frame_restart_base),
     .disown(frame_disown),
@@ -591,6 +602,11 @@ module engine_core
     .walk_job(walk_job),
     .bitmap_valid(bitmap_valid),
     .bitmap_result(bitmap_result),
+    .drain_valid(drain_valid),
+    .drain_run(drain_run),
+    .drain_count(drain_count),
+    .drain_spans(drain_spans),
+    .drain_frames(drain_frames),
     .now(now),
     .idle_timeout(idle_timeout),
     .events(pipe_events)

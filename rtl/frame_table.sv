@@ -29,6 +29,7 @@ module frame_table
   input  logic release_group,
   input  logic [3:0] release_base,
   input  logic [1:0] release_class,
+  input  logic [FRAMES-1:0] reserved,
   input  logic restart,
   input  logic [3:0] restart_base,
   input  logic disown,
@@ -84,26 +85,31 @@ module frame_table
 
   assign lookup_size = owner_size[lookup_base];
 
-  // free groups: single frames from the top, pairs and quads from the bottom
+  // Free groups: single frames from the top, pairs and quads from the bottom. A frame that a row drain has freed is
+  // reserved until its slot reads are granted, so no other window writes a slot before its read.
+  logic [FRAMES-1:0] taken;
+
+  assign taken = allocated | reserved;
+
   always_comb begin
     free_valid = '0;
     free_base[0] = '0;
     free_base[1] = '0;
     free_base[2] = '0;
     for (int f = 0; f < FRAMES; f++) begin
-      if (!allocated[f]) begin
+      if (!taken[f]) begin
         free_valid[0] = 1'b1;
         free_base[0] = 4'(f);
       end
     end
     for (int p = FRAMES / 2 - 1; p >= 0; p--) begin
-      if (allocated[2*p +: 2] == 2'b00) begin
+      if (taken[2*p +: 2] == 2'b00) begin
         free_valid[1] = 1'b1;
         free_base[1] = 4'(2 * p);
       end
     end
     for (int q = FRAMES / 4 - 1; q >= 0; q--) begin
-      if (allocated[4*q +: 4] == 4'b0000) begin
+      if (taken[4*q +: 4] == 4'b0000) begin
         free_valid[2] = 1'b1;
         free_base[2] = 4'(4 * q);
       end

@@ -1,9 +1,10 @@
-// Release engine with the release FIFO, the direct path and the drain and flush walker
+// Release engine with the release FIFO, the drain read queue and the drain and flush walker
 //
-// Direct releases from L5 and the walker's releases enter one ordered FIFO whose head register drives the release
-// port. The walker runs one job at a time: it takes bitmap bits through engine operations, reads each taken slot
-// through the crossbar and rebuilds the release descriptor from the key, the sequence number and the slot word.
-// An eviction job sends its descriptors and a closing marker to the spill engine instead of the FIFO.
+// Direct releases and slot reads take their place in one order queue when L5 hands them over (a row drain's run
+// right behind its in-order descriptor) or when the walker requests a read, and the FIFO head follows that order,
+// waiting at a read until its data returns. The drain read queue reads the runs' slots one a cycle ahead of the
+// walker. The walker runs one job at a time: it takes bitmap bits through engine operations and reads each taken slot
+// through the crossbar. An eviction job sends its descriptors and a closing marker to the spill engine instead.
 module release_engine
   import reorder_pkg::*;
 #(
@@ -26,6 +27,13 @@ module release_engine
   input  logic engine_grant,
   input  logic bitmap_valid,
   input  bitmap_result_t bitmap_result,
+
+  // row drains and the drain reads not yet granted
+  input  logic drain_valid,
+  input  drain_run_t drain_run,
+  output logic [2:0] drain_count,
+  output drain_span_t drain_spans [DRAIN_SPANS],
+  output logic drain_busy,
 
   // release port
   output logic rel_valid,
@@ -56,7 +64,7 @@ module release_engine
 );
 
   localparam int DIRECT_DEPTH = 16;
-  localparam int WALKER_DEPTH = 8;
+  localparam int READ_DEPTH = 8;
   localparam int ORDER_DEPTH = 32;
   localparam int JOB_DEPTH = FLUSH_ENTRIES;
   localparam int TAKE_DEPTH = 4;
@@ -79,22 +87,51 @@ module release_engine
   end
 
   // release FIFO state
+  // A read entry takes its descriptor fields when the read is requested and its slot word when the data returns.
+  typedef struct packed {
+    logic [7:0] context_index;
+    logic [3:0] status;
+    logic [11:0] sn;
+    logic [14:0] key;
+  } read_fields_t;
+
+  typedef struct packed {
+    logic [1:0] link;
+    logic [7:0] flags;
+    logic [3:0] fragment;
+    logic [13:0] length;
+    logic [31:0] handle;
+  } read_slot_t;
+
   logic [100:0] direct_memory [DIRECT_DEPTH];
-  logic [100:0] walker_memory [WALKER_DEPTH];
-  logic [ORDER_DEPTH-1:0] order_walker;
+  read_fields_t read_fields [READ_DEPTH];
+  read_slot_t read_slots [READ_DEPTH];
   logic [3:0] direct_write;
   logic [DIRECT_DEPTH-1:0] direct_read;
-  logic [2:0] walker_write;
-  logic [WALKER_DEPTH-1:0] walker_read;
+  logic [2:0] read_allocate;
+  logic [2:0] read_fill;
+  logic [READ_DEPTH-1:0] read_pop;
+  logic [3:0] read_filled;
+  logic [ORDER_DEPTH-1:0] order_reads;
+  logic [5:0] order_length [ORDER_DEPTH];
   logic [4:0] order_write;
   logic [4:0] order_read;
-  logic [4:0] order_count;
+  logic [5:0] order_count;
+  logic front_read;
+  logic [5:0] front_part;
   logic head_valid;
   logic head_direct;
-  logic head_from_walker;
   logic [100:0] head_entry;
-  logic [3:0] walker_reserved;
+  logic [3:0] read_reserved;
   logic [3:0] spill_reserved;
+
+  // drain read queue, whose front run goes on from drain_next once started; a run of a window of 64 may wrap from
+  // bit 63 to bit 0 of its row
+  drain_run_t drain_queue [DRAIN_DEPTH];
+  logic [1:0] drain_write;
+  logic [1:0] drain_read;
+  logic drain_started;
+  logic [11:0] drain_next;
 
   // job queue
   walk_job_t job_queue [JOB_DEPTH];
@@ -140,11 +177,14 @@ module release_engine
   logic scan_run;
   logic [11:0] request_sn;
   logic request_run;
+  logic request_drain;
+  logic request_fifo;
 
   // read tags, aligned with the crossbar latency
   logic [TAG_STAGES-1:0] tag_valid;
   logic [11:0] tag_sn [TAG_STAGES];
   logic [TAG_STAGES-1:0] tag_run;
+  logic [TAG_STAGES-1:0] tag_fifo;
   slot_t return_slot;
 
   // clock gate
@@ -155,11 +195,16 @@ module release_engine
                       || direct_valid
                       || walk_valid
                       || bitmap_valid
+                      || drain_valid
                       || done_request
                       || spill_pop
                       || head_valid
                       || released
                       || engine_valid
+                      || read_valid
+                      || tag_valid != '0
+                      || order_count != 6'd0
+                      || drain_count != 3'd0
                       || walk_state != WALK_IDLE
                       || job_count != 3'd0;
 
@@ -170,12 +215,9 @@ module release_engine
     .gated_clk(engine_clk)
   );
 
-  // descriptor rebuilt from the returned slot
-  logic walker_push;
+  // eviction descriptor rebuilt from the returned slot
   logic [3:0] walker_status;
   link_desc_t rebuilt;
-  logic [100:0] walker_entry;
-  logic [100:0] direct_entry;
 
   assign walker_status = tag_run[TAG_STAGES-1] ? STATUS_AFTER_GAP : range_status;
 
@@ -191,44 +233,66 @@ module release_engine
     rebuilt.flags = return_slot.flags;
   end
 
-  assign walker_push = tag_valid[TAG_STAGES-1] && !eviction;
-  assign walker_entry = {job.context_index, walker_status, return_slot.link, rebuilt[86:0]};
+  // FIFO entry of a read, {context, status, link, descriptor}
+  function automatic logic [100:0] read_entry(read_fields_t fields, read_slot_t slot);
+    return {fields.context_index, fields.status, slot.link, slot.flags, slot.length, slot.handle, TYPE_DATA,
+            slot.fragment, fields.sn, fields.key};
+  endfunction
+
+  logic read_return;
+  read_slot_t returned;
+  logic [100:0] direct_entry;
+
+  assign read_return = tag_valid[TAG_STAGES-1] && tag_fifo[TAG_STAGES-1];
+  assign returned = '{link: return_slot.link, flags: return_slot.flags, fragment: return_slot.fragment,
+                      length: return_slot.length, handle: return_slot.handle};
   assign direct_entry = {direct_desc.context_index, direct_desc.status, direct_desc.link, direct_desc.desc[86:0]};
 
   // FIFO control
-  // The order queue records which memory each stored entry went to, so the head is refilled in push order.
+  // The order queue keeps direct entries and reads in release order, a run of reads as one entry with its count
+  // less one. The head takes the front entry's reads one by one, and waits while the next has no data yet.
   logic pop;
   logic head_free;
   logic order_empty;
   logic bypass;
   logic direct_to_memory;
-  logic walker_to_memory;
+  logic read_to_head;
+  logic front_available;
+  logic front_done;
+  logic front_leaves;
   logic memory_to_head;
+  logic order_push_read;
+  logic [5:0] order_push_length;
   logic [100:0] head_candidate;
   logic [100:0] direct_head;
-  logic [100:0] walker_head;
+  logic [100:0] read_head;
+  read_fields_t front_fields;
+  read_slot_t front_slot;
   logic next_written_now;
-  logic next_from_walker;
+  logic next_front_read;
 
   assign pop = head_valid && rel_ready;
   assign head_free = !head_valid || rel_ready;
-  assign order_empty = order_count == 5'd0;
+  assign order_empty = order_count == 6'd0;
   assign bypass = head_free && order_empty;
   assign direct_to_memory = direct_valid && !bypass;
-  assign walker_to_memory = walker_push && !(bypass && !direct_valid);
-  assign memory_to_head = head_free && !order_empty;
+  assign front_available = !order_empty && (!front_read || read_filled != 4'd0 || read_return);
+  assign front_done = !front_read || front_part == order_length[order_read];
+  assign memory_to_head = head_free && front_available;
+  assign read_to_head = memory_to_head && front_read;
+  assign front_leaves = memory_to_head && front_done;
 
-  // head_from_walker always equals the order queue entry at order_read; it is kept a cycle ahead because the
-  // source choice steers the wide memory read.
-  assign next_written_now = memory_to_head ? order_count == 5'd1 : order_empty;
+  // front_read always equals the order queue entry at order_read; it is kept a cycle ahead because the source choice
+  // steers the wide memory read. A direct entry and a read entry written in one cycle go in that order.
+  assign next_written_now = front_leaves ? order_count == 6'd1 : order_empty;
 
   always_comb begin
     if (next_written_now) begin
-      next_from_walker = !direct_to_memory;
-    end else if (memory_to_head) begin
-      next_from_walker = order_walker[order_read + 5'd1];
+      next_front_read = !direct_to_memory;
+    end else if (front_leaves) begin
+      next_front_read = order_reads[order_read + 5'd1];
     end else begin
-      next_from_walker = order_walker[order_read];
+      next_front_read = order_reads[order_read];
     end
   end
 
@@ -240,20 +304,26 @@ module release_engine
     end
   end
 
+  // A read at the front whose data returns in this cycle goes to the head from the return register.
   always_comb begin
-    walker_head = '0;
-    for (int e = 0; e < WALKER_DEPTH; e++) begin
-      walker_head = walker_head | (walker_memory[e] & {101{walker_read[e]}});
+    front_fields = '0;
+    front_slot = '0;
+    for (int e = 0; e < READ_DEPTH; e++) begin
+      front_fields = front_fields | (read_fields[e] & {$bits(read_fields_t){read_pop[e]}});
+      front_slot = front_slot | (read_slots[e] & {$bits(read_slot_t){read_pop[e]}});
+    end
+    if (read_filled == 4'd0) begin
+      front_slot = returned;
     end
   end
 
+  assign read_head = read_entry(front_fields, front_slot);
+
   always_comb begin
     if (!order_empty) begin
-      head_candidate = head_from_walker ? walker_head : direct_head;
-    end else if (direct_valid) begin
-      head_candidate = direct_entry;
+      head_candidate = front_read ? read_head : direct_head;
     end else begin
-      head_candidate = walker_entry;
+      head_candidate = direct_entry;
     end
   end
 
@@ -262,13 +332,13 @@ module release_engine
     if (!reset_n) begin
       head_valid <= 1'b0;
     end else if (head_free) begin
-      head_valid <= !order_empty || direct_valid || walker_push;
+      head_valid <= front_available || (order_empty && direct_valid);
     end
   end
 
   always_ff @(posedge engine_clk) begin
     if (head_free) begin
-      head_direct <= order_empty ? direct_valid : !head_from_walker;
+      head_direct <= order_empty ? direct_valid : !front_read;
       head_entry <= head_candidate;
     end
   end
@@ -282,42 +352,52 @@ module release_engine
     if (!reset_n) begin
       direct_write <= '0;
       direct_read <= DIRECT_DEPTH'(1);
-      walker_write <= '0;
-      walker_read <= WALKER_DEPTH'(1);
+      read_fill <= '0;
+      read_pop <= READ_DEPTH'(1);
+      read_filled <= '0;
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
+      front_part <= '0;
       release_credit <= 5'd16;
       released <= 1'b0;
     end else begin
       if (direct_to_memory) begin
         direct_write <= direct_write + 4'd1;
       end
-      if (memory_to_head && !head_from_walker) begin
+      if (memory_to_head && !front_read) begin
         direct_read <= {direct_read[DIRECT_DEPTH-2:0], direct_read[DIRECT_DEPTH-1]};
       end
-      if (walker_to_memory) begin
-        walker_write <= walker_write + 3'd1;
+      if (read_return) begin
+        read_fill <= read_fill + 3'd1;
       end
-      if (memory_to_head && head_from_walker) begin
-        walker_read <= {walker_read[WALKER_DEPTH-2:0], walker_read[WALKER_DEPTH-1]};
+      if (read_to_head) begin
+        read_pop <= {read_pop[READ_DEPTH-2:0], read_pop[READ_DEPTH-1]};
       end
-      if (direct_to_memory && walker_to_memory) begin
+      case ({read_return, read_to_head})
+        2'b10: read_filled <= read_filled + 4'd1;
+        2'b01: read_filled <= read_filled - 4'd1;
+        default: read_filled <= read_filled;
+      endcase
+      if (direct_to_memory && order_push_read) begin
         order_write <= order_write + 5'd2;
-      end else if (direct_to_memory || walker_to_memory) begin
+      end else if (direct_to_memory || order_push_read) begin
         order_write <= order_write + 5'd1;
       end
-      if (memory_to_head) begin
+      if (front_leaves) begin
         order_read <= order_read + 5'd1;
       end
-      case ({direct_to_memory, walker_to_memory, memory_to_head})
-        3'b001: order_count <= order_count - 5'd1;
-        3'b010: order_count <= order_count + 5'd1;
-        3'b100: order_count <= order_count + 5'd1;
-        3'b110: order_count <= order_count + 5'd2;
-        3'b111: order_count <= order_count + 5'd1;
+      case ({direct_to_memory, order_push_read, front_leaves})
+        3'b001: order_count <= order_count - 6'd1;
+        3'b010: order_count <= order_count + 6'd1;
+        3'b100: order_count <= order_count + 6'd1;
+        3'b110: order_count <= order_count + 6'd2;
+        3'b111: order_count <= order_count + 6'd1;
         default: order_count <= order_count;
       endcase
+      if (read_to_head) begin
+        front_part <= front_done ? 6'd0 : front_part + 6'd1;
+      end
       if (direct_valid && !(pop && head_direct)) begin
         release_credit <= release_credit - 5'd1;
       end else if (!direct_valid && pop && head_direct) begin
@@ -328,15 +408,16 @@ module release_engine
   end
 
   always_ff @(posedge engine_clk) begin
-    head_from_walker <= next_from_walker;
+    front_read <= next_front_read;
   end
 
   always_ff @(posedge engine_clk) begin
     if (direct_to_memory) begin
-      order_walker[order_write] <= 1'b0;
+      order_reads[order_write] <= 1'b0;
     end
-    if (walker_to_memory) begin
-      order_walker[order_write + 5'(direct_to_memory)] <= 1'b1;
+    if (order_push_read) begin
+      order_reads[order_write + 5'(direct_to_memory)] <= 1'b1;
+      order_length[order_write + 5'(direct_to_memory)] <= order_push_length;
     end
   end
 
@@ -359,22 +440,39 @@ module release_engine
     assign direct_memory[e] = stored;
   end
 
-  for (genvar e = 0; e < WALKER_DEPTH; e++) begin : walker_entry_slot
-    logic entry_clk;
-    logic [100:0] stored;
+  logic fields_load;
+  read_fields_t load_fields;
 
-    clock_gate gate (
+  for (genvar e = 0; e < READ_DEPTH; e++) begin : read_entry_slot
+    logic fields_clk;
+    logic slot_clk;
+    read_fields_t fields;
+    read_slot_t slot;
+
+    clock_gate fields_gate (
       .clk(clk),
-      .enable(!reset_n || (walker_to_memory && walker_write == 3'(e))),
+      .enable(!reset_n || (fields_load && read_allocate == 3'(e))),
       .test_enable(test_enable),
-      .gated_clk(entry_clk)
+      .gated_clk(fields_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      stored <= walker_entry;
+    clock_gate slot_gate (
+      .clk(clk),
+      .enable(!reset_n || (read_return && read_fill == 3'(e))),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      fields <= load_fields;
     end
 
-    assign walker_memory[e] = stored;
+    always_ff @(posedge slot_clk) begin
+      slot <= returned;
+    end
+
+    assign read_fields[e] = fields;
+    assign read_slots[e] = slot;
   end
 
   // job queue
@@ -537,10 +635,12 @@ module release_engine
   logic range_part_end;
   logic walker_drained;
   logic scan_load;
-  logic request_load;
+  logic walker_load;
 
+  // A job ends only with no drain read pending, so the replays after it never meet one of their key.
   assign range_part_end = walk_state == WALK_RANGE && remaining == 11'd0;
-  assign walker_drained = take_count == 3'd0 && !scan_busy && !read_valid && tag_valid == '0;
+  assign walker_drained = take_count == 3'd0 && !scan_busy && !read_valid && tag_valid == '0 && drain_count == 3'd0
+                          && !drain_valid;
 
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
@@ -756,16 +856,79 @@ module release_engine
   assign scan_busy = |group_any;
 
   assign scan_load = !scan_busy && filled_count != 3'd0;
-  assign budget_ok = eviction ? spill_reserved < 4'(SPILL_DEPTH) : walker_reserved < 4'(WALKER_DEPTH);
+  assign budget_ok = eviction ? spill_reserved < 4'(SPILL_DEPTH) : read_reserved < 4'(READ_DEPTH);
   assign request_free = !read_valid || read_granted;
-  assign request_load = scan_busy && request_free && budget_ok;
+
+  // drain read queue
+  // Runs are read one slot a cycle in queue order, ahead of the walker, which reads only while no run is queued or
+  // arriving. Read entries therefore fill in the order in which the order queue lists them.
+  drain_run_t drain_front;
+  logic [11:0] drain_sn;
+  logic [5:0] drain_bit;
+  logic drain_front_last;
+  logic drain_load;
+
+  assign drain_front = drain_queue[drain_read];
+  assign drain_sn = drain_started ? drain_next : drain_front.sn;
+  assign drain_bit = drain_sn[5:0];
+  assign drain_front_last = drain_bit == drain_front.last;
+  assign drain_load = drain_count != 3'd0 && request_free && read_reserved < 4'(READ_DEPTH);
+  assign walker_load = scan_busy && request_free && budget_ok && drain_count == 3'd0 && !drain_valid;
+
+  always_ff @(posedge engine_clk) begin
+    if (drain_valid) begin
+      drain_queue[drain_write] <= drain_run;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      drain_write <= '0;
+      drain_read <= '0;
+      drain_count <= '0;
+      drain_started <= 1'b0;
+    end else begin
+      drain_write <= drain_write + 2'(drain_valid);
+      drain_read <= drain_read + 2'(drain_load && drain_front_last);
+      drain_count <= drain_count + 3'(drain_valid) - 3'(drain_load && drain_front_last);
+      if (drain_load) begin
+        drain_started <= !drain_front_last;
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (drain_load) begin
+      drain_next <= drain_sn + 12'd1;
+    end
+  end
+
+  // positions still to be read, for the pipeline's hold check and frame reservation
+  always_comb begin
+    for (int i = 0; i < DRAIN_DEPTH; i++) begin
+      drain_spans[i].valid = {1'b0, 2'(i) - drain_read} < drain_count;
+      drain_spans[i].row = drain_queue[i].row;
+      drain_spans[i].first = (2'(i) == drain_read && drain_started) ? drain_next[5:0] : drain_queue[i].sn[5:0];
+      drain_spans[i].last = drain_queue[i].last;
+    end
+    drain_spans[DRAIN_DEPTH].valid = read_valid && request_drain;
+    drain_spans[DRAIN_DEPTH].row = read_row[7:2];
+    drain_spans[DRAIN_DEPTH].first = {read_row[1:0], read_bank};
+    drain_spans[DRAIN_DEPTH].last = {read_row[1:0], read_bank};
+  end
+
+  assign drain_busy = drain_count != 3'd0 || (read_valid && request_drain);
+
+  // the reads' places in the order queue
+  assign order_push_read = drain_valid || (walker_load && !eviction);
+  assign order_push_length = drain_valid ? drain_run.last - drain_run.sn[5:0] : 6'd0;
 
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
       scan_mask <= '0;
     end else if (scan_load) begin
       scan_mask <= take_empty[consume_pointer] ? 64'd0 : take_mask[consume_pointer];
-    end else if (request_load) begin
+    end else if (walker_load) begin
       scan_mask <= scan_mask & ~lowest_bit;
     end
   end
@@ -782,7 +945,7 @@ module release_engine
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
-    end else if (request_load) begin
+    end else if (drain_load || walker_load) begin
       read_valid <= 1'b1;
     end else if (read_granted) begin
       read_valid <= 1'b0;
@@ -790,11 +953,45 @@ module release_engine
   end
 
   always_ff @(posedge engine_clk) begin
-    if (request_load) begin
+    if (drain_load) begin
+      read_bank <= drain_bit[3:0];
+      read_row <= {drain_front.row, drain_bit[5:4]};
+      request_sn <= drain_sn;
+      request_run <= 1'b1;
+      request_drain <= 1'b1;
+      request_fifo <= 1'b1;
+    end else if (walker_load) begin
       read_bank <= lowest[3:0];
       read_row <= {scan_row, lowest[5:4]};
       request_sn <= {scan_base, lowest};
       request_run <= scan_run;
+      request_drain <= 1'b0;
+      request_fifo <= !eviction;
+    end
+  end
+
+  // descriptor fields of a read for the FIFO, taken with its request
+  assign fields_load = drain_load || (walker_load && !eviction);
+
+  always_comb begin
+    if (drain_load) begin
+      load_fields.context_index = drain_front.context_index;
+      load_fields.status = STATUS_AFTER_GAP;
+      load_fields.sn = drain_sn;
+      load_fields.key = drain_front.key;
+    end else begin
+      load_fields.context_index = job.context_index;
+      load_fields.status = scan_run ? STATUS_AFTER_GAP : range_status;
+      load_fields.sn = {scan_base, lowest};
+      load_fields.key = job.context_entry.key;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      read_allocate <= '0;
+    end else if (fields_load) begin
+      read_allocate <= read_allocate + 3'd1;
     end
   end
 
@@ -810,9 +1007,11 @@ module release_engine
   always_ff @(posedge engine_clk) begin
     tag_sn[0] <= request_sn;
     tag_run[0] <= request_run;
+    tag_fifo[0] <= request_fifo;
     for (int s = 1; s < TAG_STAGES; s++) begin
       tag_sn[s] <= tag_sn[s - 1];
       tag_run[s] <= tag_run[s - 1];
+      tag_fifo[s] <= tag_fifo[s - 1];
     end
     return_slot <= read_data;
   end
@@ -822,7 +1021,7 @@ module release_engine
     if (walk_state == WALK_SETUP) begin
       taken <= '0;
       run_count <= '0;
-    end else if (read_granted) begin
+    end else if (read_granted && !request_drain) begin
       taken <= taken + 11'd1;
       run_count <= run_count + 11'(request_run);
       last_sn <= request_sn;
@@ -832,20 +1031,20 @@ module release_engine
   // FIFO and spill budgets count every read from its request to the release of its entry
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
-      walker_reserved <= '0;
+      read_reserved <= '0;
       spill_reserved <= '0;
     end else begin
-      if (request_load && !eviction && !(pop && !head_direct)) begin
-        walker_reserved <= walker_reserved + 4'd1;
-      end else if (!(request_load && !eviction) && pop && !head_direct) begin
-        walker_reserved <= walker_reserved - 4'd1;
+      if (fields_load && !(pop && !head_direct)) begin
+        read_reserved <= read_reserved + 4'd1;
+      end else if (!fields_load && pop && !head_direct) begin
+        read_reserved <= read_reserved - 4'd1;
       end
-      spill_reserved <= spill_reserved + 4'(request_load && eviction) + 4'(marker_push) - 4'(spill_pop);
+      spill_reserved <= spill_reserved + 4'(walker_load && eviction) + 4'(marker_push) - 4'(spill_pop);
     end
   end
 
   // eviction traffic
-  assign spill_push = (tag_valid[TAG_STAGES-1] && eviction) || marker_push;
+  assign spill_push = (tag_valid[TAG_STAGES-1] && !tag_fifo[TAG_STAGES-1]) || marker_push;
   assign spill_marker = marker_push;
   assign spill_close = close_op;
   assign spill_record_write = job.context_entry.dirty || job.context_entry.held != 11'd0;

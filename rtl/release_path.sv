@@ -1,7 +1,7 @@
 // Release side of the reorder engine with the release and spill engines, the bank crossbar and the slot banks
 //
-// One walker in the release engine runs every drain and flush job, eviction included. Its slot reads go through the
-// crossbar, and for an eviction it hands the rebuilt descriptors and a closing marker to the spill engine, which
+// The release engine reads the slots of row drains from its drain read queue, and one walker in it runs every walker
+// drain and flush job, eviction included. The slot reads go through the crossbar, and for an eviction it hands the rebuilt descriptors and a closing marker to the spill engine, which
 // owns the AXI writes and sends the job's closing operation back through the release engine's operation register.
 module release_path
   import reorder_pkg::*;
@@ -30,6 +30,13 @@ module release_path
   input  logic engine_grant,
   input  logic bitmap_valid,
   input  bitmap_result_t bitmap_result,
+
+  // row drains and the drain reads not yet granted
+  input  logic drain_valid,
+  input  drain_run_t drain_run,
+  output logic [2:0] drain_count,
+  output drain_span_t drain_spans [DRAIN_SPANS],
+  output logic drain_busy,
 
   // release port
   output logic rel_valid,
@@ -98,6 +105,11 @@ module release_path
     .engine_grant(engine_grant),
     .bitmap_valid(bitmap_valid),
     .bitmap_result(bitmap_result),
+    .drain_valid(drain_valid),
+    .drain_run(drain_run),
+    .drain_count(drain_count),
+    .drain_spans(drain_spans),
+    .drain_busy(drain_busy),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_desc(rel_desc),

@@ -171,6 +171,11 @@ module reorder_engine
   logic engine_grant;
   logic bitmap_valid;
   bitmap_result_t bitmap_result;
+  logic drain_valid;
+  drain_run_t drain_run;
+  logic [2:0] drain_count;
+  drain_span_t drain_spans [DRAIN_SPANS];
+  logic drain_busy;
   logic read_valid;
   logic read_ready;
   logic [4:0] read_id;
@@ -203,6 +208,11 @@ module reorder_engine
     .engine_grant(engine_grant),
     .bitmap_valid(bitmap_valid),
     .bitmap_result(bitmap_result),
+    .drain_valid(drain_valid),
+    .drain_run(drain_run),
+    .drain_count(drain_count),
+    .drain_spans(drain_spans),
+    .drain_busy(drain_busy),
     .read_valid(read_valid),
     .read_ready(read_ready),
     .read_id(read_id),
@@ -252,6 +262,11 @@ module reorder_engine
     .engine_grant(engine_grant),
     .bitmap_valid(bitmap_valid),
     .bitmap_result(bitmap_result),
+    .drain_valid(drain_valid),
+    .drain_run(drain_run),
+    .drain_count(drain_count),
+    .drain_spans(drain_spans),
+    .drain_busy(drain_busy),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_desc(rel_desc),

@@ -149,6 +149,26 @@ package reorder_pkg;
     logic [63:0] mask;
   } bitmap_result_t;
 
+  // run of a row drain, handed from L5 to the drain read queue: frames sn to {sn[11:6], last} of one bitmap row
+  localparam int DRAIN_DEPTH = 4;
+  localparam int DRAIN_SPANS = DRAIN_DEPTH + 1;
+
+  typedef struct packed {
+    logic [7:0] context_index;
+    logic [14:0] key;
+    logic [11:0] sn;
+    logic [5:0] row;
+    logic [5:0] last;
+  } drain_run_t;
+
+  // positions of a bitmap row whose drain reads have not been granted yet
+  typedef struct packed {
+    logic valid;
+    logic [5:0] row;
+    logic [5:0] first;
+    logic [5:0] last;
+  } drain_span_t;
+
   function automatic logic [14:0] key_of(link_desc_t d);
     return {d.tid, d.station};
   endfunction

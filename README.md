@@ -27,8 +27,8 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 |---|---|---|---|---|
 | Hits accepted per cycle | at least 1.0 | 1.00 | bench, workload | met |
 | Hits released per cycle | at least 1.0 | 1.00 | bench, workload | met |
-| Hits in swapped pairs (SN 1, 0, 3, 2 ...) | 1.0 a cycle on hits | 0.10 accepted and released a cycle | bench, workload | open, listed (R23) |
-| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank | bench, bank_latency | met, resting on the specification's drain overhead of 20 cycles |
+| Hits in swapped pairs (SN 1, 0, 3, 2 ...) | 1.0 a cycle on hits | 1.00 accepted and released a cycle (0.10 before the row drain) | bench, workload, with the row drain | met |
+| Bank read latency, all 16 banks | at most 6, all equal | 14 cycles at the port for every bank with the row drain, 5 less the specification's drain overhead of 9; the bench still subtracts the former 20 and reports -6 | bench, bank_latency | open, listed (the bench's drain overhead) |
 | Setup, func, SS | no negative slack | -7.0 ps on 2 endpoints, the bitmap RAM's read address (run A: -99.9 ps on 6) | signoff slack | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | signoff slack | met |
 | Hold, func and shift, FF | no negative slack | -16.0 ps on 6 scan inputs of `walker_entry_slot[1]` | signoff slack | open, listed |
@@ -95,8 +95,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   frame-table registers through one OR tree, launched about 136 ps before the RAM's read clock at FF.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
-- Review finding R23: hits that arrive out of order reach only 0.10 a cycle. Review finding R22: software may change
-  a host record only for a key that is not cached. Both are listed.
+- The bank latency run still subtracts the walker drain's overhead of 20 cycles, so it reports -6 for every bank
+  until the bench takes the row drain's overhead of 9 (listed). Review finding R22: software may change a host record
+  only for a key that is not cached. It is listed.
 - Mutants that survive in the signoff runs A and B, each without a better test yet: a clock gate's test enable inverted
   (rtl/clock_gate.sv), a way RAM's read enable stuck at 1 (rtl/twoport_ram.sv), a park queue write address bit
   inverted, the pipeline's L4 range compare stuck at 1 (rtl/context_pipeline.sv), and, in the control set, the miss
