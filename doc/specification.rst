@@ -53,7 +53,8 @@ Units
    * - ``park_queue``
      - 64 parked descriptors in linked lists, one list per miss or flush entry, and their replay
    * - ``frame_table``
-     - sixteen 256-slot frames in aligned groups of 1, 2 or 4, with one reorder timer per group
+     - sixteen 256-slot frames in aligned groups of 1, 2 or 4, with one reorder timer per group, and no group given
+       out while a drain read of it is pending
    * - ``bank_crossbar``
      - per-bank arbitration, request fan-out and registered return mux for the sixteen slot banks
    * - ``release_engine``
@@ -848,12 +849,17 @@ Runs
      - 27,148,780
      - 167 s
      - no error, every cover point reached
-   * - pipeline
-     - 1,201,156
-     - 131 s
+   * - pipeline, with the row drain
+     - 1,087,372
+     - 232 s
      - no error, every cover point reached
 
-The whole target, with the nine runs that set back a rule of the plan, took 6 minutes 47 seconds on four threads.
+The messages row is from ``make model`` on four threads before the row drain, and the whole target then took 6
+minutes 47 seconds, with 1,201,156 states in the pipeline model. With the row drain the pipeline model and the ten
+runs that set back a rule were run on three threads (``make -k model-pipeline model-faults MODEL_THREADS=3``), which
+took 8 minutes 32 seconds on a machine shared with other jobs, and every fault run reported its fault. The messages
+model, which the row drain did not change, then ran past its five minutes on three threads, so ``make model`` as a
+whole failed there.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -914,7 +920,9 @@ groups and the no-buffer case, timer values (timeouts and sweeps may come at any
 (one take per job), bank latency, AXI identifiers and link order. It checks deadlock but not livelock, and not that
 a single miss completes under unending traffic on the other ways of its set. With one flush entry and two keys it
 reaches each of its cover points, but it never has a replay in flight behind a replay that locks its own flush entry
-again. The pipeline model covers that case.
+again. The pipeline model covers that case. The messages model takes every drain as a walker job with a flush entry,
+as the design did before the row drain, so a row drain meeting a miss, a fill or an eviction of its key is left to
+the testbench.
 
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
 descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys),
