@@ -288,8 +288,8 @@ of 62 finds the run 63 at the row end and frame 64 held at the first position of
 releases 63 to 65 after gap and leaves start 66.
 
 The release FIFO keeps the order of direct releases and slot reads in one order queue. At L5 a row drain's direct
-release and then its run enter the order queue, the run as one entry with its frame count, so every later direct
-release, of any key, leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle in
+release and then its run enter the order queue, the run as one entry that its last read closes, so every later
+direct release, of any key, leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle in
 queue order, ahead of any walker read. Each read reserves a read entry of the FIFO at its request, which takes the
 descriptor fields at once and the slot word when the data returns. The bank latency is the same for every bank and
 reads are granted in order, so read entries fill in the order of their requests, and the FIFO head, which waits at a

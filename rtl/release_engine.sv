@@ -88,7 +88,9 @@ module release_engine
 
   // release FIFO state
   // A read entry takes its descriptor fields when the read is requested and its slot word when the data returns.
+  // The last read of a run is marked, and ends the run's entry in the order queue.
   typedef struct packed {
+    logic last;
     logic [7:0] context_index;
     logic [3:0] status;
     logic [11:0] sn;
@@ -113,12 +115,10 @@ module release_engine
   logic [READ_DEPTH-1:0] read_pop;
   logic [3:0] read_filled;
   logic [ORDER_DEPTH-1:0] order_reads;
-  logic [5:0] order_length [ORDER_DEPTH];
   logic [4:0] order_write;
   logic [4:0] order_read;
   logic [5:0] order_count;
   logic front_read;
-  logic [5:0] front_part;
   logic head_valid;
   logic head_direct;
   logic [100:0] head_entry;
@@ -249,8 +249,8 @@ module release_engine
   assign direct_entry = {direct_desc.context_index, direct_desc.status, direct_desc.link, direct_desc.desc[86:0]};
 
   // FIFO control
-  // The order queue keeps direct entries and reads in release order, a run of reads as one entry with its count
-  // less one. The head takes the front entry's reads one by one, and waits while the next has no data yet.
+  // The order queue keeps direct entries and reads in release order, a run of reads as one entry. The head takes the
+  // front entry's reads one by one up to the one marked last, and waits while the next has no data yet.
   logic pop;
   logic head_free;
   logic order_empty;
@@ -262,7 +262,6 @@ module release_engine
   logic front_leaves;
   logic memory_to_head;
   logic order_push_read;
-  logic [5:0] order_push_length;
   logic [100:0] head_candidate;
   logic [100:0] direct_head;
   logic [100:0] read_head;
@@ -277,7 +276,7 @@ module release_engine
   assign bypass = head_free && order_empty;
   assign direct_to_memory = direct_valid && !bypass;
   assign front_available = !order_empty && (!front_read || read_filled != 4'd0 || read_return);
-  assign front_done = !front_read || front_part == order_length[order_read];
+  assign front_done = !front_read || front_fields.last;
   assign memory_to_head = head_free && front_available;
   assign read_to_head = memory_to_head && front_read;
   assign front_leaves = memory_to_head && front_done;
@@ -358,7 +357,6 @@ module release_engine
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
-      front_part <= '0;
       release_credit <= 5'd16;
       released <= 1'b0;
     end else begin
@@ -395,9 +393,6 @@ module release_engine
         3'b111: order_count <= order_count + 6'd1;
         default: order_count <= order_count;
       endcase
-      if (read_to_head) begin
-        front_part <= front_done ? 6'd0 : front_part + 6'd1;
-      end
       if (direct_valid && !(pop && head_direct)) begin
         release_credit <= release_credit - 5'd1;
       end else if (!direct_valid && pop && head_direct) begin
@@ -417,7 +412,6 @@ module release_engine
     end
     if (order_push_read) begin
       order_reads[order_write + 5'(direct_to_memory)] <= 1'b1;
-      order_length[order_write + 5'(direct_to_memory)] <= order_push_length;
     end
   end
 
@@ -921,7 +915,6 @@ module release_engine
 
   // the reads' places in the order queue
   assign order_push_read = drain_valid || (walker_load && !eviction);
-  assign order_push_length = drain_valid ? drain_run.last - drain_run.sn[5:0] : 6'd0;
 
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
@@ -975,11 +968,13 @@ module release_engine
 
   always_comb begin
     if (drain_load) begin
+      load_fields.last = drain_front_last;
       load_fields.context_index = drain_front.context_index;
       load_fields.status = STATUS_AFTER_GAP;
       load_fields.sn = drain_sn;
       load_fields.key = drain_front.key;
     end else begin
+      load_fields.last = 1'b1;
       load_fields.context_index = job.context_index;
       load_fields.status = scan_run ? STATUS_AFTER_GAP : range_status;
       load_fields.sn = {scan_base, lowest};
