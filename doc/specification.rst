@@ -260,10 +260,12 @@ as follows.
      - Action at L4
    * - n of 1 or more frames, ending inside the row
      - row drain, if the drain read queue has room
-   * - reaching the end of the row, with the first position of the next row held
+   * - reaching the end of the row, with the first position of the next row held (windows of 128 and more)
      - walker drain
    * - reaching the end of the row, with the first position of the next row clear
      - row drain of the n frames up to the row end, or a plain in-order release if n = 0
+   * - reaching bit 63 in a window of 64
+     - row drain, with the run going on from bit 0 to the first clear bit
    * - empty, ending inside the row
      - plain in-order release, and ``start`` becomes SN + 1
 
@@ -274,13 +276,17 @@ and last bit) goes to the release engine's drain read queue. The queue holds fou
 this one beside a run that may be at L5, L4 starts a walker drain instead. A row drain takes no flush entry and
 locks nothing, so the next descriptor of the key may follow it through the L4 loop in the next cycle.
 
-The next row in window order is the row of slot index bits 9:6 plus one, within the window. For W = 64 it is the same
-row, whose bit 0 is then the position after bit 63. For 128 and 256 it is the next row of the frame, for 512 and
-1,024 it may be the first row of the group's next frame, and after the last row of the window it is the group's first
-row. L4 cannot read a second row, so the pipeline keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Every
+In windows of 128 and more, the next row in window order is the row of slot index bits 9:6 plus one, within the
+window. For 128 and 256 it is the next row of the frame, for 512 and 1,024 it may be the first row of the group's next
+frame, and after the last row of the window it is the group's first row. L4 cannot read a second row, so the pipeline keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Every
 bitmap write updates it, and it is cleared with the rows after reset. A run that reaches a row end with the next
 row's first position clear ends there, so a frame held far ahead never turns the in-order hits at row ends into walker
 drains. Only a held frame that is next in sequence across the row boundary sends the run to the walker.
+
+A window of 64 is a single row, so L4 holds all of it, and a run that reaches bit 63 goes on at bit 0 up to the
+descriptor's own position. A larger window has more rows, and a descriptor at position 63 of its row has its whole
+run in the next row, so it goes to the walker whenever its next frame is held. Swapped pairs whose in-order frames
+fall on position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more.
 
 For example, with W = 256, start 0 and frame 1 held, an arrival of 0 is released in order and 1 after gap by a row
 drain, which leaves start 2, nothing held and the group free. With start 62 and frames 63, 64 and 65 held, an arrival
@@ -823,11 +829,11 @@ completed writes, and the L4 loop, with no stall and no bypass beyond these. It 
 frames, three links in round robin, five descriptors per run, a window of two in a sequence space of 16, and the
 walker's drain and window move jobs with their bitmap takes and walk done operations. An in-order descriptor drains
 its run at L4 as the row drain does. The window of two is one bitmap row, as a window of 64 is in the design, so a
-run goes on from the last position to the first. The drain read queue holds one run, counting a run at L5, and a run
-that finds it full goes to the walker. A queued drain read is granted in the cycle after it is queued unless that
-cycle's slot write takes its bank, and the release FIFO keeps the order in which L5 and the walker hand over
-releases, so a drained frame leaves only after its read. A hold into a slot with a pending read waits on a lock of
-its own, which replays once no drain read is pending, and a walker job closes only then.
+run goes on from the row's last position to its first. The drain read queue holds one run,
+counting a run at L5, and a run that finds it full goes to the walker. A queued drain read is granted in the cycle
+after it is queued unless that cycle's slot write takes its bank, and the release FIFO keeps the order in which L5
+and the walker hand over releases, so a drained frame leaves only after its read. A hold into a slot with a pending
+read waits on a lock of its own, which replays once no drain read is pending, and a walker job closes only then.
 
 It checks data (every operation at L4 sees the context, frame group and bitmap row that all earlier grants of its key
 wrote, no frame group is given to two windows, and every slot read finds the frame it was issued for), order (each

@@ -233,12 +233,6 @@ module release_engine
     rebuilt.flags = return_slot.flags;
   end
 
-  // FIFO entry of a read, {context, status, link, descriptor}
-  function automatic logic [100:0] read_entry(read_fields_t fields, read_slot_t slot);
-    return {fields.context_index, fields.status, slot.link, slot.flags, slot.length, slot.handle, TYPE_DATA,
-            slot.fragment, fields.sn, fields.key};
-  endfunction
-
   logic read_return;
   read_slot_t returned;
   logic [100:0] direct_entry;
@@ -316,7 +310,10 @@ module release_engine
     end
   end
 
-  assign read_head = read_entry(front_fields, front_slot);
+  // FIFO entry of a read, {context, status, link, descriptor}
+  assign read_head = {front_fields.context_index, front_fields.status, front_slot.link, front_slot.flags,
+                      front_slot.length, front_slot.handle, TYPE_DATA, front_slot.fragment, front_fields.sn,
+                      front_fields.key};
 
   always_comb begin
     if (!order_empty) begin
