@@ -169,7 +169,7 @@ covers it.
        that goes on into the next row, seen in a copy of each row's first bit, is left to the walker. A hold into a
        slot whose drain read is pending waits on a miss entry, and a group with pending reads is not allocated.
      - workload (figures swapped_hit_accepted_per_cycle and swapped_hit_released_per_cycle), bank_latency, reorder,
-       ``make model`` (pipeline)
+       ``make model`` (pipeline, pipeline_without_frame_quarantine)
    * - R24
      - An AHB transfer in the first cycle after a fabric reset was lost, because the bridge's first reset register
        still held reset, but it was reported OKAY.
