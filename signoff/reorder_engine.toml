@@ -141,8 +141,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the chains stitched in the flow after synthesis"
 
-# Out-of-order hits on the same bench, in runs beyond the twelve of the design's own bench
+# Out-of-order hits and agreement changes on the same bench, in runs beyond the twelve of the design's own bench
 [[extra_bench]]
 top = "reorder_engine_tb"
 files = ["tb/ref_model.sv", "tb/reorder_engine_tb.sv"]
-plusargs = ["+test=swapped_link", "+test=held_ahead", "+test=run_crossing"]
+plusargs = ["+test=swapped_link", "+test=held_ahead", "+test=run_crossing", "+test=agreement"]
