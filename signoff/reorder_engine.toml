@@ -141,11 +141,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the chains stitched in the flow after synthesis"
 
-# Out-of-order hits and agreement changes on the same bench, in runs beyond the twelve of the design's own bench.
-# The run sweep_sizes stays out of this list while its miss is open (signoff/pending), because a failing run stops the
-# coverage and mutant checks before they measure anything.
+# Out-of-order hits, agreement changes and evictions beside windows of other sizes, on the same bench, in runs beyond
+# the twelve of the design's own bench
 [[extra_bench]]
 top = "reorder_engine_tb"
 files = ["tb/ref_model.sv", "tb/reorder_engine_tb.sv"]
 plusargs = ["+test=swapped_link", "+test=held_ahead", "+test=run_crossing", "+test=drain_hazards",
-  "+test=agreement"]
+  "+test=agreement", "+test=sweep_sizes"]
