@@ -35,7 +35,7 @@ the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop
 | Hits accepted per cycle | at least 1.0 | 1.00 | bench, workload | met |
 | Hits released per cycle | at least 1.0 | 1.00 | bench, workload | met |
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...) | 1.0 a cycle on hits | 1.00 accepted and released a cycle (0.10 before the row drain) | bench, workload, with the row drain | met |
-| Bank read latency, all 16 banks | at most 6, all equal | 14 cycles at the port for every bank with the row drain, 5 less the specification's drain overhead of 9; the bench still subtracts the former 20 and reports -6 | bench, bank_latency | open, listed (the bench's drain overhead) |
+| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the specification's drain overhead of 9); every read of every run is asserted at 5 cycles in the crossbar | bench, bank_latency, at 19b3cb8 | met; derived from the drain time, not timed at the requester (open below) |
 | Setup, func, SS | no negative slack | -7.0 ps on 2 endpoints, the bitmap RAM's read address (run A: -99.9 ps on 6) | signoff slack | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | signoff slack | met |
 | Hold, func and shift, FF | no negative slack | -16.0 ps on 6 scan inputs of `walker_entry_slot[1]` | signoff slack | open, listed |
@@ -143,8 +143,6 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
   longest path. Against the flat block at SS they are optimistic by up to 32.2 ps at the inputs and 26.1 ps for output
   hold (run record "Hand-off views of run B"), so the integration notes ask the chip for 40 ps of margin there.
-- The bank latency run still subtracts the walker drain's overhead of 20 cycles, so it reports -6 for every bank
-  until the bench takes the row drain's overhead of 9 (listed).
 - Review finding R22: the hold command (registers `HOLD` and `HOLD_RELEASE`) now lets software change or end the
   agreement of a cached key, but no testbench run yet sets up, changes or ends an agreement with traffic on the key,
   so it stays listed.
