@@ -82,7 +82,7 @@ release side (release and spill engines, crossbar and banks) forms ``release_pat
    * - Contexts
      - 256, in 64 sets of 4 ways
    * - Miss entries (``MISS_ENTRIES``)
-     - 16, accepted from 8 to 32
+     - 18, accepted from 8 to 32 (the value nearest the planned cell count at first synthesis)
    * - Flush entries
      - 4
    * - Park queue
@@ -195,7 +195,7 @@ a BAR flush) when none is free takes no effect. It parks on a miss entry of its 
 entry replays it once a flush entry is free and no drain read is pending. The miss credit covers this, because every
 lookup in flight may take one miss entry whether it misses or waits. The effect is that four flush entries do not
 limit the link rate. A flush credit counting four lookups in flight plus the candidate would need five free entries
-and would stop every fifth link grant. With 16 miss entries, new lookups stop only while 12 or more are in use.
+and would stop every fifth link grant. With 18 miss entries, new lookups stop only while 14 or more are in use.
 
 Hits therefore sustain one grant and one release a cycle from any mix of links, which is the rate that the
 requirements ask for. This holds for hits out of order as well, as long as each gap is filled by a frame whose run of
@@ -890,7 +890,7 @@ Latency and tables
 ~~~~~~~~~~~~~~~~~~
 
 The bank read latency is 5 cycles against a limit of 6 (see Crossbar and bank latency). At a grant up to four lookups
-are in flight, so with 16 miss entries links stop while 12 or more entries are in use, and with 64 park slots while 60
+are in flight, so with 18 miss entries links stop while 14 or more entries are in use, and with 64 park slots while 60
 or more are. A key parks at most the lookup that locked it and the lookups of its key in flight behind it, because the
 arbiter holds back the rest. The release FIFO's 16 direct entries cover the six cycles from a grant to the FIFO push
 with room for back-pressure on the release port, and its 8 read entries cover the slot reads in flight from the
