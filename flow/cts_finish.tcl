@@ -65,10 +65,75 @@ proc net_driver {net} {
   error "cts_finish: net [$net getName] has no driver"
 }
 
+# Leaf buffers beside their registers
+# The builder can leave the last buffer of a small gated tree near the tree's root, and the leaf net then crosses
+# the distance on M2 and M3 with many pins. Each buffer that drives only register clock pins moves to the centre
+# of its registers when that shortens its longest reach by more than leaf_gain um, so that the one-pin trunk net
+# above it carries the distance instead.
+set leaf_gain [expr {10.0 * $dbu}]
+set leaves_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set points {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|CKINV|INV)} [$master getName]] && ![drives_loads [$iterm getInst]]} {
+      continue
+    }
+    if {[$master isBlock] || [regexp {^(BUF|CKINV|INV|ICG)} [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lappend points [pin_point $iterm]
+  }
+  if {!$leaf || $driver eq "" || [llength $points] == 0 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $points]}]
+  set centre_y [expr {$sum_y / [llength $points]}]
+  lassign [pin_point [net_driver $net]] driver_x driver_y
+  set reach_before 0
+  set reach_after 0
+  foreach point $points {
+    lassign $point x y
+    set reach_before [expr {max($reach_before, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set reach_after [expr {max($reach_after, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  if {$reach_before - $reach_after <= $leaf_gain} {
+    continue
+  }
+  set box [$driver getBBox]
+  $driver setLocation [expr {int($centre_x - [$box getDX] / 2)}] [expr {int($centre_y - [$box getDY] / 2)}]
+  $driver setPlacementStatus PLACED
+  incr leaves_moved
+  puts [format "cts_finish: %s moved %.1f um, longest reach from %.1f to %.1f um" [$driver getName] \
+    [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}] [expr {$reach_before / double($dbu)}] \
+    [expr {$reach_after / double($dbu)}]]
+}
+puts "cts_finish: $leaves_moved leaf buffers moved to their registers"
+detailed_placement
+
 # SRAM clock pins
 # Each pin goes on the trunk net of its own gated branch whose driver is nearest. A long connection gets
 # a buffer every 50 um, since an ICGx1 or a tree buffer cannot drive 150 um of wire with a sharp edge,
-# and a pin on a clock gate's own output gets one beside the gate.
+# and a pin on a clock gate's own output gets one beside the gate. The pins in SRAM_EARLY_CLOCK_PINS go on
+# the gate's output net itself, ahead of the whole branch (see config.mk).
 set chain_spacing [expr {50.0 * $dbu}]
 set chain_buffer [lindex [get_lib_cells BUFx12f_ASAP7_75t_L] 0]
 set chains {}
@@ -86,7 +151,11 @@ foreach entry $::sram_clock_pins {
 
   set best_net $root
   set best_distance -1
-  foreach net [branch_trunk_nets $root] {
+  set candidates [branch_trunk_nets $root]
+  if {"[string map {\\ {}} $inst_name]/$pin_name" in $::env(SRAM_EARLY_CLOCK_PINS)} {
+    set candidates [list $root]
+  }
+  foreach net $candidates {
     lassign [pin_point [net_driver $net]] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
