@@ -68,6 +68,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# The bitmap RAM's read address is reached from the frame table, on the ungated tree, and from the pipeline's
+# lookup key through one OR tree. Tapped at a leaf of the pipeline's branch, the read clock came about 210 ps
+# after the frame table's registers at SS (136 ps at FF) on run B's layout, and the hold buffers that this
+# needed on the shared tree cost the lookup key's path its setup slack. Its read clock is taken from the
+# pipeline gate's output instead.
+export SRAM_EARLY_CLOCK_PINS = engine.bitmaps.memory/rclk
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
