@@ -2,10 +2,12 @@
 
 # Registers on the ungated tree arrive ahead of the mean, since most registers sit behind a clock gate. On the
 # frozen-outline run the core's first reset register was 143 ps early at SS, against 55.6 ps allowed. Each early
-# port register gets buffers on its own clock pin until it is within PORT_SKEW_TARGET ps of the mean at SS. Late
-# ones are only reported: moving them up their branch to a buffer's input net made others on that net later,
-# and 44 registers ended over 55.6 ps instead of 19 in a trial on the frozen-outline placement. The
-# clock_arrival procedures come from /opt/signoff/sdc.tcl.
+# port register gets buffers on its own clock pin until it is within PORT_SKEW_TARGET ps of the mean at SS. A late
+# one moves to another net of its own gated branch, the nearest whose driver's arrival lies within the target of
+# the mean: on run B's layout the pipeline's tree reached its registers 46 to 157 ps after the mean at SS, and
+# engine.pipeline.valid_bits[134] was 76 ps late on a leaf of that tree. Moving every late register up to the
+# input net of its own buffer, as a trial on the frozen-outline placement did, loaded those nets and left 44
+# registers over 55.6 ps instead of 19. The clock_arrival procedures come from /opt/signoff/sdc.tcl.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -55,6 +57,78 @@ proc slow_arrival {pin clock} {
   }
   return [dict get $found $clock $::slow_corner]
 }
+
+# Arrival of a clock buffer's output at the slow corner, in seconds; empty if not clocked by the clock
+proc driver_arrival {iterm clock} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found $clock $::slow_corner]} {
+    return ""
+  }
+  return [dict get $found $clock $::slow_corner]
+}
+
+# Arrival at the slow corner on a clock net: the latest of its register clock pins, or its driver's output
+proc net_arrival {net driver clock} {
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isClocked] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set arrival [slow_arrival $pin $clock]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    return [driver_arrival $driver $clock]
+  }
+  return $latest
+}
+
+# Driving pin of a net, or empty
+proc branch_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Nets of a gated branch below its root net, through buffers and inverters but not through other clock gates
+proc branch_nets {root} {
+  set found [list $root]
+  for {set i 0} {$i < [llength $found]} {incr i} {
+    foreach iterm [[lindex $found $i] getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Centre of the instance of a pin, in database units
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set most_reach 30.0
+set moved 0
 
 # One buffer adds about 19 ps at SS (six took the first reset register from 223.8 to 338.3 ps). Each early
 # register gets the count that brings it to 10 ps before the mean, then one more in each later round while it
@@ -107,6 +181,57 @@ foreach clock {core_clk fabric_clk} {
     }
   }
 
+  # Late registers: each moves to the nearest net of its own gated branch whose driver's arrival at SS lies within
+  # the target of the mean, reached within most_reach um
+  dict for {pin entry} $late {
+    lassign $entry before arrival count
+    set iterm [sta::sta_to_db_pin $pin]
+    set root [$iterm getNet]
+    while {1} {
+      set driver [branch_driver $root]
+      if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set root [[[$driver getInst] findITerm A] getNet]
+    }
+    lassign [pin_location $iterm] pin_x pin_y
+    set best ""
+    set best_reach $most_reach
+    foreach net [branch_nets $root] {
+      set driver [branch_driver $net]
+      if {$driver eq "" || $net eq [$iterm getNet]} {
+        continue
+      }
+      set net_arrival [net_arrival $net $driver $clock]
+      if {$net_arrival eq "" || abs($net_arrival - $mean) > $target} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        lassign [pin_location $other] x y
+        set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$reach < $best_reach} {
+          set best $net
+          set best_reach $reach
+        }
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    dict set late $pin [list $before $arrival 1]
+    puts [format "port_skew: %s moved to %s, %.1f um away" [get_full_name $pin] [$best getName] $best_reach]
+  }
+  if {[dict size $late] > 0} {
+    estimate_parasitics -placement
+    dict for {pin entry} $late {
+      lassign $entry before arrival count
+      dict set late $pin [list $before [slow_arrival $pin $clock] $count]
+    }
+  }
+
   dict for {pin entry} [dict merge $early $late] {
     lassign $entry before arrival count
     puts [format "port_skew: %s %s from %.1f to %.1f ps against a mean of %.1f ps, %d steps" $clock \
@@ -114,4 +239,4 @@ foreach clock {core_clk fabric_clk} {
   }
   puts "port_skew: $clock, [dict size $early] early and [dict size $late] late port registers"
 }
-puts "port_skew: [dict size $port_registers] port registers in all, $added buffers added"
+puts "port_skew: [dict size $port_registers] port registers in all, $added buffers added, $moved late registers moved"
