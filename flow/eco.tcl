@@ -20,7 +20,7 @@ set slew_faults [sta::max_slew_violation_count]
 
 # Register clock pins with a slow edge. A leaf clock net is routed on M2 and M3 like a signal, and one that
 # reaches a register across a macro detours around it: a flop on the frozen-outline run saw 151 ps at TT
-# (limit 60). The threshold is at SS, whose edges are slower than those at TT.
+# (limit 60). The threshold is at SS, whose edges are slower than those at TT (the specification derives it).
 set slow_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -58,20 +58,37 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Each slow clock pin gets a buffer of its own beside the register
-set dbu [$block getDbUnitsPerMicron]
-set clock_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
-set count 0
+# Each leaf net with a slow pin gets the tree's largest buffer as its driver. The net keeps its pins and the
+# level of the tree, so the extracted wires that repair times below still describe it once it is routed again. A
+# buffer of its own for each slow pin, as this stage placed before, drove a new net that had no wire when repair
+# timed it: on run B's layout those registers were clocked later after routing than repair had assumed, and six
+# scan inputs of their neighbours missed hold by 16 ps at FF.
+set largest_clock_buffer BUFx12f_ASAP7_75t_L
+set resized 0
+set slow_nets [dict create]
 foreach pin $slow_clock_pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [[$iterm getInst] getBBox]
-  set name "eco_clock_[incr count]"
-  insert_buffer -buffer_cell $clock_buffer -net [[$iterm getNet] getName] -load_pins $pin \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name $name -net_name ${name}_net
-  [$iterm getNet] setSigType CLOCK
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict set slow_nets [$net getName] $net
 }
-puts "eco: $count clock buffers"
+dict for {name net} $slow_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    puts "eco: leaf net $name has no buffer as its driver and stays as it is"
+    continue
+  }
+  if {[[$driver getMaster] getName] eq $largest_clock_buffer} {
+    puts "eco: leaf net $name is driven by $largest_clock_buffer already and stays as it is"
+    continue
+  }
+  replace_cell [get_cells [$driver getName]] $largest_clock_buffer
+  incr resized
+}
+puts "eco: $resized of [dict size $slow_nets] leaf nets with a slow clock pin get $largest_clock_buffer"
 
 repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
