@@ -134,11 +134,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Result. The database is written before extraction, which drops the router's patches from the wires.
+# Result. Its timing is reported by flow/eco_report.tcl on parasitics extracted in a session of their own: in
+# this session, with both corners loaded, the extracted slack read +1.6 ps of setup and +5.0 ps of hold on run B,
+# where sign-off found -7.0 and -16.0 ps.
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-tee -append -file $report {report_worst_slack -max -digits 1}
-tee -append -file $report {report_worst_slack -min -digits 1}
-tee -append -file $report {report_tns -digits 1}

@@ -58,6 +58,8 @@ eco: route
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(FLOW_ECO)/5_route.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_EXTRACT_STEM=5_route
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 
 layout: eco
 	$(ORFS_ECO) do-finish do-gds
