@@ -575,6 +575,13 @@ of the RTL a second gate would add a second tree under the first, whose depth it
 registers keep their enables as multiplexers. The builder does not balance latency between gated branches, because
 its balancing clocks each bank SRAM after the registers that feed it.
 
+The builder can leave the last buffer of a small gated tree near the tree's root, far from its registers. On run B's
+placement the buffer that clocked 20 registers of ``walker_entry_slot[1]`` stood 25 um from them, and its leaf net,
+routed on M2 and M3 with all 20 pins, reached 64 ps of slew at TT. After the tree is built, every buffer that drives
+only register clock pins therefore moves to the centre of its registers when that shortens its longest reach by more
+than 10 um. The distance is then carried by the one-pin trunk net above it, which is routed on M4 to M7 with double
+spacing. On run B's placement 62 buffers moved, and that leaf's longest reach fell from 45 to 9 um.
+
 The SRAM clock pins are taken off the tree while it is built and then hung on their own gated branch, on the trunk net
 nearest to each SRAM, so they are clocked at least one buffer level ahead of the registers that launch their inputs.
 A connection longer than 50 um gets a buffer every 50 um. Each bank's gate clocks only its SRAM, so its SRAM hangs on
@@ -582,24 +589,46 @@ the gate's output through a buffer beside the gate, since an ``ICGx1`` that drov
 gave 0.434 ns of slew at SS against 0.32 ns. The SRAM inputs need 50 ps of hold time (55 ps with the derate), so the early SRAM clock and a few delay cells
 meet it, rather than about 10,000 hold buffers on 2,178 inputs. The flow's clock tree trials are in runs/.
 
+The bitmap RAM's read clock is the exception, and it hangs on the pipeline gate's output itself, ahead of the whole
+pipeline branch (``SRAM_EARLY_CLOCK_PINS``). Its read address is reached from the pipeline's lookup key and, through
+one OR tree, from the frame table, whose registers run on the ungated tree. On a trunk net near the RAM the read
+clock came about 210 ps after the frame table's registers at SS (136 ps at FF), and the hold buffers that this gap
+needed went onto the OR tree, which the lookup key's path shares, so that path lost its setup slack.
+
 Port budgets count from the mean clock arrival at the registers, and every register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Most registers sit behind a clock gate, so the few on the ungated
 tree arrive early: the core's first reset register came 143 ps ahead of the mean. After the tree is built, each port
 register more than 40 ps early at SS gets buffers on its own clock pin until it lies within 40 ps, before the
-constraints are read again and timing is repaired. Port registers that arrive late are reported and left alone.
-Moving them up their branch made the others on the same net later, and in a trial more registers ended over the
-limit than before.
+constraints are read again and timing is repaired. A port register more than 40 ps late moves to another net of its
+own gated branch, the nearest within 30 um whose registers (or, on a trunk net, whose driver) lie within 40 ps of the
+mean. The pipeline's branch reaches its registers 46 to 157 ps after the mean at SS on run B's layout, so the one
+pipeline register on a port path (``engine.pipeline.valid_bits[134]``) needs an earlier leaf of its own branch.
+Moving every late register up to the input net of its own buffer, as an earlier trial did, loaded those nets and left
+more registers over the limit than before.
 
 Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of each bank lay 48 nm from the M4
 obstruction of the bank below, and the router left a spacing fault at each of them.
 
 After routing, the ECO stage times the routed block on parasitics extracted in a session of their own. Leaf clock
-nets are routed like signals, and a leaf that reaches a register across a macro can detour, so each register clock pin
-slower than 55 ps at SS gets a buffer of its own beside the register. The stage then repairs slew, setup and hold (5 ps
+nets are routed like signals, and a leaf that reaches a register across a macro can detour. Each leaf net with a
+register clock pin slower than ``ECO_CLOCK_SLEW`` at SS gets the tree's largest buffer (``BUFx12f``) as its driver. The
+net keeps its pins and its level in the tree, so the extracted wires still describe it when repair times it. A new
+buffer for each slow pin, as the stage placed before, drove a new net that had no wire when repair timed it, and on run
+B's layout six scan inputs beside those registers then missed hold by 16 ps at FF.
+
+The limit is 60 ps at TT, and the stage reads SS. On run B's routed layout every register clock pin slower than 40 ps
+at TT read 7 to 18% more at SS (64.0 ps at TT was 68.6 ps at SS), so on the same wires 64 ps at SS keeps a pin within
+the limit. A leaf net that the stage routes again can come out slower, and three pins of one such net in run B rose
+from under 55 ps to 68.6 ps at SS, 14 ps or more. The threshold is therefore 64 - 14 = 50 ps at SS.
+
+The stage then repairs slew, setup and hold (5 ps
 of hold margin), and gives each hold endpoint still short delay buffers on the last data pin of its short path whose
 setup slack covers twice their delay, up to 16 such paths an endpoint. The bitmap RAM's read address needs this: each
 bit is reached from many frame-table registers through one OR tree, launched well before the RAM's read clock, and
 the pins near the RAM carry the long paths as well. Only the nets of new, moved or resized cells are routed again.
+The stage's own slack after routing is read in a separate session from parasitics extracted in another, because
+extraction in the routing session, with both corners loaded, read +1.6 ps of setup and +5.0 ps of hold on run B
+where sign-off found -7.0 and -16.0 ps.
 
 Sizes and margins
 -----------------
