@@ -601,7 +601,8 @@ tree arrive early: the core's first reset register came 143 ps ahead of the mean
 register more than 40 ps early at SS gets buffers on its own clock pin until it lies within 40 ps, before the
 constraints are read again and timing is repaired. A port register more than 40 ps late moves to another net of its
 own gated branch, the nearest within 30 um whose registers (or, on a trunk net, whose driver) lie within 40 ps of the
-mean. The pipeline's branch reaches its registers 46 to 157 ps after the mean at SS on run B's layout, so the one
+mean. Where there is none, it takes a clock buffer of its own beside it, fed from the nearest net within 60 um that
+lies within 40 ps of the mean with the buffer's 25 ps added. The pipeline's branch reaches its registers 46 to 157 ps after the mean at SS on run B's layout, so the one
 pipeline register on a port path (``engine.pipeline.valid_bits[134]``) needs an earlier leaf of its own branch.
 Moving every late register up to the input net of its own buffer, as an earlier trial did, loaded those nets and left
 more registers over the limit than before.

@@ -129,6 +129,11 @@ proc pin_location {iterm} {
 }
 set most_reach 30.0
 set moved 0
+# A late register that no net of its branch reaches within most_reach um takes a clock buffer of its own, fed from a
+# net up to twice that far. On the clock-tree database of the trial after run B, engine.pipeline.valid_bits[134]
+# was 100 ps late and the nearest net of its branch within 40 ps of the mean was a trunk 38 um away.
+set late_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+set late_buffer_delay 25e-12
 
 # One buffer adds about 19 ps at SS (six took the first reset register from 223.8 to 338.3 ps). Each early
 # register gets the count that brings it to 10 ps before the mean, then one more in each later round while it
@@ -195,34 +200,60 @@ foreach clock {core_clk fabric_clk} {
       set root [[[$driver getInst] findITerm A] getNet]
     }
     lassign [pin_location $iterm] pin_x pin_y
-    set best ""
-    set best_reach $most_reach
+    set direct ""
+    set direct_reach $most_reach
+    set buffered ""
+    set buffered_reach [expr {2 * $most_reach}]
     foreach net [branch_nets $root] {
       set driver [branch_driver $net]
       if {$driver eq "" || $net eq [$iterm getNet]} {
         continue
       }
       set net_arrival [net_arrival $net $driver $clock]
-      if {$net_arrival eq "" || abs($net_arrival - $mean) > $target} {
+      if {$net_arrival eq ""} {
         continue
       }
+      set fits [expr {abs($net_arrival - $mean) <= $target}]
+      set fits_buffered [expr {abs($net_arrival + $late_buffer_delay - $mean) <= $target}]
       foreach other [$net getITerms] {
         lassign [pin_location $other] x y
         set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$reach < $best_reach} {
-          set best $net
-          set best_reach $reach
+        if {$fits && $reach < $direct_reach} {
+          set direct $net
+          set direct_reach $reach
+        }
+        if {$fits_buffered && $reach < $buffered_reach} {
+          set buffered $net
+          set buffered_reach $reach
         }
       }
     }
-    if {$best eq ""} {
+
+    # hung on the net itself, or else through a clock buffer of its own beside the register
+    if {$direct ne ""} {
+      set best $direct
+      set best_reach $direct_reach
+      set buffers 0
+    } elseif {$buffered ne ""} {
+      set best $buffered
+      set best_reach $buffered_reach
+      set buffers 1
+    } else {
       continue
     }
     $iterm disconnect
     $iterm connect $best
+    if {$buffers} {
+      set box [[$iterm getInst] getBBox]
+      set name "port_skew_[incr added]"
+      insert_buffer -buffer_cell $late_buffer -net [$best getName] -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+    puts [format "port_skew: %s moved to %s, %.1f um away, %d buffers" [get_full_name $pin] [$best getName] \
+      $best_reach $buffers]
     incr moved
-    dict set late $pin [list $before $arrival 1]
-    puts [format "port_skew: %s moved to %s, %.1f um away" [get_full_name $pin] [$best getName] $best_reach]
+    dict set late $pin [list $before $arrival $buffers]
   }
   if {[dict size $late] > 0} {
     estimate_parasitics -placement
