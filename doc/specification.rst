@@ -611,11 +611,15 @@ Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of ea
 obstruction of the bank below, and the router left a spacing fault at each of them.
 
 After routing, the ECO stage times the routed block on parasitics extracted in a session of their own. Leaf clock
-nets are routed like signals, and a leaf that reaches a register across a macro can detour. Each leaf net with a
-register clock pin slower than ``ECO_CLOCK_SLEW`` at SS gets the tree's largest buffer (``BUFx12f``) as its driver. The
-net keeps its pins and its level in the tree, so the extracted wires still describe it when repair times it. A new
-buffer for each slow pin, as the stage placed before, drove a new net that had no wire when repair timed it, and on run
-B's layout six scan inputs beside those registers then missed hold by 16 ps at FF.
+nets are routed like signals, and a leaf that reaches a register across a macro can detour. The register clock pins
+of a net that are slower than ``ECO_CLOCK_SLEW`` at SS get a driver of their own: a copy of the net's driver, fed
+from the same net as that driver and placed at the centre of the slow pins, takes every register within 15 um of
+that centre. The registers keep their level in the tree, the copy's input joins a trunk net routed on M4 to M7, and
+its output reaches registers a few um away, so the extracted wires still describe the nets when repair times them.
+A new buffer for each slow pin, as the stage placed before, hung below the leaf with the leaf's long wire ahead of
+it, and repair timed that buffer without the wire. On run B's layout those registers were then clocked about 60 ps
+later at FF than repair had assumed, and six scan inputs beside them missed hold by 16 ps. On run B's routed
+database the copies took 9 buffers for the 113 pins over 50 ps, and left none over it.
 
 The limit is 60 ps at TT, and the stage reads SS. On run B's routed layout every register clock pin slower than 40 ps
 at TT read 7 to 18% more at SS (64.0 ps at TT was 68.6 ps at SS), so on the same wires 64 ps at SS keeps a pin within

@@ -58,19 +58,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Each leaf net with a slow pin gets the tree's largest buffer as its driver. The net keeps its pins and the
-# level of the tree, so the extracted wires that repair times below still describe it once it is routed again. A
-# buffer of its own for each slow pin, as this stage placed before, drove a new net that had no wire when repair
-# timed it: on run B's layout those registers were clocked later after routing than repair had assumed, and six
-# scan inputs of their neighbours missed hold by 16 ps at FF.
-set largest_clock_buffer BUFx12f_ASAP7_75t_L
-set resized 0
+# Slow clock pins get a driver of their own: a copy of their net's driver, fed from the same net as that driver
+# and placed at the centre of the slow pins, takes every register clock pin within clone_radius um of that centre.
+# The registers stay at their level of the tree, and the new wires are short: the copy's input joins a trunk net
+# routed on M4 to M7, and its output reaches registers a few um away. The extracted parasitics that repair times
+# below then still describe the nets, except for those short new wires. A buffer of its own for each slow pin, as
+# this stage placed before, hung below the leaf with the leaf's long wire ahead of it, and that wire was missing
+# from repair's timing: on run B's layout those registers were clocked 60 ps later at FF after routing than repair
+# had assumed, and six scan inputs beside them missed hold by 16 ps.
+set dbu [$block getDbUnitsPerMicron]
+set clone_radius [expr {15.0 * $dbu}]
+set count 0
+set clock_nets_changed [dict create]
 set slow_nets [dict create]
 foreach pin $slow_clock_pins {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  dict set slow_nets [$net getName] $net
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend slow_nets [[$iterm getNet] getName] $iterm
 }
-dict for {name net} $slow_nets {
+dict for {name slow_iterms} $slow_nets {
+  set net [[lindex $slow_iterms 0] getNet]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -78,17 +84,53 @@ dict for {name net} $slow_nets {
     }
   }
   if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    puts "eco: leaf net $name has no buffer as its driver and stays as it is"
+    puts "eco: clock net $name has no buffer as its driver, and its [llength $slow_iterms] slow pins stay as they are"
     continue
   }
-  if {[[$driver getMaster] getName] eq $largest_clock_buffer} {
-    puts "eco: leaf net $name is driven by $largest_clock_buffer already and stays as it is"
-    continue
+
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $slow_iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
   }
-  replace_cell [get_cells [$driver getName]] $largest_clock_buffer
-  incr resized
+  set centre_x [expr {$sum_x / [llength $slow_iterms]}]
+  set centre_y [expr {$sum_y / [llength $slow_iterms]}]
+  set cluster $slow_iterms
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $cluster $iterm] >= 0} {
+      continue
+    }
+    if {![$iterm isInputSignal] || ![$iterm isClocked] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $clone_radius} {
+      lappend cluster $iterm
+    }
+  }
+
+  # the cluster moves to the driver's input net, and a copy of the driver goes in between
+  set input_net [[$driver findITerm A] getNet]
+  set load_pins {}
+  foreach iterm $cluster {
+    $iterm disconnect
+    $iterm connect $input_net
+    lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set clone_name "eco_clock_[incr count]"
+  insert_buffer -buffer_cell [lindex [get_lib_cells [[$driver getMaster] getName]] 0] -net [$input_net getName] \
+    -load_pins $load_pins -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
+    -buffer_name $clone_name -net_name ${clone_name}_net
+  set clone_net [[lindex $cluster 0] getNet]
+  $clone_net setSigType CLOCK
+  dict set clock_nets_changed $name $net
+  puts "eco: $name, [llength $slow_iterms] slow pins, [llength $cluster] registers moved to [$clone_net getName]"
 }
-puts "eco: $resized of [dict size $slow_nets] leaf nets with a slow clock pin get $largest_clock_buffer"
+puts "eco: $count clock buffers"
 
 repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
@@ -118,6 +160,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed_nets [dict merge $changed_nets $clock_nets_changed]
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
