@@ -619,7 +619,7 @@ its output reaches registers a few um away, so the extracted wires still describ
 A new buffer for each slow pin, as the stage placed before, hung below the leaf with the leaf's long wire ahead of
 it, and repair timed that buffer without the wire. On run B's layout those registers were then clocked about 60 ps
 later at FF than repair had assumed, and six scan inputs beside them missed hold by 16 ps. On run B's routed
-database the copies took 9 buffers for the 113 pins over 50 ps, and left none over it.
+database the copies took 9 buffers for the 76 register clock pins over 50 ps, and left none over it.
 
 The limit is 60 ps at TT, and the stage reads SS. On run B's routed layout every register clock pin slower than 40 ps
 at TT read 7 to 18% more at SS (64.0 ps at TT was 68.6 ps at SS), so on the same wires 64 ps at SS keeps a pin within
