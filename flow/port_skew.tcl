@@ -244,6 +244,8 @@ foreach clock {core_clk fabric_clk} {
     $iterm disconnect
     $iterm connect $best
     if {$buffers} {
+      # the resizer must see the new connection before it inserts the buffer (EST-0104 otherwise)
+      estimate_parasitics -placement
       set box [[$iterm getInst] getBBox]
       set name "port_skew_[incr added]"
       insert_buffer -buffer_cell $late_buffer -net [$best getName] -load_pins $pin \
