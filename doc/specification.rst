@@ -580,7 +580,7 @@ placement the buffer that clocked 20 registers of ``walker_entry_slot[1]`` stood
 routed on M2 and M3 with all 20 pins, reached 64 ps of slew at TT. After the tree is built, every buffer that drives
 only register clock pins therefore moves to the centre of its registers when that shortens its longest reach by more
 than 10 um. The distance is then carried by the one-pin trunk net above it, which is routed on M4 to M7 with double
-spacing. On run B's placement 62 buffers moved, and that leaf's longest reach fell from 45 to 9 um.
+spacing. On run B's placement 62 buffers moved, and that leaf's longest reach fell from 43.8 to 14.9 um.
 
 The SRAM clock pins are taken off the tree while it is built and then hung on their own gated branch, on the trunk net
 nearest to each SRAM, so they are clocked at least one buffer level ahead of the registers that launch their inputs.

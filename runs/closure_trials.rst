@@ -1,7 +1,7 @@
-Closure trials on the frozen-outline layout
-===========================================
+Closure trials
+==============
 
-Trials to settle the fixes for the misses of the frozen-outline run's sign-off (runs/frozen_outline_run.rst) before
+The first trials settled the fixes for the misses of the frozen-outline run's sign-off (runs/frozen_outline_run.rst) before
 a new run from a clean checkout, each on 4 threads or fewer in a work folder of its own. The clock tree trials start
 from that run's placed database (``3_place.odb``, work folder ``build/flow3``) and the ECO trials from its routed one
 (``5_3_eco_input.odb``); the last trial starts from the clock-tree database of a later run at commit 3758650. The
@@ -168,3 +168,55 @@ RAM's read clock, and each round mended only the shortest branch of each endpoin
 
 Taking up to 16 paths with distinct pins to each endpoint in a round mended every branch (t5i). The step runs in
 the ECO stage after repair, on extracted parasitics, where it meets only what repair left.
+
+Clock tree fixes on run B's placement (trial C)
+-----------------------------------------------
+
+Run B's sign-off left four clock misses open (runs/clean_checkout_run.rst). We read its paths and clock arrivals in
+sessions of our own, one corner each, on the signoff run's extracted parasitics, and these gave its figures exactly
+(setup -7.0 ps at SS, the port register 75.7, 57.4 and 47.3 ps after the mean at SS, TT and FF). Trial C then ran
+the tree stage and global routing again from run B's placed database (``3_place.odb`` of run A, commit c5d6744), on 8
+threads in a work folder of its own, with the flow at commit c49dd30 for those stages, and went on through detailed
+routing and the ECO stage with the ECO scripts of commit c7f85aa.
+
+*The bitmap RAM's read clock.* In run B the read clock hung on a leaf of the pipeline's branch
+(``clknet_5_26__leaf_engine.arbiter.clk``, 11 loads and 105 ps of slew at SS) and arrived at 421 ps
+at SS, while the frame table, on the ungated tree, launched at about 212 ps. The failing path from
+``engine.pipeline.frame_lookup_key[7]`` passed five hold buffers on the shared OR tree, 186 ps at SS::
+
+    hold14518/Y (BUFx2_ASAP7_75t_R)          0.0442    0.8851 v
+    hold_mend_11118668/Y (BUFx2_ASAP7_75t_R) 0.0416    1.2072 v
+    engine.bitmaps.memory/raddr_in[2]                  1.4642   data arrival time
+                                                      -0.0070   slack (VIOLATED)
+
+The read clock now hangs on the pipeline gate's output, two buffers from the gate (55 um). After the tree it arrived
+at 339.6 ps at SS against the write clock's 446.3. Repair after global routing then left hold met everywhere (+10.0
+ps, its margin), where run A's was stuck at -32.9 ps on ``raddr_in[2]``, and the read address kept +1.9 ps of setup
+and +36.4 ps of hold on the global routes.
+
+*Leaf buffers far from their registers.* Run B's slow clock pins sat on small gated trees whose last buffer the
+builder left near the tree's root: 20 registers of ``walker_entry_slot[1]`` at x = 164 to 172 um were driven from a
+buffer at x = 143 um. After the tree, 62 such buffers moved to the centre of their registers (up to 49 um), and
+that buffer's longest reach fell from 43.8 to 14.9 um. The leaf of ``crossbar.channel[1]``'s write data was not moved: it
+also drives ``request_valid[5]`` 45 um away from the other 20 registers, so its reach did not shrink. On the global
+routes its registers read up to 143 ps of slew at SS, and 27 register clock pins were over 55 ps.
+
+*ECO clock buffers.* In run B the ECO stage gave each slow pin a buffer of its own beside the register, below the leaf.
+The leaf's long wire then ran to the new buffer, whose input pin has no node in the extracted network, so repair
+timed it with no wire at all. A test session on run B's ECO input showed it: ``walker_entry_slot[1].stored[44]`` was
+clocked at 192.5 ps at FF before the buffer and 190.8 ps after it, and sign-off found it at 254.2 ps. Resizing the
+leaf's driver instead changed nothing on these pins (73.6 to 73.5 ps at SS), because the wire sets their slew. The
+stage now gives a net's slow pins a copy of the net's driver, fed from the driver's own input net and placed at
+their centre, and moves every register within 15 um of that centre to it. On run B's ECO input this took 9 copies
+for the 76 register clock pins over 50 ps at SS and left none over it. The stage's own slack after routing is now
+read from a separate extraction and report session; on run B's routed result these read -7.0 ps of setup and -15.5
+ps of hold, against sign-off's -7.0 and -16.0, where the old in-session extraction had read +1.6 and +5.0.
+
+*Late port registers.* ``engine.pipeline.valid_bits[134]`` is the pipeline branch's one port register, and that
+branch reaches its registers 46 to 157 ps after the mean at SS. After the tree it was 100 ps late, and the first
+version of the step, which moves a late register to a net of its own branch within 30 um, found none: the nearest net
+within 40 ps of the mean was a trunk 41 um away. That version is the one trial C ran. The step now gives such a
+register a clock buffer of its own fed from that trunk; on trial C's clock-tree database it took the register from
+468.8 to 409.1 ps against a mean of 369.3 ps at SS (39.8 ps late). It has not yet run through routing.
+
+RESULTS_PLACEHOLDER
