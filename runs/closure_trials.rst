@@ -219,4 +219,139 @@ within 40 ps of the mean was a trunk 41 um away. That version is the one trial C
 register a clock buffer of its own fed from that trunk; on trial C's clock-tree database it took the register from
 468.8 to 409.1 ps against a mean of 369.3 ps at SS (39.8 ps late). It has not yet run through routing.
 
-RESULTS_PLACEHOLDER
+Detailed routing of trial C took 92 minutes and ended with no fault (21,364 after its first pass). On the
+parasitics extracted from the routed database, the ECO stage began from -14.9 ps of setup at SS and -5.0 ps of hold
+at FF, against -23.7 and -40.1 ps in runs A and B. Our own sessions, one corner each, read the same setup and met
+hold at every corner (+3.8 ps at FF). The bitmap RAM's read clock
+arrived at 302.0 ps at SS with 53 ps of slew, against 421.2 ps and 105 ps in run B. 23 register clock pins were
+slower than 50 ps at SS: the 20 of ``crossbar.channel[1]``'s write data at up to 121.5 ps, whose leaf was not moved,
+and three single registers far from their nets' drivers (``axi.axi_wdata[40]``, ``crossbar.reset_n``,
+``timer.prescale_count[5]``).
+The ECO stage gave them 4 copies of their drivers, repair took setup to +0.6 ps and hold to +5.1 ps with 30 hold
+buffers, the hold mend found nothing to mend, and 92 nets were routed again (328 in run B).
+
+The stage's report after routing, on its own separately extracted parasitics, read -5.1 ps of setup and +1.7 ps of
+hold. Our own sessions, one corner each on the same parasitics and the sign-off SDC, read::
+
+    SS worst setup -5.08 ps hold +16.7 ps    engine.parking.pointer[15][0]$_DFFE_PP_/D (2 endpoints short)
+    TT worst setup +146.7 ps hold +15.2 ps
+    FF worst setup +229.4 ps hold +5.6 ps
+    clock pin slew at TT: worst 41.6 ps (walker_entry_slot[3].stored[79]), none over 50 ps at SS
+
+No signoff run judged trial C. Its ``make layout`` was started after ``make eco``, and since ``layout`` depends on
+the phony ``eco`` target, it began the ECO stage again, whose recipe removes ``eco/5_route.odb`` before it routes. It
+was stopped, but the ECO stage's result was gone; the figures above come from sessions that had read it before. In
+``make signoff`` the stages run once, in one chain, so this only bites when ``make layout`` follows ``make eco`` by
+hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run B, signoff run
+     - Trial C, after routing
+     - Trial C, after the ECO stage
+   * - Setup at SS (ps)
+     - -7.0, bitmap RAM read address
+     - -14.9
+     - -5.1, ``engine.parking.pointer[15][0]``
+   * - Hold at FF (ps)
+     - -16.0, 6 scan inputs
+     - +3.8
+     - +5.6
+   * - Hold at TT (ps)
+     - -6.6
+     - +13.1
+     - +15.2
+   * - Bitmap RAM read clock at SS (ps), slew
+     - 421.2, 105
+     - 302.0, 53
+     - 301.9, 53
+   * - Worst register clock pin slew at TT (ps)
+     - 64.0 (3 over 60)
+     - 119.4 (21 over 60)
+     - 41.6
+   * - ECO clock buffers, hold buffers, hold mend, nets routed again
+     - 42, 4, 125, 328
+     - -
+     - 4, 30, 0, 92
+   * - Latest core port register after the mean, SS / TT / FF (ps)
+     - 75.7 / 57.4 / 47.3
+     - 92.6 / 69.2 / 56.5
+     - 89.5 / 65.3 / 52.2
+
+Arrival minus mean clock arrival of all 992 core port registers (79 fabric ones stay within 17.2 ps at every corner),
+counted in bins of ps, in run B's signoff run and in trial C after its ECO stage, each at one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, corner
+     - below -40
+     - -40 to -20
+     - -20 to 0
+     - 0 to 20
+     - 20 to 40
+     - 40 to 55.6
+     - over 55.6
+     - mean (ps)
+   * - run B, SS
+     - 0
+     - 1
+     - 541
+     - 320
+     - 129
+     - 0
+     - 1
+     - 336.2
+   * - run B, TT
+     - 0
+     - 0
+     - 542
+     - 303
+     - 146
+     - 0
+     - 1
+     - 250.1
+   * - run B, FF
+     - 0
+     - 0
+     - 456
+     - 424
+     - 111
+     - 1
+     - 0
+     - 203.1
+   * - trial C, SS
+     - 0
+     - 55
+     - 501
+     - 382
+     - 53
+     - 0
+     - 1
+     - 339.4
+   * - trial C, TT
+     - 0
+     - 1
+     - 544
+     - 383
+     - 63
+     - 0
+     - 1
+     - 251.0
+   * - trial C, FF
+     - 0
+     - 0
+     - 545
+     - 377
+     - 69
+     - 1
+     - 0
+     - 203.0
+
+The register over 55.6 ps is ``engine.pipeline.valid_bits[134]`` in both; trial C ran the first version of the late
+register step, which found no net for it. Hold, the clock slew and the bitmap RAM's read address closed in trial C;
+setup at SS missed by 5.1 ps on two ``engine.parking`` endpoints that the ECO stage's repair had left at +0.6 ps, and
+the port register stays open until a run with the corrected step. These figures are our own sessions' and not a
+signoff run's, although the same sessions gave run B's signoff figures exactly.

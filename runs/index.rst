@@ -128,3 +128,13 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0 (router), 0 (deck)
      - 9,289 cells
      - clean_checkout_run.rst
+   * - trial C, tree stage to ECO stage on run B's placement
+     - c49dd30 (tree stage), c7f85aa (ECO stage)
+     - ECO stage; no signoff run
+     - -5.1 (own sessions)
+     - -5.4 (ECO report)
+     - +5.6 (own sessions)
+     - 0
+     - 0 (router)
+     - not recorded
+     - closure_trials.rst
