@@ -93,8 +93,8 @@ export PORT_SKEW_TARGET = 40
 # detailed routing then reported 1,013,067 faults on the frozen-outline run; read from a file, the same repair
 # routed with 12, all at the abutting banks of that floorplan.
 export ECO_REPAIR = 1
-# Leaf nets with a register clock pin slower than this many ps at SS get the largest tree buffer as their driver
-# in the ECO stage. The specification derives it from the limit of 60 ps at TT.
+# Register clock pins slower than this many ps at SS get a copy of their net's driver beside them in the ECO
+# stage. The specification derives it from the limit of 60 ps at TT.
 export ECO_CLOCK_SLEW = 50
 # Hold endpoints that the ECO stage's repair leaves with less than this many ps of slack get delay buffers of
 # their own (flow/hold_mend.tcl)
