@@ -20,7 +20,7 @@ set slew_faults [sta::max_slew_violation_count]
 
 # Register clock pins with a slow edge. A leaf clock net is routed on M2 and M3 like a signal, and one that
 # reaches a register across a macro detours around it: a flop on the frozen-outline run saw 151 ps at TT
-# (limit 60). The threshold is at SS, whose edges are slower than those at TT.
+# (limit 60). The threshold is at SS, whose edges are slower than those at TT (the specification derives it).
 set slow_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -58,18 +58,77 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Each slow clock pin gets a buffer of its own beside the register
+# Slow clock pins get a driver of their own: a copy of their net's driver, fed from the same net as that driver
+# and placed at the centre of the slow pins, takes every register clock pin within clone_radius um of that centre.
+# The registers stay at their level of the tree, and the new wires are short: the copy's input joins a trunk net
+# routed on M4 to M7, and its output reaches registers a few um away. The extracted parasitics that repair times
+# below then still describe the nets, except for those short new wires. A buffer of its own for each slow pin, as
+# this stage placed before, hung below the leaf with the leaf's long wire ahead of it, and that wire was missing
+# from repair's timing: on run B's layout those registers were clocked 60 ps later at FF after routing than repair
+# had assumed, and six scan inputs beside them missed hold by 16 ps.
 set dbu [$block getDbUnitsPerMicron]
-set clock_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+set clone_radius [expr {15.0 * $dbu}]
 set count 0
+set clock_nets_changed [dict create]
+set slow_nets [dict create]
 foreach pin $slow_clock_pins {
   set iterm [sta::sta_to_db_pin $pin]
-  set box [[$iterm getInst] getBBox]
-  set name "eco_clock_[incr count]"
-  insert_buffer -buffer_cell $clock_buffer -net [[$iterm getNet] getName] -load_pins $pin \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name $name -net_name ${name}_net
-  [$iterm getNet] setSigType CLOCK
+  dict lappend slow_nets [[$iterm getNet] getName] $iterm
+}
+dict for {name slow_iterms} $slow_nets {
+  set net [[lindex $slow_iterms 0] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    puts "eco: clock net $name has no buffer as its driver, and its [llength $slow_iterms] slow pins stay as they are"
+    continue
+  }
+
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $slow_iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set centre_x [expr {$sum_x / [llength $slow_iterms]}]
+  set centre_y [expr {$sum_y / [llength $slow_iterms]}]
+  set cluster $slow_iterms
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $cluster $iterm] >= 0} {
+      continue
+    }
+    if {![$iterm isInputSignal] || ![$iterm isClocked] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $clone_radius} {
+      lappend cluster $iterm
+    }
+  }
+
+  # the cluster moves to the driver's input net, and a copy of the driver goes in between
+  set input_net [[$driver findITerm A] getNet]
+  set load_pins {}
+  foreach iterm $cluster {
+    $iterm disconnect
+    $iterm connect $input_net
+    lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set clone_name "eco_clock_[incr count]"
+  insert_buffer -buffer_cell [lindex [get_lib_cells [[$driver getMaster] getName]] 0] -net [$input_net getName] \
+    -load_pins $load_pins -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
+    -buffer_name $clone_name -net_name ${clone_name}_net
+  set clone_net [[lindex $cluster 0] getNet]
+  $clone_net setSigType CLOCK
+  dict set clock_nets_changed $name $net
+  puts "eco: $name, [llength $slow_iterms] slow pins, [llength $cluster] registers moved to [$clone_net getName]"
 }
 puts "eco: $count clock buffers"
 
@@ -101,6 +160,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed_nets [dict merge $changed_nets $clock_nets_changed]
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -117,11 +177,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Result. The database is written before extraction, which drops the router's patches from the wires.
+# Result. Its timing is reported by flow/eco_report.tcl on parasitics extracted in a session of their own: in
+# this session, with both corners loaded, the extracted slack read +1.6 ps of setup and +5.0 ps of hold on run B,
+# where sign-off found -7.0 and -16.0 ps.
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-tee -append -file $report {report_worst_slack -max -digits 1}
-tee -append -file $report {report_worst_slack -min -digits 1}
-tee -append -file $report {report_tns -digits 1}

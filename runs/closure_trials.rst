@@ -1,7 +1,7 @@
-Closure trials on the frozen-outline layout
-===========================================
+Closure trials
+==============
 
-Trials to settle the fixes for the misses of the frozen-outline run's sign-off (runs/frozen_outline_run.rst) before
+The first trials settled the fixes for the misses of the frozen-outline run's sign-off (runs/frozen_outline_run.rst) before
 a new run from a clean checkout, each on 4 threads or fewer in a work folder of its own. The clock tree trials start
 from that run's placed database (``3_place.odb``, work folder ``build/flow3``) and the ECO trials from its routed one
 (``5_3_eco_input.odb``); the last trial starts from the clock-tree database of a later run at commit 3758650. The
@@ -168,3 +168,190 @@ RAM's read clock, and each round mended only the shortest branch of each endpoin
 
 Taking up to 16 paths with distinct pins to each endpoint in a round mended every branch (t5i). The step runs in
 the ECO stage after repair, on extracted parasitics, where it meets only what repair left.
+
+Clock tree fixes on run B's placement (trial C)
+-----------------------------------------------
+
+Run B's sign-off left four clock misses open (runs/clean_checkout_run.rst). We read its paths and clock arrivals in
+sessions of our own, one corner each, on the signoff run's extracted parasitics, and these gave its figures exactly
+(setup -7.0 ps at SS, the port register 75.7, 57.4 and 47.3 ps after the mean at SS, TT and FF). Trial C then ran
+the tree stage and global routing again from run B's placed database (``3_place.odb`` of run A, commit c5d6744), on 8
+threads in a work folder of its own, with the flow at commit c49dd30 for those stages, and went on through detailed
+routing and the ECO stage with the ECO scripts of commit c7f85aa.
+
+*The bitmap RAM's read clock.* In run B the read clock hung on a leaf of the pipeline's branch
+(``clknet_5_26__leaf_engine.arbiter.clk``, 11 loads and 105 ps of slew at SS) and arrived at 421 ps
+at SS, while the frame table, on the ungated tree, launched at about 212 ps. The failing path from
+``engine.pipeline.frame_lookup_key[7]`` passed five hold buffers on the shared OR tree, 186 ps at SS::
+
+    hold14518/Y (BUFx2_ASAP7_75t_R)          0.0442    0.8851 v
+    hold_mend_11118668/Y (BUFx2_ASAP7_75t_R) 0.0416    1.2072 v
+    engine.bitmaps.memory/raddr_in[2]                  1.4642   data arrival time
+                                                      -0.0070   slack (VIOLATED)
+
+The read clock now hangs on the pipeline gate's output, two buffers from the gate (55 um). After the tree it arrived
+at 339.6 ps at SS against the write clock's 446.3. Repair after global routing then left hold met everywhere (+10.0
+ps, its margin), where run A's was stuck at -32.9 ps on ``raddr_in[2]``, and the read address kept +1.9 ps of setup
+and +36.4 ps of hold on the global routes.
+
+*Leaf buffers far from their registers.* Run B's slow clock pins sat on small gated trees whose last buffer the
+builder left near the tree's root: 20 registers of ``walker_entry_slot[1]`` at x = 164 to 172 um were driven from a
+buffer at x = 143 um. After the tree, 62 such buffers moved to the centre of their registers (up to 49 um), and
+that buffer's longest reach fell from 43.8 to 14.9 um. The leaf of ``crossbar.channel[1]``'s write data was not moved: it
+also drives ``request_valid[5]`` 45 um away from the other 20 registers, so its reach did not shrink. On the global
+routes its registers read up to 143 ps of slew at SS, and 27 register clock pins were over 55 ps.
+
+*ECO clock buffers.* In run B the ECO stage gave each slow pin a buffer of its own beside the register, below the leaf.
+The leaf's long wire then ran to the new buffer, whose input pin has no node in the extracted network, so repair
+timed it with no wire at all. A test session on run B's ECO input showed it: ``walker_entry_slot[1].stored[44]`` was
+clocked at 192.5 ps at FF before the buffer and 190.8 ps after it, and sign-off found it at 254.2 ps. Resizing the
+leaf's driver instead changed nothing on these pins (73.6 to 73.5 ps at SS), because the wire sets their slew. The
+stage now gives a net's slow pins a copy of the net's driver, fed from the driver's own input net and placed at
+their centre, and moves every register within 15 um of that centre to it. On run B's ECO input this took 9 copies
+for the 76 register clock pins over 50 ps at SS and left none over it. The stage's own slack after routing is now
+read from a separate extraction and report session; on run B's routed result these read -7.0 ps of setup and -15.5
+ps of hold, against sign-off's -7.0 and -16.0, where the old in-session extraction had read +1.6 and +5.0.
+
+*Late port registers.* ``engine.pipeline.valid_bits[134]`` is the pipeline branch's one port register, and that
+branch reaches its registers 46 to 157 ps after the mean at SS. After the tree it was 100 ps late, and the first
+version of the step, which moves a late register to a net of its own branch within 30 um, found none: the nearest net
+within 40 ps of the mean was a trunk 41 um away. That version is the one trial C ran. The step now gives such a
+register a clock buffer of its own fed from that trunk; on trial C's clock-tree database it took the register from
+468.8 to 409.1 ps against a mean of 369.3 ps at SS (39.8 ps late). It has not yet run through routing.
+
+Detailed routing of trial C took 92 minutes and ended with no fault (21,364 after its first pass). On the
+parasitics extracted from the routed database, the ECO stage began from -14.9 ps of setup at SS and -5.0 ps of hold
+at FF, against -23.7 and -40.1 ps in runs A and B. Our own sessions, one corner each, read the same setup and met
+hold at every corner (+3.8 ps at FF). The bitmap RAM's read clock
+arrived at 302.0 ps at SS with 53 ps of slew, against 421.2 ps and 105 ps in run B. 23 register clock pins were
+slower than 50 ps at SS: the 20 of ``crossbar.channel[1]``'s write data at up to 121.5 ps, whose leaf was not moved,
+and three single registers far from their nets' drivers (``axi.axi_wdata[40]``, ``crossbar.reset_n``,
+``timer.prescale_count[5]``).
+The ECO stage gave them 4 copies of their drivers, repair took setup to +0.6 ps and hold to +5.1 ps with 30 hold
+buffers, the hold mend found nothing to mend, and 92 nets were routed again (328 in run B).
+
+The stage's report after routing, on its own separately extracted parasitics, read -5.1 ps of setup and +1.7 ps of
+hold. Our own sessions, one corner each on the same parasitics and the sign-off SDC, read::
+
+    SS worst setup -5.08 ps hold +16.7 ps    engine.parking.pointer[15][0]$_DFFE_PP_/D (2 endpoints short)
+    TT worst setup +146.7 ps hold +15.2 ps
+    FF worst setup +229.4 ps hold +5.6 ps
+    clock pin slew at TT: worst 41.6 ps (walker_entry_slot[3].stored[79]), none over 50 ps at SS
+
+No signoff run judged trial C. Its ``make layout`` was started after ``make eco``, and since ``layout`` depends on
+the phony ``eco`` target, it began the ECO stage again, whose recipe removes ``eco/5_route.odb`` before it routes. It
+was stopped, but the ECO stage's result was gone; the figures above come from sessions that had read it before. In
+``make signoff`` the stages run once, in one chain, so this only bites when ``make layout`` follows ``make eco`` by
+hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run B, signoff run
+     - Trial C, after routing
+     - Trial C, after the ECO stage
+   * - Setup at SS (ps)
+     - -7.0, bitmap RAM read address
+     - -14.9
+     - -5.1, ``engine.parking.pointer[15][0]``
+   * - Hold at FF (ps)
+     - -16.0, 6 scan inputs
+     - +3.8
+     - +5.6
+   * - Hold at TT (ps)
+     - -6.6
+     - +13.1
+     - +15.2
+   * - Bitmap RAM read clock at SS (ps), slew
+     - 421.2, 105
+     - 302.0, 53
+     - 301.9, 53
+   * - Worst register clock pin slew at TT (ps)
+     - 64.0 (3 over 60)
+     - 119.4 (21 over 60)
+     - 41.6
+   * - ECO clock buffers, hold buffers, hold mend, nets routed again
+     - 42, 4, 125, 328
+     - -
+     - 4, 30, 0, 92
+   * - Latest core port register after the mean, SS / TT / FF (ps)
+     - 75.7 / 57.4 / 47.3
+     - 92.6 / 69.2 / 56.5
+     - 89.5 / 65.3 / 52.2
+
+Arrival minus mean clock arrival of all 992 core port registers (79 fabric ones stay within 17.2 ps at every corner),
+counted in bins of ps, in run B's signoff run and in trial C after its ECO stage, each at one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, corner
+     - below -40
+     - -40 to -20
+     - -20 to 0
+     - 0 to 20
+     - 20 to 40
+     - 40 to 55.6
+     - over 55.6
+     - mean (ps)
+   * - run B, SS
+     - 0
+     - 1
+     - 541
+     - 320
+     - 129
+     - 0
+     - 1
+     - 336.2
+   * - run B, TT
+     - 0
+     - 0
+     - 542
+     - 303
+     - 146
+     - 0
+     - 1
+     - 250.1
+   * - run B, FF
+     - 0
+     - 0
+     - 456
+     - 424
+     - 111
+     - 1
+     - 0
+     - 203.1
+   * - trial C, SS
+     - 0
+     - 55
+     - 501
+     - 382
+     - 53
+     - 0
+     - 1
+     - 339.4
+   * - trial C, TT
+     - 0
+     - 1
+     - 544
+     - 383
+     - 63
+     - 0
+     - 1
+     - 251.0
+   * - trial C, FF
+     - 0
+     - 0
+     - 545
+     - 377
+     - 69
+     - 1
+     - 0
+     - 203.0
+
+The register over 55.6 ps is ``engine.pipeline.valid_bits[134]`` in both; trial C ran the first version of the late
+register step, which found no net for it. Hold, the clock slew and the bitmap RAM's read address closed in trial C;
+setup at SS missed by 5.1 ps on two ``engine.parking`` endpoints that the ECO stage's repair had left at +0.6 ps, and
+the port register stays open until a run with the corrected step. These figures are our own sessions' and not a
+signoff run's, although the same sessions gave run B's signoff figures exactly.
