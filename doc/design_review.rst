@@ -2,10 +2,10 @@ Reorder engine design review
 ============================
 
 The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases
-through it and recomputing its budgets. R1 to R19 come from that review, R20 to R24 from a second review of the
-revised plan, and R25 to R27 from model checking of the revised plan. Each finding gives its failing case, its
-severity, the fix now in the specification, and the testbench run, model run (``make model``) or flow stage that
-covers it.
+through it and recomputing its budgets. R1 to R19 come from that review, R20 to R24 from a second review of the revised
+plan, R25 to R27 from model checking of the revised plan, and R28 to R34 from a review of the row drain (R23) after its
+RTL. Each finding gives its failing case, its severity, the fix now in the specification, and the testbench run, model
+run (``make model``) or flow stage that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +200,10 @@ covers it.
      - serious
      - Frame table changes take effect at the end of L4.
      - reorder, ``make model`` (pipeline_frame_table_at_l5)
+   * - R32
+     - W = 256, frames 1 and 5 held, the reorder timeout is granted one cycle after A/0. A/0 row-drains 1 without a
+       lock, and the timeout then flushed 5 one cycle after the start moved, against the timer's bound.
+     - minor
+     - A timeout whose group's timer restarts, or whose group is freed, between its grant and its L4 does nothing.
+       The timer raises it again if it expires anew.
+     - not yet a testbench run (the fix was reasoned through, not simulated)

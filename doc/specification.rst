@@ -405,6 +405,12 @@ the timer reaches ``REORDER_TIMEOUT`` ticks, the window is flushed as above. The
 comes between ``REORDER_TIMEOUT`` and ``REORDER_TIMEOUT + 1`` ticks after the last start movement, plus the time to
 reach the pipeline.
 
+A row drain moves the start without locking the key, so an in-order descriptor can pass a timeout that has already
+been granted. A timeout whose group has its timer restarted, or is freed, between the timeout's grant and its L4 does
+nothing there. An operation of its key ahead of it has then moved the start, and the timer raises the timeout again
+if it expires anew. For example, with W = 256, start 0 and frames 1 and 5 held, a timeout granted one cycle after 0
+neither flushes 5 nor moves the start past it.
+
 Every context records the tick of its last lookup. When ``CTRL`` bit 0 is set, an idle sweep visits one set per tick
 and evicts from it at most one way whose last lookup lies ``IDLE_TIMEOUT`` ticks or more in the past, and that no
 descriptor in flight names.

@@ -472,6 +472,28 @@ module context_pipeline
     s1_op <= granted;
   end
 
+  // A reorder timeout whose group is restarted or freed at L4 between its grant and its own L4 is stale: an
+  // operation of its key ahead of it moved the start, and the timer raises the timeout again if it expires anew.
+  logic s1_stale;
+  logic s2_stale;
+  logic s3_stale;
+  logic s4_stale;
+
+  function automatic logic timer_touched(logic [3:0] group, logic restart, logic [3:0] restart_base,
+                                         logic release_group, logic [3:0] release_base);
+    return (restart && restart_base == group) || (release_group && release_base == group);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    s1_stale <= timer_touched(timeout_group, frame_restart, frame_restart_base, frame_release, frame_release_base);
+    s2_stale <= s1_stale || timer_touched(s1_op.body.control.group, frame_restart, frame_restart_base, frame_release,
+                                          frame_release_base);
+    s3_stale <= s2_stale || timer_touched(s2_op.body.control.group, frame_restart, frame_restart_base, frame_release,
+                                          frame_release_base);
+    s4_stale <= s3_stale || timer_touched(s3_op.body.control.group, frame_restart, frame_restart_base, frame_release,
+                                          frame_release_base);
+  end
+
   //--------------------------------------------------------------------------------------------------------------------
   // L1: RAM addresses, group of the key, valid bits of the set
 
@@ -1435,7 +1457,7 @@ module context_pipeline
   assign l4_evict_job = l4_evict && l4_victim_job;
   assign l4_timeout_go = s4_valid && s4_op.source == SOURCE_TIMEOUT && l4_context_valid && l4_context.key == s4_op.key
                          && l4_context.group_valid && l4_context.group == s4_op.body.control.group && l4_held_any
-                         && !l4_lock_found && flush_free_valid;
+                         && !l4_lock_found && !s4_stale && flush_free_valid;
 
   //--------------------------------------------------------------------------------------------------------------------
   // L4 changes to the tables
