@@ -200,6 +200,37 @@ run (``make model``) or flow stage that covers it.
      - serious
      - Frame table changes take effect at the end of L4.
      - reorder, ``make model`` (pipeline_frame_table_at_l5)
+   * - R29
+     - W = 64, frames 1 and 3 held, grants A/0, A/65, A/2, A/67. A/65 waits on slot 1 and locks A, the replay of A/2
+       row-drains 3, and the replay of A/67 one grant later meets the pending read of slot 3. Rule 12 claimed this
+       could not happen, and the assertion that said so fired on it. Holding A/67 would write the slot before its
+       read and release frame 3 with A/67's handle.
+     - serious
+     - A replay that would hold into a slot with a pending read takes no effect, the replays behind it stay, and
+       its list's replay pointer returns to it. Its miss or flush entry replays again once no replay is in flight.
+       The assertion is removed, because replays now meet pending reads legally.
+     - probe outside the testbench with this sequence: the assertion fired before the fix, and after it every frame
+       left in order with its own handle; not yet a testbench run
+   * - R30
+     - Four cached keys at W = 1,024 fill the frame table, and A gets swapped pairs. A/0 row-drains A/1 and frees
+       A's only group, which the quarantine keeps from everyone, so A/3 finds no group (status no buffer) and A/2 is
+       then late, on every pair while the table stays full.
+     - serious
+     - A group with pending drain reads is withheld only from other keys. The key that freed it may take it back
+       when no group clear of pending reads is free, and its hold then compares key, row within the frame and
+       position against the pending reads.
+     - probe outside the testbench with this case: no status no buffer, late or duplicate; drain_hazards (another
+       key still finds no group); not yet a testbench run
+   * - R31
+     - Swapped pairs on link 0 keep some drain read pending in almost every cycle. Walk done, a waiting miss
+       entry's replay, the walker's reads and a hold command's eviction all waited for no drain read at all, so a
+       BAR flush of flow B on link 1 never finished while link 0 ran.
+     - serious
+     - Walk done waits only for the job's own reads, and a waiting entry replays once no replay is in flight (rule
+       10 catches a replay that still meets a read of its own slot). The walker reads whenever no run is queued,
+       and a run handed over by L5 in the same cycle enters the order queue behind the walker's read.
+     - probe outside the testbench: under swapped pairs on links 0 and 2, a BAR's next frame on link 1 left after
+       50 cycles and a window move over a held frame after 27; not yet a testbench run
    * - R32
      - W = 256, frames 1 and 5 held, the reorder timeout is granted one cycle after A/0. A/0 row-drains 1 without a
        lock, and the timeout then flushed 5 one cycle after the start moved, against the timer's bound.

@@ -54,7 +54,7 @@ Units
      - 64 parked descriptors in linked lists, one list per miss or flush entry, and their replay
    * - ``frame_table``
      - sixteen 256-slot frames in aligned groups of 1, 2 or 4, with one reorder timer per group, and no group given
-       out while a drain read of it is pending
+       to another key while a drain read of it is pending
    * - ``bank_crossbar``
      - per-bank arbitration, request fan-out and registered return mux for the sixteen slot banks
    * - ``release_engine``
@@ -192,7 +192,7 @@ the candidate, against ``release_credit`` from the release engine, which is 16 l
 
 There is no flush credit. A lookup that needs a flush entry at L4 (a walker drain, a window move over held frames or
 a BAR flush) when none is free takes no effect. It parks on a miss entry of its own, which locks the key, and that
-entry replays it once a flush entry is free and no drain read is pending. The miss credit covers this, because every
+entry replays it once a flush entry is free and no replay is in flight. The miss credit covers this, because every
 lookup in flight may take one miss entry whether it misses or waits. The effect is that four flush entries do not
 limit the link rate. A flush credit counting four lookups in flight plus the candidate would need five free entries
 and would stop every fifth link grant. With 16 miss entries, new lookups stop only while 12 or more are in use.
@@ -239,14 +239,25 @@ The ordering rules are these.
 9. A miss on a key whose record write is not yet acknowledged cannot happen, because the key stays locked until the
    write response.
 10. A row drain's slot reads are pending from its L4 until each read has been granted by its bank, and a slot must not
-    be written before its pending read. A lookup that would hold a frame in a slot with a pending read therefore
-    takes no effect and waits on a miss entry of its own, like a lookup that finds no free flush entry. This can only
-    be a frame of the same key at SN + W of a drained frame, at one of the last positions of the moved window.
-11. A frame group freed by a row drain is not allocated again while any of its frames has a pending read, so another
-    window never writes a slot before its read.
-12. A walker job posts its walk done, and a miss entry that waits replays, only while no drain read is pending. The
-    key is locked meanwhile, so no new row drain of it starts, and its replays never meet a pending read of its own
-    slots.
+    be written before its pending read. A lookup or replay that would hold a frame in a slot with a pending read
+    therefore takes no effect. A link lookup waits on a miss entry of its own, like a lookup that finds no free flush
+    entry. A replay is not acted on, the replays behind it stay, and the list's replay pointer returns to it, as in
+    rule 3. Its entry, miss or flush, stops replaying and starts again once no replay is in flight, and the replay
+    is classified again. This can only be a frame of the same key at SN + W of a drained frame, at one of the last
+    positions of the moved window. A replay can meet one because a replay can row-drain. For example, with W = 64
+    and frames 1 and 3 held, the grants 0, 65, 2 and 67 leave 65 waiting on slot 1 and locking the key, 2 and 67
+    parked behind it, and the replay of 2 then drains 3 one grant ahead of the replay of 67.
+11. A frame group freed by a row drain is not given to another key while any of its frames has a pending read, so
+    another window never writes a slot before its read. The key whose row drain freed it may take it back, but only
+    when no group clear of pending reads is free. Such a hold cannot know the group base in time, so it compares its
+    key, its row within the frame and its position against the pending reads, and waits on a match by rule 10. This
+    keeps a full frame table from giving status no buffer to a flow that gives up its only group and asks for it
+    again two cycles later, as swapped pairs do.
+12. A walker job posts its walk done once its own reads have returned, and a waiting miss or flush entry replays once
+    no replay is in flight (a miss entry that waits for a flush entry also needs a free one). Neither waits for the
+    drain reads of other keys. One flow of swapped pairs at one grant a cycle keeps some drain read pending in
+    almost every cycle, so a wait for no pending read at all would hold off every other key's walk done and replays
+    for as long as that flow runs. A replay that meets a pending read of its own slot is caught by rule 10.
 13. A hold command locks its key at the arbiter from the cycle that the register block takes it until its eviction's
     writes are answered, and while the key is on hold no lookup of it misses, parks or locks it (see Hold command).
 
@@ -305,7 +316,10 @@ queue order, ahead of any walker read. Each read reserves a read entry of the FI
 descriptor fields at once and the slot word when the data returns. The bank latency is the same for every bank and
 reads are granted in order, so read entries fill in the order of their requests, and the FIFO head, which waits at a
 read entry until its data is there, never waits for a later read. A walker read enters the order queue at its request,
-and the walker requests only while no drain read is queued, so the two kinds of read keep one order.
+and the walker requests only while no run is queued, so the two kinds of read keep one order. A run that L5 hands
+over in the cycle of a walker read enters the order queue behind that read, together with the direct release that
+comes with it, because the run's own reads are requested later. The walker therefore reads in every cycle that the drain reads
+leave free, which under swapped pairs at one grant a cycle is every second cycle.
 
 L4 hands a walker job to the release engine at L5 after allocating a flush entry, so the job queue of four never
 overflows. The job carries the context as L4 wrote it, the first position to examine and the end of the range part.
@@ -864,6 +878,13 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
      - review finding R23: in the workload run three cached flows whose sequence numbers arrive in swapped pairs
        reached 0.10 descriptors accepted and released per cycle against one a cycle on hits, because every drain took
        engine grants from the links and locked its key for the walker's round trip
+   * - A replay that would hold into a slot with a pending drain read waits as a lookup does, a key may take back
+       the group that its own row drain freed, walk done and waiting entries no longer wait for other keys' drain
+       reads, the walker reads beside a run arriving at L5, and a timeout whose group's timer restarted after its
+       grant does nothing
+     - review findings R29 to R32 of the row drain: a replay could meet a pending read, a full frame table gave
+       status no buffer to swapped pairs, one flow's row drains held off every other key's walk done and replays,
+       and a timeout in flight flushed right after a row drain moved the start
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1019,7 +1040,9 @@ run goes on from the row's last position to its first. The drain read queue hold
 counting a run at L5, and a run that finds it full goes to the walker. A queued drain read is granted in the cycle
 after it is queued unless that cycle's slot write takes its bank, and the release FIFO keeps the order in which L5
 and the walker hand over releases, so a drained frame leaves only after its read. A hold into a slot with a pending
-read waits on a lock of its own, which replays once no drain read is pending, and a walker job closes only then.
+read waits on a lock of its own, and a replay that meets one stays at the head of its list, whose lock replays again
+once no replay is in flight. The walker reads only while no drain read was queued before the cycle, and walk done
+follows its reads whatever other drain reads are pending.
 
 It checks data (every operation at L4 sees the context, frame group and bitmap row that all earlier grants of its key
 wrote, no frame group is given to two windows, and every slot read finds the frame it was issued for), order (each

@@ -315,14 +315,29 @@ begin
   return false;
 end;
 
-function DrainIdle(): boolean;
+function ReplayInFlight(): boolean;
 begin
-  if l5.op.valid then
-    if l5.drain then
-      return false;
+  if l1.valid then
+    if l1.replay then
+      return true;
     end;
   end;
-  return reads_length = 0;
+  if l2.op.valid then
+    if l2.op.replay then
+      return true;
+    end;
+  end;
+  if l3.op.valid then
+    if l3.op.replay then
+      return true;
+    end;
+  end;
+  if l4.op.valid then
+    if l4.op.replay then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 procedure ClearOp(var op: Op);
@@ -617,8 +632,9 @@ var entry: Context;
 begin
   k := op.key;
 
-  -- a pending key parks the descriptor behind its flush
-  if op.replay & lock[k] = FLUSHING then
+  -- a pending key parks the descriptor behind its flush, or behind a replay
+  -- that waits for a drain read
+  if op.replay & (lock[k] = FLUSHING | lock[k] = WAITING) then
     cover "a replay stays parked" true;
     park[k].cursor := 0;
     return;
@@ -639,10 +655,19 @@ begin
   entry := out.context;
   Window(op, out, parked, blocked);
 
-  -- A hold into a slot with a pending drain read takes no effect. The
-  -- descriptor waits on a lock of its own until no drain read is pending.
+  -- A hold into a slot with a pending drain read takes no effect. A link
+  -- descriptor waits on a lock of its own, and a replay stays at the head of
+  -- its list, which replays again once no replay is in flight. A window of two
+  -- never brings a replay here.
+  if blocked & op.replay then
+    out.context := entry;
+    out.context_write := false;
+    out.row_write := false;
+    lock[k] := WAITING;
+    park[k].cursor := 0;
+    return;
+  end;
   if blocked then
-    assert !op.replay "a replay meets a pending drain read";
     assert park[k].length = 0 "blocked hold behind parked descriptors";
     out.context := entry;
     out.context_write := false;
@@ -1046,22 +1071,23 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
       undefine reads[reads_length];
     end;
 
-    -- a key that waited for drain reads replays
+    -- a key whose hold or replay waited for a drain read replays
     for j: Key do
-      if lock[j] = WAITING & DrainIdle() then
+      if lock[j] = WAITING & !ReplayInFlight() then
         lock[j] := REPLAYING;
         park[j].cursor := 0;
       end;
     end;
 
     -- Walker, one step a cycle, without the bank read latency. It reads only
-    -- while no drain read is pending, and then walk done follows.
+    -- while no drain read was queued before this cycle, and then walk done
+    -- follows, whatever drain reads a run at L5 has just queued.
     for j: Key do
       switch job[j].phase
       case JOB_WAITING:
         job[j].phase := JOB_TAKE_REQUEST;
       case JOB_RESULT:
-        if DrainIdle() then
+        if queued_reads = 0 then
           for p: Position do
             if job[j].taken[p] then
               assert bank[job[j].frame][p] = job[j].taken_sn[p] & bank_key[job[j].frame][p] = j

@@ -83,6 +83,7 @@ module context_pipeline
   input  logic [2:0] frame_lookup_size,
   input  logic [2:0] frame_free_valid,
   input  logic [3:0] frame_free_base [3],
+  input  logic [2:0] frame_free_clear,
   output logic frame_allocate,
   output logic [1:0] frame_allocate_class,
   output logic [14:0] frame_allocate_key,
@@ -135,6 +136,8 @@ module context_pipeline
   output logic [1:0] flush_allocate_class,
   output logic flush_rearm,
   output logic [FLUSH_BITS-1:0] flush_rearm_entry,
+  output logic flush_retry,
+  output logic [FLUSH_BITS-1:0] flush_retry_entry,
   output logic flush_done,
   output logic [FLUSH_BITS-1:0] flush_done_entry,
   output logic flush_done_empty,
@@ -176,6 +179,7 @@ module context_pipeline
   input  logic [2:0] drain_count,
   input  drain_span_t drain_spans [DRAIN_SPANS],
   output logic [FRAMES-1:0] drain_frames,
+  output logic [FRAMES-1:0] drain_frames_other,
 
   // configuration and events
   input  logic [11:0] now,
@@ -1254,39 +1258,46 @@ module context_pipeline
   assign l4_walk_drain = l4_in_order_held && (l4_crossing || (l4_run_found && !l4_drain_room));
   assign l4_need_flush = l4_walk_drain || l4_move_flush || l4_bar_flush;
 
-  // A slot whose drain read is pending must not be written first. Only a frame of the same key at SN + W of a
-  // drained frame can hit one, because a group with pending reads is not allocated again.
+  // A slot whose drain read is pending must not be written first. Only a frame of the same key can hit one, because
+  // a group with pending reads goes to no other key. A hold into the key's group compares the slot's row. A hold
+  // that allocates a group takes one clear of every pending read if there is one, and otherwise may take back a
+  // group of its own key, so it then compares the key, the row within the frame and the position, without waiting
+  // for the group base; a hold into another frame at the same row and position waits as well.
   drain_span_t l4_own_span;
   logic [DRAIN_SPANS:0] l4_span_hit;
+  logic [DRAIN_SPANS:0] l4_span_key_hit;
   logic [5:0] l4_hold_row;
   logic l4_slot_busy;
   logic l4_slot_wait;
 
-  assign l4_own_span = '{valid: drain_valid, row: drain_run.row, first: drain_run.sn[5:0], last: drain_run.last};
+  assign l4_own_span = '{valid: drain_valid, key: drain_run.key, row: drain_run.row, first: drain_run.sn[5:0],
+                         last: drain_run.last};
   assign l4_hold_row = {l4_context.group | {2'b00, s4_slot[9:8]}, s4_slot[7:6]};
 
   always_comb begin
     for (int i = 0; i <= DRAIN_SPANS; i++) begin
       drain_span_t span;
+      logic position_hit;
       span = i == DRAIN_SPANS ? l4_own_span : drain_spans[i];
-      l4_span_hit[i] = span.valid && span.row == l4_hold_row
-                       && in_span(s4_op.body.desc.sn[5:0], span.first, span.last);
+      position_hit = span.valid && in_span(s4_op.body.desc.sn[5:0], span.first, span.last);
+      l4_span_hit[i] = position_hit && span.row == l4_hold_row;
+      l4_span_key_hit[i] = position_hit && span.key == s4_op.key && span.row[1:0] == s4_slot[7:6];
     end
   end
 
-  assign l4_slot_busy = l4_context.group_valid && l4_span_hit != '0;
-  assign l4_slot_wait = l4_hold_request && l4_slot_busy && !l4_replay;
+  assign l4_slot_busy = l4_context.group_valid ? l4_span_hit != '0
+                                               : !frame_free_clear[s4_class] && l4_span_key_hit != '0;
+  assign l4_slot_wait = l4_hold_request && l4_slot_busy;
 
   // Without a free flush entry, or with its slot still to be read, the descriptor takes no effect and waits parked
-  // on a miss entry of its own (its own entry for a replay) until one is free and no drain read is pending, so
-  // lookups never need flush credit at grant.
-  assign l4_own_flush = l4_replay && (l4_lock_new ? lock5_flush : s4_lock_flush);
+  // on a miss entry of its own until one is free, so lookups never need flush credit at grant. A replay that waits
+  // stays in its list, whose entry replays it again once no replay is in flight.
+  logic l4_lock_flush;
+
+  assign l4_lock_flush = l4_lock_new ? lock5_flush : s4_lock_flush;
+  assign l4_own_flush = l4_replay && l4_lock_flush;
   assign l4_retry = (l4_need_flush && !l4_own_flush && !flush_free_valid) || l4_slot_wait;
   assign l4_act = l4_cached && !l4_retry;
-
-  // Replays start only with no drain read pending, and their key is locked since.
-  replay_meets_drain_read: assert property (@(posedge clk) disable iff (!rst_n)
-    !(l4_hold_request && l4_slot_busy && l4_replay));
 
   // new context of a processed lookup
   logic l4_start_moved;
@@ -1493,7 +1504,7 @@ module context_pipeline
   assign miss_install_fail = l4_install && !l4_install_go;
   assign miss_install_entry = s4_op.body.control.entry;
   assign miss_install_context = s4_target;
-  assign miss_retry = l4_retry && l4_replay;
+  assign miss_retry = l4_retry && l4_replay && !l4_lock_flush;
   assign miss_retry_entry = MISS_BITS'(l4_lock_id);
   assign miss_release = l4_entry_ends && 32'(l4_lock_id) < MISS_ENTRIES;
   assign miss_release_entry = MISS_BITS'(l4_lock_id);
@@ -1508,6 +1519,8 @@ module context_pipeline
   assign flush_allocate_class = l4_evict_job ? class_of(l4_evicted_size) : s4_class;
   assign flush_rearm = l4_rearm;
   assign flush_rearm_entry = FLUSH_BITS'(l4_lock_id - LIST_BITS'(MISS_ENTRIES));
+  assign flush_retry = l4_retry && l4_replay && l4_lock_flush;
+  assign flush_retry_entry = FLUSH_BITS'(l4_lock_id - LIST_BITS'(MISS_ENTRIES));
   assign flush_done = l4_done;
   assign flush_done_entry = s4_op.body.control.engine.entry;
   assign flush_done_empty = list_empty[LIST_BITS'(MISS_ENTRIES) + LIST_BITS'(s4_op.body.control.engine.entry)];
@@ -1758,7 +1771,7 @@ module context_pipeline
 
   always_ff @(posedge clk) begin
     lock5_id <= l4_lock_set_id;
-    lock5_flush <= l4_new_flush || l4_rearm || l4_timeout_go;
+    lock5_flush <= l4_new_flush || l4_rearm || l4_timeout_go || flush_retry;
     start5_choice <= l4_act ? l4_start_choice : START_KEPT;
     if (l4_done) begin
       held5_any <= l4_done_held != '0;
@@ -1801,15 +1814,23 @@ module context_pipeline
     end
   end
 
-  // Frames with drain reads pending, which the frame table does not give out again
+  // Frames with drain reads pending, and those of them pending for another key than the one at L4. The frame table
+  // gives out neither while a clear group is free, and never the second.
   always_comb begin
     drain_frames = '0;
-    if (drain_valid) begin
-      drain_frames[drain_run.row[5:2]] = 1'b1;
-    end
-    for (int i = 0; i < DRAIN_SPANS; i++) begin
-      if (drain_spans[i].valid) begin
-        drain_frames[drain_spans[i].row[5:2]] = 1'b1;
+    drain_frames_other = '0;
+    for (int i = 0; i <= DRAIN_SPANS; i++) begin
+      logic valid;
+      logic [14:0] key;
+      logic [3:0] frame;
+      valid = i == DRAIN_SPANS ? drain_valid : drain_spans[i].valid;
+      key = i == DRAIN_SPANS ? drain_run.key : drain_spans[i].key;
+      frame = i == DRAIN_SPANS ? drain_run.row[5:2] : drain_spans[i].row[5:2];
+      if (valid) begin
+        drain_frames[frame] = 1'b1;
+      end
+      if (valid && key != s4_op.key) begin
+        drain_frames_other[frame] = 1'b1;
       end
     end
   end

@@ -39,7 +39,6 @@ module engine_core
   output drain_run_t drain_run,
   input  logic [2:0] drain_count,
   input  drain_span_t drain_spans [DRAIN_SPANS],
-  input  logic drain_busy,
 
   // host record reads
   output logic read_valid,
@@ -105,9 +104,10 @@ module engine_core
   logic timeout_valid;
   logic replay_valid;
   logic fill_error_event;
+  logic flush_waiting;
 
   assign pipe_enable = !pipe_reset_n || pipe_busy || head_valid != 3'b000 || engine_valid || install_valid
-                       || timeout_valid || replay_valid || sweep_valid || hold_evicting;
+                       || timeout_valid || replay_valid || sweep_valid || hold_evicting || flush_waiting;
   assign miss_enable = !miss_reset_n || miss_busy_any || pipe_work_busy || fill_valid || fill_error_event;
   assign park_enable = !park_reset_n || park_busy || pipe_work_busy;
 
@@ -161,9 +161,6 @@ module engine_core
   logic install_grant;
   logic flush_free_valid;
   logic replays_in_flight;
-  logic drain_idle;
-
-  assign drain_idle = !drain_busy && !drain_valid;
 
   miss_table #(.MISS_ENTRIES(MISS_ENTRIES)) misses (
     .clk(miss_clk),
@@ -182,7 +179,6 @@ module engine_core
     .release_id(miss_release_entry),
     .flush_free_valid(flush_free_valid),
     .replays_in_flight(replays_in_flight),
-    .drain_idle(drain_idle),
     .free_entry(miss_free_entry),
     .free_count(miss_free_count),
     .busy(miss_busy),
@@ -222,6 +218,8 @@ module engine_core
   logic [1:0] flush_allocate_class;
   logic flush_rearm;
   logic [FLUSH_BITS-1:0] flush_rearm_entry;
+  logic flush_retry;
+  logic [FLUSH_BITS-1:0] flush_retry_entry;
   logic flush_done;
   logic [FLUSH_BITS-1:0] flush_done_entry;
   logic flush_done_empty;
@@ -249,6 +247,9 @@ module engine_core
     .allocate_class(flush_allocate_class),
     .rearm(flush_rearm),
     .rearm_entry(flush_rearm_entry),
+    .retry(flush_retry),
+    .retry_entry(flush_retry_entry),
+    .replays_in_flight(replays_in_flight),
     .done(flush_done),
     .done_entry(flush_done_entry),
     .done_empty(flush_done_empty),
@@ -258,6 +259,7 @@ module engine_core
     .free_entry(flush_free_entry),
     .busy(flush_busy),
     .replaying(flush_replaying),
+    .any_waiting(flush_waiting),
     .eviction(flush_eviction),
     .key(flush_key),
     .context_index(flush_context),
@@ -383,6 +385,7 @@ module engine_core
   logic [2:0] frame_lookup_size;
   logic [2:0] frame_free_valid;
   logic [3:0] frame_free_base [3];
+  logic [2:0] frame_free_clear;
   logic frame_allocate;
   logic [1:0] frame_allocate_class;
   logic [14:0] frame_allocate_key;
@@ -396,6 +399,7 @@ module engine_core
   logic frame_disown;
   logic [3:0] frame_disown_base;
   logic [FRAMES-1:0] drain_frames;
+  logic [FRAMES-1:0] drain_frames_other;
   logic [3:0] timeout_group;
   logic [7:0] timeout_context;
   logic [14:0] timeout_key;
@@ -410,6 +414,7 @@ module engine_core
     .lookup_size(frame_lookup_size),
     .free_valid(frame_free_valid),
     .free_base(frame_free_base),
+    .free_clear(frame_free_clear),
     .allocate(frame_allocate),
     .allocate_class(frame_allocate_class),
     .allocate_key(frame_allocate_key),
@@ -419,6 +424,7 @@ module engine_core
     .release_base(frame_release_base),
     .release_class(frame_release_class),
     .reserved(drain_frames),
+    .reserved_other(drain_frames_other),
     .restart(frame_restart),
     .restart_base(frame_restart_base),
     .disown(frame_disown),
@@ -554,6 +560,7 @@ module engine_core
     .frame_lookup_size(frame_lookup_size),
     .frame_free_valid(frame_free_valid),
     .frame_free_base(frame_free_base),
+    .frame_free_clear(frame_free_clear),
     .frame_allocate(frame_allocate),
     .frame_allocate_class(frame_allocate_class),
     .frame_allocate_key(frame_allocate_key),
@@ -600,6 +607,8 @@ module engine_core
     .flush_allocate_class(flush_allocate_class),
     .flush_rearm(flush_rearm),
     .flush_rearm_entry(flush_rearm_entry),
+    .flush_retry(flush_retry),
+    .flush_retry_entry(flush_retry_entry),
     .flush_done(flush_done),
     .flush_done_entry(flush_done_entry),
     .flush_done_empty(flush_done_empty),
@@ -635,6 +644,7 @@ module engine_core
     .drain_count(drain_count),
     .drain_spans(drain_spans),
     .drain_frames(drain_frames),
+    .drain_frames_other(drain_frames_other),
     .now(now),
     .idle_timeout(idle_timeout),
     .events(pipe_events)

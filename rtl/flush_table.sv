@@ -15,6 +15,9 @@ module flush_table
   input  logic [1:0] allocate_class,
   input  logic rearm,
   input  logic [FLUSH_BITS-1:0] rearm_entry,
+  input  logic retry,
+  input  logic [FLUSH_BITS-1:0] retry_entry,
+  input  logic replays_in_flight,
   input  logic done,
   input  logic [FLUSH_BITS-1:0] done_entry,
   input  logic done_empty,
@@ -26,6 +29,7 @@ module flush_table
   output logic [FLUSH_BITS-1:0] free_entry,
   output logic [FLUSH_ENTRIES-1:0] busy,
   output logic [FLUSH_ENTRIES-1:0] replaying,
+  output logic any_waiting,
   output logic [FLUSH_ENTRIES-1:0] eviction,
   output logic [14:0] key [FLUSH_ENTRIES],
   output logic [7:0] context_index [FLUSH_ENTRIES],
@@ -46,24 +50,38 @@ module flush_table
     end
   end
 
-  // Done ends an eviction at once; any other job replays its parked descriptors first, if it has some.
+  // Done ends an eviction at once; any other job replays its parked descriptors first, if it has some. A replay whose
+  // slot still has a drain read pending stops the replays, and the entry starts them again once none is in flight.
+  logic [FLUSH_ENTRIES-1:0] waiting;
+
+  assign any_waiting = waiting != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
       replaying <= '0;
+      waiting <= '0;
     end else begin
       for (int e = 0; e < FLUSH_ENTRIES; e++) begin
         if (allocate && free_entry == FLUSH_BITS'(e)) begin
           busy[e] <= 1'b1;
           replaying[e] <= 1'b0;
+          waiting[e] <= 1'b0;
         end else if (rearm && rearm_entry == FLUSH_BITS'(e)) begin
           replaying[e] <= 1'b0;
+          waiting[e] <= 1'b0;
+        end else if (retry && retry_entry == FLUSH_BITS'(e)) begin
+          replaying[e] <= 1'b0;
+          waiting[e] <= 1'b1;
         end else if (done && done_entry == FLUSH_BITS'(e)) begin
           busy[e] <= !(eviction[e] || done_empty);
           replaying[e] <= !(eviction[e] || done_empty);
         end else if (release_entry && release_id == FLUSH_BITS'(e)) begin
           busy[e] <= 1'b0;
           replaying[e] <= 1'b0;
+        end else if (waiting[e] && !replays_in_flight) begin
+          replaying[e] <= 1'b1;
+          waiting[e] <= 1'b0;
         end
       end
     end

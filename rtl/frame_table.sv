@@ -16,9 +16,10 @@ module frame_table
   output logic [3:0] lookup_base,
   output logic [2:0] lookup_size,
 
-  // free groups of 1, 2 and 4 frames
+  // free groups of 1, 2 and 4 frames, and whether each is clear of pending drain reads
   output logic [2:0] free_valid,
   output logic [3:0] free_base [3],
+  output logic [2:0] free_clear,
 
   // L4 changes
   input  logic allocate,
@@ -30,6 +31,7 @@ module frame_table
   input  logic [3:0] release_base,
   input  logic [1:0] release_class,
   input  logic [FRAMES-1:0] reserved,
+  input  logic [FRAMES-1:0] reserved_other,
   input  logic restart,
   input  logic [3:0] restart_base,
   input  logic disown,
@@ -86,33 +88,71 @@ module frame_table
   assign lookup_size = owner_size[lookup_base];
 
   // Free groups: single frames from the top, pairs and quads from the bottom. A frame that a row drain has freed is
-  // reserved until its slot reads are granted, so no other window writes a slot before its read.
-  logic [FRAMES-1:0] taken;
-
-  assign taken = allocated | reserved;
-
-  always_comb begin
-    free_valid = '0;
-    free_base[0] = '0;
-    free_base[1] = '0;
-    free_base[2] = '0;
+  // reserved until its slot reads are granted, so no other window writes a slot before its read. The key at L4 may
+  // take back a group with pending reads of its own, but only when no group clear of every pending read is free.
+  function automatic logic [2:0] find_free(logic [FRAMES-1:0] taken);
+    logic [2:0] found;
+    found = '0;
     for (int f = 0; f < FRAMES; f++) begin
       if (!taken[f]) begin
-        free_valid[0] = 1'b1;
-        free_base[0] = 4'(f);
+        found[0] = 1'b1;
+      end
+    end
+    for (int p = 0; p < FRAMES / 2; p++) begin
+      if (taken[2*p +: 2] == 2'b00) begin
+        found[1] = 1'b1;
+      end
+    end
+    for (int q = 0; q < FRAMES / 4; q++) begin
+      if (taken[4*q +: 4] == 4'b0000) begin
+        found[2] = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [11:0] bases_of(logic [FRAMES-1:0] taken);
+    logic [3:0] single;
+    logic [3:0] pair;
+    logic [3:0] quad;
+    single = '0;
+    pair = '0;
+    quad = '0;
+    for (int f = 0; f < FRAMES; f++) begin
+      if (!taken[f]) begin
+        single = 4'(f);
       end
     end
     for (int p = FRAMES / 2 - 1; p >= 0; p--) begin
       if (taken[2*p +: 2] == 2'b00) begin
-        free_valid[1] = 1'b1;
-        free_base[1] = 4'(2 * p);
+        pair = 4'(2 * p);
       end
     end
     for (int q = FRAMES / 4 - 1; q >= 0; q--) begin
       if (taken[4*q +: 4] == 4'b0000) begin
-        free_valid[2] = 1'b1;
-        free_base[2] = 4'(4 * q);
+        quad = 4'(4 * q);
       end
+    end
+    return {quad, pair, single};
+  endfunction
+
+  logic [FRAMES-1:0] taken_clear;
+  logic [FRAMES-1:0] taken_own;
+  logic [2:0] found_own;
+  logic [11:0] bases_clear;
+  logic [11:0] bases_own;
+
+  assign taken_clear = allocated | reserved;
+  assign taken_own = allocated | reserved_other;
+  assign found_own = find_free(taken_own);
+  assign bases_clear = bases_of(taken_clear);
+  assign bases_own = bases_of(taken_own);
+  assign free_clear = find_free(taken_clear);
+  assign free_valid = found_own;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      free_base[c] = free_clear[c] ? bases_clear[4*c +: 4] : bases_own[4*c +: 4];
     end
   end
 

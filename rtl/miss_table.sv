@@ -4,7 +4,8 @@
 // host record, and a fill with an agreement waits to be installed by a fill install operation through the pipeline; a
 // fill error or a record without an agreement goes straight to replay and is not cached. An entry may also lock a
 // cached key whose drain or flush found no free flush entry, or whose hold found its slot still to be read by a row
-// drain; it replays once a flush entry is free again and no drain read is pending.
+// drain; it replays once a flush entry is free and no replay is in flight, and waits again if the slot is still
+// to be read.
 module miss_table
   import reorder_pkg::*;
 #(
@@ -29,7 +30,6 @@ module miss_table
   input  logic [MISS_BITS-1:0] release_id,
   input  logic flush_free_valid,
   input  logic replays_in_flight,
-  input  logic drain_idle,
 
   // entry state
   output logic [MISS_BITS-1:0] free_entry,
@@ -208,7 +208,7 @@ module miss_table
             end
           end
           MISS_RETRY: begin
-            if (flush_free_valid && !replays_in_flight && drain_idle) begin
+            if (flush_free_valid && !replays_in_flight) begin
               state[e] <= MISS_REPLAY;
             end
           end

@@ -33,7 +33,6 @@ module release_engine
   input  drain_run_t drain_run,
   output logic [2:0] drain_count,
   output drain_span_t drain_spans [DRAIN_SPANS],
-  output logic drain_busy,
 
   // release port
   output logic rel_valid,
@@ -176,6 +175,7 @@ module release_engine
   logic [5:0] scan_row;
   logic scan_run;
   logic [11:0] request_sn;
+  logic [14:0] request_key;
   logic request_run;
   logic request_drain;
   logic request_fifo;
@@ -185,6 +185,7 @@ module release_engine
   logic [11:0] tag_sn [TAG_STAGES];
   logic [TAG_STAGES-1:0] tag_run;
   logic [TAG_STAGES-1:0] tag_fifo;
+  logic [TAG_STAGES-1:0] tag_drain;
   slot_t return_slot;
 
   // clock gate
@@ -255,7 +256,8 @@ module release_engine
   logic front_done;
   logic front_leaves;
   logic memory_to_head;
-  logic order_push_read;
+  logic order_push_walker;
+  logic [1:0] order_pushes;
   logic [100:0] head_candidate;
   logic [100:0] direct_head;
   logic [100:0] read_head;
@@ -276,12 +278,13 @@ module release_engine
   assign front_leaves = memory_to_head && front_done;
 
   // front_read always equals the order queue entry at order_read; it is kept a cycle ahead because the source choice
-  // steers the wide memory read. A direct entry and a read entry written in one cycle go in that order.
+  // steers the wide memory read. Entries written in one cycle go in the order walker read, direct entry, run.
+  assign order_pushes = 2'(order_push_walker) + 2'(direct_to_memory) + 2'(drain_valid);
   assign next_written_now = front_leaves ? order_count == 6'd1 : order_empty;
 
   always_comb begin
     if (next_written_now) begin
-      next_front_read = !direct_to_memory;
+      next_front_read = order_push_walker || !direct_to_memory;
     end else if (front_leaves) begin
       next_front_read = order_reads[order_read + 5'd1];
     end else begin
@@ -374,22 +377,13 @@ module release_engine
         2'b01: read_filled <= read_filled - 4'd1;
         default: read_filled <= read_filled;
       endcase
-      if (direct_to_memory && order_push_read) begin
-        order_write <= order_write + 5'd2;
-      end else if (direct_to_memory || order_push_read) begin
-        order_write <= order_write + 5'd1;
-      end
+      order_write <= order_write + 5'(order_pushes);
       if (front_leaves) begin
         order_read <= order_read + 5'd1;
+        order_count <= order_count + 6'(order_pushes) - 6'd1;
+      end else begin
+        order_count <= order_count + 6'(order_pushes);
       end
-      case ({direct_to_memory, order_push_read, front_leaves})
-        3'b001: order_count <= order_count - 6'd1;
-        3'b010: order_count <= order_count + 6'd1;
-        3'b100: order_count <= order_count + 6'd1;
-        3'b110: order_count <= order_count + 6'd2;
-        3'b111: order_count <= order_count + 6'd1;
-        default: order_count <= order_count;
-      endcase
       if (direct_valid && !(pop && head_direct)) begin
         release_credit <= release_credit - 5'd1;
       end else if (!direct_valid && pop && head_direct) begin
@@ -404,11 +398,14 @@ module release_engine
   end
 
   always_ff @(posedge engine_clk) begin
-    if (direct_to_memory) begin
-      order_reads[order_write] <= 1'b0;
+    if (order_push_walker) begin
+      order_reads[order_write] <= 1'b1;
     end
-    if (order_push_read) begin
-      order_reads[order_write + 5'(direct_to_memory)] <= 1'b1;
+    if (direct_to_memory) begin
+      order_reads[order_write + 5'(order_push_walker)] <= 1'b0;
+    end
+    if (drain_valid) begin
+      order_reads[order_write + 5'(order_push_walker) + 5'(direct_to_memory)] <= 1'b1;
     end
   end
 
@@ -628,10 +625,11 @@ module release_engine
   logic scan_load;
   logic walker_load;
 
-  // A job ends only with no drain read pending, so the replays after it never meet one of their key.
+  // A job ends once its own reads have returned. Drain reads of other keys do not hold it up, and a replay of its
+  // key that meets a pending drain read of its own slot waits at L4.
   assign range_part_end = walk_state == WALK_RANGE && remaining == 11'd0;
-  assign walker_drained = take_count == 3'd0 && !scan_busy && !read_valid && tag_valid == '0 && drain_count == 3'd0
-                          && !drain_valid;
+  assign walker_drained = take_count == 3'd0 && !scan_busy && !(read_valid && !request_drain)
+                          && (tag_valid & ~tag_drain) == '0;
 
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
@@ -851,8 +849,9 @@ module release_engine
   assign request_free = !read_valid || read_granted;
 
   // drain read queue
-  // Runs are read one slot a cycle in queue order, ahead of the walker, which reads only while no run is queued or
-  // arriving. Read entries therefore fill in the order in which the order queue lists them.
+  // Runs are read one slot a cycle in queue order, ahead of the walker, which reads only while no run is queued. A
+  // run that arrives from L5 in the cycle of a walker read enters the order queue behind that read, so read entries
+  // fill in the order in which the order queue lists them.
   drain_run_t drain_front;
   logic [11:0] drain_sn;
   logic [5:0] drain_bit;
@@ -864,7 +863,7 @@ module release_engine
   assign drain_bit = drain_sn[5:0];
   assign drain_front_last = drain_bit == drain_front.last;
   assign drain_load = drain_count != 3'd0 && request_free && read_reserved < 4'(READ_DEPTH);
-  assign walker_load = scan_busy && request_free && budget_ok && drain_count == 3'd0 && !drain_valid;
+  assign walker_load = scan_busy && request_free && budget_ok && drain_count == 3'd0;
 
   always_ff @(posedge engine_clk) begin
     if (drain_valid) begin
@@ -898,20 +897,20 @@ module release_engine
   always_comb begin
     for (int i = 0; i < DRAIN_DEPTH; i++) begin
       drain_spans[i].valid = {1'b0, 2'(i) - drain_read} < drain_count;
+      drain_spans[i].key = drain_queue[i].key;
       drain_spans[i].row = drain_queue[i].row;
       drain_spans[i].first = (2'(i) == drain_read && drain_started) ? drain_next[5:0] : drain_queue[i].sn[5:0];
       drain_spans[i].last = drain_queue[i].last;
     end
     drain_spans[DRAIN_DEPTH].valid = read_valid && request_drain;
+    drain_spans[DRAIN_DEPTH].key = request_key;
     drain_spans[DRAIN_DEPTH].row = read_row[7:2];
     drain_spans[DRAIN_DEPTH].first = {read_row[1:0], read_bank};
     drain_spans[DRAIN_DEPTH].last = {read_row[1:0], read_bank};
   end
 
-  assign drain_busy = drain_count != 3'd0 || (read_valid && request_drain);
-
-  // the reads' places in the order queue
-  assign order_push_read = drain_valid || (walker_load && !eviction);
+  // the reads' places in the order queue, a walker read ahead of a run from L5
+  assign order_push_walker = walker_load && !eviction;
 
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
@@ -947,6 +946,7 @@ module release_engine
       read_bank <= drain_bit[3:0];
       read_row <= {drain_front.row, drain_bit[5:4]};
       request_sn <= drain_sn;
+      request_key <= drain_front.key;
       request_run <= 1'b1;
       request_drain <= 1'b1;
       request_fifo <= 1'b1;
@@ -1000,10 +1000,12 @@ module release_engine
     tag_sn[0] <= request_sn;
     tag_run[0] <= request_run;
     tag_fifo[0] <= request_fifo;
+    tag_drain[0] <= request_drain;
     for (int s = 1; s < TAG_STAGES; s++) begin
       tag_sn[s] <= tag_sn[s - 1];
       tag_run[s] <= tag_run[s - 1];
       tag_fifo[s] <= tag_fifo[s - 1];
+      tag_drain[s] <= tag_drain[s - 1];
     end
     return_slot <= read_data;
   end

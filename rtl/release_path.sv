@@ -36,7 +36,6 @@ module release_path
   input  drain_run_t drain_run,
   output logic [2:0] drain_count,
   output drain_span_t drain_spans [DRAIN_SPANS],
-  output logic drain_busy,
 
   // release port
   output logic rel_valid,
@@ -109,7 +108,6 @@ module release_path
     .drain_run(drain_run),
     .drain_count(drain_count),
     .drain_spans(drain_spans),
-    .drain_busy(drain_busy),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_desc(rel_desc),

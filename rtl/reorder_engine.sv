@@ -184,7 +184,6 @@ module reorder_engine
   drain_run_t drain_run;
   logic [2:0] drain_count;
   drain_span_t drain_spans [DRAIN_SPANS];
-  logic drain_busy;
   logic read_valid;
   logic read_ready;
   logic [4:0] read_id;
@@ -221,7 +220,6 @@ module reorder_engine
     .drain_run(drain_run),
     .drain_count(drain_count),
     .drain_spans(drain_spans),
-    .drain_busy(drain_busy),
     .read_valid(read_valid),
     .read_ready(read_ready),
     .read_id(read_id),
@@ -282,7 +280,6 @@ module reorder_engine
     .drain_run(drain_run),
     .drain_count(drain_count),
     .drain_spans(drain_spans),
-    .drain_busy(drain_busy),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_desc(rel_desc),

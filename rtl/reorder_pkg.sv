@@ -165,6 +165,7 @@ package reorder_pkg;
   // positions of a bitmap row whose drain reads have not been granted yet
   typedef struct packed {
     logic valid;
+    logic [14:0] key;
     logic [5:0] row;
     logic [5:0] first;
     logic [5:0] last;
