@@ -200,6 +200,17 @@ run (``make model``) or flow stage that covers it.
      - serious
      - Frame table changes take effect at the end of L4.
      - reorder, ``make model`` (pipeline_frame_table_at_l5)
+   * - R28
+     - W = 64, key A at start 0 with frame 1 held in group G and another group free, grants A/0, A/3, B/x, A/2. A/0
+       row-drains 1 and frees G, A/3 allocates G' and sets bit 3, and A/2, whose L1 read G's row, took that row with
+       bit 1 cleared but without bit 3, released itself in order and left 3 stranded at the start of an unlocked
+       window. With A/65 in place of A/2 the stale bit 1 made it a duplicate.
+     - serious
+     - The row that L1 read is used only while the forwarded context still names the group that L1 found. Otherwise,
+       also when the context names no group any more, the row starts from zero and takes the key's holds and row
+       drains in flight. This was in the RTL before the review (random seeds of reorder and soak had shown it) and
+       covers both cases. The specification now says why the zero row is right.
+     - reorder and soak (random seeds); the review's two sequences are not yet testbench runs
    * - R29
      - W = 64, frames 1 and 3 held, grants A/0, A/65, A/2, A/67. A/65 waits on slot 1 and locks A, the replay of A/2
        row-drains 3, and the replay of A/67 one grant later meets the pending read of slot 3. Rule 12 claimed this
@@ -238,3 +249,17 @@ run (``make model``) or flow stage that covers it.
      - A timeout whose group's timer restarts, or whose group is freed, between its grant and its L4 does nothing.
        The timer raises it again if it expires anew.
      - not yet a testbench run (the fix was reasoned through, not simulated)
+   * - R33
+     - The swapped-pair rate holds only when the pairs line up with the rows. From an odd start the in-order frame
+       at position 63 of a window of 128 or more has its run in the next row and goes to the walker every 32 pairs.
+     - minor
+     - Not changed in the RTL. A window of 64 already wraps its run within L4. The specification states that the
+       rate of one a cycle is for the aligned phase, with the odd phase's figures.
+     - swapped_link (prints the odd phase: 1.00 at W = 64, 0.61 at W = 256 and 1,024, not judged), workload
+   * - R34
+     - The pipeline model at a window of two cannot reach locks and ordering rules 10 to 12, so its check of a
+       replay meeting a pending read was empty.
+     - minor
+     - The model now lets such a replay wait as the design does, and the specification's "What the models leave
+       out" names the testbench runs that cover the rules. A window of four would run far past five minutes.
+     - drain_hazards, held_ahead, ``make model`` (pipeline)

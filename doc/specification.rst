@@ -137,8 +137,11 @@ The context and its frame group are forwarded by key, and the bitmap row by row 
 forwarded frame group. A lookup whose L1 found no frame group for its key takes its row from the holds and row drains
 of its key in flight, because any group it has now was allocated since L1. Each such bitmap write therefore carries
 its key and the row bits of its sequence number. The same holds when the group that L1 found is no longer the one that
-the forwarded context names at L3. A row drain can free a group without a lock, and a hold of the same key can
-allocate another before the lookup reaches L3, so the row read at L1 belongs to neither.
+the forwarded context names at L3, or the context names no group any more. A row drain can free a group without a
+lock, and a hold of the same key can allocate another before the lookup reaches L3, so the row read at L1 belongs to
+neither. The row then starts from zero, which is right because a group freed by a row drain has all its bits clear
+and every write to a group allocated since L1 is still in flight. A group that its key has freed and taken back
+(locks and ordering rule 11) is the one that L1 found, and the writes in flight address its rows by row address.
 
 The L4-to-L4 loop selects rather than computes. L3 classifies its sequence number against every start that the
 operation in L4 can leave: the start kept, SN + 1, the start of a window move, a BAR's SSN, and the start past a row
@@ -302,7 +305,13 @@ drains. Only a held frame that is next in sequence across the row boundary sends
 A window of 64 is a single row, so L4 holds all of it, and a run that reaches bit 63 goes on at bit 0 up to the
 descriptor's own position. A larger window has more rows, and a descriptor at position 63 of its row has its whole
 run in the next row, so it goes to the walker whenever its next frame is held. Swapped pairs whose in-order frames
-fall on position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more.
+fall on position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more. This happens for pairs
+that start at an odd sequence number (2, 1, 4, 3 and so on from start 1), and the rate of one a cycle stated under
+Arbitration and credits is for pairs aligned with the rows. From an odd start the walker drains, with their bitmap
+takes, walk done and the lock that parks the key's lookups in flight, cost a single flow much of its rate. The
+workload run measures the aligned phase. The swapped_link run prints the odd phase without judging it, and for one flow on one link it
+gave 1.00 accepted a cycle in a window of 64, whose run wraps within L4, and 0.61 in windows of 256 and 1,024. The
+requirement of one a cycle on hits is therefore met for the aligned phase only.
 
 For example, with W = 256, start 0 and frame 1 held, an arrival of 0 is released in order and 1 after gap by a row
 drain, which leaves start 2, nothing held and the group free. With start 62 and frames 63, 64 and 65 held, an arrival
@@ -1163,16 +1172,25 @@ command is given once a run, so neither a second ``HOLD`` nor a ``HOLD_RELEASE``
 modelled, and both end with an ERROR response in the register block without reaching the engine.
 
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
-descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys),
-the release FIFO and the park queue size, and the walker's and the crossbar's latency (the walker moves one step a
-cycle). A window of two has one bitmap row per frame, so a run never crosses a row, and the copies of each row's first
-bit that the design keeps for that are not modeled. Drain reads wait only for a slot write to their bank, not for
-room in the release FIFO, which in the design can hold them back as long as the release port is stopped. A hold into
-a slot with a pending drain read needs a window of four or more with two gaps (frames 1 and 3 held, an arrival of 0
-drains 1, and an arrival of 1 + W is held in its slot), so the model never reaches it, and the design's check for it
-is left to the testbench. Three flows on three links would need a third key and are left to the workload run. Without evictions it has no hold eviction either, so the
-cycle-level cases of the hold command are checked by neither model: a fill or sweep one grant ahead that evicts the
-same key, and the lookups of the key just ahead of the hold eviction, whose context it takes by forwarding.
+descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys), the
+release FIFO's size and credit and the park queue size, and the walker's and the crossbar's latency (the walker moves
+one step a cycle). It keeps the release FIFO's order, which its order check reads. A window of two has one bitmap row
+per frame, so a run never crosses a row, and the copies of each row's first bit that the design keeps for that are not
+modeled. Drain reads wait only for a slot write to their bank, not for room in the release FIFO, which in the design can
+hold them back as long as the release port is stopped. Three flows on three links would need a third key and are left to
+the workload run. Without evictions it has no hold eviction either, so the cycle-level cases of the hold command are
+checked by neither model: a fill or sweep one grant ahead that evicts the same key, and the lookups of the key just
+ahead of the hold eviction, whose context it takes by forwarding.
+
+A window of two does not reach locks and ordering rules 10 to 12 with the other rules in place. Every row drain takes
+the one held position, so the group is freed each time and a hold of the same key lands in another group, and a replay
+that meets a pending read (rule 10) needs two held frames with a gap. A window of four with two frames and a sender that
+may run a window ahead would reach them, but the run at a window of two already takes about four minutes on three
+threads, so the model stays at two. The testbench covers these rules instead: the drain_hazards run (a hold at SN + W of
+a drained frame, a group freed by a row drain and wanted by another key on the next grant, a full drain read queue, and
+swapped pairs under back-pressure) and the held_ahead run (a hold at SN + W of a drained frame every 64 frames of a
+window of 64). The cases of design review findings R29 to R31 (a replay that meets a pending read, a key that takes back
+its own group in a full frame table, and walk done under swapped pairs on the other links) are not yet testbench runs.
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
