@@ -319,19 +319,20 @@ of 62 finds the run 63 at the row end and frame 64 held at the first position of
 releases 63 to 65 after gap and leaves start 66.
 
 The release FIFO keeps the order of direct releases and slot reads in one order queue. At L5 a row drain's direct
-release and then its run enter the order queue, the run as one entry that its last read closes, so every later
-direct release, of any key, leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle in
-queue order, ahead of any walker read. Each read reserves a read entry of the FIFO at its request, which takes the
-descriptor fields at once and the slot word when the data returns. The bank latency is the same for every bank and
-reads are granted in order, so read entries fill in the order of their requests, and the FIFO head, which waits at a
-read entry until its data is there, never waits for a later read. A walker read enters the order queue at its request,
-and the walker requests only while no run is queued, so the two kinds of read keep one order. A run that L5 hands
-over in the cycle of a walker read enters the order queue behind that read, together with the direct release that
-comes with it, because the run's own reads are requested later. The walker therefore reads in every cycle that the drain reads
-leave free, which under swapped pairs at one grant a cycle is every second cycle.
+release and then its run enter the order queue, the run as one entry that its last read closes, so every later direct
+release, of any key, leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle in queue
+order, ahead of any walker read. Each read reserves a read entry of the FIFO at its request, which takes the descriptor
+fields at once and the slot word when the data returns. The bank latency is the same for every bank and reads are
+granted in order, so read entries fill in the order of their requests, and the FIFO head, which waits at a read entry
+until its data is there, never waits for a later read. A walker read enters the order queue at its request, and the
+walker requests only while no run is queued, so the two kinds of read keep one order. A run that L5 hands over in the
+cycle of a walker read enters the order queue behind that read, together with the direct release that comes with it,
+because the run's own reads are requested later. The walker therefore reads in every cycle that the drain reads leave
+free, which under swapped pairs at one grant a cycle is every second cycle.
 
-L4 hands a walker job to the release engine at L5 after allocating a flush entry, so the job queue of four never
-overflows. The job carries the context as L4 wrote it, the first position to examine and the end of the range part.
+L4 hands a walker job to the release engine at L5 after allocating a flush entry. The job that the walker runs has left
+the queue and still holds its flush entry, so a job queue of three never overflows. The job carries the context as L4
+wrote it, the first position to examine and the end of the range part.
 
 .. list-table::
    :header-rows: 1
@@ -928,8 +929,9 @@ Latency and tables
 The bank read latency is 5 cycles against a limit of 6 (see Crossbar and bank latency). At a grant up to four lookups
 are in flight, so with 16 miss entries links stop while 12 or more entries are in use, and with 64 park slots while 60
 or more are. A key parks at most the lookup that locked it and the lookups of its key in flight behind it, because the
-arbiter holds back the rest. The release FIFO's 16 direct entries cover the six cycles from a grant to the FIFO push
-with room for back-pressure on the release port, and its 8 read entries cover the slot reads in flight from the
+arbiter holds back the rest. The release FIFO's 16 direct entries cover the six releasing operations from a grant to
+the FIFO push (the candidate, L1 to L4 and L5), so a grant a cycle needs a credit of six, and the direct releases
+that queue behind a row drain's run while its reads return. Its 8 read entries cover the slot reads in flight from the
 drain read queue and the walker.
 
 Crossing bounds

@@ -65,7 +65,8 @@ module release_engine
   localparam int DIRECT_DEPTH = 16;
   localparam int READ_DEPTH = 8;
   localparam int ORDER_DEPTH = 32;
-  localparam int JOB_DEPTH = FLUSH_ENTRIES;
+  // The running job holds a flush entry and has left the queue, so the other entries need one place less.
+  localparam int JOB_DEPTH = FLUSH_ENTRIES - 1;
   localparam int TAKE_DEPTH = 4;
   localparam int TAG_STAGES = 5;
 
@@ -357,11 +358,11 @@ module release_engine
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
-      release_credit <= 5'd16;
+      release_credit <= 5'(DIRECT_DEPTH);
       released <= 1'b0;
     end else begin
       if (direct_to_memory) begin
-        direct_write <= direct_write + 4'd1;
+        direct_write <= direct_write == 4'(DIRECT_DEPTH - 1) ? 4'd0 : direct_write + 4'd1;
       end
       if (memory_to_head && !front_read) begin
         direct_read <= {direct_read[DIRECT_DEPTH-2:0], direct_read[DIRECT_DEPTH-1]};
@@ -468,6 +469,9 @@ module release_engine
 
   assign job_load = walk_state == WALK_IDLE && job_count != 3'd0;
 
+  job_queue_room: assert property (@(posedge clk) disable iff (!reset_n)
+    walk_valid |-> job_count < 3'(JOB_DEPTH) || job_load);
+
   for (genvar e = 0; e < JOB_DEPTH; e++) begin : job_slot
     logic entry_clk;
     walk_job_t stored;
@@ -492,8 +496,12 @@ module release_engine
       job_read <= '0;
       job_count <= '0;
     end else begin
-      job_write <= job_write + 2'(walk_valid);
-      job_read <= job_read + 2'(job_load);
+      if (walk_valid) begin
+        job_write <= job_write == 2'(JOB_DEPTH - 1) ? 2'd0 : job_write + 2'd1;
+      end
+      if (job_load) begin
+        job_read <= job_read == 2'(JOB_DEPTH - 1) ? 2'd0 : job_read + 2'd1;
+      end
       job_count <= job_count + 3'(walk_valid) - 3'(job_load);
     end
   end
