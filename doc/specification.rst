@@ -1083,19 +1083,19 @@ Runs
      - 38 s
      - no error; every cover point reached but the two that the messages run reaches
    * - pipeline, with the row drain
-     - 1,087,372
+     - 1,087,972
      - not run
      - not run
-     - no error, every cover point reached (232 s on three threads)
+     - no error, every cover point reached (205 s on three threads)
 
 The times on four threads are from the release before the hold command, whose messages run had the same states. With
 the hold command the whole target was run on two threads (``make model MODEL_THREADS=2 MODEL_SECONDS=1200``), which
 took 19 minutes, because on two threads the messages run needs more than the default limit of 300 s. Each of the ten
 runs that set back a rule of the plan or of the hold command gave its error.
 
-The pipeline row is from the model with the row drain, run with the ten runs that set back a rule on three threads
-(``make -k model-pipeline model-faults MODEL_THREADS=3``), which took 8 minutes 32 seconds on a machine shared with
-other jobs, and every fault run reported its fault.
+The pipeline row is from the model with the row drain and with replays that wait at a pending drain read, run on
+three threads (``make model-pipeline MODEL_THREADS=3``) on a machine shared with other jobs. The eleven runs that set
+back a rule (``make -k model-faults MODEL_THREADS=3``) were run on the same model, and every one reported its fault.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
