@@ -303,15 +303,15 @@ row's first position clear ends there, so a frame held far ahead never turns the
 drains. Only a held frame that is next in sequence across the row boundary sends the run to the walker.
 
 A window of 64 is a single row, so L4 holds all of it, and a run that reaches bit 63 goes on at bit 0 up to the
-descriptor's own position. A larger window has more rows, and a descriptor at position 63 of its row has its whole
-run in the next row, so it goes to the walker whenever its next frame is held. Swapped pairs whose in-order frames
-fall on position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more. This happens for pairs
-that start at an odd sequence number (2, 1, 4, 3 and so on from start 1), and the rate of one a cycle stated under
-Arbitration and credits is for pairs aligned with the rows. From an odd start the walker drains, with their bitmap
-takes, walk done and the lock that parks the key's lookups in flight, cost a single flow much of its rate. The
-workload run measures the aligned phase. The swapped_link run prints the odd phase without judging it, and for one flow on one link it
-gave 1.00 accepted a cycle in a window of 64, whose run wraps within L4, and 0.61 in windows of 256 and 1,024. The
-requirement of one a cycle on hits is therefore met for the aligned phase only.
+descriptor's own position. A larger window has more rows, and a descriptor at position 63 of its row has its whole run
+in the next row, so it goes to the walker whenever its next frame is held. Swapped pairs whose in-order frames fall on
+position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more. This happens for pairs that start
+at an odd sequence number (2, 1, 4, 3 and so on from start 1), and the rate of one a cycle stated under Arbitration and
+credits is for pairs aligned with the rows. From an odd start the walker drains, with their bitmap takes, walk done and
+the lock that parks the key's lookups in flight, cost a single flow much of its rate. The workload run measures the
+aligned phase. The swapped_link run prints the odd phase without judging it, and for one flow on one link it gave 1.00
+accepted a cycle in a window of 64, whose run wraps within L4, and 0.61 in windows of 256 and 1,024. The requirement of
+one a cycle on hits is therefore met for the aligned phase only.
 
 For example, with W = 256, start 0 and frame 1 held, an arrival of 0 is released in order and 1 after gap by a row
 drain, which leaves start 2, nothing held and the group free. With start 62 and frames 63, 64 and 65 held, an arrival
