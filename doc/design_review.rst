@@ -210,7 +210,7 @@ run (``make model``) or flow stage that covers it.
        also when the context names no group any more, the row starts from zero and takes the key's holds and row
        drains in flight. This was in the RTL before the review (random seeds of reorder and soak had shown it) and
        covers both cases. The specification now says why the zero row is right.
-     - reorder and soak (random seeds); the review's two sequences are not yet testbench runs
+     - freed_row (both sequences), reorder and soak (random seeds)
    * - R29
      - W = 64, frames 1 and 3 held, grants A/0, A/65, A/2, A/67. A/65 waits on slot 1 and locks A, the replay of A/2
        row-drains 3, and the replay of A/67 one grant later meets the pending read of slot 3. Rule 12 claimed this
@@ -220,8 +220,8 @@ run (``make model``) or flow stage that covers it.
      - A replay that would hold into a slot with a pending read takes no effect, the replays behind it stay, and
        its list's replay pointer returns to it. Its miss or flush entry replays again once no replay is in flight.
        The assertion is removed, because replays now meet pending reads legally.
-     - probe outside the testbench with this sequence: the assertion fired before the fix, and after it every frame
-       left in order with its own handle; not yet a testbench run
+     - replay_drain (the assertion fired on it before the fix). No run yet makes a replay on a flush entry's list
+       meet a pending read, so the flush entry's wait is not covered.
    * - R30
      - Four cached keys at W = 1,024 fill the frame table, and A gets swapped pairs. A/0 row-drains A/1 and frees
        A's only group, which the quarantine keeps from everyone, so A/3 finds no group (status no buffer) and A/2 is
@@ -230,8 +230,7 @@ run (``make model``) or flow stage that covers it.
      - A group with pending drain reads is withheld only from other keys. The key that freed it may take it back
        when no group clear of pending reads is free, and its hold then compares key, row within the frame and
        position against the pending reads.
-     - probe outside the testbench with this case: no status no buffer, late or duplicate; drain_hazards (another
-       key still finds no group); not yet a testbench run
+     - own_group, drain_hazards (another key still finds no group)
    * - R31
      - Swapped pairs on link 0 keep some drain read pending in almost every cycle. Walk done, a waiting miss
        entry's replay, the walker's reads and a hold command's eviction all waited for no drain read at all, so a
@@ -240,15 +239,14 @@ run (``make model``) or flow stage that covers it.
      - Walk done waits only for the job's own reads, and a waiting entry replays once no replay is in flight (rule
        10 catches a replay that still meets a read of its own slot). The walker reads whenever no run is queued,
        and a run handed over by L5 in the same cycle enters the order queue behind the walker's read.
-     - probe outside the testbench: under swapped pairs on links 0 and 2, a BAR's next frame on link 1 left after
-       50 cycles and a window move over a held frame after 27; not yet a testbench run
+     - starved_walker
    * - R32
      - W = 256, frames 1 and 5 held, the reorder timeout is granted one cycle after A/0. A/0 row-drains 1 without a
        lock, and the timeout then flushed 5 one cycle after the start moved, against the timer's bound.
      - minor
      - A timeout whose group's timer restarts, or whose group is freed, between its grant and its L4 does nothing.
        The timer raises it again if it expires anew.
-     - not yet a testbench run (the fix was reasoned through, not simulated)
+     - timeout_drain
    * - R33
      - The swapped-pair rate holds only when the pairs line up with the rows. From an odd start the in-order frame
        at position 63 of a window of 128 or more has its run in the next row and goes to the walker every 32 pairs.

@@ -1191,8 +1191,9 @@ may run a window ahead would reach them, but the run at a window of two already 
 threads, so the model stays at two. The testbench covers these rules instead: the drain_hazards run (a hold at SN + W of
 a drained frame, a group freed by a row drain and wanted by another key on the next grant, a full drain read queue, and
 swapped pairs under back-pressure) and the held_ahead run (a hold at SN + W of a drained frame every 64 frames of a
-window of 64). The cases of design review findings R29 to R31 (a replay that meets a pending read, a key that takes back
-its own group in a full frame table, and walk done under swapped pairs on the other links) are not yet testbench runs.
+window of 64). The cases of design review findings R29 to R31 have runs of their own: replay_drain (a replay that meets
+a pending read), own_group (a key that takes back its own group in a full frame table) and starved_walker (walk done
+under swapped pairs on the other links).
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
