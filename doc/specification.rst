@@ -895,6 +895,10 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
      - review findings R29 to R32 of the row drain: a replay could meet a pending read, a full frame table gave
        status no buffer to swapped pairs, one flow's row drains held off every other key's walk done and replays,
        and a timeout in flight flushed right after a row drain moved the start
+   * - A reorder timeout finds its context by its key's set and tag match, like a lookup, and the frame table keeps no
+       context index per frame. The walker's job queue holds three jobs.
+     - area after the row drain, whose routed utilization was estimated above the 52% of the frozen outline: the 16
+       context indexes (128 flops) served only timeouts, and the job that the walker runs has left its queue
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~

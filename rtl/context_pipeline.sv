@@ -32,7 +32,6 @@ module context_pipeline
   input  logic [2:0] install_size,
   input  logic install_grant,
   input  logic [3:0] timeout_group,
-  input  logic [7:0] timeout_context,
   input  logic [14:0] timeout_key,
   input  logic timeout_grant,
   input  link_desc_t replay_desc,
@@ -87,7 +86,6 @@ module context_pipeline
   output logic frame_allocate,
   output logic [1:0] frame_allocate_class,
   output logic [14:0] frame_allocate_key,
-  output logic [7:0] frame_allocate_context,
   output logic [2:0] frame_allocate_size,
   output logic frame_release,
   output logic [3:0] frame_release_base,
@@ -435,7 +433,6 @@ module context_pipeline
     end else if (timeout_grant) begin
       granted.source = SOURCE_TIMEOUT;
       granted.key = timeout_key;
-      granted.body.control.context_index = timeout_context;
       granted.body.control.group = timeout_group;
     end else if (replay_grant) begin
       granted.source = SOURCE_REPLAY;
@@ -508,7 +505,7 @@ module context_pipeline
   logic [3:0] l1_valid_bits;
 
   always_comb begin
-    if (s1_op.source == SOURCE_DONE || s1_op.source == SOURCE_TIMEOUT || s1_op.source == SOURCE_SWEEP) begin
+    if (s1_op.source == SOURCE_DONE || s1_op.source == SOURCE_SWEEP) begin
       l1_set = s1_op.body.control.context_index[7:2];
     end else begin
       l1_set = set_of(s1_op.key);
@@ -732,7 +729,7 @@ module context_pipeline
   logic l3_k1_context;
 
   always_comb begin
-    if (s3_op.source == SOURCE_DONE || s3_op.source == SOURCE_TIMEOUT) begin
+    if (s3_op.source == SOURCE_DONE) begin
       l3_way = s3_op.body.control.context_index[1:0];
     end else begin
       l3_way = l3_hit_way;
@@ -799,7 +796,7 @@ module context_pipeline
       end
       SOURCE_TIMEOUT: begin
         l3_target_way = l3_way;
-        l3_target_valid = 1'b1;
+        l3_target_valid = l3_tag_hit != '0;
       end
       SOURCE_INSTALL: begin
         l3_chosen = 1'b1;
@@ -954,7 +951,7 @@ module context_pipeline
         l3_pending = s3_lookup && !l3_lock_found && !l3_on_hold && (!l3_hit || s3_op.body.desc.kind == TYPE_BAR);
       end
       SOURCE_TIMEOUT: begin
-        l3_pending = l3_context_valid;
+        l3_pending = l3_context_valid && l3_tag_hit != '0;
       end
       SOURCE_INSTALL: begin
         l3_pending = !l3_free_found && l3_victim_found;
@@ -1531,7 +1528,6 @@ module context_pipeline
   assign frame_allocate = l4_act && l4_hold && l4_need_group;
   assign frame_allocate_class = s4_class;
   assign frame_allocate_key = s4_op.key;
-  assign frame_allocate_context = s4_target;
   assign frame_allocate_size = s4_size;
 
   always_comb begin

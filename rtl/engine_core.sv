@@ -389,7 +389,6 @@ module engine_core
   logic frame_allocate;
   logic [1:0] frame_allocate_class;
   logic [14:0] frame_allocate_key;
-  logic [7:0] frame_allocate_context;
   logic [2:0] frame_allocate_size;
   logic frame_release;
   logic [3:0] frame_release_base;
@@ -401,7 +400,6 @@ module engine_core
   logic [FRAMES-1:0] drain_frames;
   logic [FRAMES-1:0] drain_frames_other;
   logic [3:0] timeout_group;
-  logic [7:0] timeout_context;
   logic [14:0] timeout_key;
   logic timeout_grant;
 
@@ -418,7 +416,6 @@ module engine_core
     .allocate(frame_allocate),
     .allocate_class(frame_allocate_class),
     .allocate_key(frame_allocate_key),
-    .allocate_context(frame_allocate_context),
     .allocate_size(frame_allocate_size),
     .release_group(frame_release),
     .release_base(frame_release_base),
@@ -435,7 +432,6 @@ module engine_core
     .timeout_enable(timeout_enable),
     .timeout_valid(timeout_valid),
     .timeout_group(timeout_group),
-    .timeout_context(timeout_context),
     .timeout_key(timeout_key),
     .timeout_grant(timeout_grant)
   );
@@ -519,7 +515,6 @@ module engine_core
     .install_size(install_size),
     .install_grant(install_grant),
     .timeout_group(timeout_group),
-    .timeout_context(timeout_context),
     .timeout_key(timeout_key),
     .timeout_grant(timeout_grant),
     .replay_desc(replay_desc),
@@ -564,7 +559,6 @@ module engine_core
     .frame_allocate(frame_allocate),
     .frame_allocate_class(frame_allocate_class),
     .frame_allocate_key(frame_allocate_key),
-    .frame_allocate_context(frame_allocate_context),
     .frame_allocate_size(frame_allocate_size),
     .frame_release(frame_release),
     .frame_release_base(frame_release_base),

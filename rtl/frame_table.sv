@@ -1,9 +1,9 @@
 // Frame table: sixteen 256-slot frames shared out in aligned groups, with one reorder timer per group
 //
-// A window that holds frames owns an aligned group of 1, 2 or 4 frames, recorded at its base frame with the owner's
-// key, context index and size. L1 finds a key's group here to address its bitmap row, and L4 allocates, frees and
-// restarts groups. Each owned group keeps the tick of its last start movement and raises a timeout request once the
-// reorder timeout has passed; the table runs on the free clock because the timers must run while the links are quiet.
+// A window that holds frames owns an aligned group of 1, 2 or 4 frames, recorded at its base frame with the owner's key
+// and size. L1 finds a key's group here to address its bitmap row, and L4 allocates, frees and restarts groups. Each
+// owned group keeps the tick of its last start movement and raises a timeout request once the reorder timeout has
+// passed; the table runs on the free clock because the timers must run while the links are quiet.
 module frame_table
   import reorder_pkg::*;
 (
@@ -25,7 +25,6 @@ module frame_table
   input  logic allocate,
   input  logic [1:0] allocate_class,
   input  logic [14:0] allocate_key,
-  input  logic [7:0] allocate_context,
   input  logic [2:0] allocate_size,
   input  logic release_group,
   input  logic [3:0] release_base,
@@ -44,7 +43,6 @@ module frame_table
   input  logic timeout_enable,
   output logic timeout_valid,
   output logic [3:0] timeout_group,
-  output logic [7:0] timeout_context,
   output logic [14:0] timeout_key,
   input  logic timeout_grant
 );
@@ -54,7 +52,6 @@ module frame_table
   logic [FRAMES-1:0] owned;
   logic [FRAMES-1:0] expired;
   logic [14:0] owner_key [FRAMES];
-  logic [7:0] owner_context [FRAMES];
   logic [2:0] owner_size [FRAMES];
   logic [11:0] stamp [FRAMES];
 
@@ -168,7 +165,6 @@ module frame_table
     end
   end
 
-  assign timeout_context = owner_context[timeout_group];
   assign timeout_key = owner_key[timeout_group];
 
   // allocation and release
@@ -216,7 +212,6 @@ module frame_table
     for (int f = 0; f < FRAMES; f++) begin
       if (allocate && allocate_base == 4'(f)) begin
         owner_key[f] <= allocate_key;
-        owner_context[f] <= allocate_context;
         owner_size[f] <= allocate_size;
         stamp[f] <= now;
       end else if (restart && restart_base == 4'(f)) begin
