@@ -2,10 +2,10 @@ Reorder engine design review
 ============================
 
 The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases
-through it and recomputing its budgets. R1 to R19 come from that review, R20 to R24 from a second review of the
-revised plan, and R25 to R27 from model checking of the revised plan. Each finding gives its failing case, its
-severity, the fix now in the specification, and the testbench run, model run (``make model``) or flow stage that
-covers it.
+through it and recomputing its budgets. R1 to R19 come from that review, R20 to R24 from a second review of the revised
+plan, R25 to R27 from model checking of the revised plan, and R28 to R34 from a review of the row drain (R23) after its
+RTL. Each finding gives its failing case, its severity, the fix now in the specification, and the testbench run, model
+run (``make model``) or flow stage that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +200,64 @@ covers it.
      - serious
      - Frame table changes take effect at the end of L4.
      - reorder, ``make model`` (pipeline_frame_table_at_l5)
+   * - R28
+     - W = 64, key A at start 0 with frame 1 held in group G and another group free, grants A/0, A/3, B/x, A/2. A/0
+       row-drains 1 and frees G, A/3 allocates G' and sets bit 3, and A/2, whose L1 read G's row, took that row with
+       bit 1 cleared but without bit 3, released itself in order and left 3 stranded at the start of an unlocked
+       window. With A/65 in place of A/2 the stale bit 1 made it a duplicate.
+     - serious
+     - The row that L1 read is used only while the forwarded context still names the group that L1 found. Otherwise,
+       also when the context names no group any more, the row starts from zero and takes the key's holds and row
+       drains in flight. This was in the RTL before the review (random seeds of reorder and soak had shown it) and
+       covers both cases. The specification now says why the zero row is right.
+     - freed_row (both sequences), reorder and soak (random seeds)
+   * - R29
+     - W = 64, frames 1 and 3 held, grants A/0, A/65, A/2, A/67. A/65 waits on slot 1 and locks A, the replay of A/2
+       row-drains 3, and the replay of A/67 one grant later meets the pending read of slot 3. Rule 12 claimed this
+       could not happen, and the assertion that said so fired on it. Holding A/67 would write the slot before its
+       read and release frame 3 with A/67's handle.
+     - serious
+     - A replay that would hold into a slot with a pending read takes no effect, the replays behind it stay, and
+       its list's replay pointer returns to it. Its miss or flush entry replays again once no replay is in flight.
+       The assertion is removed, because replays now meet pending reads legally.
+     - replay_drain (the assertion fired on it before the fix). No run yet makes a replay on a flush entry's list
+       meet a pending read, so the flush entry's wait is not covered.
+   * - R30
+     - Four cached keys at W = 1,024 fill the frame table, and A gets swapped pairs. A/0 row-drains A/1 and frees
+       A's only group, which the quarantine keeps from everyone, so A/3 finds no group (status no buffer) and A/2 is
+       then late, on every pair while the table stays full.
+     - serious
+     - A group with pending drain reads is withheld only from other keys. The key that freed it may take it back
+       when no group clear of pending reads is free, and its hold then compares key, row within the frame and
+       position against the pending reads.
+     - own_group, drain_hazards (another key still finds no group)
+   * - R31
+     - Swapped pairs on link 0 keep some drain read pending in almost every cycle. Walk done, a waiting miss
+       entry's replay, the walker's reads and a hold command's eviction all waited for no drain read at all, so a
+       BAR flush of flow B on link 1 never finished while link 0 ran.
+     - serious
+     - Walk done waits only for the job's own reads, and a waiting entry replays once no replay is in flight (rule
+       10 catches a replay that still meets a read of its own slot). The walker reads whenever no run is queued,
+       and a run handed over by L5 in the same cycle enters the order queue behind the walker's read.
+     - starved_walker
+   * - R32
+     - W = 256, frames 1 and 5 held, the reorder timeout is granted one cycle after A/0. A/0 row-drains 1 without a
+       lock, and the timeout then flushed 5 one cycle after the start moved, against the timer's bound.
+     - minor
+     - A timeout whose group's timer restarts, or whose group is freed, between its grant and its L4 does nothing.
+       The timer raises it again if it expires anew.
+     - timeout_drain
+   * - R33
+     - The swapped-pair rate holds only when the pairs line up with the rows. From an odd start the in-order frame
+       at position 63 of a window of 128 or more has its run in the next row and goes to the walker every 32 pairs.
+     - minor
+     - Not changed in the RTL. A window of 64 already wraps its run within L4. The specification states that the
+       rate of one a cycle is for the aligned phase, with the odd phase's figures.
+     - swapped_link (prints the odd phase: 1.00 at W = 64, 0.61 at W = 256 and 1,024, not judged), workload
+   * - R34
+     - The pipeline model at a window of two cannot reach locks and ordering rules 10 to 12, so its check of a
+       replay meeting a pending read was empty.
+     - minor
+     - The model now lets such a replay wait as the design does, and the specification's "What the models leave
+       out" names the testbench runs that cover the rules. A window of four would run far past five minutes.
+     - drain_hazards, held_ahead, ``make model`` (pipeline)

@@ -54,7 +54,7 @@ Units
      - 64 parked descriptors in linked lists, one list per miss or flush entry, and their replay
    * - ``frame_table``
      - sixteen 256-slot frames in aligned groups of 1, 2 or 4, with one reorder timer per group, and no group given
-       out while a drain read of it is pending
+       to another key while a drain read of it is pending
    * - ``bank_crossbar``
      - per-bank arbitration, request fan-out and registered return mux for the sixteen slot banks
    * - ``release_engine``
@@ -137,8 +137,11 @@ The context and its frame group are forwarded by key, and the bitmap row by row 
 forwarded frame group. A lookup whose L1 found no frame group for its key takes its row from the holds and row drains
 of its key in flight, because any group it has now was allocated since L1. Each such bitmap write therefore carries
 its key and the row bits of its sequence number. The same holds when the group that L1 found is no longer the one that
-the forwarded context names at L3. A row drain can free a group without a lock, and a hold of the same key can
-allocate another before the lookup reaches L3, so the row read at L1 belongs to neither.
+the forwarded context names at L3, or the context names no group any more. A row drain can free a group without a
+lock, and a hold of the same key can allocate another before the lookup reaches L3, so the row read at L1 belongs to
+neither. The row then starts from zero, which is right because a group freed by a row drain has all its bits clear
+and every write to a group allocated since L1 is still in flight. A group that its key has freed and taken back
+(locks and ordering rule 11) is the one that L1 found, and the writes in flight address its rows by row address.
 
 The L4-to-L4 loop selects rather than computes. L3 classifies its sequence number against every start that the
 operation in L4 can leave: the start kept, SN + 1, the start of a window move, a BAR's SSN, and the start past a row
@@ -192,7 +195,7 @@ the candidate, against ``release_credit`` from the release engine, which is 16 l
 
 There is no flush credit. A lookup that needs a flush entry at L4 (a walker drain, a window move over held frames or
 a BAR flush) when none is free takes no effect. It parks on a miss entry of its own, which locks the key, and that
-entry replays it once a flush entry is free and no drain read is pending. The miss credit covers this, because every
+entry replays it once a flush entry is free and no replay is in flight. The miss credit covers this, because every
 lookup in flight may take one miss entry whether it misses or waits. The effect is that four flush entries do not
 limit the link rate. A flush credit counting four lookups in flight plus the candidate would need five free entries
 and would stop every fifth link grant. With 18 miss entries, new lookups stop only while 14 or more are in use.
@@ -239,14 +242,25 @@ The ordering rules are these.
 9. A miss on a key whose record write is not yet acknowledged cannot happen, because the key stays locked until the
    write response.
 10. A row drain's slot reads are pending from its L4 until each read has been granted by its bank, and a slot must not
-    be written before its pending read. A lookup that would hold a frame in a slot with a pending read therefore
-    takes no effect and waits on a miss entry of its own, like a lookup that finds no free flush entry. This can only
-    be a frame of the same key at SN + W of a drained frame, at one of the last positions of the moved window.
-11. A frame group freed by a row drain is not allocated again while any of its frames has a pending read, so another
-    window never writes a slot before its read.
-12. A walker job posts its walk done, and a miss entry that waits replays, only while no drain read is pending. The
-    key is locked meanwhile, so no new row drain of it starts, and its replays never meet a pending read of its own
-    slots.
+    be written before its pending read. A lookup or replay that would hold a frame in a slot with a pending read
+    therefore takes no effect. A link lookup waits on a miss entry of its own, like a lookup that finds no free flush
+    entry. A replay is not acted on, the replays behind it stay, and the list's replay pointer returns to it, as in
+    rule 3. Its entry, miss or flush, stops replaying and starts again once no replay is in flight, and the replay
+    is classified again. This can only be a frame of the same key at SN + W of a drained frame, at one of the last
+    positions of the moved window. A replay can meet one because a replay can row-drain. For example, with W = 64
+    and frames 1 and 3 held, the grants 0, 65, 2 and 67 leave 65 waiting on slot 1 and locking the key, 2 and 67
+    parked behind it, and the replay of 2 then drains 3 one grant ahead of the replay of 67.
+11. A frame group freed by a row drain is not given to another key while any of its frames has a pending read, so
+    another window never writes a slot before its read. The key whose row drain freed it may take it back, but only
+    when no group clear of pending reads is free. Such a hold cannot know the group base in time, so it compares its
+    key, its row within the frame and its position against the pending reads, and waits on a match by rule 10. This
+    keeps a full frame table from giving status no buffer to a flow that gives up its only group and asks for it
+    again two cycles later, as swapped pairs do.
+12. A walker job posts its walk done once its own reads have returned, and a waiting miss or flush entry replays once
+    no replay is in flight (a miss entry that waits for a flush entry also needs a free one). Neither waits for the
+    drain reads of other keys. One flow of swapped pairs at one grant a cycle keeps some drain read pending in
+    almost every cycle, so a wait for no pending read at all would hold off every other key's walk done and replays
+    for as long as that flow runs. A replay that meets a pending read of its own slot is caught by rule 10.
 13. A hold command locks its key at the arbiter from the cycle that the register block takes it until its eviction's
     writes are answered, and while the key is on hold no lookup of it misses, parks or locks it (see Hold command).
 
@@ -289,9 +303,15 @@ row's first position clear ends there, so a frame held far ahead never turns the
 drains. Only a held frame that is next in sequence across the row boundary sends the run to the walker.
 
 A window of 64 is a single row, so L4 holds all of it, and a run that reaches bit 63 goes on at bit 0 up to the
-descriptor's own position. A larger window has more rows, and a descriptor at position 63 of its row has its whole
-run in the next row, so it goes to the walker whenever its next frame is held. Swapped pairs whose in-order frames
-fall on position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more.
+descriptor's own position. A larger window has more rows, and a descriptor at position 63 of its row has its whole run
+in the next row, so it goes to the walker whenever its next frame is held. Swapped pairs whose in-order frames fall on
+position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more. This happens for pairs that start
+at an odd sequence number (2, 1, 4, 3 and so on from start 1), and the rate of one a cycle stated under Arbitration and
+credits is for pairs aligned with the rows. From an odd start the walker drains, with their bitmap takes, walk done and
+the lock that parks the key's lookups in flight, cost a single flow much of its rate. The workload run measures the
+aligned phase. The swapped_link run prints the odd phase without judging it, and for one flow on one link it gave 1.00
+accepted a cycle in a window of 64, whose run wraps within L4, and 0.61 in windows of 256 and 1,024. The requirement of
+one a cycle on hits is therefore met for the aligned phase only.
 
 For example, with W = 256, start 0 and frame 1 held, an arrival of 0 is released in order and 1 after gap by a row
 drain, which leaves start 2, nothing held and the group free. With start 62 and frames 63, 64 and 65 held, an arrival
@@ -299,16 +319,20 @@ of 62 finds the run 63 at the row end and frame 64 held at the first position of
 releases 63 to 65 after gap and leaves start 66.
 
 The release FIFO keeps the order of direct releases and slot reads in one order queue. At L5 a row drain's direct
-release and then its run enter the order queue, the run as one entry that its last read closes, so every later
-direct release, of any key, leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle in
-queue order, ahead of any walker read. Each read reserves a read entry of the FIFO at its request, which takes the
-descriptor fields at once and the slot word when the data returns. The bank latency is the same for every bank and
-reads are granted in order, so read entries fill in the order of their requests, and the FIFO head, which waits at a
-read entry until its data is there, never waits for a later read. A walker read enters the order queue at its request,
-and the walker requests only while no drain read is queued, so the two kinds of read keep one order.
+release and then its run enter the order queue, the run as one entry that its last read closes, so every later direct
+release, of any key, leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle in queue
+order, ahead of any walker read. Each read reserves a read entry of the FIFO at its request, which takes the descriptor
+fields at once and the slot word when the data returns. The bank latency is the same for every bank and reads are
+granted in order, so read entries fill in the order of their requests, and the FIFO head, which waits at a read entry
+until its data is there, never waits for a later read. A walker read enters the order queue at its request, and the
+walker requests only while no run is queued, so the two kinds of read keep one order. A run that L5 hands over in the
+cycle of a walker read enters the order queue behind that read, together with the direct release that comes with it,
+because the run's own reads are requested later. The walker therefore reads in every cycle that the drain reads leave
+free, which under swapped pairs at one grant a cycle is every second cycle.
 
-L4 hands a walker job to the release engine at L5 after allocating a flush entry, so the job queue of four never
-overflows. The job carries the context as L4 wrote it, the first position to examine and the end of the range part.
+L4 hands a walker job to the release engine at L5 after allocating a flush entry. The job that the walker runs has left
+the queue and still holds its flush entry, so a job queue of three never overflows. The job carries the context as L4
+wrote it, the first position to examine and the end of the range part.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +428,12 @@ its reorder timer when its first frame is held and restarts it whenever its star
 the timer reaches ``REORDER_TIMEOUT`` ticks, the window is flushed as above. The check runs once per tick, so a flush
 comes between ``REORDER_TIMEOUT`` and ``REORDER_TIMEOUT + 1`` ticks after the last start movement, plus the time to
 reach the pipeline.
+
+A row drain moves the start without locking the key, so an in-order descriptor can pass a timeout that has already
+been granted. A timeout whose group has its timer restarted, or is freed, between the timeout's grant and its L4 does
+nothing there. An operation of its key ahead of it has then moved the start, and the timer raises the timeout again
+if it expires anew. For example, with W = 256, start 0 and frames 1 and 5 held, a timeout granted one cycle after 0
+neither flushes 5 nor moves the start past it.
 
 Every context records the tick of its last lookup. When ``CTRL`` bit 0 is set, an idle sweep visits one set per tick
 and evicts from it at most one way whose last lookup lies ``IDLE_TIMEOUT`` ticks or more in the past, and that no
@@ -892,6 +922,17 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
      - review finding R23: in the workload run three cached flows whose sequence numbers arrive in swapped pairs
        reached 0.10 descriptors accepted and released per cycle against one a cycle on hits, because every drain took
        engine grants from the links and locked its key for the walker's round trip
+   * - A replay that would hold into a slot with a pending drain read waits as a lookup does, a key may take back
+       the group that its own row drain freed, walk done and waiting entries no longer wait for other keys' drain
+       reads, the walker reads beside a run arriving at L5, and a timeout whose group's timer restarted after its
+       grant does nothing
+     - review findings R29 to R32 of the row drain: a replay could meet a pending read, a full frame table gave
+       status no buffer to swapped pairs, one flow's row drains held off every other key's walk done and replays,
+       and a timeout in flight flushed right after a row drain moved the start
+   * - A reorder timeout finds its context by its key's set and tag match, like a lookup, and the frame table keeps no
+       context index per frame. The walker's job queue holds three jobs.
+     - area after the row drain, whose routed utilization was estimated above the 52% of the frozen outline: the 16
+       context indexes (128 flops) served only timeouts, and the job that the walker runs has left its queue
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -926,8 +967,9 @@ Latency and tables
 The bank read latency is 5 cycles against a limit of 6 (see Crossbar and bank latency). At a grant up to four lookups
 are in flight, so with 18 miss entries links stop while 14 or more entries are in use, and with 64 park slots while 60
 or more are. A key parks at most the lookup that locked it and the lookups of its key in flight behind it, because the
-arbiter holds back the rest. The release FIFO's 16 direct entries cover the six cycles from a grant to the FIFO push
-with room for back-pressure on the release port, and its 8 read entries cover the slot reads in flight from the
+arbiter holds back the rest. The release FIFO's 16 direct entries cover the six releasing operations from a grant to
+the FIFO push (the candidate, L1 to L4 and L5), so a grant a cycle needs a credit of six, and the direct releases
+that queue behind a row drain's run while its reads return. Its 8 read entries cover the slot reads in flight from the
 drain read queue and the walker.
 
 Crossing bounds
@@ -1047,7 +1089,9 @@ run goes on from the row's last position to its first. The drain read queue hold
 counting a run at L5, and a run that finds it full goes to the walker. A queued drain read is granted in the cycle
 after it is queued unless that cycle's slot write takes its bank, and the release FIFO keeps the order in which L5
 and the walker hand over releases, so a drained frame leaves only after its read. A hold into a slot with a pending
-read waits on a lock of its own, which replays once no drain read is pending, and a walker job closes only then.
+read waits on a lock of its own, and a replay that meets one stays at the head of its list, whose lock replays again
+once no replay is in flight. The walker reads only while no drain read was queued before the cycle, and walk done
+follows its reads whatever other drain reads are pending.
 
 It checks data (every operation at L4 sees the context, frame group and bitmap row that all earlier grants of its key
 wrote, no frame group is given to two windows, and every slot read finds the frame it was issued for), order (each
@@ -1077,19 +1121,19 @@ Runs
      - 38 s
      - no error; every cover point reached but the two that the messages run reaches
    * - pipeline, with the row drain
-     - 1,087,372
+     - 1,087,972
      - not run
      - not run
-     - no error, every cover point reached (232 s on three threads)
+     - no error, every cover point reached (205 s on three threads)
 
 The times on four threads are from the release before the hold command, whose messages run had the same states. With
 the hold command the whole target was run on two threads (``make model MODEL_THREADS=2 MODEL_SECONDS=1200``), which
 took 19 minutes, because on two threads the messages run needs more than the default limit of 300 s. Each of the ten
 runs that set back a rule of the plan or of the hold command gave its error.
 
-The pipeline row is from the model with the row drain, run with the ten runs that set back a rule on three threads
-(``make -k model-pipeline model-faults MODEL_THREADS=3``), which took 8 minutes 32 seconds on a machine shared with
-other jobs, and every fault run reported its fault.
+The pipeline row is from the model with the row drain and with replays that wait at a pending drain read, run on
+three threads (``make model-pipeline MODEL_THREADS=3``) on a machine shared with other jobs. The eleven runs that set
+back a rule (``make -k model-faults MODEL_THREADS=3``) were run on the same model, and every one reported its fault.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1168,16 +1212,26 @@ command is given once a run, so neither a second ``HOLD`` nor a ``HOLD_RELEASE``
 modelled, and both end with an ERROR response in the register block without reaching the engine.
 
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
-descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys),
-the release FIFO and the park queue size, and the walker's and the crossbar's latency (the walker moves one step a
-cycle). A window of two has one bitmap row per frame, so a run never crosses a row, and the copies of each row's first
-bit that the design keeps for that are not modeled. Drain reads wait only for a slot write to their bank, not for
-room in the release FIFO, which in the design can hold them back as long as the release port is stopped. A hold into
-a slot with a pending drain read needs a window of four or more with two gaps (frames 1 and 3 held, an arrival of 0
-drains 1, and an arrival of 1 + W is held in its slot), so the model never reaches it, and the design's check for it
-is left to the testbench. Three flows on three links would need a third key and are left to the workload run. Without evictions it has no hold eviction either, so the
-cycle-level cases of the hold command are checked by neither model: a fill or sweep one grant ahead that evicts the
-same key, and the lookups of the key just ahead of the hold eviction, whose context it takes by forwarding.
+descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys), the
+release FIFO's size and credit and the park queue size, and the walker's and the crossbar's latency (the walker moves
+one step a cycle). It keeps the release FIFO's order, which its order check reads. A window of two has one bitmap row
+per frame, so a run never crosses a row, and the copies of each row's first bit that the design keeps for that are not
+modeled. Drain reads wait only for a slot write to their bank, not for room in the release FIFO, which in the design can
+hold them back as long as the release port is stopped. Three flows on three links would need a third key and are left to
+the workload run. Without evictions it has no hold eviction either, so the cycle-level cases of the hold command are
+checked by neither model: a fill or sweep one grant ahead that evicts the same key, and the lookups of the key just
+ahead of the hold eviction, whose context it takes by forwarding.
+
+A window of two does not reach locks and ordering rules 10 to 12 with the other rules in place. Every row drain takes
+the one held position, so the group is freed each time and a hold of the same key lands in another group, and a replay
+that meets a pending read (rule 10) needs two held frames with a gap. A window of four with two frames and a sender that
+may run a window ahead would reach them, but the run at a window of two already takes about four minutes on three
+threads, so the model stays at two. The testbench covers these rules instead: the drain_hazards run (a hold at SN + W of
+a drained frame, a group freed by a row drain and wanted by another key on the next grant, a full drain read queue, and
+swapped pairs under back-pressure) and the held_ahead run (a hold at SN + W of a drained frame every 64 frames of a
+window of 64). The cases of design review findings R29 to R31 have runs of their own: replay_drain (a replay that meets
+a pending read), own_group (a key that takes back its own group in a full frame table) and starved_walker (walk done
+under swapped pairs on the other links).
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
