@@ -147,4 +147,5 @@ reason = "scan flops are swapped and the chains stitched in the flow after synth
 top = "reorder_engine_tb"
 files = ["tb/ref_model.sv", "tb/reorder_engine_tb.sv"]
 plusargs = ["+test=swapped_link", "+test=held_ahead", "+test=run_crossing", "+test=drain_hazards",
-  "+test=agreement", "+test=sweep_sizes", "+test=freed_row", "+test=replay_drain", "+test=own_group"]
+  "+test=agreement", "+test=sweep_sizes", "+test=freed_row", "+test=replay_drain", "+test=own_group",
+  "+test=starved_walker"]
