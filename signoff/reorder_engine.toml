@@ -148,4 +148,4 @@ top = "reorder_engine_tb"
 files = ["tb/ref_model.sv", "tb/reorder_engine_tb.sv"]
 plusargs = ["+test=swapped_link", "+test=held_ahead", "+test=run_crossing", "+test=drain_hazards",
   "+test=agreement", "+test=sweep_sizes", "+test=freed_row", "+test=replay_drain", "+test=own_group",
-  "+test=starved_walker"]
+  "+test=starved_walker", "+test=timeout_drain"]
