@@ -159,9 +159,9 @@ covers it.
        end a cached agreement, software puts the key on hold with the hold command, which evicts it, waits for
        the eviction's write responses and releases its descriptors with status on hold, rewrites the record, and
        releases the key, whose next descriptor reads the new record.
-     - reorder, evict, ``make model`` (messages_cache_without_agreement, messages_hold,
-       messages_hold_without_write_wait); testbench runs that set up, change and end an agreement with traffic on the
-       key are not yet written
+     - agreement (setup, change and removal of an agreement with traffic on the key on all three links, a hold
+       during a fill, around a reorder timeout and with a full spill ring, commands out of turn), reorder, evict,
+       ``make model`` (messages_cache_without_agreement, messages_hold, messages_hold_without_write_wait)
    * - R23
      - Hits that arrive out of order cannot sustain one descriptor a cycle. Each drain costs engine grants, five
        grants for a swapped pair with its drain, and it locks its key for the walker's whole round trip. The
@@ -172,8 +172,9 @@ covers it.
        grant, and the release engine reads the run's slots from a drain read queue in the release FIFO's order. A run
        that goes on into the next row, seen in a copy of each row's first bit, is left to the walker. A hold into a
        slot whose drain read is pending waits on a miss entry, and a group with pending reads is not allocated.
-     - workload (figures swapped_hit_accepted_per_cycle and swapped_hit_released_per_cycle), bank_latency, reorder,
-       ``make model`` (pipeline, pipeline_without_frame_quarantine)
+     - workload (figures swapped_hit_accepted_per_cycle and swapped_hit_released_per_cycle), swapped_link,
+       held_ahead, run_crossing, drain_hazards, bank_latency, reorder, ``make model`` (pipeline,
+       pipeline_without_frame_quarantine)
    * - R24
      - An AHB transfer in the first cycle after a fabric reset was lost, because the bridge's first reset register
        still held reset, but it was reported OKAY.
