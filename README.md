@@ -143,9 +143,6 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
   longest path. Against the flat block at SS they are optimistic by up to 32.2 ps at the inputs and 26.1 ps for output
   hold (run record "Hand-off views of run B"), so the integration notes ask the chip for 40 ps of margin there.
-- Review finding R22: the hold command (registers `HOLD` and `HOLD_RELEASE`) now lets software change or end the
-  agreement of a cached key, but no testbench run yet sets up, changes or ends an agreement with traffic on the key,
-  so it stays listed.
 - Five mutants of the signoff draw survive, and we found no test that can tell them from the design. The idle run
   now catches the two others that survived runs A and B (a bank clock gate's test enable inverted and a way RAM's
   read enable stuck at 1), through the clock and read counts of the SRAM models.
