@@ -143,6 +143,16 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
   longest path. Against the flat block at SS they are optimistic by up to 32.2 ps at the inputs and 26.1 ps for output
   hold (run record "Hand-off views of run B"), so the integration notes ask the chip for 40 ps of margin there.
+- The row drain's second review (findings R28 to R34) has runs in the extra bench. freed_row (R28) passes.
+  replay_drain (R29), own_group (R30), starved_walker (R31) and timeout_drain (R32) fail on the present RTL. A replay
+  holds in a slot whose drain read is pending, and on the RTL as Yosys reads it frame 3 leaves with the descriptor of
+  frame 67. A flow in swapped pairs beside windows that own every other frame group gets 197 frames no buffer and 197
+  late. Walk done and the hold command wait for the end of another flow's burst of row drains. A timeout flush comes
+  26 cycles after a row drain moved the start, where four ticks are 32. The coverage and mutant checks need every run
+  to pass first, so both stand in `signoff/pending` until the fixes land.
+- Swapped pairs from an odd start release 0.61 descriptors a cycle on one link in windows of 256 and 1,024 and 0.81
+  on three links (swapped_link), because every 32nd pair needs the walker. The specification states no rate for
+  them, so they are printed and not judged. In windows of 64 they run at one a cycle and are judged.
 - Five mutants of the signoff draw survive, and we found no test that can tell them from the design. The idle run
   now catches the two others that survived runs A and B (a bank clock gate's test enable inverted and a way RAM's
   read enable stuck at 1), through the clock and read counts of the SRAM models.
