@@ -146,10 +146,10 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - The row drain's second review (findings R28 to R34) has runs in the extra bench. freed_row (R28) passes.
   replay_drain (R29), own_group (R30), starved_walker (R31) and timeout_drain (R32) fail on the present RTL. A replay
   holds in a slot whose drain read is pending, and on the RTL as Yosys reads it frame 3 leaves with the descriptor of
-  frame 67. A flow in swapped pairs beside windows that own every other frame group gets 197 frames no buffer and 197
-  late. Walk done and the hold command wait for the end of another flow's burst of row drains. A timeout flush comes
-  26 cycles after a row drain moved the start, where four ticks are 32. The coverage and mutant checks need every run
-  to pass first, so both stand in `signoff/pending` until the fixes land.
+  frame 67. A flow in swapped pairs beside windows that own every other frame group gets 200 of its 600 frames no
+  buffer and 200 late. Walk done and the hold command wait for the end of another flow's burst of row drains. A
+  timeout flush comes 25 cycles after a row drain moved the start, where four ticks are 32. The coverage and mutant
+  checks need every run to pass first, so both stand in `signoff/pending` until the fixes land.
 - Swapped pairs from an odd start release 0.61 descriptors a cycle on one link in windows of 256 and 1,024 and 0.81
   on three links (swapped_link), because every 32nd pair needs the walker. The specification states no rate for
   them, so they are printed and not judged. In windows of 64 they run at one a cycle and are judged.
