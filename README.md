@@ -151,8 +151,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   timeout flush comes 25 cycles after a row drain moved the start, where four ticks are 32. The coverage and mutant
   checks need every run to pass first, so both stand in `signoff/pending` until the fixes land.
 - Swapped pairs from an odd start release 0.61 descriptors a cycle on one link in windows of 256 and 1,024 and 0.81
-  on three links (swapped_link), because every 32nd pair needs the walker. The specification states no rate for
-  them, so they are printed and not judged. In windows of 64 they run at one a cycle and are judged.
+  on three links with windows of 64, 256 and 1,024 (swapped_link), because every 32nd pair needs the walker. In
+  windows of 64, whose run wraps within the row, they reach 1.00. The specification claims one a cycle for the
+  aligned phase only, so these figures are printed and not judged.
 - Five mutants of the signoff draw survive, and we found no test that can tell them from the design. The idle run
   now catches the two others that survived runs A and B (a bank clock gate's test enable inverted and a way RAM's
   read enable stuck at 1), through the clock and read counts of the SRAM models.
