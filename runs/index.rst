@@ -158,3 +158,13 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0 (router)
      - not recorded
      - closure_trials.rst
+   * - bench of the row drain, hold command and review fixes
+     - 67c361d to 9674c45
+     - RTL bench and synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,618.6 at synthesis
+     - row_drain.rst

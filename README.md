@@ -4,7 +4,7 @@ The receive reorder engine of a tri-band Wi-Fi 7 access-point SoC. It takes MPDU
 puts each flow's frames back in sequence order, and hands in-order descriptors to the host DMA. Window state lives in
 a hashed 4-way set-associative cache of 256 contexts, backed by host memory over AXI4, and out-of-order frames wait in
 sixteen slot banks behind a crossbar. It is one flat block in ASAP7 at 900 MHz (core) and 400 MHz (fabric), with
-about 55,000 cells and 23 SRAMs. The specification is in `doc/specification.rst` and the port-level interface in
+about 59,000 cells and 23 SRAMs. The specification is in `doc/specification.rst` and the port-level interface in
 `doc/interface.rst`.
 
 ![routed layout](runs/images/final.png)
@@ -16,50 +16,60 @@ tables yellow, links cyan, release engine magenta, crossbar red, spill dark gree
 CSR and timer blue, with the SRAMs hatched. Synthesis keeps only register names, so each gate is shown in the unit of
 most of its neighbours.
 
-The RTL is frozen (commit 0a8e5d8; later changes and their reasons are in the specification's RTL-freeze table) and
-the die is fixed at 190.08 by 237.6 um (45,163 um2). `make signoff` has run as one command from a clean checkout to
-GDS and a verdict, but the design is **not signed off**: that run ended in SIGNOFF FAIL, and each miss is listed in
-`signoff/pending`.
+The RTL was frozen at commit 0a8e5d8, and each later change and its reason is a row of the specification's
+RTL-freeze table. Since the last full layout (run B, at commit b25fdc7) the RTL has gained the row drain, which
+carries hits that arrive out of order at one a cycle (review finding R23), the hold command for changing the
+block-ack agreement of a cached key (R22), and the fixes of the row drain's own review (R28 to R34). The die is fixed
+at 190.08 by 237.6 um (45,163 um2). The design is **not signed off**: run B ended in SIGNOFF FAIL, no layout of the
+present RTL has been run, and each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-All figures come from run B of runs/clean_checkout_run.rst unless the table says otherwise. Run A was `make signoff`
-in a fresh clone of commit c5d6744, moved on to commit 0c75469 before its ECO stage (only the ECO stage's hold mend
-changed), on 8 threads; run B took run A's routed database and ran `make signoff` from the ECO stage on at commit
-b25fdc7, whose hold mend no longer costs setup slack. Timing is from the signoff command, with extracted parasitics, 5%
-OCV and the specification's uncertainty; setup is at SS and hold at FF. Power is at TT, the command's default, with
-the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop are estimates.
+Three sources stand behind the figures, and the table names one for each row.
 
-| Target | Limit | Measured | Run | Status |
+- The bench at commit 9674c45 (`signoff run --only lock,design,bench,goals,coverage,mutants`), on the present RTL.
+- Run B of runs/clean_checkout_run.rst: run A was `make signoff` in a fresh clone of commit c5d6744, moved on to
+  commit 0c75469 before its ECO stage, on 8 threads, and run B took run A's routed database and ran `make signoff`
+  from the ECO stage on at commit b25fdc7. Its RTL is the one before the row drain and the hold command. Timing is
+  from the signoff command, with extracted parasitics, 5% OCV and the specification's uncertainty; setup is at SS
+  and hold at FF. Power is at TT with the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR
+  drop are estimates.
+- Trial C of runs/closure_trials.rst: run B's placement taken again through the tree stage, routing and the ECO
+  stage with the clock changes of commits 8a75c5d to c7f85aa. Its figures come from the project's own one-corner
+  timing sessions on the ECO stage's extracted SPEF, which on run B's parasitics gave signoff's setup and port skew
+  figures. No signoff run judged trial C.
+
+| Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Hits accepted per cycle | at least 1.0 | 1.00 | bench, workload | met |
-| Hits released per cycle | at least 1.0 | 1.00 | bench, workload | met |
-| Hits in swapped pairs (SN 1, 0, 3, 2 ...) | 1.0 a cycle on hits | 1.00 accepted and released a cycle (0.10 before the row drain) | bench, workload, with the row drain | met |
-| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the specification's drain overhead of 9); every read of every run is asserted at 5 cycles in the crossbar | bench, bank_latency, at 19b3cb8 | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | -7.0 ps on 2 endpoints, the bitmap RAM's read address (run A: -99.9 ps on 6) | signoff slack | open, listed |
-| Setup, shift, SS | no negative slack | +846.0 ps | signoff slack | met |
-| Hold, func and shift, FF | no negative slack | -16.0 ps on 6 scan inputs of `walker_entry_slot[1]` | signoff slack | open, listed |
-| Port budgets and skew at port registers | 5% of the period | 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late | signoff clocks | open, listed |
-| Clock slew | 60 ps at TT | 64.0 ps on 3 of 11,044 pins | signoff clocks | open, listed |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no miss | signoff electrical | met |
-| Utilization | 52% on the routed database | 51.7% (cells 21.4%, taps 0.5%, macros 29.7%) | make check-layout | met |
-| Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2 | make check-layout | met |
-| SLVT share | at most 35% of cells | 9.3% (5,885 of 63,011) | make check-layout | met |
-| Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | make check-layout | met |
-| Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | make check-layout | met |
-| Idle over full-load cell power | at most 15% | 5.0% (0.991 of 19.945 mW) | make power-ratio | met |
-| Static IR drop per rail | at most 3% | VDD 2.73% (19.1 mV), VSS 2.36% | signoff ir | met |
-| Cells | planned 50,000 | 54,977 synthesized; 50,261 logic cells, buffers and ties aside; 63,011 placed | signoff size | met (ceiling 100,000) |
-| Routing and DRC | no fault | router 0, deck 0 | signoff routing, drc | met |
-| LVS | pins and ports on their nets | passes | signoff lvs | met |
-| Netlist against RTL | proved or simulated equal | passes | signoff rtl | met |
-| Netlist against synthesis, gate simulation | equal, bench passes | both pass | signoff equiv, gatesim | met |
-| Crossings | every crossing has its scheme | 81 crossings, all listed | signoff crossings | met |
-| Scan shift through all chains | every chain returns the pattern | 7 chains of 1,563 or 1,564 flops and one of 99 | make scan-shift | met |
-| No control output unknown after reset | none | none | make reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (28 of 30, 17 of 20; runs A and B: 86.7% and 85%) | signoff mutants at commit ca50fd3 | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open, each miss listed; record failed on the setup slack, recorded from run A | signoff | open |
+| Hits accepted per cycle | at least 1.0 | 1.00 | bench at 9674c45, workload | met |
+| Hits released per cycle | at least 1.0 | 1.00 | bench at 9674c45, workload | met |
+| Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 9674c45, workload | met |
+| Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
+| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 9674c45, bank_latency | met; derived from the drain time, not timed at the requester (open below) |
+| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst | run B signoff; trial C | open, listed |
+| Setup, shift, SS | no negative slack | +846.0 ps | run B signoff | met |
+| Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps | run B signoff; trial C | open, listed until a signoff run |
+| Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
+| Clock slew | 60 ps at TT | run B: 64.0 ps on 3 of 11,044 pins; trial C: 41.6 ps | run B signoff; trial C | open, listed until a signoff run |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no miss | run B signoff | met |
+| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL at global placement: 51.5% | run B check-layout; CI at 64a965b | met on run B; the present RTL not routed |
+| Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run B check-layout; CI | met |
+| SLVT share | at most 35% of cells | 9.3% (5,885 of 63,011) | run B check-layout | met |
+| Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run B check-layout | met |
+| Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run B check-layout; CI | met |
+| Idle over full-load cell power | at most 15% | 5.0% (0.991 of 19.945 mW) | run B power-ratio | met |
+| Static IR drop per rail | at most 3% | VDD 2.73% (19.1 mV), VSS 2.36% | run B signoff ir | met |
+| Cells | planned 50,000, ceiling 100,000 | 59,166 synthesized with the present RTL; run B: 54,977 synthesized, 63,011 placed | synthesis at 7835a0e; run B signoff size | met |
+| Routing and DRC | no fault | router 0, deck 0 | run B signoff routing, drc | met |
+| LVS | pins and ports on their nets | passes | run B signoff lvs | met |
+| Netlist against RTL | proved or simulated equal | passes | run B signoff rtl | met |
+| Netlist against synthesis, gate simulation | equal, bench passes | both pass | run B signoff equiv, gatesim | met |
+| Crossings | every crossing has its scheme | 81 crossings, all listed | run B signoff crossings | met |
+| Scan shift through all chains | every chain returns the pattern | 7 chains of 1,563 or 1,564 flops and one of 99 | run B scan-shift | met |
+| No control output unknown after reset | none | none | run B reset-xcheck | met |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% (29 of 30, 17 of 20); by design.json's runs alone 90% and 75% | bench at 9674c45, signoff mutants | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches; by design.json's runs alone 97.9% and 95.8% | bench at 9674c45, signoff coverage | met |
+| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open, each miss listed | run B signoff | open |
 
 ## Clock tree
 
@@ -122,48 +132,58 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
+- The design is not signed off, and the present RTL has no layout. The next step is `make signoff` from a clean
+  checkout, which takes about four and a half hours on 8 threads. Until then the layout figures above are run B's,
+  of the RTL before the row drain and the hold command, and trial C's, which no signoff run has judged.
+- Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
+  the RAM's read clock at FF, so that hold buffers went on the same OR tree. The read clock now taps the pipeline
+  gate's output, and in trial C the read address left the worst paths, but setup still missed by 5.1 ps on two
+  endpoints of the park queue's pointers that the ECO stage's repair had left at +0.6 ps.
+- Hold at FF missed by 16.0 ps in run B on six scan inputs of `walker_entry_slot[1]`, whose clock pins had taken a
+  buffer each in the ECO stage before their nets had wires. The tree stage now moves leaf buffers to their
+  registers, and the ECO stage gives slow pins a copy of their net's driver; trial C read +5.6 ps.
+- Port skew: `engine.pipeline.valid_bits[134]` was 75.7 ps after the mean clock arrival at SS in run B and 89.5 ps
+  in trial C (limit 55.6 ps). Its branch reaches its registers 46 to 157 ps after the mean. The corrected
+  late-register step gives it a buffer of its own from a trunk 41 um away, which took it to 39.8 ps on trial C's
+  tree, but that step has not been through routing. The full table of the 992 core port registers is in
+  runs/closure_trials.rst.
+- Clock slew: run B reached 64 ps at TT on three pins (limit 60 ps); trial C reached 41.6 ps with the threshold
+  that the specification now derives (50 ps at SS). The tree stage of trial C added 1,307 hold buffers (+1.1% of
+  area) where run A added 86, which the next full run must show fitting the outline.
+- Utilization: the present RTL adds about 450 um2 of cells to run B's, which would take the routed utilization to
+  about 52.7% against the 52% of the layout check, before the extra hold buffers above. No area has been recovered
+  beyond the walker job queue and the frame table's context indexes (runs/row_drain.rst).
+- The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
+  a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
+  there. It is not yet analysed.
+- Bank read latency is not timed at the requester. The bench may not reach inside the design, and the gate-level
+  runs have no module boundaries, so the figure is the drain time less the drain overhead, while assertions in the
+  crossbar hold every read of every run to five cycles from grant to data. Timing it at the requester would need an
+  observation register, which has not been added.
+- Swapped pairs from an odd start reach 0.61 a cycle on one link in windows of 256 and 1,024 (review finding R33):
+  every 32nd pair has its gap filler at position 63 with the next row's first position held, and goes to the
+  walker. The specification claims one a cycle for the aligned phase only.
+- No run makes a replay on a flush entry's list meet a pending drain read, so the flush entry's wait for it is not
+  covered by any run.
+- `make model` as a whole ran past its time limit on a loaded machine: the messages model needs more than 300 s on
+  two or three threads (555 s on two). The pipeline model and every fault run pass.
+- The record check compares with `runs/signoff.csv`, which holds run B's figures. It must be renewed from the next
+  full run with `signoff run --only slack --record`.
 - CI misses its aim of 20 minutes: `make ci` took 28 min 38 s in a fresh clone on 4 cores of a loaded machine,
   with synthesis, the floorplan and global placement as its longest path. It has not been timed on the whole, idle
   machine that CI gets.
-- The design is not signed off. In run B, setup at SS misses by 7.0 ps on two bits of the bitmap RAM's read address,
-  whose hold and setup constraints pull apart (below). In run A it missed by 99.9 ps on six endpoints, because the ECO
-  stage's hold mend then chose its pins before placing any buffer.
-- Hold at FF misses by 16.0 ps on six scan inputs of `walker_entry_slot[1]`. Their clock pins took a buffer each in
-  the ECO stage, which timed the new clock nets before they had wires, so after routing those registers were clocked
-  later than repair assumed.
-- One core port register, `engine.pipeline.valid_bits[134]`, is 75.7 ps later than the mean clock arrival at SS
-  (limit 55.6 ps); the port skew step moves only early registers. Three register clock pins reach 64 ps of slew at
-  TT (limit 60 ps), on leaf nets that the ECO stage left unbuffered because they were under its 55 ps threshold at SS.
-- Run B's record check failed on the setup slack, which `runs/signoff.csv` then held from run A; the slack figures
-  were then renewed from run B with `signoff run --only slack --record`, and no run has compared them since.
-- The bitmap RAM's read address has a hold and a setup constraint that pull apart: each bit is reached from many
-  frame-table registers through one OR tree, launched about 136 ps before the RAM's read clock at FF.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
   longest path. Against the flat block at SS they are optimistic by up to 32.2 ps at the inputs and 26.1 ps for output
   hold (run record "Hand-off views of run B"), so the integration notes ask the chip for 40 ps of margin there.
-- The row drain's second review (findings R28 to R34) has runs in the extra bench. freed_row (R28) passes.
-  replay_drain (R29), own_group (R30), starved_walker (R31) and timeout_drain (R32) fail on the present RTL. A replay
-  holds in a slot whose drain read is pending, and on the RTL as Yosys reads it frame 3 leaves with the descriptor of
-  frame 67. A flow in swapped pairs beside windows that own every other frame group gets 200 of its 600 frames no
-  buffer and 200 late. Walk done and the hold command wait for the end of another flow's burst of row drains. A
-  timeout flush comes 25 cycles after a row drain moved the start, where four ticks are 32. The coverage and mutant
-  checks need every run to pass first, so both stand in `signoff/pending` until the fixes land.
-- Swapped pairs from an odd start release 0.61 descriptors a cycle on one link in windows of 256 and 1,024 and 0.81
-  on three links with windows of 64, 256 and 1,024 (swapped_link), because every 32nd pair needs the walker. In
-  windows of 64, whose run wraps within the row, they reach 1.00. The specification claims one a cycle for the
-  aligned phase only, so these figures are printed and not judged.
-- Five mutants of the signoff draw survive, and we found no test that can tell them from the design. The idle run
-  now catches the two others that survived runs A and B (a bank clock gate's test enable inverted and a way RAM's
-  read enable stuck at 1), through the clock and read counts of the SRAM models.
+- Four mutants of the signoff draw at 9674c45 survive, and we found no test that can tell them from the design. The
+  idle run catches two that survived runs A and B (a bank clock gate's test enable inverted and a way RAM's read
+  enable stuck at 1), through the clock and read counts of the SRAM models.
   - A park queue pointer written with bit 1 inverted when a lookup joins miss entry 2's list after all its replays
     have been issued (rtl/park_queue.sv). A miss entry starts replaying at least five cycles after it locks its key,
     and every lookup that can still join its list was granted before the lock and leaves L4 within three cycles of
     it, so that write never happens for a miss entry. Flush entries take the same write on every drain.
-  - The upper bound of L4's run range stuck at 1 for bit 19 (rtl/context_pipeline.sv). A run take ends below bit 63
-    only in the wrapped part of the row where its run began, and the same job's first take has already cleared the
-    bits above that end, so the wider range adds only clear bits after the run's end.
   - The reset of one miss table transition (entry 4 back to waiting for a flush entry) stuck inactive
     (rtl/miss_table.sv). It acts only in the first cycle of a core reset, when an operation still at L4 asks that of
     entry 4. From the second cycle no operation is left and the reset clears the entry, and the specification holds
@@ -174,3 +194,5 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   - The key compare of a reorder timeout at L4 stuck at 1 (rtl/context_pipeline.sv). The timeout also needs the
     context's frame group to be the group that expired, a group has one owner at a time, and its owner cannot change
     in the four cycles that the timeout spends in the pipeline.
+- The extra bench's runs do not count at a release. By design.json's twelve runs alone, coverage is 97.9% of lines
+  and 95.8% of branches, and mutants 90% and 75%, all above their bars.
