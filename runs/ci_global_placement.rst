@@ -92,3 +92,11 @@ Nothing has to move into CI for these. The supply of the macros and straps is st
 ``check_power_grid -floorplanning`` after the grid is built (``flow/check_grid.tcl``), and macro legality by
 ``flow/check_macros.tcl`` after macro placement. Cell legality and cell supply are checked in every ``make layout``,
 and the signoff command judges placement on the routed database.
+
+CI at commit 237ec46
+--------------------
+
+``.ci/run`` on a fresh clone of commit 237ec46, with the row drain and the hold command in the RTL, passed in
+25 min 42 s. It ran beside a ``make signoff`` on 12 threads, so it did not have the machine to itself either. Its
+global placement gives 51.6% utilization (49.9% for run B's RTL), 4,831 SLVT cells of 63,010 (7.7%), 59,166
+synthesized cells, and chains of 1,617 or 1,616 flops and one of 99.

@@ -168,3 +168,13 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - 20,618.6 at synthesis
      - row_drain.rst
+   * - CI at 237ec46, beside a flow run
+     - 237ec46
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_global_placement.rst

@@ -52,7 +52,7 @@ Three sources stand behind the figures, and the table names one for each row.
 | Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
 | Clock slew | 60 ps at TT | run B: 64.0 ps on 3 of 11,044 pins; trial C: 41.6 ps | run B signoff; trial C | open, listed until a signoff run |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss | run B signoff | met |
-| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL at global placement: 51.5% | run B check-layout; CI at 64a965b | met on run B; the present RTL not routed |
+| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL at global placement: 51.6% (run B's: 49.9%) | run B check-layout; CI at 237ec46 | met on run B; the present RTL not routed, about 53.4% expected (open) |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run B check-layout; CI | met |
 | SLVT share | at most 35% of cells | 9.3% (5,885 of 63,011) | run B check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run B check-layout | met |
@@ -111,8 +111,9 @@ failed an unparsed line, a missing section and the two power reports given the w
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
 stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off
 does. The bench runs beside the flow, and the three checks of the placed database run side by side. In a fresh clone
-on 4 cores of a loaded machine, `make ci` took 28 min 38 s (45 min 28 s with its steps one after the other), so it
-still misses the 20 minutes that CI aims at. The flow's path sets that time, because the bench (mostly its mutants)
+on 4 cores of a loaded machine, `make ci` took 28 min 38 s (45 min 28 s with its steps one after the other), and
+`.ci/run` on a fresh clone of commit 237ec46 took 25 min 42 s beside a flow run on 12 threads, so it still misses the
+20 minutes that CI aims at. The flow's path sets that time, because the bench (mostly its mutants)
 ends first. The bench's CI set is the full one: no run repeats another in full, and mutants and coverage stay.
 Legal placement and the supply of every cell are checked after detailed placement, in `make layout`, and no longer
 in CI. The times per step and what the floorplan check no longer sees are in runs/ci_global_placement.rst. `make
@@ -150,9 +151,10 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - Clock slew: run B reached 64 ps at TT on three pins (limit 60 ps); trial C reached 41.6 ps with the threshold
   that the specification now derives (50 ps at SS). The tree stage of trial C added 1,307 hold buffers (+1.1% of
   area) where run A added 86, which the next full run must show fitting the outline.
-- Utilization: the present RTL adds about 450 um2 of cells to run B's, which would take the routed utilization to
-  about 52.7% against the 52% of the layout check, before the extra hold buffers above. No area has been recovered
-  beyond the walker job queue and the frame table's context indexes (runs/row_drain.rst).
+- Utilization: the present RTL's global placement fills 51.6% of the core against run B's 49.9% (CI at 237ec46).
+  Run B grew by 1.8 points from global placement to the routed database, so the present RTL would reach about 53.4%
+  routed against the 52% of the layout check, before trial C's extra hold buffers. No area has been recovered beyond
+  the walker job queue and the frame table's context indexes (runs/row_drain.rst).
 - The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
   a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
   there. It is not yet analysed.
@@ -169,9 +171,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   two or three threads (555 s on two). The pipeline model and every fault run pass.
 - The record check compares with `runs/signoff.csv`, which holds run B's figures. It must be renewed from the next
   full run with `signoff run --only slack --record`.
-- CI misses its aim of 20 minutes: `make ci` took 28 min 38 s in a fresh clone on 4 cores of a loaded machine,
-  with synthesis, the floorplan and global placement as its longest path. It has not been timed on the whole, idle
-  machine that CI gets.
+- CI misses its aim of 20 minutes: `.ci/run` on a fresh clone of commit 237ec46 took 25 min 42 s beside a
+  `make signoff` on 12 threads (28 min 38 s on 4 cores of a loaded machine before), with synthesis, the floorplan
+  and global placement as its longest path. It has not been timed on the whole machine alone.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
