@@ -90,8 +90,9 @@ Cells are Yosys's count at synthesis, macros and clock gates included.
      - 59,166
      - 20,618.6
 
-The 447 um2 of standard cells added would raise run B's routed utilization of 51.7% to about 52.7% of the core, if
-repair and the tree add as much as they did there. The flow through global placement at 64a965b gave 51.5%. We
+The 447 um2 of standard cells added raise the utilization at global placement from run B's 49.9% to 51.6% (CI at
+237ec46). Run B grew by 1.8 points from there to its routed 51.7%, so the present RTL would route at about 53.4%,
+against the 52% of the layout check. We
 tried a release FIFO of 12 direct entries in place of 16 and dropped it: ``held_ahead`` then accepted 1,987 in 2,000
 cycles, and ``agreement`` saw a key's record write before the release of a frame that a row drain had taken. The
 specification does not order those two, so 16 entries may only hide a race there, which is listed in the README.
