@@ -1,7 +1,7 @@
 # Reorder engine: bench, flow and sign-off entry points
 SIGNOFF_CONFIG := signoff/reorder_engine.toml
 
-.PHONY: all bench bench-miss-range ci ci-steps signoff signoff-record lint
+.PHONY: all bench bench-miss-range ci ci-steps signoff signoff-record lint worst-paths
 
 all: bench
 
@@ -67,7 +67,7 @@ signoff: layout
 	$(MAKE) --no-print-directory power-ratio POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	for check in scan-shift reset-xcheck check-layout clock-figures scan-shift-selftest reset-xcheck-selftest \
 	  check-layout-selftest power-ratio-selftest clock-figures-selftest interface-slack-selftest \
-	  check-handoff-selftest; do \
+	  check-handoff-selftest worst-paths; do \
 	  $(MAKE) --no-print-directory $$check POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	echo "make signoff: exit status $$status"; exit $$status
@@ -78,3 +78,8 @@ ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-steps
 
 ci-steps: bench place early check-floorplan check-floorplan-selftest
+
+# Worst setup and hold paths of the signoff run, for runs/ (the commit and run named by WORST_PATHS_RUN)
+WORST_PATHS_RUN ?= the signoff run of build/signoff/reorder_engine
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing "$(WORST_PATHS_RUN)" > build/worst_paths.txt

@@ -39,6 +39,9 @@ Three sources stand behind the figures, and the table names one for each row.
   timing sessions on the ECO stage's extracted SPEF, which on run B's parasitics gave signoff's setup and port skew
   figures. No signoff run judged trial C.
 
+The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_paths.txt, written by
+`scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` now runs).
+
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Hits accepted per cycle | at least 1.0 | 1.00 | bench at 9674c45, workload | met |
