@@ -35,7 +35,7 @@ Three sources stand behind the figures, and the table names one for each row.
   and hold at FF. Power is at TT with the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR
   drop are estimates.
 - Trial C of runs/closure_trials.rst: run B's placement taken again through the tree stage, routing and the ECO
-  stage with the clock changes of commits 8a75c5d to c7f85aa. Its figures come from the project's own one-corner
+  stage, with the tree stage at commit c49dd30 and the ECO stage at c7f85aa. Its figures come from the project's own one-corner
   timing sessions on the ECO stage's extracted SPEF, which on run B's parasitics gave signoff's setup and port skew
   figures. No signoff run judged trial C.
 
