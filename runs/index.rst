@@ -178,3 +178,13 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - ci_global_placement.rst
+   * - run C, make signoff at 237ec46 on 12 threads, stopped
+     - 237ec46
+     - tree stage (timing repair), stopped
+     - -260.8 (placed, ideal clocks)
+     - -294,541 (placed, ideal clocks)
+     - -
+     - -
+     - -
+     - not recorded
+     - run_c.rst

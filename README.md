@@ -38,6 +38,8 @@ Three sources stand behind the figures, and the table names one for each row.
   stage, with the tree stage at commit c49dd30 and the ECO stage at c7f85aa. Its figures come from the project's own one-corner
   timing sessions on the ECO stage's extracted SPEF, which on run B's parasitics gave signoff's setup and port skew
   figures. No signoff run judged trial C.
+- Run C of runs/run_c.rst: `make signoff` at commit 237ec46, the present RTL, stopped in the tree stage. Its
+  placed database was timed with placement parasitics and ideal clocks.
 
 The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_paths.txt, written by
 `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` now runs).
@@ -49,7 +51,7 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 9674c45, workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 9674c45, bank_latency | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst | run B signoff; trial C | open, listed |
+| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; present RTL placed (run C, ideal clocks): -260.8 ps | run B signoff; trial C; run C | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | run B signoff | met |
 | Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps | run B signoff; trial C | open, listed until a signoff run |
 | Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
@@ -136,9 +138,13 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
-- The design is not signed off, and the present RTL has no layout. The next step is `make signoff` from a clean
-  checkout, which takes about four and a half hours on 8 threads. Until then the layout figures above are run B's,
-  of the RTL before the row drain and the hold command, and trial C's, which no signoff run has judged.
+- The design is not signed off, and the present RTL has no layout. Run C (runs/run_c.rst), `make signoff` at
+  commit 237ec46, was stopped in the tree stage: its placed database misses setup by 260.8 ps at SS with ideal
+  clocks (TNS -294,541 ps), where run A's missed by 51.8 ps. The worst paths run from the L5 bitmap row through
+  the row drain's run scan, the frame table's group free and the timer restart into the stale flags of the R32 fix
+  and the frame table's allocation of the R30 fix. These must be cut by a register before the next full run. Until
+  then the layout figures above are run B's, of the RTL before the row drain and the hold command, and trial C's,
+  which no signoff run has judged.
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. The read clock now taps the pipeline
   gate's output, and in trial C the read address left the worst paths, but setup still missed by 5.1 ps on two
