@@ -100,3 +100,6 @@ CI at commit 237ec46
 25 min 42 s. It ran beside a ``make signoff`` on 12 threads, so it did not have the machine to itself either. Its
 global placement gives 51.6% utilization (49.9% for run B's RTL), 4,831 SLVT cells of 63,010 (7.7%), 59,166
 synthesized cells, and chains of 1,617 or 1,616 flops and one of 99.
+
+At commit 23434bd, with the same RTL and flow, ``.ci/run`` on a fresh clone passed in 26 min 25 s with no other job
+on the machine.

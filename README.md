@@ -180,9 +180,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   two or three threads (555 s on two). The pipeline model and every fault run pass.
 - The record check compares with `runs/signoff.csv`, which holds run B's figures. It must be renewed from the next
   full run with `signoff run --only slack --record`.
-- CI misses its aim of 20 minutes: `.ci/run` on a fresh clone of commit 237ec46 took 25 min 42 s beside a
-  `make signoff` on 12 threads (28 min 38 s on 4 cores of a loaded machine before), with synthesis, the floorplan
-  and global placement as its longest path. It has not been timed on the whole machine alone.
+- CI misses its aim of 20 minutes: `.ci/run` on a fresh clone of commit 23434bd took 26 min 25 s with nothing else
+  running, and 25 min 42 s at 237ec46 beside a `make signoff` on 12 threads. Synthesis, the floorplan and global
+  placement are its longest path.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
