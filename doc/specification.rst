@@ -933,6 +933,13 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
        context index per frame. The walker's job queue holds three jobs.
      - area after the row drain, whose routed utilization was estimated above the 52% of the frozen outline: the 16
        context indexes (128 flops) served only timeouts, and the job that the walker runs has left its queue
+   * - L4 takes whether a run exists from the bit after the descriptor, whether the drain empties the window from a
+       compare of the gaps against the target position + 1 + held, and the held count and the next operation's
+       distance to the new start from subtractions that take the gap's position last. An assertion holds each result
+       to the run length in every cycle.
+     - run C's placed database missed setup by 260.8 ps with ideal clocks, on paths from the bitmap write at L5
+       through the gap search, the run length and the held count into the frame table's allocation, the stale flags
+       and every table that L4 changes
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -288,6 +288,14 @@ module context_pipeline
     return {distance == 12'd0, (distance & high_mask) == 12'd0, distance[11]};
   endfunction
 
+  // A 12-bit value less a late 6-bit one: the upper part is chosen by the borrow of the lower part, so the late
+  // value passes a 6-bit subtraction and a select instead of a 12-bit carry chain.
+  function automatic logic [11:0] less_low(logic [11:0] value, logic [5:0] low);
+    logic [6:0] lower;
+    lower = {1'b0, value[5:0]} - {1'b0, low};
+    return {lower[6] ? value[11:6] - 6'd1 : value[11:6], lower[5:0]};
+  endfunction
+
   // Run prefix in two parts, so that a mapping for area cannot chain it across the row: an OR prefix inside each
   // group of eight bits, and over the groups an OR of the groups below.
   function automatic logic [63:0] group_prefix(logic [63:0] bits);
@@ -1052,7 +1060,7 @@ module context_pipeline
     s4_class_next <= classify(s3_op.body.desc.sn - s4_next_sn, s4_high_mask);
     s4_class_moved <= classify(s3_op.body.desc.sn - s4_move_start, s4_high_mask);
     s4_class_bar <= classify(s3_op.body.desc.sn - s4_op.body.desc.sn, s4_high_mask);
-    s4_class_drain <= classify(s3_op.body.desc.sn - l4_drain_start, s4_high_mask);
+    s4_class_drain <= classify(less_low(l4_gap_found ? l4_distance_same : l4_distance_next, l4_drain_low), s4_high_mask);
     s4_next_slot <= (s3_op.body.desc.sn[9:6] + 4'd1) & l3_mask[9:6];
     s4_held_any <= l3_way_held[l3_way];
     s4_high_mask <= l3_high_mask;
@@ -1195,6 +1203,7 @@ module context_pipeline
   logic l4_run_found;
   logic [10:0] l4_drain_held;
   logic [5:0] l4_drain_last;
+  logic [5:0] l4_drain_low;
 
   assign l4_row = bitmap5.set ? s4_take | l4_overlay : s4_take & ~l4_overlay;
 
@@ -1215,21 +1224,64 @@ module context_pipeline
   always_comb begin
     if (l4_gap_found) begin
       l4_run_length = {1'b0, l4_gap} - {1'b0, s4_op.body.desc.sn[5:0]} - 7'd1;
+      l4_drain_low = l4_gap;
       l4_drain_start = {s4_op.body.desc.sn[11:6], l4_gap};
       l4_drain_last = l4_gap - 6'd1;
     end else if (l4_wrap) begin
       l4_run_length = 7'd63 - {1'b0, s4_op.body.desc.sn[5:0]} + {1'b0, l4_wrap_gap};
+      l4_drain_low = l4_wrap_gap;
       l4_drain_start = {s4_op.body.desc.sn[11:6] + 6'd1, l4_wrap_gap};
       l4_drain_last = l4_wrap_gap - 6'd1;
     end else begin
       l4_run_length = 7'd63 - {1'b0, s4_op.body.desc.sn[5:0]};
+      l4_drain_low = 6'd0;
       l4_drain_start = {s4_op.body.desc.sn[11:6] + 6'd1, 6'd0};
       l4_drain_last = 6'd63;
     end
   end
 
-  assign l4_run_found = l4_run_length != 7'd0;
-  assign l4_drain_held = l4_context.held - {4'd0, l4_run_length};
+  // The gap's position comes late in L4, so the decisions below avoid the run length and are checked against it by
+  // the assertion. A drain empties the window when the first gap lies at the target position + 1 + held.
+  logic [5:0] l4_next_position;
+  logic l4_next_bit;
+  logic [11:0] l4_run_target;
+  logic [63:0] l4_target_bit;
+  logic [63:0] l4_target_below;
+  logic l4_gap_at_target;
+  logic l4_wrap_at_target;
+  logic l4_drain_empty;
+  logic [11:0] l4_distance_same;
+  logic [11:0] l4_distance_next;
+
+  assign l4_next_position = s4_op.body.desc.sn[5:0] + 6'd1;
+  assign l4_next_bit = (s4_k1_row && bitmap5.valid && bitmap5.mask[l4_next_position]) ? bitmap5.set
+                                                                                      : s4_take[l4_next_position];
+  assign l4_run_found = l4_next_bit && (s4_op.body.desc.sn[5:0] != 6'd63 || s4_size == SIZE_64);
+  assign l4_run_target = 12'(s4_op.body.desc.sn[5:0]) + 12'd1 + 12'(l4_context.held);
+  assign l4_target_bit = 64'd1 << l4_run_target[5:0];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      l4_target_below[i] = 6'(i) < l4_run_target[5:0];
+    end
+  end
+
+  assign l4_gap_at_target = l4_run_target[11:6] == 6'd0 && (l4_gaps & l4_target_bit) != '0
+                            && (l4_gaps & l4_target_below) == '0;
+  assign l4_wrap_at_target = l4_run_target[11:6] == 6'd1 && (l4_wrap_gaps & l4_target_bit) != '0
+                             && (l4_wrap_gaps & l4_target_below) == '0;
+  assign l4_drain_empty = l4_gap_at_target
+                          || (!l4_gap_found && (s4_size == SIZE_64 ? l4_wrap_at_target : l4_run_target == 12'd64));
+  assign l4_drain_held = 11'(less_low(l4_gap_found ? l4_run_target : l4_run_target - 12'd64, l4_drain_low));
+  assign l4_distance_same = s3_op.body.desc.sn - {s4_op.body.desc.sn[11:6], 6'd0};
+  assign l4_distance_next = s3_op.body.desc.sn - {s4_op.body.desc.sn[11:6] + 6'd1, 6'd0};
+
+  drain_run_length: assert property (@(posedge clk) disable iff (!rst_n) s4_valid |->
+    l4_run_found == (l4_run_length != 7'd0)
+    && l4_drain_held == 11'(l4_context.held - {4'd0, l4_run_length})
+    && l4_drain_empty == (l4_drain_held == '0)
+    && less_low(l4_gap_found ? l4_distance_same : l4_distance_next, l4_drain_low)
+       == s3_op.body.desc.sn - l4_drain_start);
 
   // First bit of every bitmap row, so that a run reaching its row's end can see whether it goes on into the next
   // row in window order, which L4 cannot read. Written with the bitmap at L5, and L4 adds the write in L5.
@@ -1340,7 +1392,7 @@ module context_pipeline
     end
     if (l4_row_drain) begin
       l4_lookup_context.held = l4_drain_held;
-      l4_lookup_context.group_valid = l4_drain_held != '0;
+      l4_lookup_context.group_valid = !l4_drain_empty;
     end
   end
 
@@ -1543,7 +1595,7 @@ module context_pipeline
     end else if (l4_done) begin
       frame_release = l4_context.group_valid && l4_done_held == '0;
       frame_restart = l4_context.group_valid && l4_done_held != '0;
-    end else if (l4_row_drain && l4_drain_held == '0) begin
+    end else if (l4_row_drain && l4_drain_empty) begin
       frame_release = l4_act;
     end else begin
       frame_restart = l4_act && l4_start_moved && l4_context.group_valid;
@@ -1772,7 +1824,7 @@ module context_pipeline
     if (l4_done) begin
       held5_any <= l4_done_held != '0;
     end else if (l4_row_drain) begin
-      held5_any <= l4_drain_held != '0;
+      held5_any <= !l4_drain_empty;
     end else if (l4_install) begin
       held5_any <= 1'b0;
     end else begin
