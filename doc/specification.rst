@@ -297,21 +297,22 @@ locks nothing, so the next descriptor of the key may follow it through the L4 lo
 
 In windows of 128 and more, the next row in window order is the row of slot index bits 9:6 plus one, within the
 window. For 128 and 256 it is the next row of the frame, for 512 and 1,024 it may be the first row of the group's next
-frame, and after the last row of the window it is the group's first row. L4 cannot read a second row, so the pipeline keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Every
-bitmap write updates it, and it is cleared with the rows after reset. A run that reaches a row end with the next
-row's first position clear ends there, so a frame held far ahead never turns the in-order hits at row ends into walker
-drains. Only a held frame that is next in sequence across the row boundary sends the run to the walker.
+frame, and after the last row of the window it is the group's first row. L4 cannot read a second row, so the pipeline
+keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Every bitmap write updates it, and it is cleared with
+the rows after reset. A run that reaches a row end with the next row's first position clear ends there, so a frame
+held far ahead never turns the in-order hits at row ends into walker drains. Only a held frame that is next in
+sequence across the row boundary sends the run to the walker.
 
 A window of 64 is a single row, so L4 holds all of it, and a run that reaches bit 63 goes on at bit 0 up to the
 descriptor's own position. A larger window has more rows, and a descriptor at position 63 of its row has its whole run
 in the next row, so it goes to the walker whenever its next frame is held. Swapped pairs whose in-order frames fall on
 position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more. This happens for pairs that start
-at an odd sequence number (2, 1, 4, 3 and so on from start 1), and the rate of one a cycle stated under Arbitration and
-credits is for pairs aligned with the rows. From an odd start the walker drains, with their bitmap takes, walk done and
-the lock that parks the key's lookups in flight, cost a single flow much of its rate. The workload run measures the
-aligned phase. The swapped_link run prints the odd phase without judging it, and for one flow on one link it gave 1.00
-accepted a cycle in a window of 64, whose run wraps within L4, and 0.61 in windows of 256 and 1,024. The requirement of
-one a cycle on hits is therefore met for the aligned phase only.
+at an odd sequence number (2, 1, 4, 3 and so on from start 1). From an odd start the walker drains, with their bitmap
+takes, walk done and the lock that parks the key's lookups in flight, cost a single flow much of its rate. The workload
+run measures the aligned phase. The swapped_link run prints the odd phase without judging it, and for one flow on one
+link it gave 1.00 accepted a cycle in a window of 64, whose run wraps within L4, and 0.61 in windows of 256 and 1,024.
+The rate of one a cycle on hits, given under Arbitration and credits, therefore holds for pairs aligned with the rows
+only.
 
 For example, with W = 256, start 0 and frame 1 held, an arrival of 0 is released in order and 1 after gap by a row
 drain, which leaves start 2, nothing held and the group free. With start 62 and frames 63, 64 and 65 held, an arrival
@@ -565,10 +566,10 @@ that loses retries in the next cycle, so the latency counts from the granted req
 
 The bank read latency is therefore 5 cycles for every bank, within the limit of 6. The farthest bank sets the path
 lengths, and the spare cycle is kept for placement. Two assertions in the crossbar hold every read of every run to
-this schedule: the granted read reaches its bank's SRAM with its row one cycle later, and the word that the SRAM
-returns is on the crossbar's read data four cycles after the grant, so the requester's register holds it five cycles
-after the grant. A row drain or a walker reads consecutive sequence numbers, which lie in
-consecutive banks, so its own reads never conflict with each other.
+this schedule. The first checks that the granted read reaches its bank's SRAM with its row one cycle later, and the
+second that the word the SRAM returns is on the crossbar's read data four cycles after the grant, so the requester's
+register holds it five cycles after the grant. A row drain or a walker reads consecutive sequence numbers, which lie
+in consecutive banks, so its own reads never conflict with each other.
 
 Drain overhead
 --------------
@@ -601,8 +602,7 @@ The drain overhead is 9 cycles, made up as follows.
 The bank read itself, from the granted request to the data in the release engine's register, is five cycles by the
 crossbar schedule above. Note that the run measures only the sum, so it shows that every bank gives the same figure,
 while the split between the overhead and the bank read rests on this table. The sum is 14 cycles for every bank. With
-the walker drain that the RTL had at freeze it was 25, of which 20 were overhead.
-The crossbar's two assertions hold every read of every run to the five cycles. The run then holds a frame in every
+the walker drain that the RTL had at freeze it was 25, of which 20 were overhead. The run then holds a frame in every
 bank and lets an idle sweep evict the window, so that the walker reads every bank for a spill as well, and it checks
 through the SRAM models that the drains and the spill each read every bank exactly once.
 
@@ -640,8 +640,7 @@ flops behind a closed gate still see the reset.
 The two domains meet only in the AHB bridge and on ``irq``. Request and acknowledge are levels that cross through
 two-flop synchronizers, and the address, write data, read data and response buses are held stable while they cross.
 ``irq`` is built in the core domain and passes a ``sync_cell`` into the fabric domain. The fabric side also sees a
-synchronized core-in-reset level. Every crossing path is bounded with ``set_max_delay -ignore_clock_latency`` at one
-core period, and its hold check is cut.
+synchronized core-in-reset level. Every crossing path is bounded at one core period, as given under Crossing bounds.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -719,14 +718,15 @@ The power grid has M1 and M2 rails, M5 and M6 straps that also strap the SRAMs' 
 carries power only. Signals stay on M1 to M7.
 
 The clock enters on the north edge over the hub, and the tree is routed on M4 to M7, with double spacing on its trunk
-nets. With M5 as its lowest layer, detailed routing began with 6,741 rect-only faults on M5 and was still left with
-hundreds after seven passes, and with M4 it began with none, so the leaves may use M4. Each clock gate stands beside the registers it clocks, and the ungated tree reaches the gates and the
-few free-running registers. Gates placed at the clock entry would keep the ungated tree smaller, but the pipeline's
-gate then drives a tree down the whole hub column, and in the flow's trials that cost far more setup slack than the
+nets. In the first run at the frozen outline, detailed routing with M5 as the tree's lowest layer began with 6,741
+rect-only faults on M5 and was still left with hundreds after seven passes, and with M4 it began with none, so the
+leaves may use M4. Each clock gate stands beside the registers it clocks, and the ungated tree reaches the gates and the
+few free-running registers. Gates placed at the clock entry would keep the ungated tree smaller, but the pipeline's gate
+then drives a tree down the whole hub column, and in the clock tree trials that cost far more setup slack than the
 ungated tree is worth. Synthesis adds clock gates from register enables only on the free-running clocks. Behind a gate
 of the RTL a second gate would add a second tree under the first, whose depth its enable path would lose, so those
-registers keep their enables as multiplexers. The builder does not balance latency between gated branches, because
-its balancing clocks each bank SRAM after the registers that feed it.
+registers keep their enables as multiplexers. The builder does not balance latency between gated branches, because its
+balancing clocks each bank SRAM after the registers that feed it.
 
 The builder can leave the last buffer of a small gated tree near the tree's root, far from its registers. On run B's
 placement the buffer that clocked 20 registers of ``walker_entry_slot[1]`` stood 25 um from them, and its leaf net,
@@ -739,26 +739,30 @@ The SRAM clock pins are taken off the tree while it is built and then hung on th
 nearest to each SRAM, so they are clocked at least one buffer level ahead of the registers that launch their inputs.
 A connection longer than 50 um gets a buffer every 50 um. Each bank's gate clocks only its SRAM, so its SRAM hangs on
 the gate's output through a buffer beside the gate, since an ``ICGx1`` that drove the SRAM over up to 37 um of wire
-gave 0.434 ns of slew at SS against 0.32 ns. The SRAM inputs need 50 ps of hold time (55 ps with the derate), so the early SRAM clock and a few delay cells
-meet it, rather than about 10,000 hold buffers on 2,178 inputs. The flow's clock tree trials are in runs/.
+gave 0.434 ns of slew at SS against 0.32 ns in the first run at the frozen outline. The SRAM inputs need 50 ps of hold
+time (55 ps with the derate), so the early SRAM clock and a few delay cells meet it, rather than about 10,000 hold
+buffers on 2,178 inputs. The trials behind these choices are in the run record "Clock tree trials on one placed
+database".
 
 The bitmap RAM's read clock is the exception, and it hangs on the pipeline gate's output itself, ahead of the whole
-pipeline branch (``SRAM_EARLY_CLOCK_PINS``). Its read address is reached from the pipeline's lookup key and, through
-one OR tree, from the frame table, whose registers run on the ungated tree. On a trunk net near the RAM the read
-clock came about 210 ps after the frame table's registers at SS (136 ps at FF), and the hold buffers that this gap
-needed went onto the OR tree, which the lookup key's path shares, so that path lost its setup slack.
+pipeline branch (``SRAM_EARLY_CLOCK_PINS``). Its read address is reached from the pipeline's lookup key and, through one
+OR tree, from the frame table, whose registers run on the ungated tree. In run B, with the read clock on a trunk net
+near the RAM, it came about 210 ps after the frame table's registers at SS (136 ps at FF), and the hold buffers that
+this gap needed went onto the OR tree, which the lookup key's path shares, so that path lost its setup slack.
 
 Port budgets count from the mean clock arrival at the registers, and every register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Most registers sit behind a clock gate, so the few on the ungated
-tree arrive early: the core's first reset register came 143 ps ahead of the mean. After the tree is built, each port
+tree arrive early. In the first run at the frozen outline the core's first reset register came 143 ps ahead of the
+mean. After the tree is built, each port
 register more than 40 ps early at SS gets buffers on its own clock pin until it lies within 40 ps, before the
 constraints are read again and timing is repaired. A port register more than 40 ps late moves to another net of its
 own gated branch, the nearest within 30 um whose registers (or, on a trunk net, whose driver) lie within 40 ps of the
 mean. Where there is none, it takes a clock buffer of its own beside it, fed from the nearest net within 60 um that
-lies within 40 ps of the mean with the buffer's 25 ps added. The pipeline's branch reaches its registers 46 to 157 ps after the mean at SS on run B's layout, so the one
-pipeline register on a port path (``engine.pipeline.valid_bits[134]``) needs an earlier leaf of its own branch.
-Moving every late register up to the input net of its own buffer, as an earlier trial did, loaded those nets and left
-more registers over the limit than before.
+lies within 40 ps of the mean with the buffer's 25 ps added. The pipeline's branch reaches its registers 46 to 157 ps
+after the mean at SS on run B's layout, so the one pipeline register on a port path
+(``engine.pipeline.valid_bits[134]``) needs an earlier leaf of its own branch. Moving every late register up to the
+input net of its own buffer, as an earlier trial did (Closure trials), loaded those nets and left more registers over
+the limit than before.
 
 In run B's placement (runs/images/place.png, cells coloured by unit) the links fill the west strip, the pipeline
 the hub column, and the AHB bridge, CSR and timer the north edge. The miss, park, flush and frame tables sit north of
@@ -784,11 +788,11 @@ at TT read 7 to 18% more at SS (64.0 ps at TT was 68.6 ps at SS), so on the same
 the limit. A leaf net that the stage routes again can come out slower, and three pins of one such net in run B rose
 from under 55 ps to 68.6 ps at SS, 14 ps or more. The threshold is therefore 64 - 14 = 50 ps at SS.
 
-The stage then repairs slew, setup and hold (5 ps
-of hold margin), and gives each hold endpoint still short delay buffers on the last data pin of its short path whose
-setup slack covers twice their delay, up to 16 such paths an endpoint. The bitmap RAM's read address needs this: each
-bit is reached from many frame-table registers through one OR tree, launched well before the RAM's read clock, and
-the pins near the RAM carry the long paths as well. Only the nets of new, moved or resized cells are routed again.
+The stage then repairs slew, setup and hold (5 ps of hold margin), and gives each hold endpoint still short delay
+buffers on the last data pin of its short path whose setup slack covers twice their delay, up to 16 such paths an
+endpoint. The bitmap RAM's read address needs this. Each of its bits is reached from many frame-table registers
+through one OR tree, launched well before the RAM's read clock, and the pins near the RAM carry the long paths as
+well. Only the nets of new, moved or resized cells are routed again.
 The stage's own slack after routing is read in a separate session from parasitics extracted in another, because
 extraction in the routing session, with both corners loaded, read +1.6 ps of setup and +5.0 ps of hold on run B
 where sign-off found -7.0 and -16.0 ps.
@@ -796,8 +800,8 @@ where sign-off found -7.0 and -16.0 ps.
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The table gives the tree of run B, the ECO stage at commit b25fdc7 on run A's routed database (First ``make
-signoff`` from a clean checkout, in runs/), as ``make clock-figures`` measures it. Each corner is timed in an
+The table gives the tree of run B, the ECO stage at commit b25fdc7 on run A's routed database (run record "First
+``make signoff`` from a clean checkout"), as ``make clock-figures`` measures it. Each corner is timed in an
 openroad session of its own in ``func`` mode, on the routed SPEF with propagated clocks and the project SDC. An
 arrival is the clock latency at a pin from the clock port, midway between early and late, as the port budgets count
 it. Skew is the latest arrival less the earliest. Port registers are the registers on port paths, found as the port
@@ -886,11 +890,11 @@ target is 52%. With the plan's estimate of 6,500 um2 of cells the core needs 37,
 is 172.6 by 215.8 um. Routing adds hold buffers and repair, so the outline is sized at RTL freeze from the first
 routed run's cell area.
 
-The RTL was frozen at commit 0a8e5d8. The first full run on it had 9,641 um2 of cells after the clock
-tree, global routing and their repair (runs/first_full_run.rst). With the macros that is 22,516 um2, which needs a core
-of 43,300 um2 at 52%. The die steps in multiples of 0.288 um, 4 by 5, so the frozen die is 190.08 by 237.6 um (45,163
-um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the cells and macros of that run fill to
-51.96%. Later RTL changes need a reason from a report, a review or a failing test. These came after the freeze.
+The RTL was frozen at commit 0a8e5d8. The first full run on it had 9,641 um2 of cells after the clock tree, global
+routing and their repair (run record "First full run and the frozen outline"). With the macros that is 22,516 um2, which
+needs a core of 43,300 um2 at 52%. The die steps in multiples of 0.288 um, 4 by 5, so the frozen die is 190.08 by 237.6
+um (45,163 um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the cells and macros of that run
+fill to 51.96%. Later RTL changes need a reason from a report, a review or a failing test. These came after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -904,17 +908,17 @@ um2) and its core 185.76 by 233.28 um (43,334 um2), 2.16 um inside it, which the
    * - the release engine stores only bits 9:6 of the walker's window mask, since bits 5:0 are always set
      - the same comparison, on ``window_mask``
    * - the miss table and park queue gates ignore pipeline stages that hold an idle sweep
-     - the idle power run: both gates were open 40% of the idle window for sweeps that change neither table, which
+     - in the idle power run both gates were open 40% of the idle window for sweeps that change neither table, which
        clocked their 1,732 flops
    * - the hold command (``HOLD`` and ``HOLD_RELEASE``, release status on hold), with its eviction through the
        arbiter and L4
      - design review finding R22: software could not change the agreement of a cached key safely, because the
        record is ignored while the key is cached and the eviction's write-back replaces it
    * - an eviction's walker range and frame class come from the evicted context's own window size
-     - a probe outside the testbench: in a set whose way 0 had a window of 64, the idle sweep evicted a window of
+     - a probe outside the testbench. In a set whose way 0 had a window of 64, the idle sweep evicted a window of
        512 holding sequence numbers 5 and 300, spilled only 5 and wrote the record with start 6, because L3 had taken
-       the size from way 0; sequence number 300 was never released, and the frame class taken from way 0 frees only one
-       of the group's two frames (found by reading, not seen in the probe)
+       the size from way 0, so sequence number 300 was never released. The frame class taken from way 0 also frees
+       only one of the group's two frames (found by reading, not seen in the probe).
    * - L4 drains the run of held frames within its bitmap row itself (row drain), with a copy of each row's first
        bit for the next row. The release engine reads the run's slots from a drain read queue into a release FIFO
        that keeps the order of direct releases and reads. A hold into a slot with a pending drain read waits on a
@@ -977,10 +981,9 @@ Crossing bounds
 
 A bus that crosses with a request is launched no later than the request. The destination samples it no earlier than
 one destination period after the request's first synchronizer flop captured the request, so any path shorter than
-the shorter period, 1,111 ps, arrives in time. The bound is set on every crossing path (request, acknowledge, the
-held buses, ``irq`` and the core-in-reset level) with the clock latency ignored, and hold checks on these paths are
-cut.
-Inside one clock there is no multicycle or false path.
+the shorter period, 1,111 ps, arrives in time. The bound is set with ``set_max_delay -ignore_clock_latency`` on every
+crossing path (request, acknowledge, the held buses, ``irq`` and the core-in-reset level), and hold checks on these
+paths are cut. Inside one clock there is no multicycle or false path.
 
 Timing model of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -993,18 +996,20 @@ the clock ports and without its output load. The first would add about 30 ps to 
 count the 5 fF a second time on top of each table's own load index.
 
 ``write_timing_model`` writes nominal arcs. Models written at SS with the 5% derates, without them, and with the clock
-path's early and late derates swapped came out identical. A chip that applies its own derate to the block's instance
-gets the right clock-to-output for setup, but the setup and hold arcs at the inputs carry no OCV, so the model is
-optimistic there by 5% of the input path and of the capturing register's insertion delay, about 30 ps at SS. Each
-output also has one table, for its longest path, which makes the model optimistic for output hold as well.
+path's early and late derates swapped came out identical (Hand-off views of run B). A chip that applies its own derate
+to the block's instance gets the right clock-to-output for setup, but the setup and hold arcs at the inputs carry no
+OCV, so the model is optimistic there by 5% of the input path and of the capturing register's insertion delay, about 30
+ps at SS. Each output also has one table, for its longest path, which makes the model optimistic for output hold as
+well.
 
-We hold the SS model to this. ``make interface-slack`` places the model's cell alone in a wrapper with the functional
-SDC's clocks, uncertainty, loads, derates and port budgets, and sets the worst slack of each interface beside that of
-the flat routed block, timed as the sign-off times it. The budgets count from the clock arrival at a register near the
-mean, which the model cannot show, so the wrapper moves each budget by that register's arrival, late for setup and
-early for hold, as the flat timing does. The expected agreement, model less flat, is within 10 ps for output setup,
-and between -10 and +40 ps for input setup, input hold and output hold, for the reasons above. The script fails
-outside these bounds. ``make interface-slack-fast`` holds the FF model to the same bounds, outside ``make handoff``.
+We compare the SS model with the flat block to bound this. ``make interface-slack`` places the model's cell alone in a
+wrapper with the functional SDC's clocks, uncertainty, loads, derates and port budgets, and sets the worst slack of each
+interface beside that of the flat routed block, timed as the sign-off times it. The budgets count from the clock arrival
+at a register near the mean, which the model cannot show, so the wrapper moves each budget by that register's arrival,
+late for setup and early for hold, as the flat timing does. The expected agreement, model less flat, is within 10 ps for
+output setup, and between -10 and +40 ps for input setup, input hold and output hold, for the reasons above. The script
+fails outside these bounds. ``make interface-slack-fast`` holds the FF model to the same bounds, outside ``make
+handoff``.
 
 SRAM current
 ~~~~~~~~~~~~
@@ -1114,12 +1119,12 @@ Runs
      - 27,148,780
      - 167 s
      - 555 s
-     - no error; every cover point reached but the hold command's seven
+     - no error, every cover point reached but the hold command's seven
    * - messages_hold
      - 2,267,592
      - not run
      - 38 s
-     - no error; every cover point reached but the two that the messages run reaches
+     - no error, every cover point reached but the two that the messages run reaches
    * - pipeline, with the row drain
      - 1,087,972
      - not run
@@ -1201,7 +1206,7 @@ groups and the no-buffer case, timer values (timeouts and sweeps may come at any
 (one take per job), bank latency, AXI identifiers and link order. It checks deadlock but not livelock, and not that
 a single miss completes under unending traffic on the other ways of its set. With one flush entry and two keys it
 reaches each of its cover points, but it never has a replay in flight behind a replay that locks its own flush entry
-again. The pipeline model covers that case. The messages model takes every drain as a walker job with a flush entry,
+again. The pipeline model reaches that case. The messages model takes every drain as a walker job with a flush entry,
 as the design did before the row drain, so a row drain meeting a miss, a fill or an eviction of its key is left to
 the testbench.
 
@@ -1226,12 +1231,13 @@ A window of two does not reach locks and ordering rules 10 to 12 with the other 
 the one held position, so the group is freed each time and a hold of the same key lands in another group, and a replay
 that meets a pending read (rule 10) needs two held frames with a gap. A window of four with two frames and a sender that
 may run a window ahead would reach them, but the run at a window of two already takes about four minutes on three
-threads, so the model stays at two. The testbench covers these rules instead: the drain_hazards run (a hold at SN + W of
-a drained frame, a group freed by a row drain and wanted by another key on the next grant, a full drain read queue, and
-swapped pairs under back-pressure) and the held_ahead run (a hold at SN + W of a drained frame every 64 frames of a
-window of 64). The cases of design review findings R29 to R31 have runs of their own: replay_drain (a replay that meets
-a pending read), own_group (a key that takes back its own group in a full frame table) and starved_walker (walk done
-under swapped pairs on the other links).
+threads, so the model stays at two. These rules are exercised in the testbench instead, by the drain_hazards run (a hold
+at SN + W of a drained frame, a group freed by a row drain and wanted by another key on the next grant, a full drain
+read queue, and swapped pairs under back-pressure) and the held_ahead run (a hold at SN + W of a drained frame every 64
+frames of a window of 64). The cases of design review findings R29 to R31 have runs of their own, which are replay_drain
+(a replay that meets a pending read), own_group (a key that takes back its own group in a full frame table) and
+starved_walker (walk done under swapped pairs on the other links). No run makes a replay on a flush entry's list meet a
+pending read.
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
