@@ -1,10 +1,10 @@
 Reorder engine interface
 ========================
 
-This document gives what is seen at the ports and registers of ``reorder_engine``: the port list, the descriptor
-and record formats, the register map, and the order of events wherever two requests can meet on one address or
-resource. The behaviour behind it (window classification, drains, flushes, eviction) is in the specification, in the
-section on window rules.
+``reorder_engine`` takes MPDU descriptors from the three RX MACs on its link ports and releases them in sequence
+order per flow on its release port. It reads and writes each flow's host record over an AXI4 master, and software
+configures it through registers on an AHB-Lite port. The behaviour behind these ports (window classification, drains,
+flushes, eviction) is in the specification, under Window rules.
 
 Ports
 -----
@@ -131,7 +131,7 @@ Bit 0 is the least significant bit of ``link<k>_desc``.
      - traffic identifier
    * - 26:15
      - sn
-     - sequence number; for a BAR, the starting sequence number
+     - sequence number, or for a BAR the starting sequence number
    * - 30:27
      - fragment
      - fragment number, carried through
@@ -176,8 +176,8 @@ Release descriptor
      - release status, below
    * - 109:102
      - context
-     - context index ``{set, way}`` that held the window, with set = ``key[5:0] ^ key[11:6] ^ key[14:12]``; zero for
-       no reorder, no agreement, fill error and on hold
+     - context index ``{set, way}`` that held the window, with set = ``key[5:0] ^ key[11:6] ^ key[14:12]``, and
+       zero for no reorder, no agreement, fill error and on hold
    * - 127:110
      - reserved
      - zero
@@ -205,7 +205,7 @@ Release descriptor
      - it was held when the window's reorder timeout expired
    * - 5
      - eviction flush
-     - it was held when its context was evicted; it goes to the spill ring, not to the release port
+     - it was held when its context was evicted, and it goes to the spill ring, not to the release port
    * - 6
      - late
      - its sequence number lay behind the window (d of 2048 or more)
@@ -232,7 +232,8 @@ Host record
 
 Each key has a 16-byte record at ``context_base + 16 * key``. Software writes it to set up a block-ack agreement, the
 engine reads it on a miss (``ARID`` is the miss entry, at most ``MISS_ENTRIES - 1``) and writes it back when a dirty
-context is evicted (``AWID`` 30). Bits 127:32 are reserved: the engine writes them as zero and ignores them on a read.
+context is evicted (``AWID`` 30). Bits 127:32 are reserved, and the engine writes them as zero and ignores them on a
+read.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +246,7 @@ context is evicted (``AWID`` 30). Bits 127:32 are reserved: the engine writes th
      - window start sequence number
    * - 14:12
      - size
-     - window size code, W = 64 << size, 0 to 4 (64 to 1,024); codes 5 to 7 are taken as 4
+     - window size code, W = 64 << size, 0 to 4 (64 to 1,024), with codes 5 to 7 taken as 4
    * - 15
      - spare
      - written as zero
@@ -254,7 +255,7 @@ context is evicted (``AWID`` 30). Bits 127:32 are reserved: the engine writes th
      - a block-ack agreement is in place
    * - 31:17
      - key
-     - written by the engine; ignored on a read
+     - written by the engine, ignored on a read
 
 A record written back has the start past the last frame that the eviction flushed, and no frames are held in it.
 
@@ -296,7 +297,7 @@ ends with an ERROR response. Fields not listed read as zero.
      - CONTEXT_BASE_LO
      - RW
      - 0
-     - bits 31:4 of ``context_base``; bits 3:0 read as zero
+     - bits 31:4 of ``context_base``, with bits 3:0 read as zero
    * - 0x00C
      - CONTEXT_BASE_HI
      - RW
@@ -306,7 +307,7 @@ ends with an ERROR response. Fields not listed read as zero.
      - SPILL_BASE_LO
      - RW
      - 0
-     - bits 31:4 of ``spill_base``; bits 3:0 read as zero
+     - bits 31:4 of ``spill_base``, with bits 3:0 read as zero
    * - 0x014
      - SPILL_BASE_HI
      - RW
@@ -361,13 +362,13 @@ ends with an ERROR response. Fields not listed read as zero.
      - HOLD
      - RW
      - 0
-     - a write of bits 14:0 puts that key on hold; a read gives bits 14:0 the key of the last command taken, bit 16
-       evicting and bit 17 on hold
+     - a write of bits 14:0 puts that key on hold, and a read gives the key of the last command taken in bits 14:0,
+       evicting in bit 16 and on hold in bit 17
    * - 0x094
      - HOLD_RELEASE
      - WO
      - 0
-     - any write releases the key on hold; reads as zero
+     - any write releases the key on hold, and a read returns zero
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +433,9 @@ keys the release order is free. Descriptors of one link are accepted in their ar
 arbiter takes them in round robin, so no link waits more than two grants of the others.
 
 A register write is complete when its AHB transfer ends, and a later read returns the new value. A write to
-``SPILL_TAIL`` and a spill write in the same cycle are both taken: the engine compares against the new tail from the
-second cycle after the core takes the write. Counter reads return the count at the cycle that the core takes the request.
+``SPILL_TAIL`` and a spill write in the same cycle are both taken, and the engine compares against the new tail from the
+second cycle after the core takes the write. Counter reads return the count at the cycle that the core takes the
+request.
 
 A host record that software changes while its key is cached is not seen by the engine, and the engine's write-back on
 eviction replaces it. Software must therefore change a record only while its key is on hold (see Putting a key on
@@ -444,7 +446,7 @@ Putting a key on hold
 
 To set up, change or end the block-ack agreement of a flow whose key may be cached, software puts the key on hold,
 rewrites its host record and releases it. Writing a key to ``HOLD`` evicts that key's context the way the idle sweep
-does: held frames go to the spill ring with status eviction flush, and the record is written back if the context is
+does. Held frames go to the spill ring with status eviction flush, and the record is written back if the context is
 dirty or holds frames. ``HOLD`` reads as evicting (bit 16) until every write of that eviction has its response, and
 then as on hold (bit 17). While the key is on hold, the engine never looks it up, caches it or touches its record.
 Each data descriptor of the key is released at once with status on hold and context index zero, in its link's arrival
@@ -459,7 +461,7 @@ order, and a BAR of the key is consumed and changes nothing. Descriptors of type
    * - 1
      - writes the key to ``HOLD``
      - keeps the key's link descriptors back, waits for any miss, drain or flush of the key to end, and evicts its
-       context; ``HOLD`` reads evicting
+       context, while ``HOLD`` reads evicting
    * - 2
      - reads ``HOLD`` until bit 17 is set
      - once the spill and record writes are answered, ``HOLD`` reads on hold and the key's descriptors are released
@@ -470,7 +472,7 @@ order, and a BAR of the key is consumed and changes nothing. Descriptors of type
      -
    * - 4
      - writes ``HOLD_RELEASE``
-     - ``HOLD`` reads idle; the key's next descriptor misses and reads the new record
+     - ``HOLD`` reads idle, and the key's next descriptor misses and reads the new record
 
 Each descriptor of the key is either looked up or released with status on hold, and on each link the boundaries
 follow arrival order. A descriptor of the key accepted on a link after the ``HOLD`` write has completed is never looked
@@ -490,7 +492,7 @@ behind any eviction of a key with traffic.
    * - key cached with a clean context and no held frames
      - the context is dropped without a write, and ``HOLD`` reads on hold a few cycles after the write
    * - miss on the key in flight (fill not yet returned)
-     - the eviction waits until the fill has been installed and every parked descriptor has replayed; if the record
+     - the eviction waits until the fill has been installed and every parked descriptor has replayed. If the record
        had no agreement or the read failed, the parked descriptors are released with status no agreement or fill error
        as usual, nothing is cached, and the key goes on hold without a write
    * - drain or flush of the key running
@@ -500,14 +502,14 @@ behind any eviction of a key with traffic.
        write
    * - reorder timeout of the key
      - a timeout that comes before the eviction flushes the window as usual (status timeout flush), and the eviction
-       waits for it; the eviction frees the window's frames, so no timeout follows
+       waits for it. The eviction frees the window's frames, so no timeout follows.
    * - no free flush entry, or the spill ring full
-     - the eviction waits for a flush entry or for ring room, and ``HOLD`` stays evicting; software must go on
-       advancing ``SPILL_TAIL`` while it polls
+     - the eviction waits for a flush entry or for ring room, and ``HOLD`` stays evicting. Software must go on
+       advancing ``SPILL_TAIL`` while it polls.
    * - AXI error response to a spill or record write
      - the key goes on hold once every response has returned, and ``IRQ_STATUS`` bit 1 is set as for any write error
    * - ``HOLD`` written while a key is evicting or on hold, the same key included
-     - ERROR response, and nothing changes; one key is on hold at a time
+     - ERROR response, and nothing changes, because one key is on hold at a time
    * - ``HOLD_RELEASE`` written while no key is on hold (idle or evicting)
      - ERROR response, and nothing changes
 
