@@ -47,11 +47,11 @@ the slow corner's clock-to-output.
    * - ``pins.rst``, ``srams.rst``
      - the pin order and SRAM placement tables, which must equal their committed copies in ``doc/``
 
-After writing the views, the target checks them (``scripts/check_handoff.py``): the LEF's size against the die, each
-signal pin on its edge and layer, the supply pins on M9 alone, M1 to M7 blocked over the whole die and no obstruction
-on M9, and that every port of each model has its arcs to its clock. Ports that the interface leaves constant or
-unread have no arcs, nor do ``test_mode`` and ``scan_enable``, which functional mode holds at 0. The target then
-compares the interface slack of the SS model with the flat block's (below).
+After writing the views, the target checks them with ``scripts/check_handoff.py``. It holds the LEF to the die size,
+each signal pin to its edge and layer, the supply pins to M9 alone, M1 to M7 blocked over the whole die and no
+obstruction on M9, and it checks that every port of each model has its arcs to its clock. Ports that the interface
+leaves constant or unread have no arcs, nor do ``test_mode`` and ``scan_enable``, which functional mode holds at 0. The
+target then compares the interface slack of the SS model with the flat block's (below).
 
 Floorplan and pins
 ------------------
@@ -90,15 +90,15 @@ Clocks
      - 25.9 / 65.1 / 70.8
      - 80.6 / 44.9
 
-The insertion delay is the arrival at the register clock pins, midway between early and late arrival with the 5%
-OCV derates, measured from the clock pin without a driving cell, in the hand-off sessions on run B's database. The
-skew is the spread of those arrivals. It is large because the tree builder does not balance branches behind clock
-gates (see the specification, Floorplan and clocking). The chip does not need to balance against it, because each arc
-of the models already holds its own register's clock arrival. The models carry the
-tree as minimum and maximum clock tree paths on the clock pins, 146.1 and 473.4 ps for ``core_clk`` and 37.6 and
-125.1 ps for ``fabric_clk`` at SS. The signoff command of run B measured the mean arrival with the SDC's driving cell
-on the clock pin, 336.2 ps at SS and 203.1 ps at FF for ``core_clk`` and 129.4 ps and 72.6 ps for ``fabric_clk``. The
-driving cell thus adds 29 ps at SS to the core clock's insertion.
+The insertion delay is the arrival at the register clock pins, midway between early and late arrival with the 5% OCV
+derates, measured from the clock pin without a driving cell, in the hand-off sessions on run B's database. The skew is
+the spread of those arrivals. It is large because the tree builder does not balance branches behind clock gates (see the
+specification, Floorplan and clocking). The chip does not need to balance against it, because each arc of the models
+already holds its own register's clock arrival. The models carry the tree as minimum and maximum clock tree paths on the
+clock pins, 146.1 and 473.4 ps for ``core_clk`` and 37.6 and 125.1 ps for ``fabric_clk`` at SS. The signoff command of
+run B measured the mean arrival with the SDC's driving cell on the clock pin, 336.2 ps at SS and 203.1 ps at FF for
+``core_clk`` and 129.4 ps and 72.6 ps for ``fabric_clk``. The driving cell thus adds 29 ps at SS to the core clock's
+insertion.
 
 The two clocks are asynchronous and must not be timed against each other at the chip level. Setup uncertainty is 35
 ps on ``core_clk`` and 75 ps on ``fabric_clk``, and hold uncertainty 10 ps on both.
@@ -274,13 +274,12 @@ rails.
      - 2.36% (16.5 mV, at ``engine.park_high.memory``)
      - not run
 
-Full load is the signoff command's power check on the testbench's sustained workload, and idle is run B's separate
-power run on the testbench's idle run (links quiet, timers running). The SRAM
-power is the estimate that the sign-off configuration gives, 1.5 mW for each SRAM at its full access rate on top of
-the views' clock energy, so it counts 34.5 mW even at idle. The IR drop was found with the nine M9 straps of each net
-held at the ideal supply over their whole length. The drops of the chip's grid and of the block add, and the limit is
-3% per rail, so the chip's own drop to the block's M9 straps must stay within 0.27% on VDD and 0.64% on VSS, or the
-block's share must be agreed again.
+Full load is the signoff command's power check on the testbench's sustained workload, and idle is run B's separate power
+run on the testbench's idle run (links quiet, timers running). The SRAM power is the estimate that the sign-off
+configuration gives, 1.5 mW for each SRAM at its full access rate on top of the views' clock energy, so it counts 34.5
+mW even at idle. The IR drop was found with the nine M9 straps of each net held at the ideal supply over their whole
+length. The drops of the chip's grid and of the block add, and the limit is 3% per rail, so the chip's own drop to the
+block's M9 straps must stay within 0.27% on VDD and 0.64% on VSS, or the block's share must be agreed again.
 
 SRAMs
 -----
@@ -379,7 +378,7 @@ Run B ended in SIGNOFF FAIL, and each miss is listed in the project's pending li
 * Three register clock pins reach 64 ps of slew at TT, against 60 ps.
 * Hits whose sequence numbers arrive in swapped pairs reach only 0.10 descriptors a cycle, against one.
 * Software may change a cached key's agreement only after the key has been evicted.
-* Five mutants survive the testbench (listed in the README).
+* Five mutants survive the testbench (listed with the project's open items).
 * The SRAM views are typical only, so timing through the SRAMs, power and IR drop are estimates.
 * The timing models are nominal and their outputs have no minimum clock-to-output (Port timing, above).
 
