@@ -4,8 +4,8 @@ Reorder engine design review
 The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases
 through it and recomputing its budgets. R1 to R19 come from that review, R20 to R24 from a second review of the revised
 plan, R25 to R27 from model checking of the revised plan, and R28 to R34 from a review of the row drain (R23) after its
-RTL. Each finding gives its failing case, its severity, the fix now in the specification, and the testbench run, model
-run (``make model``) or flow stage that covers it.
+RTL. Each finding gives its failing case, its severity, the fix now in the specification, and the testbench runs,
+model runs (``make model``) or flow stages that exercise the fix.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ run (``make model``) or flow stage that covers it.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Tested by
    * - R1
      - A way RAM write lands at the end of L5 and a read is taken at the end of L1, so a follower three or four grants
        behind reads start 100 after K/100 moved it to 101, holds K/101 and writes start 100 back. The flow stalls
@@ -120,7 +120,8 @@ run (``make model``) or flow stage that covers it.
    * - R17
      - A clock tree "on M5 and above" could use M8 and M9, which carry power only.
      - minor
-     - The tree is routed on M4 to M7, below M8 and M9. M5 as its lowest layer left thousands of rect-only faults.
+     - The tree is routed on M4 to M7, below M8 and M9. In the first run at the frozen outline, M5 as its lowest
+       layer left thousands of rect-only faults.
      - clock tree stage, floorplan check (routing layers)
    * - R18
      - Hold at the SRAM inputs would take about five buffers on each of 2,178 inputs, and the 173 by 217 um core
@@ -210,7 +211,7 @@ run (``make model``) or flow stage that covers it.
      - The row that L1 read is used only while the forwarded context still names the group that L1 found. Otherwise,
        also when the context names no group any more, the row starts from zero and takes the key's holds and row
        drains in flight. This was in the RTL before the review (random seeds of reorder and soak had shown it) and
-       covers both cases. The specification now says why the zero row is right.
+       handles both cases. The specification now says why the zero row is right.
      - freed_row (both sequences), reorder and soak (random seeds)
    * - R29
      - W = 64, frames 1 and 3 held, grants A/0, A/65, A/2, A/67. A/65 waits on slot 1 and locks A, the replay of A/2
@@ -222,7 +223,7 @@ run (``make model``) or flow stage that covers it.
        its list's replay pointer returns to it. Its miss or flush entry replays again once no replay is in flight.
        The assertion is removed, because replays now meet pending reads legally.
      - replay_drain (the assertion fired on it before the fix). No run yet makes a replay on a flush entry's list
-       meet a pending read, so the flush entry's wait is not covered.
+       meet a pending read, so the flush entry's wait is untested.
    * - R30
      - Four cached keys at W = 1,024 fill the frame table, and A gets swapped pairs. A/0 row-drains A/1 and frees
        A's only group, which the quarantine keeps from everyone, so A/3 finds no group (status no buffer) and A/2 is
@@ -260,5 +261,5 @@ run (``make model``) or flow stage that covers it.
        replay meeting a pending read was empty.
      - minor
      - The model now lets such a replay wait as the design does, and the specification's "What the models leave
-       out" names the testbench runs that cover the rules. A window of four would run far past five minutes.
+       out" names the testbench runs that exercise the rules. A window of four would run far past five minutes.
      - drain_hazards, held_ahead, ``make model`` (pipeline)
