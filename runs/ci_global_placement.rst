@@ -50,10 +50,10 @@ flow's own steps kept serial), and the floorplan check reads each cell's box onc
      - 1,718 (28 min 38 s)
 
 In run 2 each step is timed from the end of the step it waits for to the moment its output was printed. The bench
-(652 s) ends before synthesis and the floorplan are through, so the flow alone sets the time: 595 s of synthesis,
+(652 s) ends before synthesis and the floorplan are through, so the flow alone sets the time, with 595 s of synthesis,
 261 s of floorplan and 647 s of placement on 4 cores, then the early sign-off (215 s) beside the floorplan check
 (83 s) and its self-test (183 s). Both runs passed every step. Neither met the 20 minutes, on a quarter of the
-machine and beside other runs, and CI on the whole, idle machine has not been timed. Any further cut must come from
+machine and beside other runs, and neither had the whole machine to itself. Any further cut must come from
 the flow's path, because the bench no longer adds to the time. Synthesis there is a single Yosys process (its main
 step took 5 min 8 s in run 1), so more threads do not shorten it.
 
@@ -66,11 +66,11 @@ step took 5 min 8 s in run 1), so more threads do not shorten it.
     13:39:17 real	28m37.984s
     exit 0 after 1718 s, end 13:39:17 load:  13:39:17 up  8:34,  0 users,  load average: 11.62, 14.65, 14.69
 
-The bench's own twelve runs take 0.03 to 1.1 s of simulation each. The bench group's time is in the mutants
-check, whose equivalence proofs and reruns of the surviving mutants took 556 s, and in coverage. No run of the bench
-repeats another in full: each of the twelve drives its own sequence (workload, idle, bank latency, miss, reorder,
-flush, evict, AXI error, core reset, fabric reset, review cases and soak), so the CI set was not trimmed, and
-mutants and coverage stay.
+The bench's own twelve runs take 0.03 to 1.1 s of simulation each. The bench group's time is in the mutants check, whose
+equivalence proofs and reruns of the surviving mutants took 556 s, and in coverage. No run of the bench repeats another
+in full, because each of the twelve drives its own sequence (workload, idle, bank latency, miss, reorder, flush, evict,
+AXI error, core reset, fabric reset, review cases and soak), so the CI set was not trimmed, and mutants and coverage
+stay.
 
 What the floorplan check no longer sees
 ---------------------------------------
@@ -85,7 +85,7 @@ except that the 10 cells that repair adds after global placement are not there y
 - Soft blockages are 3.7% covered at most, against 11.9% after legalization and repair (limit 25%).
 - Legal placement (``check_placement``) and the supply of every placed cell (``check_power_grid``) are checked by
   ``flow/check_legal.tcl`` after detailed placement, which CI no longer reaches. At global placement the cell check
-  cannot run: on run B's ``3_3_place_gp.odb`` it reports over 1,000 cells unconnected (``PSM-0039``), because they
+  cannot run. On run B's ``3_3_place_gp.odb`` it reports over 1,000 cells unconnected (``PSM-0039``), because they
   are off the rows, and passes on ``3_place.odb``.
 
 Nothing has to move into CI for these. The supply of the macros and straps is still checked in CI, by

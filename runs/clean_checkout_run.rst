@@ -5,9 +5,9 @@ First ``make signoff`` from a clean checkout
 ``clean/runA`` under the build cache), from synthesis to the GDS, the hand-off views, the signoff command in both
 modes at every corner, idle power and the project's own checks. Before its ECO stage began, the clone was moved on to
 commit 0c75469, whose only change to a file that the flow reads is ``flow/hold_mend.tcl``, a script that only the ECO
-stage sources; the stages before it had already run and read nothing that changed. A second run (run B, work folder
+stage sources. The stages before it had already run and read nothing that changed. A second run (run B, work folder
 ``clean/runB``) is a copy of run A's work folder up to routing, moved on to commit b25fdc7, which changes
-``flow/hold_mend.tcl`` again; its ``make signoff`` found every stage up to routing current and ran from the ECO stage
+``flow/hold_mend.tcl`` again. Its ``make signoff`` found every stage up to routing current and ran from the ECO stage
 on. Both used the same routed database.
 
 Synthesis to routing (run A)
@@ -16,7 +16,7 @@ Synthesis to routing (run A)
 Synthesis gave 54,977 cells. After the tree, ``flow/port_skew.tcl`` buffered the clock pins of 183 early core port
 registers and 4 fabric ones (382 buffers). Hold repair after the tree stopped at -72.3 ps on a scan input, with 86
 hold buffers (``RSZ-0064 Unable to repair all hold checks within margin``), and setup stood at -0.3 ps. Global routing
-had no overflow (726,310 um); its repair left setup at +0.057 ps and hold at -32.9 ps on the bitmap RAM's read
+had no overflow (726,310 um), and its repair left setup at +0.057 ps and hold at -32.9 ps on the bitmap RAM's read
 address::
 
     final |       0 |      10 |            0 |    +0.1% | -32.862 | -95.519 | engine.bitmaps.memory/raddr_in[2]
@@ -36,7 +36,8 @@ The stage's own report after routing read +3.6 ps of hold and -87.6 ps of setup.
 Sign-off (run A)
 ----------------
 
-``SIGNOFF FAIL``: 22 checks passed; failed rtl, routing, slack, electrical and record; clocks open::
+The signoff run ended in ``SIGNOFF FAIL``, with 22 checks passed, rtl, routing, slack, electrical and record failed,
+and clocks open::
 
     fail setup/func/SS: -0.09989 ns (at least 0), engine.pipeline.frame_lookup_key[7]$_SDFF_PP0_/QN to
       engine.bitmaps.memory/raddr_in[2]; 6 of 23883 endpoints miss, by 0.4215 ns in all
@@ -47,9 +48,9 @@ Sign-off (run A)
     fail slew/func/TT: 64.006 ps (at most 60), releases.release_unit.walker_entry_slot[1].stored[65]$_DFF_P_/CLK;
       3 of 11044 pins over
 
-rtl, routing and electrical failed only because their pending rows no longer match a miss: the RTL comparison, the
-M4 spacing faults and the slew at the bank SRAM clock gates all pass now. record failed on the setup slack, which
-runs/signoff.csv held at +7.5 ps from the frozen-outline run.
+The rtl, routing and electrical checks failed only because their pending rows no longer match a miss, since the RTL
+comparison, the M4 spacing faults and the slew at the bank SRAM clock gates all pass now. The record check failed on
+the setup slack, which ``runs/signoff.csv`` held at +7.5 ps from the frozen-outline run.
 
 The setup miss is the hold mend's. It chose every pin before placing any buffer, each pin with setup slack for its
 own buffers, and paths from the pipeline's lookup key to the read address crossed several of them. A trial on the ECO
@@ -64,7 +65,6 @@ Idle power at the reset tick was 0.991 mW of standard-cell power against 19.945 
 (``PASS power-ratio``), with 38.577 mW and 91.309 mW in all; the SRAMs' power is the estimate that the signoff
 configuration gives them.
 
-
 The project's own checks in the same ``make signoff`` passed on run A's final views: the scan shift through all
 eight chains (``SCAN PASS: 11044 scan flops on 8 chains``), the four-state reset simulation (``XCHECK PASS``), the
 layout check (utilization 51.7%, SLVT 9.3%, no pin off its edge, no signal above M7) and the power ratio. The
@@ -74,8 +74,8 @@ ratio's self-test failed, so ``make signoff`` ended with exit status 1::
     FileNotFoundError: [Errno 2] No such file or directory: 'build/signoff/reorder_engine/report.json'
 
 ``make signoff`` hands it the workload report's path relative to the checkout, and the recipe reads it after
-changing to a folder of its own. The recipe now makes the path absolute first (commit 9359c9a); run by hand from the
-checkout on run A's reports, it then passed the 10% idle report and caught the four planted faults.
+changing to a folder of its own. The recipe now makes the path absolute first (commit 9359c9a). Run alone from the
+checkout on run A's reports, the self-test then passed the 10% idle report and caught the four planted faults.
 
 ECO stage and sign-off (run B, ``flow/hold_mend.tcl`` of commit b25fdc7)
 ------------------------------------------------------------------------
@@ -94,8 +94,8 @@ setup and +5.0 ps of hold, against -87.6 and +3.6 ps in run A. In the signoff ru
     fail setup/func/SS: -0.007 ns (at least 0), engine.pipeline.frame_lookup_key[7]$_SDFF_PP0_/QN to
       engine.bitmaps.memory/raddr_in[2]; 2 of 23883 endpoints miss, by 0.01021 ns in all
 
-Hold at FF stayed at -16.0 ps on the same six scan inputs of ``walker_entry_slot[1]``: the ECO stage's timing saw them
-inside the margin, so neither repair nor the hold mend touched them.
+Hold at FF stayed at -16.0 ps on the same six scan inputs of ``walker_entry_slot[1]``. The ECO stage's timing saw
+them inside the margin, so neither repair nor the hold mend touched them.
 
 Run B's signoff run failed its record check on the setup slack, which ``runs/signoff.csv`` held from run A at the
 time. The slack figures were then renewed from run B with ``signoff run signoff/reorder_engine.toml --only slack

@@ -1,12 +1,12 @@
 Closure trials
 ==============
 
-The first trials settled the fixes for the misses of the frozen-outline run's sign-off (runs/frozen_outline_run.rst) before
-a new run from a clean checkout, each on 4 threads or fewer in a work folder of its own. The clock tree trials start
+The first trials settled the fixes for the misses of the sign-off in the first run at the frozen outline, before a
+new run from a clean checkout, each on 4 threads or fewer in a work folder of its own. The clock tree trials start
 from that run's placed database (``3_place.odb``, work folder ``build/flow3``) and the ECO trials from its routed one
-(``5_3_eco_input.odb``); the last trial starts from the clock-tree database of a later run at commit 3758650. The
+(``5_3_eco_input.odb``). The last of them starts from the clock-tree database of a later run at commit 3758650. The
 machine that ran them was replaced before the second ECO trial and the last one ended, and their work folders went
-with it; the figures below are those read off their logs before then.
+with it, so their figures below are those read off their logs before then.
 
 Port registers after the tree (``build/t1``)
 --------------------------------------------
@@ -19,9 +19,9 @@ went from 223.8 to 355.7 ps against a mean of 367.2 ps::
     port_skew: core_clk core_reset_first_n$_DFF_P_/CLK from 223.8 to 355.7 ps against a mean of 367.2 ps, 7 steps
     port_skew: 1101 port registers in all, 211 buffers added
 
-A second version also moved late port registers up their branch, to the input net of the buffer that drove them. Of
-117 registers more than 45 ps late, it brought the two latest from 85 and 87 ps to 26 and 40 ps, but others on the
-nets that gained loads grew later, and 44 registers ended more than 55.6 ps late against 19 before. That part was dropped.
+A second version also moved late port registers up their branch, to the input net of the buffer that drove them. Of 117
+registers more than 45 ps late, it brought the two latest from 85 and 87 ps to 26 and 40 ps, but others on the nets that
+gained loads grew later, and 44 registers ended more than 55.6 ps late against 19 before. That part was dropped.
 
 Only five core registers and five fabric registers are more than 40 ps early, and the flow now moves only those
 (``PORT_SKEW_TARGET = 40``). The reset register's lead on the mean was 143.4 ps after the tree and 142.6 ps at sign-off
@@ -102,10 +102,10 @@ RAM's read address, whose short path from ``frames.owner_size`` meets a late SRA
 Hold mend on a data pin up the short path (``build/t5a`` to ``build/t5i``)
 --------------------------------------------------------------------------
 
-These trials ran ``flow/hold_mend.tcl`` alone, 2 threads each, on the clock-tree database of the clean-checkout run
-at commit c5d6744 (runs/clean_checkout_run.rst), whose stages up to the tree read the same files as at commit
-3758650, timed at FF on placement parasitics. The worst hold slack before the step was -87.1 ps there, and setup at
-SS was -26.0 ps on the same estimate.
+These trials ran ``flow/hold_mend.tcl`` alone, 2 threads each, on the clock-tree database of the clean-checkout run at
+commit c5d6744 (First ``make signoff`` from a clean checkout), whose stages up to the tree read the same files as at
+commit 3758650, timed at FF on placement parasitics. The worst hold slack before the step was -87.1 ps there, and setup
+at SS was -26.0 ps on the same estimate.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +154,11 @@ SS was -26.0 ps on the same estimate.
      - none; setup on the same estimate -28.6 ps
 
 t5a gave the same figures as t4, so the step repeats. In t5b the step put its buffers on clock buffer inputs, such as
-``clkbuf_3_5_0_core_clk/A``: a path's pin list runs from its endpoint back to its startpoint and on up the launching
-clock's tree, and the step had read it the other way. It now takes only the pins ahead of the startpoint and stops
-with an error if the startpoint is not on the path. In t5g and t5h the bitmap RAM's read address stayed short: each
-of its bits is reached from many ``frames.owner_size`` registers through one OR tree, launched about 136 ps before the
-RAM's read clock, and each round mended only the shortest branch of each endpoint::
+``clkbuf_3_5_0_core_clk/A``, because a path's pin list runs from its endpoint back to its startpoint and on up the
+launching clock's tree, and the step had read it the other way. It now takes only the pins ahead of the startpoint and
+stops with an error if the startpoint is not on the path. In t5g and t5h the bitmap RAM's read address stayed short.
+Each of its bits is reached from many ``frames.owner_size`` registers through one OR tree, launched about 136 ps before
+the RAM's read clock, and each round mended only the shortest branch of each endpoint::
 
     engine.bitmaps.memory/raddr_in[2] (fakeregfile_64x64)  396.38  364.61  -31.77 (VIOLATED)
 
@@ -172,11 +172,11 @@ the ECO stage after repair, on extracted parasitics, where it meets only what re
 Clock tree fixes on run B's placement (trial C)
 -----------------------------------------------
 
-Run B's sign-off left four clock misses open (runs/clean_checkout_run.rst). We read its paths and clock arrivals in
-sessions of our own, one corner each, on the signoff run's extracted parasitics, and these gave its figures exactly
-(setup -7.0 ps at SS, the port register 75.7, 57.4 and 47.3 ps after the mean at SS, TT and FF). Trial C then ran
-the tree stage and global routing again from run B's placed database (``3_place.odb`` of run A, commit c5d6744), on 8
-threads in a work folder of its own, with the flow at commit c49dd30 for those stages, and went on through detailed
+Run B's sign-off left four clock misses open (First ``make signoff`` from a clean checkout). We read its paths and clock
+arrivals in sessions of our own, one corner each, on the signoff run's extracted parasitics, and these gave its figures
+exactly (setup -7.0 ps at SS, the port register 75.7, 57.4 and 47.3 ps after the mean at SS, TT and FF). Trial C then
+ran the tree stage and global routing again from run B's placed database (``3_place.odb`` of run A, commit c5d6744), on
+8 threads in a work folder of its own, with the flow at commit c49dd30 for those stages, and went on through detailed
 routing and the ECO stage with the ECO scripts of commit c7f85aa.
 
 *The bitmap RAM's read clock.* In run B the read clock hung on a leaf of the pipeline's branch
@@ -194,41 +194,40 @@ at 339.6 ps at SS against the write clock's 446.3. Repair after global routing t
 ps, its margin), where run A's was stuck at -32.9 ps on ``raddr_in[2]``, and the read address kept +1.9 ps of setup
 and +36.4 ps of hold on the global routes.
 
-*Leaf buffers far from their registers.* Run B's slow clock pins sat on small gated trees whose last buffer the
-builder left near the tree's root: 20 registers of ``walker_entry_slot[1]`` at x = 164 to 172 um were driven from a
-buffer at x = 143 um. After the tree, 62 such buffers moved to the centre of their registers (up to 49 um), and
-that buffer's longest reach fell from 43.8 to 14.9 um. The leaf of ``crossbar.channel[1]``'s write data was not moved: it
-also drives ``request_valid[5]`` 45 um away from the other 20 registers, so its reach did not shrink. On the global
-routes its registers read up to 143 ps of slew at SS, and 27 register clock pins were over 55 ps.
+*Leaf buffers far from their registers.* Run B's slow clock pins sat on small gated trees whose last buffer the builder
+left near the tree's root: 20 registers of ``walker_entry_slot[1]`` at x = 164 to 172 um were driven from a buffer
+at x = 143 um. After the tree, 62 such buffers moved to the centre of their registers (up to 49 um), and that buffer's
+longest reach fell from 43.8 to 14.9 um. The leaf of ``crossbar.channel[1]``'s write data was not moved, because it also
+drives ``request_valid[5]`` 45 um away from the other 20 registers, so its reach did not shrink. On the global routes
+its registers read up to 143 ps of slew at SS, and 27 register clock pins were over 55 ps.
 
 *ECO clock buffers.* In run B the ECO stage gave each slow pin a buffer of its own beside the register, below the leaf.
 The leaf's long wire then ran to the new buffer, whose input pin has no node in the extracted network, so repair
-timed it with no wire at all. A test session on run B's ECO input showed it: ``walker_entry_slot[1].stored[44]`` was
+timed it with no wire at all. A test session on run B's ECO input showed this, with ``walker_entry_slot[1].stored[44]``
 clocked at 192.5 ps at FF before the buffer and 190.8 ps after it, and sign-off found it at 254.2 ps. Resizing the
 leaf's driver instead changed nothing on these pins (73.6 to 73.5 ps at SS), because the wire sets their slew. The
 stage now gives a net's slow pins a copy of the net's driver, fed from the driver's own input net and placed at
 their centre, and moves every register within 15 um of that centre to it. On run B's ECO input this took 9 copies
 for the 76 register clock pins over 50 ps at SS and left none over it. The stage's own slack after routing is now
-read from a separate extraction and report session; on run B's routed result these read -7.0 ps of setup and -15.5
+read from a separate extraction and report session. On run B's routed result these read -7.0 ps of setup and -15.5
 ps of hold, against sign-off's -7.0 and -16.0, where the old in-session extraction had read +1.6 and +5.0.
 
-*Late port registers.* ``engine.pipeline.valid_bits[134]`` is the pipeline branch's one port register, and that
-branch reaches its registers 46 to 157 ps after the mean at SS. After the tree it was 100 ps late, and the first
-version of the step, which moves a late register to a net of its own branch within 30 um, found none: the nearest net
-within 40 ps of the mean was a trunk 41 um away. That version is the one trial C ran. The step now gives such a
-register a clock buffer of its own fed from that trunk; on trial C's clock-tree database it took the register from
-468.8 to 409.1 ps against a mean of 369.3 ps at SS (39.8 ps late). It has not yet run through routing.
+*Late port registers.* ``engine.pipeline.valid_bits[134]`` is the pipeline branch's one port register, and that branch
+reaches its registers 46 to 157 ps after the mean at SS. After the tree it was 100 ps late, and the first version of the
+step, which moves a late register to a net of its own branch within 30 um, found none, since the nearest net within 40
+ps of the mean was a trunk 41 um away. That version is the one trial C ran. The step now gives such a register a clock
+buffer of its own fed from that trunk, and on trial C's clock-tree database it took the register from 468.8 to 409.1 ps
+against a mean of 369.3 ps at SS (39.8 ps late). It has not yet run through routing.
 
-Detailed routing of trial C took 92 minutes and ended with no fault (21,364 after its first pass). On the
-parasitics extracted from the routed database, the ECO stage began from -14.9 ps of setup at SS and -5.0 ps of hold
-at FF, against -23.7 and -40.1 ps in runs A and B. Our own sessions, one corner each, read the same setup and met
-hold at every corner (+3.8 ps at FF). The bitmap RAM's read clock
-arrived at 302.0 ps at SS with 53 ps of slew, against 421.2 ps and 105 ps in run B. 23 register clock pins were
-slower than 50 ps at SS: the 20 of ``crossbar.channel[1]``'s write data at up to 121.5 ps, whose leaf was not moved,
-and three single registers far from their nets' drivers (``axi.axi_wdata[40]``, ``crossbar.reset_n``,
-``timer.prescale_count[5]``).
-The ECO stage gave them 4 copies of their drivers, repair took setup to +0.6 ps and hold to +5.1 ps with 30 hold
-buffers, the hold mend found nothing to mend, and 92 nets were routed again (328 in run B).
+Detailed routing of trial C took 92 minutes and ended with no fault (21,364 after its first pass). On the parasitics
+extracted from the routed database, the ECO stage began from -14.9 ps of setup at SS and -5.0 ps of hold at FF, against
+-23.7 and -40.1 ps in runs A and B. Our own sessions, one corner each, read the same setup and met hold at every corner
+(+3.8 ps at FF). The bitmap RAM's read clock arrived at 302.0 ps at SS with 53 ps of slew, against 421.2 ps and 105 ps
+in run B. 23 register clock pins were slower than 50 ps at SS, the 20 of ``crossbar.channel[1]``'s write data at up to
+121.5 ps, whose leaf was not moved, and three single registers far from their nets' drivers (``axi.axi_wdata[40]``,
+``crossbar.reset_n``, ``timer.prescale_count[5]``). The ECO stage gave them 4 copies of their drivers, repair took setup
+to +0.6 ps and hold to +5.1 ps with 30 hold buffers, the hold mend found nothing to mend, and 92 nets were routed again
+(328 in run B).
 
 The stage's report after routing, on its own separately extracted parasitics, read -5.1 ps of setup and +1.7 ps of
 hold. Our own sessions, one corner each on the same parasitics and the sign-off SDC, read::
@@ -240,7 +239,7 @@ hold. Our own sessions, one corner each on the same parasitics and the sign-off 
 
 No signoff run judged trial C. Its ``make layout`` was started after ``make eco``, and since ``layout`` depends on
 the phony ``eco`` target, it began the ECO stage again, whose recipe removes ``eco/5_route.odb`` before it routes. It
-was stopped, but the ECO stage's result was gone; the figures above come from sessions that had read it before. In
+was stopped, but the ECO stage's result was gone, and the figures above come from sessions that had read it before. In
 ``make signoff`` the stages run once, in one chain, so this only bites when ``make layout`` follows ``make eco`` by
 hand.
 
@@ -350,8 +349,8 @@ counted in bins of ps, in run B's signoff run and in trial C after its ECO stage
      - 0
      - 203.0
 
-The register over 55.6 ps is ``engine.pipeline.valid_bits[134]`` in both; trial C ran the first version of the late
-register step, which found no net for it. Hold, the clock slew and the bitmap RAM's read address closed in trial C;
-setup at SS missed by 5.1 ps on two ``engine.parking`` endpoints that the ECO stage's repair had left at +0.6 ps, and
-the port register stays open until a run with the corrected step. These figures are our own sessions' and not a
-signoff run's, although the same sessions gave run B's signoff figures exactly.
+The register over 55.6 ps is ``engine.pipeline.valid_bits[134]`` in both, because trial C ran the first version of the
+late register step, which found no net for it. Hold, the clock slew and the bitmap RAM's read address closed in trial C.
+Setup at SS missed by 5.1 ps on two ``engine.parking`` endpoints that the ECO stage's repair had left at +0.6 ps, and
+the port register stays open until a run with the corrected step. These figures are our own sessions' and not a signoff
+run's, although the same sessions gave run B's signoff figures exactly.

@@ -3,7 +3,7 @@ Stock clock tree on the placed trial netlist
 
 To see what the clock tree step needs from the project, we ran the flow's own clock tree stage, with no hook of ours,
 on the placed database of the clean-checkout run of commit 0fded03 (8 threads). It was stopped during its setup
-repair, so it has no report of its own; these lines come from its log.
+repair, so it has no report of its own, and these lines come from its log.
 
 The tree builder put the SRAM clock pins on the macro tree (``Clock net "core_clk" for macros has 103 sinks``) and
 gave each gated branch its own tree. Setup repair then started from 1,039 failing endpoints, all on ports::
@@ -17,7 +17,7 @@ an output to ``axi_*`` with 610 ps of budget loses the whole insertion delay unt
 built. Repair cannot buffer this away, and it only adds cells.
 
 The clock tree stage therefore needs the project's own hook before any timing figure after it means anything:
-``SKIP_CTS_REPAIR_TIMING = 1``, then in ``POST_CTS_TCL`` set ``::clock_tree_built`` to 1, source the SDC again,
-repair timing and place again. The SRAM clock pins should also come off the macro tree and hang on the gated register
-branches after the tree is built, as the specification's clocking section says. No hold, routing or sign-off figure
+``SKIP_CTS_REPAIR_TIMING = 1``, then in ``POST_CTS_TCL`` set ``::clock_tree_built`` to 1, source the SDC again, repair
+timing and place again. The SRAM clock pins should also come off the macro tree and hang on the gated register branches
+after the tree is built, as the specification says under Floorplan and clocking. No hold, routing or sign-off figure
 came from this run.

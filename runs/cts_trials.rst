@@ -1,11 +1,11 @@
 Clock tree trials on one placed database
 ========================================
 
-To choose the clock tree's recipe we built the tree again and again on one placed database (first the detailed
-placement of the clean-checkout run of 0fded03, then that of the new netlist below), each time with the project's hooks ``cts_prepare.tcl`` and ``cts_finish.tcl`` up
-to the point where the SDC is read again, and stopped before timing repair. Each trial ran on 3 to 6 threads and took
-about four minutes. The figures are the flow's own, at the slow corner for setup and the fast one for hold, with
-placement parasitics.
+To choose the clock tree's recipe we built the tree again and again on one placed database (first the detailed placement
+of the clean-checkout run of 0fded03, then that of the new netlist below), each time with the project's hooks
+``cts_prepare.tcl`` and ``cts_finish.tcl`` up to the point where the SDC is read again, and stopped before timing
+repair. Each trial ran on 3 to 6 threads and took about four minutes. The figures are the flow's own, at the slow corner
+for setup and the fast one for hold, with placement parasitics.
 
 Faults found on the way
 -----------------------
@@ -26,14 +26,15 @@ fanning out to 11,000 flops. Both sign-off modes now hold it by case analysis (0
 flow runs in a mode of its own, ``flow``, where the test pins are free for hold repair on the shift paths and their
 setup is not timed.
 
-Neither ``-delay_buffer_derate 0`` nor ``cts::set_delay_buffer_derate 0`` in the hook had any effect: the tree
+Neither ``-delay_buffer_derate 0`` nor ``cts::set_delay_buffer_derate 0`` in the hook had any effect, and the tree
 builder still inserted 315 delay buffers. With ``-no_insertion_delay`` it inserted none.
 
 Results
 -------
 
-All with the corrected SRAM chains and the ``flow`` SDC. "Root" moves every clock gate on a port's net to the clock
-entry on the north edge; "root, banks stay" leaves the sixteen bank gates, which clock only their SRAM, beside it.
+Every trial below had the corrected SRAM chains and the ``flow`` SDC. "Root" moves every clock gate on a port's net to
+the clock entry on the north edge; "root, banks stay" leaves the sixteen bank gates, which clock only their SRAM, beside
+it.
 
 .. list-table::
    :header-rows: 1
@@ -167,4 +168,4 @@ after the registers that feed them. The tree is therefore built without balancin
 gives the lower TNS and hold miss, and the remaining setup misses are mainly the enables of the release engine's
 entry gates, which repair has to speed up.
 
-What these trials do not show: no repair, routing or extraction. The next full run gives the figures that count.
+These trials ran no repair, routing or extraction, so the next full run gives the figures that count.

@@ -1,10 +1,10 @@
 First full run and the frozen outline
 =====================================
 
-This is the first run of the whole flow on the new netlist (work folder ``build/flow1``, 8 threads, die 184.32 by
-230.4 um), with the clock tree hooks and the SDC's ``flow`` mode of commits eb07ceb to e81f13e. It decided the clock
-tree's recipe (runs/cts_trials.rst), the clock trunk rule and the outline at RTL freeze. It was stopped in detailed
-routing, once it had given what it was run for.
+This is the first run of the whole flow on the new netlist (work folder ``build/flow1``, 8 threads, die 184.32 by 230.4
+um), with the clock tree hooks and the SDC's ``flow`` mode of commits eb07ceb to e81f13e. It decided the clock tree's
+recipe (Clock tree trials on one placed database), the clock trunk rule and the outline at RTL freeze. It was stopped in
+detailed routing, once it had given what it was run for.
 
 Synthesis and placement
 -----------------------
@@ -17,8 +17,8 @@ release engine's order walker.
 Clock tree
 ----------
 
-The first tree, with the gates at the clock entry, was stopped in repair at -407 ps (runs/cts_trials.rst). The second,
-with the gates beside their registers and without latency balancing, gave at the slow corner::
+The first tree, with the gates at the clock entry, was stopped in repair at -407 ps (Clock tree trials on one placed
+database). The second, with the gates beside their registers and without latency balancing, gave at the slow corner::
 
     clock core_clk corner slow mean_arrival_ps 382.5
       113.9   525.1 latency
@@ -101,4 +101,4 @@ more than 52% of the core. The frozen die is 190.08 by 237.6 um (45,163 um2), wi
      - -
      - 9,641
 
-What this run does not show: no complete detailed route, extraction, GDS or sign-off figure.
+This run has no complete detailed route, extraction, GDS or sign-off figure.

@@ -1,9 +1,9 @@
 First run at the frozen outline, to GDS and sign-off
 ===================================================
 
-The first run on the frozen die of 190.08 by 237.6 um (work folders ``build/flow2`` and ``build/flow3``, 8 threads).
-Both share synthesis, placement and the clock tree; ``flow3`` is a copy of ``flow2`` after the tree, routed with the
-clock on M4 to M7 instead of M5 to M7. Only ``flow3`` went on to GDS and the sign-off run.
+This is the first run on the frozen die of 190.08 by 237.6 um (work folders ``build/flow2`` and ``build/flow3``, 8
+threads). Both share synthesis, placement and the clock tree, and ``flow3`` is a copy of ``flow2`` after the tree,
+routed with the clock on M4 to M7 instead of M5 to M7. Only ``flow3`` went on to GDS and the sign-off run.
 
 Synthesis to global routing
 ---------------------------
@@ -83,8 +83,8 @@ a buffer, and an ICGx1 is too weak for it. The core's first reset register sits 
 it is clocked 143 ps ahead of the mean. The RTL comparison pairs registers by name, and synthesis had merged small
 register arrays into wide memories before mapping them, so their flops are named by the wide word.
 
-The project's own checks on the same views: the scan shift returned the pattern through all eight chains (7 x 1,562
-and 99 flops), no control output was unknown after reset, and the layout check passed::
+In the project's own checks on the same views, the scan shift returned the pattern through all eight chains (7 x
+1,562 and 99 flops), no control output was unknown after reset, and the layout check passed::
 
     PASS utilization    51.7% of the core in cells, taps and macros (range 40 to 52%); ... cells 21.5%, taps 0.5%, macros 29.7%
     PASS slvt           6051 of 63806 cells, 9.5% (at most 35%); 7.0% of their area
@@ -119,4 +119,4 @@ Power at TT, from the workload run (sign-off) and from the idle run (``make powe
    * - Power at full load, idle (TT)
      - 90.7 mW and 58.9 mW, of which standard cells 19.3 and 5.4 mW
 
-What this run does not show: the ECO stage repaired nothing, and all SRAM figures rest on typical-only views.
+The ECO stage of this run repaired nothing, and all SRAM figures rest on typical-only views.

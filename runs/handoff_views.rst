@@ -1,10 +1,10 @@
 Hand-off views of run B
 =======================
 
-The hand-off views were written with ``make handoff-views FLOW_WORK=<copy of run B's flow folder>`` with the scripts
-of commit e739ccb (comments aside), on 4 threads, from run B's final database of the ECO stage (run B of the run record "First ``make signoff``
-from a clean checkout"). The four sessions, SS, TT and FF in functional mode and SS in shift mode, took 14 min 39 s.
-The view check then passed::
+The hand-off views were written with ``make handoff-views FLOW_WORK=<copy of run B's flow folder>`` with the scripts of
+commit e739ccb (comments aside), on 4 threads, from run B's final database of the ECO stage (run B of the run record
+"First ``make signoff`` from a clean checkout"). The four sessions, SS, TT and FF in functional mode and SS in shift
+mode, took 14 min 39 s. The view check then passed::
 
     check_handoff: PASS, 16 views; LEF 190.08 by 237.6 um with 903 signal pins on their edges, supply pins on M9,
     M1 to M7 blocked; every port of the SS, TT, FF models has its arcs but 211 constant, unread or held ones
@@ -22,7 +22,7 @@ and the mean register arrival 336.2 ps against 307.2 ps, so every arc carried ab
 blocked every layer from y = 0.715 um up, M8 and M9 over the supply pins included, and left the strip along the
 south edge open on M1 to M7. The new abstract blocks M1 to M7 over the whole die and M8 only at its straps.
 
-The first comparison of the SS model with the flat block showed three more faults of the model, each found by
+The first comparison of the SS model with the flat block showed three more faults of the model. Each was found by
 reading one port's path in the flat block and in a wrapper around the model.
 
 * The SDC's 5 fF output load was counted into each clock-to-output table on top of the table's own load index.
@@ -87,7 +87,7 @@ of the model, and the comparison failed on that figure alone::
 
 The same comparison at FF (``make interface-slack-fast``) also lay within the bounds. The model was optimistic by
 4.8 to 18.8 ps on input setup, 6.7 to 15.6 ps on input hold and 5.6 to 12.6 ps on output hold, and output setup
-agreed within 0.8 ps. The flat block at FF gave the hold slack of the integration notes: 4.10 ps at the link inputs,
+agreed within 0.8 ps. The flat block at FF gave the hold slack of the integration notes, 4.10 ps at the link inputs,
 12.16 at ``rel_ready``, 3.52 at the AXI4 inputs and 9.67 at the AHB-Lite inputs, and 40.57 to 64.65 ps at the
 outputs, where the model reads 18.37, 26.72, 19.11 and 16.39 ps at the inputs. The flat output setup of 325.80 ps on
 ``axi_awaddr[12]`` and input setup of 242.48 ps on ``axi_bvalid`` equal the signoff command's figures at FF.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner in ``func`` and hold at the fast one, from
-the flow's own report of the last stage reached (with ideal clocks before the clock tree), or from the signoff run
-where there was one. A dash means the stage that gives the figure was not reached.
+Each run that decided something has a row here, and its run record is named in the last column. Slack is at the slow
+corner in ``func`` and hold at the fast one, from the flow's own report of the last stage reached (with ideal clocks
+before the clock tree), or from the signoff run where there was one. A dash means the stage that gives the figure was
+not reached.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - not recorded
-     - place_trial.rst
+     - Trial placements of the first complete RTL
    * - second trial, MISS_ENTRIES 16
      - before 0a8e5d8
      - detailed placement
@@ -37,7 +38,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - about 6,490 at synthesis
-     - place_trial.rst
+     - Trial placements of the first complete RTL
    * - sizing, MISS_ENTRIES 8 to 32
      - before 0a8e5d8
      - synthesis
@@ -47,7 +48,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - -
-     - miss_entries_sizing.rst
+     - Miss table sizing at first synthesis
    * - clean-checkout CI, MISS_ENTRIES 18
      - 0fded03
      - detailed placement
@@ -57,7 +58,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - about 21,124 with macros
-     - place_miss18.rst
+     - Placement at MISS_ENTRIES 18, clean checkout
    * - stock clock tree, stopped
      - 0fded03
      - clock tree, during repair
@@ -67,7 +68,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - -
-     - cts_stock_trial.rst
+     - Stock clock tree on the placed trial netlist
    * - clock tree trials, one placed database
      - eb07ceb, e81f13e
      - clock tree, before repair
@@ -77,7 +78,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - -
-     - cts_trials.rst
+     - Clock tree trials on one placed database
    * - first full run, new netlist
      - e81f13e
      - detailed routing, second pass, stopped
@@ -87,7 +88,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0
      - 9,887 after the second pass
      - 9,641 cells
-     - first_full_run.rst
+     - First full run and the frozen outline
    * - frozen outline, clock on M4 to M7, sign-off
      - e5e3ad4
      - GDS and signoff run
@@ -97,7 +98,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0
      - 12 (router), 0 (deck)
      - 9,320 cells
-     - frozen_outline_run.rst
+     - First run at the frozen outline, to GDS and sign-off
    * - closure trials: port registers, clock leaves, ECO repair, hold mend
      - 3758650 to b25fdc7
      - clock tree or ECO stage, alone
@@ -107,7 +108,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - -
-     - closure_trials.rst
+     - Closure trials
    * - clean checkout, run A, sign-off
      - c5d6744, ECO stage at 0c75469
      - GDS and signoff run
@@ -117,7 +118,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0
      - 0 (router), 0 (deck)
      - 9,289 cells
-     - clean_checkout_run.rst
+     - First ``make signoff`` from a clean checkout
    * - clean checkout, run B, ECO stage on run A's routed database
      - b25fdc7
      - GDS and signoff run
@@ -127,7 +128,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0
      - 0 (router), 0 (deck)
      - 9,289 cells
-     - clean_checkout_run.rst
+     - First ``make signoff`` from a clean checkout
    * - hand-off views of run B, model against the flat block
      - e739ccb
      - hand-off views
@@ -137,7 +138,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - -
-     - handoff_views.rst
+     - Hand-off views of run B
    * - CI at global placement, 4 cores, serial and parallel steps
      - 348550d, af2fbca
      - global placement, early sign-off, floorplan check
@@ -147,7 +148,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - -
-     - ci_global_placement.rst
+     - CI at global placement
    * - trial C, tree stage to ECO stage on run B's placement
      - c49dd30 (tree stage), c7f85aa (ECO stage)
      - ECO stage; no signoff run
@@ -157,7 +158,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - 0
      - 0 (router)
      - not recorded
-     - closure_trials.rst
+     - Closure trials
    * - bench of the row drain, hold command and review fixes
      - 67c361d to 9674c45
      - RTL bench and synthesis
@@ -167,7 +168,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - 20,618.6 at synthesis
-     - row_drain.rst
+     - Row drain and hold command on the bench
    * - CI at 237ec46, beside a flow run
      - 237ec46
      - global placement, early sign-off, floorplan check
@@ -177,7 +178,7 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - -
-     - ci_global_placement.rst
+     - CI at global placement
    * - run C, make signoff at 237ec46 on 12 threads, stopped
      - 237ec46
      - tree stage (timing repair), stopped
@@ -187,4 +188,4 @@ where there was one. A dash means the stage that gives the figure was not reache
      - -
      - -
      - not recorded
-     - run_c.rst
+     - Run C: make signoff of the row drain RTL, stopped in the tree stage

@@ -22,6 +22,6 @@ The worst core path now starts at ``rel_ready``, with its 500 ps input budget, a
 count (``releases.release_unit.order_count[2]``). The miss table and park queue paths of the first trial no longer
 appear. The early sign-off run passed placement, sdc, constrained and exceptions.
 
-What this run does not show: no clock tree, hold, routing or extraction, so the 18 ps of margin still has to pay for
-the tree's skew and for real wires across the bank field. The utilization of 51.9% is before the tree and hold
+This run had no clock tree, hold repair, routing or extraction, so the 18 ps of margin still has to pay for the
+tree's skew and for real wires across the bank field. The utilization of 51.9% is before the tree and hold
 buffers, so the outline must grow at RTL freeze.

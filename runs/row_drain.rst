@@ -25,7 +25,7 @@ Review of the row drain
 -----------------------
 
 A review of the changed specification worked cases through it and found seven faults (R28 to R34 in the design
-review). Each has a run of its own, and four of them failed on the first row drain RTL:
+review). Five of them have a run of their own, and four of those runs failed on the first row drain RTL.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ review). Each has a run of its own, and four of them failed on the first row dra
      - After the fixes
    * - freed_row
      - R28, stale bitmap row after a row drain frees the group
-     - pass (the RTL author had found and fixed it)
+     - pass (already fixed in that RTL)
      - pass
    * - replay_drain
      - R29, a replay holds into a slot whose drain read is pending
@@ -92,7 +92,9 @@ Cells are Yosys's count at synthesis, macros and clock gates included.
 
 The 447 um2 of standard cells added raise the utilization at global placement from run B's 49.9% to 51.6% (CI at
 237ec46). Run B grew by 1.8 points from there to its routed 51.7%, so the present RTL would route at about 53.4%,
-against the 52% of the layout check. We
-tried a release FIFO of 12 direct entries in place of 16 and dropped it: ``held_ahead`` then accepted 1,987 in 2,000
-cycles, and ``agreement`` saw a key's record write before the release of a frame that a row drain had taken. The
-specification does not order those two, so 16 entries may only hide a race there, which is listed in the README.
+against the 52% of the layout check.
+
+We tried a release FIFO of 12 direct entries in place of 16 and dropped it. ``held_ahead`` then accepted 1,987 in
+2,000 cycles, and ``agreement`` saw a key's record write before the release of a frame that a row drain had taken. The
+specification does not order those two, so 16 entries may only hide a race there, which is listed among the open
+items.

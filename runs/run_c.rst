@@ -2,9 +2,9 @@ Run C: make signoff of the row drain RTL, stopped in the tree stage
 ===================================================================
 
 Run C was ``make signoff`` in a fresh clone of commit 237ec46, the first full run of the RTL with the row drain, the
-hold command and the fixes of review findings R28 to R34, with ``FLOW_THREADS=12``. It was started at 16:22 beside
-CI and stopped by hand at 17:16 in the tree stage's timing repair, because it could not converge and could not end
-within the time left. It reached no routed database and no signoff verdict.
+hold command and the fixes of review findings R28 to R34, with ``FLOW_THREADS=12``. It was started at 16:22 beside CI
+and stopped at 17:16 in the tree stage's timing repair, because it could not converge and could not end within the time
+left. It reached no routed database and no signoff verdict.
 
 What it showed
 --------------
