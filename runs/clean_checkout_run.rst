@@ -1,5 +1,5 @@
 First ``make signoff`` from a clean checkout
-===========================================
+============================================
 
 ``make signoff`` ran as one command in a fresh clone of commit c5d6744, on 8 threads (run A, work folder
 ``clean/runA`` under the build cache), from synthesis to the GDS, the hand-off views, the signoff command in both

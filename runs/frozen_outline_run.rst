@@ -1,5 +1,5 @@
 First run at the frozen outline, to GDS and sign-off
-===================================================
+====================================================
 
 This is the first run on the frozen die of 190.08 by 237.6 um (work folders ``build/flow2`` and ``build/flow3``, 8
 threads). Both share synthesis, placement and the clock tree, and ``flow3`` is a copy of ``flow2`` after the tree,
