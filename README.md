@@ -4,17 +4,17 @@ The receive reorder engine of a tri-band Wi-Fi 7 access-point SoC. It takes MPDU
 puts each flow's frames back in sequence order, and hands in-order descriptors to the host DMA. Window state lives in
 a hashed 4-way set-associative cache of 256 contexts, backed by host memory over AXI4, and out-of-order frames wait in
 sixteen slot banks behind a crossbar. It is one flat block in ASAP7 at 900 MHz (core) and 400 MHz (fabric), with
-about 59,000 cells and 23 SRAMs. The specification is in `doc/specification.rst` and the port-level interface in
-`doc/interface.rst`.
+about 59,000 cells and 23 SRAMs. The design is described in the specification (Reorder engine specification) and
+its ports in the interface document (Reorder engine interface).
 
 ![routed layout](runs/images/final.png)
 
 The picture is run B's routed layout (`make layout-image`). Its placed cells by unit are in
 [runs/images/place.png](runs/images/place.png), made from run B's placed database (`3_place.odb`) by
-`flow/place_image.tcl`, which `make place-image` runs on a built tree: pipeline green, miss, park, flush and frame
-tables yellow, links cyan, release engine magenta, crossbar red, spill dark green, AXI purple, and the AHB bridge,
-CSR and timer blue, with the SRAMs hatched. Synthesis keeps only register names, so each gate is shown in the unit of
-most of its neighbours.
+`flow/place_image.tcl`, which `make place-image` runs on a built tree. The pipeline is green, the miss, park, flush and
+frame tables yellow, the links cyan, the release engine magenta, the crossbar red, spill dark green, AXI purple, and the
+AHB bridge, CSR and timer blue, with the SRAMs hatched. Synthesis keeps only register names, so each gate is shown in
+the unit of most of its neighbours.
 
 The RTL was frozen at commit 0a8e5d8, and each later change and its reason is a row of the specification's
 RTL-freeze table. Since the last full layout (run B, at commit b25fdc7) the RTL has gained the row drain, which
@@ -113,18 +113,18 @@ failed an unparsed line, a missing section and the two power reports given the w
     make place-image      # placement picture by unit (runs/images/place.png)
     make model            # the two Murphi protocol models (outside CI)
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
-stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off
-does. The bench runs beside the flow, and the three checks of the placed database run side by side. In a fresh clone
-on 4 cores of a loaded machine, `make ci` took 28 min 38 s (45 min 28 s with its steps one after the other), and
-`.ci/run` on a fresh clone of commit 237ec46 took 25 min 42 s beside a flow run on 12 threads, so it still misses the
-20 minutes that CI aims at. The flow's path sets that time, because the bench (mostly its mutants)
-ends first. The bench's CI set is the full one: no run repeats another in full, and mutants and coverage stay.
-Legal placement and the supply of every cell are checked after detailed placement, in `make layout`, and no longer
-in CI. The times per step and what the floorplan check no longer sees are in runs/ci_global_placement.rst. `make
-signoff` takes about four and a half hours on 8 threads (run A: 3 h 30 min to GDS, then 1 h for the hand-off views,
-the signoff command, idle power and the project's checks, beside other runs) and runs outside CI. It keeps going
-after a failed step and fails at the end if any step failed.
+`make ci` is the test command, and `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
+stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off does. The
+bench runs beside the flow, and the three checks of the placed database run side by side. In a fresh clone on 4 cores of
+a loaded machine, `make ci` took 28 min 38 s (45 min 28 s with its steps one after the other), and `.ci/run` on a fresh
+clone of commit 237ec46 took 25 min 42 s beside a flow run on 12 threads, so it still misses the 20 minutes that CI aims
+at. The flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full
+one, since no run repeats another in full, and mutants and coverage stay. Legal placement and the supply of every cell
+are checked after detailed placement, in `make layout`, and no longer in CI. The times per step and what the floorplan
+check no longer sees are in the run record "CI at global placement". `make signoff` takes about four and a half hours on
+8 threads (run A: 3 h 30 min to GDS, then 1 h for the hand-off views, the signoff command, idle power and the project's
+checks, beside other runs) and runs outside CI. It keeps going after a failed step and fails at the end if any step
+failed.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off, which the
 project neither wraps nor tests), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD,
