@@ -118,7 +118,7 @@ Pipeline
      - context and bitmap writes, slot write to the crossbar, direct release, drain run or walker job
 
 Every change to a context goes through the pipeline, so L4 is the only writer of contexts, bitmap rows, and the
-miss, flush, park and frame tables. The walkers never touch the bitmap RAM directly. The pipeline never stalls. An
+miss, flush, park and frame tables. The walkers do not touch the bitmap RAM directly. The pipeline never stalls. An
 operation that cannot act at L4 parks, waits in its table entry, or is requested again.
 
 Forwarding
@@ -300,7 +300,7 @@ window. For 128 and 256 it is the next row of the frame, for 512 and 1,024 it ma
 frame, and after the last row of the window it is the group's first row. L4 cannot read a second row, so the pipeline
 keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Every bitmap write updates it, and it is cleared with
 the rows after reset. A run that reaches a row end with the next row's first position clear ends there, so a frame
-held far ahead never turns the in-order hits at row ends into walker drains. Only a held frame that is next in
+held far ahead does not turn the in-order hits at row ends into walker drains. Only a held frame that is next in
 sequence across the row boundary sends the run to the walker.
 
 A window of 64 is a single row, so L4 holds all of it, and a run that reaches bit 63 goes on at bit 0 up to the
@@ -365,7 +365,7 @@ wrote it, the first position to examine and the end of the range part.
 
 The run part takes the consecutive held frames from the new start, across row and frame boundaries, with status
 after gap. The walker takes bitmap bits row by row with bitmap take operations through the pipeline, so the walker
-never competes with lookups for the bitmap RAM's ports. It reads each taken slot through the crossbar, rebuilds the
+does not compete with lookups for the bitmap RAM's ports. It reads each taken slot through the crossbar, rebuilds the
 128-bit release descriptor from the key, the sequence number, the slot word and the context index, and pushes it to
 the release FIFO. It may stop once it has taken the context's held count. It then posts a walk done operation with
 the new start and the number taken. At its L4 the context gets the new start, the held count falls by that number,
@@ -408,7 +408,7 @@ Data descriptors (type 0) are classified in this order.
 A BAR (type 1) carries a starting sequence number SSN, and ``d = (SSN - start) mod 4096``. With d = 0 it changes
 nothing. With d >= 2048 it lies behind the window, and it is ignored and counted. Otherwise every frame held before
 SSN is released in sequence order with status BAR flush, ``start`` becomes SSN, and the held run from SSN is released
-with status after gap. A BAR without an agreement changes nothing. A BAR is never released itself.
+with status after gap. A BAR without an agreement changes nothing. A BAR itself is not released.
 
 A descriptor of type no reorder (2 or 3) is released at once with status in order and context index zero. It needs
 no lookup and changes no window, but it keeps its place among the other descriptors of its link.
@@ -416,7 +416,7 @@ no lookup and changes no window, but it keeps its place among the other descript
 A window whose reorder timer expires (see Timers) releases every held frame in sequence order with status timeout
 flush, and ``start`` moves past the last one.
 
-The release order within one key follows these rules exactly. For example, with W = 64 and start 0, the arrivals 2,
+The release order within one key follows these rules. For example, with W = 64 and start 0, the arrivals 2,
 1, 0 release 0 (in order), 1 and 2 (after gap), and the window ends at start 3. With frames 1 to 63 held, an arrival
 of 64 moves the start to 1, nothing falls out, 1 to 63 are released at once with status after gap, and 64 is then
 released in order, leaving start 65.
@@ -569,7 +569,7 @@ lengths, and the spare cycle is kept for placement. Two assertions in the crossb
 this schedule. The first checks that the granted read reaches its bank's SRAM with its row one cycle later, and the
 second that the word the SRAM returns is on the crossbar's read data four cycles after the grant, so the requester's
 register holds it five cycles after the grant. A row drain or a walker reads consecutive sequence numbers, which lie
-in consecutive banks, so its own reads never conflict with each other.
+in consecutive banks, so its own reads do not conflict with each other.
 
 Drain overhead
 --------------
@@ -1217,10 +1217,10 @@ command is given once a run, so neither a second ``HOLD`` nor a ``HOLD_RELEASE``
 modelled, and both end with an ERROR response in the register block without reaching the engine.
 
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
-descriptors, duplicates (the links never repeat a sequence number), the no-buffer case (two frames serve two keys), the
+descriptors, duplicates (the links do not repeat a sequence number), the no-buffer case (two frames serve two keys), the
 release FIFO's size and credit and the park queue size, and the walker's and the crossbar's latency (the walker moves
 one step a cycle). It keeps the release FIFO's order, which its order check reads. A window of two has one bitmap row
-per frame, so a run never crosses a row, and the copies of each row's first bit that the design keeps for that are not
+per frame, so a run cannot cross a row, and the copies of each row's first bit that the design keeps for that are not
 modeled. Drain reads wait only for a slot write to their bank, not for room in the release FIFO, which in the design can
 hold them back as long as the release port is stopped. Three flows on three links would need a third key and are left to
 the workload run. Without evictions it has no hold eviction either, so the cycle-level cases of the hold command are

@@ -62,7 +62,7 @@ buffer in the ECO stage. The stage timed those new clock nets before they had wi
 later after routing than repair had assumed.
 
 Idle power at the reset tick was 0.991 mW of standard-cell power against 19.945 mW at full load, 5.0%
-(``PASS power-ratio``), with 38.577 mW and 91.309 mW in all; the SRAMs' power is the estimate that the signoff
+(``PASS power-ratio``), with 38.577 mW and 91.309 mW in all. The SRAMs' power is the estimate that the signoff
 configuration gives them.
 
 The project's own checks in the same ``make signoff`` passed on run A's final views: the scan shift through all
@@ -103,7 +103,7 @@ time. The slack figures were then renewed from run B with ``signoff run signoff/
 
     figures: period_ns=1.111 setup_slack_ns=-0.007 hold_slack_ns=-0.016004
 
-The file's other figures are the frozen-outline run's; run B's signoff run found them within 2%.
+The file's other figures are the frozen-outline run's, and run B's signoff run found them within 2%.
 
 In run B the project's own checks all passed on the final views, each self-test caught its planted faults, the power
 ratio's among them (``selftest: the power ratio passed the good input and caught all four planted faults``), and idle

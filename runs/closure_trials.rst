@@ -151,7 +151,7 @@ at SS was -26.0 ps on the same estimate.
      - 5
      - 2,368
      - +2.2
-     - none; setup on the same estimate -28.6 ps
+     - none, with setup on the same estimate at -28.6 ps
 
 t5a gave the same figures as t4, so the step repeats. In t5b the step put its buffers on clock buffer inputs, such as
 ``clkbuf_3_5_0_core_clk/A``, because a path's pin list runs from its endpoint back to its startpoint and on up the

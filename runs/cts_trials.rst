@@ -33,8 +33,8 @@ Results
 -------
 
 Every trial below had the corrected SRAM chains and the ``flow`` SDC. "Root" moves every clock gate on a port's net to
-the clock entry on the north edge; "root, banks stay" leaves the sixteen bank gates, which clock only their SRAM, beside
-it.
+the clock entry on the north edge, and "root, banks stay" leaves the sixteen bank gates, which clock only their SRAM,
+beside it.
 
 .. list-table::
    :header-rows: 1

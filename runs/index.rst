@@ -151,7 +151,7 @@ not reached.
      - CI at global placement
    * - trial C, tree stage to ECO stage on run B's placement
      - c49dd30 (tree stage), c7f85aa (ECO stage)
-     - ECO stage; no signoff run
+     - ECO stage, no signoff run
      - -5.1 (own sessions)
      - -5.4 (ECO report)
      - +5.6 (own sessions)
