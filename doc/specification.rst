@@ -397,10 +397,10 @@ Data descriptors (type 0) are classified in this order.
    This run may cross row and frame boundaries.
 3. With 0 < d < W, the descriptor is held in its slot. If a frame is already held at that position, the arriving
    descriptor is released at once with status duplicate and the held one stays.
-4. With W <= d < 2048, the window moves so that SN is its last position: the new start is SN - W + 1. Every frame held
-   before the new start is released in sequence order with status window moved, and then the held run from the new
-   start is released with status after gap, as in rule 2. The descriptor is then classified again against the start
-   that results, so it is either released in order (rule 2) or held (rule 3).
+4. With W <= d < 2048, the window moves so that SN is its last position, and the new start is SN - W + 1. Every frame
+   held before the new start is released in sequence order with status window moved, and then the held run from the
+   new start is released with status after gap, as in rule 2. The descriptor is then classified again against the
+   start that results, so it is either released in order (rule 2) or held (rule 3).
 5. With d >= 2048, the descriptor is late and is released at once with status late. The window is unchanged.
 6. When a descriptor must be held and its window has no frame group and none is free, it is released at once with
    status no buffer, and ``start`` becomes SN + 1. Such a window holds no frames, so nothing else moves.
@@ -774,7 +774,7 @@ obstruction of the bank below, and the router left a spacing fault at each of th
 
 After routing, the ECO stage times the routed block on parasitics extracted in a session of their own. Leaf clock
 nets are routed like signals, and a leaf that reaches a register across a macro can detour. The register clock pins
-of a net that are slower than ``ECO_CLOCK_SLEW`` at SS get a driver of their own: a copy of the net's driver, fed
+of a net that are slower than ``ECO_CLOCK_SLEW`` at SS get a driver of their own. A copy of the net's driver, fed
 from the same net as that driver and placed at the centre of the slow pins, takes every register within 15 um of
 that centre. The registers keep their level in the tree, the copy's input joins a trunk net routed on M4 to M7, and
 its output reaches registers a few um away, so the extracted wires still describe the nets when repair times them.
@@ -1039,10 +1039,10 @@ The idle run gives the activity for idle power and the workload run for full-loa
 at its reset value of 900 cycles, 1 us. With a tick of 10 cycles, as that run first had, the sweeps alone held the
 pipeline's gate open half of the time. Leakage counts in both runs, so SLVT cells raise the idle share.
 
-A sweep reads the four way RAMs once, at its L1, and reads no other SRAM. The idle run holds its window to this: no
-bank SRAM is clocked, and each two-port RAM is clocked on at most five edges and read at most once for each sweep.
-It counts clock edges and reads in the project's SRAM simulation models, which the gate-level simulations use as
-well, because a clock that runs for nothing or a read that nothing uses changes no port.
+A sweep reads the four way RAMs once, at its L1, and reads no other SRAM. The idle run checks that in its window no bank
+SRAM is clocked, and that each two-port RAM is clocked on at most five edges and read at most once for each sweep. It
+counts clock edges and reads in the project's SRAM simulation models, which the gate-level simulations use as well,
+because a clock that runs for nothing or a read that nothing uses changes no port.
 
 Model checking
 --------------

@@ -4,7 +4,7 @@ Closure trials
 The first trials settled the fixes for the misses of the sign-off in the first run at the frozen outline, before a
 new run from a clean checkout, each on 4 threads or fewer in a work folder of its own. The clock tree trials start
 from that run's placed database (``3_place.odb``, work folder ``build/flow3``) and the ECO trials from its routed one
-(``5_3_eco_input.odb``). The last of them starts from the clock-tree database of a later run at commit 3758650. The
+(``5_3_eco_input.odb``). The last trial starts from the clock-tree database of a later run at commit 3758650. The
 machine that ran them was replaced before the second ECO trial and the last one ended, and their work folders went
 with it, so their figures below are those read off their logs before then.
 

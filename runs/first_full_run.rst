@@ -39,9 +39,9 @@ on M5, 203 on M6 and 8 on M7::
     Rect Only            0      0      0      0      0      0   6159      0    203      0      8
 
 Only the clock trunks were wider than the default on those layers, since the trunk rule doubled their width as well as
-their spacing. The rule now doubles the spacing only, and global routing was run again with it: no overflow, setup
-+0.42 ps after repair. Detailed routing of that second attempt was stopped so that the run at the frozen outline had
-the machine, so this run has no routed figures.
+their spacing. The rule now doubles the spacing only, and global routing was run again with it, with no overflow and
+setup at +0.42 ps after repair. Detailed routing of that second attempt was stopped so that the run at the frozen
+outline had the machine, so this run has no routed figures.
 
 Outline at RTL freeze
 ---------------------

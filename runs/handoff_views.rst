@@ -103,7 +103,7 @@ east edge, the check failed on both::
 
 On a copy of the FF model whose hold arc of ``link0_valid`` was renamed, it failed with
 ``FAIL FF: input link0_valid lacks ['hold_rising'] to core_clk``. ``make check-handoff-selftest`` now plants the M5
-obstruction and the renamed arc together and passed: the check failed on both and on nothing else.
+obstruction and the renamed arc together and passed, because the check failed on both and on nothing else.
 
 What was not checked
 --------------------

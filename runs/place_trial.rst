@@ -5,12 +5,11 @@ The first two flow runs on the complete RTL went through synthesis, floorplan, g
 detailed placement at the planned ``MISS_ENTRIES`` of 16, on 8 threads, with the slow and fast corners loaded and
 ideal clocks. Slack is at the slow corner in ``func`` with 5% derates and 35 ps of setup uncertainty.
 
-The first run, on an early version of the lookup side, missed by 47.6 ps after detailed placement, with a TNS of
--4,901 ps over 384 endpoints. Its worst path started at the miss table's entry state (``engine.misses.state[0][44]``)
-and ended at the park queue's replay pointers (``engine.parking.pointer[6][*]``) through 17 levels of logic: the miss
-table's fill and replay state fed the choice of the next list to replay in the same cycle. The lookup side was then
-reworked so that the replay choice reads registered list state, and the collision check compares against tables
-registered a cycle ahead.
+The first run, on an early version of the lookup side, missed by 47.6 ps after detailed placement, with a TNS of -4,901
+ps over 384 endpoints. Its worst path started at the miss table's entry state (``engine.misses.state[0][44]``) and ended
+at the park queue's replay pointers (``engine.parking.pointer[6][*]``) through 17 levels of logic. The miss table's fill
+and replay state fed the choice of the next list to replay in the same cycle. The lookup side was then reworked so that
+the replay choice reads registered list state, and the collision check compares against tables registered a cycle ahead.
 
 The second run, on the reworked RTL, closed with +21.4 ps after detailed placement and no failing endpoint
 (``worst slack max 21.44``, ``tns max 0.00`` in ``3_detailed_place.rpt``). Its worst path ran from the pipeline's
