@@ -9,8 +9,8 @@ flow can arrive over all three links, so the three links share one engine.
 
 A flow is a station and TID pair, its 15-bit key. The state of each flow's block-ack window (start sequence number,
 size, agreement, held frames) lives in host memory as a 16-byte record, and the engine caches up to 256 windows in a
-hashed 4-way set-associative context cache. Out-of-order frames wait in sixteen slot banks of 256 slots, reached
-through a crossbar. The block is one flat ASAP7 design at 900 MHz with about 50,000 cells and 23 SRAMs. The port list,
+hashed 4-way set-associative context cache. Out-of-order frames wait in sixteen slot banks of 256 slots, reached through
+a crossbar. The block is one flat ASAP7 design at 900 MHz, planned at about 50,000 cells, with 23 SRAMs. The port list,
 formats and registers are in the interface document (Reorder engine interface).
 
 Data flow
