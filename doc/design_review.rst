@@ -5,7 +5,7 @@ The plan was reviewed before any design work, from the requirements and the plan
 through it and recomputing its budgets. R1 to R19 come from that review, R20 to R24 from a second review of the revised
 plan, R25 to R27 from model checking of the revised plan, and R28 to R34 from a review of the row drain (R23) after its
 RTL. Each finding gives its failing case, its severity, the fix now in the specification, and the testbench runs,
-model runs (``make model``) or flow stages that exercise the fix.
+model runs (``make model``) or flow stages that check the fix.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ model runs (``make model``) or flow stages that exercise the fix.
      - Failing case
      - Severity
      - Fix
-     - Tested by
+     - Checked by
    * - R1
      - A way RAM write lands at the end of L5 and a read is taken at the end of L1, so a follower three or four grants
        behind reads start 100 after K/100 moved it to 101, holds K/101 and writes start 100 back. The flow stalls
