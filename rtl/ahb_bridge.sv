@@ -1,4 +1,4 @@
-// AHB-Lite slave on the fabric clock and its crossing to the register block on the core clock.
+// AHB-Lite slave on the fabric clock and its crossing to the register block on the core clock
 // A word transfer is held in the data phase while a four-phase request and acknowledge handshake carries it to the
 // core through two-flop synchronizers. The address, data and response buses are launched from flops that stay stable
 // while they cross. The fabric side also sees the core reset level, and irq is synchronized into the fabric domain.
@@ -72,9 +72,9 @@ module ahb_bridge (
   );
 
   // address phase
-  // Hazard: the first register of fabric_rst_n still holds the bridge in reset for one cycle after the pin rises,
-  // and the bus may start a transfer in that cycle. The address phase is therefore taken when the raw pin is high,
-  // and the response flops leave reset with it so that ahb_hreadyout drops for the data phase.
+  // The address phase is taken when the raw pin is high, and the response flops leave reset with it so that
+  // ahb_hreadyout drops for the data phase. This is because the first register of fabric_rst_n still holds the
+  // bridge in reset for one cycle after the pin rises, and the bus may start a transfer in that cycle.
   logic take_enable;
   logic address_taken;
   logic word_access;

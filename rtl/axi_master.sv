@@ -1,4 +1,4 @@
-// AXI4 master for context fills, record write-backs and the spill ring.
+// AXI4 master for context fills, record write-backs and the spill ring
 // Reads pass through a two-entry buffer whose head drives the AR channel, so the miss table sees a registered ready
 // and can issue one read a cycle. A write raises AW and W together from one register set, each drops on its own
 // handshake, and the next write is taken once both have gone. R and B are registered before they reach the engine.

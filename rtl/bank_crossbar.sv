@@ -1,9 +1,9 @@
 // Bank crossbar over the sixteen slot banks, with per-bank arbitration and one fixed read latency
 //
-// Each bank takes one request a cycle. The L5 slot write always wins its bank, and a walker read that loses is not
-// granted, so the walker holds it and retries in the next cycle. Each half of the bank field (one channel between two
+// Each bank takes one request a cycle. The L5 slot write always wins its bank, and a read that loses is not granted,
+// so the release engine holds it and retries in the next cycle. Each half of the bank field (one channel between two
 // columns of four banks) has its own bank-side request and data registers, and one return register in mid-field
-// merges the halves, which gives every bank the same five cycles from the granted request to the walker's register.
+// merges the halves, which gives every bank the same five cycles from the granted request to the requester's register.
 module bank_crossbar
   import reorder_pkg::*;
 (
@@ -18,7 +18,7 @@ module bank_crossbar
   input  logic [7:0] write_row,
   input  slot_t write_data,
 
-  // walker reads
+  // slot reads from the release engine
   input  logic read_valid,
   input  logic [3:0] read_bank,
   input  logic [7:0] read_row,

@@ -3,8 +3,9 @@
 // Engine operations come first (walker operations, then fill installs and timeouts), then park replays and the hold
 // eviction, then the links in round robin, and a sweep only takes a cycle that nothing else uses. A link head whose
 // key is missing, evicting, flushing or being evicted for a hold is held back by comparing it against the registered
-// miss, flush and hold keys and the key that L4 may lock in this cycle. A lookup is granted only with room for every lookup in flight plus itself, and anything
-// that can release directly only with release credit for every such descriptor in flight plus itself.
+// miss, flush and hold keys and the key that L4 may lock in this cycle. A lookup is granted only with room for every
+// lookup in flight plus itself, and anything that can release directly only with release credit for every such
+// descriptor in flight plus itself.
 module collision_arbiter
   import reorder_pkg::*;
 #(

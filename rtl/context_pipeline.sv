@@ -1,11 +1,11 @@
 // Context pipeline: lookup, window update and write-back, stages L1 to L5
 //
-// L1 addresses the way RAMs and the bitmap RAM, L2 reads them, L3 matches the tag and forwards the context and bitmap
-// row written by the four grants ahead (L5 and the last two completed writes here, L4 through a flag), and L4 applies
-// the window rules and every change to the miss, flush, park and frame tables. An in-order descriptor drains the run
-// of held frames that follows it within its bitmap row itself, and L5 hands that run to the release engine's drain
-// read queue. L5 writes the RAMs and drives the release side. The pipeline never stalls: a lookup whose key is locked
-// parks, and a replay whose key was locked again stays parked and is issued again.
+// L1 addresses the way RAMs and the bitmap RAM, L2 reads them, and L3 matches the tag and forwards the context and
+// bitmap row written by the four grants ahead (L5 and the last two completed writes here, L4 through a flag). L4
+// applies the window rules and every change to the miss, flush, park and frame tables, and L5 writes the RAMs and
+// drives the release side. An in-order descriptor drains the run of held frames that follows it within its bitmap row
+// itself, and L5 hands that run to the release engine's drain read queue. The pipeline never stalls, because a lookup
+// whose key is locked parks and a replay whose key was locked again stays parked and is issued again.
 module context_pipeline
   import reorder_pkg::*;
 #(
@@ -481,8 +481,8 @@ module context_pipeline
     s1_op <= granted;
   end
 
-  // A reorder timeout whose group is restarted or freed at L4 between its grant and its own L4 is stale: an
-  // operation of its key ahead of it moved the start, and the timer raises the timeout again if it expires anew.
+  // A reorder timeout whose group is restarted or freed at L4 between its grant and its own L4 is stale, because an
+  // operation of its key ahead of it moved the start. The timer raises the timeout again if it expires anew.
   logic s1_stale;
   logic s2_stale;
   logic s3_stale;
@@ -557,7 +557,7 @@ module context_pipeline
   //--------------------------------------------------------------------------------------------------------------------
   // L2: RAM read, ages and window classes of the four ways
   //
-  // The writes that L3 forwards are known a cycle early: the operation now in L4 fills L5, and L5 and the first
+  // The writes that L3 forwards are known a cycle early. The operation now in L4 fills L5, and L5 and the first
   // history move down one place. L2 compares their indexes, so L3 only selects.
 
   context_t l2_way [WAYS];
@@ -728,7 +728,7 @@ module context_pipeline
     end
   end
 
-  // Context forwarding, youngest first. The way comes from the tag match or the operation itself; a fill install
+  // Context forwarding, youngest first. The way comes from the tag match or the operation itself. A fill install
   // or a sweep takes its way from the RAM copy, which no write in flight can touch.
   logic [1:0] l3_way;
   logic [7:0] l3_index;
@@ -904,7 +904,7 @@ module context_pipeline
                          || (l3_row_usable && s4_row_known && s4_row_index == s3_row_index));
 
   // Walker take from the forwarded row: the set bits of the range, and the clear bits of the range as group
-  // prefixes for a run. L4 adds the bits that a take one grant ahead cleared; a hold never sets a bit in a row
+  // prefixes for a run. L4 adds the bits that a take one grant ahead cleared. A hold never sets a bit in a row
   // being taken one grant later, because its key is locked.
   logic [63:0] l3_range;
   logic [63:0] l3_cleared;
@@ -912,7 +912,8 @@ module context_pipeline
   assign l3_range = range_of(s3_op.body.control.engine.first_bit, s3_op.body.control.engine.last_bit);
   assign l3_cleared = ~l3_row & l3_range;
 
-  // lock lookup on the key; a key has at most one lock, so the match vector selects by AND-OR
+  // lock lookup on the key
+  // A key has at most one lock, so the match vector selects by AND-OR.
   logic l3_lock_key_valid;
   logic [LISTS-1:0] l3_lock_match;
   logic l3_lock_found;

@@ -1,4 +1,4 @@
-// Configuration registers, event counters, interrupt status and the hold command.
+// Configuration registers, event counters, interrupt status and the hold command
 // The bridge presents one access at a time and gets register_done with the read data, or an error for
 // an unmapped address or a refused command in the next cycle. Events arrive as one-cycle pulses and are registered
 // before they count.

@@ -50,8 +50,9 @@ module flush_table
     end
   end
 
-  // Done ends an eviction at once; any other job replays its parked descriptors first, if it has some. A replay whose
-  // slot still has a drain read pending stops the replays, and the entry starts them again once none is in flight.
+  // Done ends an eviction at once. Any other job replays its parked descriptors first, if it has some. A replay
+  // whose slot still has a drain read pending stops the replays, and the entry starts them again once none is in
+  // flight.
   logic [FLUSH_ENTRIES-1:0] waiting;
 
   assign any_waiting = waiting != '0;

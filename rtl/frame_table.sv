@@ -3,7 +3,7 @@
 // A window that holds frames owns an aligned group of 1, 2 or 4 frames, recorded at its base frame with the owner's key
 // and size. L1 finds a key's group here to address its bitmap row, and L4 allocates, frees and restarts groups. Each
 // owned group keeps the tick of its last start movement and raises a timeout request once the reorder timeout has
-// passed; the table runs on the free clock because the timers must run while the links are quiet.
+// passed. The table runs on the free clock because the timers must run while the links are quiet.
 module frame_table
   import reorder_pkg::*;
 (
@@ -84,7 +84,7 @@ module frame_table
 
   assign lookup_size = owner_size[lookup_base];
 
-  // Free groups: single frames from the top, pairs and quads from the bottom. A frame that a row drain has freed is
+  // Single frames are taken from the top, pairs and quads from the bottom. A frame that a row drain has freed is
   // reserved until its slot reads are granted, so no other window writes a slot before its read. The key at L4 may
   // take back a group with pending reads of its own, but only when no group clear of every pending read is free.
   function automatic logic [2:0] find_free(logic [FRAMES-1:0] taken);

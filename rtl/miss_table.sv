@@ -1,11 +1,11 @@
 // Miss table: outstanding context misses, one AXI read per entry, and the fill install request
 //
 // An entry locks its key from the L4 that finds the miss until its parked descriptors have replayed. It reads the
-// host record, and a fill with an agreement waits to be installed by a fill install operation through the pipeline; a
-// fill error or a record without an agreement goes straight to replay and is not cached. An entry may also lock a
+// host record, and a fill with an agreement waits to be installed by a fill install operation through the pipeline.
+// A fill error or a record without an agreement goes straight to replay and is not cached. An entry may also lock a
 // cached key whose drain or flush found no free flush entry, or whose hold found its slot still to be read by a row
-// drain; it replays once a flush entry is free and no replay is in flight, and waits again if the slot is still
-// to be read.
+// drain. Such an entry replays once a flush entry is free and no replay is in flight, and waits again if the slot is
+// still to be read.
 module miss_table
   import reorder_pkg::*;
 #(

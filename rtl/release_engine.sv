@@ -125,8 +125,9 @@ module release_engine
   logic [3:0] read_reserved;
   logic [3:0] spill_reserved;
 
-  // drain read queue, whose front run goes on from drain_next once started; a run of a window of 64 may wrap from
-  // bit 63 to bit 0 of its row
+  // drain read queue
+  // The front run goes on from drain_next once started. A run of a window of 64 may wrap from bit 63 to bit 0 of
+  // its row.
   drain_run_t drain_queue [DRAIN_DEPTH];
   logic [1:0] drain_write;
   logic [1:0] drain_read;
@@ -278,8 +279,8 @@ module release_engine
   assign read_to_head = memory_to_head && front_read;
   assign front_leaves = memory_to_head && front_done;
 
-  // front_read always equals the order queue entry at order_read; it is kept a cycle ahead because the source choice
-  // steers the wide memory read. Entries written in one cycle go in the order walker read, direct entry, run.
+  // front_read always equals the order queue entry at order_read. It is kept a cycle ahead because the source
+  // choice steers the wide memory read. Entries written in one cycle go in the order walker read, direct entry, run.
   assign order_pushes = 2'(order_push_walker) + 2'(direct_to_memory) + 2'(drain_valid);
   assign next_written_now = front_leaves ? order_count == 6'd1 : order_empty;
 

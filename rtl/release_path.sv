@@ -1,8 +1,9 @@
 // Release side of the reorder engine with the release and spill engines, the bank crossbar and the slot banks
 //
 // The release engine reads the slots of row drains from its drain read queue, and one walker in it runs every walker
-// drain and flush job, eviction included. The slot reads go through the crossbar, and for an eviction it hands the rebuilt descriptors and a closing marker to the spill engine, which
-// owns the AXI writes and sends the job's closing operation back through the release engine's operation register.
+// drain and flush job, eviction included. The slot reads go through the crossbar, and for an eviction it hands the
+// rebuilt descriptors and a closing marker to the spill engine, which owns the AXI writes and sends the job's closing
+// operation back through the release engine's operation register.
 module release_path
   import reorder_pkg::*;
 (
@@ -65,7 +66,7 @@ module release_path
 
   localparam int SPILL_QUEUE_BITS = 1;
 
-  // walker slot reads
+  // slot reads through the crossbar
   logic read_valid;
   logic [3:0] read_bank;
   logic [7:0] read_row;

@@ -23,7 +23,7 @@ package reorder_pkg;
   localparam int SCAN_CHAINS = 8;
   localparam int CORE_CHAINS = 7;
 
-  // AXI identifiers; read IDs below MISS_ENTRIES are miss entries
+  // AXI identifiers, reads below MISS_ENTRIES from miss entries
   localparam logic [4:0] AXI_ID_RECORD = 5'd30;
   localparam logic [4:0] AXI_ID_SPILL = 5'd31;
 
@@ -116,7 +116,7 @@ package reorder_pkg;
   localparam logic [2:0] WALK_TIMEOUT = 3'd3;
   localparam logic [2:0] WALK_EVICTION = 3'd4;
 
-  // job handed from L5 to the release engine; the context is as L4 wrote it
+  // job handed from L5 to the release engine, with the context as L4 wrote it
   typedef struct packed {
     logic [2:0] kind;
     logic [FLUSH_BITS-1:0] entry;
