@@ -37,7 +37,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only, so their delays carry 10% instead of 5%. Their setup and hold
-# times grow by 10% (hold 50 ps becomes 55 ps); OpenSTA takes the early check derate for hold.
+# times grow by 10% (hold 50 ps becomes 55 ps). OpenSTA takes the early check derate for hold.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells

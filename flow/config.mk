@@ -68,33 +68,27 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# The bitmap RAM's read address is reached from the frame table, on the ungated tree, and from the pipeline's
-# lookup key through one OR tree. Tapped at a leaf of the pipeline's branch, the read clock came about 210 ps
-# after the frame table's registers at SS (136 ps at FF) on run B's layout, and the hold buffers that this
-# needed on the shared tree cost the lookup key's path its setup slack. Its read clock is taken from the
-# pipeline gate's output instead.
+# The bitmap RAM's read clock is taken from the pipeline gate's output, because at a leaf of the pipeline's branch
+# it came so late after the frame table's registers that their hold buffers took the lookup key's setup slack.
 export SRAM_EARLY_CLOCK_PINS = engine.bitmaps.memory/rclk
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
-# Hold margin 10 ps. At 20, 9,893 endpoints fell short after the tree instead of 2,636, and hold repair
-# grew the area by 3.7% before it was stopped; the ECO stage repairs what extraction finds.
+# Hold margin 10 ps, since 20 ps more than tripled the short endpoints after the tree. The ECO stage repairs
+# what extraction finds.
 export HOLD_SLACK_MARGIN = 10
-# Early port registers are brought within this many ps of the mean clock arrival at SS (flow/port_skew.tcl);
-# the specification's limit is 5% of the period, 55.6 ps, at every corner. At 30, 182 registers took a
-# buffer each on the frozen-outline placement; at 40, five do. The first reset register's lead on the mean
-# was 143.4 ps after the tree there and 142.6 ps at sign-off.
+# Early port registers are brought within this many ps of the mean clock arrival at SS (flow/port_skew.tcl),
+# under the limit of 5% of the period (55.6 ps), because a target of 30 ps buffered far more registers than 40 ps.
 export PORT_SKEW_TARGET = 40
 
-# ECO stage: repair on extracted parasitics, then incremental routing. The parasitics come from a session of
-# their own. Extracting in the routing session rewrote every wire without the router's patches, and its
-# detailed routing then reported 1,013,067 faults on the frozen-outline run; read from a file, the same repair
-# routed with 12, all at the abutting banks of that floorplan.
+# ECO stage: repair on extracted parasitics, then incremental routing. Parasitics come from their own session,
+# because extraction here drops the router's patches.
 export ECO_REPAIR = 1
 # Register clock pins slower than this many ps at SS get a copy of their net's driver beside them in the ECO
-# stage. The specification derives it from the limit of 60 ps at TT.
+# stage. The threshold is 64 ps at SS, which keeps a pin within the limit of 60 ps at TT, less 14 ps that a
+# reroute can add.
 export ECO_CLOCK_SLEW = 50
 # Hold endpoints that the ECO stage's repair leaves with less than this many ps of slack get delay buffers of
 # their own (flow/hold_mend.tcl)
@@ -102,8 +96,8 @@ export HOLD_MEND_MARGIN = 5
 
 # routing: the clock on M4 to M7
 export MIN_CLK_ROUTING_LAYER = M4
-# Detailed routing stops after 20 passes. The frozen-outline run reached its last 12 faults at the 7th
-# pass and spent 35 minutes on 57 more that changed nothing; faults that remain fail sign-off's routing check.
+# Detailed routing stops after 20 passes, since later passes cleared nothing. Faults that remain fail
+# sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

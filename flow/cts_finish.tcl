@@ -203,7 +203,7 @@ foreach chain $chains {
 }
 detailed_placement
 
-# Early port registers get their clock delayed (flow/port_skew.tcl); port budgets then count from the
+# Early port registers get their clock delayed (flow/port_skew.tcl). Port budgets then count from the
 # built tree's mean arrival.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl

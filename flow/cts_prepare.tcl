@@ -3,8 +3,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The tree is routed on M5 to M7, so CTS estimates its wires with M5 rather than the platform's
-# averaged clock wire, which is more than twice as resistive.
+# The tree is routed on M4 to M7. CTS estimates its wires with M5, which the platform gives nearly the same
+# resistance and capacitance as M4, rather than the averaged clock wire, which is more than twice as resistive.
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins

@@ -20,7 +20,8 @@ set slew_faults [sta::max_slew_violation_count]
 
 # Register clock pins with a slow edge. A leaf clock net is routed on M2 and M3 like a signal, and one that
 # reaches a register across a macro detours around it: a flop on the frozen-outline run saw 151 ps at TT
-# (limit 60). The threshold is at SS, whose edges are slower than those at TT (the specification derives it).
+# (limit 60). The threshold is at SS, whose edges are slower than those at TT, and is 64 ps at SS less 14 ps
+# that a reroute can add.
 set slow_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -58,14 +59,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Slow clock pins get a driver of their own: a copy of their net's driver, fed from the same net as that driver
-# and placed at the centre of the slow pins, takes every register clock pin within clone_radius um of that centre.
-# The registers stay at their level of the tree, and the new wires are short: the copy's input joins a trunk net
-# routed on M4 to M7, and its output reaches registers a few um away. The extracted parasitics that repair times
-# below then still describe the nets, except for those short new wires. A buffer of its own for each slow pin, as
-# this stage placed before, hung below the leaf with the leaf's long wire ahead of it, and that wire was missing
-# from repair's timing: on run B's layout those registers were clocked 60 ps later at FF after routing than repair
-# had assumed, and six scan inputs beside them missed hold by 16 ps.
+# A copy of a slow pin's net driver, fed from the same net as that driver and placed at the centre of the slow
+# pins, takes every register clock pin within clone_radius um of that centre. The registers keep their level in the
+# tree and the new wires are short, so the extracted parasitics that repair times below still describe the nets.
 set dbu [$block getDbUnitsPerMicron]
 set clone_radius [expr {15.0 * $dbu}]
 set count 0
@@ -177,8 +173,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Result. Its timing is reported by flow/eco_report.tcl on parasitics extracted in a session of their own: in
-# this session, with both corners loaded, the extracted slack read +1.6 ps of setup and +5.0 ps of hold on run B,
-# where sign-off found -7.0 and -16.0 ps.
+# result
+# Extraction in this session, with both corners loaded, misreads slack, so flow/eco_report.tcl reports the timing on
+# parasitics extracted in a session of its own.
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

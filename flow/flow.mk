@@ -1,4 +1,4 @@
-# Flow targets of reorder_engine: synthesis to placement, the early sign-off run and the floorplan check
+# Flow targets of reorder_engine
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,7 +14,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-# A constraint whose name or pattern matches nothing is only a warning in OpenSTA; here it stops the flow.
+# A constraint whose name or pattern matches nothing is only a warning in OpenSTA, so the flow stops on it here.
 FLOW_UNMATCHED = STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)
 define check_logs
 	@if grep -E -H "$(FLOW_UNMATCHED)" $(FLOW_LOGS)/*.log; then \
@@ -87,8 +87,7 @@ handoff-views:
 	diff -u $(PROJECT_ROOT)/doc/srams.rst $(HANDOFF_DIR)/srams.rst
 	$(MAKE) --no-print-directory interface-slack
 
-# Interface slack of the SS model in a wrapper against the flat block's, held to the agreement that the
-# specification expects
+# Interface slack of the SS model in a wrapper against the flat block's, held to the expected agreement
 SLACK_FLAT = $(HANDOFF_DIR)/interface_slack_flat.txt
 SLACK_STA = SLACK_SDC=$(HANDOFF_DIR)/reorder_engine_func.sdc sta -no_init -no_splash -exit \
   $(PROJECT_ROOT)/scripts/interface_slack.tcl

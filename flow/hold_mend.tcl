@@ -1,20 +1,16 @@
 # Hold endpoints that repair_timing leaves short get delay buffers on a data pin of their path
 
-# repair_timing gives up on some scan inputs (RSZ-0064) whose flop sits on a deep gated branch while its chain
-# neighbour sits on a shallow one: on the run at commit 3758650 engine.pipeline.events[7]/SI stayed at -72 ps with
-# a setup slack of 1,006 ps. It also gives up where the short path ends on a pin that long paths reach as well,
-# such as the bitmap RAM's read address. Each endpoint with less than HOLD_MEND_MARGIN ps of hold slack gets as
-# many buffers as it needs at the fast corner, on the last data pin of its short path whose setup slack covers
-# 2.5 times their delay there: the endpoint itself where it can, or else a pin further up where the short path
-# does not share the long ones. On the run at commit c5d6744 the pins were chosen before any buffer went in, and
-# paths through several mended pins lost up to 100 ps of setup slack (runs/clean_checkout_run.rst).
+# Each endpoint with less than HOLD_MEND_MARGIN ps of hold slack gets as many buffers as it needs at the fast
+# corner, on the last data pin of its short path whose setup slack covers setup_factor times their delay there. We
+# do this because repair_timing gives up on some scan inputs (RSZ-0064) whose flop sits on a deep gated branch while
+# its chain neighbour sits on a shallow one, and where the short path ends on a pin that long paths reach as well.
 set hold_margin $::env(HOLD_MEND_MARGIN)
 # Where several short branches meet, as on the bitmap RAM's read address, each round takes up to 16 short paths
 # of an endpoint, and the next round finds those that are still short
 set rounds 8
 set hold_buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
 set buffer_delay 12.0
-# A buffer's delay at SS is about twice that at FF; the rest is margin for the routes still to come
+# The factor covers a buffer's larger delay at SS and leaves margin for the routes still to come
 set setup_factor 2.5
 set mended 0
 set refused 0
@@ -34,8 +30,8 @@ for {set round 0} {$round < $rounds} {incr round} {
     set endpoint [get_property $path_end endpoint]
     if {![$endpoint is_top_level_port]} {
       set slack [get_property $path_end slack]
-      # A path's pins run from its endpoint back to its startpoint and on up the launching clock's tree:
-      # only those ahead of the startpoint are data pins
+      # A path's pins run from its endpoint back to its startpoint and on up the launching clock's tree. Only
+      # those ahead of the startpoint are data pins.
       set pins [[$path_end path] pins]
       set start [lsearch -exact $pins [get_property $path_end startpoint]]
       if {$start < 0} {

@@ -24,7 +24,7 @@ proc find_macros_by {master pattern count} {
 # A column of macros, top down from y_top, fixed in place and macro_gap apart. place_macro puts the M4
 # pins on track, so each macro stands on the 48 nm track grid and never shifts up into the one above.
 # Abutting banks left the bottom data pin of each bank 48 nm from the M4 obstruction of the bank below,
-# and the router could not reach it within the spacing rule (runs/frozen_outline_run.rst).
+# and the router could not reach it within the spacing rule.
 set ::macro_gap 0.96
 proc place_column {instances x y_top orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -48,7 +48,7 @@ set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set ram_width [expr {[[[lindex $ways 0] getMaster] getWidth] / double($dbu)}]
 
-# Columns from west to east. Bank columns stand on the south edge of the core, four banks high; the
+# Columns from west to east. Bank columns stand on the south edge of the core, four banks high. The
 # north strip above them holds the register block, the bridge and the timer.
 set ingress_width 14.0
 set channel_width $::env(BANK_CHANNEL)

@@ -1,13 +1,10 @@
 # Early port registers clocked later, after the tree and before the SDC is read again
 
-# Registers on the ungated tree arrive ahead of the mean, since most registers sit behind a clock gate. On the
-# frozen-outline run the core's first reset register was 143 ps early at SS, against 55.6 ps allowed. Each early
-# port register gets buffers on its own clock pin until it is within PORT_SKEW_TARGET ps of the mean at SS. A late
-# one moves to another net of its own gated branch, the nearest whose driver's arrival lies within the target of
-# the mean: on run B's layout the pipeline's tree reached its registers 46 to 157 ps after the mean at SS, and
-# engine.pipeline.valid_bits[134] was 76 ps late on a leaf of that tree. Moving every late register up to the
-# input net of its own buffer, as a trial on the frozen-outline placement did, loaded those nets and left 44
-# registers over 55.6 ps instead of 19. The clock_arrival procedures come from /opt/signoff/sdc.tcl.
+# Each early port register gets buffers on its own clock pin until it is within PORT_SKEW_TARGET ps of the mean at
+# SS, because registers on the ungated tree arrive ahead of the mean while most registers sit behind a clock gate. A
+# late one moves to the nearest net of its own gated branch whose driver's arrival lies within the target of the
+# mean, because moving it up to the input net of its own buffer loads those nets. The clock_arrival procedures come
+# from /opt/signoff/sdc.tcl.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

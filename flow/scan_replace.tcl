@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_enable] getNet]
 
 # flops
-# SDFH has pins that DFFHQN lacks, so odb can't swap the master in place: each flop is rebuilt under its
-# own name with its old connections.
+# SDFH has pins that DFFHQN lacks and odb cannot swap the master in place, so each flop is rebuilt under
+# its own name with its old connections.
 set replaced 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

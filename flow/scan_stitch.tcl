@@ -224,7 +224,7 @@ proc stitch {index flops} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low; that tie and its buffers go.
+  # The RTL ties scan_out low, and that tie and its buffers are removed.
   set port [$block findBTerm "scan_out\[$index\]"]
   set old_net [$port getNet]
   foreach iterm [$old_net getITerms] {
