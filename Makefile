@@ -54,10 +54,8 @@ FINAL_NETLIST = $(FLOW_ECO)/6_final.v
 FINAL_ODB = $(FLOW_ECO)/6_final.odb
 include scripts/scripts.mk
 
-# Sign-off from this checkout: the layout through the ECO stage to GDS, the hand-off views, the signoff
-# command in both modes at every corner (full-load power from the workload run), idle power from the idle
-# run, the project's own checks and the clock tree figures. Every step runs; the target fails when any of
-# them failed.
+# Sign-off from this checkout, from the layout to the project's own checks. Every step runs, and the target
+# fails if any failed.
 SIGNOFF_OUT = build/signoff/reorder_engine
 signoff: layout
 	@status=0; \

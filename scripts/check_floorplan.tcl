@@ -1,4 +1,4 @@
-# Floorplan and scan targets on the globally placed database CHECK_ODB and the settings CHECK_CONFIG; exit 1 on a miss
+# Floorplan and scan targets on the globally placed database, exit 1 on a miss
 
 set failures 0
 proc verdict {item passed detail} {

@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
   } elseif {$instance eq "engine.park_high.memory"} {
     set holds "park queue: descriptor bits 127:64 of 64 entries"
   } else {
-    error "handoff_tables: $instance is no memory of the specification"
+    error "handoff_tables: $instance is not one of the design's SRAMs"
   }
   set outline [$inst getBBox]
   lappend rows [list $instance [[$inst getMaster] getName] $holds [um [$outline xMin]] [um [$outline yMin]] \

@@ -4,7 +4,7 @@ import json
 import re
 import sys
 
-# the specification's limit on idle standard-cell power, in percent of full load
+# idle standard-cell power limit, percent of full load
 LIMIT_PERCENT = 15.0
 
 

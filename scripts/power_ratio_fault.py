@@ -8,8 +8,8 @@ with open(source) as handle:
     report = json.load(handle)
 figures = report['figures']
 
-# Every copy names the idle run but workload, which keeps the run's name; quiet and busy have standard-cell
-# power at 10% and 20% of the original, macros unchanged.
+# Each copy is renamed to the idle run except the workload copy. The quiet and busy copies have standard-cell
+# power at 10% and 20% of the original, with macros unchanged.
 if fault != 'workload':
     for item in report['checks']['power']['items']:
         item['text'] = item.get('text', '').replace('test=workload', 'test=idle')

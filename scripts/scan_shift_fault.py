@@ -25,7 +25,7 @@ for first in range(len(flops) // 2, len(flops)):
 else:
     sys.exit('scan_shift_fault: no three scan flops joined directly')
 
-# bypass: the third flop shifts from the first one's scan input, two flops shorter and no extra inversion;
+# bypass: the third flop shifts from the first one's scan input, two flops shorter and no extra inversion
 # stuck: the second flop's scan input tied low
 if fault == 'bypass':
     victim, net = third, flops[first][1]['SI']

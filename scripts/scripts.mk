@@ -1,4 +1,4 @@
-# Project checks beside sign-off: scan shift, reset, power ratio and floorplan targets on the routed design
+# Project checks beside sign-off
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
@@ -25,8 +25,8 @@ checks-selftest: scan-shift-selftest reset-xcheck-selftest check-layout-selftest
 scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(FINAL_NETLIST) $(CHECKS_WORK)/scan_shift
 
-# A chain that skips two flops must fail on its length, a scan input tied low on its bits, a missing
-# netlist at all.
+# A chain that skips two flops must fail on its length, a scan input tied low on its bits, and a missing
+# netlist must fail outright.
 scan-shift-selftest:
 	@mkdir -p $(CHECKS_WORK)/scan_selftest
 	@set -e; cd $(CHECKS_WORK)/scan_selftest; \
@@ -102,9 +102,9 @@ power-idle:
 power-ratio:
 	python3 $(CHECKS_ROOT)/scripts/power_ratio.py $(POWER_IDLE)/report.json $(POWER_WORKLOAD)/report.json
 
-# Made-up idle reports from the full-load one: 10% must pass; 20%, a missing figure, a failed power check and
-# a report of the workload run must fail. The recipe works in a folder of its own, so the report's path is made
-# absolute first.
+# A made-up idle report at 10% of the full-load one must pass, and one at 20%, one with a missing figure or a
+# failed power check, and one of the workload run must fail. The recipe works in a folder of its own, so the
+# report's path is made absolute first.
 POWER_WORKLOAD_REPORT = $(abspath $(POWER_WORKLOAD))/report.json
 power-ratio-selftest:
 	@mkdir -p $(CHECKS_WORK)/power_selftest

@@ -7,7 +7,7 @@ set target 0.52
 set inset 2.16
 set grid 0.288
 
-# routed area: standard cells with taps, clock and repair buffers, and macros; fill cells left out
+# routed area of cells, taps, buffers and macros, without fill
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
