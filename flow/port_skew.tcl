@@ -126,6 +126,10 @@ proc pin_location {iterm} {
 }
 set most_reach 30.0
 set moved 0
+set reverted 0
+# Each net takes at most four moved registers. On run C's tree 54 late registers went onto one net that fed leaf
+# buffers, and its load made them later still (order_reads[20] from 438.3 to 486.4 ps, against a mean of 386.4).
+set most_moved_to_net 4
 # A late register that no net of its branch reaches within most_reach um takes a clock buffer of its own, fed from a
 # net up to twice that far. On the clock-tree database of the trial after run B, engine.pipeline.valid_bits[134]
 # was 100 ps late and the nearest net of its branch within 40 ps of the mean was a trunk 38 um away.
@@ -184,7 +188,10 @@ foreach clock {core_clk fabric_clk} {
   }
 
   # Late registers: each moves to the nearest net of its own gated branch whose driver's arrival at SS lies within
-  # the target of the mean, reached within most_reach um
+  # the target of the mean, reached within most_reach um, and onto no net that most_moved_to_net moved registers
+  # already reach
+  set moved_to {}
+  set origin {}
   dict for {pin entry} $late {
     lassign $entry before arrival count
     set iterm [sta::sta_to_db_pin $pin]
@@ -204,6 +211,9 @@ foreach clock {core_clk fabric_clk} {
     foreach net [branch_nets $root] {
       set driver [branch_driver $net]
       if {$driver eq "" || $net eq [$iterm getNet]} {
+        continue
+      }
+      if {[dict exists $moved_to [$net getName]] && [dict get $moved_to [$net getName]] >= $most_moved_to_net} {
         continue
       }
       set net_arrival [net_arrival $net $driver $clock]
@@ -238,6 +248,8 @@ foreach clock {core_clk fabric_clk} {
     } else {
       continue
     }
+    dict set origin $pin [list [$iterm getNet] ""]
+    dict incr moved_to [$best getName]
     $iterm disconnect
     $iterm connect $best
     if {$buffers} {
@@ -248,6 +260,7 @@ foreach clock {core_clk fabric_clk} {
       insert_buffer -buffer_cell $late_buffer -net [$best getName] -load_pins $pin \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
+      dict set origin $pin [list [lindex [dict get $origin $pin] 0] $name]
     }
     puts [format "port_skew: %s moved to %s, %.1f um away, %d buffers" [get_full_name $pin] [$best getName] \
       $best_reach $buffers]
@@ -260,6 +273,37 @@ foreach clock {core_clk fabric_clk} {
       lassign $entry before arrival count
       dict set late $pin [list $before [slow_arrival $pin $clock] $count]
     }
+    # A move that left its register further from the mean than before, or than the target, goes back to its own
+    # net, and its buffer is removed
+    dict for {pin entry} $late {
+      lassign $entry before arrival count
+      if {![dict exists $origin $pin] || $arrival eq ""
+          || abs($arrival - $mean) <= max(abs($before - $mean), $target)} {
+        continue
+      }
+      lassign [dict get $origin $pin] net buffer
+      set iterm [sta::sta_to_db_pin $pin]
+      set buffer_net [$iterm getNet]
+      set buffer_driver [branch_driver $buffer_net]
+      $iterm disconnect
+      $iterm connect $net
+      if {$buffer ne "" && $buffer_driver ne "" && [llength [$buffer_net getITerms]] == 1} {
+        odb::dbInst_destroy [$buffer_driver getInst]
+        odb::dbNet_destroy $buffer_net
+      }
+      puts [format "port_skew: %s moved back, %.1f ps against %.1f ps before" [get_full_name $pin] \
+        [expr {$arrival * 1e12}] [expr {$before * 1e12}]]
+      incr reverted
+      incr moved -1
+      dict set late $pin [list $before $arrival -1]
+    }
+    if {$reverted > 0} {
+      estimate_parasitics -placement
+      dict for {pin entry} $late {
+        lassign $entry before arrival count
+        dict set late $pin [list $before [slow_arrival $pin $clock] $count]
+      }
+    }
   }
 
   dict for {pin entry} [dict merge $early $late] {
@@ -269,4 +313,5 @@ foreach clock {core_clk fabric_clk} {
   }
   puts "port_skew: $clock, [dict size $early] early and [dict size $late] late port registers"
 }
-puts "port_skew: [dict size $port_registers] port registers in all, $added buffers added, $moved late registers moved"
+puts "port_skew: [dict size $port_registers] port registers in all, $added buffers added, $moved late registers moved,\
+  $reverted moved back"

@@ -296,6 +296,15 @@ module context_pipeline
     return {lower[6] ? value[11:6] - 6'd1 : value[11:6], lower[5:0]};
   endfunction
 
+  // whether the first gap lies at a target position of the row
+  function automatic logic gap_at(logic [63:0] gaps, logic [5:0] target);
+    logic [63:0] below;
+    for (int i = 0; i < 64; i++) begin
+      below[i] = 6'(i) < target;
+    end
+    return gaps[target] && (gaps & below) == '0;
+  endfunction
+
   // Run prefix in two parts, so that a mapping for area cannot chain it across the row: an OR prefix inside each
   // group of eight bits, and over the groups an OR of the groups below.
   function automatic logic [63:0] group_prefix(logic [63:0] bits);
@@ -1092,6 +1101,8 @@ module context_pipeline
   logic [LIST_BITS-1:0] l4_lock_id;
   logic l4_lock_replaying;
 
+  // The forward select reaches every bit of the context, so results on the critical path are taken from both
+  // candidate contexts in parallel and selected last.
   assign l4_forward = s4_k1_context && context5.valid;
   assign l4_context = l4_forward ? context5.value : s4_context;
   assign l4_context_valid = l4_forward ? context5.valid_after : s4_context_valid;
@@ -1245,11 +1256,11 @@ module context_pipeline
   // the assertion. A drain empties the window when the first gap lies at the target position + 1 + held.
   logic [5:0] l4_next_position;
   logic l4_next_bit;
+  logic [11:0] l4_target_own;
+  logic [11:0] l4_target_ahead;
   logic [11:0] l4_run_target;
-  logic [63:0] l4_target_bit;
-  logic [63:0] l4_target_below;
-  logic l4_gap_at_target;
-  logic l4_wrap_at_target;
+  logic l4_empty_own;
+  logic l4_empty_ahead;
   logic l4_drain_empty;
   logic [11:0] l4_distance_same;
   logic [11:0] l4_distance_next;
@@ -1258,21 +1269,22 @@ module context_pipeline
   assign l4_next_bit = (s4_k1_row && bitmap5.valid && bitmap5.mask[l4_next_position]) ? bitmap5.set
                                                                                       : s4_take[l4_next_position];
   assign l4_run_found = l4_next_bit && (s4_op.body.desc.sn[5:0] != 6'd63 || s4_size == SIZE_64);
-  assign l4_run_target = 12'(s4_op.body.desc.sn[5:0]) + 12'd1 + 12'(l4_context.held);
-  assign l4_target_bit = 64'd1 << l4_run_target[5:0];
+  assign l4_target_own = 12'(s4_op.body.desc.sn[5:0]) + 12'd1 + 12'(s4_context.held);
+  assign l4_target_ahead = 12'(s4_op.body.desc.sn[5:0]) + 12'd1 + 12'(context5.value.held);
+  assign l4_run_target = l4_forward ? l4_target_ahead : l4_target_own;
 
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      l4_target_below[i] = 6'(i) < l4_run_target[5:0];
-    end
-  end
+  function automatic logic drain_empties(logic [11:0] target, logic [63:0] gaps, logic [63:0] wrap_gaps,
+                                         logic gap_found, logic wraps);
+    logic gap_hit;
+    logic wrap_hit;
+    gap_hit = target[11:6] == 6'd0 && gap_at(gaps, target[5:0]);
+    wrap_hit = target[11:6] == 6'd1 && gap_at(wrap_gaps, target[5:0]);
+    return gap_hit || (!gap_found && (wraps ? wrap_hit : target == 12'd64));
+  endfunction
 
-  assign l4_gap_at_target = l4_run_target[11:6] == 6'd0 && (l4_gaps & l4_target_bit) != '0
-                            && (l4_gaps & l4_target_below) == '0;
-  assign l4_wrap_at_target = l4_run_target[11:6] == 6'd1 && (l4_wrap_gaps & l4_target_bit) != '0
-                             && (l4_wrap_gaps & l4_target_below) == '0;
-  assign l4_drain_empty = l4_gap_at_target
-                          || (!l4_gap_found && (s4_size == SIZE_64 ? l4_wrap_at_target : l4_run_target == 12'd64));
+  assign l4_empty_own = drain_empties(l4_target_own, l4_gaps, l4_wrap_gaps, l4_gap_found, s4_size == SIZE_64);
+  assign l4_empty_ahead = drain_empties(l4_target_ahead, l4_gaps, l4_wrap_gaps, l4_gap_found, s4_size == SIZE_64);
+  assign l4_drain_empty = l4_forward ? l4_empty_ahead : l4_empty_own;
   assign l4_drain_held = 11'(less_low(l4_gap_found ? l4_run_target : l4_run_target - 12'd64, l4_drain_low));
   assign l4_distance_same = s3_op.body.desc.sn - {s4_op.body.desc.sn[11:6], 6'd0};
   assign l4_distance_next = s3_op.body.desc.sn - {s4_op.body.desc.sn[11:6] + 6'd1, 6'd0};
@@ -1281,19 +1293,27 @@ module context_pipeline
     l4_run_found == (l4_run_length != 7'd0)
     && l4_drain_held == 11'(l4_context.held - {4'd0, l4_run_length})
     && l4_drain_empty == (l4_drain_held == '0)
+    && l4_done_empty == (l4_done_held == '0)
+    && l4_key_match == (l4_context.key == s4_op.key)
     && less_low(l4_gap_found ? l4_distance_same : l4_distance_next, l4_drain_low)
        == s3_op.body.desc.sn - l4_drain_start);
 
   // First bit of every bitmap row, so that a run reaching its row's end can see whether it goes on into the next
   // row in window order, which L4 cannot read. Written with the bitmap at L5, and L4 adds the write in L5.
   logic [63:0] row_first;
-  logic [5:0] l4_next_row;
+  logic [5:0] l4_next_row_own;
+  logic [5:0] l4_next_row_ahead;
   logic l4_next_first;
   logic l4_crossing;
 
-  assign l4_next_row = {l4_context.group | {2'b00, s4_next_slot[3:2]}, s4_next_slot[1:0]};
-  assign l4_next_first = (bitmap5.valid && bitmap5.row == l4_next_row && bitmap5.mask[0]) ? bitmap5.set
-                                                                                        : row_first[l4_next_row];
+  function automatic logic first_of(logic [5:0] row, logic [63:0] firsts, bitmap_write_t write);
+    return (write.valid && write.row == row && write.mask[0]) ? write.set : firsts[row];
+  endfunction
+
+  assign l4_next_row_own = {s4_context.group | {2'b00, s4_next_slot[3:2]}, s4_next_slot[1:0]};
+  assign l4_next_row_ahead = {context5.value.group | {2'b00, s4_next_slot[3:2]}, s4_next_slot[1:0]};
+  assign l4_next_first = l4_forward ? first_of(l4_next_row_ahead, row_first, bitmap5)
+                                    : first_of(l4_next_row_own, row_first, bitmap5);
   assign l4_crossing = !l4_gap_found && !l4_wrap && l4_next_first;
 
   // A run that goes on into the next row, or that finds the drain read queue full, is left to the walker.
@@ -1314,15 +1334,19 @@ module context_pipeline
   // group of its own key, so it then compares the key, the row within the frame and the position, without waiting
   // for the group base; a hold into another frame at the same row and position waits as well.
   drain_span_t l4_own_span;
-  logic [DRAIN_SPANS:0] l4_span_hit;
+  logic [DRAIN_SPANS:0] l4_span_own;
+  logic [DRAIN_SPANS:0] l4_span_ahead;
   logic [DRAIN_SPANS:0] l4_span_key_hit;
-  logic [5:0] l4_hold_row;
+  logic [5:0] l4_hold_row_own;
+  logic [5:0] l4_hold_row_ahead;
+  logic l4_key_busy;
   logic l4_slot_busy;
   logic l4_slot_wait;
 
   assign l4_own_span = '{valid: drain_valid, key: drain_run.key, row: drain_run.row, first: drain_run.sn[5:0],
                          last: drain_run.last};
-  assign l4_hold_row = {l4_context.group | {2'b00, s4_slot[9:8]}, s4_slot[7:6]};
+  assign l4_hold_row_own = {s4_context.group | {2'b00, s4_slot[9:8]}, s4_slot[7:6]};
+  assign l4_hold_row_ahead = {context5.value.group | {2'b00, s4_slot[9:8]}, s4_slot[7:6]};
 
   always_comb begin
     for (int i = 0; i <= DRAIN_SPANS; i++) begin
@@ -1330,13 +1354,15 @@ module context_pipeline
       logic position_hit;
       span = i == DRAIN_SPANS ? l4_own_span : drain_spans[i];
       position_hit = span.valid && in_span(s4_op.body.desc.sn[5:0], span.first, span.last);
-      l4_span_hit[i] = position_hit && span.row == l4_hold_row;
+      l4_span_own[i] = position_hit && span.row == l4_hold_row_own;
+      l4_span_ahead[i] = position_hit && span.row == l4_hold_row_ahead;
       l4_span_key_hit[i] = position_hit && span.key == s4_op.key && span.row[1:0] == s4_slot[7:6];
     end
   end
 
-  assign l4_slot_busy = l4_context.group_valid ? l4_span_hit != '0
-                                               : !frame_free_clear[s4_class] && l4_span_key_hit != '0;
+  assign l4_key_busy = !frame_free_clear[s4_class] && l4_span_key_hit != '0;
+  assign l4_slot_busy = l4_forward ? (context5.value.group_valid ? l4_span_ahead != '0 : l4_key_busy)
+                                   : (s4_context.group_valid ? l4_span_own != '0 : l4_key_busy);
   assign l4_slot_wait = l4_hold_request && l4_slot_busy;
 
   // Without a free flush entry, or with its slot still to be read, the descriptor takes no effect and waits parked
@@ -1415,6 +1441,7 @@ module context_pipeline
   logic l4_done;
   logic l4_done_evicted;
   logic [10:0] l4_done_held;
+  logic l4_done_empty;
   context_t l4_done_context;
   logic [63:0] l4_range;
   logic [63:0] l4_cleared;
@@ -1429,6 +1456,8 @@ module context_pipeline
   assign l4_done = s4_valid && s4_op.source == SOURCE_DONE;
   assign l4_done_evicted = s4_op.body.control.engine.evicted;
   assign l4_done_held = l4_context.held - s4_op.body.control.engine.taken;
+  assign l4_done_empty = l4_forward ? context5.value.held == s4_op.body.control.engine.taken
+                                    : s4_context.held == s4_op.body.control.engine.taken;
   // a run stops at the first clear bit of its range, counting the bits that the take ahead cleared
   assign l4_range = range_of(s4_op.body.control.engine.first_bit, s4_op.body.control.engine.last_bit);
   assign l4_cleared = bitmap5.set ? '0 : l4_overlay;
@@ -1453,7 +1482,7 @@ module context_pipeline
     l4_done_context.start = s4_op.body.control.engine.new_start;
     l4_done_context.held = l4_done_held;
     l4_done_context.dirty = 1'b1;
-    l4_done_context.group_valid = l4_context.group_valid && l4_done_held != '0;
+    l4_done_context.group_valid = l4_context.group_valid && !l4_done_empty;
   end
 
   // Context that an eviction writes back. A hold eviction takes it after forwarding, because lookups of its key may
@@ -1498,6 +1527,7 @@ module context_pipeline
   // hold eviction, only on a key with no lock
   logic l4_hold_op;
   logic l4_hold_locked;
+  logic l4_key_match;
   logic l4_hold_found;
   logic l4_hold_go;
   logic l4_hold_evict;
@@ -1505,7 +1535,8 @@ module context_pipeline
 
   assign l4_hold_op = s4_valid && s4_op.source == SOURCE_HOLD;
   assign l4_hold_locked = l4_lock_found || (s4_k1_victim && evict5_job);
-  assign l4_hold_found = s4_target_valid && l4_context_valid && l4_context.key == s4_op.key;
+  assign l4_key_match = l4_forward ? context5.value.key == s4_op.key : s4_context.key == s4_op.key;
+  assign l4_hold_found = s4_target_valid && l4_context_valid && l4_key_match;
   assign l4_hold_go = l4_hold_op && !l4_hold_locked && (!l4_hold_found || !l4_victim_job || flush_free_valid);
   assign l4_hold_evict = l4_hold_go && l4_hold_found;
 
@@ -1516,7 +1547,7 @@ module context_pipeline
 
   assign l4_evict = (l4_install && l4_install_go && l4_victim) || l4_sweep_go || l4_hold_evict;
   assign l4_evict_job = l4_evict && l4_victim_job;
-  assign l4_timeout_go = s4_valid && s4_op.source == SOURCE_TIMEOUT && l4_context_valid && l4_context.key == s4_op.key
+  assign l4_timeout_go = s4_valid && s4_op.source == SOURCE_TIMEOUT && l4_context_valid && l4_key_match
                          && l4_context.group_valid && l4_context.group == s4_op.body.control.group && l4_held_any
                          && !l4_lock_found && !s4_stale && flush_free_valid;
 
@@ -1594,8 +1625,8 @@ module context_pipeline
       frame_release_base = flush_group[s4_op.body.control.engine.entry];
       frame_release_class = flush_group_class[s4_op.body.control.engine.entry];
     end else if (l4_done) begin
-      frame_release = l4_context.group_valid && l4_done_held == '0;
-      frame_restart = l4_context.group_valid && l4_done_held != '0;
+      frame_release = l4_context.group_valid && l4_done_empty;
+      frame_restart = l4_context.group_valid && !l4_done_empty;
     end else if (l4_row_drain && l4_drain_empty) begin
       frame_release = l4_act;
     end else begin
@@ -1823,7 +1854,7 @@ module context_pipeline
     lock5_flush <= l4_new_flush || l4_rearm || l4_timeout_go || flush_retry;
     start5_choice <= l4_act ? l4_start_choice : START_KEPT;
     if (l4_done) begin
-      held5_any <= l4_done_held != '0;
+      held5_any <= !l4_done_empty;
     end else if (l4_row_drain) begin
       held5_any <= !l4_drain_empty;
     end else if (l4_install) begin
