@@ -376,9 +376,10 @@ Run B ended in SIGNOFF FAIL, and each miss is listed in the project's pending li
 * One core port register, ``engine.pipeline.valid_bits[134]``, is 75.7 ps after the mean clock arrival at SS, against a
   limit of 55.6 ps, so its port path has 20.1 ps less than the budget assumes.
 * Three register clock pins reach 64 ps of slew at TT, against 60 ps.
-* Hits whose sequence numbers arrive in swapped pairs reach only 0.10 descriptors a cycle, against one.
-* Software may change a cached key's agreement only after the key has been evicted.
-* Five mutants survive the testbench (listed with the project's open items).
+* In run B's RTL, hits whose sequence numbers arrive in swapped pairs reach only 0.10 descriptors a cycle, against
+  one, and software may change a cached key's agreement only after the key has been evicted. The present RTL has the
+  row drain and the hold command for these, but its layout has not reached sign-off.
+* Five mutants survive the testbench of run B's RTL (listed with the project's open items).
 * The SRAM views are typical only, so timing through the SRAMs, power and IR drop are estimates.
 * The timing models are nominal and their outputs have no minimum clock-to-output (Port timing, above).
 
