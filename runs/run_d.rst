@@ -1,0 +1,81 @@
+Run D: make signoff after the L4 timing changes
+===============================================
+
+Run D is ``make signoff`` in a fresh clone of commit 45ad07a with ``FLOW_THREADS=12``, started at 19:21. Its RTL is
+run C's with two changes to L4 that leave every result the same and take the late signals last, and its port skew
+step has the two corrections described below.
+
+Why L4 missed by 260 ps
+-----------------------
+
+Run C's placed database missed setup by 260.8 ps on 2,845 endpoints (Run C record). Its worst paths began at two
+registers of L5 and ran through the whole of L4:
+
+* From ``bitmap5.valid``, 190 ps of fan-out buffers into the overlay of the bitmap row, then the gap search, the run
+  length (a 7-bit subtraction), the held count after the drain (an 11-bit one) and its compare with zero, into the
+  frame table's release, the stale flags and the allocation. The gap's position arrived at 645 ps and the compare at
+  1,015 ps.
+* From ``context5.valid``, 127 ps of fan-out buffers on the forward select, which reaches every bit of the L4
+  context, then the held count, the group and the key of the selected context into the drain, the slot-busy test and
+  the retry decision, into the park queue's lists at -257.9 ps (found once the first change had taken the other path
+  off the top).
+
+A fan-in listing of every gate on the two worst paths (the registers in each gate's input cone) named the signals,
+since synthesis keeps only register names.
+
+The fix
+-------
+
+Both changes keep the definitions in the RTL and hold the new forms to them with an assertion in every cycle, which
+fires at 284 ns in the reorder and swapped_link runs when the new gap test is broken on purpose.
+
+* Whether a run exists is the bit after the descriptor's position, read from the row with the L5 write laid over it
+  (a window of 64 wraps to bit 0). Whether the drain empties the window is whether the first gap lies at the target
+  position + 1 + held. The held count after the drain and the next operation's distance to the new start are
+  subtractions whose upper half is chosen by the borrow of the lower, so the gap's position passes only a 6-bit
+  subtraction.
+* The drain-empty test, the next row's first bit, the slot-busy test, the walk done's empty window and the key
+  compare are computed from both candidate contexts (the one read at L3 and the one written by the operation ahead)
+  and the forwarded one is selected last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed database, SS, placement parasitics, ideal clocks
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoints
+   * - run A (c5d6744, before the row drain)
+     - -51.8
+     - -1,078
+     - ``engine.pipeline.s1_op``
+   * - run C (237ec46)
+     - -260.8
+     - -294,541
+     - stale flags, frame table allocation
+   * - first change only (a63870f, own placement)
+     - -257.9
+     - -273,617
+     - park queue lists, from ``context5.valid``
+   * - run D (45ad07a, both changes)
+     - -44.6
+     - -4,261
+     - the bitmap RAM's read address, park queue pointers, ``s1_op``
+
+Port skew step
+--------------
+
+In run C the late-register part of the port skew step moved 54 registers onto one net that fed leaf buffers, and that
+net's new load made them later than before (``order_reads[20]`` from 438.3 to 486.4 ps against a mean of 386.4 ps),
+leaving 7 port registers more than 55.6 ps from the mean. Each net now takes at most four moved registers, and a
+register whose move left it further from the mean than before (or than the target) goes back to its own net, with its
+buffer removed. A trial of the step on run B's tree with a target of 15 ps (to make many registers late) moved
+registers back without error, for example ``axi.axi_araddr[18]`` at 484.7 ps against 443.7 ps before its move.
+
+CI at the same commit
+---------------------
+
+``.ci/run`` on a fresh clone of 45ad07a, beside run D at low priority, passed in 24 min 20 s. Its bench passed every
+run, with hits and swapped pairs at 1.00 accepted and released a cycle, bank latency 5, lines 99.3% and branches
+98.4% covered, and mutants 96.7% (29 of 30) and 90% (18 of 20) caught. The survivors are the park queue's RAM write
+address bit 1, the miss table's reset and bit 15 of the spill count. Global placement filled 51.6% of the core.
