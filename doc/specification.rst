@@ -744,11 +744,12 @@ time (55 ps with the derate), so the early SRAM clock and a few delay cells meet
 buffers on 2,178 inputs. The trials behind these choices are in the run record "Clock tree trials on one placed
 database".
 
-The bitmap RAM's read clock is the exception, and it hangs on the pipeline gate's output itself, ahead of the whole
-pipeline branch (``SRAM_EARLY_CLOCK_PINS``). Its read address is reached from the pipeline's lookup key and, through one
-OR tree, from the frame table, whose registers run on the ungated tree. In run B, with the read clock on a trunk net
-near the RAM, it came about 210 ps after the frame table's registers at SS (136 ps at FF), and the hold buffers that
-this gap needed went onto the OR tree, which the lookup key's path shares, so that path lost its setup slack.
+The bitmap RAM's read address is reached from the pipeline's lookup key and, through one OR tree, from the frame
+table. While the frame table ran on the ungated tree, its registers came about 210 ps before the read clock at SS in
+run B (136 ps at FF), and the hold buffers for that gap went onto the OR tree, which the lookup key's path shares. The
+read clock then hung on the pipeline gate's output, ahead of the whole branch. Since the frame table moved onto the
+pipeline's gated clock (its registers came about 300 ps ahead of L4, which writes them, in run D's tree stage), the
+read clock hangs on a trunk net like every other SRAM clock pin.
 
 Port budgets count from the mean clock arrival at the registers, and every register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Most registers sit behind a clock gate, so the few on the ungated

@@ -68,9 +68,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# The bitmap RAM's read clock is taken from the pipeline gate's output, because at a leaf of the pipeline's branch
-# it came so late after the frame table's registers that their hold buffers took the lookup key's setup slack.
-export SRAM_EARLY_CLOCK_PINS = engine.bitmaps.memory/rclk
+# SRAM clock pins to hang on their gate's output rather than on a trunk net of its branch. None since the frame
+# table moved onto the pipeline's clock, which launches the bitmap RAM's read address.
+export SRAM_EARLY_CLOCK_PINS =
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS

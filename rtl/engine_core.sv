@@ -2,8 +2,8 @@
 //
 // The arbiter grants one operation a cycle into the five-stage context pipeline, whose L4 is the only writer of
 // context, bitmap and table state. Misses read the host record over AXI while later hits go on, and descriptors of a
-// locked key wait in the park queue and replay in order. The pipeline, the miss table and the park queue each run on
-// a gated clock, and the frame table with its reorder timers on the free clock.
+// locked key wait in the park queue and replay in order. The pipeline with the frame table, the miss table and the
+// park queue each run on a gated clock, and the pipeline's gate also opens on every timer tick for the reorder timers.
 module engine_core
   import reorder_pkg::*;
 #(
@@ -107,7 +107,7 @@ module engine_core
   logic flush_waiting;
 
   assign pipe_enable = !pipe_reset_n || pipe_busy || head_valid != 3'b000 || engine_valid || install_valid
-                       || timeout_valid || replay_valid || sweep_valid || hold_evicting || flush_waiting;
+                       || timeout_valid || replay_valid || sweep_valid || hold_evicting || flush_waiting || tick;
   assign miss_enable = !miss_reset_n || miss_busy_any || pipe_work_busy || fill_valid || fill_error_event;
   assign park_enable = !park_reset_n || park_busy || pipe_work_busy;
 
@@ -378,7 +378,7 @@ module engine_core
     .write_mask({64{1'b1}})
   );
 
-  // frame table on the free clock
+  // frame table
   logic [14:0] frame_lookup_key;
   logic frame_lookup_found;
   logic [3:0] frame_lookup_base;
@@ -403,8 +403,10 @@ module engine_core
   logic [14:0] timeout_key;
   logic timeout_grant;
 
+  // The frame table shares the pipeline's clock, since on the free clock its registers were clocked about 300 ps
+  // ahead of L4, which writes them.
   frame_table frames (
-    .clk(clk),
+    .clk(pipe_clk),
     .rst_n(frame_reset_n),
     .lookup_key(frame_lookup_key),
     .lookup_found(frame_lookup_found),

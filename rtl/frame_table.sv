@@ -3,7 +3,8 @@
 // A window that holds frames owns an aligned group of 1, 2 or 4 frames, recorded at its base frame with the owner's key
 // and size. L1 finds a key's group here to address its bitmap row, and L4 allocates, frees and restarts groups. Each
 // owned group keeps the tick of its last start movement and raises a timeout request once the reorder timeout has
-// passed. The table runs on the free clock because the timers must run while the links are quiet.
+// passed. The table runs on the pipeline's gated clock, which also opens on every tick so that the timers run while
+// the links are quiet.
 module frame_table
   import reorder_pkg::*;
 (
