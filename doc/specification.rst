@@ -945,6 +945,11 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
      - run C's placed database missed setup by 260.8 ps with ideal clocks, on paths from the bitmap write at L5
        through the gap search, the run length and the held count into the frame table's allocation, the stale flags
        and every table that L4 changes
+   * - The frame table runs on the pipeline's gated clock, and the pipeline's gate also opens on every timer tick so
+       that the reorder timers keep running while the links are quiet
+     - run D's tree stage: the frame table's registers and the clock gates that synthesis builds for them sat on the
+       free tree, about 300 ps ahead of the pipeline's registers that launch L4's writes, and timing repair stalled at
+       -144 ps on them
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
