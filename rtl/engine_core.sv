@@ -60,6 +60,7 @@ module engine_core
   input  logic sweep_valid,
   input  logic [5:0] sweep_set,
   output logic sweep_grant,
+  output logic sweep_clk,
   output logic [11:0] events,
 
   // hold command
@@ -124,6 +125,8 @@ module engine_core
     .test_enable(test_enable),
     .gated_clk(miss_clk)
   );
+
+  assign sweep_clk = pipe_clk;
 
   clock_gate park_gate (
     .clk(clk),

@@ -152,9 +152,11 @@ module reorder_engine
   logic sweep_valid;
   logic [5:0] sweep_set;
   logic sweep_grant;
+  logic sweep_clk;
 
   timer timer (
     .clk(core_clk),
+    .sweep_clk(sweep_clk),
     .rst_n(core_reset_first_n),
     .tick_prescale(tick_prescale),
     .sweep_enable(sweep_enable),
@@ -237,6 +239,7 @@ module reorder_engine
     .sweep_valid(sweep_valid),
     .sweep_set(sweep_set),
     .sweep_grant(sweep_grant),
+    .sweep_clk(sweep_clk),
     .events(events[11:0]),
     .hold_key(hold_key),
     .hold_evicting(hold_evicting),

@@ -1,6 +1,7 @@
 // Tick prescaler, tick count and idle sweep requests
 module timer (
   input  logic clk,
+  input  logic sweep_clk,
   input  logic rst_n,
   input  logic [15:0] tick_prescale,
   input  logic sweep_enable,
@@ -42,7 +43,8 @@ module timer (
 
   // idle sweep
   // A tick that finds the previous set still waiting for its grant is skipped, so a busy arbiter only slows the sweep.
-  always_ff @(posedge clk) begin
+  // The sweep runs on the pipeline's gated clock, which grants it and opens on every tick and while a sweep waits.
+  always_ff @(posedge sweep_clk) begin
     if (!reset_n) begin
       sweep_valid <= 1'b0;
       sweep_set <= '0;
