@@ -79,3 +79,68 @@ CI at the same commit
 run, with hits and swapped pairs at 1.00 accepted and released a cycle, bank latency 5, lines 99.3% and branches
 98.4% covered, and mutants 96.7% (29 of 30) and 90% (18 of 20) caught. The survivors are the park queue's RAM write
 address bit 1, the miss table's reset and bit 15 of the spill count. Global placement filled 51.6% of the core.
+
+Tree stage
+----------
+
+The tree stage's port skew step found 185 early and 4 late core port registers, added 503 buffers and moved no
+register back. Timing repair then started at -252.6 ps and a TNS of -110,765 ps on 1,651 endpoints (run A's started
+at -248.1 ps on 967 endpoints and ended at +0.056 ps). After 1,310 iterations it stood at -144.4 ps, with no change in
+the worst slack for its last 600, and run D was stopped there at 20:51. It reached no routed database.
+
+::
+
+       0* |  ... |    +0.0% | -252.564 |  -202885.4 |  -110764.8 |   1651 | _106224_/ENA
+    1310* |  ... |    +0.1% | -144.373 |  -176775.6 |   -74096.0 |   1651 | timer.sweep_set\[5\]$_SDFFE_PN0P_/D
+
+The endpoints that held it were the frame table's registers, the clock gates that synthesis builds for its enabled
+registers (``_106224_`` gates ``engine.frames.stamp[9]``), and the timer's idle sweep set. The tree was built again on
+run D's placement in a session of its own and stopped before repair, with every register's clock arrival at SS
+grouped by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - ``engine.pipeline``
+     - 2,313
+     - 380.6
+     - 413.0
+     - 472.7
+   * - ``engine.frames``
+     - 528
+     - 216.4
+     - 298.9
+     - 360.1
+   * - ``timer`` (idle sweep set)
+     - 6
+     - 221.6
+     - 224.5
+     - 238.5
+   * - all registers
+     - 
+     - 
+     - 366.1
+     - 
+
+The frame table and the timer run on the free clock, whose tree reaches them directly, while the pipeline's registers
+sit below its clock gate. L4 writes the frame table and the arbiter grants the idle sweep, so these paths lost 115 to
+190 ps of skew, and the synthesized gates of the frame table, clocked at their own input pin, lost more. The worst
+path before repair ran from ``engine.pipeline.bitmap5`` (clock at 466 ps) to the enable of ``_106209_`` (clock at
+296 ps) in the variant below.
+
+A second build of the tree with latency balancing on (without ``-no_insertion_delay``) started repair at -174.7 ps
+and a TNS of -73,257 ps, but gave a bank SRAM's clock pin 823 ps of latency against 152 ps for another, which the
+clock tree trials had already shown.
+
+What follows
+------------
+
+The frame table now runs on the pipeline's gated clock, and so do the timer's idle sweep registers, and the pipeline's
+gate also opens on every tick so that the reorder timers run while the links are quiet. The bitmap RAM's read clock,
+which hung on the pipeline gate's output because the frame table's registers launched its address from the free
+tree, goes back on a trunk net of its branch.
