@@ -189,3 +189,33 @@ not reached.
      - -
      - not recorded
      - Run C: make signoff of the row drain RTL, stopped in the tree stage
+   * - first L4 change alone, own placement
+     - a63870f
+     - detailed placement
+     - -257.9 (ideal clocks)
+     - -273,617 (ideal clocks)
+     - -
+     - -
+     - -
+     - not recorded
+     - Run D: make signoff after the L4 timing changes
+   * - run D, make signoff at 45ad07a on 12 threads, stopped
+     - 45ad07a
+     - tree stage (timing repair), stopped
+     - -44.6 (placed, ideal clocks); -144.4 after 1,310 repair iterations
+     - -4,261 (placed, ideal clocks); -74,096 at the endpoints in repair
+     - -
+     - -
+     - -
+     - not recorded
+     - Run D: make signoff after the L4 timing changes
+   * - CI at 45ad07a, beside run D
+     - 45ad07a
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run D: make signoff after the L4 timing changes
