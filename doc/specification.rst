@@ -751,6 +751,12 @@ read clock then hung on the pipeline gate's output, ahead of the whole branch. S
 pipeline's gated clock (its registers came about 300 ps ahead of L4, which writes them, in run D's tree stage), the
 read clock hangs on a trunk net like every other SRAM clock pin.
 
+The tree is built without latency balancing, so a gated branch reaches its registers later the larger it is. L4 in
+the pipeline's branch writes the park queue and the miss table, whose branches are smaller, so the clock input of the
+park queue's gate gets four buffers and the miss table's two (about 19 ps each at SS), which brings their registers'
+mean arrival level with the pipeline's (``CLOCK_GATE_DELAY``). On the placement of commit d02886f this took the start
+of the tree stage's repair from -223.3 to -163.8 ps (run record "Run D").
+
 Port budgets count from the mean clock arrival at the registers, and every register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Most registers sit behind a clock gate, so the few on the ungated
 tree arrive early. In the first run at the frozen outline the core's first reset register came 143 ps ahead of the

@@ -72,6 +72,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # table moved onto the pipeline's clock, which launches the bitmap RAM's read address.
 export SRAM_EARLY_CLOCK_PINS =
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+# The tree is built without latency balancing, so the park queue's and the miss table's branches, smaller than the
+# pipeline's, reach their registers about 100 and 50 ps ahead of it, and L4 writes both. Each buffer adds about 19 ps.
+export CLOCK_GATE_DELAY = engine.park_gate.gate:4 engine.miss_gate.gate:2
 export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0

@@ -207,6 +207,25 @@ detailed_placement
 # built tree's mean arrival.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
+
+# Gates whose branches the tree leaves ahead of the pipeline's get buffers on their clock input (CLOCK_GATE_DELAY)
+set gate_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+foreach item $::env(CLOCK_GATE_DELAY) {
+  lassign [split $item :] gate count
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "cts_finish: clock gate $gate not found"
+  }
+  set box [$inst getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set name "gate_delay_[string map {. _} $gate]_$i"
+    insert_buffer -buffer_cell $gate_buffer -net [[[$inst findITerm CLK] getNet] getName] -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts "cts_finish: $gate clock input delayed by $count buffers"
+}
+
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/port_skew.tcl
 detailed_placement

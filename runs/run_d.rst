@@ -144,3 +144,43 @@ The frame table now runs on the pipeline's gated clock, and so do the timer's id
 gate also opens on every tick so that the reorder timers run while the links are quiet. The bitmap RAM's read clock,
 which hung on the pipeline gate's output because the frame table's registers launched its address from the free
 tree, goes back on a trunk net of its branch.
+
+Trials after run D
+------------------
+
+The RTL of commit d02886f (frame table and idle sweep on the pipeline's clock) was synthesized and placed
+again on its own (5 threads), and its tree was built several times on that placement, each in a session of its own.
+Slack is the flow's own at SS with placement parasitics, at the start of the tree stage's timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - WNS (ps)
+     - TNS at endpoints (ps)
+     - Arrival mean, pipeline / frame table / park queue / miss table (ps)
+   * - placed, ideal clocks
+     - -78.5
+     - -21,767
+     - -
+   * - tree as in run D
+     - -223.3
+     - -205,148
+     - 440 / 458 / 364 / 395
+   * - latency balancing on
+     - -185.9
+     - -131,248
+     - 416 / 433 / 431 / 365
+   * - park gate 4 and miss gate 2 buffers later
+     - -163.8
+     - -118,266
+     - 438 / 456 / 469 / 449
+
+The frame table and the sweep set now arrive with the pipeline. The worst path of the tree as in run D ran from
+``engine.pipeline.s4_slot[0]`` (clock at 486.8 ps) to ``engine.parking.pointer[1][2]`` (clock at 335.7 ps): the park
+queue's branch is smaller than the pipeline's and reaches its registers about 80 ps earlier on average, and the miss
+table's about 45 ps. Delaying those two gates' clock inputs took the start of repair from -223.3 to -163.8 ps, after
+which the worst path was the release engine's entry gates from ``rel_ready``.
+
+With the tree as in run D, the tree stage's own repair on this placement went from -223.3 ps to -52.8 ps in 560
+iterations and was still improving, where run D's had stalled at -144.4 ps.
