@@ -19,27 +19,31 @@ the unit of most of its neighbours.
 The RTL was frozen at commit 0a8e5d8, and each later change and its reason is a row of the specification's
 RTL-freeze table. Since the last full layout (run B, at commit b25fdc7) the RTL has gained the row drain, which
 carries hits that arrive out of order at one a cycle (review finding R23), the hold command for changing the
-block-ack agreement of a cached key (R22), and the fixes of the row drain's own review (R28 to R34). The die is fixed
-at 190.08 by 237.6 um (45,163 um2). The design is **not signed off**: run B ended in SIGNOFF FAIL, no layout of the
-present RTL has been run, and each miss is listed in `signoff/pending`.
+block-ack agreement of a cached key (R22), and the fixes of the row drain's own review (R28 to R34). Two full runs of
+that RTL (runs C and D) stopped in the tree stage on setup, and the RTL has since changed L4's logic and moved the frame
+table and the idle sweep onto the pipeline's clock (run record "Run D"). The die is fixed at 190.08 by 237.6 um (45,163
+um2). The design is **not signed off**. Run B ended in SIGNOFF FAIL, no layout of the present RTL has reached routing,
+and each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 Three sources stand behind the figures, and the table names one for each row.
 
 - The bench at commit 9674c45 (`signoff run --only lock,design,bench,goals,coverage,mutants`), on the present RTL.
-- Run B of runs/clean_checkout_run.rst: run A was `make signoff` in a fresh clone of commit c5d6744, moved on to
+- Run B of the run record "First `make signoff` from a clean checkout": run A was `make signoff` in a fresh clone of commit c5d6744, moved on to
   commit 0c75469 before its ECO stage, on 8 threads, and run B took run A's routed database and ran `make signoff`
   from the ECO stage on at commit b25fdc7. Its RTL is the one before the row drain and the hold command. Timing is
   from the signoff command, with extracted parasitics, 5% OCV and the specification's uncertainty; setup is at SS
   and hold at FF. Power is at TT with the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR
   drop are estimates.
-- Trial C of runs/closure_trials.rst: run B's placement taken again through the tree stage, routing and the ECO
+- Trial C of the run record "Closure trials": run B's placement taken again through the tree stage, routing and the ECO
   stage, with the tree stage at commit c49dd30 and the ECO stage at c7f85aa. Its figures come from the project's own one-corner
   timing sessions on the ECO stage's extracted SPEF, which on run B's parasitics gave signoff's setup and port skew
   figures. No signoff run judged trial C.
-- Run C of runs/run_c.rst: `make signoff` at commit 237ec46, the present RTL, stopped in the tree stage. Its
+- Run C of its run record: `make signoff` at commit 237ec46, the row drain RTL, stopped in the tree stage. Its
   placed database was timed with placement parasitics and ideal clocks.
+- Run D of its run record: `make signoff` at commit 45ad07a, with L4's shorter logic, stopped in the tree stage,
+  and the tree trials after it on the placement of d02886f. CI at 45ad07a ran the bench beside it.
 
 The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_paths.txt, written by
 `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` now runs).
@@ -51,7 +55,7 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 9674c45, workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 9674c45, bank_latency | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; present RTL placed (run C, ideal clocks): -260.8 ps | run B signoff; trial C; run C | open, listed |
+| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; d02886f's placement, tree stage repair: -42.2 ps after 160 iterations and improving | run B signoff; trial C; runs C and D; trials after run D | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | run B signoff | met |
 | Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps | run B signoff; trial C | open, listed until a signoff run |
 | Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
@@ -64,7 +68,7 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run B check-layout; CI | met |
 | Idle over full-load cell power | at most 15% | 5.0% (0.991 of 19.945 mW) | run B power-ratio | met |
 | Static IR drop per rail | at most 3% | VDD 2.73% (19.1 mV), VSS 2.36% | run B signoff ir | met |
-| Cells | planned 50,000, ceiling 100,000 | 59,166 synthesized with the present RTL; run B: 54,977 synthesized, 63,011 placed | synthesis at 7835a0e; run B signoff size | met |
+| Cells | planned 50,000, ceiling 100,000 | 61,455 synthesized with the present RTL (20,860.6 um2); run B: 54,977 synthesized, 63,011 placed | synthesis at d02886f; run B signoff size | met |
 | Routing and DRC | no fault | router 0, deck 0 | run B signoff routing, drc | met |
 | LVS | pins and ports on their nets | passes | run B signoff lvs | met |
 | Netlist against RTL | proved or simulated equal | passes | run B signoff rtl | met |
@@ -138,32 +142,39 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
-- The design is not signed off, and the present RTL has no layout. Run C (runs/run_c.rst), `make signoff` at
-  commit 237ec46, was stopped in the tree stage: its placed database misses setup by 260.8 ps at SS with ideal
-  clocks (TNS -294,541 ps), where run A's missed by 51.8 ps. The worst paths run from the L5 bitmap row through
-  the row drain's run scan, the frame table's group free and the timer restart into the stale flags of the R32 fix
-  and the frame table's allocation of the R30 fix. These must be cut by a register before the next full run. Until
-  then the layout figures above are run B's, of the RTL before the row drain and the hold command, and trial C's,
-  which no signoff run has judged.
+- The design is not signed off, and the present RTL has not been routed. Run C (`make signoff` at 237ec46) missed
+  setup by 260.8 ps at placement, through the row drain's run length and the forward select of L4, and was stopped
+  in the tree stage. L4 now takes those results by shorter logic, and run D (45ad07a) placed at -44.6 ps, but its tree
+  stage's repair stalled at -144.4 ps on the frame table and the timer's idle sweep, which ran on the free tree about
+  115 to 190 ps ahead of the pipeline that writes them. Both now run on the pipeline's clock, and the park queue's and
+  miss table's gates are delayed to the pipeline's arrival. On the placement of d02886f the tree stage's repair then
+  reached -42.2 ps in 160 iterations (run record "Run D", section "Trials after run D"). No full run of the present
+  commit has been made, and the layout figures above are run B's, of the RTL before the row drain, and trial C's.
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
-  the RAM's read clock at FF, so that hold buffers went on the same OR tree. The read clock now taps the pipeline
-  gate's output, and in trial C the read address left the worst paths, but setup still missed by 5.1 ps on two
-  endpoints of the park queue's pointers that the ECO stage's repair had left at +0.6 ps.
+  the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
+  gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
+  endpoints of the park queue's pointers that the ECO stage's repair had left at +0.6 ps. Since the frame table
+  moved onto the pipeline's clock, the read clock hangs on a trunk net of its branch again, which no routed run has
+  judged.
 - Hold at FF missed by 16.0 ps in run B on six scan inputs of `walker_entry_slot[1]`, whose clock pins had taken a
   buffer each in the ECO stage before their nets had wires. The tree stage now moves leaf buffers to their
   registers, and the ECO stage gives slow pins a copy of their net's driver; trial C read +5.6 ps.
 - Port skew: `engine.pipeline.valid_bits[134]` was 75.7 ps after the mean clock arrival at SS in run B and 89.5 ps
   in trial C (limit 55.6 ps). Its branch reaches its registers 46 to 157 ps after the mean. The corrected
   late-register step gives it a buffer of its own from a trunk 41 um away, which took it to 39.8 ps on trial C's
-  tree, but that step has not been through routing. The full table of the 992 core port registers is in
-  runs/closure_trials.rst.
+  tree, but that step has not been through routing. The full table of the 992 core port registers is in the run
+  record "Closure trials". In run C the step moved 54 late registers onto one net, which made them later still and
+  left 7 registers over the limit before routing. Each net now takes at most four, and a move that leaves its
+  register further from the mean is undone (run D's tree stage: 185 early and 4 late, none undone).
 - Clock slew: run B reached 64 ps at TT on three pins (limit 60 ps); trial C reached 41.6 ps with the threshold
   that the specification now derives (50 ps at SS). The tree stage of trial C added 1,307 hold buffers (+1.1% of
   area) where run A added 86, which the next full run must show fitting the outline.
-- Utilization: the present RTL's global placement fills 51.6% of the core against run B's 49.9% (CI at 237ec46).
+- Utilization: the present RTL's global placement fills 51.6% of the core against run B's 49.9% (CI at 45ad07a).
   Run B grew by 1.8 points from global placement to the routed database, so the present RTL would reach about 53.4%
   routed against the 52% of the layout check, before trial C's extra hold buffers. No area has been recovered beyond
-  the walker job queue and the frame table's context indexes (runs/row_drain.rst).
+  the walker job queue and the frame table's context indexes (run record "Row drain and hold command on the bench"). The frame table's enabled
+  registers lost their synthesized clock gates when it moved onto the pipeline's clock, and the delayed gates add
+  more port skew buffers (834 instead of 418 on the same placement).
 - The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
   a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
   there. It is not yet analysed.
@@ -184,7 +195,7 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   running, and 25 min 42 s at 237ec46 beside a `make signoff` on 12 threads. Synthesis, the floorplan and global
   placement are its longest path.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
-  (runs/cts_trials.rst). The gates stay beside their registers, and the ungated tree reaches all of them.
+  (run record "Clock tree trials on one placed database"). The gates stay beside their registers, and the ungated tree reaches all of them.
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
   longest path. Against the flat block at SS they are optimistic by up to 32.2 ps at the inputs and 26.1 ps for output
   hold (run record "Hand-off views of run B"), so the integration notes ask the chip for 40 ps of margin there.
