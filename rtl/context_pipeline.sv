@@ -288,7 +288,7 @@ module context_pipeline
     return {distance == 12'd0, (distance & high_mask) == 12'd0, distance[11]};
   endfunction
 
-  // A 12-bit value less a late 6-bit one: the upper part is chosen by the borrow of the lower part, so the late
+  // The upper part of a 12-bit value less a late 6-bit one is chosen by the borrow of the lower part, so the late
   // value passes a 6-bit subtraction and a select instead of a 12-bit carry chain.
   function automatic logic [11:0] less_low(logic [11:0] value, logic [5:0] low);
     logic [6:0] lower;
