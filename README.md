@@ -29,7 +29,8 @@ and each miss is listed in `signoff/pending`.
 
 Three sources stand behind the figures, and the table names one for each row.
 
-- The bench at commit 9674c45 (`signoff run --only lock,design,bench,goals,coverage,mutants`), on the present RTL.
+- The bench at commit 4f8f3c1, as CI runs it (`signoff run --only lock,design,bench,mutants,coverage`), on the
+  present RTL, and at 9674c45 for the figures by design.json's runs alone.
 - Run B of the run record "First `make signoff` from a clean checkout": run A was `make signoff` in a fresh clone of commit c5d6744, moved on to
   commit 0c75469 before its ECO stage, on 8 threads, and run B took run A's routed database and ran `make signoff`
   from the ECO stage on at commit b25fdc7. Its RTL is the one before the row drain and the hold command. Timing is
@@ -50,11 +51,11 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Hits accepted per cycle | at least 1.0 | 1.00 | bench at 9674c45, workload | met |
-| Hits released per cycle | at least 1.0 | 1.00 | bench at 9674c45, workload | met |
-| Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 9674c45, workload | met |
+| Hits accepted per cycle | at least 1.0 | 1.00 | bench at 4f8f3c1 (CI), workload | met |
+| Hits released per cycle | at least 1.0 | 1.00 | bench at 4f8f3c1 (CI), workload | met |
+| Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 4f8f3c1 (CI), workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
-| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 9674c45, bank_latency | met; derived from the drain time, not timed at the requester (open below) |
+| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 4f8f3c1 (CI), bank_latency | met; derived from the drain time, not timed at the requester (open below) |
 | Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; d02886f's placement, tree stage repair: -42.2 ps after 160 iterations and improving | run B signoff; trial C; runs C and D; trials after run D | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | run B signoff | met |
 | Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps | run B signoff; trial C | open, listed until a signoff run |
@@ -76,8 +77,8 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Crossings | every crossing has its scheme | 81 crossings, all listed | run B signoff crossings | met |
 | Scan shift through all chains | every chain returns the pattern | 7 chains of 1,563 or 1,564 flops and one of 99 | run B scan-shift | met |
 | No control output unknown after reset | none | none | run B reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% (29 of 30, 17 of 20); by design.json's runs alone 90% and 75% | bench at 9674c45, signoff mutants | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches; by design.json's runs alone 97.9% and 95.8% | bench at 9674c45, signoff coverage | met |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (29 of 30, 18 of 20); by design.json's runs alone 90% and 85% | bench at 4f8f3c1 (CI), signoff mutants | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches (design.json's runs alone 97.9% and 95.8% at 9674c45) | bench at 4f8f3c1 (CI), signoff coverage | met |
 | Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open, each miss listed | run B signoff | open |
 
 ## Clock tree
@@ -199,7 +200,8 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
   longest path. Against the flat block at SS they are optimistic by up to 32.2 ps at the inputs and 26.1 ps for output
   hold (run record "Hand-off views of run B"), so the integration notes ask the chip for 40 ps of margin there.
-- Four mutants of the signoff draw at 9674c45 survive, and we found no test that can tell them from the design. The
+- Three mutants of the signoff draw at 4f8f3c1 survive (the first three below), and the draw at 9674c45 had the
+  fourth as well. We found no test that can tell them from the design. The
   idle run catches two that survived runs A and B (a bank clock gate's test enable inverted and a way RAM's read
   enable stuck at 1), through the clock and read counts of the SRAM models.
   - A park queue pointer written with bit 1 inverted when a lookup joins miss entry 2's list after all its replays
