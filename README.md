@@ -62,7 +62,7 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
 | Clock slew | 60 ps at TT | run B: 64.0 ps on 3 of 11,044 pins; trial C: 41.6 ps | run B signoff; trial C | open, listed until a signoff run |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss | run B signoff | met |
-| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL at global placement: 51.6% (run B's: 49.9%) | run B check-layout; CI at 237ec46 | met on run B; the present RTL not routed, about 53.4% expected (open) |
+| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL at global placement: 51.9% (run B's: 49.9%) | run B check-layout; CI at 4f8f3c1 | met on run B; the present RTL not routed, about 53.7% expected (open) |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run B check-layout; CI | met |
 | SLVT share | at most 35% of cells | 9.3% (5,885 of 63,011) | run B check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run B check-layout | met |
@@ -170,8 +170,8 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - Clock slew: run B reached 64 ps at TT on three pins (limit 60 ps); trial C reached 41.6 ps with the threshold
   that the specification now derives (50 ps at SS). The tree stage of trial C added 1,307 hold buffers (+1.1% of
   area) where run A added 86, which the next full run must show fitting the outline.
-- Utilization: the present RTL's global placement fills 51.6% of the core against run B's 49.9% (CI at 45ad07a).
-  Run B grew by 1.8 points from global placement to the routed database, so the present RTL would reach about 53.4%
+- Utilization: the present RTL's global placement fills 51.9% of the core against run B's 49.9% (CI at 4f8f3c1).
+  Run B grew by 1.8 points from global placement to the routed database, so the present RTL would reach about 53.7%
   routed against the 52% of the layout check, before trial C's extra hold buffers. No area has been recovered beyond
   the walker job queue and the frame table's context indexes (run record "Row drain and hold command on the bench"). The frame table's enabled
   registers lost their synthesized clock gates when it moved onto the pipeline's clock, and the delayed gates add
@@ -193,8 +193,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - The record check compares with `runs/signoff.csv`, which holds run B's figures. It must be renewed from the next
   full run with `signoff run --only slack --record`.
 - CI misses its aim of 20 minutes: `.ci/run` on a fresh clone of commit 23434bd took 26 min 25 s with nothing else
-  running, and 25 min 42 s at 237ec46 beside a `make signoff` on 12 threads. Synthesis, the floorplan and global
-  placement are its longest path.
+  running, and 25 min 42 s at 237ec46 beside a `make signoff` on 12 threads. At 4f8f3c1 it took 21 min 21 s beside
+  a tree-stage trial on 6 threads, and at 45ad07a 24 min 20 s beside run D. Synthesis, the floorplan and global
+  placement are its longest path. Its global placement at 4f8f3c1 filled 51.9% of the core.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (run record "Clock tree trials on one placed database"). The gates stay beside their registers, and the ungated tree reaches all of them.
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
