@@ -219,3 +219,23 @@ not reached.
      - -
      - -
      - Run D: make signoff after the L4 timing changes
+   * - tree trials on d02886f's placement
+     - d02886f, 4f8f3c1
+     - tree stage (own sessions)
+     - -78.5 (placed, ideal clocks); -163.8 at the start of repair with the delayed gates
+     - -21,767 (placed, ideal clocks)
+     - -
+     - -
+     - -
+     - about 20,861 at synthesis
+     - Run D: make signoff after the L4 timing changes
+   * - CI at 4f8f3c1, beside a tree-stage trial
+     - 4f8f3c1
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run D: make signoff after the L4 timing changes
