@@ -184,3 +184,21 @@ which the worst path was the release engine's entry gates from ``rel_ready``.
 
 With the tree as in run D, the tree stage's own repair on this placement went from -223.3 ps to -52.8 ps in 560
 iterations and was still improving, where run D's had stalled at -144.4 ps.
+
+The tree stage with the delayed gates (the flow of commit 4f8f3c1 on d02886f's placement, 6 threads) then ran its
+repair to the end. Setup repair ended at -10.6 ps with a TNS of -17.2 ps on 2 endpoints (run A's: +0.056 ps)::
+
+    final |       6 |     870 |       90 |     11 |    34 |    +0.1% |  -10.627 |  -142803.3 |  -17.2 |  2 | engine.pipeline.walk_job\[67\]$_DFF_P_/D
+
+Hold repair then found 2,866 endpoints short, the worst at -188.7 ps on ``engine.frames.stamp[9][10]``, which takes
+``timer.now`` from the free tree (about 205 ps) into a register that the frame table's move put about 250 ps later.
+After 2,500 iterations it had inserted 3,216 buffers (+1.0% of area) and stood at -91.9 ps::
+
+        0 |       0 |       0 |            0 |    +0.0% | -188.719 | -48766.113 | engine.frames.stamp[9][10]$_DFFE_PP_/D
+     2500 |       0 |    3216 |            0 |    +1.0% |  -91.928 |  -2972.459 | core_reset_first_n$_DFF_P_/SI
+
+So the moves that balance setup open hold paths from the registers left on the free tree (the timer's count, the
+reset synchronizers and the scan inputs behind them) into the later branches, and their buffers cost area that the
+outline does not have (51.9% at global placement in CI at 4f8f3c1, against 52% for the routed database). The next
+step is a tree whose branches are balanced by the builder, with the bank gates given a sink while it runs, rather
+than more delay on single gates.
