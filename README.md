@@ -149,8 +149,12 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   stage's repair stalled at -144.4 ps on the frame table and the timer's idle sweep, which ran on the free tree about
   115 to 190 ps ahead of the pipeline that writes them. Both now run on the pipeline's clock, and the park queue's and
   miss table's gates are delayed to the pipeline's arrival. On the placement of d02886f the tree stage's repair then
-  reached -42.2 ps in 160 iterations (run record "Run D", section "Trials after run D"). No full run of the present
-  commit has been made, and the layout figures above are run B's, of the RTL before the row drain, and trial C's.
+  reached -42.2 ps in 160 iterations and ended at -10.6 ps on 2 endpoints (run record "Run D", section "Trials after
+  run D"). Its hold repair, however, started at -188.7 ps on 2,866 endpoints and had added 3,216 buffers (+1.0% of
+  area) at -91.9 ps after 2,500 iterations, on paths from the registers left on the free tree (the timer's count,
+  reset synchronizers, scan inputs) into the later branches. The outline has no room for that, so the next step is a
+  tree that the builder balances, with the bank gates given a sink while it runs. No full run of the present commit
+  has been made, and the layout figures above are run B's, of the RTL before the row drain, and trial C's.
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
   gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
