@@ -197,8 +197,13 @@ After 2,500 iterations it had inserted 3,216 buffers (+1.0% of area) and stood a
         0 |       0 |       0 |            0 |    +0.0% | -188.719 | -48766.113 | engine.frames.stamp[9][10]$_DFFE_PP_/D
      2500 |       0 |    3216 |            0 |    +1.0% |  -91.928 |  -2972.459 | core_reset_first_n$_DFF_P_/SI
 
+Hold repair went on to +6.9 ps after 3,180 iterations with 4,195 buffers (+1.3% of area), and the stage ended at
+-11.0 ps of setup (TNS -114 ps) and +6.9 ps of hold. Its database holds 23,354 um2 of cells and macros, 53.9% of the
+core, against 52% for the routed database. Global routing of it had no overflow on any layer (23.2% of the routing
+resource used), and its repair started at -94.9 ps on 988 endpoints with global-route parasitics.
+
 So the moves that balance setup open hold paths from the registers left on the free tree (the timer's count, the
 reset synchronizers and the scan inputs behind them) into the later branches, and their buffers cost area that the
-outline does not have (51.9% at global placement in CI at 4f8f3c1, against 52% for the routed database). The next
+outline does not have. The next
 step is a tree whose branches are balanced by the builder, with the bank gates given a sink while it runs, rather
 than more delay on single gates.
