@@ -204,6 +204,5 @@ resource used), and its repair started at -94.9 ps on 988 endpoints with global-
 
 So the moves that balance setup open hold paths from the registers left on the free tree (the timer's count, the
 reset synchronizers and the scan inputs behind them) into the later branches, and their buffers cost area that the
-outline does not have. The next
-step is a tree whose branches are balanced by the builder, with the bank gates given a sink while it runs, rather
-than more delay on single gates.
+outline does not have. The next step is a tree whose branches are balanced by the builder, with the bank gates
+given a sink while it runs, rather than more delay on single gates.
