@@ -62,7 +62,7 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
 | Clock slew | 60 ps at TT | run B: 64.0 ps on 3 of 11,044 pins; trial C: 41.6 ps | run B signoff; trial C | open, listed until a signoff run |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss | run B signoff | met |
-| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL at global placement: 51.9% (run B's: 49.9%) | run B check-layout; CI at 4f8f3c1 | met on run B; the present RTL not routed, about 53.7% expected (open) |
+| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL at global placement: 51.9% (run B's: 49.9%) | run B check-layout; CI at 4f8f3c1 | met on run B; the present RTL not routed, 53.9% after the tree stage of the trials after run D (open) |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run B check-layout; CI | met |
 | SLVT share | at most 35% of cells | 9.3% (5,885 of 63,011) | run B check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run B check-layout | met |
@@ -150,11 +150,12 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   115 to 190 ps ahead of the pipeline that writes them. Both now run on the pipeline's clock, and the park queue's and
   miss table's gates are delayed to the pipeline's arrival. On the placement of d02886f the tree stage's repair then
   reached -42.2 ps in 160 iterations and ended at -10.6 ps on 2 endpoints (run record "Run D", section "Trials after
-  run D"). Its hold repair, however, started at -188.7 ps on 2,866 endpoints and had added 3,216 buffers (+1.0% of
-  area) at -91.9 ps after 2,500 iterations, on paths from the registers left on the free tree (the timer's count,
-  reset synchronizers, scan inputs) into the later branches. The outline has no room for that, so the next step is a
-  tree that the builder balances, with the bank gates given a sink while it runs. No full run of the present commit
-  has been made, and the layout figures above are run B's, of the RTL before the row drain, and trial C's.
+  run D"). Its hold repair, however, started at -188.7 ps on 2,866 endpoints, on paths from the registers left on
+  the free tree (the timer's count, reset synchronizers, scan inputs) into the later branches, and met hold with
+  4,195 buffers (+1.3% of area). The stage's database fills 53.9% of the core against 52% for the routed one. Its
+  global route had no overflow. The next step is a tree that the builder balances, with the bank gates given a sink
+  while it runs. No full run of the present commit has been made, and the layout figures above are run B's, of the
+  RTL before the row drain, and trial C's.
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
   gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
