@@ -197,10 +197,10 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   two or three threads (555 s on two). The pipeline model and every fault run pass.
 - The record check compares with `runs/signoff.csv`, which holds run B's figures. It must be renewed from the next
   full run with `signoff run --only slack --record`.
-- CI misses its aim of 20 minutes: `.ci/run` on a fresh clone of commit 23434bd took 26 min 25 s with nothing else
-  running, and 25 min 42 s at 237ec46 beside a `make signoff` on 12 threads. At 4f8f3c1 it took 21 min 21 s beside
-  a tree-stage trial on 6 threads, and at 45ad07a 24 min 20 s beside run D. Synthesis, the floorplan and global
-  placement are its longest path. Its global placement at 4f8f3c1 filled 51.9% of the core.
+- CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
+  `.ci/run` on fresh clones took 16 min 3 s at 2de2ecb beside a global-route trial on 8 threads, 21 min 21 s at
+  4f8f3c1 beside a tree-stage trial and 24 min 20 s at 45ad07a beside run D. Synthesis, the floorplan and global
+  placement are its longest path. Its global placement at 4f8f3c1 and 2de2ecb filled 51.9% of the core.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (run record "Clock tree trials on one placed database"). The gates stay beside their registers, and the ungated tree reaches all of them.
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
