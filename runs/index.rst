@@ -239,3 +239,13 @@ not reached.
      - -
      - -
      - Run D: make signoff after the L4 timing changes
+   * - CI at 2de2ecb, beside a global-route trial
+     - 2de2ecb
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run D: make signoff after the L4 timing changes

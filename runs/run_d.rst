@@ -206,3 +206,7 @@ So the moves that balance setup open hold paths from the registers left on the f
 reset synchronizers and the scan inputs behind them) into the later branches, and their buffers cost area that the
 outline does not have. The next step is a tree whose branches are balanced by the builder, with the bank gates
 given a sink while it runs, rather than more delay on single gates.
+
+``.ci/run`` on fresh clones passed at 4f8f3c1 in 21 min 21 s beside the tree-stage trial and at 2de2ecb in 16 min 3 s
+beside the global-route trial, each with the same bench figures as at 45ad07a and 51.9% of the core at global
+placement.
