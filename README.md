@@ -4,7 +4,7 @@ The receive reorder engine of a tri-band Wi-Fi 7 access-point SoC. It takes MPDU
 puts each flow's frames back in sequence order, and hands in-order descriptors to the host DMA. Window state lives in
 a hashed 4-way set-associative cache of 256 contexts, backed by host memory over AXI4, and out-of-order frames wait in
 sixteen slot banks behind a crossbar. It is one flat block in ASAP7 at 900 MHz (core) and 400 MHz (fabric), with
-about 59,000 cells and 23 SRAMs. The design is described in the specification (Reorder engine specification) and
+about 61,000 cells and 23 SRAMs. The design is described in the specification (Reorder engine specification) and
 its ports in the interface document (Reorder engine interface).
 
 ![routed layout](runs/images/final.png)
@@ -27,7 +27,7 @@ and each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-Three sources stand behind the figures, and the table names one for each row.
+These sources stand behind the figures, and the table names one for each row.
 
 - The bench at commit 4f8f3c1, as CI runs it (`signoff run --only lock,design,bench,mutants,coverage`), on the
   present RTL, and at 9674c45 for the figures by design.json's runs alone.
@@ -56,9 +56,9 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 4f8f3c1 (CI), workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 4f8f3c1 (CI), bank_latency | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; d02886f's placement, tree stage repair: -42.2 ps after 160 iterations and improving | run B signoff; trial C; runs C and D; trials after run D | open, listed |
+| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; d02886f's placement with the delayed gates: -11.0 ps (TNS -114 ps) at the end of the tree stage | run B signoff; trial C; runs C and D; trials after run D | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | run B signoff | met |
-| Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps | run B signoff; trial C | open, listed until a signoff run |
+| Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps; d02886f's placement: +6.9 ps at the end of the tree stage, with 4,195 hold buffers | run B signoff; trial C; trials after run D | open, listed until a signoff run |
 | Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
 | Clock slew | 60 ps at TT | run B: 64.0 ps on 3 of 11,044 pins; trial C: 41.6 ps | run B signoff; trial C | open, listed until a signoff run |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss | run B signoff | met |
@@ -122,8 +122,8 @@ failed an unparsed line, a missing section and the two power reports given the w
 stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off does. The
 bench runs beside the flow, and the three checks of the placed database run side by side. In a fresh clone on 4 cores of
 a loaded machine, `make ci` took 28 min 38 s (45 min 28 s with its steps one after the other), and `.ci/run` on a fresh
-clone of commit 237ec46 took 25 min 42 s beside a flow run on 12 threads, so it still misses the 20 minutes that CI aims
-at. The flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full
+clone of commit 2de2ecb took 16 min 3 s beside a global-route trial on 8 threads (25 min 42 s at 237ec46 beside a flow
+run on 12 threads). No timed run has had the machine to itself since 23434bd. The flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full
 one, since no run repeats another in full, and mutants and coverage stay. Legal placement and the supply of every cell
 are checked after detailed placement, in `make layout`, and no longer in CI. The times per step and what the floorplan
 check no longer sees are in the run record "CI at global placement". `make signoff` takes about four and a half hours on
