@@ -131,14 +131,12 @@ set reverted 0
 # buffers, and its load made them later still (order_reads[20] from 438.3 to 486.4 ps, against a mean of 386.4).
 set most_moved_to_net 4
 # A late register that no net of its branch reaches within most_reach um takes a clock buffer of its own, fed from a
-# net up to twice that far. On the clock-tree database of the trial after run B, engine.pipeline.valid_bits[134]
-# was 100 ps late and the nearest net of its branch within 40 ps of the mean was a trunk 38 um away.
+# net up to twice that far, because the nearest suitable net of a late register can be a trunk further away.
 set late_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 set late_buffer_delay 25e-12
 
-# One buffer adds about 19 ps at SS (six took the first reset register from 223.8 to 338.3 ps). Each early
-# register gets the count that brings it to 10 ps before the mean, then one more in each later round while it
-# is still early; the parasitics are estimated once a round.
+# One buffer adds about 19 ps at SS. Each early register gets the count that brings it to 10 ps before the mean,
+# then one more in each later round while it is still early. The parasitics are estimated once a round.
 set buffer_delay 19e-12
 set added 0
 foreach clock {core_clk fabric_clk} {
