@@ -75,6 +75,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 # The tree is built without latency balancing, so the park queue's and the miss table's branches, smaller than the
 # pipeline's, reach their registers about 100 and 50 ps ahead of it, and L4 writes both. Each buffer adds about 19 ps.
 export CLOCK_GATE_DELAY = engine.park_gate.gate:4 engine.miss_gate.gate:2
+# Ungated registers whose clock pins are delayed to the mean arrival of the unit they feed (register:unit)
+export CLOCK_SINK_DELAY = engine.pipe_reset_n*:engine.pipeline engine.miss_reset_n*:engine.misses \
+  engine.park_reset_n*:engine.parking engine.frame_reset_n*:engine.frames timer.now*:engine.pipeline \
+  timer.tick*:engine.pipeline timer.prescale_count*:engine.pipeline timer.reset_n*:engine.pipeline \
+  releases.spill_unit.reset_n*:releases.spill_unit releases.release_unit.reset_n*:releases.release_unit
 export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0

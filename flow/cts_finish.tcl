@@ -226,6 +226,97 @@ foreach item $::env(CLOCK_GATE_DELAY) {
   puts "cts_finish: $gate clock input delayed by $count buffers"
 }
 
+# Ungated registers that launch into one gated unit
+# The tree is not balanced, so a register on the ungated tree reaches its clock about 235 ps before the pipeline's
+# registers, and each path from it into the unit needs that much hold delay. The timer's count and the units' reset
+# copies feed hundreds of such endpoints, so their own clock pins are delayed instead, until they arrive with the unit
+# they feed (CLOCK_SINK_DELAY register:unit).
+proc slow_clock_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $found core_clk [lindex $::env(CORNERS) 0]]} {
+    return ""
+  }
+  return [dict get $found core_clk [lindex $::env(CORNERS) 0]]
+}
+
+proc mean_unit_arrival {unit} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "$unit.*" [string map {\\ {}} [$inst getName]]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [slow_clock_arrival [$inst findITerm CLK]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts_finish: no registers of $unit on core_clk"
+  }
+  return [expr {$sum / $count}]
+}
+
+set sink_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+set sink_step 19e-12
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set sink_groups {}
+foreach item $::env(CLOCK_SINK_DELAY) {
+  lassign [split $item :] pattern unit
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "cts_finish: no register matches $pattern"
+  }
+  set own 0.0
+  foreach inst $registers {
+    set own [expr {$own + [slow_clock_arrival [$inst findITerm CLK]]}]
+  }
+  set own [expr {$own / [llength $registers]}]
+  set wanted [mean_unit_arrival $unit]
+  lappend sink_groups [list $pattern $registers [expr {int(round(($wanted - $own) / $sink_step))}] $own $wanted]
+}
+
+set sink_chain 0
+foreach group $sink_groups {
+  lassign $group pattern registers count own wanted
+  if {$count < 1} {
+    continue
+  }
+
+  # one leaf net for the group, then the chain in front of it
+  set first [lindex $registers 0]
+  set net [[$first findITerm CLK] getNet]
+  foreach inst $registers {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set pins {}
+  foreach inst $registers {
+    lappend pins [get_pins "[$inst getName]/CLK"]
+  }
+  set box [$first getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set name "sink_delay_[incr sink_chain]"
+    insert_buffer -buffer_cell $sink_buffer -net [[[$first findITerm CLK] getNet] getName] -load_pins $pins \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "cts_finish: %s, %d registers at %.1f ps, %d buffers toward %.1f ps" $pattern [llength $registers] \
+    [expr {$own * 1e12}] $count [expr {$wanted * 1e12}]]
+}
+
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/port_skew.tcl
 detailed_placement
