@@ -757,6 +757,15 @@ park queue's gate gets four buffers and the miss table's two (about 19 ps each a
 mean arrival level with the pipeline's (``CLOCK_GATE_DELAY``). On the placement of commit d02886f this took the start
 of the tree stage's repair from -223.3 to -163.8 ps (run record "Run D").
 
+The same gap opens hold paths. The timer and the reset copies of the pipeline, the miss, park and frame tables, the
+spill unit and the release unit run on the ungated tree, about 235 ps ahead of the pipeline's registers at SS, and
+each path from them into their unit needed that much hold delay. The timer's count and the pipeline's reset copy alone
+fed about 470 such endpoints, and the tree stage of the trials after run D put 4,195 hold buffers into the design.
+After the tree is built, these registers therefore get a chain of buffers on their own clock pins, one
+``BUFx4`` for every 19 ps between their mean arrival and that of the unit they feed (``CLOCK_SINK_DELAY``), so that
+only the one reset input or the timer's configuration crosses the gap. On run E's placement the hold endpoints short
+before repair fell from 1,821 to 1,202, and their total slack from -48.8 to -25.1 ns, with setup unchanged.
+
 Port budgets count from the mean clock arrival at the registers, and every register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Most registers sit behind a clock gate, so the few on the ungated
 tree arrive early. In the first run at the frozen outline the core's first reset register came 143 ps ahead of the
