@@ -20,3 +20,8 @@ foreach net [sta::find_all_clk_nets] {
   }
 }
 puts "route_prepare: clock_trunk rule on $trunks clock nets"
+
+# Repair after global routing works on the worst tenth of the failing endpoints. On the tree trials after run D it
+# started at -94.9 ps on 988 endpoints and was still at -21.0 ps after 561 iterations. The ECO stage repairs every
+# endpoint on extracted parasitics.
+set ::env(TNS_END_PERCENT) 10
