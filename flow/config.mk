@@ -65,7 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
 # clock tree: own hooks around the builder, which sees neither the SRAM clock pins nor the SDC's port
 # budgets until the tree is built
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
+# The builder's dummy loads (1,043 cells, 0.3% of the core on run E's placement) are left out. Without them the tree
+# stage started repair with less setup and hold slack missing and 73 fewer port skew buffers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay -dont_use_dummy_load \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # SRAM clock pins to hang on their gate's output rather than on a trunk net of its branch. None since the frame
