@@ -765,6 +765,9 @@ After the tree is built, these registers therefore get a chain of buffers on the
 ``BUFx4`` for every 19 ps between their mean arrival and that of the unit they feed (``CLOCK_SINK_DELAY``), so that
 only the one reset input or the timer's configuration crosses the gap. On run E's placement the hold endpoints short
 before repair fell from 1,821 to 1,202, and their total slack from -48.8 to -25.1 ns, with setup unchanged.
+The builder's dummy loads, which even out the load of its branches, are left out. On run E's placement they were
+1,043 cells and 0.30% of the core, and without them the tree stage began its repair with 3.4 ps less setup missing
+and 73 fewer port skew buffers (run record "Run E").
 
 Port budgets count from the mean clock arrival at the registers, and every register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Most registers sit behind a clock gate, so the few on the ungated

@@ -249,3 +249,43 @@ not reached.
      - -
      - -
      - Run D: make signoff after the L4 timing changes
+   * - CI at 48dc3d0, beside run E
+     - 48dc3d0
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run E: make signoff with the delayed timer and reset copies
+   * - run E, make signoff from 48dc3d0 on 10 threads, tree stage on at d7883e9
+     - 48dc3d0, d7883e9
+     - RUNE_STAGE
+     - -78.5 (placed, ideal clocks); 0.0 after the tree stage; RUNE_WNS
+     - -21,767 (placed, ideal clocks); 0 after the tree stage; RUNE_TNS
+     - +7.0 after the tree stage; RUNE_HOLD
+     - 0 (global routing, 23.13% of the resource)
+     - RUNE_DRC
+     - 23,340.6 with taps and macros after the tree stage (53.86% of the core)
+     - Run E: make signoff with the delayed timer and reset copies
+   * - tree trials on run E's placement, stopped before repair
+     - 48dc3d0, d7883e9
+     - tree stage (own sessions)
+     - -163.8 at the start of repair
+     - -118,266 to -112,581 at the start of repair
+     - -188.7 to -275.1 before repair (1,821 to 1,202 endpoints short)
+     - -
+     - -
+     - -
+     - Run E: make signoff with the delayed timer and reset copies
+   * - placement trial, GPL_KEEP_OVERFLOW=0
+     - 48dc3d0
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,852.0 with taps and macros (52.73% of the core)
+     - Run E: make signoff with the delayed timer and reset copies

@@ -21,9 +21,10 @@ RTL-freeze table. Since the last full layout (run B, at commit b25fdc7) the RTL 
 carries hits that arrive out of order at one a cycle (review finding R23), the hold command for changing the
 block-ack agreement of a cached key (R22), and the fixes of the row drain's own review (R28 to R34). Two full runs of
 that RTL (runs C and D) stopped in the tree stage on setup, and the RTL has since changed L4's logic and moved the frame
-table and the idle sweep onto the pipeline's clock (run record "Run D"). The die is fixed at 190.08 by 237.6 um (45,163
-um2). The design is **not signed off**. Run B ended in SIGNOFF FAIL, no layout of the present RTL has reached routing,
-and each miss is listed in `signoff/pending`.
+table and the idle sweep onto the pipeline's clock (run record "Run D"). Run E, the first `make signoff` of the present
+RTL to pass the tree stage, met setup and hold there and reached RUNE_REACHED (run record "Run E"). The die is fixed at
+190.08 by 237.6 um (45,163 um2). The design is **not signed off**. Run B ended in SIGNOFF FAIL, no signoff run has
+judged the present RTL's layout, and each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,6 +46,9 @@ These sources stand behind the figures, and the table names one for each row.
   placed database was timed with placement parasitics and ideal clocks.
 - Run D of its run record: `make signoff` at commit 45ad07a, with L4's shorter logic, stopped in the tree stage,
   and the tree trials after it on the placement of d02886f. CI at 45ad07a ran the bench beside it.
+- Run E of its run record: `make signoff` in a fresh clone of commit 48dc3d0 on 10 threads, moved to d7883e9 for the
+  tree stage and to 84e712f for global routing, and on 14 threads from detailed routing on. Its figures are the flow's
+  own, with placement or global-route parasitics and both corners in one session.
 
 The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_paths.txt, written by
 `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` now runs).
@@ -56,13 +60,13 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 4f8f3c1 (CI), workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 4f8f3c1 (CI), bank_latency | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; d02886f's placement with the delayed gates: -11.0 ps (TNS -114 ps) at the end of the tree stage | run B signoff; trial C; runs C and D; trials after run D | open, listed |
+| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; run E: 0.0 ps after the tree stage, -7.06 ps on 17 endpoints (TNS -55.7 ps) after global routing and its repair RUNE_SETUP | run B signoff; trial C; runs C, D and E | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | run B signoff | met |
-| Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps; d02886f's placement: +6.9 ps at the end of the tree stage, with 4,195 hold buffers | run B signoff; trial C; trials after run D | open, listed until a signoff run |
+| Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps; run E: +7.0 ps after the tree stage (2,517 hold buffers by the repair's log), +10.0 ps after global routing (648 more) RUNE_HOLD | run B signoff; trial C; run E | open, listed until a signoff run |
 | Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
 | Clock slew | 60 ps at TT | run B: 64.0 ps on 3 of 11,044 pins; trial C: 41.6 ps | run B signoff; trial C | open, listed until a signoff run |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss | run B signoff | met |
-| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL at global placement: 51.9% (run B's: 49.9%) | run B check-layout; CI at 4f8f3c1 | met on run B; the present RTL not routed, 53.9% after the tree stage of the trials after run D (open) |
+| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL: 51.9% at global placement, 51.94% placed and 53.86% after the tree stage (run E) | run B check-layout; CI at 4f8f3c1 and 48dc3d0; run E | met on run B; open for the present RTL, listed |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run B check-layout; CI | met |
 | SLVT share | at most 35% of cells | 9.3% (5,885 of 63,011) | run B check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run B check-layout | met |
@@ -143,25 +147,19 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
-- The design is not signed off, and the present RTL has not been routed. Run C (`make signoff` at 237ec46) missed
-  setup by 260.8 ps at placement, through the row drain's run length and the forward select of L4, and was stopped
-  in the tree stage. L4 now takes those results by shorter logic, and run D (45ad07a) placed at -44.6 ps, but its tree
-  stage's repair stalled at -144.4 ps on the frame table and the timer's idle sweep, which ran on the free tree about
-  115 to 190 ps ahead of the pipeline that writes them. Both now run on the pipeline's clock, and the park queue's and
-  miss table's gates are delayed to the pipeline's arrival. On the placement of d02886f the tree stage's repair then
-  reached -42.2 ps in 160 iterations and ended at -10.6 ps on 2 endpoints (run record "Run D", section "Trials after
-  run D"). Its hold repair, however, started at -188.7 ps on 2,866 endpoints, on paths from the registers left on
-  the free tree (the timer's count, reset synchronizers, scan inputs) into the later branches, and met hold with
-  4,195 buffers (+1.3% of area). The stage's database fills 53.9% of the core against 52% for the routed one. Its
-  global route had no overflow. The next step is a tree that the builder balances, with the bank gates given a sink
-  while it runs. No full run of the present commit has been made, and the layout figures above are run B's, of the
-  RTL before the row drain, and trial C's.
+- The design is not signed off, and no signoff run has judged the present RTL's layout. Runs C and D stopped in the
+  tree stage on setup. With the frame table and the idle sweep on the pipeline's clock, the park queue's and miss
+  table's gates delayed, and now the timer's and the units' reset copies' clocks delayed to the unit they feed, run E
+  met setup (0.0 ps) and hold (+7.0 ps) at the end of the tree stage, and its global route had no overflow and ended
+  at -7.06 ps of setup on 17 endpoints, the worst at the clock gate of one of the release engine's direct entries.
+  RUNE_OPEN (run record "Run E").
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
   gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
   endpoints of the park queue's pointers that the ECO stage's repair had left at +0.6 ps. Since the frame table
-  moved onto the pipeline's clock, the read clock hangs on a trunk net of its branch again, which no routed run has
-  judged.
+  moved onto the pipeline's clock, the read clock hangs on a trunk net of its branch again. In run E's repair after
+  global routing its bit 1 was the worst endpoint for a while, at -18.4 ps, and the repair's last figure of -7.06 ps
+  names another endpoint. No extracted figure of it exists yet.
 - Hold at FF missed by 16.0 ps in run B on six scan inputs of `walker_entry_slot[1]`, whose clock pins had taken a
   buffer each in the ECO stage before their nets had wires. The tree stage now moves leaf buffers to their
   registers, and the ECO stage gives slow pins a copy of their net's driver; trial C read +5.6 ps.
@@ -172,15 +170,20 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   record "Closure trials". In run C the step moved 54 late registers onto one net, which made them later still and
   left 7 registers over the limit before routing. Each net now takes at most four, and a move that leaves its
   register further from the mean is undone (run D's tree stage: 185 early and 4 late, none undone).
+  In run E the step delayed 354 early core port registers and 5 fabric ones (805 buffers) and moved 9 late ones, with
+  none moved back.
 - Clock slew: run B reached 64 ps at TT on three pins (limit 60 ps); trial C reached 41.6 ps with the threshold
   that the specification now derives (50 ps at SS). The tree stage of trial C added 1,307 hold buffers (+1.1% of
   area) where run A added 86, which the next full run must show fitting the outline.
-- Utilization: the present RTL's global placement fills 51.9% of the core against run B's 49.9% (CI at 4f8f3c1).
-  Run B grew by 1.8 points from global placement to the routed database, so the present RTL would reach about 53.7%
-  routed against the 52% of the layout check, before trial C's extra hold buffers. No area has been recovered beyond
-  the walker job queue and the frame table's context indexes (run record "Row drain and hold command on the bench"). The frame table's enabled
-  registers lost their synthesized clock gates when it moved onto the pipeline's clock, and the delayed gates add
-  more port skew buffers (834 instead of 418 on the same placement).
+- Utilization: the present RTL fills 51.94% of the core when placed and 53.86% after the tree stage (run E), against
+  52% for the routed database, where run B had 49.9% placed and 51.7% routed. The row drain and the hold command added
+  about 6,500 cells after the outline was frozen. After the tree stage the cells split into synthesized logic 20.11%
+  of the core, the placement's slew and capacitance buffers 1.61%, the clock tree 1.05% (its dummy loads 0.30%), hold
+  buffers 0.67%, and taps and SRAMs 30.24%. Keeping none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`)
+  left 1,279 real slew misses and 52.73% at placement, and the delayed clocks of run E took the worst hold groups but
+  no area. The tree's dummy loads are left out since f2bd14c, which saved 0.31% of the core in a trial on run E's
+  placement. Reaching 52% routed needs about 900 um2 less, roughly a tenth of the logic, and no flow setting tried so
+  far recovers that much. It is listed in `signoff/pending` as the layout check's own row.
 - The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
   a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
   there. It is not yet analysed.
@@ -198,7 +201,8 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - The record check compares with `runs/signoff.csv`, which holds run B's figures. It must be renewed from the next
   full run with `signoff run --only slack --record`.
 - CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
-  `.ci/run` on fresh clones took 16 min 3 s at 2de2ecb beside a global-route trial on 8 threads, 21 min 21 s at
+  `.ci/run` on fresh clones took 24 min 21 s at 48dc3d0 beside run E's synthesis and placement on 10 threads,
+  16 min 3 s at 2de2ecb beside a global-route trial on 8 threads, 21 min 21 s at
   4f8f3c1 beside a tree-stage trial and 24 min 20 s at 45ad07a beside run D. Synthesis, the floorplan and global
   placement are its longest path. Its global placement at 4f8f3c1 and 2de2ecb filled 51.9% of the core.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
