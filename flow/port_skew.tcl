@@ -147,12 +147,14 @@ foreach clock {core_clk fabric_clk} {
   set mean [dict get $means $::slow_corner]
   set early {}
   set late {}
+  set offsets_before {}
   dict for {pin corners} $pins {
     set inst_name [get_full_name [get_cells -of_objects $pin]]
     if {![dict exists $port_registers $inst_name] || ![dict exists $corners $::slow_corner]} {
       continue
     }
     set arrival [dict get $corners $::slow_corner]
+    lappend offsets_before [expr {$arrival - $mean}]
     if {$arrival > $mean + $target} {
       dict set late $pin [list $arrival $arrival 0]
     } elseif {$arrival < $mean - $target} {
@@ -310,6 +312,23 @@ foreach clock {core_clk fabric_clk} {
       [get_full_name $pin] [expr {$before * 1e12}] [expr {$arrival * 1e12}] [expr {$mean * 1e12}] $count]
   }
   puts "port_skew: $clock, [dict size $early] early and [dict size $late] late port registers"
+
+  # spread of the clock's port registers about the mean, before and after the step
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $clock] name pins_after means_after
+  set mean_after [dict get $means_after $::slow_corner]
+  set offsets_after {}
+  dict for {pin corners} $pins_after {
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] && [dict exists $corners $::slow_corner]} {
+      lappend offsets_after [expr {[dict get $corners $::slow_corner] - $mean_after}]
+    }
+  }
+  if {[llength $offsets_before] > 0 && [llength $offsets_after] > 0} {
+    puts [format "port_skew: %s, %d port registers from %+.1f to %+.1f ps of the mean before, %+.1f to %+.1f ps after" \
+      $clock [llength $offsets_after] [expr {[tcl::mathfunc::min {*}$offsets_before] * 1e12}] \
+      [expr {[tcl::mathfunc::max {*}$offsets_before] * 1e12}] [expr {[tcl::mathfunc::min {*}$offsets_after] * 1e12}] \
+      [expr {[tcl::mathfunc::max {*}$offsets_after] * 1e12}]]
+  }
 }
 puts "port_skew: [dict size $port_registers] port registers in all, $added buffers added, $moved late registers moved,\
   $reverted moved back"
