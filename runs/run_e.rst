@@ -11,8 +11,9 @@ run used 14 threads.
 Placement
 ---------
 
-Synthesis gave 61,455 cells, as at d02886f, and the placed database matched the trials after run D: -78.5 ps of setup
-with ideal clocks, and 22,508.6 um2 of cells, taps and macros, 51.94% of the core (43,334.1 um2). The area splits as
+Synthesis gave 61,455 cells (20,860.6 um2 with the SRAMs), as at d02886f. The placed database holds 22,508.6 um2 of
+cells, taps and macros, 51.94% of the core (43,334.1 um2), and a tree stage built on it as in the trials after run D
+began repair at the same -163.8 ps. The area splits as
 follows, from the instance names on ``3_place.odb``:
 
 .. list-table::
@@ -83,8 +84,8 @@ unit of the path's start and end, showed where the hold buffers of the trials af
      - 58
      - -89.0
 
-The timer's count and the reset copies of the pipeline and the tables each feed hundreds of endpoints in a unit
-whose clock comes 235 ps later, and only one reset input or the timer's configuration feeds them. Commit d7883e9 gives
+The timer's count and the reset copies of the pipeline and the tables each feed tens to hundreds of endpoints in a
+unit whose clock comes up to 235 ps later, and only one reset input or the timer's configuration feeds them. Commit d7883e9 gives
 these registers a chain of ``BUFx4`` on their own clock pins, one for every 19 ps between their mean arrival and that
 of the unit they feed (``CLOCK_SINK_DELAY``). The tree stage's log of run E::
 
@@ -92,7 +93,7 @@ of the unit they feed (``CLOCK_SINK_DELAY``). The tree stage's log of run E::
     cts_finish: timer.now*, 12 registers at 203.6 ps, 12 buffers toward 438.1 ps
     cts_finish: timer.prescale_count*, 16 registers at 203.2 ps, 12 buffers toward 438.1 ps
 
-On the same placement, before repair, with setup unchanged at -163.8 ps:
+On the same placement, before repair, with setup at -163.8 ps in the first three rows and -161.4 ps in the last:
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,9 @@ On the same placement, before repair, with setup unchanged at -163.8 ps:
    * - timer count and tick and the six reset copies delayed (trial)
      - 1,202
      - -25,089
+   * - as in run E, with the prescaler and the timer's reset copy as well (trial)
+     - 1,228
+     - -24,660
 
 With the timer's count and tick delayed, their enable from the prescaler and their reset still crossed the gap (18
 endpoints at -275 ps), so run E delays the prescaler and the timer's reset copy with them.
@@ -205,6 +209,12 @@ were 1,043 cells and 130.6 um2, 0.30% of the core. A trial of the tree stage on 
 The tree is built without latency balancing, and every figure but the worst hold path (0.7 ps worse) is better
 without the loads, so the flow leaves them out from commit f2bd14c on. Run E itself has them.
 
+The port skew step now prints the spread of each clock's port registers about the mean at SS. The same trial,
+repeated at commit 257e754, read::
+
+    port_skew: core_clk, 338 early and 9 late port registers
+    port_skew: core_clk, 996 port registers from -183.4 to +142.9 ps of the mean before, -43.0 to +43.2 ps after
+
 Global routing
 --------------
 
@@ -219,4 +229,36 @@ tenth of them (170), because on the tree trial after run D it was still at -21.0
 Hold repair then met 551 short endpoints, most of them scan inputs of the release engine's direct entries, with 648
 buffers (+10.0 ps). The stage took 1 h 9 min on 10 threads.
 
-RUNE_LATER
+Detailed routing
+----------------
+
+Detailed routing on 14 threads took 53 min 37 s and ended with no fault after seven passes, with 700,704 um of wire
+and 822,577 vias:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Faults
+     - 23,784
+     - 3,027
+     - 1,942
+     - 38
+     - 6
+     - 6
+     - 0
+
+What was not reached
+--------------------
+
+The ECO stage (extraction, repair on extracted parasitics and incremental routing), the GDS, the hand-off views,
+the signoff command and the project's own checks had not ended when this record was written, so the run has no
+extracted, signoff, power, clock-figure or layout-check figure yet, and ``runs/signoff.csv`` still holds run B's.
+CI at 48dc3d0 passed beside run E's synthesis and placement, in 24 min 21 s.

@@ -22,7 +22,7 @@ carries hits that arrive out of order at one a cycle (review finding R23), the h
 block-ack agreement of a cached key (R22), and the fixes of the row drain's own review (R28 to R34). Two full runs of
 that RTL (runs C and D) stopped in the tree stage on setup, and the RTL has since changed L4's logic and moved the frame
 table and the idle sweep onto the pipeline's clock (run record "Run D"). Run E, the first `make signoff` of the present
-RTL to pass the tree stage, met setup and hold there and reached RUNE_REACHED (run record "Run E"). The die is fixed at
+RTL to pass the tree stage, met setup and hold there and routed with no fault (run record "Run E"); its ECO stage and sign-off had not ended when this was written. The die is fixed at
 190.08 by 237.6 um (45,163 um2). The design is **not signed off**. Run B ended in SIGNOFF FAIL, no signoff run has
 judged the present RTL's layout, and each miss is listed in `signoff/pending`.
 
@@ -60,9 +60,9 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 4f8f3c1 (CI), workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 4f8f3c1 (CI), bank_latency | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; run E: 0.0 ps after the tree stage, -7.06 ps on 17 endpoints (TNS -55.7 ps) after global routing and its repair RUNE_SETUP | run B signoff; trial C; runs C, D and E | open, listed |
+| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; run E: 0.0 ps after the tree stage, -7.06 ps on 17 endpoints (TNS -55.7 ps) after global routing and its repair | run B signoff; trial C; runs C, D and E | open, listed |
 | Setup, shift, SS | no negative slack | +846.0 ps | run B signoff | met |
-| Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps; run E: +7.0 ps after the tree stage (2,517 hold buffers by the repair's log), +10.0 ps after global routing (648 more) RUNE_HOLD | run B signoff; trial C; run E | open, listed until a signoff run |
+| Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps; run E: +7.0 ps after the tree stage (2,517 hold buffers by the repair's log), +10.0 ps after global routing (648 more) | run B signoff; trial C; run E | open, listed until a signoff run |
 | Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
 | Clock slew | 60 ps at TT | run B: 64.0 ps on 3 of 11,044 pins; trial C: 41.6 ps | run B signoff; trial C | open, listed until a signoff run |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss | run B signoff | met |
@@ -152,7 +152,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   table's gates delayed, and now the timer's and the units' reset copies' clocks delayed to the unit they feed, run E
   met setup (0.0 ps) and hold (+7.0 ps) at the end of the tree stage, and its global route had no overflow and ended
   at -7.06 ps of setup on 17 endpoints, the worst at the clock gate of one of the release engine's direct entries.
-  RUNE_OPEN (run record "Run E").
+  Detailed routing then ended with no fault after seven passes (53 min on 14 threads). The ECO stage, with
+  extracted parasitics, and the signoff command had not ended when this was written, so no extracted or signoff
+  figure of the present RTL exists yet (run record "Run E").
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
   gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
@@ -172,6 +174,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   register further from the mean is undone (run D's tree stage: 185 early and 4 late, none undone).
   In run E the step delayed 354 early core port registers and 5 fabric ones (805 buffers) and moved 9 late ones, with
   none moved back.
+  The step now prints the spread of each clock's port registers: in a trial of the tree stage on run E's placement
+  (commit 257e754) the 996 core port registers lay from -183.4 to +142.9 ps of the mean at SS before the step and from
+  -43.0 to +43.2 ps after, with placement parasitics.
 - Clock slew: run B reached 64 ps at TT on three pins (limit 60 ps); trial C reached 41.6 ps with the threshold
   that the specification now derives (50 ps at SS). The tree stage of trial C added 1,307 hold buffers (+1.1% of
   area) where run A added 86, which the next full run must show fitting the outline.
