@@ -255,10 +255,20 @@ and 822,577 vias:
      - 6
      - 0
 
+ECO stage
+---------
+
+On the parasitics extracted from the routed database (both corners in one session) setup was -43.0 ps at SS with a TNS
+of -1,872.5 ps, and hold -17.0 ps at FF, where global routing's estimate had read -7.06 ps and +10.0 ps. Two data pins
+were over the slew limit (``releases.crossbar.channel[0].data[15]``, 330.5 ps against 320). 34 register clock pins
+were slower than the stage's threshold of 50 ps at SS, among them the reset copies of the AXI master and the
+crossbar at 160.8 and 165.7 ps, and the stage gave the slow pins of 12 leaf nets a copy of their net's driver. Setup
+repair then started on 150 endpoints.
+
 What was not reached
 --------------------
 
-The ECO stage (extraction, repair on extracted parasitics and incremental routing), the GDS, the hand-off views,
-the signoff command and the project's own checks had not ended when this record was written, so the run has no
-extracted, signoff, power, clock-figure or layout-check figure yet, and ``runs/signoff.csv`` still holds run B's.
+The end of the ECO stage (its repair and incremental routing), the GDS, the hand-off views, the signoff command and
+the project's own checks had not ended when this record was written, so the run has no signoff, power,
+clock-figure or layout-check figure yet, and ``runs/signoff.csv`` still holds run B's.
 CI at 48dc3d0 passed beside run E's synthesis and placement, in 24 min 21 s.

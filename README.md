@@ -152,9 +152,10 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   table's gates delayed, and now the timer's and the units' reset copies' clocks delayed to the unit they feed, run E
   met setup (0.0 ps) and hold (+7.0 ps) at the end of the tree stage, and its global route had no overflow and ended
   at -7.06 ps of setup on 17 endpoints, the worst at the clock gate of one of the release engine's direct entries.
-  Detailed routing then ended with no fault after seven passes (53 min on 14 threads). The ECO stage, with
-  extracted parasitics, and the signoff command had not ended when this was written, so no extracted or signoff
-  figure of the present RTL exists yet (run record "Run E").
+  Detailed routing then ended with no fault after seven passes (53 min on 14 threads). On extracted parasitics the
+  routed database read -43.0 ps of setup at SS (TNS -1,872.5 ps) and -17.0 ps of hold at FF, with both corners in
+  one session, before the ECO stage's repair. That repair, the GDS and the signoff command had not ended when this
+  was written, so no signoff figure of the present RTL exists yet (run record "Run E").
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
   gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
