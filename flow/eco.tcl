@@ -49,13 +49,9 @@ if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_faults == 0 && [llength $slo
 # Global routing needs the flow's layer range and adjustments, or new guides may use M1, M8 and M9.
 source $::env(FASTROUTE_TCL)
 remove_fillers
-set existing {}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend existing $inst
-  }
 }
 global_route -start_incremental
 
@@ -131,14 +127,19 @@ puts "eco: $count clock buffers"
 repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
 source $::env(FLOW_SCRIPTS)/hold_mend.tcl
-foreach inst $existing {
-  $inst setPlacementStatus LOCKED
+# Only cells that kept their master are locked, since a resized cell can overlap its locked neighbours.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $existing {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
