@@ -262,13 +262,23 @@ On the parasitics extracted from the routed database (both corners in one sessio
 of -1,872.5 ps, and hold -17.0 ps at FF, where global routing's estimate had read -7.06 ps and +10.0 ps. Two data pins
 were over the slew limit (``releases.crossbar.channel[0].data[15]``, 330.5 ps against 320). 34 register clock pins
 were slower than the stage's threshold of 50 ps at SS, among them the reset copies of the AXI master and the
-crossbar at 160.8 and 165.7 ps, and the stage gave the slow pins of 12 leaf nets a copy of their net's driver. Setup
-repair then started on 150 endpoints.
+crossbar at 160.8 and 165.7 ps, and the stage gave the slow pins of 12 leaf nets a copy of their net's driver. Repair
+then met setup on the 150 failing endpoints (+0.18 ps, 60 cells resized) and hold on 116 (+5.0 ps, 48 buffers),
+before any rerouting, and the stage stopped when legalisation left four overlaps::
+
+    [WARNING DPL-0005] Overlap check failed (4).
+     _089006_ (NOR2x1p5_ASAP7_75t_SL) overlaps _089004_ (OA21x2_ASAP7_75t_R)
+     place18649 (BUFx6f_ASAP7_75t_SL) overlaps engine.pipeline.s4_slot\[1\]$_DFF_P_ (SDFHx4_ASAP7_75t_SL)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The stage locked every cell that was placed before its repair, resized ones included, so a cell that repair had made
+larger could not move away from its locked neighbours. Commit fa1bfb7 locks only the cells that kept their master,
+and the clone moved to it and ran the ECO stage again from the routed database.
 
 What was not reached
 --------------------
 
-The end of the ECO stage (its repair and incremental routing), the GDS, the hand-off views, the signoff command and
-the project's own checks had not ended when this record was written, so the run has no signoff, power,
+The second ECO stage, the GDS, the hand-off views, the signoff command and the project's own checks had not ended
+when this record was written, so the run has no signoff, power,
 clock-figure or layout-check figure yet, and ``runs/signoff.csv`` still holds run B's.
 CI at 48dc3d0 passed beside run E's synthesis and placement, in 24 min 21 s.

@@ -154,8 +154,10 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   at -7.06 ps of setup on 17 endpoints, the worst at the clock gate of one of the release engine's direct entries.
   Detailed routing then ended with no fault after seven passes (53 min on 14 threads). On extracted parasitics the
   routed database read -43.0 ps of setup at SS (TNS -1,872.5 ps) and -17.0 ps of hold at FF, with both corners in
-  one session, before the ECO stage's repair. That repair, the GDS and the signoff command had not ended when this
-  was written, so no signoff figure of the present RTL exists yet (run record "Run E").
+  one session, before the ECO stage's repair. That repair met both on its own estimate, but the stage stopped on
+  four placement overlaps, because it locked the cells that repair had resized (fixed in fa1bfb7). The ECO stage ran
+  again, and it, the GDS and the signoff command had not ended when this was written, so no signoff figure of the
+  present RTL exists yet (run record "Run E").
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
   gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
