@@ -261,10 +261,10 @@ not reached.
      - Run E: make signoff with the delayed timer and reset copies
    * - run E, make signoff from 48dc3d0 on 10 threads, tree stage on at d7883e9
      - 48dc3d0, d7883e9
-     - detailed routing, no fault (ECO stage and sign-off not ended at this writing)
-     - -163.8 at the start of the tree stage's repair; 0.0 after it; -7.06 after global routing's repair
-     - 0 after the tree stage; -55.7 after global routing's repair
-     - +7.0 after the tree stage; +10.0 after global routing's repair
+     - detailed routing, no fault; the first ECO stage stopped on placement overlaps, its rerun and sign-off not ended at this writing
+     - -163.8 at the start of the tree stage's repair; 0.0 after it; -7.06 after global routing's repair; -43.0 extracted before the ECO stage
+     - 0 after the tree stage; -55.7 after global routing's repair; -1,872.5 extracted before the ECO stage
+     - +7.0 after the tree stage; +10.0 after global routing's repair; -17.0 extracted before the ECO stage
      - 0 (global routing, 23.13% of the resource)
      - 0 after the router's seventh pass
      - 23,340.6 with taps and macros after the tree stage (53.86% of the core)
