@@ -259,8 +259,8 @@ not reached.
      - -
      - -
      - Run E: make signoff with the delayed timer and reset copies
-   * - run E, make signoff from 48dc3d0 on 10 threads, tree stage on at d7883e9
-     - 48dc3d0, d7883e9
+   * - run E, make signoff from 48dc3d0 on 10 threads, moved on at each stage (run record)
+     - 48dc3d0, 0f0ab06, 84e712f, fa1bfb7
      - detailed routing, no fault; the first ECO stage stopped on placement overlaps, its rerun and sign-off not ended at this writing
      - -163.8 at the start of the tree stage's repair; 0.0 after it; -7.06 after global routing's repair; -43.0 extracted before the ECO stage
      - 0 after the tree stage; -55.7 after global routing's repair; -1,872.5 extracted before the ECO stage
