@@ -289,3 +289,13 @@ not reached.
      - -
      - 22,852.0 with taps and macros (52.73% of the core)
      - Run E: make signoff with the delayed timer and reset copies
+   * - CI at cc44e1a, beside run E's detailed routing
+     - cc44e1a
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run E: make signoff with the delayed timer and reset copies

@@ -281,4 +281,6 @@ What was not reached
 The second ECO stage, the GDS, the hand-off views, the signoff command and the project's own checks had not ended
 when this record was written, so the run has no signoff, power,
 clock-figure or layout-check figure yet, and ``runs/signoff.csv`` still holds run B's.
-CI at 48dc3d0 passed beside run E's synthesis and placement, in 24 min 21 s.
+``.ci/run`` on fresh clones passed at 48dc3d0 in 24 min 21 s beside run E's synthesis and placement, and at cc44e1a
+in 20 min 17 s beside its detailed routing and ECO stage, with the bench figures of 4f8f3c1 (hits and swapped hits
+1.00 a cycle, bank latency 5, mutants 29 of 30 and 18 of 20) and 51.9% of the core at global placement.

@@ -209,7 +209,8 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - The record check compares with `runs/signoff.csv`, which holds run B's figures. It must be renewed from the next
   full run with `signoff run --only slack --record`.
 - CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
-  `.ci/run` on fresh clones took 24 min 21 s at 48dc3d0 beside run E's synthesis and placement on 10 threads,
+  `.ci/run` on fresh clones took 20 min 17 s at cc44e1a beside run E's detailed routing and ECO stage on 14 threads,
+  24 min 21 s at 48dc3d0 beside run E's synthesis and placement on 10 threads,
   16 min 3 s at 2de2ecb beside a global-route trial on 8 threads, 21 min 21 s at
   4f8f3c1 beside a tree-stage trial and 24 min 20 s at 45ad07a beside run D. Synthesis, the floorplan and global
   placement are its longest path. Its global placement at 4f8f3c1 and 2de2ecb filled 51.9% of the core.
