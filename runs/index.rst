@@ -261,7 +261,7 @@ not reached.
      - Run E: make signoff with the delayed timer and reset copies
    * - run E, make signoff from 48dc3d0 on 10 threads, moved on at each stage (run record)
      - 48dc3d0, 0f0ab06, 84e712f, fa1bfb7
-     - detailed routing, no fault; the first ECO stage stopped on placement overlaps, its rerun and sign-off not ended at this writing
+     - detailed routing, no fault; the ECO stage stopped on placement overlaps, then, fixed, on DRT-1231 in its incremental routing
      - -163.8 at the start of the tree stage's repair; 0.0 after it; -7.06 after global routing's repair; -43.0 extracted before the ECO stage
      - 0 after the tree stage; -55.7 after global routing's repair; -1,872.5 extracted before the ECO stage
      - +7.0 after the tree stage; +10.0 after global routing's repair; -17.0 extracted before the ECO stage

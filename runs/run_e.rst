@@ -275,11 +275,19 @@ The stage locked every cell that was placed before its repair, resized ones incl
 larger could not move away from its locked neighbours. Commit fa1bfb7 locks only the cells that kept their master,
 and the clone moved to it and ran the ECO stage again from the routed database.
 
+The second ECO stage repaired as the first, legalised without a fault and sent 317 nets to the router, whose first
+pass then stopped on a pin that it could not reach::
+
+    [ERROR DRT-1231] Pin engine.misses.key\[83\]$_DFFE_PP_/SE does not have access point
+
+The scan enable's net was not among the changed ones, so the stage must also clear the wires of the nets at a pin
+that the router reports this way and route again. That is not yet in the stage.
+
 What was not reached
 --------------------
 
-The second ECO stage, the GDS, the hand-off views, the signoff command and the project's own checks had not ended
-when this record was written, so the run has no signoff, power,
+The end of the ECO stage, the GDS, the hand-off views, the signoff command and the project's own checks were not
+reached, so the run has no signoff, power,
 clock-figure or layout-check figure yet, and ``runs/signoff.csv`` still holds run B's.
 ``.ci/run`` on fresh clones passed at 48dc3d0 in 24 min 21 s beside run E's synthesis and placement, and at cc44e1a
 in 20 min 17 s beside its detailed routing and ECO stage, with the bench figures of 4f8f3c1 (hits and swapped hits

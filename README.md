@@ -22,7 +22,7 @@ carries hits that arrive out of order at one a cycle (review finding R23), the h
 block-ack agreement of a cached key (R22), and the fixes of the row drain's own review (R28 to R34). Two full runs of
 that RTL (runs C and D) stopped in the tree stage on setup, and the RTL has since changed L4's logic and moved the frame
 table and the idle sweep onto the pipeline's clock (run record "Run D"). Run E, the first `make signoff` of the present
-RTL to pass the tree stage, met setup and hold there and routed with no fault (run record "Run E"); its ECO stage and sign-off had not ended when this was written. The die is fixed at
+RTL to pass the tree stage, met setup and hold there and routed with no fault, and its ECO stage stopped in incremental routing (run record "Run E"). The die is fixed at
 190.08 by 237.6 um (45,163 um2). The design is **not signed off**. Run B ended in SIGNOFF FAIL, no signoff run has
 judged the present RTL's layout, and each miss is listed in `signoff/pending`.
 
@@ -155,9 +155,9 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   Detailed routing then ended with no fault after seven passes (53 min on 14 threads). On extracted parasitics the
   routed database read -43.0 ps of setup at SS (TNS -1,872.5 ps) and -17.0 ps of hold at FF, with both corners in
   one session, before the ECO stage's repair. That repair met both on its own estimate, but the stage stopped on
-  four placement overlaps, because it locked the cells that repair had resized (fixed in fa1bfb7). The ECO stage ran
-  again, and it, the GDS and the signoff command had not ended when this was written, so no signoff figure of the
-  present RTL exists yet (run record "Run E").
+  four placement overlaps, because it locked the cells that repair had resized (fixed in fa1bfb7). Run again, it
+  stopped in its incremental routing on a scan enable pin without an access point (DRT-1231), on a net it had not
+  changed, which the stage does not yet handle. So run E has no GDS and no signoff figure (run record "Run E").
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
   gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
