@@ -280,8 +280,10 @@ pass then stopped on a pin that it could not reach::
 
     [ERROR DRT-1231] Pin engine.misses.key\[83\]$_DFFE_PP_/SE does not have access point
 
-The scan enable's net was not among the changed ones, so the stage must also clear the wires of the nets at a pin
-that the router reports this way and route again. That is not yet in the stage.
+The scan enable's net was not among the changed ones. A third try of the stage, with a local change that also cleared
+the wires of every net of the cells within 1 um of a changed cell (4,590 nets more, 4,907 in all), stopped on the
+same pin at the same point of the router's first pass. So the pin's access is blocked by the placement around it
+and not by old wires, and the fix belongs in the stage's legalisation, not in its routing. The change was not kept.
 
 What was not reached
 --------------------

@@ -157,7 +157,8 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   one session, before the ECO stage's repair. That repair met both on its own estimate, but the stage stopped on
   four placement overlaps, because it locked the cells that repair had resized (fixed in fa1bfb7). Run again, it
   stopped in its incremental routing on a scan enable pin without an access point (DRT-1231), on a net it had not
-  changed, which the stage does not yet handle. So run E has no GDS and no signoff figure (run record "Run E").
+  changed. Clearing the wires of the nets around the changed cells did not help, so the stage's legalisation must
+  keep that pin reachable, which it does not yet do. So run E has no GDS and no signoff figure (run record "Run E").
 - Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
   the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
   gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
