@@ -165,17 +165,9 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
-puts "eco: [dict size $changed_nets] nets rerouted"
-# The router stops after ten passes, since each pass goes over the whole block and takes minutes
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 10 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+puts "eco: [dict size $changed_nets] nets to route again"
 
-# Fill the gaps again
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# result
-# Extraction in this session, with both corners loaded, misreads slack, so flow/eco_report.tcl reports the timing on
-# parasitics extracted in a session of its own.
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# Detailed routing runs in a session of its own (flow/eco_route.tcl), so that the stage can route the whole block
+# again from this database if the incremental routing stops.
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_placed.sdc

@@ -51,13 +51,26 @@ route: cts
 FLOW_ECO = $(FLOW_WORK)/results/asap7/reorder_engine/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 
+# Routing of the ECO stage's changes (flow/eco_route.tcl): incremental first, and the whole block again only if the
+# incremental router stops on a pin without an access point (DRT-1231), as it did in run E's ECO stage
+define eco_route
+	if test -f $(FLOW_ECO)/5_4_eco_placed.odb; then \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route || \
+	  { grep -q "DRT-1231" $(FLOW_WORK)/logs/asap7/reorder_engine/eco/5_4_eco_route.log && \
+	    echo "eco: incremental routing stopped on DRT-1231; the whole block is routed again" && \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_full \
+	      ECO_ROUTE_FULL=1; }; \
+	fi
+endef
+
 eco: route
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
-	rm -f $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_3_eco_input.spef
+	rm -f $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_3_eco_input.spef $(FLOW_ECO)/5_4_eco_placed.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(eco_route)
 	test -f $(FLOW_ECO)/5_route.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_EXTRACT_STEM=5_route
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
