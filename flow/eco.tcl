@@ -1,4 +1,4 @@
-# ECO on the routed database: timing repair on extracted parasitics, then incremental routing
+# ECO on the routed database: timing repair on extracted parasitics, then legalisation and global routing of the changes
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_input.odb 5_3_eco_input.sdc
@@ -6,7 +6,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Parasitics from the routed wires, extracted in a session of their own (flow/eco_extract.tcl)
-read_spef $::env(RESULTS_DIR)/5_3_eco_input.spef
+# Each corner reads the parasitics under its own name, so that the fast corner's hold is timed on them as in the
+# signoff command's one-corner sessions rather than through a read that names no corner.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_input.spef
+}
 
 # Starting point
 set report [file join $::env(REPORTS_DIR) eco.rpt]

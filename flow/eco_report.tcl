@@ -3,7 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/5_route.spef
+# Each corner reads the parasitics under its own name, so that the fast corner's hold is timed on them as in the
+# signoff command's one-corner sessions rather than through a read that names no corner.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
 
 set report [file join $::env(REPORTS_DIR) eco.rpt]
 set channel [open $report a]
