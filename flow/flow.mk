@@ -21,7 +21,7 @@ define check_logs
 	  echo "flow: a constraint matches nothing (lines above)"; exit 1; fi
 endef
 
-.PHONY: synth floorplan place place-full cts route eco layout handoff early check-floorplan check-floorplan-selftest layout-image place-image
+.PHONY: synth floorplan place place-full cts route eco eco-stage layout handoff early check-floorplan check-floorplan-selftest layout-image place-image
 
 synth:
 	$(ORFS) synth
@@ -63,7 +63,19 @@ define eco_route
 	fi
 endef
 
+# The stage is kept while the routed database and the stage's scripts and settings have the content that made it, so
+# that make handoff and the checks after make signoff's layout do not repeat it.
+ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(sort $(wildcard $(PROJECT_ROOT)/flow/eco*.tcl)) \
+  $(PROJECT_ROOT)/flow/hold_mend.tcl $(PROJECT_ROOT)/flow/config.mk
+ECO_STAMP = $(FLOW_ECO)/eco_inputs.sha1
 eco: route
+	@if [ -f $(FLOW_ECO)/5_route.odb ] && [ -f $(ECO_STAMP) ] && sha1sum $(ECO_INPUTS) | cmp -s - $(ECO_STAMP); then \
+	  echo "eco: routed database, scripts and settings unchanged since the stage ran; its result is kept"; \
+	else \
+	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-stage && sha1sum $(ECO_INPUTS) > $(ECO_STAMP); \
+	fi
+
+eco-stage:
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
