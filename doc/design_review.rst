@@ -1,11 +1,11 @@
 Reorder engine design review
 ============================
 
-The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases
-through it and recomputing its budgets. R1 to R19 come from that review, R20 to R24 from a second review of the revised
-plan, R25 to R27 from model checking of the revised plan, and R28 to R34 from a review of the row drain (R23) after its
-RTL. Each finding gives its failing case, its severity, the fix now in the specification, and the testbench runs,
-model runs (``make model``) or flow stages that check the fix.
+Each finding below is a fault in the reorder engine's plan or RTL, with the case that shows it. R1 to R19 were found
+before any design work, from the requirements and the plan alone, by working concrete cases through the plan and
+recomputing its budgets. R20 to R24 come from a second review of the revised plan, R25 to R27 from model checking of
+the revised plan, and R28 to R34 from a review of the row drain (R23) after its RTL. Each fix is now in Reorder engine
+specification, and the last column names the testbench runs, model runs (``make model``) or flow stages that check it.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ model runs (``make model``) or flow stages that check the fix.
      - The platform's SRAM models OR each write into the old word, and the two-port model has other pins, so a
        reused slot reads the OR of two descriptors and a bitmap bit never clears.
      - minor
-     - The wrappers carry the project's own models.
+     - The wrappers carry simulation models written for the project.
      - every testbench run
    * - R20
      - Replays waited for park-queue and flush-table room that only replays can free. Sixteen keys with four
@@ -187,7 +187,7 @@ model runs (``make model``) or flow stages that check the fix.
      - The flush credit needed room for four lookups in flight plus the candidate in four flush entries, so one flow
        of back-to-back descriptors lost every fifth link grant with no flush pending.
      - serious
-     - There is no flush credit. A lookup that finds no free flush entry at L4 waits on a miss entry of its own,
+     - There is no flush credit. A lookup that finds no free flush entry at L4 takes a miss entry and waits on it,
        which the miss credit covers.
      - workload, ``make model`` (pipeline_flush_credit)
    * - R26
@@ -211,7 +211,7 @@ model runs (``make model``) or flow stages that check the fix.
      - The row that L1 read is used only while the forwarded context still names the group that L1 found. Otherwise,
        also when the context names no group any more, the row starts from zero and takes the key's holds and row
        drains in flight. This was in the RTL before the review (random seeds of reorder and soak had shown it) and
-       handles both cases. The specification now says why the zero row is right.
+       handles both cases. The Reorder engine specification now says why the zero row is right, under Forwarding.
      - freed_row (both sequences), reorder and soak (random seeds)
    * - R29
      - W = 64, frames 1 and 3 held, grants A/0, A/65, A/2, A/67. A/65 waits on slot 1 and locks A, the replay of A/2
@@ -260,6 +260,7 @@ model runs (``make model``) or flow stages that check the fix.
      - The pipeline model at a window of two cannot reach locks and ordering rules 10 to 12, so its check of a
        replay meeting a pending read was empty.
      - minor
-     - The model now lets such a replay wait as the design does, and the specification's "What the models leave
-       out" names the testbench runs that exercise the rules. A window of four would run far past five minutes.
+     - The model now lets such a replay wait as the design does, and the Reorder engine specification names the testbench
+       runs that exercise the rules, under What the models leave out. A window of four would run far past five
+       minutes.
      - drain_hazards, held_ahead, ``make model`` (pipeline)

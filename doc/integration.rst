@@ -5,12 +5,12 @@ The reorder engine is one flat hard block of the access point's SoC, 190.08 by 2
 placed cells and 23 SRAMs. It takes MPDU descriptors from the three RX MACs on its west edge, releases them in
 sequence order to the host DMA on its east edge, reads and writes host memory through an AXI4 master on the same
 edge, and is configured over AHB-Lite on its north edge. It runs on two asynchronous clocks, ``core_clk`` at 900 MHz
-and ``fabric_clk`` at 400 MHz. The ports and registers are described in the interface document (Reorder engine
-interface) and the design in the specification (Reorder engine specification).
+and ``fabric_clk`` at 400 MHz. The ports and registers are described in the Reorder engine interface, and the design in
+the Reorder engine specification.
 
-Every figure below comes from run B of the run record "First ``make signoff`` from a clean checkout", the ECO stage
-and sign-off run on the routed database of run A, unless a row says otherwise. The block is **not signed off** (see
-the last section). The SRAM views of the platform are typical only, so every figure that rests on them, timing
+All figures below come from run B of the run record "First ``make signoff`` from a clean checkout", the ECO stage and
+sign-off run on the routed database of run A, unless a row says otherwise. The block is **not signed off** (see What
+is not signed off). The SRAM views of the platform are typical only, so every figure that rests on them, timing
 through an SRAM and all power and IR-drop figures, is an estimate.
 
 Views
@@ -18,9 +18,9 @@ Views
 
 ``make handoff`` builds the layout through the ECO stage and then writes the views into ``build/handoff``.
 ``make handoff-views FLOW_WORK=<flow folder>`` writes them from a flow folder that already holds the ECO stage's
-final database, which is how the views of run B were made. Each corner's Liberty model is written in an OpenROAD
-session of its own, with only that corner's libraries loaded, because with several corners loaded every view gets
-the slow corner's clock-to-output.
+final database, which is how the views of run B were made. Each corner's Liberty model is written in a separate
+OpenROAD session, with only that corner's libraries loaded, because with several corners loaded every view gets the
+slow corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +50,17 @@ the slow corner's clock-to-output.
 After writing the views, the target checks them with ``scripts/check_handoff.py``. It holds the LEF to the die size,
 each signal pin to its edge and layer, the supply pins to M9 alone, M1 to M7 blocked over the whole die and no
 obstruction on M9, and it checks that every port of each model has its arcs to its clock. Ports that the interface
-leaves constant or unread have no arcs, nor do ``test_mode`` and ``scan_enable``, which functional mode holds at 0. The
-target then compares the interface slack of the SS model with the flat block's (below).
+leaves constant or unread have no arcs, nor do ``test_mode`` and ``scan_enable``, which functional mode holds at 0.
+The target then compares the interface slack of the SS model with that of the flat block (see Port timing).
 
 Floorplan and pins
 ------------------
 
 The link pins are on the west edge on M4, in port order from north to south (``link0`` first). The release port and
 AXI4 are on the east edge on M4, and AHB-Lite, ``irq``, test, clocks and resets on the north edge on M5. No pin is on
-the south edge. Every signal pin is 24 nm wide, and the pins stand at least 0.384 um apart. The full pin order is in
-the last section. Signals inside the block use M1 to M7, and M8 and M9 carry only power. The LEF blocks M1 to M7 over
-the whole block and M8 where its straps lie.
+the south edge. Every signal pin is 24 nm wide, and the pins stand at least 0.384 um apart. The full pin order is
+given under Pin order. Signals inside the block use M1 to M7, and M8 and M9 carry only power. The LEF blocks M1 to M7
+over the whole block and M8 where its straps lie.
 
 Clocks
 ------
@@ -92,13 +92,13 @@ Clocks
 
 The insertion delay is the arrival at the register clock pins, midway between early and late arrival with the 5% OCV
 derates, measured from the clock pin without a driving cell, in the hand-off sessions on run B's database. The skew is
-the spread of those arrivals. It is large because the tree builder does not balance branches behind clock gates (see the
-specification, Floorplan and clocking). The chip does not need to balance against it, because each arc of the models
-already holds its own register's clock arrival. The models carry the tree as minimum and maximum clock tree paths on the
-clock pins, 146.1 and 473.4 ps for ``core_clk`` and 37.6 and 125.1 ps for ``fabric_clk`` at SS. The signoff command of
-run B measured the mean arrival with the SDC's driving cell on the clock pin, 336.2 ps at SS and 203.1 ps at FF for
-``core_clk`` and 129.4 ps and 72.6 ps for ``fabric_clk``. The driving cell thus adds 29 ps at SS to the core clock's
-insertion.
+the spread of those arrivals. It is large because the tree builder does not balance branches behind clock gates
+(the Reorder engine specification, Floorplan and clocking). The chip does not need to balance against it, because each arc
+of the models already includes the clock arrival at its register. The models carry the tree as minimum and maximum
+clock tree paths on the clock pins, 146.1 and 473.4 ps for ``core_clk`` and 37.6 and 125.1 ps for ``fabric_clk`` at
+SS. The signoff command of run B measured the mean arrival with the SDC's driving cell on the clock pin, 336.2 ps at
+SS and 203.1 ps at FF for ``core_clk`` and 129.4 ps and 72.6 ps for ``fabric_clk``. The driving cell thus adds 29 ps
+at SS to the core clock's insertion.
 
 The two clocks are asynchronous and must not be timed against each other at the chip level. Setup uncertainty is 35
 ps on ``core_clk`` and 75 ps on ``fabric_clk``, and hold uncertainty 10 ps on both.
@@ -106,8 +106,8 @@ ps on ``core_clk`` and 75 ps on ``fabric_clk``, and hold uncertainty 10 ps on bo
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and synchronous to their own clocks, and each must be held low for
-at least eight cycles of its clock. The chip must assert and release each one synchronously to its clock, because the
+``core_rst_n`` and ``fabric_rst_n`` are active low, each synchronous to its clock, and each must be held low for at
+least eight cycles of its clock. The chip must assert and release each one synchronously to its clock, because the
 block times them as inputs with 40% of the period as budget and registers each once before fanning it out. Either
 reset can be applied alone, with the effects below.
 
@@ -191,11 +191,12 @@ The reset, test and scan ports have 40% of their clock's period in functional mo
 shift mode. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to drive 5 fF. Hold budgets
 are 0 ps on both sides.
 
-The models are nominal, as the specification explains (Timing model of the block), so at the inputs and for output
-hold they are optimistic. ``make interface-slack`` reads the SS model alone in a wrapper with the SDC's budgets and
-derates and sets its worst slack beside the flat block's. On run B the outputs' setup agreed within 2.2 ps, and the
-model was optimistic by 9.6 to 32.2 ps on input setup, 13.7 to 27.0 ps on input hold and 12.5 to 26.1 ps on output
-hold. At FF (``make interface-slack-fast``) it was optimistic by up to 18.8, 15.6 and 12.6 ps.
+The models are nominal, as explained in the Reorder engine specification under Timing model of the block, and they are
+therefore optimistic at the inputs and for output hold. ``make interface-slack`` reads the SS model alone in a wrapper
+with the SDC's budgets and derates and sets its worst slack beside the flat block's. On run B the outputs' setup
+agreed within 2.2 ps, and the model was optimistic by 9.6 to 32.2 ps on input setup, 13.7 to 27.0 ps on input hold and
+12.5 to 26.1 ps on output hold. At FF (``make interface-slack-fast``) it was optimistic by up to 18.8, 15.6 and 12.6
+ps.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +279,9 @@ Full load is the signoff command's power check on the testbench's sustained work
 run on the testbench's idle run (links quiet, timers running). The SRAM power is the estimate that the sign-off
 configuration gives, 1.5 mW for each SRAM at its full access rate on top of the views' clock energy, so it counts 34.5
 mW even at idle. The IR drop was found with the nine M9 straps of each net held at the ideal supply over their whole
-length. The drops of the chip's grid and of the block add, and the limit is 3% per rail, so the chip's own drop to the
-block's M9 straps must stay within 0.27% on VDD and 0.64% on VSS, or the block's share must be agreed again.
+length. The drops of the chip's grid and of the block add, and the limit is 3% per rail, so the drop of the chip's
+grid to the block's M9 straps must stay within 0.27% on VDD and 0.64% on VSS, or the block's share must be agreed
+again.
 
 SRAMs
 -----
@@ -290,9 +292,9 @@ left corner of the macro's outline, in um from the block's origin.
 
 .. include:: srams.rst
 
-At full access a bank draws about 3.9 mW and a two-port RAM about 6.3 mW, 1.5 mW of each being the sign-off's
-estimate (see the specification, SRAM current). The four way RAMs and the bitmap RAM are accessed every cycle under
-full load.
+At full access a bank draws about 3.9 mW and a two-port RAM about 6.3 mW, 1.5 mW of each being the sign-off's estimate
+(the Reorder engine specification, SRAM current). The four way RAMs and the bitmap RAM are accessed every cycle under full
+load.
 
 Scan
 ----
@@ -358,13 +360,13 @@ outside test, as the functional SDC does by case analysis, and at 1 for shift. N
 Clock-domain crossings
 ----------------------
 
-Every port belongs to one clock: the AHB-Lite port, ``irq``, ``fabric_rst_n``, ``scan_in[7]`` and ``scan_out[7]`` to
-``fabric_clk``, all others to ``core_clk``. The two domains meet only inside the block, in the AHB bridge and on
-``irq``. Request and acknowledge are levels crossing through two-flop synchronizers, the address, write data, read
-data and response buses are held stable while they cross, and ``irq`` and a core-in-reset level pass synchronizers
-into the fabric domain. The block's SDC bounds each crossing path to one core period with the clock latency ignored,
-and cuts its hold check. The signoff command's crossing check in run B found 81 crossing paths, each with its scheme.
-The chip needs no constraint of its own between the two clocks for this block.
+Each port belongs to one clock. The AHB-Lite port, ``irq``, ``fabric_rst_n``, ``scan_in[7]`` and ``scan_out[7]``
+belong to ``fabric_clk``, and all others to ``core_clk``. The two domains meet only inside the block, in the AHB
+bridge and on ``irq``. Request and acknowledge are levels crossing through two-flop synchronizers, the address, write
+data, read data and response buses are held stable while they cross, and ``irq`` and a core-in-reset level pass
+synchronizers into the fabric domain. The block's SDC bounds each crossing path to one core period with the clock
+latency ignored, and cuts its hold check. The signoff command's crossing check in run B found 81 crossing paths, each
+with its scheme. The chip needs no further constraint between the two clocks for this block.
 
 What is not signed off
 ----------------------

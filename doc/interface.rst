@@ -4,13 +4,13 @@ Reorder engine interface
 ``reorder_engine`` takes MPDU descriptors from the three RX MACs on its link ports and releases them in sequence
 order per flow on its release port. It reads and writes each flow's host record over an AXI4 master, and software
 configures it through registers on an AHB-Lite port. The behaviour behind these ports (window classification, drains,
-flushes, eviction) is in the specification, under Window rules.
+flushes, eviction) is described in the Reorder engine specification, under Window rules.
 
 Ports
 -----
 
 All ports of the core domain are sampled and driven on the rising edge of ``core_clk``. The AHB-Lite port, ``irq`` and
-``fabric_rst_n`` belong to ``fabric_clk``. Every ready and valid output is driven by a flip-flop. A descriptor or
+``fabric_rst_n`` belong to ``fabric_clk``. Each ready and valid output is driven by a flip-flop. A descriptor or
 payload output is defined only while its valid is high, as in AXI4, and may be unknown at other times, for example
 after a reset.
 
@@ -225,7 +225,7 @@ Release descriptor
      - on hold
      - its key was on hold (see Putting a key on hold) when it reached the lookup
 
-A BAR descriptor is consumed and never released.
+A BAR descriptor is consumed and not released.
 
 Host record
 -----------
@@ -439,7 +439,7 @@ request.
 
 A host record that software changes while its key is cached is not seen by the engine, and the engine's write-back on
 eviction replaces it. Software must therefore change a record only while its key is on hold (see Putting a key on
-hold), or for a key whose record has no agreement, which is never cached.
+hold), or for a key whose record has no agreement, which is not cached.
 
 Putting a key on hold
 ---------------------
@@ -447,9 +447,9 @@ Putting a key on hold
 To set up, change or end the block-ack agreement of a flow whose key may be cached, software puts the key on hold,
 rewrites its host record and releases it. Writing a key to ``HOLD`` evicts that key's context the way the idle sweep
 does. Held frames go to the spill ring with status eviction flush, and the record is written back if the context is
-dirty or holds frames. ``HOLD`` reads as evicting (bit 16) until every write of that eviction has its response, and
-then as on hold (bit 17). While the key is on hold, the engine never looks it up, caches it or touches its record.
-Each data descriptor of the key is released at once with status on hold and context index zero, in its link's arrival
+dirty or holds frames. ``HOLD`` reads as evicting (bit 16) until all writes of that eviction have their responses, and
+then as on hold (bit 17). While the key is on hold, the engine does not look it up, cache it or touch its record. Each
+data descriptor of the key is released at once with status on hold and context index zero, in its link's arrival
 order, and a BAR of the key is consumed and changes nothing. Descriptors of type no reorder are released as always.
 
 .. list-table::
@@ -475,7 +475,7 @@ order, and a BAR of the key is consumed and changes nothing. Descriptors of type
      - ``HOLD`` reads idle, and the key's next descriptor misses and reads the new record
 
 Each descriptor of the key is either looked up or released with status on hold, and on each link the boundaries
-follow arrival order. A descriptor of the key accepted on a link after the ``HOLD`` write has completed is never looked
+follow arrival order. A descriptor of the key accepted on a link after the ``HOLD`` write has completed is not looked
 up with the old context, and one accepted after the ``HOLD_RELEASE`` write has completed is looked up with the new
 record. Descriptors accepted earlier, but still waiting in their link's skid buffer when the register block takes
 the write, may fall on either side of the boundary. While the key is evicting, its link descriptors wait at the head

@@ -5,13 +5,13 @@ The reorder engine sits between the three RX MACs of a tri-band access point and
 MPDU descriptors of every flow it receives, in the order they came off the air, and the engine passes them on to the
 host in sequence order per flow, holding back frames that arrived ahead of a gap until the gap fills, a block-ack
 request moves the window, a reorder timer expires, or the flow's state is evicted. Under multi-link operation one
-flow can arrive over all three links, so the three links share one engine.
+flow can arrive over all three links, and the three links therefore share one engine.
 
-A flow is a station and TID pair, its 15-bit key. The state of each flow's block-ack window (start sequence number,
-size, agreement, held frames) lives in host memory as a 16-byte record, and the engine caches up to 256 windows in a
-hashed 4-way set-associative context cache. Out-of-order frames wait in sixteen slot banks of 256 slots, reached through
-a crossbar. The block is one flat ASAP7 design at 900 MHz, planned at about 50,000 cells, with 23 SRAMs. The port list,
-formats and registers are in the interface document (Reorder engine interface).
+A flow is a station and TID pair, which forms its 15-bit key. The state of each flow's block-ack window (start
+sequence number, size, agreement, held frames) lives in host memory as a 16-byte record, and the engine caches up to
+256 windows in a hashed 4-way set-associative context cache. Out-of-order frames wait in sixteen slot banks of 256
+slots, reached through a crossbar. The block is one flat ASAP7 design at 900 MHz, planned at about 50,000 cells, with
+23 SRAMs. The port list, formats and registers are given in the Reorder engine interface.
 
 Data flow
 ---------
@@ -23,9 +23,9 @@ matches the tag and forwards any newer context still in flight, and L4 applies t
 window start is released at L5 into the release FIFO and leaves on the release port a few cycles later. A descriptor
 ahead of a gap has its 64-bit slot written into a bank at L5 and its bitmap bit set. When the gap fills, L4 takes the
 run of held frames that follows it from the bitmap row that the lookup has just read, clears their bits and moves the
-window start past them in its own writes. This is a row drain. The release engine then reads the run's slots through
-the crossbar and releases them right behind the gap-filling descriptor. Only a run that goes on into the next bitmap
-row is left to the release engine's walker, which takes the bitmap bits through the pipeline.
+window start past them in its writes. This is a row drain. The release engine then reads the run's slots through the
+crossbar and releases them right behind the gap-filling descriptor. Only a run that goes on into the next bitmap row
+is left to the release engine's walker, which takes the bitmap bits through the pipeline.
 
 If the key misses in the cache, L4 takes a miss table entry, which reads the host record over AXI4 while later
 lookups go on. The missing descriptor and any followers of its key park in the park queue. The fill is installed by
@@ -117,8 +117,8 @@ Pipeline
    * - L5
      - context and bitmap writes, slot write to the crossbar, direct release, drain run or walker job
 
-Every change to a context goes through the pipeline, so L4 is the only writer of contexts, bitmap rows, and the
-miss, flush, park and frame tables. The walkers do not touch the bitmap RAM directly. The pipeline never stalls. An
+Because all changes to a context go through the pipeline, L4 is the only writer of contexts, bitmap rows, and the
+miss, flush, park and frame tables. The walkers do not touch the bitmap RAM directly. The pipeline does not stall. An
 operation that cannot act at L4 parks, waits in its table entry, or is requested again.
 
 Forwarding
@@ -145,21 +145,21 @@ and every write to a group allocated since L1 is still in flight. A group that i
 
 The L4-to-L4 loop selects rather than computes. L3 classifies its sequence number against every start that the
 operation in L4 can leave: the start kept, SN + 1, the start of a window move, a BAR's SSN, and the start past a row
-drain's run. The last of these comes from the run that L4 finds in the same cycle, so it is the longest path into
-L3's registers. An operation that parks passes its input context through unchanged, so the loop stays correct
-behind it. With three links carrying one flow each, or one flow spread over all three, a flow's lookups follow each
-other every cycle or every third cycle, which exercises the loop and the completed-write path.
+drain's run. The last of these comes from the run that L4 finds in the same cycle and is therefore the longest path
+into L3's registers. The loop stays correct behind an operation that parks, because such an operation passes its input
+context through unchanged. With three links carrying one flow each, or one flow spread over all three, a flow's
+lookups follow each other every cycle or every third cycle, which exercises the loop and the completed-write path.
 
 The frame table is a set of flops. L1 looks up the key's group there to address its bitmap row. L4 allocates, frees
-and restarts groups, and these changes take effect at the end of L4, so the next L4 never allocates a group that the
-one before it took.
+and restarts groups, and these changes take effect at the end of L4. The next L4 therefore cannot allocate a group
+that the one before it took.
 
 Arbitration and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The arbiter grants at most one operation a cycle, in this priority:
 
-1. walker operations (bitmap take, walk done), which only free entries and skip every check,
+1. walker operations (bitmap take, walk done), which only free entries and skip all checks,
 2. fill installs,
 3. reorder timeouts, taken only while a flush entry is free,
 4. park replays,
@@ -167,8 +167,8 @@ The arbiter grants at most one operation a cycle, in this priority:
 6. the link heads in round robin, starting after the link granted last,
 7. the idle sweep, only in a cycle with no other candidate.
 
-A link descriptor is taken only if its key is not locked and the tables have room for every lookup in flight plus
-this one. A lookup is in flight from its grant until it leaves L4, so up to four are in flight at a grant.
+A link descriptor is taken only if its key is not locked and the tables have room for all lookups in flight plus this
+one. A lookup is in flight from its grant until it leaves L4, so up to four are in flight at a grant.
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +190,15 @@ this one. A lookup is in flight from its grant until it leaves L4, so up to four
    * - Idle sweep
      - none, and L4 evicts only if a flush entry is free or none is needed
 
-The release credit counts every granted descriptor that can release directly and has not yet pushed the FIFO, plus
-the candidate, against ``release_credit`` from the release engine, which is 16 less the direct entries in the FIFO.
+The release credit counts the granted descriptors that can release directly and have not yet pushed the FIFO, plus the
+candidate, against ``release_credit`` from the release engine, which is 16 less the direct entries in the FIFO.
 
 There is no flush credit. A lookup that needs a flush entry at L4 (a walker drain, a window move over held frames or
-a BAR flush) when none is free takes no effect. It parks on a miss entry of its own, which locks the key, and that
-entry replays it once a flush entry is free and no replay is in flight. The miss credit covers this, because every
-lookup in flight may take one miss entry whether it misses or waits. The effect is that four flush entries do not
-limit the link rate. A flush credit counting four lookups in flight plus the candidate would need five free entries
-and would stop every fifth link grant. With 18 miss entries, new lookups stop only while 14 or more are in use.
+a BAR flush) when none is free takes no effect. It takes a miss entry and parks on it, which locks the key, and that
+entry replays it once a flush entry is free and no replay is in flight. The miss credit covers this, because each
+lookup in flight may take one miss entry whether it misses or waits. As a result, four flush entries do not limit the
+link rate. A flush credit counting four lookups in flight plus the candidate would need five free entries and would
+stop one link grant in five. With 18 miss entries, new lookups stop only while 14 or more are in use.
 
 Hits therefore sustain one grant and one release a cycle from any mix of links, which is the rate that the
 requirements ask for. This holds for hits out of order as well, as long as each gap is filled by a frame whose run of
@@ -222,7 +222,7 @@ The ordering rules are these.
 1. The arbiter admits no link descriptor whose key is locked. It compares each head against the registered lock keys
    and against the key that L4 locks in the same cycle.
 2. A lookup already in flight whose key is locked when it reaches L4 is parked at the tail of the locking entry's
-   list. L4 writes every lookup into the free park slot, and links it into a list only if it parks.
+   list. L4 writes each lookup into the free park slot, and links it into a list only if it parks.
 3. Parked descriptors replay in list order. A replay keeps its park slot until it is acted on at L4, and only then is
    the slot freed. If the key is locked again by an earlier replay of the same list (a new drain, for example), the
    replays behind it stay where they are and the list's replay pointer returns to its head.
@@ -243,9 +243,9 @@ The ordering rules are these.
    write response.
 10. A row drain's slot reads are pending from its L4 until each read has been granted by its bank, and a slot must not
     be written before its pending read. A lookup or replay that would hold a frame in a slot with a pending read
-    therefore takes no effect. A link lookup waits on a miss entry of its own, like a lookup that finds no free flush
-    entry. A replay is not acted on, the replays behind it stay, and the list's replay pointer returns to it, as in
-    rule 3. Its entry, miss or flush, stops replaying and starts again once no replay is in flight, and the replay
+    therefore takes no effect. A link lookup takes a miss entry and waits on it, like a lookup that finds no free
+    flush entry. A replay is not acted on, the replays behind it stay, and the list's replay pointer returns to it, as
+    in rule 3. Its entry, miss or flush, stops replaying and starts again once no replay is in flight, and the replay
     is classified again. This can only be a frame of the same key at SN + W of a drained frame, at one of the last
     positions of the moved window. A replay can meet one because a replay can row-drain. For example, with W = 64
     and frames 1 and 3 held, the grants 0, 65, 2 and 67 leave 65 waiting on slot 1 and locking the key, 2 and 67
@@ -259,15 +259,15 @@ The ordering rules are these.
 12. A walker job posts its walk done once its own reads have returned, and a waiting miss or flush entry replays once
     no replay is in flight (a miss entry that waits for a flush entry also needs a free one). Neither waits for the
     drain reads of other keys. One flow of swapped pairs at one grant a cycle keeps some drain read pending in
-    almost every cycle, so a wait for no pending read at all would hold off every other key's walk done and replays
-    for as long as that flow runs. A replay that meets a pending read of its own slot is caught by rule 10.
+    almost every cycle, so a wait for no pending read at all would hold off the walk done and replays of all other
+    keys for as long as that flow runs. A replay that meets a pending read of its own slot is caught by rule 10.
 13. A hold command locks its key at the arbiter from the cycle that the register block takes it until its eviction's
     writes are answered, and while the key is on hold no lookup of it misses, parks or locks it (see Hold command).
 
 Drains and flushes
 ~~~~~~~~~~~~~~~~~~
 
-An in-order data descriptor (d = 0) whose window holds frames looks at the bitmap row that its own lookup read, which
+An in-order data descriptor (d = 0) whose window holds frames looks at the bitmap row that its lookup read, which
 contains its position p (sequence number bits 5:0) and is current once the writes in flight are forwarded. The run
 is the held positions p + 1, p + 2 and so on, up to the first clear bit or the end of the row at bit 63. L4 then acts
 as follows.
@@ -292,27 +292,27 @@ A row drain releases the descriptor directly with status in order, clears the ru
 ``start`` to SN + 1 + n and lowers the held count by n. The frame group is freed if nothing is left held, and
 otherwise the reorder timer restarts. At L5 the run (key, context index, first sequence number, bitmap row, first
 and last bit) goes to the release engine's drain read queue. The queue holds four runs, and when it has no room for
-this one beside a run that may be at L5, L4 starts a walker drain instead. A row drain takes no flush entry and
-locks nothing, so the next descriptor of the key may follow it through the L4 loop in the next cycle.
+this one beside a run that may be at L5, L4 starts a walker drain instead. Because a row drain takes no flush entry
+and locks nothing, the next descriptor of the key may follow it through the L4 loop in the next cycle.
 
 In windows of 128 and more, the next row in window order is the row of slot index bits 9:6 plus one, within the
-window. For 128 and 256 it is the next row of the frame, for 512 and 1,024 it may be the first row of the group's next
-frame, and after the last row of the window it is the group's first row. L4 cannot read a second row, so the pipeline
-keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Every bitmap write updates it, and it is cleared with
-the rows after reset. A run that reaches a row end with the next row's first position clear ends there, so a frame
-held far ahead does not turn the in-order hits at row ends into walker drains. Only a held frame that is next in
+window. For 128 and 256 it is the next row of the frame, and for 512 and 1,024 it may be the first row of the group's
+next frame. After the last row of the window it is the group's first row. Because L4 cannot read a second row, the
+pipeline keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Each bitmap write updates it, and it is cleared
+with the rows after reset. A run that reaches a row end with the next row's first position clear ends there, so a
+frame held far ahead does not turn the in-order hits at row ends into walker drains. Only a held frame that is next in
 sequence across the row boundary sends the run to the walker.
 
 A window of 64 is a single row, so L4 holds all of it, and a run that reaches bit 63 goes on at bit 0 up to the
-descriptor's own position. A larger window has more rows, and a descriptor at position 63 of its row has its whole run
-in the next row, so it goes to the walker whenever its next frame is held. Swapped pairs whose in-order frames fall on
-position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more. This happens for pairs that start
-at an odd sequence number (2, 1, 4, 3 and so on from start 1). From an odd start the walker drains, with their bitmap
-takes, walk done and the lock that parks the key's lookups in flight, cost a single flow much of its rate. The workload
-run measures the aligned phase. The swapped_link run prints the odd phase without judging it, and for one flow on one
-link it gave 1.00 accepted a cycle in a window of 64, whose run wraps within L4, and 0.61 in windows of 256 and 1,024.
-The rate of one a cycle on hits, given under Arbitration and credits, therefore holds for pairs aligned with the rows
-only.
+descriptor's position. A larger window has more rows, and a descriptor at position 63 of its row has its whole run in
+the next row. Such a descriptor goes to the walker whenever its next frame is held. Swapped pairs whose in-order
+frames fall on position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more. This happens for
+pairs that start at an odd sequence number (2, 1, 4, 3 and so on from start 1). From an odd start these walker drains
+cost a single flow much of its rate, because of their bitmap takes, their walk done and the lock that parks the key's
+lookups in flight. The workload run measures the aligned phase. The swapped_link run prints the odd phase without
+judging it, and for one flow on one link it gave 1.00 accepted a cycle in a window of 64, whose run wraps within L4,
+and 0.61 in windows of 256 and 1,024. The rate of one a cycle on hits, given under Arbitration and credits, therefore
+holds for pairs aligned with the rows only.
 
 For example, with W = 256, start 0 and frame 1 held, an arrival of 0 is released in order and 1 after gap by a row
 drain, which leaves start 2, nothing held and the group free. With start 62 and frames 63, 64 and 65 held, an arrival
@@ -320,20 +320,20 @@ of 62 finds the run 63 at the row end and frame 64 held at the first position of
 releases 63 to 65 after gap and leaves start 66.
 
 The release FIFO keeps the order of direct releases and slot reads in one order queue. At L5 a row drain's direct
-release and then its run enter the order queue, the run as one entry that its last read closes, so every later direct
-release, of any key, leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle in queue
-order, ahead of any walker read. Each read reserves a read entry of the FIFO at its request, which takes the descriptor
-fields at once and the slot word when the data returns. The bank latency is the same for every bank and reads are
-granted in order, so read entries fill in the order of their requests, and the FIFO head, which waits at a read entry
-until its data is there, never waits for a later read. A walker read enters the order queue at its request, and the
-walker requests only while no run is queued, so the two kinds of read keep one order. A run that L5 hands over in the
-cycle of a walker read enters the order queue behind that read, together with the direct release that comes with it,
-because the run's own reads are requested later. The walker therefore reads in every cycle that the drain reads leave
-free, which under swapped pairs at one grant a cycle is every second cycle.
+release and then its run enter the order queue, the run as one entry that its last read closes. Any later direct
+release, of any key, then leaves after the run's frames. The drain read queue sends the runs' slot reads one a cycle
+in queue order, ahead of any walker read. Each read reserves a read entry of the FIFO at its request, which takes the
+descriptor fields at once and the slot word when the data returns. Because the bank latency is the same for all banks
+and reads are granted in order, read entries fill in the order of their requests. The FIFO head, which waits at a read
+entry until its data is there, does not wait for a later read. A walker read enters the order queue at its request,
+and the walker requests only while no run is queued, so the two kinds of read keep one order. A run that L5 hands over
+in the cycle of a walker read enters the order queue behind that read, together with the direct release that comes
+with it, because the run's reads are requested later. The walker therefore reads in every cycle that the drain reads
+leave free, which under swapped pairs at one grant a cycle is every second cycle.
 
 L4 hands a walker job to the release engine at L5 after allocating a flush entry. The job that the walker runs has left
-the queue and still holds its flush entry, so a job queue of three never overflows. The job carries the context as L4
-wrote it, the first position to examine and the end of the range part.
+the queue and still holds its flush entry, and a job queue of three therefore cannot overflow. The job carries the
+context as L4 wrote it, the first position to examine and the end of the range part.
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +364,12 @@ wrote it, the first position to examine and the end of the range part.
      - past the last frame flushed
 
 The run part takes the consecutive held frames from the new start, across row and frame boundaries, with status
-after gap. The walker takes bitmap bits row by row with bitmap take operations through the pipeline, so the walker
-does not compete with lookups for the bitmap RAM's ports. It reads each taken slot through the crossbar, rebuilds the
+after gap. The walker takes bitmap bits row by row with bitmap take operations through the pipeline and therefore does
+not compete with lookups for the bitmap RAM's ports. It reads each taken slot through the crossbar, rebuilds the
 128-bit release descriptor from the key, the sequence number, the slot word and the context index, and pushes it to
-the release FIFO. It may stop once it has taken the context's held count. It then posts a walk done operation with
-the new start and the number taken. At its L4 the context gets the new start, the held count falls by that number,
-the group is freed if nothing is held, and the reorder timer restarts.
+the release FIFO. It may stop once it has taken as many frames as the context's held count. It then posts a walk done
+operation with the new start and the number taken. At its L4 the context gets the new start, the held count falls by
+that number, the group is freed if nothing is held, and the reorder timer restarts.
 
 A window move over held frames does not hold the moving descriptor at L4. Its slot is the slot of the frame at
 SN - W, which the range part of the same job must still read, so L4 parks the descriptor at the head of the job's
@@ -385,8 +385,8 @@ Window rules
 ------------
 
 Each key has a window: its start sequence number ``start``, its size W (64, 128, 256, 512 or 1,024), whether an
-agreement is in place, and the set of held frames, each at position ``(SN - start) mod 4096`` below W. A window is
-read from the host record on a miss, so these rules act on the record's start, size and agreement. Sequence
+agreement is in place, and the set of held frames, each at position ``(SN - start) mod 4096`` below W. Because a
+window is read from the host record on a miss, these rules act on the record's start, size and agreement. Sequence
 arithmetic is modulo 4096. For a descriptor with sequence number SN we write ``d = (SN - start) mod 4096``.
 
 Data descriptors (type 0) are classified in this order.
@@ -397,23 +397,23 @@ Data descriptors (type 0) are classified in this order.
    This run may cross row and frame boundaries.
 3. With 0 < d < W, the descriptor is held in its slot. If a frame is already held at that position, the arriving
    descriptor is released at once with status duplicate and the held one stays.
-4. With W <= d < 2048, the window moves so that SN is its last position, and the new start is SN - W + 1. Every frame
-   held before the new start is released in sequence order with status window moved, and then the held run from the
+4. With W <= d < 2048, the window moves so that SN is its last position, and the new start is SN - W + 1. The frames
+   held before the new start are released in sequence order with status window moved, and then the held run from the
    new start is released with status after gap, as in rule 2. The descriptor is then classified again against the
    start that results, so it is either released in order (rule 2) or held (rule 3).
 5. With d >= 2048, the descriptor is late and is released at once with status late. The window is unchanged.
 6. When a descriptor must be held and its window has no frame group and none is free, it is released at once with
-   status no buffer, and ``start`` becomes SN + 1. Such a window holds no frames, so nothing else moves.
+   status no buffer, and ``start`` becomes SN + 1. Nothing else moves, because such a window holds no frames.
 
 A BAR (type 1) carries a starting sequence number SSN, and ``d = (SSN - start) mod 4096``. With d = 0 it changes
-nothing. With d >= 2048 it lies behind the window, and it is ignored and counted. Otherwise every frame held before
-SSN is released in sequence order with status BAR flush, ``start`` becomes SSN, and the held run from SSN is released
+nothing. With d >= 2048 it lies behind the window, and it is ignored and counted. Otherwise the frames held before SSN
+are released in sequence order with status BAR flush, ``start`` becomes SSN, and the held run from SSN is released
 with status after gap. A BAR without an agreement changes nothing. A BAR itself is not released.
 
 A descriptor of type no reorder (2 or 3) is released at once with status in order and context index zero. It needs
 no lookup and changes no window, but it keeps its place among the other descriptors of its link.
 
-A window whose reorder timer expires (see Timers) releases every held frame in sequence order with status timeout
+A window whose reorder timer expires (see Timers) releases all its held frames in sequence order with status timeout
 flush, and ``start`` moves past the last one.
 
 The release order within one key follows these rules. For example, with W = 64 and start 0, the arrivals 2,
@@ -426,9 +426,9 @@ Timers
 
 The timer counts ticks of ``TICK_PRESCALE + 1`` core cycles in a 12-bit tick count. A window with held frames starts
 its reorder timer when its first frame is held and restarts it whenever its start moves. When ``CTRL`` bit 1 is set and
-the timer reaches ``REORDER_TIMEOUT`` ticks, the window is flushed as above. The check runs once per tick, so a flush
-comes between ``REORDER_TIMEOUT`` and ``REORDER_TIMEOUT + 1`` ticks after the last start movement, plus the time to
-reach the pipeline.
+the timer reaches ``REORDER_TIMEOUT`` ticks, the window is flushed as above. Because the check runs once per tick, a
+flush comes between ``REORDER_TIMEOUT`` and ``REORDER_TIMEOUT + 1`` ticks after the last start movement, plus the time
+to reach the pipeline.
 
 A row drain moves the start without locking the key, so an in-order descriptor can pass a timeout that has already
 been granted. A timeout whose group has its timer restarted, or is freed, between the timeout's grant and its L4 does
@@ -436,7 +436,7 @@ nothing there. An operation of its key ahead of it has then moved the start, and
 if it expires anew. For example, with W = 256, start 0 and frames 1 and 5 held, a timeout granted one cycle after 0
 neither flushes 5 nor moves the start past it.
 
-Every context records the tick of its last lookup. When ``CTRL`` bit 0 is set, an idle sweep visits one set per tick
+Each context records the tick of its last lookup. When ``CTRL`` bit 0 is set, an idle sweep visits one set per tick
 and evicts from it at most one way whose last lookup lies ``IDLE_TIMEOUT`` ticks or more in the past, and that no
 descriptor in flight names.
 
@@ -455,11 +455,11 @@ arbiter, so the next miss on the key reads the updated record. A clean context w
 Host records and agreements
 ---------------------------
 
-Only keys with an agreement are cached. A fill whose record has no agreement installs nothing, so every descriptor
-of such a key reads the record again on its own miss, and its descriptors are released with status no agreement and
-context index zero. An agreement that software writes into a record is therefore seen by the first descriptor of the
-key whose record read is issued after the write has completed. Descriptors parked on a read issued before it are
-still released with status no agreement.
+Only keys with an agreement are cached. A fill whose record has no agreement installs nothing, so each descriptor of
+such a key misses and reads the record again, and its descriptors are released with status no agreement and context
+index zero. An agreement that software writes into a record is therefore seen by the first descriptor of the key whose
+record read is issued after the write has completed. Descriptors parked on a read issued before it are still released
+with status no agreement.
 
 A record that software changes while its key is cached is not seen, and the engine's write-back on eviction replaces
 it. To change or end an agreement, software therefore puts the key on hold with the hold command, rewrites the record
@@ -468,30 +468,30 @@ and then releases the key, with the flow's traffic running or not.
 Hold command
 ~~~~~~~~~~~~
 
-The command registers and the sequence that software follows are in the interface document (Putting a key on hold).
-The register block keeps the command's key and one of four states: idle, evicting, waiting and on hold. Software reads
-waiting as evicting.
+The command registers and the sequence that software follows are given in the Reorder engine interface, under Putting a
+key on hold. The register block keeps the command's key and one of four states: idle, evicting, waiting and on hold.
+Software reads waiting as evicting.
 
 A write to ``HOLD`` in the idle state moves to evicting. From the next cycle the arbiter keeps the key's link heads
-back, as if the key were locked, and requests a hold eviction, an operation of its own that carries the key. L4 acts
-on it only if the key has no miss or flush entry, looked up at L3 and forwarded from the operation one grant ahead
-like any lock. A fill or sweep one grant ahead that evicts the key with a job counts as such a lock too, because its
-flush entry is taken in the same cycle. The way comes from the tag match and the context from forwarding, so the
-changes of lookups of the key just ahead of it are included. Then:
+back, as if the key were locked, and requests a hold eviction, a separate operation that carries the key. L4 acts on
+it only if the key has no miss or flush entry, looked up at L3 and forwarded from the operation one grant ahead like
+any lock. A fill or sweep one grant ahead that evicts the key with a job counts as such a lock too, because its flush
+entry is taken in the same cycle. The way comes from the tag match and the context from forwarding, so the changes of
+lookups of the key just ahead of it are included. Then:
 
 1. If the key is cached and its context is dirty or holds frames, L4 evicts it as the sweep evicts a victim, taking a
    flush entry whose eviction job spills the held frames and writes the record. The command waits for that job's walk
-   done, which comes after every write response, and the key then goes on hold.
+   done, which comes after all write responses, and the key then goes on hold.
 2. If the key is cached with a clean context and no frames, the way is dropped and the key goes on hold at once.
 3. If the key is not cached, it goes on hold at once.
 4. If the key is locked, or a job is needed and no flush entry is free, the operation takes no effect and is requested
    again once it has left the pipeline.
 
-While the key is on hold, L3 marks every link lookup of the key, and L4 releases a marked data descriptor directly with
-status on hold and consumes a marked BAR, with no miss, no park and no lock. The key has no context, no miss entry and
-no frames, so nothing else can touch it. A write to ``HOLD_RELEASE`` in the on-hold state returns to idle. The mark is
-taken at L3, so lookups that passed L3 before the release are still released with status on hold, and later ones miss
-and read the record. Both boundaries therefore fall in grant order, which keeps each link's arrival order.
+While the key is on hold, L3 marks each link lookup of the key, and L4 releases a marked data descriptor directly with
+status on hold and consumes a marked BAR, with no miss, no park and no lock. Nothing else can touch the key, because
+it has no context, no miss entry and no frames. A write to ``HOLD_RELEASE`` in the on-hold state returns to idle. The
+mark is taken at L3, so lookups that passed L3 before the release are still released with status on hold, and later
+ones miss and read the record. Both boundaries therefore fall in grant order, which keeps each link's arrival order.
 
 A hold eviction needs no credit, because it releases nothing, and while it waits it takes one grant each time it has
 left the pipeline. The command waits as long as the key stays locked, which ends because the key's link heads are kept
@@ -531,12 +531,13 @@ Memories
 
 The slot index is SN mod W. A window of up to 256 takes one frame, 512 takes two and 1,024 takes four, and the frame
 of a slot is the group base plus slot index bits 9:8. Consecutive sequence numbers therefore fall in consecutive
-banks. A window of 64 uses one bitmap row, and a walk over it wraps within that row, so the walker issues a second
-bitmap take for the wrapped part.
+banks. A window of 64 uses one bitmap row, and a walk over it wraps within that row. The walker therefore issues a
+second bitmap take for the wrapped part.
 
-The platform's SRAM simulation models OR each write into the old word, and the two-port model has other pins, so
-the wrappers carry the project's own models, in which a write replaces the word. The memory views are typical only,
-so timing on them carries a 10% derate and every figure that rests on them is an estimate.
+The wrappers carry simulation models written for the project, in which a write replaces the word, because the
+platform's SRAM simulation models OR each write into the old word and the two-port model has other pins. The memory
+views are typical only. Timing on them therefore carries a 10% derate, and any figure that rests on them is an
+estimate.
 
 Crossbar and bank latency
 -------------------------
@@ -544,7 +545,7 @@ Crossbar and bank latency
 The requesters of each bank are the L5 slot write and the release engine's read request, in that priority. The
 release engine sends the drain read queue's reads ahead of the walker's, and the walker's reads go to the release FIFO
 or, for an eviction, to the spill engine. Each bank takes one request a cycle. The L5 write always wins, and a read
-that loses retries in the next cycle, so the latency counts from the granted request.
+that loses retries in the next cycle. The latency therefore counts from the granted request.
 
 .. list-table::
    :header-rows: 1
@@ -565,11 +566,11 @@ that loses retries in the next cycle, so the latency counts from the granted req
      - in the requester's register
 
 The bank read latency is therefore 5 cycles for every bank, within the limit of 6. The farthest bank sets the path
-lengths, and the spare cycle is kept for placement. Two assertions in the crossbar hold every read of every run to
-this schedule. The first checks that the granted read reaches its bank's SRAM with its row one cycle later, and the
-second that the word the SRAM returns is on the crossbar's read data four cycles after the grant, so the requester's
-register holds it five cycles after the grant. A row drain or a walker reads consecutive sequence numbers, which lie
-in consecutive banks, so its own reads do not conflict with each other.
+lengths, and the spare cycle is kept for placement. Two assertions in the crossbar hold all reads of all runs to this
+schedule. The first checks that the granted read reaches its bank's SRAM with its row one cycle later, and the second
+that the word the SRAM returns is on the crossbar's read data four cycles after the grant, so the requester's register
+holds it five cycles after the grant. A row drain or a walker reads consecutive sequence numbers, which lie in
+consecutive banks, so its reads do not conflict with each other.
 
 Drain overhead
 --------------
@@ -580,8 +581,8 @@ link port (the cycle in which ``link<k>_valid`` and ``link<k>_ready`` are both h
 at the release port (the cycle in which ``rel_valid`` and ``rel_ready`` are both high), with ``rel_ready`` held high
 and no other traffic. The drain overhead is that figure minus the bank read latency. It covers the link skid buffer,
 the gap-filling lookup, the drain read queue and the release FIFO, and contains no bank-dependent stage, so the run
-reports the bank latency as the measured cycles less the drain overhead. The run's held frames and fillers lie inside
-their bitmap rows, so each is a row drain of one frame.
+reports the bank latency as the measured cycles less the drain overhead. Because the run's held frames and fillers lie
+inside their bitmap rows, each is a row drain of one frame.
 
 The drain overhead is 9 cycles, made up as follows.
 
@@ -631,22 +632,22 @@ Clocks, resets and modes
      - 10 ps
      - AHB bridge fabric half, ``irq`` output
 
-Both resets are active low and synchronous to their own clocks, and each must be held for at least eight cycles of
-its clock. Each domain registers its reset pin once and fans it out through replicated registers. Every ready and
-valid output is a flop cleared by the first reset register, so no path runs from a reset pin to an output and no port
-accepts a transfer while the logic behind it is in reset. Every clock gate enable includes its domain's reset, so
-flops behind a closed gate still see the reset.
+Both resets are active low, and each is synchronous to its clock and must be held for at least eight cycles of it.
+Each domain registers its reset pin once and fans it out through replicated registers. Each ready and valid output is
+a flop cleared by the first reset register, so no path runs from a reset pin to an output and no port accepts a
+transfer while the logic behind it is in reset. Flops behind a closed gate still see the reset, because each clock
+gate enable includes its domain's reset.
 
 The two domains meet only in the AHB bridge and on ``irq``. Request and acknowledge are levels that cross through
 two-flop synchronizers, and the address, write data, read data and response buses are held stable while they cross.
 ``irq`` is built in the core domain and passes a ``sync_cell`` into the fabric domain. The fabric side also sees a
-synchronized core-in-reset level. Every crossing path is bounded at one core period, as given under Crossing bounds.
+synchronized core-in-reset level. Each crossing path is bounded at one core period, as given under Crossing bounds.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset empties the context cache without write-back, drops held frames, parked descriptors and the contents of
-the release FIFO, and clears every table, the counters and the registers. Outstanding AXI transfers are abandoned,
+the release FIFO, and clears all tables, the counters and the registers. Outstanding AXI transfers are abandoned,
 because the NoC side of the port shares the reset. Host records keep whatever was last written back, so a flow whose
 context was dirty restarts from an older start. Its next frames may then be held or move the window.
 
@@ -658,9 +659,9 @@ waits with ready low and is accepted when the readies rise.
 An AHB access while the core is in reset ends with an ERROR response. The fabric side sees the core's reset level
 through a synchronizer, two or three fabric cycles late, and refuses a waiting access once it has seen the core in
 reset for three cycles of the access's data phase. After a core reset the core acts on no request until it has seen
-request low, so an access answered with an error is never carried out later. An AHB access whose address phase falls
-in the first fabric cycle after ``core_rst_n`` rises is not refused on the stale level. It waits until the core is
-seen running and then completes normally.
+request low, so an access answered with an error is not carried out later. An AHB access whose address phase falls in
+the first fabric cycle after ``core_rst_n`` rises is not refused on the stale level. It waits until the core is seen
+running and then completes normally.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -679,17 +680,17 @@ served. ``irq`` follows the core's level again within three fabric cycles.
 Modes and scan
 ~~~~~~~~~~~~~~
 
-The modes are functional and scan shift, with both clocks at 10 ns in shift. Scan is full scan with eight chains,
-chains 0 to 6 on ``core_clk`` and chain 7 on ``fabric_clk``, so no chain crosses a domain. Flops are swapped for
-``SDFH`` scan flops and stitched after global placement, by location in stripes from west to east and by clock
+The modes are functional and scan shift, with both clocks at 10 ns in shift. Scan is full scan with eight chains.
+Chains 0 to 6 are on ``core_clk`` and chain 7 on ``fabric_clk``, so that no chain crosses a domain. Flops are swapped
+for ``SDFH`` scan flops and stitched after global placement, by location in stripes from west to east and by clock
 branch inside each stripe, so that neighbours in a chain mostly share a gated clock. No chain ends on the first stage
 of a synchronizer. ``scan_enable`` drives the test enable of every clock gate, and ``test_mode`` holds every SRAM chip,
 read and write enable low.
 
 The SDC holds ``scan_enable`` and ``test_mode`` by case analysis in both modes, at 0 in functional mode and at 1 in
-shift. The flow runs the SDC in a third mode of its own, ``flow``, with the functional clocks and both pins free, so
-that hold is repaired on the shift paths as well. Their setup at the functional clock is not timed there, since no
-sign-off mode lets them toggle.
+shift. The flow runs the SDC in a third mode, ``flow``, with the functional clocks and both pins free, so that hold is
+repaired on the shift paths as well. Their setup at the functional clock is not timed there, since no sign-off mode
+lets them toggle.
 
 Floorplan and clocking
 ----------------------
@@ -708,25 +709,25 @@ Data flows west to east through a central hub. The die is 4 wide by 5 high.
       west       banks        hub column       banks        east
 
 Each bank group is two columns of four banks, mirrored so that their pin edges face a shared channel that holds the
-bank-side registers. The bank pins are all on the left edge on M4, so the left column is placed ``MY`` and the right
-column ``R0``. Only R0, MX, MY and R180 keep the pins on a vertical edge. The seven two-port RAMs stand in the hub
-column beside the pipeline with their pins toward it. M1 to M4 are blocked over the macros, so signals cross the bank
-field on M5 to M7. The link pins run north to south in port order on the west edge, the release and AXI pins sit on
-the east edge, and AHB, ``irq``, test, clocks and resets on the north edge.
+bank-side registers. Because the bank pins are all on the left edge on M4, the left column is placed ``MY`` and the
+right column ``R0``. Only R0, MX, MY and R180 keep the pins on a vertical edge. The seven two-port RAMs stand in the
+hub column beside the pipeline with their pins toward it. Signals cross the bank field on M5 to M7, because M1 to M4
+are blocked over the macros. The link pins run north to south in port order on the west edge, the release and AXI pins
+sit on the east edge, and AHB, ``irq``, test, clocks and resets on the north edge.
 
 The power grid has M1 and M2 rails, M5 and M6 straps that also strap the SRAMs' M4 pins, and an M8 and M9 mesh that
 carries power only. Signals stay on M1 to M7.
 
 The clock enters on the north edge over the hub, and the tree is routed on M4 to M7, with double spacing on its trunk
 nets. In the first run at the frozen outline, detailed routing with M5 as the tree's lowest layer began with 6,741
-rect-only faults on M5 and was still left with hundreds after seven passes, and with M4 it began with none, so the
-leaves may use M4. Each clock gate stands beside the registers it clocks, and the ungated tree reaches the gates and the
-few free-running registers. Gates placed at the clock entry would keep the ungated tree smaller, but the pipeline's gate
-then drives a tree down the whole hub column, and in the clock tree trials that cost far more setup slack than the
-ungated tree is worth. Synthesis adds clock gates from register enables only on the free-running clocks. Behind a gate
-of the RTL a second gate would add a second tree under the first, whose depth its enable path would lose, so those
-registers keep their enables as multiplexers. The builder does not balance latency between gated branches, because its
-balancing clocks each bank SRAM after the registers that feed it.
+rect-only faults on M5 and was still left with hundreds after seven passes, and with M4 it began with none. The leaves
+may therefore use M4. Each clock gate stands beside the registers it clocks, and the ungated tree reaches the gates
+and the few free-running registers. Gates placed at the clock entry would keep the ungated tree smaller, but the
+pipeline's gate then drives a tree down the whole hub column, and in the clock tree trials that cost far more setup
+slack than the ungated tree is worth. Synthesis adds clock gates from register enables only on the free-running
+clocks. Behind a gate of the RTL a second gate would add a second tree under the first, whose depth its enable path
+would lose, so those registers keep their enables as multiplexers. The builder does not balance latency between gated
+branches, because its balancing clocks each bank SRAM after the registers that feed it.
 
 The builder can leave the last buffer of a small gated tree near the tree's root, far from its registers. On run B's
 placement the buffer that clocked 20 registers of ``walker_entry_slot[1]`` stood 25 um from them, and its leaf net,
@@ -735,53 +736,51 @@ only register clock pins therefore moves to the centre of its registers when tha
 than 10 um. The distance is then carried by the one-pin trunk net above it, which is routed on M4 to M7 with double
 spacing. On run B's placement 62 buffers moved, and that leaf's longest reach fell from 43.8 to 14.9 um.
 
-The SRAM clock pins are taken off the tree while it is built and then hung on their own gated branch, on the trunk net
-nearest to each SRAM, so they are clocked at least one buffer level ahead of the registers that launch their inputs.
-A connection longer than 50 um gets a buffer every 50 um. Each bank's gate clocks only its SRAM, so its SRAM hangs on
-the gate's output through a buffer beside the gate, since an ``ICGx1`` that drove the SRAM over up to 37 um of wire
-gave 0.434 ns of slew at SS against 0.32 ns in the first run at the frozen outline. The SRAM inputs need 50 ps of hold
-time (55 ps with the derate), so the early SRAM clock and a few delay cells meet it, rather than about 10,000 hold
-buffers on 2,178 inputs. The trials behind these choices are in the run record "Clock tree trials on one placed
-database".
+The SRAM clock pins are taken off the tree while it is built and then hung on a separate gated branch, on the trunk
+net nearest to each SRAM, so they are clocked at least one buffer level ahead of the registers that launch their
+inputs. A connection longer than 50 um gets a buffer every 50 um. Each bank's gate clocks only its SRAM, which hangs
+on the gate's output through a buffer beside the gate. In the first run at the frozen outline, an ``ICGx1`` that drove
+the SRAM over up to 37 um of wire gave 0.434 ns of slew at SS against 0.32 ns. The SRAM inputs need 50 ps of hold time
+(55 ps with the derate), so the early SRAM clock and a few delay cells meet it, rather than about 10,000 hold buffers
+on 2,178 inputs. The trials behind these choices are in the run record "Clock tree trials on one placed database".
 
 The bitmap RAM's read address is reached from the pipeline's lookup key and, through one OR tree, from the frame
 table. While the frame table ran on the ungated tree, its registers came about 210 ps before the read clock at SS in
 run B (136 ps at FF), and the hold buffers for that gap went onto the OR tree, which the lookup key's path shares. The
 read clock then hung on the pipeline gate's output, ahead of the whole branch. Since the frame table moved onto the
 pipeline's gated clock (its registers came about 300 ps ahead of L4, which writes them, in run D's tree stage), the
-read clock hangs on a trunk net like every other SRAM clock pin.
+read clock hangs on a trunk net like the other SRAM clock pins.
 
-The tree is built without latency balancing, so a gated branch reaches its registers later the larger it is. L4 in
-the pipeline's branch writes the park queue and the miss table, whose branches are smaller, so the clock input of the
-park queue's gate gets four buffers and the miss table's two (about 19 ps each at SS), which brings their registers'
-mean arrival level with the pipeline's (``CLOCK_GATE_DELAY``). On the placement of commit d02886f this took the start
-of the tree stage's repair from -223.3 to -163.8 ps (run record "Run D").
+Because the tree is built without latency balancing, a gated branch reaches its registers later the larger it is. L4
+in the pipeline's branch writes the park queue and the miss table, whose branches are smaller, so the clock input of
+the park queue's gate gets four buffers and the miss table's two (about 19 ps each at SS), which brings their
+registers' mean arrival level with the pipeline's (``CLOCK_GATE_DELAY``). On the placement of commit d02886f this took
+the start of the tree stage's repair from -223.3 to -163.8 ps (run record "Run D").
 
 The same gap opens hold paths. The timer and the reset copies of the pipeline, the miss, park and frame tables, the
 spill unit and the release unit run on the ungated tree, about 235 ps ahead of the pipeline's registers at SS, and
 each path from them into their unit needed that much hold delay. The timer's count and the pipeline's reset copy alone
 fed about 470 such endpoints, and the tree stage of the trials after run D put 4,195 hold buffers into the design.
-After the tree is built, these registers therefore get a chain of buffers on their own clock pins, one
-``BUFx4`` for every 19 ps between their mean arrival and that of the unit they feed (``CLOCK_SINK_DELAY``), so that
-only the one reset input or the timer's configuration crosses the gap. On run E's placement the hold endpoints short
-before repair fell from 1,821 to 1,202, and their total slack from -48.8 to -25.1 ns, with setup unchanged.
-The builder's dummy loads, which even out the load of its branches, are left out. On run E's placement they were
-1,043 cells and 0.30% of the core, and without them the tree stage began its repair with 3.4 ps less setup missing
-and 73 fewer port skew buffers (run record "Run E").
+After the tree is built, these registers therefore get a chain of buffers on their clock pins, one ``BUFx4`` for every
+19 ps between their mean arrival and that of the unit they feed (``CLOCK_SINK_DELAY``), so that only the one reset
+input or the timer's configuration crosses the gap. On run E's placement the hold endpoints short before repair fell
+from 1,821 to 1,202, and their total slack from -48.8 to -25.1 ns, with setup unchanged. The builder's dummy loads,
+which even out the load of its branches, are left out. On run E's placement they were 1,043 cells and 0.30% of the
+core, and without them the tree stage began its repair with 3.4 ps less setup missing and 73 fewer port skew buffers
+(run record "Run E").
 
-Port budgets count from the mean clock arrival at the registers, and every register on a port path must lie within 5%
-of the period, 55.6 ps, of that mean at each corner. Most registers sit behind a clock gate, so the few on the ungated
-tree arrive early. In the first run at the frozen outline the core's first reset register came 143 ps ahead of the
-mean. After the tree is built, each port
-register more than 40 ps early at SS gets buffers on its own clock pin until it lies within 40 ps, before the
-constraints are read again and timing is repaired. A port register more than 40 ps late moves to another net of its
-own gated branch, the nearest within 30 um whose registers (or, on a trunk net, whose driver) lie within 40 ps of the
-mean. Where there is none, it takes a clock buffer of its own beside it, fed from the nearest net within 60 um that
-lies within 40 ps of the mean with the buffer's 25 ps added. The pipeline's branch reaches its registers 46 to 157 ps
-after the mean at SS on run B's layout, so the one pipeline register on a port path
-(``engine.pipeline.valid_bits[134]``) needs an earlier leaf of its own branch. Moving every late register up to the
-input net of its own buffer, as an earlier trial did (Closure trials), loaded those nets and left more registers over
-the limit than before.
+Port budgets count from the mean clock arrival at the registers, and each register on a port path must lie within 5%
+of the period, 55.6 ps, of that mean at each corner. Because most registers sit behind a clock gate, the few on the
+ungated tree arrive early. In the first run at the frozen outline the core's first reset register came 143 ps ahead of
+the mean. After the tree is built, each port register more than 40 ps early at SS gets buffers on its clock pin until
+it lies within 40 ps, before the constraints are read again and timing is repaired. A port register more than 40 ps
+late moves to another net of the same gated branch, the nearest within 30 um whose registers (or, on a trunk net,
+whose driver) lie within 40 ps of the mean. Where there is none, it gets a separate clock buffer beside it, fed from
+the nearest net within 60 um that lies within 40 ps of the mean with the buffer's 25 ps added. The pipeline's branch
+reaches its registers 46 to 157 ps after the mean at SS on run B's layout, so the one pipeline register on a port path
+(``engine.pipeline.valid_bits[134]``) needs an earlier leaf of the same branch. Moving each late register up to the
+input net of its buffer, as an earlier trial did (run record "Closure trials"), loaded those nets and left more
+registers over the limit than before.
 
 In run B's placement (runs/images/place.png, cells coloured by unit) the links fill the west strip, the pipeline
 the hub column, and the AHB bridge, CSR and timer the north edge. The miss, park, flush and frame tables sit north of
@@ -791,16 +790,16 @@ channel, and spill and AXI along the east edge, with the crossbar's registers in
 Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of each bank lay 48 nm from the M4
 obstruction of the bank below, and the router left a spacing fault at each of them.
 
-After routing, the ECO stage times the routed block on parasitics extracted in a session of their own. Leaf clock
-nets are routed like signals, and a leaf that reaches a register across a macro can detour. The register clock pins
-of a net that are slower than ``ECO_CLOCK_SLEW`` at SS get a driver of their own. A copy of the net's driver, fed
-from the same net as that driver and placed at the centre of the slow pins, takes every register within 15 um of
-that centre. The registers keep their level in the tree, the copy's input joins a trunk net routed on M4 to M7, and
-its output reaches registers a few um away, so the extracted wires still describe the nets when repair times them.
-A new buffer for each slow pin, as the stage placed before, hung below the leaf with the leaf's long wire ahead of
-it, and repair timed that buffer without the wire. On run B's layout those registers were then clocked about 60 ps
-later at FF than repair had assumed, and six scan inputs beside them missed hold by 16 ps. On run B's routed
-database the copies took 9 buffers for the 76 register clock pins over 50 ps, and left none over it.
+After routing, the ECO stage times the routed block on parasitics extracted in a separate session. Leaf clock nets are
+routed like signals, and a leaf that reaches a register across a macro can detour. The register clock pins of a net
+that are slower than ``ECO_CLOCK_SLEW`` at SS get a separate driver. A copy of the net's driver, fed from the same net
+as that driver and placed at the centre of the slow pins, takes all registers within 15 um of that centre. The
+registers keep their level in the tree, the copy's input joins a trunk net routed on M4 to M7, and its output reaches
+registers a few um away, so the extracted wires still describe the nets when repair times them. A new buffer for each
+slow pin, as the stage placed before, hung below the leaf with the leaf's long wire ahead of it, and repair timed that
+buffer without the wire. On run B's layout those registers were then clocked about 60 ps later at FF than repair had
+assumed, and six scan inputs beside them missed hold by 16 ps. On run B's routed database the copies took 9 buffers
+for the 76 register clock pins over 50 ps, and left none over it.
 
 The limit is 60 ps at TT, and the stage reads SS. On run B's routed layout every register clock pin slower than 40 ps
 at TT read 7 to 18% more at SS (64.0 ps at TT was 68.6 ps at SS), so on the same wires 64 ps at SS keeps a pin within
@@ -811,21 +810,20 @@ The stage then repairs slew, setup and hold (5 ps of hold margin), and gives eac
 buffers on the last data pin of its short path whose setup slack covers twice their delay, up to 16 such paths an
 endpoint. The bitmap RAM's read address needs this. Each of its bits is reached from many frame-table registers
 through one OR tree, launched well before the RAM's read clock, and the pins near the RAM carry the long paths as
-well. Only the nets of new, moved or resized cells are routed again.
-The stage's own slack after routing is read in a separate session from parasitics extracted in another, because
-extraction in the routing session, with both corners loaded, read +1.6 ps of setup and +5.0 ps of hold on run B
-where sign-off found -7.0 and -16.0 ps.
+well. Only the nets of new, moved or resized cells are routed again. The stage's slack after routing is read in a
+separate session from parasitics extracted in another, because extraction in the routing session, with both corners
+loaded, read +1.6 ps of setup and +5.0 ps of hold on run B where sign-off found -7.0 and -16.0 ps.
 
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
 The table gives the tree of run B, the ECO stage at commit b25fdc7 on run A's routed database (run record "First
-``make signoff`` from a clean checkout"), as ``make clock-figures`` measures it. Each corner is timed in an
-openroad session of its own in ``func`` mode, on the routed SPEF with propagated clocks and the project SDC. An
-arrival is the clock latency at a pin from the clock port, midway between early and late, as the port budgets count
-it. Skew is the latest arrival less the earliest. Port registers are the registers on port paths, found as the port
-skew step after the tree finds them, and the last row gives the one farthest from the mean arrival of all the
-clock's registers, against the limit of 5% of the period (55.6 ps for ``core_clk`` and 125 ps for ``fabric_clk``).
+``make signoff`` from a clean checkout"), as ``make clock-figures`` measures it. Each corner is timed in a separate
+OpenROAD session in ``func`` mode, on the routed SPEF with propagated clocks and the project SDC. An arrival is the
+clock latency at a pin from the clock port, midway between early and late, as the port budgets count it. Skew is the
+latest arrival less the earliest. Port registers are the registers on port paths, found as the port skew step after
+the tree finds them, and the last row gives the one farthest from the mean arrival of all the clock's registers,
+against the limit of 5% of the period (55.6 ps for ``core_clk`` and 125 ps for ``fabric_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -905,8 +903,8 @@ Core size
 
 The macros take 12,874 um2, from sixteen banks of 16.72 by 42.0 um (702.2 um2 each) and seven two-port RAMs of 8.36 by
 28.0 um (234.1 um2 each), from the platform's LEF. Utilization counts cells and macros against the core area, and the
-target is 52%. With the plan's estimate of 6,500 um2 of cells the core needs 37,258 um2, which in a 4 by 5 rectangle
-is 172.6 by 215.8 um. Routing adds hold buffers and repair, so the outline is sized at RTL freeze from the first
+target is 52%. With the planning estimate of 6,500 um2 of cells the core needs 37,258 um2, which in a 4 by 5 rectangle
+is 172.6 by 215.8 um. Because routing adds hold buffers and repair, the outline is sized at RTL freeze from the first
 routed run's cell area.
 
 The RTL was frozen at commit 0a8e5d8. The first full run on it had 9,641 um2 of cells after the clock tree, global
@@ -993,8 +991,8 @@ Logic budget per cycle
      - about 850
 
 The known tight paths are the collision check and grant, the L4 loop and the return mux across the bank field. The
-collision check compares each link head against registered lock keys a cycle ahead, so the grant cycle adds only the
-key that L4 locks in the same cycle. SLVT cells stay under 35% of the cell count, and LVT is free.
+collision check compares each link head against registered lock keys a cycle ahead, and the grant cycle therefore adds
+only the key that L4 locks in the same cycle. SLVT cells stay under 35% of the cell count, and LVT is free.
 
 Latency and tables
 ~~~~~~~~~~~~~~~~~~
@@ -1022,16 +1020,16 @@ Timing model of the block
 The chip times the block from its Liberty models, one for each of SS, TT and FF, written by OpenROAD's
 ``write_timing_model`` from the routed block in a session with only that corner loaded. The arcs run from the clock
 pins and include the clock tree, whose insertion delay the clock pins also carry as minimum and maximum clock tree
-paths, so the chip must propagate its clocks into the block. The models are written without the SDC's driving cell on
-the clock ports and without its output load. The first would add about 30 ps to every arc at SS, and the second would
-count the 5 fF a second time on top of each table's own load index.
+paths. The chip must therefore propagate its clocks into the block. The models are written without the SDC's driving
+cell on the clock ports and without its output load. The first would add about 30 ps to every arc at SS, and the
+second would count the 5 fF a second time on top of each table's load index.
 
 ``write_timing_model`` writes nominal arcs. Models written at SS with the 5% derates, without them, and with the clock
-path's early and late derates swapped came out identical (Hand-off views of run B). A chip that applies its own derate
-to the block's instance gets the right clock-to-output for setup, but the setup and hold arcs at the inputs carry no
-OCV, so the model is optimistic there by 5% of the input path and of the capturing register's insertion delay, about 30
-ps at SS. Each output also has one table, for its longest path, which makes the model optimistic for output hold as
-well.
+path's early and late derates swapped came out identical (run record "Hand-off views of run B"). A chip that applies
+its own derate to the block's instance gets the right clock-to-output for setup, but the setup and hold arcs at the
+inputs carry no OCV, so the model is optimistic there by 5% of the input path and of the capturing register's
+insertion delay, about 30 ps at SS. Each output also has one table, for its longest path, which makes the model
+optimistic for output hold as well.
 
 We compare the SS model with the flat block to bound this. ``make interface-slack`` places the model's cell alone in a
 wrapper with the functional SDC's clocks, uncertainty, loads, derates and port budgets, and sets the worst slack of each
@@ -1055,8 +1053,8 @@ Power
 -----
 
 Idle means links quiet with the timers running, and the requirement is that idle standard-cell power stays at or
-below 15% of full-load standard-cell power, because of the networked-standby regulation. Most of what a quiet block
-burns is its clock tree, so the design gates almost all of it.
+below 15% of full-load standard-cell power, because of the networked-standby regulation. Most of the power of a quiet
+block goes to its clock tree, and the design therefore gates almost all of it.
 
 Clock gates with a test enable (``ICGx1_ASAP7_75t_R``) gate each link ingress, the pipeline and its RAMs, the miss
 table, the park queue, each bank's crossbar slice and SRAM clock, the release and spill engines, the AXI master and
@@ -1064,11 +1062,11 @@ the register block. While the links are quiet only the timer, the frame table wi
 registers, the gate enables and the fabric half of the bridge are clocked, with the clock tree up to the gates. Each
 timer tick also sends one idle sweep through the pipeline, which opens the pipeline's gate for five cycles. The miss
 table and park queue gates ignore the stages that hold a sweep, because a sweep changes neither table. Two assertions
-in the engine core check that every change to those tables comes with its gate open.
+in the engine core check that each change to those tables comes with its gate open.
 
 The idle run gives the activity for idle power and the workload run for full-load power. The idle run keeps the tick
 at its reset value of 900 cycles, 1 us. With a tick of 10 cycles, as that run first had, the sweeps alone held the
-pipeline's gate open half of the time. Leakage counts in both runs, so SLVT cells raise the idle share.
+pipeline's gate open half of the time. Because leakage counts in both runs, SLVT cells raise the idle share.
 
 A sweep reads the four way RAMs once, at its L1, and reads no other SRAM. The idle run checks that in its window no bank
 SRAM is clocked, and that each two-port RAM is clocked on at most five edges and read at most once for each sweep. It
@@ -1108,9 +1106,9 @@ be written. While the key is on hold its link descriptors are released with stat
 the record with the agreement set or cleared and the start the engine wrote or the next one, and releases the key in
 the same step. The run adds two checks: a key on hold is neither cached nor locked and holds no frames, and host
 memory takes no record write of a key on hold. To stay within its time, the hold run has three sequence numbers, no
-fill errors and every record with an agreement from the start, so its agreements change only through the command. At
-that size no replay can start a second flush and no fill fails, so those two cover points are left to the messages
-run.
+fill errors and every record with an agreement from the start. Its agreements therefore change only through the
+command. Because at that size no replay can start a second flush and no fill fails, those two cover points are left to
+the messages run.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1120,14 +1118,14 @@ old word on a collision), the bitmap rows, the frame table, the slot banks, the 
 completed writes, and the L4 loop, with no stall and no bypass beyond these. It has one set holding two keys, two
 frames, three links in round robin, five descriptors per run, a window of two in a sequence space of 16, and the
 walker's drain and window move jobs with their bitmap takes and walk done operations. An in-order descriptor drains
-its run at L4 as the row drain does. The window of two is one bitmap row, as a window of 64 is in the design, so a
-run goes on from the row's last position to its first. The drain read queue holds one run,
-counting a run at L5, and a run that finds it full goes to the walker. A queued drain read is granted in the cycle
-after it is queued unless that cycle's slot write takes its bank, and the release FIFO keeps the order in which L5
-and the walker hand over releases, so a drained frame leaves only after its read. A hold into a slot with a pending
-read waits on a lock of its own, and a replay that meets one stays at the head of its list, whose lock replays again
-once no replay is in flight. The walker reads only while no drain read was queued before the cycle, and walk done
-follows its reads whatever other drain reads are pending.
+its run at L4 as the row drain does. The window of two is one bitmap row, as a window of 64 is in the design, and a
+run therefore goes on from the row's last position to its first. The drain read queue holds one run, counting a run at
+L5, and a run that finds it full goes to the walker. A queued drain read is granted in the cycle after it is queued
+unless that cycle's slot write takes its bank, and the release FIFO keeps the order in which L5 and the walker hand
+over releases, so a drained frame leaves only after its read. A hold into a slot with a pending read waits on a lock
+of its own, and a replay that meets one stays at the head of its list, whose lock replays again once no replay is in
+flight. The walker reads only while no drain read was queued before the cycle, and walk done follows its reads
+whatever other drain reads are pending.
 
 It checks data (every operation at L4 sees the context, frame group and bitmap row that all earlier grants of its key
 wrote, no frame group is given to two windows, and every slot read finds the frame it was issued for), order (each
@@ -1174,13 +1172,13 @@ back a rule (``make -k model-faults MODEL_THREADS=3``) were run on the same mode
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each fault below was shown by a model with the plan's rule set back, and ``make model`` repeats it. The design
-review lists them with their tests.
+Each fault below was shown by a model with the plan's rule set back, and ``make model`` repeats it. They are listed
+with their tests in Reorder engine design review.
 
 1. Replays waited for park-queue room that only replays free. One uncached key with two back-to-back descriptors
    fills a two-slot park queue. The fill returns and the first replay waits for a free slot forever (run
-   ``messages_replay_park_check``, a deadlock after ten steps). A replay now keeps its slot until L4 acts on it,
-   so replays skip the park check, and a replay that starts a flush reuses its own flush entry.
+   ``messages_replay_park_check``, a deadlock after ten steps). A replay now keeps its slot until L4 acts on it.
+   Replays therefore skip the park check, and a replay that starts a flush reuses its own flush entry.
 2. After a window move the held run at the new start was not released. With start 0 and frame 1 held, arrival 2
    moves the start to 1 and leaves frame 1 held at the start of an unlocked window (run
    ``messages_window_move_without_run``). The walker's window move job now has a run part.
@@ -1189,7 +1187,7 @@ review lists them with their tests.
 4. The plan's flush credit, room for four lookups in flight plus the candidate in four flush entries, refused every
    fifth link grant with no flush pending (run ``pipeline_flush_credit``, one flow with five back-to-back
    descriptors over the three links). The flush credit is dropped, and a lookup that finds no free flush entry
-   waits on a miss entry of its own.
+   takes a miss entry and waits on it.
 5. Holding the moving descriptor at L4 during a window move over held frames put it in the slot of the frame at
    SN - W, which the range part of the same job then read. With W = 2, start 0 and frame 1 held, arrival 2 was held
    in the slot of frame 0, and the range part of its own flush took that bit as frame 0 (run
@@ -1215,7 +1213,7 @@ question no longer arises.
    ``messages_hold_without_write_wait``). The command now waits for the eviction's walk done, which follows every
    write response.
 
-The models also needed these decisions, which the specification states above.
+The models also needed these decisions, which are stated above.
 
 * A fill whose victim must be written back waits in its miss entry while no flush entry is free.
 * A replay of a miss entry that starts a flush hands the rest of the list to the new flush entry.
@@ -1250,25 +1248,25 @@ modelled, and both end with an ERROR response in the register block without reac
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
 descriptors, duplicates (the links do not repeat a sequence number), the no-buffer case (two frames serve two keys), the
 release FIFO's size and credit and the park queue size, and the walker's and the crossbar's latency (the walker moves
-one step a cycle). It keeps the release FIFO's order, which its order check reads. A window of two has one bitmap row
-per frame, so a run cannot cross a row, and the copies of each row's first bit that the design keeps for that are not
-modeled. Drain reads wait only for a slot write to their bank, not for room in the release FIFO, which in the design can
-hold them back as long as the release port is stopped. Three flows on three links would need a third key and are left to
-the workload run. Without evictions it has no hold eviction either, so the cycle-level cases of the hold command are
-checked by neither model: a fill or sweep one grant ahead that evicts the same key, and the lookups of the key just
-ahead of the hold eviction, whose context it takes by forwarding.
+one step a cycle). It keeps the release FIFO's order, which its order check reads. Because a window of two has one
+bitmap row per frame, a run cannot cross a row, and the copies of each row's first bit that the design keeps for that
+are not modeled. Drain reads wait only for a slot write to their bank, not for room in the release FIFO, which in the
+design can hold them back as long as the release port is stopped. Three flows on three links would need a third key
+and are left to the workload run. Without evictions it has no hold eviction either, so the cycle-level cases of the
+hold command are checked by neither model: a fill or sweep one grant ahead that evicts the same key, and the lookups
+of the key just ahead of the hold eviction, whose context it takes by forwarding.
 
 A window of two does not reach locks and ordering rules 10 to 12 with the other rules in place. Every row drain takes
 the one held position, so the group is freed each time and a hold of the same key lands in another group, and a replay
 that meets a pending read (rule 10) needs two held frames with a gap. A window of four with two frames and a sender that
-may run a window ahead would reach them, but the run at a window of two already takes about four minutes on three
-threads, so the model stays at two. These rules are exercised in the testbench instead, by the drain_hazards run (a hold
-at SN + W of a drained frame, a group freed by a row drain and wanted by another key on the next grant, a full drain
-read queue, and swapped pairs under back-pressure) and the held_ahead run (a hold at SN + W of a drained frame every 64
-frames of a window of 64). The cases of design review findings R29 to R31 have runs of their own, which are replay_drain
-(a replay that meets a pending read), own_group (a key that takes back its own group in a full frame table) and
-starved_walker (walk done under swapped pairs on the other links). No run makes a replay on a flush entry's list meet a
-pending read.
+may run a window ahead would reach them. The model stays at two, because the run at a window of two already takes
+about four minutes on three threads. These rules are exercised in the testbench instead, by the drain_hazards run (a
+hold at SN + W of a drained frame, a group freed by a row drain and wanted by another key on the next grant, a full
+drain read queue, and swapped pairs under back-pressure) and the held_ahead run (a hold at SN + W of a drained frame
+every 64 frames of a window of 64). The cases of design review findings R29 to R31 have separate runs: replay_drain (a
+replay that meets a pending read), own_group (a key that takes back its own group in a full frame table) and
+starved_walker (walk done under swapped pairs on the other links). No run makes a replay on a flush entry's list meet
+a pending read.
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
