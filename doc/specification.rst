@@ -1271,7 +1271,7 @@ a pending read.
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample is also a testbench case, at the full sizes. The case of finding 8 is not yet in the testbench.
+Each counterexample is also a testbench case, at the full sizes.
 
 .. list-table::
    :header-rows: 1
