@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 # Parasitics from the routed wires, extracted in a session of their own (flow/eco_extract.tcl)
 # Each corner reads the parasitics under its own name, so that the fast corner's hold is timed on them as in the
 # signoff command's one-corner sessions rather than through a read that names no corner.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_input.spef
+proc read_extracted {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_input.spef
+  }
 }
+read_extracted
 
 # Starting point
 set report [file join $::env(REPORTS_DIR) eco.rpt]
@@ -129,7 +132,22 @@ dict for {name slow_iterms} $slow_nets {
 puts "eco: $count clock buffers"
 
 repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
+
+# Setup repair only resizes cells and swaps pins and threshold voltages, because a new net has no extracted
+# parasitics here and is timed as if it had no wire. In run F a gate clone put 148 ps of wire and delay on a path
+# that repair read as met, and the routed result missed by 70.1 ps. Repair also times a resized cell's nets without
+# their wires, so each round ends by reading the extracted parasitics again, which still hold every net, and the next
+# round starts from the true slack. On run F's routed database the first round claimed +5.6 ps and read -25.6 ps.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  read_extracted
+  set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts "eco: setup repair round $round, [format %.1f $setup_slack] ps on the extracted parasitics"
+  if {$setup_slack >= 0} {
+    break
+  }
+}
+repair_timing -hold -hold_margin 5 -verbose
 source $::env(FLOW_SCRIPTS)/hold_mend.tcl
 # Only cells that kept their master are locked, since a resized cell can overlap its locked neighbours.
 set locked {}
