@@ -817,13 +817,13 @@ loaded, read +1.6 ps of setup and +5.0 ps of hold on run B where sign-off found 
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The table gives the tree of run B, the ECO stage at commit b25fdc7 on run A's routed database (run record "First
-``make signoff`` from a clean checkout"), as ``make clock-figures`` measures it. Each corner is timed in a separate
-OpenROAD session in ``func`` mode, on the routed SPEF with propagated clocks and the project SDC. An arrival is the
-clock latency at a pin from the clock port, midway between early and late, as the port budgets count it. Skew is the
-latest arrival less the earliest. Port registers are the registers on port paths, found as the port skew step after
-the tree finds them, and the last row gives the one farthest from the mean arrival of all the clock's registers,
-against the limit of 5% of the period (55.6 ps for ``core_clk`` and 125 ps for ``fabric_clk``).
+The table gives the tree of run F, ``make signoff`` of the present RTL (run record "Run F"), as ``make
+clock-figures`` measures it. Each corner is timed in a separate OpenROAD session in ``func`` mode, on the routed SPEF
+with propagated clocks and the project SDC. An arrival is the clock latency at a pin from the clock port, midway
+between early and late, as the port budgets count it. Skew is the latest arrival less the earliest. Port registers
+are the registers on port paths, found as the port skew step after the tree finds them, and the last row gives the
+one farthest from the mean arrival of all the clock's registers, against the limit of 5% of the period (55.6 ps for
+``core_clk`` and 125 ps for ``fabric_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -834,39 +834,41 @@ against the limit of 5% of the period (55.6 ps for ``core_clk`` and 125 ps for `
      - ``fabric_clk`` SS
      - ``fabric_clk`` FF
    * - Tree: buffers and inverters, clock gates, levels
-     - 1,865, 103, 11
-     - 1,865, 103, 11
-     - 28, 3, 5
-     - 28, 3, 5
+     - 2,368, 78, 18
+     - 2,368, 78, 18
+     - 31, 3, 5
+     - 31, 3, 5
    * - Insertion delay at registers, min, mean, max
-     - 178.5, 336.2, 492.8
-     - 113.8, 203.1, 296.2
-     - 58.6, 129.4, 139.1
-     - 33.4, 72.6, 78.3
+     - 205.7, 385.1, 540.9
+     - 132.7, 237.1, 330.5
+     - 47.4, 118.6, 130.1
+     - 27.4, 66.7, 73.9
    * - Insertion delay at the 30 SRAM clock pins, min, mean, max
-     - 246.8, 321.0, 427.2
-     - 148.7, 196.0, 265.1
+     - 277.7, 357.9, 495.9
+     - 167.9, 223.7, 313.1
      - none
      - none
-   * - Skew over all registers (10,945 and 99)
-     - 314.3
-     - 182.4
-     - 80.5
-     - 44.9
-   * - Skew over port registers (992 and 79)
-     - 97.5
-     - 59.5
-     - 26.6
-     - 14.8
+   * - Skew over all registers (11,145 and 99)
+     - 335.2
+     - 197.8
+     - 82.7
+     - 46.5
+   * - Skew over port registers (996 and 80)
+     - 102.2
+     - 65.3
+     - 29.1
+     - 16.5
    * - Port register farthest from the mean
-     - 75.7
-     - 47.3
-     - 17.0
-     - 9.1
+     - 54.8
+     - 35.9
+     - 17.6
+     - 9.3
 
 The skew over all registers is large because the builder does not balance the gated branches against each other,
-and only the port registers are held to the mean. The SRAM clock pins arrive 15 ps ahead of the registers on
-average at SS, and the earliest 90 ps ahead.
+and only the port registers are held to the mean. The buffer count includes the port skew step's delay buffers and
+the delayed clocks of the timer and the reset copies. The SRAM clock pins arrive 27 ps ahead of the registers on
+average at SS, and the earliest 72 ps after the earliest register. Run B, with the RTL before the row drain, had 1,865
+buffers and 11 levels, a register skew of 314.3 ps at SS and its farthest port register 75.7 ps from the mean.
 
 The clock network is the clock group of the signoff command's power report, the cells whose outputs carry a clock
 (tree buffers, inverters and clock gates). The registers themselves count as sequential power. The share of power
@@ -883,17 +885,17 @@ Standard-cell power is the total less the SRAMs, whose power is an estimate from
      - Standard cells (mW)
      - Clock share of standard cells
    * - Full load (workload run)
-     - 8.436
-     - 91.309
-     - 9.2%
-     - 19.945
-     - 42.3%
+     - 8.386
+     - 93.826
+     - 8.9%
+     - 22.475
+     - 37.3%
    * - Idle
-     - 0.715
-     - 38.577
-     - 1.9%
-     - 0.991
-     - 72.1%
+     - 0.759
+     - 38.639
+     - 2.0%
+     - 1.029
+     - 73.7%
 
 Sizes and margins
 -----------------

@@ -299,3 +299,33 @@ not reached.
      - -
      - -
      - Run E: make signoff with the delayed timer and reset copies
+   * - CI at 2551f4d, beside run F's global routing
+     - 2551f4d
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51.9% of the core at global placement
+     - Run F: make signoff through the ECO stage
+   * - run F, make signoff from b81c42e on 12 threads, ECO stage at 2551f4d (run record)
+     - b81c42e, 2551f4d
+     - signoff command and the project's checks; SIGNOFF FAIL on setup
+     - -0.6 after the tree stage; -17.1 after global routing's repair; -48.7 extracted before the ECO stage; -70.1 at signoff
+     - -42.0 after global routing's repair; -5,066.0 extracted before the ECO stage; -8,876 at signoff
+     - +6.8 after the tree stage; +10.0 after global routing's repair; -6.3 extracted before the ECO stage; +3.6 at signoff
+     - 0 (global routing, 23.04% of the resource)
+     - 0 (router after seven passes and after the ECO stage's six; signoff routing and deck)
+     - 10,168 cells at signoff; 23,191.8 with taps and macros after the tree stage (53.52% of the core)
+     - Run F: make signoff through the ECO stage
+   * - ECO trials X and Y on run F's routed databases, setup repair by resizing alone
+     - 2551f4d with setup repair by resizing alone, one round (local change)
+     - ECO stage, extracted report
+     - X: -64.2 from run F's routed database; Y: -61.1 from run F's ECO result
+     - X: -7,857.2; Y: -6,465.4
+     - X: +2.4; Y: +3.3
+     - -
+     - 0 after the incremental router
+     - -
+     - Run F: make signoff through the ECO stage

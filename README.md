@@ -9,22 +9,23 @@ its ports in the interface document (Reorder engine interface).
 
 ![routed layout](runs/images/final.png)
 
-The picture is run B's routed layout (`make layout-image`). Its placed cells by unit are in
-[runs/images/place.png](runs/images/place.png), made from run B's placed database (`3_place.odb`) by
+The picture is run F's routed layout (`make layout-image`). Its placed cells by unit are in
+[runs/images/place.png](runs/images/place.png), made from run F's placed database (`3_place.odb`) by
 `flow/place_image.tcl`, which `make place-image` runs on a built tree. The pipeline is green, the miss, park, flush and
 frame tables yellow, the links cyan, the release engine magenta, the crossbar red, spill dark green, AXI purple, and the
 AHB bridge, CSR and timer blue, with the SRAMs hatched. Synthesis keeps only register names, so each gate is shown in
 the unit of most of its neighbours.
 
 The RTL was frozen at commit 0a8e5d8, and each later change and its reason is a row of the specification's
-RTL-freeze table. Since the last full layout (run B, at commit b25fdc7) the RTL has gained the row drain, which
+RTL-freeze table. Since run B's layout (at commit b25fdc7) the RTL has gained the row drain, which
 carries hits that arrive out of order at one a cycle (review finding R23), the hold command for changing the
 block-ack agreement of a cached key (R22), and the fixes of the row drain's own review (R28 to R34). Two full runs of
 that RTL (runs C and D) stopped in the tree stage on setup, and the RTL has since changed L4's logic and moved the frame
-table and the idle sweep onto the pipeline's clock (run record "Run D"). Run E, the first `make signoff` of the present
-RTL to pass the tree stage, met setup and hold there and routed with no fault, and its ECO stage stopped in incremental routing (run record "Run E"). The die is fixed at
-190.08 by 237.6 um (45,163 um2). The design is **not signed off**. Run B ended in SIGNOFF FAIL, no signoff run has
-judged the present RTL's layout, and each miss is listed in `signoff/pending`.
+table and the idle sweep onto the pipeline's clock (run record "Run D"). Run E met setup and hold at the end of the tree stage
+and routed with no fault, but its ECO stage stopped in incremental routing (run record "Run E"). Run F, `make signoff`
+of the same RTL from a fresh clone, reached GDS and the signoff command, which passed every check of the layout but
+setup at SS (run record "Run F"). The die is fixed at 190.08 by 237.6 um (45,163 um2). The design is **not signed
+off**, and each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -49,6 +50,10 @@ These sources stand behind the figures, and the table names one for each row.
 - Run E of its run record: `make signoff` in a fresh clone of commit 48dc3d0 on 10 threads, moved to d7883e9 for the
   tree stage and to 84e712f for global routing, and on 14 threads from detailed routing on. Its figures are the flow's
   own, with placement or global-route parasitics and both corners in one session.
+- Run F of its run record: `make signoff` in a fresh clone of commit b81c42e on 12 threads, moved to 2551f4d for the
+  ECO stage. Its figures come from the signoff command of that run (`build/signoff/reorder_engine`), with the same
+  corners, parasitics and estimates as run B's, and from the project's own checks that `make signoff` ran after it.
+  The bench figures in the table are those of the bench at 4f8f3c1, which run F's signoff command gave again.
 
 The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_paths.txt, written by
 `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` now runs).
@@ -60,50 +65,54 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 4f8f3c1 (CI), workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 4f8f3c1 (CI), bank_latency | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | run B: -7.0 ps on 2 endpoints, the bitmap RAM's read address; trial C: -5.1 ps on 2 endpoints of the park queue's pointers, the read address no longer among the worst; run C placed (ideal clocks): -260.8 ps; run D placed: -44.6 ps, tree stage repair stalled at -144.4 ps; run E: 0.0 ps after the tree stage, -7.06 ps on 17 endpoints (TNS -55.7 ps) after global routing and its repair | run B signoff; trial C; runs C, D and E | open, listed |
-| Setup, shift, SS | no negative slack | +846.0 ps | run B signoff | met |
-| Hold, func and shift, FF | no negative slack | run B: -16.0 ps on 6 scan inputs of `walker_entry_slot[1]`; trial C: +5.6 ps; run E: +7.0 ps after the tree stage (2,517 hold buffers by the repair's log), +10.0 ps after global routing (648 more) | run B signoff; trial C; run E | open, listed until a signoff run |
-| Port budgets and skew at port registers | 5% of the period | run B: 75.7 ps at SS (limit 55.6 ps) on 1 of 992 core port registers, late; trial C: 89.5 ps on the same register, with the first version of the late-register step | run B signoff; trial C | open, listed |
-| Clock slew | 60 ps at TT | run B: 64.0 ps on 3 of 11,044 pins; trial C: 41.6 ps | run B signoff; trial C | open, listed until a signoff run |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no miss | run B signoff | met |
-| Utilization | 52% on the routed database | run B: 51.7% (cells 21.4%, taps 0.5%, macros 29.7%); the present RTL: 51.9% at global placement, 51.94% placed and 53.86% after the tree stage (run E) | run B check-layout; CI at 4f8f3c1 and 48dc3d0; run E | met on run B; open for the present RTL, listed |
-| Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run B check-layout; CI | met |
-| SLVT share | at most 35% of cells | 9.3% (5,885 of 63,011) | run B check-layout | met |
-| Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run B check-layout | met |
-| Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run B check-layout; CI | met |
-| Idle over full-load cell power | at most 15% | 5.0% (0.991 of 19.945 mW) | run B power-ratio | met |
-| Static IR drop per rail | at most 3% | VDD 2.73% (19.1 mV), VSS 2.36% | run B signoff ir | met |
-| Cells | planned 50,000, ceiling 100,000 | 61,455 synthesized with the present RTL (20,860.6 um2); run B: 54,977 synthesized, 63,011 placed | synthesis at d02886f; run B signoff size | met |
-| Routing and DRC | no fault | router 0, deck 0 | run B signoff routing, drc | met |
-| LVS | pins and ports on their nets | passes | run B signoff lvs | met |
-| Netlist against RTL | proved or simulated equal | passes | run B signoff rtl | met |
-| Netlist against synthesis, gate simulation | equal, bench passes | both pass | run B signoff equiv, gatesim | met |
-| Crossings | every crossing has its scheme | 81 crossings, all listed | run B signoff crossings | met |
-| Scan shift through all chains | every chain returns the pattern | 7 chains of 1,563 or 1,564 flops and one of 99 | run B scan-shift | met |
-| No control output unknown after reset | none | none | run B reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (29 of 30, 18 of 20); by design.json's runs alone 90% and 85% | bench at 4f8f3c1 (CI), signoff mutants | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches (design.json's runs alone 97.9% and 95.8% at 9674c45) | bench at 4f8f3c1 (CI), signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open, each miss listed | run B signoff | open |
+| Setup, func, SS | no negative slack | run F: -70.1 ps on 627 of 24,258 endpoints (TNS -8.876 ns), through a gate clone that the ECO stage's repair timed without its wire; -48.7 ps on the extracted parasitics before that stage; run B: -7.0 ps on 2 endpoints | run F signoff; run B signoff | open, listed |
+| Setup, shift, SS | no negative slack | +828.8 ps | run F signoff | met |
+| Hold, func and shift, FF | no negative slack | +3.6 ps (+23.1 ps at SS, +12.8 ps at TT) | run F signoff | met |
+| Port budgets and skew at port registers | 5% of the period (55.6 ps) | 54.8 ps at SS, 42.1 ps at TT, 35.9 ps at FF on 996 core port registers; fabric 17.6 ps at SS (limit 125 ps) | run F signoff | met |
+| Clock slew | 60 ps at TT | 59.1 ps on the worst of 11,244 register clock pins | run F signoff | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 317.1 ps at SS against 320) | run F signoff | met |
+| Utilization | 52% on the routed database | run F: 53.7% (cells 23.5%, taps 0.5%, macros 29.7%); run B: 51.7%; the present RTL fills 51.9% at global placement | run F check-layout; run B check-layout; CI | open for the present RTL, listed |
+| Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run F check-layout; CI | met |
+| SLVT share | at most 35% of cells | 11.5% (8,202 of 71,381) | run F check-layout | met |
+| Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run F check-layout, signoff routing | met |
+| Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run F check-layout; CI | met |
+| Idle over full-load cell power | at most 15% | 4.6% (1.029 of 22.475 mW) | run F power-ratio | met |
+| Static IR drop per rail | at most 3% | VDD 2.71% (19 mV), VSS 2.36% (16.5 mV) | run F signoff ir | met |
+| Cells | planned 50,000, ceiling 100,000 | 61,455 synthesized (20,860.6 um2) | run F synthesis | met |
+| Routing and DRC | no fault | router 0 after seven passes, signoff routing and deck 0 | run F signoff routing, drc | met |
+| LVS | pins and ports on their nets | passes | run F signoff lvs | met |
+| Netlist against RTL | proved or simulated equal | passes | run F signoff rtl | met |
+| Netlist against synthesis, gate simulation | equal, bench passes | both pass | run F signoff equiv, gatesim | met |
+| Crossings | every crossing has its scheme | all listed, none unlisted | run F signoff crossings | met |
+| Scan shift through all chains | every chain returns the pattern | 11,244 scan flops on 7 chains of 1,592 or 1,593 flops and one of 99 | run F scan-shift | met |
+| No control output unknown after reset | none | none | run F reset-xcheck | met |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (29 of 30, 18 of 20); by design.json's runs alone 90% and 85% | run F signoff mutants; bench at 4f8f3c1 (CI) | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches (design.json's runs alone 97.9% and 95.8% at 9674c45) | run F signoff coverage; bench at 4f8f3c1 (CI) | met |
+| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: setup at SS; the clocks and slack checks also failed on pending rows that no longer fail, and the record check on run B's figures | run F signoff | open |
 
 ## Clock tree
 
 `make clock-figures` measures the tree of the routed database at SS and FF, one openroad session a corner on the
 routed SPEF in `func` mode, and takes the clock network's share of power from the signoff power runs at TT (workload
-and idle activity). `make signoff` runs it after the layout. Run B gave these figures (the specification's clock
+and idle activity). `make signoff` runs it after the layout. Run F gave these figures (the specification's clock
 tree figures have both corners and the fabric clock):
 
 | Figure, `core_clk` | SS | FF |
 |---|---|---|
-| Insertion delay at registers, min, mean, max | 178.5, 336.2, 492.8 ps | 113.8, 203.1, 296.2 ps |
-| Insertion delay at the 30 SRAM clock pins, min, mean, max | 246.8, 321.0, 427.2 ps | 148.7, 196.0, 265.1 ps |
-| Skew over all 10,945 registers | 314.3 ps | 182.4 ps |
-| Skew over the 992 port registers | 97.5 ps | 59.5 ps |
-| Port register farthest from the mean (limit 55.6 ps) | 75.7 ps | 47.3 ps |
+| Insertion delay at registers, min, mean, max | 205.7, 385.1, 540.9 ps | 132.7, 237.1, 330.5 ps |
+| Insertion delay at the 30 SRAM clock pins, min, mean, max | 277.7, 357.9, 495.9 ps | 167.9, 223.7, 313.1 ps |
+| Skew over all 11,145 registers | 335.2 ps | 197.8 ps |
+| Skew over the 996 port registers | 102.2 ps | 65.3 ps |
+| Port register farthest from the mean (limit 55.6 ps) | 54.8 ps | 35.9 ps |
 
 | Activity | Clock network | Share of total | Share of standard-cell power |
 |---|---|---|---|
-| Full load | 8.436 mW | 9.2% of 91.309 mW | 42.3% of 19.945 mW |
-| Idle | 0.715 mW | 1.9% of 38.577 mW | 72.1% of 0.991 mW |
+| Full load | 8.386 mW | 8.9% of 93.826 mW | 37.3% of 22.475 mW |
+| Idle | 0.759 mW | 2.0% of 38.639 mW | 73.7% of 1.029 mW |
+
+The tree is built without latency balancing, so the skew over all registers is large. Registers on the ungated tree
+are clocked well ahead of the gated branches, and hold repair and the port skew step work on the paths and port
+registers that this affects (Reorder engine specification, Floorplan and clocking).
 
 The script fails on a report section that is missing or a line it cannot parse. Its self-test (`make
 clock-figures-selftest`) gave it run B's placed database, which has no clock tree, and it failed with `FAIL
@@ -130,9 +139,8 @@ clone of commit 2de2ecb took 16 min 3 s beside a global-route trial on 8 threads
 run on 12 threads). No timed run has had the machine to itself since 23434bd. The flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full
 one, since no run repeats another in full, and mutants and coverage stay. Legal placement and the supply of every cell
 are checked after detailed placement, in `make layout`, and no longer in CI. The times per step and what the floorplan
-check no longer sees are in the run record "CI at global placement". `make signoff` takes about four and a half hours on
-8 threads (run A: 3 h 30 min to GDS, then 1 h for the hand-off views, the signoff command, idle power and the project's
-checks, beside other runs) and runs outside CI. It keeps going after a failed step and fails at the end if any step
+check no longer sees are in the run record "CI at global placement". `make signoff` took 3 h 9 min on 12 threads in run F (1 h 44 min to the routed database, 2 h 14 min to the GDS, then
+55 min for the hand-off views, the signoff command, idle power and the project's checks) and runs outside CI. It keeps going after a failed step and fails at the end if any step
 failed.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off, which the
@@ -147,52 +155,22 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
-- The design is not signed off, and no signoff run has judged the present RTL's layout. Runs C and D stopped in the
-  tree stage on setup. With the frame table and the idle sweep on the pipeline's clock, the park queue's and miss
-  table's gates delayed, and now the timer's and the units' reset copies' clocks delayed to the unit they feed, run E
-  met setup (0.0 ps) and hold (+7.0 ps) at the end of the tree stage, and its global route had no overflow and ended
-  at -7.06 ps of setup on 17 endpoints, the worst at the clock gate of one of the release engine's direct entries.
-  Detailed routing then ended with no fault after seven passes (53 min on 14 threads). On extracted parasitics the
-  routed database read -43.0 ps of setup at SS (TNS -1,872.5 ps) and -17.0 ps of hold at FF, with both corners in
-  one session, before the ECO stage's repair. That repair met both on its own estimate, but the stage stopped on
-  four placement overlaps, because it locked the cells that repair had resized (fixed in fa1bfb7). Run again, it
-  stopped in its incremental routing on a scan enable pin without an access point (DRT-1231), on a net it had not
-  changed. Clearing the wires of the nets around the changed cells did not help, so the stage's legalisation must
-  keep that pin reachable, which it does not yet do. So run E has no GDS and no signoff figure (run record "Run E").
-- Setup at SS: run B missed by 7.0 ps on two bits of the bitmap RAM's read address, launched about 136 ps before
-  the RAM's read clock at FF, so that hold buffers went on the same OR tree. With the read clock on the pipeline
-  gate's output, trial C took the read address off the worst paths, but setup still missed by 5.1 ps on two
-  endpoints of the park queue's pointers that the ECO stage's repair had left at +0.6 ps. Since the frame table
-  moved onto the pipeline's clock, the read clock hangs on a trunk net of its branch again. In run E's repair after
-  global routing its bit 1 was the worst endpoint for a while, at -18.4 ps, and the repair's last figure of -7.06 ps
-  names another endpoint. No extracted figure of it exists yet.
-- Hold at FF missed by 16.0 ps in run B on six scan inputs of `walker_entry_slot[1]`, whose clock pins had taken a
-  buffer each in the ECO stage before their nets had wires. The tree stage now moves leaf buffers to their
-  registers, and the ECO stage gives slow pins a copy of their net's driver; trial C read +5.6 ps.
-- Port skew: `engine.pipeline.valid_bits[134]` was 75.7 ps after the mean clock arrival at SS in run B and 89.5 ps
-  in trial C (limit 55.6 ps). Its branch reaches its registers 46 to 157 ps after the mean. The corrected
-  late-register step gives it a buffer of its own from a trunk 41 um away, which took it to 39.8 ps on trial C's
-  tree, but that step has not been through routing. The full table of the 992 core port registers is in the run
-  record "Closure trials". In run C the step moved 54 late registers onto one net, which made them later still and
-  left 7 registers over the limit before routing. Each net now takes at most four, and a move that leaves its
-  register further from the mean is undone (run D's tree stage: 185 early and 4 late, none undone).
-  In run E the step delayed 354 early core port registers and 5 fabric ones (805 buffers) and moved 9 late ones, with
-  none moved back.
-  The step now prints the spread of each clock's port registers: in a trial of the tree stage on run E's placement
-  (commit 257e754) the 996 core port registers lay from -183.4 to +142.9 ps of the mean at SS before the step and from
-  -43.0 to +43.2 ps after, with placement parasitics.
-- Clock slew: run B reached 64 ps at TT on three pins (limit 60 ps); trial C reached 41.6 ps with the threshold
-  that the specification now derives (50 ps at SS). The tree stage of trial C added 1,307 hold buffers (+1.1% of
-  area) where run A added 86, which the next full run must show fitting the outline.
-- Utilization: the present RTL fills 51.94% of the core when placed and 53.86% after the tree stage (run E), against
-  52% for the routed database, where run B had 49.9% placed and 51.7% routed. The row drain and the hold command added
-  about 6,500 cells after the outline was frozen. After the tree stage the cells split into synthesized logic 20.11%
-  of the core, the placement's slew and capacitance buffers 1.61%, the clock tree 1.05% (its dummy loads 0.30%), hold
-  buffers 0.67%, and taps and SRAMs 30.24%. Keeping none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`)
-  left 1,279 real slew misses and 52.73% at placement, and the delayed clocks of run E took the worst hold groups but
-  no area. The tree's dummy loads are left out since f2bd14c, which saved 0.31% of the core in a trial on run E's
-  placement. Reaching 52% routed needs about 900 um2 less, roughly a tenth of the logic, and no flow setting tried so
-  far recovers that much. It is listed in `signoff/pending` as the layout check's own row.
+- The design is not signed off. Run F's signoff command failed on setup at SS alone among the layout's checks: -70.1
+  ps on 627 endpoints, against -48.7 ps on the extracted parasitics before the ECO stage. The stage's repair timed each
+  net that it changed as if it had no wire, because its session holds extracted parasitics only for the nets as they
+  were extracted. It reported +0.5 ps, and a gate clone on the worst path came to 147.7 ps of wire and delay once
+  routed. Repair by resizing alone claimed +5.6 ps and read -64.2 ps once routed (trial X of the run record), and
+  reading the extracted parasitics again after a round of it showed -25.6 ps where it claimed +5.6 ps, and -19.5 ps
+  after a second round (run record "Run F").
+- The utilization is 53.7% of the core on run F's routed database, against 52%. The row drain and the hold command
+  added about 6,500 cells after the outline was frozen, and after the tree stage the cells split into synthesized
+  logic 20.11% of the core, the placement's slew and capacitance buffers 1.62%, the clock tree 0.75%, hold buffers
+  0.63%, and taps and SRAMs 30.24% (run F). Leaving out the tree's dummy loads took 0.34% off since run E, and keeping
+  none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`) left 1,279 real slew misses and 52.73% at placement.
+  Reaching 52% needs about 700 um2 less, and no flow setting tried so far recovers that much. It is listed in
+  `signoff/pending` as the layout check's own row.
+- The port skew (54.8 ps at SS against 55.6) and the clock slew (59.1 ps at TT against 60) pass in run F with less
+  than a picosecond to spare, so any change to the tree or the ECO stage's clock buffers must be judged again.
 - The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
   a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
   there. It is not yet analysed.
@@ -207,14 +185,11 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   covered by any run.
 - `make model` as a whole ran past its time limit on a loaded machine: the messages model needs more than 300 s on
   two or three threads (555 s on two). The pipeline model and every fault run pass.
-- The record check compares with `runs/signoff.csv`, which holds run B's figures. It must be renewed from the next
-  full run with `signoff run --only slack --record`.
 - CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
-  `.ci/run` on fresh clones took 20 min 17 s at cc44e1a beside run E's detailed routing and ECO stage on 14 threads,
-  24 min 21 s at 48dc3d0 beside run E's synthesis and placement on 10 threads,
-  16 min 3 s at 2de2ecb beside a global-route trial on 8 threads, 21 min 21 s at
-  4f8f3c1 beside a tree-stage trial and 24 min 20 s at 45ad07a beside run D. Synthesis, the floorplan and global
-  placement are its longest path. Its global placement at 4f8f3c1 and 2de2ecb filled 51.9% of the core.
+  `.ci/run` on a fresh clone of 2551f4d took 11 min 5 s beside run F's global routing on 12 threads, on a machine
+  faster than the earlier ones: at cc44e1a it took 20 min 17 s beside run E's detailed routing on 14 threads, and 24
+  min 21 s at 48dc3d0 beside run E's placement. Synthesis, the floorplan and global placement are its longest path.
+  Its global placement filled 51.9% of the core.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (run record "Clock tree trials on one placed database"). The gates stay beside their registers, and the ungated tree reaches all of them.
 - The Liberty models are nominal, because `write_timing_model` leaves out the 5% OCV, and give each output only its
