@@ -8,20 +8,21 @@ reorder_engine,bench_hit_released_per_cycle,1
 reorder_engine,bench_idle_end_ns,5933
 reorder_engine,bench_idle_start_ns,2598
 reorder_engine,bench_miss_outstanding_max,18
-reorder_engine,bench_swapped_hit_accepted_per_cycle,0.1017
-reorder_engine,bench_swapped_hit_released_per_cycle,0.1
+reorder_engine,bench_swapped_hit_accepted_per_cycle,1
+reorder_engine,bench_swapped_hit_released_per_cycle,1
 reorder_engine,bench_workload_end_ns,7832
 reorder_engine,bench_workload_start_ns,939
-reorder_engine,cell_area_um2,9320.24
+reorder_engine,cell_area_um2,10167.6
 reorder_engine,core_area_um2,43334.1
 reorder_engine,die_area_um2,45163
+reorder_engine,die_aspect,0.8
 reorder_engine,excepted_endpoints,324
 reorder_engine,exceptions,16
-reorder_engine,hold_slack_ns,-0.016004
+reorder_engine,hold_slack_ns,0.003624
 reorder_engine,max_delays_ns,1.111
 reorder_engine,period_ns,1.111
-reorder_engine,power_mw,90.706
-reorder_engine,setup_slack_ns,-0.007
-reorder_engine,synth_cells,54924
-reorder_engine,timed_endpoints,48338
-reorder_engine,wire_length_um,608600
+reorder_engine,power_mw,93.8258
+reorder_engine,setup_slack_ns,-0.070133
+reorder_engine,synth_cells,61432
+reorder_engine,timed_endpoints,49132
+reorder_engine,wire_length_um,697966
