@@ -329,3 +329,23 @@ not reached.
      - 0 after the incremental router
      - -
      - Run F: make signoff through the ECO stage
+   * - run F's second ECO stage, make signoff at f49acbc on a copy of run F's routed database
+     - f49acbc
+     - signoff command and the project's checks; SIGNOFF FAIL on setup
+     - -14.9 before routing the changes (extracted parasitics read again); -61.9 at signoff
+     - -6,335 at signoff
+     - +2.4 after the ECO stage (extracted)
+     - -
+     - 0 (router after six passes)
+     - see the run record
+     - Run F: make signoff through the ECO stage
+   * - CI at 5c9eb32, beside run F's second ECO stage
+     - 5c9eb32
+     - global placement, early sign-off, floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51.9% of the core at global placement
+     - Run F: make signoff through the ECO stage

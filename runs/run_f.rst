@@ -148,3 +148,30 @@ session that did so after each round of repair on run F's routed database read::
 Commit f49acbc makes the ECO stage repair in such rounds. Trial Y also lost 19 ps between its repaired netlist
 (-42.0 ps) and its routed result (-61.1 ps), where the worst path had moved onto another branch, with 115.5 ps from
 ``place14554`` to its next gate. Why that branch slowed was not traced.
+
+A third way, placement estimates for every net before the extracted parasitics are read over them so that repair
+would estimate the nets it changes, stopped at the stage's first change of the netlist::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+Second ECO stage
+----------------
+
+``make signoff`` at commit f49acbc, on a copy of run F's build, kept every stage up to the routed database and ran
+the ECO stage again, then the GDS, the hand-off, the signoff command and the project's checks. Setup repair went
+in three rounds, each read on the extracted parasitics again::
+
+    eco: setup repair round 1, -28.8 ps on the extracted parasitics
+    eco: setup repair round 2, -21.5 ps on the extracted parasitics
+    eco: setup repair round 3, -14.9 ps on the extracted parasitics
+
+It resized 66 cells, and hold repair met 72 endpoints with 41 buffers as before. The router took 286 nets again and
+ended with no fault after six passes (1,600 faults in the first). Routed and extracted, the result read::
+
+    worst slack max -61.9
+    worst slack min 2.4
+    tns max -6335.2
+
+with ``engine.parking.head[18][3]`` worst again (-61.9 ps), 47 ps below the worst slack before routing. So the routing of
+the changed nets, not the repair's estimate, now loses most of the gain. Each cell whose threshold voltage changed
+had its nets routed again too, although its variants have the same pins.

@@ -51,9 +51,11 @@ These sources stand behind the figures, and the table names one for each row.
   tree stage and to 84e712f for global routing, and on 14 threads from detailed routing on. Its figures are the flow's
   own, with placement or global-route parasitics and both corners in one session.
 - Run F of its run record: `make signoff` in a fresh clone of commit b81c42e on 12 threads, moved to 2551f4d for the
-  ECO stage. Its figures come from the signoff command of that run (`build/signoff/reorder_engine`), with the same
-  corners, parasitics and estimates as run B's, and from the project's own checks that `make signoff` ran after it.
-  The bench figures in the table are those of the bench at 4f8f3c1, which run F's signoff command gave again.
+  ECO stage. Its figures come from the signoff command of that run, with the same corners, parasitics and estimates
+  as run B's, and from the project's own checks that `make signoff` ran after it. `make signoff` at commit f49acbc
+  then ran the ECO stage again on a copy of run F's routed database (run F's second ECO stage), and the setup row
+  gives its signoff figure beside the first. The bench figures in the table are those of the bench at 4f8f3c1, which
+  run F's signoff command gave again.
 
 The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_paths.txt, written by
 `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` now runs).
@@ -65,7 +67,7 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | bench at 4f8f3c1 (CI), workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 4f8f3c1 (CI), bank_latency | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | run F: -70.1 ps on 627 of 24,258 endpoints (TNS -8.876 ns), through a gate clone that the ECO stage's repair timed without its wire; -48.7 ps on the extracted parasitics before that stage; run B: -7.0 ps on 2 endpoints | run F signoff; run B signoff | open, listed |
+| Setup, func, SS | no negative slack | run F, second ECO stage: -61.9 ps on 530 of 24,258 endpoints (TNS -6.335 ns), worst on the park queue's head pointers; first ECO stage: -70.1 ps on 627 (TNS -8.876 ns); -48.7 ps on the extracted parasitics of the routed database before either; run B: -7.0 ps on 2 endpoints | run F signoff (both ECO stages); run B signoff | open, listed |
 | Setup, shift, SS | no negative slack | +828.8 ps | run F signoff | met |
 | Hold, func and shift, FF | no negative slack | +3.6 ps (+23.1 ps at SS, +12.8 ps at TT) | run F signoff | met |
 | Port budgets and skew at port registers | 5% of the period (55.6 ps) | 54.8 ps at SS, 42.1 ps at TT, 35.9 ps at FF on 996 core port registers; fabric 17.6 ps at SS (limit 125 ps) | run F signoff | met |
@@ -88,7 +90,7 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | No control output unknown after reset | none | none | run F reset-xcheck | met |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (29 of 30, 18 of 20); by design.json's runs alone 90% and 85% | run F signoff mutants; bench at 4f8f3c1 (CI) | met |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches (design.json's runs alone 97.9% and 95.8% at 9674c45) | run F signoff coverage; bench at 4f8f3c1 (CI) | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: setup at SS; the clocks and slack checks also failed on pending rows that no longer fail, and the record check on run B's figures | run F signoff | open |
+| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL on setup at SS in both of run F's signoff runs; the first also failed the clocks and slack checks on pending rows that no longer failed, and the record check on run B's figures | run F signoff (both ECO stages) | open |
 
 ## Clock tree
 
@@ -159,9 +161,11 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   ps on 627 endpoints, against -48.7 ps on the extracted parasitics before the ECO stage. The stage's repair timed each
   net that it changed as if it had no wire, because its session holds extracted parasitics only for the nets as they
   were extracted. It reported +0.5 ps, and a gate clone on the worst path came to 147.7 ps of wire and delay once
-  routed. Repair by resizing alone claimed +5.6 ps and read -64.2 ps once routed (trial X of the run record), and
-  reading the extracted parasitics again after a round of it showed -25.6 ps where it claimed +5.6 ps, and -19.5 ps
-  after a second round (run record "Run F").
+  routed. Since f49acbc the stage repairs by resizing alone, in rounds that each read the extracted parasitics again,
+  which took the routed database from -48.7 to -14.9 ps before routing. Once the changed nets were routed again it
+  read -61.9 ps (530 endpoints, TNS -6.335 ns) in the signoff command, so the rerouting now loses what the repair
+  gains. Cells that only changed their threshold voltage have their nets routed again too, and a trial that keeps their
+  wires had not ended when this was written (run record "Run F").
 - The utilization is 53.7% of the core on run F's routed database, against 52%. The row drain and the hold command
   added about 6,500 cells after the outline was frozen, and after the tree stage the cells split into synthesized
   logic 20.11% of the core, the placement's slew and capacitance buffers 1.62%, the clock tree 0.75%, hold buffers
@@ -186,8 +190,8 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - `make model` as a whole ran past its time limit on a loaded machine: the messages model needs more than 300 s on
   two or three threads (555 s on two). The pipeline model and every fault run pass.
 - CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
-  `.ci/run` on a fresh clone of 2551f4d took 11 min 5 s beside run F's global routing on 12 threads, on a machine
-  faster than the earlier ones: at cc44e1a it took 20 min 17 s beside run E's detailed routing on 14 threads, and 24
+  `.ci/run` on a fresh clone of 2551f4d took 11 min 5 s beside run F's global routing on 12 threads, and at 5c9eb32
+  14 min 35 s beside run F's second ECO stage and an ECO trial, on a machine faster than the earlier ones: at cc44e1a it took 20 min 17 s beside run E's detailed routing on 14 threads, and 24
   min 21 s at 48dc3d0 beside run E's placement. Synthesis, the floorplan and global placement are its longest path.
   Its global placement filled 51.9% of the core.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
