@@ -175,3 +175,14 @@ ended with no fault after six passes (1,600 faults in the first). Routed and ext
 with ``engine.parking.head[18][3]`` worst again (-61.9 ps), 47 ps below the worst slack before routing. So the routing of
 the changed nets, not the repair's estimate, now loses most of the gain. Each cell whose threshold voltage changed
 had its nets routed again too, although its variants have the same pins.
+
+A trial of the same stage that kept the wires of cells which had only changed their threshold voltage (190 nets
+routed again instead of 286) read -66.7 ps (TNS -9,354.5 ps) and -0.6 ps of hold once routed, with
+``engine.parking.head[18][3]`` worst again. So those reroutes are not the cause, and the change was not kept. What
+lengthens the park queue's paths between the repaired netlist and its routed result was not found in this run.
+
+The signoff command on the second ECO stage's layout failed setup (-61.9 ps, listed) and, on one register, port skew:
+``engine.pipeline.s4_cleared_prefix[2]`` at 55.8 ps from the mean at SS against 55.6 ps, where the first stage's
+layout had it at 54.8 ps. Hold passed at +2.4 ps at FF, and every other check passed, the record check against
+``runs/signoff.csv`` from the first stage's layout among them. The worst setup and hold paths of this run are in
+``runs/run_f_worst_paths.txt``.

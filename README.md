@@ -9,7 +9,7 @@ its ports in the interface document (Reorder engine interface).
 
 ![routed layout](runs/images/final.png)
 
-The picture is run F's routed layout (`make layout-image`). Its placed cells by unit are in
+The picture is run F's routed layout after its second ECO stage (`make layout-image`). Its placed cells by unit are in
 [runs/images/place.png](runs/images/place.png), made from run F's placed database (`3_place.odb`) by
 `flow/place_image.tcl`, which `make place-image` runs on a built tree. The pipeline is green, the miss, park, flush and
 frame tables yellow, the links cyan, the release engine magenta, the crossbar red, spill dark green, AXI purple, and the
@@ -57,8 +57,9 @@ These sources stand behind the figures, and the table names one for each row.
   gives its signoff figure beside the first. The bench figures in the table are those of the bench at 4f8f3c1, which
   run F's signoff command gave again.
 
-The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_paths.txt, written by
-`scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` now runs).
+The worst setup path at SS and hold path at FF of run F's second ECO stage are in runs/run_f_worst_paths.txt, and
+those of run B in runs/run_b_worst_paths.txt, written by `scripts/worst_paths.py` (`make worst-paths` after a signoff
+run, which `make signoff` runs).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -69,8 +70,8 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | bench at 4f8f3c1 (CI), bank_latency | met; derived from the drain time, not timed at the requester (open below) |
 | Setup, func, SS | no negative slack | run F, second ECO stage: -61.9 ps on 530 of 24,258 endpoints (TNS -6.335 ns), worst on the park queue's head pointers; first ECO stage: -70.1 ps on 627 (TNS -8.876 ns); -48.7 ps on the extracted parasitics of the routed database before either; run B: -7.0 ps on 2 endpoints | run F signoff (both ECO stages); run B signoff | open, listed |
 | Setup, shift, SS | no negative slack | +828.8 ps | run F signoff | met |
-| Hold, func and shift, FF | no negative slack | +3.6 ps (+23.1 ps at SS, +12.8 ps at TT) | run F signoff | met |
-| Port budgets and skew at port registers | 5% of the period (55.6 ps) | 54.8 ps at SS, 42.1 ps at TT, 35.9 ps at FF on 996 core port registers; fabric 17.6 ps at SS (limit 125 ps) | run F signoff | met |
+| Hold, func and shift, FF | no negative slack | second ECO stage: +2.4 ps; first ECO stage: +3.6 ps (+23.1 ps at SS, +12.8 ps at TT) | run F signoff (both ECO stages) | met |
+| Port budgets and skew at port registers | 5% of the period (55.6 ps) | second ECO stage: 55.8 ps at SS on 1 of 996 core port registers (`engine.pipeline.s4_cleared_prefix[2]`); first ECO stage: 54.8 ps at SS, 42.1 ps at TT, 35.9 ps at FF; fabric 17.6 ps at SS (limit 125 ps) | run F signoff (both ECO stages) | open, listed |
 | Clock slew | 60 ps at TT | 59.1 ps on the worst of 11,244 register clock pins | run F signoff | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 317.1 ps at SS against 320) | run F signoff | met |
 | Utilization | 52% on the routed database | run F: 53.7% (cells 23.5%, taps 0.5%, macros 29.7%); run B: 51.7%; the present RTL fills 51.9% at global placement | run F check-layout; run B check-layout; CI | open for the present RTL, listed |
@@ -90,7 +91,7 @@ The worst setup path at SS and hold path at FF of run B are in runs/run_b_worst_
 | No control output unknown after reset | none | none | run F reset-xcheck | met |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (29 of 30, 18 of 20); by design.json's runs alone 90% and 85% | run F signoff mutants; bench at 4f8f3c1 (CI) | met |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches (design.json's runs alone 97.9% and 95.8% at 9674c45) | run F signoff coverage; bench at 4f8f3c1 (CI) | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL on setup at SS in both of run F's signoff runs; the first also failed the clocks and slack checks on pending rows that no longer failed, and the record check on run B's figures | run F signoff (both ECO stages) | open |
+| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL. Second ECO stage: setup at SS (listed) and port skew at SS on one register, every other check passing, the record check among them. First ECO stage: setup at SS, and the clocks and slack checks on pending rows that no longer failed | run F signoff (both ECO stages) | open |
 
 ## Clock tree
 
@@ -164,8 +165,8 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   routed. Since f49acbc the stage repairs by resizing alone, in rounds that each read the extracted parasitics again,
   which took the routed database from -48.7 to -14.9 ps before routing. Once the changed nets were routed again it
   read -61.9 ps (530 endpoints, TNS -6.335 ns) in the signoff command, so the rerouting now loses what the repair
-  gains. Cells that only changed their threshold voltage have their nets routed again too, and a trial that keeps their
-  wires had not ended when this was written (run record "Run F").
+  gains. A trial that kept the wires of cells which had only changed their threshold voltage read -66.7 ps, so
+  what lengthens the park queue's paths in that rerouting is still to be found (run record "Run F").
 - The utilization is 53.7% of the core on run F's routed database, against 52%. The row drain and the hold command
   added about 6,500 cells after the outline was frozen, and after the tree stage the cells split into synthesized
   logic 20.11% of the core, the placement's slew and capacitance buffers 1.62%, the clock tree 0.75%, hold buffers
@@ -173,8 +174,10 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`) left 1,279 real slew misses and 52.73% at placement.
   Reaching 52% needs about 700 um2 less, and no flow setting tried so far recovers that much. It is listed in
   `signoff/pending` as the layout check's own row.
-- The port skew (54.8 ps at SS against 55.6) and the clock slew (59.1 ps at TT against 60) pass in run F with less
-  than a picosecond to spare, so any change to the tree or the ECO stage's clock buffers must be judged again.
+- Port skew: `engine.pipeline.s4_cleared_prefix[2]` was 54.8 ps after the mean clock arrival at SS in run F's first
+  signoff run and 55.8 ps in the second (limit 55.6 ps). The port skew step holds the port registers to 43.2 ps of
+  the mean with placement parasitics, and its leaf's routed net adds the rest. The clock slew (59.1 ps at TT against
+  60) also passes with less than a picosecond to spare.
 - The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
   a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
   there. It is not yet analysed.
