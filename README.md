@@ -76,7 +76,7 @@ run, which `make signoff` runs).
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 317.1 ps at SS against 320) | run F signoff | met |
 | Utilization | 52% on the routed database | run F: 53.7% (cells 23.5%, taps 0.5%, macros 29.7%); run B: 51.7%; the present RTL fills 51.9% at global placement | run F check-layout; run B check-layout; CI | open for the present RTL, listed |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run F check-layout; CI | met |
-| SLVT share | at most 35% of cells | 11.5% (8,202 of 71,381) | run F check-layout | met |
+| SLVT share | at most 35% of cells | 11.5% (8,220 of 71,378) | run F check-layout (second ECO stage) | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run F check-layout, signoff routing | met |
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run F check-layout; CI | met |
 | Idle over full-load cell power | at most 15% | 4.6% (1.029 of 22.475 mW) | run F power-ratio | met |
