@@ -24,7 +24,8 @@ that RTL (runs C and D) stopped in the tree stage on setup, and the RTL has sinc
 table and the idle sweep onto the pipeline's clock (run record "Run D"). Run E met setup and hold at the end of the tree stage
 and routed with no fault, but its ECO stage stopped in incremental routing (run record "Run E"). Run F, `make signoff`
 of the same RTL from a fresh clone, reached GDS and the signoff command, which passed every check of the layout but
-setup at SS (run record "Run F"). The die is fixed at 190.08 by 237.6 um (45,163 um2). The design is **not signed
+setup at SS. A second ECO stage on its routed database left setup at -61.9 ps and one port register 0.25 ps over its
+skew limit (run record "Run F"). The die is fixed at 190.08 by 237.6 um (45,163 um2). The design is **not signed
 off**, and each miss is listed in `signoff/pending`.
 
 ## Targets and results
