@@ -82,6 +82,11 @@ export CLOCK_SINK_DELAY = engine.pipe_reset_n*:engine.pipeline engine.miss_reset
   engine.park_reset_n*:engine.parking engine.frame_reset_n*:engine.frames timer.now*:engine.pipeline \
   timer.tick*:engine.pipeline timer.prescale_count*:engine.pipeline timer.reset_n*:engine.pipeline \
   releases.spill_unit.reset_n*:releases.spill_unit releases.release_unit.reset_n*:releases.release_unit
+# Registers whose clock pin moves up their branch until it arrives this many ps earlier at SS (register:ps).
+# L4's row forwarding select launched 1,328 of the 1,998 func endpoints within 50 ps of failing at SS in run F's
+# second ECO stage, from the leaf of the pipeline's branch, with 216.9 ps of setup slack at its input and 92.9 ps of
+# hold slack from it (run record Run F).
+export CLOCK_SINK_ADVANCE = engine.pipeline.s4_k1_row*:80
 export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0
@@ -90,8 +95,10 @@ export SKIP_REPORT_METRICS = 1
 # what extraction finds.
 export HOLD_SLACK_MARGIN = 10
 # Early port registers are brought within this many ps of the mean clock arrival at SS (flow/port_skew.tcl),
-# under the limit of 5% of the period (55.6 ps), because a target of 30 ps buffered far more registers than 40 ps.
-export PORT_SKEW_TARGET = 40
+# under the limit of 5% of the period (55.6 ps). A target of 30 ps buffered far more registers than 40 ps, and 40 ps
+# left the registers within 43.2 ps at the tree stage and one at 55.8 ps after routing in run F, whose leaf nets'
+# wires added up to 12.6 ps.
+export PORT_SKEW_TARGET = 36
 
 # ECO stage: repair on extracted parasitics, then incremental routing. Parasitics come from their own session,
 # because extraction here drops the router's patches.

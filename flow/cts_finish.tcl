@@ -317,6 +317,54 @@ foreach group $sink_groups {
     [expr {$own * 1e12}] $count [expr {$wanted * 1e12}]]
 }
 
+# Registers that launch into many endpoints from late in their branch (CLOCK_SINK_ADVANCE register:ps)
+# Each matching register's clock pin moves up its branch, from its net to the input net of that net's driver,
+# until it arrives at least the given time ahead of where it was at SS. Only clock buffers are passed, never a
+# clock gate. The register's own inputs must have that much setup slack and the paths from it that much hold
+# slack, less what repair then mends; the specification's clocking section gives the figures.
+estimate_parasitics -placement
+foreach item $::env(CLOCK_SINK_ADVANCE) {
+  lassign [split $item :] pattern advance
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "cts_finish: no register matches $pattern"
+  }
+  foreach inst $registers {
+    set iterm [$inst findITerm CLK]
+    set own [slow_clock_arrival $iterm]
+    if {$own eq ""} {
+      error "cts_finish: [$inst getName] has no clock arrival"
+    }
+    set net [$iterm getNet]
+    set arrival $own
+    while {$own - $arrival < $advance * 1e-12} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set net [$input getNet]
+      set arrival [slow_clock_arrival $input]
+    }
+    if {$net eq [$iterm getNet]} {
+      error "cts_finish: [$inst getName] has no clock buffer above it"
+    }
+    if {$own - $arrival < $advance * 1e-12} {
+      puts [format "cts_finish: warning: %s reaches only %.1f ps ahead, at the top of its branch" [$inst getName] \
+        [expr {($own - $arrival) * 1e12}]]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "cts_finish: %s clock from %.1f ps to the net %s at %.1f ps" [$inst getName] [expr {$own * 1e12}] \
+      [$net getName] [expr {$arrival * 1e12}]]
+  }
+}
+
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/port_skew.tcl
 detailed_placement

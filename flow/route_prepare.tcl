@@ -25,3 +25,7 @@ puts "route_prepare: clock_trunk rule on $trunks clock nets"
 # started at -94.9 ps on 988 endpoints and was still at -21.0 ps after 561 iterations. The ECO stage repairs every
 # endpoint on extracted parasitics.
 set ::env(TNS_END_PERCENT) 10
+# Run F's routed database read 31.6 ps worse on extracted parasitics (-48.7 ps) than this repair left on global
+# route's (-17.1 ps), and the ECO stage's repair lost more than it gained in rerouting, so repair here aims 25 ps
+# above zero.
+set ::env(SETUP_SLACK_MARGIN) 25
