@@ -323,6 +323,7 @@ foreach group $sink_groups {
 # clock gate. The register's own inputs must have that much setup slack and the paths from it that much hold
 # slack, less what repair then mends; the specification's clocking section gives the figures.
 estimate_parasitics -placement
+sta::worst_slack_cmd max
 foreach item $::env(CLOCK_SINK_ADVANCE) {
   lassign [split $item :] pattern advance
   set registers {}
