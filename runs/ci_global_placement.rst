@@ -1,8 +1,8 @@
 CI at global placement
 ======================
 
-CI runs the bench, the flow, the early sign-off and the floorplan check with its self-test. The requirements ask for
-the flow through global placement, so CI now stops at ``3_3_place_gp.odb``, and the floorplan check and its self-test
+CI runs the bench, the flow, the early sign-off and the floorplan check with its self-test. CI is required to run
+the flow through global placement, so it now stops at ``3_3_place_gp.odb``, and the floorplan check and its self-test
 read that database, as the early sign-off already did. The last CI before the change went through detailed placement
 and took 2,502 s on a loaded machine.
 
@@ -24,7 +24,7 @@ flow's own steps kept serial), and the floorplan check reads each cell's box onc
    * - Step
      - Run 1 (s)
      - Run 2 (s)
-   * - bench: lock, design, bench, mutants, coverage (mutants alone)
+   * - bench group of lock, design, bench, mutants and coverage (mutants alone)
      - 558 (556)
      - 652 (649), beside synthesis
    * - synthesis
@@ -52,7 +52,7 @@ flow's own steps kept serial), and the floorplan check reads each cell's box onc
 In run 2 each step is timed from the end of the step it waits for to the moment its output was printed. The bench
 (652 s) ends before synthesis and the floorplan are through, so the flow alone sets the time, with 595 s of synthesis,
 261 s of floorplan and 647 s of placement on 4 cores, then the early sign-off (215 s) beside the floorplan check
-(83 s) and its self-test (183 s). Both runs passed every step. Neither met the 20 minutes, on a quarter of the
+(83 s) and its self-test (183 s). Both runs passed every step. Neither met CI's aim of 20 minutes, on a quarter of the
 machine and beside other runs, and neither had the whole machine to itself. Any further cut must come from
 the flow's path, because the bench no longer adds to the time. Synthesis there is a single Yosys process (its main
 step took 5 min 8 s in run 1), so more threads do not shorten it.

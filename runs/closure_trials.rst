@@ -195,11 +195,11 @@ ps, its margin), where run A's was stuck at -32.9 ps on ``raddr_in[2]``, and the
 and +36.4 ps of hold on the global routes.
 
 *Leaf buffers far from their registers.* Run B's slow clock pins sat on small gated trees whose last buffer the builder
-left near the tree's root: 20 registers of ``walker_entry_slot[1]`` at x = 164 to 172 um were driven from a buffer
-at x = 143 um. After the tree, 62 such buffers moved to the centre of their registers (up to 49 um), and that buffer's
-longest reach fell from 43.8 to 14.9 um. The leaf of ``crossbar.channel[1]``'s write data was not moved, because it also
-drives ``request_valid[5]`` 45 um away from the other 20 registers, so its reach did not shrink. On the global routes
-its registers read up to 143 ps of slew at SS, and 27 register clock pins were over 55 ps.
+left near the tree's root. For example, 20 registers of ``walker_entry_slot[1]`` at x = 164 to 172 um were driven from a
+buffer at x = 143 um. After the tree, 62 such buffers moved to the centre of their registers (up to 49 um), and that
+buffer's longest reach fell from 43.8 to 14.9 um. The leaf of ``crossbar.channel[1]``'s write data was not moved,
+because it also drives ``request_valid[5]`` 45 um away from the other 20 registers, so its reach did not shrink. On the
+global routes its registers read up to 143 ps of slew at SS, and 27 register clock pins were over 55 ps.
 
 *ECO clock buffers.* In run B the ECO stage gave each slow pin a buffer of its own beside the register, below the leaf.
 The leaf's long wire then ran to the new buffer, whose input pin has no node in the extracted network, so repair
@@ -240,8 +240,8 @@ hold. Our own sessions, one corner each on the same parasitics and the sign-off 
 No signoff run judged trial C. Its ``make layout`` was started after ``make eco``, and since ``layout`` depends on
 the phony ``eco`` target, it began the ECO stage again, whose recipe removes ``eco/5_route.odb`` before it routes. It
 was stopped, but the ECO stage's result was gone, and the figures above come from sessions that had read it before. In
-``make signoff`` the stages run once, in one chain, so this only bites when ``make layout`` follows ``make eco`` by
-hand.
+``make signoff`` the stages run once, in one chain, so this only happens when ``make layout`` is run on its own after
+``make eco``.
 
 .. list-table::
    :header-rows: 1

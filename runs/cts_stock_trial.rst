@@ -16,8 +16,8 @@ before the tree is the ideal clock. The tree adds its insertion delay to every l
 an output to ``axi_*`` with 610 ps of budget loses the whole insertion delay until the SDC is read again with the tree
 built. Repair cannot buffer this away, and it only adds cells.
 
-The clock tree stage therefore needs the project's own hook before any timing figure after it means anything:
-``SKIP_CTS_REPAIR_TIMING = 1``, then in ``POST_CTS_TCL`` set ``::clock_tree_built`` to 1, source the SDC again, repair
-timing and place again. The SRAM clock pins should also come off the macro tree and hang on the gated register branches
-after the tree is built, as the specification says under Floorplan and clocking. No hold, routing or sign-off figure
-came from this run.
+The clock tree stage therefore needs a hook of the project before any timing figure after it means anything. The hook
+sets ``SKIP_CTS_REPAIR_TIMING = 1``, and in ``POST_CTS_TCL`` it sets ``::clock_tree_built`` to 1, sources the SDC again,
+repairs timing and places again. The SRAM clock pins should also come off the macro tree and hang on the gated register
+branches after the tree is built, as the specification says under Floorplan and clocking. No hold, routing or sign-off
+figure came from this run.

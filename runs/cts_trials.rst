@@ -168,4 +168,5 @@ after the registers that feed them. The tree is therefore built without balancin
 gives the lower TNS and hold miss, and the remaining setup misses are mainly the enables of the release engine's
 entry gates, which repair has to speed up.
 
-These trials ran no repair, routing or extraction, so the next full run gives the figures that count.
+These trials ran no repair, routing or extraction, so the next full run gives the figures that count (First full run and
+the frozen outline).

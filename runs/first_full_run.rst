@@ -46,8 +46,9 @@ outline had the machine, so this run has no routed figures.
 Outline at RTL freeze
 ---------------------
 
-``scripts/size_outline.tcl`` on the database after the second global routing and its repair, which holds every cell
-that detailed routing keeps (the kit has no antenna diode cell, and no diode was needed)::
+``scripts/size_outline.tcl`` was run on the database after the second global routing and its repair, which holds
+every cell that detailed routing keeps. The kit has no antenna diode cell, and no diode was needed. The script
+reported::
 
     cells_um2 9641.4 macros_um2 12874.4 utilization_now_pct 55.36
     die_um 190.080 x 237.600 area_um2 45163.0 core_um2 43334.1 utilization_pct 51.96

@@ -24,7 +24,7 @@ slowly::
     Number of violations = 9076.
     Number of violations = 3540.
     ...
-    Number of violations = 798.     (ninth pass; rect-only on M5 still most of them)
+    Number of violations = 798.     (ninth pass, still mostly rect-only on M5)
 
 With the clock on M4 to M7 (``flow3``) the first pass had no rect-only fault at all, and the router got down to 12
 faults by its seventh pass. ``flow2`` was stopped and the configuration now routes the clock on M4 to M7. The 12

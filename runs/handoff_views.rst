@@ -42,9 +42,9 @@ The last two are how the tool writes the model, so the specification now states 
 Interface slack
 ---------------
 
-Worst slack at SS of each interface in ps, the model in its wrapper against the flat block with run B's parasitics,
-both in functional mode. The flat figures equal the signoff command's own where it reports them: output setup
-147.47 ps on ``rel_desc[10]`` and output hold 88.70 ps on ``ahb_hresp``.
+The table gives the worst slack at SS of each interface in ps, for the model in its wrapper and for the flat block with
+run B's parasitics, both in functional mode. The flat figures equal the signoff command's own where it reports them:
+output setup 147.47 ps on ``rel_desc[10]`` and output hold 88.70 ps on ``ahb_hresp``.
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +85,10 @@ of the model, and the comparison failed on that figure alone::
     links     input   setup     228.04    246.50   -18.46  -10 to 40  link2_valid  OUTSIDE
     interface_slack: FAIL, 1 of 16 figures lie outside the expected agreement with the flat block
 
-The same comparison at FF (``make interface-slack-fast``) also lay within the bounds. The model was optimistic by
-4.8 to 18.8 ps on input setup, 6.7 to 15.6 ps on input hold and 5.6 to 12.6 ps on output hold, and output setup
-agreed within 0.8 ps. The flat block at FF gave the hold slack of the integration notes, 4.10 ps at the link inputs,
-12.16 at ``rel_ready``, 3.52 at the AXI4 inputs and 9.67 at the AHB-Lite inputs, and 40.57 to 64.65 ps at the
+The same comparison at FF (``make interface-slack-fast``) also lay within the bounds. The model was optimistic by 4.8 to
+18.8 ps on input setup, 6.7 to 15.6 ps on input hold and 5.6 to 12.6 ps on output hold, and output setup agreed within
+0.8 ps. The flat block at FF gave the hold slack that Reorder engine integration notes quote, 4.10 ps at the link
+inputs, 12.16 at ``rel_ready``, 3.52 at the AXI4 inputs and 9.67 at the AHB-Lite inputs, and 40.57 to 64.65 ps at the
 outputs, where the model reads 18.37, 26.72, 19.11 and 16.39 ps at the inputs. The flat output setup of 325.80 ps on
 ``axi_awaddr[12]`` and input setup of 242.48 ps on ``axi_bvalid`` equal the signoff command's figures at FF.
 

@@ -1,10 +1,10 @@
 Miss table sizing at first synthesis
 ====================================
 
-The miss table is the one unit whose size the plan leaves open (8 to 32 entries), so we synthesized the full design
-at several values of ``MISS_ENTRIES`` and took the one nearest the planned 50,000 cells. Each run is the flow's
-synthesis stage alone (``make synth`` with ``VERILOG_TOP_PARAMS="MISS_ENTRIES N"``), at the slow corner with clock
-gates inferred, all on one version of the RTL, before the last pipeline timing changes. Counts are Yosys's ``stat`` cell
+The miss table is the one unit whose size the specification leaves open (8 to 32 entries), so we synthesized the full
+design at several values of ``MISS_ENTRIES`` and took the one nearest the planned 50,000 cells. Each run is the flow's
+synthesis stage alone (``make synth`` with ``VERILOG_TOP_PARAMS="MISS_ENTRIES N"``), at the slow corner with clock gates
+inferred, all on one version of the RTL, before the last pipeline timing changes. Counts are Yosys's ``stat`` cell
 totals, macros and clock gates included.
 
 .. list-table::
@@ -40,4 +40,4 @@ comes nearest. With four lookups in flight counted against the table, new lookup
 misses are outstanding.
 
 The first synthesis of the complete RTL, at the planned 16 entries, counted 47,687 cells, and 47,177 on a later version,
-while the pipeline was still being written.
+while the pipeline was still being written (Trial placements of the first complete RTL).

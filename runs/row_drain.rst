@@ -1,9 +1,9 @@
 Row drain and hold command on the bench
 =======================================
 
-These are the bench runs that decided the two RTL changes after run B: the row drain (review finding R23) and the
-hold command (R22), with the fixes of the row drain's own review (R28 to R34). No layout of this RTL has been run
-yet, so every figure here is from the bench on RTL or from synthesis.
+These are the bench runs that decided the two RTL changes after run B: the row drain (finding R23 of Reorder engine
+design review) and the hold command (R22), with the fixes of the row drain's own review (R28 to R34). No layout of this
+RTL has been run yet, so every figure here is from the bench on RTL or from synthesis.
 
 Swapped pairs before the row drain
 ----------------------------------
@@ -24,8 +24,8 @@ still goes to the walker.
 Review of the row drain
 -----------------------
 
-A review of the changed specification worked cases through it and found seven faults (R28 to R34 in the design
-review). Five of them have a run of their own, and four of those runs failed on the first row drain RTL.
+A review of the changed specification worked cases through it and found seven faults (R28 to R34 in Reorder engine
+design review). Five of them have a run of their own, and four of those runs failed on the first row drain RTL.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,9 @@ review). Five of them have a run of their own, and four of those runs failed on 
      - shortest 54 cycles
 
 R33 (the rate holds only when the pairs line up with the bitmap rows) and R34 (the pipeline model cannot reach the
-slot rules at a window of two) were closed in the specification only. Swapped pairs from an odd start release 0.61 a
-cycle on one link in windows of 256 and 1,024, and 1.00 in windows of 64, whose run wraps within its row.
+slot rules at a window of two) were closed in the specification only. In the bench's ``swapped_link`` run at 9674c45,
+swapped pairs from an odd start release 0.61 a cycle on one link in windows of 256 and 1,024, and 1.00 in windows of 64,
+whose run wraps within its row.
 
 The ``evict`` run's case of a fill that finds every flush entry taken had used four gap fillers to take the flush
 entries. Those are row drains now and take none, and the case passed only while walk done waited for every drain

@@ -2,15 +2,15 @@ Run C: make signoff of the row drain RTL, stopped in the tree stage
 ===================================================================
 
 Run C was ``make signoff`` in a fresh clone of commit 237ec46, the first full run of the RTL with the row drain, the
-hold command and the fixes of review findings R28 to R34, with ``FLOW_THREADS=12``. It was started at 16:22 beside CI
-and stopped at 17:16 in the tree stage's timing repair, because it could not converge and could not end within the time
-left. It reached no routed database and no signoff verdict.
+hold command and the fixes of findings R28 to R34 of the design review, with ``FLOW_THREADS=12``. It was started at
+16:22 beside CI and stopped at 17:16 in the tree stage's timing repair, because it could not converge and could not end
+within the time left. It reached no routed database and no signoff verdict.
 
 What it showed
 --------------
 
-Synthesis gave 59,166 cells (run B's RTL: 54,977). Global placement filled 51.6% of the core, against 49.9% for run
-B's RTL (the same commit's CI run). The placed database, timed with placement parasitics and ideal clocks in a
+Synthesis gave 59,166 cells, against 54,977 for run B's RTL. Global placement filled 51.6% of the core, against 49.9%
+for run B's RTL (the same commit's CI run). The placed database, timed with placement parasitics and ideal clocks in a
 session of its own (``report_wns``, ``report_checks`` at SS), misses far more than run A's did at the same stage:
 
 .. list-table::
@@ -30,7 +30,7 @@ session of its own (``report_wns``, ``report_checks`` at SS), misses far more th
      - ``engine.pipeline.s4_stale``, ``s3_stale``, ``s2_stale``, ``engine.frames.allocated[10]``, ``engine.frames.owned[10]``
 
 The worst path starts at the L5 bitmap row register and runs through the row drain's run scan, the frame table's
-group free and the timer restart into the stale flags that review finding R32's fix added at L2 to L4::
+group free and the timer restart into the stale flags that the fix of finding R32 added at L2 to L4::
 
     Startpoint: engine.pipeline.bitmap5[95]$_SDFF_PN0_
     Endpoint: engine.pipeline.s4_stale$_DFF_P_

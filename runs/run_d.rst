@@ -8,7 +8,7 @@ step has the two corrections described below.
 Why L4 missed by 260 ps
 -----------------------
 
-Run C's placed database missed setup by 260.8 ps on 2,845 endpoints (Run C record). Its worst paths began at two
+Run C's placed database missed setup by 260.8 ps on 2,845 endpoints (run record "Run C"). Its worst paths began at two
 registers of L5 and ran through the whole of L4:
 
 * From ``bitmap5.valid``, 190 ps of fan-out buffers into the overlay of the bitmap row, then the gap search, the run
@@ -134,8 +134,8 @@ path before repair ran from ``engine.pipeline.bitmap5`` (clock at 466 ps) to the
 296 ps) in the variant below.
 
 A second build of the tree with latency balancing on (without ``-no_insertion_delay``) started repair at -174.7 ps
-and a TNS of -73,257 ps, but gave a bank SRAM's clock pin 823 ps of latency against 152 ps for another, which the
-clock tree trials had already shown.
+and a TNS of -73,257 ps, but gave a bank SRAM's clock pin 823 ps of latency against 152 ps for another, as the
+clock tree trials had already shown (Clock tree trials on one placed database).
 
 What follows
 ------------
@@ -177,16 +177,16 @@ Slack is the flow's own at SS with placement parasitics, at the start of the tre
      - 438 / 456 / 469 / 449
 
 The frame table and the sweep set now arrive with the pipeline. The worst path of the tree as in run D ran from
-``engine.pipeline.s4_slot[0]`` (clock at 486.8 ps) to ``engine.parking.pointer[1][2]`` (clock at 335.7 ps): the park
+``engine.pipeline.s4_slot[0]`` (clock at 486.8 ps) to ``engine.parking.pointer[1][2]`` (clock at 335.7 ps). The park
 queue's branch is smaller than the pipeline's and reaches its registers about 80 ps earlier on average, and the miss
-table's about 45 ps. Delaying those two gates' clock inputs took the start of repair from -223.3 to -163.8 ps, after
-which the worst path was the release engine's entry gates from ``rel_ready``.
+table's about 45 ps earlier. Delaying those two gates' clock inputs took the start of repair from -223.3 to -163.8 ps,
+after which the worst path was the release engine's entry gates from ``rel_ready``.
 
 With the tree as in run D, the tree stage's own repair on this placement went from -223.3 ps to -52.8 ps in 560
 iterations and was still improving, where run D's had stalled at -144.4 ps.
 
-The tree stage with the delayed gates (the flow of commit 4f8f3c1 on d02886f's placement, 6 threads) then ran its
-repair to the end. Setup repair ended at -10.6 ps with a TNS of -17.2 ps on 2 endpoints (run A's: +0.056 ps)::
+The tree stage with the delayed gates (the flow of commit 4f8f3c1 on d02886f's placement, 6 threads) then ran its repair
+to the end. Setup repair ended at -10.6 ps with a TNS of -17.2 ps on 2 endpoints, where run A's had ended at +0.056 ps::
 
     final |       6 |     870 |       90 |     11 |    34 |    +0.1% |  -10.627 |  -142803.3 |  -17.2 |  2 | engine.pipeline.walk_job\[67\]$_DFF_P_/D
 

@@ -13,8 +13,7 @@ Placement
 
 Synthesis gave 61,455 cells (20,860.6 um2 with the SRAMs), as at d02886f. The placed database holds 22,508.6 um2 of
 cells, taps and macros, 51.94% of the core (43,334.1 um2), and a tree stage built on it as in the trials after run D
-began repair at the same -163.8 ps. The area splits as
-follows, from the instance names on ``3_place.odb``:
+began repair at the same -163.8 ps. The area splits as follows, from the instance names on ``3_place.odb``:
 
 .. list-table::
    :header-rows: 1
@@ -84,10 +83,10 @@ unit of the path's start and end, showed where the hold buffers of the trials af
      - 58
      - -89.0
 
-The timer's count and the reset copies of the pipeline and the tables each feed tens to hundreds of endpoints in a
-unit whose clock comes up to 235 ps later, and only one reset input or the timer's configuration feeds them. Commit d7883e9 gives
-these registers a chain of ``BUFx4`` on their own clock pins, one for every 19 ps between their mean arrival and that
-of the unit they feed (``CLOCK_SINK_DELAY``). The tree stage's log of run E::
+The timer's count and the reset copies of the pipeline and the tables each feed tens to hundreds of endpoints in a unit
+whose clock comes up to 235 ps later, and only one reset input or the timer's configuration feeds them. Commit d7883e9
+gives these registers a chain of ``BUFx4`` on their own clock pins, one for every 19 ps between their mean arrival and
+that of the unit they feed (``CLOCK_SINK_DELAY``). The tree stage's log of run E::
 
     cts_finish: engine.pipe_reset_n*, 1 registers at 206.8 ps, 12 buffers toward 438.1 ps
     cts_finish: timer.now*, 12 registers at 203.6 ps, 12 buffers toward 438.1 ps
@@ -171,11 +170,11 @@ after run D on the same placement had ended at -11.0 ps of setup after 4,195 hol
      - 23,340.6
      - 53.86%
 
-The hold repair added the same 1.3% of area, by its own log, as in the trial after run D (4,195 buffers by that
-log), although it met fewer and shorter endpoints. The delayed clocks took the largest groups, but those had shared one driver each, and their buffers had
-been few. What remains are many single endpoints: the link inputs, the spill and release units' own paths, and scan
-inputs across branches. So the database stands at 53.86% of the core against 52% for the routed database, and the
-delayed clocks recovered no area.
+The hold repair added the same 1.3% of area, by its own log, as in the trial after run D (4,195 buffers by that log),
+although it met fewer and shorter endpoints. The delayed clocks took the largest groups, but those had shared one driver
+each, and their buffers had been few. The rest are many single endpoints at the link inputs, on the spill and release
+units' own paths, and at scan inputs across branches. So the database stands at 53.86% of the core against 52% for the
+routed database, and the delayed clocks recovered no area.
 
 The tree's dummy loads
 ----------------------
@@ -264,7 +263,7 @@ were over the slew limit (``releases.crossbar.channel[0].data[15]``, 330.5 ps ag
 were slower than the stage's threshold of 50 ps at SS, among them the reset copies of the AXI master and the
 crossbar at 160.8 and 165.7 ps, and the stage gave the slow pins of 12 leaf nets a copy of their net's driver. Repair
 then met setup on the 150 failing endpoints (+0.18 ps, 60 cells resized) and hold on 116 (+5.0 ps, 48 buffers),
-before any rerouting, and the stage stopped when legalisation left four overlaps::
+before any rerouting, and the stage stopped when legalization left four overlaps::
 
     [WARNING DPL-0005] Overlap check failed (4).
      _089006_ (NOR2x1p5_ASAP7_75t_SL) overlaps _089004_ (OA21x2_ASAP7_75t_R)
@@ -275,7 +274,7 @@ The stage locked every cell that was placed before its repair, resized ones incl
 larger could not move away from its locked neighbours. Commit fa1bfb7 locks only the cells that kept their master,
 and the clone moved to it and ran the ECO stage again from the routed database.
 
-The second ECO stage repaired as the first, legalised without a fault and sent 317 nets to the router, whose first
+The second ECO stage repaired as the first, legalized without a fault and sent 317 nets to the router, whose first
 pass then stopped on a pin that it could not reach::
 
     [ERROR DRT-1231] Pin engine.misses.key\[83\]$_DFFE_PP_/SE does not have access point
@@ -283,14 +282,15 @@ pass then stopped on a pin that it could not reach::
 The scan enable's net was not among the changed ones. A third try of the stage, with a local change that also cleared
 the wires of every net of the cells within 1 um of a changed cell (4,590 nets more, 4,907 in all), stopped on the
 same pin at the same point of the router's first pass. So the pin's access is blocked by the placement around it
-and not by old wires, and the fix belongs in the stage's legalisation, not in its routing. The change was not kept.
+and not by old wires, and the fix belongs in the stage's legalization, not in its routing. The change was not kept.
 
 What was not reached
 --------------------
 
 The end of the ECO stage, the GDS, the hand-off views, the signoff command and the project's own checks were not
-reached, so the run has no signoff, power,
-clock-figure or layout-check figure yet, and ``runs/signoff.csv`` still holds run B's.
+reached, so the run has no figure yet from the signoff command, the power
+runs, the clock tree reports or the layout check, and ``runs/signoff.csv`` still holds run B's.
+
 ``.ci/run`` on fresh clones passed at 48dc3d0 in 24 min 21 s beside run E's synthesis and placement, and at cc44e1a
 in 20 min 17 s beside its detailed routing and ECO stage, with the bench figures of 4f8f3c1 (hits and swapped hits
 1.00 a cycle, bank latency 5, mutants 29 of 30 and 18 of 20) and 51.9% of the core at global placement.
