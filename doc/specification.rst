@@ -769,14 +769,26 @@ which even out the load of its branches, are left out. On run E's placement they
 core, and without them the tree stage began its repair with 3.4 ps less setup missing and 73 fewer port skew buffers
 (run record "Run E").
 
+One register goes the other way. L4's row forwarding select (``engine.pipeline.s4_k1_row``) sits at a late leaf of the
+pipeline's branch and, through a buffer tree of 51 loads, starts the forwarding overlay of the row that L5 has just
+written. In run F's second ECO stage it launched 1,328 of the 1,998 func endpoints within 50 ps of failing at SS and
+every failing one but 15, while its own input had 216.9 ps of setup slack and the paths from it 92.9 ps of hold slack.
+After the tree is built, its clock pin therefore moves up its branch, one buffer at a time, until it arrives at least
+80 ps earlier at SS (``CLOCK_SINK_ADVANCE``). Tried on run F's final database with its extracted parasitics, the
+step took it from 460.4 to 352.9 ps, its worst setup path from -61.9 to +57.6 ps, and its worst hold path, into a scan
+input, to -15.4 ps, which the tree stage's hold repair mends.
+
 Port budgets count from the mean clock arrival at the registers, and each register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Because most registers sit behind a clock gate, the few on the
 ungated tree arrive early. In the first run at the frozen outline the core's first reset register came 143 ps ahead of
-the mean. After the tree is built, each port register more than 40 ps early at SS gets buffers on its clock pin until
-it lies within 40 ps, before the constraints are read again and timing is repaired. A port register more than 40 ps
+the mean. After the tree is built, each port register more than 36 ps early at SS gets buffers on its clock pin until
+it lies within 36 ps, before the constraints are read again and timing is repaired. A port register more than 36 ps
 late moves to another net of the same gated branch, the nearest within 30 um whose registers (or, on a trunk net,
-whose driver) lie within 40 ps of the mean. Where there is none, it gets a separate clock buffer beside it, fed from
-the nearest net within 60 um that lies within 40 ps of the mean with the buffer's 25 ps added. The pipeline's branch
+whose driver) lie within 36 ps of the mean. Where there is none, it gets a separate clock buffer beside it, fed from
+the nearest net within 60 um that lies within 36 ps of the mean with the buffer's 25 ps added (``PORT_SKEW_TARGET``).
+With a target of 40 ps, run F's tree stage left the port registers within 43.2 ps of the mean on placement
+parasitics, and the routed leaf nets added up to 12.6 ps, which took one register to 55.8 ps (run record "Run F").
+The target of 36 ps leaves room for both. The pipeline's branch
 reaches its registers 46 to 157 ps after the mean at SS on run B's layout, so the one pipeline register on a port path
 (``engine.pipeline.valid_bits[134]``) needs an earlier leaf of the same branch. Moving each late register up to the
 input net of its buffer, as an earlier trial did (run record "Closure trials"), loaded those nets and left more
