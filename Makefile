@@ -1,7 +1,8 @@
 # Reorder engine: bench, flow and sign-off entry points
 SIGNOFF_CONFIG := signoff/reorder_engine.toml
 
-.PHONY: all bench bench-miss-range ci ci-steps signoff signoff-record lint worst-paths
+.PHONY: all bench bench-miss-range ci ci-steps signoff signoff-record lint worst-paths handoff-figures \
+  handoff-figures-fault
 
 all: bench
 
@@ -81,3 +82,34 @@ ci-steps: bench place early check-floorplan check-floorplan-selftest
 WORST_PATHS_RUN ?= the signoff run of build/signoff/reorder_engine
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing "$(WORST_PATHS_RUN)" > build/worst_paths.txt
+
+# Figures of the integration notes, read from a build folder after make signoff
+FIGURES_BUILD ?= build
+handoff-figures:
+	python3 scripts/handoff_figures.py $(FIGURES_BUILD)
+
+# Copies of the build folder, linked file by file, with one hand-off report removed, cut short or garbled must
+# each fail on that report, while the build folder itself passes. A faulty file is unlinked before it is written,
+# so that the write never reaches the build folder.
+FIGURES_FAULT ?= $(CHECKS_WORK)/figures_fault
+handoff-figures-fault:
+	@rm -rf $(FIGURES_FAULT); mkdir -p $(FIGURES_FAULT)
+	@set -e; build=$(abspath $(FIGURES_BUILD)); cd $(FIGURES_FAULT); \
+	if ! python3 $(CHECKS_ROOT)/scripts/handoff_figures.py $$build > clean.log 2>&1; then \
+	  echo "fault: the figures fail on $$build itself"; tail -n 1 clean.log; exit 1; fi; \
+	for case in removed:"cannot read" truncated:"lacks links output hold" garbled:"unparsed line"; do \
+	  fault=$${case%%:*}; says=$${case#*:}; \
+	  mkdir $$fault; ln -s $$build/signoff $$build/checks $$fault/; cp -rs $$build/handoff $$fault/; \
+	  slack=$$fault/handoff/interface_slack.txt; arrival=$$fault/handoff/reorder_engine_FF.arrival; \
+	  case $$fault in \
+	    removed) rm $$arrival ;; \
+	    truncated) rm $$slack; head -n 4 $$build/handoff/interface_slack.txt > $$slack ;; \
+	    garbled) rm $$arrival; sed '2s/ [0-9]*$$/ many/' $$build/handoff/reorder_engine_FF.arrival > $$arrival ;; \
+	  esac; \
+	  if python3 $(CHECKS_ROOT)/scripts/handoff_figures.py $$fault > $$fault.log 2>&1; then \
+	    echo "fault: the figures passed the fault $$fault"; exit 1; fi; \
+	  if ! grep -q "$$says" $$fault.log; then \
+	    echo "fault: the figures failed the fault $$fault, but not with '$$says'"; tail -n 3 $$fault.log; exit 1; fi; \
+	  tail -n 1 $$fault.log; \
+	done
+	@echo "fault: the figures failed on all three planted faults"

@@ -1,15 +1,19 @@
 Reorder engine integration notes
 ================================
 
-The reorder engine is one flat hard block of the access point's SoC, 190.08 by 237.6 um in ASAP7, with about 63,000
+The reorder engine is one flat hard block of the access point's SoC, 190.08 by 237.6 um in ASAP7, with about 71,400
 placed cells and 23 SRAMs. It takes MPDU descriptors from the three RX MACs on its west edge, releases them in
 sequence order to the host DMA on its east edge, reads and writes host memory through an AXI4 master on the same
 edge, and is configured over AHB-Lite on its north edge. It runs on two asynchronous clocks, ``core_clk`` at 900 MHz
 and ``fabric_clk`` at 400 MHz. The ports and registers are described in the Reorder engine interface, and the design in
 the Reorder engine specification.
 
-All figures below come from run B of the run record "First ``make signoff`` from a clean checkout", the ECO stage and
-sign-off run on the routed database of run A, unless a row says otherwise. The block is **not signed off** (see What
+All figures below come from run F's second ECO stage of the run record "Run F: make signoff through the ECO stage",
+unless the text says otherwise. That is ``make signoff`` at commit f49acbc on a copy of run F's routed database, which
+ran the ECO stage again and then wrote the GDS and the views, ran the signoff command, the idle power run and the
+project's own checks. ``make handoff-figures`` prints these figures from the build folder of such a run
+(``scripts/handoff_figures.py``). Where run F's outputs give no figure, the notes keep that of run B of the run
+record "First ``make signoff`` from a clean checkout" and say so. The block is **not signed off** (see What
 is not signed off). The SRAM views of the platform are typical only, so every figure that rests on them, timing
 through an SRAM and all power and IR-drop figures, is an estimate.
 
@@ -18,9 +22,9 @@ Views
 
 ``make handoff`` builds the layout through the ECO stage and then writes the views into ``build/handoff``.
 ``make handoff-views FLOW_WORK=<flow folder>`` writes them from a flow folder that already holds the ECO stage's
-final database, which is how the views of run B were made. Each corner's Liberty model is written in a separate
-OpenROAD session, with only that corner's libraries loaded, because with several corners loaded every view gets the
-slow corner's clock-to-output.
+final database. The views of run F's second ECO stage were written by ``make handoff`` within its ``make signoff``.
+Each corner's Liberty model is written in a separate OpenROAD session, with only that corner's libraries loaded,
+because with several corners loaded every view gets the slow corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -78,27 +82,27 @@ Clocks
    * - ``core_clk``
      - north, M5, x = 99.804 um
      - 1.111 ns, 10 ns
-     - 10,945
-     - 149.5 / 307.2 / 463.8
-     - 103.6 / 193.0 / 286.0
-     - 314.3 / 182.4
+     - 11,145
+     - 173.1 / 352.4 / 508.3
+     - 121.3 / 225.7 / 319.1
+     - 335.2 / 197.8
    * - ``fabric_clk``
-     - north, M5, x = 3.420 um
+     - north, M5, x = 35.292 um
      - 2.5 ns, 10 ns
      - 99
-     - 39.0 / 109.9 / 119.6
-     - 25.9 / 65.1 / 70.8
-     - 80.6 / 44.9
+     - 34.4 / 105.6 / 117.1
+     - 21.7 / 61.0 / 68.2
+     - 82.7 / 46.5
 
 The insertion delay is the arrival at the register clock pins, midway between early and late arrival with the 5% OCV
-derates, measured from the clock pin without a driving cell, in the hand-off sessions on run B's database. The skew is
-the spread of those arrivals. It is large because the tree builder does not balance branches behind clock gates
-(the Reorder engine specification, Floorplan and clocking). The chip does not need to balance against it, because each arc
-of the models already includes the clock arrival at its register. The models carry the tree as minimum and maximum
-clock tree paths on the clock pins, 146.1 and 473.4 ps for ``core_clk`` and 37.6 and 125.1 ps for ``fabric_clk`` at
-SS. The signoff command of run B measured the mean arrival with the SDC's driving cell on the clock pin, 336.2 ps at
-SS and 203.1 ps at FF for ``core_clk`` and 129.4 ps and 72.6 ps for ``fabric_clk``. The driving cell thus adds 29 ps
-at SS to the core clock's insertion.
+derates, measured from the clock pin without a driving cell, in the hand-off sessions on the database of run F's
+second ECO stage. The skew is the spread of those arrivals. It is large because the tree builder does not balance
+branches behind clock gates (the Reorder engine specification, Floorplan and clocking). The chip does not need to
+balance against it, because each arc of the models already includes the clock arrival at its register. The models
+carry the tree as minimum and maximum clock tree paths on the clock pins, 169.0 and 514.8 ps for ``core_clk`` and
+33.4 and 122.7 ps for ``fabric_clk`` at SS (rising edge). The signoff command measured the mean arrival with the SDC's
+driving cell on the clock pin, 385.1 ps at SS and 237.1 ps at FF for ``core_clk`` and 118.6 ps and 66.7 ps for
+``fabric_clk``. The driving cell thus adds about 33 ps at SS to the core clock's insertion.
 
 The two clocks are asynchronous and must not be timed against each other at the chip level. Setup uncertainty is 35
 ps on ``core_clk`` and 75 ps on ``fabric_clk``, and hold uncertainty 10 ps on both.
@@ -145,8 +149,11 @@ Port timing
 
 Each interface has a budget for the chip outside the block, counted from the mean clock arrival at the block's
 registers. The slack below is the worst over the interface's ports in the flat routed block with extracted
-parasitics and 5% OCV, as the sign-off times it, setup at SS and hold at FF (``make interface-slack`` and ``make
-interface-slack-fast``).
+parasitics and 5% OCV, as the sign-off times it, setup at SS and hold at FF. Setup is from ``make interface-slack``,
+which ``make handoff`` runs. ``make interface-slack-fast`` was not run on run F, so hold at FF is read from the signoff
+command's slack of each endpoint at FF. That figure is exact for an output, which is its own endpoint. An input
+shows only through the endpoints whose worst path starts at it, and its figure may be above the input's own worst hold
+slack. At SS the same reading gives exactly the figures of ``make interface-slack``.
 
 .. list-table::
    :header-rows: 1
@@ -163,29 +170,29 @@ interface-slack-fast``).
      - ``core_clk``
      - 291 / 3
      - 445 / 445
-     - 246.5 / 482.1
-     - 4.1 / 46.8
+     - 254.7 / 452.9
+     - 9.7 / 48.6
    * - release
      - east
      - ``core_clk``
      - 1 / 129
      - 500 / 500
-     - 34.7 / 147.5
-     - 12.2 / 64.7
+     - 11.9 / 305.2
+     - 19.4 / 55.4
    * - AXI4
      - east
      - ``core_clk``
      - 147 / 223
      - 610 / 610
-     - 39.7 / 213.9
-     - 3.5 / 49.3
+     - 8.5 / 213.5
+     - 11.6 / 22.1
    * - AHB-Lite
      - north
      - ``fabric_clk``
      - 52 / 34
      - 1,250 / 1,250
-     - 923.8 / 988.6
-     - 9.7 / 40.6
+     - 904.2 / 1,016.3
+     - 9.3 / 42.0
 
 The reset, test and scan ports have 40% of their clock's period in functional mode, and every port has 2.5 ns in
 shift mode. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to drive 5 fF. Hold budgets
@@ -193,10 +200,10 @@ are 0 ps on both sides.
 
 The models are nominal, as explained in the Reorder engine specification under Timing model of the block, and they are
 therefore optimistic at the inputs and for output hold. ``make interface-slack`` reads the SS model alone in a wrapper
-with the SDC's budgets and derates and sets its worst slack beside the flat block's. On run B the outputs' setup
-agreed within 2.2 ps, and the model was optimistic by 9.6 to 32.2 ps on input setup, 13.7 to 27.0 ps on input hold and
-12.5 to 26.1 ps on output hold. At FF (``make interface-slack-fast``) it was optimistic by up to 18.8, 15.6 and 12.6
-ps.
+with the SDC's budgets and derates and sets its worst slack beside the flat block's. On run F's second ECO stage the
+outputs' setup agreed within 1.5 ps, and the model was optimistic by 13.9 to 31.6 ps on input setup, 12.2 to 25.7 ps
+on input hold and 14.4 to 29.5 ps on output hold. At FF (``make interface-slack-fast``), which has been run on run B
+alone, it was optimistic by up to 18.8, 15.6 and 12.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -207,41 +214,42 @@ ps.
      - Hold at SS, model / flat (ps)
    * - links
      - inputs
-     - 278.0 / 246.5
-     - 57.8 / 33.9
+     - 272.3 / 254.7
+     - 64.9 / 39.2
    * - links
      - outputs
-     - 482.6 / 482.1
-     - 120.5 / 95.8
+     - 454.4 / 452.9
+     - 122.6 / 95.0
    * - release
      - inputs
-     - 61.9 / 34.7
-     - 73.8 / 48.4
+     - 39.4 / 11.9
+     - 63.1 / 37.4
    * - release
      - outputs
-     - 147.7 / 147.5
-     - 144.4 / 118.4
+     - 305.5 / 305.2
+     - 134.5 / 105.0
    * - AXI4
      - inputs
-     - 71.9 / 39.7
-     - 66.7 / 39.8
+     - 40.0 / 8.5
+     - 60.6 / 37.2
    * - AXI4
      - outputs
-     - 216.1 / 213.9
-     - 117.9 / 94.6
+     - 214.0 / 213.5
+     - 82.9 / 57.6
    * - AHB-Lite
      - inputs
-     - 933.4 / 923.8
-     - 52.4 / 38.7
+     - 918.0 / 904.2
+     - 49.7 / 37.5
    * - AHB-Lite
      - outputs
-     - 989.0 / 988.6
-     - 101.2 / 88.7
+     - 1,016.7 / 1,016.3
+     - 105.2 / 90.8
 
 When the chip times the block with its models, it must therefore keep 40 ps of setup and hold margin at the block's
 inputs and 40 ps of hold margin at its outputs, or time the block flat from the netlist and SPEF. This matters most
-for hold at FF, where the flat block has only 3.5 ps at the AXI4 inputs and 4.1 ps at the link inputs, and the FF model
-shows 19.1 and 18.4 ps.
+for hold at FF, where the flat block has 9.3 ps at the AHB-Lite inputs and 9.7 ps at the link inputs. In run B, the
+last run timed with the FF model, the flat block had 3.5 ps at the AXI4 inputs and 4.1 ps at the link inputs where the
+model showed 19.1 and 18.4 ps.
 
 Power
 -----
@@ -260,28 +268,31 @@ rails.
      - Full load
      - Idle
    * - Power, all (mW)
-     - 91.3
+     - 93.8
      - 38.6
    * - of which SRAMs (mW)
      - 71.4
      - 37.6
+   * - of which the clock network (mW)
+     - 8.4
+     - 0.76
    * - Supply current (mA)
-     - 130
+     - 134
      - 55
    * - Static IR drop, VDD
-     - 2.73% (19.1 mV, at ``engine.park_low.memory``)
+     - 2.71% (19.0 mV, at ``engine.park_low.memory``)
      - not run
    * - Static IR drop, VSS
      - 2.36% (16.5 mV, at ``engine.park_high.memory``)
      - not run
 
-Full load is the signoff command's power check on the testbench's sustained workload, and idle is run B's separate power
-run on the testbench's idle run (links quiet, timers running). The SRAM power is the estimate that the sign-off
-configuration gives, 1.5 mW for each SRAM at its full access rate on top of the views' clock energy, so it counts 34.5
-mW even at idle. The IR drop was found with the nine M9 straps of each net held at the ideal supply over their whole
-length. The drops of the chip's grid and of the block add, and the limit is 3% per rail, so the drop of the chip's
-grid to the block's M9 straps must stay within 0.27% on VDD and 0.64% on VSS, or the block's share must be agreed
-again.
+Full load is the signoff command's power check on the testbench's sustained workload, and idle is the separate
+power run of ``make signoff`` on the testbench's idle run (links quiet, timers running). The SRAM power is the
+estimate that the sign-off configuration gives, 1.5 mW for each SRAM at its full access rate on top of the views'
+clock energy, so it counts 34.5 mW even at idle. The IR drop was found with the nine M9 straps of each net held at
+the ideal supply over their whole length. The drops of the chip's grid and of the block add, and the limit is 3% per
+rail, so the drop of the chip's grid to the block's M9 straps must stay within 0.28% on VDD and 0.63% on VSS, or the
+block's share must be agreed again.
 
 SRAMs
 -----
@@ -312,49 +323,50 @@ Scan is full scan with eight chains, stitched after placement by location. Each 
      - ``scan_out`` at x (um)
    * - 0
      - ``core_clk``
-     - 1,564
-     - 10.332
-     - 57.948
+     - 1,592
+     - 0.732
+     - 5.724
    * - 1
      - ``core_clk``
-     - 1,563
-     - 73.692
-     - 76.764
+     - 1,592
+     - 52.572
+     - 77.148
    * - 2
      - ``core_clk``
-     - 1,564
-     - 80.220
-     - 85.212
+     - 1,592
+     - 78.300
+     - 83.292
    * - 3
      - ``core_clk``
-     - 1,563
-     - 88.284
+     - 1,593
+     - 91.740
      - 93.276
    * - 4
      - ``core_clk``
-     - 1,564
-     - 106.332
-     - 107.100
+     - 1,592
+     - 109.788
+     - 121.308
    * - 5
      - ``core_clk``
-     - 1,563
-     - 115.932
-     - 133.980
+     - 1,592
+     - 132.060
+     - 138.588
    * - 6
      - ``core_clk``
-     - 1,564
-     - 145.116
-     - 170.460
+     - 1,592
+     - 146.652
+     - 180.060
    * - 7
      - ``fabric_clk``
      - 99
-     - 29.532
-     - 6.108
+     - 4.572
+     - 13.404
 
-The chain lengths are from run B's scan shift simulation of the final netlist, which shifted a pattern through every
-chain. All scan pins are on the north edge. Shift runs both clocks at 10 ns (100 MHz). ``scan_enable`` drives the
-test enable of every clock gate, so in shift every register is clocked, and ``test_mode`` holds every SRAM's chip,
-read and write enables low, so shifted data never writes an SRAM. The chip's test controller must hold both at 0
+The chain lengths are from the scan shift simulation of the final netlist (``make scan-shift``), which shifted a
+pattern through every chain, and the pin positions from the pin order table. All scan pins are on the north edge.
+Shift runs both clocks at 10 ns (100 MHz). ``scan_enable`` drives the test enable of every clock gate, so in shift
+every register is clocked, and ``test_mode`` holds every SRAM's chip, read and write enables low, so shifted data
+never writes an SRAM. The chip's test controller must hold both at 0
 outside test, as the functional SDC does by case analysis, and at 1 for shift. No capture mode has been timed.
 
 Clock-domain crossings
@@ -365,23 +377,23 @@ belong to ``fabric_clk``, and all others to ``core_clk``. The two domains meet o
 bridge and on ``irq``. Request and acknowledge are levels crossing through two-flop synchronizers, the address, write
 data, read data and response buses are held stable while they cross, and ``irq`` and a core-in-reset level pass
 synchronizers into the fabric domain. The block's SDC bounds each crossing path to one core period with the clock
-latency ignored, and cuts its hold check. The signoff command's crossing check in run B found 81 crossing paths, each
-with its scheme. The chip needs no further constraint between the two clocks for this block.
+latency ignored, and cuts its hold check. The signoff command's crossing check found 81 crossing paths, each with its
+scheme. The chip needs no further constraint between the two clocks for this block.
 
 What is not signed off
 ----------------------
 
-Run B ended in SIGNOFF FAIL, and each miss is listed in the project's pending list.
+Run F's second ECO stage ended in SIGNOFF FAIL, and each miss is listed in the project's pending list.
 
-* Setup at SS misses by 7.0 ps on two bits of the bitmap RAM's read address, inside the block.
-* Hold at FF misses by 16.0 ps on six scan inputs of ``walker_entry_slot[1]``, inside the block.
-* One core port register, ``engine.pipeline.valid_bits[134]``, is 75.7 ps after the mean clock arrival at SS, against a
-  limit of 55.6 ps, so its port path has 20.1 ps less than the budget assumes.
-* Three register clock pins reach 64 ps of slew at TT, against 60 ps.
-* In run B's RTL, hits whose sequence numbers arrive in swapped pairs reach only 0.10 descriptors a cycle, against
-  one, and software may change a cached key's agreement only after the key has been evicted. The present RTL has the
-  row drain and the hold command for these, but its layout has not reached sign-off.
-* Five mutants survive the testbench of run B's RTL (listed with the project's open items).
+* Setup at SS misses by 61.9 ps on 530 endpoints (-6.335 ns in all), inside the block, the worst on the park queue's
+  head pointers (``engine.parking.head[18][3]``). Hold at FF passes with 2.4 ps.
+* One core port register, ``engine.pipeline.s4_cleared_prefix[2]``, is 55.8 ps after the mean clock arrival at SS,
+  against a limit of 55.6 ps, so its port path has 0.2 ps less than the budget assumes.
+* The routed block fills 53.7% of its core, against the 52% that the project's layout check allows.
+* Bank read latency is not timed at the requester. The figure of five cycles is derived from the drain time, and
+  assertions in the crossbar hold every read of every testbench run to five cycles from grant to data.
+* Three mutants survive the signoff command's draw, one of the 30 mutants and two of the 20 control mutants (listed
+  with the project's open items).
 * The SRAM views are typical only, so timing through the SRAMs, power and IR drop are estimates.
 * The timing models are nominal and their outputs have no minimum clock-to-output (Port timing, above).
 
