@@ -1,4 +1,4 @@
-# ECO on the routed database: timing repair on extracted parasitics, then legalisation and global routing of the changes
+# ECO stage on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_input.odb 5_3_eco_input.sdc
@@ -52,7 +52,7 @@ if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_faults == 0 && [llength $slo
 }
 
 # Repair
-# Cells that are already placed stay locked, so that only new and resized cells move when legalised.
+# Cells that are already placed stay locked, so that only new and resized cells move when legalized.
 # Global routing needs the flow's layer range and adjustments, or new guides may use M1, M8 and M9.
 source $::env(FASTROUTE_TCL)
 remove_fillers
@@ -138,8 +138,13 @@ repair_design
 # that repair read as met, and the routed result missed by 70.1 ps. Repair also times a resized cell's nets without
 # their wires, so each round ends by reading the extracted parasitics again, which still hold every net, and the next
 # round starts from the true slack. On run F's routed database the first round claimed +5.6 ps and read -25.6 ps.
+# With ECO_SETUP_SEQUENCE set (for example vt_swap), repair makes only those moves.
+set setup_moves {}
+if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {
+  set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+}
 for {set round 1} {$round <= 3} {incr round} {
-  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal {*}$setup_moves
   read_extracted
   set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
   puts "eco: setup repair round $round, [format %.1f $setup_slack] ps on the extracted parasitics"
@@ -165,11 +170,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of new, moved or resized cells lose their old wires, and the router routes only those.
+# Nets of new, moved or resized cells lose their old wires, and the router routes only those. A cell that only
+# changed its threshold voltage in place keeps its nets' wires, since the flavors of a cell share one layout of
+# pins and differ only in their implant layers.
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 set changed_nets [dict create]
+set vt_only 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] $master]} {
+    continue
+  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
+      && [vt_base [lindex [dict get $before $name] 1]] eq [vt_base $master]} {
+    incr vt_only
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -187,7 +205,7 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
-puts "eco: [dict size $changed_nets] nets to route again"
+puts "eco: [dict size $changed_nets] nets to route again, and $vt_only cells changed only their threshold voltage"
 
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), so that the stage can route the whole block
 # again from this database if the incremental routing stops.
