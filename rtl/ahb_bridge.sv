@@ -73,8 +73,8 @@ module ahb_bridge (
 
   // address phase
   // The address phase is taken when the raw pin is high, and the response flops leave reset with it so that
-  // ahb_hreadyout drops for the data phase. This is because the first register of fabric_rst_n still holds the
-  // bridge in reset for one cycle after the pin rises, and the bus may start a transfer in that cycle.
+  // ahb_hreadyout drops for the data phase, because the first register of fabric_rst_n still holds the bridge in
+  // reset for one cycle after the pin rises, and the bus may start a transfer in that cycle.
   logic take_enable;
   logic address_taken;
   logic word_access;

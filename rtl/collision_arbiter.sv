@@ -1,4 +1,4 @@
-// Collision arbiter: one grant a cycle over engine operations, replays and the three links
+// Collision arbiter with one grant a cycle over engine operations, replays and the three links
 //
 // Engine operations come first (walker operations, then fill installs and timeouts), then park replays and the hold
 // eviction, then the links in round robin, and a sweep only takes a cycle that nothing else uses. A link head whose

@@ -1,11 +1,10 @@
-// Context pipeline: lookup, window update and write-back, stages L1 to L5
+// Context pipeline for lookup, window update and write-back in stages L1 to L5
 //
 // L1 addresses the way RAMs and the bitmap RAM, L2 reads them, and L3 matches the tag and forwards the context and
 // bitmap row written by the four grants ahead (L5 and the last two completed writes here, L4 through a flag). L4
 // applies the window rules and every change to the miss, flush, park and frame tables, and L5 writes the RAMs and
-// drives the release side. An in-order descriptor drains the run of held frames that follows it within its bitmap row
-// itself, and L5 hands that run to the release engine's drain read queue. The pipeline never stalls, because a lookup
-// whose key is locked parks and a replay whose key was locked again stays parked and is issued again.
+// drives the release side. The pipeline never stalls, because a lookup whose key is locked parks and a replay whose
+// key was locked again stays parked and is issued again.
 module context_pipeline
   import reorder_pkg::*;
 #(
@@ -234,9 +233,9 @@ module context_pipeline
     logic valid_after;
   } context_write_t;
 
-  // Bitmap row write, bit-masked: set for a hold, clear for a take or a row drain. A hold or a row drain also records
-  // its key and the row bits of its sequence number, so a later lookup can find it before it knows the row of a newly
-  // allocated group.
+  // The bitmap row write is bit-masked. It sets for a hold and clears for a take or a row drain. A hold or a row
+  // drain also records its key and the row bits of its sequence number, so a later lookup can find it before it
+  // knows the row of a newly allocated group.
   typedef struct packed {
     logic valid;
     logic [5:0] row;
@@ -428,8 +427,7 @@ module context_pipeline
   logic s4_target_valid;
   logic release5;
 
-  //--------------------------------------------------------------------------------------------------------------------
-  // A: granted operation
+  // Granted operation at A
 
   operation_t granted;
   logic granted_valid;
@@ -512,8 +510,7 @@ module context_pipeline
                                           frame_release_base);
   end
 
-  //--------------------------------------------------------------------------------------------------------------------
-  // L1: RAM addresses, group of the key, valid bits of the set
+  // L1 RAM addresses, group of the key and valid bits of the set
 
   logic [5:0] l1_set;
   logic [3:0] l1_mask;
@@ -563,8 +560,7 @@ module context_pipeline
     s2_valid_bits <= l1_valid_bits;
   end
 
-  //--------------------------------------------------------------------------------------------------------------------
-  // L2: RAM read, ages and window classes of the four ways
+  // L2 RAM read, ages and window classes of the four ways
   //
   // The writes that L3 forwards are known a cycle early. The operation now in L4 fills L5, and L5 and the first
   // history move down one place. L2 compares their indexes, so L3 only selects.
@@ -651,8 +647,7 @@ module context_pipeline
     s3_row <= bitmap_read_data;
   end
 
-  //--------------------------------------------------------------------------------------------------------------------
-  // L3: tag match, way choice for installs and sweeps, forwarding, lock lookup
+  // L3 tag match, way choice for installs and sweeps, forwarding and lock lookup
 
   // L4 state that L3 compares against
   logic s4_lock_key_valid;
@@ -680,7 +675,7 @@ module context_pipeline
 
   // A way written by one of the four grants ahead is neither free nor a victim, so the RAM copy of every way that can
   // be chosen is current. A way whose key is in L1, L2 or at a link head is not a victim either. Only the grant one
-  // ahead is compared here; L2 compared the other three.
+  // ahead is compared here, and L2 compared the other three.
   logic [WAYS-1:0] l3_named_ahead;
   logic [WAYS-1:0] l3_named_behind;
   logic [WAYS-1:0] l3_free;
@@ -912,7 +907,7 @@ module context_pipeline
                           && l3_same_rows)
                          || (l3_row_usable && s4_row_known && s4_row_index == s3_row_index));
 
-  // Walker take from the forwarded row: the set bits of the range, and the clear bits of the range as group
+  // A walker take uses the set bits of the range in the forwarded row, and the clear bits of the range as group
   // prefixes for a run. L4 adds the bits that a take one grant ahead cleared. A hold never sets a bit in a row
   // being taken one grant later, because its key is locked.
   logic [63:0] l3_range;
@@ -1088,8 +1083,7 @@ module context_pipeline
   assign pending_valid = s4_valid && s4_pending;
   assign pending_key = s4_pending_key;
 
-  //--------------------------------------------------------------------------------------------------------------------
-  // L4: window update and action
+  // L4 window update and action
 
   // inputs forwarded from the operation one grant ahead, now in L5
   logic l4_context_valid;
@@ -1199,9 +1193,10 @@ module context_pipeline
   assign l4_bar_ignored = l4_cached && l4_bar && l4_agreement && l4_late;
   assign l4_bar_flush = l4_bar_move && l4_held_any;
 
-  // Row drain: the held frames after an in-order descriptor, up to the first clear bit of the row it read or the
-  // row's end. A window of 64 is one row, so its run goes on from bit 0 up to the descriptor's own position. Only
-  // the row's own bits and the write one grant ahead feed the run, so it is ready early in L4.
+  // A row drain takes the held frames after an in-order descriptor, up to the first clear bit of the row it read or
+  // the row's end. A window of 64 is one row, so its run goes on from bit 0 up to the descriptor's own position. Only
+  // the row's own bits and the write one grant ahead feed the run, so it is ready early in L4. The descriptor drains
+  // this run itself, and L5 hands it to the release engine's drain read queue.
   logic [63:0] l4_row;
   logic [63:0] l4_above;
   logic [63:0] l4_gaps;
@@ -1332,7 +1327,7 @@ module context_pipeline
   // a group with pending reads goes to no other key. A hold into the key's group compares the slot's row. A hold
   // that allocates a group takes one clear of every pending read if there is one, and otherwise may take back a
   // group of its own key, so it then compares the key, the row within the frame and the position, without waiting
-  // for the group base; a hold into another frame at the same row and position waits as well.
+  // for the group base. A hold into another frame at the same row and position waits as well.
   drain_span_t l4_own_span;
   logic [DRAIN_SPANS:0] l4_span_own;
   logic [DRAIN_SPANS:0] l4_span_ahead;
@@ -1486,7 +1481,7 @@ module context_pipeline
   end
 
   // Context that an eviction writes back. A hold eviction takes it after forwarding, because lookups of its key may
-  // be just ahead of it; the victim of a fill or sweep is never named by a write in flight.
+  // be just ahead of it. The victim of a fill or sweep is never named by a write in flight.
   context_t l4_evicted;
   logic [2:0] l4_evicted_size;
 
@@ -1551,7 +1546,6 @@ module context_pipeline
                          && l4_context.group_valid && l4_context.group == s4_op.body.control.group && l4_held_any
                          && !l4_lock_found && !s4_stale && flush_free_valid;
 
-  //--------------------------------------------------------------------------------------------------------------------
   // L4 changes to the tables
 
   // park queue
@@ -1637,7 +1631,6 @@ module context_pipeline
   assign frame_disown = l4_evict && l4_evicted.group_valid;
   assign frame_disown_base = l4_evicted.group;
 
-  //--------------------------------------------------------------------------------------------------------------------
   // L4 results into L5
 
   // context write
@@ -1789,8 +1782,7 @@ module context_pipeline
     l4_events[11] = l4_act && l4_bar_move;
   end
 
-  //--------------------------------------------------------------------------------------------------------------------
-  // L5: RAM writes and outputs to the release side
+  // L5 RAM writes and outputs to the release side
 
   logic accepted;
   logic [FLUSH_BITS-1:0] hold_entry;
@@ -1956,7 +1948,6 @@ module context_pipeline
   assign bitmap_write_data = (clearing || !bitmap5.set) ? 64'd0 : bitmap5.mask;
   assign bitmap_write_mask = clearing ? {64{1'b1}} : bitmap5.mask;
 
-  //--------------------------------------------------------------------------------------------------------------------
   // occupancy
 
   assign release_in_flight = 3'(s1_valid && releasing_of(s1_op.source)) + 3'(s2_valid && releasing_of(s2_op.source))

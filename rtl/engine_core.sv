@@ -406,8 +406,8 @@ module engine_core
   logic [14:0] timeout_key;
   logic timeout_grant;
 
-  // The frame table shares the pipeline's clock, since on the free clock its registers were clocked about 300 ps
-  // ahead of L4, which writes them.
+  // The frame table shares the pipeline's clock, since on the free clock its registers were clocked about 115 ps
+  // ahead of L4, which writes them (run record Run D).
   frame_table frames (
     .clk(pipe_clk),
     .rst_n(frame_reset_n),

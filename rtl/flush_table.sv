@@ -1,4 +1,4 @@
-// Flush table: the four flush entries that lock a key while the walker runs its drain, flush or eviction job
+// Flush table of the four flush entries that lock a key while the walker runs its drain, flush or eviction job
 module flush_table
   import reorder_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Frame table: sixteen 256-slot frames shared out in aligned groups, with one reorder timer per group
+// Frame table of sixteen 256-slot frames shared out in aligned groups, with one reorder timer per group
 //
 // A window that holds frames owns an aligned group of 1, 2 or 4 frames, recorded at its base frame with the owner's key
 // and size. L1 finds a key's group here to address its bitmap row, and L4 allocates, frees and restarts groups. Each

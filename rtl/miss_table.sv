@@ -1,11 +1,8 @@
-// Miss table: outstanding context misses, one AXI read per entry, and the fill install request
+// Miss table of outstanding context misses, with one AXI read per entry and the fill install request
 //
 // An entry locks its key from the L4 that finds the miss until its parked descriptors have replayed. It reads the
 // host record, and a fill with an agreement waits to be installed by a fill install operation through the pipeline.
-// A fill error or a record without an agreement goes straight to replay and is not cached. An entry may also lock a
-// cached key whose drain or flush found no free flush entry, or whose hold found its slot still to be read by a row
-// drain. Such an entry replays once a flush entry is free and no replay is in flight, and waits again if the slot is
-// still to be read.
+// A fill error or a record without an agreement goes straight to replay and is not cached.
 module miss_table
   import reorder_pkg::*;
 #(
@@ -169,6 +166,9 @@ module miss_table
   assign fill_taken = fill_valid && 32'(fill_id) < MISS_ENTRIES;
 
   // entry states
+  // An entry may also lock a cached key whose drain or flush found no free flush entry, or whose hold found its slot
+  // still to be read by a row drain. Such an entry replays once a flush entry is free and no replay is in flight, and
+  // waits again if the slot is still to be read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < MISS_ENTRIES; e++) begin

@@ -1,10 +1,8 @@
-// Park queue: 64 parked descriptors kept as one linked list per miss or flush entry, and their replay
+// Park queue of 64 parked descriptors, kept as one linked list per miss or flush entry, and their replay
 //
 // Descriptors live in two two-port RAMs side by side, and the links, heads, tails and replay pointers in flops. L4
 // writes every lookup into the free slot and links it only when the lookup parks, so the RAM write needs no late
-// decision. A descriptor is appended either to the list of the lock it found or as the first of a new list. A slot
-// is freed when its replay is processed at L4. An entry that locks its key again rewinds its replay pointer to the
-// head of its list, so replays still in flight stay parked and are issued again in order.
+// decision. A descriptor is appended either to the list of the lock it found or as the first of a new list.
 module park_queue
   import reorder_pkg::*;
 #(
@@ -112,7 +110,7 @@ module park_queue
   assign after_head = pop ? next[own_head] : own_head;
   assign after_nonempty = nonempty[own_list] && !(pop && own_head == own_tail);
 
-  // appends: to the own list, or as the first entry of a new one
+  // appends to the own list or as the first entry of a new one
   logic append_own;
   logic append_first;
 
@@ -127,6 +125,7 @@ module park_queue
   assign advance_last = replay_slot == tail[current];
 
   // list heads, tails and replay pointers
+  // A slot is freed when its replay is processed at L4.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nonempty <= '0;
@@ -226,7 +225,9 @@ module park_queue
   end
 
   // Replays of one list at a time. The engine keeps reading its slot while it waits for the grant, so the RAM output
-  // never has to hold, and it drops the list as soon as the list leaves the replay phase.
+  // never has to hold, and it drops the list as soon as the list leaves the replay phase. An entry that locks its key
+  // again rewinds its replay pointer to the head of its list, so replays still in flight stay parked and are issued
+  // again in order.
   logic pick_valid;
   logic [LIST_BITS-1:0] pick;
 

@@ -3,7 +3,7 @@
 // Direct releases and slot reads take their place in one order queue when L5 hands them over (a row drain's run
 // right behind its in-order descriptor) or when the walker requests a read, and the FIFO head follows that order,
 // waiting at a read until its data returns. The drain read queue reads the runs' slots one a cycle ahead of the
-// walker. The walker runs one job at a time: it takes bitmap bits through engine operations and reads each taken slot
+// walker. The walker runs one job at a time, taking bitmap bits through engine operations and reading each taken slot
 // through the crossbar. An eviction job sends its descriptors and a closing marker to the spill engine instead.
 module release_engine
   import reorder_pkg::*;

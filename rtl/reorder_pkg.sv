@@ -150,7 +150,7 @@ package reorder_pkg;
     logic [63:0] mask;
   } bitmap_result_t;
 
-  // run of a row drain, handed from L5 to the drain read queue: frames sn to {sn[11:6], last} of one bitmap row
+  // run of a row drain, handed from L5 to the drain read queue (frames sn to {sn[11:6], last} of one bitmap row)
   localparam int DRAIN_DEPTH = 4;
   localparam int DRAIN_SPANS = DRAIN_DEPTH + 1;
 
