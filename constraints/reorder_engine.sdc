@@ -1,7 +1,7 @@
-# Timing constraints of reorder_engine in ps and fF, for the modes func and shift and the flow's own mode
+# Timing constraints of reorder_engine (ps, fF)
 
-# mode, from a Tcl or environment variable MODE. The flow runs in its own mode "flow": the functional clocks with
-# the test pins left free, so that repair also sees the shift paths.
+# mode, from a Tcl or environment variable MODE. The flow runs in a mode of its own, "flow", which has the
+# functional clocks and leaves the test pins free so that repair also sees the shift paths.
 if {[info exists ::MODE]} {
   set mode $::MODE
 } elseif {[info exists ::env(MODE)]} {
@@ -141,8 +141,8 @@ crossing core_clk [get_pins bridge.core_reset_sync.first_stage*/D]
 # interrupt level into the fabric side
 crossing core_clk [get_pins bridge.irq_sync.first_stage*/D]
 
-# In the flow's mode the test pins are free, so that hold is repaired on the shift paths. Both sign-off
-# modes hold them constant, so their setup at the functional clock is never a real path.
+# test pins in the flow's mode
+# Both sign-off modes hold them constant, so their setup at the functional clock is never a real path.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_enable test_mode}]
   set_false_path -hold -from [get_ports scan_enable] -to [get_clocks fabric_clk]

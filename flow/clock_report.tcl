@@ -1,4 +1,4 @@
-# Clock tree report: skew and insertion delay of each clock at every corner, into the stage's reports
+# Clock tree report at every corner
 
 set clock_report [file join $::env(REPORTS_DIR) clock_tree.rpt]
 set channel [open $clock_report w]

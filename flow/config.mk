@@ -39,9 +39,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CLOCK_GATE_MIN_FLOPS = 4
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
 
-# floorplan: a 4 by 5 die, fixed at RTL freeze, with the core 2.16 um inside it. The die is 190.08 by
-# 237.6 um (45,163 um2), sized by scripts/size_outline.tcl so that the cells and macros of the first full
-# run after the tree, hold buffers and repair, 22,516 um2, fill 52% of the core.
+# floorplan
+# The die is 4 by 5, fixed at RTL freeze, with the core 2.16 um inside it. It measures 190.08 by 237.6 um
+# (45,163 um2), sized by scripts/size_outline.tcl so that the cells and macros of the first full run after the
+# tree, hold buffers and repair, 22,516 um2, fill 52% of the core.
 export DIE_AREA = 0 0 190.08 237.6
 export CORE_AREA = 2.16 2.16 187.92 235.44
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
@@ -62,11 +63,13 @@ export PLACE_PINS_ARGS = -min_distance 0.384
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
 
-# clock tree: own hooks around the builder, which sees neither the SRAM clock pins nor the SDC's port
-# budgets until the tree is built
+# clock tree
+# The project's hooks run around the builder, which sees neither the SRAM clock pins nor the SDC's port
+# budgets until the tree is built.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 # The builder's dummy loads (1,043 cells, 0.3% of the core on run E's placement) are left out. Without them the tree
-# stage started repair with less setup and hold slack missing and 73 fewer port skew buffers.
+# stage started repair with less setup and hold slack missing and 73 fewer port skew buffers (trial on run E's
+# placement, run record Run E).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay -dont_use_dummy_load \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -75,7 +78,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_EARLY_CLOCK_PINS =
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 # The tree is built without latency balancing, so the park queue's and the miss table's branches, smaller than the
-# pipeline's, reach their registers about 100 and 50 ps ahead of it, and L4 writes both. Each buffer adds about 19 ps.
+# pipeline's, reach their registers about 80 and 45 ps ahead of it (trials after run D, run record Run D), and L4
+# writes both. Each buffer adds about 19 ps at SS (run record Run E).
 export CLOCK_GATE_DELAY = engine.park_gate.gate:4 engine.miss_gate.gate:2
 # Ungated registers whose clock pins are delayed to the mean arrival of the unit they feed (register:unit)
 export CLOCK_SINK_DELAY = engine.pipe_reset_n*:engine.pipeline engine.miss_reset_n*:engine.misses \
@@ -91,13 +95,13 @@ export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
-# Hold margin 10 ps, since 20 ps more than tripled the short endpoints after the tree. The ECO stage repairs
-# what extraction finds.
+# Hold margin 10 ps, since 20 ps more than tripled the short endpoints after the tree (run record Closure trials,
+# 9,893 against 2,636 endpoints). The ECO stage repairs what extraction finds.
 export HOLD_SLACK_MARGIN = 10
 # Early port registers are brought within this many ps of the mean clock arrival at SS (flow/port_skew.tcl),
-# under the limit of 5% of the period (55.6 ps). A target of 30 ps buffered far more registers than 40 ps, and 40 ps
-# left the registers within 43.2 ps at the tree stage and one at 55.8 ps after routing in run F, whose leaf nets'
-# wires added up to 12.6 ps.
+# under the limit of 5% of the period (55.6 ps). A target of 30 ps buffered far more registers than 40 ps (run
+# record Closure trials), and 40 ps left the registers within 43.2 ps at the tree stage (port skew trial at 257e754,
+# run record Run E) and one at 55.8 ps after routing in run F, whose leaf nets' wires added up to 12.6 ps.
 export PORT_SKEW_TARGET = 36
 
 # ECO stage: repair on extracted parasitics, then incremental routing. Parasitics come from their own session,
@@ -113,8 +117,8 @@ export HOLD_MEND_MARGIN = 5
 
 # routing: the clock on M4 to M7
 export MIN_CLK_ROUTING_LAYER = M4
-# Detailed routing stops after 20 passes, since later passes cleared nothing. Faults that remain fail
-# sign-off's routing check.
+# Detailed routing stops after 20 passes, since later passes cleared nothing (frozen-outline run, 12 faults
+# through all 64 passes). Faults that remain fail sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
@@ -127,6 +131,6 @@ export BANK_CHANNEL = 14.0
 export SOFT_BLOCKAGE_COVER = 25
 export SLVT_LIMIT = 35
 
-# routing layers: signals on M1 to M7, M8 and M9 carry power only
+# signal layers M1 to M7, with M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,4 +1,4 @@
-# After the tree: SRAM clock pins back on their gated nets, the SDC read again, repair and legalisation
+# Clock tree stage, after the tree is built
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -175,8 +175,8 @@ foreach chain $chains {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [pin_point $iterm] pin_x pin_y
   lassign [pin_point [net_driver $best_net]] driver_x driver_y
-  # A clock gate's output gets a buffer beside it as well: an ICGx1 drove a bank's clock pin over 37 um
-  # of wire at 0.434 ns of slew at SS (limit 0.32) on the frozen-outline run.
+  # A clock gate's output gets a buffer beside it as well, because on the frozen-outline run an ICGx1 drove a
+  # bank's clock pin over 37 um of wire at 0.434 ns of slew at SS (limit 0.32).
   set stages [expr {int(ceil($best_distance / $chain_spacing))}]
   set last_stage 1
   if {[regexp {^ICG} [[[[net_driver $best_net] getInst] getMaster] getName]]} {
@@ -228,9 +228,9 @@ foreach item $::env(CLOCK_GATE_DELAY) {
 
 # Ungated registers that launch into one gated unit
 # The tree is not balanced, so a register on the ungated tree reaches its clock about 235 ps before the pipeline's
-# registers, and each path from it into the unit needs that much hold delay. The timer's count and the units' reset
-# copies feed hundreds of such endpoints, so their own clock pins are delayed instead, until they arrive with the unit
-# they feed (CLOCK_SINK_DELAY register:unit).
+# registers (run record Run E), and each path from it into the unit needs that much hold delay. The timer's count and
+# the units' reset copies feed hundreds of such endpoints, so their own clock pins are delayed instead, until they
+# arrive with the unit they feed (CLOCK_SINK_DELAY register:unit).
 proc slow_clock_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set vertex [lindex [$pin vertices] 0]
@@ -367,13 +367,14 @@ foreach item $::env(CLOCK_SINK_ADVANCE) {
 }
 
 estimate_parasitics -placement
+# The port skew step uses the clock_arrival procedures of /opt/signoff/sdc.tcl, sourced above.
 source $::env(FLOW_SCRIPTS)/port_skew.tcl
 detailed_placement
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 
-# Repair at both corners, then legalise what repair moved
+# Repair at both corners, then legalize what repair moved
 repair_design_helper
 repair_timing_helper
 detailed_placement

@@ -1,4 +1,4 @@
-# Clock tree preparation: clock wire estimate, SRAM clock pins off the tree
+# Clock tree preparation
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,8 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-# Each corner reads the parasitics under its own name, so that the fast corner's hold is timed on them as in the
-# signoff command's one-corner sessions rather than through a read that names no corner.
+# Each corner reads the parasitics under its own name, for the reason given in flow/eco.tcl.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }

@@ -1,4 +1,4 @@
-# Detailed routing of the ECO stage's legalised database (flow/eco.tcl), then fill
+# Detailed routing of the ECO stage's legalized database (flow/eco.tcl), then fill
 
 # With ECO_ROUTE_FULL unset the router keeps every wire that the repair left and routes the nets that lost theirs.
 # That incremental routing stopped once on DRT-1231, a pin of a cell whose placement and nets the repair had not

@@ -51,8 +51,8 @@ route: cts
 FLOW_ECO = $(FLOW_WORK)/results/asap7/reorder_engine/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 
-# Routing of the ECO stage's changes (flow/eco_route.tcl): incremental first, and the whole block again only if the
-# incremental router stops on a pin without an access point (DRT-1231), as it did in run E's ECO stage
+# The ECO stage's changes are routed incrementally first (flow/eco_route.tcl), and the whole block again only if the
+# incremental router stops on a pin without an access point (DRT-1231), as it did in run E's ECO stage.
 define eco_route
 	if test -f $(FLOW_ECO)/5_4_eco_placed.odb; then \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route || \
@@ -163,7 +163,7 @@ check-handoff-selftest:
 	@grep -q "FAIL FF: input link0_valid lacks \['hold_rising'\]" $(CHECK_FAULT)/check.log
 	@echo "selftest: the view check caught both planted faults"
 
-# CI stops at global placement: the early sign-off and the floorplan check read its database.
+# CI stops at global placement, and the early sign-off and the floorplan check read its database.
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/reorder_engine.toml --early $(PLACED_ODB)

@@ -14,7 +14,7 @@ foreach lib $::env(${corner}_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# parasitics: each corner's session extracts its own, and the shift session reads the slow one's
+# Each corner's session extracts its own parasitics, and the shift session reads the slow one's.
 set spef $handoff/reorder_engine_$name.spef
 if {$mode eq "func"} {
   define_process_corner -ext_model_index 0 X
@@ -94,8 +94,9 @@ write_mode_sdc $handoff/reorder_engine_func.sdc
 write_verilog -remove_cells [find_physical_only_masters] $handoff/reorder_engine.v
 source [file dirname $::env(FLOW_SCRIPTS)]/scripts/handoff_tables.tcl
 
-# LEF abstract: the pins as placed, supply pins on M9, M1 to M7 blocked over the whole die and the M8
-# straps blocked where they lie
+# LEF abstract
+# The pins are placed as in the layout and the supply pins on M9. M1 to M7 are blocked over the whole die and M8
+# only at its straps.
 set lef $handoff/reorder_engine.lef
 write_abstract_lef -bloat_occupied_layers $lef
 set block [ord::get_db_block]

@@ -1,9 +1,10 @@
 # Hold endpoints that repair_timing leaves short get delay buffers on a data pin of their path
 
 # Each endpoint with less than HOLD_MEND_MARGIN ps of hold slack gets as many buffers as it needs at the fast
-# corner, on the last data pin of its short path whose setup slack covers setup_factor times their delay there. We
-# do this because repair_timing gives up on some scan inputs (RSZ-0064) whose flop sits on a deep gated branch while
-# its chain neighbour sits on a shallow one, and where the short path ends on a pin that long paths reach as well.
+# corner, on the last data pin of its short path whose setup slack covers setup_factor times their delay there.
+# repair_timing gives up on some scan inputs (RSZ-0064) whose flop sits on a deep gated branch while its chain
+# neighbour sits on a shallow one, and where the short path ends on a pin that long paths reach as well, so these get
+# buffers here.
 set hold_margin $::env(HOLD_MEND_MARGIN)
 # Where several short branches meet, as on the bitmap RAM's read address, each round takes up to 16 short paths
 # of an endpoint, and the next round finds those that are still short

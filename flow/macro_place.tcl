@@ -1,4 +1,4 @@
-# Macro placement: two bank groups of facing columns with the hub column of two-port RAMs between them
+# Macro placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -6,8 +6,8 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 
-# Instances of a master whose path matches a pattern, exactly count of them or an error. Dictionary order
-# follows the array indices in the path, so channel[1].bank[0] comes after channel[0].bank[7].
+# Instances of a master whose path matches a pattern, and an error unless there are exactly count of them.
+# Dictionary order follows the array indices in the path, so channel[1].bank[0] comes after channel[0].bank[7].
 proc find_macros_by {master pattern count} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -23,8 +23,8 @@ proc find_macros_by {master pattern count} {
 
 # A column of macros, top down from y_top, fixed in place and macro_gap apart. place_macro puts the M4
 # pins on track, so each macro stands on the 48 nm track grid and never shifts up into the one above.
-# Abutting banks left the bottom data pin of each bank 48 nm from the M4 obstruction of the bank below,
-# and the router could not reach it within the spacing rule.
+# Abutting banks left the bottom data pin of each bank 48 nm from the M4 obstruction of the bank below
+# in the frozen-outline run, and the router could not reach it within the spacing rule.
 set ::macro_gap 0.96
 proc place_column {instances x y_top orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -81,7 +81,7 @@ place_column [bank_column $banks 9] $x_b1 $field_top R0
 place_column $ways $x_h0 $field_top MY
 place_column [concat $bitmap $park] $x_h1 $field_top R0
 
-# Halos: no cell within the row halo of a macro, in global placement either
+# No cell is placed within the row halo of a macro, in global placement as well.
 set halo $::env(MACRO_ROWS_HALO_X)
 foreach inst [concat $banks $ways $bitmap $park] {
   set box [$inst getBBox]
@@ -92,7 +92,7 @@ foreach inst [concat $banks $ways $bitmap $park] {
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 
-# Pin edges: a strip beyond the halo stays free of logic, so the pin nets can leave the macro. The
+# A strip beyond the halo at each pin edge stays free of logic, so the pin nets can leave the macro. The
 # two-port RAMs carry 208 pins in 28 um, the banks 139 in 42 um and leave room for their registers
 # in the channel.
 proc pin_strip {inst width} {

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps over cells and SRAMs, sparse M7 straps, an M8 and M9 mesh for power only
+# Power grid
 
 # supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

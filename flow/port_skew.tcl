@@ -1,18 +1,12 @@
 # Early port registers clocked later, after the tree and before the SDC is read again
 
-# Each early port register gets buffers on its own clock pin until it is within PORT_SKEW_TARGET ps of the mean at
-# SS, because registers on the ungated tree arrive ahead of the mean while most registers sit behind a clock gate. A
-# late one moves to the nearest net of its own gated branch whose driver's arrival lies within the target of the
-# mean, because moving it up to the input net of its own buffer loads those nets. The clock_arrival procedures come
-# from /opt/signoff/sdc.tcl.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set target [expr {$::env(PORT_SKEW_TARGET) * 1e-12}]
 set delay_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
 set most_buffers 8
 
-# Corner names as the flow defines them; the first is the slow one (CORNERS = slow fast)
+# Corner names of the flow, slow first
 set ::slow_corner [lindex $::env(CORNERS) 0]
 
 # Registers on port paths: endpoints reached from data inputs and startpoints that reach outputs. The scan
@@ -40,7 +34,8 @@ foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -
   }
 }
 
-# Arrival of a register's clock pin at the slow corner for one clock, in seconds; empty if not clocked by it
+# Arrival of a register's clock pin at the slow corner for one clock, in seconds, or empty when the clock does not
+# reach it
 proc slow_arrival {pin clock} {
   set vertex [lindex [$pin vertices] 0]
   sta::worst_slack_cmd max
@@ -55,7 +50,7 @@ proc slow_arrival {pin clock} {
   return [dict get $found $clock $::slow_corner]
 }
 
-# Arrival of a clock buffer's output at the slow corner, in seconds; empty if not clocked by the clock
+# Arrival of a clock buffer's output at the slow corner, in seconds, or empty when the clock does not reach it
 proc driver_arrival {iterm clock} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   if {[llength $pin] != 1} {
@@ -135,8 +130,10 @@ set most_moved_to_net 4
 set late_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 set late_buffer_delay 25e-12
 
-# One buffer adds about 19 ps at SS. Each early register gets the count that brings it to 10 ps before the mean,
-# then one more in each later round while it is still early. The parasitics are estimated once a round.
+# Each early port register gets buffers on its own clock pin until it is within PORT_SKEW_TARGET ps of the mean at
+# SS, because registers on the ungated tree arrive ahead of the mean while most registers sit behind a clock gate.
+# Each gets the count that brings it to 10 ps before the mean, then one more in each later round while it is still
+# early. The parasitics are estimated once a round.
 set buffer_delay 19e-12
 set added 0
 foreach clock {core_clk fabric_clk} {
@@ -189,7 +186,7 @@ foreach clock {core_clk fabric_clk} {
 
   # Late registers: each moves to the nearest net of its own gated branch whose driver's arrival at SS lies within
   # the target of the mean, reached within most_reach um, and onto no net that most_moved_to_net moved registers
-  # already reach
+  # already reach. Moving it up to the input net of its own buffer instead would load those nets.
   set moved_to {}
   set origin {}
   dict for {pin entry} $late {

@@ -1,8 +1,9 @@
 # Global route preparation: a double-spacing rule on the clock trunks
 
 # Trunk nets drive only clock buffers, inverters and clock gates. Leaf nets keep the default rule,
-# because the extra space above every flop would crowd pin access. The width stays the default: doubled
-# M5 to M7 wires left 7,110 rect-only faults after the router's first pass.
+# because the extra space above every flop would crowd pin access. The width stays the default, because
+# doubled M5 to M7 wires left 6,159 rect-only faults on M5, 203 on M6 and 8 on M7 after the router's second
+# pass in the first full run.
 create_ndr -name clock_trunk -spacing {M5 *2 M6 *2 M7 *2}
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunks 0

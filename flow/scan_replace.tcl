@@ -1,4 +1,4 @@
-# Scan replacement: every flop becomes its SDFH twin on scan_enable, and every clock gate opens on scan_enable
+# Scan flop replacement
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 
-# clock gates: synthesis ties the test enable of the gates it infers low
+# clock gates, whose test enable synthesis ties low
 set gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -1,4 +1,4 @@
-# Scan chains stitched by location: chains 0 to 6 on core_clk, chain 7 on fabric_clk
+# Scan chain stitching by location
 
 set db [ord::get_db]
 set block [ord::get_db_block]
