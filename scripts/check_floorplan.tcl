@@ -84,8 +84,9 @@ check utilization {
     [format "%.1f%% of the core in cells, taps and macros (range %s to %s%%)" $percent $low $high]
 }
 
-# keep-outs: a soft blockage keeps the global placer's logic out but admits repair buffers, ties and the
-# legalizer's overflow, so only its coverage is capped
+# soft blockages
+# A soft blockage keeps the global placer's logic out but admits repair buffers, ties and the legalizer's
+# overflow, so only its coverage is capped.
 # The boxes of the placed cells, taps aside, are read once, since each blockage goes through all of them.
 set cell_boxes {}
 foreach cell $cells {
@@ -144,7 +145,7 @@ check keep-outs {
   verdict halos [expr {![llength $open] && ![llength $crossed]}] \
     "halos without a hard blockage: [llength $open] [lrange $open 0 4]; rows into a halo: [llength $crossed] [lrange $crossed 0 2]"
 
-  # Hard blockages are only reported: globally placed cells overlap their edges until legalization.
+  # Hard blockages are only reported, because globally placed cells overlap their edges until legalization.
   set limit [dict get $settings SOFT_BLOCKAGE_COVER]
   set crowded {}
   set soft 0
@@ -226,7 +227,7 @@ check pins {
     "link pins not north to south in port order: [llength $out_of_order] [lrange $out_of_order 0 4]"
 }
 
-# macros: legal orientations and the planned arrangement
+# macros, their orientations and their arrangement
 check macros {
   set illegal {}
   # Banks and ways are numbered in dictionary order of their paths, which follows their array indices.
@@ -296,7 +297,8 @@ check macros {
   verdict arrangement [expr {![llength $faults]}] "faults: [llength $faults] [lrange $faults 0 3]"
 }
 
-# scan: every flop a scan flop, each chain in one domain, balanced, ending on its scan_out
+# scan chains
+# Every flop must be a scan flop, and each chain must lie in one domain, be balanced and end on its scan_out.
 proc drivers_port {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Hand-off views held to the floorplan and to the ports' clocks: check_handoff.py HANDOFF_DIR SIGNOFF_CONFIG"""
+"""Hand-off views held to the floorplan and to the ports' clocks
+
+Usage: check_handoff.py HANDOFF_DIR SIGNOFF_CONFIG
+"""
 
 import re
 import sys

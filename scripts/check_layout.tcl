@@ -1,4 +1,4 @@
-# Floorplan targets on the routed database CHECK_ODB with the settings CHECK_CONFIG; exit 1 on a miss
+# Floorplan targets on the routed database CHECK_ODB with the settings CHECK_CONFIG, exit 1 on a miss
 
 set failures 0
 proc verdict {item passed detail} {
@@ -73,7 +73,7 @@ check outline {
       [microns [$die dx]] [microns [$die dy]] $ratio $error]
 }
 
-# utilization of the core: logic, taps and macros; fill reported beside it
+# utilization of the core by logic, taps and macros, with fill reported beside it
 check utilization {
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set used [expr {[area_of $logic] + [area_of $taps] + [area_of $macros]}]

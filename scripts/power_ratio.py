@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Idle against full-load standard-cell power from two sign-off reports: power_ratio.py IDLE_JSON FULL_LOAD_JSON"""
+"""Idle against full-load standard-cell power from two sign-off reports
+
+Usage: power_ratio.py IDLE_JSON FULL_LOAD_JSON
+"""
 import json
 import re
 import sys

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Copy of a full-load sign-off report as a made-up idle run: power_ratio_fault.py IN OUT FAULT"""
+"""Copy of a full-load sign-off report as a made-up idle run
+
+Usage: power_ratio_fault.py IN OUT FAULT
+"""
 import json
 import sys
 

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Four-state reset simulation of a reorder_engine netlist in Icarus: reset_xcheck.sh NETLIST WORK_DIR
+# Four-state reset simulation of a reorder_engine netlist in Icarus
+# Usage: reset_xcheck.sh NETLIST WORK_DIR
 set -euo pipefail
 
 netlist=$1

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Copy of a netlist whose flop behind PORT loses its reset: reset_xcheck_fault.py IN OUT PORT"""
+"""Copy of a netlist whose flop behind PORT loses its reset
+
+Usage: reset_xcheck_fault.py IN OUT PORT
+"""
 import re
 import sys
 

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Scan shift simulation of a reorder_engine netlist in Icarus: scan_shift.sh NETLIST WORK_DIR
+# Scan shift simulation of a reorder_engine netlist in Icarus
+# Usage: scan_shift.sh NETLIST WORK_DIR
 set -euo pipefail
 
 netlist=$1

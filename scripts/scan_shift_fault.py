@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Copy of a netlist with one scan chain broken: scan_shift_fault.py IN OUT bypass|stuck"""
+"""Copy of a netlist with one scan chain broken
+
+Usage: scan_shift_fault.py IN OUT bypass|stuck
+"""
 import re
 import sys
 

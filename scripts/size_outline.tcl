@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_now [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 
-# Die width 4k and height 5k grid steps; the core is the die less the inset on each side.
+# Die width 4k and height 5k grid steps. The core is the die less the inset on each side.
 set needed [expr {($cell_area + $macro_area) / $target}]
 set steps 1
 while {(4 * $steps * $grid - 2 * $inset) * (5 * $steps * $grid - 2 * $inset) < $needed} {
