@@ -349,3 +349,13 @@ not reached.
      - -
      - 51.9% of the core at global placement
      - Run F: make signoff through the ECO stage
+   * - run G, make signoff from 0d13b30 on 12 threads, tree stage at 48a456c; lost with the machine in the ECO stage
+     - 0d13b30, 48a456c
+     - ECO stage, routing its changes
+     - -0.6 after the tree stage; +1.1 after global routing's repair; -18.5 extracted before the ECO stage
+     - -1.7 after the tree stage; -534 extracted before the ECO stage
+     - +6.8 after the tree stage; -2.4 extracted before the ECO stage
+     - 0 (global routing)
+     - 0 (router)
+     - -
+     - Run G: make signoff with the forwarding select's clock advanced
