@@ -1,5 +1,16 @@
 # ECO stage on the routed database
 
+# The stage runs this script twice, each time followed by routing and extraction (flow/flow.mk). With ECO_PASS=clock
+# it gives slow register clock pins a copy of their net's driver and does nothing else. With ECO_PASS=repair it
+# repairs slew, setup and hold on the parasitics extracted after that routing. In run H a single pass timed the new
+# clock nets without wires: their registers' clocks read up to about 90 ps early, hold repair met that with delay
+# buffers on paths that had setup slack only in that reading, and the worst of them, 144 ps after
+# engine.misses.key[240], took the routed result from -18.5 to -26.7 ps (run record Run H).
+set pass $::env(ECO_PASS)
+if {$pass ni {clock repair}} {
+  error "eco: ECO_PASS is '$pass', not clock or repair"
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_input.odb 5_3_eco_input.sdc
 set_propagated_clock [all_clocks]
@@ -17,7 +28,15 @@ read_extracted
 
 # Starting point
 set report [file join $::env(REPORTS_DIR) eco.rpt]
-tee -file $report {report_worst_slack -max -digits 1}
+if {$pass eq "clock"} {
+  set channel [open $report w]
+  puts $channel "routed database, on extracted parasitics"
+} else {
+  set channel [open $report a]
+  puts $channel "after the clock pass's routing, on extracted parasitics"
+}
+close $channel
+tee -append -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}
 tee -append -file $report {report_tns -digits 1}
 tee -append -file $report {report_check_types -max_slew -max_capacitance -violators}
@@ -41,11 +60,17 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
-# Nothing to repair, or repair switched off: the routed database passes unchanged
-if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_faults == 0 && [llength $slow_clock_pins] == 0) || !$::env(ECO_REPAIR)} {
-  puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_faults slew faults and\
-    [llength $slow_clock_pins] slow clock pins on extracted parasitics; repair [expr {$::env(ECO_REPAIR) ? "not needed" :\
-    "switched off"}]; the database is unchanged"
+# Nothing to do in this pass, or repair switched off: the database passes unchanged. A clock pin that is still slow
+# in the repair pass is reported above and left as it is.
+if {$pass eq "clock"} {
+  set needed [expr {[llength $slow_clock_pins] > 0}]
+} else {
+  set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_faults > 0}]
+}
+if {!$needed || !$::env(ECO_REPAIR)} {
+  puts "eco: $pass pass, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_faults slew\
+    faults and [llength $slow_clock_pins] slow clock pins on extracted parasitics; [expr {$::env(ECO_REPAIR) ?\
+    "nothing to do" : "repair switched off"}]; the database is unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_eco_input.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_3_eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -64,12 +89,16 @@ global_route -start_incremental
 
 # A copy of a slow pin's net driver, fed from the same net as that driver and placed at the centre of the slow
 # pins, takes every register clock pin within clone_radius um of that centre. The registers keep their level in the
-# tree and the new wires are short, so the extracted parasitics that repair times below still describe the nets.
+# tree and the new wires are short. The clock pass routes them, and the repair pass times them on their extracted
+# parasitics.
 set dbu [$block getDbUnitsPerMicron]
 set clone_radius [expr {15.0 * $dbu}]
 set count 0
 set clock_nets_changed [dict create]
 set slow_nets [dict create]
+if {$pass ne "clock"} {
+  set slow_clock_pins {}
+}
 foreach pin $slow_clock_pins {
   set iterm [sta::sta_to_db_pin $pin]
   dict lappend slow_nets [[$iterm getNet] getName] $iterm
@@ -131,29 +160,31 @@ dict for {name slow_iterms} $slow_nets {
 }
 puts "eco: $count clock buffers"
 
-repair_design
+if {$pass eq "repair"} {
+  repair_design
 
-# Setup repair only resizes cells and swaps pins and threshold voltages, because a new net has no extracted
-# parasitics here and is timed as if it had no wire. In run F a gate clone put 148 ps of wire and delay on a path
-# that repair read as met, and the routed result missed by 70.1 ps. Repair also times a resized cell's nets without
-# their wires, so each round ends by reading the extracted parasitics again, which still hold every net, and the next
-# round starts from the true slack. On run F's routed database the first round claimed +5.6 ps and read -25.6 ps.
-# With ECO_SETUP_SEQUENCE set (for example vt_swap), repair makes only those moves.
-set setup_moves {}
-if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {
-  set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
-}
-for {set round 1} {$round <= 3} {incr round} {
-  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal {*}$setup_moves
-  read_extracted
-  set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-  puts "eco: setup repair round $round, [format %.1f $setup_slack] ps on the extracted parasitics"
-  if {$setup_slack >= 0} {
-    break
+  # Setup repair only resizes cells and swaps pins and threshold voltages, because a new net has no extracted
+  # parasitics here and is timed as if it had no wire. In run F a gate clone put 148 ps of wire and delay on a path
+  # that repair read as met, and the routed result missed by 70.1 ps. Repair also times a resized cell's nets without
+  # their wires, so each round ends by reading the extracted parasitics again, which still hold every net, and the next
+  # round starts from the true slack. On run F's routed database the first round claimed +5.6 ps and read -25.6 ps.
+  # With ECO_SETUP_SEQUENCE set (for example vt_swap), repair makes only those moves.
+  set setup_moves {}
+  if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {
+    set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
   }
+  for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal {*}$setup_moves
+    read_extracted
+    set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+    puts "eco: setup repair round $round, [format %.1f $setup_slack] ps on the extracted parasitics"
+    if {$setup_slack >= 0} {
+      break
+    }
+  }
+  repair_timing -hold -hold_margin 5 -verbose
+  source $::env(FLOW_SCRIPTS)/hold_mend.tcl
 }
-repair_timing -hold -hold_margin 5 -verbose
-source $::env(FLOW_SCRIPTS)/hold_mend.tcl
 # Only cells that kept their master are locked, since a resized cell can overlap its locked neighbours.
 set locked {}
 foreach inst [$block getInsts] {

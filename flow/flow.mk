@@ -52,13 +52,14 @@ FLOW_ECO = $(FLOW_WORK)/results/asap7/reorder_engine/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 
 # The ECO stage's changes are routed incrementally first (flow/eco_route.tcl), and the whole block again only if the
-# incremental router stops on a pin without an access point (DRT-1231), as it did in run E's ECO stage.
+# incremental router stops on a pin without an access point (DRT-1231), as it did in run E's ECO stage. The argument
+# is the stem of the pass's log.
 define eco_route
 	if test -f $(FLOW_ECO)/5_4_eco_placed.odb; then \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route || \
-	  { grep -q "DRT-1231" $(FLOW_WORK)/logs/asap7/reorder_engine/eco/5_4_eco_route.log && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(1) || \
+	  { grep -q "DRT-1231" $(FLOW_WORK)/logs/asap7/reorder_engine/eco/$(1).log && \
 	    echo "eco: incremental routing stopped on DRT-1231; the whole block is routed again" && \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_full \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_full \
 	      ECO_ROUTE_FULL=1; }; \
 	fi
 endef
@@ -75,14 +76,23 @@ eco: route
 	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-stage && sha1sum $(ECO_INPUTS) > $(ECO_STAMP); \
 	fi
 
+# Two passes (flow/eco.tcl), each routed and extracted: the clock pass copies the drivers of slow register clock
+# pins, and the repair pass repairs slew, setup and hold on the parasitics of the clock pass's routed result.
 eco-stage:
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
 	rm -f $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_3_eco_input.spef $(FLOW_ECO)/5_4_eco_placed.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(eco_route)
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_clock ECO_PASS=clock
+	$(call eco_route,5_4_eco_clock_route)
+	test -f $(FLOW_ECO)/5_route.odb
+	mv $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
+	mv $(FLOW_ECO)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
+	rm -f $(FLOW_ECO)/5_3_eco_input.spef $(FLOW_ECO)/5_4_eco_placed.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PASS=repair
+	$(call eco_route,5_4_eco_route)
 	test -f $(FLOW_ECO)/5_route.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_EXTRACT_STEM=5_route
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
