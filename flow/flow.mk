@@ -76,8 +76,22 @@ eco: route
 	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-stage && sha1sum $(ECO_INPUTS) > $(ECO_STAMP); \
 	fi
 
-# Two passes (flow/eco.tcl), each routed and extracted: the clock pass copies the drivers of slow register clock
-# pins, and the repair pass repairs slew, setup and hold on the parasitics of the clock pass's routed result.
+# A repair pass (flow/eco.tcl with ECO_PASS=repair) on the routed result of the pass before it, extracted in a
+# session of its own, then routed. The arguments are the stems of its extraction, repair and routing logs.
+define eco_repair_pass
+	mv $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
+	mv $(FLOW_ECO)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
+	rm -f $(FLOW_ECO)/5_3_eco_input.spef $(FLOW_ECO)/5_4_eco_placed.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2) ECO_PASS=repair
+	$(call eco_route,$(3))
+	test -f $(FLOW_ECO)/5_route.odb
+endef
+
+# Three passes (flow/eco.tcl), each routed and extracted. The clock pass copies the drivers of slow register clock
+# pins, and two repair passes repair slew, setup and hold, each on the parasitics of the routed result before it. In
+# run H's repeat of the stage the first repair pass took setup from -23.8 to -1.8 ps once routed, and a pass that
+# finds nothing to repair leaves the database as it is.
 eco-stage:
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
@@ -87,15 +101,16 @@ eco-stage:
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_clock ECO_PASS=clock
 	$(call eco_route,5_4_eco_clock_route)
 	test -f $(FLOW_ECO)/5_route.odb
-	mv $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
-	mv $(FLOW_ECO)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
-	rm -f $(FLOW_ECO)/5_3_eco_input.spef $(FLOW_ECO)/5_4_eco_placed.odb
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PASS=repair
-	$(call eco_route,5_4_eco_route)
-	test -f $(FLOW_ECO)/5_route.odb
+	$(call eco_repair_pass,5_4_eco_clock_extract,5_4_eco,5_4_eco_route)
+	$(MAKE) --no-print-directory eco-repair-pass-2
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_EXTRACT_STEM=5_route
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+
+# The second repair pass, a target of its own so that it can also be run on a stage's result
+.PHONY: eco-repair-pass-2
+eco-repair-pass-2:
+	echo "second repair pass" >> $(FLOW_WORK)/reports/asap7/reorder_engine/eco/eco.rpt
+	$(call eco_repair_pass,5_4_eco_2_extract,5_4_eco_2,5_4_eco_2_route)
 
 layout: eco
 	$(ORFS_ECO) do-finish do-gds
