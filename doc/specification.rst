@@ -807,22 +807,27 @@ routed like signals, and a leaf that reaches a register across a macro can detou
 that are slower than ``ECO_CLOCK_SLEW`` at SS get a separate driver. A copy of the net's driver, fed from the same net
 as that driver and placed at the centre of the slow pins, takes all registers within 15 um of that centre. The
 registers keep their level in the tree, the copy's input joins a trunk net routed on M4 to M7, and its output reaches
-registers a few um away, so the extracted wires still describe the nets when repair times them. A new buffer for each
-slow pin, as the stage placed before, hung below the leaf with the leaf's long wire ahead of it, and repair timed that
-buffer without the wire. On run B's layout those registers were then clocked about 60 ps later at FF than repair had
-assumed, and six scan inputs beside them missed hold by 16 ps. On run B's routed database the copies took 9 buffers
-for the 76 register clock pins over 50 ps, and left none over it.
+registers a few um away. These copies are made in a clock pass of their own, which is routed and extracted before any
+repair. In run H the copies and the repair shared one session, where the copies' nets had no wire, and the moved
+registers' clocks read early: the worst hold endpoint read -93.7 ps against -2.4 ps on the routed database. Hold repair
+met that with delay buffers on paths that had setup slack only in that reading, and the routed result read -26.7 ps of
+setup where the routed database had read -18.5 ps (run record "Run H"). A new buffer for each slow pin, as the stage
+placed before, hung below the leaf with the leaf's long wire ahead of it, and repair timed that buffer without the
+wire. On run B's layout those registers were then clocked about 60 ps later at FF than repair had assumed, and six scan
+inputs beside them missed hold by 16 ps. On run B's routed database the copies took 9 buffers for the 76 register clock
+pins over 50 ps, and left none over it.
 
 The limit is 60 ps at TT, and the stage reads SS. On run B's routed layout every register clock pin slower than 40 ps
 at TT read 7 to 18% more at SS (64.0 ps at TT was 68.6 ps at SS), so on the same wires 64 ps at SS keeps a pin within
 the limit. A leaf net that the stage routes again can come out slower, and three pins of one such net in run B rose
 from under 55 ps to 68.6 ps at SS, 14 ps or more. The threshold is therefore 64 - 14 = 50 ps at SS.
 
-The stage then repairs slew, setup and hold (5 ps of hold margin), and gives each hold endpoint still short delay
-buffers on the last data pin of its short path whose setup slack covers twice their delay, up to 16 such paths an
-endpoint. The bitmap RAM's read address needs this. Each of its bits is reached from many frame-table registers
-through one OR tree, launched well before the RAM's read clock, and the pins near the RAM carry the long paths as
-well. Only the nets of new, moved or resized cells are routed again. The stage's slack after routing is read in a
+A repair pass then repairs slew, setup and hold (5 ps of hold margin) on the clock pass's extracted parasitics, and
+gives each hold endpoint still short delay buffers on the last data pin of its short path whose setup slack covers
+twice their delay, up to 16 such paths an endpoint. The bitmap RAM's read address needs this. Each of its bits is
+reached from many frame-table registers through one OR tree, launched well before the RAM's read clock, and the pins
+near the RAM carry the long paths as well. Only the nets of new, moved or resized cells are routed again, and a second
+repair pass does the same on the first one's routed and extracted result. The stage's slack after routing is read in a
 separate session from parasitics extracted in another, because extraction in the routing session, with both corners
 loaded, read +1.6 ps of setup and +5.0 ps of hold on run B where sign-off found -7.0 and -16.0 ps.
 

@@ -359,3 +359,23 @@ not reached.
      - 0 (router)
      - -
      - Run G: make signoff with the forwarding select's clock advanced
+   * - run H, make signoff from bd90dd8 on 12 threads (run G's flow, on a new machine)
+     - bd90dd8
+     - signoff command and the project's checks; SIGNOFF FAIL on setup, hold, record and a pending port skew row that passed
+     - -0.6 after the tree stage; +1.1 after global routing's repair; -18.5 extracted before the ECO stage; -26.7 at signoff
+     - -534.1 extracted before the ECO stage; -1,272 at signoff
+     - +6.8 after the tree stage; -2.4 extracted before the ECO stage; -1.6 at signoff
+     - 0 (global routing)
+     - 0 (router, and after the ECO stage)
+     - 53.8% of the core in cells, taps and macros (layout check)
+     - Run H: make signoff at bd90dd8, and the ECO stage in passes
+   * - run H2, ECO stage at b0a2388 (clock pass, then one repair pass) on a copy of run H's routed database
+     - b0a2388
+     - ECO stage, extracted report
+     - -23.8 after the clock pass; -1.8 after the repair pass
+     - -423.7 after the clock pass; -3.3 after the repair pass
+     - -17.0 after the clock pass; +2.5 after the repair pass
+     - -
+     - 0 (router after each pass)
+     - -
+     - Run H: make signoff at bd90dd8, and the ECO stage in passes
