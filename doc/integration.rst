@@ -1,18 +1,18 @@
 Reorder engine integration notes
 ================================
 
-The reorder engine is one flat hard block of the access point's SoC, 190.08 by 237.6 um in ASAP7, with about 71,400
+The reorder engine is one flat hard block of the access point's SoC, 190.08 by 237.6 um in ASAP7, with 71,850
 placed cells and 23 SRAMs. It takes MPDU descriptors from the three RX MACs on its west edge, releases them in
 sequence order to the host DMA on its east edge, reads and writes host memory through an AXI4 master on the same
 edge, and is configured over AHB-Lite on its north edge. It runs on two asynchronous clocks, ``core_clk`` at 900 MHz
 and ``fabric_clk`` at 400 MHz. The ports and registers are described in the Reorder engine interface, and the design in
 the Reorder engine specification.
 
-All figures below come from run F's second ECO stage of the run record "Run F: make signoff through the ECO stage",
-unless the text says otherwise. That is ``make signoff`` at commit f49acbc on a copy of run F's routed database, which
-ran the ECO stage again and then wrote the GDS and the views, ran the signoff command, the idle power run and the
-project's own checks. ``make handoff-figures`` prints these figures from the build folder of such a run
-(``scripts/handoff_figures.py``). Where run F's outputs give no figure, the notes keep that of run B of the run
+All figures below come from run H of the run record "Run H: make signoff at bd90dd8, and the ECO stage in passes",
+unless the text says otherwise. That is a complete ``make signoff`` in a fresh clone of commit bd90dd8 on 12 threads,
+which built the layout through the ECO stage and then wrote the GDS and the views, ran the signoff command, the idle
+power run and the project's own checks. ``make handoff-figures`` prints these figures from the build folder of such a
+run (``scripts/handoff_figures.py``). Where run H's outputs give no figure, the notes keep that of run B of the run
 record "First ``make signoff`` from a clean checkout" and say so. The block is **not signed off** (see What
 is not signed off). The SRAM views of the platform are typical only, so every figure that rests on them, timing
 through an SRAM and all power and IR-drop figures, is an estimate.
@@ -22,7 +22,7 @@ Views
 
 ``make handoff`` builds the layout through the ECO stage and then writes the views into ``build/handoff``.
 ``make handoff-views FLOW_WORK=<flow folder>`` writes them from a flow folder that already holds the ECO stage's
-final database. The views of run F's second ECO stage were written by ``make handoff`` within its ``make signoff``.
+final database. The views of run H were written by ``make handoff`` within its ``make signoff``.
 Each corner's Liberty model is written in a separate OpenROAD session, with only that corner's libraries loaded,
 because with several corners loaded every view gets the slow corner's clock-to-output.
 
@@ -83,26 +83,26 @@ Clocks
      - north, M5, x = 99.804 um
      - 1.111 ns, 10 ns
      - 11,145
-     - 173.1 / 352.4 / 508.3
-     - 121.3 / 225.7 / 319.1
-     - 335.2 / 197.8
+     - 154.7 / 333.5 / 490.9
+     - 105.5 / 209.2 / 304.8
+     - 336.2 / 199.2
    * - ``fabric_clk``
      - north, M5, x = 35.292 um
      - 2.5 ns, 10 ns
      - 99
-     - 34.4 / 105.6 / 117.1
-     - 21.7 / 61.0 / 68.2
-     - 82.7 / 46.5
+     - 34.5 / 104.8 / 115.4
+     - 21.8 / 60.4 / 66.9
+     - 80.9 / 45.1
 
 The insertion delay is the arrival at the register clock pins, midway between early and late arrival with the 5% OCV
-derates, measured from the clock pin without a driving cell, in the hand-off sessions on the database of run F's
-second ECO stage. The skew is the spread of those arrivals. It is large because the tree builder does not balance
-branches behind clock gates (the Reorder engine specification, Floorplan and clocking). The chip does not need to
-balance against it, because each arc of the models already includes the clock arrival at its register. The models
-carry the tree as minimum and maximum clock tree paths on the clock pins, 169.0 and 514.8 ps for ``core_clk`` and
-33.4 and 122.7 ps for ``fabric_clk`` at SS (rising edge). The signoff command measured the mean arrival with the SDC's
-driving cell on the clock pin, 385.1 ps at SS and 237.1 ps at FF for ``core_clk`` and 118.6 ps and 66.7 ps for
-``fabric_clk``. The driving cell thus adds about 33 ps at SS to the core clock's insertion.
+derates, measured from the clock pin without a driving cell, in the hand-off sessions on the database of run H. The skew
+is the spread of those arrivals. It is large because the tree builder does not balance branches behind clock gates (the
+Reorder engine specification, Floorplan and clocking). The chip does not need to balance against it, because each arc of
+the models already includes the clock arrival at its register. The models carry the tree as minimum and maximum clock
+tree paths on the clock pins, 150.9 and 497.1 ps for ``core_clk`` and 33.4 and 120.9 ps for ``fabric_clk`` at SS (rising
+edge). The signoff command measured the mean arrival with the SDC's driving cell on the clock pin, 363.7 ps at SS and
+219.6 ps at FF for ``core_clk`` and 117.6 ps and 66.0 ps for ``fabric_clk``. The driving cell thus adds about 30 ps at
+SS to the core clock's insertion.
 
 The two clocks are asynchronous and must not be timed against each other at the chip level. Setup uncertainty is 35
 ps on ``core_clk`` and 75 ps on ``fabric_clk``, and hold uncertainty 10 ps on both.
@@ -150,10 +150,11 @@ Port timing
 Each interface has a budget for the chip outside the block, counted from the mean clock arrival at the block's
 registers. The slack below is the worst over the interface's ports in the flat routed block with extracted
 parasitics and 5% OCV, as the sign-off times it, setup at SS and hold at FF. Setup is from ``make interface-slack``,
-which ``make handoff`` runs. ``make interface-slack-fast`` was not run on run F, so hold at FF is read from the signoff
+which ``make handoff`` runs. ``make interface-slack-fast`` was not run on run H, so hold at FF is read from the signoff
 command's slack of each endpoint at FF. That figure is exact for an output, which is its own endpoint. An input
 shows only through the endpoints whose worst path starts at it, and its figure may be above the input's own worst hold
-slack. At SS the same reading gives exactly the figures of ``make interface-slack``.
+slack. At SS the same reading gives the figures of ``make interface-slack`` for all but the link inputs' setup, which
+it reads as 260.9 ps where ``make interface-slack`` finds 251.2 ps at ``link1_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -170,29 +171,29 @@ slack. At SS the same reading gives exactly the figures of ``make interface-slac
      - ``core_clk``
      - 291 / 3
      - 445 / 445
-     - 254.7 / 452.9
-     - 9.7 / 48.6
+     - 251.2 / 452.9
+     - 12.1 / 47.9
    * - release
      - east
      - ``core_clk``
      - 1 / 129
      - 500 / 500
-     - 11.9 / 305.2
-     - 19.4 / 55.4
+     - 25.2 / 304.3
+     - 20.3 / 54.3
    * - AXI4
      - east
      - ``core_clk``
      - 147 / 223
      - 610 / 610
-     - 8.5 / 213.5
-     - 11.6 / 22.1
+     - 29.4 / 240.0
+     - 18.8 / 19.6
    * - AHB-Lite
      - north
      - ``fabric_clk``
      - 52 / 34
      - 1,250 / 1,250
-     - 904.2 / 1,016.3
-     - 9.3 / 42.0
+     - 903.9 / 1,016.3
+     - 9.3 / 41.5
 
 The reset, test and scan ports have 40% of their clock's period in functional mode, and every port has 2.5 ns in
 shift mode. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to drive 5 fF. Hold budgets
@@ -200,10 +201,10 @@ are 0 ps on both sides.
 
 The models are nominal, as explained in the Reorder engine specification under Timing model of the block, and they are
 therefore optimistic at the inputs and for output hold. ``make interface-slack`` reads the SS model alone in a wrapper
-with the SDC's budgets and derates and sets its worst slack beside the flat block's. On run F's second ECO stage the
-outputs' setup agreed within 1.5 ps, and the model was optimistic by 13.9 to 31.6 ps on input setup, 12.2 to 25.7 ps
-on input hold and 14.4 to 29.5 ps on output hold. At FF (``make interface-slack-fast``), which has been run on run B
-alone, it was optimistic by up to 18.8, 15.6 and 12.6 ps.
+with the SDC's budgets and derates and sets its worst slack beside the flat block's. On run H the outputs' setup
+agreed within 1.8 ps except on AXI4, where the model was optimistic by 6.3 ps. The model was optimistic by 13.5 to
+25.9 ps on input setup, 12.2 to 24.0 ps on input hold and 14.4 to 28.5 ps on output hold. At FF
+(``make interface-slack-fast``), which has been run on run B alone, it was optimistic by up to 18.8, 15.6 and 12.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -214,40 +215,40 @@ alone, it was optimistic by up to 18.8, 15.6 and 12.6 ps.
      - Hold at SS, model / flat (ps)
    * - links
      - inputs
-     - 272.3 / 254.7
-     - 64.9 / 39.2
+     - 277.2 / 251.2
+     - 72.0 / 48.1
    * - links
      - outputs
-     - 454.4 / 452.9
-     - 122.6 / 95.0
+     - 454.6 / 452.9
+     - 118.7 / 91.4
    * - release
      - inputs
-     - 39.4 / 11.9
-     - 63.1 / 37.4
+     - 48.5 / 25.2
+     - 57.2 / 33.2
    * - release
      - outputs
-     - 305.5 / 305.2
-     - 134.5 / 105.0
+     - 304.6 / 304.3
+     - 132.3 / 103.8
    * - AXI4
      - inputs
-     - 40.0 / 8.5
-     - 60.6 / 37.2
+     - 50.8 / 29.4
+     - 66.6 / 44.4
    * - AXI4
      - outputs
-     - 214.0 / 213.5
-     - 82.9 / 57.6
+     - 246.4 / 240.0
+     - 78.8 / 54.5
    * - AHB-Lite
      - inputs
-     - 918.0 / 904.2
-     - 49.7 / 37.5
+     - 917.4 / 903.9
+     - 49.7 / 37.4
    * - AHB-Lite
      - outputs
      - 1,016.7 / 1,016.3
-     - 105.2 / 90.8
+     - 104.6 / 90.2
 
 When the chip times the block with its models, it must therefore keep 40 ps of setup and hold margin at the block's
 inputs and 40 ps of hold margin at its outputs, or time the block flat from the netlist and SPEF. This matters most
-for hold at FF, where the flat block has 9.3 ps at the AHB-Lite inputs and 9.7 ps at the link inputs. In run B, the
+for hold at FF, where the flat block has 9.3 ps at the AHB-Lite inputs and 12.1 ps at the link inputs. In run B, the
 last run timed with the FF model, the flat block had 3.5 ps at the AXI4 inputs and 4.1 ps at the link inputs where the
 model showed 19.1 and 18.4 ps.
 
@@ -268,13 +269,13 @@ rails.
      - Full load
      - Idle
    * - Power, all (mW)
-     - 93.8
-     - 38.6
+     - 94.0
+     - 38.7
    * - of which SRAMs (mW)
      - 71.4
      - 37.6
    * - of which the clock network (mW)
-     - 8.4
+     - 8.5
      - 0.76
    * - Supply current (mA)
      - 134
@@ -303,9 +304,9 @@ left corner of the macro's outline, in um from the block's origin.
 
 .. include:: srams.rst
 
-At full access a bank draws about 3.9 mW and a two-port RAM about 6.3 mW, 1.5 mW of each being the sign-off's estimate
-(the Reorder engine specification, SRAM current). The four way RAMs and the bitmap RAM are accessed every cycle under full
-load.
+At full access a bank draws about 3.9 mW and a two-port RAM about 6.3 mW, 1.5 mW of each being the sign-off's
+estimate (the Reorder engine specification, SRAM current). The four way RAMs and the bitmap RAM are accessed every
+cycle under full load.
 
 Scan
 ----
@@ -383,19 +384,28 @@ scheme. The chip needs no further constraint between the two clocks for this blo
 What is not signed off
 ----------------------
 
-Run F's second ECO stage ended in SIGNOFF FAIL, and each miss is listed in the project's pending list.
+Run H ended in SIGNOFF FAIL on setup at SS, hold at FF and the record check, which failed because the setup slack
+differs from the figure recorded for it (-70.1 ps, from run F's first ECO stage) by more than the check allows. Its
+clocks check failed as well, though no register missed, because the pending list still held a port skew miss of run
+F. Port skew passed. The core port register farthest from the mean clock arrival is 49.7 ps from it at SS, within the
+limit of 55.6 ps.
 
-* Setup at SS misses by 61.9 ps on 530 endpoints (-6.335 ns in all), inside the block, the worst on the park queue's
-  head pointers (``engine.parking.head[18][3]``). Hold at FF passes with 2.4 ps.
-* One core port register, ``engine.pipeline.s4_cleared_prefix[2]``, is 55.8 ps after the mean clock arrival at SS,
-  against a limit of 55.6 ps, so its port path has 0.2 ps less than the budget assumes.
-* The routed block fills 53.7% of its core, against the 52% that the project's layout check allows.
+* Setup at SS misses by 26.7 ps on 156 endpoints (-1.272 ns in all), the worst from ``engine.misses.key[240]`` to
+  ``link2.head_body[21]`` through a hold buffer that the ECO stage added. The routed database read -18.5 ps before
+  the ECO stage.
+* Hold at FF misses by 1.6 ps on one scan input (``engine.misses.key[227]``), in both modes. Hold at SS passes with
+  11.2 ps.
+* The routed block fills 53.8% of its core, against the 52% that the project's layout check allows.
 * Bank read latency is not timed at the requester. The figure of five cycles is derived from the drain time, and
   assertions in the crossbar hold every read of every testbench run to five cycles from grant to data.
 * Three mutants survive the signoff command's draw, one of the 30 mutants and two of the 20 control mutants (listed
   with the project's open items).
 * The SRAM views are typical only, so timing through the SRAMs, power and IR drop are estimates.
 * The timing models are nominal and their outputs have no minimum clock-to-output (Port timing, above).
+
+A later run, run H3 of the same run record, is ``make signoff`` at commit bb6889f on a copy of run H's build, from the
+ECO stage on. It changes only the ECO stage's result, and its figures are given in the README under Targets and
+results.
 
 Pin order
 ---------
