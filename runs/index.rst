@@ -379,3 +379,23 @@ not reached.
      - 0 (router after each pass)
      - -
      - Run H: make signoff at bd90dd8, and the ECO stage in passes
+   * - run H3, make signoff at bb6889f on a copy of run H's build from the ECO stage on (signoff command at 48a1806)
+     - bb6889f, 48a1806
+     - signoff command and the project's checks; SIGNOFF OPEN on setup
+     - -23.8 after the clock pass; -1.8 after the first repair pass; -2.5 after the second and at signoff
+     - -2.5 at signoff
+     - +2.5 after the ECO stage (extracted); +5.4 at signoff
+     - -
+     - 0 (router after each pass; signoff routing and deck)
+     - 53.8% of the core in cells, taps and macros (layout check)
+     - Run H: make signoff at bd90dd8, and the ECO stage in passes
+   * - CI at bb6889f, beside run H3's ECO stage
+     - bb6889f
+     - global placement, early sign-off, floorplan check; passed in 15 min 21 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run H: make signoff at bd90dd8, and the ECO stage in passes

@@ -85,3 +85,58 @@ database, which removed it.
 So run H3 is ``make signoff`` at bb6889f with ``FLOW_THREADS=12`` on a copy of run H's build, which kept every stage
 up to the routed database and ran the ECO stage (the clock pass and both repair passes), the GDS, the hand-off views,
 the signoff command with ``--record`` and the project's checks.
+
+The stage repeated run H2's passes exactly (-23.8 ps after the clock pass, -1.8 ps after the first repair pass). The
+second repair pass found 4 setup endpoints, swapped the inputs of 2 cells and read +5.2 ps, and once routed the stage
+read::
+
+    worst slack max -2.5
+    worst slack min 2.5
+    tns max -2.5
+
+with one endpoint under zero, ``engine.misses.key[268]``, at -2.5 ps where it had read -1.8 ps. One of the two
+swapped cells, ``_063028_`` (OR3x2), is on that path. Reading the extracted parasitics again after the swap gave
+``STA-1651`` for both cells (the SPEF names their nets on the old pins), so the repair timed the swapped pins without
+their wires. The path's cells are otherwise the same before and after the pass, and ``_063028_`` went from 35.5 to
+36.3 ps. So a pin swap is judged on a net without its wire, as resizing was before f49acbc, and the ECO stage should
+make no pin swaps while it times on extracted parasitics. The stage does not yet leave them out.
+
+The signoff command, run with ``--record``, gave::
+
+    OPEN  slack        35 of 36 items passed, 152 s
+            fail setup/func/SS: -0.002514 ns (at least 0), engine.pipeline.s4_slot[0]$_DFF_P_/QN to
+            engine.misses.key[268]$_DFFE_PP_/D; 1 of 24258 endpoints miss, by 0.002514 ns in all
+    SIGNOFF OPEN reorder_engine (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff command)
+     - Run F, second ECO stage
+     - Run H
+     - Run H3
+   * - Setup, func, SS
+     - -61.9 ps, 530 endpoints
+     - -26.7 ps, 156 endpoints
+     - -2.5 ps, 1 endpoint
+   * - Hold, FF
+     - +2.4 ps
+     - -1.6 ps
+     - +5.4 ps
+   * - Core port register farthest from the mean, SS
+     - 55.8 ps
+     - 49.7 ps
+     - 49.9 ps
+   * - Clock slew, TT
+     - 59.1 ps
+     - 52.6 ps
+     - 52.6 ps
+   * - Placed cells
+     - 71,378
+     - 71,850
+     - 71,834
+
+Every other check passed, and the port skew row that run H's clocks check had asked to remove was out of the pending
+list, since the checkout had moved to commit 48a1806 before the signoff command ran. Setup stands in the pending list.
+The worst setup and hold paths are in ``runs/run_h3_worst_paths.txt``.
