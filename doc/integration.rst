@@ -404,8 +404,10 @@ limit of 55.6 ps.
 * The timing models are nominal and their outputs have no minimum clock-to-output (Port timing, above).
 
 A later run, run H3 of the same run record, is ``make signoff`` at commit bb6889f on a copy of run H's build, from the
-ECO stage on. It changes only the ECO stage's result, and its figures are given in the README under Targets and
-results.
+ECO stage on, and its layout is the one that release 1.0 hands off. It changes only the ECO stage's result. Its signoff
+command gave SIGNOFF OPEN with setup at SS missing by 2.5 ps on one endpoint (``engine.misses.key[268]``), hold at FF
+passing with 5.4 ps and the port register farthest from the mean 49.9 ps from it at SS. The views' other figures were
+not taken again from run H3, and its figures are in the README under Targets and results.
 
 Pin order
 ---------
