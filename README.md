@@ -121,7 +121,8 @@ failed an unparsed line, a missing section and the two power reports given the w
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
 stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off does.
 The bench runs beside the flow, and the three checks of the placed database run side by side. `.ci/run` on a fresh
-clone of commit bb6889f took 15 min 21 s at the lowest scheduling priority beside run H3's ECO stage on 12 threads.
+clone of commit bb6889f took 15 min 21 s at the lowest scheduling priority beside run H3's ECO stage on 12 threads,
+and 9 min 56 s at cfde40e beside run H3's last self-tests.
 No timed run has had the machine to itself since 23434bd. The flow's path sets that time, because the bench (mostly
 its mutants) ends first. The bench's CI set is the full one, since no run repeats another in full, and mutants and
 coverage stay. Legal placement and the supply of every cell are checked after detailed placement, in `make layout`,
@@ -183,7 +184,7 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   two or three threads (555 s on two). The pipeline model and every fault run pass.
 - CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
   `.ci/run` on a fresh clone of bb6889f took 15 min 21 s at the lowest scheduling priority beside run H3's ECO stage
-  on 12 threads. Synthesis, the floorplan and global placement are its longest path. Its global placement filled
+  on 12 threads, and 9 min 56 s at cfde40e beside run H3's last self-tests. Synthesis, the floorplan and global placement are its longest path. Its global placement filled
   51.9% of the core.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (run record "Clock tree trials on one placed database"). The gates stay beside their registers, and the ungated tree
