@@ -1,10 +1,11 @@
 # ECO stage on the routed database
 
-# The stage runs this script twice, each time followed by routing and extraction (flow/flow.mk). With ECO_PASS=clock
-# it gives slow register clock pins a copy of their net's driver and does nothing else. With ECO_PASS=repair it
-# repairs slew, setup and hold on the parasitics extracted after that routing. In run H a single pass timed the new
-# clock nets without wires: their registers' clocks read up to about 90 ps early, hold repair met that with delay
-# buffers on paths that had setup slack only in that reading, and the worst of them, 144 ps after
+# The stage runs this script once for its clock pass and once for each of its three repair passes, each followed by
+# routing and extraction (flow/flow.mk). With ECO_PASS=clock it gives slow register clock pins a copy of their net's
+# driver and does nothing else. With ECO_PASS=repair it repairs slew, setup and hold on the parasitics extracted after
+# the routing of the pass before. In run H a single pass timed the new clock nets without wires: their registers'
+# clocks read early, the worst hold endpoint at -93.7 ps against -2.4 ps on the routed database, hold repair met that
+# with delay buffers on paths that had setup slack only in that reading, and the worst of them, 144 ps after
 # engine.misses.key[240], took the routed result from -18.5 to -26.7 ps (run record Run H).
 set pass $::env(ECO_PASS)
 if {$pass ni {clock repair}} {
@@ -33,7 +34,7 @@ if {$pass eq "clock"} {
   puts $channel "routed database, on extracted parasitics"
 } else {
   set channel [open $report a]
-  puts $channel "after the clock pass's routing, on extracted parasitics"
+  puts $channel "after the routing of the pass before, on extracted parasitics"
 }
 close $channel
 tee -append -file $report {report_worst_slack -max -digits 1}
@@ -81,9 +82,20 @@ if {!$needed || !$::env(ECO_REPAIR)} {
 # Global routing needs the flow's layer range and adjustments, or new guides may use M1, M8 and M9.
 source $::env(FASTROUTE_TCL)
 remove_fillers
+# Each cell's place, master and the net on each of its pins, so that a cell whose pins changed nets is routed again
+proc pin_nets {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pairs [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pairs
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
 }
 global_route -start_incremental
 
@@ -168,13 +180,16 @@ if {$pass eq "repair"} {
   # that repair read as met, and the routed result missed by 70.1 ps. Repair also times a resized cell's nets without
   # their wires, so each round ends by reading the extracted parasitics again, which still hold every net, and the next
   # round starts from the true slack. On run F's routed database the first round claimed +5.6 ps and read -25.6 ps.
+  # Pin swaps are left out as well: the extracted parasitics name each net's old pins (STA-1651), so a swapped pin is
+  # timed without its wire. In run H3's second repair pass two swaps read +5.2 ps and the routed result -2.5 ps.
   # With ECO_SETUP_SEQUENCE set (for example vt_swap), repair makes only those moves.
   set setup_moves {}
   if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {
     set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
   }
   for {set round 1} {$round <= 3} {incr round} {
-    repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal {*}$setup_moves
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+      {*}$setup_moves
     read_extracted
     set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
     puts "eco: setup repair round $round, [format %.1f $setup_slack] ps on the extracted parasitics"
@@ -210,15 +225,31 @@ proc vt_base {master} {
 }
 set changed_nets [dict create]
 set vt_only 0
+set pins_moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] $master]} {
+  set pairs [pin_nets $inst]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] $master $pairs]} {
     continue
   }
+  # A cell in its old place with the same layout whose pins changed nets: only the nets of those pins lose their wires.
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
       && [vt_base [lindex [dict get $before $name] 1]] eq [vt_base $master]} {
-    incr vt_only
+    set old_pairs [lindex [dict get $before $name] 2]
+    if {$old_pairs eq $pairs} {
+      incr vt_only
+      continue
+    }
+    incr pins_moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net ne "NULL" && ![$net isSpecial]
+          && (![dict exists $old_pairs $pin] || [dict get $old_pairs $pin] ne [$net getName])} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -236,7 +267,8 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
-puts "eco: [dict size $changed_nets] nets to route again, and $vt_only cells changed only their threshold voltage"
+puts "eco: [dict size $changed_nets] nets to route again, $vt_only cells changed only their threshold voltage and\
+  $pins_moved kept their place and layout with pins on other nets"
 
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), so that the stage can route the whole block
 # again from this database if the incremental routing stops.

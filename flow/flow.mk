@@ -88,8 +88,8 @@ define eco_repair_pass
 	test -f $(FLOW_ECO)/5_route.odb
 endef
 
-# Three passes (flow/eco.tcl), each routed and extracted. The clock pass copies the drivers of slow register clock
-# pins, and two repair passes repair slew, setup and hold, each on the parasitics of the routed result before it. In
+# Four passes (flow/eco.tcl), each routed and extracted. The clock pass copies the drivers of slow register clock
+# pins, and three repair passes repair slew, setup and hold, each on the parasitics of the routed result before it. In
 # run H's repeat of the stage the first repair pass took setup from -23.8 to -1.8 ps once routed, and a pass that
 # finds nothing to repair leaves the database as it is.
 eco-stage:
@@ -103,14 +103,19 @@ eco-stage:
 	test -f $(FLOW_ECO)/5_route.odb
 	$(call eco_repair_pass,5_4_eco_clock_extract,5_4_eco,5_4_eco_route)
 	$(MAKE) --no-print-directory eco-repair-pass-2
+	$(MAKE) --no-print-directory eco-repair-pass-3
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_EXTRACT_STEM=5_route
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 
-# The second repair pass, a target of its own so that it can also be run on a stage's result
-.PHONY: eco-repair-pass-2
+# The second and third repair passes, targets of their own so that they can also be run on a stage's result
+.PHONY: eco-repair-pass-2 eco-repair-pass-3
 eco-repair-pass-2:
 	echo "second repair pass" >> $(FLOW_WORK)/reports/asap7/reorder_engine/eco/eco.rpt
 	$(call eco_repair_pass,5_4_eco_2_extract,5_4_eco_2,5_4_eco_2_route)
+
+eco-repair-pass-3:
+	echo "third repair pass" >> $(FLOW_WORK)/reports/asap7/reorder_engine/eco/eco.rpt
+	$(call eco_repair_pass,5_4_eco_3_extract,5_4_eco_3,5_4_eco_3_route)
 
 layout: eco
 	$(ORFS_ECO) do-finish do-gds
