@@ -1,19 +1,19 @@
 Reorder engine integration notes
 ================================
 
-The reorder engine is one flat hard block of the access point's SoC, 190.08 by 237.6 um in ASAP7, with 71,850
+The reorder engine is one flat hard block of the access point's SoC, 190.08 by 237.6 um in ASAP7, with 71,836
 placed cells and 23 SRAMs. It takes MPDU descriptors from the three RX MACs on its west edge, releases them in
 sequence order to the host DMA on its east edge, reads and writes host memory through an AXI4 master on the same
 edge, and is configured over AHB-Lite on its north edge. It runs on two asynchronous clocks, ``core_clk`` at 900 MHz
 and ``fabric_clk`` at 400 MHz. The ports and registers are described in the Reorder engine interface, and the design in
 the Reorder engine specification.
 
-All figures below come from run H of the run record "Run H: make signoff at bd90dd8, and the ECO stage in passes",
-unless the text says otherwise. That is a complete ``make signoff`` in a fresh clone of commit bd90dd8 on 12 threads,
-which built the layout through the ECO stage and then wrote the GDS and the views, ran the signoff command, the idle
-power run and the project's own checks. ``make handoff-figures`` prints these figures from the build folder of such a
-run (``scripts/handoff_figures.py``). Where run H's outputs give no figure, the notes keep that of run B of the run
-record "First ``make signoff`` from a clean checkout" and say so. The block is **not signed off** (see What
+All figures below come from run I of the run record "Run I: make signoff at 626d391 from a clean checkout, after run
+H4's ECO stage without pin swaps", unless the text says otherwise. That is a complete ``make signoff`` in a fresh clone
+of commit 626d391 on 12 threads, which built the layout through the ECO stage and then wrote the GDS and the views,
+ran the signoff command, the idle power run and the project's own checks. ``make handoff-figures`` prints these
+figures from the build folder of such a run (``scripts/handoff_figures.py``). Where run I's outputs give no figure,
+the notes keep that of an earlier run and name it. The block is **not signed off** (see What
 is not signed off). The SRAM views of the platform are typical only, so every figure that rests on them, timing
 through an SRAM and all power and IR-drop figures, is an estimate.
 
@@ -22,7 +22,7 @@ Views
 
 ``make handoff`` builds the layout through the ECO stage and then writes the views into ``build/handoff``.
 ``make handoff-views FLOW_WORK=<flow folder>`` writes them from a flow folder that already holds the ECO stage's
-final database. The views of run H were written by ``make handoff`` within its ``make signoff``.
+final database. The views of run I were written by ``make handoff`` within its ``make signoff``.
 Each corner's Liberty model is written in a separate OpenROAD session, with only that corner's libraries loaded,
 because with several corners loaded every view gets the slow corner's clock-to-output.
 
@@ -83,9 +83,9 @@ Clocks
      - north, M5, x = 99.804 um
      - 1.111 ns, 10 ns
      - 11,145
-     - 154.7 / 333.5 / 490.9
-     - 105.5 / 209.2 / 304.8
-     - 336.2 / 199.2
+     - 154.7 / 333.6 / 490.7
+     - 105.5 / 209.3 / 304.6
+     - 336.0 / 199.1
    * - ``fabric_clk``
      - north, M5, x = 35.292 um
      - 2.5 ns, 10 ns
@@ -95,13 +95,13 @@ Clocks
      - 80.9 / 45.1
 
 The insertion delay is the arrival at the register clock pins, midway between early and late arrival with the 5% OCV
-derates, measured from the clock pin without a driving cell, in the hand-off sessions on the database of run H. The skew
+derates, measured from the clock pin without a driving cell, in the hand-off sessions on the database of run I. The skew
 is the spread of those arrivals. It is large because the tree builder does not balance branches behind clock gates (the
 Reorder engine specification, Floorplan and clocking). The chip does not need to balance against it, because each arc of
 the models already includes the clock arrival at its register. The models carry the tree as minimum and maximum clock
-tree paths on the clock pins, 150.9 and 497.1 ps for ``core_clk`` and 33.4 and 120.9 ps for ``fabric_clk`` at SS (rising
-edge). The signoff command measured the mean arrival with the SDC's driving cell on the clock pin, 363.7 ps at SS and
-219.6 ps at FF for ``core_clk`` and 117.6 ps and 66.0 ps for ``fabric_clk``. The driving cell thus adds about 30 ps at
+tree paths on the clock pins, 150.9 and 496.9 ps for ``core_clk`` and 33.4 and 120.9 ps for ``fabric_clk`` at SS (rising
+edge). The signoff command measured the mean arrival with the SDC's driving cell on the clock pin, 363.8 ps at SS and
+219.7 ps at FF for ``core_clk`` and 117.6 ps and 66.0 ps for ``fabric_clk``. The driving cell thus adds about 30 ps at
 SS to the core clock's insertion.
 
 The two clocks are asynchronous and must not be timed against each other at the chip level. Setup uncertainty is 35
@@ -150,11 +150,11 @@ Port timing
 Each interface has a budget for the chip outside the block, counted from the mean clock arrival at the block's
 registers. The slack below is the worst over the interface's ports in the flat routed block with extracted
 parasitics and 5% OCV, as the sign-off times it, setup at SS and hold at FF. Setup is from ``make interface-slack``,
-which ``make handoff`` runs. ``make interface-slack-fast`` was not run on run H, so hold at FF is read from the signoff
+which ``make handoff`` runs. ``make interface-slack-fast`` was not run on run I, so hold at FF is read from the signoff
 command's slack of each endpoint at FF. That figure is exact for an output, which is its own endpoint. An input
 shows only through the endpoints whose worst path starts at it, and its figure may be above the input's own worst hold
-slack. At SS the same reading gives the figures of ``make interface-slack`` for all but the link inputs' setup, which
-it reads as 260.9 ps where ``make interface-slack`` finds 251.2 ps at ``link1_valid``.
+slack. At SS, in run H, the same reading gave the figures of ``make interface-slack`` for all but the link inputs' setup,
+which it read as 260.9 ps where ``make interface-slack`` found 251.2 ps at ``link1_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -171,22 +171,22 @@ it reads as 260.9 ps where ``make interface-slack`` finds 251.2 ps at ``link1_va
      - ``core_clk``
      - 291 / 3
      - 445 / 445
-     - 251.2 / 452.9
-     - 12.1 / 47.9
+     - 252.7 / 452.8
+     - 10.9 / 48.0
    * - release
      - east
      - ``core_clk``
      - 1 / 129
      - 500 / 500
-     - 25.2 / 304.3
-     - 20.3 / 54.3
+     - 25.0 / 304.6
+     - 19.8 / 54.8
    * - AXI4
      - east
      - ``core_clk``
      - 147 / 223
      - 610 / 610
-     - 29.4 / 240.0
-     - 18.8 / 19.6
+     - 29.2 / 240.3
+     - 18.3 / 20.1
    * - AHB-Lite
      - north
      - ``fabric_clk``
@@ -201,9 +201,9 @@ are 0 ps on both sides.
 
 The models are nominal, as explained in the Reorder engine specification under Timing model of the block, and they are
 therefore optimistic at the inputs and for output hold. ``make interface-slack`` reads the SS model alone in a wrapper
-with the SDC's budgets and derates and sets its worst slack beside the flat block's. On run H the outputs' setup
+with the SDC's budgets and derates and sets its worst slack beside the flat block's. On run I the outputs' setup
 agreed within 1.8 ps except on AXI4, where the model was optimistic by 6.3 ps. The model was optimistic by 13.5 to
-25.9 ps on input setup, 12.2 to 24.0 ps on input hold and 14.4 to 28.5 ps on output hold. At FF
+24.3 ps on input setup, 12.2 to 24.1 ps on input hold and 14.4 to 28.5 ps on output hold. At FF
 (``make interface-slack-fast``), which has been run on run B alone, it was optimistic by up to 18.8, 15.6 and 12.6 ps.
 
 .. list-table::
@@ -215,28 +215,28 @@ agreed within 1.8 ps except on AXI4, where the model was optimistic by 6.3 ps. T
      - Hold at SS, model / flat (ps)
    * - links
      - inputs
-     - 277.2 / 251.2
-     - 72.0 / 48.1
+     - 276.9 / 252.7
+     - 64.9 / 40.9
    * - links
      - outputs
-     - 454.6 / 452.9
-     - 118.7 / 91.4
+     - 454.5 / 452.8
+     - 117.9 / 90.6
    * - release
      - inputs
-     - 48.5 / 25.2
-     - 57.2 / 33.2
+     - 48.2 / 25.0
+     - 57.4 / 33.4
    * - release
      - outputs
-     - 304.6 / 304.3
-     - 132.3 / 103.8
+     - 304.9 / 304.6
+     - 132.1 / 103.6
    * - AXI4
      - inputs
-     - 50.8 / 29.4
-     - 66.6 / 44.4
+     - 50.6 / 29.2
+     - 66.8 / 44.6
    * - AXI4
      - outputs
-     - 246.4 / 240.0
-     - 78.8 / 54.5
+     - 246.6 / 240.3
+     - 78.5 / 54.3
    * - AHB-Lite
      - inputs
      - 917.4 / 903.9
@@ -248,7 +248,7 @@ agreed within 1.8 ps except on AXI4, where the model was optimistic by 6.3 ps. T
 
 When the chip times the block with its models, it must therefore keep 40 ps of setup and hold margin at the block's
 inputs and 40 ps of hold margin at its outputs, or time the block flat from the netlist and SPEF. This matters most
-for hold at FF, where the flat block has 9.3 ps at the AHB-Lite inputs and 12.1 ps at the link inputs. In run B, the
+for hold at FF, where the flat block has 9.3 ps at the AHB-Lite inputs and 10.9 ps at the link inputs. In run B, the
 last run timed with the FF model, the flat block had 3.5 ps at the AXI4 inputs and 4.1 ps at the link inputs where the
 model showed 19.1 and 18.4 ps.
 
@@ -384,30 +384,18 @@ scheme. The chip needs no further constraint between the two clocks for this blo
 What is not signed off
 ----------------------
 
-Run H ended in SIGNOFF FAIL on setup at SS, hold at FF and the record check, which failed because the setup slack
-differs from the figure recorded for it (-70.1 ps, from run F's first ECO stage) by more than the check allows. Its
-clocks check failed as well, though no register missed, because the pending list still held a port skew miss of run
-F. Port skew passed. The core port register farthest from the mean clock arrival is 49.7 ps from it at SS, within the
-limit of 55.6 ps.
+Run I's signoff command gave SIGNOFF PASS. Setup at SS is met by 6.2 ps (``engine.pipeline.s4_context[37]`` to
+``engine.frames.stamp[0][0]``), hold at FF by 5.4 ps, and the core port register farthest from the mean clock arrival
+is 49.9 ps from it at SS, within the limit of 55.6 ps. What stays open:
 
-* Setup at SS misses by 26.7 ps on 156 endpoints (-1.272 ns in all), the worst from ``engine.misses.key[240]`` to
-  ``link2.head_body[21]`` through a hold buffer that the ECO stage added. The routed database read -18.5 ps before
-  the ECO stage.
-* Hold at FF misses by 1.6 ps on one scan input (``engine.misses.key[227]``), in both modes. Hold at SS passes with
-  11.2 ps.
-* The routed block fills 53.8% of its core, against the 52% that the project's layout check allows.
+* The routed block fills 53.8% of its core, against the 52% that the project's layout check allows, so ``make
+  signoff`` ends with a failure and the block is not signed off as a whole.
 * Bank read latency is not timed at the requester. The figure of five cycles is derived from the drain time, and
   assertions in the crossbar hold every read of every testbench run to five cycles from grant to data.
 * Three mutants survive the signoff command's draw, one of the 30 mutants and two of the 20 control mutants (listed
   with the project's open items).
 * The SRAM views are typical only, so timing through the SRAMs, power and IR drop are estimates.
 * The timing models are nominal and their outputs have no minimum clock-to-output (Port timing, above).
-
-A later run, run H3 of the same run record, is ``make signoff`` at commit bb6889f on a copy of run H's build, from the
-ECO stage on, and its layout is the one that release 1.0 hands off. It changes only the ECO stage's result. Its signoff
-command gave SIGNOFF OPEN with setup at SS missing by 2.5 ps on one endpoint (``engine.misses.key[268]``), hold at FF
-passing with 5.4 ps and the port register farthest from the mean 49.9 ps from it at SS. The views' other figures were
-not taken again from run H3, and its figures are in the README under Targets and results.
 
 Pin order
 ---------

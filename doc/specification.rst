@@ -826,8 +826,13 @@ A repair pass then repairs slew, setup and hold (5 ps of hold margin) on the clo
 gives each hold endpoint still short delay buffers on the last data pin of its short path whose setup slack covers
 twice their delay, up to 16 such paths an endpoint. The bitmap RAM's read address needs this. Each of its bits is
 reached from many frame-table registers through one OR tree, launched well before the RAM's read clock, and the pins
-near the RAM carry the long paths as well. Only the nets of new, moved or resized cells are routed again, and a second
-repair pass does the same on the first one's routed and extracted result. The stage's slack after routing is read in a
+near the RAM carry the long paths as well. Setup repair only swaps threshold voltages and sizes cells up. It makes no
+pin swaps, because the extracted parasitics name each net's old pins, and a swapped pin is timed without its wire. In
+run H3 two swaps read +5.2 ps and the routed result -2.5 ps (run record "Run H"). Only the nets of new, moved or
+resized cells, and of pins that moved to another net, are routed again. A second and a third repair pass do the same
+on the routed and extracted result of the pass before, and do nothing while that result meets setup and hold with no
+slew fault. In run I the first repair pass took setup from -23.8 to +6.2 ps and hold from -17.0 to +2.5 ps once
+routed, and the other two found nothing to repair (run record "Run I"). The stage's slack after routing is read in a
 separate session from parasitics extracted in another, because extraction in the routing session, with both corners
 loaded, read +1.6 ps of setup and +5.0 ps of hold on run B where sign-off found -7.0 and -16.0 ps.
 

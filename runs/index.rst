@@ -399,3 +399,33 @@ not reached.
      - -
      - -
      - Run H: make signoff at bd90dd8, and the ECO stage in passes
+   * - run H4, make signoff at e1dc88d on a copy of run H's build from the ECO stage on (no pin swaps in setup repair)
+     - e1dc88d
+     - signoff command and the project's checks; SIGNOFF FAIL on the pending list's setup row alone, which no longer had a miss under it
+     - -23.8 after the clock pass; +6.2 after the first repair pass and at signoff
+     - 0 at signoff
+     - +2.5 after the ECO stage (extracted); +5.4 at signoff
+     - -
+     - 0 (router after each pass; signoff routing and deck)
+     - 53.8% of the core in cells, taps and macros (layout check)
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - run I, make signoff from a fresh clone of 626d391 on 12 threads, with --record
+     - 626d391
+     - signoff command and the project's checks; SIGNOFF PASS; the project's utilization check fails
+     - -0.6 after the tree stage; -18.5 extracted before the ECO stage; -23.8 after the clock pass; +6.2 after the first repair pass and at signoff
+     - -534.1 extracted before the ECO stage; 0 at signoff
+     - +6.8 after the tree stage; -2.4 extracted before the ECO stage; +5.4 at signoff
+     - 0 (global routing)
+     - 0 (router after each pass; signoff routing and deck)
+     - 53.8% of the core in cells, taps and macros (layout check)
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - CI at 626d391, beside run I's global and detailed routing
+     - 626d391
+     - global placement, early sign-off, floorplan check; passed in 22 min 2 s at the lowest scheduling priority
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps

@@ -12,7 +12,7 @@ reorder_engine,bench_swapped_hit_accepted_per_cycle,1
 reorder_engine,bench_swapped_hit_released_per_cycle,1
 reorder_engine,bench_workload_end_ns,7832
 reorder_engine,bench_workload_start_ns,939
-reorder_engine,cell_area_um2,10204
+reorder_engine,cell_area_um2,10204.4
 reorder_engine,core_area_um2,43334.1
 reorder_engine,die_area_um2,45163
 reorder_engine,die_aspect,0.8
@@ -21,8 +21,8 @@ reorder_engine,exceptions,16
 reorder_engine,hold_slack_ns,0.005382
 reorder_engine,max_delays_ns,1.111
 reorder_engine,period_ns,1.111
-reorder_engine,power_mw,93.9938
-reorder_engine,setup_slack_ns,-0.002514
+reorder_engine,power_mw,93.9996
+reorder_engine,setup_slack_ns,0.006186
 reorder_engine,synth_cells,61432
 reorder_engine,timed_endpoints,49132
-reorder_engine,wire_length_um,698471
+reorder_engine,wire_length_um,698476

@@ -9,8 +9,8 @@ its ports in the interface document (Reorder engine interface).
 
 ![routed layout](runs/images/final.png)
 
-The picture is run H3's routed layout (`make layout-image`). Its placed cells by unit are in
-[runs/images/place.png](runs/images/place.png), made from run F's placed database (`3_place.odb`) by
+The picture is run I's routed layout (`make layout-image`). Its placed cells by unit are in
+[runs/images/place.png](runs/images/place.png), made from run I's placed database (`3_place.odb`) by
 `flow/place_image.tcl`, which `make place-image` runs on a built tree. The pipeline is green, the miss, park, flush and
 frame tables yellow, the links cyan, the release engine magenta, the crossbar red, spill dark green, AXI purple, and the
 AHB bridge, CSR and timer blue, with the SRAMs hatched. Synthesis keeps only register names, so each gate is shown in
@@ -19,69 +19,65 @@ the unit of most of its neighbours.
 The RTL was frozen at commit 0a8e5d8, and each later change and its reason is a row of the specification's
 RTL-freeze table. Since run B's layout (at commit b25fdc7) the RTL has gained the row drain, which carries hits that
 arrive out of order at one a cycle (review finding R23), the hold command for changing the block-ack agreement of a
-cached key (R22), and the fixes of the row drain's own review (R28 to R34). Runs C to G took that RTL through the
-flow's closure work, each recorded in runs/. Run H is `make signoff` in a fresh clone of commit bd90dd8, and run H3
-is `make signoff` at commit bb6889f on a copy of run H's build: it kept run H's stages up to the routed database, which
-bb6889f's flow makes the same, and ran the ECO stage, now a clock pass and two repair passes, the GDS, the hand-off
-views, the signoff command and the project's checks (run record "Run H"). Its checkout moved to commit 48a1806,
-which changes only documents and the pending list, before the signoff command ran. The die is fixed at 190.08 by 237.6 um
-(45,163 um2). Run H3's signoff command gave SIGNOFF OPEN: every check passed but setup at SS,
-which misses by 2.5 ps on one endpoint and stands in `signoff/pending`. The design is **not signed off**, and the
-project's utilization check fails at 53.8% against 52%.
+cached key (R22), and the fixes of the row drain's own review (R28 to R34). Runs C to H took that RTL through the
+flow's closure work, each recorded in runs/. Run I is `make signoff FLOW_THREADS=12` in a fresh clone of commit
+626d391, whose ECO stage makes no pin swaps in its setup repair (run record "Run I"). The die is fixed at 190.08 by
+237.6 um (45,163 um2). Run I's signoff command gave SIGNOFF PASS, with setup at SS met by 6.2 ps and hold at FF by
+5.4 ps. The project's utilization check fails at 53.8% against 52%, so `make signoff` ends with a failure and the
+design is **not signed off** as a whole (What is open, below).
 
 ## Targets and results
 
 These sources stand behind the figures, and the table names one for each row.
 
-- Run H3 of the run record "Run H": `make signoff` at commit bb6889f on 12 threads, on a copy of the build of run H
-  (`make signoff` in a fresh clone of bd90dd8 on 12 threads), from the ECO stage on. Timing is from the signoff
-  command, with extracted parasitics, 5% OCV and the specification's uncertainty; setup is at SS and hold at FF.
-  Power is at TT with the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop are
-  estimates. The bench, mutant and coverage figures are those that run H3's signoff command gave.
-- Run H of the same record, for the ECO stage before its clock pass: its signoff command's figures.
+- Run I of the run record "Run I": `make signoff` in a fresh clone of commit 626d391 on 12 threads. Timing is from
+  the signoff command, with extracted parasitics, 5% OCV and the specification's uncertainty; setup is at SS and hold
+  at FF. Power is at TT with the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop are
+  estimates. The bench, mutant and coverage figures are those that run I's signoff command gave.
+- Runs H and H3 of the run record "Run H", and run F, for the setup figures before the last ECO change.
 - The bench at 9674c45 for the swapped pairs from an odd start.
-- Earlier runs (B to G) are in runs/index.rst and their records.
+- Earlier runs (B to H) are in runs/index.rst and their records.
 
-The worst setup path at SS and hold path at FF of run H3 are in runs/run_h3_worst_paths.txt, written by
+The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_paths.txt, written by
 `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` runs).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Hits accepted per cycle | at least 1.0 | 1.00 | run H3 signoff bench, workload | met |
-| Hits released per cycle | at least 1.0 | 1.00 | run H3 signoff bench, workload | met |
-| Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run H3 signoff bench, workload | met |
+| Hits accepted per cycle | at least 1.0 | 1.00 | run I signoff bench, workload | met |
+| Hits released per cycle | at least 1.0 | 1.00 | run I signoff bench, workload | met |
+| Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run I signoff bench, workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
-| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | run H3 signoff bench, bank_latency | met; derived from the drain time, not timed at the requester (open below) |
-| Setup, func, SS | no negative slack | run H3: -2.5 ps on 1 of 24,258 endpoints (`engine.misses.key[268]`); run H: -26.7 ps on 156 (TNS -1.272 ns); run F: -61.9 ps on 530 | run H3 signoff; run H signoff | open, listed |
-| Setup, shift, SS | no negative slack | +831.4 ps | run H3 signoff | met |
-| Hold, func and shift, FF | no negative slack | +5.4 ps (+17.9 ps at SS, +8.4 ps at TT) | run H3 signoff | met |
-| Port budgets and skew at port registers | 5% of the period (55.6 ps) | 49.9 ps at SS on the worst of 996 core port registers, 37.8 ps at TT, 31.8 ps at FF; fabric 16.6 ps at SS (limit 125 ps) | run H3 signoff | met |
-| Clock slew | 60 ps at TT | 52.6 ps on the worst of 11,244 register clock pins | run H3 signoff | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 313.1 ps at SS against 320) | run H3 signoff | met |
-| Utilization | 52% on the routed database | 53.8% (cells 23.5%, taps 0.5%, macros 29.7%) | run H3 check-layout | open, listed |
-| Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run H3 check-layout | met |
-| SLVT share | at most 35% of cells | 12.1% (8,725 of 71,834) | run H3 check-layout | met |
-| Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run H3 check-layout, signoff routing | met |
-| Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run H3 check-layout | met |
-| Idle over full-load cell power | at most 15% | 4.6% (1.043 of 22.643 mW) | run H3 power-ratio | met |
-| Static IR drop per rail | at most 3% | VDD 2.71% (19 mV), VSS 2.36% (16.5 mV) | run H3 signoff ir | met |
-| Cells | planned 50,000, ceiling 100,000 | 61,432 synthesized; 71,834 placed | run H3 signoff | met |
-| Routing and DRC | no fault | router 0 after each ECO pass, signoff routing and deck 0 | run H3 signoff routing, drc | met |
-| LVS | pins and ports on their nets | passes | run H3 signoff lvs | met |
-| Netlist against RTL | proved or simulated equal | passes | run H3 signoff rtl | met |
-| Netlist against synthesis, gate simulation | equal, bench passes | both pass | run H3 signoff equiv, gatesim | met |
-| Crossings | every crossing has its scheme | all listed, none unlisted | run H3 signoff crossings | met |
-| Scan shift through all chains | every chain returns the pattern | 11,244 scan flops on 7 chains of 1,592 or 1,593 flops and one of 99 | run H3 scan-shift | met |
-| No control output unknown after reset | none | none, with the release port ready and not ready | run H3 reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (29 of 30, 18 of 20); by design.json's runs alone 90% and 85% | run H3 signoff mutants | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches (design.json's runs alone 98.0% and 95.9%) | run H3 signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF OPEN: setup at SS (listed), every other check passing; the record check was renewed by this run (`--record`) | run H3 signoff | open |
+| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | run I signoff bench, bank_latency | met; derived from the drain time, not timed at the requester (open below) |
+| Setup, func, SS | no negative slack | run I: +6.2 ps (`engine.pipeline.s4_context[37]` to `engine.frames.stamp[0][0]`), no endpoint failing; before: run H3 -2.5 ps on 1 endpoint, run H -26.7 ps on 156, run F -61.9 ps on 530 | run I signoff; runs H3, H, F signoff | met |
+| Setup, shift, SS | no negative slack | +831.4 ps | run I signoff | met |
+| Hold, func and shift, FF | no negative slack | +5.4 ps (+18.0 ps at SS, +8.4 ps at TT) | run I signoff | met |
+| Port budgets and skew at port registers | 5% of the period (55.6 ps) | 49.9 ps at SS on the worst of 996 core port registers, 37.8 ps at TT, 31.9 ps at FF; fabric 16.6 ps at SS (limit 125 ps) | run I signoff | met |
+| Clock slew | 60 ps at TT | 52.6 ps on the worst of 11,244 register clock pins | run I signoff | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 313.1 ps at SS against 320) | run I signoff | met |
+| Utilization | 52% on the routed database | 53.8% (cells 23.5%, taps 0.5%, macros 29.7%) | run I check-layout | open, listed |
+| Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run I check-layout | met |
+| SLVT share | at most 35% of cells | 12.2% (8,747 of 71,836) | run I check-layout | met |
+| Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run I check-layout, signoff routing | met |
+| Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run I check-layout | met |
+| Idle over full-load cell power | at most 15% | 4.6% (1.044 of 22.649 mW) | run I power-ratio | met |
+| Static IR drop per rail | at most 3% | VDD 2.71% (19 mV), VSS 2.36% (16.5 mV) | run I signoff ir | met |
+| Cells | planned 50,000, ceiling 100,000 | 61,432 synthesized; 71,836 placed | run I signoff | met |
+| Routing and DRC | no fault | router 0 after each ECO pass, signoff routing and deck 0 | run I signoff routing, drc | met |
+| LVS | pins and ports on their nets | passes | run I signoff lvs | met |
+| Netlist against RTL | proved or simulated equal | passes | run I signoff rtl | met |
+| Netlist against synthesis, gate simulation | equal, bench passes | both pass | run I signoff equiv, gatesim | met |
+| Crossings | every crossing has its scheme | all listed, none unlisted | run I signoff crossings | met |
+| Scan shift through all chains | every chain returns the pattern | 11,244 scan flops on 7 chains of 1,592 or 1,593 flops and one of 99 | run I scan-shift | met |
+| No control output unknown after reset | none | none, with the release port ready and not ready | run I reset-xcheck | met |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (29 of 30, 18 of 20); by design.json's runs alone 90% and 85% | run I signoff mutants | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches (design.json's runs alone 98.0% and 95.9%) | run I signoff coverage | met |
+| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, every check passing; the record check was renewed by this run (`--record`) | run I signoff | met |
 
 ## Clock tree
 
 `make clock-figures` measures the tree of the routed database at SS and FF, one openroad session a corner on the
 routed SPEF in `func` mode, and takes the clock network's share of power from the signoff power runs at TT (workload
-and idle activity). `make signoff` runs it after the layout. Run H3 gave these figures (the specification's clock
+and idle activity). `make signoff` runs it after the layout. Run I gave these figures (the specification's clock
 tree figures, from run F, have both corners and the fabric clock):
 
 | Figure, `core_clk` | SS | FF |
@@ -94,8 +90,8 @@ tree figures, from run F, have both corners and the fabric clock):
 
 | Activity | Clock network | Share of total | Share of standard-cell power |
 |---|---|---|---|
-| Full load | 8.466 mW | 9.0% of 93.994 mW | 37.4% of 22.643 mW |
-| Idle | 0.763 mW | 2.0% of 38.653 mW | 73.1% of 1.043 mW |
+| Full load | 8.466 mW | 9.0% of 94.000 mW | 37.4% of 22.649 mW |
+| Idle | 0.763 mW | 2.0% of 38.654 mW | 73.1% of 1.044 mW |
 
 The tree is built without latency balancing, so the skew over all registers is large. Registers on the ungated tree
 are clocked well ahead of the gated branches, and hold repair and the port skew step work on the paths and port
@@ -121,16 +117,16 @@ failed an unparsed line, a missing section and the two power reports given the w
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
 stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off does.
 The bench runs beside the flow, and the three checks of the placed database run side by side. `.ci/run` on a fresh
-clone of commit bb6889f took 15 min 21 s at the lowest scheduling priority beside run H3's ECO stage on 12 threads,
-and 9 min 56 s at cfde40e beside run H3's last self-tests.
-No timed run has had the machine to itself since 23434bd. The flow's path sets that time, because the bench (mostly
-its mutants) ends first. The bench's CI set is the full one, since no run repeats another in full, and mutants and
-coverage stay. Legal placement and the supply of every cell are checked after detailed placement, in `make layout`,
-and no longer in CI. The times per step and what the floorplan check no longer sees are in the run record "CI at
-global placement". `make signoff` took 3 h 31 min on 12 threads in run H (2 h 1 min to the routed database, 2 h 33
-min to the GDS, then about an hour for the hand-off views, the signoff command, idle power and the project's checks)
-and runs outside CI. Its ECO stage now routes three passes, which took run H3 about 49 minutes against about 20 for
-run H's single pass. `make signoff` keeps going after a failed step and fails at the end if any step failed.
+clone of commit 626d391 took 22 min 2 s at the lowest scheduling priority beside run I's routing on 12 threads, and 9
+min 56 s at cfde40e beside run H3's last self-tests. No timed run has had the machine to itself since 23434bd. The
+flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full one,
+since no run repeats another in full, and mutants and coverage stay. Legal placement and the supply of every cell are
+checked after detailed placement, in `make layout`, and no longer in CI. The times per step and what the floorplan
+check no longer sees are in the run record "CI at global placement". `make signoff` took 4 h 23 min on 12 threads in
+run I (2 h 15 min to the routed database, 3 h 26 min to the GDS, then about an hour for the hand-off views, the
+signoff command, idle power and the project's checks) and runs outside CI. Its ECO stage, a clock pass and up to three
+repair passes, took 57 minutes of that, of which the two repair passes that found nothing to do took a few minutes
+each. `make signoff` keeps going after a failed step and fails at the end if any step failed.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off, which the
 project neither wraps nor tests), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD,
@@ -144,27 +140,17 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 
 ## What is open
 
-- The design is not signed off. Run H3's signoff command gave SIGNOFF OPEN on setup at SS alone: -2.5 ps on one
-  endpoint (`engine.misses.key[268]`, from `engine.pipeline.s4_slot[0]`). Run F had missed by 61.9 ps on 530
-  endpoints. Since then the tree stage advances the clock of L4's row forwarding select, which launched most of run
-  F's failing paths, global routing's repair keeps 25 ps of setup margin, and the ECO stage routes its clock copies
-  before it repairs (runs G and H). The last picosecond comes from the ECO stage's second repair pass, which swapped
-  the inputs of a cell on that path and timed the new pin without its wire, because the extracted parasitics still
-  name the old pin. The pass read +5.2 ps, and the path lost 0.7 ps once routed (run record "Run H"). Pin swaps
-  should be left out of the ECO stage's setup repair, and a third run of the stage would then be needed.
-- The utilization is 53.8% of the core on run H3's routed database (cells 23.5%, taps 0.5%, macros 29.7%), against
-  52%. The row drain and the
-  hold command added about 6,500 cells after the outline was frozen, and after the tree stage the cells split into
-  synthesized logic 20.11% of the core, the placement's slew and capacitance buffers 1.62%, the clock tree 0.75%, hold
-  buffers 0.63%, and taps and SRAMs 30.24% (run F, whose tree stage run H repeats but for the forwarding select's
-  advance and 58 more port skew buffers). Leaving out the tree's dummy loads took 0.34% off since run E, and keeping
-  none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`) left 1,279 real slew misses and 52.73% at placement.
-  Reaching 52% needs about 780 um2 less, and no flow setting tried so far recovers that much. It is listed in
-  `signoff/pending` as the layout check's own row, and `make signoff` fails at its end on that check.
-- The ECO stage counts a cell as changed when its master or its place changes. A repair that only swaps a cell's
-  input pins leaves its nets' wires on the old pins, and the router then finds them as faults and routes them again:
-  in run H3's second repair pass, 2 swapped cells gave 18 faults in the router's first pass and none after its second.
-  The stage's result is right, but the stage does not route those nets on purpose.
+- The design is not signed off as a whole. Run I's signoff command gave SIGNOFF PASS, but the project's utilization
+  check fails (next item), so `make signoff` ends with a failure. Setup at SS, which run H3 had missed by 2.5 ps,
+  passes by 6.2 ps since the ECO stage makes no pin swaps (run record "Run I").
+- The utilization is 53.8% of the core on run I's routed database (cells 23.5%, taps 0.5%, macros 29.7%), against 52%.
+  The row drain and the hold command added about 6,500 cells after the outline was frozen, and after the tree stage
+  the cells split into synthesized logic 20.11% of the core, the placement's slew and capacitance buffers 1.62%, the
+  clock tree 0.75%, hold buffers 0.63%, and taps and SRAMs 30.24% (run F, whose tree stage run H repeats but for the
+  forwarding select's advance and 58 more port skew buffers). Leaving out the tree's dummy loads took 0.34% off since
+  run E, and keeping none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`) left 1,279 real slew misses and
+  52.73% at placement. Reaching 52% needs about 780 um2 less, and no flow setting tried so far recovers that much. It
+  is listed in `signoff/pending` as the layout check's own row, and `make signoff` fails at its end on that check.
 - The ECO stage keeps its result while a stamp of its inputs matches, and the stamp names each input by its full
   path, so a build folder moved to another checkout runs the stage again. Run H3's first try of the second repair
   pass was lost that way (run record "Run H").
@@ -183,9 +169,13 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - `make model` as a whole ran past its time limit on a loaded machine: the messages model needs more than 300 s on
   two or three threads (555 s on two). The pipeline model and every fault run pass.
 - CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
-  `.ci/run` on a fresh clone of bb6889f took 15 min 21 s at the lowest scheduling priority beside run H3's ECO stage
-  on 12 threads, and 9 min 56 s at cfde40e beside run H3's last self-tests. Synthesis, the floorplan and global placement are its longest path. Its global placement filled
-  51.9% of the core.
+  `.ci/run` on a fresh clone of 626d391 took 22 min 2 s at the lowest scheduling priority beside run I's global and
+  detailed routing on 12 threads, and 9 min 56 s at cfde40e beside run H3's last self-tests. Synthesis, the floorplan
+  and global placement are its longest path. Its global placement filled 51.9% of the core.
+- Four comments give a figure without the run that made it: the 150 um of wire that a clock gate cannot drive
+  (`flow/cts_finish.tcl`), the 6.3 mW and 32 mW of the hub column's RAMs (`flow/pdn.tcl`), the testbench's tick of
+  10 cycles, and the 14 ps that a reroute can add to a clock edge, given in both `flow/eco.tcl` and
+  `flow/config.mk`. They stay as run I built them, so that the release commit's flow is the one that ran.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (run record "Clock tree trials on one placed database"). The gates stay beside their registers, and the ungated tree
   reaches all of them.
@@ -220,16 +210,16 @@ stage, the signoff configuration and the project's checks, and the documents: th
 integration notes and the run records. `make handoff` writes the views that chip integration takes (GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF, the SDC of each mode, the pin order and the SRAM placement).
 
-Release 1.0 is **not signed off**. Its layout is run H3's, whose signoff command gave SIGNOFF OPEN with setup at SS
-missing by 2.5 ps on one endpoint, and the project's utilization check fails at 53.8% against 52%. Each other open
-item is listed above with its figure and cause. `signoff run --release` was therefore not run.
+Release 1.0 is **not signed off** as a whole. Its layout is run I's, `make signoff FLOW_THREADS=12` in a fresh clone of
+commit 626d391, whose signoff command gave SIGNOFF PASS (recorded in runs/signoff.csv by its `--record`). The
+project's utilization check fails at 53.8% against 52%, and that check's own row stands in `signoff/pending`. Each
+other open item is listed above with its figure and cause.
 
-The tagged commit differs from bb6889f, at which run H3 ran, only in documents, run records, `runs/signoff.csv`
-(written by run H3's `--record`) and `signoff/pending`, which run H3's signoff command already read. Run H3 took its
-routed database from run H at bd90dd8, and between bd90dd8 and the tag only `flow/eco.tcl` and `flow/flow.mk` changed,
-both read by the ECO stage alone. To rebuild every result from a clean checkout of the tag:
+The tagged commit differs from 626d391 only in documents, run records, pictures and report excerpts under runs/, and
+`runs/signoff.csv` as run I's `--record` wrote it. To rebuild every result from a clean checkout of the tag:
 
     make signoff FLOW_THREADS=12
 
-The flow repeats exactly at a fixed thread count, as runs G and H did up to the ECO stage on two machines. It takes
-about four hours on 12 threads.
+The flow repeats exactly at a fixed thread count: run I repeated run H's figures up to the routed database, and run
+H4's, made on a copy of run H's routed database, from the ECO stage to the signoff command. It takes about four and a half hours
+on 12 threads.
