@@ -419,9 +419,29 @@ not reached.
      - 0 (router after each pass; signoff routing and deck)
      - 53.8% of the core in cells, taps and macros (layout check)
      - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - signoff run --release on run I's build
+     - 626d391
+     - signoff command with the release bars; SIGNOFF PASS
+     - +6.2
+     - 0
+     - +5.4
+     - -
+     - 0
+     - -
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
    * - CI at 626d391, beside run I's global and detailed routing
      - 626d391
      - global placement, early sign-off, floorplan check; passed in 22 min 2 s at the lowest scheduling priority
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - CI at 6d6d57f, beside the release run on run I's build
+     - 6d6d57f
+     - global placement, early sign-off, floorplan check; passed in 10 min 30 s
      - -
      - -
      - -

@@ -114,3 +114,19 @@ The worst setup and hold paths are in ``runs/run_i_worst_paths.txt``. Setup at S
 ``engine.pipeline.s4_context[37]`` to ``engine.frames.stamp[0][0]`` with 6.2 ps, and hold at FF from
 ``releases.release_unit.direct_entry_slot[4].stored[67]`` to ``stored[83]`` of the same entry, a scan input, with 5.4
 ps.
+
+Release run on run I's build
+----------------------------
+
+``signoff run signoff/reorder_engine.toml --release`` on run I's build, in the same clone, with its own output folder,
+took 30 min 47 s and gave::
+
+    PASS  mutants      2 of 2 items passed, 777 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS reorder_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+At a release only design.json's twelve runs count, and they gave 98.0% of lines and 95.9% of branches, and 90% (27 of
+30) and 85% (17 of 20) of the mutants. Three mutants that survive them (numbers 1, 25 and 104 of the draw) were
+caught in run I's signoff command by the extra bench's own_group, held_ahead and starved_walker runs. The record check
+compared run I's figures with the ``runs/signoff.csv`` that run I had written, and the lock check did not apply in a
+clone outside the project's own folder.

@@ -117,8 +117,8 @@ failed an unparsed line, a missing section and the two power reports given the w
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
 stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off does.
 The bench runs beside the flow, and the three checks of the placed database run side by side. `.ci/run` on a fresh
-clone of commit 626d391 took 22 min 2 s at the lowest scheduling priority beside run I's routing on 12 threads, and 9
-min 56 s at cfde40e beside run H3's last self-tests. No timed run has had the machine to itself since 23434bd. The
+clone of commit 6d6d57f took 10 min 30 s beside the release run on run I's build, and at 626d391 22 min 2 s at the
+lowest scheduling priority beside run I's routing on 12 threads. No timed run has had the machine to itself since 23434bd. The
 flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full one,
 since no run repeats another in full, and mutants and coverage stay. Legal placement and the supply of every cell are
 checked after detailed placement, in `make layout`, and no longer in CI. The times per step and what the floorplan
@@ -169,8 +169,8 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
 - `make model` as a whole ran past its time limit on a loaded machine: the messages model needs more than 300 s on
   two or three threads (555 s on two). The pipeline model and every fault run pass.
 - CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
-  `.ci/run` on a fresh clone of 626d391 took 22 min 2 s at the lowest scheduling priority beside run I's global and
-  detailed routing on 12 threads, and 9 min 56 s at cfde40e beside run H3's last self-tests. Synthesis, the floorplan
+  `.ci/run` on a fresh clone of 6d6d57f took 10 min 30 s beside the release run on run I's build, and on one of
+  626d391 22 min 2 s at the lowest scheduling priority beside run I's global and detailed routing on 12 threads. Synthesis, the floorplan
   and global placement are its longest path. Its global placement filled 51.9% of the core.
 - Four comments give a figure without the run that made it: the 150 um of wire that a clock gate cannot drive
   (`flow/cts_finish.tcl`), the 6.3 mW and 32 mW of the hub column's RAMs (`flow/pdn.tcl`), the testbench's tick of
@@ -200,8 +200,12 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   - The key compare of a reorder timeout at L4 stuck at 1 (rtl/context_pipeline.sv). The timeout also needs the
     context's frame group to be the group that expired, a group has one owner at a time, and its owner cannot change
     in the four cycles that the timeout spends in the pipeline.
-- The extra bench's runs do not count at a release. By design.json's twelve runs alone, coverage is 97.9% of lines
-  and 95.8% of branches, and mutants 90% and 75%, all above their bars.
+- The extra bench's runs do not count at a release. In run I's `signoff run --release`, by design.json's twelve runs
+  alone, coverage was 98.0% of lines and 95.9% of branches, and mutants 90% (27 of 30) and 85% (17 of 20), all above
+  their bars. Three more mutants of that draw survive design.json's runs, and run I's signoff command caught them in
+  the extra bench's own_group, held_ahead and starved_walker runs: a frame table free-slot compare stuck at 1
+  (rtl/frame_table.sv), L4's first-position term of a row crossing stuck at 1 (rtl/context_pipeline.sv), and the hold
+  register's address decode stuck at 0 (rtl/csr_block.sv).
 
 ## Release 1.0
 
@@ -211,9 +215,11 @@ integration notes and the run records. `make handoff` writes the views that chip
 at SS, TT and FF, netlist, SPEF, the SDC of each mode, the pin order and the SRAM placement).
 
 Release 1.0 is **not signed off** as a whole. Its layout is run I's, `make signoff FLOW_THREADS=12` in a fresh clone of
-commit 626d391, whose signoff command gave SIGNOFF PASS (recorded in runs/signoff.csv by its `--record`). The
-project's utilization check fails at 53.8% against 52%, and that check's own row stands in `signoff/pending`. Each
-other open item is listed above with its figure and cause.
+commit 626d391, whose signoff command gave SIGNOFF PASS (recorded in runs/signoff.csv by its `--record`). `signoff run
+--release` on run I's build, in the same clone, also gave SIGNOFF PASS (28 checks passed, release bars applied; the
+lock check does not apply outside the project's own folder). The project's utilization check fails at 53.8% against
+52%, and that check's own row stands in `signoff/pending`. Each other open item is listed above with its figure and
+cause.
 
 The tagged commit differs from 626d391 only in documents, run records, pictures and report excerpts under runs/, and
 `runs/signoff.csv` as run I's `--record` wrote it. To rebuild every result from a clean checkout of the tag:
