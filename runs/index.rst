@@ -449,3 +449,13 @@ not reached.
      - -
      - -
      - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - CI at af4236b, with the machine to itself
+     - af4236b
+     - global placement, early sign-off, floorplan check; passed in 10 min 0 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps

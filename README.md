@@ -117,8 +117,8 @@ failed an unparsed line, a missing section and the two power reports given the w
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
 stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off does.
 The bench runs beside the flow, and the three checks of the placed database run side by side. `.ci/run` on a fresh
-clone of commit 6d6d57f took 10 min 30 s beside the release run on run I's build, and at 626d391 22 min 2 s at the
-lowest scheduling priority beside run I's routing on 12 threads. No timed run has had the machine to itself since 23434bd. The
+clone of commit af4236b took 10 min 0 s with the machine to itself, at 6d6d57f 10 min 30 s beside the release run on
+run I's build, and at 626d391 22 min 2 s at the lowest scheduling priority beside run I's routing on 12 threads. The
 flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full one,
 since no run repeats another in full, and mutants and coverage stay. Legal placement and the supply of every cell are
 checked after detailed placement, in `make layout`, and no longer in CI. The times per step and what the floorplan
@@ -168,10 +168,6 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   covered by any run.
 - `make model` as a whole ran past its time limit on a loaded machine: the messages model needs more than 300 s on
   two or three threads (555 s on two). The pipeline model and every fault run pass.
-- CI's aim is 20 minutes with the machine to itself, and no timed run has had it alone since 23434bd (26 min 25 s).
-  `.ci/run` on a fresh clone of 6d6d57f took 10 min 30 s beside the release run on run I's build, and on one of
-  626d391 22 min 2 s at the lowest scheduling priority beside run I's global and detailed routing on 12 threads. Synthesis, the floorplan
-  and global placement are its longest path. Its global placement filled 51.9% of the core.
 - Four comments give a figure without the run that made it: the 150 um of wire that a clock gate cannot drive
   (`flow/cts_finish.tcl`), the 6.3 mW and 32 mW of the hub column's RAMs (`flow/pdn.tcl`), the testbench's tick of
   10 cycles, and the 14 ps that a reroute can add to a clock edge, given in both `flow/eco.tcl` and
