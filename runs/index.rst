@@ -459,3 +459,13 @@ not reached.
      - -
      - -
      - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - area mapping trial, ABC's area script, 4 threads
+     - a88209f
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,730 with taps and SRAMs (52.45% of the core), against run I's 22,509 at placement
+     - Area mapping trial
