@@ -14,6 +14,7 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory bench-miss-range
+	$(MAKE) --no-print-directory bank-latency bank-latency-selftest
 
 # The bench with the top's MISS_ENTRIES at the ends of its specified range, 8 and 32. The signoff command's bench
 # may not set a parameter, so this build defines BENCH_MISS_ENTRIES and the bench passes it to the top. A run passes
@@ -46,6 +47,59 @@ bench-miss-range:
 	done; \
 	exit $$status
 
+# Unit bench of bank_crossbar alone, which times every bank read from its grant to the requester's register.
+# It passes when it prints BANK LATENCY PASS and no error.
+.PHONY: bank-latency bank-latency-selftest
+BANK_LATENCY_WORK = build/bank_latency
+BANK_LATENCY_SOURCES = rtl/models/fakeram_256x64.sv tb/icg_cell.sv rtl/reorder_pkg.sv rtl/clock_gate.sv rtl/bank_ram.sv
+BANK_LATENCY_BUILD = verilator --binary --assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module bank_latency_tb
+
+bank-latency:
+	@work=$(BANK_LATENCY_WORK)/design; \
+	rm -rf $$work; mkdir -p $$work; \
+	if ! $(BANK_LATENCY_BUILD) --Mdir $$work/obj -o bench $(BANK_LATENCY_SOURCES) rtl/bank_crossbar.sv \
+	    tb/bank_latency_tb.sv > $$work/build.log 2>&1; then \
+	  echo "bank latency: build failed ($$work/build.log)"; exit 1; \
+	fi; \
+	timeout 60 $$work/obj/bench > $$work/run.log 2>&1; \
+	grep '^FIGURE' $$work/run.log; \
+	failures='BANK LATENCY FAIL\|ERROR\|%Error\|%Fatal'; \
+	if grep -q '^BANK LATENCY PASS' $$work/run.log && ! grep -q "$$failures" $$work/run.log; then \
+	  echo "BANK LATENCY PASS"; \
+	else \
+	  grep "$$failures" $$work/run.log | head -n 12; \
+	  echo "bank latency: FAIL ($$work/run.log)"; exit 1; \
+	fi
+
+# The bench runs on a copy of the crossbar behind a wrapper with a planted fault. One more register on the read
+# data and one late bank must each fail on the latency, and a stuck row bit of one bank on its data. The copy
+# without a fault must pass.
+bank-latency-selftest:
+	@work=$(BANK_LATENCY_WORK)/fault; \
+	rm -rf $$work; mkdir -p $$work; \
+	python3 scripts/bank_latency_fault.py rtl/bank_crossbar.sv $$work/bank_crossbar.sv > /dev/null || exit 1; \
+	if ! $(BANK_LATENCY_BUILD) --Mdir $$work/obj -o bench $(BANK_LATENCY_SOURCES) $$work/bank_crossbar.sv \
+	    tb/bank_latency_tb.sv > $$work/build.log 2>&1; then \
+	  echo "selftest: build of the faulty crossbar failed ($$work/build.log)"; exit 1; \
+	fi; \
+	if ! timeout 60 $$work/obj/bench > $$work/none.log 2>&1 || ! grep -q '^BANK LATENCY PASS' $$work/none.log; then \
+	  echo "selftest: the bench failed the copy without a fault ($$work/none.log)"; exit 1; \
+	fi; \
+	for case in late:"6 cycles after the grant, not 5" bank:"bank 12 row [0-9]*: read data at the requester 6 cycles" \
+	    stuck:"bank 9 row [0-9]*: expected word not at the requester"; do \
+	  fault=$${case%%:*}; says=$${case#*:}; \
+	  if timeout 60 $$work/obj/bench +fault=$$fault > $$work/$$fault.log 2>&1; then \
+	    echo "selftest: the bench passed the fault $$fault"; exit 1; \
+	  fi; \
+	  if ! grep -q "^BANK LATENCY FAIL.*$$says" $$work/$$fault.log; then \
+	    echo "selftest: the bench failed the fault $$fault, but not with '$$says'"; \
+	    tail -n 3 $$work/$$fault.log; exit 1; \
+	  fi; \
+	  echo "fault $$fault: $$(grep '^BANK LATENCY FAIL' $$work/$$fault.log)"; \
+	done
+	@echo "selftest: the bank latency bench caught all three planted faults"
+
 include flow/flow.mk
 ASAP7_SEQ_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 -include model/model.mk
@@ -66,7 +120,7 @@ signoff: layout
 	$(MAKE) --no-print-directory power-ratio POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	for check in scan-shift reset-xcheck check-layout clock-figures scan-shift-selftest reset-xcheck-selftest \
 	  check-layout-selftest power-ratio-selftest clock-figures-selftest interface-slack-selftest \
-	  check-handoff-selftest worst-paths; do \
+	  check-handoff-selftest bank-latency bank-latency-selftest worst-paths; do \
 	  $(MAKE) --no-print-directory $$check POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	echo "make signoff: exit status $$status"; exit $$status
