@@ -14,7 +14,8 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory bench-miss-range
-	$(MAKE) --no-print-directory bank-latency bank-latency-selftest
+	$(MAKE) --no-print-directory bank-latency bank-latency-selftest bank-latency-requesters \
+	  bank-latency-requesters-selftest
 
 # The bench with the top's MISS_ENTRIES at the ends of its specified range, 8 and 32. The signoff command's bench
 # may not set a parameter, so this build defines BENCH_MISS_ENTRIES and the bench passes it to the top. A run passes
@@ -100,6 +101,110 @@ bank-latency-selftest:
 	done
 	@echo "selftest: the bank latency bench caught all three planted faults"
 
+# The top-level bench with tb/bank_latency_monitor.sv bound into the release engine and the crossbar. The monitor
+# times every granted bank read from its grant to its word in the release engine's return register, for each
+# requester: a row drain, the walker for the release FIFO and the walker for an eviction. A run passes when it prints
+# BENCH PASS and REQUESTER LATENCY PASS and no error, and over the runs each requester must read every bank. These
+# are the bench's runs that read the banks, which leaves out core_reset.
+.PHONY: bank-latency-requesters bank-latency-requesters-selftest
+REQUESTER_LATENCY_WORK = build/bank_latency_requesters
+REQUESTER_LATENCY_RUNS = workload idle bank_latency miss reorder flush evict axi_error fabric_reset review soak \
+  swapped_link held_ahead run_crossing drain_hazards agreement sweep_sizes freed_row replay_drain own_group \
+  starved_walker timeout_drain
+REQUESTER_LATENCY_BUILD = verilator --binary --assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -j 4 --top-module reorder_engine_tb
+REQUESTER_LATENCY_FAILURES = BENCH FAIL\|REQUESTER LATENCY FAIL\|REQUESTER LATENCY ERROR\|%Error\|%Fatal
+
+bank-latency-requesters:
+	@work=$(REQUESTER_LATENCY_WORK)/design; \
+	rm -rf $$work; mkdir -p $$work; \
+	if ! $(REQUESTER_LATENCY_BUILD) --Mdir $$work/obj -o bench $(BENCH_SOURCES) tb/bank_latency_monitor.sv \
+	    > $$work/build.log 2>&1; then \
+	  echo "requester latency: build failed ($$work/build.log)"; exit 1; \
+	fi; \
+	status=0; \
+	for run in $(REQUESTER_LATENCY_RUNS); do \
+	  timeout 120 $$work/obj/bench +test=$$run > $$work/$$run.log 2>&1; \
+	  timed=$$(sed -n 's/^REQUESTER LATENCY \([a-z_]*\): [0-9]* granted, \([0-9]*\) timed.*/\1 \2/p' $$work/$$run.log \
+	    | paste -sd, - | sed 's/,/, /g'); \
+	  if grep -q '^BENCH PASS' $$work/$$run.log && grep -q '^REQUESTER LATENCY PASS' $$work/$$run.log \
+	      && ! grep -q '$(REQUESTER_LATENCY_FAILURES)' $$work/$$run.log; then \
+	    echo "$$run: pass, reads timed: $$timed"; \
+	  else \
+	    grep '$(REQUESTER_LATENCY_FAILURES)' $$work/$$run.log | head -n 4; \
+	    echo "$$run: FAIL ($$work/$$run.log)"; status=1; \
+	  fi; \
+	done; \
+	for run in $(REQUESTER_LATENCY_RUNS); do cat $$work/$$run.log; done | awk ' \
+	  $$1 == "FIGURE" && $$2 ~ /^bank_latency_[a-z_]+_bank[0-9]+_(reads|min|max)$$/ { \
+	    name = $$2; sub(/^bank_latency_/, "", name); \
+	    kind = name; sub(/.*_/, "", kind); sub(/_[a-z]+$$/, "", name); \
+	    bank = name; sub(/.*_bank/, "", bank); requester = name; sub(/_bank[0-9]+$$/, "", requester); \
+	    key = requester " " bank; \
+	    if (kind == "reads") reads[key] += $$3; \
+	    if (kind == "min" && (!(key in lowest) || $$3 < lowest[key])) lowest[key] = $$3; \
+	    if (kind == "max" && (!(key in highest) || $$3 > highest[key])) highest[key] = $$3; \
+	  } \
+	  END { \
+	    split("drain walker_fifo walker_spill", requesters, " "); \
+	    missing = ""; \
+	    for (r = 1; r <= 3; r++) { \
+	      line["reads"] = ""; line["min"] = ""; line["max"] = ""; \
+	      for (b = 0; b < 16; b++) { \
+	        key = requesters[r] " " b; \
+	        if (reads[key] > 0) { \
+	          line["reads"] = line["reads"] " " reads[key]; \
+	          line["min"] = line["min"] " " lowest[key]; line["max"] = line["max"] " " highest[key]; \
+	        } else { \
+	          line["reads"] = line["reads"] " 0"; line["min"] = line["min"] " -"; line["max"] = line["max"] " -"; \
+	          missing = missing " " requesters[r] "/bank" b; \
+	        } \
+	      } \
+	      printf "%-13s reads by bank 0 to 15:%s\n", requesters[r], line["reads"]; \
+	      printf "%-13s min cycles by bank:   %s\n", requesters[r], line["min"]; \
+	      printf "%-13s max cycles by bank:   %s\n", requesters[r], line["max"]; \
+	    } \
+	    if (missing != "") { print "banks not read:" missing; exit 1 } \
+	    print "every requester read every bank"; \
+	  }' || status=1; \
+	if [ $$status -eq 0 ]; then echo "REQUESTER LATENCY PASS"; else echo "REQUESTER LATENCY FAIL ($$work)"; fi; \
+	exit $$status
+
+# The same bench on the copy of the crossbar with a planted fault (scripts/bank_latency_fault.py), in which the read
+# data of bank 12 comes one cycle late. The copy without a fault must pass, and with the fault the monitor must fail
+# on the latency of bank 12 for a drain and an eviction read (bank_latency run) and a walker read for the FIFO (flush
+# run). The bench itself may fail as well.
+bank-latency-requesters-selftest:
+	@work=$(REQUESTER_LATENCY_WORK)/fault; \
+	rm -rf $$work; mkdir -p $$work; \
+	python3 scripts/bank_latency_fault.py rtl/bank_crossbar.sv $$work/bank_crossbar.sv > /dev/null || exit 1; \
+	if ! $(REQUESTER_LATENCY_BUILD) --Mdir $$work/obj -o bench $(filter-out rtl/bank_crossbar.sv,$(BENCH_SOURCES)) \
+	    $$work/bank_crossbar.sv tb/bank_latency_monitor.sv > $$work/build.log 2>&1; then \
+	  echo "selftest: build with the faulty crossbar failed ($$work/build.log)"; exit 1; \
+	fi; \
+	timeout 120 $$work/obj/bench +test=bank_latency > $$work/none.log 2>&1; \
+	if ! grep -q '^BENCH PASS' $$work/none.log || ! grep -q '^REQUESTER LATENCY PASS' $$work/none.log \
+	    || grep -q '$(REQUESTER_LATENCY_FAILURES)' $$work/none.log; then \
+	  echo "selftest: the copy without a fault failed ($$work/none.log)"; exit 1; \
+	fi; \
+	echo "no fault, bank_latency: $$(grep '^REQUESTER LATENCY PASS' $$work/none.log)"; \
+	for case in bank_latency:drain bank_latency:walker_spill flush:walker_fifo; do \
+	  run=$${case%%:*}; requester=$${case#*:}; \
+	  [ -f $$work/$$run.log ] || timeout 120 $$work/obj/bench +test=$$run +fault=bank > $$work/$$run.log 2>&1; \
+	  says="bank 12 row [0-9]* $$requester read .*: word in the return register 6 cycles after the grant"; \
+	  if ! grep -q "^REQUESTER LATENCY \(FAIL\|ERROR\) $$says" $$work/$$run.log \
+	      || ! grep -q '^REQUESTER LATENCY FAIL bank 12 .* 6 cycles after the grant' $$work/$$run.log; then \
+	    echo "selftest: the monitor did not fail bank 12 for $$requester in $$run ($$work/$$run.log)"; \
+	    grep '^REQUESTER LATENCY \(FAIL\|ERROR\)' $$work/$$run.log | head -n 4; exit 1; \
+	  fi; \
+	  echo "fault bank, $$run, $$requester: $$(grep -m 1 "^REQUESTER LATENCY \(FAIL\|ERROR\) $$says" $$work/$$run.log)"; \
+	done; \
+	for run in bank_latency flush; do \
+	  echo "fault bank, $$run: $$(grep '^REQUESTER LATENCY FAIL' $$work/$$run.log)"; \
+	  echo "fault bank, $$run: $$(grep '^BENCH \(PASS\|FAIL\)' $$work/$$run.log)"; \
+	done
+	@echo "selftest: the requester latency monitor caught the late bank 12 for every requester"
+
 include flow/flow.mk
 ASAP7_SEQ_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 -include model/model.mk
@@ -120,7 +225,8 @@ signoff: layout
 	$(MAKE) --no-print-directory power-ratio POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	for check in scan-shift reset-xcheck check-layout clock-figures scan-shift-selftest reset-xcheck-selftest \
 	  check-layout-selftest power-ratio-selftest clock-figures-selftest interface-slack-selftest \
-	  check-handoff-selftest bank-latency bank-latency-selftest worst-paths; do \
+	  check-handoff-selftest bank-latency bank-latency-selftest bank-latency-requesters \
+	  bank-latency-requesters-selftest worst-paths; do \
 	  $(MAKE) --no-print-directory $$check POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	echo "make signoff: exit status $$status"; exit $$status
