@@ -390,8 +390,6 @@ is 49.9 ps from it at SS, within the limit of 55.6 ps. What stays open:
 
 * The routed block fills 53.8% of its core, against the 52% that the project's layout check allows, so ``make
   signoff`` ends with a failure and the block is not signed off as a whole.
-* Bank read latency is not timed at the requester. The figure of five cycles is derived from the drain time, and
-  assertions in the crossbar hold every read of every testbench run to five cycles from grant to data.
 * Three mutants survive the signoff command's draw, one of the 30 mutants and two of the 20 control mutants (listed
   with the project's open items).
 * The SRAM views are typical only, so timing through the SRAMs, power and IR drop are estimates.

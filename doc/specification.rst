@@ -572,11 +572,46 @@ that the word the SRAM returns is on the crossbar's read data four cycles after 
 holds it five cycles after the grant. A row drain or a walker reads consecutive sequence numbers, which lie in
 consecutive banks, so its reads do not conflict with each other.
 
+Two benches time the reads at the requester. The crossbar's own bench (``make bank-latency``) drives the crossbar
+alone and plays both the L5 writer and the requester, with a request register held until the grant and a data
+register that takes the read data every cycle. Its reads are single reads of each bank, sweeps at one read a cycle
+across consecutive banks, reads that meet an L5 write to their own bank or to another, and random traffic. All 5,936
+reads reached the requester's register exactly five cycles after their grant, in every bank (``make bank-latency`` at
+8680dfe).
+
+The crossbar cannot tell the requesters apart, so a second build of the top-level testbench
+(``make bank-latency-requesters``) binds a monitor into the release engine, which the signoff command's bench may not
+do. The monitor keeps a copy of every slot written, and it times every granted read to its word in the release
+engine's register, for each requester. Over 22 of the testbench's runs every requester read every bank, and every
+read took five cycles (``make bank-latency-requesters`` at 118b36d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Reads
+     - Reads per bank
+     - Cycles from grant to data
+   * - row drain
+     - 18,683
+     - 658 to 1,631
+     - 5 in every bank
+   * - walker, for the release FIFO
+     - 4,947
+     - 276 to 389
+     - 5 in every bank
+   * - walker, for an eviction (to the spill engine)
+     - 76
+     - 1 to 8
+     - 5 in every bank
+
+Both benches fail on a copy of the crossbar in which one bank's data comes a cycle late (their self-tests).
+
 Drain overhead
 --------------
 
-The bank latency run cannot see the bank read alone, because a held frame reaches the release port through a drain.
-It measures, for a frame held in each bank in turn, the cycles from the arrival of the gap-filling descriptor at its
+The signoff command's bank latency run sees the bank read only through the release port, because a held frame
+reaches it through a drain. It measures, for a frame held in each bank in turn, the cycles from the arrival of the gap-filling descriptor at its
 link port (the cycle in which ``link<k>_valid`` and ``link<k>_ready`` are both high) to the release of the held frame
 at the release port (the cycle in which ``rel_valid`` and ``rel_ready`` are both high), with ``rel_ready`` held high
 and no other traffic. The drain overhead is that figure minus the bank read latency. It covers the link skid buffer,
@@ -600,9 +635,8 @@ The drain overhead is 9 cycles, made up as follows.
    * - total
      - 9
 
-The bank read itself, from the granted request to the data in the release engine's register, is five cycles by the
-crossbar schedule above. Note that the run measures only the sum, so it shows that every bank gives the same figure,
-while the split between the overhead and the bank read rests on this table. The sum is 14 cycles for every bank. With
+The bank read itself, from the granted request to the data in the release engine's register, is the five cycles
+measured above. The run measures only the sum, which shows that every bank gives the same figure at the port. The sum is 14 cycles for every bank. With
 the walker drain that the RTL had at freeze it was 25, of which 20 were overhead. The run then holds a frame in every
 bank and lets an idle sweep evict the window, so that the walker reads every bank for a spill as well, and it checks
 through the SRAM models that the drains and the spill each read every bank exactly once.

@@ -47,7 +47,7 @@ The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_
 | Hits released per cycle | at least 1.0 | 1.00 | run I signoff bench, workload | met |
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run I signoff bench, workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
-| Bank read latency, all 16 banks | at most 6, all equal | 5 for every bank (14 cycles at the port, less the drain overhead of 9); every read of every run asserted at 5 cycles in the crossbar | run I signoff bench, bank_latency | met; derived from the drain time, not timed at the requester (open below) |
+| Bank read latency, all 16 banks | at most 6, all equal | 5 cycles from grant to the requester's register for every read of every bank: 5,936 reads in the crossbar's own bench, and 18,683 drain, 4,947 walker and 76 eviction reads at the release engine over 22 runs of the top-level bench; 14 cycles at the release port in the signoff bench's bank_latency run | make bank-latency at 8680dfe, make bank-latency-requesters at 118b36d, run I signoff bench | met |
 | Setup, func, SS | no negative slack | run I: +6.2 ps (`engine.pipeline.s4_context[37]` to `engine.frames.stamp[0][0]`), no endpoint failing; before: run H3 -2.5 ps on 1 endpoint, run H -26.7 ps on 156, run F -61.9 ps on 530 | run I signoff; runs H3, H, F signoff | met |
 | Setup, shift, SS | no negative slack | +831.4 ps | run I signoff | met |
 | Hold, func and shift, FF | no negative slack | +5.4 ps (+18.0 ps at SS, +8.4 ps at TT) | run I signoff | met |
@@ -104,8 +104,10 @@ failed an unparsed line, a missing section and the two power reports given the w
 
 ## Use
 
-    make bench            # signoff run --only lock,design,bench,mutants,coverage, then make bench-miss-range
+    make bench            # signoff run --only lock,design,bench,mutants,coverage, bench-miss-range, bank latency
     make bench-miss-range # the bench's miss run with MISS_ENTRIES at 8 and at 32 (build/miss_range)
+    make bank-latency     # the crossbar's own bench, every bank read timed at the requester (build/bank_latency)
+    make bank-latency-requesters # the top-level bench with a monitor in the release engine, by requester
     make ci               # what CI runs: bench, flow through global placement, early sign-off, floorplan check
     make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
     make handoff          # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, checked (build/handoff)
@@ -135,8 +137,11 @@ Verilator, Icarus Verilog, KLayout, and rumur for `make model`.
 The project's own checks beside the signoff command, each with a self-test on planted faults: a scan shift
 simulation through all eight chains of the final netlist (`make scan-shift`), a four-state reset simulation of the
 final netlist in Icarus (`make reset-xcheck`), the routed database held to the outline, utilization, SLVT share, pin
-sides and signal layers (`make check-layout`), and the idle to full-load power ratio from two signoff power runs
-(`make power-ratio`).
+sides and signal layers (`make check-layout`), the idle to full-load power ratio from two signoff power runs
+(`make power-ratio`), and the bank read latency at the requester from the crossbar's own bench and from the top-level
+bench with a monitor bound into the release engine (`make bank-latency` and `make bank-latency-requesters`, which
+`make bench` also runs). The monitor's build is the project's own and not the signoff command's bench, which may not
+reach inside the design.
 
 ## What is open
 
@@ -149,18 +154,17 @@ sides and signal layers (`make check-layout`), and the idle to full-load power r
   clock tree 0.75%, hold buffers 0.63%, and taps and SRAMs 30.24% (run F, whose tree stage run H repeats but for the
   forwarding select's advance and 58 more port skew buffers). Leaving out the tree's dummy loads took 0.34% off since
   run E, and keeping none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`) left 1,279 real slew misses and
-  52.73% at placement. Reaching 52% needs about 780 um2 less, and no flow setting tried so far recovers that much. It
-  is listed in `signoff/pending` as the layout check's own row, and `make signoff` fails at its end on that check.
+  52.73% at placement. ABC's area script saved 8 um2 at synthesis, but its smaller cells needed 221 um2 more slew
+  buffers, for 52.45% at placement against 51.94% (run record "Area mapping trial"). Reaching 52% needs about 780 um2
+  less, and with three attempts missed the item stays listed with run I's figure. Closing it needs less logic in the
+  RTL. It is listed in `signoff/pending` as the layout check's own row, and `make signoff` fails at its end on that
+  check.
 - The ECO stage keeps its result while a stamp of its inputs matches, and the stamp names each input by its full
   path, so a build folder moved to another checkout runs the stage again. Run H3's first try of the second repair
   pass was lost that way (run record "Run H").
 - The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
   a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
   there. It is not yet analysed.
-- Bank read latency is not timed at the requester. The bench may not reach inside the design, and the gate-level
-  runs have no module boundaries, so the figure is the drain time less the drain overhead, while assertions in the
-  crossbar hold every read of every run to five cycles from grant to data. Timing it at the requester would need an
-  observation register, which has not been added.
 - Swapped pairs from an odd start reach 0.61 a cycle on one link in windows of 256 and 1,024 (review finding R33):
   every 32nd pair has its gap filler at position 63 with the next row's first position held, and goes to the
   walker. The specification claims one a cycle for the aligned phase only.
