@@ -108,8 +108,8 @@ export PORT_SKEW_TARGET = 36
 # because extraction here drops the router's patches.
 export ECO_REPAIR = 1
 # Register clock pins slower than this many ps at SS get a copy of their net's driver beside them in the ECO
-# stage. The threshold is 64 ps at SS, which keeps a pin within the limit of 60 ps at TT, less 14 ps that a
-# reroute can add.
+# stage. The threshold is 64 ps at SS, which keeps a pin within the limit of 60 ps at TT, less a margin of
+# 14 ps for the wire that a reroute can add.
 export ECO_CLOCK_SLEW = 50
 # Hold endpoints that the ECO stage's repair leaves with less than this many ps of slack get delay buffers of
 # their own (flow/hold_mend.tcl)

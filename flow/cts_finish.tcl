@@ -131,7 +131,7 @@ detailed_placement
 
 # SRAM clock pins
 # Each pin goes on the trunk net of its own gated branch whose driver is nearest. A long connection gets
-# a buffer every 50 um, since an ICGx1 or a tree buffer cannot drive 150 um of wire with a sharp edge,
+# a buffer every 50 um, since an ICGx1 or a tree buffer cannot drive a long wire with a sharp edge,
 # and a pin on a clock gate's own output gets one beside the gate. The pins in SRAM_EARLY_CLOCK_PINS go on
 # the gate's output net itself, ahead of the whole branch (see config.mk).
 set chain_spacing [expr {50.0 * $dbu}]

@@ -47,8 +47,8 @@ set slew_faults [sta::max_slew_violation_count]
 
 # Register clock pins with a slow edge. A leaf clock net is routed on M2 and M3 like a signal, and one that
 # reaches a register across a macro detours around it: a flop on the frozen-outline run saw 151 ps at TT
-# (limit 60). The threshold is at SS, whose edges are slower than those at TT, and is 64 ps at SS less 14 ps
-# that a reroute can add.
+# (limit 60). The threshold is at SS, whose edges are slower than those at TT. It is 64 ps at SS less a
+# margin of 14 ps for the wire that a reroute can add.
 set slow_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {

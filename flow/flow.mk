@@ -65,15 +65,16 @@ define eco_route
 endef
 
 # The stage is kept while the routed database and the stage's scripts and settings have the content that made it, so
-# that make handoff and the checks after make signoff's layout do not repeat it.
+# that make handoff and the checks after make signoff's layout do not repeat it. The stamp holds the digests alone,
+# without the paths, so a build folder moved to another checkout keeps its stage.
 ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(sort $(wildcard $(PROJECT_ROOT)/flow/eco*.tcl)) \
   $(PROJECT_ROOT)/flow/hold_mend.tcl $(PROJECT_ROOT)/flow/config.mk
 ECO_STAMP = $(FLOW_ECO)/eco_inputs.sha1
 eco: route
-	@if [ -f $(FLOW_ECO)/5_route.odb ] && [ -f $(ECO_STAMP) ] && sha1sum $(ECO_INPUTS) | cmp -s - $(ECO_STAMP); then \
+	@if [ -f $(FLOW_ECO)/5_route.odb ] && [ -f $(ECO_STAMP) ] && sha1sum $(ECO_INPUTS) | cut -d ' ' -f 1 | cmp -s - $(ECO_STAMP); then \
 	  echo "eco: routed database, scripts and settings unchanged since the stage ran; its result is kept"; \
 	else \
-	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-stage && sha1sum $(ECO_INPUTS) > $(ECO_STAMP); \
+	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-stage && sha1sum $(ECO_INPUTS) | cut -d ' ' -f 1 > $(ECO_STAMP); \
 	fi
 
 # A repair pass (flow/eco.tcl with ECO_PASS=repair) on the routed result of the pass before it, extracted in a

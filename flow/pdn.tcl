@@ -31,9 +31,9 @@ define_pdn_grid -name bank_grid -voltage_domains CORE -macro -cells fakeram_256x
   -orient {R0 MX MY R180} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid bank_grid -layers {M4 M5}
 
-# The hub column's five two-port RAMs that are clocked on both ports every cycle draw about 6.3 mW
-# each, some 32 mW in one column. Their M5 straps are four times as dense as the core's and feed the
-# core's M6 straps that cross them.
+# The hub column's five two-port RAMs are clocked on both ports every cycle, which makes that column the
+# densest load of the core. Their M5 straps are four times as dense as the core's and feed the core's M6
+# straps that cross them.
 define_pdn_grid -name hub_grid -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -orient {R0 MX MY R180} -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid hub_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
