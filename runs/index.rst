@@ -469,3 +469,43 @@ not reached.
      - -
      - 22,730 with taps and SRAMs (52.45% of the core), against run I's 22,509 at placement
      - Area mapping trial
+   * - CI at a74dda2, beside make signoff at a74dda2 on run I's build
+     - a74dda2
+     - global placement, early sign-off, floorplan check, bank latency benches; passed in 11 min 48 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - make signoff at a74dda2 on run I's build, 12 threads
+     - a74dda2
+     - GDS kept from run I; hand-off, signoff command and project checks again
+     - +6.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 53.8% of the core with taps and SRAMs, as run I
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - make signoff at 36b42df on run I's build, 12 threads
+     - 36b42df
+     - ECO stage again from run I's routed database, GDS, hand-off, signoff command and project checks
+     - +6.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 53.8% of the core with taps and SRAMs, as run I
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - signoff run --release on run I's build at 36b42df
+     - 36b42df
+     - signoff command with the release bars; SIGNOFF PASS
+     - +6.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 53.8% of the core with taps and SRAMs, as run I
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps

@@ -130,3 +130,40 @@ At a release only design.json's twelve runs count, and they gave 98.0% of lines 
 caught in run I's signoff command by the extra bench's own_group, held_ahead and starved_walker runs. The record check
 compared run I's figures with the ``runs/signoff.csv`` that run I had written, and the lock check did not apply in a
 clone outside the project's own folder.
+
+make signoff at later commits on run I's build
+----------------------------------------------
+
+After run I the project gained the bank latency benches (8680dfe and 118b36d) and documents, and at 36b42df a stamp of
+the ECO stage's inputs that holds their digests without their paths, with four comments in ``flow/config.mk``,
+``flow/eco.tcl``, ``flow/pdn.tcl``, ``flow/cts_finish.tcl`` and the testbench reworded. ``make signoff
+FLOW_THREADS=12`` ran twice more in run I's clone, each time on run I's build folder and not from a clean checkout.
+Before each run every file of the clone was given an older date than the build, so make kept the stages up to the
+routed database. Between 626d391 and 36b42df those stages' scripts and settings differ only in the comments above.
+
+At a74dda2 the run took 62 min 30 s. The ECO stage was kept, since its stamp matched, and the GDS, the hand-off views,
+the signoff command and the project's checks ran again. At 36b42df the run took 1 h 36 min. The stamp's new form and
+the reworded comments made the ECO stage run again, and its clock pass and its three repair passes printed the same
+lines as in run I::
+
+    eco: 13 clock buffers
+    eco: repair pass, setup 6.2 ps, hold 2.5 ps, 0 slew faults and 3 slow clock pins on extracted parasitics; nothing to do; the database is unchanged
+
+Both runs gave run I's figures, and the worst setup and hold paths that ``scripts/worst_paths.py`` printed were the same
+line for line. The record check compared them with the ``runs/signoff.csv`` that run I's ``--record`` wrote::
+
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS reorder_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    BANK LATENCY PASS
+    REQUESTER LATENCY PASS
+    FAIL utilization    53.8% of the core in cells, taps and macros (range 40 to 52%); 94.8% with 124542 fill and decap cells; cells 23.5%, taps 0.5%, macros 29.7%
+    make signoff: exit status 1
+
+Every other project check and self-test passed, the two bank latency checks among them, so the utilization check is
+again the only failure.
+
+``signoff run signoff/reorder_engine.toml --release`` then ran on that build at 36b42df, in 26 min 57 s, and gave
+run I's release figures (mutants 90% and 85%, coverage 98.0% of lines and 95.9% of branches by design.json's runs)::
+
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS reorder_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -24,7 +24,9 @@ flow's closure work, each recorded in runs/. Run I is `make signoff FLOW_THREADS
 626d391, whose ECO stage makes no pin swaps in its setup repair (run record "Run I"). The die is fixed at 190.08 by
 237.6 um (45,163 um2). Run I's signoff command gave SIGNOFF PASS, with setup at SS met by 6.2 ps and hold at FF by
 5.4 ps. The project's utilization check fails at 53.8% against 52%, so `make signoff` ends with a failure and the
-design is **not signed off** as a whole (What is open, below).
+design is **not signed off** as a whole (What is open, below). `make signoff` ran again at a74dda2 and at 36b42df on
+run I's build, the second time with the ECO stage run again from run I's routed database, and gave run I's figures
+(run record "Run I").
 
 ## Targets and results
 
@@ -35,6 +37,8 @@ These sources stand behind the figures, and the table names one for each row.
   at FF. Power is at TT with the platform's typical-only SRAM views and 1.5 mW per SRAM, so power and IR drop are
   estimates. The bench, mutant and coverage figures are those that run I's signoff command gave.
 - Runs H and H3 of the run record "Run H", and run F, for the setup figures before the last ECO change.
+- `make signoff` at a74dda2 and at 36b42df on run I's build, for the same figures at the later commits, and the bank
+  latency benches (`make bank-latency` at 8680dfe, `make bank-latency-requesters` at 118b36d).
 - The bench at 9674c45 for the swapped pairs from an odd start.
 - Earlier runs (B to H) are in runs/index.rst and their records.
 
@@ -119,7 +123,8 @@ failed an unparsed line, a missing section and the two power reports given the w
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
 stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off does.
 The bench runs beside the flow, and the three checks of the placed database run side by side. `.ci/run` on a fresh
-clone of commit af4236b took 10 min 0 s with the machine to itself, at 6d6d57f 10 min 30 s beside the release run on
+clone of commit a74dda2, with the bank latency benches, took 11 min 48 s beside `make signoff` on run I's build; at
+af4236b it took 10 min 0 s with the machine to itself, at 6d6d57f 10 min 30 s beside the release run on
 run I's build, and at 626d391 22 min 2 s at the lowest scheduling priority beside run I's routing on 12 threads. The
 flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full one,
 since no run repeats another in full, and mutants and coverage stay. Legal placement and the supply of every cell are
@@ -159,9 +164,6 @@ reach inside the design.
   less, and with three attempts missed the item stays listed with run I's figure. Closing it needs less logic in the
   RTL. It is listed in `signoff/pending` as the layout check's own row, and `make signoff` fails at its end on that
   check.
-- The ECO stage keeps its result while a stamp of its inputs matches, and the stamp names each input by its full
-  path, so a build folder moved to another checkout runs the stage again. Run H3's first try of the second repair
-  pass was lost that way (run record "Run H").
 - The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
   a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
   there. It is not yet analysed.
@@ -172,10 +174,6 @@ reach inside the design.
   covered by any run.
 - `make model` as a whole ran past its time limit on a loaded machine: the messages model needs more than 300 s on
   two or three threads (555 s on two). The pipeline model and every fault run pass.
-- Four comments give a figure without the run that made it: the 150 um of wire that a clock gate cannot drive
-  (`flow/cts_finish.tcl`), the 6.3 mW and 32 mW of the hub column's RAMs (`flow/pdn.tcl`), the testbench's tick of
-  10 cycles, and the 14 ps that a reroute can add to a clock edge, given in both `flow/eco.tcl` and
-  `flow/config.mk`. They stay as run I built them, so that the release commit's flow is the one that ran.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
   (run record "Clock tree trials on one placed database"). The gates stay beside their registers, and the ungated tree
   reaches all of them.
@@ -215,14 +213,16 @@ integration notes and the run records. `make handoff` writes the views that chip
 at SS, TT and FF, netlist, SPEF, the SDC of each mode, the pin order and the SRAM placement).
 
 Release 1.0 is **not signed off** as a whole. Its layout is run I's, `make signoff FLOW_THREADS=12` in a fresh clone of
-commit 626d391, whose signoff command gave SIGNOFF PASS (recorded in runs/signoff.csv by its `--record`). `signoff run
---release` on run I's build, in the same clone, also gave SIGNOFF PASS (28 checks passed, release bars applied; the
-lock check does not apply outside the project's own folder). The project's utilization check fails at 53.8% against
-52%, and that check's own row stands in `signoff/pending`. Each other open item is listed above with its figure and
-cause.
+commit 626d391, whose signoff command gave SIGNOFF PASS (recorded in runs/signoff.csv by its `--record`). The tag's
+RTL, flow and checks are those of 36b42df, and `make signoff` at 36b42df on run I's build ran the ECO stage again from
+run I's routed database and gave run I's figures, SIGNOFF PASS included. `signoff run --release` on that build, in the
+same clone, gave SIGNOFF PASS in 27 min (28 checks passed, release bars applied, mutants 90% and 85% and coverage
+98.0% and 95.9% by design.json's runs; the lock check does not apply outside the project's own folder). The
+project's utilization check fails at 53.8% against 52%, and that check's own row stands in `signoff/pending`. Each
+other open item is listed above with its figure and cause.
 
-The tagged commit differs from 626d391 only in documents, run records, pictures and report excerpts under runs/, and
-`runs/signoff.csv` as run I's `--record` wrote it. To rebuild every result from a clean checkout of the tag:
+The tagged commit differs from 36b42df only in documents and run records. To rebuild every result from a clean
+checkout of the tag:
 
     make signoff FLOW_THREADS=12
 
