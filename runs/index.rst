@@ -509,3 +509,13 @@ not reached.
      - 0
      - 53.8% of the core with taps and SRAMs, as run I
      - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - CI at d78d13e, with the machine to itself
+     - d78d13e
+     - global placement, early sign-off, floorplan check, bank latency benches; passed in 11 min 30 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps

@@ -123,7 +123,8 @@ failed an unparsed line, a missing section and the two power reports given the w
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. Build output goes to `build/`. CI
 stops at global placement, and the floorplan check and its self-test read that database, as the early sign-off does.
 The bench runs beside the flow, and the three checks of the placed database run side by side. `.ci/run` on a fresh
-clone of commit a74dda2, with the bank latency benches, took 11 min 48 s beside `make signoff` on run I's build; at
+clone of commit d78d13e, with the bank latency benches, took 11 min 30 s with the machine to itself, and at a74dda2
+11 min 48 s beside `make signoff` on run I's build; at
 af4236b it took 10 min 0 s with the machine to itself, at 6d6d57f 10 min 30 s beside the release run on
 run I's build, and at 626d391 22 min 2 s at the lowest scheduling priority beside run I's routing on 12 threads. The
 flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full one,
