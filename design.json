@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=review",
-      "+test=soak"
+      "+test=soak",
+      "+test=swapped_link"
     ]
   },
   "spec": "doc/specification.rst",
