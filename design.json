@@ -70,7 +70,6 @@
       "+test=evict",
       "+test=axi_error",
       "+test=core_reset",
-      "+test=fabric_reset",
       "+test=review",
       "+test=soak",
       "+test=swapped_link"

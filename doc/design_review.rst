@@ -253,9 +253,10 @@ specification, and the last column names the testbench runs, model runs (``make 
      - The swapped-pair rate holds only when the pairs line up with the rows. From an odd start the in-order frame
        at position 63 of a window of 128 or more has its run in the next row and goes to the walker every 32 pairs.
      - minor
-     - Not changed in the RTL. A window of 64 already wraps its run within L4. The specification states that the
-       rate of one a cycle is for the aligned phase, with the odd phase's figures.
-     - swapped_link (prints the odd phase: 1.00 at W = 64, 0.61 at W = 256 and 1,024, not judged), workload
+     - First left as stated, at 0.61 a cycle for one flow. Then changed in the RTL: a descriptor at position 63 whose
+       next row has its first position held and its second clear row-drains that one frame, with a bitmap write to
+       the next row (Drains and flushes). Longer runs across a row end still go to the walker.
+     - swapped_link (ten goals of the limits, each 1.00 accepted and released a cycle), workload, run_crossing
    * - R34
      - The pipeline model at a window of two cannot reach locks and ordering rules 10 to 12, so its check of a
        replay meeting a pending read was empty.

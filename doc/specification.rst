@@ -202,7 +202,7 @@ stop one link grant in five. With 18 miss entries, new lookups stop only while 1
 
 Hits therefore sustain one grant and one release a cycle from any mix of links, which is the rate that the
 requirements ask for. This holds for hits out of order as well, as long as each gap is filled by a frame whose run of
-held frames ends within its bitmap row. A row drain takes no grant and locks nothing, and its frames leave on the
+held frames ends within its bitmap row, or is the next row's first frame alone (see Drains and flushes). A row drain takes no grant and locks nothing, and its frames leave on the
 release port in the cycles that the in-order hits of other flows leave free. For example, three flows whose sequence
 numbers arrive in swapped pairs (1, 0, 3, 2 ...) take one grant a cycle, and each second frame releases two. A walker
 drain costs more. Its bitmap takes and walk done are engine grants, which come ahead of the links, and each lookup of
@@ -279,7 +279,11 @@ as follows.
      - Action at L4
    * - n of 1 or more frames, ending inside the row
      - row drain, if the drain read queue has room
-   * - reaching the end of the row, with the first position of the next row held (windows of 128 and more)
+   * - empty, from position 63, with the next row's first position held and its second clear (windows of 128
+       and more)
+     - row drain of that one frame in the next row, if the drain read queue has room
+   * - any other run reaching the end of the row, with the first position of the next row held (windows of 128 and
+       more)
      - walker drain
    * - reaching the end of the row, with the first position of the next row clear
      - row drain of the n frames up to the row end, or a plain in-order release if n = 0
@@ -298,26 +302,34 @@ and locks nothing, the next descriptor of the key may follow it through the L4 l
 In windows of 128 and more, the next row in window order is the row of slot index bits 9:6 plus one, within the
 window. For 128 and 256 it is the next row of the frame, and for 512 and 1,024 it may be the first row of the group's
 next frame. After the last row of the window it is the group's first row. Because L4 cannot read a second row, the
-pipeline keeps a copy of bit 0 of each of the 64 bitmap rows in flops. Each bitmap write updates it, and it is cleared
-with the rows after reset. A run that reaches a row end with the next row's first position clear ends there, so a
-frame held far ahead does not turn the in-order hits at row ends into walker drains. Only a held frame that is next in
-sequence across the row boundary sends the run to the walker.
+pipeline keeps copies of bits 0 and 1 of each of the 64 bitmap rows in flops. Each bitmap write updates them, L4 adds
+the write in L5, and they are cleared with the rows after reset. A run that reaches a row end with the next row's
+first position clear ends there, so a frame held far ahead does not turn the in-order hits at row ends into walker
+drains.
 
 A window of 64 is a single row, so L4 holds all of it, and a run that reaches bit 63 goes on at bit 0 up to the
 descriptor's position. A larger window has more rows, and a descriptor at position 63 of its row has its whole run in
-the next row. Such a descriptor goes to the walker whenever its next frame is held. Swapped pairs whose in-order
-frames fall on position 63 therefore cost a walker drain every 32 pairs in windows of 128 and more. This happens for
-pairs that start at an odd sequence number (2, 1, 4, 3 and so on from start 1). From an odd start these walker drains
-cost a single flow much of its rate, because of their bitmap takes, their walk done and the lock that parks the key's
-lookups in flight. The workload run measures the aligned phase. The swapped_link run prints the odd phase without
-judging it, and for one flow on one link it gave 1.00 accepted a cycle in a window of 64, whose run wraps within L4,
-and 0.61 in windows of 256 and 1,024. The rate of one a cycle on hits, given under Arbitration and credits, therefore
-holds for pairs aligned with the rows only.
+the next row. Swapped pairs that start at an odd sequence number (2, 1, 4, 3 and so on from start 1) put an in-order
+frame on position 63 every 32 pairs, with the next row's first position held and its second not yet arrived. L4
+drains that one frame as a row drain. Its bitmap write goes to the next row and clears bit 0 there, ``start`` becomes
+SN + 2, the held count drops by one, and the run handed to the drain read queue is the next row's first slot. The
+write carries a flag for the next row, and the L4 loop then forwards it to a following lookup of the key whose
+sequence number lies in that row, instead of one in the descriptor's own row. The swapped_link run measures all five
+odd-start cases (one link in windows of 64, 256 and 1,024, three links in mixed windows and in windows of 64) at 1.00
+accepted and 1.00 released a cycle.
+
+Every other run that crosses a row end goes to the walker, for example frames 64 and 65 both held when 63 arrives in a
+window of 256. A walker drain costs its flow about 41 cycles at one grant a cycle, because of its bitmap takes, its
+walk done and the lock that parks the key's lookups in flight. That is what the swapped_link run measured at release
+1.0, when every 32nd odd-start pair went to the walker and one flow reached 0.61 accepted a cycle (64
+descriptors in about 105 cycles). Flows whose frames cross row ends two or more ahead of the gap at one grant a cycle
+therefore fall short of one a cycle by that much.
 
 For example, with W = 256, start 0 and frame 1 held, an arrival of 0 is released in order and 1 after gap by a row
 drain, which leaves start 2, nothing held and the group free. With start 62 and frames 63, 64 and 65 held, an arrival
 of 62 finds the run 63 at the row end and frame 64 held at the first position of the next row, so a walker drain
-releases 63 to 65 after gap and leaves start 66.
+releases 63 to 65 after gap and leaves start 66. With start 63 and only frame 64 held, the arrival of 63 drains 64 by a
+row drain of the next row and leaves start 65.
 
 The release FIFO keeps the order of direct releases and slot reads in one order queue. At L5 a row drain's direct
 release and then its run enter the order queue, the run as one entry that its last read closes. Any later direct
@@ -810,7 +822,9 @@ every failing one but 15, while its own input had 216.9 ps of setup slack and th
 After the tree is built, its clock pin therefore moves up its branch, one buffer at a time, until it arrives at least
 80 ps earlier at SS (``CLOCK_SINK_ADVANCE``). Tried on run F's final database with its extracted parasitics, the
 step took it from 460.4 to 352.9 ps, its worst setup path from -61.9 to +57.6 ps, and its worst hold path, into a scan
-input, to -15.4 ps, which the tree stage's hold repair mends.
+input, to -15.4 ps, which the tree stage's hold repair mends. Its partner ``s4_k1_next``, which takes the select's place when
+the write one grant ahead went to the next row (see Drains and flushes), moves by the same 80 ps, since both feed the
+one overlay select.
 
 Port budgets count from the mean clock arrival at the registers, and each register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Because most registers sit behind a clock gate, the few on the

@@ -90,7 +90,8 @@ export CLOCK_SINK_DELAY = engine.pipe_reset_n*:engine.pipeline engine.miss_reset
 # L4's row forwarding select launched 1,328 of the 1,998 func endpoints within 50 ps of failing at SS in run F's
 # second ECO stage, from the leaf of the pipeline's branch, with 216.9 ps of setup slack at its input and 92.9 ps of
 # hold slack from it (run record Run F).
-export CLOCK_SINK_ADVANCE = engine.pipeline.s4_k1_row*:80
+# Its partner for a write to the next row feeds the same select.
+export CLOCK_SINK_ADVANCE = engine.pipeline.s4_k1_row*:80 engine.pipeline.s4_k1_next*:80
 export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0

@@ -235,9 +235,10 @@ module context_pipeline
 
   // The bitmap row write is bit-masked. It sets for a hold and clears for a take or a row drain. A hold or a row
   // drain also records its key and the row bits of its sequence number, so a later lookup can find it before it
-  // knows the row of a newly allocated group.
+  // knows the row of a newly allocated group. A row drain from a row's last position writes the next row instead.
   typedef struct packed {
     logic valid;
+    logic next_row;
     logic [5:0] row;
     logic [63:0] mask;
     logic set;
@@ -907,6 +908,12 @@ module context_pipeline
                           && l3_same_rows)
                          || (l3_row_usable && s4_row_known && s4_row_index == s3_row_index));
 
+  // A row drain from the last position of a row writes the next row, so the L4 loop then matches that row instead
+  logic l3_k1_next;
+
+  assign l3_k1_next = s4_valid && s4_lookup && s3_lookup && s4_op.key == s3_op.key
+                      && (s3_op.body.desc.sn[9:6] & s4_row_mask) == s4_next_slot;
+
   // A walker take uses the set bits of the range in the forwarded row, and the clear bits of the range as group
   // prefixes for a run. L4 adds the bits that a take one grant ahead cleared. A hold never sets a bit in a row
   // being taken one grant later, because its key is locked.
@@ -988,6 +995,7 @@ module context_pipeline
   logic [63:0] s4_cleared_prefix;
   logic [7:0] s4_cleared_groups;
   logic s4_k1_row;
+  logic s4_k1_next;
   logic s4_bit;
   logic s4_hit;
   logic s4_free_found;
@@ -1048,6 +1056,7 @@ module context_pipeline
     s4_row_index <= s3_row_index;
     s4_row_mask <= l3_mask[9:6];
     s4_k1_row <= l3_k1_row;
+    s4_k1_next <= l3_k1_next;
     s4_bit <= l3_row[s3_op.body.desc.sn[5:0]];
     s4_hit <= l3_hit;
     s4_free_found <= l3_free_found;
@@ -1115,7 +1124,10 @@ module context_pipeline
       endcase
     end
   end
-  assign l4_overlay = (s4_k1_row && bitmap5.valid) ? bitmap5.mask : '0;
+  logic l4_overlay_hit;
+
+  assign l4_overlay_hit = bitmap5.valid && (bitmap5.next_row ? s4_k1_next : s4_k1_row);
+  assign l4_overlay = l4_overlay_hit ? bitmap5.mask : '0;
   assign l4_bit = l4_overlay[s4_op.body.desc.sn[5:0]] ? bitmap5.set : s4_bit;
   assign l4_lock_new = s4_k1_lock && lock5_set;
   assign l4_lock_found = l4_lock_new || s4_lock_found;
@@ -1211,7 +1223,10 @@ module context_pipeline
   logic [10:0] l4_drain_held;
   logic [5:0] l4_drain_last;
   logic [5:0] l4_drain_low;
+  logic l4_row_end;
 
+  // From a row's last position in a larger window, the only run L4 drains is the next row's first frame
+  assign l4_row_end = s4_op.body.desc.sn[5:0] == 6'd63 && s4_size != SIZE_64;
   assign l4_row = bitmap5.set ? s4_take | l4_overlay : s4_take & ~l4_overlay;
 
   always_comb begin
@@ -1239,6 +1254,11 @@ module context_pipeline
       l4_drain_low = l4_wrap_gap;
       l4_drain_start = {s4_op.body.desc.sn[11:6] + 6'd1, l4_wrap_gap};
       l4_drain_last = l4_wrap_gap - 6'd1;
+    end else if (l4_row_end) begin
+      l4_run_length = 7'd0;
+      l4_drain_low = 6'd1;
+      l4_drain_start = {s4_op.body.desc.sn[11:6] + 6'd1, 6'd1};
+      l4_drain_last = 6'd0;
     end else begin
       l4_run_length = 7'd63 - {1'b0, s4_op.body.desc.sn[5:0]};
       l4_drain_low = 6'd0;
@@ -1261,24 +1281,25 @@ module context_pipeline
   logic [11:0] l4_distance_next;
 
   assign l4_next_position = s4_op.body.desc.sn[5:0] + 6'd1;
-  assign l4_next_bit = (s4_k1_row && bitmap5.valid && bitmap5.mask[l4_next_position]) ? bitmap5.set
-                                                                                      : s4_take[l4_next_position];
+  assign l4_next_bit = (l4_overlay_hit && bitmap5.mask[l4_next_position]) ? bitmap5.set : s4_take[l4_next_position];
   assign l4_run_found = l4_next_bit && (s4_op.body.desc.sn[5:0] != 6'd63 || s4_size == SIZE_64);
   assign l4_target_own = 12'(s4_op.body.desc.sn[5:0]) + 12'd1 + 12'(s4_context.held);
   assign l4_target_ahead = 12'(s4_op.body.desc.sn[5:0]) + 12'd1 + 12'(context5.value.held);
   assign l4_run_target = l4_forward ? l4_target_ahead : l4_target_own;
 
   function automatic logic drain_empties(logic [11:0] target, logic [63:0] gaps, logic [63:0] wrap_gaps,
-                                         logic gap_found, logic wraps);
+                                         logic gap_found, logic wraps, logic row_end);
     logic gap_hit;
     logic wrap_hit;
     gap_hit = target[11:6] == 6'd0 && gap_at(gaps, target[5:0]);
     wrap_hit = target[11:6] == 6'd1 && gap_at(wrap_gaps, target[5:0]);
-    return gap_hit || (!gap_found && (wraps ? wrap_hit : target == 12'd64));
+    return gap_hit || (!gap_found && (wraps ? wrap_hit : target == {11'd32, row_end}));
   endfunction
 
-  assign l4_empty_own = drain_empties(l4_target_own, l4_gaps, l4_wrap_gaps, l4_gap_found, s4_size == SIZE_64);
-  assign l4_empty_ahead = drain_empties(l4_target_ahead, l4_gaps, l4_wrap_gaps, l4_gap_found, s4_size == SIZE_64);
+  assign l4_empty_own = drain_empties(l4_target_own, l4_gaps, l4_wrap_gaps, l4_gap_found, s4_size == SIZE_64,
+                                      l4_row_end);
+  assign l4_empty_ahead = drain_empties(l4_target_ahead, l4_gaps, l4_wrap_gaps, l4_gap_found, s4_size == SIZE_64,
+                                        l4_row_end);
   assign l4_drain_empty = l4_forward ? l4_empty_ahead : l4_empty_own;
   assign l4_drain_held = 11'(less_low(l4_gap_found ? l4_run_target : l4_run_target - 12'd64, l4_drain_low));
   assign l4_distance_same = s3_op.body.desc.sn - {s4_op.body.desc.sn[11:6], 6'd0};
@@ -1286,32 +1307,42 @@ module context_pipeline
 
   drain_run_length: assert property (@(posedge clk) disable iff (!rst_n) s4_valid |->
     l4_run_found == (l4_run_length != 7'd0)
-    && l4_drain_held == 11'(l4_context.held - {4'd0, l4_run_length})
+    && l4_drain_held == 11'(l4_context.held - {4'd0, l4_run_length} - {10'd0, l4_row_end})
     && l4_drain_empty == (l4_drain_held == '0)
     && l4_done_empty == (l4_done_held == '0)
     && l4_key_match == (l4_context.key == s4_op.key)
     && less_low(l4_gap_found ? l4_distance_same : l4_distance_next, l4_drain_low)
        == s3_op.body.desc.sn - l4_drain_start);
 
-  // First bit of every bitmap row, so that a run reaching its row's end can see whether it goes on into the next
-  // row in window order, which L4 cannot read. Written with the bitmap at L5, and L4 adds the write in L5.
+  // First two bits of every bitmap row, so that a run reaching its row's end can see whether it goes on into the
+  // next row in window order, which L4 cannot read. Written with the bitmap at L5, and L4 adds the write in L5.
   logic [63:0] row_first;
+  logic [63:0] row_second;
   logic [5:0] l4_next_row_own;
   logic [5:0] l4_next_row_ahead;
+  logic [5:0] l4_next_row;
   logic l4_next_first;
+  logic l4_next_second;
   logic l4_crossing;
+  logic l4_short_cross;
 
-  function automatic logic first_of(logic [5:0] row, logic [63:0] firsts, bitmap_write_t write);
-    return (write.valid && write.row == row && write.mask[0]) ? write.set : firsts[row];
+  function automatic logic bit_of(logic [5:0] row, logic [63:0] copies, bitmap_write_t write, int position);
+    return (write.valid && write.row == row && write.mask[position]) ? write.set : copies[row];
   endfunction
 
   assign l4_next_row_own = {s4_context.group | {2'b00, s4_next_slot[3:2]}, s4_next_slot[1:0]};
   assign l4_next_row_ahead = {context5.value.group | {2'b00, s4_next_slot[3:2]}, s4_next_slot[1:0]};
-  assign l4_next_first = l4_forward ? first_of(l4_next_row_ahead, row_first, bitmap5)
-                                    : first_of(l4_next_row_own, row_first, bitmap5);
+  assign l4_next_row = l4_forward ? l4_next_row_ahead : l4_next_row_own;
+  assign l4_next_first = l4_forward ? bit_of(l4_next_row_ahead, row_first, bitmap5, 0)
+                                    : bit_of(l4_next_row_own, row_first, bitmap5, 0);
+  assign l4_next_second = l4_forward ? bit_of(l4_next_row_ahead, row_second, bitmap5, 1)
+                                     : bit_of(l4_next_row_own, row_second, bitmap5, 1);
   assign l4_crossing = !l4_gap_found && !l4_wrap && l4_next_first;
+  assign l4_short_cross = l4_row_end && l4_next_first && !l4_next_second;
 
-  // A run that goes on into the next row, or that finds the drain read queue full, is left to the walker.
+  // A run that goes on into the next row, or that finds the drain read queue full, is left to the walker. The one
+  // exception is a single frame at the first position of the next row, after a descriptor at its row's last
+  // position, which swapped pairs from an odd start give every 32 pairs.
   logic l4_drain_room;
   logic l4_in_order_held;
   logic l4_row_drain;
@@ -1319,8 +1350,8 @@ module context_pipeline
 
   assign l4_drain_room = {1'b0, drain_count} + 4'(drain_valid) < 4'(DRAIN_DEPTH);
   assign l4_in_order_held = l4_in_order && l4_held_any;
-  assign l4_row_drain = l4_in_order_held && l4_run_found && !l4_crossing && l4_drain_room;
-  assign l4_walk_drain = l4_in_order_held && (l4_crossing || (l4_run_found && !l4_drain_room));
+  assign l4_row_drain = l4_in_order_held && ((l4_run_found && !l4_crossing) || l4_short_cross) && l4_drain_room;
+  assign l4_walk_drain = l4_in_order_held && (l4_crossing || l4_run_found) && !l4_row_drain;
   assign l4_need_flush = l4_walk_drain || l4_move_flush || l4_bar_flush;
 
   // A slot whose drain read is pending must not be written first. Only a frame of the same key can hit one, because
@@ -1666,6 +1697,7 @@ module context_pipeline
     l4_bitmap_write.sn_row = s4_op.body.desc.sn[9:6];
     l4_bitmap_write.row_mask = s4_row_mask;
     l4_bitmap_write.row = {l4_frame, s4_slot[7:6]};
+    l4_bitmap_write.next_row = 1'b0;
     if (l4_take) begin
       l4_bitmap_write.valid = 1'b1;
       l4_bitmap_write.row = s4_op.body.control.engine.bitmap_row;
@@ -1674,9 +1706,14 @@ module context_pipeline
       l4_bitmap_write.keyed = 1'b0;
     end else if (l4_row_drain) begin
       l4_bitmap_write.valid = l4_act;
-      l4_bitmap_write.mask = l4_run_bits;
+      l4_bitmap_write.mask = l4_run_bits | 64'(l4_row_end);
       l4_bitmap_write.set = 1'b0;
       l4_bitmap_write.keyed = 1'b1;
+      if (l4_row_end) begin
+        l4_bitmap_write.next_row = 1'b1;
+        l4_bitmap_write.row = l4_next_row;
+        l4_bitmap_write.sn_row = s4_next_slot;
+      end
     end else begin
       l4_bitmap_write.valid = l4_act && l4_hold;
       l4_bitmap_write.mask = l4_position;
@@ -1873,7 +1910,7 @@ module context_pipeline
     drain_run.context_index <= s4_target;
     drain_run.key <= s4_op.key;
     drain_run.sn <= s4_next_sn;
-    drain_run.row <= {l4_frame, s4_slot[7:6]};
+    drain_run.row <= l4_row_end ? l4_next_row : {l4_frame, s4_slot[7:6]};
     drain_run.last <= l4_drain_last;
   end
 
@@ -1881,8 +1918,14 @@ module context_pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_first <= '0;
-    end else if (bitmap5.valid && bitmap5.mask[0]) begin
-      row_first[bitmap5.row] <= bitmap5.set;
+      row_second <= '0;
+    end else if (bitmap5.valid) begin
+      if (bitmap5.mask[0]) begin
+        row_first[bitmap5.row] <= bitmap5.set;
+      end
+      if (bitmap5.mask[1]) begin
+        row_second[bitmap5.row] <= bitmap5.set;
+      end
     end
   end
 
