@@ -1,8 +1,8 @@
 # Reorder engine: bench, flow and sign-off entry points
 SIGNOFF_CONFIG := signoff/reorder_engine.toml
 
-.PHONY: all bench bench-miss-range ci ci-steps signoff signoff-record lint worst-paths handoff-figures \
-  handoff-figures-fault
+.PHONY: all bench bench-miss-range release-depth release-depth-selftest ci ci-steps signoff signoff-record lint \
+  worst-paths handoff-figures handoff-figures-fault
 
 all: bench
 
@@ -14,6 +14,7 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory bench-miss-range
+	$(MAKE) --no-print-directory release-depth release-depth-selftest
 	$(MAKE) --no-print-directory bank-latency bank-latency-selftest bank-latency-requesters \
 	  bank-latency-requesters-selftest
 
@@ -47,6 +48,59 @@ bench-miss-range:
 	  done; \
 	done; \
 	exit $$status
+
+# The bench with the release FIFO's direct entries at 8, at 12 and at the design's own number ('default', no
+# define), which a build sets with RELEASE_DIRECT_DEPTH. The signoff command's bench may not set it. Each build runs
+# agreement, workload and soak, and a run passes when it prints BENCH PASS and no error. The swapped-pair figures are
+# printed but not judged here, because a smaller FIFO may lower them.
+RELEASE_DEPTHS = 8 12 default
+RELEASE_DEPTH_RUNS ?= agreement workload soak
+RELEASE_DEPTH_WORK = build/release_depth
+RELEASE_DEPTH_JOBS ?= 3
+RELEASE_DEPTH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -j $(RELEASE_DEPTH_JOBS) --top-module reorder_engine_tb
+
+release-depth:
+	@status=0; \
+	for depth in $(RELEASE_DEPTHS); do \
+	  work=$(RELEASE_DEPTH_WORK)/$$depth; \
+	  define=$$([ $$depth = default ] || echo -DRELEASE_DIRECT_DEPTH=$$depth); \
+	  rm -rf $$work; mkdir -p $$work; \
+	  if ! $(RELEASE_DEPTH_BUILD) $$define --Mdir $$work/obj -o bench $(BENCH_SOURCES) > $$work/build.log 2>&1; then \
+	    echo "direct entries $$depth: bench build failed ($$work/build.log)"; status=1; continue; \
+	  fi; \
+	  for run in $(RELEASE_DEPTH_RUNS); do \
+	    timeout 120 $$work/obj/bench +test=$$run > $$work/$$run.log 2>&1; \
+	    figures=$$(sed -n 's/^FIGURE \(swapped_hit_[a-z]*\)_per_cycle \(.*\)/\1 \2/p' $$work/$$run.log | paste -sd, - | sed "s/,/, /g"); \
+	    if grep -q '^BENCH PASS' $$work/$$run.log && ! grep -q 'BENCH FAIL\|%Error' $$work/$$run.log; then \
+	      echo "direct entries $$depth $$run: pass$${figures:+ ($$figures)}"; \
+	    else \
+	      grep -m 1 'BENCH FAIL\|%Error' $$work/$$run.log; \
+	      echo "direct entries $$depth $$run: FAIL ($$work/$$run.log)"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# The same bench at 12 direct entries on a copy of the release engine whose eviction fence is tied off
+# (scripts/release_fence_fault.py). The agreement run must then fail on a record write that comes before the release
+# of a frame that its key's row drain took.
+release-depth-selftest:
+	@work=$(RELEASE_DEPTH_WORK)/fault; \
+	rm -rf $$work; mkdir -p $$work; \
+	python3 scripts/release_fence_fault.py rtl/release_engine.sv $$work/release_engine.sv > /dev/null || exit 1; \
+	if ! $(RELEASE_DEPTH_BUILD) -DRELEASE_DIRECT_DEPTH=12 --Mdir $$work/obj -o bench \
+	    $(filter-out rtl/release_engine.sv,$(BENCH_SOURCES)) $$work/release_engine.sv > $$work/build.log 2>&1; then \
+	  echo "selftest: build without the fence failed ($$work/build.log)"; exit 1; \
+	fi; \
+	timeout 120 $$work/obj/bench +test=agreement > $$work/agreement.log 2>&1; \
+	says='observed record write .*, but the model expected release'; \
+	if ! grep -q "^BENCH FAIL.*$$says" $$work/agreement.log; then \
+	  echo "selftest: agreement without the fence did not fail on a record write ahead of a release"; \
+	  grep -m 2 '^BENCH' $$work/agreement.log; exit 1; \
+	fi; \
+	echo "no fence, 12 direct entries, agreement: $$(grep -m 1 '^BENCH FAIL' $$work/agreement.log)"
+	@echo "selftest: the agreement run caught the record write-back without the fence"
 
 # Unit bench of bank_crossbar alone, which times every bank read from its grant to the requester's register.
 # It passes when it prints BANK LATENCY PASS and no error.

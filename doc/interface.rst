@@ -259,6 +259,11 @@ read.
 
 A record written back has the start past the last frame that the eviction flushed, and no frames are held in it.
 
+The eviction's spill entries and its record write-back are issued only after every descriptor of the key that the
+engine took before the eviction has left on the release port (``rel_valid`` and ``rel_ready`` both high). A row drain
+does not lock its key, so its frames can still wait in the release FIFO when the key is evicted, and the eviction's
+writes wait for them. A record is therefore never written ahead of the release of a frame that lies before its start.
+
 Spill ring
 ----------
 

@@ -452,6 +452,12 @@ ring. A dirty context (one whose start or agreement changed since its fill) then
 start past the last flushed frame. Until that write has been acknowledged, descriptors of the key are held back at the
 arbiter, so the next miss on the key reads the updated record. A clean context with no held frames is dropped.
 
+A row drain locks nothing, so a key can be evicted while frames of its row drains still wait in the release FIFO. The
+walker therefore fences an eviction job. When it sets up the job it counts the order queue's entries and marks the
+FIFO head, and the job's slot reads and its closing marker wait until each of them has left on the release port.
+Entries that arrive later do not extend the wait, so a busy release port cannot starve the eviction. The spill entries
+and the record write-back then follow every release of the key that was taken before the eviction.
+
 Host records and agreements
 ---------------------------
 

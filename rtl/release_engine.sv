@@ -4,10 +4,13 @@
 // right behind its in-order descriptor) or when the walker requests a read, and the FIFO head follows that order,
 // waiting at a read until its data returns. The drain read queue reads the runs' slots one a cycle ahead of the
 // walker. The walker runs one job at a time, taking bitmap bits through engine operations and reading each taken slot
-// through the crossbar. An eviction job sends its descriptors and a closing marker to the spill engine instead.
+// through the crossbar. An eviction job sends its descriptors and a closing marker to the spill engine instead, once
+// every FIFO entry that was there when the job started has been released.
 module release_engine
   import reorder_pkg::*;
 #(
+  parameter int DIRECT_DEPTH = RELEASE_DIRECT_ENTRIES,
+  parameter int READ_DEPTH = RELEASE_READ_ENTRIES,
   parameter int SPILL_DEPTH = 2
 ) (
   input  logic clk,
@@ -62,9 +65,11 @@ module release_engine
   output logic released
 );
 
-  localparam int DIRECT_DEPTH = 16;
-  localparam int READ_DEPTH = 8;
-  localparam int ORDER_DEPTH = 32;
+  // The order queue holds at most every direct entry, every read entry and a run for each drain read queue entry.
+  localparam int DIRECT_BITS = $clog2(DIRECT_DEPTH);
+  localparam int READ_BITS = $clog2(READ_DEPTH);
+  localparam int ORDER_BITS = $clog2(DIRECT_DEPTH + READ_DEPTH + DRAIN_DEPTH);
+  localparam int ORDER_DEPTH = 1 << ORDER_BITS;
   // The running job holds a flush entry and has left the queue, so the other entries need one place less.
   localparam int JOB_DEPTH = FLUSH_ENTRIES - 1;
   localparam int TAKE_DEPTH = 4;
@@ -108,21 +113,21 @@ module release_engine
   logic [100:0] direct_memory [DIRECT_DEPTH];
   read_fields_t read_fields [READ_DEPTH];
   read_slot_t read_slots [READ_DEPTH];
-  logic [3:0] direct_write;
+  logic [DIRECT_BITS-1:0] direct_write;
   logic [DIRECT_DEPTH-1:0] direct_read;
-  logic [2:0] read_allocate;
-  logic [2:0] read_fill;
+  logic [READ_BITS-1:0] read_allocate;
+  logic [READ_BITS-1:0] read_fill;
   logic [READ_DEPTH-1:0] read_pop;
-  logic [3:0] read_filled;
+  logic [READ_BITS:0] read_filled;
   logic [ORDER_DEPTH-1:0] order_reads;
-  logic [4:0] order_write;
-  logic [4:0] order_read;
-  logic [5:0] order_count;
+  logic [ORDER_BITS-1:0] order_write;
+  logic [ORDER_BITS-1:0] order_read;
+  logic [ORDER_BITS:0] order_count;
   logic front_read;
   logic head_valid;
   logic head_direct;
   logic [100:0] head_entry;
-  logic [3:0] read_reserved;
+  logic [READ_BITS:0] read_reserved;
   logic [3:0] spill_reserved;
 
   // drain read queue
@@ -206,7 +211,7 @@ module release_engine
                       || engine_valid
                       || read_valid
                       || tag_valid != '0
-                      || order_count != 6'd0
+                      || order_count != '0
                       || drain_count != 3'd0
                       || walk_state != WALK_IDLE
                       || job_count != 3'd0;
@@ -267,13 +272,14 @@ module release_engine
   read_slot_t front_slot;
   logic next_written_now;
   logic next_front_read;
+  logic [ORDER_BITS:0] order_count_next;
 
   assign pop = head_valid && rel_ready;
   assign head_free = !head_valid || rel_ready;
-  assign order_empty = order_count == 6'd0;
+  assign order_empty = order_count == '0;
   assign bypass = head_free && order_empty;
   assign direct_to_memory = direct_valid && !bypass;
-  assign front_available = !order_empty && (!front_read || read_filled != 4'd0 || read_return);
+  assign front_available = !order_empty && (!front_read || read_filled != '0 || read_return);
   assign front_done = !front_read || front_fields.last;
   assign memory_to_head = head_free && front_available;
   assign read_to_head = memory_to_head && front_read;
@@ -282,13 +288,14 @@ module release_engine
   // front_read always equals the order queue entry at order_read. It is kept a cycle ahead because the source
   // choice steers the wide memory read. Entries written in one cycle go in the order walker read, direct entry, run.
   assign order_pushes = 2'(order_push_walker) + 2'(direct_to_memory) + 2'(drain_valid);
-  assign next_written_now = front_leaves ? order_count == 6'd1 : order_empty;
+  assign order_count_next = order_count + (ORDER_BITS + 1)'(order_pushes) - (ORDER_BITS + 1)'(front_leaves);
+  assign next_written_now = front_leaves ? order_count == (ORDER_BITS + 1)'(1) : order_empty;
 
   always_comb begin
     if (next_written_now) begin
       next_front_read = order_push_walker || !direct_to_memory;
     end else if (front_leaves) begin
-      next_front_read = order_reads[order_read + 5'd1];
+      next_front_read = order_reads[order_read + ORDER_BITS'(1)];
     end else begin
       next_front_read = order_reads[order_read];
     end
@@ -310,7 +317,7 @@ module release_engine
       front_fields = front_fields | (read_fields[e] & {$bits(read_fields_t){read_pop[e]}});
       front_slot = front_slot | (read_slots[e] & {$bits(read_slot_t){read_pop[e]}});
     end
-    if (read_filled == 4'd0) begin
+    if (read_filled == '0) begin
       front_slot = returned;
     end
   end
@@ -363,28 +370,26 @@ module release_engine
       released <= 1'b0;
     end else begin
       if (direct_to_memory) begin
-        direct_write <= direct_write == 4'(DIRECT_DEPTH - 1) ? 4'd0 : direct_write + 4'd1;
+        direct_write <= direct_write == DIRECT_BITS'(DIRECT_DEPTH - 1) ? '0 : direct_write + DIRECT_BITS'(1);
       end
       if (memory_to_head && !front_read) begin
         direct_read <= {direct_read[DIRECT_DEPTH-2:0], direct_read[DIRECT_DEPTH-1]};
       end
       if (read_return) begin
-        read_fill <= read_fill + 3'd1;
+        read_fill <= read_fill == READ_BITS'(READ_DEPTH - 1) ? '0 : read_fill + READ_BITS'(1);
       end
       if (read_to_head) begin
         read_pop <= {read_pop[READ_DEPTH-2:0], read_pop[READ_DEPTH-1]};
       end
       case ({read_return, read_to_head})
-        2'b10: read_filled <= read_filled + 4'd1;
-        2'b01: read_filled <= read_filled - 4'd1;
+        2'b10: read_filled <= read_filled + (READ_BITS + 1)'(1);
+        2'b01: read_filled <= read_filled - (READ_BITS + 1)'(1);
         default: read_filled <= read_filled;
       endcase
-      order_write <= order_write + 5'(order_pushes);
+      order_write <= order_write + ORDER_BITS'(order_pushes);
+      order_count <= order_count_next;
       if (front_leaves) begin
-        order_read <= order_read + 5'd1;
-        order_count <= order_count + 6'(order_pushes) - 6'd1;
-      end else begin
-        order_count <= order_count + 6'(order_pushes);
+        order_read <= order_read + ORDER_BITS'(1);
       end
       if (direct_valid && !(pop && head_direct)) begin
         release_credit <= release_credit - 5'd1;
@@ -399,15 +404,49 @@ module release_engine
     front_read <= next_front_read;
   end
 
+  order_queue_room: assert property (@(posedge clk) disable iff (!reset_n)
+    order_count_next <= (ORDER_BITS + 1)'(ORDER_DEPTH));
+
+  // eviction fence
+  // A row drain locks nothing, so an eviction can reach L4 while the key's drained frames still wait in the FIFO.
+  // When the walker sets up an eviction it counts the order queue entries and marks the head, and the eviction's
+  // reads and closing marker wait until all of them have left on the release port. Later entries do not extend
+  // the wait.
+  logic fence_capture;
+  logic [ORDER_BITS:0] fence_count;
+  logic head_fenced;
+  logic fence_wait;
+
+  assign fence_capture = walk_state == WALK_SETUP && job.kind == WALK_EVICTION;
+  assign fence_wait = fence_count != '0 || head_fenced;
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      fence_count <= '0;
+      head_fenced <= 1'b0;
+    end else begin
+      if (fence_capture) begin
+        fence_count <= order_count_next;
+      end else if (front_leaves && fence_count != '0) begin
+        fence_count <= fence_count - (ORDER_BITS + 1)'(1);
+      end
+      if (head_free) begin
+        head_fenced <= (front_available || (order_empty && direct_valid)) && (fence_capture || fence_count != '0);
+      end else begin
+        head_fenced <= head_fenced || fence_capture;
+      end
+    end
+  end
+
   always_ff @(posedge engine_clk) begin
     if (order_push_walker) begin
       order_reads[order_write] <= 1'b1;
     end
     if (direct_to_memory) begin
-      order_reads[order_write + 5'(order_push_walker)] <= 1'b0;
+      order_reads[order_write + ORDER_BITS'(order_push_walker)] <= 1'b0;
     end
     if (drain_valid) begin
-      order_reads[order_write + 5'(order_push_walker) + 5'(direct_to_memory)] <= 1'b1;
+      order_reads[order_write + ORDER_BITS'(order_push_walker) + ORDER_BITS'(direct_to_memory)] <= 1'b1;
     end
   end
 
@@ -418,7 +457,7 @@ module release_engine
 
     clock_gate gate (
       .clk(clk),
-      .enable(!reset_n || (direct_to_memory && direct_write == 4'(e))),
+      .enable(!reset_n || (direct_to_memory && direct_write == DIRECT_BITS'(e))),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -441,14 +480,14 @@ module release_engine
 
     clock_gate fields_gate (
       .clk(clk),
-      .enable(!reset_n || (fields_load && read_allocate == 3'(e))),
+      .enable(!reset_n || (fields_load && read_allocate == READ_BITS'(e))),
       .test_enable(test_enable),
       .gated_clk(fields_clk)
     );
 
     clock_gate slot_gate (
       .clk(clk),
-      .enable(!reset_n || (read_return && read_fill == 3'(e))),
+      .enable(!reset_n || (read_return && read_fill == READ_BITS'(e))),
       .test_enable(test_enable),
       .gated_clk(slot_clk)
     );
@@ -566,7 +605,7 @@ module release_engine
   assign run_issue = walk_state == WALK_RUN && remaining != 11'd0 && !run_stopped && !run_waiting && walker_op_free;
   assign take_issue = range_issue || run_issue;
   assign close_issue = walk_state == WALK_CLOSE && !eviction && op_free && !done_request;
-  assign marker_push = walk_state == WALK_CLOSE && eviction && spill_reserved < 4'(SPILL_DEPTH);
+  assign marker_push = walk_state == WALK_CLOSE && eviction && spill_reserved < 4'(SPILL_DEPTH) && !fence_wait;
 
   always_comb begin
     if (has_run) begin
@@ -854,7 +893,8 @@ module release_engine
   assign scan_busy = |group_any;
 
   assign scan_load = !scan_busy && filled_count != 3'd0;
-  assign budget_ok = eviction ? spill_reserved < 4'(SPILL_DEPTH) : read_reserved < 4'(READ_DEPTH);
+  assign budget_ok = eviction ? spill_reserved < 4'(SPILL_DEPTH) && !fence_wait
+                             : read_reserved < (READ_BITS + 1)'(READ_DEPTH);
   assign request_free = !read_valid || read_granted;
 
   // drain read queue
@@ -871,7 +911,7 @@ module release_engine
   assign drain_sn = drain_started ? drain_next : drain_front.sn;
   assign drain_bit = drain_sn[5:0];
   assign drain_front_last = drain_bit == drain_front.last;
-  assign drain_load = drain_count != 3'd0 && request_free && read_reserved < 4'(READ_DEPTH);
+  assign drain_load = drain_count != 3'd0 && request_free && read_reserved < (READ_BITS + 1)'(READ_DEPTH);
   assign walker_load = scan_busy && request_free && budget_ok && drain_count == 3'd0;
 
   always_ff @(posedge engine_clk) begin
@@ -992,7 +1032,7 @@ module release_engine
     if (!reset_n) begin
       read_allocate <= '0;
     end else if (fields_load) begin
-      read_allocate <= read_allocate + 3'd1;
+      read_allocate <= read_allocate == READ_BITS'(READ_DEPTH - 1) ? '0 : read_allocate + READ_BITS'(1);
     end
   end
 
@@ -1038,9 +1078,9 @@ module release_engine
       spill_reserved <= '0;
     end else begin
       if (fields_load && !(pop && !head_direct)) begin
-        read_reserved <= read_reserved + 4'd1;
+        read_reserved <= read_reserved + (READ_BITS + 1)'(1);
       end else if (!fields_load && pop && !head_direct) begin
-        read_reserved <= read_reserved - 4'd1;
+        read_reserved <= read_reserved - (READ_BITS + 1)'(1);
       end
       spill_reserved <= spill_reserved + 4'(walker_load && eviction) + 4'(marker_push) - 4'(spill_pop);
     end

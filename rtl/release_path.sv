@@ -91,7 +91,11 @@ module release_path
   logic write_error;
   logic record_written;
 
-  release_engine #(.SPILL_DEPTH(1 << SPILL_QUEUE_BITS)) release_unit (
+  release_engine #(
+    .DIRECT_DEPTH(RELEASE_DIRECT_ENTRIES),
+    .READ_DEPTH(RELEASE_READ_ENTRIES),
+    .SPILL_DEPTH(1 << SPILL_QUEUE_BITS)
+  ) release_unit (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),

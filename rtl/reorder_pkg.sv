@@ -17,11 +17,18 @@ package reorder_pkg;
   localparam int PARK_BITS = 6;
   localparam int FLUSH_ENTRIES = 4;
   localparam int FLUSH_BITS = 2;
-  localparam int RELEASE_FIFO_DEPTH = 16;
   localparam int TICK_BITS = 12;
   localparam int HELD_BITS = 11;
   localparam int SCAN_CHAINS = 8;
   localparam int CORE_CHAINS = 7;
+
+  // release FIFO entries; a build may set the direct entries with RELEASE_DIRECT_DEPTH
+`ifdef RELEASE_DIRECT_DEPTH
+  localparam int RELEASE_DIRECT_ENTRIES = `RELEASE_DIRECT_DEPTH;
+`else
+  localparam int RELEASE_DIRECT_ENTRIES = 16;
+`endif
+  localparam int RELEASE_READ_ENTRIES = 8;
 
   // AXI identifiers, reads below MISS_ENTRIES from miss entries
   localparam logic [4:0] AXI_ID_RECORD = 5'd30;
