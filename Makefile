@@ -49,11 +49,12 @@ bench-miss-range:
 	done; \
 	exit $$status
 
-# The bench with the release FIFO's direct entries at 8, at 12 and at the design's own number ('default', no
-# define), which a build sets with RELEASE_DIRECT_DEPTH. The signoff command's bench may not set it. Each build runs
-# agreement, workload and soak, and a run passes when it prints BENCH PASS and no error. The swapped-pair figures are
-# printed but not judged here, because a smaller FIFO may lower them.
-RELEASE_DEPTHS = 8 12 default
+# The bench with the release FIFO's direct entries at 8, at 11 and at the design's own 12 ('default', no define),
+# which a build sets with RELEASE_DIRECT_DEPTH. The signoff command's bench may not set it. At 11 the agreement run
+# failed without the eviction fence. Each build runs agreement, workload and soak, and a run passes when it prints
+# BENCH PASS and no error. The swapped-pair figures are printed but not judged here, because a smaller FIFO may lower
+# them.
+RELEASE_DEPTHS = 8 11 default
 RELEASE_DEPTH_RUNS ?= agreement workload soak
 RELEASE_DEPTH_WORK = build/release_depth
 RELEASE_DEPTH_JOBS ?= 3
@@ -82,14 +83,14 @@ release-depth:
 	done; \
 	exit $$status
 
-# The same bench at 12 direct entries on a copy of the release engine whose eviction fence is tied off
+# The same bench at 11 direct entries on a copy of the release engine whose eviction fence is tied off
 # (scripts/release_fence_fault.py). The agreement run must then fail on a record write that comes before the release
-# of a frame that its key's row drain took.
+# of a frame that its key's row drain took. At 12 no run of the bench happens to meet that order without the fence.
 release-depth-selftest:
 	@work=$(RELEASE_DEPTH_WORK)/fault; \
 	rm -rf $$work; mkdir -p $$work; \
 	python3 scripts/release_fence_fault.py rtl/release_engine.sv $$work/release_engine.sv > /dev/null || exit 1; \
-	if ! $(RELEASE_DEPTH_BUILD) -DRELEASE_DIRECT_DEPTH=12 --Mdir $$work/obj -o bench \
+	if ! $(RELEASE_DEPTH_BUILD) -DRELEASE_DIRECT_DEPTH=11 --Mdir $$work/obj -o bench \
 	    $(filter-out rtl/release_engine.sv,$(BENCH_SOURCES)) $$work/release_engine.sv > $$work/build.log 2>&1; then \
 	  echo "selftest: build without the fence failed ($$work/build.log)"; exit 1; \
 	fi; \
@@ -99,7 +100,7 @@ release-depth-selftest:
 	  echo "selftest: agreement without the fence did not fail on a record write ahead of a release"; \
 	  grep -m 2 '^BENCH' $$work/agreement.log; exit 1; \
 	fi; \
-	echo "no fence, 12 direct entries, agreement: $$(grep -m 1 '^BENCH FAIL' $$work/agreement.log)"
+	echo "no fence, 11 direct entries, agreement: $$(grep -m 1 '^BENCH FAIL' $$work/agreement.log)"
 	@echo "selftest: the agreement run caught the record write-back without the fence"
 
 # Unit bench of bank_crossbar alone, which times every bank read from its grant to the requester's register.

@@ -88,7 +88,7 @@ release side (release and spill engines, crossbar and banks) forms ``release_pat
    * - Park queue
      - 64 descriptors
    * - Release FIFO
-     - 24 entries, 16 for direct releases and 8 for slot reads (row drains and the walker)
+     - 19 entries, 12 for direct releases and 7 for slot reads (row drains and the walker), and the head register
    * - Drain read queue
      - 4 runs
    * - Frames
@@ -191,7 +191,8 @@ one. A lookup is in flight from its grant until it leaves L4, so up to four are 
      - none, and L4 evicts only if a flush entry is free or none is needed
 
 The release credit counts the granted descriptors that can release directly and have not yet pushed the FIFO, plus the
-candidate, against ``release_credit`` from the release engine, which is 16 less the direct entries in the FIFO.
+candidate, against ``release_credit`` from the release engine, which is the number of free direct entries. An entry is
+free again once its descriptor has moved to the FIFO's head register (see Release FIFO).
 
 There is no flush credit. A lookup that needs a flush entry at L4 (a walker drain, a window move over held frames or
 a BAR flush) when none is free takes no effect. It takes a miss entry and parks on it, which locks the key, and that
@@ -1030,6 +1031,12 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
      - run D's tree stage: the frame table's registers and the clock gates that synthesis builds for them sat on the
        free tree, about 300 ps ahead of the pipeline's registers that launch L4's writes, and timing repair stalled at
        -144 ps on them
+   * - An eviction's writes wait for the release FIFO entries present when its job starts. The FIFO's credit and read
+       budget free an entry once its descriptor is in the head register, and the FIFO has 12 direct and 7 read
+       entries in place of 16 and 8.
+     - with 12 direct entries the agreement run saw a key's record written before the release of a frame that its
+       row drain had taken, so that order held only by the FIFO's depth. The sizes are derived under Release FIFO,
+       and the five entries of about 100 bits each that they remove count against the utilization above its target.
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1064,10 +1071,55 @@ Latency and tables
 The bank read latency is 5 cycles against a limit of 6 (see Crossbar and bank latency). At a grant up to four lookups
 are in flight, so with 18 miss entries links stop while 14 or more entries are in use, and with 64 park slots while 60
 or more are. A key parks at most the lookup that locked it and the lookups of its key in flight behind it, because the
-arbiter holds back the rest. The release FIFO's 16 direct entries cover the six releasing operations from a grant to
-the FIFO push (the candidate, L1 to L4 and L5), so a grant a cycle needs a credit of six, and the direct releases
-that queue behind a row drain's run while its reads return. Its 8 read entries cover the slot reads in flight from the
-drain read queue and the walker.
+arbiter holds back the rest.
+
+Release FIFO
+~~~~~~~~~~~~
+
+The release FIFO is sized so that, with ``rel_ready`` high, the release port sends a descriptor in every cycle that
+has one to send while the links are granted one a cycle. A direct entry is taken when its descriptor is written at L5
+and a read entry when its read is loaded into the request register. Both are free again once the descriptor has moved
+to the head register, which holds one more descriptor beside the entries.
+
+A grant that may release directly needs a credit for itself and for each such operation at L1 to L5, so a grant a cycle
+needs six free direct entries. With nothing queued, L5 writes the head register directly, and six entries would do.
+A row drain's run, however, stops the head until its first slot word is back, and the direct releases behind it must
+queue for that time. For a run handed over at L5 in cycle t, the first read is in the request register at t+1 and is
+granted at t+2. Its word is in the return register at the end of t+6, five cycles after the grant (see Crossbar and
+bank latency), and it moves to the head at the end of t+7. The port therefore needs seven descriptors ahead of the
+run, released from t+1 to t+7, or it idles. One is in the head register and six are in direct entries, and six more
+keep the grants going, which makes 12 direct entries. Once such a queue has formed, it keeps its length under one
+release a cycle, and the reads of later runs return while it drains. With 11 entries the queue is one descriptor
+short, and every row drain costs the port a cycle. An example is a flow with a frame held 63 ahead in a window of 64
+whose in-order frames arrive on every grant, with a drain each 64 frames.
+
+A read loaded in cycle c is granted at c+1, and its word is in the return register at the end of c+5 and in the head at
+the end of c+6 if it is at the front. It therefore holds its entry from c+1 to c+6. A run read one slot a cycle has six
+reads in entries when it loads the next one, which needs a seventh entry, so 7 read entries let the release port take
+a run's frames one a cycle. A read that loses its bank to an L5 write keeps its entry a cycle longer, but the next read
+waits in the request register for the same cycle and takes no entry meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Direct entries
+     - Read entries
+   * - credit for a grant and the releasing operations at L1 to L5
+     - 6
+     -
+   * - descriptors ahead of a run while its first read returns, less the head register
+     - 6
+     -
+   * - reads in entries at one a cycle, from request register to head
+     -
+     - 6
+   * - the next read
+     -
+     - 1
+   * - total
+     - 12
+     - 7
 
 Crossing bounds
 ~~~~~~~~~~~~~~~

@@ -125,7 +125,6 @@ module release_engine
   logic [ORDER_BITS:0] order_count;
   logic front_read;
   logic head_valid;
-  logic head_direct;
   logic [100:0] head_entry;
   logic [READ_BITS:0] read_reserved;
   logic [3:0] spill_reserved;
@@ -259,6 +258,7 @@ module release_engine
   logic bypass;
   logic direct_to_memory;
   logic read_to_head;
+  logic direct_to_head;
   logic front_available;
   logic front_done;
   logic front_leaves;
@@ -283,6 +283,7 @@ module release_engine
   assign front_done = !front_read || front_fields.last;
   assign memory_to_head = head_free && front_available;
   assign read_to_head = memory_to_head && front_read;
+  assign direct_to_head = memory_to_head && !front_read;
   assign front_leaves = memory_to_head && front_done;
 
   // front_read always equals the order queue entry at order_read. It is kept a cycle ahead because the source
@@ -346,7 +347,6 @@ module release_engine
 
   always_ff @(posedge engine_clk) begin
     if (head_free) begin
-      head_direct <= order_empty ? direct_valid : !front_read;
       head_entry <= head_candidate;
     end
   end
@@ -355,7 +355,8 @@ module release_engine
   assign rel_desc = {18'd0, head_entry[100:87], 9'd0, head_entry[86:0]};
 
   // FIFO pointers and credit
-  // rel_ready arrives late, so each count steps between values prepared from registers alone.
+  // rel_ready arrives late, so each count steps between values prepared from registers alone. The credit and the
+  // read budget count the memory entries only, which are free again once their descriptor is in the head register.
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
       direct_write <= '0;
@@ -372,7 +373,7 @@ module release_engine
       if (direct_to_memory) begin
         direct_write <= direct_write == DIRECT_BITS'(DIRECT_DEPTH - 1) ? '0 : direct_write + DIRECT_BITS'(1);
       end
-      if (memory_to_head && !front_read) begin
+      if (direct_to_head) begin
         direct_read <= {direct_read[DIRECT_DEPTH-2:0], direct_read[DIRECT_DEPTH-1]};
       end
       if (read_return) begin
@@ -391,9 +392,9 @@ module release_engine
       if (front_leaves) begin
         order_read <= order_read + ORDER_BITS'(1);
       end
-      if (direct_valid && !(pop && head_direct)) begin
+      if (direct_to_memory && !direct_to_head) begin
         release_credit <= release_credit - 5'd1;
-      end else if (!direct_valid && pop && head_direct) begin
+      end else if (!direct_to_memory && direct_to_head) begin
         release_credit <= release_credit + 5'd1;
       end
       released <= pop;
@@ -1071,15 +1072,16 @@ module release_engine
     end
   end
 
-  // FIFO and spill budgets count every read from its request to the release of its entry
+  // FIFO and spill budgets count every read from its request until its entry moves to the head, or for an eviction
+  // until the spill engine takes it
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
       read_reserved <= '0;
       spill_reserved <= '0;
     end else begin
-      if (fields_load && !(pop && !head_direct)) begin
+      if (fields_load && !read_to_head) begin
         read_reserved <= read_reserved + (READ_BITS + 1)'(1);
-      end else if (!fields_load && pop && !head_direct) begin
+      end else if (!fields_load && read_to_head) begin
         read_reserved <= read_reserved - (READ_BITS + 1)'(1);
       end
       spill_reserved <= spill_reserved + 4'(walker_load && eviction) + 4'(marker_push) - 4'(spill_pop);

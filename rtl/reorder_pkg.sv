@@ -26,9 +26,9 @@ package reorder_pkg;
 `ifdef RELEASE_DIRECT_DEPTH
   localparam int RELEASE_DIRECT_ENTRIES = `RELEASE_DIRECT_DEPTH;
 `else
-  localparam int RELEASE_DIRECT_ENTRIES = 16;
+  localparam int RELEASE_DIRECT_ENTRIES = 12;
 `endif
-  localparam int RELEASE_READ_ENTRIES = 8;
+  localparam int RELEASE_READ_ENTRIES = 7;
 
   // AXI identifiers, reads below MISS_ENTRIES from miss entries
   localparam logic [4:0] AXI_ID_RECORD = 5'd30;
