@@ -70,7 +70,7 @@
       "+test=evict",
       "+test=axi_error",
       "+test=core_reset",
-      "+test=review",
+      "+test=fabric_reset",
       "+test=soak",
       "+test=swapped_link"
     ]

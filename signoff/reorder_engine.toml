@@ -141,11 +141,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the chains stitched in the flow after synthesis"
 
-# Out-of-order hits, agreement changes and evictions beside windows of other sizes, and the fabric reset alone, on
-# the same bench, in runs beyond the twelve of the design's own bench
+# Out-of-order hits, agreement changes and evictions beside windows of other sizes, and the review's regression
+# cases, on the same bench, in runs beyond the twelve of the design's own bench
 [[extra_bench]]
 top = "reorder_engine_tb"
 files = ["tb/ref_model.sv", "tb/reorder_engine_tb.sv"]
-plusargs = ["+test=fabric_reset", "+test=held_ahead", "+test=run_crossing", "+test=drain_hazards",
+plusargs = ["+test=review", "+test=held_ahead", "+test=run_crossing", "+test=drain_hazards",
   "+test=agreement", "+test=sweep_sizes", "+test=freed_row", "+test=replay_drain", "+test=own_group",
   "+test=starved_walker", "+test=timeout_drain"]
