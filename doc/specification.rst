@@ -1174,22 +1174,41 @@ Pipeline model
 The pipeline model is cycle-accurate from A to L5 with the way RAM (write at the end of L5, read at the end of L1,
 old word on a collision), the bitmap rows, the frame table, the slot banks, the L3 forwarding from L5 and the two
 completed writes, and the L4 loop, with no stall and no bypass beyond these. It has one set holding two keys, two
-frames, three links in round robin, five descriptors per run, a window of two in a sequence space of 16, and the
-walker's drain and window move jobs with their bitmap takes and walk done operations. An in-order descriptor drains
-its run at L4 as the row drain does. The window of two is one bitmap row, as a window of 64 is in the design, and a
-run therefore goes on from the row's last position to its first. The drain read queue holds one run, counting a run at
-L5, and a run that finds it full goes to the walker. A queued drain read is granted in the cycle after it is queued
-unless that cycle's slot write takes its bank, and the release FIFO keeps the order in which L5 and the walker hand
-over releases, so a drained frame leaves only after its read. A hold into a slot with a pending read waits on a lock
-of its own, and a replay that meets one stays at the head of its list, whose lock replays again once no replay is in
-flight. The walker reads only while no drain read was queued before the cycle, and walk done follows its reads
-whatever other drain reads are pending.
+frames, three links in round robin, five descriptors per run, a sequence space of 16, and the walker's drain and
+window move jobs with their bitmap takes, one row per take, and walk done operations. An in-order descriptor drains
+its run at L4 as the row drain does. The links send each key's sequence numbers in order, one ahead with the skipped
+one owed, or the owed one, and a second skip while one is owed loses a frame.
 
-It checks data (every operation at L4 sees the context, frame group and bitmap row that all earlier grants of its key
-wrote, no frame group is given to two windows, and every slot read finds the frame it was issued for), order (each
-key's releases in sequence order, and every frame released or still held in its window with its slot intact), no held
-frame at the start of an unlocked window, and that the traffic can always drain (a liveness property, which also rules
-out deadlock).
+The model is run in two configurations. The pipeline run has a window of two in one bitmap row, as a window of 64 is
+in the design, so a run goes on from the row's last position to its first. The rows run has a window of four in two
+rows of two positions, with the copies of each row's first and second bits that every bitmap write updates at L5 and
+that L4 reads with the write in L5 added. In it an in-order descriptor at its row's last position whose next row has
+its first position held and its second clear drains that one frame across the row. Any other run that goes on into
+the next row, or that finds the drain read queue full, goes to the walker. The L4 loop hands a lookup its
+predecessor's row only when the predecessor wrote the row that the lookup needs, and the lookup otherwise keeps the
+row that L3 forwarded. A second skip loses the owed frame in the pipeline run and the skipped one in the rows run,
+where a crossing drain needs two held frames with gaps before them to leave its group in use.
+
+The drain read queue holds one run, counting a run at L5. A queued drain read is granted in the cycle after it is
+queued unless that cycle's slot write takes its bank, and the release FIFO keeps the order in which L5 and the walker
+hand over releases, so a drained frame leaves only after its read. A hold whose window has no group takes a group
+clear of pending reads, or else takes back a group that a row drain of its own key freed (locks and ordering rule
+11). A hold into a slot with a pending read waits on a lock of its own, and a replay that meets one stays at the head
+of its list, whose lock replays again once no replay is in flight. A link lookup that was in flight behind a waiting
+hold joins the tail of its list at L4, also once the list has started replaying. The walker reads only while no drain
+read was queued before the cycle, and walk done follows its reads whatever other drain reads are pending.
+
+It checks data (every operation at L4 sees the context, frame group, bitmap row and next row copies that all earlier
+grants of its key wrote, no frame group is given to two windows, and every slot read finds the frame it was issued
+for), order (each key's releases in sequence order, and every frame released or still held in its window with its
+slot intact), no held frame at the start of an unlocked window, and that the traffic can always drain (a liveness
+property, which also rules out deadlock).
+
+The pipeline run reaches a replay from a flush entry's list that meets a pending drain read. Key A holds frame 1 and
+key B holds a frame in the other group. An arrival of 3 moves A's window, and 2 and 5 park behind it in the flush
+entry's list. The walk releases 1 with status window moved and frees A's group. The replay of 3 is held in that group
+again, the replay of 2 is released in order and drains 3, which frees the group with the read of slot 1 pending, and
+the replay of 5 finds no other group free, takes that one back and waits at the head of its list for the read.
 
 Runs
 ~~~~
@@ -1212,20 +1231,29 @@ Runs
      - not run
      - 38 s
      - no error, every cover point reached but the two that the messages run reaches
-   * - pipeline, with the row drain
-     - 1,087,972
+   * - pipeline
+     - 1,088,194
+     - 135 s
      - not run
+     - no error, every cover point reached but the nine of the rows run, which it drops
+   * - pipeline_rows
+     - 846,283
+     - 107 s
      - not run
-     - no error, every cover point reached (205 s on three threads)
+     - no error, every cover point reached but the four of the pipeline run, which it drops
 
 The times on four threads are from the release before the hold command, whose messages run had the same states. With
 the hold command the whole target was run on two threads (``make model MODEL_THREADS=2 MODEL_SECONDS=1200``), which
 took 19 minutes, because on two threads the messages run needs more than the default limit of 300 s. Each of the ten
 runs that set back a rule of the plan or of the hold command gave its error.
 
-The pipeline row is from the model with the row drain and with replays that wait at a pending drain read, run on
-three threads (``make model-pipeline MODEL_THREADS=3``) on a machine shared with other jobs. The eleven runs that set
-back a rule (``make -k model-faults MODEL_THREADS=3``) were run on the same model, and every one reported its fault.
+The two pipeline rows are from ``make model-pipeline MODEL_THREADS=4`` and ``make model-pipeline-rows
+MODEL_THREADS=4`` at the change that added the rows run, on a machine shared with other jobs (load average about
+seven). Each run drops from its copy of the model the cover points that only the other run reaches, because rumur
+checks the liveness property only when every cover point has been hit, and with cover points left unhit the
+pipeline runs would pass without it. Before this change the pipeline run had 1,087,972 states. The fourteen runs
+that set back a rule in ``make -k model-faults MODEL_THREADS=4`` (four on the messages model, seven on the pipeline
+run's configuration and three on the rows run's) each reported its fault at the same change.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1270,6 +1298,15 @@ question no longer arises.
    the record while the eviction job still held the key and its record write was still to come (run
    ``messages_hold_without_write_wait``). The command now waits for the eviction's walk done, which follows every
    write response.
+10. The row drain across a row (a descriptor at its row's last position that drains a lone frame at the next row's
+    first position) was checked by the rows run and held at its size. Three runs set back one part of it each. With
+    the L4 loop matching the predecessor's write by the row of its descriptor rather than the row it wrote, the key
+    sends 0, 2, 4, 1 and 5 (3 is lost), 1 drains 2 across the row and leaves start 3 with 4 held, and 5, one grant
+    behind in its own row 0, takes the cleared next row as its own and misses frame 4 (run
+    ``pipeline_rows_loop_by_own_row``). Without the second bit's copy, 0, 2, 3 and 1 let 1 drain 2 alone and leave 3
+    held at the start of an unlocked window (run ``pipeline_rows_crossing_without_second``). Without the write in L5
+    added to the copies, 1 granted right behind the hold of 2 sees the next row's first position clear (run
+    ``pipeline_rows_without_copy_forward``).
 
 The models also needed these decisions, which are stated above.
 
@@ -1283,6 +1320,15 @@ The models also needed these decisions, which are stated above.
   the context still names the group that L1 found. The model's forwarding had this rule from the start. The RTL at
   first kept the L1 row when a row drain freed the group and a hold allocated another, and random seeds of the
   reorder and soak runs showed it (a frame left held behind its gap-filling descriptor).
+* A link lookup that was in flight behind a hold that waits on a lock of its own parks at the tail of that lock's
+  list when it reaches L4, even if the list has started replaying (locks and ordering rule 2). The entry starts
+  replaying again once no replay is in flight, and the lookups in flight behind the hold are not replays. The model
+  stated that no link lookup meets a replaying list until it had the take back of rule 11. With it, a hold that
+  takes back its group and waits on the read of its slot brings the case within five descriptors (cover point "a
+  link descriptor joins a replaying list").
+* In a window of several rows, a lookup that follows its predecessor through the L4 loop takes the predecessor's
+  row only when that is the row it needs. It otherwise keeps the row that L3 forwarded, or starts from zero when the
+  predecessor has just allocated the group.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1304,27 +1350,35 @@ command is given once a run, so neither a second ``HOLD`` nor a ``HOLD_RELEASE``
 modelled, and both end with an ERROR response in the register block without reaching the engine.
 
 The pipeline model leaves out misses, fills and evictions (both keys stay cached in their ways), timers, BAR
-descriptors, duplicates (the links do not repeat a sequence number), the no-buffer case (two frames serve two keys), the
-release FIFO's size and credit and the park queue size, and the walker's and the crossbar's latency (the walker moves
-one step a cycle). It keeps the release FIFO's order, which its order check reads. Because a window of two has one
-bitmap row per frame, a run cannot cross a row, and the copies of each row's first bit that the design keeps for that
-are not modeled. Drain reads wait only for a slot write to their bank, not for room in the release FIFO, which in the
-design can hold them back as long as the release port is stopped. Three flows on three links would need a third key
-and are left to the workload run. Without evictions it has no hold eviction either, so the cycle-level cases of the
-hold command are checked by neither model: a fill or sweep one grant ahead that evicts the same key, and the lookups
-of the key just ahead of the hold eviction, whose context it takes by forwarding.
+descriptors, duplicates (the links do not repeat a sequence number), the release FIFO's size and credit and the park
+queue size, and the walker's and the crossbar's latency (the walker moves one step a cycle). It keeps the release
+FIFO's order, which its order check reads. Two frames serve two keys, so a hold finds no group free only while the
+other key holds one group and the other waits for that key's drain reads (locks and ordering rule 11), and the
+descriptor is then released with status no buffer.
+Drain reads wait only for a slot write to their bank, not for room in the release FIFO, which in the design can hold
+them back as long as the release port is stopped. Three flows on three links would need a third key and are left to
+the workload run. Without evictions it has no hold eviction either, so the cycle-level cases of the hold command are
+checked by neither model: a fill or sweep one grant ahead that evicts the same key, and the lookups of the key just
+ahead of the hold eviction, whose context it takes by forwarding.
 
-A window of two does not reach locks and ordering rules 10 to 12 with the other rules in place. Every row drain takes
-the one held position, so the group is freed each time and a hold of the same key lands in another group, and a replay
-that meets a pending read (rule 10) needs two held frames with a gap. A window of four with two frames and a sender that
-may run a window ahead would reach them. The model stays at two, because the run at a window of two already takes
-about four minutes on three threads. These rules are exercised in the testbench instead, by the drain_hazards run (a
-hold at SN + W of a drained frame, a group freed by a row drain and wanted by another key on the next grant, a full
-drain read queue, and swapped pairs under back-pressure) and the held_ahead run (a hold at SN + W of a drained frame
-every 64 frames of a window of 64). The cases of design review findings R29 to R31 have separate runs: replay_drain (a
-replay that meets a pending read), own_group (a key that takes back its own group in a full frame table) and
-starved_walker (walk done under swapped pairs on the other links). No run makes a replay on a flush entry's list meet
-a pending read.
+The rows run has rows of two positions and a frame group of one frame. Its copies of the first and second bits are
+therefore the whole row, and its bitmap writes carry whole rows. The design writes and forwards bitmap changes as
+masked sets and clears, and a row drain across a row clears one bit of a 64-bit row of which L4 knows only those two
+bits, so that the merge of such a write into the row that a later lookup read is not checked by the model. Nor is
+the next row in the group's next frame, which windows of 512 and 1,024 have.
+
+Together the two runs reach locks and ordering rules 10 to 12. In the pipeline run every row drain frees its group,
+and a hold that takes back its group finds the read of its slot pending, from a link or from a replay on a flush
+entry's list (see Pipeline model). In the rows run a hold at SN + W of a drained frame finds its group still in use
+and its slot's read pending. Neither run reaches a replay from a miss entry's list that meets a pending read, the
+example of rule 10, which takes six descriptors there: two held frames, a drain, a hold at SN + W that waits on its
+read, and behind it a second drain and a second hold at SN + W. These rules are also exercised in the testbench, by
+the drain_hazards run (a hold at SN + W of a drained frame, a group freed by a row drain and wanted by another key on
+the next grant, a full drain read queue, and swapped pairs under back-pressure) and the held_ahead run (a hold at
+SN + W of a drained frame every 64 frames of a window of 64). The cases of design review findings R29 to R31 have
+separate runs: replay_drain (a replay that meets a pending read), own_group (a key that takes back its own group in
+a full frame table) and starved_walker (walk done under swapped pairs on the other links). No testbench run makes a
+replay on a flush entry's list meet a pending read.
 
 Tests from the models
 ~~~~~~~~~~~~~~~~~~~~~

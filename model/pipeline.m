@@ -7,7 +7,13 @@ const
   SN_SPACE: 16;
   HALF_SPACE: 8;
   WINDOW: 2;
+  ROW_SIZE: 2;
+  ROWS: WINDOW / ROW_SIZE;
   TRAFFIC: 5;
+
+  -- A skip while a frame is owed loses one of the two. The owed one is lost
+  -- unless this is set, and then the skipped one is.
+  OWED_KEPT: false;
   PARK_DEPTH: 6;
   FLUSH_ENTRIES: 4;
 
@@ -21,6 +27,15 @@ const
   PLAN_FLUSH_CREDIT: false;
   PLAN_FRAME_TABLE_AT_L5: false;
   PLAN_WINDOW_MOVE_HOLDS_AT_L4: false;
+
+  -- the L4 loop matching a crossing drain's write by the row of its descriptor
+  PLAN_LOOP_BY_OWN_ROW: false;
+
+  -- a crossing drain that does not look at the next row's second position
+  PLAN_CROSSING_WITHOUT_SECOND: false;
+
+  -- the next row's first and second bits at L4 take the write in L5
+  FORWARD_COPIES_L5: true;
 
   -- runs that the drain read queue holds, counting one at L5
   DRAIN_RUNS: 1;
@@ -38,6 +53,9 @@ type
   Sn: 0..SN_SPACE-1;
   SnCount: 0..SN_SPACE;
   Position: 0..WINDOW-1;
+  RowIndex: 0..ROWS-1;
+  Bit: 0..ROW_SIZE-1;
+  CopyBit: 0..1;
   Held: 0..WINDOW;
   ParkIndex: 0..PARK_DEPTH-1;
   ParkCount: 0..PARK_DEPTH;
@@ -49,7 +67,9 @@ type
   Status: enum {IN_ORDER, AFTER_GAP, WINDOW_MOVED, LATE, DUPLICATE, NO_BUFFER};
   Choice: enum {SEND_NEXT, SEND_SKIP, SEND_OWED};
 
-  Row: array [Position] of boolean;
+  Row: array [Bit] of boolean;
+  Bitmap: array [Position] of boolean;
+  Copy: array [CopyBit] of boolean;
 
   Context: record
     start: Sn;
@@ -62,6 +82,7 @@ type
   RowView: record
     valid: boolean;
     frame: Frame;
+    row: RowIndex;
     bits: Row;
   end;
 
@@ -108,6 +129,7 @@ type
     drain_first: Sn;
     drain_count: Held;
     drain_frame: Frame;
+    crossing: boolean;
   end;
 
   CompletedWrite: record
@@ -142,6 +164,9 @@ type
     taken_range: array [Position] of boolean;
     taken_count: Held;
     new_start: Sn;
+    cursor: Sn;
+    range_left: Held;
+    walked: boolean;
   end;
 
   Head: record
@@ -182,13 +207,15 @@ var
 
   -- one set whose ways hold both keys, bitmap rows, frame table and slots
   way_ram: array [Key] of Context;
-  bitmap_ram: array [Frame] of Row;
+  bitmap_ram: array [Frame] of Bitmap;
+  copies: array [Frame] of array [RowIndex] of Copy;
   frame_owner: array [Frame] of Head;
   bank: array [Frame] of array [Position] of Sn;
   bank_key: array [Frame] of array [Position] of Key;
 
   -- arbiter, park lists and walker
   lock: array [Key] of LockState;
+  flush_list: array [Key] of boolean;
   park: array [Key] of ParkList;
   job: array [Key] of Job;
   head: array [Link] of Head;
@@ -209,7 +236,7 @@ var
 
   -- every key's context and rows as all grants up to L4 wrote them
   golden: array [Key] of Context;
-  golden_row: array [Frame] of Row;
+  golden_row: array [Frame] of Bitmap;
 
 -- sequence arithmetic and small functions
 
@@ -221,10 +248,43 @@ end;
 function ClearRow(): Row;
 var row: Row;
 begin
-  for p: Position do
-    row[p] := false;
+  for b: Bit do
+    row[b] := false;
   end;
   return row;
+end;
+
+function ClearBitmap(): Bitmap;
+var bits: Bitmap;
+begin
+  for p: Position do
+    bits[p] := false;
+  end;
+  return bits;
+end;
+
+function RowOf(p: Position): RowIndex;
+begin
+  return p / ROW_SIZE;
+end;
+
+function PositionOf(r: RowIndex; b: Bit): Position;
+begin
+  return r * ROW_SIZE + b;
+end;
+
+-- the bitmap row that an operation reads: its own sequence number's, or the
+-- one that a bitmap take walks
+function RowNeeded(op: Op): RowIndex;
+begin
+  switch op.kind
+  case OP_DATA:
+    return RowOf(op.sn % WINDOW);
+  case OP_TAKE:
+    return RowOf(job[op.key].cursor % WINDOW);
+  else
+    return 0;
+  end;
 end;
 
 function InFlight(): 0..4;
@@ -305,6 +365,46 @@ begin
   return false;
 end;
 
+-- the compare of a hold that takes back its own group: key and position
+function KeyReadPending(k: Key; p: Position): boolean;
+begin
+  for i: QueueIndex do
+    if i < reads_length then
+      if reads[i].key = k & reads[i].position = p then
+        return true;
+      end;
+    end;
+  end;
+  if l5.op.valid then
+    if l5.drain & l5.op.key = k then
+      for i: Position do
+        if i < l5.drain_count & (l5.drain_first + i) % WINDOW = p then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- a group whose pending reads are all of one key
+function FramePendingOnly(f: Frame; k: Key): boolean;
+begin
+  for i: QueueIndex do
+    if i < reads_length then
+      if reads[i].frame = f & reads[i].key != k then
+        return false;
+      end;
+    end;
+  end;
+  if l5.op.valid then
+    if l5.drain & l5.drain_frame = f & l5.op.key != k then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function FramePending(f: Frame): boolean;
 begin
   for p: Position do
@@ -361,6 +461,19 @@ begin
   job[k].kind := kind;
   job[k].first := first;
   job[k].flush_end := flush_end;
+  job[k].cursor := first;
+  if Distance(flush_end, first) < WINDOW then
+    job[k].range_left := Distance(flush_end, first);
+  else
+    job[k].range_left := WINDOW;
+  end;
+  job[k].walked := false;
+  job[k].taken_count := 0;
+  for p: Position do
+    job[k].taken[p] := false;
+    job[k].taken_range[p] := false;
+  end;
+  flush_list[k] := true;
 end;
 
 -- L3 forwarding, youngest first, where the tag always matches because each key has its own way
@@ -368,20 +481,20 @@ procedure Forward(stage: ReadStage; var result: LookupStage);
 var k: Key;
 var found: boolean;
 var f: Frame;
+var r: RowIndex;
 begin
   result.op := stage.op;
   result.context := stage.context;
   result.row := stage.row;
   result.loop := false;
   k := stage.op.key;
+  r := RowNeeded(stage.op);
 
+  -- L4 loop, which L4 resolves against the row that its predecessor wrote
   if FORWARD_L4_LOOP & l4.op.valid then
     if l4.op.key = k then
       cover "L4 hands its context to the next L4" true;
       result.loop := true;
-      undefine result.context;
-      undefine result.row;
-      return;
     end;
   end;
 
@@ -405,7 +518,7 @@ begin
     end;
   end;
 
-  -- bitmap row of that group
+  -- bitmap row of that group, by row address
   if !result.context.group_valid then
     undefine result.row;
     result.row.valid := false;
@@ -414,7 +527,7 @@ begin
   f := result.context.group;
   found := false;
   if FORWARD_L5 & l5.op.valid then
-    if l5.row_write & l5.row.frame = f then
+    if l5.row_write & l5.row.frame = f & l5.row.row = r then
       cover "L3 forwards the bitmap row from L5" true;
       result.row := l5.row;
       found := true;
@@ -422,7 +535,7 @@ begin
   end;
   for a: Age do
     if !found & a < FORWARD_HISTORY & history[a].valid then
-      if history[a].row_write & history[a].row.frame = f then
+      if history[a].row_write & history[a].row.frame = f & history[a].row.row = r then
         cover "L3 forwards the bitmap row from a completed write" true;
         result.row := history[a].row;
         found := true;
@@ -431,16 +544,17 @@ begin
   end;
   if !found then
     if !(stage.row.valid & stage.row.frame = f) then
-      -- L1 read another row, and no write in flight has this one
-      undefine result.row;
+      -- a group allocated since L1, whose writes are all in flight
       result.row.valid := true;
       result.row.frame := f;
+      result.row.row := r;
+      result.row.bits := ClearRow();
     end;
   end;
 end;
 
 -- L4 inputs against every earlier grant's writes
-procedure CheckInputs(k: Key; context: Context; row: RowView; needs_row: boolean);
+procedure CheckInputs(k: Key; context: Context; row: RowView; needs_row: boolean; r: RowIndex);
 begin
   assert context.start = golden[k].start "L4 sees a stale start";
   assert context.held = golden[k].held "L4 sees a stale held count";
@@ -448,10 +562,10 @@ begin
   if context.group_valid then
     assert context.group = golden[k].group "L4 sees another frame group";
     if needs_row then
-      assert row.valid & row.frame = context.group "L4 has no bitmap row";
-      for p: Position do
-        assert !isundefined(row.bits[p]) "L4 has no bitmap row";
-        assert row.bits[p] = golden_row[context.group][p] "L4 sees a stale bitmap row";
+      assert row.valid & row.frame = context.group & row.row = r "L4 has no bitmap row";
+      for b: Bit do
+        assert !isundefined(row.bits[b]) "L4 has no bitmap row";
+        assert row.bits[b] = golden_row[context.group][PositionOf(row.row, b)] "L4 sees a stale bitmap row";
       end;
     end;
   end;
@@ -460,13 +574,16 @@ end;
 procedure Hold(k: Key; s: Sn; var out: WriteStage; var blocked: boolean);
 var f: FrameRef;
 var p: Position;
+var back: boolean;
 begin
   p := s % WINDOW;
   blocked := false;
+  back := false;
 
   -- a slot whose drain read is still pending must not be written yet
   if out.context.group_valid then
     if ReadPending(out.context.group, p) then
+      cover "a hold waits for the drain read of its slot" true;
       blocked := true;
       return;
     end;
@@ -479,7 +596,26 @@ begin
         f := i;
       end;
     end;
+
+    -- with no clear group free, the key takes back a group that its own row
+    -- drain freed, and waits if its slot still has a read pending
+    for i: Frame do
+      if f < 0 & DRAIN_FRAME_QUARANTINE & !frame_owner[i].valid & FramePendingOnly(i, k) then
+        f := i;
+        back := true;
+      end;
+    end;
+    if back then
+      cover "a key takes back the group that its row drain freed" true;
+      if KeyReadPending(k, p) then
+        cover "a hold in a group taken back waits for a drain read" true;
+        blocked := true;
+        return;
+      end;
+    end;
+
     if f < 0 then
+      cover "a hold finds no frame group free" true;
       out.release := true;
       out.release_status := NO_BUFFER;
       out.context.start := (s + 1) % SN_SPACE;
@@ -495,6 +631,7 @@ begin
     out.context.group := f;
     out.row.valid := true;
     out.row.frame := f;
+    out.row.row := RowOf(p);
     out.row.bits := ClearRow();
     out.frame_allocate := true;
     out.frame := f;
@@ -503,7 +640,7 @@ begin
       frame_owner[f].key := k;
     end;
   end;
-  out.row.bits[p] := true;
+  out.row.bits[p % ROW_SIZE] := true;
   out.row_write := true;
   out.context.held := out.context.held + 1;
   out.context_write := true;
@@ -514,9 +651,12 @@ end;
 
 -- window rules for a descriptor that L4 acts on
 -- An in-order descriptor takes the run that follows it in its bitmap row. A
--- window of two has one row, as a window of 64 has in the design, so the run
--- goes on past the row's last position to its first. With the drain read
--- queue full, the run is left to the walker.
+-- window of one row, as a window of 64 is in the design, goes on past the
+-- row's last position to its first. In a window of several rows, a run that
+-- reaches its row's end looks at the copies of the next row's first and
+-- second bits. A descriptor at the row's last position drains a lone frame at
+-- the next row's first position, and any other run that goes on is left to
+-- the walker, as is a run that finds the drain read queue full.
 function RunsPending(): QueueCount;
 begin
   if l5.op.valid then
@@ -527,14 +667,70 @@ begin
   return reads_length;
 end;
 
+-- first and second bits of a row, from the copies and the write in L5
+procedure ReadCopy(f: Frame; r: RowIndex; var copy: Copy);
+begin
+  copy := copies[f][r];
+  if FORWARD_COPIES_L5 & l5.op.valid then
+    if l5.row_write & l5.row.frame = f & l5.row.row = r then
+      cover "L4 takes the next row's copy from L5" true;
+      for b: CopyBit do
+        copy[b] := l5.row.bits[b];
+      end;
+    end;
+  end;
+  for b: CopyBit do
+    assert copy[b] = golden_row[f][PositionOf(r, b)] "L4 sees a stale copy of the next row";
+  end;
+end;
+
 procedure RowDrain(k: Key; s: Sn; op: Op; var out: WriteStage);
 var p: Position;
 var n: Held;
+var more: boolean;
+var next: RowIndex;
+var copy: Copy;
+var crossing: boolean;
+var group: Frame;
 begin
   p := s % WINDOW;
+  group := out.context.group;
   n := 0;
-  while n < WINDOW - 1 & out.row.bits[(p + 1 + n) % WINDOW] do
-    n := n + 1;
+  crossing := false;
+  if ROWS = 1 then
+    while n < WINDOW - 1 & out.row.bits[(p + 1 + n) % WINDOW] do
+      n := n + 1;
+    end;
+  else
+    more := true;
+    while more do
+      if p % ROW_SIZE + 1 + n >= ROW_SIZE then
+        more := false;
+      elsif out.row.bits[p % ROW_SIZE + 1 + n] then
+        n := n + 1;
+      else
+        more := false;
+      end;
+    end;
+
+    -- a run that reaches its row's end
+    if p % ROW_SIZE + 1 + n = ROW_SIZE then
+      next := (RowOf(p) + 1) % ROWS;
+      ReadCopy(group, next, copy);
+      if copy[0] then
+        if n = 0 & (PLAN_CROSSING_WITHOUT_SECOND | !copy[1]) & RunsPending() < DRAIN_RUNS then
+          crossing := true;
+          n := 1;
+        else
+          cover "a crossing run finds the next row's second position held" n = 0 & copy[1];
+          cover "a run into the next row finds the drain read queue full" n = 0 & !copy[1];
+          cover "a run that goes on into the next row goes to the walker" n > 0;
+          StartJob(k, JOB_DRAIN, out.context.start, out.context.start);
+          out.job_start := true;
+          return;
+        end;
+      end;
+    end;
   end;
   if n = 0 then
     return;
@@ -549,26 +745,45 @@ begin
 
   cover "a row drain" true;
   cover "a replay starts a row drain" op.replay;
-  cover "a row drain wraps to the first position of its row" (p + n) >= WINDOW;
-  for i: Position do
-    if (i + WINDOW - p - 1) % WINDOW < n then
-      out.row.bits[i] := false;
+  if crossing then
+    -- one write to the next row, whose first position is cleared
+    cover "a row drain crosses into the next row" true;
+    cover "a replay drains into the next row" op.replay;
+    out.row.valid := true;
+    out.row.frame := group;
+    out.row.row := next;
+    for b: Bit do
+      if b = 0 then
+        out.row.bits[b] := false;
+      elsif b = 1 then
+        out.row.bits[b] := copy[1];
+      else
+        undefine out.row.bits[b];
+      end;
+    end;
+    out.crossing := true;
+  else
+    cover "a row drain wraps to the first position of its row" (p + n) >= WINDOW;
+    for i: Position do
+      if i >= 1 & i <= n then
+        out.row.bits[((p + i) % WINDOW) % ROW_SIZE] := false;
+      end;
     end;
   end;
   out.row_write := true;
   out.drain := true;
   out.drain_first := (s + 1) % SN_SPACE;
   out.drain_count := n;
-  out.drain_frame := out.context.group;
+  out.drain_frame := group;
   out.context.start := (s + 1 + n) % SN_SPACE;
   out.context.held := out.context.held - n;
   if out.context.held = 0 then
     cover "a row drain frees its frame group" true;
     out.frame_free := true;
-    out.frame := out.context.group;
+    out.frame := group;
     if !PLAN_FRAME_TABLE_AT_L5 then
-      frame_owner[out.context.group].valid := false;
-      undefine frame_owner[out.context.group].key;
+      frame_owner[group].valid := false;
+      undefine frame_owner[group].key;
     end;
     out.context.group_valid := false;
     undefine out.context.group;
@@ -593,7 +808,7 @@ begin
       RowDrain(k, op.sn, op, out);
     end;
   elsif d < WINDOW then
-    if out.context.group_valid & out.row.bits[op.sn % WINDOW] then
+    if out.context.group_valid & out.row.bits[(op.sn % WINDOW) % ROW_SIZE] then
       out.release := true;
       out.release_status := DUPLICATE;
     else
@@ -639,8 +854,10 @@ begin
     park[k].cursor := 0;
     return;
   end;
+  -- A link lookup in flight behind a hold that waits on a lock of its own can
+  -- meet that lock replaying, and joins the tail of its list as well.
   if !op.replay & lock[k] != UNLOCKED then
-    assert lock[k] = FLUSHING | lock[k] = WAITING "link descriptor meets a replaying key";
+    cover "a link descriptor joins a replaying list" lock[k] = REPLAYING;
     assert park[k].length < PARK_DEPTH "park list overflow";
     park[k].sn[park[k].length] := op.sn;
     park[k].length := park[k].length + 1;
@@ -651,15 +868,15 @@ begin
     assert park[k].sn[0] = op.sn "replay out of order";
   end;
 
-  CheckInputs(k, out.context, out.row, out.context.group_valid);
+  CheckInputs(k, out.context, out.row, out.context.group_valid, RowNeeded(op));
   entry := out.context;
   Window(op, out, parked, blocked);
 
   -- A hold into a slot with a pending drain read takes no effect. A link
   -- descriptor waits on a lock of its own, and a replay stays at the head of
-  -- its list, which replays again once no replay is in flight. A window of two
-  -- never brings a replay here.
+  -- its list, which replays again once no replay is in flight.
   if blocked & op.replay then
+    cover "a replay from a flush entry's list meets a pending drain read" flush_list[k];
     out.context := entry;
     out.context_write := false;
     out.row_write := false;
@@ -673,6 +890,7 @@ begin
     out.context_write := false;
     out.row_write := false;
     lock[k] := WAITING;
+    flush_list[k] := false;
     park[k].sn[0] := op.sn;
     park[k].length := 1;
     park[k].cursor := 0;
@@ -699,64 +917,71 @@ begin
       park[k].cursor := park[k].cursor - 1;
       if park[k].length = 0 then
         lock[k] := UNLOCKED;
+        flush_list[k] := false;
         park[k].cursor := 0;
       end;
     end;
   end;
 end;
 
+-- A bitmap take walks one row, from the job's cursor on. The range part
+-- takes the held frames before the new start and the run part the consecutive
+-- held frames from it. A walk that leaves the row goes on with the next take.
 procedure TakeAtL4(op: Op; var out: WriteStage);
 var k: Key;
 var s: Sn;
 var p: Position;
-var count: Held;
-var steps: 0..WINDOW;
+var r: RowIndex;
+var more: boolean;
 begin
   k := op.key;
   if job[k].phase != JOB_TAKE_IN_FLIGHT then
     error "bitmap take for a job that is not in flight";
   end;
-  CheckInputs(k, out.context, out.row, true);
+  r := RowNeeded(op);
+  CheckInputs(k, out.context, out.row, true, r);
   assert out.context.group_valid "take on a window without frames";
-  job[k].frame := out.context.group;
-  count := 0;
-  for i: Position do
-    job[k].taken[i] := false;
-    job[k].taken_range[i] := false;
+  if job[k].taken_count > 0 then
+    assert job[k].frame = out.context.group "walk over two frame groups";
   end;
-
-  -- range part: held frames before the new start
-  s := job[k].first;
-  steps := 0;
-  while s != job[k].flush_end & steps < WINDOW do
+  job[k].frame := out.context.group;
+  s := job[k].cursor;
+  more := true;
+  while more do
     p := s % WINDOW;
-    if out.row.bits[p] then
-      cover "a window move flushes a frame before the new start" true;
-      out.row.bits[p] := false;
+    if RowOf(p) != r then
+      more := false;
+    elsif job[k].range_left > 0 then
+      if out.row.bits[p % ROW_SIZE] then
+        cover "a window move flushes a frame before the new start" true;
+        out.row.bits[p % ROW_SIZE] := false;
+        job[k].taken[p] := true;
+        job[k].taken_sn[p] := s;
+        job[k].taken_range[p] := true;
+        job[k].taken_count := job[k].taken_count + 1;
+      end;
+      job[k].range_left := job[k].range_left - 1;
+      if job[k].range_left = 0 then
+        s := job[k].flush_end;
+      else
+        s := (s + 1) % SN_SPACE;
+      end;
+    elsif out.row.bits[p % ROW_SIZE] then
+      out.row.bits[p % ROW_SIZE] := false;
       job[k].taken[p] := true;
       job[k].taken_sn[p] := s;
-      job[k].taken_range[p] := true;
-      count := count + 1;
+      job[k].taken_count := job[k].taken_count + 1;
+      s := (s + 1) % SN_SPACE;
+    else
+      more := false;
+      job[k].walked := true;
     end;
-    s := (s + 1) % SN_SPACE;
-    steps := steps + 1;
   end;
-
-  -- run part: the consecutive held frames from the new start
-  s := job[k].flush_end;
-  steps := 0;
-  while steps < WINDOW & out.row.bits[s % WINDOW] do
-    p := s % WINDOW;
-    out.row.bits[p] := false;
-    job[k].taken[p] := true;
-    job[k].taken_sn[p] := s;
-    count := count + 1;
-    s := (s + 1) % SN_SPACE;
-    steps := steps + 1;
+  cover "a walker take goes on into the next row" !job[k].walked;
+  job[k].cursor := s;
+  if job[k].walked then
+    job[k].new_start := s;
   end;
-
-  job[k].new_start := s;
-  job[k].taken_count := count;
   out.row_write := true;
 end;
 
@@ -767,7 +992,7 @@ begin
   if job[k].phase != JOB_DONE_IN_FLIGHT then
     error "walk done for a job that is not in flight";
   end;
-  CheckInputs(k, out.context, out.row, false);
+  CheckInputs(k, out.context, out.row, false, 0);
   out.context.start := job[k].new_start;
   out.context.held := out.context.held - job[k].taken_count;
   out.context_write := true;
@@ -790,6 +1015,7 @@ begin
     park[k].cursor := 0;
   else
     lock[k] := UNLOCKED;
+    flush_list[k] := false;
   end;
 end;
 
@@ -814,6 +1040,10 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
   var waiting_index: QueueCount;
   var queued_reads: QueueCount;
   var read_go: boolean;
+  var r: RowIndex;
+  var written_row: RowIndex;
+  var matched: boolean;
+  var p: Position;
   begin
     used := FlushEntriesUsed();
     queued_reads := reads_length;
@@ -831,7 +1061,10 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
           if frame_owner[f].key = k then
             captured.row.valid := true;
             captured.row.frame := f;
-            captured.row.bits := bitmap_ram[f];
+            captured.row.row := RowNeeded(l1);
+            for b: Bit do
+              captured.row.bits[b] := bitmap_ram[f][PositionOf(captured.row.row, b)];
+            end;
           end;
         end;
       end;
@@ -855,9 +1088,38 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
     if l4.op.valid then
       k := l4.op.key;
       if l4.loop then
+        -- The predecessor's row is taken when it wrote the row that this
+        -- operation needs. Otherwise L3's row stands, unless the group is one
+        -- that the predecessor allocated.
         assert l5.op.valid & l5.op.key = k "loop without a predecessor";
         out.context := l5.context;
-        out.row := l5.row;
+        if out.context.group_valid then
+          r := RowNeeded(l4.op);
+          matched := false;
+          if l5.row_write then
+            written_row := l5.row.row;
+            if PLAN_LOOP_BY_OWN_ROW & l5.crossing then
+              written_row := RowOf(l5.op.sn % WINDOW);
+            end;
+            matched := l5.row.frame = out.context.group & written_row = r;
+          end;
+          if matched then
+            cover "the descriptor after a crossing drain sees the next row's write through the L4 loop" l5.crossing;
+            out.row := l5.row;
+            out.row.row := r;
+          elsif l4.row.valid & l4.row.frame = out.context.group then
+            out.row := l4.row;
+          else
+            undefine out.row;
+            out.row.valid := true;
+            out.row.frame := out.context.group;
+            out.row.row := r;
+            out.row.bits := ClearRow();
+          end;
+        else
+          undefine out.row;
+          out.row.valid := false;
+        end;
       else
         out.context := l4.context;
         out.row := l4.row;
@@ -870,6 +1132,7 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
       out.frame_free := false;
       out.job_start := false;
       out.drain := false;
+      out.crossing := false;
       switch l4.op.kind
       case OP_DATA:
         DataAtL4(l4.op, out);
@@ -882,7 +1145,11 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
         golden[k] := out.context;
       end;
       if out.row_write then
-        golden_row[out.row.frame] := out.row.bits;
+        for b: Bit do
+          if !isundefined(out.row.bits[b]) then
+            golden_row[out.row.frame][PositionOf(out.row.row, b)] := out.row.bits[b];
+          end;
+        end;
       end;
       assert golden[k].group_valid = (golden[k].held > 0) "frame group without held frames";
     end;
@@ -897,7 +1164,14 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
         way_ram[k] := l5.context;
       end;
       if l5.row_write then
-        bitmap_ram[l5.row.frame] := l5.row.bits;
+        for b: Bit do
+          if !isundefined(l5.row.bits[b]) then
+            bitmap_ram[l5.row.frame][PositionOf(l5.row.row, b)] := l5.row.bits[b];
+          end;
+        end;
+        for b: CopyBit do
+          copies[l5.row.frame][l5.row.row][b] := l5.row.bits[b];
+        end;
       end;
       if l5.slot_write then
         bank[l5.slot_frame][l5.slot_position] := l5.op.sn;
@@ -933,7 +1207,11 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
       end;
       if l5.op.kind = OP_TAKE then
         assert job[k].phase = JOB_TAKE_IN_FLIGHT "take result for a job not in flight";
-        job[k].phase := JOB_RESULT;
+        if job[k].walked then
+          job[k].phase := JOB_RESULT;
+        else
+          job[k].phase := JOB_TAKE_REQUEST;
+        end;
       end;
       if l5.context_write | l5.row_write then
         history[0].valid := true;
@@ -957,6 +1235,7 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
         granted := true;
         grant.valid := true;
         grant.key := j;
+        grant.replay := false;
         if job[j].phase = JOB_TAKE_REQUEST then
           grant.kind := OP_TAKE;
           job[j].phase := JOB_TAKE_IN_FLIGHT;
@@ -1017,8 +1296,10 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
               sender[k].next := sender[k].next + 1;
             case SEND_SKIP:
               s := sender[k].next + 1;
-              sender[k].owed := true;
-              sender[k].owed_sn := sender[k].next;
+              if !(OWED_KEPT & sender[k].owed) then
+                sender[k].owed := true;
+                sender[k].owed_sn := sender[k].next;
+              end;
               sender[k].next := sender[k].next + 2;
             case SEND_OWED:
               assert sender[k].owed "no sequence number left";
@@ -1088,15 +1369,21 @@ ruleset choice: Choice; refill: LinkRef; refill_key: Key do
         job[j].phase := JOB_TAKE_REQUEST;
       case JOB_RESULT:
         if queued_reads = 0 then
-          for p: Position do
-            if job[j].taken[p] then
+          -- the range part and then the run part, each in sequence order
+          for i: Position do
+            p := (job[j].first + i) % WINDOW;
+            if job[j].taken[p] & job[j].taken_range[p] then
               assert bank[job[j].frame][p] = job[j].taken_sn[p] & bank_key[job[j].frame][p] = j
                      "slot holds another frame";
-              if job[j].taken_range[p] then
-                Push(j, bank[job[j].frame][p], WINDOW_MOVED, false);
-              else
-                Push(j, bank[job[j].frame][p], AFTER_GAP, false);
-              end;
+              Push(j, bank[job[j].frame][p], WINDOW_MOVED, false);
+            end;
+          end;
+          for i: Position do
+            p := (job[j].flush_end + i) % WINDOW;
+            if job[j].taken[p] & !job[j].taken_range[p] then
+              assert bank[job[j].frame][p] = job[j].taken_sn[p] & bank_key[job[j].frame][p] = j
+                     "slot holds another frame";
+              Push(j, bank[job[j].frame][p], AFTER_GAP, false);
             end;
           end;
           job[j].phase := JOB_DONE_REQUEST;
@@ -1214,8 +1501,13 @@ begin
   undefine bank;
   undefine bank_key;
   for f: Frame do
-    bitmap_ram[f] := ClearRow();
-    golden_row[f] := ClearRow();
+    bitmap_ram[f] := ClearBitmap();
+    golden_row[f] := ClearBitmap();
+    for r: RowIndex do
+      for b: CopyBit do
+        copies[f][r][b] := false;
+      end;
+    end;
     undefine frame_owner[f];
     frame_owner[f].valid := false;
   end;
@@ -1226,6 +1518,7 @@ begin
     undefine way_ram[k].group;
     golden[k] := way_ram[k];
     lock[k] := UNLOCKED;
+    flush_list[k] := false;
     undefine park[k];
     park[k].length := 0;
     park[k].cursor := 0;
