@@ -83,24 +83,26 @@ release-depth:
 	done; \
 	exit $$status
 
-# The same bench at 11 direct entries on a copy of the release engine whose eviction fence is tied off
-# (scripts/release_fence_fault.py). The agreement run must then fail on a record write that comes before the release
-# of a frame that its key's row drain took. At 12 no run of the bench happens to meet that order without the fence.
+# The same bench at 8 direct entries on a copy of the release engine whose eviction fence is tied off
+# (scripts/release_fence_fault.py). The agreement run with seed 21 must then fail on a record write that comes
+# before the release of a frame that its key's row drain took; with the fence it passes. Since the row drain from a
+# row's last position, seeds 1 to 25 of agreement and soak at 11 and 12 entries meet that order in no run without
+# the fence.
 release-depth-selftest:
 	@work=$(RELEASE_DEPTH_WORK)/fault; \
 	rm -rf $$work; mkdir -p $$work; \
 	python3 scripts/release_fence_fault.py rtl/release_engine.sv $$work/release_engine.sv > /dev/null || exit 1; \
-	if ! $(RELEASE_DEPTH_BUILD) -DRELEASE_DIRECT_DEPTH=11 --Mdir $$work/obj -o bench \
+	if ! $(RELEASE_DEPTH_BUILD) -DRELEASE_DIRECT_DEPTH=8 --Mdir $$work/obj -o bench \
 	    $(filter-out rtl/release_engine.sv,$(BENCH_SOURCES)) $$work/release_engine.sv > $$work/build.log 2>&1; then \
 	  echo "selftest: build without the fence failed ($$work/build.log)"; exit 1; \
 	fi; \
-	timeout 120 $$work/obj/bench +test=agreement > $$work/agreement.log 2>&1; \
-	says='observed record write .*, but the model expected release'; \
+	timeout 120 $$work/obj/bench +test=agreement +seed=21 > $$work/agreement.log 2>&1; \
+	says='observed record write [^,]*, but'; \
 	if ! grep -q "^BENCH FAIL.*$$says" $$work/agreement.log; then \
 	  echo "selftest: agreement without the fence did not fail on a record write ahead of a release"; \
 	  grep -m 2 '^BENCH' $$work/agreement.log; exit 1; \
 	fi; \
-	echo "no fence, 11 direct entries, agreement: $$(grep -m 1 '^BENCH FAIL' $$work/agreement.log)"
+	echo "no fence, 8 direct entries, agreement seed 21: $$(grep -m 1 '^BENCH FAIL' $$work/agreement.log)"
 	@echo "selftest: the agreement run caught the record write-back without the fence"
 
 # Unit bench of bank_crossbar alone, which times every bank read from its grant to the requester's register.

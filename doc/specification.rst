@@ -1320,7 +1320,7 @@ took 19 minutes, because on two threads the messages run needs more than the def
 runs that set back a rule of the plan or of the hold command gave its error.
 
 The two pipeline rows are from ``make model-pipeline MODEL_THREADS=4`` and ``make model-pipeline-rows
-MODEL_THREADS=4`` at the change that added the rows run, on a machine shared with other jobs (load average about
+MODEL_THREADS=4`` at commit 79c3074, on a machine shared with other jobs (load average about
 seven). Each run drops from its copy of the model the cover points that only the other run reaches, because rumur
 checks the liveness property only when every cover point has been hit, and with cover points left unhit the
 pipeline runs would pass without it. Before this change the pipeline run had 1,087,972 states. The fourteen runs
