@@ -412,9 +412,12 @@ module release_engine
   // A row drain locks nothing, so an eviction can reach L4 while the key's drained frames still wait in the FIFO.
   // When the walker sets up an eviction it counts the order queue entries and marks the head, and the eviction's
   // reads and closing marker wait until all of them have left on the release port. Later entries do not extend
-  // the wait.
+  // the wait. To keep the release port's ready off the count's paths, the count follows the entries that leave one
+  // cycle late, and it counts a direct release of the capture cycle even when that goes straight to the head. Both
+  // can only make the wait longer, by a cycle or by one entry.
   logic fence_capture;
   logic [ORDER_BITS:0] fence_count;
+  logic fence_leave;
   logic head_fenced;
   logic fence_wait;
 
@@ -424,11 +427,14 @@ module release_engine
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
       fence_count <= '0;
+      fence_leave <= 1'b0;
       head_fenced <= 1'b0;
     end else begin
+      fence_leave <= front_leaves;
       if (fence_capture) begin
-        fence_count <= order_count_next;
-      end else if (front_leaves && fence_count != '0) begin
+        fence_count <= order_count + (ORDER_BITS + 1)'(order_push_walker) + (ORDER_BITS + 1)'(direct_valid)
+                       + (ORDER_BITS + 1)'(drain_valid);
+      end else if (fence_leave && fence_count != '0) begin
         fence_count <= fence_count - (ORDER_BITS + 1)'(1);
       end
       if (head_free) begin
