@@ -4,7 +4,8 @@ Reorder engine design review
 Each finding below is a fault in the reorder engine's plan or RTL, with the case that shows it. R1 to R19 were found
 before any design work, from the requirements and the plan alone, by working concrete cases through the plan and
 recomputing its budgets. R20 to R24 come from a second review of the revised plan, R25 to R27 from model checking of
-the revised plan, and R28 to R34 from a review of the row drain (R23) after its RTL. Each fix is now in Reorder engine
+the revised plan, R28 to R34 from a review of the row drain (R23) after its RTL, and R35 to R38 from a review of the
+row drain from a row's last position (R33) after its RTL. Each fix is now in Reorder engine
 specification, and the last column names the testbench runs, model runs (``make model``) or flow stages that check it.
 
 .. list-table::
@@ -256,7 +257,8 @@ specification, and the last column names the testbench runs, model runs (``make 
      - First left as stated, at 0.61 a cycle for one flow. Then changed in the RTL: a descriptor at position 63 whose
        next row has its first position held and its second clear row-drains that one frame, with a bitmap write to
        the next row (Drains and flushes). Longer runs across a row end still go to the walker.
-     - swapped_link (ten goals of the limits, each 1.00 accepted and released a cycle), workload, run_crossing
+     - swapped_link (ten goals of the limits, each 1.00 accepted and released a cycle), ``make next-row``,
+       ``make model-pipeline-rows``
    * - R34
      - The pipeline model at a window of two cannot reach locks and ordering rules 10 to 12, so its check of a
        replay meeting a pending read was empty.
@@ -265,3 +267,34 @@ specification, and the last column names the testbench runs, model runs (``make 
        runs that exercise the rules, under What the models leave out. A window of four would run far past five
        minutes.
      - drain_hazards, held_ahead, ``make model`` (pipeline)
+   * - R35
+     - W = 128, start 1599 (position 63 of its row) and 1600 held, then 1599, 1728 (SN + 1 + W), 1602 and 1601 back
+       to back on one link. With the next-row write's L4 loop forwarding removed, 1728 is seen as held and released as
+       a duplicate. The bench passes with that forwarding removed, with the next-row flag never set and with the
+       row compare of the next-row match dropped, because no run sends a lookup of the next row one grant behind
+       such a drain with its slot reused.
+     - major
+     - No RTL change. A monitor bound into the pipeline checks in every run that the flop copies of bits 0 and 1
+       equal the bitmap RAM and that the rows L4 uses equal the RAM and the writes in flight, and its self-test
+       builds the three changes and must see each fail.
+     - ``make next-row``, ``make next-row-selftest``, ``make model-pipeline-rows``
+   * - R36
+     - The README still gave the odd-start pairs as not a target at 0.61 a cycle, against the ten goals of 1.0.
+     - minor
+     - The README's targets table and open items give the swapped_link figures.
+     - swapped_link
+   * - R37
+     - With swapped_link added, fabric_reset had left the twelve runs of the design's own bench, so the test of the
+       fabric reset alone would not count at a release.
+     - minor
+     - fabric_reset is back among the twelve, and the review regression run moves to the extra runs, which still run
+       in every signoff run.
+     - fabric_reset, review (extra runs)
+   * - R38
+     - The next-row flag of the write in L5 and ``s4_k1_next`` now join ``s4_k1_row`` in the L4 overlay select,
+       one gate deeper than the path that the select's 80 ps clock advance was sized for. No violation is shown
+       without a layout.
+     - minor
+     - ``s4_k1_next`` gets the same 80 ps advance. The paths from the flag and from both selects are to be read
+       after the tree stage of the next layout run.
+     - the next full layout run's worst paths (not yet run)
