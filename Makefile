@@ -205,6 +205,98 @@ bank-latency-requesters-selftest:
 	done
 	@echo "selftest: the requester latency monitor caught the late bank 12 for every requester"
 
+# The top-level bench with tb/next_row_monitor.sv bound into the context pipeline and the engine core. The monitor
+# keeps a shadow of the bitmap RAM from its write port and checks every cycle the pipeline's copies of bits 0 and 1
+# of each row, the row that L4 uses and the next-row bits that L4 uses. A run passes when it prints BENCH PASS and
+# NEXT ROW MONITOR PASS and no error, and over the runs the monitor must see at least one next-row drain and one
+# lookup that the L4 loop gives a next-row write. Every run of the bench runs with its default seed. The bench's
+# runs never put a lookup of the key in another row right behind a next-row drain, so four seeded runs that do
+# (run:seed) are added for the next-row match.
+.PHONY: next-row next-row-selftest
+NEXT_ROW_WORK = build/next_row
+NEXT_ROW_RUNS = workload idle bank_latency miss reorder flush evict axi_error core_reset fabric_reset review soak \
+  swapped_link held_ahead run_crossing drain_hazards agreement sweep_sizes freed_row replay_drain own_group \
+  starved_walker timeout_drain agreement:3 agreement:9 soak:3 soak:10
+NEXT_ROW_BUILD = verilator --binary --assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module reorder_engine_tb
+NEXT_ROW_FAILURES = BENCH FAIL\|NEXT ROW MONITOR FAIL\|%Error\|%Fatal
+NEXT_ROW_COUNTS = s/^NEXT ROW MONITOR: .* \([0-9]*\) next-row drains, \([0-9]*\) next-row forwards.*/\1 \2/p
+
+# One run of the bench, named run or run:seed, into $$log
+define next_row_run
+name=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
+log=$$work/$$(echo $$entry | tr : _).log; \
+timeout 120 $$work/obj/bench +test=$$name +seed=$$seed > $$log 2>&1
+endef
+
+next-row:
+	@work=$(NEXT_ROW_WORK)/design; \
+	rm -rf $$work; mkdir -p $$work; \
+	if ! $(NEXT_ROW_BUILD) --Mdir $$work/obj -o bench $(BENCH_SOURCES) tb/next_row_monitor.sv \
+	    > $$work/build.log 2>&1; then \
+	  echo "next row: build failed ($$work/build.log)"; exit 1; \
+	fi; \
+	status=0; drains=0; forwards=0; \
+	for entry in $(NEXT_ROW_RUNS); do \
+	  $(next_row_run); \
+	  counts=$$(sed -n '$(NEXT_ROW_COUNTS)' $$log); \
+	  if grep -q '^BENCH PASS' $$log && grep -q '^NEXT ROW MONITOR PASS' $$log && [ -n "$$counts" ] \
+	      && ! grep -q '$(NEXT_ROW_FAILURES)' $$log; then \
+	    set -- $$counts; drains=$$((drains + $$1)); forwards=$$((forwards + $$2)); \
+	    echo "$$entry: pass, $$1 next-row drains, $$2 next-row forwards"; \
+	  else \
+	    grep '$(NEXT_ROW_FAILURES)' $$log | head -n 4; \
+	    echo "$$entry: FAIL ($$log)"; status=1; \
+	  fi; \
+	done; \
+	echo "next-row drains $$drains, next-row forwards $$forwards over the runs"; \
+	if [ $$drains -lt 1 ] || [ $$forwards -lt 1 ]; then \
+	  echo "next row: the monitor saw no next-row drain or no next-row forward"; status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "NEXT ROW PASS"; else echo "NEXT ROW FAIL ($$work)"; fi; \
+	exit $$status
+
+# The same runs on copies of the context pipeline with a planted fault (scripts/next_row_fault.py). M3, M5 and M9
+# break the next-row forwarding, and copies, next_bits and take_row break what the row copy, next-row bit and take
+# checks look at. Every fault must fail at least one run, in the monitor or in the bench.
+NEXT_ROW_FAULTS = M3 M5 M9 copies next_bits take_row
+
+next-row-selftest:
+	@status=0; \
+	for fault in $(NEXT_ROW_FAULTS); do \
+	  work=$(NEXT_ROW_WORK)/$$fault; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  python3 scripts/next_row_fault.py rtl/context_pipeline.sv $$work/context_pipeline.sv $$fault > /dev/null \
+	    || { status=1; continue; }; \
+	  if ! $(NEXT_ROW_BUILD) --Mdir $$work/obj -o bench $(filter-out rtl/context_pipeline.sv,$(BENCH_SOURCES)) \
+	      $$work/context_pipeline.sv tb/next_row_monitor.sv > $$work/build.log 2>&1; then \
+	    echo "fault $$fault: build failed ($$work/build.log)"; status=1; continue; \
+	  fi; \
+	  caught=""; \
+	  for entry in $(NEXT_ROW_RUNS); do \
+	    $(next_row_run); \
+	    by=""; \
+	    grep -q 'NEXT ROW MONITOR FAIL' $$log && by="monitor"; \
+	    if ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then \
+	      by="$${by:+$$by and }bench"; \
+	    fi; \
+	    if ! grep -q '^NEXT ROW MONITOR:' $$log; then by="$${by:+$$by and }no monitor summary"; fi; \
+	    [ -n "$$by" ] && caught="$$caught $$entry ($$by)"; \
+	  done; \
+	  if [ -n "$$caught" ]; then \
+	    echo "fault $$fault: caught by$$caught"; \
+	    echo "fault $$fault: first $$(grep -h -m 1 'NEXT ROW MONITOR FAIL\|BENCH FAIL' $$work/*.log | head -n 1)"; \
+	  else \
+	    echo "fault $$fault: NOT CAUGHT by any run ($$work)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "selftest: the next row monitor or the bench caught every planted fault"; \
+	else \
+	  echo "selftest: FAIL"; \
+	fi; \
+	exit $$status
+
 include flow/flow.mk
 ASAP7_SEQ_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 -include model/model.mk

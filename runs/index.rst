@@ -519,3 +519,13 @@ not reached.
      - -
      - -
      - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - next-row monitor on the bench, 4 threads
+     - 73120f3
+     - bench with the next-row monitor, 27 runs (NEXT ROW PASS), and six planted faults all caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Next-row monitor on the bench
