@@ -519,3 +519,13 @@ not reached.
      - -
      - -
      - Run I: make signoff at 626d391 from a clean checkout, after run H4's ECO stage without pin swaps
+   * - area by unit, run I's databases read again, 4 threads
+     - 626d391 (run I's build)
+     - synthesized to final database, read only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,310.5 with taps and SRAMs (53.79% of the core); enable multiplexers behind unit gates 712.0
+     - Area by unit of run I
