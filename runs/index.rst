@@ -529,3 +529,13 @@ not reached.
      - -
      - -
      - Next-row monitor on the bench
+   * - area by unit, run I's databases read again, 4 threads
+     - 626d391 (run I's build)
+     - synthesized to final database, read only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,310.5 with taps and SRAMs (53.79% of the core); enable multiplexers behind unit gates 712.0
+     - Area by unit of run I
