@@ -17,6 +17,7 @@ bench:
 	$(MAKE) --no-print-directory release-depth release-depth-selftest
 	$(MAKE) --no-print-directory bank-latency bank-latency-selftest bank-latency-requesters \
 	  bank-latency-requesters-selftest
+	$(MAKE) --no-print-directory next-row next-row-selftest
 
 # The bench with the top's MISS_ENTRIES at the ends of its specified range, 8 and 32. The signoff command's bench
 # may not set a parameter, so this build defines BENCH_MISS_ENTRIES and the bench passes it to the top. A run passes
@@ -375,7 +376,8 @@ signoff: layout
 	for check in scan-shift reset-xcheck check-layout clock-figures scan-shift-selftest reset-xcheck-selftest \
 	  check-layout-selftest power-ratio-selftest clock-figures-selftest interface-slack-selftest \
 	  check-handoff-selftest bank-latency bank-latency-selftest bank-latency-requesters \
-	  bank-latency-requesters-selftest worst-paths; do \
+	  bank-latency-requesters-selftest release-depth release-depth-selftest next-row next-row-selftest \
+	  worst-paths; do \
 	  $(MAKE) --no-print-directory $$check POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	echo "make signoff: exit status $$status"; exit $$status
