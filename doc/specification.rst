@@ -203,8 +203,9 @@ stop one link grant in five. With 18 miss entries, new lookups stop only while 1
 
 Hits therefore sustain one grant and one release a cycle from any mix of links, which is the rate that the
 requirements ask for. This holds for hits out of order as well, as long as each gap is filled by a frame whose run of
-held frames ends within its bitmap row, or is the next row's first frame alone (see Drains and flushes). A row drain takes no grant and locks nothing, and its frames leave on the
-release port in the cycles that the in-order hits of other flows leave free. For example, three flows whose sequence
+held frames ends within its bitmap row, or is the next row's first frame alone (see Drains and flushes). A row drain
+takes no grant and locks nothing, and its frames leave on the release port in the cycles that the in-order hits of
+other flows leave free. For example, three flows whose sequence
 numbers arrive in swapped pairs (1, 0, 3, 2 ...) take one grant a cycle, and each second frame releases two. A walker
 drain costs more. Its bitmap takes and walk done are engine grants, which come ahead of the links, and each lookup of
 the same key that is in flight when it starts parks and is granted a second time as a replay.

@@ -539,3 +539,23 @@ not reached.
      - -
      - 23,310.5 with taps and SRAMs (53.79% of the core); enable multiplexers behind unit gates 712.0
      - Area by unit of run I
+   * - row drain from a row's last position, bench
+     - 73120f3
+     - signoff bench, mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Row drain from a row's last position
+   * - release FIFO fence and depths, bench and placement, 4 threads
+     - 99565f4
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,354.9 with taps and SRAMs (51.59% of the core)
+     - Release FIFO order and depth
