@@ -17,7 +17,7 @@ bench:
 	$(MAKE) --no-print-directory release-depth release-depth-selftest
 	$(MAKE) --no-print-directory bank-latency bank-latency-selftest bank-latency-requesters \
 	  bank-latency-requesters-selftest
-	$(MAKE) --no-print-directory next-row next-row-selftest
+	$(MAKE) --no-print-directory next-row next-row-selftest bench-seeds
 
 # The bench with the top's MISS_ENTRIES at the ends of its specified range, 8 and 32. The signoff command's bench
 # may not set a parameter, so this build defines BENCH_MISS_ENTRIES and the bench passes it to the top. A run passes
@@ -105,6 +105,30 @@ release-depth-selftest:
 	fi; \
 	echo "no fence, 8 direct entries, agreement seed 21: $$(grep -m 1 '^BENCH FAIL' $$work/agreement.log)"
 	@echo "selftest: the agreement run caught the record write-back without the fence"
+
+# Every run of the bench with seeds 1 to BENCH_SEEDS, where the signoff command runs seed 1 only. A run passes when
+# it prints BENCH PASS within its time limit. At 99565f4 the soak run with seed 27 hung on the eviction fence, which
+# no run with seed 1 showed.
+.PHONY: bench-seeds
+BENCH_SEEDS ?= 30
+BENCH_SEEDS_WORK = build/bench_seeds
+BENCH_SEEDS_RUNS = workload idle bank_latency miss reorder flush evict axi_error core_reset fabric_reset review soak \
+  swapped_link held_ahead run_crossing drain_hazards agreement sweep_sizes freed_row replay_drain own_group \
+  starved_walker timeout_drain
+
+bench-seeds:
+	@rm -rf $(BENCH_SEEDS_WORK); mkdir -p $(BENCH_SEEDS_WORK)
+	@$(RELEASE_DEPTH_BUILD) --assert --Mdir $(BENCH_SEEDS_WORK)/obj -o bench $(BENCH_SOURCES) \
+	  > $(BENCH_SEEDS_WORK)/build.log 2>&1 || { echo "bench-seeds: build failed ($(BENCH_SEEDS_WORK)/build.log)"; exit 1; }
+	@for seed in $$(seq 1 $(BENCH_SEEDS)); do for run in $(BENCH_SEEDS_RUNS); do echo $$run $$seed; done; done | \
+	  xargs -P $(RELEASE_DEPTH_JOBS) -L 1 sh -c 'log=$(BENCH_SEEDS_WORK)/$$0.$$1.log; \
+	    timeout 200 $(BENCH_SEEDS_WORK)/obj/bench +test=$$0 +seed=$$1 > $$log 2>&1; \
+	    grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log || echo "$$0 seed $$1: FAIL ($$log)"' \
+	  > $(BENCH_SEEDS_WORK)/failures.txt
+	@runs=$$(ls $(BENCH_SEEDS_WORK)/*.log | grep -vc build.log); \
+	if [ -s $(BENCH_SEEDS_WORK)/failures.txt ] || [ $$runs -ne $$(( $(BENCH_SEEDS) * $(words $(BENCH_SEEDS_RUNS)) )) ]; then \
+	  cat $(BENCH_SEEDS_WORK)/failures.txt; echo "bench-seeds: FAIL, $$runs runs"; exit 1; fi; \
+	echo "bench-seeds: $$runs runs with seeds 1 to $(BENCH_SEEDS) pass"
 
 # Unit bench of bank_crossbar alone, which times every bank read from its grant to the requester's register.
 # It passes when it prints BANK LATENCY PASS and no error.
@@ -268,13 +292,14 @@ bank-latency-requesters-selftest:
 # of each row, the row that L4 uses and the next-row bits that L4 uses. A run passes when it prints BENCH PASS and
 # NEXT ROW MONITOR PASS and no error, and over the runs the monitor must see at least one next-row drain and one
 # lookup that the L4 loop gives a next-row write. Every run of the bench runs with its default seed. The bench's
-# runs never put a lookup of the key in another row right behind a next-row drain, so four seeded runs that do
-# (run:seed) are added for the next-row match.
+# runs never put a lookup of the key in another row right behind a next-row drain, so seeded runs that do
+# (run:seed) are added for the next-row match. Which seeds do depends on the RTL's timing: agreement 3 and 9 and soak 3
+# and 10 did at 73120f3, and soak 8, 36 and 38 at the eviction fence of the current RTL.
 .PHONY: next-row next-row-selftest
 NEXT_ROW_WORK = build/next_row
 NEXT_ROW_RUNS = workload idle bank_latency miss reorder flush evict axi_error core_reset fabric_reset review soak \
   swapped_link held_ahead run_crossing drain_hazards agreement sweep_sizes freed_row replay_drain own_group \
-  starved_walker timeout_drain agreement:3 agreement:9 soak:3 soak:10
+  starved_walker timeout_drain agreement:3 agreement:9 soak:3 soak:10 soak:8 soak:36 soak:38
 NEXT_ROW_BUILD = verilator --binary --assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module reorder_engine_tb
 NEXT_ROW_FAILURES = BENCH FAIL\|NEXT ROW MONITOR FAIL\|%Error\|%Fatal
@@ -377,7 +402,7 @@ signoff: layout
 	  check-layout-selftest power-ratio-selftest clock-figures-selftest interface-slack-selftest \
 	  check-handoff-selftest bank-latency bank-latency-selftest bank-latency-requesters \
 	  bank-latency-requesters-selftest release-depth release-depth-selftest next-row next-row-selftest \
-	  worst-paths; do \
+	  bench-seeds worst-paths; do \
 	  $(MAKE) --no-print-directory $$check POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	echo "make signoff: exit status $$status"; exit $$status

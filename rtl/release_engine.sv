@@ -413,16 +413,21 @@ module release_engine
   // When the walker sets up an eviction it counts the order queue entries and marks the head, and the eviction's
   // reads and closing marker wait until all of them have left on the release port. Later entries do not extend
   // the wait. To keep the release port's ready off the count's paths, the count follows the entries that leave one
-  // cycle late, and it counts a direct release of the capture cycle even when that goes straight to the head. Both
-  // can only make the wait longer, by a cycle or by one entry.
+  // cycle late, and it counts a direct release of the capture cycle even when that goes straight to the head. The
+  // fenced entries are the oldest in the queue, so the count is then held to the queue's own count, which ends the
+  // wait once the queue has drained and keeps it at most a cycle longer than an exact count.
   logic fence_capture;
   logic [ORDER_BITS:0] fence_count;
+  logic [ORDER_BITS:0] fence_less;
+  logic [ORDER_BITS:0] fence_next;
   logic fence_leave;
   logic head_fenced;
   logic fence_wait;
 
   assign fence_capture = walk_state == WALK_SETUP && job.kind == WALK_EVICTION;
   assign fence_wait = fence_count != '0 || head_fenced;
+  assign fence_less = fence_leave && fence_count != '0 ? fence_count - (ORDER_BITS + 1)'(1) : fence_count;
+  assign fence_next = fence_less > order_count ? order_count : fence_less;
 
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
@@ -434,8 +439,8 @@ module release_engine
       if (fence_capture) begin
         fence_count <= order_count + (ORDER_BITS + 1)'(order_push_walker) + (ORDER_BITS + 1)'(direct_valid)
                        + (ORDER_BITS + 1)'(drain_valid);
-      end else if (fence_leave && fence_count != '0) begin
-        fence_count <= fence_count - (ORDER_BITS + 1)'(1);
+      end else begin
+        fence_count <= fence_next;
       end
       if (head_free) begin
         head_fenced <= (front_available || (order_empty && direct_valid)) && (fence_capture || fence_count != '0);

@@ -30,8 +30,14 @@ enforces it with a fence. When the walker sets up an eviction, it counts the ord
 head register, and the eviction's slot reads and closing marker wait until all of them have left. Later entries do
 not extend the wait, so a busy port cannot starve an eviction. At 99565f4 the count follows the leaving entries one
 cycle late and counts a direct release of the capture cycle even when it bypasses to the head, because at a
-placement of 8c351bf with ideal clocks the path from ``rel_ready`` to the count missed setup by 51.5 ps. Both can only
-lengthen the wait.
+placement of 8c351bf with ideal clocks the path from ``rel_ready`` to the count missed setup by 51.5 ps.
+
+That version hung. When the direct release of the capture cycle went straight to the head, the count was one too
+high, and once the queue had drained nothing was left to bring it to zero. No run of the bench with its default seed
+showed it, but soak with seed 27 ended with "ports still busy after 30000 cycles". The count is now held to the order
+queue's own count, since the fenced entries are the oldest in the queue, which ends the wait once the queue is empty.
+``make bench-seeds`` runs every run of the bench with seeds 1 to 30 (690 runs, about 80 s). It fails at 99565f4 on
+soak with seed 27 and passes at the fixed commit.
 
 Depth
 -----
@@ -43,7 +49,7 @@ must wait in entries ahead of it: 12 direct entries. A read holds its entry for 
 need 7 read entries. With 11 direct entries held_ahead accepted 1,987 descriptors in 2,000 cycles, as derived.
 
 ``make release-depth`` builds the unchanged bench at 8 and 11 direct entries and at the default of 12 and runs
-agreement, workload and soak at each. At 99565f4:
+agreement, workload and soak at each. At the fixed commit and at 99565f4:
 
 .. list-table::
    :header-rows: 1
