@@ -559,3 +559,13 @@ not reached.
      - -
      - 22,354.9 with taps and SRAMs (51.59% of the core)
      - Release FIFO order and depth
+   * - word gates, placement and three tree stages, 4 and 8 threads
+     - 73120f3, 4dfe70e and 99565f4 in a trial tree
+     - tree stage before repair
+     - -1,385 to -536 (propagated clocks)
+     - -
+     - -
+     - -
+     - -
+     - 21,598.3 at placement (49.84% of the core)
+     - Word gate trials
