@@ -10,8 +10,9 @@ flow can arrive over all three links, and the three links therefore share one en
 A flow is a station and TID pair, which forms its 15-bit key. The state of each flow's block-ack window (start
 sequence number, size, agreement, held frames) lives in host memory as a 16-byte record, and the engine caches up to
 256 windows in a hashed 4-way set-associative context cache. Out-of-order frames wait in sixteen slot banks of 256
-slots, reached through a crossbar. The block is one flat ASAP7 design at 900 MHz, planned at about 50,000 cells, with
-23 SRAMs. The port list, formats and registers are given in the Reorder engine interface.
+slots, reached through a crossbar. The block is one flat ASAP7 design at 900 MHz with 23 SRAMs and about 61,000
+synthesized cells (61,019 in the synthesis of 99565f4). It was planned at about 50,000, and the row drain and the hold
+command, which came after the RTL freeze (Core size), added the rest. The port list, formats and registers are given in the Reorder engine interface.
 
 Data flow
 ---------
@@ -470,7 +471,10 @@ A row drain locks nothing, so a key can be evicted while frames of its row drain
 walker therefore fences an eviction job. When it sets up the job it counts the order queue's entries and marks the
 FIFO head, and the job's slot reads and its closing marker wait until each of them has left on the release port.
 Entries that arrive later do not extend the wait, so a busy release port cannot starve the eviction. The spill entries
-and the record write-back then follow every release of the key that was taken before the eviction.
+and the record write-back then follow every release of the key that was taken before the eviction. The count takes
+the entries that leave a cycle late and counts a direct release of the capture cycle even if it goes straight to the
+head, which keeps the release port's ready off its paths, and it is held to the order queue's own count. Each can
+lengthen the wait by a cycle, and the last ends it once the queue is empty.
 
 Host records and agreements
 ---------------------------
@@ -1052,6 +1056,11 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
      - with 12 direct entries the agreement run saw a key's record written before the release of a frame that its
        row drain had taken, so that order held only by the FIFO's depth. The sizes are derived under Release FIFO,
        and the five entries of about 100 bits each that they remove count against the utilization above its target.
+   * - A descriptor at its row's last position whose next row has its first position held and its second clear
+       row-drains that one frame, with a bitmap write to the next row, flop copies of bits 0 and 1 of every row and
+       an L4 loop match of its own for that write
+     - review finding R33: swapped pairs from an odd start reached 0.61 a cycle on one link in windows of 256 and
+       1,024, because every 32nd pair went to the walker, against the limits' goals of one a cycle
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~

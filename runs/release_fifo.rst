@@ -37,7 +37,7 @@ high, and once the queue had drained nothing was left to bring it to zero. No ru
 showed it, but soak with seed 27 ended with "ports still busy after 30000 cycles". The count is now held to the order
 queue's own count, since the fenced entries are the oldest in the queue, which ends the wait once the queue is empty.
 ``make bench-seeds`` runs every run of the bench with seeds 1 to 30 (690 runs, about 80 s). It fails at 99565f4 on
-soak with seed 27 and passes at the fixed commit.
+soak with seed 27 and passes at c03cf63, where the count is held.
 
 Depth
 -----
@@ -49,7 +49,7 @@ must wait in entries ahead of it: 12 direct entries. A read holds its entry for 
 need 7 read entries. With 11 direct entries held_ahead accepted 1,987 descriptors in 2,000 cycles, as derived.
 
 ``make release-depth`` builds the unchanged bench at 8 and 11 direct entries and at the default of 12 and runs
-agreement, workload and soak at each. At the fixed commit and at 99565f4:
+agreement, workload and soak at each. At c03cf63 and at 99565f4:
 
 .. list-table::
    :header-rows: 1
