@@ -28,6 +28,12 @@ design is **not signed off** as a whole (What is open, below). `make signoff` ra
 run I's build, the second time with the ECO stage run again from run I's routed database, and gave run I's figures
 (run record "Run I").
 
+Since release 1.0 the RTL has gained the row drain from a row's last position, which carries swapped pairs from an
+odd start at one a cycle (review finding R33 and the limits' ten goals for it), and an eviction fence in the release
+FIFO, which orders a key's record write-back after the releases taken before it and let the FIFO shrink from 16 and 8
+entries to 12 and 7. No layout run has been made of this RTL yet beyond placement, so the layout figures below are
+run I's (Release 1.1, below).
+
 ## Targets and results
 
 These sources stand behind the figures, and the table names one for each row.
@@ -39,7 +45,9 @@ These sources stand behind the figures, and the table names one for each row.
 - Runs H and H3 of the run record "Run H", and run F, for the setup figures before the last ECO change.
 - `make signoff` at a74dda2 and at 36b42df on run I's build, for the same figures at the later commits, and the bank
   latency benches (`make bank-latency` at 8680dfe, `make bank-latency-requesters` at 118b36d).
-- The bench at 9674c45 for the swapped pairs from an odd start.
+- `make bench` at c03cf63 (the signoff command's bench, mutants and coverage, and the project's bench targets) for
+  the swapped pairs from an odd start and the release FIFO, and `make place-full FLOW_THREADS=4` at 99565f4 for its
+  placement (run records "Row drain from a row's last position" and "Release FIFO order and depth").
 - Earlier runs (B to H) are in runs/index.rst and their records.
 
 The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_paths.txt, written by
@@ -50,7 +58,7 @@ The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_
 | Hits accepted per cycle | at least 1.0 | 1.00 | run I signoff bench, workload | met |
 | Hits released per cycle | at least 1.0 | 1.00 | run I signoff bench, workload | met |
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run I signoff bench, workload | met |
-| Swapped pairs from an odd start (2, 1, 4, 3 ...) | not a target | 0.61 on one link in windows of 256 and 1,024, 1.00 in windows of 64 | bench at 9674c45, swapped_link | printed, not judged |
+| Swapped pairs from an odd start (2, 1, 4, 3 ...): one link in windows of 64, 256 and 1,024, three links in mixed windows and in windows of 64, accepted and released | at least 1.0 each (ten goals) | 1.00 in all ten (0.61 on one link in windows of 256 and 1,024 at release 1.0) | make bench at c03cf63, swapped_link | met in the bench; no layout run of this RTL yet |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 cycles from grant to the requester's register for every read of every bank: 5,936 reads in the crossbar's own bench, and 18,683 drain, 4,947 walker and 76 eviction reads at the release engine over 22 runs of the top-level bench; 14 cycles at the release port in the signoff bench's bank_latency run | make bank-latency at 8680dfe, make bank-latency-requesters at 118b36d, run I signoff bench | met |
 | Setup, func, SS | no negative slack | run I: +6.2 ps (`engine.pipeline.s4_context[37]` to `engine.frames.stamp[0][0]`), no endpoint failing; before: run H3 -2.5 ps on 1 endpoint, run H -26.7 ps on 156, run F -61.9 ps on 530 | run I signoff; runs H3, H, F signoff | met |
 | Setup, shift, SS | no negative slack | +831.4 ps | run I signoff | met |
@@ -58,7 +66,7 @@ The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_
 | Port budgets and skew at port registers | 5% of the period (55.6 ps) | 49.9 ps at SS on the worst of 996 core port registers, 37.8 ps at TT, 31.9 ps at FF; fabric 16.6 ps at SS (limit 125 ps) | run I signoff | met |
 | Clock slew | 60 ps at TT | 52.6 ps on the worst of 11,244 register clock pins | run I signoff | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 313.1 ps at SS against 320) | run I signoff | met |
-| Utilization | 52% on the routed database | 53.8% (cells 23.5%, taps 0.5%, macros 29.7%) | run I check-layout | open, listed |
+| Utilization | 52% on the routed database | 53.8% (cells 23.5%, taps 0.5%, macros 29.7%); at placement run I 51.94%, 99565f4 51.59%, 99565f4 with word gates 49.84% (trial, not on main) | run I check-layout; placement runs in the records "Release FIFO order and depth" and "Word gate trials" | open, listed |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run I check-layout | met |
 | SLVT share | at most 35% of cells | 12.2% (8,747 of 71,836) | run I check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run I check-layout, signoff routing | met |
@@ -108,10 +116,13 @@ failed an unparsed line, a missing section and the two power reports given the w
 
 ## Use
 
-    make bench            # signoff run --only lock,design,bench,mutants,coverage, bench-miss-range, bank latency
+    make bench            # signoff run --only lock,design,bench,mutants,coverage, and the bench targets below
     make bench-miss-range # the bench's miss run with MISS_ENTRIES at 8 and at 32 (build/miss_range)
     make bank-latency     # the crossbar's own bench, every bank read timed at the requester (build/bank_latency)
     make bank-latency-requesters # the top-level bench with a monitor in the release engine, by requester
+    make release-depth    # agreement, workload and soak at 8, 11 and 12 direct release FIFO entries
+    make next-row         # the top-level bench with the next-row monitor bound into the pipeline
+    make bench-seeds      # every run of the bench with seeds 1 to 30
     make ci               # what CI runs: bench, flow through global placement, early sign-off, floorplan check
     make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
     make handoff          # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, checked (build/handoff)
@@ -164,15 +175,32 @@ reach inside the design.
   buffers, for 52.45% at placement against 51.94% (run record "Area mapping trial"). Reaching 52% needs about 780 um2
   less, and with three attempts missed the item stays listed with run I's figure. Closing it needs less logic in the
   RTL. It is listed in `signoff/pending` as the layout check's own row, and `make signoff` fails at its end on that
-  check.
-- The release FIFO's 16 direct entries: with 12, the agreement run saw a key's record write before the release of
-  a frame that a row drain had taken. The specification does not order those two, so 16 entries may only hide a race
-  there. It is not yet analysed.
-- Swapped pairs from an odd start reach 0.61 a cycle on one link in windows of 256 and 1,024 (review finding R33):
-  every 32nd pair has its gap filler at position 63 with the next row's first position held, and goes to the
-  walker. The specification claims one a cycle for the aligned phase only.
-- No run makes a replay on a flush entry's list meet a pending drain read, so the flush entry's wait for it is not
-  covered by any run.
+  check. Since then the release FIFO's resize took placement from 51.94% to 51.59% (run I's RTL against 99565f4's),
+  against 52.14% with the row drain from a row's last position alone, and the area by unit of run I (run record
+  "Area by unit of run I") puts 712 um2 into enable multiplexers behind the unit clock gates. Word gates in their
+  place gave 49.84% at placement, but the tree stage could not yet place them: their enables, many of them L4's
+  late decisions, missed setup at the gates by up to 536 ps in the best of three tree stages, and only 56 of the
+  264 word gates had 300 ps of enable slack even with the gates at the leaves (run record "Word gate trials"). They
+  are not on main.
+- No layout run has been made of the RTL since release 1.0 beyond placement, so `make signoff` from a fresh clone of
+  the current commit, its figures, the hand-off views and `signoff run --release` on it are still to come. The
+  timing of L4's overlay select with the next-row flag (review finding R38) is unchecked until then.
+- The eviction fence is needed by no run of the bench at the default 12 direct entries, so signoff mutants of its
+  logic would likely survive. `make release-depth-selftest` is its check: without the fence, agreement with seed 21
+  at 8 entries fails on a record write ahead of a release. An earlier form of the fence hung soak with seed 27, which
+  only `make bench-seeds` showed.
+- At 11 direct entries (not the chosen 12), soak with seed 12 fails "fill into a full set evicted '{}'": four
+  idle-sweep evictions still waited for room in a full spill ring, which shows on no port, when the bench's quiet
+  wait ended, and the fill's eviction came about 450 cycles later. This is the bench's expectation, not a design
+  fault (run record "Release FIFO order and depth").
+- The next-row monitor catches the next-row match fault (M9) only in seeded soak runs (8, 36 and 38 at c03cf63), and
+  which seeds do depends on the RTL's timing; `make next-row-selftest` fails when none does.
+- The pipeline model does not reach a replay from a miss entry's list meeting a pending drain read (rule 10's own
+  example takes six descriptors), and with rows of two positions it writes whole rows, so the masked next-row write
+  of the 64-bit rows is not proved there. A replay from a flush entry's list meeting a pending drain read is reached
+  (a cover point of the pipeline run at 79c3074).
+- By design.json's twelve runs coverage is 97.7% of lines and 95.3% of branches at c03cf63 (98.0% and 95.9% at
+  release 1.0), after the review regression run moved to the extra runs to make room for swapped_link.
 - `make model` as a whole ran past its time limit on a loaded machine: the messages model needs more than 300 s on
   two or three threads (555 s on two). The pipeline model and every fault run pass.
 - Coarse clock gates at the clock entry, as the plan asks, cost far more setup slack than they save
@@ -205,6 +233,26 @@ reach inside the design.
   the extra bench's own_group, held_ahead and starved_walker runs: a frame table free-slot compare stuck at 1
   (rtl/frame_table.sv), L4's first-position term of a row crossing stuck at 1 (rtl/context_pipeline.sv), and the hold
   register's address decode stuck at 0 (rtl/csr_block.sv).
+
+## Release 1.1 (not yet released)
+
+Release 1.1 is to close the odd-start swapped pairs and the utilization in one layout run. These have landed since
+release 1.0, each with its run record:
+
+- The row drain from a row's last position (specification, Drains and flushes): the ten odd-start goals at 1.00
+  accepted and released a cycle, against 0.61 at release 1.0. Its review is R35 to R38 in the design review, and
+  `make next-row` with its self-test catches the three forwarding faults that the bench alone passes. The pipeline
+  model has a run with two rows and the crossing drain (`make model-pipeline-rows`).
+- The eviction fence and the release FIFO sized from its credit and the bank latency, 12 direct and 7 read entries
+  (specification, Release FIFO; interface, Host record), with `make release-depth` and its self-test.
+- The area by unit of run I, and the word gate trials, which are not on main.
+- `make bench-seeds`, and swapped_link among the signoff command's twelve runs.
+
+`make bench` at c03cf63 passed in 14 min 54 s: the signoff command's bench with all ten new goals, mutants at 96.7%
+and 85.0% and coverage at 97.7% and 95.3% by the twelve runs, and every bench target with its self-test. Not yet
+done: utilization at 52% (still 53.8% on run I's layout, What is open), the one `make signoff FLOW_THREADS=12` from a
+fresh clone with an empty build folder, its records and `runs/signoff.csv`, the hand-off views and `signoff run
+--release` on it.
 
 ## Release 1.0
 
