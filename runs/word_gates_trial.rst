@@ -85,14 +85,28 @@ the RTL of 4dfe70e and the third on that of 99565f4.
 
 The word gates are sound for area, but the tree stage as it stands cannot place them: moving clock pins up a branch
 suits one register (``s4_k1_row``) and not sixty gates, and a branch of many small gated trees is slower than the
-builder's own. A fourth run, with the tree built with insertion delays so that the builder balances the word gates'
-trees against their unit's registers, was started at the end of this session (below).
+builder's own. Three more tree stages followed.
+
+4. The tree built with insertion delays (``-no_insertion_delay`` left out), word gates where the builder puts them.
+   The builder then balances each word gate's tree against its unit's registers, so the gate's clock pin arrives
+   about 240 ps ahead of the leaves. Before repair the worst path was an L4 decision into a word gate's enable,
+   -332.3 ps (``engine.pipeline.s4_slot[1]`` to ``_91048_/ENA``, 1,139 ps of logic).
+5. As 4, with word gates only where the enable had at least 250 ps of setup slack at placement with ideal clocks,
+   read by a script from the placed database of the all-gates build: 56 of 264 gates kept, the registers of the
+   other 208 (192 wires, most of them the park queue's and the frame table's) kept their multiplexers. Synthesis
+   gave 174 gates and 20,222.1 um2, placement 21,833.6 um2 (50.38% of the core). The tree stage's repair started at
+   -319.2 ps (the spill engine's unit gate enable from the release engine's fence count) and ended at -130.9 ps setup
+   and -78.1 ps hold with 448 hold buffers, against run I's -0.6 ps after its tree stage. The port skew step added
+   1,446 buffers against run I's 790, since every register now arrives late and balanced.
+6. As 5, with the tree built without insertion delays as on main. The unit gate alignment derived 8 and 10 buffers
+   for the park queue's and the miss table's gates (4 and 2 in run I) and the port skew step 1,877 buffers. Repair
+   was at -157.3 ps after 1,390 iterations when it was stopped.
 
 Open
 ----
 
-- Word gates stay off main until a tree stage meets timing with them. The next steps are the tree built with
-  insertion delays, word gates only where the enable has slack at placement (chosen by a script from a first
-  placement), and buffers in front of moved clock pins.
+- Word gates stay off main until a tree stage meets timing with them. Trial 5 is the nearest, at -130.9 ps after
+  the tree stage's repair and 50.38% at placement; its worst paths are unit gate enables that the balanced tree
+  gives less time, which would need their own margin in the choice of gates, and the port skew buffers it adds.
 - Utilization therefore stays at run I's 53.8%, and the release FIFO resize alone gives 51.59% at placement against
   run I's 51.94%.
