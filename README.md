@@ -179,9 +179,9 @@ reach inside the design.
   against 52.14% with the row drain from a row's last position alone, and the area by unit of run I (run record
   "Area by unit of run I") puts 712 um2 into enable multiplexers behind the unit clock gates. Word gates in their
   place gave 49.84% at placement, but the tree stage could not yet place them: their enables, many of them L4's
-  late decisions, missed setup at the gates by up to 536 ps in the best of three tree stages, and only 56 of the
-  264 word gates had 300 ps of enable slack even with the gates at the leaves (run record "Word gate trials"). They
-  are not on main.
+  late decisions, missed setup at the gates, and with only the 56 of 264 word gates whose enables had 250 ps of
+  slack at placement (50.38% at placement) the tree stage ended at -130.9 ps after repair, against run I's -0.6 ps
+  (run record "Word gate trials"). They are not on main.
 - No layout run has been made of the RTL since release 1.0 beyond placement, so `make signoff` from a fresh clone of
   the current commit, its figures, the hand-off views and `signoff run --release` on it are still to come. The
   timing of L4's overlay select with the next-row flag (review finding R38) is unchecked until then.
