@@ -9,9 +9,9 @@ its ports in the interface document (Reorder engine interface).
 
 ![routed layout](runs/images/final.png)
 
-The picture is run I's routed layout (`make layout-image`). Its placed cells by unit are in
-[runs/images/place.png](runs/images/place.png), made from run I's placed database (`3_place.odb`) by
-`flow/place_image.tcl`, which `make place-image` runs on a built tree. The pipeline is green, the miss, park, flush and
+The picture is run I's routed layout (`make layout-image`). The placed cells by unit are in
+[runs/images/place.png](runs/images/place.png), made from run K's placed database (`3_place.odb`, release 1.1's RTL
+at 44056eb) by `flow/place_image.tcl`, which `make place-image` runs on a built tree. The pipeline is green, the miss, park, flush and
 frame tables yellow, the links cyan, the release engine magenta, the crossbar red, spill dark green, AXI purple, and the
 AHB bridge, CSR and timer blue, with the SRAMs hatched. Synthesis keeps only register names, so each gate is shown in
 the unit of most of its neighbours.
