@@ -112,6 +112,15 @@ export ECO_REPAIR = 1
 # stage. The threshold is 64 ps at SS, which keeps a pin within the limit of 60 ps at TT, less a margin of
 # 14 ps for the wire that a reroute can add.
 export ECO_CLOCK_SLEW = 50
+# Registers whose clock the ECO stage's clock pass advances, pattern:ps at SS (flow/eco.tcl). The park queue's
+# current pointer steers the link registers and L1 through the arbiter, and behind the park queue's gate and its
+# delay buffers it was clocked 164 ps after them: in run K's routed database 556 of the 646 endpoints that missed
+# setup, the worst at -58.1 ps, started at these five registers, whose own inputs had 312 ps of setup slack. The
+# walk stops below the park queue's gate, about 75 to 84 ps up. L4's context flag s4_k1_context started 19 more
+# (worst -32.0 ps) and had 455 ps of setup slack at its input. Bit 95 of L4's bitmap register bitmap5 started the
+# worst path left once the pointer is advanced (-36.1 ps) and had 256 ps of slack at its input (? stands for each
+# bracket, which a glob would read as a set). The hold paths that the advances shorten are repaired by the repair passes.
+export ECO_CLOCK_ADVANCE = engine.parking.current*:80 engine.pipeline.s4_k1_context*:60 engine.pipeline.bitmap5?95?*:60
 # Hold endpoints that the ECO stage's repair leaves with less than this many ps of slack get delay buffers of
 # their own (flow/hold_mend.tcl)
 export HOLD_MEND_MARGIN = 5

@@ -63,8 +63,21 @@ foreach pin [sta::all_registers -clock_pins] {
 
 # Nothing to do in this pass, or repair switched off: the database passes unchanged. A clock pin that is still slow
 # in the repair pass is reported above and left as it is.
+# Registers whose clock the clock pass advances (ECO_CLOCK_ADVANCE, entries pattern:ps). Each register's clock pin
+# moves up its branch, net by net through buffers, until it is clocked that many ps earlier at SS, the next net up
+# is driven by something other than a buffer (a clock gate's output, whose cell is too weak for more loads), or the
+# next step would leave less than 20 ps of setup slack on the register's own inputs.
+set advances {}
+if {[info exists ::env(ECO_CLOCK_ADVANCE)]} {
+  foreach entry $::env(ECO_CLOCK_ADVANCE) {
+    if {![regexp {^(.+):([0-9]+)$} $entry -> pattern advance]} {
+      error "eco: ECO_CLOCK_ADVANCE entry '$entry' is not pattern:ps"
+    }
+    lappend advances $pattern $advance
+  }
+}
 if {$pass eq "clock"} {
-  set needed [expr {[llength $slow_clock_pins] > 0}]
+  set needed [expr {[llength $slow_clock_pins] > 0 || [llength $advances] > 0}]
 } else {
   set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_faults > 0}]
 }
@@ -171,6 +184,81 @@ dict for {name slow_iterms} $slow_nets {
   puts "eco: $name, [llength $slow_iterms] slow pins, [llength $cluster] registers moved to [$clone_net getName]"
 }
 puts "eco: $count clock buffers"
+
+# Clock advances of the clock pass. In run K's routed database 556 of the 646 endpoints that missed setup started at
+# the park queue's current pointer, whose five registers sit behind the park queue's gate and its four delay
+# buffers and were clocked 164 ps after the link registers that they steer (run record "Run K").
+if {$pass eq "clock" && [llength $advances] > 0} {
+  source /opt/signoff/sdc.tcl
+  proc slow_clock_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found core_clk [lindex $::env(CORNERS) 0]]} {
+      error "eco: [$iterm getName] has no core_clk arrival"
+    }
+    return [dict get $found core_clk [lindex $::env(CORNERS) 0]]
+  }
+  foreach {pattern advance} $advances {
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend registers $inst
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "eco: no register matches the clock advance pattern $pattern"
+    }
+    foreach inst $registers {
+      set iterm [$inst findITerm CLK]
+      set own [slow_clock_arrival $iterm]
+      # An earlier clock takes its time from the paths into the register, so the walk keeps 20 ps of their setup slack.
+      set room ""
+      foreach input_pin {D SI} {
+        set pin [get_pins -quiet "[$inst getName]/$input_pin"]
+        if {$pin ne ""} {
+          set slack [expr {[get_property $pin slack_max] - 20.0}]
+          if {$room eq "" || $slack < $room} {
+            set room $slack
+          }
+        }
+      }
+      if {$room eq ""} {
+        error "eco: [$inst getName] has neither a D nor an SI pin"
+      }
+      set old_net [$iterm getNet]
+      set net $old_net
+      set arrival $own
+      while {$own - $arrival < $advance * 1e-12} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set input [[$driver getInst] findITerm A]
+        set up [$input getNet]
+        set up_driver [$up getFirstOutput]
+        if {$up_driver eq "NULL" || ![regexp {^BUF} [[[$up_driver getInst] getMaster] getName]]} {
+          break
+        }
+        set up_arrival [slow_clock_arrival $input]
+        if {($own - $up_arrival) * 1e12 > $room} {
+          break
+        }
+        set net $up
+        set arrival $up_arrival
+      }
+      if {$net eq $old_net} {
+        puts "eco: [$inst getName] has no buffered net above its clock pin and keeps its clock"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $net
+      dict set clock_nets_changed [$old_net getName] $old_net
+      dict set clock_nets_changed [$net getName] $net
+      puts [format "eco: %s clock from %.1f ps to the net %s at %.1f ps" [$inst getName] [expr {$own * 1e12}] \
+        [$net getName] [expr {$arrival * 1e12}]]
+    }
+  }
+}
 
 if {$pass eq "repair"} {
   repair_design
