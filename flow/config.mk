@@ -114,7 +114,7 @@ export ECO_REPAIR = 1
 export ECO_CLOCK_SLEW = 50
 # Registers whose clock the ECO stage's clock pass advances, pattern:ps at SS (flow/eco.tcl). The park queue's
 # current pointer steers the link registers and L1 through the arbiter, and behind the park queue's gate and its
-# delay buffers it was clocked 164 ps after them: in run K's routed database 556 of the 646 endpoints that missed
+# delay buffers it was clocked 164 ps after them: in run K's routed database 568 of the 646 endpoints that missed
 # setup, the worst at -58.1 ps, started at these five registers, whose own inputs had 312 ps of setup slack. The
 # walk stops below the park queue's gate, about 75 to 84 ps up. L4's context flag s4_k1_context started 19 more
 # (worst -32.0 ps) and had 455 ps of setup slack at its input. Bit 95 of L4's bitmap register bitmap5 started the

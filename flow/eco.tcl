@@ -185,7 +185,7 @@ dict for {name slow_iterms} $slow_nets {
 }
 puts "eco: $count clock buffers"
 
-# Clock advances of the clock pass. In run K's routed database 556 of the 646 endpoints that missed setup started at
+# Clock advances of the clock pass. In run K's routed database 568 of the 646 endpoints that missed setup started at
 # the park queue's current pointer, whose five registers sit behind the park queue's gate and its four delay
 # buffers and were clocked 164 ps after the link registers that they steer (run record "Run K").
 if {$pass eq "clock" && [llength $advances] > 0} {

@@ -26,13 +26,26 @@ this one was made.
 Stage times
 -----------
 
-The flow's stage times below were written by ``scripts/stage_times.py`` from the build folder's step logs: a step
-ends when its log was last written and starts its own ``Elapsed time`` before that. The script fails on a log
-without that line or with one it cannot read. The steps after the flow (hand-off views, signoff command, idle power
-and the project's checks) have no step logs; their times are from a copy of make's output with the time of day put
-before each line as it was written.
+The stage times from synthesis to routing were written by ``scripts/stage_times.py`` from the build folder's step
+logs: a step ends when its log was last written and starts its own ``Elapsed time`` before that. The script fails on
+a log without that line or with one it cannot read. The ECO stage's steps run through the flow's generic ``run``
+target, whose logs have no such line; their times are from a copy of make's output with the time of day put before
+each line as it was written. ::
 
-The table is written when the run has ended.
+    stage            start (UTC)          end (UTC)                    wall     in steps steps
+    synthesis        2026-12-24 01:44:59  2026-12-24 01:48:47    0 h 03 min   0 h 03 min     3
+    floorplan        2026-12-24 01:49:03  2026-12-24 01:50:44    0 h 01 min   0 h 01 min     4
+    placement        2026-12-24 01:51:17  2026-12-24 01:58:22    0 h 07 min   0 h 06 min     5
+    clock tree       2026-12-24 01:58:47  2026-12-24 03:07:10    1 h 08 min   1 h 08 min     1
+    routing          2026-12-24 03:07:35  2026-12-24 04:28:49    1 h 21 min   1 h 20 min     3
+    flow             2026-12-24 01:44:59  2026-12-24 04:28:49    2 h 43 min
+
+The ECO stage started at 04:29:05 with the extraction of the routed database. Its clock pass ran from 04:29:53 to
+04:31:35 and the routing of its changes from 04:31:39 to 04:49:38; the first repair pass's extraction ran from
+04:49:43 to 04:50:38, and the pass itself from 04:50:38 until the run was stopped at 05:11:05, in its third round of
+setup repair (section ECO stage). The run therefore
+has no GDS, hand-off views, signoff command or project checks of its own; run K2 below took its build from the
+routed database on.
 
 Placement
 ---------
@@ -107,12 +120,89 @@ written when the run has ended.
 ECO stage
 ---------
 
-Written when the run has ended.
+Extracted from the routed database, before the ECO stage's passes (``eco.rpt``)::
 
-Signoff command and the project's checks
-----------------------------------------
+    worst slack max -58.1
+    worst slack min 3.4
+    tns max -16037.5
 
-Written when the run has ended.
+Run I had read -18.5 ps and -534.1 ps there. An STA session on the same database and parasitics (a script outside the
+project, which read the extracted SPEF of ``5_3_eco_input``) listed 646 endpoints below zero at SS and grouped them by
+start and end register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Endpoints
+   * - ``engine.parking.current`` (5 registers)
+     - ``link0``, ``link1`` and ``link2.head_body`` and ``second_body``
+     - 505
+   * - ``engine.parking.current``
+     - ``engine.pipeline.s1_op``, ``frame_lookup_key``, ``link0.second_valid``, ``timer.sweep_valid``
+     - 63
+   * - ``engine.pipeline.bitmap5``
+     - ``engine.misses.*``, ``way_write_data``, ``walk_job``
+     - 56
+   * - ``engine.pipeline.s4_k1_context``
+     - ``way_write_data``, ``engine.misses.*``
+     - 19
+   * - ``engine.pipeline.s3_op`` and ``frame_allocate_key``
+     - ``engine.pipeline.s4_bit``, ``s4_cleared_groups``, ``way_write_data``
+     - 3
+
+The worst path, -58.1 ps, runs from ``engine.parking.current[0]`` to ``link0.head_body[60]`` through the arbiter's
+choice between a replay and the links. Its launch clock arrives at 465.3 ps at SS, through the park queue's gate and
+the four delay buffers that the tree stage puts before it, and its capture clock at 301.7 ps, so the path loses
+163.6 ps to the tree before its logic. The pointer's own inputs had 312.6 ps of setup slack and their hold 18.9 ps
+at FF. Moving the five registers' clock pins up their branch in the same session took the worst setup slack to -36.1
+ps (``engine.pipeline.bitmap5[95]`` to ``way_write_data[43]``), with the link paths no longer among the worst, and
+hold to -8.4 ps on a scan input of the park queue, which hold repair meets.
+
+The stage's clock pass gave 7 slow clock pins a copy of their driver, as in run I, and read -58.2 ps after its
+routing (888 endpoints at 5 ps of margin). The first repair pass resizes only (threshold voltage swaps and upsizing,
+run record "Run I"). Its rounds read, on the extracted parasitics::
+
+    eco: setup repair round 1, -15.1 ps on the extracted parasitics
+    eco: setup repair round 2, -15.1 ps on the extracted parasitics
+
+The first round resized 468 cells, and the second found 114 endpoints still below 5 ps of margin, the worst
+``link0.head_body[53]`` at -15.054 ps, and no move left on it: after 138 iterations of its third round no cell had
+been resized and the figure had not moved. The stage's second and third passes repeat the same moves on the
+parasitics of the pass before, so the run was stopped there, and the cause (the pointer's late clock) was taken into
+the ECO stage instead (run K2). Resizing could not close a path that loses 163.6 ps to the tree.
+
+Run K2: the ECO stage with clock advances, on run K's routed database
+----------------------------------------------------------------------
+
+Commit 92b2090 gives the ECO stage's clock pass a list of registers whose clock pins move up their branch
+(``ECO_CLOCK_ADVANCE`` in ``flow/config.mk``, ``flow/eco.tcl``), as the tree stage already does for
+``engine.pipeline.s4_k1_row`` and ``s4_k1_next``. Each pin moves net by net through buffers until its register is
+clocked the given time earlier at SS; the walk stops below a clock gate, whose output cell is too weak to take more
+loads, and before a step that would leave less than 20 ps of setup slack on the register's own D or SI input. The
+list holds the park queue's current pointer (80 ps), ``engine.pipeline.s4_k1_context`` (60 ps) and bit 95 of
+``engine.pipeline.bitmap5`` (60 ps), the last being the start of the worst path left once the pointer had moved
+(-36.1 ps in the session above, 256 ps of slack at its input). Bit 62 of the same register started the next worst
+(-25.4 ps) but had 16.6 ps of slack at its input, so it was left to the repair passes. The hold paths that the
+advances shorten go to the repair passes' hold repair.
+
+The clock pass was tried first in an STA session on a copy of run K's routed database, outside the build, where it
+moved the eight registers and gave 27 nets to route again.
+
+Run K2 is ``make signoff FLOW_THREADS=12 SIGNOFF_CONFIG="signoff/reorder_engine.toml --record"`` in a fresh clone of
+92b2090 whose build folder was a copy of run K's, holding every stage up to the routed database (``base``) and
+nothing of the ECO stage. Every file of the clone was given an older date than the build, as in run I's later runs,
+so make kept the stages up to the routed database; the ECO stage ran because its inputs' digests differ from any
+stamp. It started at 05:06:08, while run K's repair pass was still running at a lower priority until run K was
+stopped. The commits after 92b2090 change the run records, the README and two comments (the endpoint count 556 in
+``flow/config.mk`` and ``flow/eco.tcl`` corrected to 568).
+
+The clock pass moved the five pointer registers from about 433 to 441 ps to the net ``clknet_0_engine.park_clk``
+at 357.2 ps, ``s4_k1_context`` from 363.7 to 277.0 ps and ``bitmap5[95]`` from 401.2 to 323.0 ps, beside the seven
+slow-pin copies of run K.
+
+The rest of this section is written when the run has ended.
 
 Run J
 -----

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Start and end time of each flow stage of a build folder, for a run record.
 
-Reads every step log of the flow (build/flow/logs/asap7/reorder_engine/base and eco). A step ends when its log was
-last written and starts its elapsed time before that, as the step's own 'Elapsed time' line gives it. The steps are
-grouped into the flow's stages by the number that starts their log's name and by folder. A log without an 'Elapsed
-time' line, or with one that cannot be read, is an error: the stage's times would be wrong.
+Reads every step log of the flow from synthesis to routing (build/flow/logs/asap7/reorder_engine/base). A step ends
+when its log was last written and starts its elapsed time before that, as the step's own 'Elapsed time' line gives
+it. The steps are grouped into the flow's stages by the number that starts their log's name. A log without an
+'Elapsed time' line, or with one that cannot be read, is an error: the stage's times would be wrong. The ECO stage's
+steps run through the flow's generic 'run' target, whose logs have no such line, so they are not read here.
 
 Usage: stage_times.py BUILD_FOLDER
 """
@@ -22,8 +23,6 @@ STAGES = [
     ("base", "3_", "placement"),
     ("base", "4_", "clock tree"),
     ("base", "5_", "routing"),
-    ("eco", "5_", "ECO stage"),
-    ("eco", "6_", "finish and GDS"),
 ]
 
 
