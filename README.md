@@ -249,10 +249,15 @@ release 1.0, each with its run record:
 - `make bench-seeds`, and swapped_link among the signoff command's twelve runs.
 
 `make bench` at c03cf63 passed in 14 min 54 s: the signoff command's bench with all ten new goals, mutants at 96.7%
-and 85.0% and coverage at 97.7% and 95.3% by the twelve runs, and every bench target with its self-test. Not yet
-done: utilization at 52% (still 53.8% on run I's layout, What is open), the one `make signoff FLOW_THREADS=12` from a
-fresh clone with an empty build folder, its records and `runs/signoff.csv`, the hand-off views and `signoff run
---release` on it.
+and 85.0% and coverage at 97.7% and 95.3% by the twelve runs, and every bench target with its self-test.
+
+Run K is `make signoff FLOW_THREADS=12` from a fresh clone of 44056eb with an empty build folder (run record "Run K").
+It placed the new RTL at 51.64% of the core and left the tree stage at 53.37%, so utilization stays open. Its routed
+database missed setup by 58.1 ps on extracted parasitics: 568 of the 646 failing endpoints started at the park
+queue's current pointer, whose clock arrives 163.6 ps after the link registers that it steers, and the ECO stage's
+resize-only repair stopped at -15.1 ps, so run K was stopped in the ECO stage. Commit 92b2090 gives the ECO stage's
+clock pass clock advances for the pointer and two L4 registers, and run K2 runs `make signoff` at that commit on a
+copy of run K's build from the routed database on.
 
 ## Release 1.0
 
