@@ -569,3 +569,13 @@ not reached.
      - -
      - 21,598.3 at placement (49.84% of the core)
      - Word gate trials
+   * - run K, make signoff from a fresh clone of 44056eb with an empty build folder, 12 threads, with --record; stopped in the ECO stage
+     - 44056eb
+     - ECO stage, first repair pass (stopped in its third round)
+     - -160.4 at placement (ideal clocks); -16.2 after the tree stage; +1.4 after global routing's repair; -58.1 extracted before the ECO stage; -15.1 after the first repair pass's rounds
+     - -124.2 after the tree stage; -16,037.5 extracted before the ECO stage
+     - +7.8 after the tree stage; +3.4 extracted before the ECO stage
+     - 0 (global routing)
+     - 0 (router)
+     - 22,375.8 at placement (51.64% of the core); 53.37% after the tree stage
+     - Run K: make signoff of release 1.1 from a fresh clone of 44056eb

@@ -202,6 +202,29 @@ The clock pass moved the five pointer registers from about 433 to 441 ps to the 
 at 357.2 ps, ``s4_k1_context`` from 363.7 to 277.0 ps and ``bitmap5[95]`` from 401.2 to 323.0 ps, beside the seven
 slow-pin copies of run K.
 
+After the clock pass's routing, on extracted parasitics::
+
+    worst slack max -48.0
+    worst slack min -52.1
+    tns max -4178.4
+
+with 430 endpoints below 5 ps of margin against run K's 888. An STA session on a copy of that database grouped them:
+the pointer's paths were gone, and the worst were L4's, from ``engine.pipeline.bitmap5`` to the miss table (88 to
+``context_index``, worst -48.0 ps from ``bitmap5[62]``, 127 to ``key``, 32 to ``state``), from ``context5`` to
+``way_write_data`` (14, -26.1 ps), and 17 from ``s2_valid`` to the link registers (-9.2 ps). The worst hold path,
+-52.1 ps at FF, ran from the advanced ``s4_k1_context`` to the scan input of ``s4_held_any``. The first repair pass's
+first round of resizing then read::
+
+    eco: setup repair round 1, 5.2 ps on the extracted parasitics
+
+and hold repair met every endpoint with 2 hold buffers and the hold mend; 233 nets were routed again.
+
+The advanced clock pins are slow. The repair pass listed the five pointer registers' clock pins at 73.1 to 74.9 ps
+at SS (``ECO_CLOCK_SLEW`` is 50 ps), and the STA session read them at 65.3 to 67.3 ps at TT, where the limit is 60 ps.
+Their new net, ``clknet_0_engine.park_clk``, reaches them by a long wire from the top of the park queue's branch, and
+the ECO stage clones the drivers of slow clock pins only in its clock pass, before that wire exists. ``bitmap5[95]``
+read 45.3 ps and ``s4_k1_context`` 25.1 ps at TT.
+
 The rest of this section is written when the run has ended.
 
 Run J
