@@ -225,6 +225,53 @@ Their new net, ``clknet_0_engine.park_clk``, reaches them by a long wire from th
 the ECO stage clones the drivers of slow clock pins only in its clock pass, before that wire exists. ``bitmap5[95]``
 read 45.3 ps and ``s4_k1_context`` 25.1 ps at TT.
 
+The pass's incremental routing stopped at 06:12:40 on ``[ERROR DRT-1231] Pin
+engine.misses.context_index\[15\]$_DFFE_PP_/D does not have access point``, and the stage routed the whole block
+again, as it is built to (run E's ECO stage had met the same). That routing ended at 06:46 with no fault. The second
+repair pass then read the routed result::
+
+    worst slack max -2.0
+    worst slack min 2.8
+    tns max -4.4
+
+with the pointer's clock pins at 63.0 to 63.8 ps at SS after the new routing, and its first round of resizing read
++5.0 ps; 26 nets were routed again. The third pass found nothing to do::
+
+    eco: repair pass, setup 5.0 ps, hold 5.5 ps, 0 slew faults and 5 slow clock pins on extracted parasitics;
+    nothing to do; the database is unchanged
+
+and the stage's own report on the final extraction, at 07:12:30, read +5.0 ps setup, +5.5 ps hold and no negative
+slack. The ECO stage took from 05:06:43 to 07:12:33, two hours, of which the whole-block routing took 34 minutes and
+the three incremental routings about 18 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, func
+     - Run K, routed
+     - Run K, after the first pass's rounds
+     - Run K2, after the clock pass
+     - Run K2, after the first pass
+     - Run K2, final
+   * - Setup at SS (ps)
+     - -58.1
+     - -15.1
+     - -48.0
+     - -2.0
+     - +5.0
+   * - Setup TNS (ps)
+     - -16,037.5
+     - -
+     - -4,178.4
+     - -4.4
+     - 0
+   * - Hold at FF (ps)
+     - +3.4
+     - -
+     - -52.1
+     - +2.8
+     - +5.5
+
 The rest of this section is written when the run has ended.
 
 Run J
