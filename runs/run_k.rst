@@ -272,7 +272,66 @@ the three incremental routings about 18 minutes each.
      - +2.8
      - +5.5
 
-The rest of this section is written when the run has ended.
+The GDS was written at 07:19, the hand-off views by 07:31, and the signoff command, started at 07:31, gave at
+08:02:23::
+
+    PASS  slack        36 of 36 items passed, 276 s
+    PASS  clocks       16 of 16 items passed, 1846 s
+    PASS  mutants      2 of 2 items passed, 739 s
+    N/A   record       37 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS reorder_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check does not apply to a run with ``--record``, which wrote ``runs/signoff.csv`` afresh; that file is
+committed from this run. The lock check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff command)
+     - Run I (release 1.0)
+     - Run K2 (release 1.1 RTL)
+   * - Setup, func, SS
+     - +6.2 ps
+     - +5.0 ps (``engine.pipeline.pending_key[13]`` to ``link2.head_body[10]``)
+   * - Hold, FF
+     - +5.4 ps
+     - +5.5 ps (``axi.fill_data[7]`` to ``engine.misses.record_start[6][7]``)
+   * - Setup, shift, SS
+     - +831.4 ps
+     - +821.5 ps
+   * - Core port register farthest from the mean, SS
+     - 49.9 ps
+     - 43.1 ps (limit 55.6 ps)
+   * - Clock slew, TT
+     - 52.6 ps
+     - 54.5 ps on ``engine.parking.current[1]`` (limit 60 ps)
+   * - Worst data slew, SS
+     - 313.1 ps
+     - 310.7 ps (limit 320 ps)
+   * - Static IR drop, VDD and VSS
+     - 2.71%, 2.36%
+     - 2.71%, 2.35%
+   * - Synthesized and placed cells
+     - 61,432 and 71,836
+     - 61,147 and 72,629
+   * - Utilization (cells, taps and SRAMs)
+     - 53.8%
+     - 53.5%
+   * - Mutants, all and control
+     - 96.7%, 90%
+     - 100%, 90%
+   * - Coverage, lines and branches
+     - 99.3%, 98.4%
+     - 99.3%, 98.5%
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The pointer's advanced clock pins, read at 65.3 to 67.3 ps at TT in the STA session after the clock pass, were
+rerouted with the whole block in the first repair pass and read 54.5 ps at most in the signoff command. The worst
+setup path now runs from L4's pending key to a link register (+5.0 ps), and hold is met everywhere with 5.5 ps.
+
+The figures after the signoff command (idle power, the project's checks, the release run) are in the next section.
 
 Run J
 -----

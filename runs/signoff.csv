@@ -8,21 +8,31 @@ reorder_engine,bench_hit_released_per_cycle,1
 reorder_engine,bench_idle_end_ns,5933
 reorder_engine,bench_idle_start_ns,2598
 reorder_engine,bench_miss_outstanding_max,18
+reorder_engine,bench_odd_pairs_1024_one_link_accepted_per_cycle,1
+reorder_engine,bench_odd_pairs_1024_one_link_released_per_cycle,1
+reorder_engine,bench_odd_pairs_256_one_link_accepted_per_cycle,1
+reorder_engine,bench_odd_pairs_256_one_link_released_per_cycle,1
+reorder_engine,bench_odd_pairs_64_one_link_accepted_per_cycle,1
+reorder_engine,bench_odd_pairs_64_one_link_released_per_cycle,1
+reorder_engine,bench_odd_pairs_64_three_links_accepted_per_cycle,1
+reorder_engine,bench_odd_pairs_64_three_links_released_per_cycle,1
+reorder_engine,bench_odd_pairs_three_links_accepted_per_cycle,1
+reorder_engine,bench_odd_pairs_three_links_released_per_cycle,1
 reorder_engine,bench_swapped_hit_accepted_per_cycle,1
 reorder_engine,bench_swapped_hit_released_per_cycle,1
 reorder_engine,bench_workload_end_ns,7832
 reorder_engine,bench_workload_start_ns,939
-reorder_engine,cell_area_um2,10204.4
+reorder_engine,cell_area_um2,10098.6
 reorder_engine,core_area_um2,43334.1
 reorder_engine,die_area_um2,45163
 reorder_engine,die_aspect,0.8
 reorder_engine,excepted_endpoints,324
 reorder_engine,exceptions,16
-reorder_engine,hold_slack_ns,0.005382
+reorder_engine,hold_slack_ns,0.005508
 reorder_engine,max_delays_ns,1.111
 reorder_engine,period_ns,1.111
-reorder_engine,power_mw,93.9996
-reorder_engine,setup_slack_ns,0.006186
-reorder_engine,synth_cells,61432
-reorder_engine,timed_endpoints,49132
-reorder_engine,wire_length_um,698476
+reorder_engine,power_mw,94.4508
+reorder_engine,setup_slack_ns,0.005019
+reorder_engine,synth_cells,61147
+reorder_engine,timed_endpoints,47404
+reorder_engine,wire_length_um,694974
