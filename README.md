@@ -31,12 +31,19 @@ run I's build, the second time with the ECO stage run again from run I's routed 
 Since release 1.0 the RTL has gained the row drain from a row's last position, which carries swapped pairs from an
 odd start at one a cycle (review finding R33 and the limits' ten goals for it), and an eviction fence in the release
 FIFO, which orders a key's record write-back after the releases taken before it and let the FIFO shrink from 16 and 8
-entries to 12 and 7. No layout run has been made of this RTL yet beyond placement, so the layout figures below are
-run I's (Release 1.1, below).
+entries to 12 and 7. Run K took this RTL from a fresh clone of 44056eb with an empty build folder to the ECO stage,
+whose resize-only repair stopped at -15.1 ps because the park queue's current pointer was clocked 163.6 ps after the
+link registers that it steers. Commit 92b2090 lets the ECO stage advance such registers' clocks, and run K2, `make
+signoff` at 92b2090 on a copy of run K's build from the routed database on, gave SIGNOFF PASS with setup met by 5.0
+ps and hold by 5.5 ps (run record "Run K"). Utilization is 53.5%, still above 52% (Release 1.1, below).
 
 ## Targets and results
 
 These sources stand behind the figures, and the table names one for each row.
+
+- Run K2 of the run record "Run K": `make signoff FLOW_THREADS=12` at commit 92b2090 on a copy of run K's build (a
+  fresh clone of 44056eb, empty build folder) from the routed database on, for release 1.1's RTL. Its figures replace
+  run I's where the table names it. Timing, power and IR drop are read as for run I.
 
 - Run I of the run record "Run I": `make signoff` in a fresh clone of commit 626d391 on 12 threads. Timing is from
   the signoff command, with extracted parasitics, 5% OCV and the specification's uncertainty; setup is at SS and hold
@@ -55,35 +62,35 @@ The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Hits accepted per cycle | at least 1.0 | 1.00 | run I signoff bench, workload | met |
-| Hits released per cycle | at least 1.0 | 1.00 | run I signoff bench, workload | met |
-| Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run I signoff bench, workload | met |
-| Swapped pairs from an odd start (2, 1, 4, 3 ...): one link in windows of 64, 256 and 1,024, three links in mixed windows and in windows of 64, accepted and released | at least 1.0 each (ten goals) | 1.00 in all ten (0.61 on one link in windows of 256 and 1,024 at release 1.0) | make bench at c03cf63, swapped_link | met in the bench; no layout run of this RTL yet |
+| Hits accepted per cycle | at least 1.0 | 1.00 | run K2 signoff bench, workload | met |
+| Hits released per cycle | at least 1.0 | 1.00 | run K2 signoff bench, workload | met |
+| Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run K2 signoff bench, workload | met |
+| Swapped pairs from an odd start (2, 1, 4, 3 ...): one link in windows of 64, 256 and 1,024, three links in mixed windows and in windows of 64, accepted and released | at least 1.0 each (ten goals) | 1.00 in all ten (0.61 on one link in windows of 256 and 1,024 at release 1.0) | run K2 signoff bench, swapped_link | met |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 cycles from grant to the requester's register for every read of every bank: 5,936 reads in the crossbar's own bench, and 18,683 drain, 4,947 walker and 76 eviction reads at the release engine over 22 runs of the top-level bench; 14 cycles at the release port in the signoff bench's bank_latency run | make bank-latency at 8680dfe, make bank-latency-requesters at 118b36d, run I signoff bench | met |
-| Setup, func, SS | no negative slack | run I: +6.2 ps (`engine.pipeline.s4_context[37]` to `engine.frames.stamp[0][0]`), no endpoint failing; before: run H3 -2.5 ps on 1 endpoint, run H -26.7 ps on 156, run F -61.9 ps on 530 | run I signoff; runs H3, H, F signoff | met |
-| Setup, shift, SS | no negative slack | +831.4 ps | run I signoff | met |
-| Hold, func and shift, FF | no negative slack | +5.4 ps (+18.0 ps at SS, +8.4 ps at TT) | run I signoff | met |
-| Port budgets and skew at port registers | 5% of the period (55.6 ps) | 49.9 ps at SS on the worst of 996 core port registers, 37.8 ps at TT, 31.9 ps at FF; fabric 16.6 ps at SS (limit 125 ps) | run I signoff | met |
-| Clock slew | 60 ps at TT | 52.6 ps on the worst of 11,244 register clock pins | run I signoff | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 313.1 ps at SS against 320) | run I signoff | met |
+| Setup, func, SS | no negative slack | run K2: +5.0 ps (`engine.pipeline.pending_key[13]` to `link2.head_body[10]`); run K's resize-only ECO stage stood at -15.1 ps; release 1.0 (run I) +6.2 ps | run K2 signoff; run K | met |
+| Setup, shift, SS | no negative slack | +821.5 ps | run K2 signoff | met |
+| Hold, func and shift, FF | no negative slack | +5.5 ps (+19.3 ps at SS, +13.8 ps at TT) | run K2 signoff | met |
+| Port budgets and skew at port registers | 5% of the period (55.6 ps) | 43.1 ps at SS on the worst of 997 core port registers, 30.5 ps at TT, 25.9 ps at FF; fabric 15.3 ps at SS (limit 125 ps) | run K2 signoff | met |
+| Clock slew | 60 ps at TT | 54.5 ps on the worst of 10,815 register clock pins (`engine.parking.current[1]`, advanced in the ECO stage) | run K2 signoff | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 310.7 ps at SS against 320) | run K2 signoff | met |
 | Utilization | 52% on the routed database | 53.8% (cells 23.5%, taps 0.5%, macros 29.7%); at placement run I 51.94%, 99565f4 51.59%, 99565f4 with word gates 49.84% (trial, not on main) | run I check-layout; placement runs in the records "Release FIFO order and depth" and "Word gate trials" | open, listed |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run I check-layout | met |
 | SLVT share | at most 35% of cells | 12.2% (8,747 of 71,836) | run I check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run I check-layout, signoff routing | met |
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run I check-layout | met |
-| Idle over full-load cell power | at most 15% | 4.6% (1.044 of 22.649 mW) | run I power-ratio | met |
-| Static IR drop per rail | at most 3% | VDD 2.71% (19 mV), VSS 2.36% (16.5 mV) | run I signoff ir | met |
-| Cells | planned 50,000, ceiling 100,000 | 61,432 synthesized; 71,836 placed | run I signoff | met |
-| Routing and DRC | no fault | router 0 after each ECO pass, signoff routing and deck 0 | run I signoff routing, drc | met |
-| LVS | pins and ports on their nets | passes | run I signoff lvs | met |
-| Netlist against RTL | proved or simulated equal | passes | run I signoff rtl | met |
-| Netlist against synthesis, gate simulation | equal, bench passes | both pass | run I signoff equiv, gatesim | met |
-| Crossings | every crossing has its scheme | all listed, none unlisted | run I signoff crossings | met |
+| Idle over full-load cell power | at most 15% | 4.5% (1.036 of 23.093 mW) | run K2 power-ratio | met |
+| Static IR drop per rail | at most 3% | VDD 2.71% (19 mV), VSS 2.35% (16.4 mV) | run K2 signoff ir | met |
+| Cells | planned 50,000, ceiling 100,000 | 61,147 synthesized; 72,629 placed | run K2 signoff | met |
+| Routing and DRC | no fault | router 0 after each ECO pass, signoff routing and deck 0 | run K2 signoff routing, drc | met |
+| LVS | pins and ports on their nets | passes | run K2 signoff lvs | met |
+| Netlist against RTL | proved or simulated equal | passes | run K2 signoff rtl | met |
+| Netlist against synthesis, gate simulation | equal, bench passes | both pass | run K2 signoff equiv, gatesim | met |
+| Crossings | every crossing has its scheme | all listed, none unlisted | run K2 signoff crossings | met |
 | Scan shift through all chains | every chain returns the pattern | 11,244 scan flops on 7 chains of 1,592 or 1,593 flops and one of 99 | run I scan-shift | met |
 | No control output unknown after reset | none | none, with the release port ready and not ready | run I reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (29 of 30, 18 of 20); by design.json's runs alone 90% and 85% | run I signoff mutants | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches (design.json's runs alone 98.0% and 95.9%) | run I signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, every check passing; the record check was renewed by this run (`--record`) | run I signoff | met |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 90%; by design.json's runs alone 96.7% and 85.0% | run K2 signoff mutants | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | run K2 signoff coverage | met |
+| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, every check passing; the record check was renewed by this run (`--record`) | run K2 signoff | met |
 
 ## Clock tree
 
@@ -162,10 +169,14 @@ reach inside the design.
 
 ## What is open
 
-- The design is not signed off as a whole. Run I's signoff command gave SIGNOFF PASS, but the project's utilization
-  check fails (next item), so `make signoff` ends with a failure. Setup at SS, which run H3 had missed by 2.5 ps,
-  passes by 6.2 ps since the ECO stage makes no pin swaps (run record "Run I").
-- The utilization is 53.8% of the core on run I's routed database (cells 23.5%, taps 0.5%, macros 29.7%), against 52%.
+- The design is not signed off as a whole. Run K2's signoff command gave SIGNOFF PASS on release 1.1's RTL, but the
+  project's utilization check fails (next item), so `make signoff` ends with a failure. Setup at SS, which run K's
+  resize-only ECO stage left at -15.1 ps, passes by 5.0 ps with the ECO stage's clock advances (run record "Run K").
+- The utilization is 53.5% of the core on run K2's final database (23,204.8 um2 with taps and SRAMs, read by
+  `scripts/used_area.tcl`; run I's was 53.8%), against 52%. In run K the placement's timing-driven buffers took 1.61%
+  of the core, spread over 4,581 nets with one or two on most, the hold buffers 0.67% after the tree stage (0.76% in
+  run K2's final database) and the port skew buffers 0.22% (run record "Run K"). On run I's routed database the cells
+  were 23.5%, taps 0.5% and macros 29.7% of the core.
   The row drain and the hold command added about 6,500 cells after the outline was frozen, and after the tree stage
   the cells split into synthesized logic 20.11% of the core, the placement's slew and capacitance buffers 1.62%, the
   clock tree 0.75%, hold buffers 0.63%, and taps and SRAMs 30.24% (run F, whose tree stage run H repeats but for the
@@ -182,9 +193,15 @@ reach inside the design.
   late decisions, missed setup at the gates, and with only the 56 of 264 word gates whose enables had 250 ps of
   slack at placement (50.38% at placement) the tree stage ended at -130.9 ps after repair, against run I's -0.6 ps
   (run record "Word gate trials"). They are not on main.
-- No layout run has been made of the RTL since release 1.0 beyond placement, so `make signoff` from a fresh clone of
-  the current commit, its figures, the hand-off views and `signoff run --release` on it are still to come. The
-  timing of L4's overlay select with the next-row flag (review finding R38) is unchecked until then.
+- `make signoff` from a fresh clone of the final commit with an empty build folder has not been completed: run K (a
+  fresh clone of 44056eb) was stopped in the ECO stage, and run K2 ran the ECO stage and everything after it at
+  92b2090 on a copy of run K's build. The commits after 92b2090 change documents, run records, `runs/signoff.csv`
+  and two comments in the flow. The ECO stage took two hours in run K2, of which 34 minutes were a whole-block
+  routing after the incremental router stopped on a pin without an access point (DRT-1231).
+- The integration notes still give run I's figures (release 1.0). Run K2's hand-off views are in its build folder,
+  and their figures have not been carried into the notes.
+- The timing of L4's overlay select with the next-row flag (review finding R38) is met in run K2 as part of every
+  path at SS (+5.0 ps at worst); no path of its own was reported.
 - The eviction fence is needed by no run of the bench at the default 12 direct entries, so signoff mutants of its
   logic would likely survive. `make release-depth-selftest` is its check: without the fence, agreement with seed 21
   at 8 entries fails on a record write ahead of a release. An earlier form of the fence hung soak with seed 27, which
@@ -234,10 +251,10 @@ reach inside the design.
   (rtl/frame_table.sv), L4's first-position term of a row crossing stuck at 1 (rtl/context_pipeline.sv), and the hold
   register's address decode stuck at 0 (rtl/csr_block.sv).
 
-## Release 1.1 (not yet released)
+## Release 1.1
 
-Release 1.1 is to close the odd-start swapped pairs and the utilization in one layout run. These have landed since
-release 1.0, each with its run record:
+Release 1.1 closes the odd-start swapped pairs and carries them through layout to SIGNOFF PASS. These have landed
+since release 1.0, each with its run record:
 
 - The row drain from a row's last position (specification, Drains and flushes): the ten odd-start goals at 1.00
   accepted and released a cycle, against 0.61 at release 1.0. Its review is R35 to R38 in the design review, and
@@ -245,19 +262,23 @@ release 1.0, each with its run record:
   model has a run with two rows and the crossing drain (`make model-pipeline-rows`).
 - The eviction fence and the release FIFO sized from its credit and the bank latency, 12 direct and 7 read entries
   (specification, Release FIFO; interface, Host record), with `make release-depth` and its self-test.
-- The area by unit of run I, and the word gate trials, which are not on main.
+- The ECO stage's clock advances (`ECO_CLOCK_ADVANCE`, 92b2090) for the park queue's current pointer,
+  `engine.pipeline.s4_k1_context` and `engine.pipeline.bitmap5[95]`.
+- The area by unit of run I, the word gate trials (not on main), and the area and buffer scripts of run K.
 - `make bench-seeds`, and swapped_link among the signoff command's twelve runs.
 
-`make bench` at c03cf63 passed in 14 min 54 s: the signoff command's bench with all ten new goals, mutants at 96.7%
-and 85.0% and coverage at 97.7% and 95.3% by the twelve runs, and every bench target with its self-test.
+Run K is `make signoff FLOW_THREADS=12 SIGNOFF_CONFIG="signoff/reorder_engine.toml --record"` from a fresh clone of
+44056eb with an empty build folder. It placed the RTL at 51.64% of the core and left the tree stage at 53.37%. Its
+routed database missed setup by 58.1 ps on extracted parasitics, 568 of the 646 failing endpoints starting at the
+park queue's current pointer, and the ECO stage's resize-only repair stopped at -15.1 ps, so run K was stopped there.
+Run K2 is the same command at 92b2090 on a copy of run K's build from the routed database on. Its ECO stage ended at
++5.0 ps setup and +5.5 ps hold, and its signoff command gave SIGNOFF PASS at 08:02 (the targets table). The figures of
+the project's own checks and of `signoff run --release` on run K2's build are in the run record "Run K".
 
-Run K is `make signoff FLOW_THREADS=12` from a fresh clone of 44056eb with an empty build folder (run record "Run K").
-It placed the new RTL at 51.64% of the core and left the tree stage at 53.37%, so utilization stays open. Its routed
-database missed setup by 58.1 ps on extracted parasitics: 568 of the 646 failing endpoints started at the park
-queue's current pointer, whose clock arrives 163.6 ps after the link registers that it steers, and the ECO stage's
-resize-only repair stopped at -15.1 ps, so run K was stopped in the ECO stage. Commit 92b2090 gives the ECO stage's
-clock pass clock advances for the pointer and two L4 registers, and run K2 runs `make signoff` at that commit on a
-copy of run K's build from the routed database on.
+Not closed in this release: utilization is 53.5% against 52% (What is open); the one `make signoff` from a fresh clone
+of the final commit is run K, which stopped in the ECO stage, and run K2 took its build from the routed database on;
+the integration notes still give release 1.0's figures (run I), while run K2 wrote release 1.1's hand-off views into
+its build folder.
 
 ## Release 1.0
 
