@@ -9,7 +9,7 @@ its ports in the interface document (Reorder engine interface).
 
 ![routed layout](runs/images/final.png)
 
-The picture is run I's routed layout (`make layout-image`). The placed cells by unit are in
+The picture is run K2's routed layout (`make layout-image`, release 1.1's RTL at 92b2090). The placed cells by unit are in
 [runs/images/place.png](runs/images/place.png), made from run K's placed database (`3_place.odb`, release 1.1's RTL
 at 44056eb) by `flow/place_image.tcl`, which `make place-image` runs on a built tree. The pipeline is green, the miss, park, flush and
 frame tables yellow, the links cyan, the release engine magenta, the crossbar red, spill dark green, AXI purple, and the
