@@ -579,3 +579,23 @@ not reached.
      - 0 (router)
      - 22,375.8 at placement (51.64% of the core); 53.37% after the tree stage
      - Run K: make signoff of release 1.1 from a fresh clone of 44056eb
+   * - run K2, make signoff at 92b2090 on a copy of run K's build from the routed database on (ECO clock advances), 12 threads, with --record
+     - 92b2090
+     - signoff command and the project's checks; SIGNOFF PASS; the project's utilization check fails
+     - -48.0 after the clock pass; -2.0 after the first repair pass; +5.0 after the second repair pass and at signoff
+     - -4,178.4 after the clock pass; 0 at signoff
+     - -52.1 after the clock pass; +2.8 after the first repair pass; +5.5 at signoff
+     - 0 (global routing)
+     - 0 (router after each pass; signoff routing and deck)
+     - 23,204.8 with taps and SRAMs (53.5% of the core)
+     - Run K: make signoff of release 1.1 from a fresh clone of 44056eb
+   * - CI at f918027, beside run K2's ECO stage, at the lowest priority
+     - f918027
+     - global placement, early sign-off, floorplan check, bench targets; passed in 26 min 58 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run K: make signoff of release 1.1 from a fresh clone of 44056eb
