@@ -73,11 +73,11 @@ The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_
 | Port budgets and skew at port registers | 5% of the period (55.6 ps) | 43.1 ps at SS on the worst of 997 core port registers, 30.5 ps at TT, 25.9 ps at FF; fabric 15.3 ps at SS (limit 125 ps) | run K2 signoff | met |
 | Clock slew | 60 ps at TT | 54.5 ps on the worst of 10,815 register clock pins (`engine.parking.current[1]`, advanced in the ECO stage) | run K2 signoff | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 310.7 ps at SS against 320) | run K2 signoff | met |
-| Utilization | 52% on the routed database | 53.8% (cells 23.5%, taps 0.5%, macros 29.7%); at placement run I 51.94%, 99565f4 51.59%, 99565f4 with word gates 49.84% (trial, not on main) | run I check-layout; placement runs in the records "Release FIFO order and depth" and "Word gate trials" | open, listed |
-| Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run I check-layout | met |
-| SLVT share | at most 35% of cells | 12.2% (8,747 of 71,836) | run I check-layout | met |
-| Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run I check-layout, signoff routing | met |
-| Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge | run I check-layout | met |
+| Utilization | 52% on the routed database | 53.5% (cells 23.3%, taps 0.5%, macros 29.7%); at placement run K 51.64%, run I 51.94%, 99565f4 with word gates 49.84% (trial, not on main) | run K2 check-layout; run K placement; record "Word gate trials" | open, listed |
+| Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run K2 check-layout | met |
+| SLVT share | at most 35% of cells | 12.3% (8,922 of 72,629) | run K2 check-layout | met |
+| Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run K2 check-layout, signoff routing | met |
+| Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge (west 294, east 500, north 109) | run K2 check-layout | met |
 | Idle over full-load cell power | at most 15% | 4.5% (1.036 of 23.093 mW) | run K2 power-ratio | met |
 | Static IR drop per rail | at most 3% | VDD 2.71% (19 mV), VSS 2.35% (16.4 mV) | run K2 signoff ir | met |
 | Cells | planned 50,000, ceiling 100,000 | 61,147 synthesized; 72,629 placed | run K2 signoff | met |
@@ -86,8 +86,8 @@ The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_
 | Netlist against RTL | proved or simulated equal | passes | run K2 signoff rtl | met |
 | Netlist against synthesis, gate simulation | equal, bench passes | both pass | run K2 signoff equiv, gatesim | met |
 | Crossings | every crossing has its scheme | all listed, none unlisted | run K2 signoff crossings | met |
-| Scan shift through all chains | every chain returns the pattern | 11,244 scan flops on 7 chains of 1,592 or 1,593 flops and one of 99 | run I scan-shift | met |
-| No control output unknown after reset | none | none, with the release port ready and not ready | run I reset-xcheck | met |
+| Scan shift through all chains | every chain returns the pattern | 10,815 scan flops on 8 chains, every chain returned its 256 pattern bits | run K2 scan-shift | met |
+| No control output unknown after reset | none | none, with the release port ready and not ready | run K2 reset-xcheck | met |
 | Mutants caught | 85% of 30, 70% of 20 | 100% and 90%; by design.json's runs alone 96.7% and 85.0% | run K2 signoff mutants | met |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | run K2 signoff coverage | met |
 | Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, every check passing; the record check was renewed by this run (`--record`) | run K2 signoff | met |
@@ -96,21 +96,21 @@ The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_
 
 `make clock-figures` measures the tree of the routed database at SS and FF, one openroad session a corner on the
 routed SPEF in `func` mode, and takes the clock network's share of power from the signoff power runs at TT (workload
-and idle activity). `make signoff` runs it after the layout. Run I gave these figures (the specification's clock
-tree figures, from run F, have both corners and the fabric clock):
+and idle activity). `make signoff` runs it after the layout. Run K2 gave these figures (run I's, for release 1.0, are
+in its run record):
 
 | Figure, `core_clk` | SS | FF |
 |---|---|---|
-| Insertion delay at registers, min, mean, max | 184.9, 363.8, 520.9 ps | 115.9, 219.7, 315.0 ps |
-| Insertion delay at the 30 SRAM clock pins, min, mean, max | 254.6, 336.2, 464.7 ps | 148.8, 205.8, 284.5 ps |
-| Skew over all 11,145 registers | 336.0 ps | 199.1 ps |
-| Skew over the 996 port registers | 93.8 ps | 61.3 ps |
-| Port register farthest from the mean (limit 55.6 ps) | 49.9 ps | 31.9 ps |
+| Insertion delay at registers, min, mean, max | 164.3, 352.4, 508.2 ps | 105.8, 218.6, 320.4 ps |
+| Insertion delay at the 30 SRAM clock pins, min, mean, max | 231.7, 336.0, 485.3 ps | 140.8, 212.9, 304.5 ps |
+| Skew over all 10,716 registers | 343.9 ps | 214.6 ps |
+| Skew over the 997 port registers | 82.6 ps | 50.7 ps |
+| Port register farthest from the mean (limit 55.6 ps) | 43.1 ps | 25.9 ps |
 
 | Activity | Clock network | Share of total | Share of standard-cell power |
 |---|---|---|---|
-| Full load | 8.466 mW | 9.0% of 94.000 mW | 37.4% of 22.649 mW |
-| Idle | 0.763 mW | 2.0% of 38.654 mW | 73.1% of 1.044 mW |
+| Full load | 8.848 mW | 9.4% of 94.451 mW | 38.3% of 23.093 mW |
+| Idle | 0.744 mW | 1.9% of 38.646 mW | 71.9% of 1.036 mW |
 
 The tree is built without latency balancing, so the skew over all registers is large. Registers on the ungated tree
 are clocked well ahead of the gated branches, and hold repair and the port skew step work on the paths and port
