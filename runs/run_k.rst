@@ -331,7 +331,28 @@ The pointer's advanced clock pins, read at 65.3 to 67.3 ps at TT in the STA sess
 rerouted with the whole block in the first repair pass and read 54.5 ps at most in the signoff command. The worst
 setup path now runs from L4's pending key to a link register (+5.0 ps), and hold is met everywhere with 5.5 ps.
 
-The figures after the signoff command (idle power, the project's checks, the release run) are in the next section.
+The worst setup and hold paths are in ``runs/run_k2_worst_paths.txt``, written by ``scripts/worst_paths.py`` from
+the signoff command's timing reports of this run. The setup path leaves ``engine.pipeline.pending_key[13]``, whose
+leaf clock buffer has 138.9 ps of delay, and ends at ``link2.head_body[10]``; the hold path runs from
+``axi.fill_data[7]`` to ``engine.misses.record_start[6][7]``.
+
+The project's checks after the signoff command gave::
+
+    PASS power-ratio idle 1.036 mW is 4.5% of full load 23.093 mW (at most 15%)
+    PASS outline        die 190.08 x 237.60 um, width to height 0.8000, 0.00% from 0.8 (1% allowed)
+    FAIL utilization    53.5% of the core in cells, taps and macros (range 40 to 52%); 94.8% with 124584 fill and
+                        decap cells; cells 23.3%, taps 0.5%, macros 29.7%
+    PASS slvt           8922 of 72629 cells, 12.3% (at most 35%); 9.9% of their area
+    PASS pin-sides      west 294, east 500, north 109; pins off their edge: 0
+    PASS signal-layers  4732653 wire and via segments on signal nets; above M7: none
+    SCAN PASS: 10815 scan flops on 8 chains
+    XCHECK PASS: every judged output known from fabric cycle 8 of reset to 400 core cycles after (ready=0 and ready=1)
+
+The clock tree figures are in the README (Clock tree). Utilization is the one miss, and its own row stands in
+``signoff/pending``.
+
+CI (``.ci/run`` on a fresh clone of f918027 with an empty HOME, at the lowest priority beside run K2's ECO stage)
+passed in 26 min 58 s.
 
 Run J
 -----

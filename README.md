@@ -57,8 +57,9 @@ These sources stand behind the figures, and the table names one for each row.
   placement (run records "Row drain from a row's last position" and "Release FIFO order and depth").
 - Earlier runs (B to H) are in runs/index.rst and their records.
 
-The worst setup path at SS and hold path at FF of run I are in runs/run_i_worst_paths.txt, written by
-`scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make signoff` runs).
+The worst setup path at SS and hold path at FF of run K2 are in runs/run_k2_worst_paths.txt, and run I's in
+runs/run_i_worst_paths.txt, written by `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make
+signoff` runs).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
