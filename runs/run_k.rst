@@ -348,8 +348,23 @@ The project's checks after the signoff command gave::
     SCAN PASS: 10815 scan flops on 8 chains
     XCHECK PASS: every judged output known from fabric cycle 8 of reset to 400 core cycles after (ready=0 and ready=1)
 
-The clock tree figures are in the README (Clock tree). Utilization is the one miss, and its own row stands in
-``signoff/pending``.
+The clock tree figures are in the README (Clock tree). Every self-test and bench target passed (``make
+bench-seeds``: 690 runs with seeds 1 to 30 pass, at 08:35), but ``make signoff`` ended at 08:35:37 with exit status 1
+on three steps, not one:
+
+- utilization, as above, whose own row stands in ``signoff/pending``;
+- ``make handoff``: the views were written and ``check_handoff: PASS, 16 views`` held, but the pin order table
+  differed from its committed copy in ``doc/``, because the pin placer put release 1.1's ports in another order on
+  every edge (412 rows changed). The copy was taken from this run's table afterwards, so that the step compares with
+  release 1.1's pins, and ``make interface-slack`` and ``make interface-slack-selftest``, which the failed step had
+  not reached, were then run on this run's hand-off folder from the later commit (``make interface-slack
+  FLOW_WORK=<run K2's flow> HANDOFF_DIR=<run K2's hand-off>``). They gave ``interface_slack: PASS, all 16 figures of
+  the model lie within the expected agreement with the flat block`` and, for the self-test's moved arc, ``FAIL, 1 of
+  16 figures lie outside`` as it must;
+- ``make interface-slack-selftest`` inside the run, which failed only because the interface slack file of the failed
+  step was missing.
+
+The pin order change matters to the chip: the integration notes' pin table is release 1.0's until they are renewed.
 
 CI (``.ci/run`` on a fresh clone of f918027 with an empty HOME, at the lowest priority beside run K2's ECO stage)
 passed in 26 min 58 s.

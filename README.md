@@ -200,7 +200,9 @@ reach inside the design.
   and two comments in the flow. The ECO stage took two hours in run K2, of which 34 minutes were a whole-block
   routing after the incremental router stopped on a pin without an access point (DRT-1231).
 - The integration notes still give run I's figures (release 1.0). Run K2's hand-off views are in its build folder,
-  and their figures have not been carried into the notes.
+  and their figures have not been carried into the notes. Release 1.1's ports lie in another order on every edge, so
+  run K2's `make handoff` failed on the committed pin table, which now holds run K2's order (`doc/pins.rst`); the
+  interface slack check and its self-test passed when run afterwards on run K2's views (run record "Run K").
 - The timing of L4's overlay select with the next-row flag (review finding R38) is met in run K2 as part of every
   path at SS (+5.0 ps at worst); no path of its own was reported.
 - The eviction fence is needed by no run of the bench at the default 12 direct entries, so signoff mutants of its
