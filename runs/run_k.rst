@@ -364,7 +364,24 @@ on three steps, not one:
 - ``make interface-slack-selftest`` inside the run, which failed only because the interface slack file of the failed
   step was missing.
 
-The pin order change matters to the chip: the integration notes' pin table is release 1.0's until they are renewed.
+The pin order change matters to the chip. The integration notes include the committed pin table, so their pin
+table is now release 1.1's, while their other figures are still run I's.
+
+Release run on run K2's build
+-----------------------------
+
+``signoff run signoff/reorder_engine.toml --release -D flow=<run K2's flow> --out build/signoff/release`` in run
+K2's clone, started at 08:09:30 beside the project's checks, took 28 min 41 s and gave::
+
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  coverage     3 of 3 items passed, 122 s
+    PASS  mutants      2 of 2 items passed, 734 s
+    PASS  record       39 of 39 items passed, 0 s
+    SIGNOFF PASS reorder_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release only design.json's twelve runs count: 97.7% of lines and 95.3% of branches, and 96.7% and 85.0% of the
+mutants. The record check compared the run's figures with the ``runs/signoff.csv`` that run K2 had written, and the
+lock check passed.
 
 CI (``.ci/run`` on a fresh clone of f918027 with an empty HOME, at the lowest priority beside run K2's ECO stage)
 passed in 26 min 58 s.

@@ -200,7 +200,8 @@ reach inside the design.
   and two comments in the flow. The ECO stage took two hours in run K2, of which 34 minutes were a whole-block
   routing after the incremental router stopped on a pin without an access point (DRT-1231).
 - The integration notes still give run I's figures (release 1.0). Run K2's hand-off views are in its build folder,
-  and their figures have not been carried into the notes. Release 1.1's ports lie in another order on every edge, so
+  and their figures have not been carried into the notes, except the pin table, which the notes include from
+  `doc/pins.rst`. Release 1.1's ports lie in another order on every edge, so
   run K2's `make handoff` failed on the committed pin table, which now holds run K2's order (`doc/pins.rst`); the
   interface slack check and its self-test passed when run afterwards on run K2's views (run record "Run K").
 - The timing of L4's overlay select with the next-row flag (review finding R38) is met in run K2 as part of every
@@ -275,13 +276,15 @@ Run K is `make signoff FLOW_THREADS=12 SIGNOFF_CONFIG="signoff/reorder_engine.to
 routed database missed setup by 58.1 ps on extracted parasitics, 568 of the 646 failing endpoints starting at the
 park queue's current pointer, and the ECO stage's resize-only repair stopped at -15.1 ps, so run K was stopped there.
 Run K2 is the same command at 92b2090 on a copy of run K's build from the routed database on. Its ECO stage ended at
-+5.0 ps setup and +5.5 ps hold, and its signoff command gave SIGNOFF PASS at 08:02 (the targets table). The figures of
-the project's own checks and of `signoff run --release` on run K2's build are in the run record "Run K".
++5.0 ps setup and +5.5 ps hold, and its signoff command gave SIGNOFF PASS at 08:02 (the targets table). `signoff run --release` on run K2's build, in
+the same clone, gave SIGNOFF PASS in 28 min 41 s (29 checks, release bars applied; by design.json's runs coverage
+97.7% of lines and 95.3% of branches, mutants 96.7% and 85.0%). The project's checks passed but utilization; run K2's
+`make handoff` failed on the committed pin table, since the ports moved, and the table now holds run K2's order.
 
 Not closed in this release: utilization is 53.5% against 52% (What is open); the one `make signoff` from a fresh clone
 of the final commit is run K, which stopped in the ECO stage, and run K2 took its build from the routed database on;
-the integration notes still give release 1.0's figures (run I), while run K2 wrote release 1.1's hand-off views into
-its build folder.
+the integration notes still give release 1.0's figures (run I) but for the pin table, while run K2 wrote release
+1.1's hand-off views into its build folder.
 
 ## Release 1.0
 
