@@ -599,3 +599,13 @@ not reached.
      - -
      - -
      - Run K: make signoff of release 1.1 from a fresh clone of 44056eb
+   * - signoff run --release on run K2's build
+     - 92b2090 (run K2's clone)
+     - release bars; SIGNOFF PASS
+     - +5.0 at signoff
+     - 0
+     - +5.5 at signoff
+     - -
+     - 0 (deck)
+     - -
+     - Run K: make signoff of release 1.1 from a fresh clone of 44056eb
