@@ -146,7 +146,7 @@ clone of commit d78d13e, with the bank latency benches, took 11 min 30 s with th
 11 min 48 s beside `make signoff` on run I's build; at
 af4236b it took 10 min 0 s with the machine to itself, at 6d6d57f 10 min 30 s beside the release run on
 run I's build, and at 626d391 22 min 2 s at the lowest scheduling priority beside run I's routing on 12 threads. The
-flow's path sets that time, because the bench (mostly its mutants) ends first. The bench's CI set is the full one,
+flow's path sets that time, because the bench (mostly its mutants) ends first. At 8e6c43a, with `make bench-seeds` in the bench, it took 18 min 44 s with the machine to itself. The bench's CI set is the full one,
 since no run repeats another in full, and mutants and coverage stay. Legal placement and the supply of every cell are
 checked after detailed placement, in `make layout`, and no longer in CI. The times per step and what the floorplan
 check no longer sees are in the run record "CI at global placement". `make signoff` took 4 h 23 min on 12 threads in
