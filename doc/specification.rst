@@ -440,10 +440,12 @@ Timers
 ------
 
 The timer counts ticks of ``TICK_PRESCALE + 1`` core cycles in a 12-bit tick count. A window with held frames starts
-its reorder timer when its first frame is held and restarts it whenever its start moves. When ``CTRL`` bit 1 is set and
-the timer reaches ``REORDER_TIMEOUT`` ticks, the window is flushed as above. Because the check runs once per tick, a
-flush comes between ``REORDER_TIMEOUT`` and ``REORDER_TIMEOUT + 1`` ticks after the last start movement, plus the time
-to reach the pipeline.
+its reorder timer when its first frame is held and restarts it whenever its start moves. The timer counts the ticks
+that follow, so the first one may come a cycle after the movement. When ``CTRL`` bit 1 is set and the timer reaches
+``REORDER_TIMEOUT`` ticks, the window is flushed as above. A window whose timer has reached ``REORDER_TIMEOUT`` when the
+bit is set is flushed at the next tick, however long it has waited. Because the check runs once per tick, a flush comes
+between ``REORDER_TIMEOUT`` and ``REORDER_TIMEOUT + 1`` ticks after the last start movement, plus the time to reach the
+pipeline.
 
 A row drain moves the start without locking the key, so an in-order descriptor can pass a timeout that has already
 been granted. A timeout whose group has its timer restarted, or is freed, between the timeout's grant and its L4 does
@@ -451,16 +453,19 @@ nothing there. An operation of its key ahead of it has then moved the start, and
 if it expires anew. For example, with W = 256, start 0 and frames 1 and 5 held, a timeout granted one cycle after 0
 neither flushes 5 nor moves the start past it.
 
-Each context records the tick of its last lookup. When ``CTRL`` bit 0 is set, an idle sweep visits one set per tick
-and evicts from it at most one way whose last lookup lies ``IDLE_TIMEOUT`` ticks or more in the past, and that no
-descriptor in flight names.
+Each context records the tick of its last lookup. An age of 4,096 ticks or more counts as 4,095 ticks, the largest
+``IDLE_TIMEOUT``, so a context that has been idle that long is idle whatever the setting. When ``CTRL`` bit 0 is set, an
+idle sweep visits one set per tick and evicts from it at most one way whose last lookup lies ``IDLE_TIMEOUT`` ticks or
+more in the past, and that no descriptor in flight names. A context that became idle while the bit was clear is
+evicted at the sweep's next visit to its set.
 
 Eviction
 --------
 
 A context is evicted by the idle sweep, when a fill needs a way in a full set, or by a hold command. When a fill
 needs a way, the victim is the way idlest by its last lookup among those that are not locked by a drain, a flush or an
-eviction and that no descriptor in flight names. If none qualifies, the fill waits in its miss entry.
+eviction and that no descriptor in flight names, the lower way on a tie (two ways idle for 4,096 ticks or more tie).
+If none qualifies, the fill waits in its miss entry.
 
 An evicted context that holds frames writes each of them, in sequence order with status eviction flush, to the spill
 ring. A dirty context (one whose start or agreement changed since its fill) then has its record written back, with

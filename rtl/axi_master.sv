@@ -52,7 +52,8 @@ module axi_master
   input  logic [1:0] axi_rresp
 );
 
-  // reset copy
+  // Reset copy. The valid and ready flops of the AXI channels are also cleared by rst_n itself, so that they are low
+  // from the second core edge with the core reset low, a cycle before the rest of the unit.
   logic reset_n;
 
   always_ff @(posedge clk) begin
@@ -64,7 +65,8 @@ module axi_master
   logic clock_enable;
   logic gated_clk;
 
-  assign clock_enable = !reset_n
+  assign clock_enable = !rst_n
+                     || !reset_n
                      || !axi_rready
                      || read_valid
                      || axi_arvalid
@@ -103,7 +105,7 @@ module axi_master
       read_second_valid <= 1'b0;
       read_ready <= 1'b0;
     end else begin
-      axi_arvalid <= read_head_next;
+      axi_arvalid <= rst_n && read_head_next;
       read_second_valid <= read_second_next;
       read_ready <= !read_second_next;
     end
@@ -142,8 +144,8 @@ module axi_master
       axi_wvalid <= 1'b0;
       write_ready <= 1'b0;
     end else begin
-      axi_awvalid <= aw_pending_next;
-      axi_wvalid <= w_pending_next;
+      axi_awvalid <= rst_n && aw_pending_next;
+      axi_wvalid <= rst_n && w_pending_next;
       write_ready <= !aw_pending_next && !w_pending_next;
     end
   end
@@ -177,7 +179,7 @@ module axi_master
       fill_valid <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      channel_ready <= 1'b1;
+      channel_ready <= rst_n;
       fill_valid <= axi_rvalid && axi_rready;
       response_valid <= axi_bvalid && axi_bready;
     end

@@ -179,6 +179,7 @@ module context_pipeline
   output logic [FRAMES-1:0] drain_frames_other,
 
   // configuration and events
+  input  logic tick,
   input  logic [11:0] now,
   input  logic [11:0] idle_timeout,
   output logic [11:0] events
@@ -561,12 +562,32 @@ module context_pipeline
     s2_valid_bits <= l1_valid_bits;
   end
 
+  // Epochs of each context's last lookup, kept beside the way RAMs so that an idle age of 4,096 ticks or more reads as
+  // 4,095 (reorder_pkg, age_beyond). A write that stamps a context with the tick count of its L4 sets its count to
+  // the epochs since that stamp. The pipeline's clock opens on every tick, so no epoch is missed.
+  logic epoch;
+  logic stamp5;
+  logic [1:0] age_epochs [1 << CTX_BITS];
+
+  assign epoch = epoch_of(tick, now);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 1 << CTX_BITS; c++) begin
+      if (stamp5 && context5.index == CTX_BITS'(c)) begin
+        age_epochs[c] <= {1'b0, now[11] ^ context5.value.last_activity[11]};
+      end else begin
+        age_epochs[c] <= epochs_after(age_epochs[c], epoch);
+      end
+    end
+  end
+
   // L2 RAM read, ages and window classes of the four ways
   //
   // The writes that L3 forwards are known a cycle early. The operation now in L4 fills L5, and L5 and the first
   // history move down one place. L2 compares their indexes, so L3 only selects.
 
   context_t l2_way [WAYS];
+  logic [11:0] l2_age_wrapped [WAYS];
   logic [11:0] l2_age [WAYS];
   logic [2:0] l2_class [WAYS];
   logic [WAYS-1:0] l2_held;
@@ -580,7 +601,9 @@ module context_pipeline
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       l2_way[w] = way_read_data[w];
-      l2_age[w] = now - l2_way[w].last_activity;
+      l2_age_wrapped[w] = now - l2_way[w].last_activity;
+      l2_age[w] = age_beyond(epochs_after(age_epochs[{s2_set, 2'(w)}], epoch), l2_age_wrapped[w]) ? 12'hfff
+                  : l2_age_wrapped[w];
       l2_idle[w] = l2_age[w] >= idle_timeout;
       l2_locked[w] = 1'b0;
       for (int l = 0; l < LISTS; l++) begin
@@ -1664,21 +1687,25 @@ module context_pipeline
 
   // L4 results into L5
 
-  // context write
+  // context write, and whether it stamps the context with the tick count
   context_write_t l4_context_write;
+  logic l4_stamp;
 
   always_comb begin
     l4_context_write.index = s4_target;
     l4_context_write.valid_after = 1'b1;
+    l4_stamp = 1'b0;
     if (l4_act) begin
       l4_context_write.valid = 1'b1;
       l4_context_write.value = l4_lookup_context;
+      l4_stamp = 1'b1;
     end else if (l4_done && !l4_done_evicted) begin
       l4_context_write.valid = 1'b1;
       l4_context_write.value = l4_done_context;
     end else if (l4_install && l4_install_go) begin
       l4_context_write.valid = 1'b1;
       l4_context_write.value = l4_install_context;
+      l4_stamp = 1'b1;
     end else begin
       l4_context_write.valid = l4_sweep_go || l4_hold_evict;
       l4_context_write.value = l4_evicted;
@@ -1831,6 +1858,7 @@ module context_pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context5.valid <= 1'b0;
+      stamp5 <= 1'b0;
       context_h1.valid <= 1'b0;
       context_h2.valid <= 1'b0;
       bitmap5.valid <= 1'b0;
@@ -1850,6 +1878,7 @@ module context_pipeline
       hold_written <= 1'b0;
     end else begin
       context5 <= l4_context_write;
+      stamp5 <= l4_stamp;
       context_h1 <= context5;
       context_h2 <= context_h1;
       bitmap5 <= l4_bitmap_write;

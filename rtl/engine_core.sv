@@ -644,6 +644,7 @@ module engine_core
     .drain_spans(drain_spans),
     .drain_frames(drain_frames),
     .drain_frames_other(drain_frames_other),
+    .tick(tick),
     .now(now),
     .idle_timeout(idle_timeout),
     .events(pipe_events)

@@ -55,6 +55,23 @@ module frame_table
   logic [14:0] owner_key [FRAMES];
   logic [2:0] owner_size [FRAMES];
   logic [11:0] stamp [FRAMES];
+  logic [1:0] stamp_epochs [FRAMES];
+
+  // A timer is due once more than the reorder timeout has passed since the tick count at the last start movement,
+  // which is between REORDER_TIMEOUT and REORDER_TIMEOUT + 1 ticks after the movement. A timer that has run 4,096
+  // ticks or more is due, so a timer that ran past the timeout while timeouts were off expires at the next tick.
+  logic epoch;
+  logic [11:0] timer_age [FRAMES];
+  logic [FRAMES-1:0] timer_due;
+
+  assign epoch = epoch_of(tick, now);
+
+  always_comb begin
+    for (int f = 0; f < FRAMES; f++) begin
+      timer_age[f] = now - stamp[f];
+      timer_due[f] = age_beyond(epochs_after(stamp_epochs[f], epoch), timer_age[f]) || timer_age[f] > reorder_timeout;
+    end
+  end
 
   function automatic logic [FRAMES-1:0] group_mask(logic [3:0] base, logic [1:0] group_class);
     logic [FRAMES-1:0] span;
@@ -202,7 +219,7 @@ module frame_table
           expired[f] <= 1'b0;
         end else if (timeout_grant && timeout_group == 4'(f)) begin
           expired[f] <= 1'b0;
-        end else if (tick && timeout_enable && owned[f] && 12'(now - stamp[f]) >= reorder_timeout) begin
+        end else if (tick && timeout_enable && owned[f] && timer_due[f]) begin
           expired[f] <= 1'b1;
         end
       end
@@ -215,8 +232,12 @@ module frame_table
         owner_key[f] <= allocate_key;
         owner_size[f] <= allocate_size;
         stamp[f] <= now;
+        stamp_epochs[f] <= 2'd0;
       end else if (restart && restart_base == 4'(f)) begin
         stamp[f] <= now;
+        stamp_epochs[f] <= 2'd0;
+      end else begin
+        stamp_epochs[f] <= epochs_after(stamp_epochs[f], epoch);
       end
     end
   end

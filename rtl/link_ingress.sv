@@ -16,7 +16,8 @@ module link_ingress
   input  logic head_take
 );
 
-  // reset copy
+  // Reset copy. The ready flop is also cleared by rst_n itself, so that it is low from the second core edge with
+  // the core reset low, a cycle before the rest of the unit.
   logic reset_n;
 
   always_ff @(posedge clk) begin
@@ -27,7 +28,7 @@ module link_ingress
   logic clock_enable;
   logic gated_clk;
 
-  assign clock_enable = !reset_n || link_valid || head_valid || (open != link_ready);
+  assign clock_enable = !rst_n || !reset_n || link_valid || head_valid || (open != link_ready);
 
   clock_gate gate (
     .clk(clk),
@@ -58,7 +59,7 @@ module link_ingress
     end else begin
       head_valid <= head_valid_next;
       second_valid <= second_valid_next;
-      link_ready <= open && !second_valid_next;
+      link_ready <= rst_n && open && !second_valid_next;
     end
   end
 

@@ -198,7 +198,8 @@ module release_engine
   logic engine_enable;
   logic engine_clk;
 
-  assign engine_enable = !reset_n
+  assign engine_enable = !rst_n
+                      || !reset_n
                       || direct_valid
                       || walk_valid
                       || bitmap_valid
@@ -336,9 +337,12 @@ module release_engine
     end
   end
 
-  // head register
+  // head register, cleared by rst_n itself as well, so that rel_valid is low from the second core edge with the core
+  // reset low
   always_ff @(posedge engine_clk) begin
     if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_free) begin
       head_valid <= front_available || (order_empty && direct_valid);

@@ -190,4 +190,20 @@ package reorder_pkg;
     return 11'd64 << code;
   endfunction
 
+  // Ages of 4,096 ticks and more. A tick stamp's owner also counts its epochs: the ticks since the stamp at which bit
+  // 11 of the tick count changed, up to 3. An age taken modulo 4,096 is the true age while the count is 0 or 1, and
+  // also at 2 when the age's bit 11 is set. The true age is 4,096 ticks or more at 3, and at 2 when bit 11 is clear.
+  // A tick is an epoch when the count it brought ends in eleven zeros.
+  function automatic logic epoch_of(logic tick, logic [11:0] now);
+    return tick && now[10:0] == 11'd0;
+  endfunction
+
+  function automatic logic [1:0] epochs_after(logic [1:0] epochs, logic epoch);
+    return (epoch && epochs != 2'd3) ? epochs + 2'd1 : epochs;
+  endfunction
+
+  function automatic logic age_beyond(logic [1:0] epochs, logic [11:0] age);
+    return epochs == 2'd3 || (epochs == 2'd2 && !age[11]);
+  endfunction
+
 endpackage
