@@ -246,7 +246,7 @@ read.
      - window start sequence number
    * - 14:12
      - size
-     - window size code, W = 64 << size, 0 to 4 (64 to 1,024), with codes 5 to 7 taken as 4
+     - window size code, W = 64 << size, 0 to 4 (64 to 1,024), with codes 5 to 7 taken as 4 and written back as 4
    * - 15
      - spare
      - written as zero
@@ -278,7 +278,8 @@ Registers
 
 Registers are 32 bits wide and word aligned, at byte addresses within the 4 KB AHB window. Only word accesses
 (``ahb_hsize`` = 2) are supported. An access to an unmapped address, or any access while the core domain is in reset,
-ends with an ERROR response. Fields not listed read as zero.
+ends with an ERROR response. A write to a read-only register ends with an OKAY response and changes nothing. Fields
+not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +384,8 @@ ends with an ERROR response. Fields not listed read as zero.
      - Counts
    * - 0
      - 0x040
-     - descriptors accepted from the links
+     - descriptors taken from the links' skid buffers by the arbiter, which can be up to six fewer than the link
+       handshakes
    * - 1
      - 0x044
      - frames held in a slot
@@ -401,7 +403,7 @@ ends with an ERROR response. Fields not listed read as zero.
      - no-buffer releases
    * - 6
      - 0x058
-     - context misses
+     - context misses (record reads)
    * - 7
      - 0x05C
      - evictions
@@ -410,7 +412,7 @@ ends with an ERROR response. Fields not listed read as zero.
      - reorder timeouts
    * - 9
      - 0x064
-     - fill errors
+     - record reads answered with an error
    * - 10
      - 0x068
      - no-agreement releases
@@ -429,6 +431,8 @@ ends with an ERROR response. Fields not listed read as zero.
    * - 15
      - 0x07C
      - record write-backs
+
+Counters 13 and 15 count write responses, with or without an error.
 
 Ordering where requests meet
 ----------------------------
@@ -519,7 +523,7 @@ behind any eviction of a key with traffic.
      - ERROR response, and nothing changes
 
 Counter 7 counts the hold's eviction when the key was cached, and counter 15 its record write-back. Descriptors
-released with status on hold are counted only as accepted (counter 0) and released (counter 12).
+released with status on hold are counted only by counters 0 and 12.
 
 Reset
 -----
