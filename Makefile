@@ -6,6 +6,8 @@ SIGNOFF_CONFIG := signoff/reorder_engine.toml
 
 all: bench
 
+include tb/directed.mk
+
 # The clock gate wrapper instantiates the kit's ICG cell, whose model is in the platform's sequential cells.
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module reorder_engine rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv)) rtl/models/*.sv \
@@ -18,6 +20,7 @@ bench:
 	$(MAKE) --no-print-directory bank-latency bank-latency-selftest bank-latency-requesters \
 	  bank-latency-requesters-selftest
 	$(MAKE) --no-print-directory next-row next-row-selftest bench-seeds
+	$(MAKE) --no-print-directory directed directed-selftest
 
 # The bench with the top's MISS_ENTRIES at the ends of its specified range, 8 and 32. The signoff command's bench
 # may not set a parameter, so this build defines BENCH_MISS_ENTRIES and the bench passes it to the top. A run passes
@@ -402,7 +405,7 @@ signoff: layout
 	  check-layout-selftest power-ratio-selftest clock-figures-selftest interface-slack-selftest \
 	  check-handoff-selftest bank-latency bank-latency-selftest bank-latency-requesters \
 	  bank-latency-requesters-selftest release-depth release-depth-selftest next-row next-row-selftest \
-	  bench-seeds worst-paths; do \
+	  bench-seeds directed directed-selftest worst-paths; do \
 	  $(MAKE) --no-print-directory $$check POWER_WORKLOAD=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	echo "make signoff: exit status $$status"; exit $$status

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Copies of the RTL files with one fault for the directed runs
+
+Usage: directed_fault.py FAULT RTL_DIR OUT_DIR
+
+FAULT is one of:
+  age    idle ages taken modulo 4,096, without the epoch counts
+  reset  port valid and ready flops cleared only by their unit's reset copy
+  timer  reorder timers due at now - stamp >= REORDER_TIMEOUT, without the epoch counts
+
+The script writes the changed files to OUT_DIR under their own names and prints their paths. It stops with an error
+when a line that it replaces is not found exactly once.
+"""
+import pathlib
+import sys
+
+FAULTS = {
+    "age": {
+        "context_pipeline.sv": [
+            ("      l2_age[w] = age_beyond(epochs_after(age_epochs[{s2_set, 2'(w)}], epoch), l2_age_wrapped[w])"
+             " ? 12'hfff\n"
+             "                  : l2_age_wrapped[w];\n",
+             "      l2_age[w] = l2_age_wrapped[w];\n"),
+        ],
+    },
+    "reset": {
+        "link_ingress.sv": [
+            ("  assign clock_enable = !rst_n || !reset_n || link_valid",
+             "  assign clock_enable = !reset_n || link_valid"),
+            ("      link_ready <= rst_n && open && !second_valid_next;\n",
+             "      link_ready <= open && !second_valid_next;\n"),
+        ],
+        "axi_master.sv": [
+            ("  assign clock_enable = !rst_n\n                     || !reset_n\n",
+             "  assign clock_enable = !reset_n\n"),
+            ("      axi_arvalid <= rst_n && read_head_next;\n", "      axi_arvalid <= read_head_next;\n"),
+            ("      axi_awvalid <= rst_n && aw_pending_next;\n", "      axi_awvalid <= aw_pending_next;\n"),
+            ("      axi_wvalid <= rst_n && w_pending_next;\n", "      axi_wvalid <= w_pending_next;\n"),
+            ("      channel_ready <= rst_n;\n", "      channel_ready <= 1'b1;\n"),
+        ],
+        "release_engine.sv": [
+            ("  assign engine_enable = !rst_n\n                      || !reset_n\n",
+             "  assign engine_enable = !reset_n\n"),
+            ("    end else if (!rst_n) begin\n      head_valid <= 1'b0;\n", ""),
+        ],
+    },
+    "timer": {
+        "frame_table.sv": [
+            ("      timer_due[f] = age_beyond(epochs_after(stamp_epochs[f], epoch), timer_age[f])"
+             " || timer_age[f] > reorder_timeout;\n",
+             "      timer_due[f] = timer_age[f] >= reorder_timeout;\n"),
+        ],
+    },
+}
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
+        sys.exit("usage: directed_fault.py {" + "|".join(FAULTS) + "} RTL_DIR OUT_DIR")
+    fault = sys.argv[1]
+    source = pathlib.Path(sys.argv[2])
+    target = pathlib.Path(sys.argv[3])
+    target.mkdir(parents=True, exist_ok=True)
+    for name, edits in FAULTS[fault].items():
+        text = (source / name).read_text()
+        for mended, faulty in edits:
+            count = text.count(mended)
+            if count != 1:
+                sys.exit(f"directed_fault.py: fault {fault}: {count} matches in {source / name} for:\n{mended}")
+            text = text.replace(mended, faulty)
+        (target / name).write_text(text)
+        print(target / name)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,867 @@
+`timescale 1ns/1ps
+
+// Directed runs of reorder_engine: idle ages, fill victims, reorder timers and the port flops in core reset
+module directed_tb;
+
+  // registers
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] CONTEXT_BASE_LO = 12'h008;
+  localparam logic [11:0] CONTEXT_BASE_HI = 12'h00c;
+  localparam logic [11:0] SPILL_BASE_LO = 12'h010;
+  localparam logic [11:0] SPILL_BASE_HI = 12'h014;
+  localparam logic [11:0] SPILL_SIZE = 12'h018;
+  localparam logic [11:0] TICK_PRESCALE = 12'h024;
+  localparam logic [11:0] REORDER_TIMEOUT = 12'h028;
+  localparam logic [11:0] IDLE_TIMEOUT = 12'h02c;
+
+  // release statuses
+  localparam int IN_ORDER = 0;
+  localparam int TIMEOUT_FLUSH = 4;
+  localparam int EVICTION_FLUSH = 5;
+
+  // AXI write identifiers
+  localparam logic [4:0] RECORD_ID = 5'd30;
+  localparam logic [4:0] SPILL_ID = 5'd31;
+
+  // host memory
+  localparam logic [39:0] CONTEXT_BASE = 40'h21_0040_0000;
+  localparam logic [39:0] SPILL_BASE = 40'h33_8000_0000;
+  localparam int SPILL_RING_LOG2 = 15;
+
+  // Margins in core cycles. A flush or eviction that is due still goes through a grant, L1 to L5, the walker's bitmap
+  // take through the pipeline, a 5-cycle slot read and the release FIFO or the spill engine, and a link descriptor
+  // needs 6 cycles from its handshake to L5. We allow 64 cycles for the sum. A register write takes effect in the
+  // core before its AHB transfer ends, and the transfer with its four-phase crossing lasts well under 20 fabric
+  // cycles (50 core cycles).
+  localparam int PIPELINE_MARGIN = 64;
+  localparam int CROSSING_MARGIN = 50;
+  localparam int SWEEP_ROUND = 64;
+  localparam int READ_LATENCY = 24;
+  localparam int WRITE_LATENCY = 12;
+  localparam longint RUN_LIMIT_CYCLES = 200000;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+
+  initial forever #(1.111 / 2.0) core_clk = ~core_clk;
+
+  initial begin
+    #0.37;
+    forever #1.25 fabric_clk = ~fabric_clk;
+  end
+
+  // ports
+  logic core_rst_n;
+  logic fabric_rst_n;
+  logic link_valid [3];
+  logic link_ready [3];
+  logic [95:0] link_desc [3];
+  logic rel_valid;
+  logic rel_ready;
+  logic [127:0] rel_desc;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [4:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [127:0] axi_wdata;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [4:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [4:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [4:0] axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic irq;
+  logic test_mode;
+  logic scan_enable;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  reorder_engine dut (
+    .link0_valid(link_valid[0]),
+    .link0_ready(link_ready[0]),
+    .link0_desc(link_desc[0]),
+    .link1_valid(link_valid[1]),
+    .link1_ready(link_ready[1]),
+    .link1_desc(link_desc[1]),
+    .link2_valid(link_valid[2]),
+    .link2_ready(link_ready[2]),
+    .link2_desc(link_desc[2]),
+    .*
+  );
+
+  // Results
+
+  string run_name;
+  int errors;
+  string first_error;
+  longint cycle;
+
+  function automatic void fail(string text);
+    errors++;
+    if (first_error == "") first_error = text;
+    if (errors <= 20) $display("cycle %0d ERROR %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("cycle %0d %s", cycle, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    $finish;
+  endfunction
+
+  // Keys and host records
+
+  function automatic logic [5:0] set_of(int key);
+    logic [14:0] bits;
+    bits = key[14:0];
+    return bits[5:0] ^ bits[11:6] ^ {3'b000, bits[14:12]};
+  endfunction
+
+  function automatic int key_in_set(int set, int index);
+    return (index << 6) | ((set ^ index) & 63);
+  endfunction
+
+  logic [127:0] memory [logic [39:0]];
+
+  function automatic logic [39:0] record_address(int key);
+    return CONTEXT_BASE + 40'(16 * key);
+  endfunction
+
+  function automatic logic [127:0] record(int key, int start, int size_code, bit agreement);
+    logic [127:0] word;
+    word = '0;
+    word[11:0] = start[11:0];
+    word[14:12] = size_code[2:0];
+    word[16] = agreement;
+    word[31:17] = key[14:0];
+    return word;
+  endfunction
+
+  function automatic void set_record(int key, int start, int size_code);
+    memory[record_address(key)] = record(key, start, size_code, 1'b1);
+  endfunction
+
+  // Links
+
+  // The link queues are objects, because this simulator mishandles an array of queues indexed by a variable.
+  class link_fifo;
+    logic [95:0] items [$];
+
+    function void push(logic [95:0] desc);
+      items.push_back(desc);
+    endfunction
+
+    function void pop();
+      void'(items.pop_front());
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function logic [95:0] head();
+      return items[0];
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  link_fifo link_queue [3];
+  int unsigned next_handle = 1;
+  logic [95:0] sent [int unsigned];
+  int sent_link [int unsigned];
+  longint accept_cycle [int unsigned];
+  int handshakes;
+
+  function automatic int unsigned send(int link, int key, int sn);
+    logic [95:0] desc;
+    desc = {$urandom, $urandom, $urandom};
+    desc[14:0] = key[14:0];
+    desc[26:15] = sn[11:0];
+    desc[32:31] = 2'd0;
+    desc[64:33] = next_handle;
+    sent[next_handle] = desc;
+    sent_link[next_handle] = link;
+    link_queue[link].push(desc);
+    next_handle++;
+    return next_handle - 1;
+  endfunction
+
+  // Generated traffic for the core reset run
+  bit traffic_links [3];
+  int traffic_keys [$];
+  int traffic_spread;
+  int traffic_sn [int];
+
+  // Release port
+
+  int rel_ready_percent = 100;
+  longint release_cycle [int unsigned];
+  int release_status [int unsigned];
+  int release_context [int unsigned];
+
+  // A release or spill entry as the interface gives it, or an empty string
+  function automatic string check_release_word(logic [127:0] word, output int unsigned handle);
+    handle = word[64:33];
+    if (!sent.exists(handle)) return $sformatf("handle %0d that was not accepted since the last core reset", handle);
+    if (word[86:0] != sent[handle][86:0]) return $sformatf("handle %0d: bits 86:0 differ from the arrival", handle);
+    if (word[95:87] != 0 || word[127:110] != 0) return $sformatf("handle %0d: reserved bits not zero", handle);
+    if (int'(word[97:96]) != sent_link[handle]) return $sformatf("handle %0d: link field %0d", handle, word[97:96]);
+    if (word[109:104] != set_of(int'(word[14:0]))) return $sformatf("handle %0d: context %0d outside the key's set",
+                                                                    handle, word[109:102]);
+    return "";
+  endfunction
+
+  function automatic void on_release(logic [127:0] word);
+    int unsigned handle;
+    string problem;
+    problem = check_release_word(word, handle);
+    if (problem != "") begin
+      fail({"release of ", problem});
+      return;
+    end
+    if (release_cycle.exists(handle)) fail($sformatf("handle %0d released twice", handle));
+    release_cycle[handle] = cycle;
+    release_status[handle] = int'(word[101:98]);
+    release_context[handle] = int'(word[109:102]);
+  endfunction
+
+  // AXI responder
+
+  typedef struct {
+    logic [4:0] id;
+    logic [39:0] address;
+    longint due;
+  } axi_job_t;
+
+  typedef struct {
+    longint cycle;
+    logic [4:0] id;
+    logic [39:0] address;
+    logic [127:0] data;
+  } axi_write_t;
+
+  int aw_ready_percent = 100;
+  int read_latency_spread;
+  int write_latency_spread;
+  axi_job_t read_jobs [$];
+  axi_job_t b_jobs [$];
+  axi_job_t aw_queue [$];
+  logic [127:0] w_queue [$];
+  axi_write_t writes [$];
+  bit r_busy;
+  bit b_busy;
+
+  function automatic void axi_clear();
+    read_jobs.delete();
+    b_jobs.delete();
+    aw_queue.delete();
+    w_queue.delete();
+    r_busy = 0;
+    b_busy = 0;
+  endfunction
+
+  // Cycle by cycle: monitors sample the values before the edge, and drivers change the inputs after it.
+  always @(posedge core_clk) begin
+    axi_job_t job;
+    axi_write_t write;
+    cycle++;
+    if (cycle > RUN_LIMIT_CYCLES) begin
+      fail($sformatf("run still going after %0d cycles", RUN_LIMIT_CYCLES));
+      finish_run();
+    end
+
+    // links
+    add_traffic();
+    for (int k = 0; k < 3; k++) begin
+      if (link_valid[k] && link_ready[k]) begin
+        handshakes++;
+        accept_cycle[link_desc[k][64:33]] = cycle;
+        link_queue[k].pop();
+      end
+      link_valid[k] <= link_queue[k].size() > 0;
+      if (link_queue[k].size() > 0) link_desc[k] <= link_queue[k].head();
+    end
+
+    // release port
+    if (rel_valid && rel_ready) on_release(rel_desc);
+    rel_ready <= $urandom_range(99) < rel_ready_percent;
+
+    // AXI, whose slave shares the core reset
+    if (!core_rst_n) begin
+      axi_clear();
+    end else begin
+      if (axi_arvalid && axi_arready) begin
+        job.id = axi_arid;
+        job.address = axi_araddr;
+        job.due = cycle + READ_LATENCY + $urandom_range(read_latency_spread);
+        read_jobs.push_back(job);
+      end
+      if (axi_rvalid && axi_rready) r_busy = 0;
+
+      if (axi_awvalid && axi_awready) begin
+        job.id = axi_awid;
+        job.address = axi_awaddr;
+        aw_queue.push_back(job);
+      end
+      if (axi_wvalid && axi_wready) w_queue.push_back(axi_wdata);
+      while (aw_queue.size() > 0 && w_queue.size() > 0) begin
+        write.cycle = cycle;
+        write.id = aw_queue[0].id;
+        write.address = aw_queue[0].address;
+        write.data = w_queue.pop_front();
+        writes.push_back(write);
+        memory[write.address] = write.data;
+        job = aw_queue.pop_front();
+        job.due = cycle + WRITE_LATENCY + $urandom_range(write_latency_spread);
+        b_jobs.push_back(job);
+      end
+      if (axi_bvalid && axi_bready) b_busy = 0;
+    end
+
+    if (!r_busy && read_jobs.size() > 0 && read_jobs[0].due <= cycle) begin
+      job = read_jobs.pop_front();
+      r_busy = 1;
+      axi_rid <= job.id;
+      axi_rdata <= memory.exists(job.address) ? memory[job.address] : '0;
+      axi_rresp <= 2'b00;
+    end
+    if (!b_busy && b_jobs.size() > 0 && b_jobs[0].due <= cycle) begin
+      job = b_jobs.pop_front();
+      b_busy = 1;
+      axi_bid <= job.id;
+      axi_bresp <= 2'b00;
+    end
+    axi_rvalid <= r_busy;
+    axi_bvalid <= b_busy;
+    axi_arready <= core_rst_n;
+    axi_awready <= core_rst_n && $urandom_range(99) < aw_ready_percent;
+    axi_wready <= core_rst_n;
+  end
+
+  // AHB-Lite master
+  // The bus is driven and sampled at falling edges, where the values are those that the next rising edge takes.
+  task automatic ahb_access(logic write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
+                            output logic error);
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    while (!ahb_hreadyout) @(negedge fabric_clk);
+
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    while (!ahb_hreadyout) @(negedge fabric_clk);
+    read_data = ahb_hrdata;
+    error = ahb_hresp;
+    @(posedge fabric_clk);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    logic error;
+    ahb_access(1'b1, address, data, read_data, error);
+    if (error) fail($sformatf("AHB write of %h to %h ended with ERROR", data, address));
+  endtask
+
+  // Steps
+  // Tasks change the engine's inputs at falling edges, because this simulator lets a rising edge's flops take a
+  // nonblocking write that a task makes when it resumes at that edge.
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge core_clk);
+  endtask
+
+  task automatic wait_accept(int unsigned handle, string what);
+    longint limit;
+    limit = cycle + 400;
+    while (!accept_cycle.exists(handle) && cycle < limit) @(posedge core_clk);
+    if (!accept_cycle.exists(handle)) fail($sformatf("%s: not accepted within 400 cycles", what));
+  endtask
+
+  // Wait for a release until the cycle limit, and check its status if it came.
+  task automatic wait_release(int unsigned handle, longint limit, int status, string what);
+    while (!release_cycle.exists(handle) && cycle < limit) @(posedge core_clk);
+    if (!release_cycle.exists(handle)) begin
+      fail($sformatf("%s: not released by cycle %0d", what, limit));
+    end else if (release_status[handle] != status) begin
+      fail($sformatf("%s: released with status %0d, expected %0d", what, release_status[handle], status));
+    end
+  endtask
+
+  task automatic expect_held(int unsigned handle, string what);
+    wait_accept(handle, what);
+    repeat (40) @(posedge core_clk);
+    if (release_cycle.exists(handle)) fail($sformatf("%s: released with status %0d, expected to be held", what,
+                                                      release_status[handle]));
+  endtask
+
+  // Index of the first AXI write with this identifier from index first on, waiting up to the cycle limit
+  task automatic wait_write(logic [4:0] id, int first, longint limit, output int found);
+    found = -1;
+    forever begin
+      for (int i = first; i < writes.size(); i++) begin
+        if (writes[i].id == id) begin
+          found = i;
+          return;
+        end
+      end
+      if (cycle >= limit) return;
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Core reset of 12 cycles, after which the bench's view of the engine starts empty
+  task automatic core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (12) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    forget_traffic();
+    wait_readies();
+  endtask
+
+  function automatic void forget_traffic();
+    for (int k = 0; k < 3; k++) link_queue[k].clear();
+    sent.delete();
+    sent_link.delete();
+    accept_cycle.delete();
+    release_cycle.delete();
+    release_status.delete();
+    release_context.delete();
+    writes.delete();
+  endfunction
+
+  task automatic wait_readies();
+    longint limit;
+    limit = cycle + 300;
+    while (!(link_ready[0] && link_ready[1] && link_ready[2]) && cycle < limit) @(posedge core_clk);
+    if (!(link_ready[0] && link_ready[1] && link_ready[2])) fail("link readies low 300 cycles after the core reset");
+  endtask
+
+  task automatic configure(int prescale, int reorder_timeout, int idle_timeout, int control);
+    reg_write(CONTEXT_BASE_LO, CONTEXT_BASE[31:0]);
+    reg_write(CONTEXT_BASE_HI, {24'd0, CONTEXT_BASE[39:32]});
+    reg_write(SPILL_BASE_LO, SPILL_BASE[31:0]);
+    reg_write(SPILL_BASE_HI, {24'd0, SPILL_BASE[39:32]});
+    reg_write(SPILL_SIZE, SPILL_RING_LOG2);
+    reg_write(TICK_PRESCALE, prescale);
+    reg_write(REORDER_TIMEOUT, reorder_timeout);
+    reg_write(IDLE_TIMEOUT, idle_timeout);
+    reg_write(CTRL, control);
+  endtask
+
+  // Fresh engine for each run or sub-case
+  task automatic start(int prescale, int reorder_timeout, int idle_timeout, int control);
+    core_reset();
+    configure(prescale, reorder_timeout, idle_timeout, control);
+  endtask
+
+  // Window of 64 holding SN 6 of one key, after SN 0 filled it. The last lookup is SN 6's.
+  task automatic hold_one_frame(int key, output int unsigned first, output int unsigned held);
+    set_record(key, 0, 0);
+    first = send(0, key, 0);
+    wait_release(first, cycle + 400, IN_ORDER, "sn 0");
+    held = send(0, key, 6);
+    expect_held(held, "sn 6");
+  endtask
+
+  // The eviction of hold_one_frame's window: its spill entry, then its record written back with start 7
+  task automatic check_eviction(int key, int unsigned first, int unsigned held, longint from, string from_name,
+                                longint earliest, longint limit, longint report_limit, string what);
+    int spill;
+    int written;
+    int unsigned handle;
+    string problem;
+
+    wait_write(SPILL_ID, 0, report_limit, spill);
+    if (spill < 0) begin
+      fail($sformatf("%s: no spill entry %0d cycles after %s, limit %0d", what, report_limit - from, from_name,
+                     limit - from));
+      return;
+    end
+    note($sformatf("%s: spill entry written %0d cycles after %s", what, writes[spill].cycle - from, from_name));
+    if (writes[spill].cycle < earliest) fail($sformatf("%s: spill entry %0d cycles early", what,
+                                                       earliest - writes[spill].cycle));
+    if (writes[spill].cycle > limit) fail($sformatf("%s: spill entry %0d cycles after %s, limit %0d", what,
+                                                    writes[spill].cycle - from, from_name, limit - from));
+    if (writes[spill].address != SPILL_BASE) fail($sformatf("%s: spill entry at %h", what, writes[spill].address));
+    problem = check_release_word(writes[spill].data, handle);
+    if (problem != "") fail({what, ": spill entry of ", problem});
+    else if (handle != held) fail($sformatf("%s: spill entry of handle %0d", what, handle));
+    if (writes[spill].data[101:98] != EVICTION_FLUSH) fail($sformatf("%s: spill entry with status %0d", what,
+                                                                     writes[spill].data[101:98]));
+    if (int'(writes[spill].data[109:102]) != release_context[first]) fail({what, ": spill entry of another context"});
+
+    wait_write(RECORD_ID, spill + 1, limit + 1, written);
+    if (written < 0) begin
+      fail($sformatf("%s: no record write-back after the spill entry by %0d cycles after %s", what, limit - from,
+                     from_name));
+    end else begin
+      if (writes[written].address != record_address(key)) fail($sformatf("%s: record written at %h", what,
+                                                                         writes[written].address));
+      if (writes[written].data != record(key, 7, 0, 1'b1)) fail($sformatf("%s: record written as %h", what,
+                                                                          writes[written].data[31:0]));
+    end
+    if (release_cycle.exists(held)) fail({what, ": the held frame left on the release port"});
+  endtask
+
+  // Runs
+
+  // Idle age near the top: IDLE_TIMEOUT 4095, one tick a cycle
+  task automatic run_idle_age();
+    int key;
+    int unsigned first;
+    int unsigned held;
+    longint lookup;
+    key = key_in_set(21, 3);
+    start(0, 4095, 4095, 1);
+    hold_one_frame(key, first, held);
+    lookup = accept_cycle[held];
+    check_eviction(key, first, held, lookup, "the last lookup", lookup + 4095,
+                   lookup + 4096 + SWEEP_ROUND + PIPELINE_MARGIN, lookup + 13000, "idle age 4095");
+  endtask
+
+  // Sweep enabled 4,300 ticks after the last lookup, with IDLE_TIMEOUT 1000
+  task automatic run_idle_enable();
+    int key;
+    int unsigned first;
+    int unsigned held;
+    longint enabled;
+    key = key_in_set(44, 9);
+    start(0, 4095, 1000, 0);
+    hold_one_frame(key, first, held);
+    wait_until(accept_cycle[held] + 4300);
+    if (writes.size() != 0) fail("sweep enable: AXI write while the sweep was off");
+    enabled = cycle;
+    reg_write(CTRL, 1);
+    note($sformatf("sweep enable: CTRL write took %0d cycles", cycle - enabled));
+    check_eviction(key, first, held, enabled, "the CTRL write", enabled,
+                   enabled + CROSSING_MARGIN + SWEEP_ROUND + PIPELINE_MARGIN, enabled + 1500, "sweep enable");
+  endtask
+
+  // Fill victim: A idle for 4,200 ticks beside B, C and D idle for about 300
+  task automatic run_victim();
+    int keys [5];
+    int unsigned handles [5];
+    longint installed;
+    int written;
+    string names [5] = '{"A", "B", "C", "D", "E"};
+
+    start(0, 4095, 4095, 0);
+    foreach (keys[i]) begin
+      keys[i] = key_in_set(37, i + 1);
+      set_record(keys[i], 0, 0);
+    end
+
+    handles[0] = send(0, keys[0], 0);
+    wait_release(handles[0], cycle + 400, IN_ORDER, "key A");
+    installed = release_cycle[handles[0]];
+    for (int i = 1; i < 4; i++) begin
+      wait_until(installed + 3900 + 20 * (i - 1));
+      handles[i] = send(i - 1, keys[i], 0);
+    end
+    for (int i = 1; i < 4; i++) wait_release(handles[i], cycle + 400, IN_ORDER, {"key ", names[i]});
+    if (writes.size() != 0) fail("victim: AXI write before key E");
+
+    wait_until(installed + 4200);
+    handles[4] = send(0, keys[4], 0);
+    wait_release(handles[4], cycle + 400, IN_ORDER, "key E");
+    wait_write(RECORD_ID, 0, cycle + 200, written);
+    if (written < 0) begin
+      fail("victim: no record write-back for the fill of key E");
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (writes[written].address == record_address(keys[i])) begin
+          note($sformatf("victim: the fill of key E wrote back key %s", names[i]));
+          if (i != 0) fail($sformatf("victim: the fill of key E evicted key %s, not the idlest key A", names[i]));
+        end
+      end
+      if (writes[written].data != record(keys[0], 1, 0, 1'b1)) fail($sformatf("victim: record written as %h to %h",
+                                                                             writes[written].data[31:0],
+                                                                             writes[written].address));
+    end
+    for (int i = 1; i < 4; i++) begin
+      if (release_context[handles[i]] == release_context[handles[0]]) fail("victim: keys A to D share a context");
+    end
+    if (release_context[handles[4]] != release_context[handles[0]]) begin
+      fail($sformatf("victim: key E took context %0d, key A had %0d", release_context[handles[4]],
+                     release_context[handles[0]]));
+    end
+  endtask
+
+  // Core reset in traffic
+
+  // Called by the cycle loop, which owns the link queues
+  function automatic void add_traffic();
+    int key;
+    for (int k = 0; k < 3; k++) begin
+      if (traffic_links[k] && link_queue[k].size() < 2) begin
+        key = traffic_keys[$urandom_range(traffic_keys.size() - 1)];
+        void'(send(k, key, traffic_sn[key] + $urandom_range(traffic_spread)));
+        traffic_sn[key] = (traffic_sn[key] + 1) % 4096;
+      end
+    end
+  endfunction
+
+  function automatic bit read_in_flight();
+    return read_jobs.size() > 0 || r_busy || axi_arvalid;
+  endfunction
+
+  function automatic bit write_in_flight();
+    return aw_queue.size() > 0 || w_queue.size() > 0 || b_jobs.size() > 0 || b_busy || axi_awvalid || axi_wvalid;
+  endfunction
+
+  // Outputs that must be low from the second core edge with core_rst_n low
+  function automatic string high_in_reset();
+    string names;
+    names = "";
+    for (int k = 0; k < 3; k++) if (link_ready[k] !== 1'b0) names = {names, $sformatf(" link%0d_ready", k)};
+    if (rel_valid !== 1'b0) names = {names, " rel_valid"};
+    if (axi_arvalid !== 1'b0) names = {names, " axi_arvalid"};
+    if (axi_awvalid !== 1'b0) names = {names, " axi_awvalid"};
+    if (axi_wvalid !== 1'b0) names = {names, " axi_wvalid"};
+    if (axi_rready !== 1'b0) names = {names, " axi_rready"};
+    if (axi_bready !== 1'b0) names = {names, " axi_bready"};
+    return names;
+  endfunction
+
+  // One core reset of 12 cycles in traffic. With misses, the three links carry frames of twelve keys that share two
+  // sets, so that fills evict dirty windows with held frames, and the reset waits for a read and a write in flight.
+  // Without, links 0 and 1 carry in-order hits of two keys, link 2 is idle with its ready high, and the reset waits
+  // for 30 cycles without AXI traffic.
+  task automatic reset_in_traffic(int index, int cycles, bit misses, ref int thrash_keys [$], ref int hit_keys [$]);
+    int waited;
+    int quiet;
+    int accepted;
+    int reads_open;
+    int writes_open;
+    string high;
+
+    foreach (traffic_sn[key]) set_record(key, traffic_sn[key], 0);
+    traffic_keys = misses ? thrash_keys : hit_keys;
+    traffic_spread = misses ? 3 : 0;
+    traffic_links = '{1'b1, 1'b1, misses};
+    repeat (cycles) @(posedge core_clk);
+
+    waited = 0;
+    quiet = 0;
+    while (waited < 3000) begin
+      if (misses && read_in_flight() && write_in_flight()) break;
+      quiet = read_in_flight() || write_in_flight() ? 0 : quiet + 1;
+      if (!misses && quiet >= 30) break;
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 3000) fail($sformatf("core reset %0d: traffic never reached its phase", index));
+    accepted = handshakes;
+    reads_open = read_jobs.size() + r_busy + axi_arvalid;
+    writes_open = aw_queue.size() + b_jobs.size() + b_busy + axi_awvalid;
+    traffic_links = '{1'b0, 1'b0, 1'b0};
+
+    // edge 1 is the first to sample core_rst_n low
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    note($sformatf("core reset %0d, %0d cycles into %0s with %0d accepted, %0d reads and %0d writes in flight, %s%s",
+                   index, cycles + waited, misses ? "misses" : "hits", accepted, reads_open, writes_open,
+                   "high after edge 1:", high_in_reset()));
+    @(posedge core_clk);
+
+    // A handshake in the cycles that edges 2 to 12 start is counted at edges 3 to 13.
+    for (int edge_index = 2; edge_index <= 11; edge_index++) begin
+      @(negedge core_clk);
+      if (edge_index == 2) handshakes = 0;
+      high = high_in_reset();
+      if (high != "") fail($sformatf("core reset %0d: high just after edge %0d:%s", index, edge_index, high));
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    high = high_in_reset();
+    if (high != "") fail($sformatf("core reset %0d: high just after edge 12:%s", index, high));
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    if (handshakes != 0) fail($sformatf("core reset %0d: %0d link handshakes from edge 2 on", index, handshakes));
+
+    forget_traffic();
+    wait_readies();
+    configure(0, 40, 60, 3);
+  endtask
+
+  task automatic run_reset();
+    int thrash_keys [$];
+    int hit_keys [$];
+
+    aw_ready_percent = 50;
+    rel_ready_percent = 70;
+    read_latency_spread = 20;
+    write_latency_spread = 150;
+    for (int i = 1; i <= 6; i++) thrash_keys.push_back(key_in_set(9, i));
+    for (int i = 1; i <= 6; i++) thrash_keys.push_back(key_in_set(50, i));
+    hit_keys = '{key_in_set(30, 1), key_in_set(61, 2)};
+    foreach (thrash_keys[i]) traffic_sn[thrash_keys[i]] = 0;
+    foreach (hit_keys[i]) traffic_sn[hit_keys[i]] = 0;
+
+    start(0, 40, 60, 3);
+    reset_in_traffic(0, 211, 1'b1, thrash_keys, hit_keys);
+    reset_in_traffic(1, 437, 1'b0, thrash_keys, hit_keys);
+    reset_in_traffic(2, 796, 1'b1, thrash_keys, hit_keys);
+    reset_in_traffic(3, 1153, 1'b0, thrash_keys, hit_keys);
+    reset_in_traffic(4, 1608, 1'b1, thrash_keys, hit_keys);
+  endtask
+
+  // Reorder timeout of T ticks after SN 1 moved the start of a window of 128, the tick phase set by the delay
+  task automatic timeout_case(int prescale, int timeout, int delay);
+    int key;
+    int unsigned first;
+    int unsigned held;
+    int unsigned moving;
+    longint from;
+    longint lowest;
+    longint highest;
+    string what;
+
+    key = key_in_set(12, 5);
+    start(prescale, timeout, 4095, 2);
+    set_record(key, 0, 1);
+    first = send(0, key, 0);
+    wait_release(first, cycle + 400, IN_ORDER, "sn 0");
+    held = send(0, key, 5);
+    wait_accept(held, "sn 5");
+    if (timeout == 0) begin
+      from = accept_cycle[held];
+      lowest = from;
+      highest = from + prescale + 1 + PIPELINE_MARGIN;
+      what = "timeout 0, from sn 5";
+    end else begin
+      wait_until(accept_cycle[held] + delay);
+      if (release_cycle.exists(held)) fail($sformatf("timeout %0d: sn 5 released before sn 1", timeout));
+      moving = send(0, key, 1);
+      wait_release(moving, cycle + 400, IN_ORDER, "sn 1");
+      from = accept_cycle[moving];
+      lowest = from + timeout * (prescale + 1);
+      highest = from + (timeout + 1) * (prescale + 1) + PIPELINE_MARGIN;
+      what = $sformatf("timeout %0d, sn 1 %0d cycles after sn 5", timeout, delay);
+    end
+    wait_release(held, highest + 2000, TIMEOUT_FLUSH, what);
+    if (!release_cycle.exists(held)) return;
+    note($sformatf("%s: timeout flush %0d cycles after sn %0d", what, release_cycle[held] - from,
+                   timeout == 0 ? 5 : 1));
+    if (release_cycle[held] < lowest || release_cycle[held] > highest) begin
+      fail($sformatf("%s: timeout flush %0d cycles after sn %0d, expected %0d to %0d", what,
+                     release_cycle[held] - from, timeout == 0 ? 5 : 1, lowest - from, highest - from));
+    end
+  endtask
+
+  task automatic run_timeout_window();
+    for (int delay = 30; delay <= 125; delay += 5) timeout_case(99, 3, delay);
+    timeout_case(99, 0, 0);
+    timeout_case(0, 4095, 50);
+  endtask
+
+  // Reorder timeouts enabled 4,296 ticks after the frame was held, with REORDER_TIMEOUT 1000
+  task automatic run_timeout_enable();
+    int key;
+    int unsigned first;
+    int unsigned held;
+    longint enabled;
+    longint limit;
+
+    key = key_in_set(3, 17);
+    start(0, 1000, 4095, 0);
+    set_record(key, 0, 0);
+    first = send(0, key, 0);
+    wait_release(first, cycle + 400, IN_ORDER, "sn 0");
+    held = send(0, key, 5);
+    expect_held(held, "sn 5");
+    wait_until(accept_cycle[held] + 4296);
+    if (release_cycle.exists(held)) fail("timeout enable: sn 5 released while timeouts were off");
+    enabled = cycle;
+    reg_write(CTRL, 2);
+    // two ticks of one cycle
+    limit = enabled + CROSSING_MARGIN + 2 + PIPELINE_MARGIN;
+    wait_release(held, limit + 1500, TIMEOUT_FLUSH, "timeout enable");
+    if (!release_cycle.exists(held)) return;
+    note($sformatf("timeout enable: timeout flush %0d cycles after the CTRL write", release_cycle[held] - enabled));
+    if (release_cycle[held] > limit) fail($sformatf("timeout enable: flush %0d cycles after the CTRL write, limit %0d",
+                                                    release_cycle[held] - enabled, limit - enabled));
+  endtask
+
+  // Run control
+
+  initial begin
+    link_queue[0] = new();
+    link_queue[1] = new();
+    link_queue[2] = new();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      link_valid[k] = 1'b0;
+      link_desc[k] = '0;
+    end
+    rel_ready = 1'b1;
+    {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} = '0;
+    axi_bid = '0;
+    axi_bresp = '0;
+    axi_rid = '0;
+    axi_rdata = '0;
+    axi_rresp = '0;
+    {ahb_hsel, ahb_hwrite} = '0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    test_mode = 1'b0;
+    scan_enable = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", run_name)) run_name = "idle_age";
+    $display("run %s", run_name);
+    repeat (10) @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+
+    case (run_name)
+      "idle_age": run_idle_age();
+      "idle_enable": run_idle_enable();
+      "victim": run_victim();
+      "reset": run_reset();
+      "timeout_window": run_timeout_window();
+      "timeout_enable": run_timeout_enable();
+      default: fail($sformatf("unknown run %s", run_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
