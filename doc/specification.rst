@@ -1066,6 +1066,19 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
        an L4 loop match of its own for that write
      - review finding R33: swapped pairs from an odd start reached 0.61 a cycle on one link in windows of 256 and
        1,024, because every 32nd pair went to the walker, against the limits' goals of one a cycle
+   * - Each context and each frame group counts, up to 3, the epochs since its tick stamp (ticks at which bit 11 of
+       the tick count changes), 2 bits for each of 256 contexts beside the way RAMs and 16 groups, so that idle ages
+       and reorder timers of 4,096 ticks and more read as such. A reorder timer is due once more than
+       ``REORDER_TIMEOUT`` ticks have passed since the tick count at the start movement.
+     - ``make directed``: ages taken modulo 4,096 ticks left a context with ``IDLE_TIMEOUT`` 4095 cached 13,000 ticks
+       after its last lookup, made a fill keep a context idle 4,200 ticks over one idle 300, and a timeout flush came
+       281 cycles after the restart with ticks of 100 cycles and ``REORDER_TIMEOUT`` 3. The 544 flops and their logic
+       count against the utilization above its target.
+   * - ``link_ingress``, ``release_engine`` and ``axi_master`` also clear their ready and valid output flops on their
+       ``rst_n`` input, and open their clock gates on it
+     - the core reset runs of the locked testbench and of ``make directed``: the ports fell only after the third core
+       edge with ``core_rst_n`` low, a cycle after the specification's second, and a link handshake landed in a unit
+       already in reset
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
