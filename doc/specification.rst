@@ -453,11 +453,15 @@ nothing there. An operation of its key ahead of it has then moved the start, and
 if it expires anew. For example, with W = 256, start 0 and frames 1 and 5 held, a timeout granted one cycle after 0
 neither flushes 5 nor moves the start past it.
 
-Each context records the tick of its last lookup. An age of 4,096 ticks or more counts as 4,095 ticks, the largest
-``IDLE_TIMEOUT``, so a context that has been idle that long is idle whatever the setting. When ``CTRL`` bit 0 is set, an
-idle sweep visits one set per tick and evicts from it at most one way whose last lookup lies ``IDLE_TIMEOUT`` ticks or
-more in the past, and that no descriptor in flight names. A context that became idle while the bit was clear is
-evicted at the sweep's next visit to its set.
+Each context records the tick of its last lookup in 15 bits of the tick count. An age of 4,096 ticks or more counts
+as 4,095 ticks, the largest ``IDLE_TIMEOUT``, so a context that has been idle that long is idle whatever the setting.
+An idle sweep visits one set per tick and marks in it a context whose age has reached 4,096 ticks, so that the age
+still counts as 4,095 after the stamp's 15 bits wrap at 32,768 ticks. When ``CTRL`` bit 0 is set, the sweep also
+evicts from the set at most one way whose last lookup lies ``IDLE_TIMEOUT`` ticks or more in the past, and that no
+descriptor in flight names. A context that became idle while the bit was clear is evicted at the sweep's next visit
+to its set. The sweep takes only cycles that no other operation uses. A set that it cannot visit for about 28,000
+ticks, because the arbiter grants something else in every cycle, can therefore hold a context whose age reads as
+less than it is.
 
 Eviction
 --------
@@ -1066,14 +1070,15 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
        an L4 loop match of its own for that write
      - review finding R33: swapped pairs from an odd start reached 0.61 a cycle on one link in windows of 256 and
        1,024, because every 32nd pair went to the walker, against the limits' goals of one a cycle
-   * - Each context and each frame group counts, up to 3, the epochs since its tick stamp (ticks at which bit 11 of
-       the tick count changes), 2 bits for each of 256 contexts beside the way RAMs and 16 groups, so that idle ages
-       and reorder timers of 4,096 ticks and more read as such. A reorder timer is due once more than
-       ``REORDER_TIMEOUT`` ticks have passed since the tick count at the start movement.
+   * - A context stamps 15 bits of the tick count in its way RAM's spare bits, and the idle sweep, which walks with
+       eviction off as well, marks a context whose age has reached 4,096 ticks, so that a marked context reads as
+       4,095 ticks idle. Each frame group counts, up to 3, the epochs since its tick stamp (ticks at which bit 11 of
+       the tick count changes), so that a reorder timer of 4,096 ticks and more reads as such, and a reorder timer is
+       due once more than ``REORDER_TIMEOUT`` ticks have passed since the tick count at the start movement.
      - ``make directed``: ages taken modulo 4,096 ticks left a context with ``IDLE_TIMEOUT`` 4095 cached 13,000 ticks
        after its last lookup, made a fill keep a context idle 4,200 ticks over one idle 300, and a timeout flush came
-       281 cycles after the restart with ticks of 100 cycles and ``REORDER_TIMEOUT`` 3. The 544 flops and their logic
-       count against the utilization above its target.
+       281 cycles after the restart with ticks of 100 cycles and ``REORDER_TIMEOUT`` 3. The marks use the RAM,
+       because a 2-bit count in flops for each of the 256 contexts puts the placement above its utilization target.
    * - ``link_ingress``, ``release_engine`` and ``axi_master`` also clear their ready and valid output flops on their
        ``rst_n`` input, and open their clock gates on it
      - the core reset runs of the locked testbench and of ``make directed``: the ports fell only after the third core

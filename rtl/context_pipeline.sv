@@ -179,8 +179,8 @@ module context_pipeline
   output logic [FRAMES-1:0] drain_frames_other,
 
   // configuration and events
-  input  logic tick,
-  input  logic [11:0] now,
+  input  logic [14:0] now,
+  input  logic sweep_enable,
   input  logic [11:0] idle_timeout,
   output logic [11:0] events
 );
@@ -562,32 +562,17 @@ module context_pipeline
     s2_valid_bits <= l1_valid_bits;
   end
 
-  // Epochs of each context's last lookup, kept beside the way RAMs so that an idle age of 4,096 ticks or more reads as
-  // 4,095 (reorder_pkg, age_beyond). A write that stamps a context with the tick count of its L4 sets its count to
-  // the epochs since that stamp. The pipeline's clock opens on every tick, so no epoch is missed.
-  logic epoch;
-  logic stamp5;
-  logic [1:0] age_epochs [1 << CTX_BITS];
-
-  assign epoch = epoch_of(tick, now);
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 1 << CTX_BITS; c++) begin
-      if (stamp5 && context5.index == CTX_BITS'(c)) begin
-        age_epochs[c] <= {1'b0, now[11] ^ context5.value.last_activity[11]};
-      end else begin
-        age_epochs[c] <= epochs_after(age_epochs[c], epoch);
-      end
-    end
-  end
-
   // L2 RAM read, ages and window classes of the four ways
   //
   // The writes that L3 forwards are known a cycle early. The operation now in L4 fills L5, and L5 and the first
   // history move down one place. L2 compares their indexes, so L3 only selects.
 
+  // A context's stamp holds 15 bits of the tick count, and the sweep marks a context once its age has reached 4,096
+  // ticks, before the stamp can wrap. A marked or older context reads as 4,095 ticks idle.
   context_t l2_way [WAYS];
-  logic [11:0] l2_age_wrapped [WAYS];
+  logic [14:0] l2_age_long [WAYS];
+  logic [WAYS-1:0] l2_old;
+  logic [WAYS-1:0] l2_unmarked;
   logic [11:0] l2_age [WAYS];
   logic [2:0] l2_class [WAYS];
   logic [WAYS-1:0] l2_held;
@@ -601,9 +586,10 @@ module context_pipeline
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       l2_way[w] = way_read_data[w];
-      l2_age_wrapped[w] = now - l2_way[w].last_activity;
-      l2_age[w] = age_beyond(epochs_after(age_epochs[{s2_set, 2'(w)}], epoch), l2_age_wrapped[w]) ? 12'hfff
-                  : l2_age_wrapped[w];
+      l2_age_long[w] = now - l2_way[w].last_activity;
+      l2_old[w] = l2_age_long[w][14:12] != 3'd0;
+      l2_unmarked[w] = l2_old[w] && !l2_way[w].idle_mark;
+      l2_age[w] = (l2_old[w] || l2_way[w].idle_mark) ? 12'hfff : l2_age_long[w][11:0];
       l2_idle[w] = l2_age[w] >= idle_timeout;
       l2_locked[w] = 1'b0;
       for (int l = 0; l < LISTS; l++) begin
@@ -636,6 +622,7 @@ module context_pipeline
   context_t s3_way [WAYS];
   logic [WAYS-1:0] s3_locked;
   logic [WAYS-1:0] s3_idle;
+  logic [WAYS-1:0] s3_unmarked;
   logic [WAYS-1:0] s3_beats [WAYS];
   logic [2:0] s3_class [WAYS];
   logic [WAYS-1:0] s3_held;
@@ -662,6 +649,7 @@ module context_pipeline
     s3_way <= l2_way;
     s3_locked <= l2_locked;
     s3_idle <= l2_idle;
+    s3_unmarked <= l2_unmarked;
     s3_beats <= l2_beats;
     s3_class <= l2_class;
     s3_held <= l2_held;
@@ -723,7 +711,22 @@ module context_pipeline
       end
       l3_free[w] = !s3_valid_bits[w] && !l3_named_ahead[w];
       l3_candidate[w] = s3_valid_bits[w] && !l3_named_ahead[w] && !l3_named_behind[w] && !s3_locked[w]
-                        && (s3_op.source != SOURCE_SWEEP || s3_idle[w]);
+                        && (s3_op.source != SOURCE_SWEEP || (sweep_enable && s3_idle[w]));
+    end
+  end
+
+  // way for a sweep to mark, when it evicts none
+  logic l3_mark_found;
+  logic [1:0] l3_mark_way;
+
+  always_comb begin
+    l3_mark_found = 1'b0;
+    l3_mark_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (s3_valid_bits[w] && s3_unmarked[w] && !l3_named_ahead[w]) begin
+        l3_mark_found = 1'b1;
+        l3_mark_way = 2'(w);
+      end
     end
   end
 
@@ -841,8 +844,8 @@ module context_pipeline
       end
       SOURCE_SWEEP: begin
         l3_chosen = 1'b1;
-        l3_target_way = l3_victim_way;
-        l3_target_valid = l3_victim_found;
+        l3_target_way = l3_victim_found ? l3_victim_way : l3_mark_way;
+        l3_target_valid = l3_victim_found || l3_mark_found;
       end
       SOURCE_TAKE: begin
         l3_target_way = '0;
@@ -1022,6 +1025,7 @@ module context_pipeline
   logic s4_bit;
   logic s4_hit;
   logic s4_free_found;
+  logic s4_marking;
   logic s4_lock_found;
   logic [LIST_BITS-1:0] s4_lock_id;
   logic s4_lock_replaying;
@@ -1083,6 +1087,7 @@ module context_pipeline
     s4_bit <= l3_row[s3_op.body.desc.sn[5:0]];
     s4_hit <= l3_hit;
     s4_free_found <= l3_free_found;
+    s4_marking <= !l3_victim_found;
     s4_lock_key_valid <= l3_lock_key_valid;
     s4_lock_found <= l3_lock_found;
     s4_lock_id <= l3_lock_id;
@@ -1461,6 +1466,7 @@ module context_pipeline
     l4_lookup_context.start = l4_start;
     l4_lookup_context.dirty = l4_context.dirty || l4_start_moved;
     l4_lookup_context.last_activity = now;
+    l4_lookup_context.idle_mark = 1'b0;
     if (l4_hold) begin
       l4_lookup_context.held = l4_context.held + 11'd1;
       l4_lookup_context.group = l4_group;
@@ -1570,8 +1576,19 @@ module context_pipeline
   logic l4_sweep;
   logic l4_sweep_go;
 
-  assign l4_sweep = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid;
+  assign l4_sweep = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid && !s4_marking;
   assign l4_sweep_go = l4_sweep && (!l4_victim_job || flush_free_valid);
+
+  // idle mark, written by a sweep that evicts nothing
+  logic l4_mark;
+  context_t l4_marked_context;
+
+  assign l4_mark = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid && s4_marking;
+
+  always_comb begin
+    l4_marked_context = s4_context;
+    l4_marked_context.idle_mark = 1'b1;
+  end
 
   // hold eviction, only on a key with no lock
   logic l4_hold_op;
@@ -1687,25 +1704,24 @@ module context_pipeline
 
   // L4 results into L5
 
-  // context write, and whether it stamps the context with the tick count
+  // context write
   context_write_t l4_context_write;
-  logic l4_stamp;
 
   always_comb begin
     l4_context_write.index = s4_target;
     l4_context_write.valid_after = 1'b1;
-    l4_stamp = 1'b0;
     if (l4_act) begin
       l4_context_write.valid = 1'b1;
       l4_context_write.value = l4_lookup_context;
-      l4_stamp = 1'b1;
     end else if (l4_done && !l4_done_evicted) begin
       l4_context_write.valid = 1'b1;
       l4_context_write.value = l4_done_context;
     end else if (l4_install && l4_install_go) begin
       l4_context_write.valid = 1'b1;
       l4_context_write.value = l4_install_context;
-      l4_stamp = 1'b1;
+    end else if (l4_mark) begin
+      l4_context_write.valid = 1'b1;
+      l4_context_write.value = l4_marked_context;
     end else begin
       l4_context_write.valid = l4_sweep_go || l4_hold_evict;
       l4_context_write.value = l4_evicted;
@@ -1858,7 +1874,6 @@ module context_pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context5.valid <= 1'b0;
-      stamp5 <= 1'b0;
       context_h1.valid <= 1'b0;
       context_h2.valid <= 1'b0;
       bitmap5.valid <= 1'b0;
@@ -1878,7 +1893,6 @@ module context_pipeline
       hold_written <= 1'b0;
     end else begin
       context5 <= l4_context_write;
-      stamp5 <= l4_stamp;
       context_h1 <= context5;
       context_h2 <= context_h1;
       bitmap5 <= l4_bitmap_write;

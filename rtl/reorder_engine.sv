@@ -148,7 +148,7 @@ module reorder_engine
 
   // timer
   logic tick;
-  logic [11:0] now;
+  logic [14:0] now;
   logic sweep_valid;
   logic [5:0] sweep_set;
   logic sweep_grant;
@@ -159,7 +159,6 @@ module reorder_engine
     .sweep_clk(sweep_clk),
     .rst_n(core_reset_first_n),
     .tick_prescale(tick_prescale),
-    .sweep_enable(sweep_enable),
     .tick(tick),
     .now(now),
     .sweep_valid(sweep_valid),
@@ -234,6 +233,7 @@ module reorder_engine
     .reorder_timeout(reorder_timeout),
     .idle_timeout(idle_timeout),
     .timeout_enable(timeout_enable),
+    .sweep_enable(sweep_enable),
     .tick(tick),
     .now(now),
     .sweep_valid(sweep_valid),

@@ -94,9 +94,9 @@ package reorder_pkg;
 
   // context entry, 64 bits in its way RAM
   typedef struct packed {
-    logic [3:0] spare;
+    logic idle_mark;
     logic dirty;
-    logic [11:0] last_activity;
+    logic [14:0] last_activity;
     logic [10:0] held;
     logic group_valid;
     logic [3:0] group;
@@ -190,7 +190,7 @@ package reorder_pkg;
     return 11'd64 << code;
   endfunction
 
-  // Ages of 4,096 ticks and more. A tick stamp's owner also counts its epochs: the ticks since the stamp at which bit
+  // Reorder timers of 4,096 ticks and more. A timer also counts its epochs: the ticks since its stamp at which bit
   // 11 of the tick count changed, up to 3. An age taken modulo 4,096 is the true age while the count is 0 or 1, and
   // also at 2 when the age's bit 11 is set. The true age is 4,096 ticks or more at 3, and at 2 when bit 11 is clear.
   // A tick is an epoch when the count it brought ends in eleven zeros.

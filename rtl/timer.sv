@@ -4,9 +4,8 @@ module timer (
   input  logic sweep_clk,
   input  logic rst_n,
   input  logic [15:0] tick_prescale,
-  input  logic sweep_enable,
   output logic tick,
-  output logic [11:0] now,
+  output logic [14:0] now,
   output logic sweep_valid,
   output logic [5:0] sweep_set,
   input  logic sweep_grant
@@ -34,7 +33,7 @@ module timer (
       tick <= period_end;
       if (period_end) begin
         prescale_count <= '0;
-        now <= now + 12'd1;
+        now <= now + 15'd1;
       end else begin
         prescale_count <= prescale_count + 16'd1;
       end
@@ -44,6 +43,7 @@ module timer (
   // idle sweep
   // A tick that finds the previous set still waiting for its grant is skipped, so a busy arbiter only slows the sweep.
   // The sweep runs on the pipeline's gated clock, which grants it and opens on every tick and while a sweep waits.
+  // It walks with eviction off as well, because it also marks contexts whose idle age has reached 4,096 ticks.
   always_ff @(posedge sweep_clk) begin
     if (!reset_n) begin
       sweep_valid <= 1'b0;
@@ -52,9 +52,7 @@ module timer (
       if (sweep_valid && sweep_grant) begin
         sweep_set <= sweep_set + 6'd1;
       end
-      if (!sweep_enable) begin
-        sweep_valid <= 1'b0;
-      end else if (tick) begin
+      if (tick) begin
         sweep_valid <= 1'b1;
       end else if (sweep_grant) begin
         sweep_valid <= 1'b0;
