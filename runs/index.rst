@@ -609,3 +609,23 @@ not reached.
      - 0 (deck)
      - -
      - Run K: make signoff of release 1.1 from a fresh clone of 44056eb
+   * - run L, make signoff from a fresh clone of 569bdd3 (idle age, reset and timer mends, epoch counts in flops) with an empty build folder, 12 threads, with --record; stopped in global routing
+     - 569bdd3
+     - tree stage (stopped in global routing)
+     - -261.1 at placement (ideal clocks); -74.5 after the tree stage
+     - -92,946.8 after the tree stage
+     - +4.6 after the tree stage
+     - -
+     - -
+     - 22,918.7 at placement (52.89% of the core); 54.92% after the tree stage
+     - Run L: the idle age, reset and timer mends with epoch counts in flops
+   * - CI at 858c03a
+     - 858c03a
+     - global placement; failed in the floorplan check (utilization 52.9%) after 852 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 52.9% of the core at global placement
+     - Run L: the idle age, reset and timer mends with epoch counts in flops

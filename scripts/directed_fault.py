@@ -4,7 +4,9 @@
 Usage: directed_fault.py FAULT RTL_DIR OUT_DIR
 
 FAULT is one of:
-  age    idle ages taken modulo 4,096, without the epoch counts
+  age    idle ages taken modulo 4,096, from the low 12 bits of the 15-bit age, without the saturation
+  mark   the sweep never marks a context, so a stamp's wrap at 32,768 ticks shortens its age
+  unmark a lookup keeps its context's idle mark
   reset  port valid and ready flops cleared only by their unit's reset copy
   timer  reorder timers due at now - stamp >= REORDER_TIMEOUT, without the epoch counts
 
@@ -17,10 +19,19 @@ import sys
 FAULTS = {
     "age": {
         "context_pipeline.sv": [
-            ("      l2_age[w] = age_beyond(epochs_after(age_epochs[{s2_set, 2'(w)}], epoch), l2_age_wrapped[w])"
-             " ? 12'hfff\n"
-             "                  : l2_age_wrapped[w];\n",
-             "      l2_age[w] = l2_age_wrapped[w];\n"),
+            ("      l2_age[w] = (l2_old[w] || l2_way[w].idle_mark) ? 12'hfff : l2_age_long[w][11:0];\n",
+             "      l2_age[w] = l2_age_long[w][11:0];\n"),
+        ],
+    },
+    "mark": {
+        "context_pipeline.sv": [
+            ("  assign l4_mark = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid && s4_marking;\n",
+             "  assign l4_mark = 1'b0;\n"),
+        ],
+    },
+    "unmark": {
+        "context_pipeline.sv": [
+            ("    l4_lookup_context.idle_mark = 1'b0;\n", ""),
         ],
     },
     "reset": {

@@ -4,7 +4,7 @@
 DIRECTED_WORK ?= build/directed
 DIRECTED_JOBS ?= 3
 DIRECTED_BENCH ?= tb/directed_tb.sv
-DIRECTED_RUNS = idle_age idle_enable victim reset timeout_window timeout_enable
+DIRECTED_RUNS = idle_age idle_enable idle_wrap victim victim_wrap reset timeout_window timeout_enable
 DIRECTED_RTL = rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv))
 DIRECTED_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(DIRECTED_JOBS) \
   --top-module directed_tb
@@ -21,10 +21,10 @@ else \
 fi
 endef
 
-# Idle ages and the sweep, the fill victim, the port flops in core reset and the reorder timers. A run passes when it
-# ends with exit code 0 within 120 s and prints BENCH PASS and no error. The fragment sets all that it uses, so it also
-# runs alone (make -f tb/directed.mk directed), for example in a checkout of another commit with DIRECTED_BENCH set to
-# this bench.
+# Idle ages and the sweep, also past the wrap of the 15-bit tick stamp, the fill victim, the port flops in core reset
+# and the reorder timers. A run passes when it ends with exit code 0 within 120 s and prints BENCH PASS and no error.
+# The fragment sets all that it uses, so it also runs alone (make -f tb/directed.mk directed), for example in a
+# checkout of another commit with DIRECTED_BENCH set to this bench.
 directed:
 	@work=$(DIRECTED_WORK)/design; \
 	rm -rf $$work; mkdir -p $$work; \
@@ -42,7 +42,8 @@ directed:
 
 # The runs on copies of the RTL with one fault planted back (scripts/directed_fault.py). Every run listed for a fault
 # must fail on its copy. The other runs are run and shown as well.
-DIRECTED_FAULTS = age:idle_age,idle_enable,victim reset:reset timer:timeout_window,timeout_enable
+DIRECTED_FAULTS = age:idle_age,idle_enable,idle_wrap,victim,victim_wrap mark:idle_wrap,victim_wrap unmark:idle_wrap \
+  reset:reset timer:timeout_window,timeout_enable
 
 directed-selftest:
 	@status=0; \

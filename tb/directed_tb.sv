@@ -571,8 +571,51 @@ module directed_tb;
                    enabled + CROSSING_MARGIN + SWEEP_ROUND + PIPELINE_MARGIN, enabled + 1500, "sweep enable");
   endtask
 
-  // Fill victim: A idle for 4,200 ticks beside B, C and D idle for about 300
-  task automatic run_victim();
+  // Sweep enabled about 33,000 ticks after the last lookup, with IDLE_TIMEOUT 1000. The 15-bit stamp has wrapped, so
+  // the stamp alone gives an age of about 232 ticks, and only the sweep's mark keeps the context idle. A second key,
+  // filled at the start and so marked as well, is looked up again 300 ticks before the CTRL write, which must clear
+  // its mark and keep it cached.
+  task automatic run_idle_wrap();
+    int key;
+    int other;
+    int unsigned first;
+    int unsigned held;
+    int unsigned other_first;
+    int unsigned other_again;
+    longint enabled;
+    key = key_in_set(52, 6);
+    other = key_in_set(53, 2);
+    start(0, 4095, 1000, 0);
+    hold_one_frame(key, first, held);
+    set_record(other, 0, 0);
+    other_first = send(0, other, 0);
+    wait_release(other_first, cycle + 400, IN_ORDER, "second key, sn 0");
+
+    wait_until(accept_cycle[held] + 32700);
+    other_again = send(0, other, 1);
+    wait_release(other_again, cycle + 400, IN_ORDER, "second key, sn 1");
+    wait_until(accept_cycle[held] + 33000);
+    if (writes.size() != 0) fail("sweep enable after the wrap: AXI write while the sweep was off");
+    enabled = cycle;
+    reg_write(CTRL, 1);
+    note($sformatf("sweep enable after the wrap: CTRL write took %0d cycles", cycle - enabled));
+    check_eviction(key, first, held, enabled, "the CTRL write", enabled,
+                   enabled + CROSSING_MARGIN + SWEEP_ROUND + PIPELINE_MARGIN, enabled + 1500,
+                   "sweep enable after the wrap");
+
+    // second key, kept until it has been idle for IDLE_TIMEOUT ticks
+    wait_until(enabled + CROSSING_MARGIN + 2 * SWEEP_ROUND + PIPELINE_MARGIN);
+    foreach (writes[i]) begin
+      if (writes[i].address == record_address(other) && writes[i].cycle < accept_cycle[other_again] + 1000) begin
+        fail($sformatf("sweep enable after the wrap: second key evicted %0d ticks after its last lookup",
+                       writes[i].cycle - accept_cycle[other_again]));
+      end
+    end
+  endtask
+
+  // Fill victim in a full set. Key E misses the given number of ticks after key A's fill, and keys B, C and D were
+  // filled 300, 280 and 260 ticks before E.
+  task automatic victim_case(string what, int set, int e_delay);
     int keys [5];
     int unsigned handles [5];
     longint installed;
@@ -581,7 +624,7 @@ module directed_tb;
 
     start(0, 4095, 4095, 0);
     foreach (keys[i]) begin
-      keys[i] = key_in_set(37, i + 1);
+      keys[i] = key_in_set(set, i + 1);
       set_record(keys[i], 0, 0);
     end
 
@@ -589,36 +632,47 @@ module directed_tb;
     wait_release(handles[0], cycle + 400, IN_ORDER, "key A");
     installed = release_cycle[handles[0]];
     for (int i = 1; i < 4; i++) begin
-      wait_until(installed + 3900 + 20 * (i - 1));
+      wait_until(installed + e_delay - 300 + 20 * (i - 1));
       handles[i] = send(i - 1, keys[i], 0);
     end
     for (int i = 1; i < 4; i++) wait_release(handles[i], cycle + 400, IN_ORDER, {"key ", names[i]});
-    if (writes.size() != 0) fail("victim: AXI write before key E");
+    if (writes.size() != 0) fail($sformatf("%s: AXI write before key E", what));
 
-    wait_until(installed + 4200);
+    wait_until(installed + e_delay);
     handles[4] = send(0, keys[4], 0);
     wait_release(handles[4], cycle + 400, IN_ORDER, "key E");
     wait_write(RECORD_ID, 0, cycle + 200, written);
     if (written < 0) begin
-      fail("victim: no record write-back for the fill of key E");
+      fail({what, ": no record write-back for the fill of key E"});
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (writes[written].address == record_address(keys[i])) begin
-          note($sformatf("victim: the fill of key E wrote back key %s", names[i]));
-          if (i != 0) fail($sformatf("victim: the fill of key E evicted key %s, not the idlest key A", names[i]));
+          note($sformatf("%s: the fill of key E wrote back key %s", what, names[i]));
+          if (i != 0) fail($sformatf("%s: the fill of key E evicted key %s, not the idlest key A", what,
+                                     names[i]));
         end
       end
-      if (writes[written].data != record(keys[0], 1, 0, 1'b1)) fail($sformatf("victim: record written as %h to %h",
-                                                                             writes[written].data[31:0],
-                                                                             writes[written].address));
+      if (writes[written].data != record(keys[0], 1, 0, 1'b1)) begin
+        fail($sformatf("%s: record written as %h to %h", what, writes[written].data[31:0], writes[written].address));
+      end
     end
     for (int i = 1; i < 4; i++) begin
-      if (release_context[handles[i]] == release_context[handles[0]]) fail("victim: keys A to D share a context");
+      if (release_context[handles[i]] == release_context[handles[0]]) fail({what, ": keys A to D share a context"});
     end
     if (release_context[handles[4]] != release_context[handles[0]]) begin
-      fail($sformatf("victim: key E took context %0d, key A had %0d", release_context[handles[4]],
+      fail($sformatf("%s: key E took context %0d, key A had %0d", what, release_context[handles[4]],
                      release_context[handles[0]]));
     end
+  endtask
+
+  // A idle for 4,200 ticks beside B, C and D idle for about 300
+  task automatic run_victim();
+    victim_case("victim", 37, 4200);
+  endtask
+
+  // A's stamp 32,950 ticks old at E's miss, so that after its wrap the stamp alone makes A the youngest
+  task automatic run_victim_wrap();
+    victim_case("victim after the wrap", 19, 32950);
   endtask
 
   // Core reset in traffic
@@ -855,7 +909,9 @@ module directed_tb;
     case (run_name)
       "idle_age": run_idle_age();
       "idle_enable": run_idle_enable();
+      "idle_wrap": run_idle_wrap();
       "victim": run_victim();
+      "victim_wrap": run_victim_wrap();
       "reset": run_reset();
       "timeout_window": run_timeout_window();
       "timeout_enable": run_timeout_enable();
