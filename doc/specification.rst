@@ -819,10 +819,10 @@ pipeline's gated clock (its registers came about 300 ps ahead of L4, which write
 read clock hangs on a trunk net like the other SRAM clock pins.
 
 Because the tree is built without latency balancing, a gated branch reaches its registers later the larger it is. L4
-in the pipeline's branch writes the park queue and the miss table, whose branches are smaller, so the clock input of
-the park queue's gate gets four buffers and the miss table's two (about 19 ps each at SS), which brings their
-registers' mean arrival level with the pipeline's (``CLOCK_GATE_DELAY``). On the placement of commit d02886f this took
-the start of the tree stage's repair from -223.3 to -163.8 ps (run record "Run D").
+in the pipeline's branch writes the park queue and the miss table, whose branches are smaller, so the clock inputs of
+the park queue's and the miss table's gates get one buffer for every 19 ps at SS by which their registers' mean
+arrival is ahead of the pipeline's, measured on the built tree (``CLOCK_GATE_DELAY``). On the placement of commit
+d02886f four and two buffers took the start of the tree stage's repair from -223.3 to -163.8 ps (run record "Run D").
 
 The same gap opens hold paths. The timer and the reset copies of the pipeline, the miss, park and frame tables, the
 spill unit and the release unit run on the ungated tree, about 235 ps ahead of the pipeline's registers at SS, and

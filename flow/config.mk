@@ -78,9 +78,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_EARLY_CLOCK_PINS =
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 # The tree is built without latency balancing, so the park queue's and the miss table's branches, smaller than the
-# pipeline's, reach their registers about 80 and 45 ps ahead of it (trials after run D, run record Run D), and L4
-# writes both. Each buffer adds about 19 ps at SS (run record Run E).
-export CLOCK_GATE_DELAY = engine.park_gate.gate:4 engine.miss_gate.gate:2
+# pipeline's, reach their registers ahead of it, by 53 and 75 ps in run M, and L4 writes both. Their gates' clock
+# inputs get a buffer for every 19 ps of that, measured on the built tree (gate:unit:writer).
+export CLOCK_GATE_DELAY = engine.park_gate.gate:engine.parking:engine.pipeline \
+  engine.miss_gate.gate:engine.misses:engine.pipeline
 # Ungated registers whose clock pins are delayed to the mean arrival of the unit they feed (register:unit)
 export CLOCK_SINK_DELAY = engine.pipe_reset_n*:engine.pipeline engine.miss_reset_n*:engine.misses \
   engine.park_reset_n*:engine.parking engine.frame_reset_n*:engine.frames timer.now*:engine.pipeline \

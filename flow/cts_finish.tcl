@@ -208,24 +208,6 @@ detailed_placement
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 
-# Gates whose branches the tree leaves ahead of the pipeline's get buffers on their clock input (CLOCK_GATE_DELAY)
-set gate_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
-foreach item $::env(CLOCK_GATE_DELAY) {
-  lassign [split $item :] gate count
-  set inst [$block findInst $gate]
-  if {$inst eq "NULL"} {
-    error "cts_finish: clock gate $gate not found"
-  }
-  set box [$inst getBBox]
-  for {set i 0} {$i < $count} {incr i} {
-    set name "gate_delay_[string map {. _} $gate]_$i"
-    insert_buffer -buffer_cell $gate_buffer -net [[[$inst findITerm CLK] getNet] getName] -load_pins [get_pins $gate/CLK] \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name $name -net_name ${name}_net
-  }
-  puts "cts_finish: $gate clock input delayed by $count buffers"
-}
-
 # Ungated registers that launch into one gated unit
 # The tree is not balanced, so a register on the ungated tree reaches its clock about 235 ps before the pipeline's
 # registers (run record Run E), and each path from it into the unit needs that much hold delay. The timer's count and
@@ -262,6 +244,33 @@ proc mean_unit_arrival {unit} {
 
 set sink_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 set sink_step 19e-12
+
+# Gates whose branches the tree leaves ahead of the pipeline's get buffers on their clock input, one for every 19 ps
+# between their registers' mean arrival and that of the unit that writes them (CLOCK_GATE_DELAY gate:unit:writer).
+# The count is measured on this tree, because the arrivals of the branches move by tens of picoseconds from one
+# placement to the next.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach item $::env(CLOCK_GATE_DELAY) {
+  lassign [split $item :] gate unit writer
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "cts_finish: clock gate $gate not found"
+  }
+  set own [mean_unit_arrival $unit]
+  set wanted [mean_unit_arrival $writer]
+  set count [expr {max(0, int(round(($wanted - $own) / $sink_step)))}]
+  set box [$inst getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set name "gate_delay_[string map {. _} $gate]_$i"
+    insert_buffer -buffer_cell $sink_buffer -net [[[$inst findITerm CLK] getNet] getName] -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "cts_finish: %s clock input delayed by %d buffers, %s at %.1f ps toward %s at %.1f ps" $gate $count \
+    $unit [expr {$own * 1e12}] $writer [expr {$wanted * 1e12}]]
+}
+
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set sink_groups {}

@@ -131,6 +131,8 @@ failed an unparsed line, a missing section and the two power reports given the w
     make release-depth    # agreement, workload and soak at 8, 11 and 12 direct release FIFO entries
     make next-row         # the top-level bench with the next-row monitor bound into the pipeline
     make bench-seeds      # every run of the bench with seeds 1 to 30
+    make directed         # directed runs: idle ages, fill victims, reorder timers, ports in core reset
+    make directed-selftest # the directed runs on copies of the RTL with each of their faults planted back
     make ci               # what CI runs: bench, flow through global placement, early sign-off, floorplan check
     make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
     make handoff          # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, checked (build/handoff)
