@@ -629,3 +629,23 @@ not reached.
      - -
      - 52.9% of the core at global placement
      - Run L: the idle age, reset and timer mends with epoch counts in flops
+   * - run M, make signoff from a fresh clone of 4342db7 (idle marks in the way RAM) with an empty build folder, 12 threads, with --record; stopped in global routing
+     - 4342db7
+     - tree stage (stopped in global routing)
+     - -170.2 at placement (ideal clocks); -97.4 after the tree stage
+     - -87,637.3 after the tree stage
+     - +4.3 after the tree stage
+     - -
+     - -
+     - 22,521.0 at placement (51.97% of the core); 51.96% at global placement
+     - Run M: the mends with idle marks in the way RAM
+   * - CI at 067a016, beside run M
+     - 067a016
+     - global placement, early sign-off, floorplan check (utilization 52.0%), bench targets; passed in 986 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run M: the mends with idle marks in the way RAM

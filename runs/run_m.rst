@@ -1,0 +1,71 @@
+Run M: the mends with idle marks in the way RAM
+===============================================
+
+Run M is ``make signoff FLOW_THREADS=12 SIGNOFF_CONFIG="signoff/reorder_engine.toml --record"`` in a fresh clone of
+4342db7 with the build folder linked to a new empty folder (``START 2026-12-24T22:01:09Z commit 4342db7 ... build
+entries 0``). Its RTL is run L's with the contexts' epoch counts replaced by idle marks in the way RAM (run record
+"Run L"): a context stamps 15 bits of the tick count, and the idle sweep, walking with ``CTRL`` bit 0 clear as well,
+marks a context once its age has reached 4,096 ticks. The frame table keeps its 32 epoch count flops.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 61,973 cells, 8,170.9 um2 of standard cells and 10,855 flops (1eb7a32 in the same flow: 61,147 cells,
+8,083.4 um2, 10,815 flops). Global placement filled 51.96% of the core and the placed database 51.97% (22,521.0 of
+43,334.1 um2, ``scripts/used_area.tcl``), against 51.64% for run K. ``make check-floorplan`` on a fresh clone of
+4342db7 (``FLOW_THREADS`` 8, as in CI) printed::
+
+    PASS utilization    52.0% of the core in cells, taps and macros (range 40 to 52%)
+
+With ideal clocks the worst setup slack at placement was -170.2 ps (run K -160.4 ps), on 2,164 endpoints, 1,382 of
+them starting at ``engine.pipeline.s4_slot`` and 719 at ``link0.head_body``.
+
+Tree stage
+----------
+
+The tree stage put its fixed four and two buffers before the park queue's and the miss table's gates
+(``CLOCK_GATE_DELAY``). Its repair found 2,657 setup endpoints, the worst at -317.6 ps (``engine.misses.key[228]``),
+and stopped at -97.4 ps; hold repair inserted 4,342 buffers. After the stage::
+
+    worst slack max -97.4
+    worst slack min 4.3
+    tns max -87637.3
+
+An STA session on a copy of ``4_cts.odb`` with placement parasitics gave the mean clock arrival at SS of each unit's
+registers, among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Mean arrival (ps)
+   * - ``engine.pipeline``
+     - 2,390
+     - 572.8
+   * - ``engine.misses``
+     - 824
+     - 497.2
+   * - ``engine.parking``
+     - 908
+     - 519.8
+   * - ``engine.frames``
+     - 528
+     - 606.4
+
+The miss table's registers thus came 75 ps and the park queue's 53 ps before the pipeline's, whose L4 writes both,
+and the failing paths ran mostly from L4 into them: ``engine.pipeline.s4_slot`` to the miss table's ``key`` (255
+endpoints), ``context_index`` (142) and ``state`` (51), and to the park queue's ``head``, ``tail`` and ``pointer``
+(132, 132 and 131). Run L's tree, with 512 more flops on the pipeline's branch, had the same shape (pipeline 592.9 ps,
+miss table 539.7 ps), so the fixed counts, set on the trees of runs D and E, no longer level these branches. The run
+was stopped in global routing at 23:01.
+
+Fix
+---
+
+Commit cce305a measures the counts on the built tree: ``CLOCK_GATE_DELAY`` names each gate with its unit and the
+unit that writes it, and ``flow/cts_finish.tcl`` puts one ``BUFx4`` before the gate's clock input for every 19 ps
+between the two units' mean arrivals, before the sink delays, which then aim at the moved means. Run M2 repeats the
+tree stage and what follows on a copy of run M's build through placement.
+
+CI on a fresh clone of 067a016 (this RTL, the directed bench with its wrap runs) passed in 986 s beside run M.
