@@ -37,6 +37,12 @@ link registers that it steers. Commit 92b2090 lets the ECO stage advance such re
 signoff` at 92b2090 on a copy of run K's build from the routed database on, gave SIGNOFF PASS with setup met by 5.0
 ps and hold by 5.5 ps (run record "Run K"). Utilization is 53.5%, still above 52% (Release 1.1, below).
 
+Since release 1.1 (1eb7a32) the RTL mends three faults against the specification (Since release 1.1, below): idle
+ages of 4,096 ticks and more, which had been taken modulo 4,096, reorder timeouts that could come up to a tick early,
+and port flops that fell a cycle after the specification's second core edge of a core reset. This RTL has no
+signed-off layout yet. The figures of the targets table, the clock tree and the pictures are release 1.1's (run K2),
+except where a row names a later run.
+
 ## Targets and results
 
 These sources stand behind the figures, and the table names one for each row.
@@ -172,6 +178,16 @@ reach inside the design.
 
 ## What is open
 
+- The RTL since release 1.1, with the mends for idle ages, reorder timers and the ports in core reset, has no
+  completed layout run (Since release 1.1, below).
+- The idle marks rely on the sweep, which takes only cycles that no other operation uses. A set that the sweep cannot
+  visit for about 28,000 ticks, because the arbiter grants something else in every cycle, can hold a context whose
+  age reads as less than it is. No run starves the sweep that long. A visit either evicts or marks, so contexts of
+  one set that pass 4,096 ticks together take a visit each.
+- No directed run puts a lookup of a key, or a write in flight to it, in the cycles around the sweep's mark write of
+  that key, so the mark write's forwarding is exercised only by the locked testbench's runs. The directed runs allow
+  64 cycles for the pipeline beyond a tick bound, where about 26 were seen, so a fault that adds less than about 38
+  cycles of latency passes them.
 - The design is not signed off as a whole. Run K2's signoff command gave SIGNOFF PASS on release 1.1's RTL, but the
   project's utilization check fails (next item), so `make signoff` ends with a failure. Setup at SS, which run K's
   resize-only ECO stage left at -15.1 ps, passes by 5.0 ps with the ECO stage's clock advances (run record "Run K").
@@ -256,6 +272,34 @@ reach inside the design.
   the extra bench's own_group, held_ahead and starved_walker runs: a frame table free-slot compare stuck at 1
   (rtl/frame_table.sv), L4's first-position term of a row crossing stuck at 1 (rtl/context_pipeline.sv), and the hold
   register's address decode stuck at 0 (rtl/csr_block.sv).
+
+## Since release 1.1
+
+These mends have landed after release 1.1 (1eb7a32), each with its row in the specification's RTL-freeze table:
+
+- Idle ages. A context stamps 15 bits of the tick count in its way RAM word, and the idle sweep, which walks one set
+  per tick whether or not `CTRL` bit 0 is set, marks a context whose age has reached 4,096 ticks. An age of 4,096
+  ticks or more counts as 4,095 for the sweep's idle test and for the fill's victim order (specification, Timers and
+  Eviction).
+- Reorder timers. A timer is due once more than `REORDER_TIMEOUT` ticks have passed since the tick count at the start
+  movement, so the flush comes `REORDER_TIMEOUT` to `REORDER_TIMEOUT + 1` ticks after it, and a window whose timer has
+  reached `REORDER_TIMEOUT` when `CTRL` bit 1 is set is flushed at the next tick. Each frame group keeps a 2-bit epoch
+  count for that.
+- Core reset. The link readies, `rel_valid`, the AXI valids, `axi_rready` and `axi_bready` are cleared by each unit's
+  `rst_n` input as well as by its own reset copy, so they are low from the second core edge with `core_rst_n` low.
+
+`make directed` (tb/directed_tb.sv) has eight runs for these, and `make directed-selftest` plants each fault back into
+copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed at 067a016. On 1eb7a32 the
+six runs that the bench then had all failed (commit 2a8e9a9 gives each message). The locked testbench's core reset run
+judges the ports from the second edge and its flush runs take `REORDER_TIMEOUT` ticks as the lower bound, and
+`signoff run --only lock,design,bench` passed (16 of 16) at 4342db7.
+
+Run L (569bdd3) kept a 2-bit epoch count for each context in flops. It placed the design at 52.89% of the core and
+its tree stage ended at -74.5 ps, so it was stopped, and CI failed on 52.9% at global placement (run record "Run L").
+Run M (4342db7, the idle marks in the RAM) placed it at 51.97%, and its tree stage ended at -97.4 ps because the fixed
+delays before the miss table's and park queue's gates no longer levelled their branches with the pipeline's (run
+record "Run M"). Commit cce305a measures those delays on the built tree. CI at 067a016 passed in 986 s, with 52.0% at
+global placement. `make signoff` has not been run to its end on this RTL, which is therefore not signed off.
 
 ## Release 1.1
 
