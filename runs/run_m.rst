@@ -69,3 +69,25 @@ between the two units' mean arrivals, before the sink delays, which then aim at 
 tree stage and what follows on a copy of run M's build through placement.
 
 CI on a fresh clone of 067a016 (this RTL, the directed bench with its wrap runs) passed in 986 s beside run M.
+
+Run M2
+------
+
+Run M2 is ``make signoff FLOW_THREADS=12 SIGNOFF_CONFIG="signoff/reorder_engine.toml --record"`` at cce305a, in a fresh
+clone whose build folder is a copy of run M's through placement, with the tree stage's outputs and everything after
+them removed (started 23:03). The tree stage printed::
+
+    cts_finish: engine.park_gate.gate clock input delayed by 7 buffers, engine.parking at 353.3 ps toward engine.pipeline at 491.6 ps
+    cts_finish: engine.miss_gate.gate clock input delayed by 6 buffers, engine.misses at 371.1 ps toward engine.pipeline at 491.6 ps
+
+The sink delays then aimed at 523.3 ps for the park queue and 518.3 ps for the miss table, so each buffer before a
+gate added about 24 ps rather than the 19 ps of a buffer before a few registers, and both branches ended about 30 ps
+behind the pipeline's. Repair started at -236.7 ps on 2,717 endpoints (``link2.head_body[44]``), against run M's
+-317.6 ps, and after the stage::
+
+    worst slack max -40.0
+    worst slack min 4.3
+    tns max -13600.7
+
+Hold repair inserted 4,601 buffers (run K 1,214), and the tree-stage database fills 54.01% of the core (run K
+53.37%). The hold buffers' count was not analysed further in this run.
