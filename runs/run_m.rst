@@ -91,3 +91,19 @@ behind the pipeline's. Repair started at -236.7 ps on 2,717 endpoints (``link2.h
 
 Hold repair inserted 4,601 buffers (run K 1,214), and the tree-stage database fills 54.01% of the core (run K
 53.37%). The hold buffers' count was not analysed further in this run.
+
+Global routing ended with no overflow; its setup repair, with 25 ps of margin, stopped at -66.0 ps on 1,928
+endpoints (``link1.head_body[46]``), and hold repair added 527 buffers. Detailed routing (00:25:43 to 00:52:52) ended
+with no violations and no antenna fault. The ECO stage's extraction of the routed database gave::
+
+    worst slack max -96.3
+    worst slack min -1.4
+    tns max -47252.4
+
+against run K's -58.1 ps and -16,037.5 ps. The stage's next report, after its clock pass, read -124.4 ps setup,
+-50.5 ps hold and -80,369.6 ps TNS, and its first repair pass started at 01:14 on 1,692 endpoints
+(``link0.head_body[86]``). At that start a signoff pass before the session's end was out of reach, so the run is not
+taken as a sign-off: this RTL has no routed database that meets timing. The figures say that the tree stage, which
+here inserted 4,601 hold buffers against run K's 1,214 and ended at -40.0 ps, is what must improve next. The hold
+buffers' sinks were grouped once by unit on ``4_cts.odb``: they lie in every unit (the release unit, the spill unit,
+the pipeline, the frame table and the SRAM inputs among them), not in one pair of branches.

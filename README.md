@@ -298,8 +298,11 @@ Run L (569bdd3) kept a 2-bit epoch count for each context in flops. It placed th
 its tree stage ended at -74.5 ps, so it was stopped, and CI failed on 52.9% at global placement (run record "Run L").
 Run M (4342db7, the idle marks in the RAM) placed it at 51.97%, and its tree stage ended at -97.4 ps because the fixed
 delays before the miss table's and park queue's gates no longer levelled their branches with the pipeline's (run
-record "Run M"). Commit cce305a measures those delays on the built tree. CI at 067a016 passed in 986 s, with 52.0% at
-global placement. `make signoff` has not been run to its end on this RTL, which is therefore not signed off.
+record "Run M"). Commit cce305a measures those delays on the built tree, and run M2, from run M's placement, ended its
+tree stage at -40.0 ps (TNS -13,600.7 ps, with 4,601 hold buffers against release 1.1's 1,214), routed with no
+overflow and no DRC fault, and reached the ECO stage at -96.3 ps on extracted parasitics, too far for a sign-off in
+this session. CI at 26a2b46 passed in 1,206 s, with 52.0% at global placement. `make signoff` has not been run to its
+end on this RTL, which is therefore not signed off.
 
 ## Release 1.1
 
