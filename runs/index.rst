@@ -651,7 +651,7 @@ not reached.
      - Run M: the mends with idle marks in the way RAM
    * - run M2, make signoff at cce305a on a copy of run M's build through placement (gate delays measured on the tree), 12 threads, with --record
      - cce305a
-     - ECO stage, first repair pass
+     - ECO stage, first repair pass (stopped after 39 minutes without a printed iteration)
      - -40.0 after the tree stage; -66.0 after global routing's repair (25 ps margin); -96.3 extracted before the ECO stage; -124.4 after its clock pass
      - -13,600.7 after the tree stage; -47,252.4 extracted before the ECO stage; -80,369.6 after the clock pass
      - +4.3 after the tree stage; -1.4 extracted before the ECO stage; -50.5 after the clock pass

@@ -102,8 +102,9 @@ with no violations and no antenna fault. The ECO stage's extraction of the route
 
 against run K's -58.1 ps and -16,037.5 ps. The stage's next report, after its clock pass, read -124.4 ps setup,
 -50.5 ps hold and -80,369.6 ps TNS, and its first repair pass started at 01:14 on 1,692 endpoints
-(``link0.head_body[86]``). At that start a signoff pass before the session's end was out of reach, so the run is not
-taken as a sign-off: this RTL has no routed database that meets timing. The figures say that the tree stage, which
+(``link0.head_body[86]``). That resize-only pass printed no iteration past its first in 39 minutes, and the run was
+stopped there at 01:53, so it has no GDS, signoff command or project checks: this RTL has no routed database that
+meets timing. The figures say that the tree stage, which
 here inserted 4,601 hold buffers against run K's 1,214 and ended at -40.0 ps, is what must improve next. The hold
 buffers' sinks were grouped once by unit on ``4_cts.odb``: they lie in every unit (the release unit, the spill unit,
 the pipeline, the frame table and the SRAM inputs among them), not in one pair of branches.
