@@ -300,8 +300,8 @@ Run M (4342db7, the idle marks in the RAM) placed it at 51.97%, and its tree sta
 delays before the miss table's and park queue's gates no longer levelled their branches with the pipeline's (run
 record "Run M"). Commit cce305a measures those delays on the built tree, and run M2, from run M's placement, ended its
 tree stage at -40.0 ps (TNS -13,600.7 ps, with 4,601 hold buffers against release 1.1's 1,214), routed with no
-overflow and no DRC fault, and reached the ECO stage at -96.3 ps on extracted parasitics, too far for a sign-off in
-this session. CI at 26a2b46 passed in 1,206 s, with 52.0% at global placement. `make signoff` has not been run to its
+overflow and no DRC fault, and reached the ECO stage at -96.3 ps on extracted parasitics, where its first repair pass made no
+progress and the run was stopped. CI at 26a2b46 passed in 1,206 s, with 52.0% at global placement. `make signoff` has not been run to its
 end on this RTL, which is therefore not signed off.
 
 ## Release 1.1
