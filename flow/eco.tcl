@@ -166,8 +166,17 @@ dict for {name slow_iterms} $slow_nets {
     }
   }
 
-  # the cluster moves to the driver's input net, and a copy of the driver goes in between
+  # The cluster moves to the driver's input net, and a copy of the driver goes in between. Where that input net is
+  # a clock gate's output, the cluster instead gets a buffer of its own on its net, one stage later: in run M2 a copy
+  # of the miss table's branch root on its ICGx1's output took that gate's load from 2.4 to 14.4 fF and made the whole
+  # branch 75 ps later (run record Run M).
   set input_net [[$driver findITerm A] getNet]
+  set input_driver [$input_net getFirstOutput]
+  set buffer_cell [lindex [get_lib_cells [[$driver getMaster] getName]] 0]
+  if {$input_driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$input_driver getInst] getMaster] getName]]} {
+    set input_net $net
+    set buffer_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+  }
   set load_pins {}
   foreach iterm $cluster {
     $iterm disconnect
@@ -175,7 +184,7 @@ dict for {name slow_iterms} $slow_nets {
     lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
   set clone_name "eco_clock_[incr count]"
-  insert_buffer -buffer_cell [lindex [get_lib_cells [[$driver getMaster] getName]] 0] -net [$input_net getName] \
+  insert_buffer -buffer_cell $buffer_cell -net [$input_net getName] \
     -load_pins $load_pins -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
     -buffer_name $clone_name -net_name ${clone_name}_net
   set clone_net [[lindex $cluster 0] getNet]
