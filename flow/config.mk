@@ -121,7 +121,13 @@ export ECO_CLOCK_SLEW = 50
 # (worst -32.0 ps) and had 455 ps of setup slack at its input. Bit 95 of L4's bitmap register bitmap5 started the
 # worst path left once the pointer is advanced (-36.1 ps) and had 256 ps of slack at its input (? stands for each
 # bracket, which a glob would read as a set). The hold paths that the advances shorten are repaired by the repair passes.
-export ECO_CLOCK_ADVANCE = engine.parking.current*:80 engine.pipeline.s4_k1_context*:60 engine.pipeline.bitmap5?95?*:60
+# In run M2's routed database the timer's registers, behind their delay chains, were clocked at 597 to 662 ps against
+# the pipeline's mean of 505 ps: timer.now started paths that missed by up to 90.6 ps (to engine.frames.expired,
+# s3_beats, s3_idle) while its own inputs had 0.2 ps of slack, which the count and tick advances ahead of it give back.
+# L4's frame allocation key started paths to the walker job that missed by 94.8 ps and had 514 ps of slack at its
+# inputs (run record Run M).
+export ECO_CLOCK_ADVANCE = engine.parking.current*:80 engine.pipeline.s4_k1_context*:60 engine.pipeline.bitmap5?95?*:60 \
+  timer.prescale_count*:90 timer.tick*:90 timer.now*:90 engine.pipeline.frame_allocate_key*:80
 # Hold endpoints that the ECO stage's repair leaves with less than this many ps of slack get delay buffers of
 # their own (flow/hold_mend.tcl)
 export HOLD_MEND_MARGIN = 5
