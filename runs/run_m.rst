@@ -104,7 +104,68 @@ against run K's -58.1 ps and -16,037.5 ps. The stage's next report, after its cl
 -50.5 ps hold and -80,369.6 ps TNS, and its first repair pass started at 01:14 on 1,692 endpoints
 (``link0.head_body[86]``). That resize-only pass printed no iteration past its first in 39 minutes, and the run was
 stopped there at 01:53, so it has no GDS, signoff command or project checks: this RTL has no routed database that
-meets timing. The figures say that the tree stage, which
-here inserted 4,601 hold buffers against run K's 1,214 and ended at -40.0 ps, is what must improve next. The hold
-buffers' sinks were grouped once by unit on ``4_cts.odb``: they lie in every unit (the release unit, the spill unit,
-the pipeline, the frame table and the SRAM inputs among them), not in one pair of branches.
+meets timing.
+
+Run M2's databases, read again
+------------------------------
+
+STA sessions outside the build, on copies of run M2's tree-stage database (placement parasitics) and of the ECO
+stage's input after its clock pass (extracted parasitics), gave the following.
+
+The hold buffers. Run K's tree stage printed 1,214 inserted hold buffers, but its database held 3,989 ``hold*``
+cells (290.8 um2, run record "Run K"); run M2's held 4,811 (350.8 um2, ``scripts/hold_sinks.tcl``), of which 4,601
+came from the stage's hold repair. The two counts above compare different things; the tree stage's hold cells grew
+by about a fifth.
+
+The clock pass. After the pass the miss table's registers were clocked at a mean of 635.5 ps at SS, 130 ps after the
+pipeline's 505.1 ps. The pass had given the three slow clock pins of the net ``clknet_0_engine.miss_clk`` a copy of
+that net's driver, the branch root, fed from the root's own input net, which is the output of the miss table's
+``ICGx1`` gate: the gate's load went from 2.4 to 14.4 fF and its delay from 34.8 to 110.5 ps (224 ps of slew), so
+the whole branch came 75 ps later. That moved setup from -96.3 to -124.4 ps and hold from -1.4 to -50.5 ps, the
+latter on the miss table's inputs. Commit b0be61a gives such a cluster a ``BUFx4`` of its own on its net instead.
+
+The paths. With each register's worst setup slack at its data input (D) and at its output (Q), the registers that
+the repair cannot help by moving their clock were, after the clock pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Mean arrival (ps)
+     - Setup at D (ps)
+     - Setup at Q (ps)
+   * - ``engine.misses.key`` (270)
+     - 641.2
+     - 19.2
+     - -124.4
+   * - ``engine.misses.state`` (54)
+     - 638.0
+     - 25.8
+     - -118.9
+   * - ``link1.head_body`` (87)
+     - 403.6
+     - -118.1
+     - -35.2
+   * - ``timer.now`` (15)
+     - 662.5
+     - 0.2
+     - -90.6
+   * - ``engine.pipeline.frame_allocate_key`` (15)
+     - 517.4
+     - 514.6
+     - -94.8
+
+Without the 75 ps of the clock pass the miss keys would read about -56 ps at D and -49 ps at Q: the two cycles from
+L4's slot register through the miss keys to the link registers lack about 105 ps wherever the miss table is clocked.
+The path into the keys (``engine.pipeline.s4_slot[1]`` to ``engine.misses.key[16]``, 1,060 ps of logic and buffers)
+has a ``BUFx2`` that drives 14 loads in 110.6 ps, and the path out (``engine.misses.key[264]`` to
+``link0.head_body[86]``, 867 ps) compares the keys and steers the arbiter. The timer's count, behind its delay
+chain, and L4's frame allocation key had room at their inputs, and commit 6a9e2c1 adds them to the clock pass's
+advances (``ECO_CLOCK_ADVANCE``), the count's prescaler and tick first.
+
+The tree stage measures the clock arrival as the mean of the early and late arrivals at SS
+(``::clock_arrival::at_vertex`` of the signoff command's SDC procedures), which for the pipeline read 491.6 ps where
+STA's late arrival read 572.8 ps; each ``BUFx4`` in a delay chain adds about 19 ps in the first measure and 26 ps in
+the second. On the extracted parasitics after the clock pass the pipeline's mean read 505.1 ps against 572.8 ps on
+the tree-stage database with placement parasitics, the park queue's 585.4 against 651.4 ps and the miss table's 635.5
+against 611.9 ps (75 ps of it from the clock pass): the branches do not keep their tree-stage distances once routed.
