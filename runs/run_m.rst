@@ -169,3 +169,60 @@ STA's late arrival read 572.8 ps; each ``BUFx4`` in a delay chain adds about 19 
 the second. On the extracted parasitics after the clock pass the pipeline's mean read 505.1 ps against 572.8 ps on
 the tree-stage database with placement parasitics, the park queue's 585.4 against 651.4 ps and the miss table's 635.5
 against 611.9 ps (75 ps of it from the clock pass): the branches do not keep their tree-stage distances once routed.
+
+Placement of 1eb7a32 against run M's
+------------------------------------
+
+To see whether the mends had lengthened the paths around the miss table, 1eb7a32 (run K's RTL and flow) was placed
+again outside the build (``make place-full FLOW_THREADS=6`` in a clone, 04:00 to 04:20; run K's own database is no
+longer on this machine, and run K placed at 12 threads), and an STA session with ideal clocks and placement
+parasitics read the worst setup slack between register groups on that placement and on run M's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - 1eb7a32 (ps)
+     - Run M (ps)
+   * - ``engine.pipeline.s4_slot``
+     - ``engine.misses.key``
+     - -149.2
+     - -140.5
+   * - ``engine.pipeline.s4_slot``
+     - ``engine.misses.state``
+     - -146.2
+     - -91.4
+   * - ``engine.pipeline.s4_slot``
+     - ``engine.parking.*``
+     - -124.2
+     - -100.0
+   * - ``engine.misses.key``
+     - ``link*.head_body``
+     - 64.4
+     - 72.8
+   * - ``engine.misses.state``
+     - ``link*.head_body``
+     - -14.9
+     - 47.0
+   * - ``engine.parking.current``
+     - ``link*.head_body``
+     - -47.6
+     - 49.0
+   * - ``link*.head_body``
+     - any register
+     - -160.4
+     - -170.2
+   * - ``engine.pipeline.frame_allocate_key``
+     - any register
+     - -88.5
+     - -49.7
+   * - ``timer.now``
+     - any register
+     - 109.9
+     - 51.6
+
+The whole placements read -160.4 ps and TNS -195,228.3 ps (1eb7a32) against -170.2 ps and -162,947.7 ps (run M).
+The mended RTL's paths at placement are thus no longer than those of release 1.1's RTL, most of them shorter; what
+differs between run K and runs M and M2 comes with the clock tree, whose branch arrivals decide which side of each
+register the cycle's time falls on.
