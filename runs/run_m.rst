@@ -226,3 +226,36 @@ The whole placements read -160.4 ps and TNS -195,228.3 ps (1eb7a32) against -170
 The mended RTL's paths at placement are thus no longer than those of release 1.1's RTL, most of them shorter; what
 differs between run K and runs M and M2 comes with the clock tree, whose branch arrivals decide which side of each
 register the cycle's time falls on.
+
+Run M3: the ECO stage again on run M2's routed database
+--------------------------------------------------------
+
+Run M3 is ``make signoff FLOW_THREADS=12 SIGNOFF_CONFIG="signoff/reorder_engine.toml --record"`` in a fresh clone of
+6a9e2c1 whose build folder was a copy of run M2's through the routed database, without the ECO stage's folder
+(``START 2026-12-25T02:44:18Z commit 6a9e2c1``). Every file of the clone was given an older date than the build, so
+make kept the stages up to the routed database, and the ECO stage ran because its inputs' digests differ from any
+stamp. Against run M2 it has the clock pass's two changes: no driver copy on a clock gate's output (b0be61a) and the
+advances of the timer's registers and L4's frame allocation key (6a9e2c1). A first start at b0be61a (02:39) was
+stopped in its clock pass's routing to add the advances.
+
+The clock pass gave the miss table's slow cluster a ``BUFx4`` on its own net and moved the timer's prescale count from
+about 560 to 576 ps to about 449 to 459 ps, its tick from 554.1 to 455.0 ps, its count from about 577 to 583 ps to
+468 to 474 ps (``now[11]`` and ``now[12]`` to 519.5 and 544.6 ps, where their inputs' slack stopped the walk) and the
+frame allocation key from 428 to 481 ps to 334.2 to 371.9 ps, beside run K's advances. After its routing, on extracted
+parasitics::
+
+    worst slack max -82.8
+    worst slack min -57.1
+    tns max -64142.8
+
+against -124.4, -50.5 and -80,369.6 ps in run M2 after its clock pass. The first repair pass found 2,015 setup
+endpoints (``engine.pipeline.way_write_data[1]``, -82.8 ps). Its first round of resizing ran from 03:07 to 04:23,
+printing no progress row for 71 minutes, and resized 736 cells (252 up, 484 threshold voltage swaps)::
+
+    eco: setup repair round 1, -3.2 ps on the extracted parasitics
+
+with 13 endpoints left, the worst the enable of ``releases.release_unit.direct_entry_slot[7]``'s clock gate. Rounds 2
+and 3 resized 51 more cells and stayed at -3.2 ps; hold repair found 109 endpoints (worst -57.1 ps at
+``timer.reset_n``'s scan input) and met them with 56 buffers. 708 nets were to be routed again; the incremental
+routing stopped on ``[ERROR DRT-1231] Pin engine.misses.state\[10\]\[2\]$_SDFFE_PP0P_/SE does not have access point``
+at 04:49, and the stage routed the whole block again, as it is built to.
