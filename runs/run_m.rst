@@ -259,3 +259,33 @@ and 3 resized 51 more cells and stayed at -3.2 ps; hold repair found 109 endpoin
 ``timer.reset_n``'s scan input) and met them with 56 buffers. 708 nets were to be routed again; the incremental
 routing stopped on ``[ERROR DRT-1231] Pin engine.misses.state\[10\]\[2\]$_SDFFE_PP0P_/SE does not have access point``
 at 04:49, and the stage routed the whole block again, as it is built to.
+That routing ended at 05:19 with no violation. The second repair pass then read the routed result::
+
+    worst slack max -49.5
+    worst slack min 1.4
+    tns max -201.1
+
+on 149 endpoints. The worst path ran from ``engine.pipeline.s4_k1_context``, which run K's advance had moved from
+421.8 to 334.3 ps in run M2's tree and which had 24 ps of setup slack at its output before the advance, through the
+hold buffer ``hold31157`` (``HB4xp67``, 175.3 ps) that the first pass's hold repair put on its output, to
+``engine.pipeline.walk_job[8]``. The pass's first round of resizing (69 cells, 52 of them threshold voltage swaps)
+read -0.1 ps; rounds 2 and 3 changed nothing more, and hold repair met 17 endpoints (worst -26.7 ps at
+``engine.pipeline.walk_job[70]``) with 14 buffers. Its incremental routing of 79 nets stopped on DRT-1231 again
+(``releases.release_unit.job_queue[302]``'s scan enable) at 05:38, and the whole block was routed again, with no
+violation and no antenna fault at 06:13. The third pass read::
+
+    worst slack max -4.7
+    worst slack min 5.8
+    tns max -6.8
+
+and its first round of resizing (11 threshold voltage swaps) read 0.0 ps; the 12 nets were routed incrementally,
+with no violation, by 06:35. The stage's own report on the final extraction read::
+
+    worst slack max 0.0
+    worst slack min 5.8
+    tns max 0.0
+
+The worst setup endpoint is the enable of ``releases.release_unit.direct_entry_slot[7]``'s clock gate (required and
+actual 1,183.54 ps), then ``engine.pipeline.way_write_data[45]`` at +0.21 ps; the worst hold endpoint is
+``engine.misses.key[230]`` at +5.77 ps. The ECO stage took from 02:44 to 06:47, four hours, of which two whole-block
+routings took about 30 and 35 minutes and the first round of resizing 76 minutes.
