@@ -669,3 +669,23 @@ not reached.
      - -
      - -
      - Run M: the mends with idle marks in the way RAM
+   * - CI at 6a9e2c1, beside run M3's ECO stage
+     - 6a9e2c1
+     - global placement, early sign-off, floorplan check, bench targets; passed in 1,022 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run M: the mends with idle marks in the way RAM
+   * - run M3, make signoff at 6a9e2c1 on a copy of run M2's build through the routed database (clock pass without a driver copy on a gate's output, timer and frame allocation key advanced), 12 threads, with --record
+     - 6a9e2c1
+     - make signoff to its end; signoff command SIGNOFF FAIL on clocks (port skew 125.7 ps on 7 of 997 port registers, clock slew 121.4 ps at TT on 17 pins); make handoff failed on the pin table
+     - -82.8 after the clock pass; 0.0 on the ECO stage's final extraction; signoff slack check passed
+     - -64,142.8 after the clock pass; 0.0 at the end of the stage
+     - -57.1 after the clock pass; +5.8 at the end of the stage
+     - -
+     - 0 (router, each pass); signoff routing and DRC passed
+     - 54.2% of the core on the final database
+     - Run M: the mends with idle marks in the way RAM

@@ -266,7 +266,7 @@ That routing ended at 05:19 with no violation. The second repair pass then read 
     tns max -201.1
 
 on 149 endpoints. The worst path ran from ``engine.pipeline.s4_k1_context``, which run K's advance had moved from
-421.8 to 334.3 ps in run M2's tree and which had 24 ps of setup slack at its output before the advance, through the
+421.8 to 334.3 ps in run M2's tree and which had about 24 ps of setup slack at its output before the advance (111.0 ps after it, less the 87.5 ps moved), through the
 hold buffer ``hold31157`` (``HB4xp67``, 175.3 ps) that the first pass's hold repair put on its output, to
 ``engine.pipeline.walk_job[8]``. The pass's first round of resizing (69 cells, 52 of them threshold voltage swaps)
 read -0.1 ps; rounds 2 and 3 changed nothing more, and hold repair met 17 endpoints (worst -26.7 ps at
@@ -289,3 +289,37 @@ The worst setup endpoint is the enable of ``releases.release_unit.direct_entry_s
 actual 1,183.54 ps), then ``engine.pipeline.way_write_data[45]`` at +0.21 ps; the worst hold endpoint is
 ``engine.misses.key[230]`` at +5.77 ps. The ECO stage took from 02:44 to 06:47, four hours, of which two whole-block
 routings took about 30 and 35 minutes and the first round of resizing 76 minutes.
+
+Run M3's sign-off
+~~~~~~~~~~~~~~~~~
+
+After the stage, ``make handoff`` wrote the views but failed on ``diff -u doc/pins.rst build/handoff/pins.rst``:
+run M's pin placement put 470 of the 903 pins in another order along their edges than release 1.1's (the SRAM table
+was unchanged), so the handoff's comparison of the interface slack did not run. Commit 755e23b carries run M3's pin
+table into ``doc/pins.rst``. The signoff command (06:49 to 07:21) then printed::
+
+    FAIL  clocks       11 of 16 items passed, 1896 s
+            fail port_skew/func/SS/core_clk: 0.12568 ns (at most 0.05555), engine.pipeline.bitmap_result[42]$_DFF_P_/CLK at 0.5264, mean 0.4007; 7 of 997 port registers over
+            fail slew/func/TT: 121.44 ps (at most 60), engine.pipeline.frame_allocate_key[5]$_DFF_P_/CLK; 17 of 10855 pins over
+    SIGNOFF FAIL reorder_engine (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the port skew over its limit at TT and FF as well (one register) and the slew in both modes. Every other check
+passed, the slack check among them (36 of 36 items, setup at SS and hold at FF in both modes), with routing, DRC,
+LVS, the netlist checks, power, IR drop, mutants and coverage. The project's floorplan check on the final database
+read 54.2% of the core against 52% (cells 24.0%).
+
+Both clock faults come from the tree, not from the paths. The slow pins are the frame allocation key's registers
+that the clock pass moved onto the pipeline's trunk nets (``clknet_1_0_0`` and ``clknet_1_1_0`` of the arbiter's
+clock): their new wires were routed after the pass that gives slow pins a driver of their own, as run K2's record
+noted for the park queue's pointer. The late port registers are in L4's bitmap result, in the pipeline's branch,
+which in this tree arrives about 125 ps after the mean at SS; the tree stage's port skew step only delays early port
+registers. The mutant check also left a survivor in the frame groups' epoch count (``rtl/reorder_pkg.sv``, bit 0 of
+``epochs_after`` stuck at 0), which the design's bench does not reach.
+
+The next ECO stage on run M2's routed database therefore needs: the frame allocation key's advance limited to
+buffered nets below the trunk or dropped, the bitmap result's seven port registers advanced to within 55 ps of the
+mean, and run K's advance of ``s4_k1_context`` dropped, since in this tree that register had setup slack before it
+and its hold buffer cost the second pass 49.5 ps. The stage takes about four hours at 12 threads.
+
+The signoff command's figures were written to ``runs/signoff.csv`` in the run's clone by ``--record``; they are not
+committed, because the run did not sign off, and the record stays run K2's.

@@ -178,8 +178,11 @@ reach inside the design.
 
 ## What is open
 
-- The RTL since release 1.1, with the mends for idle ages, reorder timers and the ports in core reset, has no
-  completed layout run (Since release 1.1, below).
+- The RTL since release 1.1, with the mends for idle ages, reorder timers and the ports in core reset, is not signed
+  off. Run M3 met setup and hold but failed the signoff command's clocks check on port skew and clock slew (Since
+  release 1.1, below), and the ECO stage that would mend both takes about four hours.
+- A mutant of the frame groups' epoch count (bit 0 of `epochs_after` in rtl/reorder_pkg.sv stuck at 0) survived the
+  signoff command's mutant check in run M3, since the design's bench never holds a reorder timer past 4,096 ticks.
 - The idle marks rely on the sweep, which takes only cycles that no other operation uses. A set that the sweep cannot
   visit for about 28,000 ticks, because the arbiter grants something else in every cycle, can hold a context whose
   age reads as less than it is. No run starves the sweep that long. A visit either evicts or marks, so contexts of
@@ -299,10 +302,18 @@ its tree stage ended at -74.5 ps, so it was stopped, and CI failed on 52.9% at g
 Run M (4342db7, the idle marks in the RAM) placed it at 51.97%, and its tree stage ended at -97.4 ps because the fixed
 delays before the miss table's and park queue's gates no longer levelled their branches with the pipeline's (run
 record "Run M"). Commit cce305a measures those delays on the built tree, and run M2, from run M's placement, ended its
-tree stage at -40.0 ps (TNS -13,600.7 ps, with 4,601 hold buffers against release 1.1's 1,214), routed with no
-overflow and no DRC fault, and reached the ECO stage at -96.3 ps on extracted parasitics, where its first repair pass made no
-progress and the run was stopped. CI at 26a2b46 passed in 1,206 s, with 52.0% at global placement. `make signoff` has not been run to its
-end on this RTL, which is therefore not signed off.
+tree stage at -40.0 ps, routed with no overflow and no DRC fault, and reached the ECO stage at -96.3 ps on extracted
+parasitics. Placed again with ideal clocks, release 1.1's RTL and the mended RTL have paths of about the same length
+(-160.4 and -170.2 ps), so the difference lies in the clock tree.
+
+Run M3 (6a9e2c1) ran the ECO stage again on run M2's routed database, with the clock pass no longer hanging a copy of a
+branch root on a clock gate's output (b0be61a) and with the timer's registers and L4's frame allocation key advanced.
+The stage ended at 0.0 ps setup and +5.8 ps hold on extracted parasitics, and `make signoff` ran to its end. The
+signoff command gave **SIGNOFF FAIL** on its clocks check alone: seven port registers of L4's bitmap result are 125.7
+ps from the mean clock arrival at SS (limit 55.6 ps), and 17 register clock pins, the frame allocation key's among
+them, have 121.4 ps of slew at TT (limit 60 ps). Its other 27 checks passed, the slack check included. The project's
+floorplan check read 54.2% of the core. The mended RTL is therefore not signed off. The pin table in doc/pins.rst is
+run M3's, since run M's placement changed the order of 470 pins along their edges. CI at 6a9e2c1 passed in 1,022 s.
 
 ## Release 1.1
 
