@@ -323,3 +323,6 @@ and its hold buffer cost the second pass 49.5 ps. The stage takes about four hou
 
 The signoff command's figures were written to ``runs/signoff.csv`` in the run's clone by ``--record``; they are not
 committed, because the run did not sign off, and the record stays run K2's.
+
+The picture of run M3's final database is ``runs/images/final_m3.png``, made by ``flow/image.tcl`` as ``make
+layout-image`` runs it, on the ECO variant's ``6_final.odb`` while the project's checks were still running.
