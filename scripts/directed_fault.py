@@ -9,6 +9,7 @@ FAULT is one of:
   unmark a lookup keeps its context's idle mark
   reset  port valid and ready flops cleared only by their unit's reset copy
   timer  reorder timers due at now - stamp >= REORDER_TIMEOUT, without the epoch counts
+  epoch  bit 0 of a frame group's next epoch count held at 0, so the count never advances
 
 The script writes the changed files to OUT_DIR under their own names and prints their paths. It stops with an error
 when a line that it replaces is not found exactly once.
@@ -60,6 +61,12 @@ FAULTS = {
             ("      timer_due[f] = age_beyond(epochs_after(stamp_epochs[f], epoch), timer_age[f])"
              " || timer_age[f] > reorder_timeout;\n",
              "      timer_due[f] = timer_age[f] >= reorder_timeout;\n"),
+        ],
+    },
+    "epoch": {
+        "reorder_pkg.sv": [
+            ("    return (epoch && epochs != 2'd3) ? epochs + 2'd1 : epochs;\n",
+             "    return ((epoch && epochs != 2'd3) ? epochs + 2'd1 : epochs) & 2'b10;\n"),
         ],
     },
 }

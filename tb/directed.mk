@@ -4,7 +4,7 @@
 DIRECTED_WORK ?= build/directed
 DIRECTED_JOBS ?= 3
 DIRECTED_BENCH ?= tb/directed_tb.sv
-DIRECTED_RUNS = idle_age idle_enable idle_wrap victim victim_wrap reset timeout_window timeout_enable
+DIRECTED_RUNS = idle_age idle_enable idle_wrap victim victim_wrap reset timeout_window timeout_enable timeout_wrap
 DIRECTED_RTL = rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv))
 DIRECTED_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(DIRECTED_JOBS) \
   --top-module directed_tb
@@ -43,7 +43,7 @@ directed:
 # The runs on copies of the RTL with one fault planted back (scripts/directed_fault.py). Every run listed for a fault
 # must fail on its copy. The other runs are run and shown as well.
 DIRECTED_FAULTS = age:idle_age,idle_enable,idle_wrap,victim,victim_wrap mark:idle_wrap,victim_wrap unmark:idle_wrap \
-  reset:reset timer:timeout_window,timeout_enable
+  reset:reset timer:timeout_window,timeout_enable,timeout_wrap epoch:timeout_window,timeout_enable,timeout_wrap
 
 directed-selftest:
 	@status=0; \

@@ -873,6 +873,46 @@ module directed_tb;
                                                     release_cycle[held] - enabled, limit - enabled));
   endtask
 
+  // Reorder timeouts enabled the given number of ticks after SN 1 moved the start, with REORDER_TIMEOUT 1000. The
+  // waits end 300 ticks past a multiple of 4,096, where an age taken modulo 4,096 is still under the timeout.
+  task automatic timeout_wrap_case(int waited);
+    int key;
+    int unsigned first;
+    int unsigned held;
+    int unsigned moving;
+    longint enabled;
+    longint limit;
+    string what;
+
+    what = $sformatf("timeout wrap, enabled %0d ticks after sn 1", waited);
+    key = key_in_set(27, 4);
+    start(0, 1000, 4095, 0);
+    set_record(key, 0, 0);
+    first = send(0, key, 0);
+    wait_release(first, cycle + 400, IN_ORDER, "sn 0");
+    held = send(0, key, 5);
+    expect_held(held, "sn 5");
+    moving = send(0, key, 1);
+    wait_release(moving, cycle + 400, IN_ORDER, "sn 1");
+
+    wait_until(accept_cycle[moving] + waited);
+    if (release_cycle.exists(held)) fail({what, ": sn 5 released while timeouts were off"});
+    enabled = cycle;
+    reg_write(CTRL, 2);
+    limit = enabled + CROSSING_MARGIN + 2 + PIPELINE_MARGIN;
+    wait_release(held, limit + 1500, TIMEOUT_FLUSH, what);
+    if (!release_cycle.exists(held)) return;
+    note($sformatf("%s: timeout flush %0d cycles after the CTRL write", what, release_cycle[held] - enabled));
+    if (release_cycle[held] > limit) fail($sformatf("%s: flush %0d cycles after the CTRL write, limit %0d", what,
+                                                    release_cycle[held] - enabled, limit - enabled));
+  endtask
+
+  // One wrap of the tick count, then two, past the point where a group's epoch count stops at 3
+  task automatic run_timeout_wrap();
+    timeout_wrap_case(4096 + 300);
+    timeout_wrap_case(2 * 4096 + 300);
+  endtask
+
   // Run control
 
   initial begin
@@ -915,6 +955,7 @@ module directed_tb;
       "reset": run_reset();
       "timeout_window": run_timeout_window();
       "timeout_enable": run_timeout_enable();
+      "timeout_wrap": run_timeout_wrap();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     finish_run();
