@@ -314,7 +314,10 @@ clock): their new wires were routed after the pass that gives slow pins a driver
 noted for the park queue's pointer. The late port registers are in L4's bitmap result, in the pipeline's branch,
 which in this tree arrives about 125 ps after the mean at SS; the tree stage's port skew step only delays early port
 registers. The mutant check also left a survivor in the frame groups' epoch count (``rtl/reorder_pkg.sv``, bit 0 of
-``epochs_after`` stuck at 0), which the design's bench does not reach.
+``epochs_after`` stuck at 0): the check runs the locked testbench, which never holds a reorder timer past 4,096
+ticks. The directed runs ``timeout_enable`` and ``timeout_window`` fail on that mutant, and commit 28f2e04 adds the
+run ``timeout_wrap`` and plants the mutant as ``make directed-selftest``'s epoch fault (both targets passed in a
+fresh clone of 28f2e04, the self-test in 4 min 52 s with ``make directed``).
 
 The next ECO stage on run M2's routed database therefore needs: the frame allocation key's advance limited to
 buffered nets below the trunk or dropped, the bitmap result's seven port registers advanced to within 55 ps of the

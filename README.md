@@ -182,7 +182,10 @@ reach inside the design.
   off. Run M3 met setup and hold but failed the signoff command's clocks check on port skew and clock slew (Since
   release 1.1, below), and the ECO stage that would mend both takes about four hours.
 - A mutant of the frame groups' epoch count (bit 0 of `epochs_after` in rtl/reorder_pkg.sv stuck at 0) survived the
-  signoff command's mutant check in run M3, since the design's bench never holds a reorder timer past 4,096 ticks.
+  signoff command's mutant check in run M3, whose runs are the locked testbench's, and that bench never holds a
+  reorder timer past 4,096 ticks. The directed runs timeout_enable, timeout_window and timeout_wrap fail on it, and
+  `make directed-selftest` plants it as its epoch fault (passed at 28f2e04), but the signoff command's count does not
+  see them.
 - The idle marks rely on the sweep, which takes only cycles that no other operation uses. A set that the sweep cannot
   visit for about 28,000 ticks, because the arbiter grants something else in every cycle, can hold a context whose
   age reads as less than it is. No run starves the sweep that long. A visit either evicts or marks, so contexts of
@@ -291,8 +294,9 @@ These mends have landed after release 1.1 (1eb7a32), each with its row in the sp
 - Core reset. The link readies, `rel_valid`, the AXI valids, `axi_rready` and `axi_bready` are cleared by each unit's
   `rst_n` input as well as by its own reset copy, so they are low from the second core edge with `core_rst_n` low.
 
-`make directed` (tb/directed_tb.sv) has eight runs for these, and `make directed-selftest` plants each fault back into
-copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed at 067a016. On 1eb7a32 the
+`make directed` (tb/directed_tb.sv) has nine runs for these, and `make directed-selftest` plants each fault back into
+copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed at 28f2e04, where the
+timeout_wrap run and the epoch fault were added. On 1eb7a32 the
 six runs that the bench then had all failed (commit 2a8e9a9 gives each message). The locked testbench's core reset run
 judges the ports from the second edge and its flush runs take `REORDER_TIMEOUT` ticks as the lower bound, and
 `signoff run --only lock,design,bench` passed (16 of 16) at 4342db7.
