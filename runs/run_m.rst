@@ -329,3 +329,12 @@ committed, because the run did not sign off, and the record stays run K2's.
 
 The picture of run M3's final database is ``runs/images/final_m3.png``, made by ``flow/image.tcl`` as ``make
 layout-image`` runs it, on the ECO variant's ``6_final.odb`` while the project's checks were still running.
+
+In the signoff command's timing the worst setup path at SS runs from ``engine.pipeline.s4_slot[4]`` to
+``engine.pipeline.way_write_data[45]`` at +0.2 ps, and the worst hold path at FF from ``scan_in[3]`` to
+``engine.misses.key[99]`` at +5.4 ps (``runs/run_m3_worst_paths.txt``, written by ``scripts/worst_paths.py``). The
+project's checks after the signoff command: the idle power run and ``make power-ratio`` (idle 1.137 mW, 4.6% of the
+full load's 24.799 mW), ``make scan-shift`` (10,855 scan flops on 8 chains), ``make reset-xcheck`` (both cases),
+``make clock-figures``, the bank latency and release depth benches, ``make next-row``, ``make bench-seeds`` (690 runs),
+``make directed`` and every self-test passed; ``make check-layout`` failed on the utilization alone (54.2%), and
+``make signoff`` ended at 07:50:17 with exit status 1 after 305 min 58 s.
