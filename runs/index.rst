@@ -689,3 +689,13 @@ not reached.
      - 0 (router, each pass); signoff routing and DRC passed
      - 54.2% of the core on the final database
      - Run M: the mends with idle marks in the way RAM
+   * - CI at d59d609 (with the timeout_wrap run), after run M3
+     - d59d609
+     - global placement, early sign-off, floorplan check (utilization 52.0%), bench targets; passed in 1,036 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run M: the mends with idle marks in the way RAM

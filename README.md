@@ -318,7 +318,7 @@ ps from the mean clock arrival at SS (limit 55.6 ps), and 17 register clock pins
 them, have 121.4 ps of slew at TT (limit 60 ps). Its other 27 checks passed, the slack check included. Its worst setup path at SS has +0.2 ps and its worst hold path at FF
 +5.4 ps (runs/run_m3_worst_paths.txt). The project's floorplan check read 54.2% of the core, and its other checks
 passed. The mended RTL is therefore not signed off. The pin table in doc/pins.rst is
-run M3's, since run M's placement changed the order of 470 pins along their edges. CI at 6a9e2c1 passed in 1,022 s.
+run M3's, since run M's placement changed the order of 470 pins along their edges. CI at 6a9e2c1 passed in 1,022 s, and at d59d609 in 1,036 s.
 
 ## Release 1.1
 
