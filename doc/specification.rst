@@ -69,7 +69,7 @@ Units
    * - ``csr_block``
      - registers, event counters and interrupt status in the core domain
    * - ``timer``
-     - tick prescaler, 12-bit tick count and idle sweep, on the free-running clock
+     - tick prescaler, 15-bit tick count and idle sweep, on the free-running clock
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``bank_ram``, ``twoport_ram``, ``clock_gate`` and
 ``sync_cell``. The lookup side (arbiter, pipeline, miss, flush, park and frame tables) forms ``engine_core``, and the
@@ -439,9 +439,9 @@ released in order, leaving start 65.
 Timers
 ------
 
-The timer counts ticks of ``TICK_PRESCALE + 1`` core cycles in a 12-bit tick count. A window with held frames starts
+The timer counts ticks of ``TICK_PRESCALE + 1`` core cycles in a 15-bit tick count. A window with held frames starts
 its reorder timer when its first frame is held and restarts it whenever its start moves. The timer counts the ticks
-that follow, so the first one may come a cycle after the movement. When ``CTRL`` bit 1 is set and the timer reaches
+that follow, so the first one may come a cycle after the movement. When ``CTRL`` bit 1 is set and the timer passes
 ``REORDER_TIMEOUT`` ticks, the window is flushed as above. A window whose timer has reached ``REORDER_TIMEOUT`` when the
 bit is set is flushed at the next tick, however long it has waited. Because the check runs once per tick, a flush comes
 between ``REORDER_TIMEOUT`` and ``REORDER_TIMEOUT + 1`` ticks after the last start movement, plus the time to reach the
