@@ -4,7 +4,8 @@
 DIRECTED_WORK ?= build/directed
 DIRECTED_JOBS ?= 3
 DIRECTED_BENCH ?= tb/directed_tb.sv
-DIRECTED_RUNS = idle_age idle_enable idle_wrap victim victim_wrap reset timeout_window timeout_enable timeout_wrap
+DIRECTED_RUNS = idle_age idle_enable idle_wrap victim victim_wrap starve_unread starve_shared starve_victim reset \
+  timeout_window timeout_enable timeout_wrap
 DIRECTED_RTL = rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv))
 DIRECTED_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(DIRECTED_JOBS) \
   --top-module directed_tb
@@ -21,8 +22,11 @@ else \
 fi
 endef
 
-# Idle ages and the sweep, also past the wrap of the 15-bit tick stamp, the fill victim, the port flops in core reset
-# and the reorder timers. A run passes when it ends with exit code 0 within 120 s and prints BENCH PASS and no error.
+# Idle ages and the sweep, also past the wrap of the 15-bit tick stamp, the fill victim, the sweep's evictions and the
+# fill victim with link hits taking every arbiter cycle until the stamp has wrapped (starve_*), the port flops in core
+# reset and the reorder timers. A run passes when it ends with exit code 0 within 120 s and prints BENCH PASS and no
+# error. The three starve runs fail on the present RTL, because a context in a set that the sweep cannot visit is
+# never marked, and its wrapped stamp then reads as young.
 # The fragment sets all that it uses, so it also runs alone (make -f tb/directed.mk directed), for example in a
 # checkout of another commit with DIRECTED_BENCH set to this bench.
 directed:

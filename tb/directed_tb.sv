@@ -214,8 +214,9 @@ module directed_tb;
     return next_handle - 1;
   endfunction
 
-  // Generated traffic for the core reset run
+  // Generated traffic, random keys for the core reset run or each link's own key
   bit traffic_links [3];
+  bit traffic_by_link;
   int traffic_keys [$];
   int traffic_spread;
   int traffic_sn [int];
@@ -269,6 +270,7 @@ module directed_tb;
   } axi_write_t;
 
   int aw_ready_percent = 100;
+  int read_latency = READ_LATENCY;
   int read_latency_spread;
   int write_latency_spread;
   axi_job_t read_jobs [$];
@@ -321,7 +323,7 @@ module directed_tb;
       if (axi_arvalid && axi_arready) begin
         job.id = axi_arid;
         job.address = axi_araddr;
-        job.due = cycle + READ_LATENCY + $urandom_range(read_latency_spread);
+        job.due = cycle + read_latency + $urandom_range(read_latency_spread);
         read_jobs.push_back(job);
       end
       if (axi_rvalid && axi_rready) r_busy = 0;
@@ -488,13 +490,91 @@ module directed_tb;
     configure(prescale, reorder_timeout, idle_timeout, control);
   endtask
 
-  // Window of 64 holding SN 6 of one key, after SN 0 filled it. The last lookup is SN 6's.
-  task automatic hold_one_frame(int key, output int unsigned first, output int unsigned held);
+  // Window of 64 holding SN 6 of one key, after SN 0 filled it. The last lookup is SN 6's. With busy set, the
+  // generated traffic starts on all three links behind SN 6.
+  task automatic hold_one_frame(int key, output int unsigned first, output int unsigned held, input bit busy = 1'b0);
     set_record(key, 0, 0);
     first = send(0, key, 0);
     wait_release(first, cycle + 400, IN_ORDER, "sn 0");
     held = send(0, key, 6);
+    if (busy) traffic_links = '{1'b1, 1'b1, 1'b1};
     expect_held(held, "sn 6");
+  endtask
+
+  // Link hits
+
+  // Each link's own key in traffic_keys, filled by SN 0 on its link, so that its generated traffic hits
+  task automatic fill_link_keys();
+    int unsigned handles [3];
+    traffic_by_link = 1'b1;
+    traffic_spread = 0;
+    for (int k = 0; k < 3; k++) begin
+      set_record(traffic_keys[k], 0, 0);
+      handles[k] = send(k, traffic_keys[k], 0);
+      traffic_sn[traffic_keys[k]] = 1;
+    end
+    for (int k = 0; k < 3; k++) wait_release(handles[k], cycle + 400, IN_ORDER, $sformatf("link %0d key, sn 0", k));
+  endtask
+
+  // Generated traffic off, returning once the link queues are empty
+  task automatic stop_traffic(output longint quiet);
+    traffic_links = '{1'b0, 1'b0, 1'b0};
+    while (link_queue[0].size() > 0 || link_queue[1].size() > 0 || link_queue[2].size() > 0) @(posedge core_clk);
+    quiet = cycle;
+  endtask
+
+  // A link accept in every cycle of the span but the allowed number, which the engine's own operations take
+  function automatic void check_busy(longint span_start, longint span_end, int allowed, string what);
+    bit accepted [longint];
+    int accepts;
+    int idle;
+    longint first_idle;
+
+    accepts = 0;
+    foreach (accept_cycle[handle]) begin
+      if (accept_cycle[handle] >= span_start && accept_cycle[handle] < span_end) begin
+        accepts++;
+        accepted[accept_cycle[handle]] = 1'b1;
+      end
+    end
+    idle = 0;
+    first_idle = -1;
+    for (longint c = span_start; c < span_end; c++) begin
+      if (!accepted.exists(c)) begin
+        idle++;
+        if (first_idle < 0) first_idle = c;
+      end
+    end
+    note($sformatf("%s: %0d link accepts in %0d cycles (%0.4f a cycle), %0d cycles without one", what, accepts,
+                   span_end - span_start, real'(accepts) / real'(span_end - span_start), idle));
+    if (idle > allowed) fail($sformatf("%s: %0d cycles without a link accept, the first at cycle %0d, %0d allowed",
+                                       what, idle, first_idle, allowed));
+  endfunction
+
+  // Link keys kept cached until IDLE_TIMEOUT ticks after their last lookups
+  task automatic check_kept(int idle_timeout, string what);
+    longint last [3];
+    longint latest;
+
+    last = '{0, 0, 0};
+    foreach (accept_cycle[handle]) begin
+      for (int k = 0; k < 3; k++) begin
+        if (int'(sent[handle][14:0]) == traffic_keys[k] && accept_cycle[handle] > last[k]) begin
+          last[k] = accept_cycle[handle];
+        end
+      end
+    end
+    latest = last[0];
+    for (int k = 1; k < 3; k++) if (last[k] > latest) latest = last[k];
+    wait_until(latest + idle_timeout);
+    foreach (writes[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        if (writes[i].address == record_address(traffic_keys[k]) && writes[i].cycle < last[k] + idle_timeout) begin
+          fail($sformatf("%s: link %0d key evicted %0d ticks after its last lookup", what, k,
+                         writes[i].cycle - last[k]));
+        end
+      end
+    end
   endtask
 
   // The eviction of hold_one_frame's window: its spill entry, then its record written back with start 7
@@ -613,16 +693,57 @@ module directed_tb;
     end
   endtask
 
+  // SN 6 held in one key's window while the three links keep the arbiter busy with hits of their own keys for 32,870
+  // ticks. The sweep gets no cycle in that time, so the held key goes unmarked, and its wrapped stamp gives an age of
+  // 102 ticks when the links stop. When shared is set, the link 0 key is in the held key's set, and its lookups read
+  // that set every third cycle.
+  task automatic starve_case(string what, bit shared);
+    int key;
+    int idle_timeout;
+    int unsigned first;
+    int unsigned held;
+    longint from;
+    longint quiet;
+
+    key = key_in_set(40, 3);
+    traffic_keys = '{key_in_set(shared ? 40 : 11, 5), key_in_set(29, 1), key_in_set(61, 2)};
+    idle_timeout = 1000;
+    start(0, 4095, idle_timeout, 1);
+    read_latency = 4;
+    fill_link_keys();
+    hold_one_frame(key, first, held, 1'b1);
+    from = accept_cycle[held];
+
+    wait_until(from + 32870);
+    stop_traffic(quiet);
+    check_busy(from, from + 32870, 0, what);
+
+    check_eviction(key, first, held, quiet, "the links fell quiet", from + idle_timeout,
+                   quiet + SWEEP_ROUND + PIPELINE_MARGIN, quiet + 1500, what);
+    check_kept(idle_timeout, what);
+  endtask
+
+  task automatic run_starve_unread();
+    starve_case("starved sweep", 1'b0);
+  endtask
+
+  task automatic run_starve_shared();
+    starve_case("starved sweep, shared set", 1'b1);
+  endtask
+
   // Fill victim in a full set. Key E misses the given number of ticks after key A's fill, and keys B, C and D were
-  // filled 300, 280 and 260 ticks before E.
-  task automatic victim_case(string what, int set, int e_delay);
+  // filled lead, lead - 20 and lead - 40 ticks before E. With busy set, hits of the link keys take the arbiter in
+  // every cycle from A's fill to E's miss but for the install and replay of each of B, C and D.
+  task automatic victim_case(string what, int set, int e_delay, int lead = 300, bit busy = 1'b0);
     int keys [5];
     int unsigned handles [5];
+    int unsigned traffic_first;
     longint installed;
     int written;
     string names [5] = '{"A", "B", "C", "D", "E"};
 
     start(0, 4095, 4095, 0);
+    if (busy) fill_link_keys();
     foreach (keys[i]) begin
       keys[i] = key_in_set(set, i + 1);
       set_record(keys[i], 0, 0);
@@ -631,14 +752,20 @@ module directed_tb;
     handles[0] = send(0, keys[0], 0);
     wait_release(handles[0], cycle + 400, IN_ORDER, "key A");
     installed = release_cycle[handles[0]];
+    traffic_first = next_handle;
+    if (busy) traffic_links = '{1'b1, 1'b1, 1'b1};
     for (int i = 1; i < 4; i++) begin
-      wait_until(installed + e_delay - 300 + 20 * (i - 1));
+      wait_until(installed + e_delay - lead + 20 * (i - 1));
       handles[i] = send(i - 1, keys[i], 0);
     end
     for (int i = 1; i < 4; i++) wait_release(handles[i], cycle + 400, IN_ORDER, {"key ", names[i]});
     if (writes.size() != 0) fail($sformatf("%s: AXI write before key E", what));
 
     wait_until(installed + e_delay);
+    if (busy) begin
+      traffic_links = '{1'b0, 1'b0, 1'b0};
+      check_busy(accept_cycle[traffic_first], cycle, 6, what);
+    end
     handles[4] = send(0, keys[4], 0);
     wait_release(handles[4], cycle + 400, IN_ORDER, "key E");
     wait_write(RECORD_ID, 0, cycle + 200, written);
@@ -675,6 +802,13 @@ module directed_tb;
     victim_case("victim after the wrap", 19, 32950);
   endtask
 
+  // As victim_wrap, with the sweep starved by link hits, so that A is never marked. B, C and D are about 2,400
+  // ticks idle at E's miss.
+  task automatic run_starve_victim();
+    traffic_keys = '{key_in_set(7, 1), key_in_set(33, 2), key_in_set(48, 3)};
+    victim_case("starved victim", 26, 32950, 2400, 1'b1);
+  endtask
+
   // Core reset in traffic
 
   // Called by the cycle loop, which owns the link queues
@@ -682,7 +816,7 @@ module directed_tb;
     int key;
     for (int k = 0; k < 3; k++) begin
       if (traffic_links[k] && link_queue[k].size() < 2) begin
-        key = traffic_keys[$urandom_range(traffic_keys.size() - 1)];
+        key = traffic_by_link ? traffic_keys[k] : traffic_keys[$urandom_range(traffic_keys.size() - 1)];
         void'(send(k, key, traffic_sn[key] + $urandom_range(traffic_spread)));
         traffic_sn[key] = (traffic_sn[key] + 1) % 4096;
       end
@@ -952,6 +1086,9 @@ module directed_tb;
       "idle_wrap": run_idle_wrap();
       "victim": run_victim();
       "victim_wrap": run_victim_wrap();
+      "starve_unread": run_starve_unread();
+      "starve_shared": run_starve_shared();
+      "starve_victim": run_starve_victim();
       "reset": run_reset();
       "timeout_window": run_timeout_window();
       "timeout_enable": run_timeout_enable();
