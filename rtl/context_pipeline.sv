@@ -62,6 +62,7 @@ module context_pipeline
   output logic [5:0] way_read_addr,
   input  logic [63:0] way_read_data [WAYS],
   output logic [WAYS-1:0] way_write_enable,
+  output logic [WAYS-1:0] way_write_mark,
   output logic [5:0] way_write_addr,
   output logic [63:0] way_write_data,
 
@@ -179,6 +180,7 @@ module context_pipeline
   output logic [FRAMES-1:0] drain_frames_other,
 
   // configuration and events
+  input  logic tick,
   input  logic [14:0] now,
   input  logic sweep_enable,
   input  logic [11:0] idle_timeout,
@@ -562,15 +564,36 @@ module context_pipeline
     s2_valid_bits <= l1_valid_bits;
   end
 
+  // Epochs since each set was last read, up to 3. A read's marks are in the RAM from the cycle after its L5, and
+  // only then does its set's count restart.
+  logic epoch;
+  logic [1:0] set_epochs [64];
+  logic read5;
+  logic read_h1;
+
+  assign epoch = epoch_of(tick, now[11:0]);
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 64; s++) begin
+      if (!rst_n || (read_h1 && context_h1.index[7:2] == 6'(s))) begin
+        set_epochs[s] <= 2'd0;
+      end else begin
+        set_epochs[s] <= epochs_after(set_epochs[s], epoch);
+      end
+    end
+  end
+
   // L2 RAM read, ages and window classes of the four ways
   //
   // The writes that L3 forwards are known a cycle early. The operation now in L4 fills L5, and L5 and the first
   // history move down one place. L2 compares their indexes, so L3 only selects.
 
-  // A context's stamp holds 15 bits of the tick count, and the sweep marks a context once its age has reached 4,096
-  // ticks, before the stamp can wrap. A marked or older context reads as 4,095 ticks idle.
+  // A context's stamp holds 15 bits of the tick count, and every read of a set marks the ways that it finds 4,096
+  // ticks idle or more. A set that no operation has read for three epochs holds only such ways, so all of them read
+  // as old. A marked or older context reads as 4,095 ticks idle.
   context_t l2_way [WAYS];
   logic [14:0] l2_age_long [WAYS];
+  logic l2_quiet;
   logic [WAYS-1:0] l2_old;
   logic [WAYS-1:0] l2_unmarked;
   logic [11:0] l2_age [WAYS];
@@ -583,11 +606,13 @@ module context_pipeline
   logic [WAYS-1:0] l2_idle;
   logic [WAYS-1:0] l2_beats [WAYS];
 
+  assign l2_quiet = set_epochs[s2_set] == 2'd3;
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       l2_way[w] = way_read_data[w];
       l2_age_long[w] = now - l2_way[w].last_activity;
-      l2_old[w] = l2_age_long[w][14:12] != 3'd0;
+      l2_old[w] = l2_age_long[w][14:12] != 3'd0 || l2_quiet;
       l2_unmarked[w] = l2_old[w] && !l2_way[w].idle_mark;
       l2_age[w] = (l2_old[w] || l2_way[w].idle_mark) ? 12'hfff : l2_age_long[w][11:0];
       l2_idle[w] = l2_age[w] >= idle_timeout;
@@ -715,18 +740,12 @@ module context_pipeline
     end
   end
 
-  // way for a sweep to mark, when it evicts none
-  logic l3_mark_found;
-  logic [1:0] l3_mark_way;
+  // Ways to mark idle. A write in flight to a way may carry a newer stamp than the RAM copy, so the way is left to it.
+  logic [WAYS-1:0] l3_mark;
 
   always_comb begin
-    l3_mark_found = 1'b0;
-    l3_mark_way = '0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (s3_valid_bits[w] && s3_unmarked[w] && !l3_named_ahead[w]) begin
-        l3_mark_found = 1'b1;
-        l3_mark_way = 2'(w);
-      end
+    for (int w = 0; w < WAYS; w++) begin
+      l3_mark[w] = s3_op.source != SOURCE_TAKE && s3_valid_bits[w] && s3_unmarked[w] && !l3_named_ahead[w];
     end
   end
 
@@ -844,8 +863,8 @@ module context_pipeline
       end
       SOURCE_SWEEP: begin
         l3_chosen = 1'b1;
-        l3_target_way = l3_victim_found ? l3_victim_way : l3_mark_way;
-        l3_target_valid = l3_victim_found || l3_mark_found;
+        l3_target_way = l3_victim_way;
+        l3_target_valid = l3_victim_found;
       end
       SOURCE_TAKE: begin
         l3_target_way = '0;
@@ -1025,7 +1044,8 @@ module context_pipeline
   logic s4_bit;
   logic s4_hit;
   logic s4_free_found;
-  logic s4_marking;
+  logic [WAYS-1:0] s4_mark;
+  logic s4_own_mark;
   logic s4_lock_found;
   logic [LIST_BITS-1:0] s4_lock_id;
   logic s4_lock_replaying;
@@ -1087,7 +1107,8 @@ module context_pipeline
     s4_bit <= l3_row[s3_op.body.desc.sn[5:0]];
     s4_hit <= l3_hit;
     s4_free_found <= l3_free_found;
-    s4_marking <= !l3_victim_found;
+    s4_mark <= l3_mark;
+    s4_own_mark <= l3_mark[l3_target_way];
     s4_lock_key_valid <= l3_lock_key_valid;
     s4_lock_found <= l3_lock_found;
     s4_lock_id <= l3_lock_id;
@@ -1538,6 +1559,7 @@ module context_pipeline
     l4_done_context.held = l4_done_held;
     l4_done_context.dirty = 1'b1;
     l4_done_context.group_valid = l4_context.group_valid && !l4_done_empty;
+    l4_done_context.idle_mark = l4_context.idle_mark || s4_own_mark;
   end
 
   // Context that an eviction writes back. A hold eviction takes it after forwarding, because lookups of its key may
@@ -1576,19 +1598,8 @@ module context_pipeline
   logic l4_sweep;
   logic l4_sweep_go;
 
-  assign l4_sweep = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid && !s4_marking;
+  assign l4_sweep = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid;
   assign l4_sweep_go = l4_sweep && (!l4_victim_job || flush_free_valid);
-
-  // idle mark, written by a sweep that evicts nothing
-  logic l4_mark;
-  context_t l4_marked_context;
-
-  assign l4_mark = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid && s4_marking;
-
-  always_comb begin
-    l4_marked_context = s4_context;
-    l4_marked_context.idle_mark = 1'b1;
-  end
 
   // hold eviction, only on a key with no lock
   logic l4_hold_op;
@@ -1719,9 +1730,6 @@ module context_pipeline
     end else if (l4_install && l4_install_go) begin
       l4_context_write.valid = 1'b1;
       l4_context_write.value = l4_install_context;
-    end else if (l4_mark) begin
-      l4_context_write.valid = 1'b1;
-      l4_context_write.value = l4_marked_context;
     end else begin
       l4_context_write.valid = l4_sweep_go || l4_hold_evict;
       l4_context_write.value = l4_evicted;
@@ -1993,6 +2001,21 @@ module context_pipeline
     end
   end
 
+  // idle marks of L5, written beside its own write
+  logic [WAYS-1:0] mark5;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark5 <= '0;
+      read5 <= 1'b0;
+      read_h1 <= 1'b0;
+    end else begin
+      mark5 <= s4_valid ? s4_mark : '0;
+      read5 <= s4_valid && s4_op.source != SOURCE_TAKE;
+      read_h1 <= read5;
+    end
+  end
+
   // valid bits change with the way RAM write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2005,6 +2028,7 @@ module context_pipeline
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_write_enable[w] = context5.valid && context5.valid_after && context5.index[1:0] == 2'(w);
+      way_write_mark[w] = mark5[w] && !way_write_enable[w];
     end
   end
 
@@ -2049,7 +2073,7 @@ module context_pipeline
                              || (s4_valid && s4_op.source == SOURCE_REPLAY);
 
   assign busy = clearing || !links_open || s1_valid || s2_valid || s3_valid || s4_valid || release5 || context5.valid
-                || context_h1.valid || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid
+                || read5 || read_h1 || context_h1.valid || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid
                 || lock5_set || direct_valid || slot_write_valid || walk_valid || bitmap_valid || drain_valid
                 || accepted
                 || events != '0 || hold_evicted || hold_written;

@@ -493,6 +493,7 @@ module engine_core
   logic [5:0] way_read_addr;
   logic [63:0] way_read_data [WAYS];
   logic [WAYS-1:0] way_write_enable;
+  logic [WAYS-1:0] way_write_mark;
   logic [5:0] way_write_addr;
   logic [63:0] way_write_data;
   logic bitmap_read_enable;
@@ -546,6 +547,7 @@ module engine_core
     .way_read_addr(way_read_addr),
     .way_read_data(way_read_data),
     .way_write_enable(way_write_enable),
+    .way_write_mark(way_write_mark),
     .way_write_addr(way_write_addr),
     .way_write_data(way_write_data),
     .bitmap_read_enable(bitmap_read_enable),
@@ -645,6 +647,7 @@ module engine_core
     .drain_spans(drain_spans),
     .drain_frames(drain_frames),
     .drain_frames_other(drain_frames_other),
+    .tick(tick),
     .now(now),
     .sweep_enable(sweep_enable),
     .idle_timeout(idle_timeout),
@@ -658,10 +661,10 @@ module engine_core
       .read_enable(way_read_enable),
       .read_addr(way_read_addr),
       .read_data(way_read_data[w]),
-      .write_enable(way_write_enable[w]),
+      .write_enable(way_write_enable[w] || way_write_mark[w]),
       .write_addr(way_write_addr),
-      .write_data(way_write_data),
-      .write_mask({64{1'b1}})
+      .write_data({way_write_data[63] || way_write_mark[w], way_write_data[62:0]}),
+      .write_mask({1'b1, {63{!way_write_mark[w]}}})
     );
   end
 
