@@ -455,13 +455,19 @@ neither flushes 5 nor moves the start past it.
 
 Each context records the tick of its last lookup in 15 bits of the tick count. An age of 4,096 ticks or more counts
 as 4,095 ticks, the largest ``IDLE_TIMEOUT``, so a context that has been idle that long is idle whatever the setting.
-An idle sweep visits one set per tick and marks in it a context whose age has reached 4,096 ticks, so that the age
-still counts as 4,095 after the stamp's 15 bits wrap at 32,768 ticks. When ``CTRL`` bit 0 is set, the sweep also
-evicts from the set at most one way whose last lookup lies ``IDLE_TIMEOUT`` ticks or more in the past, and that no
-descriptor in flight names. A context that became idle while the bit was clear is evicted at the sweep's next visit
-to its set. The sweep takes only cycles that no other operation uses. A set that it cannot visit for about 28,000
-ticks, because the arbiter grants something else in every cycle, can therefore hold a context whose age reads as
-less than it is.
+Every operation that reads a set (any but a bitmap take) marks in it each context whose age has reached 4,096 ticks,
+with a write of the mark bit alone beside its own write in L5, so that the age still counts as 4,095 after the stamp
+wraps at 32,768 ticks. A set that no operation reads gets no marks, so the pipeline also counts for each set, up to
+3, the epochs since a read of it last completed (an epoch is a tick whose count ends in eleven zeros, one every 2,048
+ticks). At 3, more than 4,096 ticks have passed without a write to the set, and every context in it counts as 4,095
+ticks idle. Below 3, fewer than 6,144 ticks have passed since each context in the set was marked or younger than
+4,096 ticks, so its stamp still gives its true age. For example, a context idle in a set that the links never address
+while they keep the arbiter busy for 40,000 ticks reads as 4,095 ticks idle at the first read of its set.
+
+An idle sweep visits one set per tick. When ``CTRL`` bit 0 is set, the sweep also evicts from the set at most one way
+whose last lookup lies ``IDLE_TIMEOUT`` ticks or more in the past, and that no descriptor in flight names. A context
+that became idle while the bit was clear is evicted at the sweep's next visit to its set. The sweep takes only cycles
+that no other operation uses, so a busy arbiter delays its visits but not the ages that they read.
 
 Eviction
 --------
@@ -1070,9 +1076,10 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
        an L4 loop match of its own for that write
      - review finding R33: swapped pairs from an odd start reached 0.61 a cycle on one link in windows of 256 and
        1,024, because every 32nd pair went to the walker, against the limits' goals of one a cycle
-   * - A context stamps 15 bits of the tick count in its way RAM's spare bits, and the idle sweep, which walks with
-       eviction off as well, marks a context whose age has reached 4,096 ticks, so that a marked context reads as
-       4,095 ticks idle. Each frame group counts, up to 3, the epochs since its tick stamp (ticks at which bit 11 of
+   * - A context stamps 15 bits of the tick count in its way RAM's spare bits, every read of a set marks the
+       contexts in it whose age has reached 4,096 ticks, with a masked write of the mark bit, and each set counts up
+       to 3 epochs since its last read, so that a marked context, or any context of a set unread for 3 epochs, reads
+       as 4,095 ticks idle. Each frame group counts, up to 3, the epochs since its tick stamp (ticks at which bit 11 of
        the tick count changes), so that a reorder timer of 4,096 ticks and more reads as such, and a reorder timer is
        due once more than ``REORDER_TIMEOUT`` ticks have passed since the tick count at the start movement.
      - ``make directed``: ages taken modulo 4,096 ticks left a context with ``IDLE_TIMEOUT`` 4095 cached 13,000 ticks

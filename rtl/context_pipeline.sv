@@ -565,7 +565,8 @@ module context_pipeline
   end
 
   // Epochs since each set was last read, up to 3. A read's marks are in the RAM from the cycle after its L5, and
-  // only then does its set's count restart.
+  // only then does its set's count restart. The gate may shut with a mark or a restart still to come, which then
+  // takes the next edge, before any read can see the set.
   logic epoch;
   logic [1:0] set_epochs [64];
   logic read5;
@@ -2073,7 +2074,7 @@ module context_pipeline
                              || (s4_valid && s4_op.source == SOURCE_REPLAY);
 
   assign busy = clearing || !links_open || s1_valid || s2_valid || s3_valid || s4_valid || release5 || context5.valid
-                || read5 || read_h1 || context_h1.valid || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid
+                || context_h1.valid || context_h2.valid || bitmap5.valid || bitmap_h1.valid || bitmap_h2.valid
                 || lock5_set || direct_valid || slot_write_valid || walk_valid || bitmap_valid || drain_valid
                 || accepted
                 || events != '0 || hold_evicted || hold_written;
