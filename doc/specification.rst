@@ -457,12 +457,13 @@ Each context records the tick of its last lookup in 15 bits of the tick count. A
 as 4,095 ticks, the largest ``IDLE_TIMEOUT``, so a context that has been idle that long is idle whatever the setting.
 Every operation that reads a set (any but a bitmap take) marks in it each context whose age has reached 4,096 ticks,
 with a write of the mark bit alone beside its own write in L5, so that the age still counts as 4,095 after the stamp
-wraps at 32,768 ticks. A set that no operation reads gets no marks, so the pipeline also counts for each set, up to
-3, the epochs since a read of it last completed (an epoch is a tick whose count ends in eleven zeros, one every 2,048
-ticks). At 3, more than 4,096 ticks have passed without a write to the set, and every context in it counts as 4,095
-ticks idle. Below 3, fewer than 6,144 ticks have passed since each context in the set was marked or younger than
-4,096 ticks, so its stamp still gives its true age. For example, a context idle in a set that the links never address
-while they keep the arbiter busy for 40,000 ticks reads as 4,095 ticks idle at the first read of its set.
+wraps at 32,768 ticks. A set that no operation reads gets no marks, so the pipeline also records for each set whether
+one epoch, or two, have come since a read of it last completed (an epoch is a tick whose count ends in twelve zeros,
+one every 4,096 ticks). After two, more than 4,096 ticks have passed without a write to the set, and every context in
+it counts as 4,095 ticks idle. Before that, fewer than 8,192 ticks have passed since each context in the set was
+marked or younger than 4,096 ticks, so its stamp still gives its true age. For example, a context in a set that the
+links never address while they keep the arbiter busy for 40,000 ticks reads as 4,095 ticks idle at the first read of
+its set.
 
 An idle sweep visits one set per tick. When ``CTRL`` bit 0 is set, the sweep also evicts from the set at most one way
 whose last lookup lies ``IDLE_TIMEOUT`` ticks or more in the past, and that no descriptor in flight names. A context
@@ -1077,9 +1078,9 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
      - review finding R33: swapped pairs from an odd start reached 0.61 a cycle on one link in windows of 256 and
        1,024, because every 32nd pair went to the walker, against the limits' goals of one a cycle
    * - A context stamps 15 bits of the tick count in its way RAM's spare bits, every read of a set marks the
-       contexts in it whose age has reached 4,096 ticks, with a masked write of the mark bit, and each set counts up
-       to 3 epochs since its last read, so that a marked context, or any context of a set unread for 3 epochs, reads
-       as 4,095 ticks idle. Each frame group counts, up to 3, the epochs since its tick stamp (ticks at which bit 11 of
+       contexts in it whose age has reached 4,096 ticks, with a masked write of the mark bit, and each set records
+       whether one or two epochs of 4,096 ticks have come since its last read, so that a marked context, or any
+       context of a set unread for two epochs, reads as 4,095 ticks idle. Each frame group counts, up to 3, the epochs since its tick stamp (ticks at which bit 11 of
        the tick count changes), so that a reorder timer of 4,096 ticks and more reads as such, and a reorder timer is
        due once more than ``REORDER_TIMEOUT`` ticks have passed since the tick count at the start movement.
      - ``make directed``: ages taken modulo 4,096 ticks left a context with ``IDLE_TIMEOUT`` 4095 cached 13,000 ticks

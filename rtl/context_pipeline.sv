@@ -564,22 +564,25 @@ module context_pipeline
     s2_valid_bits <= l1_valid_bits;
   end
 
-  // Epochs since each set was last read, up to 3. A read's marks are in the RAM from the cycle after its L5, and
-  // only then does its set's count restart. The gate may shut with a mark or a restart still to come, which then
-  // takes the next edge, before any read can see the set.
+  // Epochs of 4,096 ticks begun since each set was last read, one and two or more. A read's marks are in the RAM
+  // from the cycle after its L5, and only then does its set's count restart. The gate may shut with a mark or a
+  // restart still to come, which then takes the next edge, before any read can see the set.
   logic epoch;
-  logic [1:0] set_epochs [64];
+  logic [63:0] set_idle_once;
+  logic [63:0] set_idle_twice;
   logic read5;
   logic read_h1;
 
-  assign epoch = epoch_of(tick, now[11:0]);
+  assign epoch = tick && now[11:0] == 12'd0;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 64; s++) begin
       if (!rst_n || (read_h1 && context_h1.index[7:2] == 6'(s))) begin
-        set_epochs[s] <= 2'd0;
-      end else begin
-        set_epochs[s] <= epochs_after(set_epochs[s], epoch);
+        set_idle_once[s] <= 1'b0;
+        set_idle_twice[s] <= 1'b0;
+      end else if (epoch) begin
+        set_idle_once[s] <= 1'b1;
+        set_idle_twice[s] <= set_idle_once[s];
       end
     end
   end
@@ -590,8 +593,8 @@ module context_pipeline
   // history move down one place. L2 compares their indexes, so L3 only selects.
 
   // A context's stamp holds 15 bits of the tick count, and every read of a set marks the ways that it finds 4,096
-  // ticks idle or more. A set that no operation has read for three epochs holds only such ways, so all of them read
-  // as old. A marked or older context reads as 4,095 ticks idle.
+  // ticks idle or more. A set unread for two epochs holds only such ways, so all of them read as old. A marked or
+  // older context reads as 4,095 ticks idle.
   context_t l2_way [WAYS];
   logic [14:0] l2_age_long [WAYS];
   logic l2_quiet;
@@ -607,7 +610,7 @@ module context_pipeline
   logic [WAYS-1:0] l2_idle;
   logic [WAYS-1:0] l2_beats [WAYS];
 
-  assign l2_quiet = set_epochs[s2_set] == 2'd3;
+  assign l2_quiet = set_idle_twice[s2_set];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin

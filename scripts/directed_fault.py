@@ -5,7 +5,8 @@ Usage: directed_fault.py FAULT RTL_DIR OUT_DIR
 
 FAULT is one of:
   age    idle ages taken modulo 4,096, from the low 12 bits of the 15-bit age, without the saturation
-  mark   the sweep never marks a context, so a stamp's wrap at 32,768 ticks shortens its age
+  mark   no read of a set writes an idle mark, so a stamp's wrap at 32,768 ticks shortens the age
+  quiet  a set unread for three epochs is read by its stamps alone
   unmark a lookup keeps its context's idle mark
   reset  port valid and ready flops cleared only by their unit's reset copy
   timer  reorder timers due at now - stamp >= REORDER_TIMEOUT, without the epoch counts
@@ -26,8 +27,14 @@ FAULTS = {
     },
     "mark": {
         "context_pipeline.sv": [
-            ("  assign l4_mark = s4_valid && s4_op.source == SOURCE_SWEEP && s4_target_valid && s4_marking;\n",
-             "  assign l4_mark = 1'b0;\n"),
+            ("      way_write_mark[w] = mark5[w] && !way_write_enable[w];\n",
+             "      way_write_mark[w] = 1'b0;\n"),
+        ],
+    },
+    "quiet": {
+        "context_pipeline.sv": [
+            ("      l2_old[w] = l2_age_long[w][14:12] != 3'd0 || l2_quiet;\n",
+             "      l2_old[w] = l2_age_long[w][14:12] != 3'd0;\n"),
         ],
     },
     "unmark": {
