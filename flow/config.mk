@@ -54,7 +54,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
 
 # placement
-export PLACE_DENSITY = 0.50
+# At 0.50 the placer spread the logic over the free area between the macros. At 0.60 global placement of 233fbfa
+# had 11% fewer placer buffers (608 against 683 um2), 8% less wire and -75.9 against -116.4 ps of setup slack with
+# ideal clocks, and came to 51.83% of the core against 52.00% (run record Placement density trial).
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = M4

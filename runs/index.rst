@@ -699,3 +699,33 @@ not reached.
      - -
      - -
      - Run M: the mends with idle marks in the way RAM
+   * - placement trial, marks from every read with a 2-bit epoch count per set, PLACE_DENSITY 0.50
+     - 1b8c0bf
+     - global placement, floorplan check failed (52.13%)
+     - -136.8
+     - -183,168.1
+     - -
+     - -
+     - -
+     - 9,715.3 without SRAMs (52.13% of the core)
+     - Placement density trial
+   * - placement trial, two epoch flags per set, PLACE_DENSITY 0.50
+     - 233fbfa
+     - global placement, floorplan check failed (52.00%)
+     - -116.4
+     - -86,508.2
+     - -
+     - -
+     - -
+     - 9,661.0 without SRAMs (52.00% of the core)
+     - Placement density trial
+   * - placement trial, two epoch flags per set, PLACE_DENSITY 0.60
+     - 233fbfa
+     - global placement, floorplan check passed (51.83%)
+     - -75.9
+     - -14,217.3
+     - -
+     - -
+     - -
+     - 9,583.7 without SRAMs (51.83% of the core)
+     - Placement density trial

@@ -25,8 +25,7 @@ endef
 # Idle ages and the sweep, also past the wrap of the 15-bit tick stamp, the fill victim, the sweep's evictions and the
 # fill victim with link hits taking every arbiter cycle until the stamp has wrapped (starve_*), the port flops in core
 # reset and the reorder timers. A run passes when it ends with exit code 0 within 120 s and prints BENCH PASS and no
-# error. The three starve runs fail on the present RTL, because a context in a set that the sweep cannot visit is
-# never marked, and its wrapped stamp then reads as young.
+# error.
 # The fragment sets all that it uses, so it also runs alone (make -f tb/directed.mk directed), for example in a
 # checkout of another commit with DIRECTED_BENCH set to this bench.
 directed:
@@ -46,8 +45,9 @@ directed:
 
 # The runs on copies of the RTL with one fault planted back (scripts/directed_fault.py). Every run listed for a fault
 # must fail on its copy. The other runs are run and shown as well.
-DIRECTED_FAULTS = age:idle_age,idle_enable,idle_wrap,victim,victim_wrap mark:idle_wrap,victim_wrap unmark:idle_wrap \
-  reset:reset timer:timeout_window,timeout_enable,timeout_wrap epoch:timeout_window,timeout_enable,timeout_wrap
+DIRECTED_FAULTS = age:idle_age,idle_enable,idle_wrap,victim,victim_wrap,starve_unread,starve_shared,starve_victim \
+  mark:idle_wrap,victim_wrap,starve_shared,starve_victim quiet:starve_unread unmark:idle_wrap reset:reset \
+  timer:timeout_window,timeout_enable,timeout_wrap epoch:timeout_window,timeout_enable,timeout_wrap
 
 directed-selftest:
 	@status=0; \

@@ -179,21 +179,21 @@ reach inside the design.
 ## What is open
 
 - The RTL since release 1.1, with the mends for idle ages, reorder timers and the ports in core reset, is not signed
-  off. Run M3 met setup and hold but failed the signoff command's clocks check on port skew and clock slew (Since
-  release 1.1, below), and the ECO stage that would mend both takes about four hours.
+  off. Run M3, a layout of those mends before idle marks came from every read, met setup and hold but failed the
+  signoff command's clocks check on port skew and clock slew, and read 54.2% of the core (Since release 1.1, below).
+  The present RTL has no complete layout.
 - A mutant of the frame groups' epoch count (bit 0 of `epochs_after` in rtl/reorder_pkg.sv stuck at 0) survived the
   signoff command's mutant check in run M3, whose runs are the locked testbench's, and that bench never holds a
   reorder timer past 4,096 ticks. The directed runs timeout_enable, timeout_window and timeout_wrap fail on it, and
   `make directed-selftest` plants it as its epoch fault (passed at 28f2e04), but the signoff command's count does not
   see them.
-- The idle marks rely on the sweep, which takes only cycles that no other operation uses. A set that the sweep cannot
-  visit for about 28,000 ticks, because the arbiter grants something else in every cycle, can hold a context whose
-  age reads as less than it is. No run starves the sweep that long. A visit either evicts or marks, so contexts of
-  one set that pass 4,096 ticks together take a visit each.
-- No directed run puts a lookup of a key, or a write in flight to it, in the cycles around the sweep's mark write of
-  that key, so the mark write's forwarding is exercised only by the locked testbench's runs. The directed runs allow
-  64 cycles for the pipeline beyond a tick bound, where about 26 were seen, so a fault that adds less than about 38
-  cycles of latency passes them.
+- No directed run puts a write in flight to a context in the cycles between a read that finds it 4,096 ticks idle and
+  that read's mark write, and none gives a walker step an old context that no read has marked, so the mark's rule
+  for ways that a write in flight names and a walker step's own mark are exercised only by the locked testbench's
+  runs, if at all. The restart of a set's epoch flags one cycle after its read's L5, and its delay to the next edge
+  when the pipeline's gate shuts, rest on the reasoning in rtl/context_pipeline.sv and on the runs that pass, not on
+  a run aimed at them. The directed runs allow 64 cycles for the pipeline beyond a tick bound, where about 26 were
+  seen, so a fault that adds less than about 38 cycles of latency passes them.
 - The design is not signed off as a whole. Run K2's signoff command gave SIGNOFF PASS on release 1.1's RTL, but the
   project's utilization check fails (next item), so `make signoff` ends with a failure. Setup at SS, which run K's
   resize-only ECO stage left at -15.1 ps, passes by 5.0 ps with the ECO stage's clock advances (run record "Run K").
@@ -272,6 +272,10 @@ reach inside the design.
   - The key compare of a reorder timeout at L4 stuck at 1 (rtl/context_pipeline.sv). The timeout also needs the
     context's frame group to be the group that expired, a group has one owner at a time, and its owner cannot change
     in the four cycles that the timeout spends in the pipeline.
+  - The core reset of the sets' epoch flags stuck inactive (rtl/context_pipeline.sv, survivor of the draw at 191e703,
+    when the flags were a 2-bit count). After a core reset every way is invalid, and the first read of a set restarts
+    its flags before any context of it can be read as old, so by our reading no run can tell. The reset keeps the
+    flags from holding X in four-state simulation.
 - The extra bench's runs do not count at a release. In run I's `signoff run --release`, by design.json's twelve runs
   alone, coverage was 98.0% of lines and 95.9% of branches, and mutants 90% (27 of 30) and 85% (17 of 20), all above
   their bars. Three more mutants of that draw survive design.json's runs, and run I's signoff command caught them in
@@ -283,10 +287,11 @@ reach inside the design.
 
 These mends have landed after release 1.1 (1eb7a32), each with its row in the specification's RTL-freeze table:
 
-- Idle ages. A context stamps 15 bits of the tick count in its way RAM word, and the idle sweep, which walks one set
-  per tick whether or not `CTRL` bit 0 is set, marks a context whose age has reached 4,096 ticks. An age of 4,096
-  ticks or more counts as 4,095 for the sweep's idle test and for the fill's victim order (specification, Timers and
-  Eviction).
+- Idle ages. A context stamps 15 bits of the tick count in its way RAM word. Every read of a set marks the contexts in
+  it whose age has reached 4,096 ticks, with a masked write of the mark bit beside the read's own write, and each set
+  has two flags for the epochs of 4,096 ticks since its last read, after which all its contexts read as idle. An age
+  of 4,096 ticks or more therefore counts as 4,095 for the sweep's idle test and for the fill's victim order under
+  any load, also while the links keep the arbiter busy in every cycle (specification, Timers and Eviction).
 - Reorder timers. A timer is due once more than `REORDER_TIMEOUT` ticks have passed since the tick count at the start
   movement, so the flush comes `REORDER_TIMEOUT` to `REORDER_TIMEOUT + 1` ticks after it, and a window whose timer has
   reached `REORDER_TIMEOUT` when `CTRL` bit 1 is set is flushed at the next tick. Each frame group keeps a 2-bit epoch
@@ -294,7 +299,7 @@ These mends have landed after release 1.1 (1eb7a32), each with its row in the sp
 - Core reset. The link readies, `rel_valid`, the AXI valids, `axi_rready` and `axi_bready` are cleared by each unit's
   `rst_n` input as well as by its own reset copy, so they are low from the second core edge with `core_rst_n` low.
 
-`make directed` (tb/directed_tb.sv) has nine runs for these, and `make directed-selftest` plants each fault back into
+`make directed` (tb/directed_tb.sv) has twelve runs for these, and `make directed-selftest` plants each fault back into
 copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed at 28f2e04, where the
 timeout_wrap run and the epoch fault were added. On 1eb7a32 the
 six runs that the bench then had all failed (commit 2a8e9a9 gives each message). The locked testbench's core reset run
@@ -319,6 +324,15 @@ them, have 121.4 ps of slew at TT (limit 60 ps). Its other 27 checks passed, the
 +5.4 ps (runs/run_m3_worst_paths.txt). The project's floorplan check read 54.2% of the core, and its other checks
 passed. The mended RTL is therefore not signed off. The pin table in doc/pins.rst is
 run M3's, since run M's placement changed the order of 470 pins along their edges. CI at 6a9e2c1 passed in 1,022 s, and at d59d609 in 1,036 s.
+
+Run M3's RTL marked a context only at the sweep's visits, and the sweep takes only cycles that no other operation
+uses, so links that kept the arbiter busy for about 28,700 ticks left an idle context unmarked until its stamp wrapped
+(the directed runs starve_unread, starve_shared and starve_victim, which failed there). Marks now come from every
+read, and a set's two epoch flags cover a set that nothing reads. The flags and the mark pipeline add about 100 um2
+at synthesis. In trials of global placement alone (run record "Placement density trial"), the design placed at 52.00% of
+the core with `PLACE_DENSITY` 0.50, above the floorplan check's 52%, and at 51.83% with 0.60, where the placer's
+buffers took 608 um2 against 683 um2 and the worst setup slack with ideal clocks was -75.9 ps against -116.4 ps.
+`PLACE_DENSITY` is 0.60 from then on.
 
 ## Release 1.1
 
