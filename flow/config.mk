@@ -120,17 +120,16 @@ export ECO_CLOCK_SLEW = 50
 # current pointer steers the link registers and L1 through the arbiter, and behind the park queue's gate and its
 # delay buffers it was clocked 164 ps after them: in run K's routed database 568 of the 646 endpoints that missed
 # setup, the worst at -58.1 ps, started at these five registers, whose own inputs had 312 ps of setup slack. The
-# walk stops below the park queue's gate, about 75 to 84 ps up. L4's context flag s4_k1_context started 19 more
-# (worst -32.0 ps) and had 455 ps of setup slack at its input. Bit 95 of L4's bitmap register bitmap5 started the
+# walk stops below the park queue's gate, about 75 to 84 ps up. Bit 95 of L4's bitmap register bitmap5 started the
 # worst path left once the pointer is advanced (-36.1 ps) and had 256 ps of slack at its input (? stands for each
 # bracket, which a glob would read as a set). The hold paths that the advances shorten are repaired by the repair passes.
 # In run M2's routed database the timer's registers, behind their delay chains, were clocked at 597 to 662 ps against
 # the pipeline's mean of 505 ps: timer.now started paths that missed by up to 90.6 ps (to engine.frames.expired,
 # s3_beats, s3_idle) while its own inputs had 0.2 ps of slack, which the count and tick advances ahead of it give back.
-# L4's frame allocation key started paths to the walker job that missed by 94.8 ps and had 514 ps of slack at its
-# inputs (run record Run M).
-export ECO_CLOCK_ADVANCE = engine.parking.current*:80 engine.pipeline.s4_k1_context*:60 engine.pipeline.bitmap5?95?*:60 \
-  timer.prescale_count*:90 timer.tick*:90 timer.now*:90 engine.pipeline.frame_allocate_key*:80
+# L4's frame allocation key and context flag s4_k1_context are not advanced: in run M3 the key's pins hung on trunk
+# nets with 121.4 ps of slew at TT, and the flag's hold paths took a 175 ps hold buffer (run record Run M).
+export ECO_CLOCK_ADVANCE = engine.parking.current*:80 engine.pipeline.bitmap5?95?*:60 timer.prescale_count*:90 \
+  timer.tick*:90 timer.now*:90
 # Hold endpoints that the ECO stage's repair leaves with less than this many ps of slack get delay buffers of
 # their own (flow/hold_mend.tcl)
 export HOLD_MEND_MARGIN = 5

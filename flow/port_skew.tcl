@@ -130,12 +130,46 @@ set most_moved_to_net 4
 set late_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 set late_buffer_delay 25e-12
 
-# Each early port register gets buffers on its own clock pin until it is within PORT_SKEW_TARGET ps of the mean at
-# SS, because registers on the ungated tree arrive ahead of the mean while most registers sit behind a clock gate.
-# Each gets the count that brings it to 10 ps before the mean, then one more in each later round while it is still
-# early. The parasitics are estimated once a round.
+# Early port registers get buffers on their clock pins until they are within PORT_SKEW_TARGET ps of the mean at SS,
+# because registers on the ungated tree arrive ahead of the mean while most registers sit behind a clock gate. Each
+# gets the count that brings it to 10 ps before the mean, then one more in each later round while it is still early.
+# Registers of one net that want the same count and lie within cluster_reach um share one chain, up to cluster_size
+# of them: run M3's 808 delayed registers sat on 94 nets in groups of 6 to 21 with equal counts, and their chains of
+# their own took 2,468 buffers (0.42% of the core). The parasitics are estimated once a round.
 set buffer_delay 19e-12
+set cluster_size 8
+set cluster_reach 10.0
 set added 0
+
+# Registers of one early group split into clusters, each within cluster_reach um of its first member
+proc clusters_of {pins} {
+  set left {}
+  foreach pin $pins {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+    lappend left [list $pin $x $y]
+  }
+  set left [lsort -real -index 1 $left]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  while {[llength $left] > 0} {
+    lassign [lindex $left 0] seed seed_x seed_y
+    set cluster [list $seed]
+    set rest {}
+    foreach entry [lrange $left 1 end] {
+      lassign $entry pin x y
+      if {[llength $cluster] < $::cluster_size
+          && (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $::cluster_reach} {
+        lappend cluster $pin
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend found $cluster
+    set left $rest
+  }
+  return $found
+}
+
 foreach clock {core_clk fabric_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means $::slow_corner]} {
@@ -159,7 +193,10 @@ foreach clock {core_clk fabric_clk} {
     }
   }
 
+  set chains 0
   for {set round 0} {$round < 3 && [dict size $early] > 0} {incr round} {
+    # registers still early, grouped by clock net and count wanted
+    set groups {}
     dict for {pin entry} $early {
       lassign $entry before arrival count
       if {$arrival >= $mean - $target || $count >= $most_buffers} {
@@ -167,15 +204,32 @@ foreach clock {core_clk fabric_clk} {
       }
       set wanted [expr {$round == 0 ? max(1, int(round(($mean - 10e-12 - $arrival) / $buffer_delay))) : 1}]
       set wanted [expr {min($wanted, $most_buffers - $count)}]
-      for {set i 0} {$i < $wanted} {incr i} {
-        set iterm [sta::sta_to_db_pin $pin]
-        set box [[$iterm getInst] getBBox]
-        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        set name "port_skew_[incr added]"
-        insert_buffer -buffer_cell $delay_cell -net [[$iterm getNet] getName] -load_pins $pin \
-          -location $location -buffer_name $name -net_name ${name}_net
+      dict lappend groups [list [[[sta::sta_to_db_pin $pin] getNet] getName] $wanted] $pin
+    }
+    dict for {key group} $groups {
+      lassign $key net_name wanted
+      foreach cluster [clusters_of $group] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $cluster {
+          set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+          set sum_x [expr {$sum_x + [$box xMin] / double($dbu)}]
+          set sum_y [expr {$sum_y + [$box yMin] / double($dbu)}]
+        }
+        set location [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+        set net $net_name
+        for {set i 0} {$i < $wanted} {incr i} {
+          set name "port_skew_[incr added]"
+          insert_buffer -buffer_cell $delay_cell -net $net -load_pins $cluster -location $location \
+            -buffer_name $name -net_name ${name}_net
+          set net ${name}_net
+        }
+        incr chains
+        foreach pin $cluster {
+          lassign [dict get $early $pin] before arrival count
+          dict set early $pin [list $before $arrival [expr {$count + $wanted}]]
+        }
       }
-      dict set early $pin [list $before $arrival [expr {$count + $wanted}]]
     }
     estimate_parasitics -placement
     dict for {pin entry} $early {
@@ -183,6 +237,7 @@ foreach clock {core_clk fabric_clk} {
       dict set early $pin [list $before [slow_arrival $pin $clock] $count]
     }
   }
+  puts "port_skew: $clock, [dict size $early] early port registers on $chains chains"
 
   # Late registers: each moves to the nearest net of its own gated branch whose driver's arrival at SS lies within
   # the target of the mean, reached within most_reach um, and onto no net that most_moved_to_net moved registers
