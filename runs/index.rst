@@ -729,3 +729,13 @@ not reached.
      - -
      - 9,583.7 without SRAMs (51.83% of the core)
      - Placement density trial
+   * - port skew sharing trial on run M2's tree-stage database, its port skew buffers taken out
+     - 7f2dcc1 (flow), cce305a (database)
+     - port skew step only (STA session of its own)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 581 port skew buffers against 2,468
+     - Port skew sharing trial
