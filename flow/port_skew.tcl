@@ -141,8 +141,8 @@ set cluster_size 8
 set cluster_reach 10.0
 set added 0
 
-# Registers of one early group split into clusters, each within cluster_reach um of its first member
-proc clusters_of {pins} {
+# Registers of one early group split into clusters of up to size registers, each within reach um of its first member
+proc clusters_of {pins size reach} {
   set left {}
   foreach pin $pins {
     lassign [pin_location [sta::sta_to_db_pin $pin]] x y
@@ -157,8 +157,7 @@ proc clusters_of {pins} {
     set rest {}
     foreach entry [lrange $left 1 end] {
       lassign $entry pin x y
-      if {[llength $cluster] < $::cluster_size
-          && (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $::cluster_reach} {
+      if {[llength $cluster] < $size && (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $reach} {
         lappend cluster $pin
       } else {
         lappend rest $entry
@@ -208,7 +207,7 @@ foreach clock {core_clk fabric_clk} {
     }
     dict for {key group} $groups {
       lassign $key net_name wanted
-      foreach cluster [clusters_of $group] {
+      foreach cluster [clusters_of $group $cluster_size $cluster_reach] {
         set sum_x 0.0
         set sum_y 0.0
         foreach pin $cluster {
