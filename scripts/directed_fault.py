@@ -6,7 +6,8 @@ Usage: directed_fault.py FAULT RTL_DIR OUT_DIR
 FAULT is one of:
   age    idle ages taken modulo 4,096, from the low 12 bits of the 15-bit age, without the saturation
   mark   no read of a set writes an idle mark, so a stamp's wrap at 32,768 ticks shortens the age
-  quiet  a set unread for three epochs is read by its stamps alone
+  quiet  a set unread for two epochs is read by its stamps alone
+  flags  a set's epoch flags advance in every cycle, not at each epoch
   unmark a lookup keeps its context's idle mark
   reset  port valid and ready flops cleared only by their unit's reset copy
   timer  reorder timers due at now - stamp >= REORDER_TIMEOUT, without the epoch counts
@@ -35,6 +36,11 @@ FAULTS = {
         "context_pipeline.sv": [
             ("      l2_old[w] = l2_age_long[w][14:12] != 3'd0 || l2_quiet;\n",
              "      l2_old[w] = l2_age_long[w][14:12] != 3'd0;\n"),
+        ],
+    },
+    "flags": {
+        "context_pipeline.sv": [
+            ("      end else if (epoch) begin\n", "      end else begin\n"),
         ],
     },
     "unmark": {

@@ -46,7 +46,8 @@ directed:
 # The runs on copies of the RTL with one fault planted back (scripts/directed_fault.py). Every run listed for a fault
 # must fail on its copy. The other runs are run and shown as well.
 DIRECTED_FAULTS = age:idle_age,idle_enable,idle_wrap,victim,victim_wrap,starve_unread,starve_shared,starve_victim \
-  mark:idle_wrap,victim_wrap,starve_shared,starve_victim quiet:starve_unread unmark:idle_wrap reset:reset \
+  mark:idle_wrap,victim_wrap,starve_shared,starve_victim quiet:starve_unread \
+  flags:idle_age,idle_wrap,starve_unread,starve_shared unmark:idle_wrap reset:reset \
   timer:timeout_window,timeout_enable,timeout_wrap epoch:timeout_window,timeout_enable,timeout_wrap
 
 directed-selftest:

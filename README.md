@@ -186,7 +186,9 @@ reach inside the design.
   signoff command's mutant check in run M3, whose runs are the locked testbench's, and that bench never holds a
   reorder timer past 4,096 ticks. The directed runs timeout_enable, timeout_window and timeout_wrap fail on it, and
   `make directed-selftest` plants it as its epoch fault (passed at 28f2e04), but the signoff command's count does not
-  see them.
+  see them. The draw of CI at 4381285 also left alive a mutant of the sets' epoch flags (the epoch condition in
+  rtl/context_pipeline.sv stuck at 1, so that the flags advance in every cycle). The directed runs idle_age,
+  idle_wrap, starve_unread and starve_shared fail on it, and `make directed-selftest` plants it as its flags fault.
 - No directed run puts a write in flight to a context in the cycles between a read that finds it 4,096 ticks idle and
   that read's mark write, and none gives a walker step an old context that no read has marked, so the mark's rule
   for ways that a write in flight names and a walker step's own mark are exercised only by the locked testbench's
