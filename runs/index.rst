@@ -739,3 +739,13 @@ not reached.
      - -
      - 581 port skew buffers against 2,468
      - Port skew sharing trial
+   * - CI at 4381285 (marks from every read, PLACE_DENSITY 0.60), beside run N's tree stage
+     - 4381285
+     - global placement, early sign-off, floorplan check (utilization 51.8%), bench targets; passed in 1,166 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Placement density trial

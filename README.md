@@ -302,9 +302,10 @@ These mends have landed after release 1.1 (1eb7a32), each with its row in the sp
   `rst_n` input as well as by its own reset copy, so they are low from the second core edge with `core_rst_n` low.
 
 `make directed` (tb/directed_tb.sv) has twelve runs for these, and `make directed-selftest` plants each fault back into
-copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed at 28f2e04, where the
-timeout_wrap run and the epoch fault were added. On 1eb7a32 the
-six runs that the bench then had all failed (commit 2a8e9a9 gives each message). The locked testbench's core reset run
+copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed at a64795a in a fresh clone
+(twelve runs, nine faults, 8 min 20 s), and CI at 4381285, before the flags fault, passed with them. On 1eb7a32 the
+six runs that the bench then had all failed (commit 2a8e9a9 gives each message), and on 4cdaf64 the three starve runs
+failed (commit 6524052). The locked testbench's core reset run
 judges the ports from the second edge and its flush runs take `REORDER_TIMEOUT` ticks as the lower bound, and
 `signoff run --only lock,design,bench` passed (16 of 16) at 4342db7.
 
