@@ -294,7 +294,6 @@ if {$pass eq "repair"} {
       break
     }
   }
-  source $::env(FLOW_SCRIPTS)/eco_hold_trim.tcl
   repair_timing -hold -hold_margin 5 -verbose
   source $::env(FLOW_SCRIPTS)/hold_mend.tcl
 }

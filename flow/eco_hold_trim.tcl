@@ -1,5 +1,10 @@
 # Hold buffers that the routed wires no longer need
 
+# Not run by the flow. Sourced in the ECO stage's repair pass, after global_route -start_incremental, its first
+# remove_buffers stopped run N's ECO stage at 18ac3b5 with "[ERROR GRT-0703] No segment was found in the routing that
+# connects to the pin position" (run record Run N). It runs in a session of its own on a database without incremental
+# global routing, as in the trial below.
+
 # The tree stage and global routing repair hold on estimated wires, with a margin of HOLD_SLACK_MARGIN. On run N's
 # global routing 1,028 of its 5,445 hold buffers had 40 ps or more of hold slack, while the layout stood 0.05% of the
 # core above release 1.1's utilization. A buffer goes when every path through it keeps HOLD_MEND_MARGIN plus 25 ps
