@@ -1,0 +1,88 @@
+Run N: the four mends at placement density 0.60
+================================================
+
+Run N is ``make signoff FLOW_THREADS=12 SIGNOFF_CONFIG="signoff/reorder_engine.toml --record"`` in a fresh clone of
+7f2dcc1 with an empty build folder, started at 09:38:52Z. It lays out the RTL with all four mends (core reset ports, reorder
+timers, idle ages, and idle marks from every read with the sets' epoch flags) at ``PLACE_DENSITY`` 0.60, with port skew chains shared between registers (run record "Port skew sharing trial").
+
+Its tree stage stopped at once in the port skew step::
+
+    Error: cts.tcl, 90 can't read "::cluster_size": no such variable
+
+The flow sources its hooks inside a procedure, so the step's settings were not globals there. f666939 passes them as
+arguments, and ``make signoff`` went on in the same clone at f666939 from 10:01:51Z, keeping synthesis and
+placement. While detailed routing ran, the clone was brought to 18ac3b5, whose ECO stage took out hold buffers with
+far more hold slack than they need (below). That stopped the ECO stage, and from 12:06:19Z ``make signoff`` went on at
+251d44a, which no longer runs the step, from the start of the ECO stage. The commits between 7f2dcc1 and 251d44a
+change no input of synthesis, placement or routing but the port skew step, so the run is what ``make signoff`` gives
+at 251d44a.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (end, UTC)
+     - Time
+     - Timing at the stage's end
+     - Cells outside the SRAMs, share of the core with taps and SRAMs
+   * - synthesis (09:42)
+     - 3 min
+     - -
+     - 20,879.2 um2 with the SRAMs
+   * - placement (09:50)
+     - 8 min
+     - -75.9 ps, TNS -14,217 ps with ideal clocks (global placement)
+     - 9,591.2 um2, 51.84%
+   * - tree stage (10:48)
+     - 46 min
+     - setup +0.2 ps after repair, hold repaired with 4,858 buffers (margin 10 ps)
+     - 10,272.0 um2, 53.41%
+   * - global routing (11:17)
+     - 29 min
+     - 0 overflow (M3 at 40.1% of its tracks); repair with a 25 ps setup margin, 587 more hold buffers
+     - 10,331.0 um2, 53.55%
+   * - detailed routing (11:44)
+     - 27 min
+     - 0 violations after its passes; on extracted parasitics -15.6 ps setup, +1.1 ps hold, TNS -333.8 ps
+     - 10,331.0 um2, 53.55%
+
+The port skew step found 60 early and 79 late port registers of ``core_clk`` against the built tree's mean, added 41
+buffers and moved 33 late registers, and left the port registers from -42.0 to +52.0 ps of the mean (run M2's tree:
+801 early, 2,468 buffers, -74.1 to +99.9 ps). The tree stage's setup repair ended with no violating endpoint, where
+run M2's ended at -40.0 ps.
+
+Against run M2 the denser placement left the tree stage at 10,272.0 um2 of cells against 10,528.7 um2 (53.41% of the
+core against 54.01%), with 41 port skew buffers against 2,468 and 4,858 hold buffers against 4,810.
+
+Hold buffers
+------------
+
+Global routing's repair brought the layout to 53.55% of the core, above release 1.1's 53.5%, the figure that the
+mends may not worsen. Read on run N's global routing database (``estimate_parasitics -global_routing``), the hold
+slack at the outputs of its 5,445 hold buffers was::
+
+    slack (ps)   0-10  10-20  20-30  30-40  40-50  50-60  60-70  70-80  80-90  90-100  100-120
+    buffers         6   1510   2093    808    145    176    398    148    100      49       12
+
+so a quarter of them held far more than the 10 ps margin that placed them. flow/eco_hold_trim.tcl, run in each ECO
+repair pass before hold repair, takes out a hold buffer when every path through it keeps 30 ps of hold slack (the
+ECO's 5 ps margin and 25 ps for the buffer's delay at SS), largest slack first. On the global routing database it took
+out 925 of 1,836 candidates (67.4 um2), and the worst hold slack stayed at +8.1 ps and the worst setup slack at
++11.2 ps.
+
+In the ECO stage the step's first ``remove_buffers`` stopped the repair pass::
+
+    eco: setup repair round 1, 5.8 ps on the extracted parasitics
+    [INFO RSZ-0026] Removed 1 buffers.
+    [INFO RSZ-0026] Removed 2 buffers.
+    [INFO RSZ-0026] Removed 3 buffers.
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 300 GRT-0703
+
+The repair pass runs inside ``global_route -start_incremental``. Our reading, not checked in the router's source, is
+that the incremental router starts a changed net from its routed wires, and a load moved onto a buffer's input net
+has no segment there. The trial had no incremental global routing. 251d44a leaves the step out of the stage, and the script stays in the tree, not run by the flow. Taking the
+buffers out needs the moved loads' nets stripped of their wires and routed anew, which the stage does for resized
+cells only after global routing ends.

@@ -181,7 +181,8 @@ reach inside the design.
 - The RTL since release 1.1, with the mends for idle ages, reorder timers and the ports in core reset, is not signed
   off. Run M3, a layout of those mends before idle marks came from every read, met setup and hold but failed the
   signoff command's clocks check on port skew and clock slew, and read 54.2% of the core (Since release 1.1, below).
-  The present RTL has no complete layout.
+  Run N, the layout of the present RTL, had not reached the signoff command when this was written; its cells took
+  53.55% of the core after global routing, above release 1.1's 53.5%, which the mends may not worsen.
 - A mutant of the frame groups' epoch count (bit 0 of `epochs_after` in rtl/reorder_pkg.sv stuck at 0) survived the
   signoff command's mutant check in run M3, whose runs are the locked testbench's, and that bench never holds a
   reorder timer past 4,096 ticks. The directed runs timeout_enable, timeout_window and timeout_wrap fail on it, and
@@ -336,6 +337,14 @@ at synthesis. In trials of global placement alone (run record "Placement density
 the core with `PLACE_DENSITY` 0.50, above the floorplan check's 52%, and at 51.83% with 0.60, where the placer's
 buffers took 608 um2 against 683 um2 and the worst setup slack with ideal clocks was -75.9 ps against -116.4 ps.
 `PLACE_DENSITY` is 0.60 from then on.
+
+Run N (record "Run N") lays out the present RTL with `make signoff` from an empty build folder. Its placement came to
+51.84% of the core, its tree stage ended with no setup violation and 41 port skew buffers (run M2: -40.0 ps and 2,468),
+global routing had no overflow and detailed routing no violation, and the routed database read -15.6 ps setup and
++1.1 ps hold on extracted parasitics (run M2: -96.3 ps). After global routing its cells took 53.55% of the core,
+0.05% above release 1.1's 53.5%. A step that took out hold buffers with 30 ps of hold slack or more saved 67.4 um2 on
+that database in a session of its own, but stopped the ECO stage inside incremental global routing, so the flow does
+not run it (flow/eco_hold_trim.tcl).
 
 ## Release 1.1
 
