@@ -86,3 +86,20 @@ that the incremental router starts a changed net from its routed wires, and a lo
 has no segment there. The trial had no incremental global routing. 251d44a leaves the step out of the stage, and the script stays in the tree, not run by the flow. Taking the
 buffers out needs the moved loads' nets stripped of their wires and routed anew, which the stage does for resized
 cells only after global routing ends.
+
+ECO stage
+---------
+
+The stage ran from 12:06 to 12:40 (34 minutes), against about four hours in run M3. Figures on extracted parasitics
+from the stage's report (slow corner for setup, fast for hold)::
+
+    routed database                      setup -15.6 ps   hold  +1.1 ps   TNS -333.8 ps
+    after the clock pass and routing     setup -18.7 ps   hold -29.9 ps   TNS -519.6 ps
+    after repair pass 1 and routing      setup  +3.1 ps   hold  +4.8 ps   TNS 0.0 ps
+    after passes 2 and 3, final          setup  +3.1 ps   hold  +4.8 ps   TNS 0.0 ps
+
+The clock pass moved the clock pins of 50 registers up their branches: the park queue's pointer, bit 95 of L4's
+bitmap register and the timer's registers (timer.now from about 500 ps to 386 to 394 ps at SS). Repair pass 1 met setup
+in its first resize round (+5.8 ps read on the extracted parasitics), inserted 156 hold buffers for 112 endpoints, and
+routed 341 nets again incrementally, with no DRT-1231. Passes 2 and 3 found nothing to repair. The final database's
+cells outside the SRAMs take 10,349.1 um2, 53.59% of the core with taps and SRAMs (5,601 hold buffers, 413.0 um2).
