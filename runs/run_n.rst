@@ -103,3 +103,39 @@ bitmap register and the timer's registers (timer.now from about 500 ps to 386 to
 in its first resize round (+5.8 ps read on the extracted parasitics), inserted 156 hold buffers for 112 endpoints, and
 routed 341 nets again incrementally, with no DRT-1231. Passes 2 and 3 found nothing to repair. The final database's
 cells outside the SRAMs take 10,349.1 um2, 53.59% of the core with taps and SRAMs (5,601 hold buffers, 413.0 um2).
+
+Hand-off and sign-off
+---------------------
+
+``make handoff`` wrote the views and failed on the committed pin table: the new placement put 470 pins in another
+order along their edges. doc/pins.rst now holds run N's table (f0d4c23); the SRAM table was unchanged. The interface
+slack comparison, run afterwards on run N's views (``make interface-slack``), agreed on 15 of its 16 figures; the
+SS Liberty model gives ``rel_ready`` 58.0 ps of setup slack against the flat block's 13.6 ps, 44.4 ps apart where
+-10 to 40 ps is expected, which signoff/pending lists.
+
+The signoff command gave **SIGNOFF FAIL** on its clocks check alone. Its other 27 checks passed, slack (36 of 36),
+routing, DRC, LVS, IR, power, electrical, gate-level simulation and mutants among them::
+
+    FAIL  clocks       11 of 16 items passed, 1108 s
+        fail port_skew/func/SS/core_clk: 0.096445 ns (at most 0.05555), timer.now[13]$_SDFFE_PN0P_/CLK at 0.2776,
+             mean 0.374; 143 of 996 port registers over
+        fail slew/func/TT: 91.318 ps (at most 60), engine.parking.current[0]$_SDFFCE_PP0P_/CLK; 5 of 10993 pins over
+        fail port_skew/func/TT/core_clk: 0.07122 ns (at most 0.05555), timer.now[13]$_SDFFE_PN0P_/CLK at 0.2071,
+             mean 0.2783; 1 of 996 port registers over
+        fail port_skew/func/FF/core_clk: 0.058303 ns (at most 0.05555), timer.now[13]$_SDFFE_PN0P_/CLK at 0.1681,
+             mean 0.2264; 1 of 996 port registers over
+        fail slew/shift/TT: 91.318 ps (at most 60), engine.parking.current[0]$_SDFFCE_PP0P_/CLK; 5 of 10993 pins over
+
+Read from the signoff command's own sink arrivals at SS, the port registers over the limit are ``link1``'s head and
+second registers (311.9 to 322.3 ps for the head registers, against 374 ps less 55.6 ps) and ``timer.now[13]``. The
+timer bit had been early at the tree stage already (360.2 ps against about 500 ps for the other bits), and the ECO
+stage's clock pass advanced it with the other bits by about 100 ps. The five slow clock pins are the park queue's
+pointer, which the clock pass hung higher in its branch. The port skew step had left the port registers within -42.0
+to +52.0 ps of the mean at the tree stage, by its own measure (the mean of the early and late arrivals on estimated
+wires); how ``link1``'s registers came to 52 to 62 ps below the mean on the routed wires was not traced.
+
+Causes to work on: the clock pass's advances, which were set from run M2's tree and were not needed here (the routed
+database was at -15.6 ps before them), and the port skew step's measure against the signoff command's.
+
+.. image:: images/final_n.png
+   :alt: run N's final routed database, written by flow/image.tcl
