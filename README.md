@@ -38,9 +38,11 @@ signoff` at 92b2090 on a copy of run K's build from the routed database on, gave
 ps and hold by 5.5 ps (run record "Run K"). Utilization is 53.5%, still above 52% (Release 1.1, below).
 
 Since release 1.1 (1eb7a32) the RTL mends three faults against the specification (Since release 1.1, below): idle
-ages of 4,096 ticks and more, which had been taken modulo 4,096, reorder timeouts that could come up to a tick early,
-and port flops that fell a cycle after the specification's second core edge of a core reset. This RTL has no
-signed-off layout yet. The figures of the targets table, the clock tree and the pictures are release 1.1's (run K2),
+ages of 4,096 ticks and more, which had been taken modulo 4,096 and, while the links kept the arbiter busy, modulo
+32,768, reorder timeouts that could come up to a tick early, and port flops that fell a cycle after the
+specification's second core edge of a core reset. This RTL has no signed-off layout yet: run N, its layout at
+placement density 0.60, met setup and hold but failed the signoff command's clocks check, and reads 53.59% of the core
+(run record "Run N", picture runs/images/final_n.png). The figures of the targets table, the clock tree and the pictures are release 1.1's (run K2),
 except where a row names a later run.
 
 ## Targets and results
@@ -181,8 +183,12 @@ reach inside the design.
 - The RTL since release 1.1, with the mends for idle ages, reorder timers and the ports in core reset, is not signed
   off. Run M3, a layout of those mends before idle marks came from every read, met setup and hold but failed the
   signoff command's clocks check on port skew and clock slew, and read 54.2% of the core (Since release 1.1, below).
-  Run N, the layout of the present RTL, had not reached the signoff command when this was written; its cells took
-  53.55% of the core after global routing, above release 1.1's 53.5%, which the mends may not worsen.
+  Run N, the layout of the present RTL (251d44a), met setup (+3.1 ps) and hold (+4.8 ps) in its ECO stage, and the
+  signoff command passed 27 checks, slack included, but gave SIGNOFF FAIL on clocks: at SS 143 of 996 port registers,
+  `link1`'s head and second registers and `timer.now[13]`, lie more than 55.6 ps from the mean (96.4 ps at worst),
+  and five clock pins of the park queue's pointer have 91.3 ps of slew at TT (limit 60). Both trace to the ECO
+  stage's clock advances, set from run M2's tree, and to the port skew step's measure (run record "Run N"). Its
+  final database takes 53.59% of the core, above release 1.1's 53.5%, which the mends may not worsen.
 - A mutant of the frame groups' epoch count (bit 0 of `epochs_after` in rtl/reorder_pkg.sv stuck at 0) survived the
   signoff command's mutant check in run M3, whose runs are the locked testbench's, and that bench never holds a
   reorder timer past 4,096 ticks. The directed runs timeout_enable, timeout_window and timeout_wrap fail on it, and
@@ -344,7 +350,11 @@ global routing had no overflow and detailed routing no violation, and the routed
 +1.1 ps hold on extracted parasitics (run M2: -96.3 ps). After global routing its cells took 53.55% of the core,
 0.05% above release 1.1's 53.5%. A step that took out hold buffers with 30 ps of hold slack or more saved 67.4 um2 on
 that database in a session of its own, but stopped the ECO stage inside incremental global routing, so the flow does
-not run it (flow/eco_hold_trim.tcl).
+not run it (flow/eco_hold_trim.tcl). The ECO stage then took 34 minutes to +3.1 ps setup and +4.8 ps hold on
+extracted parasitics, and the final database reads 53.59% of the core. The signoff command gave **SIGNOFF FAIL** on
+its clocks check alone (port skew 96.4 ps at SS on 143 port registers, clock slew 91.3 ps at TT on five pins), with
+its other 27 checks passed, and the interface slack comparison found the SS model 44.4 ps optimistic at `rel_ready`
+(signoff/pending). The pin table in doc/pins.rst is run N's.
 
 ## Release 1.1
 
