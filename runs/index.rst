@@ -749,3 +749,13 @@ not reached.
      - -
      - -
      - Placement density trial
+   * - run N, make signoff FLOW_THREADS=12 --record from an empty build folder at 7f2dcc1, on at f666939 from the tree stage and at 251d44a from the ECO stage (marks from every read, PLACE_DENSITY 0.60, shared port skew chains)
+     - 251d44a
+     - make signoff to its end; signoff command SIGNOFF FAIL on clocks (port skew 96.4 ps at SS on 143 of 996 port registers, clock slew 91.3 ps at TT on 5 pins); make handoff failed on the pin table
+     - +0.2 after the tree stage; -15.6 on the routed database; +3.1 at the end of the ECO stage; signoff slack check passed
+     - 0.0 at the end of the ECO stage
+     - +4.8 at the end of the ECO stage
+     - 0
+     - 0 (router); signoff routing and DRC passed
+     - 10,349.1 without SRAMs, 53.59% of the core on the final database
+     - Run N
