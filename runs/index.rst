@@ -759,3 +759,13 @@ not reached.
      - 0 (router); signoff routing and DRC passed
      - 10,349.1 without SRAMs, 53.59% of the core on the final database
      - Run N
+   * - CI at a3c6b3d (run N's records, the flags fault), after run N
+     - a3c6b3d
+     - global placement, early sign-off, floorplan check (utilization 51.8%), bench targets; passed in 1,417 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run N
