@@ -4,9 +4,11 @@ Reorder engine design review
 Each finding below is a fault in the reorder engine's plan or RTL, with the case that shows it. R1 to R19 were found
 before any design work, from the requirements and the plan alone, by working concrete cases through the plan and
 recomputing its budgets. R20 to R24 come from a second review of the revised plan, R25 to R27 from model checking of
-the revised plan, R28 to R34 from a review of the row drain (R23) after its RTL, and R35 to R38 from a review of the
-row drain from a row's last position (R33) after its RTL. Each fix is now in Reorder engine
-specification, and the last column names the testbench runs, model runs (``make model``) or flow stages that check it.
+the revised plan, R28 to R34 from a review of the row drain (R23) after its RTL, R35 to R38 from a review of the
+row drain from a row's last position (R33) after its RTL, and R39 from a review of the idle marks from every read
+after their RTL (233fbfa). Each fix is now in Reorder engine
+specification, except R39's, which is not yet made, and the last column names the testbench runs, model runs
+(``make model``) or flow stages that check it.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +300,17 @@ specification, and the last column names the testbench runs, model runs (``make 
      - ``s4_k1_next`` gets the same 80 ps advance. The paths from the flag and from both selects are to be read
        after the tree stage of the next layout run.
      - the next full layout run's worst paths (not yet run)
+   * - R39
+     - A walker step takes a way as named by a write in flight whenever the operation one or two grants ahead targets
+       it, also when that operation writes nothing (a timeout, a locked hold, a lookup that parks, an install or a
+       sweep that cannot go). The operation ahead marks the way in its L5, and the walker step, reading the way
+       before that mark landed and taking no forwarded context, writes the whole word back with the mark cleared and
+       the old stamp. Context {5,2} idle 5,000 ticks: a timeout of its group granted at cycle 0 marks it at the end
+       of cycle 5, and a walker step for it granted at cycle 1 clears the mark at the end of cycle 6. Only a run of
+       such pairs over every read of the set for about 28,000 ticks would let the stamp wrap.
+     - minor
+     - Not yet made: the walker step's own mark is to follow the copy that it writes back, set when its RAM copy shows
+       the way 4,096 ticks idle and no real write was forwarded to it (at L3 from L5 or the history, at L4 through
+       the loop).
+     - none yet; a directed run with a timeout or locked hold one grant ahead of a walker step on a context older
+       than 4,096 ticks is to read the mark bit

@@ -196,6 +196,11 @@ reach inside the design.
   see them. The draw of CI at 4381285 also left alive a mutant of the sets' epoch flags (the epoch condition in
   rtl/context_pipeline.sv stuck at 1, so that the flags advance in every cycle). The directed runs idle_age,
   idle_wrap, starve_unread and starve_shared fail on it, and `make directed-selftest` plants it as its flags fault.
+- Review finding R39 (design review) is not yet fixed: a walker step one or two grants behind an operation that
+  targets a way without writing it (a timeout, a locked hold) takes the way as named ahead, writes back its RAM copy
+  and clears the mark that the operation ahead had just written. The stamp still gives the age until it wraps, so
+  only a run of such pairs over every read of a set for about 28,000 ticks shows. The fix and a directed run for it
+  are still to come, and run N lays out the RTL without it.
 - No directed run puts a write in flight to a context in the cycles between a read that finds it 4,096 ticks idle and
   that read's mark write, and none gives a walker step an old context that no read has marked, so the mark's rule
   for ways that a write in flight names and a walker step's own mark are exercised only by the locked testbench's
