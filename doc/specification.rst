@@ -1086,8 +1086,10 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
      - ``make directed``: ages taken modulo 4,096 ticks left a context with ``IDLE_TIMEOUT`` 4095 cached 13,000 ticks
        after its last lookup, made a fill keep a context idle 4,200 ticks over one idle 300, and a timeout flush came
        281 cycles after the restart with ticks of 100 cycles and ``REORDER_TIMEOUT`` 3. Its runs past 32,768 ticks fail
-       without the marks. The marks use the RAM,
-       because a 2-bit count in flops for each of the 256 contexts puts the placement above its utilization target.
+       without the marks. The runs starve_unread, starve_shared and starve_victim, in which the links keep the arbiter
+       busy past the stamp's wrap, failed when the sweep alone wrote marks. The marks use the RAM, because a 2-bit
+       count in flops for each of the 256 contexts puts the placement above its utilization target, and the two
+       flags of each set cost 128 flops.
    * - ``link_ingress``, ``release_engine`` and ``axi_master`` also clear their ready and valid output flops on their
        ``rst_n`` input, and open their clock gates on it
      - the core reset runs of the locked testbench and of ``make directed``: the ports fell only after the third core
