@@ -769,3 +769,13 @@ not reached.
      - -
      - -
      - Run N
+   * - CI at 66a59e7 (design review R39 listed), the last before the session's end
+     - 66a59e7
+     - global placement, early sign-off, floorplan check (utilization 51.8%), bench targets; passed in 1,541 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run N
