@@ -753,6 +753,19 @@ module context_pipeline
     end
   end
 
+  // A walker step writes its way back whole, so it carries the way's mark itself. The operation ahead of it may mark
+  // the way and write nothing else, after the step read it, so the step sets the mark whenever its RAM copy shows the
+  // way old and unmarked and no real write was forwarded to it: here from L5 or the two completed writes, and at L4
+  // through the loop.
+  logic [WAYS-1:0] l3_own_mark;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      l3_own_mark[w] = s3_valid_bits[w] && s3_unmarked[w] && !(s3_from5[w] && context5.valid) && !s3_from_h1[w]
+                       && !s3_from_h2[w];
+    end
+  end
+
   // idlest candidate
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -1112,7 +1125,7 @@ module context_pipeline
     s4_hit <= l3_hit;
     s4_free_found <= l3_free_found;
     s4_mark <= l3_mark;
-    s4_own_mark <= l3_mark[l3_target_way];
+    s4_own_mark <= l3_own_mark[l3_way];
     s4_lock_key_valid <= l3_lock_key_valid;
     s4_lock_found <= l3_lock_found;
     s4_lock_id <= l3_lock_id;
@@ -1563,7 +1576,7 @@ module context_pipeline
     l4_done_context.held = l4_done_held;
     l4_done_context.dirty = 1'b1;
     l4_done_context.group_valid = l4_context.group_valid && !l4_done_empty;
-    l4_done_context.idle_mark = l4_context.idle_mark || s4_own_mark;
+    l4_done_context.idle_mark = l4_context.idle_mark || (s4_own_mark && !l4_forward);
   end
 
   // Context that an eviction writes back. A hold eviction takes it after forwarding, because lookups of its key may

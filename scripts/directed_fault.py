@@ -9,6 +9,8 @@ FAULT is one of:
   quiet  a set unread for two epochs is read by its stamps alone
   flags  a set's epoch flags advance in every cycle, not at each epoch
   unmark a lookup keeps its context's idle mark
+  own    a walker step takes no mark of its own when the operation ahead targets its way, even one that writes
+         nothing but the mark
   reset  port valid and ready flops cleared only by their unit's reset copy
   timer  reorder timers due at now - stamp >= REORDER_TIMEOUT, without the epoch counts
   epoch  bit 0 of a frame group's next epoch count held at 0, so the count never advances
@@ -46,6 +48,13 @@ FAULTS = {
     "unmark": {
         "context_pipeline.sv": [
             ("    l4_lookup_context.idle_mark = 1'b0;\n", ""),
+        ],
+    },
+    "own": {
+        "context_pipeline.sv": [
+            ("    s4_own_mark <= l3_own_mark[l3_way];\n", "    s4_own_mark <= l3_mark[l3_target_way];\n"),
+            ("    l4_done_context.idle_mark = l4_context.idle_mark || (s4_own_mark && !l4_forward);\n",
+             "    l4_done_context.idle_mark = l4_context.idle_mark || s4_own_mark;\n"),
         ],
     },
     "reset": {
