@@ -116,20 +116,14 @@ export ECO_REPAIR = 1
 # stage. The threshold is 64 ps at SS, which keeps a pin within the limit of 60 ps at TT, less a margin of
 # 14 ps for the wire that a reroute can add.
 export ECO_CLOCK_SLEW = 50
-# Registers whose clock the ECO stage's clock pass advances, pattern:ps at SS (flow/eco.tcl). The park queue's
-# current pointer steers the link registers and L1 through the arbiter, and behind the park queue's gate and its
-# delay buffers it was clocked 164 ps after them: in run K's routed database 568 of the 646 endpoints that missed
-# setup, the worst at -58.1 ps, started at these five registers, whose own inputs had 312 ps of setup slack. The
-# walk stops below the park queue's gate, about 75 to 84 ps up. Bit 95 of L4's bitmap register bitmap5 started the
-# worst path left once the pointer is advanced (-36.1 ps) and had 256 ps of slack at its input (? stands for each
-# bracket, which a glob would read as a set). The hold paths that the advances shorten are repaired by the repair passes.
-# In run M2's routed database the timer's registers, behind their delay chains, were clocked at 597 to 662 ps against
-# the pipeline's mean of 505 ps: timer.now started paths that missed by up to 90.6 ps (to engine.frames.expired,
-# s3_beats, s3_idle) while its own inputs had 0.2 ps of slack, which the count and tick advances ahead of it give back.
-# L4's frame allocation key and context flag s4_k1_context are not advanced: in run M3 the key's pins hung on trunk
-# nets with 121.4 ps of slew at TT, and the flag's hold paths took a 175 ps hold buffer (run record Run M).
-export ECO_CLOCK_ADVANCE = engine.parking.current*:80 engine.pipeline.bitmap5?95?*:60 timer.prescale_count*:90 \
-  timer.tick*:90 timer.now*:90
+# Registers whose clock the ECO stage's clock pass advances, pattern:ps at SS (flow/eco.tcl). None: run N's routed
+# database was at -15.6 ps of setup before the advances that runs K to M2 needed, and those advances hung the park
+# queue's pointer on nets with 91.3 ps of slew at TT and took timer.now[13] 96.4 ps ahead of the mean at SS (run
+# record Run N). Repair met setup on that database without them.
+export ECO_CLOCK_ADVANCE =
+# Port registers more than this many ps ahead of the mean clock arrival at SS on the routed wires get delay
+# buffers in the ECO stage's clock pass, against the limit of 55.6 ps (flow/eco.tcl).
+export ECO_PORT_SKEW_TARGET = 40
 # Hold endpoints that the ECO stage's repair leaves with less than this many ps of slack get delay buffers of
 # their own (flow/hold_mend.tcl)
 export HOLD_MEND_MARGIN = 5
@@ -140,6 +134,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # through all 64 passes). Faults that remain fail sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+# Hold buffers with far more slack than they need come out after global routing's repair (flow/grt_finish.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_finish.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
 
 # floorplan targets held by scripts/check_floorplan.tcl on the placed database: utilization in percent

@@ -61,6 +61,39 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
+# Early port registers on the routed wires. The tree stage's port skew step measures estimated wires, and in run N
+# link1's head and second registers, within 36 ps of the mean there, came 52 to 62 ps ahead of it on the final
+# wires at SS, over the signoff command's limit of 55.6 ps. The clock pass gives each register more than
+# ECO_PORT_SKEW_TARGET ps ahead of the mean at SS the count of delay buffers that brings it to 10 ps before the mean,
+# one chain for the registers of a net that want the same count, up to 8 of them within 10 um.
+set early_registers [dict create]
+if {$pass eq "clock"} {
+  source /opt/signoff/sdc.tcl
+  source $::env(FLOW_SCRIPTS)/port_registers.tcl
+  set registers [port_registers]
+  set slow_corner [lindex $::env(CORNERS) 0]
+  set port_skew_target [expr {$::env(ECO_PORT_SKEW_TARGET) * 1e-12}]
+  foreach clock {core_clk fabric_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $slow_corner]} {
+      error "eco: no mean arrival for $clock at corner $slow_corner"
+    }
+    set mean [dict get $means $slow_corner]
+    dict for {pin corners} $pins {
+      if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      set arrival [dict get $corners $slow_corner]
+      if {$arrival < $mean - $port_skew_target} {
+        set wanted [expr {max(1, int(round(($mean - 10e-12 - $arrival) / 19e-12)))}]
+        dict set early_registers $pin $wanted
+        puts [format "eco: port register %s at %.1f ps against a mean of %.1f ps, %d buffers" [get_full_name $pin] \
+          [expr {$arrival * 1e12}] [expr {$mean * 1e12}] $wanted]
+      }
+    }
+  }
+}
+
 # Nothing to do in this pass, or repair switched off: the database passes unchanged. A clock pin that is still slow
 # in the repair pass is reported above and left as it is.
 # Registers whose clock the clock pass advances (ECO_CLOCK_ADVANCE, entries pattern:ps). Each register's clock pin
@@ -77,7 +110,7 @@ if {[info exists ::env(ECO_CLOCK_ADVANCE)]} {
   }
 }
 if {$pass eq "clock"} {
-  set needed [expr {[llength $slow_clock_pins] > 0 || [llength $advances] > 0}]
+  set needed [expr {[llength $slow_clock_pins] > 0 || [llength $advances] > 0 || [dict size $early_registers] > 0}]
 } else {
   set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_faults > 0}]
 }
@@ -193,6 +226,38 @@ dict for {name slow_iterms} $slow_nets {
   puts "eco: $name, [llength $slow_iterms] slow pins, [llength $cluster] registers moved to [$clone_net getName]"
 }
 puts "eco: $count clock buffers"
+
+# Port skew chains, grouped by the net that a register's clock pin is on after the copies above
+set delay_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+set chain_buffers 0
+set chains 0
+set groups [dict create]
+dict for {pin wanted} $early_registers {
+  dict lappend groups [list [[[sta::sta_to_db_pin $pin] getNet] getName] $wanted] $pin
+}
+dict for {key group} $groups {
+  lassign $key net_name wanted
+  foreach cluster [clusters_of $group 8 10.0] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $cluster {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set sum_x [expr {$sum_x + [$box xMin] / double($dbu)}]
+      set sum_y [expr {$sum_y + [$box yMin] / double($dbu)}]
+    }
+    set location [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+    set net $net_name
+    for {set i 0} {$i < $wanted} {incr i} {
+      set name "eco_port_skew_[incr chain_buffers]"
+      insert_buffer -buffer_cell $delay_cell -net $net -load_pins $cluster -location $location \
+        -buffer_name $name -net_name ${name}_net
+      set net ${name}_net
+      [$block findNet $net] setSigType CLOCK
+    }
+    incr chains
+  }
+}
+puts "eco: $chains port skew chains, $chain_buffers buffers"
 
 # Clock advances of the clock pass. In run K's routed database 568 of the 646 endpoints that missed setup started at
 # the park queue's current pointer, whose five registers sit behind the park queue's gate and its four delay

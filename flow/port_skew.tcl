@@ -9,30 +9,8 @@ set most_buffers 8
 # Corner names of the flow, slow first
 set ::slow_corner [lindex $::env(CORNERS) 0]
 
-# Registers on port paths: endpoints reached from data inputs and startpoints that reach outputs. The scan
-# enable and test mode ports are left out, since in the sign-off modes they are held by case analysis and
-# would otherwise reach every register.
-set clock_ports [get_ports -quiet {core_clk fabric_clk}]
-set held_ports [get_ports -quiet {scan_enable test_mode}]
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[lsearch -exact [concat $clock_ports $held_ports] $port] < 0} {
-    lappend data_inputs $port
-  }
-}
-set port_registers {}
-foreach path_end [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  if {![$pin is_top_level_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
-foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100] {
-  set pin [get_property $path_end startpoint]
-  if {![$pin is_top_level_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
+set port_registers [port_registers]
 
 # Arrival of a register's clock pin at the slow corner for one clock, in seconds, or empty when the clock does not
 # reach it
@@ -114,11 +92,6 @@ proc branch_nets {root} {
   return $found
 }
 
-# Centre of the instance of a pin, in database units
-proc pin_location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set most_reach 30.0
 set moved 0
 set reverted 0
@@ -140,34 +113,6 @@ set buffer_delay 19e-12
 set cluster_size 8
 set cluster_reach 10.0
 set added 0
-
-# Registers of one early group split into clusters of up to size registers, each within reach um of its first member
-proc clusters_of {pins size reach} {
-  set left {}
-  foreach pin $pins {
-    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
-    lappend left [list $pin $x $y]
-  }
-  set left [lsort -real -index 1 $left]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set found {}
-  while {[llength $left] > 0} {
-    lassign [lindex $left 0] seed seed_x seed_y
-    set cluster [list $seed]
-    set rest {}
-    foreach entry [lrange $left 1 end] {
-      lassign $entry pin x y
-      if {[llength $cluster] < $size && (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $reach} {
-        lappend cluster $pin
-      } else {
-        lappend rest $entry
-      }
-    }
-    lappend found $cluster
-    set left $rest
-  }
-  return $found
-}
 
 foreach clock {core_clk fabric_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
