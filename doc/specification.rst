@@ -878,6 +878,14 @@ channel, and spill and AXI along the east edge, with the crossbar's registers in
 Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of each bank lay 48 nm from the M4
 obstruction of the bank below, and the router left a spacing fault at each of them.
 
+Hold is repaired after the tree and again after global routing, each time on estimated wires with a margin of
+``HOLD_SLACK_MARGIN`` (10 ps). On run N's global routes a quarter of the 5,445 hold buffers kept 30 ps or more of hold
+slack, because the routed data paths came out slower than the estimates that placed them. After global routing's
+repair, a hold buffer is therefore taken out when every path through it keeps 30 ps of hold slack (the ECO stage's
+5 ps margin and 25 ps for the buffer's own delay at SS), largest slack first, and the whole design is routed again,
+since the incremental router cannot take a removed buffer. On run N's global routes this took out 925 buffers
+(67.4 um2, 0.35% of the core).
+
 After routing, the ECO stage times the routed block on parasitics extracted in a separate session. Leaf clock nets are
 routed like signals, and a leaf that reaches a register across a macro can detour. The register clock pins of a net
 that are slower than ``ECO_CLOCK_SLEW`` at SS get a separate driver. A copy of the net's driver, fed from the same net
@@ -892,6 +900,13 @@ placed before, hung below the leaf with the leaf's long wire ahead of it, and re
 wire. On run B's layout those registers were then clocked about 60 ps later at FF than repair had assumed, and six scan
 inputs beside them missed hold by 16 ps. On run B's routed database the copies took 9 buffers for the 76 register clock
 pins over 50 ps, and left none over it.
+
+The port skew step after the tree measures estimated wires, and the routed wires move the port registers against
+the mean by tens of picoseconds. In run N, ``link1``'s head and second registers lay within 36 ps of the mean after
+the tree and 52 to 62 ps ahead of it at SS on the final wires. The clock pass therefore reads the port registers again
+on the extracted parasitics, and each one more than ``ECO_PORT_SKEW_TARGET`` (40 ps) ahead of the mean at SS gets
+delay buffers on its clock pin, as many as bring it to 10 ps before the mean at 19 ps a buffer. The registers of one
+net that want the same count share a chain, up to 8 of them within 10 um.
 
 The limit is 60 ps at TT, and the stage reads SS. On run B's routed layout every register clock pin slower than 40 ps
 at TT read 7 to 18% more at SS (64.0 ps at TT was 68.6 ps at SS), so on the same wires 64 ps at SS keeps a pin within

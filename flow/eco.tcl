@@ -251,8 +251,9 @@ dict for {key group} $groups {
       set name "eco_port_skew_[incr chain_buffers]"
       insert_buffer -buffer_cell $delay_cell -net $net -load_pins $cluster -location $location \
         -buffer_name $name -net_name ${name}_net
-      set net ${name}_net
-      [$block findNet $net] setSigType CLOCK
+      set chain_net [[sta::sta_to_db_pin [lindex $cluster 0]] getNet]
+      $chain_net setSigType CLOCK
+      set net [$chain_net getName]
     }
     incr chains
   }
