@@ -5,7 +5,7 @@ DIRECTED_WORK ?= build/directed
 DIRECTED_JOBS ?= 3
 DIRECTED_BENCH ?= tb/directed_tb.sv
 DIRECTED_RUNS = idle_age idle_enable idle_wrap victim victim_wrap starve_unread starve_shared starve_victim reset \
-  timeout_window timeout_enable timeout_wrap
+  timeout_window timeout_enable timeout_wrap walker_mark
 DIRECTED_RTL = rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv))
 DIRECTED_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(DIRECTED_JOBS) \
   --top-module directed_tb
@@ -24,8 +24,8 @@ endef
 
 # Idle ages and the sweep, also past the wrap of the 15-bit tick stamp, the fill victim, the sweep's evictions and the
 # fill victim with link hits taking every arbiter cycle until the stamp has wrapped (starve_*), the port flops in core
-# reset and the reorder timers. A run passes when it ends with exit code 0 within 120 s and prints BENCH PASS and no
-# error.
+# reset, the reorder timers and the idle mark that a walk done writes back behind timeouts on its way (walker_mark).
+# A run passes when it ends with exit code 0 within 120 s and prints BENCH PASS and no error.
 # The fragment sets all that it uses, so it also runs alone (make -f tb/directed.mk directed), for example in a
 # checkout of another commit with DIRECTED_BENCH set to this bench.
 directed:
@@ -48,7 +48,7 @@ directed:
 DIRECTED_FAULTS = age:idle_age,idle_enable,idle_wrap,victim,victim_wrap,starve_unread,starve_shared,starve_victim \
   mark:idle_wrap,victim_wrap,starve_shared,starve_victim quiet:starve_unread \
   flags:idle_age,idle_wrap,starve_unread,starve_shared unmark:idle_wrap reset:reset \
-  timer:timeout_window,timeout_enable,timeout_wrap epoch:timeout_window,timeout_enable,timeout_wrap
+  timer:timeout_window,timeout_enable,timeout_wrap epoch:timeout_window,timeout_enable,timeout_wrap own:walker_mark
 
 directed-selftest:
 	@status=0; \

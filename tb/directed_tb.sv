@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Directed runs of reorder_engine: idle ages, fill victims, reorder timers and the port flops in core reset
+// Directed runs of reorder_engine: idle ages and marks, fill victims, reorder timers and the port flops in core reset
 module directed_tb;
 
   // registers
@@ -1047,6 +1047,80 @@ module directed_tb;
     timeout_wrap_case(2 * 4096 + 300);
   endtask
 
+  // Walk done behind timeouts on its way
+
+  // White-box view of one set's way RAM words and of the tick count
+  logic [5:0] watched_set;
+  logic [63:0] watched_words [4];
+  logic [14:0] watched_now;
+
+  for (genvar w = 0; w < 4; w++) begin : watched_way
+    assign watched_words[w] = dut.engine.ways[w].way.memory.words[watched_set];
+  end
+
+  assign watched_now = dut.now;
+
+  // SN 6 held in a window of 64 with reorder timeouts on, so that its timeout flush starts REORDER_TIMEOUT + 1 ticks
+  // after SN 6 and the walk done reads the way near an age of 4,096 ticks. The group's timer stays due until the walk
+  // done, so its timeout is granted again at every tick, finds the key locked and writes nothing, and the walk done is
+  // granted one or two cycles behind one of them. The walk done's write is the one that leaves the word with no held
+  // frame. It must keep a mark that is already in the RAM, and it must set one when its L2 found the way 4,096 ticks
+  // or more after its stamp. The bench samples 4 cycles after that L2, so it allows for the ticks of 4 cycles.
+  task automatic walker_mark_case(int prescale, int timeout);
+    int key;
+    int unsigned first;
+    int unsigned held;
+    int way;
+    int age;
+    int old_age;
+    longint limit;
+    reorder_pkg::context_t entry;
+    bit marked_before;
+    string what;
+
+    what = $sformatf("walker mark, prescale %0d, timeout %0d", prescale, timeout);
+    old_age = 4096 + (4 + prescale) / (prescale + 1);
+    key = key_in_set(5, 2);
+    start(prescale, timeout, 4095, 2);
+    hold_one_frame(key, first, held);
+    watched_set = set_of(key);
+    way = release_context[first] % 4;
+
+    marked_before = 1'b0;
+    limit = cycle + (timeout + 2) * (prescale + 1) + 2000;
+    forever begin
+      @(negedge core_clk);
+      entry = watched_words[way];
+      if (entry.held == 0 || cycle >= limit) break;
+      marked_before |= entry.idle_mark;
+    end
+    if (entry.held != 0 || entry.key != 15'(key)) begin
+      fail($sformatf("%s: no walk done on the way by cycle %0d", what, limit));
+      return;
+    end
+    age = int'(15'(watched_now - entry.last_activity));
+    note($sformatf("%s: walk done written %0d cycles after sn 6, age %0d ticks, mark %0d, marked before %0d", what,
+                   cycle - accept_cycle[held], age, entry.idle_mark, marked_before));
+
+    if (marked_before && !entry.idle_mark) begin
+      fail($sformatf("%s: walk done cleared the idle mark at age %0d ticks", what, age));
+    end else if (age >= old_age && !entry.idle_mark) begin
+      fail($sformatf("%s: walk done wrote the way unmarked at age %0d ticks", what, age));
+    end
+    if (!marked_before && age < old_age) begin
+      fail($sformatf("%s: no check applies, the way unmarked at age %0d ticks", what, age));
+    end
+    wait_release(held, cycle + 400, TIMEOUT_FLUSH, what);
+  endtask
+
+  task automatic run_walker_mark();
+    // a tick every cycle: the timeouts take every other cycle, each names the way for the next, and none marks it
+    for (int timeout = 4091; timeout >= 4075; timeout -= 4) walker_mark_case(0, timeout);
+
+    // a tick every third cycle: the timeout just ahead of the walk done marks the way
+    for (int timeout = 4089; timeout >= 4086; timeout--) walker_mark_case(2, timeout);
+  endtask
+
   // Run control
 
   initial begin
@@ -1093,6 +1167,7 @@ module directed_tb;
       "timeout_window": run_timeout_window();
       "timeout_enable": run_timeout_enable();
       "timeout_wrap": run_timeout_wrap();
+      "walker_mark": run_walker_mark();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     finish_run();
