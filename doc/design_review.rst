@@ -6,8 +6,8 @@ before any design work, from the requirements and the plan alone, by working con
 recomputing its budgets. R20 to R24 come from a second review of the revised plan, R25 to R27 from model checking of
 the revised plan, R28 to R34 from a review of the row drain (R23) after its RTL, R35 to R38 from a review of the
 row drain from a row's last position (R33) after its RTL, and R39 from a review of the idle marks from every read
-after their RTL (233fbfa). Each fix is now in Reorder engine
-specification, except R39's, which is not yet made, and the last column names the testbench runs, model runs
+after their RTL (233fbfa). R40 was seen in a trace of the directed run for R39. Each fix is now in Reorder engine
+specification, except R40's, which is not yet made, and the last column names the testbench runs, model runs
 (``make model``) or flow stages that check it.
 
 .. list-table::
@@ -309,8 +309,17 @@ specification, except R39's, which is not yet made, and the last column names th
        of cycle 5, and a walker step for it granted at cycle 1 clears the mark at the end of cycle 6. Only a run of
        such pairs over every read of the set for about 28,000 ticks would let the stamp wrap.
      - minor
-     - Not yet made: the walker step's own mark is to follow the copy that it writes back, set when its RAM copy shows
-       the way 4,096 ticks idle and no real write was forwarded to it (at L3 from L5 or the history, at L4 through
-       the loop).
-     - none yet; a directed run with a timeout or locked hold one grant ahead of a walker step on a context older
-       than 4,096 ticks is to read the mark bit
+     - The walker step's own mark follows the copy that it writes back. It is set when the step's RAM copy shows the
+       way 4,096 ticks idle and unmarked and no real write was forwarded to it (at L3 from L5 or the two completed
+       writes, at L4 through the loop).
+     - ``make directed`` (walker_mark, which reads the way RAM word when the walk done's write lands, and the
+       directed fault own)
+   * - R40
+     - A frame group's reorder timer stays due until its flush's walk done, so with ``TICK_PRESCALE`` 0 the same
+       timeout is granted again at every tick of the flush, finds its key locked and writes nothing. In walker_mark's
+       trace about 15 such grants fell in a flush of about 30 cycles. Timeouts rank above park replays, hold evictions
+       and the links, so the links can get at most every other cycle while such a flush runs. The effect on link
+       throughput has not been measured.
+     - minor
+     - Not yet made: a timeout whose group already has a flush entry is not to be a candidate.
+     - none yet

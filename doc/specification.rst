@@ -457,7 +457,9 @@ Each context records the tick of its last lookup in 15 bits of the tick count. A
 as 4,095 ticks, the largest ``IDLE_TIMEOUT``, so a context that has been idle that long is idle whatever the setting.
 Every operation that reads a set (any but a bitmap take) marks in it each context whose age has reached 4,096 ticks,
 with a write of the mark bit alone beside its own write in L5, so that the age still counts as 4,095 after the stamp
-wraps at 32,768 ticks. A set that no operation reads gets no marks, so the pipeline also records for each set whether
+wraps at 32,768 ticks. A walk done writes its context back whole, so it sets the mark itself when the copy that it
+read shows the context 4,096 ticks idle and no write in flight gave it a newer copy, since an operation just ahead
+may have marked the context after that read. A set that no operation reads gets no marks, so the pipeline also records for each set whether
 one epoch, or two, have come since a read of it last completed (an epoch is a tick whose count ends in twelve zeros,
 one every 4,096 ticks). After two, more than 4,096 ticks have passed without a write to the set, and every context in
 it counts as 4,095 ticks idle. Before that, fewer than 8,192 ticks have passed since each context in the set was
@@ -1102,7 +1104,8 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
        after its last lookup, made a fill keep a context idle 4,200 ticks over one idle 300, and a timeout flush came
        281 cycles after the restart with ticks of 100 cycles and ``REORDER_TIMEOUT`` 3. Its runs past 32,768 ticks fail
        without the marks. The runs starve_unread, starve_shared and starve_victim, in which the links keep the arbiter
-       busy past the stamp's wrap, failed when the sweep alone wrote marks. The marks use the RAM, because a 2-bit
+       busy past the stamp's wrap, failed when the sweep alone wrote marks, and walker_mark failed when a walk done
+       behind a timeout that found its key locked wrote the context back without the mark. The marks use the RAM, because a 2-bit
        count in flops for each of the 256 contexts puts the placement above its utilization target, and the two
        flags of each set cost 128 flops.
    * - ``link_ingress``, ``release_engine`` and ``axi_master`` also clear their ready and valid output flops on their
