@@ -883,10 +883,12 @@ obstruction of the bank below, and the router left a spacing fault at each of th
 Hold is repaired after the tree and again after global routing, each time on estimated wires with a margin of
 ``HOLD_SLACK_MARGIN`` (10 ps). On run N's global routes a quarter of the 5,445 hold buffers kept 30 ps or more of hold
 slack, because the routed data paths came out slower than the estimates that placed them. After global routing's
-repair, a hold buffer is therefore taken out when every path through it keeps 30 ps of hold slack (the ECO stage's
-5 ps margin and 25 ps for the buffer's own delay at SS), largest slack first, and the whole design is routed again,
-since the incremental router cannot take a removed buffer. On run N's global routes this took out 925 buffers
-(67.4 um2, 0.35% of the core).
+repair, a hold buffer is therefore taken out when every path through it keeps 25 ps of hold slack (the ECO stage's
+5 ps margin, about 10 ps for the buffer's own delay at FF and 10 ps for what a fresh route moves), largest slack
+first, and the whole design is routed again, since the incremental router cannot take a removed buffer. A trimmed
+buffer's loads move onto its driver, so setup is then repaired by resizing alone and the design routed once more. On
+run N's global routes this took out 1,442 buffers (105.1 um2, 0.24% of the core), left 9 endpoints at up to -23.0 ps
+that two threshold voltage swaps mended, and left the worst hold slack at -14.9 ps for the ECO stage.
 
 After routing, the ECO stage times the routed block on parasitics extracted in a separate session. Leaf clock nets are
 routed like signals, and a leaf that reaches a register across a macro can detour. The register clock pins of a net

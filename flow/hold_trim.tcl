@@ -2,9 +2,11 @@
 
 # The tree stage repairs hold on estimated wires with a margin of HOLD_SLACK_MARGIN, and global routing's repair adds
 # more. On run N's global routing 1,028 of its 5,445 hold buffers had 40 ps or more of hold slack. A buffer goes when
-# every path through it keeps HOLD_MEND_MARGIN plus 25 ps of hold slack, the 25 ps covering the buffer's delay at SS,
-# largest slack first and each read again after the buffers before it have gone.
-set trim_slack [expr {$::env(HOLD_MEND_MARGIN) + 25}]
+# every path through it keeps HOLD_MEND_MARGIN plus 20 ps of hold slack, largest slack first and each read again after
+# the buffers before it have gone. The 20 ps cover the buffer's own delay, about 10 ps at FF, and what a fresh route
+# moves. On run N's global routing this took out 1,442 buffers (105.1 um2), and after the route the worst hold slack
+# was -14.9 ps, which the ECO stage repairs on extracted parasitics.
+set trim_slack [expr {$::env(HOLD_MEND_MARGIN) + 20}]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
