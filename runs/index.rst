@@ -779,3 +779,53 @@ not reached.
      - -
      - -
      - Run N
+   * - hold trim trials on run N's global routing (25 and 30 ps, routed again, resize-only setup repair)
+     - d952367
+     - global routing, in sessions of their own
+     - -23.0 after the trim at 25 ps and the route; +1.2 after the repair
+     - -
+     - -14.9
+     - 0
+     - -
+     - 105.1 um2 of hold buffers out at 25 ps, 67.4 um2 at 30 ps
+     - Run P
+   * - CI at 0a098d3 (walk done's own mark, walker_mark, the flow changes of run P), beside run P
+     - 0a098d3
+     - global placement, early sign-off, floorplan check, bench targets; passed in 1,855 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run P
+   * - run P, make signoff FLOW_THREADS=12 --record from an empty build folder at e1b9d89, at c681f8d from placement and at d952367 from global routing's hook (hold trim after global routing, port skew chains in the ECO stage, no clock advances)
+     - d952367
+     - make signoff to its end; signoff command SIGNOFF PASS (28 checks); make handoff failed on the pin table
+     - -16.5 after the tree stage; -11.3 on the routed database; +5.3 at the end of the ECO stage and in the signoff command
+     - 0.0 at the end of the ECO stage
+     - +5.1 at the end of the ECO stage and in the signoff command
+     - 0
+     - 0 (router); signoff routing and DRC passed
+     - 10,429.0 with taps, without SRAMs, 53.78% of the core on the final database
+     - Run P
+   * - CI at d952367 (the hold trim at 25 ps), beside run P's ECO stage
+     - d952367
+     - global placement, early sign-off, floorplan check, bench targets; passed in 1,387 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run P
+   * - tree stage trial from run P's placement with HOLD_SLACK_MARGIN 5
+     - d952367
+     - tree stage and global routing, stages run on their own
+     - -16.5 after the tree stage; +0.2 after global routing's trim and repair
+     - -86.4 after the tree stage
+     - +2.0 after the tree stage; -37.0 after global routing's trim and route
+     - 0
+     - -
+     - 10,299.7 with taps, without SRAMs, 53.48% of the core after the tree stage (run P 53.67%), 3,816 hold buffers against 4,938; 10,330.9 and 53.55% after global routing (run P 53.76%)
+     - Run P

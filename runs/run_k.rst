@@ -393,3 +393,33 @@ Run J was a trial ``make signoff FLOW_THREADS=8`` of 91a825e, whose RTL and flow
 this run in the same kind of fresh clone. Its tree stage's repair stood at -42.6 ps after 600 iterations (run I's at
 -28.8 ps). The machine it ran on was replaced while it was routing, and its build folder went with it, so its later
 figures are unknown; it decided nothing and has no row of its own in the runs table.
+
+Clock tree figures of run K2
+----------------------------
+
+``make clock-figures`` on run K2's routed database (release 1.1's RTL), as the README gave them until run P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ``core_clk``
+     - SS
+     - FF
+   * - Insertion delay at registers, min, mean, max
+     - 164.3, 352.4, 508.2 ps
+     - 105.8, 218.6, 320.4 ps
+   * - Insertion delay at the 30 SRAM clock pins, min, mean, max
+     - 231.7, 336.0, 485.3 ps
+     - 140.8, 212.9, 304.5 ps
+   * - Skew over all 10,716 registers
+     - 343.9 ps
+     - 214.6 ps
+   * - Skew over the 997 port registers
+     - 82.6 ps
+     - 50.7 ps
+   * - Port register farthest from the mean (limit 55.6 ps)
+     - 43.1 ps
+     - 25.9 ps
+
+Clock network power at TT: 8.848 mW of 94.451 mW at full load (38.3% of the 23.093 mW of standard cells), and
+0.744 mW of 38.646 mW idle (71.9% of 1.036 mW).

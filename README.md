@@ -40,10 +40,12 @@ ps and hold by 5.5 ps (run record "Run K"). Utilization is 53.5%, still above 52
 Since release 1.1 (1eb7a32) the RTL mends three faults against the specification (Since release 1.1, below): idle
 ages of 4,096 ticks and more, which had been taken modulo 4,096 and, while the links kept the arbiter busy, modulo
 32,768, reorder timeouts that could come up to a tick early, and port flops that fell a cycle after the
-specification's second core edge of a core reset. This RTL has no signed-off layout yet: run N, its layout at
-placement density 0.60, met setup and hold but failed the signoff command's clocks check, and reads 53.59% of the core
-(run record "Run N", picture runs/images/final_n.png). The figures of the targets table, the clock tree and the pictures are release 1.1's (run K2),
-except where a row names a later run.
+specification's second core edge of a core reset. Run P, `make signoff` from an empty build folder (started at
+e1b9d89, at d952367 from global routing's end on), gave this RTL **SIGNOFF PASS** with setup at SS met by 5.3 ps and hold at FF by 5.1 ps (run record "Run P", picture
+runs/images/final_p.png). Its final database reads 53.78% of the core, above release 1.1's 53.5% and the 52% target,
+so the layout of the mends does not yet meet the utilization that they may not worsen (What is open, below). The
+clock tree figures are run P's, and those of the targets table and the pictures release 1.1's (run K2), except where a
+row names run P.
 
 ## Targets and results
 
@@ -65,7 +67,8 @@ These sources stand behind the figures, and the table names one for each row.
   placement (run records "Row drain from a row's last position" and "Release FIFO order and depth").
 - Earlier runs (B to H) are in runs/index.rst and their records.
 
-The worst setup path at SS and hold path at FF of run K2 are in runs/run_k2_worst_paths.txt, and run I's in
+The worst setup path at SS and hold path at FF of run P are in runs/run_p_worst_paths.txt, run K2's in
+runs/run_k2_worst_paths.txt, and run I's in
 runs/run_i_worst_paths.txt, written by `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make
 signoff` runs).
 
@@ -76,52 +79,52 @@ signoff` runs).
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run K2 signoff bench, workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...): one link in windows of 64, 256 and 1,024, three links in mixed windows and in windows of 64, accepted and released | at least 1.0 each (ten goals) | 1.00 in all ten (0.61 on one link in windows of 256 and 1,024 at release 1.0) | run K2 signoff bench, swapped_link | met |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 cycles from grant to the requester's register for every read of every bank: 5,936 reads in the crossbar's own bench, and 18,683 drain, 4,947 walker and 76 eviction reads at the release engine over 22 runs of the top-level bench; 14 cycles at the release port in the signoff bench's bank_latency run | make bank-latency at 8680dfe, make bank-latency-requesters at 118b36d, run I signoff bench | met |
-| Setup, func, SS | no negative slack | run K2: +5.0 ps (`engine.pipeline.pending_key[13]` to `link2.head_body[10]`); run K's resize-only ECO stage stood at -15.1 ps; release 1.0 (run I) +6.2 ps | run K2 signoff; run K | met |
-| Setup, shift, SS | no negative slack | +821.5 ps | run K2 signoff | met |
-| Hold, func and shift, FF | no negative slack | +5.5 ps (+19.3 ps at SS, +13.8 ps at TT) | run K2 signoff | met |
-| Port budgets and skew at port registers | 5% of the period (55.6 ps) | 43.1 ps at SS on the worst of 997 core port registers, 30.5 ps at TT, 25.9 ps at FF; fabric 15.3 ps at SS (limit 125 ps) | run K2 signoff | met |
-| Clock slew | 60 ps at TT | 54.5 ps on the worst of 10,815 register clock pins (`engine.parking.current[1]`, advanced in the ECO stage) | run K2 signoff | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (worst slew 310.7 ps at SS against 320) | run K2 signoff | met |
-| Utilization | 52% on the routed database | 53.5% (cells 23.3%, taps 0.5%, macros 29.7%); at placement run K 51.64%, run I 51.94%, 99565f4 with word gates 49.84% (trial, not on main) | run K2 check-layout; run K placement; record "Word gate trials" | open, listed |
+| Setup, func, SS | no negative slack | run P: +5.3 ps (`engine.pipeline.s4_slot[0]` to `engine.frames.stamp[8][0]`); release 1.1 (run K2) +5.0 ps; release 1.0 (run I) +6.2 ps | run P signoff; run K2 signoff | met |
+| Setup, shift, SS | no negative slack | run P: +459.4 ps; run K2 +821.5 ps | run P signoff; run K2 signoff | met |
+| Hold, func and shift, FF | no negative slack | run P: +5.1 ps (+14.6 ps at SS, +11.9 ps at TT); run K2 +5.5 ps | run P signoff; run K2 signoff | met |
+| Port budgets and skew at port registers | 5% of the period (55.6 ps) | run P: 41.0 ps at SS on the worst of 997 core port registers, 30.5 ps at TT, 24.5 ps at FF; fabric 18.9 ps at SS (limit 125 ps); run K2 43.1 ps at SS | run P signoff; run K2 signoff | met |
+| Clock slew | 60 ps at TT | run P: 43.6 ps on the worst of 10,993 register clock pins (`engine.misses.key[125]`); run K2 54.5 ps | run P signoff; run K2 signoff | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (run P: worst slew 306.9 ps at SS against 320) | run P signoff | met |
+| Utilization | 52% on the routed database | run P: 53.78% of the core (cells 10,429.0 um2 with taps, SRAMs 12,874.4 um2), above release 1.1's 53.5%; at placement 51.95%; run K2 53.5% | run P check-layout (53.8%) and final database; run K2 check-layout | open, listed |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run K2 check-layout | met |
-| SLVT share | at most 35% of cells | 12.3% (8,922 of 72,629) | run K2 check-layout | met |
+| SLVT share | at most 35% of cells | run P: 10.9% (7,964 of 73,113); run K2 12.3% (8,922 of 72,629) | run P check-layout; run K2 check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run K2 check-layout, signoff routing | met |
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge (west 294, east 500, north 109) | run K2 check-layout | met |
-| Idle over full-load cell power | at most 15% | 4.5% (1.036 of 23.093 mW) | run K2 power-ratio | met |
-| Static IR drop per rail | at most 3% | VDD 2.71% (19 mV), VSS 2.35% (16.4 mV) | run K2 signoff ir | met |
-| Cells | planned 50,000, ceiling 100,000 | 61,147 synthesized; 72,629 placed | run K2 signoff | met |
-| Routing and DRC | no fault | router 0 after each ECO pass, signoff routing and deck 0 | run K2 signoff routing, drc | met |
-| LVS | pins and ports on their nets | passes | run K2 signoff lvs | met |
+| Idle over full-load cell power | at most 15% | run P: 4.6% (1.020 of 22.179 mW); run K2 4.5% | run P power-ratio; run K2 power-ratio | met |
+| Static IR drop per rail | at most 3% | run P: VDD 2.74% (19.1 mV), VSS 2.35% (16.5 mV) | run P signoff ir | met |
+| Cells | planned 50,000, ceiling 100,000 | run P: 62,609 synthesized, 73,113 in the final database (check-layout's count); run K2 61,147 and 72,629 | run P signoff, check-layout; run K2 signoff | met |
+| Routing and DRC | no fault | run P: router 0 after each ECO pass, signoff routing and deck 0; run K2 likewise | run P signoff routing, drc; run K2 | met |
+| LVS | pins and ports on their nets | passes (run P and run K2) | run P signoff lvs; run K2 | met |
 | Netlist against RTL | proved or simulated equal | passes | run K2 signoff rtl | met |
 | Netlist against synthesis, gate simulation | equal, bench passes | both pass | run K2 signoff equiv, gatesim | met |
 | Crossings | every crossing has its scheme | all listed, none unlisted | run K2 signoff crossings | met |
-| Scan shift through all chains | every chain returns the pattern | 10,815 scan flops on 8 chains, every chain returned its 256 pattern bits | run K2 scan-shift | met |
-| No control output unknown after reset | none | none, with the release port ready and not ready | run K2 reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 90%; by design.json's runs alone 96.7% and 85.0% | run K2 signoff mutants | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | run K2 signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, every check passing; the record check was renewed by this run (`--record`) | run K2 signoff | met |
+| Scan shift through all chains | every chain returns the pattern | run P: 10,993 scan flops on 8 chains, every chain returned its pattern; run K2 10,815 | run P scan-shift; run K2 scan-shift | met |
+| No control output unknown after reset | none | none, with the release port ready and not ready (run P and run K2) | run P reset-xcheck; run K2 reset-xcheck | met |
+| Mutants caught | 85% of 30, 70% of 20 | run P: 96.7% and 85.0% (by design.json's runs alone 93.3% and 80.0%); run K2 100% and 90% | run P signoff mutants; run K2 signoff mutants | met |
+| Coverage | 90% of lines and branches | run P: 99.1% of lines, 98.2% of branches; run K2 99.3% and 98.5% | run P signoff coverage | met |
+| Sign-off, both modes at every corner | SIGNOFF PASS | run P: SIGNOFF PASS, every check passing, the record check renewed (`--record`); run K2 likewise for release 1.1's RTL | run P signoff; run K2 signoff | met |
 
 ## Clock tree
 
 `make clock-figures` measures the tree of the routed database at SS and FF, one openroad session a corner on the
 routed SPEF in `func` mode, and takes the clock network's share of power from the signoff power runs at TT (workload
-and idle activity). `make signoff` runs it after the layout. Run K2 gave these figures (run I's, for release 1.0, are
-in its run record):
+and idle activity). `make signoff` runs it after the layout. Run P gave these figures (run K2's, for release 1.1,
+are in the run record "Run K"):
 
 | Figure, `core_clk` | SS | FF |
 |---|---|---|
-| Insertion delay at registers, min, mean, max | 164.3, 352.4, 508.2 ps | 105.8, 218.6, 320.4 ps |
-| Insertion delay at the 30 SRAM clock pins, min, mean, max | 231.7, 336.0, 485.3 ps | 140.8, 212.9, 304.5 ps |
-| Skew over all 10,716 registers | 343.9 ps | 214.6 ps |
-| Skew over the 997 port registers | 82.6 ps | 50.7 ps |
-| Port register farthest from the mean (limit 55.6 ps) | 43.1 ps | 25.9 ps |
+| Insertion delay at registers, min, mean, max | 188.5, 377.0, 546.4 ps | 116.8, 229.6, 331.9 ps |
+| Insertion delay at the 30 SRAM clock pins, min, mean, max | 256.9, 346.4, 466.6 ps | 153.5, 211.7, 289.2 ps |
+| Skew over all 10,894 registers | 357.9 ps | 215.1 ps |
+| Skew over the 997 port registers | 77.3 ps | 48.9 ps |
+| Port register farthest from the mean (limit 55.6 ps) | 41.0 ps | 24.5 ps |
 
 | Activity | Clock network | Share of total | Share of standard-cell power |
 |---|---|---|---|
-| Full load | 8.848 mW | 9.4% of 94.451 mW | 38.3% of 23.093 mW |
-| Idle | 0.744 mW | 1.9% of 38.646 mW | 71.9% of 1.036 mW |
+| Full load | 7.977 mW | 8.5% of 93.542 mW | 36.0% of 22.179 mW |
+| Idle | 0.739 mW | 1.9% of 38.630 mW | 72.4% of 1.020 mW |
 
-The tree is built without latency balancing, so the skew over all registers is large. Registers on the ungated tree
+The tree has 1,885 buffers, 72 clock gates and 19 levels. The tree is built without latency balancing, so the skew over all registers is large. Registers on the ungated tree
 are clocked well ahead of the gated branches, and hold repair and the port skew step work on the paths and port
 registers that this affects (Reorder engine specification, Floorplan and clocking).
 
@@ -180,15 +183,15 @@ reach inside the design.
 
 ## What is open
 
-- The RTL since release 1.1, with the mends for idle ages, reorder timers and the ports in core reset, is not signed
-  off. Run M3, a layout of those mends before idle marks came from every read, met setup and hold but failed the
-  signoff command's clocks check on port skew and clock slew, and read 54.2% of the core (Since release 1.1, below).
-  Run N, the layout of the present RTL (251d44a), met setup (+3.1 ps) and hold (+4.8 ps) in its ECO stage, and the
-  signoff command passed 27 checks, slack included, but gave SIGNOFF FAIL on clocks: at SS 143 of 996 port registers,
-  `link1`'s head and second registers and `timer.now[13]`, lie more than 55.6 ps from the mean (96.4 ps at worst),
-  and five clock pins of the park queue's pointer have 91.3 ps of slew at TT (limit 60). Both trace to the ECO
-  stage's clock advances, set from run M2's tree, and to the port skew step's measure (run record "Run N"). Its
-  final database takes 53.59% of the core, above release 1.1's 53.5%, which the mends may not worsen.
+- The layout of the RTL since release 1.1 (the mends for idle ages, reorder timers and the ports in core reset, and
+  the walk done's own idle mark) reads 53.78% of the core in run P, above release 1.1's 53.5%, which the mends may
+  not worsen, and above the 52% target. The signoff command gave it SIGNOFF PASS. Against run N (53.59%) it gained
+  45 um2 at placement and 64 um2 in the tree stage, where the port skew step delayed 720 port registers (301
+  buffers) and the repair of their paths took more cells, and the hold trim after global routing took out only
+  60.4 um2. A trial from run P's placement with a hold margin of 5 ps instead of 10 ps in the tree stage put in 3,816
+  hold buffers against 4,938 and ended that stage at 53.48% against 53.67% with the same setup slack, and 53.55%
+  after global routing against 53.76%, with -37.0 ps of hold left for the ECO stage; it was not routed in detail
+  (run record "Run P").
 - A mutant of the frame groups' epoch count (bit 0 of `epochs_after` in rtl/reorder_pkg.sv stuck at 0) survived the
   signoff command's mutant check in run M3, whose runs are the locked testbench's, and that bench never holds a
   reorder timer past 4,096 ticks. The directed runs timeout_enable, timeout_window and timeout_wrap fail on it, and
@@ -196,21 +199,26 @@ reach inside the design.
   see them. The draw of CI at 4381285 also left alive a mutant of the sets' epoch flags (the epoch condition in
   rtl/context_pipeline.sv stuck at 1, so that the flags advance in every cycle). The directed runs idle_age,
   idle_wrap, starve_unread and starve_shared fail on it, and `make directed-selftest` plants it as its flags fault.
-- Review finding R39 (design review) is not yet fixed: a walker step one or two grants behind an operation that
-  targets a way without writing it (a timeout, a locked hold) takes the way as named ahead, writes back its RAM copy
-  and clears the mark that the operation ahead had just written. The stamp still gives the age until it wraps, so
-  only a run of such pairs over every read of a set for about 28,000 ticks shows. The fix and a directed run for it
-  are still to come, and run N lays out the RTL without it.
+- Review finding R40 (design review) is not fixed: a frame group's due reorder timeout is granted again at every tick
+  of its own flush, finds its key locked and writes nothing, so with `TICK_PRESCALE` 0 the links can get at most every
+  other arbiter cycle while such a flush runs. It was seen in the trace of the directed run walker_mark, and its
+  effect on link throughput has not been measured.
+- The signoff command's mutant draw in run P left alive, besides the epoch count and the sets' epoch flags (above),
+  `engine.misses.rst_n` stuck at 1 in the miss table's state reset (rtl/miss_table.sv) and bit 15 of the spill ring's
+  next pointer inverted (rtl/spill_engine.sv, which only a ring wrap past 32,768 entries would show). No test aimed at
+  either has been written yet.
 - No directed run puts a write in flight to a context in the cycles between a read that finds it 4,096 ticks idle and
-  that read's mark write, and none gives a walker step an old context that no read has marked, so the mark's rule
-  for ways that a write in flight names and a walker step's own mark are exercised only by the locked testbench's
-  runs, if at all. The restart of a set's epoch flags one cycle after its read's L5, and its delay to the next edge
+  that read's mark write, so the mark's rule for ways that a write in flight names is exercised only by the locked
+  testbench's runs, if at all. The walk done's own mark is checked by walker_mark, which reads the way RAM word
+  through a hierarchical path; its sub-case with a tick every third cycle and a timeout of 4,086 ticks lands at an
+  age of 4,096 to 4,097 ticks, so a change of a cycle in the pipeline's timing there shows as a failed sub-case rather
+  than as a missing mark. The restart of a set's epoch flags one cycle after its read's L5, and its delay to the next edge
   when the pipeline's gate shuts, rest on the reasoning in rtl/context_pipeline.sv and on the runs that pass, not on
   a run aimed at them. The directed runs allow 64 cycles for the pipeline beyond a tick bound, where about 26 were
   seen, so a fault that adds less than about 38 cycles of latency passes them.
-- The design is not signed off as a whole. Run K2's signoff command gave SIGNOFF PASS on release 1.1's RTL, but the
-  project's utilization check fails (next item), so `make signoff` ends with a failure. Setup at SS, which run K's
-  resize-only ECO stage left at -15.1 ps, passes by 5.0 ps with the ECO stage's clock advances (run record "Run K").
+- The design is not signed off as a whole. Run P's signoff command gave SIGNOFF PASS on the present RTL, and run K2's
+  on release 1.1's, but the project's utilization check fails (next item and the first), so `make signoff` ends with a
+  failure. Run P's `make signoff` also failed on the committed pin table, as every new placement does (below).
 - The utilization is 53.5% of the core on run K2's final database (23,204.8 um2 with taps and SRAMs, read by
   `scripts/used_area.tcl`; run I's was 53.8%), against 52%. In run K the placement's timing-driven buffers took 1.61%
   of the core, spread over 4,581 nets with one or two on most, the hold buffers 0.67% after the tree stage (0.76% in
@@ -232,16 +240,17 @@ reach inside the design.
   late decisions, missed setup at the gates, and with only the 56 of 264 word gates whose enables had 250 ps of
   slack at placement (50.38% at placement) the tree stage ended at -130.9 ps after repair, against run I's -0.6 ps
   (run record "Word gate trials"). They are not on main.
-- `make signoff` from a fresh clone of the final commit with an empty build folder has not been completed: run K (a
-  fresh clone of 44056eb) was stopped in the ECO stage, and run K2 ran the ECO stage and everything after it at
-  92b2090 on a copy of run K's build. The commits after 92b2090 change documents, run records, `runs/signoff.csv`
-  and two comments in the flow. The ECO stage took two hours in run K2, of which 34 minutes were a whole-block
-  routing after the incremental router stopped on a pin without an access point (DRT-1231).
-- The integration notes still give run I's figures (release 1.0). Run K2's hand-off views are in its build folder,
-  and their figures have not been carried into the notes, except the pin table, which the notes include from
-  `doc/pins.rst`. Release 1.1's ports lie in another order on every edge, so
-  run K2's `make handoff` failed on the committed pin table, which now holds run K2's order (`doc/pins.rst`); the
-  interface slack check and its self-test passed when run afterwards on run K2's views (run record "Run K").
+- `make signoff` from a fresh clone with an empty build folder ran through in run P, but not at one commit alone: it
+  started at e1b9d89, and the clone was brought to c681f8d during placement (the ECO stage's port skew chains) and
+  to d952367 during global routing's repair (the hold trim's threshold and its setup repair), each before the stage
+  that the change touches. The commits after d952367 change documents, run records, `runs/signoff.csv` and the pin
+  table.
+- The integration notes still give run I's figures (release 1.0). The hand-off views of runs K2 and P are in their
+  build folders, and their figures have not been carried into the notes, except the pin table, which the notes
+  include from `doc/pins.rst`. Each new placement puts the ports in another order along their edges, so run P's
+  `make handoff` failed on the committed pin table, which now holds run P's order (`doc/pins.rst`). The interface
+  slack comparison (`make interface-slack`), run afterwards on run P's views, passed with all 16 figures within their
+  expected agreement (`rel_ready`'s input setup 23.2 ps apart, where run N's views gave 44.4 ps).
 - The timing of L4's overlay select with the next-row flag (review finding R38) is met in run K2 as part of every
   path at SS (+5.0 ps at worst); no path of its own was reported.
 - The eviction fence is needed by no run of the bench at the default 12 direct entries, so signoff mutants of its
@@ -305,7 +314,9 @@ These mends have landed after release 1.1 (1eb7a32), each with its row in the sp
   it whose age has reached 4,096 ticks, with a masked write of the mark bit beside the read's own write, and each set
   has two flags for the epochs of 4,096 ticks since its last read, after which all its contexts read as idle. An age
   of 4,096 ticks or more therefore counts as 4,095 for the sweep's idle test and for the fill's victim order under
-  any load, also while the links keep the arbiter busy in every cycle (specification, Timers and Eviction).
+  any load, also while the links keep the arbiter busy in every cycle (specification, Timers and Eviction). A walk
+  done, which writes its context back whole, sets the mark itself when its own copy shows the context that old and
+  no write in flight gave it a newer one (review finding R39).
 - Reorder timers. A timer is due once more than `REORDER_TIMEOUT` ticks have passed since the tick count at the start
   movement, so the flush comes `REORDER_TIMEOUT` to `REORDER_TIMEOUT + 1` ticks after it, and a window whose timer has
   reached `REORDER_TIMEOUT` when `CTRL` bit 1 is set is flushed at the next tick. Each frame group keeps a 2-bit epoch
@@ -313,11 +324,12 @@ These mends have landed after release 1.1 (1eb7a32), each with its row in the sp
 - Core reset. The link readies, `rel_valid`, the AXI valids, `axi_rready` and `axi_bready` are cleared by each unit's
   `rst_n` input as well as by its own reset copy, so they are low from the second core edge with `core_rst_n` low.
 
-`make directed` (tb/directed_tb.sv) has twelve runs for these, and `make directed-selftest` plants each fault back into
-copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed at a64795a in a fresh clone
-(twelve runs, nine faults, 8 min 20 s), and CI at 4381285, before the flags fault, passed with them. On 1eb7a32 the
-six runs that the bench then had all failed (commit 2a8e9a9 gives each message), and on 4cdaf64 the three starve runs
-failed (commit 6524052). The locked testbench's core reset run
+`make directed` (tb/directed_tb.sv) has thirteen runs for these, and `make directed-selftest` plants each fault back
+into copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed in CI at 0a098d3 (a
+fresh clone with an empty HOME, 1,855 s in all) with thirteen runs and ten faults. On 1eb7a32 the six runs that the
+bench then had all failed (commit 2a8e9a9 gives each message), on 4cdaf64 the three starve runs failed (commit
+6524052), and on 5825a03 walker_mark failed with "walk done wrote the way unmarked at age 4124 ticks" and six more
+sub-cases (commit 3376c49). The locked testbench's core reset run
 judges the ports from the second edge and its flush runs take `REORDER_TIMEOUT` ticks as the lower bound, and
 `signoff run --only lock,design,bench` passed (16 of 16) at 4342db7.
 
@@ -354,12 +366,24 @@ Run N (record "Run N") lays out the present RTL with `make signoff` from an empt
 global routing had no overflow and detailed routing no violation, and the routed database read -15.6 ps setup and
 +1.1 ps hold on extracted parasitics (run M2: -96.3 ps). After global routing its cells took 53.55% of the core,
 0.05% above release 1.1's 53.5%. A step that took out hold buffers with 30 ps of hold slack or more saved 67.4 um2 on
-that database in a session of its own, but stopped the ECO stage inside incremental global routing, so the flow does
-not run it (flow/eco_hold_trim.tcl). The ECO stage then took 34 minutes to +3.1 ps setup and +4.8 ps hold on
+that database in a session of its own, but stopped the ECO stage inside incremental global routing, so run N's flow
+did not run it. The ECO stage then took 34 minutes to +3.1 ps setup and +4.8 ps hold on
 extracted parasitics, and the final database reads 53.59% of the core. The signoff command gave **SIGNOFF FAIL** on
 its clocks check alone (port skew 96.4 ps at SS on 143 port registers, clock slew 91.3 ps at TT on five pins), with
-its other 27 checks passed, and the interface slack comparison found the SS model 44.4 ps optimistic at `rel_ready`
-(signoff/pending). The pin table in doc/pins.rst is run N's.
+its other 27 checks passed, and the interface slack comparison found the SS model 44.4 ps optimistic at `rel_ready`.
+
+Run P (record "Run P") lays out the present RTL with `make signoff` from an empty build folder, with three flow
+changes. After global routing's repair, hold buffers that keep 25 ps of hold slack come out, and the design is routed
+again, repaired for setup by resizing and routed once more (flow/grt_finish.tcl). The ECO stage's clock pass delays
+port registers more than 40 ps ahead of the mean clock arrival on the extracted parasitics at SS, because run N's
+`link1` registers, within 36 ps after the tree, lay 52 to 62 ps ahead on the final wires. The ECO stage advances no
+clock (`ECO_CLOCK_ADVANCE` is empty), since run N's advances caused both of its clocks failures. Its tree stage ended
+at -16.5 ps after the port skew step had delayed 720 port registers, global routing had no overflow, the trim took out
+827 hold buffers (60.4 um2), detailed routing left no violation, and the routed database read -11.3 ps setup and
+-12.6 ps hold. The ECO stage took 47 minutes to +5.3 ps and +5.1 ps, and the signoff command gave **SIGNOFF PASS**
+with all 28 checks passed (port skew 41.0 ps at SS, clock slew 43.6 ps at TT). The final database reads 53.78% of
+the core. The pin table in doc/pins.rst is run P's. The clock advances that runs K2 to N used stay in flow/eco.tcl
+and run with `ECO_CLOCK_ADVANCE` as it was set at 5825a03 and before (run N ran them at 251d44a).
 
 ## Release 1.1
 
