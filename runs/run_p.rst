@@ -67,8 +67,9 @@ Stages
 
 The port skew step after the tree found 720 early and 18 late port registers of ``core_clk`` (run N: 60 and 79),
 added 301 buffers on 133 chains and moved 15 late registers, and took the port registers from -182.9 to +138.6 ps of
-the mean to -43.0 to +34.5 ps. The delayed registers' paths into the core lost setup: the tree stage's repair started
-at -191.9 ps on 2,513 endpoints (run N: -136.8 ps on 1,779) and ended at -16.5 ps, where run N's ended at +0.2 ps.
+the mean to -43.0 to +34.5 ps. The tree stage's repair started at -191.9 ps on 2,513 endpoints (run N: -136.8 ps on
+1,779) and ended at -16.5 ps, where run N's ended at +0.2 ps. The paths from the 720 delayed registers start later,
+which would explain much of the difference, but the paths were not traced to confirm it.
 
 Global routing's repair ended with setup 0.2 ps short of its 25 ps margin and hold at +10.0 ps. The hold trim then
 took out 827 of 1,453 candidates (60.4 um2) and left the worst hold slack at -2.4 ps before the route. The fresh route read -44.0 ps of setup on 25 endpoints and -16.5 ps of hold, and the

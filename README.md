@@ -187,7 +187,7 @@ reach inside the design.
   the walk done's own idle mark) reads 53.78% of the core in run P, above release 1.1's 53.5%, which the mends may
   not worsen, and above the 52% target. The signoff command gave it SIGNOFF PASS. Against run N (53.59%) it gained
   45 um2 at placement and 64 um2 in the tree stage, where the port skew step delayed 720 port registers (301
-  buffers) and the repair of their paths took more cells, and the hold trim after global routing took out only
+  buffers) and setup repair resized about twice as many cells, and the hold trim after global routing took out only
   60.4 um2. A trial from run P's placement with a hold margin of 5 ps instead of 10 ps in the tree stage put in 3,816
   hold buffers against 4,938 and ended that stage at 53.48% against 53.67% with the same setup slack, and 53.55%
   after global routing against 53.76%, with -37.0 ps of hold left for the ECO stage; it was not routed in detail
