@@ -910,7 +910,8 @@ the mean by tens of picoseconds. In run N, ``link1``'s head and second registers
 the tree and 52 to 62 ps ahead of it at SS on the final wires. The clock pass therefore reads the port registers again
 on the extracted parasitics, and each one more than ``ECO_PORT_SKEW_TARGET`` (40 ps) ahead of the mean at SS gets
 delay buffers on its clock pin, as many as bring it to 10 ps before the mean at 19 ps a buffer. The registers of one
-net that want the same count share a chain, up to 8 of them within 10 um.
+net that want the same count share a chain, up to 8 of them within 10 um. In run P it found 8 such registers and
+put in 4 chains, and the signoff command then read the port registers within 41.0 ps of the mean at SS.
 
 The limit is 60 ps at TT, and the stage reads SS. On run B's routed layout every register clock pin slower than 40 ps
 at TT read 7 to 18% more at SS (64.0 ps at TT was 68.6 ps at SS), so on the same wires 64 ps at SS keeps a pin within
