@@ -829,3 +829,13 @@ not reached.
      - -
      - 10,299.7 with taps, without SRAMs, 53.48% of the core after the tree stage (run P 53.67%), 3,816 hold buffers against 4,938; 10,330.9 and 53.55% after global routing (run P 53.76%)
      - Run P
+   * - CI at 384047c (run P's records), the last before the session's end
+     - 384047c
+     - global placement, early sign-off, floorplan check, bench targets; passed in 1,205 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run P

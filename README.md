@@ -244,7 +244,7 @@ reach inside the design.
   started at e1b9d89, and the clone was brought to c681f8d during placement (the ECO stage's port skew chains) and
   to d952367 during global routing's repair (the hold trim's threshold and its setup repair), each before the stage
   that the change touches. The commits after d952367 change documents, run records, `runs/signoff.csv` and the pin
-  table.
+  table, and CI passed at 384047c (1,205 s).
 - The integration notes still give run I's figures (release 1.0). The hand-off views of runs K2 and P are in their
   build folders, and their figures have not been carried into the notes, except the pin table, which the notes
   include from `doc/pins.rst`. Each new placement puts the ports in another order along their edges, so run P's
