@@ -100,14 +100,17 @@ export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
-# Hold margin 10 ps, since 20 ps more than tripled the short endpoints after the tree (run record Closure trials,
-# 9,893 against 2,636 endpoints). The ECO stage repairs what extraction finds.
-export HOLD_SLACK_MARGIN = 10
+# Hold margin 0 ps at the tree stage and in global routing's repair. A margin of 20 ps more than tripled the short
+# endpoints after the tree against 10 ps (run record Closure trials, 9,893 against 2,636 endpoints); 10 ps put 4,938
+# hold buffers in at run P's tree stage and 5 ps 3,816 on the same placement (run record Run P). The ECO stage
+# repairs hold on extracted parasitics to HOLD_MEND_MARGIN.
+export HOLD_SLACK_MARGIN = 0
 # Early port registers are brought within this many ps of the mean clock arrival at SS (flow/port_skew.tcl),
 # under the limit of 5% of the period (55.6 ps). A target of 30 ps buffered far more registers than 40 ps (run
-# record Closure trials), and 40 ps left the registers within 43.2 ps at the tree stage (port skew trial at 257e754,
-# run record Run E) and one at 55.8 ps after routing in run F, whose leaf nets' wires added up to 12.6 ps.
-export PORT_SKEW_TARGET = 36
+# record Closure trials). The target is the ECO stage's, ECO_PORT_SKEW_TARGET, since that stage's clock pass brings
+# the routed port registers back within it (run P: 301 buffers at the tree stage with 36 ps, four chains in the ECO
+# stage, 41.0 ps at sign-off).
+export PORT_SKEW_TARGET = 40
 
 # ECO stage: repair on extracted parasitics, then incremental routing. Parasitics come from their own session,
 # because extraction here drops the router's patches.
