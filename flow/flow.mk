@@ -74,7 +74,8 @@ eco: route
 	@if [ -f $(FLOW_ECO)/5_route.odb ] && [ -f $(ECO_STAMP) ] && sha1sum $(ECO_INPUTS) | cut -d ' ' -f 1 | cmp -s - $(ECO_STAMP); then \
 	  echo "eco: routed database, scripts and settings unchanged since the stage ran; its result is kept"; \
 	else \
-	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-stage && sha1sum $(ECO_INPUTS) | cut -d ' ' -f 1 > $(ECO_STAMP); \
+	  rm -f $(ECO_STAMP) $(HOLD_RESIZE_STAMP) && $(MAKE) --no-print-directory eco-stage && \
+	    sha1sum $(ECO_INPUTS) | cut -d ' ' -f 1 > $(ECO_STAMP); \
 	fi
 
 # A repair pass (flow/eco.tcl with ECO_PASS=repair) on the routed result of the pass before it, extracted in a
@@ -118,7 +119,43 @@ eco-repair-pass-3:
 	echo "third repair pass" >> $(FLOW_WORK)/reports/asap7/reorder_engine/eco/eco.rpt
 	$(call eco_repair_pass,5_4_eco_3_extract,5_4_eco_3,5_4_eco_3_route)
 
-layout: eco
+# Hold buffer resizing (flow/hold_resize.tcl): a pass on the ECO stage's result, on the parasitics extracted for the
+# stage's report, routed and extracted again for a report of its own. It runs once on each result of the ECO stage:
+# its stamp holds the ECO stage's stamp, its script and its settings, which stay here, outside the ECO stage's inputs.
+# A pass that ran before with other inputs sends the ECO stage back to its start, since the pass changes the stage's
+# result. The margins are the ECO stage's 5 ps for hold and twice that for setup, and the slew bound keeps a resized
+# buffer's output far from Liberty's limits.
+HOLD_RESIZE_HOLD = 5
+HOLD_RESIZE_SETUP = 10
+HOLD_RESIZE_SLEW = 100
+HOLD_RESIZE_STAMP = $(FLOW_ECO)/hold_resize_inputs.sha1
+HOLD_RESIZE_DIGEST = { cat $(ECO_STAMP) $(PROJECT_ROOT)/flow/hold_resize.tcl && \
+  echo "$(HOLD_RESIZE_HOLD) $(HOLD_RESIZE_SETUP) $(HOLD_RESIZE_SLEW)"; } | sha1sum | cut -d ' ' -f 1
+.PHONY: hold-resize hold-resize-pass
+hold-resize: eco
+	@if [ -f $(HOLD_RESIZE_STAMP) ] && $(HOLD_RESIZE_DIGEST) | cmp -s - $(HOLD_RESIZE_STAMP); then \
+	  echo "hold-resize: ECO stage's result, script and settings unchanged since the pass ran; its result is kept"; \
+	else \
+	  if [ -f $(HOLD_RESIZE_STAMP) ]; then rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco; fi && \
+	  rm -f $(HOLD_RESIZE_STAMP) && $(MAKE) --no-print-directory hold-resize-pass && \
+	    $(HOLD_RESIZE_DIGEST) > $(HOLD_RESIZE_STAMP); \
+	fi
+
+hold-resize-pass:
+	echo "hold buffer resizing pass" >> $(FLOW_WORK)/reports/asap7/reorder_engine/eco/eco.rpt
+	test -f $(FLOW_ECO)/5_route.spef
+	mv $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_3_eco_input.odb
+	mv $(FLOW_ECO)/5_route.sdc $(FLOW_ECO)/5_3_eco_input.sdc
+	mv $(FLOW_ECO)/5_route.spef $(FLOW_ECO)/5_3_eco_input.spef
+	rm -f $(FLOW_ECO)/5_4_eco_placed.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold_resize.tcl RUN_LOG_NAME_STEM=5_7_hold_resize \
+	  HOLD_RESIZE_HOLD=$(HOLD_RESIZE_HOLD) HOLD_RESIZE_SETUP=$(HOLD_RESIZE_SETUP) HOLD_RESIZE_SLEW=$(HOLD_RESIZE_SLEW)
+	$(call eco_route,5_7_hold_resize_route)
+	test -f $(FLOW_ECO)/5_route.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco_extract ECO_EXTRACT_STEM=5_route
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_8_eco_report
+
+layout: hold-resize
 	$(ORFS_ECO) do-finish do-gds
 	test -f $(FLOW_ECO)/6_final.gds
 
