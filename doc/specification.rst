@@ -859,14 +859,15 @@ one overlay select.
 Port budgets count from the mean clock arrival at the registers, and each register on a port path must lie within 5%
 of the period, 55.6 ps, of that mean at each corner. Because most registers sit behind a clock gate, the few on the
 ungated tree arrive early. In the first run at the frozen outline the core's first reset register came 143 ps ahead of
-the mean. After the tree is built, each port register more than 36 ps early at SS gets buffers on its clock pin until
-it lies within 36 ps, before the constraints are read again and timing is repaired. A port register more than 36 ps
+the mean. After the tree is built, each port register more than 40 ps early at SS gets buffers on its clock pin until
+it lies within 40 ps, before the constraints are read again and timing is repaired. A port register more than 40 ps
 late moves to another net of the same gated branch, the nearest within 30 um whose registers (or, on a trunk net,
-whose driver) lie within 36 ps of the mean. Where there is none, it gets a separate clock buffer beside it, fed from
-the nearest net within 60 um that lies within 36 ps of the mean with the buffer's 25 ps added (``PORT_SKEW_TARGET``).
-With a target of 40 ps, run F's tree stage left the port registers within 43.2 ps of the mean on placement
-parasitics, and the routed leaf nets added up to 12.6 ps, which took one register to 55.8 ps (run record "Run F").
-The target of 36 ps leaves room for both. The pipeline's branch
+whose driver) lie within 40 ps of the mean. Where there is none, it gets a separate clock buffer beside it, fed from
+the nearest net within 60 um that lies within 40 ps of the mean with the buffer's 25 ps added (``PORT_SKEW_TARGET``).
+With this target, run F's tree stage left the port registers within 43.2 ps of the mean on placement parasitics,
+and the routed leaf nets added up to 12.6 ps, which took one register to 55.8 ps (run record "Run F"). The ECO
+stage's clock pass therefore reads the port registers again on the extracted parasitics and takes each one more
+than 40 ps ahead of the mean back within it (below). The pipeline's branch
 reaches its registers 46 to 157 ps after the mean at SS on run B's layout, so the one pipeline register on a port path
 (``engine.pipeline.valid_bits[134]``) needs an earlier leaf of the same branch. Moving each late register up to the
 input net of its buffer, as an earlier trial did (run record "Closure trials"), loaded those nets and left more
@@ -881,7 +882,8 @@ Stacked macros stand 0.96 um apart. When they abutted, the lowest data pin of ea
 obstruction of the bank below, and the router left a spacing fault at each of them.
 
 Hold is repaired after the tree and again after global routing, each time on estimated wires with a margin of
-``HOLD_SLACK_MARGIN`` (10 ps). On run N's global routes a quarter of the 5,445 hold buffers kept 30 ps or more of hold
+``HOLD_SLACK_MARGIN`` (0 ps), and the ECO stage repairs it on extracted parasitics to a margin of 5 ps. On run P's
+placement a margin of 10 ps put 4,938 hold buffers in at the tree stage, and 0 ps 3,083 in run R. On run N's global routes a quarter of the 5,445 hold buffers kept 30 ps or more of hold
 slack, because the routed data paths came out slower than the estimates that placed them. After global routing's
 repair, a hold buffer is therefore taken out when every path through it keeps 25 ps of hold slack (the ECO stage's
 5 ps margin, about 10 ps for the buffer's own delay at FF and 10 ps for what a fresh route moves), largest slack

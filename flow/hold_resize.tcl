@@ -95,6 +95,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set summary [format "hold_resize: %d of %d hold buffers resized, %.1f um2 saved, %d nets to route again" \
+  $changed $tried $saved [dict size $changed_nets]]
+foreach key [lsort [array names count]] {
+  append summary "\n  $key $count($key)"
+}
+puts $summary
+# Read before the changed nets lose their wires and are routed again globally. Read after that, on run R's ECO
+# result, this report gave -380.1 ps of setup, where a session of its own on the database written here, with the
+# same parasitics, read +5.1 ps.
+set channel [open $report a]
+puts $channel $summary
+puts $channel "after resizing, on the same parasitics, the changed cells' nets with their old wires"
+close $channel
+tee -append -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_worst_slack -min -digits 1}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -violators}
+
 dict for {net_name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -102,20 +119,6 @@ dict for {net_name net} $changed_nets {
   }
 }
 global_route -end_incremental
-
-set summary [format "hold_resize: %d of %d hold buffers resized, %.1f um2 saved, %d nets to route again" \
-  $changed $tried $saved [dict size $changed_nets]]
-foreach key [lsort [array names count]] {
-  append summary "\n  $key $count($key)"
-}
-puts $summary
-set channel [open $report a]
-puts $channel $summary
-puts $channel "after resizing, on the same parasitics (changed cells' nets keep their old wires here)"
-close $channel
-tee -append -file $report {report_worst_slack -max -digits 1}
-tee -append -file $report {report_worst_slack -min -digits 1}
-tee -append -file $report {report_check_types -max_slew -max_capacitance -violators}
 
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_placed.sdc
