@@ -934,6 +934,21 @@ routed, and the other two found nothing to repair (run record "Run I"). The stag
 separate session from parasitics extracted in another, because extraction in the routing session, with both corners
 loaded, read +1.6 ps of setup and +5.0 ps of hold on run B where sign-off found -7.0 and -16.0 ps.
 
+A pass of its own then resizes the hold buffers on the ECO stage's result (``make hold-resize``,
+flow/hold_resize.tcl). The tree stage and global routing put hold buffers in as BUFx2, the smallest buffer that the
+flow places, and the ECO stage's hold repair as HB4xp67 delay cells, each picked for the slack read then. On the
+parasitics extracted after the ECO stage's routing, each hold buffer takes the smallest cell of its threshold voltage
+among HB1xp67, BUFx2, HB2xp67 and HB3xp67 that is smaller than its own and keeps the paths through it at 5 ps of hold
+slack and 10 ps of setup slack, or at what they had where that was less, with an output slew under 100 ps. A smaller
+cell fits in the larger one's sites, so every cell keeps its place, and only the two nets of each changed cell are
+routed again. In run R2 the pass resized 3,711 of 3,926 hold buffers (3,200 BUFx2 and 473 HB4xp67 to HB1xp67) and
+saved 68.4 um2, 0.16% of the core; the incremental routing of the 6,206 nets ended with no violation after six
+passes, and the result read +5.3 ps of setup and +3.9 ps of hold on its extracted parasitics (run record "Run R").
+The pass keeps a stamp of its own, so a run keeps the ECO stage's result when only the pass changes, and the pass
+runs once on each result of the ECO stage. The flow's list of cells not to use (every ``*xp*`` cell among them) binds
+placement, the tree stage and global routing; the ECO stage's repair is not bound by it, and put HB4xp67 and HB1xp67
+cells in before this pass existed (run P's final database: 58 and 2).
+
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 

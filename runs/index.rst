@@ -839,3 +839,23 @@ not reached.
      - -
      - -
      - Run P
+   * - CI at e57d512 (hold margin 0 ps, port skew target 40 ps), beside run R's tree stage and global routing
+     - e57d512
+     - global placement, early sign-off, floorplan check, bench targets; passed in 1,430 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run R
+   * - run R, make signoff FLOW_THREADS=12 --record at e57d512 from run P's placement (HOLD_SLACK_MARGIN 0, PORT_SKEW_TARGET 40)
+     - e57d512
+     - make signoff to its end; signoff command SIGNOFF PASS (28 checks)
+     - -14.0 after the tree stage; -22.2 on the routed database; +5.1 at the end of the ECO stage and in the signoff command
+     - 0.0 at the end of the ECO stage
+     - +3.8 at the end of the ECO stage; +4.9 in the signoff command
+     - 0
+     - 0 (router); signoff routing and DRC passed
+     - 10,237.3 after the tree stage (53.33%), 10,286.0 after global routing (53.45%), 10,341.4 with taps, without SRAMs, 53.57% of the core on the final database
+     - Run R

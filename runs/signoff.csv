@@ -22,17 +22,17 @@ reorder_engine,bench_swapped_hit_accepted_per_cycle,1
 reorder_engine,bench_swapped_hit_released_per_cycle,1
 reorder_engine,bench_workload_end_ns,7832
 reorder_engine,bench_workload_start_ns,939
-reorder_engine,cell_area_um2,10197.2
+reorder_engine,cell_area_um2,10041.2
 reorder_engine,core_area_um2,43334.1
 reorder_engine,die_area_um2,45163
 reorder_engine,die_aspect,0.8
 reorder_engine,excepted_endpoints,324
 reorder_engine,exceptions,16
-reorder_engine,hold_slack_ns,0.005102
+reorder_engine,hold_slack_ns,0.003949
 reorder_engine,max_delays_ns,1.111
 reorder_engine,period_ns,1.111
-reorder_engine,power_mw,93.5422
-reorder_engine,setup_slack_ns,0.005337
+reorder_engine,power_mw,93.4086
+reorder_engine,setup_slack_ns,0.005348
 reorder_engine,synth_cells,62609
 reorder_engine,timed_endpoints,48620
-reorder_engine,wire_length_um,670118
+reorder_engine,wire_length_um,667857

@@ -40,12 +40,13 @@ ps and hold by 5.5 ps (run record "Run K"). Utilization is 53.5%, still above 52
 Since release 1.1 (1eb7a32) the RTL mends three faults against the specification (Since release 1.1, below): idle
 ages of 4,096 ticks and more, which had been taken modulo 4,096 and, while the links kept the arbiter busy, modulo
 32,768, reorder timeouts that could come up to a tick early, and port flops that fell a cycle after the
-specification's second core edge of a core reset. Run P, `make signoff` from an empty build folder (started at
-e1b9d89, at d952367 from global routing's end on), gave this RTL **SIGNOFF PASS** with setup at SS met by 5.3 ps and hold at FF by 5.1 ps (run record "Run P", picture
-runs/images/final_p.png). Its final database reads 53.78% of the core, above release 1.1's 53.5% and the 52% target,
-so the layout of the mends does not yet meet the utilization that they may not worsen (What is open, below). The
-clock tree figures are run P's, and those of the targets table and the pictures release 1.1's (run K2), except where a
-row names run P.
+specification's second core edge of a core reset. Run R2 gave this RTL **SIGNOFF PASS** with setup at SS met by
+5.3 ps and hold at FF by 3.9 ps, and its final database reads 53.42% of the core, below release 1.1's 53.55% (run
+K2) though above the 52% target (run record "Run R", picture runs/images/final_r2.png). Run R2 is `make signoff` at
+5980092 (brought to afe2f8e after its hold resizing session) on run R's flow results; run R is `make signoff` at
+e57d512 on run P's synthesis, floorplan and placement, and run P started from an empty build folder (What is open,
+below). The clock tree figures are run R2's, and those of the targets table and the pictures release 1.1's (run K2),
+except where a row names run R2.
 
 ## Targets and results
 
@@ -67,7 +68,8 @@ These sources stand behind the figures, and the table names one for each row.
   placement (run records "Row drain from a row's last position" and "Release FIFO order and depth").
 - Earlier runs (B to H) are in runs/index.rst and their records.
 
-The worst setup path at SS and hold path at FF of run P are in runs/run_p_worst_paths.txt, run K2's in
+The worst setup path at SS and hold path at FF of run R2 are in runs/run_r2_worst_paths.txt, run P's in
+runs/run_p_worst_paths.txt, run K2's in
 runs/run_k2_worst_paths.txt, and run I's in
 runs/run_i_worst_paths.txt, written by `scripts/worst_paths.py` (`make worst-paths` after a signoff run, which `make
 signoff` runs).
@@ -79,52 +81,52 @@ signoff` runs).
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run K2 signoff bench, workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...): one link in windows of 64, 256 and 1,024, three links in mixed windows and in windows of 64, accepted and released | at least 1.0 each (ten goals) | 1.00 in all ten (0.61 on one link in windows of 256 and 1,024 at release 1.0) | run K2 signoff bench, swapped_link | met |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 cycles from grant to the requester's register for every read of every bank: 5,936 reads in the crossbar's own bench, and 18,683 drain, 4,947 walker and 76 eviction reads at the release engine over 22 runs of the top-level bench; 14 cycles at the release port in the signoff bench's bank_latency run | make bank-latency at 8680dfe, make bank-latency-requesters at 118b36d, run I signoff bench | met |
-| Setup, func, SS | no negative slack | run P: +5.3 ps (`engine.pipeline.s4_slot[0]` to `engine.frames.stamp[8][0]`); release 1.1 (run K2) +5.0 ps; release 1.0 (run I) +6.2 ps | run P signoff; run K2 signoff | met |
-| Setup, shift, SS | no negative slack | run P: +459.4 ps; run K2 +821.5 ps | run P signoff; run K2 signoff | met |
-| Hold, func and shift, FF | no negative slack | run P: +5.1 ps (+14.6 ps at SS, +11.9 ps at TT); run K2 +5.5 ps | run P signoff; run K2 signoff | met |
-| Port budgets and skew at port registers | 5% of the period (55.6 ps) | run P: 41.0 ps at SS on the worst of 997 core port registers, 30.5 ps at TT, 24.5 ps at FF; fabric 18.9 ps at SS (limit 125 ps); run K2 43.1 ps at SS | run P signoff; run K2 signoff | met |
-| Clock slew | 60 ps at TT | run P: 43.6 ps on the worst of 10,993 register clock pins (`engine.misses.key[125]`); run K2 54.5 ps | run P signoff; run K2 signoff | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (run P: worst slew 306.9 ps at SS against 320) | run P signoff | met |
-| Utilization | 52% on the routed database | run P: 53.78% of the core (cells 10,429.0 um2 with taps, SRAMs 12,874.4 um2), above release 1.1's 53.5%; at placement 51.95%; run K2 53.5% | run P check-layout (53.8%) and final database; run K2 check-layout | open, listed |
+| Setup, func, SS | no negative slack | run R2: +5.3 ps (`engine.pipeline.s4_slot[3]` to `engine.frames.stamp[5][2]`); release 1.1 (run K2) +5.0 ps; release 1.0 (run I) +6.2 ps | run R2 signoff; run K2 signoff | met |
+| Setup, shift, SS | no negative slack | run R2: +562.2 ps; run K2 +821.5 ps | run R2 signoff; run K2 signoff | met |
+| Hold, func and shift, FF | no negative slack | run R2: +3.9 ps (`engine.pipeline.bitmap5[45]` to the bitmap RAM's `wdata_in[20]`; +17.7 ps at SS, +11.0 ps at TT); run K2 +5.5 ps | run R2 signoff; run K2 signoff | met |
+| Port budgets and skew at port registers | 5% of the period (55.6 ps) | run R2: 48.2 ps at SS on the worst of 997 core port registers, 36.9 ps at TT, 30.5 ps at FF; fabric 19.6 ps at SS (limit 125 ps); run K2 43.1 ps at SS | run R2 signoff; run K2 signoff | met |
+| Clock slew | 60 ps at TT | run R2: 38.6 ps on the worst of 10,993 register clock pins (`engine.pipeline.row_first[6]`); run K2 54.5 ps | run R2 signoff; run K2 signoff | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no miss (run R2: worst slew 307.3 ps against 320) | run R2 signoff | met |
+| Utilization | 52% on the routed database | run R2: 53.42% of the core (cells 10,273.0 um2 with taps, SRAMs 12,874.4 um2), below release 1.1's 53.55% (run K2, 53.5% by check-layout); at placement 51.95%; run P 53.78% | run R2 check-layout (53.4%) and final database; run K2 check-layout | open, listed |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run K2 check-layout | met |
-| SLVT share | at most 35% of cells | run P: 10.9% (7,964 of 73,113); run K2 12.3% (8,922 of 72,629) | run P check-layout; run K2 check-layout | met |
+| SLVT share | at most 35% of cells | run R2: 11.7% (8,430 of 71,837); run K2 12.3% (8,922 of 72,629) | run R2 check-layout; run K2 check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run K2 check-layout, signoff routing | met |
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge (west 294, east 500, north 109) | run K2 check-layout | met |
-| Idle over full-load cell power | at most 15% | run P: 4.6% (1.020 of 22.179 mW); run K2 4.5% | run P power-ratio; run K2 power-ratio | met |
-| Static IR drop per rail | at most 3% | run P: VDD 2.74% (19.1 mV), VSS 2.35% (16.5 mV) | run P signoff ir | met |
-| Cells | planned 50,000, ceiling 100,000 | run P: 62,609 synthesized, 73,113 in the final database (check-layout's count); run K2 61,147 and 72,629 | run P signoff, check-layout; run K2 signoff | met |
-| Routing and DRC | no fault | run P: router 0 after each ECO pass, signoff routing and deck 0; run K2 likewise | run P signoff routing, drc; run K2 | met |
-| LVS | pins and ports on their nets | passes (run P and run K2) | run P signoff lvs; run K2 | met |
+| Idle over full-load cell power | at most 15% | run R2: 4.6% (1.023 of 22.044 mW); run K2 4.5% | run R2 power-ratio; run K2 power-ratio | met |
+| Static IR drop per rail | at most 3% | run R2: VDD 2.73% (19.1 mV), VSS 2.35% (16.4 mV) | run R2 signoff ir | met |
+| Cells | planned 50,000, ceiling 100,000 | run R2: 62,609 synthesized, 71,837 in the final database (check-layout's count); run K2 61,147 and 72,629 | run R2 signoff, check-layout; run K2 signoff | met |
+| Routing and DRC | no fault | run R2: router 0 after each ECO pass and after the hold resizing pass, signoff routing and deck 0; run K2 likewise | run R2 signoff routing, drc; run K2 | met |
+| LVS | pins and ports on their nets | passes (run R2 and run K2) | run R2 signoff lvs; run K2 | met |
 | Netlist against RTL | proved or simulated equal | passes | run K2 signoff rtl | met |
 | Netlist against synthesis, gate simulation | equal, bench passes | both pass | run K2 signoff equiv, gatesim | met |
 | Crossings | every crossing has its scheme | all listed, none unlisted | run K2 signoff crossings | met |
-| Scan shift through all chains | every chain returns the pattern | run P: 10,993 scan flops on 8 chains, every chain returned its pattern; run K2 10,815 | run P scan-shift; run K2 scan-shift | met |
-| No control output unknown after reset | none | none, with the release port ready and not ready (run P and run K2) | run P reset-xcheck; run K2 reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | run P: 96.7% and 85.0% (by design.json's runs alone 93.3% and 80.0%); run K2 100% and 90% | run P signoff mutants; run K2 signoff mutants | met |
-| Coverage | 90% of lines and branches | run P: 99.1% of lines, 98.2% of branches; run K2 99.3% and 98.5% | run P signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | run P: SIGNOFF PASS, every check passing, the record check renewed (`--record`); run K2 likewise for release 1.1's RTL | run P signoff; run K2 signoff | met |
+| Scan shift through all chains | every chain returns the pattern | run R2: 10,993 scan flops on 8 chains, every chain returned its pattern; run K2 10,815 | run R2 scan-shift; run K2 scan-shift | met |
+| No control output unknown after reset | none | none, with the release port ready and not ready (run R2 and run K2) | run R2 reset-xcheck; run K2 reset-xcheck | met |
+| Mutants caught | 85% of 30, 70% of 20 | run R2: 96.7% and 85.0% (by design.json's runs alone 93.3% and 80.0%); run K2 100% and 90% | run R2 signoff mutants; run K2 signoff mutants | met |
+| Coverage | 90% of lines and branches | run R2: 99.1% of lines, 98.2% of branches; run K2 99.3% and 98.5% | run R2 signoff coverage | met |
+| Sign-off, both modes at every corner | SIGNOFF PASS | run R2: SIGNOFF PASS, every check passing, the record check renewed (`--record`); run K2 likewise for release 1.1's RTL | run R2 signoff; run K2 signoff | met |
 
 ## Clock tree
 
 `make clock-figures` measures the tree of the routed database at SS and FF, one openroad session a corner on the
 routed SPEF in `func` mode, and takes the clock network's share of power from the signoff power runs at TT (workload
-and idle activity). `make signoff` runs it after the layout. Run P gave these figures (run K2's, for release 1.1,
+and idle activity). `make signoff` runs it after the layout. Run R2 gave these figures (run K2's, for release 1.1,
 are in the run record "Run K"):
 
 | Figure, `core_clk` | SS | FF |
 |---|---|---|
-| Insertion delay at registers, min, mean, max | 188.5, 377.0, 546.4 ps | 116.8, 229.6, 331.9 ps |
-| Insertion delay at the 30 SRAM clock pins, min, mean, max | 256.9, 346.4, 466.6 ps | 153.5, 211.7, 289.2 ps |
-| Skew over all 10,894 registers | 357.9 ps | 215.1 ps |
-| Skew over the 997 port registers | 77.3 ps | 48.9 ps |
-| Port register farthest from the mean (limit 55.6 ps) | 41.0 ps | 24.5 ps |
+| Insertion delay at registers, min, mean, max | 187.9, 376.1, 543.0 ps | 116.4, 229.5, 330.4 ps |
+| Insertion delay at the 30 SRAM clock pins, min, mean, max | 256.7, 348.6, 468.7 ps | 153.3, 214.9, 300.1 ps |
+| Skew over all 10,894 registers | 355.1 ps | 214.0 ps |
+| Skew over the 997 port registers | 92.6 ps | 53.1 ps |
+| Port register farthest from the mean (limit 55.6 ps) | 48.2 ps | 30.5 ps |
 
 | Activity | Clock network | Share of total | Share of standard-cell power |
 |---|---|---|---|
-| Full load | 7.977 mW | 8.5% of 93.542 mW | 36.0% of 22.179 mW |
-| Idle | 0.739 mW | 1.9% of 38.630 mW | 72.4% of 1.020 mW |
+| Full load | 7.966 mW | 8.5% of 93.409 mW | 36.1% of 22.044 mW |
+| Idle | 0.738 mW | 1.9% of 38.633 mW | 72.1% of 1.023 mW |
 
-The tree has 1,885 buffers, 72 clock gates and 19 levels. The tree is built without latency balancing, so the skew over all registers is large. Registers on the ungated tree
+The tree has 1,875 buffers, 72 clock gates and 19 levels. The tree is built without latency balancing, so the skew over all registers is large. Registers on the ungated tree
 are clocked well ahead of the gated branches, and hold repair and the port skew step work on the paths and port
 registers that this affects (Reorder engine specification, Floorplan and clocking).
 
@@ -145,7 +147,8 @@ failed an unparsed line, a missing section and the two power reports given the w
     make directed         # directed runs: idle ages, fill victims, reorder timers, ports in core reset
     make directed-selftest # the directed runs on copies of the RTL with each of their faults planted back
     make ci               # what CI runs: bench, flow through global placement, early sign-off, floorplan check
-    make layout           # the flow to GDS, through the ECO stage (build/flow/results/asap7/reorder_engine/eco)
+    make layout           # the flow to GDS, through the ECO stage and hold resizing (build/flow/results/asap7/reorder_engine/eco)
+    make hold-resize      # the hold buffer resizing pass on the ECO stage's result (part of make layout)
     make handoff          # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, checked (build/handoff)
     make signoff          # layout, hand-off, the signoff command, idle power and the project's own checks
     make clock-figures    # clock tree figures at SS and FF and the clock's share of power (after make signoff)
@@ -184,14 +187,11 @@ reach inside the design.
 ## What is open
 
 - The layout of the RTL since release 1.1 (the mends for idle ages, reorder timers and the ports in core reset, and
-  the walk done's own idle mark) reads 53.78% of the core in run P, above release 1.1's 53.5%, which the mends may
-  not worsen, and above the 52% target. The signoff command gave it SIGNOFF PASS. Against run N (53.59%) it gained
-  45 um2 at placement and 64 um2 in the tree stage, where the port skew step delayed 720 port registers (301
-  buffers) and setup repair resized about twice as many cells, and the hold trim after global routing took out only
-  60.4 um2. A trial from run P's placement with a hold margin of 5 ps instead of 10 ps in the tree stage put in 3,816
-  hold buffers against 4,938 and ended that stage at 53.48% against 53.67% with the same setup slack, and 53.55%
-  after global routing against 53.76%, with -37.0 ps of hold left for the ECO stage; it was not routed in detail
-  (run record "Run P").
+  the walk done's own idle mark) reads 53.42% of the core in run R2 (23,147.4 um2 with taps and SRAMs), below release
+  1.1's 53.55% (run K2, 23,204.8 um2), which the mends may not worsen, but not the 52% target (the utilization item
+  below). Run P had read 53.78%. The hold margin of 0 ps in the tree stage and global routing took run R to 53.45%
+  after global routing, the ECO stage's hold repair then added 52.6 um2 of HB4xp67 delay cells (53.57%), and the hold
+  resizing pass after the ECO stage took 68.4 um2 off (run record "Run R").
 - A mutant of the frame groups' epoch count (bit 0 of `epochs_after` in rtl/reorder_pkg.sv stuck at 0) survived the
   signoff command's mutant check in run M3, whose runs are the locked testbench's, and that bench never holds a
   reorder timer past 4,096 ticks. The directed runs timeout_enable, timeout_window and timeout_wrap fail on it, and
@@ -203,10 +203,10 @@ reach inside the design.
   of its own flush, finds its key locked and writes nothing, so with `TICK_PRESCALE` 0 the links can get at most every
   other arbiter cycle while such a flush runs. It was seen in the trace of the directed run walker_mark, and its
   effect on link throughput has not been measured.
-- The signoff command's mutant draw in run P left alive, besides the epoch count and the sets' epoch flags (above),
-  `engine.misses.rst_n` stuck at 1 in the miss table's state reset (rtl/miss_table.sv) and bit 15 of the spill ring's
-  next pointer inverted (rtl/spill_engine.sv, which only a ring wrap past 32,768 entries would show). No test aimed at
-  either has been written yet.
+- The signoff command's mutant draw in runs P, R and R2 left alive, besides the epoch count and the sets' epoch flags
+  (above), `engine.misses.rst_n` stuck at 1 in the miss table's state reset (rtl/miss_table.sv) and bit 15 of the
+  spill ring's next pointer inverted (rtl/spill_engine.sv, which only a ring wrap past 32,768 entries would show). No
+  test aimed at either has been written yet.
 - No directed run puts a write in flight to a context in the cycles between a read that finds it 4,096 ticks idle and
   that read's mark write, so the mark's rule for ways that a write in flight names is exercised only by the locked
   testbench's runs, if at all. The walk done's own mark is checked by walker_mark, which reads the way RAM word
@@ -216,11 +216,11 @@ reach inside the design.
   when the pipeline's gate shuts, rest on the reasoning in rtl/context_pipeline.sv and on the runs that pass, not on
   a run aimed at them. The directed runs allow 64 cycles for the pipeline beyond a tick bound, where about 26 were
   seen, so a fault that adds less than about 38 cycles of latency passes them.
-- The design is not signed off as a whole. Run P's signoff command gave SIGNOFF PASS on the present RTL, and run K2's
-  on release 1.1's, but the project's utilization check fails (next item and the first), so `make signoff` ends with a
-  failure. Run P's `make signoff` also failed on the committed pin table, as every new placement does (below).
-- The utilization is 53.5% of the core on run K2's final database (23,204.8 um2 with taps and SRAMs, read by
-  `scripts/used_area.tcl`; run I's was 53.8%), against 52%. In run K the placement's timing-driven buffers took 1.61%
+- The design is not signed off as a whole. Run R2's signoff command gave SIGNOFF PASS on the present RTL, and run
+  K2's on release 1.1's, but the project's utilization check fails at 52% (the next item), so `make signoff` ends with
+  a failure.
+- The utilization is 53.42% of the core on run R2's final database (23,147.4 um2 with taps and SRAMs, read by
+  `scripts/used_area.tcl`; run K2's was 53.5%, run I's 53.8%), against 52%. In run K the placement's timing-driven buffers took 1.61%
   of the core, spread over 4,581 nets with one or two on most, the hold buffers 0.67% after the tree stage (0.76% in
   run K2's final database) and the port skew buffers 0.22% (run record "Run K"). On run I's routed database the cells
   were 23.5%, taps 0.5% and macros 29.7% of the core.
@@ -230,8 +230,8 @@ reach inside the design.
   forwarding select's advance and 58 more port skew buffers). Leaving out the tree's dummy loads took 0.34% off since
   run E, and keeping none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`) left 1,279 real slew misses and
   52.73% at placement. ABC's area script saved 8 um2 at synthesis, but its smaller cells needed 221 um2 more slew
-  buffers, for 52.45% at placement against 51.94% (run record "Area mapping trial"). Reaching 52% needs about 780 um2
-  less, and with three attempts missed the item stays listed with run I's figure. Closing it needs less logic in the
+  buffers, for 52.45% at placement against 51.94% (run record "Area mapping trial"). Reaching 52% needs about 615 um2
+  less than run R2's layout, and with three attempts missed the item stays listed. Closing it needs less logic in the
   RTL. It is listed in `signoff/pending` as the layout check's own row, and `make signoff` fails at its end on that
   check. Since then the release FIFO's resize took placement from 51.94% to 51.59% (run I's RTL against 99565f4's),
   against 52.14% with the row drain from a row's last position alone, and the area by unit of run I (run record
@@ -240,17 +240,23 @@ reach inside the design.
   late decisions, missed setup at the gates, and with only the 56 of 264 word gates whose enables had 250 ps of
   slack at placement (50.38% at placement) the tree stage ended at -130.9 ps after repair, against run I's -0.6 ps
   (run record "Word gate trials"). They are not on main.
-- `make signoff` from a fresh clone with an empty build folder ran through in run P, but not at one commit alone: it
-  started at e1b9d89, and the clone was brought to c681f8d during placement (the ECO stage's port skew chains) and
-  to d952367 during global routing's repair (the hold trim's threshold and its setup repair), each before the stage
-  that the change touches. The commits after d952367 change documents, run records, `runs/signoff.csv` and the pin
-  table, and CI passed at 384047c (1,205 s).
-- The integration notes still give run I's figures (release 1.0). The hand-off views of runs K2 and P are in their
-  build folders, and their figures have not been carried into the notes, except the pin table, which the notes
-  include from `doc/pins.rst`. Each new placement puts the ports in another order along their edges, so run P's
-  `make handoff` failed on the committed pin table, which now holds run P's order (`doc/pins.rst`). The interface
-  slack comparison (`make interface-slack`), run afterwards on run P's views, passed with all 16 figures within their
-  expected agreement (`rel_ready`'s input setup 23.2 ps apart, where run N's views gave 44.4 ps).
+- No single `make signoff` from an empty build folder made run R2's layout. Run P (started at e1b9d89 from an empty
+  build folder, brought to c681f8d during placement and to d952367 during global routing) made the synthesis,
+  floorplan and placement; run R (e57d512) took copies of those stages' results, with their order of dates kept, and
+  ran the tree stage to the ECO stage, the signoff command and the project's checks; run R2 (5980092) took copies of
+  run R's flow results and ran the hold resizing pass, the finish, the hand-off, the signoff command and the checks,
+  and its clone was brought to afe2f8e after the pass's session, which moves only that pass's timing report. No input
+  of a copied stage changed between those commits, and the flow repeats exactly at a fixed thread count, so `make
+  signoff FLOW_THREADS=12` from an empty build folder at the present commit should give run R2's database, but that
+  has not been run (about four hours on 12 threads). CI passed at e57d512 (1,430 s) and at afe2f8e (2,085 s, at a
+  lower scheduling priority beside run R2's signoff command); the commits after afe2f8e change documents, run
+  records and `runs/signoff.csv`.
+- The integration notes still give run I's figures (release 1.0). The hand-off views of runs K2, P and R2 are in
+  their build folders, and their figures have not been carried into the notes, except the pin table, which the notes
+  include from `doc/pins.rst`. Runs R and R2 keep run P's placement, so their `make handoff` found the committed pin
+  and SRAM tables equal and passed. The interface slack comparison (`make interface-slack`), which `make handoff` runs,
+  passed on run R2's views with all 16 figures within their expected agreement (`rel_ready`'s input setup 27.2 ps
+  apart between the SS model and the flat block).
 - The timing of L4's overlay select with the next-row flag (review finding R38) is met in run K2 as part of every
   path at SS (+5.0 ps at worst); no path of its own was reported.
 - The eviction fence is needed by no run of the bench at the default 12 direct entries, so signoff mutants of its
@@ -384,6 +390,21 @@ at -16.5 ps after the port skew step had delayed 720 port registers, global rout
 with all 28 checks passed (port skew 41.0 ps at SS, clock slew 43.6 ps at TT). The final database reads 53.78% of
 the core. The pin table in doc/pins.rst is run P's. The clock advances that runs K2 to N used stay in flow/eco.tcl
 and run with `ECO_CLOCK_ADVANCE` as it was set at 5825a03 and before (run N ran them at 251d44a).
+
+Run R (record "Run R") is `make signoff` at e57d512 on run P's placement, with a hold margin of 0 ps instead of 10 ps
+in the tree stage's and global routing's repair (`HOLD_SLACK_MARGIN`) and the tree stage's port skew target at the
+ECO stage's 40 ps. Its tree stage put in 3,083 hold buffers against run P's 4,938 and ended at 53.33% of the core,
+global routing at 53.45%, and the ECO stage at +5.1 ps setup and +3.8 ps hold. That stage's hold repair put in 515
+HB4xp67 delay cells (52.6 um2), and the final database read 53.57%. Its signoff command gave SIGNOFF PASS (28 checks,
+port skew 48.0 ps at SS), and of the project's checks only utilization failed. A pass after the ECO stage
+(flow/hold_resize.tcl, `make hold-resize`, commit 5980092) then gives each hold buffer the smallest delay cell of its
+threshold voltage that keeps the paths through it at 5 ps of hold and 10 ps of setup slack on the extracted
+parasitics, and routes the changed nets again. Run R2, `make signoff` on run R's flow results, resized 3,711 of
+3,926 hold buffers (3,673 of them to HB1xp67) and saved 68.4 um2; the incremental routing ended with no violation,
+the result read +5.3 ps and +3.9 ps, and the final database reads 53.42%. The signoff command gave **SIGNOFF PASS**
+with all 28 checks passed (setup +5.3 ps at SS, hold +3.9 ps at FF, port skew 48.2 ps at SS, clock slew 38.6 ps at
+TT), `make handoff` passed with the committed pin and SRAM tables, and the project's checks passed but utilization
+against 52%.
 
 ## Release 1.1
 
