@@ -859,3 +859,23 @@ not reached.
      - 0 (router); signoff routing and DRC passed
      - 10,237.3 after the tree stage (53.33%), 10,286.0 after global routing (53.45%), 10,341.4 with taps, without SRAMs, 53.57% of the core on the final database
      - Run R
+   * - run R2, make signoff FLOW_THREADS=12 --record at 5980092 (brought to afe2f8e after the pass's session) on run R's flow results: hold buffer resizing after the ECO stage
+     - afe2f8e
+     - make signoff to its end; signoff command SIGNOFF PASS (28 checks); make handoff passed
+     - +5.3 after the resizing pass's routing and in the signoff command
+     - 0.0
+     - +3.9 after the resizing pass's routing and in the signoff command
+     - 0
+     - 0 (router); signoff routing and DRC passed
+     - 10,273.0 with taps, without SRAMs, 53.42% of the core on the final database (3,711 hold buffers resized, 68.4 um2 saved)
+     - Run R
+   * - CI at afe2f8e (the hold resizing pass), beside run R2's signoff command at a lower scheduling priority
+     - afe2f8e
+     - global placement, early sign-off, floorplan check, bench targets; passed in 2,085 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run R
