@@ -163,8 +163,12 @@ passed with all 16 figures within their expected agreement (``rel_ready``'s inpu
 model and the flat block). Of the project's checks after the signoff command, the power ratio (idle 1.023 mW, 4.6% of
 full load), the scan shift through the eight chains (10,993 scan flops), the reset X-check with the release port
 ready and not ready, the clock figures, and the layout check's outline, SLVT share (11.7%, 8,430 of 71,837 cells),
-pin sides and signal layers passed; the layout check failed on utilization, 53.4% against 52% (signoff/pending).
-The remaining checks' results are below.
+pin sides and signal layers, bank latency at the crossbar and at the requesters, release depth, next-row, 690 bench
+seeds, the thirteen directed runs and every self-test passed; the layout check failed on utilization alone, 53.4%
+against 52% (signoff/pending). ``make signoff`` ended at about 02:24Z with exit status 1 (the utilization), after
+115 min 45 s of wall time. The worst setup and hold paths are in runs/run_r2_worst_paths.txt (``make worst-paths``).
+CI (``.ci/run`` on a fresh clone with an empty HOME) passed at afe2f8e in 2,085 s, at a lower scheduling priority
+beside run R2's signoff command, and at 947e097 in 1,697 s.
 
 .. image:: images/final_r2.png
    :alt: run R2's final routed database, written by flow/image.tcl
