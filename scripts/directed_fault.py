@@ -14,6 +14,8 @@ FAULT is one of:
   reset  port valid and ready flops cleared only by their unit's reset copy
   timer  reorder timers due at now - stamp >= REORDER_TIMEOUT, without the epoch counts
   epoch  bit 0 of a frame group's next epoch count held at 0, so the count never advances
+  bar    a lookup marks its context dirty on a window move only if it is both a data window move and a BAR, which
+         no lookup is, so a BAR that moves a clean window with nothing held leaves it clean
 
 The script writes the changed files to OUT_DIR under their own names and prints their paths. It stops with an error
 when a line that it replaces is not found exactly once.
@@ -89,6 +91,12 @@ FAULTS = {
         "reorder_pkg.sv": [
             ("    return (epoch && epochs != 2'd3) ? epochs + 2'd1 : epochs;\n",
              "    return ((epoch && epochs != 2'd3) ? epochs + 2'd1 : epochs) & 2'b10;\n"),
+        ],
+    },
+    "bar": {
+        "context_pipeline.sv": [
+            ("  assign l4_start_moved = l4_in_order || l4_no_buffer || l4_move || l4_bar_move;\n",
+             "  assign l4_start_moved = l4_in_order || l4_no_buffer || l4_move && l4_bar_move;\n"),
         ],
     },
 }

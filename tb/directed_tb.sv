@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Directed runs of reorder_engine: idle ages and marks, fill victims, reorder timers and the port flops in core reset
+// Directed runs of reorder_engine: idle ages and marks, fill victims, reorder timers, the port flops in core reset
+// and the record write-back of a window that only a BAR moved
 module directed_tb;
 
   // registers
@@ -13,11 +14,14 @@ module directed_tb;
   localparam logic [11:0] TICK_PRESCALE = 12'h024;
   localparam logic [11:0] REORDER_TIMEOUT = 12'h028;
   localparam logic [11:0] IDLE_TIMEOUT = 12'h02c;
+  localparam logic [11:0] HOLD = 12'h090;
+  localparam logic [11:0] HOLD_RELEASE = 12'h094;
 
   // release statuses
   localparam int IN_ORDER = 0;
   localparam int TIMEOUT_FLUSH = 4;
   localparam int EVICTION_FLUSH = 5;
+  localparam int LATE = 6;
 
   // AXI write identifiers
   localparam logic [4:0] RECORD_ID = 5'd30;
@@ -200,12 +204,13 @@ module directed_tb;
   longint accept_cycle [int unsigned];
   int handshakes;
 
-  function automatic int unsigned send(int link, int key, int sn);
+  // A descriptor of the given type (0 data, 1 BAR) into the link's queue, returning its handle
+  function automatic int unsigned send(int link, int key, int sn, int kind = 0);
     logic [95:0] desc;
     desc = {$urandom, $urandom, $urandom};
     desc[14:0] = key[14:0];
     desc[26:15] = sn[11:0];
-    desc[32:31] = 2'd0;
+    desc[32:31] = kind[1:0];
     desc[64:33] = next_handle;
     sent[next_handle] = desc;
     sent_link[next_handle] = link;
@@ -395,6 +400,12 @@ module directed_tb;
     logic error;
     ahb_access(1'b1, address, data, read_data, error);
     if (error) fail($sformatf("AHB write of %h to %h ended with ERROR", data, address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    logic error;
+    ahb_access(1'b0, address, '0, data, error);
+    if (error) fail($sformatf("AHB read of %h ended with ERROR", address));
   endtask
 
   // Steps
@@ -1121,6 +1132,147 @@ module directed_tb;
     for (int timeout = 4089; timeout >= 4086; timeout--) walker_mark_case(2, timeout);
   endtask
 
+  // BAR on a clean window
+
+  // A BAR as the first descriptor of a key whose record has start 0 and W = 64. It misses, the fill installs a clean
+  // context with nothing held, and the BAR sets the start to SSN (window rules, a BAR with 0 < d < 2048), with no
+  // frame to release. A BAR itself is never released.
+  task automatic send_bar(int key, int ssn, string what);
+    int unsigned bar;
+    set_record(key, 0, 0);
+    bar = send(0, key, ssn, 1);
+    wait_accept(bar, what);
+    repeat (40) @(posedge core_clk);
+    if (release_cycle.exists(bar)) fail($sformatf("%s: the BAR left on the release port", what));
+  endtask
+
+  // Index of the first record write-back of the key, or -1
+  function automatic int record_write_of(int key);
+    foreach (writes[i]) begin
+      if (writes[i].id == RECORD_ID && writes[i].address == record_address(key)) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_record(int key, longint limit, output int found);
+    found = record_write_of(key);
+    while (found < 0 && cycle < limit) begin
+      @(posedge core_clk);
+      found = record_write_of(key);
+    end
+  endtask
+
+  // The eviction of a window that only a BAR moved. Its start changed since the fill, so it is dirty, and with no
+  // held frames it writes no spill entry and writes its record back with start SSN. The key's next data descriptors
+  // then fill from that record: SN = SSN is in order, and SSN - 1 is late.
+  task automatic check_bar_eviction(int key, int ssn, longint from, string from_name, longint limit, string what);
+    int written;
+    int unsigned at;
+    int unsigned behind;
+
+    wait_record(key, limit, written);
+    if (written < 0) begin
+      fail($sformatf("%s: no record write-back by %0d cycles after %s", what, limit - from, from_name));
+    end else begin
+      note($sformatf("%s: record written back %0d cycles after %s", what, writes[written].cycle - from, from_name));
+      if (writes[written].data != record(key, ssn, 0, 1'b1)) begin
+        fail($sformatf("%s: record written back as %h, expected start %0d", what, writes[written].data[31:0], ssn));
+      end
+    end
+    foreach (writes[i]) begin
+      if (writes[i].id == SPILL_ID) fail($sformatf("%s: spill entry written with no frame held", what));
+    end
+    at = send(0, key, ssn);
+    wait_release(at, cycle + 600, IN_ORDER, $sformatf("%s: sn %0d after the eviction", what, ssn));
+    behind = send(0, key, ssn - 1);
+    wait_release(behind, cycle + 600, LATE, $sformatf("%s: sn %0d after the eviction", what, ssn - 1));
+  endtask
+
+  // Idle sweep with IDLE_TIMEOUT 300. Beside the moved key, a BAR at d = 0 and a BAR behind the window (d = 3,000)
+  // leave two more keys clean, and each is dropped without a write-back.
+  task automatic bar_sweep_case();
+    int moved;
+    int level;
+    int behind;
+    longint from;
+    longint limit;
+    string what;
+
+    what = "BAR, then the idle sweep";
+    moved = key_in_set(23, 1);
+    level = key_in_set(24, 2);
+    behind = key_in_set(25, 3);
+    start(0, 4095, 300, 1);
+    send_bar(moved, 40, {what, ": BAR of ssn 40"});
+    from = accept_cycle[next_handle - 1];
+    send_bar(level, 0, {what, ": BAR of ssn 0"});
+    send_bar(behind, 3000, {what, ": BAR of ssn 3000"});
+    limit = from + 300 + 2 * SWEEP_ROUND + PIPELINE_MARGIN + WRITE_LATENCY;
+    check_bar_eviction(moved, 40, from, "its BAR", limit, what);
+    if (record_write_of(level) >= 0) fail({what, ": record written back after a BAR of d = 0"});
+    if (record_write_of(behind) >= 0) fail({what, ": record written back after a BAR behind the window"});
+  endtask
+
+  // Fill victim in a full set: key A's BAR, then B, C and D filled 200 cycles later with SN 0, then E's fill, which
+  // evicts the idlest way, A's.
+  task automatic bar_victim_case();
+    int keys [5];
+    int unsigned handles [5];
+    string what;
+
+    what = "BAR, then a fill victim";
+    start(0, 4095, 4095, 0);
+    foreach (keys[i]) begin
+      keys[i] = key_in_set(45, i + 1);
+      set_record(keys[i], 0, 0);
+    end
+    send_bar(keys[0], 40, {what, ": key A's BAR of ssn 40"});
+    repeat (160) @(posedge core_clk);
+    for (int i = 1; i < 4; i++) handles[i] = send(i - 1, keys[i], 0);
+    for (int i = 1; i < 4; i++) wait_release(handles[i], cycle + 400, IN_ORDER, $sformatf("%s: key %0d", what, i));
+    repeat (100) @(posedge core_clk);
+    if (writes.size() != 0) fail({what, ": AXI write before key E"});
+    handles[4] = send(0, keys[4], 0);
+    wait_release(handles[4], cycle + 400, IN_ORDER, {what, ": key E"});
+    check_bar_eviction(keys[0], 40, accept_cycle[handles[4]], "key E's arrival",
+                       accept_cycle[handles[4]] + READ_LATENCY + PIPELINE_MARGIN + WRITE_LATENCY + 100, what);
+  endtask
+
+  // Hold command: the key reads as on hold only after its eviction's writes have their responses.
+  task automatic bar_hold_case();
+    int key;
+    int written;
+    logic [31:0] state;
+    longint from;
+    longint limit;
+    string what;
+
+    what = "BAR, then the hold command";
+    key = key_in_set(58, 1);
+    start(0, 4095, 4095, 0);
+    send_bar(key, 40, {what, ": BAR of ssn 40"});
+    from = cycle;
+    reg_write(HOLD, key);
+    limit = from + 3000;
+    state = '0;
+    while (!state[17] && cycle < limit) reg_read(HOLD, state);
+    if (!state[17]) begin
+      fail($sformatf("%s: HOLD reads %h 3000 cycles after the command", what, state));
+      return;
+    end
+    note($sformatf("%s: on hold %0d cycles after the HOLD write began", what, cycle - from));
+    written = record_write_of(key);
+    if (written < 0) fail({what, ": on hold with no record write-back"});
+    reg_write(HOLD_RELEASE, 0);
+    check_bar_eviction(key, 40, from, "the HOLD write", cycle, what);
+  endtask
+
+  task automatic run_bar_clean();
+    bar_sweep_case();
+    bar_victim_case();
+    bar_hold_case();
+  endtask
+
   // Run control
 
   initial begin
@@ -1168,6 +1320,7 @@ module directed_tb;
       "timeout_enable": run_timeout_enable();
       "timeout_wrap": run_timeout_wrap();
       "walker_mark": run_walker_mark();
+      "bar_clean": run_bar_clean();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     finish_run();

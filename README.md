@@ -144,7 +144,7 @@ failed an unparsed line, a missing section and the two power reports given the w
     make release-depth    # agreement, workload and soak at 8, 11 and 12 direct release FIFO entries
     make next-row         # the top-level bench with the next-row monitor bound into the pipeline
     make bench-seeds      # every run of the bench with seeds 1 to 30
-    make directed         # directed runs: idle ages, fill victims, reorder timers, ports in core reset
+    make directed         # directed runs: idle ages, fill victims, reorder timers, ports in core reset, BAR write-back
     make directed-selftest # the directed runs on copies of the RTL with each of their faults planted back
     make ci               # what CI runs: bench, flow through global placement, early sign-off, floorplan check
     make layout           # the flow to GDS, through the ECO stage and hold resizing (build/flow/results/asap7/reorder_engine/eco)
@@ -207,6 +207,13 @@ reach inside the design.
   (above), `engine.misses.rst_n` stuck at 1 in the miss table's state reset (rtl/miss_table.sv) and bit 15 of the
   spill ring's next pointer inverted (rtl/spill_engine.sv, which only a ring wrap past 32,768 entries would show). No
   test aimed at either has been written yet.
+- The data window move's half of L4's start-moved term (rtl/context_pipeline.sv), which marks the context dirty and
+  restarts its frame group's timer, has no run of its own; bar_clean fails on the term with its data-move and BAR-move
+  terms joined by AND through the BAR's half. By our reading no output shows the data half alone. A move with nothing
+  held has no frame group whose timer could restart, and it holds its descriptor, so the eviction writes the record
+  back for that frame anyway and every later release of it marks the context dirty. A move over held frames locks its
+  key for a flush whose walk done marks the context dirty and restarts or frees the group's timer, and a timeout that
+  reaches L4 meanwhile finds the key locked and does nothing.
 - No directed run puts a write in flight to a context in the cycles between a read that finds it 4,096 ticks idle and
   that read's mark write, so the mark's rule for ways that a write in flight names is exercised only by the locked
   testbench's runs, if at all. The walk done's own mark is checked by walker_mark, which reads the way RAM word
@@ -330,7 +337,7 @@ These mends have landed after release 1.1 (1eb7a32), each with its row in the sp
 - Core reset. The link readies, `rel_valid`, the AXI valids, `axi_rready` and `axi_bready` are cleared by each unit's
   `rst_n` input as well as by its own reset copy, so they are low from the second core edge with `core_rst_n` low.
 
-`make directed` (tb/directed_tb.sv) has thirteen runs for these, and `make directed-selftest` plants each fault back
+`make directed` (tb/directed_tb.sv) had thirteen runs for these, and `make directed-selftest` plants each fault back
 into copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed in CI at 0a098d3 (a
 fresh clone with an empty HOME, 1,855 s in all) with thirteen runs and ten faults. On 1eb7a32 the six runs that the
 bench then had all failed (commit 2a8e9a9 gives each message), on 4cdaf64 the three starve runs failed (commit
@@ -338,6 +345,16 @@ bench then had all failed (commit 2a8e9a9 gives each message), on 4cdaf64 the th
 sub-cases (commit 3376c49). The locked testbench's core reset run
 judges the ports from the second edge and its flush runs take `REORDER_TIMEOUT` ticks as the lower bound, and
 `signoff run --only lock,design,bench` passed (16 of 16) at 4342db7.
+
+The fourteenth directed run, bar_clean, sends a BAR as the first descriptor of a key whose record has start 0 and a
+window of 64, so that the BAR moves the start of a context clean since its fill to its SSN with nothing held, which
+makes the context dirty (specification, Window rules and Eviction). It then has that context evicted by the idle
+sweep, as a fill victim and by the hold command, and requires each time the record written back with start SSN and
+no spill entry, and after the next fill SN = SSN released in order and SSN - 1 late. In the sweep sub-case two more
+keys get a BAR at d = 0 and one behind the window, which leave them clean, and neither may have its record written
+back. `make directed-selftest` plants its bar fault, L4's start-moved term in rtl/context_pipeline.sv with its
+data-move and BAR-move terms joined by AND, and all three sub-cases fail on it ("no record write-back by 504 cycles
+after its BAR" first).
 
 Run L (569bdd3) kept a 2-bit epoch count for each context in flops. It placed the design at 52.89% of the core and
 its tree stage ended at -74.5 ps, so it was stopped, and CI failed on 52.9% at global placement (run record "Run L").
