@@ -879,3 +879,13 @@ not reached.
      - -
      - -
      - Run R
+   * - CI at 6de8a89 (the directed run bar_clean and the bar fault), with the machine to itself
+     - 6de8a89
+     - global placement, early sign-off, floorplan check, bench targets (make directed with 14 runs, make directed-selftest with 11 faults); passed in 2,110 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

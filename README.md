@@ -354,7 +354,8 @@ no spill entry, and after the next fill SN = SSN released in order and SSN - 1 l
 keys get a BAR at d = 0 and one behind the window, which leave them clean, and neither may have its record written
 back. `make directed-selftest` plants its bar fault, L4's start-moved term in rtl/context_pipeline.sv with its
 data-move and BAR-move terms joined by AND, and all three sub-cases fail on it ("no record write-back by 504 cycles
-after its BAR" first).
+after its BAR" first). Both targets passed in CI at 6de8a89 (a fresh clone with an empty HOME, 2,110 s in all) with
+fourteen runs and eleven faults.
 
 Run L (569bdd3) kept a 2-bit epoch count for each context in flops. It placed the design at 52.89% of the core and
 its tree stage ended at -74.5 ps, so it was stopped, and CI failed on 52.9% at global placement (run record "Run L").
