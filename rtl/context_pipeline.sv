@@ -94,6 +94,8 @@ module context_pipeline
   output logic [3:0] frame_restart_base,
   output logic frame_disown,
   output logic [3:0] frame_disown_base,
+  output logic timeout_locked,
+  output logic [3:0] timeout_locked_group,
 
   // locks: miss entries first, then flush entries
   input  logic [LISTS-1:0] lock_busy,
@@ -1641,9 +1643,16 @@ module context_pipeline
 
   assign l4_evict = (l4_install && l4_install_go && l4_victim) || l4_sweep_go || l4_hold_evict;
   assign l4_evict_job = l4_evict && l4_victim_job;
-  assign l4_timeout_go = s4_valid && s4_op.source == SOURCE_TIMEOUT && l4_context_valid && l4_key_match
-                         && l4_context.group_valid && l4_context.group == s4_op.body.control.group && l4_held_any
-                         && !l4_lock_found && !s4_stale && flush_free_valid;
+  logic l4_timeout_due;
+
+  // A timeout whose key is locked does nothing, and the frame table keeps its group from asking again until a lock
+  // has ended.
+  assign l4_timeout_due = s4_valid && s4_op.source == SOURCE_TIMEOUT && l4_context_valid && l4_key_match
+                          && l4_context.group_valid && l4_context.group == s4_op.body.control.group && l4_held_any
+                          && !s4_stale;
+  assign l4_timeout_go = l4_timeout_due && !l4_lock_found && flush_free_valid;
+  assign timeout_locked = l4_timeout_due && l4_lock_found;
+  assign timeout_locked_group = s4_op.body.control.group;
 
   // L4 changes to the tables
 

@@ -406,10 +406,14 @@ module engine_core
   logic [3:0] timeout_group;
   logic [14:0] timeout_key;
   logic timeout_grant;
+  logic timeout_locked;
+  logic [3:0] timeout_locked_group;
 
   // The frame table shares the pipeline's clock, since on the free clock its registers were clocked about 115 ps
   // ahead of L4, which writes them (run record Run D).
-  frame_table frames (
+  frame_table #(
+    .LOCKS(LISTS)
+  ) frames (
     .clk(pipe_clk),
     .rst_n(frame_reset_n),
     .lookup_key(frame_lookup_key),
@@ -439,7 +443,10 @@ module engine_core
     .timeout_valid(timeout_valid),
     .timeout_group(timeout_group),
     .timeout_key(timeout_key),
-    .timeout_grant(timeout_grant)
+    .timeout_grant(timeout_grant),
+    .lock_busy(lock_busy),
+    .timeout_locked(timeout_locked),
+    .timeout_locked_group(timeout_locked_group)
   );
 
   // hold eviction, requested again whenever it has left the pipeline without acting
@@ -575,6 +582,8 @@ module engine_core
     .frame_restart_base(frame_restart_base),
     .frame_disown(frame_disown),
     .frame_disown_base(frame_disown_base),
+    .timeout_locked(timeout_locked),
+    .timeout_locked_group(timeout_locked_group),
     .lock_busy(lock_busy),
     .lock_replaying(lock_replaying),
     .lock_context_valid(lock_context_valid),

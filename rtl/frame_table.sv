@@ -3,11 +3,15 @@
 // A window that holds frames owns an aligned group of 1, 2 or 4 frames, recorded at its base frame with the owner's key
 // and size. L1 finds a key's group here to address its bitmap row, and L4 allocates, frees and restarts groups. Each
 // owned group keeps the tick of its last start movement and raises a timeout request once the reorder timeout has
-// passed. The table runs on the pipeline's gated clock, which also opens on every tick so that the timers run while
-// the links are quiet.
+// passed. A timeout that reaches L4 while its key is locked does nothing there, and its group waits without asking
+// again until a lock has ended, so that a due timer cannot take the arbiter's cycles from the replays that end the
+// lock. The table runs on the pipeline's gated clock, which also opens on every tick so that the timers run while the
+// links are quiet.
 module frame_table
   import reorder_pkg::*;
-(
+#(
+  parameter int LOCKS = 22
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -45,7 +49,12 @@ module frame_table
   output logic timeout_valid,
   output logic [3:0] timeout_group,
   output logic [14:0] timeout_key,
-  input  logic timeout_grant
+  input  logic timeout_grant,
+
+  // locks, miss and flush entries, and a timeout that found its group's key locked at L4
+  input  logic [LOCKS-1:0] lock_busy,
+  input  logic timeout_locked,
+  input  logic [3:0] timeout_locked_group
 );
 
   // frames and owners, kept at each group's base frame
@@ -185,6 +194,31 @@ module frame_table
 
   assign timeout_key = owner_key[timeout_group];
 
+  // A lock has ended when an entry that was busy at the last clock edge is free now. The register holds through
+  // cycles in which the clock is gated, so an end is seen at the next edge, and at the latest at the next tick. A
+  // timeout at L4 reads the locks as its L3 found them, one cycle earlier, so a lock that ended in that cycle is seen
+  // here in the same cycle and wins over the report.
+  logic [LOCKS-1:0] lock_busy_last;
+  logic lock_ended;
+  logic [FRAMES-1:0] waiting;
+  logic [FRAMES-1:0] timeout_waits;
+
+  assign lock_ended = (lock_busy_last & ~lock_busy) != '0;
+
+  always_comb begin
+    for (int f = 0; f < FRAMES; f++) begin
+      timeout_waits[f] = timeout_locked && timeout_locked_group == 4'(f) && !lock_ended;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_busy_last <= '0;
+    end else begin
+      lock_busy_last <= lock_busy;
+    end
+  end
+
   // allocation and release
   logic [3:0] allocate_base;
   logic [FRAMES-1:0] allocate_frames;
@@ -219,8 +253,26 @@ module frame_table
           expired[f] <= 1'b0;
         end else if (timeout_grant && timeout_group == 4'(f)) begin
           expired[f] <= 1'b0;
-        end else if (tick && timeout_enable && owned[f] && timer_due[f]) begin
+        end else if (timeout_waits[f]) begin
+          expired[f] <= 1'b0;
+        end else if (tick && timeout_enable && owned[f] && timer_due[f] && (!waiting[f] || lock_ended)) begin
           expired[f] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // a group waits from a timeout that found its key locked until a lock ends or the group changes owner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      for (int f = 0; f < FRAMES; f++) begin
+        if ((allocate && allocate_base == 4'(f)) || (release_group && release_base == 4'(f))
+            || (disown && disown_base == 4'(f)) || lock_ended) begin
+          waiting[f] <= 1'b0;
+        end else if (timeout_waits[f]) begin
+          waiting[f] <= 1'b1;
         end
       end
     end
