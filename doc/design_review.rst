@@ -6,8 +6,8 @@ before any design work, from the requirements and the plan alone, by working con
 recomputing its budgets. R20 to R24 come from a second review of the revised plan, R25 to R27 from model checking of
 the revised plan, R28 to R34 from a review of the row drain (R23) after its RTL, R35 to R38 from a review of the
 row drain from a row's last position (R33) after its RTL, and R39 from a review of the idle marks from every read
-after their RTL (233fbfa). R40 was seen in a trace of the directed run for R39. Each fix is now in Reorder engine
-specification, except R40's, which is not yet made, and the last column names the testbench runs, model runs
+after their RTL (233fbfa). R40 was seen in a trace of the directed run for R39, and its cause in a hang of the
+engine. Each fix is now in Reorder engine specification, and the last column names the testbench runs, model runs
 (``make model``) or flow stages that check it.
 
 .. list-table::
@@ -315,11 +315,15 @@ specification, except R40's, which is not yet made, and the last column names th
      - ``make directed`` (walker_mark, which reads the way RAM word when the walk done's write lands, and the
        directed fault own)
    * - R40
-     - A frame group's reorder timer stays due until its flush's walk done, so with ``TICK_PRESCALE`` 0 the same
-       timeout is granted again at every tick of the flush, finds its key locked and writes nothing. In walker_mark's
-       trace about 15 such grants fell in a flush of about 30 cycles. Timeouts rank above park replays, hold evictions
-       and the links, so the links can get at most every other cycle while such a flush runs. The effect on link
-       throughput has not been measured.
-     - minor
-     - Not yet made: a timeout whose group already has a flush entry is not to be a candidate.
-     - none yet
+     - A reorder timeout that reaches L4 while its key is locked writes nothing, and its group asked again at every
+       tick while its timer was due. Timeouts rank above park replays, hold evictions and the links, and the
+       replays are what end a flush entry's lock. With ``TICK_PRESCALE`` 0, ``REORDER_TIMEOUT`` 10 and keys K0, K1
+       and K2 on links 0, 1 and 2, each sending SN 3, SN 20, a BAR of SSN 10, SN 11 and SN 12 back to back, each
+       walk done restarts its group's timer while 11 and 12 wait to replay, the timers come due again with the keys
+       still locked, and two groups' timeouts are granted alternately in every cycle. No replay, hold eviction or
+       link descriptor is granted again and the engine hangs after the three releases of SN 3.
+     - serious
+     - L4 reports a timeout that finds its key locked, and its group raises no timeout until a lock has ended (a miss
+       or flush entry busy at the last pipeline clock edge is free) or the group is allocated, released or disowned.
+       A lock that ended in the cycle before the report cancels it, since the timeout's L3 could not see that end.
+     - ``make directed`` (timeout_lock, timeout_lock_random, and the directed fault lock)

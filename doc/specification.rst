@@ -183,7 +183,7 @@ one. A lookup is in flight from its grant until it leaves L4, so up to four are 
    * - Park replay
      - release credit only
    * - Reorder timeout
-     - a free flush entry
+     - a free flush entry, and its group not waiting for a lock to end (see Timers)
    * - Fill install, walker operations
      - none
    * - Hold eviction
@@ -452,6 +452,16 @@ been granted. A timeout whose group has its timer restarted, or is freed, betwee
 nothing there. An operation of its key ahead of it has then moved the start, and the timer raises the timeout again
 if it expires anew. For example, with W = 256, start 0 and frames 1 and 5 held, a timeout granted one cycle after 0
 neither flushes 5 nor moves the start past it.
+
+A timeout that reaches L4 while its key is locked also does nothing. Its group then waits and raises no timeout until
+a lock has ended, that is, until a miss or flush entry that was busy at the last pipeline clock edge is free, and it
+asks again at the next tick if its timer is still due. The lock that the timeout found may be released by the key's
+own park replays, which rank below timeouts, so without the wait a due timer of a locked key would be granted at
+every tick and could keep the replays from the arbiter. For example, with a tick every cycle, a walk done that
+restarts the timer of a group with frames still held leaves the key locked until its parked descriptors have
+replayed, and if the timer is due again before then, its timeout is granted once more, finds the lock and waits. The
+wait ends at an allocation, release or disowning of the group, and a lock that ended in the cycle before the
+timeout's L4 (which its L3 could not see) cancels it.
 
 Each context records the tick of its last lookup in 15 bits of the tick count. An age of 4,096 ticks or more counts
 as 4,095 ticks, the largest ``IDLE_TIMEOUT``, so a context that has been idle that long is idle whatever the setting.
@@ -1133,6 +1143,13 @@ fill to 51.96%. Later RTL changes need a reason from a report, a review or a fai
      - the core reset runs of the locked testbench and of ``make directed``: the ports fell only after the third core
        edge with ``core_rst_n`` low, a cycle after the specification's second, and a link handshake landed in a unit
        already in reset
+   * - L4 reports a reorder timeout that finds its key locked, and the frame table keeps that group from asking
+       again until a miss or flush entry that was busy at the last pipeline clock edge is free, or until the group is
+       allocated, released or disowned (Timers)
+     - review finding R40: with a tick every cycle, ``REORDER_TIMEOUT`` 10 and three keys each with a BAR over held
+       frames and two descriptors parked behind it, the due timeouts of two locked keys were granted alternately in
+       every cycle, no replay was granted again and the engine hung after the BAR flushes (``make directed``,
+       timeout_lock)
 
 Logic budget per cycle
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1466,7 +1483,8 @@ The models also needed these decisions, which are stated above.
 
 * A fill whose victim must be written back waits in its miss entry while no flush entry is free.
 * A replay of a miss entry that starts a flush hands the rest of the list to the new flush entry.
-* A reorder timeout or sweep that reaches L4 after its key was locked does nothing and is requested again later.
+* A reorder timeout or sweep that reaches L4 after its key was locked does nothing and is requested again later,
+  a timeout once a lock has ended.
 * A key is admitted again only when its last parked descriptor has been acted on at L4.
 * A hold eviction that finds its key locked, or needs a flush entry when none is free, does nothing and is requested
   again, and the arbiter keeps the key's link descriptors back meanwhile, so that the key's locks come to an end.

@@ -16,6 +16,8 @@ FAULT is one of:
   epoch  bit 0 of a frame group's next epoch count held at 0, so the count never advances
   bar    a lookup marks its context dirty on a window move only if it is both a data window move and a BAR, which
          no lookup is, so a BAR that moves a clean window with nothing held leaves it clean
+  lock   L4 never reports a timeout that finds its key locked, so a due group asks again at every tick while the lock
+         lasts
 
 The script writes the changed files to OUT_DIR under their own names and prints their paths. It stops with an error
 when a line that it replaces is not found exactly once.
@@ -97,6 +99,11 @@ FAULTS = {
         "context_pipeline.sv": [
             ("  assign l4_start_moved = l4_in_order || l4_no_buffer || l4_move || l4_bar_move;\n",
              "  assign l4_start_moved = l4_in_order || l4_no_buffer || l4_move && l4_bar_move;\n"),
+        ],
+    },
+    "lock": {
+        "context_pipeline.sv": [
+            ("  assign timeout_locked = l4_timeout_due && l4_lock_found;\n", "  assign timeout_locked = 1'b0;\n"),
         ],
     },
 }

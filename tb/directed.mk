@@ -5,7 +5,7 @@ DIRECTED_WORK ?= build/directed
 DIRECTED_JOBS ?= 3
 DIRECTED_BENCH ?= tb/directed_tb.sv
 DIRECTED_RUNS = idle_age idle_enable idle_wrap victim victim_wrap starve_unread starve_shared starve_victim reset \
-  timeout_window timeout_enable timeout_wrap walker_mark bar_clean
+  timeout_window timeout_enable timeout_wrap walker_mark bar_clean timeout_lock timeout_lock_random
 DIRECTED_RTL = rtl/reorder_pkg.sv $(filter-out rtl/reorder_pkg.sv,$(wildcard rtl/*.sv))
 DIRECTED_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(DIRECTED_JOBS) \
   --top-module directed_tb
@@ -24,9 +24,9 @@ endef
 
 # Idle ages and the sweep, also past the wrap of the 15-bit tick stamp, the fill victim, the sweep's evictions and the
 # fill victim with link hits taking every arbiter cycle until the stamp has wrapped (starve_*), the port flops in core
-# reset, the reorder timers, the idle mark that a walk done writes back behind timeouts on its way (walker_mark), and
-# the record write-back of a context that only a BAR moved, evicted by the sweep, a fill and the hold command
-# (bar_clean).
+# reset, the reorder timers, the idle mark that a walk done writes back behind hold evictions of its key
+# (walker_mark), the record write-back of a context that only a BAR moved, evicted by the sweep, a fill and the hold
+# command (bar_clean), and reorder timeouts that find their keys locked by flushes (timeout_lock, timeout_lock_random).
 # A run passes when it ends with exit code 0 within 120 s and prints BENCH PASS and no error.
 # The fragment sets all that it uses, so it also runs alone (make -f tb/directed.mk directed), for example in a
 # checkout of another commit with DIRECTED_BENCH set to this bench.
@@ -51,7 +51,7 @@ DIRECTED_FAULTS = age:idle_age,idle_enable,idle_wrap,victim,victim_wrap,starve_u
   mark:idle_wrap,victim_wrap,starve_shared,starve_victim quiet:starve_unread \
   flags:idle_age,idle_wrap,starve_unread,starve_shared unmark:idle_wrap reset:reset \
   timer:timeout_window,timeout_enable,timeout_wrap epoch:timeout_window,timeout_enable,timeout_wrap own:walker_mark \
-  bar:bar_clean
+  bar:bar_clean lock:timeout_lock,timeout_lock_random
 
 directed-selftest:
 	@status=0; \

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// Directed runs of reorder_engine: idle ages and marks, fill victims, reorder timers, the port flops in core reset
-// and the record write-back of a window that only a BAR moved
+// Directed runs of reorder_engine: idle ages and marks, fill victims, reorder timers, the port flops in core reset,
+// the record write-back of a window that only a BAR moved and reorder timeouts of locked keys
 module directed_tb;
 
   // registers
@@ -19,9 +19,13 @@ module directed_tb;
 
   // release statuses
   localparam int IN_ORDER = 0;
+  localparam int AFTER_GAP = 1;
+  localparam int WINDOW_MOVED = 2;
+  localparam int BAR_FLUSH = 3;
   localparam int TIMEOUT_FLUSH = 4;
   localparam int EVICTION_FLUSH = 5;
   localparam int LATE = 6;
+  localparam int DUPLICATE = 7;
 
   // AXI write identifiers
   localparam logic [4:0] RECORD_ID = 5'd30;
@@ -197,6 +201,273 @@ module directed_tb;
     endfunction
   endclass
 
+  // Window order
+
+  // One course that the window rules can have taken for a key: the arrivals taken so far from each link, the window
+  // they leave and the releases still owed, in release order
+  class window_course;
+    int taken [3];
+    int start;
+    int size;
+    int unsigned held [int];
+    int unsigned owed_handle [$];
+    int owed_status [$];
+
+    function window_course copy();
+      window_course twin;
+      twin = new();
+      twin.taken = taken;
+      twin.start = start;
+      twin.size = size;
+      twin.held = held;
+      twin.owed_handle = owed_handle;
+      twin.owed_status = owed_status;
+      return twin;
+    endfunction
+
+    function int distance(int sn);
+      return (sn - start + 4096) % 4096;
+    endfunction
+
+    function void owe(int unsigned handle, int status);
+      owed_handle.push_back(handle);
+      owed_status.push_back(status);
+    endfunction
+
+    // held run from the start
+    function void release_run();
+      while (held.exists(start)) begin
+        owe(held[start], AFTER_GAP);
+        held.delete(start);
+        start = (start + 1) % 4096;
+      end
+    endfunction
+
+    function void flush_before(int new_start, int status);
+      int span;
+      int sn;
+      span = distance(new_start) < size ? distance(new_start) : size;
+      for (int d = 0; d < span; d++) begin
+        sn = (start + d) % 4096;
+        if (held.exists(sn)) begin
+          owe(held[sn], status);
+          held.delete(sn);
+        end
+      end
+    endfunction
+
+    function void timeout();
+      int sn;
+      int last;
+      last = start;
+      for (int d = 0; d < size; d++) begin
+        sn = (start + d) % 4096;
+        if (held.exists(sn)) begin
+          owe(held[sn], TIMEOUT_FLUSH);
+          held.delete(sn);
+          last = sn;
+        end
+      end
+      start = (last + 1) % 4096;
+    endfunction
+
+    function void apply(logic [95:0] desc);
+      int unsigned handle;
+      int sn;
+      int d;
+      handle = desc[64:33];
+      sn = int'(desc[26:15]);
+      d = distance(sn);
+      if (desc[32:31] == 2'd1) begin
+        if (d != 0 && d < 2048) begin
+          flush_before(sn, BAR_FLUSH);
+          start = sn;
+          release_run();
+        end
+      end else if (d == 0) begin
+        owe(handle, IN_ORDER);
+        start = (sn + 1) % 4096;
+        release_run();
+      end else if (d < size) begin
+        if (held.exists(sn)) owe(handle, DUPLICATE);
+        else held[sn] = handle;
+      end else if (d < 2048) begin
+        // The moved window ends at SN, so after its run SN is at the start or held.
+        flush_before((sn - size + 1 + 4096) % 4096, WINDOW_MOVED);
+        start = (sn - size + 1 + 4096) % 4096;
+        release_run();
+        if (distance(sn) == 0) begin
+          owe(handle, IN_ORDER);
+          start = (sn + 1) % 4096;
+          release_run();
+        end else begin
+          held[sn] = handle;
+        end
+      end else begin
+        owe(handle, LATE);
+      end
+    endfunction
+
+    function string signature();
+      string text;
+      text = $sformatf("%0d %0d %0d %0d", taken[0], taken[1], taken[2], start);
+      foreach (held[sn]) text = {text, $sformatf(" %0d:%0d", sn, held[sn])};
+      text = {text, " owed"};
+      foreach (owed_handle[i]) text = {text, $sformatf(" %0d:%0d", owed_handle[i], owed_status[i])};
+      return text;
+    endfunction
+  endclass
+
+  class course_list;
+    window_course items [$];
+  endclass
+
+  // A key's arrivals on one link are looked up in their link order, but the links of one key interleave in any order,
+  // and a reorder timeout can fall between any two lookups. Every course that explains the releases seen so far is
+  // kept, so the bench needs no knowledge of the arbiter's choices.
+  localparam int COURSE_LIMIT = 20000;
+  int order_slot [int];
+  link_fifo order_arrivals [12];
+  int order_accepted [12];
+  course_list order_courses [4];
+  bit order_lost [4];
+  bit order_timeouts;
+  int order_peak;
+  string order_what;
+
+  // Follow up to four keys from records of start 0 and the given window sizes
+  function automatic void follow_keys(int keys [$], int sizes [$], bit timeouts, string what);
+    window_course course;
+    order_slot.delete();
+    order_timeouts = timeouts;
+    order_peak = 1;
+    order_what = what;
+    foreach (keys[i]) begin
+      order_slot[keys[i]] = i;
+      for (int k = 0; k < 3; k++) begin
+        order_arrivals[3 * i + k] = new();
+        order_accepted[3 * i + k] = 0;
+      end
+      course = new();
+      course.taken = '{0, 0, 0};
+      course.start = 0;
+      course.size = sizes[i];
+      order_courses[i] = new();
+      order_courses[i].items.push_back(course);
+      order_lost[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic void count_accept(int link, logic [95:0] desc);
+    int key;
+    key = int'(desc[14:0]);
+    if (order_slot.exists(key)) order_accepted[3 * order_slot[key] + link]++;
+  endfunction
+
+  // Keep the courses whose next release is this one, trying every accepted arrival and timeout ahead of it
+  function automatic void follow_release(int slot, logic [127:0] word);
+    window_course work [$];
+    window_course kept [$];
+    window_course course;
+    window_course next;
+    bit seen [string];
+    bit kept_seen [string];
+    string text;
+    int unsigned handle;
+    int status;
+    int lane;
+
+    handle = word[64:33];
+    status = int'(word[101:98]);
+    work = order_courses[slot].items;
+    while (work.size() > 0 && seen.size() <= COURSE_LIMIT) begin
+      course = work.pop_front();
+      if (course.owed_handle.size() > 0) begin
+        if (course.owed_handle[0] == handle && course.owed_status[0] == status) begin
+          next = course.copy();
+          void'(next.owed_handle.pop_front());
+          void'(next.owed_status.pop_front());
+          text = next.signature();
+          if (!kept_seen.exists(text)) begin
+            kept_seen[text] = 1'b1;
+            kept.push_back(next);
+          end
+        end
+      end else begin
+        for (int k = 0; k < 3; k++) begin
+          lane = 3 * slot + k;
+          if (course.taken[k] < order_accepted[lane]) begin
+            next = course.copy();
+            next.apply(order_arrivals[lane].items[course.taken[k]]);
+            next.taken[k]++;
+            text = next.signature();
+            if (!seen.exists(text)) begin
+              seen[text] = 1'b1;
+              work.push_back(next);
+            end
+          end
+        end
+        if (order_timeouts && course.held.size() > 0) begin
+          next = course.copy();
+          next.timeout();
+          text = next.signature();
+          if (!seen.exists(text)) begin
+            seen[text] = 1'b1;
+            work.push_back(next);
+          end
+        end
+      end
+    end
+
+    if (seen.size() > COURSE_LIMIT) begin
+      fail($sformatf("%s: more than %0d courses of key %0d to follow at its release of SN %0d", order_what,
+                     COURSE_LIMIT, word[14:0], word[26:15]));
+      order_lost[slot] = 1'b1;
+    end else if (kept.size() == 0) begin
+      fail($sformatf("%s: release of key %0d SN %0d (handle %0d) with status %0d fits no order of its arrivals",
+                     order_what, word[14:0], word[26:15], handle, status));
+      order_lost[slot] = 1'b1;
+    end else begin
+      order_courses[slot].items = kept;
+      if (kept.size() > order_peak) order_peak = kept.size();
+    end
+  endfunction
+
+  // True when the key's arrivals were all accepted and some course takes them all, owing and holding nothing
+  function automatic bit order_settled(int slot);
+    window_course work [$];
+    window_course course;
+    window_course next;
+    bit seen [string];
+    bit complete;
+    int lane;
+
+    for (int k = 0; k < 3; k++) begin
+      if (order_accepted[3 * slot + k] != order_arrivals[3 * slot + k].size()) return 1'b0;
+    end
+    work = order_courses[slot].items;
+    while (work.size() > 0 && seen.size() <= COURSE_LIMIT) begin
+      course = work.pop_front();
+      if (course.owed_handle.size() > 0) continue;
+      complete = course.held.size() == 0;
+      for (int k = 0; k < 3; k++) begin
+        lane = 3 * slot + k;
+        if (course.taken[k] < order_accepted[lane]) begin
+          complete = 1'b0;
+          next = course.copy();
+          next.apply(order_arrivals[lane].items[course.taken[k]]);
+          next.taken[k]++;
+          if (!seen.exists(next.signature())) begin
+            seen[next.signature()] = 1'b1;
+            work.push_back(next);
+          end
+        end
+      end
+      if (complete) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   link_fifo link_queue [3];
   int unsigned next_handle = 1;
   logic [95:0] sent [int unsigned];
@@ -215,20 +486,52 @@ module directed_tb;
     sent[next_handle] = desc;
     sent_link[next_handle] = link;
     link_queue[link].push(desc);
+    if (order_slot.exists(key)) order_arrivals[3 * order_slot[key] + link].push(desc);
     next_handle++;
     return next_handle - 1;
   endfunction
 
-  // Generated traffic, random keys for the core reset run or each link's own key
+  // Generated traffic, random keys for the core reset run, each link's own key, or the mixed traffic of
+  // timeout_lock_random
   bit traffic_links [3];
   bit traffic_by_link;
+  bit traffic_mixed;
   int traffic_keys [$];
   int traffic_spread;
   int traffic_sn [int];
 
+  // Cycles in which a link's valid is high and it takes no descriptor, counted only while the release port is ready,
+  // since without release credit the arbiter grants no link
+  int link_wait_limit;
+  int link_wait [3];
+  int link_wait_peak;
+  bit link_starved;
+
+  function automatic void watch_link(int link);
+    if (link_wait_limit == 0 || !link_valid[link] || link_ready[link] || !rel_ready) begin
+      link_wait[link] = 0;
+      return;
+    end
+    link_wait[link]++;
+    if (link_wait[link] > link_wait_peak) link_wait_peak = link_wait[link];
+    if (link_wait[link] == link_wait_limit) begin
+      fail($sformatf("%s: link %0d valid without an accept for %0d cycles, its head key %0d SN %0d", order_what,
+                     link, link_wait_limit, link_desc[link][14:0], link_desc[link][26:15]));
+      link_starved = 1'b1;
+    end
+  endfunction
+
   // Release port
 
   int rel_ready_percent = 100;
+  int rel_stall_period;
+  int rel_stall_cycles;
+  longint rel_stall_from;
+
+  // Ready low in the last rel_stall_cycles of every rel_stall_period cycles from rel_stall_from
+  function automatic bit release_stalled();
+    return rel_stall_period > 0 && (cycle - rel_stall_from) % rel_stall_period >= rel_stall_period - rel_stall_cycles;
+  endfunction
   longint release_cycle [int unsigned];
   int release_status [int unsigned];
   int release_context [int unsigned];
@@ -257,6 +560,9 @@ module directed_tb;
     release_cycle[handle] = cycle;
     release_status[handle] = int'(word[101:98]);
     release_context[handle] = int'(word[109:102]);
+    if (order_slot.exists(int'(word[14:0])) && !order_lost[order_slot[int'(word[14:0])]]) begin
+      follow_release(order_slot[int'(word[14:0])], word);
+    end
   endfunction
 
   // AXI responder
@@ -276,6 +582,7 @@ module directed_tb;
 
   int aw_ready_percent = 100;
   int read_latency = READ_LATENCY;
+  int write_latency = WRITE_LATENCY;
   int read_latency_spread;
   int write_latency_spread;
   axi_job_t read_jobs [$];
@@ -312,14 +619,16 @@ module directed_tb;
         handshakes++;
         accept_cycle[link_desc[k][64:33]] = cycle;
         link_queue[k].pop();
+        count_accept(k, link_desc[k]);
       end
+      watch_link(k);
       link_valid[k] <= link_queue[k].size() > 0;
       if (link_queue[k].size() > 0) link_desc[k] <= link_queue[k].head();
     end
 
     // release port
     if (rel_valid && rel_ready) on_release(rel_desc);
-    rel_ready <= $urandom_range(99) < rel_ready_percent;
+    rel_ready <= $urandom_range(99) < rel_ready_percent && !release_stalled();
 
     // AXI, whose slave shares the core reset
     if (!core_rst_n) begin
@@ -347,7 +656,7 @@ module directed_tb;
         writes.push_back(write);
         memory[write.address] = write.data;
         job = aw_queue.pop_front();
-        job.due = cycle + WRITE_LATENCY + $urandom_range(write_latency_spread);
+        job.due = cycle + write_latency + $urandom_range(write_latency_spread);
         b_jobs.push_back(job);
       end
       if (axi_bvalid && axi_bready) b_busy = 0;
@@ -474,6 +783,7 @@ module directed_tb;
     release_status.delete();
     release_context.delete();
     writes.delete();
+    order_slot.delete();
   endfunction
 
   task automatic wait_readies();
@@ -826,7 +1136,9 @@ module directed_tb;
   function automatic void add_traffic();
     int key;
     for (int k = 0; k < 3; k++) begin
-      if (traffic_links[k] && link_queue[k].size() < 2) begin
+      if (traffic_links[k] && link_queue[k].size() < 2 && traffic_mixed) begin
+        send_mixed(k);
+      end else if (traffic_links[k] && link_queue[k].size() < 2) begin
         key = traffic_by_link ? traffic_keys[k] : traffic_keys[$urandom_range(traffic_keys.size() - 1)];
         void'(send(k, key, traffic_sn[key] + $urandom_range(traffic_spread)));
         traffic_sn[key] = (traffic_sn[key] + 1) % 4096;
@@ -1058,7 +1370,7 @@ module directed_tb;
     timeout_wrap_case(2 * 4096 + 300);
   endtask
 
-  // Walk done behind timeouts on its way
+  // Walk done behind hold evictions
 
   // White-box view of one set's way RAM words and of the tick count
   logic [5:0] watched_set;
@@ -1072,46 +1384,73 @@ module directed_tb;
   assign watched_now = dut.now;
 
   // SN 6 held in a window of 64 with reorder timeouts on, so that its timeout flush starts REORDER_TIMEOUT + 1 ticks
-  // after SN 6 and the walk done reads the way near an age of 4,096 ticks. The group's timer stays due until the walk
-  // done, so its timeout is granted again at every tick, finds the key locked and writes nothing, and the walk done is
-  // granted one or two cycles behind one of them. The walk done's write is the one that leaves the word with no held
-  // frame. It must keep a mark that is already in the RAM, and it must set one when its L2 found the way 4,096 ticks
-  // or more after its stamp. The bench samples 4 cycles after that L2, so it allows for the ticks of 4 cycles.
-  task automatic walker_mark_case(int prescale, int timeout);
+  // after SN 6 and the walk done reads the way near an age of 4,096 ticks. A HOLD write of the key lands during the
+  // flush. Its eviction finds the key locked, writes at most the way's mark and is granted again every five cycles, so
+  // the delay of the write sets how far ahead of the walk done the last one falls. The walk done's write is the one
+  // that leaves the word with no held frame. It must keep a mark that is already in the RAM, and it must set one when
+  // its L2 found the way 4,096 ticks or more after its stamp. The bench samples 4 cycles after that L2, so it allows
+  // for the ticks of 4 cycles.
+  task automatic walker_mark_case(int prescale, int timeout, int hold_delay);
     int key;
     int unsigned first;
     int unsigned held;
     int way;
     int age;
     int old_age;
+    longint expiry;
     longint limit;
+    longint written;
+    longint granted;
+    longint hold_grants [$];
     reorder_pkg::context_t entry;
     bit marked_before;
+    string ahead;
     string what;
 
-    what = $sformatf("walker mark, prescale %0d, timeout %0d", prescale, timeout);
+    what = $sformatf("walker mark, prescale %0d, timeout %0d, hold %0d", prescale, timeout, hold_delay);
     old_age = 4096 + (4 + prescale) / (prescale + 1);
     key = key_in_set(5, 2);
     start(prescale, timeout, 4095, 2);
     hold_one_frame(key, first, held);
     watched_set = set_of(key);
     way = release_context[first] % 4;
+    expiry = accept_cycle[held] + (timeout + 1) * (prescale + 1);
 
     marked_before = 1'b0;
-    limit = cycle + (timeout + 2) * (prescale + 1) + 2000;
-    forever begin
-      @(negedge core_clk);
-      entry = watched_words[way];
-      if (entry.held == 0 || cycle >= limit) break;
-      marked_before |= entry.idle_mark;
-    end
+    limit = expiry + 2000;
+    fork
+      // The write takes effect about 9 cycles after it starts, behind the timeout's grant. A hold eviction granted
+      // ahead of the timeout would evict the key with its frame.
+      begin
+        wait_until(expiry + hold_delay);
+        reg_write(HOLD, key);
+      end
+
+      forever begin
+        @(negedge core_clk);
+        entry = watched_words[way];
+        if (entry.held == 0 || cycle >= limit) begin
+          written = cycle;
+          age = int'(15'(watched_now - entry.last_activity));
+          break;
+        end
+        marked_before |= entry.idle_mark;
+        if (dut.engine.hold_grant) hold_grants.push_back(cycle);
+      end
+    join
     if (entry.held != 0 || entry.key != 15'(key)) begin
       fail($sformatf("%s: no walk done on the way by cycle %0d", what, limit));
       return;
     end
-    age = int'(15'(watched_now - entry.last_activity));
-    note($sformatf("%s: walk done written %0d cycles after sn 6, age %0d ticks, mark %0d, marked before %0d", what,
-                   cycle - accept_cycle[held], age, entry.idle_mark, marked_before));
+
+    // walk done granted 6 cycles before its write lands
+    granted = written - 6;
+    ahead = "no hold eviction ahead";
+    foreach (hold_grants[i]) begin
+      if (hold_grants[i] < granted) ahead = $sformatf("hold eviction %0d cycles ahead", granted - hold_grants[i]);
+    end
+    note($sformatf("%s: walk done written %0d cycles after sn 6, %s, age %0d ticks, mark %0d, marked before %0d", what,
+                   written - accept_cycle[held], ahead, age, entry.idle_mark, marked_before));
 
     if (marked_before && !entry.idle_mark) begin
       fail($sformatf("%s: walk done cleared the idle mark at age %0d ticks", what, age));
@@ -1125,11 +1464,15 @@ module directed_tb;
   endtask
 
   task automatic run_walker_mark();
-    // a tick every cycle: the timeouts take every other cycle, each names the way for the next, and none marks it
-    for (int timeout = 4091; timeout >= 4075; timeout -= 4) walker_mark_case(0, timeout);
+    // A tick every cycle, the HOLD write in steps of two cycles. The walk done's L2 finds the way 4,096 ticks idle
+    // with timeout 4067, so an eviction one or two cycles ahead finds it younger and leaves it unmarked. With 4070 it
+    // is 4,099 ticks, and that eviction marks it.
+    for (int timeout = 4067; timeout <= 4070; timeout++) begin
+      for (int delay = 8; delay <= 16; delay += 2) walker_mark_case(0, timeout, delay);
+    end
 
-    // a tick every third cycle: the timeout just ahead of the walk done marks the way
-    for (int timeout = 4089; timeout >= 4086; timeout--) walker_mark_case(2, timeout);
+    // a tick every third cycle, the HOLD write in steps of three
+    for (int delay = 0; delay <= 12; delay += 3) walker_mark_case(2, 4087, delay);
   endtask
 
   // BAR on a clean window
@@ -1273,6 +1616,315 @@ module directed_tb;
     bar_hold_case();
   endtask
 
+  // Timeouts of locked keys
+
+  // Keys K0, K1 and K2 with W = 64 and start 1, each on its own link, and link k starting spacing * k cycles after
+  // link 0 with SN 3, SN 20, a BAR of SSN 10, SN 11 and SN 12 back to back. The BAR flushes 3 and locks its key, and
+  // 11 and 12, in flight at the lock, replay after the walk and are held behind the gap at 10. The walk done restarts
+  // the timer while they wait, so each timer can come due with its key still locked. In the plain course 3 is
+  // released with status BAR flush and 11, 12 and 20 by the timeout. With short timeouts or skewed links a timeout
+  // can come ahead of the BAR, and exact is then cleared, so that the window order checker judges the course.
+  task automatic timeout_lock_case(int timeout, int spacing, bit exact);
+    int keys [$];
+    int sizes [$];
+    int sns [5];
+    int order [4];
+    int unsigned first [3];
+    int unsigned handles [15];
+    int unsigned further [3];
+    int unsigned handle;
+    int errors_before;
+    int allowed;
+    int released;
+    int plain;
+    longint from;
+    longint bar;
+    longint latest;
+    bit is_plain;
+    string what;
+
+    what = $sformatf("timeout lock, REORDER_TIMEOUT %0d, links %0d cycles apart", timeout, spacing);
+    errors_before = errors;
+    sns = '{3, 20, 10, 11, 12};
+    keys = {key_in_set(14, 1), key_in_set(35, 2), key_in_set(50, 3)};
+    sizes = {64, 64, 64};
+    start(0, timeout, 4095, 2);
+    read_latency = 4;
+    write_latency = 3;
+    foreach (keys[k]) set_record(keys[k], 0, 0);
+    follow_keys(keys, sizes, 1'b1, what);
+    for (int k = 0; k < 3; k++) first[k] = send(k, keys[k], 0);
+    for (int k = 0; k < 3; k++) wait_release(first[k], cycle + 400, IN_ORDER, $sformatf("%s: K%0d SN 0", what, k));
+
+    @(negedge core_clk);
+    from = cycle;
+    for (int k = 0; k < 3; k++) begin
+      while (cycle < from + k * spacing) @(negedge core_clk);
+      for (int i = 0; i < 5; i++) handles[5 * k + i] = send(k, keys[k], sns[i], i == 2);
+    end
+    for (int i = 0; i < 15; i++) wait_accept(handles[i], $sformatf("%s: K%0d SN %0d", what, i / 5, sns[i % 5]));
+    if (errors > errors_before) return;
+
+    // Every data descriptor released within the tick bound after its BAR. The three keys' BAR and timeout walks take
+    // the one walker in turn, so a key's walk can also wait for the other two keys' walks, and the bound allows a
+    // pipeline margin for each key.
+    allowed = timeout + 1 + 3 * PIPELINE_MARGIN;
+    order = '{0, 3, 4, 1};
+    for (int k = 0; k < 3; k++) begin
+      bar = accept_cycle[handles[5 * k + 2]];
+      foreach (order[i]) begin
+        handle = handles[5 * k + order[i]];
+        while (!release_cycle.exists(handle) && cycle < bar + allowed) @(posedge core_clk);
+        if (!release_cycle.exists(handle)) begin
+          fail($sformatf("%s: no release of K%0d SN %0d by %0d cycles after its BAR", what, k, sns[order[i]],
+                         allowed));
+          return;
+        end
+      end
+    end
+    repeat (PIPELINE_MARGIN) @(posedge core_clk);
+    released = 0;
+    for (int i = 0; i < 15; i++) released += release_cycle.exists(handles[i]);
+    if (released != 12) fail($sformatf("%s: %0d of the 15 descriptors released, expected 12", what, released));
+
+    // Plain course: 3 by the BAR, then 11, 12 and 20 in sequence order by the timeout. The BAR's walk ends with its
+    // release of 3, and its walk done restarts the timer, so the timeout flush is timed from that release.
+    plain = 0;
+    latest = 0;
+    for (int k = 0; k < 3; k++) begin
+      bar = accept_cycle[handles[5 * k + 2]];
+      is_plain = release_status[handles[5 * k]] == BAR_FLUSH;
+      for (int i = 1; i < 5; i++) is_plain &= i == 2 || release_status[handles[5 * k + i]] == TIMEOUT_FLUSH;
+      if (!is_plain) begin
+        if (exact) fail($sformatf("%s: K%0d released SN 3, 20, 11 and 12 with statuses %0d, %0d, %0d and %0d",
+                                  what, k, release_status[handles[5 * k]], release_status[handles[5 * k + 1]],
+                                  release_status[handles[5 * k + 3]], release_status[handles[5 * k + 4]]));
+        continue;
+      end
+      plain++;
+      if (release_cycle[handles[5 * k]] > bar + 3 * PIPELINE_MARGIN) begin
+        fail($sformatf("%s: K%0d SN 3 released %0d cycles after its BAR, limit %0d", what, k,
+                       release_cycle[handles[5 * k]] - bar, 3 * PIPELINE_MARGIN));
+      end
+      if (release_cycle[handles[5 * k + 3]] < bar + timeout) begin
+        fail($sformatf("%s: timeout flush of K%0d %0d cycles after its BAR, under REORDER_TIMEOUT ticks", what, k,
+                       release_cycle[handles[5 * k + 3]] - bar));
+      end
+      if (release_cycle[handles[5 * k + 3]] > release_cycle[handles[5 * k]] + timeout + 1 + PIPELINE_MARGIN) begin
+        fail($sformatf("%s: timeout flush of K%0d %0d cycles after its SN 3, limit %0d", what, k,
+                       release_cycle[handles[5 * k + 3]] - release_cycle[handles[5 * k]],
+                       timeout + 1 + PIPELINE_MARGIN));
+      end
+      if (release_cycle[handles[5 * k + 3]] - release_cycle[handles[5 * k]] > latest) begin
+        latest = release_cycle[handles[5 * k + 3]] - release_cycle[handles[5 * k]];
+      end
+      if (!(release_cycle[handles[5 * k + 3]] < release_cycle[handles[5 * k + 4]]
+            && release_cycle[handles[5 * k + 4]] < release_cycle[handles[5 * k + 1]])) begin
+        fail($sformatf("%s: timeout flush of K%0d out of sequence order", what, k));
+      end
+    end
+    note($sformatf("%s: %0d of 3 keys in the plain course, timeout flush at most %0d cycles after SN 3", what, plain,
+                   latest));
+
+    // the links served again
+    for (int k = 0; k < 3; k++) further[k] = send(k, keys[k], 21);
+    for (int k = 0; k < 3; k++) wait_release(further[k], cycle + 400, IN_ORDER, $sformatf("%s: K%0d SN 21", what, k));
+    for (int k = 0; k < 3; k++) begin
+      if (!order_lost[k] && !order_settled(k)) fail($sformatf("%s: K%0d left frames held or releases owed", what, k));
+    end
+  endtask
+
+  task automatic run_timeout_lock();
+    timeout_lock_case(10, 0, 1'b1);
+    for (int spacing = 0; spacing <= 3; spacing++) begin
+      for (int timeout = 2; timeout <= 20; timeout++) begin
+        if (timeout != 10 || spacing != 0) timeout_lock_case(timeout, spacing, 1'b0);
+      end
+    end
+  endtask
+
+  // Random traffic of four keys
+
+  // Sequence numbers of one key not yet sent, in order, of which the generator sends any. About one in thirty is
+  // never sent, which leaves a gap for the timeout to flush.
+  class sn_pool;
+    int items [$];
+    int next;
+  endclass
+
+  // A link head waits while its key is locked, and the walker releases about a frame a cycle, so four walks of a
+  // 256-frame window one after another, with their replays, take under 1,200 cycles.
+  localparam int POOL_DEPTH = 6;
+  localparam int LINK_WAIT_LIMIT = 1200;
+  int unsigned random_state;
+  int traffic_sizes [$];
+  int traffic_home [4];
+  sn_pool traffic_pools [4];
+
+  // The traffic draws from its own xorshift generator, so that a seed gives the same traffic whatever else calls
+  // $urandom.
+  function automatic int random_below(int range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % range);
+  endfunction
+
+  function automatic void refill_pool(sn_pool pool);
+    while (pool.items.size() < POOL_DEPTH) begin
+      if (random_below(100) >= 3) pool.items.push_back(pool.next);
+      pool.next = (pool.next + 1) % 4096;
+    end
+  endfunction
+
+  // One descriptor of a random key whose home is this link, or none in one cycle of ten: mostly an SN from the key's
+  // pool, sometimes a BAR a few past its oldest, a late SN, an SN just behind the oldest, or one that moves the
+  // window, after which the pool goes on from that SN. After about one descriptor in a hundred the key's home moves
+  // to a random link, and its descriptors on the old and new links then overlap.
+  function automatic void send_mixed(int link);
+    int homed [$];
+    int slot;
+    int key;
+    int oldest;
+    int choice;
+    int pick;
+    sn_pool pool;
+
+    if (random_below(10) == 0) return;
+    foreach (traffic_home[i]) if (traffic_home[i] == link) homed.push_back(i);
+    if (homed.size() == 0) return;
+    slot = homed[random_below(homed.size())];
+    if (random_below(100) == 0) traffic_home[slot] = random_below(3);
+    key = traffic_keys[slot];
+    pool = traffic_pools[slot];
+    oldest = pool.items[0];
+    choice = random_below(1000);
+    if (choice < 30) begin
+      void'(send(link, key, (oldest + random_below(8)) % 4096, 1));
+    end else if (choice < 40) begin
+      void'(send(link, key, (oldest + 3996 - random_below(900)) % 4096));
+    end else if (choice < 80) begin
+      pick = (oldest + traffic_sizes[slot] + random_below(8)) % 4096;
+      void'(send(link, key, pick));
+      pool.items.delete();
+      pool.next = (pick + 1) % 4096;
+      refill_pool(pool);
+    end else if (choice < 100) begin
+      void'(send(link, key, (oldest + 4095 - random_below(4)) % 4096));
+    end else begin
+      pick = random_below(pool.items.size());
+      void'(send(link, key, pool.items[pick]));
+      pool.items.delete(pick);
+      refill_pool(pool);
+    end
+  endfunction
+
+  // Data descriptors not yet released, and the first of them
+  function automatic int unreleased(output int unsigned oldest);
+    int count;
+    count = 0;
+    oldest = 0;
+    foreach (sent[handle]) begin
+      if (sent[handle][32:31] == 2'd0 && !release_cycle.exists(handle)) begin
+        if (count == 0) oldest = handle;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Four keys with W = 64, 64, 128 and 256, starting on links 0, 1, 2 and 0, for the given number of cycles. Timeouts
+  // come from 0 to 24 ticks, or with long_timeout from 100 to 124, and with stall the release port stops for 400
+  // cycles in every 1,500.
+  task automatic lock_random_case(int seed, bit long_timeout, bit stall, int span);
+    int keys [$];
+    int sizes [$];
+    int codes [4];
+    int unsigned first [4];
+    int unsigned oldest;
+    int timeout;
+    int missing;
+    int counts [16];
+    longint from;
+    longint quiet;
+    longint limit;
+    string what;
+
+    random_state = 32'h9e37_79b9 ^ seed;
+    timeout = long_timeout ? 100 + random_below(25) : random_below(25);
+    what = $sformatf("random traffic, seed %0d, REORDER_TIMEOUT %0d", seed, timeout);
+    if (stall) what = {what, ", release port stalls"};
+    keys = {key_in_set(9, 1), key_in_set(22, 2), key_in_set(41, 3), key_in_set(60, 4)};
+    sizes = {64, 64, 128, 256};
+    codes = '{0, 0, 1, 2};
+    start(0, timeout, 4095, 2);
+    read_latency = 4;
+    write_latency = 3;
+    foreach (keys[i]) set_record(keys[i], 0, codes[i]);
+    follow_keys(keys, sizes, 1'b1, what);
+    for (int i = 0; i < 4; i++) first[i] = send(i % 3, keys[i], 0);
+    for (int i = 0; i < 4; i++) wait_release(first[i], cycle + 400, IN_ORDER, $sformatf("%s: key %0d SN 0", what, i));
+
+    traffic_keys = keys;
+    traffic_sizes = sizes;
+    for (int i = 0; i < 4; i++) begin
+      traffic_pools[i] = new();
+      traffic_pools[i].next = 1;
+      refill_pool(traffic_pools[i]);
+      traffic_home[i] = i % 3;
+    end
+    link_wait = '{0, 0, 0};
+    link_wait_peak = 0;
+    link_starved = 1'b0;
+    link_wait_limit = LINK_WAIT_LIMIT;
+    rel_stall_from = cycle;
+    rel_stall_period = stall ? 1500 : 0;
+    rel_stall_cycles = 400;
+    traffic_mixed = 1'b1;
+    traffic_links = '{1'b1, 1'b1, 1'b1};
+    from = cycle;
+    while (cycle < from + span && !link_starved) @(posedge core_clk);
+
+    // links emptied, then every data descriptor released
+    traffic_links = '{1'b0, 1'b0, 1'b0};
+    traffic_mixed = 1'b0;
+    rel_stall_period = 0;
+    while ((link_queue[0].size() > 0 || link_queue[1].size() > 0 || link_queue[2].size() > 0) && !link_starved) begin
+      @(posedge core_clk);
+    end
+    link_wait_limit = 0;
+    if (link_starved) return;
+    quiet = cycle;
+    limit = quiet + 3 * (timeout + 1 + PIPELINE_MARGIN);
+    while (unreleased(oldest) > 0 && cycle < limit) @(posedge core_clk);
+    missing = unreleased(oldest);
+    if (missing > 0) begin
+      fail({$sformatf("%s: %0d data descriptors not released by %0d cycles after the links fell quiet, ", what,
+                      missing, limit - quiet),
+            $sformatf("the first key %0d SN %0d accepted at cycle %0d", sent[oldest][14:0], sent[oldest][26:15],
+                      accept_cycle.exists(oldest) ? accept_cycle[oldest] : -1)});
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (!order_lost[i] && !order_settled(i)) fail($sformatf("%s: key %0d left frames held or releases owed", what,
+                                                              keys[i]));
+    end
+
+    counts = '{default: 0};
+    foreach (release_status[handle]) counts[release_status[handle]]++;
+    note({$sformatf("%s: %0d accepted in %0d cycles, released %0d in order, %0d after gap, %0d window moved, ", what,
+                    accept_cycle.size(), quiet - from, counts[IN_ORDER], counts[AFTER_GAP], counts[WINDOW_MOVED]),
+          $sformatf("%0d BAR flush, %0d timeout flush, %0d late, %0d duplicate, the last %0d cycles after the links ",
+                    counts[BAR_FLUSH], counts[TIMEOUT_FLUSH], counts[LATE], counts[DUPLICATE], cycle - quiet),
+          "fell quiet"});
+    note($sformatf("%s: longest link wait %0d cycles, at most %0d courses followed", what, link_wait_peak,
+                   order_peak));
+  endtask
+
+  task automatic run_timeout_lock_random();
+    for (int seed = 1; seed <= 6; seed++) lock_random_case(seed, 1'b0, seed % 2 == 0, 8000);
+    for (int seed = 7; seed <= 10; seed++) lock_random_case(seed, 1'b1, seed != 7, 8000);
+  endtask
+
   // Run control
 
   initial begin
@@ -1321,6 +1973,8 @@ module directed_tb;
       "timeout_wrap": run_timeout_wrap();
       "walker_mark": run_walker_mark();
       "bar_clean": run_bar_clean();
+      "timeout_lock": run_timeout_lock();
+      "timeout_lock_random": run_timeout_lock_random();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     finish_run();
