@@ -119,12 +119,12 @@ eco-repair-pass-3:
 	echo "third repair pass" >> $(FLOW_WORK)/reports/asap7/reorder_engine/eco/eco.rpt
 	$(call eco_repair_pass,5_4_eco_3_extract,5_4_eco_3,5_4_eco_3_route)
 
-# Hold buffer resizing (flow/hold_resize.tcl): a pass on the ECO stage's result, on the parasitics extracted for the
-# stage's report, routed and extracted again for a report of its own. It runs once on each result of the ECO stage:
+# Hold buffer resizing and area recovery (flow/hold_resize.tcl): a pass on the ECO stage's result, on the parasitics
+# extracted for the stage's report, routed and extracted again for a report of its own. It runs once on each result of the ECO stage:
 # its stamp holds the ECO stage's stamp, its script and its settings, which stay here, outside the ECO stage's inputs.
 # A pass that ran before with other inputs sends the ECO stage back to its start, since the pass changes the stage's
-# result. The margins are the ECO stage's 5 ps for hold and twice that for setup, and the slew bound keeps a resized
-# buffer's output far from Liberty's limits.
+# result. The margins are the ECO stage's 5 ps for hold and twice that for setup (15 ps for area recovery, in the
+# script), and the slew bound keeps a resized cell's output far from Liberty's limits.
 HOLD_RESIZE_HOLD = 5
 HOLD_RESIZE_SETUP = 10
 HOLD_RESIZE_SLEW = 100
