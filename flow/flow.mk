@@ -246,12 +246,15 @@ place-image: place-full
 	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/place_image.tcl
 
+# A target listed in signoff/pending is reported as open and does not fail the check; the layout check at the end of
+# make signoff still fails on it.
 check-floorplan: place
-	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk CHECK_PENDING=$(PROJECT_ROOT)/signoff/pending \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 # The floorplan check must fail on a bank turned R90, on a link pin moved to the east edge and on a bank
-# whose halo has lost its blockage.
+# whose halo has lost its blockage, and on a utilization range of 40 to 50% with nothing listed open, which it
+# reports as open when utilization is listed.
 SELFTEST = $(FLOW_WORK)/selftest
 check-floorplan-selftest: place
 	mkdir -p $(SELFTEST)
@@ -266,4 +269,17 @@ check-floorplan-selftest: place
 	    echo "selftest: the check failed the fault $$fault, but not on $$item"; cat $(SELFTEST)/$$fault.log; exit 1; fi; \
 	  grep "^FAIL $$item " $(SELFTEST)/$$fault.log; \
 	done
-	@echo "selftest: the floorplan check caught all three planted faults"
+	@sed 's/^export UTILIZATION_RANGE = .*/export UTILIZATION_RANGE = 40 50/' $(PROJECT_ROOT)/flow/config.mk \
+	  > $(SELFTEST)/tight.mk; \
+	: > $(SELFTEST)/none_open; echo "utilization  planted by the self-test" > $(SELFTEST)/utilization_open; \
+	if CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(SELFTEST)/tight.mk CHECK_PENDING=$(SELFTEST)/none_open \
+	    openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(SELFTEST)/tight.log 2>&1 \
+	    || ! grep -q "^FAIL utilization " $(SELFTEST)/tight.log; then \
+	  echo "selftest: the check did not fail utilization against 40 to 50%"; cat $(SELFTEST)/tight.log; exit 1; fi; \
+	grep "^FAIL utilization " $(SELFTEST)/tight.log; \
+	if ! CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(SELFTEST)/tight.mk CHECK_PENDING=$(SELFTEST)/utilization_open \
+	    openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(SELFTEST)/tight_open.log 2>&1 \
+	    || ! grep -q "^OPEN utilization " $(SELFTEST)/tight_open.log; then \
+	  echo "selftest: the check did not report listed utilization as open"; cat $(SELFTEST)/tight_open.log; exit 1; fi; \
+	grep "^OPEN utilization " $(SELFTEST)/tight_open.log
+	@echo "selftest: the floorplan check caught all three planted faults and the utilization miss, listed and not"

@@ -1,12 +1,36 @@
 # Floorplan and scan targets on the globally placed database, exit 1 on a miss
 
+# Items of the open list (CHECK_PENDING, the first word of each row) are reported as OPEN when they miss, and a run
+# with no other miss passes. The list must exist when it is named.
+set listed {}
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  if {![file isfile $::env(CHECK_PENDING)]} {
+    puts "FAIL open-list     $::env(CHECK_PENDING) not found"
+    exit 1
+  }
+  set pending [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending] \n] {
+    if {[regexp {^\s*([A-Za-z][\w-]*)\s} $line -> name]} {
+      lappend listed $name
+    }
+  }
+  close $pending
+}
+
 set failures 0
+set opened {}
 proc verdict {item passed detail} {
-  global failures
-  puts [format "%s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
-  if {!$passed} {
+  global failures opened listed
+  if {$passed} {
+    set word PASS
+  } elseif {$item in $listed} {
+    set word OPEN
+    lappend opened $item
+  } else {
+    set word FAIL
     incr failures
   }
+  puts [format "%s %-14s %s" $word $item $detail]
 }
 
 # A check that stops with an error counts as a miss.
@@ -474,6 +498,10 @@ check slvt {
 if {$failures} {
   puts "check_floorplan: $failures misses in $::env(CHECK_ODB)"
   exit 1
+}
+if {[llength $opened]} {
+  puts "check_floorplan: no miss but the open [join $opened {, }], listed in $::env(CHECK_PENDING), in $::env(CHECK_ODB)"
+  exit 0
 }
 puts "check_floorplan: all targets met in $::env(CHECK_ODB)"
 exit 0
