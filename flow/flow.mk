@@ -155,7 +155,30 @@ hold-resize-pass:
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco_extract ECO_EXTRACT_STEM=5_route
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_8_eco_report
 
-layout: hold-resize
+# A repair pass (flow/eco.tcl with ECO_PASS=repair) on the resizing pass's routed result, because the new routes of
+# the nets that the pass changed move some paths by a few ps: in run S the pass read +5.2 ps of setup in its own
+# session and -0.4 ps on the parasitics extracted after its routes. A pass that finds nothing to repair leaves the
+# database as it is. Its stamp holds the resizing pass's, and a pass that ran before with other inputs sends the ECO
+# stage back to its start, as the resizing pass does.
+FINAL_REPAIR_STAMP = $(FLOW_ECO)/final_repair_inputs.sha1
+FINAL_REPAIR_DIGEST = sha1sum $(HOLD_RESIZE_STAMP) | cut -d ' ' -f 1
+.PHONY: final-repair final-repair-pass
+final-repair: hold-resize
+	@if [ -f $(FINAL_REPAIR_STAMP) ] && $(FINAL_REPAIR_DIGEST) | cmp -s - $(FINAL_REPAIR_STAMP); then \
+	  echo "final-repair: resizing pass's result unchanged since the repair pass ran; its result is kept"; \
+	else \
+	  if [ -f $(FINAL_REPAIR_STAMP) ]; then rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory hold-resize; fi && \
+	  rm -f $(FINAL_REPAIR_STAMP) && $(MAKE) --no-print-directory final-repair-pass && \
+	    $(FINAL_REPAIR_DIGEST) > $(FINAL_REPAIR_STAMP); \
+	fi
+
+final-repair-pass:
+	echo "repair pass after hold buffer resizing" >> $(FLOW_WORK)/reports/asap7/reorder_engine/eco/eco.rpt
+	$(call eco_repair_pass,5_9_eco_extract,5_9_eco,5_9_eco_route)
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_eco_final_extract ECO_EXTRACT_STEM=5_route
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_9_eco_report
+
+layout: final-repair
 	$(ORFS_ECO) do-finish do-gds
 	test -f $(FLOW_ECO)/6_final.gds
 
