@@ -889,3 +889,33 @@ not reached.
      - -
      - -
      - -
+   * - run S, make signoff FLOW_THREADS=12 --record from an empty build folder at c4b5246 (the mend for review R40), brought to 962451b, c821ce7 and d6ecab3 during the run, and started again in its build folder for the repair pass after hold buffer resizing
+     - d6ecab3
+     - make signoff through the signoff command; signoff command SIGNOFF FAIL on clocks alone (port skew 90.5 ps at SS, clock slew 69.6 ps at TT), 27 checks passed; make handoff failed on the pin table, interface slack passed
+     - +5.2 after the repair pass's routing and in the signoff command
+     - 0.0
+     - +3.4 after the repair pass's routing, +5.0 in the signoff command at FF
+     - 0
+     - 0 (router); signoff routing and DRC passed
+     - 10,321.5 with taps, without SRAMs, 53.53% of the core on the final database (3,856 hold buffers and 1,016 other cells resized, 112.8 um2 saved)
+     - Run S
+   * - CI at 962451b (the R40 mend, its directed runs, area recovery), beside run S
+     - 962451b
+     - failed in the floorplan check alone: utilization 52.2% at global placement against 52%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run S
+   * - CI at c821ce7 (the floorplan check reports items listed in signoff/pending as open), beside run S
+     - c821ce7
+     - global placement, early sign-off, floorplan check (utilization open, listed), bench targets (make directed with 16 runs, make directed-selftest with 12 faults); passed in 3,609 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run S

@@ -37,21 +37,28 @@ link registers that it steers. Commit 92b2090 lets the ECO stage advance such re
 signoff` at 92b2090 on a copy of run K's build from the routed database on, gave SIGNOFF PASS with setup met by 5.0
 ps and hold by 5.5 ps (run record "Run K"). Utilization is 53.5%, still above 52% (Release 1.1, below).
 
-Since release 1.1 (1eb7a32) the RTL mends three faults against the specification (Since release 1.1, below): idle
+Since release 1.1 (1eb7a32) the RTL mends four faults against the specification (Since release 1.1, below): idle
 ages of 4,096 ticks and more, which had been taken modulo 4,096 and, while the links kept the arbiter busy, modulo
-32,768, reorder timeouts that could come up to a tick early, and port flops that fell a cycle after the
-specification's second core edge of a core reset. Run R2 gave this RTL **SIGNOFF PASS** with setup at SS met by
-5.3 ps and hold at FF by 3.9 ps, and its final database reads 53.42% of the core, below release 1.1's 53.55% (run
-K2) though above the 52% target (run record "Run R", picture runs/images/final_r2.png). Run R2 is `make signoff` at
-5980092 (brought to afe2f8e after its hold resizing session) on run R's flow results; run R is `make signoff` at
-e57d512 on run P's synthesis, floorplan and placement, and run P started from an empty build folder (What is open,
-below). The clock tree figures are run R2's, and those of the targets table and the pictures release 1.1's (run K2),
-except where a row names run R2.
+32,768, reorder timeouts that could come up to a tick early, port flops that fell a cycle after the specification's
+second core edge of a core reset, and due reorder timeouts of locked keys, which were granted at every tick ahead of
+the park replays that end the locks and could hang the engine (review finding R40, c4b5246). Run S, `make signoff`
+from an empty build folder at c4b5246 brought to d6ecab3 before the flow's last stages (run record "Run S", picture
+runs/images/final_s.png), laid out the present RTL. Its final database reads 53.53% of the core, below release 1.1's
+53.55% (run K2) though above the 52% target, with setup met by 5.2 ps and hold by 3.4 ps on the flow's extracted
+parasitics, but its signoff command gave **SIGNOFF FAIL** on its clocks check: 122 of 990 `core_clk` port registers
+lie up to 90.5 ps from the mean clock arrival at SS (limit 55.6 ps), late registers that the tree stage's port skew
+step left at up to +84.8 ps, and 4 register clock pins have 69.6 ps of slew at TT (limit 60 ps). Its other 27 checks
+passed, setup at SS by 5.2 ps and hold at FF by 5.0 ps among them, so the present RTL is **not signed off**. Run R2
+(run record "Run R") laid out the RTL before the R40 mend with SIGNOFF PASS at 53.42%. The clock tree figures are run R2's, and those of the targets table run S's where a
+row names it, else run R2's or release 1.1's (run K2).
 
 ## Targets and results
 
 These sources stand behind the figures, and the table names one for each row.
 
+- Run S of the run record "Run S": `make signoff FLOW_THREADS=12` from an empty build folder at c4b5246, brought to
+  d6ecab3 during the run, for the present RTL with the R40 mend. Its signoff command gave SIGNOFF FAIL on the clocks
+  check alone.
 - Run K2 of the run record "Run K": `make signoff FLOW_THREADS=12` at commit 92b2090 on a copy of run K's build (a
   fresh clone of 44056eb, empty build folder) from the routed database on, for release 1.1's RTL. Its figures replace
   run I's where the table names it. Timing, power and IR drop are read as for run I.
@@ -81,20 +88,20 @@ signoff` runs).
 | Hits in swapped pairs (SN 1, 0, 3, 2 ...), accepted and released | at least 1.0 each | 1.00 and 1.00 (0.10 before the row drain) | run K2 signoff bench, workload | met |
 | Swapped pairs from an odd start (2, 1, 4, 3 ...): one link in windows of 64, 256 and 1,024, three links in mixed windows and in windows of 64, accepted and released | at least 1.0 each (ten goals) | 1.00 in all ten (0.61 on one link in windows of 256 and 1,024 at release 1.0) | run K2 signoff bench, swapped_link | met |
 | Bank read latency, all 16 banks | at most 6, all equal | 5 cycles from grant to the requester's register for every read of every bank: 5,936 reads in the crossbar's own bench, and 18,683 drain, 4,947 walker and 76 eviction reads at the release engine over 22 runs of the top-level bench; 14 cycles at the release port in the signoff bench's bank_latency run | make bank-latency at 8680dfe, make bank-latency-requesters at 118b36d, run I signoff bench | met |
-| Setup, func, SS | no negative slack | run R2: +5.3 ps (`engine.pipeline.s4_slot[3]` to `engine.frames.stamp[5][2]`); release 1.1 (run K2) +5.0 ps; release 1.0 (run I) +6.2 ps | run R2 signoff; run K2 signoff | met |
-| Setup, shift, SS | no negative slack | run R2: +562.2 ps; run K2 +821.5 ps | run R2 signoff; run K2 signoff | met |
-| Hold, func and shift, FF | no negative slack | run R2: +3.9 ps (`engine.pipeline.bitmap5[45]` to the bitmap RAM's `wdata_in[20]`; +17.7 ps at SS, +11.0 ps at TT); run K2 +5.5 ps | run R2 signoff; run K2 signoff | met |
-| Port budgets and skew at port registers | 5% of the period (55.6 ps) | run R2: 48.2 ps at SS on the worst of 997 core port registers, 36.9 ps at TT, 30.5 ps at FF; fabric 19.6 ps at SS (limit 125 ps); run K2 43.1 ps at SS | run R2 signoff; run K2 signoff | met |
-| Clock slew | 60 ps at TT | run R2: 38.6 ps on the worst of 10,993 register clock pins (`engine.pipeline.row_first[6]`); run K2 54.5 ps | run R2 signoff; run K2 signoff | met |
+| Setup, func, SS | no negative slack | run S: +5.2 ps; run R2 (RTL before the R40 mend): +5.3 ps (`engine.pipeline.s4_slot[3]` to `engine.frames.stamp[5][2]`); release 1.1 (run K2) +5.0 ps; release 1.0 (run I) +6.2 ps | run S signoff; run R2 signoff; run K2 signoff | met |
+| Setup, shift, SS | no negative slack | run S: +560.7 ps; run R2 +562.2 ps; run K2 +821.5 ps | run S signoff; run R2 signoff; run K2 signoff | met |
+| Hold, func and shift, FF | no negative slack | run S: +5.0 ps (+17.7 ps at SS, +10.4 ps at TT); run R2: +3.9 ps (`engine.pipeline.bitmap5[45]` to the bitmap RAM's `wdata_in[20]`; +17.7 ps at SS, +11.0 ps at TT); run K2 +5.5 ps | run R2 signoff; run K2 signoff | met |
+| Port budgets and skew at port registers | 5% of the period (55.6 ps) | run S: 90.5 ps at SS on 122 of 990 core port registers (`releases.release_unit.head_entry[89]` the worst), 79.7 ps at TT, 74.1 ps at FF; run R2 (RTL before the R40 mend): 48.2 ps at SS on the worst of 997 core port registers, 36.9 ps at TT, 30.5 ps at FF; fabric 19.6 ps at SS (limit 125 ps); run K2 43.1 ps at SS | run S signoff; run R2 signoff; run K2 signoff | missed in run S, met in run R2 |
+| Clock slew | 60 ps at TT | run S: 69.6 ps on 4 of 11,031 register clock pins (`timer.now[0]`); run R2: 38.6 ps on the worst of 10,993 register clock pins (`engine.pipeline.row_first[6]`); run K2 54.5 ps | run S signoff; run R2 signoff; run K2 signoff | missed in run S, met in run R2 |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss (run R2: worst slew 307.3 ps against 320) | run R2 signoff | met |
-| Utilization | 52% on the routed database | run R2: 53.42% of the core (cells 10,273.0 um2 with taps, SRAMs 12,874.4 um2), below release 1.1's 53.55% (run K2, 53.5% by check-layout); at placement 51.95%; run P 53.78% | run R2 check-layout (53.4%) and final database; run K2 check-layout | open, listed |
+| Utilization | 52% on the routed database | run S: 53.53% of the core (23,195.9 um2 with taps and SRAMs), below release 1.1's 53.55%; at global placement 52.2%; run R2 (RTL before the R40 mend): 53.42% of the core (cells 10,273.0 um2 with taps, SRAMs 12,874.4 um2), below release 1.1's 53.55% (run K2, 53.5% by check-layout); at placement 51.95%; run P 53.78% | run R2 check-layout (53.4%) and final database; run K2 check-layout | open, listed |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run K2 check-layout | met |
 | SLVT share | at most 35% of cells | run R2: 11.7% (8,430 of 71,837); run K2 12.3% (8,922 of 72,629) | run R2 check-layout; run K2 check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run K2 check-layout, signoff routing | met |
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge (west 294, east 500, north 109) | run K2 check-layout | met |
-| Idle over full-load cell power | at most 15% | run R2: 4.6% (1.023 of 22.044 mW); run K2 4.5% | run R2 power-ratio; run K2 power-ratio | met |
-| Static IR drop per rail | at most 3% | run R2: VDD 2.73% (19.1 mV), VSS 2.35% (16.4 mV) | run R2 signoff ir | met |
-| Cells | planned 50,000, ceiling 100,000 | run R2: 62,609 synthesized, 71,837 in the final database (check-layout's count); run K2 61,147 and 72,629 | run R2 signoff, check-layout; run K2 signoff | met |
+| Idle over full-load cell power | at most 15% | run S: 4.7% (1.044 of 22.437 mW); run R2: 4.6% (1.023 of 22.044 mW); run K2 4.5% | run S power-ratio; run R2 power-ratio; run K2 power-ratio | met |
+| Static IR drop per rail | at most 3% | run S: 2.75% (19.2 mV); run R2: VDD 2.73% (19.1 mV), VSS 2.35% (16.4 mV) | run S signoff ir; run R2 signoff ir | met |
+| Cells | planned 50,000, ceiling 100,000 | run S: 63,122 synthesized, 72,430 placed; run R2: 62,609 synthesized, 71,837 in the final database (check-layout's count); run K2 61,147 and 72,629 | run S signoff; run R2 signoff, check-layout; run K2 signoff | met |
 | Routing and DRC | no fault | run R2: router 0 after each ECO pass and after the hold resizing pass, signoff routing and deck 0; run K2 likewise | run R2 signoff routing, drc; run K2 | met |
 | LVS | pins and ports on their nets | passes (run R2 and run K2) | run R2 signoff lvs; run K2 | met |
 | Netlist against RTL | proved or simulated equal | passes | run K2 signoff rtl | met |
@@ -102,9 +109,9 @@ signoff` runs).
 | Crossings | every crossing has its scheme | all listed, none unlisted | run K2 signoff crossings | met |
 | Scan shift through all chains | every chain returns the pattern | run R2: 10,993 scan flops on 8 chains, every chain returned its pattern; run K2 10,815 | run R2 scan-shift; run K2 scan-shift | met |
 | No control output unknown after reset | none | none, with the release port ready and not ready (run R2 and run K2) | run R2 reset-xcheck; run K2 reset-xcheck | met |
-| Mutants caught | 85% of 30, 70% of 20 | run R2: 96.7% and 85.0% (by design.json's runs alone 93.3% and 80.0%); run K2 100% and 90% | run R2 signoff mutants; run K2 signoff mutants | met |
-| Coverage | 90% of lines and branches | run R2: 99.1% of lines, 98.2% of branches; run K2 99.3% and 98.5% | run R2 signoff coverage | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS | run R2: SIGNOFF PASS, every check passing, the record check renewed (`--record`); run K2 likewise for release 1.1's RTL | run R2 signoff; run K2 signoff | met |
+| Mutants caught | 85% of 30, 70% of 20 | run S: 96.7% and 85.0% (by design.json's runs alone 93.3% and 80.0%); run R2: 96.7% and 85.0% (by design.json's runs alone 93.3% and 80.0%); run K2 100% and 90% | run S signoff mutants; run R2 signoff mutants; run K2 signoff mutants | met |
+| Coverage | 90% of lines and branches | run S: passed (by design.json's runs alone 97.8% of lines, 95.6% of branches); run R2: 99.1% of lines, 98.2% of branches; run K2 99.3% and 98.5% | run S signoff coverage; run R2 signoff coverage | met |
+| Sign-off, both modes at every corner | SIGNOFF PASS | run S: **SIGNOFF FAIL** on the clocks check alone (port skew and clock slew above), 27 checks passed; run R2 (RTL before the R40 mend): SIGNOFF PASS, every check passing, the record check renewed (`--record`); run K2 likewise for release 1.1's RTL | run S signoff; run R2 signoff; run K2 signoff | missed in run S, met in run R2 |
 
 ## Clock tree
 
@@ -144,11 +151,13 @@ failed an unparsed line, a missing section and the two power reports given the w
     make release-depth    # agreement, workload and soak at 8, 11 and 12 direct release FIFO entries
     make next-row         # the top-level bench with the next-row monitor bound into the pipeline
     make bench-seeds      # every run of the bench with seeds 1 to 30
-    make directed         # directed runs: idle ages, fill victims, reorder timers, ports in core reset, BAR write-back
+    make directed         # directed runs: idle ages, fill victims, reorder timers, ports in core reset, BAR write-back,
+                          # timeouts of locked keys
     make directed-selftest # the directed runs on copies of the RTL with each of their faults planted back
     make ci               # what CI runs: bench, flow through global placement, early sign-off, floorplan check
-    make layout           # the flow to GDS, through the ECO stage and hold resizing (build/flow/results/asap7/reorder_engine/eco)
-    make hold-resize      # the hold buffer resizing pass on the ECO stage's result (part of make layout)
+    make layout           # the flow to GDS, through the ECO stage, hold resizing and a repair pass (build/flow/results/asap7/reorder_engine/eco)
+    make hold-resize      # hold buffer resizing and area recovery on the ECO stage's result (part of make layout)
+    make final-repair     # a repair pass on the resizing pass's routed result (part of make layout)
     make handoff          # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, checked (build/handoff)
     make signoff          # layout, hand-off, the signoff command, idle power and the project's own checks
     make clock-figures    # clock tree figures at SS and FF and the clock's share of power (after make signoff)
@@ -186,12 +195,13 @@ reach inside the design.
 
 ## What is open
 
-- The layout of the RTL since release 1.1 (the mends for idle ages, reorder timers and the ports in core reset, and
-  the walk done's own idle mark) reads 53.42% of the core in run R2 (23,147.4 um2 with taps and SRAMs), below release
+- The layout of the present RTL reads 53.53% of the core in run S (23,195.9 um2 with taps and SRAMs), below release
   1.1's 53.55% (run K2, 23,204.8 um2), which the mends may not worsen, but not the 52% target (the utilization item
-  below). Run P had read 53.78%. The hold margin of 0 ps in the tree stage and global routing took run R to 53.45%
-  after global routing, the ECO stage's hold repair then added 52.6 um2 of HB4xp67 delay cells (53.57%), and the hold
-  resizing pass after the ECO stage took 68.4 um2 off (run record "Run R").
+  below). The mend for R40 grew synthesis by 72.6 um2 and placement by 96.1 um2 against 5a24b8d's RTL (52.17% of the
+  core against 51.95%), of which its 38 flops and their logic account for about 18 um2, and would have left the
+  final database near 53.6%. The hold resizing pass now also recovers area, and in run S it took 74.6 um2 off the
+  hold buffers and 38.2 um2 off 1,016 other cells (run record "Run S"). Run R2 read 53.42% for the RTL before the
+  mend.
 - A mutant of the frame groups' epoch count (bit 0 of `epochs_after` in rtl/reorder_pkg.sv stuck at 0) survived the
   signoff command's mutant check in run M3, whose runs are the locked testbench's, and that bench never holds a
   reorder timer past 4,096 ticks. The directed runs timeout_enable, timeout_window and timeout_wrap fail on it, and
@@ -199,10 +209,14 @@ reach inside the design.
   see them. The draw of CI at 4381285 also left alive a mutant of the sets' epoch flags (the epoch condition in
   rtl/context_pipeline.sv stuck at 1, so that the flags advance in every cycle). The directed runs idle_age,
   idle_wrap, starve_unread and starve_shared fail on it, and `make directed-selftest` plants it as its flags fault.
-- Review finding R40 (design review) is not fixed: a frame group's due reorder timeout is granted again at every tick
-  of its own flush, finds its key locked and writes nothing, so with `TICK_PRESCALE` 0 the links can get at most every
-  other arbiter cycle while such a flush runs. It was seen in the trace of the directed run walker_mark, and its
-  effect on link throughput has not been measured.
+- Review finding R40 is mended (Since release 1.1, below), and the directed runs timeout_lock and
+  timeout_lock_random fail without the mend. Their bounds leave little room in places. In timeout_lock's plain
+  course the timeout flush must come within `REORDER_TIMEOUT` + 1 ticks and 64 cycles of the key's release of SN 3,
+  and came 57 to 61 cycles after it, so with timeouts of 2 to 4 ticks the margin is 6 to 10 cycles. The random run
+  checks each key's releases against every order that the window rules allow, but a timeout flush there has no bound
+  of its own beyond the end of the run, its keys send on one home link at a time, and it finds the old hang only in
+  its short-timeout sub-runs (5 of 6), none of the four with timeouts of 100 to 124 ticks. The effect of the timeouts of locked keys on link throughput was not
+  measured apart from the signoff command's throughput goals, which run R2 and run S both meet.
 - The signoff command's mutant draw in runs P, R and R2 left alive, besides the epoch count and the sets' epoch flags
   (above), `engine.misses.rst_n` stuck at 1 in the miss table's state reset (rtl/miss_table.sv) and bit 15 of the
   spill ring's next pointer inverted (rtl/spill_engine.sv, which only a ring wrap past 32,768 entries would show). No
@@ -217,17 +231,28 @@ reach inside the design.
 - No directed run puts a write in flight to a context in the cycles between a read that finds it 4,096 ticks idle and
   that read's mark write, so the mark's rule for ways that a write in flight names is exercised only by the locked
   testbench's runs, if at all. The walk done's own mark is checked by walker_mark, which reads the way RAM word
-  through a hierarchical path; its sub-case with a tick every third cycle and a timeout of 4,086 ticks lands at an
-  age of 4,096 to 4,097 ticks, so a change of a cycle in the pipeline's timing there shows as a failed sub-case rather
-  than as a missing mark. The restart of a set's epoch flags one cycle after its read's L5, and its delay to the next edge
+  through a hierarchical path. Its operation ahead of the walk done is the hold command's eviction of the locked key,
+  and which sub-cases put it one or two cycles ahead depends on the phase of the core and fabric clocks after the
+  run's earlier sub-cases, so a change there could leave the own fault uncaught while `make directed` still passes
+  (`make directed-selftest` would show it). Its sub-cases in which the walk done must set the mark itself need the
+  walk done's L2 at 4,096 or 4,097 ticks, so a flush one cycle shorter shows as a failed sub-case rather than as a
+  missing mark. The restart of a set's epoch flags one cycle after its read's L5, and its delay to the next edge
   when the pipeline's gate shuts, rest on the reasoning in rtl/context_pipeline.sv and on the runs that pass, not on
   a run aimed at them. The directed runs allow 64 cycles for the pipeline beyond a tick bound, where about 26 were
   seen, so a fault that adds less than about 38 cycles of latency passes them.
-- The design is not signed off as a whole. Run R2's signoff command gave SIGNOFF PASS on the present RTL, and run
-  K2's on release 1.1's, but the project's utilization check fails at 52% (the next item), so `make signoff` ends with
-  a failure.
-- The utilization is 53.42% of the core on run R2's final database (23,147.4 um2 with taps and SRAMs, read by
-  `scripts/used_area.tcl`; run K2's was 53.5%, run I's 53.8%), against 52%. In run K the placement's timing-driven buffers took 1.61%
+- The present RTL is not signed off. Run S's signoff command gave SIGNOFF FAIL on its clocks check alone (port skew
+  90.5 ps at SS on 122 late port registers of the release engine's FIFO head and others, limit 55.6 ps, and 69.6 ps
+  of clock slew at TT on four pins, `timer.now[0]` the worst, limit 60 ps). The tree stage's port skew step left the
+  late registers at up to +84.8 ps, where run R's had kept them within +40.3 ps, and the ECO stage's clock pass only
+  delays early registers. Closing it needs the ECO stage to advance those registers' clocks (`ECO_CLOCK_ADVANCE`) or
+  move them to earlier branches, which means running the ECO stage and everything after it again (about three
+  hours), and was not started. Run R2's signoff command gave SIGNOFF PASS on the RTL before the R40 mend and run K2's
+  on release 1.1's. The project's utilization check also fails at 52% (the next item), so `make signoff` ends with a
+  failure.
+- The utilization is 53.53% of the core on run S's final database (23,195.9 um2 with taps and SRAMs, read by
+  `scripts/used_area.tcl`; run R2's was 53.42% before the R40 mend, run K2's 53.5%, run I's 53.8%), against 52%. At
+  global placement the present RTL reads 52.2%, so the floorplan check in CI reports its utilization item as open,
+  since signoff/pending lists it, and passes; before the mend it read 51.95% and passed that item. In run K the placement's timing-driven buffers took 1.61%
   of the core, spread over 4,581 nets with one or two on most, the hold buffers 0.67% after the tree stage (0.76% in
   run K2's final database) and the port skew buffers 0.22% (run record "Run K"). On run I's routed database the cells
   were 23.5%, taps 0.5% and macros 29.7% of the core.
@@ -237,8 +262,8 @@ reach inside the design.
   forwarding select's advance and 58 more port skew buffers). Leaving out the tree's dummy loads took 0.34% off since
   run E, and keeping none of the placement's early buffers (`GPL_KEEP_OVERFLOW=0`) left 1,279 real slew misses and
   52.73% at placement. ABC's area script saved 8 um2 at synthesis, but its smaller cells needed 221 um2 more slew
-  buffers, for 52.45% at placement against 51.94% (run record "Area mapping trial"). Reaching 52% needs about 615 um2
-  less than run R2's layout, and with three attempts missed the item stays listed. Closing it needs less logic in the
+  buffers, for 52.45% at placement against 51.94% (run record "Area mapping trial"). Reaching 52% needs about 660 um2
+  less than run S's layout, and with three attempts missed the item stays listed. Closing it needs less logic in the
   RTL. It is listed in `signoff/pending` as the layout check's own row, and `make signoff` fails at its end on that
   check. Since then the release FIFO's resize took placement from 51.94% to 51.59% (run I's RTL against 99565f4's),
   against 52.14% with the row drain from a row's last position alone, and the area by unit of run I (run record
@@ -247,17 +272,13 @@ reach inside the design.
   late decisions, missed setup at the gates, and with only the 56 of 264 word gates whose enables had 250 ps of
   slack at placement (50.38% at placement) the tree stage ended at -130.9 ps after repair, against run I's -0.6 ps
   (run record "Word gate trials"). They are not on main.
-- No single `make signoff` from an empty build folder made run R2's layout. Run P (started at e1b9d89 from an empty
-  build folder, brought to c681f8d during placement and to d952367 during global routing) made the synthesis,
-  floorplan and placement; run R (e57d512) took copies of those stages' results, with their order of dates kept, and
-  ran the tree stage to the ECO stage, the signoff command and the project's checks; run R2 (5980092) took copies of
-  run R's flow results and ran the hold resizing pass, the finish, the hand-off, the signoff command and the checks,
-  and its clone was brought to afe2f8e after the pass's session, which moves only that pass's timing report. No input
-  of a copied stage changed between those commits, and the flow repeats exactly at a fixed thread count, so `make
-  signoff FLOW_THREADS=12` from an empty build folder at the present commit should give run R2's database, but that
-  has not been run (about four hours on 12 threads). CI passed at e57d512 (1,430 s) and at afe2f8e (2,085 s, at a
-  lower scheduling priority beside run R2's signoff command); the commits after afe2f8e change documents, run
-  records and `runs/signoff.csv`.
+- Run S is one `make signoff` from an empty build folder, started at c4b5246, but its clone was brought forward
+  during the run and one stage was added. It took 962451b (area recovery in the resizing pass) during global
+  routing, c821ce7 during the ECO stage, and d6ecab3 after its resizing pass had left -0.4 ps of setup. That run was
+  stopped in the finish, and `make signoff` was started again in the same build folder, where every stage before
+  the new repair pass was kept. No input of a stage changed between c4b5246 and d6ecab3 before that stage ran, so
+  `make signoff FLOW_THREADS=12` from an empty build folder at d6ecab3 should give run S's database, but that has not
+  been run as one command (about five hours on 12 threads).
 - The integration notes still give run I's figures (release 1.0). The hand-off views of runs K2, P and R2 are in
   their build folders, and their figures have not been carried into the notes, except the pin table, which the notes
   include from `doc/pins.rst`. Runs R and R2 keep run P's placement, so their `make handoff` found the committed pin
@@ -336,6 +357,11 @@ These mends have landed after release 1.1 (1eb7a32), each with its row in the sp
   count for that.
 - Core reset. The link readies, `rel_valid`, the AXI valids, `axi_rready` and `axi_bready` are cleared by each unit's
   `rst_n` input as well as by its own reset copy, so they are low from the second core edge with `core_rst_n` low.
+- Reorder timeouts of locked keys (review finding R40). A timeout that reaches L4 while its key is locked does
+  nothing, and its frame group then asks again only once a lock has ended, that is, once a miss or flush entry that
+  was busy at the last pipeline clock edge is free (specification, Timers). Before, the group asked again at every
+  tick, timeouts rank above park replays, and the replays are what end a flush entry's lock, so with a tick every
+  cycle two such groups took every arbiter cycle and the engine hung.
 
 `make directed` (tb/directed_tb.sv) had thirteen runs for these, and `make directed-selftest` plants each fault back
 into copies of the RTL (scripts/directed_fault.py) and requires its runs to fail; both passed in CI at 0a098d3 (a
@@ -356,6 +382,21 @@ back. `make directed-selftest` plants its bar fault, L4's start-moved term in rt
 data-move and BAR-move terms joined by AND, and all three sub-cases fail on it ("no record write-back by 504 cycles
 after its BAR" first). Both targets passed in CI at 6de8a89 (a fresh clone with an empty HOME, 2,110 s in all) with
 fourteen runs and eleven faults.
+
+The directed run timeout_lock sends, on links 0, 1 and 2, keys K0, K1 and K2 with a window of 64 and start 1, each
+with SN 3, SN 20, a BAR of SSN 10, SN 11 and SN 12 back to back, with a tick every cycle and reorder timeouts on. It
+requires SN 3 released with status BAR flush, then 11, 12 and 20 with status timeout flush, and a further descriptor
+on each link released afterwards, with `REORDER_TIMEOUT` 10 and then 2 to 20 with the links starting 0 to 3 cycles
+apart (76 sub-cases). timeout_lock_random sends random out-of-order traffic of four keys on three links with a tick
+every cycle, timeouts of 0 to 24 and 100 to 124 ticks and, in some sub-runs, the release port stalled for 400 cycles
+in every 1,500. It checks each key's releases against every order that the window rules allow, requires every data
+descriptor released once, and fails a link whose valid stays high without an accept for 1,200 cycles. `make
+directed-selftest` plants the lock fault, with the report of a timeout that finds its key locked tied off, and
+timeout_lock fails on it with "no release of K0 SN 11 by 203 cycles after its BAR" in 70 of its 76 sub-cases and
+timeout_lock_random with "link 2 valid without an accept for 1200 cycles" in 5 of its 10. Both fail the same way on
+the RTL of 5a24b8d, before the mend. walker_mark took its operation ahead of the walk done from the timeouts that
+the mend removed, and now takes it from the hold command's eviction of the locked key (What is open, above). `make
+directed` and `make directed-selftest` passed on 50e5bbd with sixteen runs and twelve faults (2,109 s).
 
 Run L (569bdd3) kept a 2-bit epoch count for each context in flops. It placed the design at 52.89% of the core and
 its tree stage ended at -74.5 ps, so it was stopped, and CI failed on 52.9% at global placement (run record "Run L").
@@ -423,6 +464,20 @@ the result read +5.3 ps and +3.9 ps, and the final database reads 53.42%. The si
 with all 28 checks passed (setup +5.3 ps at SS, hold +3.9 ps at FF, port skew 48.2 ps at SS, clock slew 38.6 ps at
 TT), `make handoff` passed with the committed pin and SRAM tables, and the project's checks passed but utilization
 against 52%.
+
+Run S (record "Run S") lays out the RTL with the R40 mend from an empty build folder. Its placement came to 52.17%
+of the core (5a24b8d's RTL, placed with the same flow: 51.95%), its tree stage ended at -7.3 ps with 1,359 hold
+buffers, global routing had no overflow, detailed routing no violation, and the routed database read -35.8 ps setup
+and -15.4 ps hold on extracted parasitics. The ECO stage took 67 minutes to +5.4 ps and +5.0 ps at 53.79% of the
+core. The resizing pass (flow/hold_resize.tcl) now also gives each logic cell with 15 ps of setup slack the smallest
+cell of its kind and threshold voltage, of lower drive, that keeps that slack, the hold slack it had or 5 ps and an
+output slew under 100 ps, and it resized 3,856 hold buffers (74.6 um2) and 1,016 other cells (38.2 um2). Its routes
+of 8,103 nets left -0.4 ps on one endpoint, so a repair pass now follows it (`make final-repair`), which sized 3
+cells and put in 12 hold buffers, and the result read +5.2 ps and +3.4 ps at 53.53%. The signoff command gave **SIGNOFF FAIL** on its clocks check
+(port skew 90.5 ps at SS, clock slew 69.6 ps at TT), with its other 27 checks passed (setup +5.2 ps at SS, hold +5.0
+ps at FF, IR drop 2.75%, mutants 96.7% and 85.0%, coverage passed). `make handoff` failed on the committed pin table,
+since the ports moved with the new placement, and the table now holds run S's order; the interface slack comparison
+passed on its views.
 
 ## Release 1.1
 
