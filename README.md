@@ -279,9 +279,10 @@ reach inside the design.
   the new repair pass was kept. No input of a stage changed between c4b5246 and d6ecab3 before that stage ran, so
   `make signoff FLOW_THREADS=12` from an empty build folder at d6ecab3 should give run S's database, but that has not
   been run as one command (about five hours on 12 threads).
-- The integration notes still give run I's figures (release 1.0). The hand-off views of runs K2, P and R2 are in
+- The integration notes still give run I's figures (release 1.0). The hand-off views of runs K2, P, R2 and S are in
   their build folders, and their figures have not been carried into the notes, except the pin table, which the notes
-  include from `doc/pins.rst`. Runs R and R2 keep run P's placement, so their `make handoff` found the committed pin
+  include from `doc/pins.rst` and which now holds run S's order (run S's views also passed the interface slack
+  comparison, `rel_ready`'s input setup 24.2 ps apart). Runs R and R2 keep run P's placement, so their `make handoff` found the committed pin
   and SRAM tables equal and passed. The interface slack comparison (`make interface-slack`), which `make handoff` runs,
   passed on run R2's views with all 16 figures within their expected agreement (`rel_ready`'s input setup 27.2 ps
   apart between the SS model and the flat block).
