@@ -113,7 +113,12 @@ full-load power ratio is 4.7% (1.044 of 22.437 mW).
 
 The late port registers come from the tree stage. Its port skew step took the ``core_clk`` port registers to -37.8
 to +84.8 ps of the mean (run R: -44.2 to +40.3 ps), the ECO stage's clock pass delays only early registers, and
-``ECO_CLOCK_ADVANCE`` is empty. The slow clock pins are four of the timer's ``now`` registers, which the ECO stage's
+``ECO_CLOCK_ADVANCE`` is empty. The worst of them are the release engine's FIFO head registers
+(``releases.release_unit.head_entry``), port registers of ``rel_desc``, which hang on the branches of the release
+engine's gated clock ``engine_clk``. The tree stage clocked them at about 445 to 480 ps against a mean of 394.8 ps,
+its step moved 58 late registers to other nets of that clock and moved 6 of them back, since those nets were no
+earlier (for example ``head_entry[12]`` at 476.6 ps after the move against 444.5 ps before), so the branch as a whole
+is late and its gate would have to be clocked earlier. The slow clock pins are four of the timer's ``now`` registers, which the ECO stage's
 clock pass also listed as slow (81.3 to 138.9 ps at its own corner on the routed wires), and its driver copies did
 not bring these four within the limit. Mending either means
 running the ECO stage again with register clock advances or moves for those registers, and the stages after it,
