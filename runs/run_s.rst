@@ -128,5 +128,15 @@ about three hours, which was not started in this session.
 holds run S's order, the SRAM table was equal, and ``make interface-slack`` passed on run S's views (rel_ready's input
 setup 24.2 ps apart between the SS model and the flat block). The signoff command's ``--record`` rewrote
 runs/signoff.csv in the run's clone; that copy was not committed, because the run did not sign off, and the committed
-record stays run R2's. The project's checks after the signoff command were still running when these figures were
-taken, and their results are not recorded here.
+record stays run R2's. Of the project's checks after the signoff command, these had run when this record was written::
+
+    SCAN PASS: 11031 scan flops on 8 chains
+    XCHECK PASS: every judged output known from fabric cycle 8 of reset to 400 core cycles after, ready=0
+    XCHECK PASS: every judged output known from fabric cycle 8 of reset to 400 core cycles after, ready=1
+    FAIL utilization    53.5% of the core in cells, taps and macros (range 40 to 52%); 94.8% with 122451 fill and decap cells; cells 23.3%, taps 0.5%, macros 29.7%
+    PASS slvt           8807 of 72430 cells, 12.2% (at most 35%); 9.5% of their area
+    PASS clock-figures all sections read, table in build/checks/clock_figures/clock_figures.rpt
+    PASS power-ratio idle 1.044 mW is 4.7% of full load 22.437 mW (at most 15%)
+
+The self-tests, bench seeds and directed runs that follow were still running, and their results are not recorded
+here.

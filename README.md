@@ -96,7 +96,7 @@ signoff` runs).
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss (run R2: worst slew 307.3 ps against 320) | run R2 signoff | met |
 | Utilization | 52% on the routed database | run S: 53.53% of the core (23,195.9 um2 with taps and SRAMs), below release 1.1's 53.55%; at global placement 52.2%; run R2 (RTL before the R40 mend): 53.42% of the core (cells 10,273.0 um2 with taps, SRAMs 12,874.4 um2), below release 1.1's 53.55% (run K2, 53.5% by check-layout); at placement 51.95%; run P 53.78% | run R2 check-layout (53.4%) and final database; run K2 check-layout | open, listed |
 | Outline | 4 wide by 5 high, fixed at freeze | 190.08 by 237.6 um, 45,163 um2, width to height 0.800 | run K2 check-layout | met |
-| SLVT share | at most 35% of cells | run R2: 11.7% (8,430 of 71,837); run K2 12.3% (8,922 of 72,629) | run R2 check-layout; run K2 check-layout | met |
+| SLVT share | at most 35% of cells | run S: 12.2% (8,807 of 72,430); run R2: 11.7% (8,430 of 71,837); run K2 12.3% (8,922 of 72,629) | run S check-layout; run R2 check-layout; run K2 check-layout | met |
 | Signals on M1 to M7 | none above M7 | none; M8 and M9 carry power only | run K2 check-layout, signoff routing | met |
 | Pin sides | links west, release and AXI east, AHB and test north | no pin off its edge (west 294, east 500, north 109) | run K2 check-layout | met |
 | Idle over full-load cell power | at most 15% | run S: 4.7% (1.044 of 22.437 mW); run R2: 4.6% (1.023 of 22.044 mW); run K2 4.5% | run S power-ratio; run R2 power-ratio; run K2 power-ratio | met |
@@ -107,8 +107,8 @@ signoff` runs).
 | Netlist against RTL | proved or simulated equal | passes | run K2 signoff rtl | met |
 | Netlist against synthesis, gate simulation | equal, bench passes | both pass | run K2 signoff equiv, gatesim | met |
 | Crossings | every crossing has its scheme | all listed, none unlisted | run K2 signoff crossings | met |
-| Scan shift through all chains | every chain returns the pattern | run R2: 10,993 scan flops on 8 chains, every chain returned its pattern; run K2 10,815 | run R2 scan-shift; run K2 scan-shift | met |
-| No control output unknown after reset | none | none, with the release port ready and not ready (run R2 and run K2) | run R2 reset-xcheck; run K2 reset-xcheck | met |
+| Scan shift through all chains | every chain returns the pattern | run S: 11,031 scan flops on 8 chains, every chain returned its pattern; run R2: 10,993 scan flops on 8 chains, every chain returned its pattern; run K2 10,815 | run S scan-shift; run R2 scan-shift; run K2 scan-shift | met |
+| No control output unknown after reset | none | none, with the release port ready and not ready (runs S, R2 and K2) | run S reset-xcheck; run R2 reset-xcheck; run K2 reset-xcheck | met |
 | Mutants caught | 85% of 30, 70% of 20 | run S: 96.7% and 85.0% (by design.json's runs alone 93.3% and 80.0%); run R2: 96.7% and 85.0% (by design.json's runs alone 93.3% and 80.0%); run K2 100% and 90% | run S signoff mutants; run R2 signoff mutants; run K2 signoff mutants | met |
 | Coverage | 90% of lines and branches | run S: passed (by design.json's runs alone 97.8% of lines, 95.6% of branches); run R2: 99.1% of lines, 98.2% of branches; run K2 99.3% and 98.5% | run S signoff coverage; run R2 signoff coverage | met |
 | Sign-off, both modes at every corner | SIGNOFF PASS | run S: **SIGNOFF FAIL** on the clocks check alone (port skew and clock slew above), 27 checks passed; run R2 (RTL before the R40 mend): SIGNOFF PASS, every check passing, the record check renewed (`--record`); run K2 likewise for release 1.1's RTL | run S signoff; run R2 signoff; run K2 signoff | missed in run S, met in run R2 |
