@@ -919,3 +919,13 @@ not reached.
      - -
      - -
      - Run S
+   * - CI at d6ecab3 (the repair pass after hold buffer resizing), beside run S's signoff command and checks
+     - d6ecab3
+     - global placement, early sign-off, floorplan check (utilization open, listed), bench targets; passed in 4,327 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Run S
